@@ -117,21 +117,30 @@ Second round
        changes before the first packet's last updates reach the lane.
      - serious
      - The 2-bit shift travels with every word update (``upd_shift``).
-     - bench ``inflight`` (eight packets back to back with every ``SHIFT``). Passes.
+     - bench ``inflight`` (its last four pairs keep the first packet's updates in the
+       strip queues while the second binds) and ``shift_inflight`` (36 pairs, packets cut
+       by ``llr_first`` among them). Pass; both fail on a copy of the RTL that takes the
+       shift from the router's register.
    * - S2
      - ``rst_n`` falling just before an edge clears the lane's control flops at skewed
        times, so unreset address and data flops can write a wrong row.
      - serious
      - The core reset is synchronized on assertion too; SRAM enables are blocked one
        cycle before the other core registers clear.
-     - bench ``reset_traffic``; the reset tree is timed as an ordinary path after the clock tree. Bench passes; timing open.
+     - bench ``reset_traffic`` and ``reset_sram`` (``rst_n`` at eight phases against the
+       edge with writes in flight; a pin monitor, built with ``-DHARQ_MONITORS``, holds every
+       macro write to the bank pipeline's registered row, data and mask). Pass. The reset
+       tree from the synchronizer is timed as recovery and removal by sign-off's slack
+       check (lane: recovery slack 5.96 ns, run ``lane_eco``).
    * - S3
      - A reset of one domain clears flops that feed running logic in the other domain
        asynchronously, so a state machine can see half an event.
      - serious
      - In the domain that keeps running, the other reset is synchronized on assertion
        and release and clears its half of each crossing synchronously.
-     - bench ``reset_launch`` and ``reset_done``; sign-off's crossings check, not run yet. Bench passes.
+     - bench ``reset_launch``, ``reset_done`` and ``reset_cross`` (``presetn`` alone at 66
+       points around a running packet and an inflight launch, ``rst_n`` alone at 24 phases of
+       four APB transfers); sign-off's crossings check. Pass.
    * - S4
      - With ``R`` a multiple of 8 (``K`` = 2,016, ``R`` = 64) every column changes word
        on one row, and a shared 16-word staging buffer stalls the read-out.
@@ -139,14 +148,16 @@ Second round
      - A next-word register for every column entry was built and then replaced by a
        32-word staging buffer, two words for each lane and issue port, to meet the cell
        ceiling.
-     - bench ``readout``. Passes, but open: the per-entry next-word registers (344 cycles for 253 beats) put the top over its cell ceiling, and the 32-word staging buffer that replaced them reads ``K`` 2,016 in 502 cycles. The staging buffer first hung for ``K`` = 592 and 976, which the issue ports' strict first-use order fixed; ``harq_extra_tb`` ``+test=readout_sizes`` now reads out every LTE size.
+     - bench ``readout_rate`` (decoder always ready), which fails: ``K`` 2,016 reads out
+       in 502 cycles for 253 beats against 318, and ``K`` 6,144 in 1,259 for 769. Open: the per-entry next-word registers (344 cycles for 253 beats) put the top over its cell ceiling, and the 32-word staging buffer that replaced them reads ``K`` 2,016 in 502 cycles. The staging buffer first hung for ``K`` = 592 and 976, which the issue ports' strict first-use order fixed; ``harq_extra_tb`` ``+test=readout_sizes`` now reads out every LTE size.
    * - S5
      - After ``rst_n`` in mid-packet, the rest of the packet is bound to the next
        launch, and packets and launches stay one apart.
      - serious
      - ``llr_first`` marks a packet's first beat; after ``rst_n`` beats are discarded
        until one has it.
-     - bench ``reset_traffic``. Passes.
+     - bench ``reset_traffic`` and ``reset_stream`` (three packets of ``E`` 12,000,
+       ``rst_n`` after beat 1,000 while the demapper carries on with packet 0). Pass.
    * - S6
      - ``presetn`` alone while a packet runs: the old packet's completion is taken for a
        new launch of the same slot. ``rst_n`` alone: a started packet never completes and
@@ -154,7 +165,9 @@ Second round
      - serious
      - After ``presetn``, launches and slot writes are refused until the core reports
        idle; ``rst_n`` alone ends every busy slot with its error flag.
-     - bench ``apb_reset``, ``reset_traffic``, ``reset_launch``. Pass.
+     - bench ``apb_reset``, ``reset_traffic``, ``reset_launch`` and ``reset_slots`` (slot 0
+       relaunched at 34 points around its packet's end after ``presetn``; ``rst_n`` with three
+       to six busy slots). Pass.
 
 Later findings
 --------------

@@ -55,7 +55,8 @@ top = "harq_extra_tb"
 files = ["rtl/cdc.v", "rtl/apb_regs.v", "rtl/llr_in.v", "rtl/descrambler.v", "rtl/cb_addr_gen_runs.v", "rtl/cb_addr_gen.v",
          "rtl/router.v", "rtl/readout_fetch.v", "rtl/readout_cache.v", "rtl/readout.v", "rtl/harq_top.v", "tb/harq_extra_tb.sv"]
 plusargs = ["+test=clear_range", "+test=readout_pressure", "+test=readout_sizes", "+test=readout_reset",
-            "+test=readout_rows"]
+            "+test=readout_rows", "+test=shift_inflight", "+test=reset_sram",
+            "+test=reset_cross", "+test=reset_stream", "+test=reset_slots"]
 
 [[extra_bench]]
 top = "harq_lane_tb"

@@ -172,6 +172,156 @@ module harq_extra_tb;
       fail("pready high while presetn is held");
   end
 
+  // Figures of the internal monitors below. They stay zero in the sign-off build, which
+  // must not reach inside dut; a hand build with HARQ_MONITORS defined fills them.
+  bit monitors_built;
+  int sram_writes;
+  int sram_writes_after_fall;
+  int sram_blocked_edges;
+  int sram_fall_points;
+  int walk_starts;
+  int walk_starts_inflight;
+  int binds;
+  int binds_inflight;
+  int inflight_updates_max;
+
+`ifdef HARQ_MONITORS
+  // SRAM pins of the 16 banks, and the write that each bank's pipeline registered at the
+  // edge before
+  localparam int BANKS = 16;
+  logic        tap_men [BANKS];
+  logic        tap_wen [BANKS];
+  logic [9:0]  tap_addr [BANKS];
+  logic [63:0] tap_din [BANKS];
+  logic [63:0] tap_bm [BANKS];
+  logic        tap_write [BANKS];
+  logic        tap_core_rst_n [BANKS];
+  logic [9:0]  tap_next_row [BANKS];
+  logic [63:0] tap_next_data [BANKS];
+  logic [15:0] tap_next_mask [BANKS];
+
+`define BANK_TAP(I, L, B) \
+  assign tap_men[I]        = dut.u_lane``L.g_bank[B].u_bank.u_sram.men; \
+  assign tap_wen[I]        = dut.u_lane``L.g_bank[B].u_bank.u_sram.wen; \
+  assign tap_addr[I]       = dut.u_lane``L.g_bank[B].u_bank.u_sram.addr; \
+  assign tap_din[I]        = dut.u_lane``L.g_bank[B].u_bank.u_sram.din; \
+  assign tap_bm[I]         = dut.u_lane``L.g_bank[B].u_bank.u_sram.bm; \
+  assign tap_write[I]      = dut.u_lane``L.g_bank[B].u_bank.write; \
+  assign tap_core_rst_n[I] = dut.u_lane``L.g_bank[B].u_bank.rst_n; \
+  assign tap_next_row[I]   = dut.u_lane``L.g_bank[B].u_bank.next_row; \
+  assign tap_next_data[I]  = dut.u_lane``L.g_bank[B].u_bank.next_data; \
+  assign tap_next_mask[I]  = dut.u_lane``L.g_bank[B].u_bank.next_mask;
+
+  `BANK_TAP(0, 0, 0)
+  `BANK_TAP(1, 0, 1)
+  `BANK_TAP(2, 0, 2)
+  `BANK_TAP(3, 0, 3)
+  `BANK_TAP(4, 1, 0)
+  `BANK_TAP(5, 1, 1)
+  `BANK_TAP(6, 1, 2)
+  `BANK_TAP(7, 1, 3)
+  `BANK_TAP(8, 2, 0)
+  `BANK_TAP(9, 2, 1)
+  `BANK_TAP(10, 2, 2)
+  `BANK_TAP(11, 2, 3)
+  `BANK_TAP(12, 3, 0)
+  `BANK_TAP(13, 3, 1)
+  `BANK_TAP(14, 3, 2)
+  `BANK_TAP(15, 3, 3)
+
+  bit          pipe_write [BANKS];
+  logic [9:0]  pipe_row [BANKS];
+  logic [63:0] pipe_data [BANKS];
+  logic [63:0] pipe_bm [BANKS];
+  int          fall_edges;
+  int          rise_edges;
+  bit          after_reset;
+  bit          walk_start_seen;
+  bit          bind_seen;
+
+  initial begin
+    monitors_built = 1'b1;
+    fall_edges = 0;
+    rise_edges = 0;
+    after_reset = 1'b0;
+    walk_start_seen = 1'b0;
+    bind_seen = 1'b0;
+  end
+
+  // Every write at the macro pins must be the one that the bank's pipeline registered at
+  // the edge before, out of reset. From the third edge that samples rst_n low until the
+  // second edge after it rises, no enable may reach a macro at all.
+  always @(posedge clk) begin
+    bit blocked;
+    blocked = (!rst_n && fall_edges >= 2) || (rst_n && after_reset && rise_edges < 2);
+    if (blocked)
+      sram_blocked_edges++;
+    if (started && !rst_n && fall_edges == 0)
+      sram_fall_points++;
+    for (int i = 0; i < BANKS; i++) begin
+      if (started && blocked && tap_men[i])
+        fail($sformatf("SRAM of lane %0d bank %0d enabled %0d edges into rst_n (%0d after its release)",
+                       i / 4, i % 4, fall_edges + 1, rise_edges));
+      if (started && tap_men[i] && tap_wen[i]) begin
+        sram_writes++;
+        if (!rst_n && fall_edges < 2)
+          sram_writes_after_fall++;
+        if (!pipe_write[i])
+          fail($sformatf("SRAM of lane %0d bank %0d written at row %0d with no write in its pipeline",
+                         i / 4, i % 4, tap_addr[i]));
+        else if (tap_addr[i] !== pipe_row[i] || tap_din[i] !== pipe_data[i] || tap_bm[i] !== pipe_bm[i])
+          fail($sformatf("SRAM of lane %0d bank %0d written at row %0d data %h mask %h, pipeline had row %0d data %h mask %h",
+                         i / 4, i % 4, tap_addr[i], tap_din[i], tap_bm[i], pipe_row[i], pipe_data[i], pipe_bm[i]));
+      end
+      pipe_write[i] = tap_write[i] && tap_core_rst_n[i];
+      pipe_row[i] = tap_next_row[i];
+      pipe_data[i] = tap_next_data[i];
+      for (int s = 0; s < 16; s++)
+        pipe_bm[i][4 * s +: 4] = {4{tap_next_mask[i][s]}};
+    end
+    if (!rst_n) begin
+      fall_edges++;
+      rise_edges = 0;
+      after_reset = 1'b1;
+    end else begin
+      fall_edges = 0;
+      if (after_reset)
+        rise_edges++;
+      if (rise_edges >= 2)
+        after_reset = 1'b0;
+    end
+  end
+
+  // Updates of the packet before that are still on their way to the lane pins, where they are
+  // rescaled, after the edge at which the next slot's walk starts and after the edge at which
+  // its packet binds and the router takes the new shift
+  always @(posedge clk) if (started) begin
+    int n;
+    n = dut.u_router.s1_valid + dut.u_router.skid_valid
+      + dut.u_router.g_strip[0].strip_valid + dut.u_router.g_strip[0].tail_valid
+      + dut.u_router.g_strip[1].strip_valid + dut.u_router.g_strip[1].tail_valid
+      + dut.u_router.g_strip[2].strip_valid + dut.u_router.g_strip[2].tail_valid
+      + dut.u_router.g_strip[3].strip_valid + dut.u_router.g_strip[3].tail_valid;
+    if (walk_start_seen) begin
+      walk_starts++;
+      if (n != 0)
+        walk_starts_inflight++;
+    end
+    // the front is empty at a bind, so these are all updates of the packet before
+    if (bind_seen) begin
+      binds++;
+      if (n != 0)
+        binds_inflight++;
+      if (n > inflight_updates_max)
+        inflight_updates_max = n;
+    end
+    walk_start_seen = rst_n && dut.u_llr_in.walk_start;
+    bind_seen = rst_n && dut.u_llr_in.launch_bind;
+  end
+`else
+  initial monitors_built = 1'b0;
+`endif
+
   // main sequence
   initial begin
     rst_n = 1'b0;
@@ -252,6 +402,9 @@ module harq_extra_tb;
       ready_pattern();
     join_none
     wait_core_ready();
+    // the internal monitors are asked for by +monitors and must then be in the build
+    if ($test$plusargs("monitors") && !monitors_built)
+      fail("+monitors given, but the bench was built without HARQ_MONITORS");
 
     case (test_name)
       "clear_range":      test_clear_range();
@@ -259,6 +412,12 @@ module harq_extra_tb;
       "readout_sizes":    test_readout_sizes();
       "readout_reset":    test_readout_reset();
       "readout_rows":     test_readout_rows();
+      "readout_rate":     test_readout_rate();
+      "shift_inflight":   test_shift_inflight();
+      "reset_sram":       test_reset_sram();
+      "reset_cross":      test_reset_cross();
+      "reset_stream":     test_reset_stream();
+      "reset_slots":      test_reset_slots();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -17,6 +17,15 @@ function automatic void extra_init();
   burst_high_max = 1;
   burst_left = 0;
   burst_low = 1'b0;
+  sram_writes = 0;
+  sram_writes_after_fall = 0;
+  sram_blocked_edges = 0;
+  sram_fall_points = 0;
+  walk_starts = 0;
+  walk_starts_inflight = 0;
+  binds = 0;
+  binds_inflight = 0;
+  inflight_updates_max = 0;
 endfunction
 
 task automatic ready_pattern();
@@ -313,5 +322,604 @@ task automatic test_readout_rows();
     note($sformatf("K 5184 NCB %0d base lane %0d read out in %0d cycles", ncb, lane, ro_last_cycles));
     if (ro_last_cycles > 720)
       fail($sformatf("K 5184 read-out took %0d cycles, at most 720 allowed", ro_last_cycles));
+  end
+endtask
+
+// LTE turbo code block size i, TS 36.212 table 5.1.3-3
+function automatic int block_size(int i);
+  /* verilator no_inline_task */
+  if (i < 60)
+    return 40 + 8 * i;
+  if (i < 92)
+    return 512 + 16 * (i - 59);
+  if (i < 124)
+    return 1024 + 32 * (i - 91);
+  return 2048 + 64 * (i - 123);
+endfunction
+
+task automatic idle_cycles(int n);
+  /* verilator no_inline_task */
+  repeat (n) @(negedge clk);
+endtask
+
+// 6. With R a multiple of 8 every column changes word on the same row. The read-out must still
+// send close to a beat a cycle; the other two sizes are printed for comparison.
+task automatic test_readout_rate();
+  /* verilator no_inline_task */
+  int sizes [3];
+  int ncbs [3];
+  int cycles;
+  int beats;
+  int limit;
+  sizes = '{2016, 5184, 6144};
+  ncbs = '{6144, 15648, 18528};
+  foreach (sizes[i]) begin
+    fill_buffer(0, sizes[i], ncbs[i], 2048 * (2 * i + 1));
+    readout_now(0, 100);
+    cycles = ro_last_cycles;
+    beats = ro_beats;
+    $display("FIGURE readout_rate_k%0d_cycles %0d", sizes[i], cycles);
+    $display("FIGURE readout_rate_k%0d_beats %0d", sizes[i], beats);
+    if (sizes[i] == 2016) begin
+      if (beats != 253)
+        fail($sformatf("K 2016 read-out has %0d beats, expected 253", beats));
+      // a sustained beat a cycle with a short start
+      limit = (11 * beats) / 10 + 40;
+      if (cycles > limit)
+        fail($sformatf("K 2016 (R 64) read-out took %0d cycles for %0d beats, more than 1.1 x beats + 40 = %0d",
+                       cycles, beats, limit));
+    end
+  end
+endtask
+
+// 7. Back-to-back packets with different shifts, three ways. On small buffers with many
+// fillers the walk of the second packet starts while the last sub-beat of the first is still in
+// the router. When the first packet carries its E LLRs without llr_last, the second packet's
+// first beat ends it and binds a few cycles later. A short first packet behind its own clear of a
+// large buffer leaves its updates queued in the lanes and strip queues while the second packet
+// binds and the router takes the new shift, so a shift kept in the router for the lanes rather
+// than carried with each update would rescale them with the second packet's shift.
+task automatic test_shift_inflight();
+  /* verilator no_inline_task */
+  desc_t d0;
+  desc_t d1;
+  job_t j;
+  int shifts [4][2];
+  int kind;
+  int k;
+  int kpi;
+  int binds_before;
+  binds_before = 0;
+  shifts = '{'{0, 2}, '{2, 0}, '{1, 3}, '{3, 1}};
+  for (int pair = 0; pair < 36; pair++) begin
+    kind = pair % 3;
+    k = chance(50) ? 40 : 64;
+    kpi = kpi_of(k);
+    d0 = make_desc(k, k - urand(1, 8), urand(9, 64), urand(kpi, 3 * kpi), urand(0, 3), 1'b1, 1'b1,
+                   shifts[(pair / 3) % 4][0], 2048 * 0 + 16 * (pair % 8));
+    d0.newtx = pair < 12 || chance(30);
+    if (kind == 2) begin
+      // E for which some lane gets five or six updates, more than its queue and pin flops hold,
+      // but not so many that the router's front stalls until the clear ends
+      d0 = make_desc(5184, 0, 0, 15648, urand(0, 3), 1'b1, 1'b1, shifts[(pair / 3) % 4][0], 2048 * 2 + urand(0, 3));
+      d0.e = 17'(d0.rv < 2 ? urand(80, 128) : urand(144, 192));
+    end
+    d1 = make_desc(k, k - urand(1, 8), urand(9, 64), urand(kpi_of(k), 3 * kpi_of(k)), urand(0, 3), 1'b1, chance(50),
+                   shifts[(pair / 3) % 4][1], 2048 * 1 + 16 * (pair % 8) + urand(0, 3));
+    // later pairs add onto what the earlier ones left
+    d1.newtx = pair < 12 || chance(30);
+    launch_checked(0, d0);
+    launch_checked(1, d1);
+    j = make_job(0, slot_desc[0]);
+    j.mode = 3'(pair % 4 == 3 ? LLR_RANDOM : LLR_SMALL);
+    j.no_last = kind == 1;
+    send_job(j);
+    j = make_job(1, slot_desc[1]);
+    j.mode = 3'(pair % 4 == 1 ? LLR_RANDOM : LLR_SMALL);
+    send_job(j);
+    wait_jobs_sent();
+    wait_all_idle();
+    if (slot_done[0] != 1'b1 || slot_error[0] != (kind == 1))
+      fail($sformatf("pair %0d: slot 0 ended with DONE %0d ERROR %0d", pair, slot_done[0], slot_error[0]));
+    if (monitors_built && binds_inflight != binds_before)
+      note($sformatf("pair %0d (%s, E %0d, shifts %0d then %0d): second packet bound with updates of the first in the router",
+                     pair, kind == 0 ? "last beat" : kind == 1 ? "cut" : "behind a clear", d0.e, d0.shift, d1.shift));
+    binds_before = binds_inflight;
+    readout_now(0, 100);
+    readout_now(1, 100);
+  end
+  if (monitors_built) begin
+    note($sformatf("%0d walk starts, %0d with updates of the packet before still in the router", walk_starts,
+                   walk_starts_inflight));
+    note($sformatf("%0d binds, %0d with updates of the packet before still in the router (at most %0d)", binds,
+                   binds_inflight, inflight_updates_max));
+    $display("FIGURE shift_inflight_starts %0d", walk_starts_inflight);
+    $display("FIGURE shift_inflight_binds %0d", binds_inflight);
+    if (walk_starts_inflight == 0 || binds_inflight == 0)
+      fail("no walk start or bind met updates of the packet before in the router");
+  end
+endtask
+
+// Saved model state of one buffer, so that a reset's forget can be undone where the bench
+// knows better: after rst_n each soft value holds a prefix of its updates.
+bit [3:0]  keep_val [$];
+bit        keep_known [$];
+bit [15:0] keep_hist [$];
+int        keep_epoch [$];
+
+function automatic void model_save(desc_t d);
+  /* verilator no_inline_task */
+  int g;
+  keep_val.delete();
+  keep_known.delete();
+  keep_hist.delete();
+  keep_epoch.delete();
+  for (int w = 0; w < buffer_words(d); w++)
+    for (int s = 0; s < 16; s++) begin
+      g = (((int'(d.base) + w) & 16383) << 4) | s;
+      keep_val.push_back(mem_val[g]);
+      keep_known.push_back(mem_known[g]);
+      keep_hist.push_back(mem_hist[g]);
+      keep_epoch.push_back(mem_epoch[g]);
+    end
+endfunction
+
+function automatic void model_restore(desc_t d);
+  /* verilator no_inline_task */
+  int g;
+  int i;
+  i = 0;
+  for (int w = 0; w < buffer_words(d); w++)
+    for (int s = 0; s < 16; s++) begin
+      g = (((int'(d.base) + w) & 16383) << 4) | s;
+      mem_val[g] = keep_val[i];
+      mem_known[g] = keep_known[i];
+      mem_hist[g] = keep_hist[i];
+      mem_epoch[g] = keep_epoch[i];
+      i++;
+    end
+endfunction
+
+// 8. rst_n falls at eight phases against the clk edge, including 10 ps before and after it,
+// while a retransmission streams and writes are in the merge stage. Data written before the
+// reset, in the cut buffer, in the buffers on both sides and in the lowest rows, must read back;
+// every value of the cut buffer must be one that it held during the packet.
+task automatic test_reset_sram();
+  /* verilator no_inline_task */
+  desc_t below;
+  desc_t above;
+  desc_t low;
+  desc_t cut;
+  desc_t d;
+  job_t j;
+  real phases [8];
+  real delay;
+  int words;
+  int at_beat;
+  int writes_before;
+  int rounds;
+
+  // offsets of the fall from the next rising edge, in clk periods
+  phases = '{-0.001, 0.001, -0.25, 0.25, -0.05, 0.45, -0.45, 0.05};
+  words = (3168 + 15) / 16;
+  below = make_desc(1024, 0, 3200, 3168, 0, 1'b1, 1'b1, 1, 4096);
+  cut = make_desc(1024, 0, 3200, 3168, 0, 1'b1, 1'b1, 1, 4096 + words);
+  above = make_desc(1024, 0, 3200, 3168, 0, 1'b1, 1'b1, 1, 4096 + 2 * words);
+  // rows 0 to 12 of every bank, where address flops cleared too early would write
+  low = make_desc(1024, 0, 3200, 3168, 0, 1'b1, 1'b1, 1, 0);
+  send_packet(4, low, LLR_RANDOM, 0);
+  send_packet(2, below, LLR_RANDOM, 0);
+  send_packet(1, cut, LLR_RANDOM, 0);
+  send_packet(3, above, LLR_RANDOM, 0);
+  wait_jobs_sent();
+  wait_all_idle();
+  rounds = 0;
+  for (int round = 0; round < 16; round++) begin
+    // a retransmission of the cut buffer, cut at a random beat
+    hist_epoch++;
+    hist_on = 1'b1;
+    d = cut;
+    d.newtx = 1'b0;
+    d.rv = 2'(urand(0, 3));
+    d.shift = 2'(urand(0, 3));
+    d.e = 17'(urand(3000, 6000));
+    launch_checked(1, d);
+    j = make_job(1, slot_desc[1]);
+    j.mode = 3'(round % 2 == 0 ? LLR_RANDOM : LLR_LARGE);
+    send_job(j);
+    at_beat = urand(30, 320);
+    while (!(drv_active && dj.id == j.id && drv_beat >= at_beat))
+      @(negedge clk);
+    delay = (0.5 + phases[round % 8]) * clk_period;
+    #(delay);
+    writes_before = sram_writes_after_fall;
+    model_save(slot_desc[1]);
+    pulse_reset(1'b1, 1'b0, round < 8 ? 160.0 : 160.0 + 10.0 * urand(1, 30));
+    rounds++;
+    while (!rst_n)
+      @(negedge clk);
+    wait_core_ready();
+    // by now the bench has forgotten the cut buffer twice, at the fall and in the LLR source
+    model_restore(slot_desc[1]);
+    if (!slot_error[1] || slot_done[1])
+      fail($sformatf("round %0d: slot cut by rst_n not ended with ERROR alone", round));
+    note($sformatf("round %0d: rst_n fell %0.3f clk periods from an edge at beat %0d, %0d SRAM writes after the fall",
+                   round, phases[round % 8], at_beat, sram_writes_after_fall - writes_before));
+    readout_now(1, 100);
+    hist_on = 1'b0;
+    readout_now(2, 100);
+    readout_now(3, urand(60, 100));
+    readout_now(4, 100);
+    // rewrite the cut buffer whole; its launch also lets the rest of the cut packet drain
+    d = cut;
+    d.e = 17'(3168 + urand(0, 200));
+    d.shift = 2'(urand(0, 3));
+    send_packet(1, d, LLR_RANDOM, 0);
+    wait_jobs_sent();
+    wait_all_idle();
+  end
+  readout_now(1, 100);
+  if (!monitors_built)
+    note("SRAM pins not watched in this build");
+  if (monitors_built) begin
+    note($sformatf("SRAM pins: %0d writes checked, %0d at the first two edges after a fall, %0d blocked edges, %0d falls",
+                   sram_writes, sram_writes_after_fall, sram_blocked_edges, sram_fall_points));
+    $display("FIGURE reset_sram_writes_after_fall %0d", sram_writes_after_fall);
+    if (sram_writes_after_fall == 0)
+      fail("no SRAM write met the fall of rst_n");
+    if (sram_fall_points != rounds)
+      fail($sformatf("%0d falls of rst_n seen at the SRAM monitor, %0d made", sram_fall_points, rounds));
+  end
+endtask
+
+// A packet of slot 0 and a queued launch of slot 1 with its packet behind
+task automatic start_pair(output job_t first, output job_t second, input int first_e);
+  /* verilator no_inline_task */
+  desc_t d;
+  int k;
+  k = block_size(urand(20, 60));
+  d = make_desc(k, 0, first_e, 2 * kpi_of(k), urand(0, 3), 1'b1, 1'b1, urand(0, 3), 2048 * 0 + urand(0, 400));
+  launch_checked(0, d);
+  first = make_job(0, slot_desc[0]);
+  send_job(first);
+  k = block_size(urand(0, 40));
+  d = make_desc(k, urand(0, 7), urand(100, 600), 0, urand(0, 3), 1'b1, 1'b1, urand(0, 3), 2048 * 1 + urand(0, 400));
+  d.ncb = 15'(kpi_of(k) * 2);
+  write_desc(1, d);
+  second = make_job(1, mirror_desc(1));
+  second.mode = 3'(urand(0, 3));
+  send_job(second);
+endtask
+
+// After presetn alone: registers cleared, packets that had started read back through copies of
+// their descriptors, and a packet on its own slot runs
+task automatic after_presetn(job_t first, job_t second);
+  /* verilator no_inline_task */
+  desc_t dy;
+  wait_jobs_sent();
+  wait_core_ready();
+  check_desc_regs(urand(0, 7));
+  if (job_first_cyc.exists(first.id)) begin
+    write_desc(6, first.d);
+    readout_now(6, 100);
+  end
+  if (job_first_cyc.exists(second.id)) begin
+    write_desc(7, second.d);
+    readout_now(7, 100);
+  end
+  dy = make_desc(block_size(urand(0, 30)), urand(0, 5), urand(60, 300), 0, urand(0, 3), 1'b1, 1'b1, urand(0, 3), 2048 * 6);
+  dy.ncb = 15'(kpi_of(int'(dy.k)) + urand(0, 40));
+  send_packet(5, dy, LLR_RANDOM, 10);
+  wait_jobs_sent();
+  wait_all_idle();
+  readout_now(5, urand(50, 100));
+endtask
+
+// 9. presetn alone in each cycle of a launch handshake while the core combines another packet,
+// and rst_n alone in each phase of an APB transfer. Every reset here falls a little off the clock
+// edges: Verilator 5.046 was seen to drop a clk edge when a bench process woke at the very instant
+// of one and drove presetn.
+task automatic test_reset_cross();
+  /* verilator no_inline_task */
+  job_t first;
+  job_t second;
+  bit err;
+  bit completed;
+  bit [31:0] s;
+  bit [31:0] data;
+  int points;
+  int resets_before;
+  real phase;
+  desc_t d;
+  int kind;
+
+  // the launch of slot 1 crosses and waits while slot 0 streams; presetn from its access edge on
+  points = 0;
+  for (int offset = 0; offset <= 24; offset++) begin
+    start_pair(first, second, urand(3000, 3600));
+    while (!(drv_active && dj.id == first.id && drv_beat >= 40))
+      @(negedge clk);
+    resets_before = reset_count;
+    fork
+      begin
+        @(posedge pclk);
+        #(0.75 * pclk_period + offset * clk_period + 0.1 * clk_period * (offset % 10) + 0.03 * clk_period);
+        pulse_reset(1'b0, 1'b1, 160.0);
+      end
+    join_none
+    launch(1, EXPECT_ANY, err);
+    if (!err && reset_count != resets_before) begin
+      model_forget(slot_desc[1]);
+      slot_state[1] = S_IDLE;
+    end
+    while (reset_count == resets_before)
+      @(negedge clk);
+    while (!presetn)
+      @(negedge clk);
+    after_presetn(first, second);
+    points++;
+  end
+
+  // the same against the end of the first packet, where the waiting launch is set up and taken
+  for (int offset = 0; offset <= 40; offset++) begin
+    start_pair(first, second, urand(800, 1200));
+    launch(1, EXPECT_OK, err);
+    while (!(drv_active && dj.id == first.id && drv_beat >= drv_beats - 8))
+      @(negedge clk);
+    #(offset * clk_period + 0.1 * clk_period * (offset % 10) + 0.03 * clk_period);
+    pulse_reset(1'b0, 1'b1, 160.0);
+    note($sformatf("presetn at offset %0d from beat -8: second packet %s", offset,
+                   job_first_cyc.exists(second.id) ? "started" : "not started"));
+    after_presetn(first, second);
+    points++;
+  end
+  note($sformatf("%0d presetn points around launch handshakes", points));
+
+  // rst_n from half a pclk before a transfer's setup phase to after its completion
+  d = make_desc(512, 0, 700, 1632, 0, 1'b1, 1'b1, 1, 2048 * 6);
+  write_desc(6, d);
+  points = 0;
+  for (int step = 0; step < 96; step++) begin
+    kind = step % 4;
+    phase = (0.51 + 0.125 * (step / 4)) * pclk_period;
+    if (kind == 3) begin
+      // a DONE flag to clear
+      send_packet(4, make_desc(40, 0, 50, 64, 0, 1'b1, 1'b1, 0, 2048 * 7), LLR_SMALL, 0);
+      wait_jobs_sent();
+      wait_slot_idle(4);
+    end
+    @(negedge pclk);
+    fork
+      begin
+        #(phase);
+        pulse_reset(1'b1, 1'b0, 160.0 + 5.0 * (step % 5));
+      end
+    join_none
+    resets_before = reset_count;
+    case (kind)
+      0: apb_transfer(1'b0, ADDR_STATUS, 32'd0, 4'h0, 1'b0, data, err, completed);
+      1: begin
+        data = 32'(urand(1, 100000));
+        apb_transfer(1'b1, slot_addr(6, REG_E), data, 4'hF, 1'b0, s, err, completed);
+        if (completed && !err)
+          mirror[6][REG_E] = data & field_mask[REG_E];
+      end
+      2: begin
+        apb_transfer(1'b1, ADDR_LAUNCH, 32'd6, 4'hF, 1'b0, s, err, completed);
+        if (completed && !err) begin
+          slot_desc[6] = mirror_desc(6);
+          slot_done[6] = 1'b0;
+          slot_error[6] = 1'b0;
+          slot_expect_error[6] = 1'b0;
+          // the core reset discards the launch, before or after the write
+          if (reset_count != resets_before) begin
+            slot_state[6] = S_IDLE;
+            slot_error[6] = 1'b1;
+          end else
+            slot_state[6] = S_QUEUED;
+        end
+      end
+      default: begin
+        apb_transfer(1'b1, ADDR_CLEAR, 32'h0000_1010, 4'hF, 1'b0, s, err, completed);
+        slot_done[4] = 1'b0;
+        slot_error[4] = 1'b0;
+      end
+    endcase
+    if (!completed)
+      fail($sformatf("APB transfer of kind %0d met by rst_n at %0.2f ns did not complete", kind, phase));
+    while (reset_count == resets_before)
+      @(negedge clk);
+    while (!rst_n)
+      @(negedge clk);
+    wait_core_ready();
+    read_status(1'b1, s);
+    if (kind == 1)
+      check_desc_regs(6);
+    if (kind == 2 && (s[6] || !s[22] && slot_error[6]))
+      fail($sformatf("LAUNCH met by rst_n: slot 6 BUSY %0d ERROR %0d", s[6], s[22]));
+    if (step % 12 == 11) begin
+      write_desc(6, d);
+      send_packet(6, d, LLR_RANDOM, 0);
+      wait_jobs_sent();
+      wait_slot_idle(6);
+      readout_now(6, 100);
+    end
+    points++;
+  end
+  note($sformatf("%0d rst_n points around APB transfers", points));
+endtask
+
+// 10. rst_n after beat 1,000 of a packet while the demapper carries on; packets 1 and 2 of the
+// same E follow under slots 1 and 2
+task automatic test_reset_stream();
+  /* verilator no_inline_task */
+  desc_t d [3];
+  job_t j [3];
+  int released_at;
+  for (int round = 0; round < 2; round++) begin
+    for (int i = 0; i < 3; i++)
+      d[i] = make_desc(5184, 0, 12000, 15648, urand(0, 3), 1'b1, 1'b1, urand(0, 3), 2048 * (2 * i) + urand(0, 50));
+    launch_checked(0, d[0]);
+    j[0] = make_job(0, slot_desc[0]);
+    j[0].gap = round == 0 ? 0 : 20;
+    send_job(j[0]);
+    while (!(drv_active && dj.id == j[0].id && drv_beat >= 1000))
+      @(negedge clk);
+    pulse_reset(1'b1, 1'b0, 160.0 + 100.0 * round);
+    released_at = cyc;
+    wait_core_ready();
+    if (!slot_error[0] || slot_done[0])
+      fail("slot 0 cut by rst_n not ended with ERROR alone");
+    if (!drv_active || dj.id != j[0].id)
+      fail("the demapper's cut packet is no longer on the port");
+    launch_checked(1, d[1]);
+    j[1] = make_job(1, slot_desc[1]);
+    j[1].gap = j[0].gap;
+    send_job(j[1]);
+    idle_cycles(urand(0, 40));
+    launch_checked(2, d[2]);
+    j[2] = make_job(2, slot_desc[2]);
+    j[2].gap = j[0].gap;
+    send_job(j[2]);
+    wait_jobs_sent();
+    wait_slot_idle(1);
+    wait_slot_idle(2);
+    if (!job_last_cyc.exists(j[0].id) || job_last_cyc[j[0].id] < released_at)
+      fail("the rest of the cut packet was not taken after the reset");
+    for (int i = 1; i < 3; i++)
+      if (!slot_done[i] || slot_error[i])
+        fail($sformatf("slot %0d after the cut packet: DONE %0d ERROR %0d, expected 1 0", i, slot_done[i], slot_error[i]));
+    note($sformatf("round %0d: rest of packet 0 taken up to cycle %0d, packet 1 from cycle %0d, packet 2 from cycle %0d",
+                   round, job_last_cyc[j[0].id], job_first_cyc[j[1].id], job_first_cyc[j[2].id]));
+    readout_now(1, 100);
+    readout_now(2, 100);
+  end
+endtask
+
+// 11. presetn alone while slot 0 combines, then slot 0 written and launched again at once; rst_n
+// alone with several slots busy, each of which must end with ERROR and launch again
+task automatic test_reset_slots();
+  /* verilator no_inline_task */
+  desc_t d;
+  desc_t old_desc;
+  desc_t fresh;
+  job_t j;
+  job_t jobs [$];
+  bit err;
+  bit [31:0] s;
+  int polls;
+  int refused;
+  int count;
+  int at_beat;
+  bit streaming;
+  bit relaunched;
+
+  for (int offset = -30; offset <= 36; offset += 2) begin
+    d = make_desc(1024, 0, 2000, 3168, urand(0, 3), 1'b1, 1'b1, urand(0, 3), 2048 * 2);
+    launch_checked(0, d);
+    old_desc = slot_desc[0];
+    j = make_job(0, old_desc);
+    send_job(j);
+    while (!(drv_active && dj.id == j.id && drv_beat >= drv_beats - 31))
+      @(negedge clk);
+    #((offset + 31) * clk_period + 0.1 * clk_period * ((offset + 30) % 10) + 0.03 * clk_period);
+    pulse_reset(1'b0, 1'b1, 160.0);
+    // writes and launches of slot 0 as soon as presetn is gone, refused while the old packet arrives
+    fresh = make_desc(1024, 0, urand(500, 1500), 3168, urand(0, 3), 1'b1, 1'b1, urand(0, 3),
+                      offset % 4 == 0 ? 2048 * 2 : 2048 * 3);
+    refused = 0;
+    polls = 0;
+    relaunched = 1'b0;
+    do begin
+      streaming = drv_active && dj.id == j.id;
+      read_status(1'b1, s);
+      if (s[24] && streaming)
+        fail("CORE_READY set while the packet that presetn met still arrives");
+      if (!s[24]) begin
+        // a transfer that starts while the old packet still arrives completes long before the
+        // core can report itself idle
+        for (int index = 0; index < 6; index++) begin
+          streaming = drv_active && dj.id == j.id;
+          desc_write(0, index, reg_image(fresh, index), 4'hF, streaming ? EXPECT_ERR : EXPECT_ANY);
+        end
+        streaming = drv_active && dj.id == j.id;
+        launch(0, streaming ? EXPECT_ERR : EXPECT_ANY, err);
+        relaunched = !err;
+        if (err)
+          refused++;
+      end
+      polls++;
+    end while (!s[24] && !relaunched && polls < 400);
+    if (!s[24] && !relaunched)
+      stall("CORE_READY never returns after presetn");
+    if (!relaunched) begin
+      write_desc(0, fresh);
+      launch(0, EXPECT_OK, err);
+    end
+    // no packet yet: the old packet's completion must not end the new launch
+    for (int i = 0; i < 12; i++)
+      read_status(1'b1, s);
+    if (slot_state[0] != S_QUEUED)
+      fail("relaunched slot 0 left its queued state with no packet sent");
+    j = make_job(0, slot_desc[0]);
+    send_job(j);
+    wait_jobs_sent();
+    wait_slot_idle(0);
+    if (!slot_done[0] || slot_error[0])
+      fail($sformatf("relaunched slot 0 ended with DONE %0d ERROR %0d", slot_done[0], slot_error[0]));
+    note($sformatf("presetn at offset %0d from the last beat: %0d refused polls before CORE_READY", offset, refused));
+    readout_now(0, 100);
+    if (fresh.base != old_desc.base) begin
+      write_desc(7, old_desc);
+      readout_now(7, 100);
+    end
+  end
+
+  // rst_n with one packet streaming and more queued, or with the first packet just sent
+  for (int round = 0; round < 8; round++) begin
+    count = urand(3, 6);
+    jobs.delete();
+    for (int slot = 0; slot < count; slot++) begin
+      d = make_desc(block_size(urand(10, 50)), 0, urand(300, 1200), 0, urand(0, 3), 1'b1, 1'b1, urand(0, 3),
+                    2048 * slot + urand(0, 200));
+      d.ncb = 15'(2 * kpi_of(int'(d.k)));
+      launch_checked(slot, d);
+      j = make_job(slot, slot_desc[slot]);
+      jobs.push_back(j);
+    end
+    foreach (jobs[i])
+      send_job(jobs[i]);
+    if (round % 2 == 0) begin
+      at_beat = urand(1, (int'(jobs[0].d.e) + 7) / 8 - 1);
+      while (!(drv_active && dj.id == jobs[0].id && drv_beat >= at_beat))
+        @(negedge clk);
+    end else begin
+      while (!job_last_cyc.exists(jobs[0].id))
+        @(negedge clk);
+      idle_cycles(urand(0, 6));
+    end
+    note($sformatf("round %0d: rst_n with slot states %0d %0d %0d %0d %0d %0d", round, slot_state[0], slot_state[1],
+                   slot_state[2], slot_state[3], slot_state[4], slot_state[5]));
+    pulse_reset(1'b1, 1'b0, 160.0 + 20.0 * urand(0, 10));
+    wait_core_ready();
+    read_status(1'b1, s);
+    for (int slot = 0; slot < count; slot++)
+      if (s[slot] || !(s[16 + slot] || s[8 + slot]))
+        fail($sformatf("round %0d: slot %0d after rst_n: BUSY %0d DONE %0d ERROR %0d", round, slot, s[slot],
+                       s[8 + slot], s[16 + slot]));
+    // every slot launches again and completes
+    for (int slot = 0; slot < count; slot++) begin
+      d = make_desc(block_size(urand(0, 30)), 0, urand(100, 400), 0, urand(0, 3), 1'b1, 1'b1, urand(0, 3),
+                    2048 * slot + 1024);
+      d.ncb = 15'(kpi_of(int'(d.k)) + urand(0, 30));
+      send_packet(slot, d, LLR_RANDOM, 0);
+    end
+    wait_jobs_sent();
+    wait_all_idle();
+    for (int slot = 0; slot < count; slot++)
+      if (!slot_done[slot] || slot_error[slot])
+        fail($sformatf("round %0d: slot %0d launched again ended with DONE %0d ERROR %0d", round, slot,
+                       slot_done[slot], slot_error[slot]));
+    readout_now(urand(0, count - 1), 100);
   end
 endtask

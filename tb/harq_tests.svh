@@ -813,6 +813,7 @@ task automatic test_inflight();
   desc_t dq;
   job_t j;
   bit err;
+  int shifts [4][2];
 
   // eight packets back to back with every shift, two buffers
   dx = make_desc(40, 0, 150, 132, 0, 1'b1, 1'b1, 0, 2048 * 0 + 17);
@@ -886,6 +887,28 @@ task automatic test_inflight();
   hist_epoch++;
   readout_now(6, 100);
   readout_now(5, 100);
+
+  // A short new transmission behind the clear of a large buffer, then a packet with another
+  // shift. The lanes hold the first packet's updates during the clear, and the last of them are
+  // still in the strip queues when the second packet binds and the router takes its shift.
+  shifts = '{'{0, 2}, '{2, 0}, '{1, 3}, '{3, 1}};
+  for (int pair = 0; pair < 4; pair++) begin
+    d = make_desc(5184, 0, 0, 15648, urand(0, 3), 1'b1, 1'b1, shifts[pair][0], 2048 * 4 + pair);
+    d.e = 17'(d.rv < 2 ? urand(80, 128) : urand(144, 192));
+    dq = make_desc(40, 34, urand(20, 60), 100, urand(0, 3), 1'b1, 1'b1, shifts[pair][1], 2048 * 5 + 16 * pair);
+    launch_desc(0, d, err);
+    launch_desc(1, dq, err);
+    j = make_job(0, slot_desc[0]);
+    j.mode = 3'(LLR_SMALL);
+    send_job(j);
+    j = make_job(1, slot_desc[1]);
+    j.mode = 3'(LLR_SMALL);
+    send_job(j);
+    wait_jobs_sent();
+    wait_all_idle();
+    readout_now(0, 100);
+    readout_now(1, 100);
+  end
 endtask
 
 // 11. register rules
