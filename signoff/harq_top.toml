@@ -3,10 +3,15 @@ include = "signoff/harq_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# The routed top is the ECO's variant; "-D variant=base" judges the database before the
+# ECO, whose extracted parasitics the ECO repairs against.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/harq_top/results/ihp-sg13g2/harq_top/base/1_2_yosys.v"
-odb = "build/harq_top/results/ihp-sg13g2/harq_top/base/6_final.odb"
-gds = "build/harq_top/results/ihp-sg13g2/harq_top/base/6_final.gds"
+odb = "build/harq_top/results/ihp-sg13g2/harq_top/$variant/6_final.odb"
+gds = "build/harq_top/results/ihp-sg13g2/harq_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -98,6 +103,11 @@ what = "unread_input"
 names = ["paddr[0]", "paddr[1]", "pprot"]
 reason = "registers are word aligned and pprot is ignored, as the interface specification states"
 
+[[allow]]
+what = "unread_input"
+names = ["pwdata[31]"]
+reason = "no register has a bit 31, as the register map in the interface specification shows"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -111,4 +121,47 @@ files = ["rtl/sram_1024x64.v", "rtl/clock_gate.v", "rtl/cdc_sync.v", "rtl/lane_i
          "rtl/cb_addr_gen_runs.v", "rtl/cb_addr_gen.v", "rtl/router.v", "rtl/readout_fetch.v", "rtl/readout_cache.v",
          "rtl/readout.v", "rtl/harq_top.v", "tb/harq_extra_tb.sv"]
 plusargs = ["+test=clear_range", "+test=readout_pressure", "+test=readout_sizes", "+test=readout_reset",
-            "+test=readout_rows"]
+            "+test=readout_rows", "+test=shift_inflight", "+test=reset_sram",
+            "+test=reset_cross", "+test=reset_stream", "+test=reset_slots"]
+
+# Crossings between pclk and clk (cdc)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.launch_req", "u_cdc.launch_ack", "u_cdc.done_req", "u_cdc.done_ack",
+        "u_cdc.fetch_req", "u_cdc.fetch_ack", "u_cdc.idle_clk"]
+reason = "four-phase request and acknowledge levels of launch, completion and descriptor fetch, and the core's idle level, each into a two-flop cdc_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_cdc.u_core_rst_clk.stage1", "u_cdc.u_core_rst_pclk.stage1"]
+reason = "the core reset is sampled by a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_cdc.u_apb_rst_clk.stage1", "u_cdc.u_apb_rst_pclk.stage1"]
+reason = "the APB reset is sampled by a synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.launch_slot", "u_cdc.launch_k", "u_cdc.launch_f", "u_cdc.launch_e", "u_cdc.launch_ncb",
+        "u_cdc.launch_rv", "u_cdc.launch_newtx", "u_cdc.launch_first", "u_cdc.launch_shift",
+        "u_cdc.launch_cinit", "u_cdc.launch_base"]
+reason = "launch descriptor held on pclk while the launch request is raised; clk takes it only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.rdesc_rsp_busy", "u_cdc.rdesc_rsp_ok", "u_cdc.rdesc_k", "u_cdc.rdesc_f", "u_cdc.rdesc_ncb",
+        "u_cdc.rdesc_base"]
+reason = "read-out descriptor and its answer held on pclk while the fetch acknowledge is raised; the read-out takes them only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.fetch_slot_hold", "u_cdc.fetch_end_hold"]
+reason = "fetch slot and end held on clk while the fetch request is raised; pclk takes them only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.done_slot_hold", "u_cdc.done_error_hold"]
+reason = "completed slot and its error flag held on clk while the completion request is raised; pclk takes them only once the synchronized request is seen"
