@@ -311,9 +311,26 @@ Flow settings
    * - clock tree
      - ``CTS_CLUSTER_SIZE = 8``, ``CTS_BUF_DISTANCE = 100``
      - the kit's fanout limit of 8 binds the tree as well
+   * - clock tree
+     - ``cts.tcl`` (``POST_CTS_TCL``)
+     - the first level's rule; a leaf net whose sinks span over 250 um gets a buffer for its
+       far half, and a buffer with more than 8 loads is split into groups of 8 (one gated
+       entry's leaf net spanned 340 um round a bank, and its far flops saw 0.73 ns edges
+       once routed)
    * - repair
-     - ``HOLD_SLACK_MARGIN = 0.05``
-     - the SRAM inputs need about 1.1 ns of hold at the slow corner
+     - ``flow/common/rc_signoff.tcl`` in the tree and global-route hooks
+     - sign-off scales the kit's extracted capacitance by 1.12 at the slow corner and 0.88
+       at the fast one and gives each via cut the tech LEF's 20 ohm; the platform's estimate
+       has neither, so the repairs now see each corner as sign-off will time it
+   * - repair
+     - ``SETUP_SLACK_MARGIN = 0.3``, ``HOLD_SLACK_MARGIN = 0.1``
+     - the routed lane read 0.6 to 1.0 ns worse at sign-off than at global route; the SRAM
+       inputs need about 1.1 ns of hold at the slow corner
+   * - ECO
+     - ``eco.tcl`` (``make lane-eco``, the ``eco`` variant)
+     - setup, hold, slew and capacitance repaired against sign-off's own SPEF of the routed
+       lane; only new and resized cells move, and only their nets are routed again, so the
+       tree and the first level's rule stay as built
 
 Builds go to ``build/harq_lane`` (``WORK_HOME``), with 8 threads. ``make lane-synth``,
 ``make lane-floorplan`` and ``make lane-place`` run the flow to synthesis, to the power grid

@@ -267,6 +267,29 @@ from the project root, where the SDC finds the files that it sources.
      - global placement, stitching, shared ties, repair, detailed placement
    * - ``make top-check``
      - the placed top against the floorplan, scan and constraint targets, in each mode
+   * - ``make top-final``
+     - trunk and trees, routing, fill and GDS (the ``base`` variant)
+   * - ``make top-eco``
+     - timing and antenna ECO on the routed top (the ``eco`` variant), from sign-off's
+       extraction of the ``base`` variant
+
+The flow reads ``constraints/harq_top_flow.sdc``: the functional SDC with ``scan_en`` and
+``test_mode`` free again, an input delay on each against both clocks, and their setup
+paths held to the four ``clk`` periods of shift. With ``scan_en`` held by case analysis,
+as in the first routed top, repair never buffered it (14,233 pins over the slew limit,
+1,009 ns at the scan-enable pins) and the shift paths had no hold repair. Sign-off times
+each mode with its own SDC.
+
+The route stage skips the stock repair after global routing and both antenna repairs
+(``flow/harq_top.mk`` gives the reasons), and its own antenna check after detailed
+routing takes about 35 minutes. ``flow/harq_top/eco.tcl`` does that work on the routed
+database: it reads sign-off's SPEF of each corner, repairs slew, capacitance, setup and
+hold with the trunk and trees left as built, puts an ``sg13g2_antennanp`` beside every
+gate that the route stage's antenna check reported (the kit's rule allows a cumulative
+ratio of 3,200 and more once 0.16 um2 of diffusion is on the net, against 200 without),
+moves any new cell that repair left over a lane into the strip below it, legalizes the new
+and resized cells with the others locked, and routes again only the nets of new, resized
+and moved cells.
 
 Each stage writes its database, and a stage runs again when one of its hook scripts
 changes. The flow stops on any of these:
@@ -318,9 +341,17 @@ column, the other beside ``u_lane3``'s and runs east to the read-out, so the rou
 flops for ``u_lane0`` and the read-out's for ``u_lane3`` share a branch with their lane.
 The number of buffers in each chain (``TOP_TAP_WEST_STAGES``, ``TOP_TAP_EAST_STAGES``)
 sets the delay that balances the top's registers against the lanes' own trees, which add
-``TOP_LANE_LATENCY`` behind the lane pin. The trunk and tap nets take the ``clock_trunk``
-rule, twice the minimum width and spacing on Metal4 and Metal5, and the tree builder is
-given only the nets below the taps, on ``pclk`` and under the clock gates.
+``TOP_LANE_LATENCY`` behind the lane pin. The clock gates get tap chains of their own
+beside the others, with fewer buffers (``TOP_TAP_GATE_STAGES``), because the registers
+behind a gate sit below the gate and the tree that the builder makes under it. In the
+first routed top, with the gates on the register taps, they came 0.5 to 1.0 ns after
+the ungated registers (5.07 to 5.25 ns against 5.66 to 6.20 ns, top-level timing of the
+routed top with sign-off's SPEF). The register taps were then cut from 8 buffers to 5 and
+the gate taps given 1. The trunk and tap nets take the ``clock_trunk`` rule, twice the
+minimum width and spacing on Metal4 and Metal5, and the tree builder is given only the
+nets below the taps, on ``pclk`` and under the clock gates. After the tree, a clock net
+with more than 8 loads (the builder gives the first buffer below a gate up to 16) is
+split into groups of 8 behind buffers of their own, for the kit's fanout limit.
 
 Results
 -------

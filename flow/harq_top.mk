@@ -49,7 +49,7 @@ $(TOP_LANE_VIEWS_DIR)/harq_lane_%.lib: $(TOP_LANE_STAGE) $(TOP_LANE_VIEW_SDC) $(
 # top level through global placement
 # ORFS does not see the hook scripts, so a stage is run again here when one of them changes.
 TOP_FLOW_DIR = $(HARQ_ROOT)/flow/harq_top
-TOP_SDC_FILE = $(or $(SDC_FILE),$(HARQ_ROOT)/constraints/harq_top_func.sdc)
+TOP_SDC_FILE = $(or $(SDC_FILE),$(HARQ_ROOT)/constraints/harq_top_flow.sdc)
 TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_FLOW_DIR)/,config.mk outline.tcl tracks.tcl scan.tcl scan_replace.tcl pins.tcl \
 	macro_place.tcl regions.tcl rows.tcl pdn.tcl floorplan_checks.tcl checks.tcl strip.tcl)
 TOP_PLACE_HOOKS = $(addprefix $(TOP_FLOW_DIR)/,scan.tcl ties.tcl after_global_place.tcl regroup.tcl place_checks.tcl \
@@ -110,3 +110,37 @@ top-check: top-place
 		status=$$?; grep -E '^(FAIL|check|floorplan|scan|timing):' $(TOP_WORK)/check_top_$$mode.log; \
 		test $$status -eq 0 || { echo "top-check: $$mode check failed, see $(TOP_WORK)/check_top_$$mode.log"; exit 1; }; \
 	done
+
+# Timing and antenna ECO on the routed top (eco.tcl) as the eco variant, then the stock
+# final report, netlist, SPEF and GDS of that variant. It repairs against sign-off's own
+# extraction of the routed top and puts diodes at the gates that the route stage's
+# antenna check reported.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/harq_top/eco
+TOP_BASE_RC = $(HARQ_ROOT)/build/signoff/top_base_rc
+TOP_ECO = $(TOP_ORFS) FLOW_VARIANT=eco
+
+.PHONY: top-eco top-scan
+
+# scan shift through every chain of the routed top and its lanes
+top-scan:
+	scripts/scan_top.sh --out build/scan_top
+
+top-eco: top-final
+	$(TOP_SUBMAKE) $(TOP_ECO_RESULTS)/6_final.gds
+
+$(TOP_BASE_RC)/parasitics/slow_1p08V_125C.spef: $(TOP_RESULTS)/6_final.odb
+	signoff run signoff/harq_top.toml -D variant=base --only parasitics --out $(TOP_BASE_RC) -j 2
+	test -s $@ && test -s $(TOP_BASE_RC)/parasitics/fast_1p32V_m40C.spef
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_BASE_RC)/parasitics/slow_1p08V_125C.spef \
+		$(TOP_FLOW_DIR)/eco.tcl $(HARQ_ROOT)/flow/common/rc_signoff.tcl
+	test -s $(TOP_REPORTS)/drt_antennas.log
+	mkdir -p $(TOP_ECO_RESULTS)
+	$(TOP_ECO) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl ECO_SOURCE=$(TOP_RESULTS) ECO_SPEF_DIR=$(TOP_BASE_RC)/parasitics \
+	  ECO_ANTENNA_REPORT=$(TOP_REPORTS)/drt_antennas.log RUN_LOG_NAME_STEM=6_0_eco > $(TOP_WORK)/eco.log 2>&1 \
+	  || { tail -30 $(TOP_WORK)/eco.log; exit 1; }
+	grep '^eco:' $(TOP_WORK)/eco.log
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ECO) do-6_report do-gds

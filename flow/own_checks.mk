@@ -28,7 +28,7 @@ expect_failure = output=$$(OWN_CHECKS_DIR=$(SELFTEST_DIR)/$(1) $(2) 2>&1); statu
 	echo "own-checks-selftest: $(1) failed as expected"
 
 SELFTEST_CASES = reset-lane reset-top reset-no-tool latency-late latency-no-write latency-no-tool \
-	sdc-derate sdc-clock sdc-missing sdc-no-tool
+	sdc-derate sdc-clock sdc-missing sdc-no-tool scan-top
 
 own-checks-selftest: $(addprefix own-checks-selftest-,$(SELFTEST_CASES))
 	@echo "own-checks-selftest: $(words $(SELFTEST_CASES)) passed, 0 failed"
@@ -64,3 +64,6 @@ own-checks-selftest-sdc-missing:
 
 own-checks-selftest-sdc-no-tool:
 	@$(call expect_failure,sdc-no-tool,env PATH=/nonexistent /usr/bin/tclsh scripts/check_sdc.tcl,FAIL. no sta)
+
+own-checks-selftest-scan-top:
+	@scripts/scan_top.sh --selftest --out $(SELFTEST_DIR)/scan_top

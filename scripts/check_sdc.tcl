@@ -43,7 +43,7 @@ if {[info commands read_liberty] eq ""} {
     set checks $argv
   } else {
     set checks {}
-    foreach mode {harq_lane_func harq_lane_shift harq_lane_flow harq_top_func harq_top_shift} {
+    foreach mode {harq_lane_func harq_lane_shift harq_lane_flow harq_top_func harq_top_shift harq_top_flow} {
       lappend checks [string range $mode 0 [expr {[string last _ $mode] - 1}]]:constraints/$mode.sdc
     }
   }

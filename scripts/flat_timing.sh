@@ -24,7 +24,7 @@ A {corner} in a SPEF path is replaced by the corner's name.
 EOF
 }
 
-top_results=build/harq_top/results/ihp-sg13g2/harq_top/base
+top_results=build/harq_top/results/ihp-sg13g2/harq_top/eco
 lane_results=build/harq_lane/results/ihp-sg13g2/harq_lane/eco
 top_odb=""
 lane_odb=""
@@ -98,7 +98,7 @@ estimate=""
 top_placement_spef=""
 lane_placement_spef=""
 if [ $top_estimate = 1 ]; then
-  top_odb=${top_odb:-$top_results/3_place.odb}
+  top_odb=${top_odb:-build/harq_top/results/ihp-sg13g2/harq_top/base/3_place.odb}
   if [ -z "$top_spef" ]; then
     top_placement_spef=$out/top.spef
     top_spef=$top_placement_spef

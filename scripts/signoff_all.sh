@@ -23,9 +23,10 @@ step() {
 
 step lane-flow make lane-final lane-eco lane-views
 step lane-signoff signoff run signoff/harq_lane.toml --out build/signoff/harq_lane -j 4
-step top-flow make top-final
+step top-flow make top-final top-eco
 step top-signoff signoff run signoff/harq_top.toml --out build/signoff/harq_top -j 4
 step lane-scan make lane-scan
+step top-scan make top-scan
 step own-checks make own-checks own-checks-selftest
 step flat-checks make flat-checks flat-checks-selftest
 

@@ -8,7 +8,7 @@
 set levels [expr {[info exists ::env(TRUNK_LEVELS)] ? $::env(TRUNK_LEVELS) : "lane top"}]
 set files [dict create \
   lane [expr {[info exists ::env(TRUNK_LANE_ODB)] ? $::env(TRUNK_LANE_ODB) : "build/harq_lane/results/ihp-sg13g2/harq_lane/eco/6_final.odb"}] \
-  top [expr {[info exists ::env(TRUNK_TOP_ODB)] ? $::env(TRUNK_TOP_ODB) : "build/harq_top/results/ihp-sg13g2/harq_top/base/6_final.odb"}]]
+  top [expr {[info exists ::env(TRUNK_TOP_ODB)] ? $::env(TRUNK_TOP_ODB) : "build/harq_top/results/ihp-sg13g2/harq_top/eco/6_final.odb"}]]
 set csv [expr {[info exists ::env(TRUNK_CSV)] ? $::env(TRUNK_CSV) : "build/flat_checks/trunk/trunk.csv"}]
 if {![llength $levels]} {
   puts "FAIL: no level to judge"

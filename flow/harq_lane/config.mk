@@ -73,7 +73,10 @@ export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_FLOW)/cts.tcl
 export LANE_SDC := $(SDC_FILE)
-export SETUP_SLACK_MARGIN = 0.1
+export HARQ_RC_TCL = $(HARQ_ROOT)/flow/common/rc_signoff.tcl
+# Setup is repaired with 0.3 ns in hand: the routed lane read 0.6 to 1.0 ns worse at
+# sign-off than at global route, mostly on nets that detailed routing lengthened.
+export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
@@ -96,5 +99,5 @@ $(LANE_STAGES)/1_synth.odb: $(HARQ_ROOT)/constraints/harq_lane_func.sdc $(HARQ_R
 $(LANE_STAGES)/2_1_floorplan.odb: $(LANE_FLOW)/config.mk $(POST_FLOORPLAN_TCL) $(MAKE_TRACKS) $(FASTROUTE_TCL) \
     $(IO_CONSTRAINTS) $(MACRO_PLACEMENT_TCL) $(TAPCELL_TCL) $(PDN_TCL)
 $(LANE_STAGES)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(LANE_FLOW)/scan_stitch.tcl $(LANE_FLOW)/ties.tcl
-$(LANE_STAGES)/4_1_cts.odb: $(POST_CTS_TCL) $(LANE_SDC)
+$(LANE_STAGES)/4_1_cts.odb: $(POST_CTS_TCL) $(LANE_SDC) $(HARQ_RC_TCL)
 $(LANE_STAGES)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)

@@ -36,6 +36,68 @@ foreach net $first_level {
 # read again with the tree marked as built. ORFS has unset SDC_FILE by now.
 set ::clock_tree_built 1
 source $::env(LANE_SDC)
+source $::env(HARQ_RC_TCL)
+
+# Clock nets that the kit's limits would break
+# The builder can leave a leaf net with its sinks on both sides of a bank (one gated
+# entry's net spanned 340 um, and its far flops saw 0.7 ns edges once routed), and a
+# buffer with more than 8 loads. The far sinks of a leaf net that spans over 250 um get a
+# buffer of their own at their centre, and a net with more than 8 loads is split into
+# groups of at most 8 behind buffers of their own.
+set block [ord::get_db_block]
+set span_fixes 0
+set fanout_fixes 0
+foreach net [get_nets *] {
+    if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} { continue }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $drivers] != 1} { continue }
+    lassign [[sta::sta_to_db_pin [lindex $drivers 0]] getAvgXY] found driver_x driver_y
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend loads [list $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $pin]
+    }
+    if {[llength $loads] > 8} {
+        set loads [lsort -integer -index 1 $loads]
+        set groups [expr {([llength $loads] + 7) / 8}]
+        for {set group 0} {$group < $groups} {incr group} {
+            set members [lrange $loads [expr {$group * [llength $loads] / $groups}] [expr {($group + 1) * [llength $loads] / $groups - 1}]]
+            set name clock_fanout_[incr fanout_fixes]
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap member $members {lindex $member 3}] \
+                -buffer_name $name -net_name ${name}_net
+        }
+        continue
+    }
+    if {[llength $loads] < 2} { continue }
+    set leaf 1
+    foreach load $loads {
+        set cell [[[sta::sta_to_db_pin [lindex $load 3]] getInst] getMaster]
+        if {[string match sg13g2_*buf* [$cell getName]]} { set leaf 0 }
+    }
+    if {!$leaf} { continue }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {$span <= [ord::microns_to_dbu 250.0]} { continue }
+    set far [lrange [lsort -integer -index 2 $loads] [expr {[llength $loads] / 2}] end]
+    set sum_x [::tcl::mathop::+ {*}[lmap load $far {lindex $load 0}]]
+    set sum_y [::tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]]
+    set x [ord::dbu_to_microns [expr {round($sum_x / double([llength $far]))}]]
+    set y [ord::dbu_to_microns [expr {round($sum_y / double([llength $far]))}]]
+    set name clock_span_[incr span_fixes]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $far {lindex $load 3}] -location [list $x $y] \
+        -buffer_name $name -net_name ${name}_net
+}
+# insert_buffer may add a suffix to the names, so the new buffers are found by pattern.
+foreach inst [$block getInsts] {
+    foreach pattern {clock_span_* clock_fanout_*} {
+        if {[string match $pattern [$inst getName]]} {
+            [[$inst findITerm X] getNet] setSigType CLOCK
+        }
+    }
+}
+puts "cts: $span_fixes clock nets split for span, $fanout_fixes buffers for fanout"
+detailed_placement
 estimate_parasitics -placement
 
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100

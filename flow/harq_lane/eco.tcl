@@ -11,6 +11,7 @@ read_db $::env(ECO_SOURCE)/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(HARQ_RC_TCL)
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
@@ -42,64 +43,21 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Clock nets
-# A tree buffer may drive more than the kit's fanout of 8, and a few leaf nets run round
-# a macro, which leaves their far sinks with slow edges. The first get a second buffer
-# for half their loads, the second (sinks over 0.5 ns at the slow corner, about three
-# times the typical-corner limit) a buffer at the centre of the sinks that are over 50 um
-# from the driver. Slews read in ns.
-set clock_fixes 0
-set fanout_fixes 0
-set clock_nets {}
+# The clock nets and the cells that drive them are left as built, so that no clock net
+# with a non-default rule is routed again. A resized root buffer had its nets routed
+# again, and the detailed router left the first level in two pieces.
+set clock_nets 0
 foreach net [get_nets *] {
-    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} { lappend clock_nets $net }
+    if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} { continue }
+    set_dont_touch $net
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        set_dont_touch [get_cells -of_objects $driver]
+    }
+    incr clock_nets
 }
-foreach net $clock_nets {
-    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
-    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
-    if {[llength $drivers] != 1 || [llength $loads] == 0} { continue }
-    set driver_box [[[sta::sta_to_db_pin [lindex $drivers 0]] getInst] getBBox]
-    set all {}
-    set far {}
-    set worst 0.0
-    foreach pin $loads {
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-        set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-        set load [list [$box xMin] [$box yMin] $pin]
-        lappend all $load
-        set distance [expr {abs([$box xMin] - [$driver_box xMin]) + abs([$box yMin] - [$driver_box yMin])}]
-        if {$distance > [ord::microns_to_dbu 50.0]} {
-            lappend far $load
-        }
-    }
-    set moved {}
-    if {[llength $loads] > 8} {
-        set sorted [lsort -integer -index 0 $all]
-        set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
-        incr fanout_fixes
-    } elseif {$worst > 0.5 && [llength $far] > 0} {
-        set moved $far
-    }
-    if {[llength $moved] == 0} { continue }
-    set sum_x 0
-    set sum_y 0
-    foreach load $moved {
-        incr sum_x [lindex $load 0]
-        incr sum_y [lindex $load 1]
-    }
-    set x [ord::dbu_to_microns [expr {$sum_x / [llength $moved]}]]
-    set y [ord::dbu_to_microns [expr {$sum_y / [llength $moved]}]]
-    incr clock_fixes
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $moved {lindex $load 2}] -location [list $x $y] \
-        -buffer_name eco_clock_buffer_$clock_fixes -net_name eco_clock_net_$clock_fixes
-}
-foreach inst [$block getInsts] {
-    if {[string match eco_clock_buffer_* [$inst getName]]} {
-        [[$inst findITerm X] getNet] setSigType CLOCK
-    }
-}
-puts "eco: $clock_fixes clock nets split, $fanout_fixes of them for fanout"
+puts "eco: $clock_nets clock nets and their drivers kept as built"
 
+global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.2 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
@@ -126,19 +84,29 @@ if {$status} {
 }
 check_placement -verbose
 
-# Everything is routed again from a new global route. An incremental route of the
-# changed nets left the first clock level open in two places (LVS), because the detailed
-# router reroutes non-default-rule nets that cross the changed ones.
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} { continue }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
+# Only the nets of new, resized and moved cells are routed again. Their old wires go,
+# and the incremental global route gives them new guides.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+        dict set touched [$net getName] $net
     }
 }
+set rerouted 0
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+}
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells more, $rerouted nets to route again"
-global_route -congestion_iterations 100
+global_route -end_incremental -congestion_iterations 100
 global_connect
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 if {[repair_antennas]} {

@@ -1,3 +1,6 @@
+# Repair after global routing sees sign-off's corners
+source $::env(HARQ_RC_TCL)
+
 # Global-route capacity by layer. Metal2 is kept lightest because crowding
 # it slows detailed routing most. Metal3 and Metal5 are the only horizontal
 # layers, and over the banks only Metal5 is left, so Metal3 keeps 70%: at
@@ -12,14 +15,17 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # Antenna diodes at the inputs
 # The lane's abstract carries no antenna figures, so the top level cannot see
 # the gates behind a lane pin when it checks its own wires. A diode beside
-# every gate that an input drives protects them whatever the top routes.
+# every gate that an input drives protects them whatever the top routes. The clock
+# input gets none: its net is on the first level's rule, and a diode there pulls
+# it down to Metal3, off the trunk's layers. The root buffer's gate stays with the
+# Metal4 and Metal5 trunk wires, which are short beside its area.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} { continue }
   set net [$bterm getNet]
-  if {$net eq "NULL"} { continue }
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$bterm getSigType] eq "CLOCK"} { continue }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} { continue }
     set gate [$iterm getInst]

@@ -14,7 +14,7 @@ export TOP_LANE_LEF = $(TOP_LANE_VIEWS)/harq_lane.lef
 # sources and constraints
 export TOP_VERILOG_FILES ?= $(sort $(wildcard $(HARQ_ROOT)/rtl/*.v))
 export VERILOG_FILES = $(TOP_VERILOG_FILES)
-export SDC_FILE ?= $(HARQ_ROOT)/constraints/harq_top_func.sdc
+export SDC_FILE ?= $(HARQ_ROOT)/constraints/harq_top_flow.sdc
 
 # The lane is a hard macro here. Its Liberty view turns it into a black box in synthesis, so
 # its RTL is never elaborated at this level.
@@ -72,8 +72,10 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC := $(SDC_FILE)
-export TOP_TAP_WEST_STAGES = 8
-export TOP_TAP_EAST_STAGES = 8
+export HARQ_RC_TCL = $(HARQ_ROOT)/flow/common/rc_signoff.tcl
+export TOP_TAP_WEST_STAGES = 5
+export TOP_TAP_EAST_STAGES = 5
+export TOP_TAP_GATE_STAGES = 1
 export TOP_LANE_LATENCY = 2.1
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.1

@@ -16,9 +16,35 @@ set suffixes {
     typ  {typ_1p20V_25C typ_1p20V_25C}
 }
 
+# The obstructions are widened to the whole die on every layer that the lane uses, so
+# that the abstract depends only on the outline and the pins. A lane routed again then
+# gives the same LEF, and the top need not be placed again for it.
 if {$corner eq "lef"} {
     read_db $lane_odb
-    write_abstract_lef -bloat_occupied_layers $view_dir/harq_lane.lef
+    write_abstract_lef -bloat_occupied_layers $view_dir/harq_lane.lef.raw
+    set die [[ord::get_db_block] getDieArea]
+    set die_rect [format "RECT %.3f %.3f %.3f %.3f ;" [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+        [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+    set source [open $view_dir/harq_lane.lef.raw]
+    set lef [open $view_dir/harq_lane.lef w]
+    set in_obs 0
+    set widened 0
+    while {[gets $source line] >= 0} {
+        if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
+        if {$in_obs && [regexp {^\s*END\s*$} $line]} { set in_obs 0 }
+        if {$in_obs && [regexp {^(\s*)RECT\M} $line -> indent]} {
+            set line "$indent$die_rect"
+            incr widened
+        }
+        puts $lef $line
+    }
+    close $source
+    close $lef
+    file delete $view_dir/harq_lane.lef.raw
+    if {$widened == 0} {
+        error "lane_views.tcl: the abstract has no obstruction to widen"
+    }
+    puts "lane_views: $widened obstructions widened to the die, $die_rect"
     exit
 }
 

@@ -57,8 +57,9 @@ proc join_regions {} {
 
 # Setup repair before the repair cells are placed again, so that placement is judged
 # with the sizing and buffering that the long wires across the strip need.
+# ORFS does not pass SETUP_SLACK_MARGIN to this step, so the flow's 0.1 ns stands here.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 
 set joined [join_regions]
 set added 0

@@ -72,19 +72,24 @@ for {set lane 0} {$lane < $::outline(lanes)} {incr lane} {
 
 # top sinks, split at the strip's centre between the two taps
 set centre_x [expr {($::pin_x(1) + $::pin_x(2)) / 2.0}]
-set west_sinks {}
-set east_sinks {}
+# Clock gates go on taps of their own with fewer stages, because the registers behind a
+# gate get a tree of their own below it and come 0.5 to 1.0 ns after the ungated ones.
+foreach side {west east} {
+    set sinks($side) {}
+    set gates($side) {}
+}
 foreach iterm [$clk_net getITerms] {
     set inst [$iterm getInst]
     if {[string match u_lane* [$inst getName]]} { continue }
     lassign [$inst getLocation] x y
-    if {[ord::dbu_to_microns $x] < $centre_x} {
-        lappend west_sinks $iterm
+    set side [expr {[ord::dbu_to_microns $x] < $centre_x ? "west" : "east"}]
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend gates($side) $iterm
     } else {
-        lappend east_sinks $iterm
+        lappend sinks($side) $iterm
     }
 }
-foreach iterm [concat $west_sinks $east_sinks] { $iterm disconnect }
+foreach iterm [concat $sinks(west) $sinks(east) $gates(west) $gates(east)] { $iterm disconnect }
 for {set lane 0} {$lane < $::outline(lanes)} {incr lane} { $lane_pin($lane) disconnect }
 
 # entry and the run to the centre
@@ -107,26 +112,35 @@ foreach lane {0 1 2 3} side {west west east east} {
 # Taps for the top's own registers
 # Each tap buffer is a twin of its lane's last trunk buffer, fed by the same net. The chain
 # behind it has TAP_STAGES buffers (flow config) spread out to the column it serves.
-proc tap_chain {name lane target_x stages} {
+proc tap_chain {name lane target_x stages row} {
     set last_count [expr {max(1, int(ceil(abs($::pin_x($lane) - $::pair_x([expr {$lane < 2 ? "west" : "east"}])) / $::segment_max - 1e-9)))}]
     set feed [[[[ord::get_db_block] findInst clk_trunk_lane${lane}_$last_count] findITerm A] getNet]
-    set net [trunk_buffer clk_tap_${name}_0 $feed $::pin_x($lane) [expr {$::trunk_y - 3.78}]]
+    set y [expr {$::trunk_y - 3.78 * $row}]
+    set net [trunk_buffer clk_tap_${name}_0 $feed $::pin_x($lane) $y]
     for {set index 1} {$index <= $stages} {incr index} {
         set x [expr {$::pin_x($lane) + ($target_x - $::pin_x($lane)) * $index / double($stages)}]
-        set net [trunk_buffer clk_tap_${name}_$index $net $x [expr {$::trunk_y - 3.78}]]
+        set net [trunk_buffer clk_tap_${name}_$index $net $x $y]
     }
     return $net
 }
 
 set west_edge [lindex $::outline(west_box) 2]
 set east_edge [lindex $::outline(east_box) 0]
-set tap_net(west) [tap_chain west 0 $west_edge $::env(TOP_TAP_WEST_STAGES)]
-set tap_net(east) [tap_chain east 3 $east_edge $::env(TOP_TAP_EAST_STAGES)]
-foreach iterm $west_sinks { $iterm connect $tap_net(west) }
-foreach iterm $east_sinks { $iterm connect $tap_net(east) }
+set tap_net(west) [tap_chain west 0 $west_edge $::env(TOP_TAP_WEST_STAGES) 1]
+set tap_net(east) [tap_chain east 3 $east_edge $::env(TOP_TAP_EAST_STAGES) 1]
+set roots [list $tap_net(west) $tap_net(east)]
+foreach side {west east} lane {0 3} edge [list $west_edge $east_edge] {
+    foreach iterm $sinks($side) { $iterm connect $tap_net($side) }
+    if {[llength $gates($side)] == 0} { continue }
+    set gate_net($side) [tap_chain ${side}_gates $lane $edge $::env(TOP_TAP_GATE_STAGES) 2]
+    foreach iterm $gates($side) { $iterm connect $gate_net($side) }
+    lappend roots $gate_net($side)
+}
 
 # The nets behind the taps are the roots of the trees that the tree builder makes.
-set ::trunk_nets [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $::trunk_nets $tap_net(west)] $tap_net(east)]
+foreach net $roots {
+    set ::trunk_nets [lsearch -all -inline -not -exact $::trunk_nets $net]
+}
 
 # The trunk and the tap chains take twice the minimum width and spacing on Metal4 and
 # Metal5; the global route step keeps clock nets on those two layers.
@@ -146,7 +160,8 @@ global_connect
 # Trees are built only below the taps, under the clock gates and on pclk. The trunk is
 # left as placed. The tree builder splits the net list at spaces, so it goes as one
 # string with the names as they stand in the database.
-set tree_nets [list [$tap_net(west) getName] [$tap_net(east) getName] [[[$block findBTerm pclk] getNet] getName]]
+set tree_nets [list [[[$block findBTerm pclk] getNet] getName]]
+foreach net $roots { lappend tree_nets [$net getName] }
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} { continue }
     set gated [[$inst findITerm GCLK] getNet]
@@ -155,4 +170,5 @@ foreach inst [$block getInsts] {
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -clk_nets [join $tree_nets " "]]
 utl::info FLW 92 [format "trunk: %d buffers, %d west and %d east sinks on the taps, %d nets for the tree builder" \
-    $::trunk_buffers [llength $west_sinks] [llength $east_sinks] [llength $tree_nets]]
+    $::trunk_buffers [expr {[llength $sinks(west)] + [llength $gates(west)]}] \
+    [expr {[llength $sinks(east)] + [llength $gates(east)]}] [llength $tree_nets]]
