@@ -8,10 +8,11 @@ source constraints/harq_top_func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-# The tester changes both controls at a clock edge, against either clock.
+# The tester changes both controls at a clock edge, against either clock, counted
+# from the mean register arrival as the other ports are.
 set test_controls [get_ports {scan_en test_mode}]
-set_input_delay 0.0 -clock clk $test_controls
-set_input_delay 0.0 -clock pclk -add_delay $test_controls
+set_input_delay {*}$outside 0.0 $test_controls
+set_input_delay {*}$apb_outside 0.0 -add_delay $test_controls
 
 # Shift runs at 40 ns, four clk periods, and neither control changes within
 # a mode. Setup from them is held to that period here, so that repair does

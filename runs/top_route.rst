@@ -88,3 +88,49 @@ tap rather than on ``u_lane3``'s own branch.
 The flow of these runs is at commit 3387709. The hook scripts have since called
 ``repair_timing`` directly with the same margins, where these runs used the flow's own
 wrapper of it, which also passes the platform's footprint setting.
+
+Checks on the first routed top, and what followed
+-------------------------------------------------
+
+The project's flat checks and a DRC of the kit's main rules were run on this routed top
+(``base`` variant of commit 3387709) with the lane's ``eco`` views, before the second pass.
+
+=================== ==========================================================================
+check               result
+=================== ==========================================================================
+flat timing         func slow: setup -1.142 ns (the lane's hit-flag loop), hold -0.359 ns
+                    (``scan_in[2]`` into the read-out cache); boundary hold (R12) +0.106 ns,
+                    SRAM-input hold +0.174 ns (slow) and +0.075 ns (fast); flow's SPEF
+flat clock          insertion 4.475 to 5.987 ns, skew 1.512 ns (slow): lanes 4.48 to 4.95 ns,
+                    top registers 4.89 to 5.99 ns
+trunk report        84 faults: 4 in the lane (diode on ``clk``), 80 at the top, most of them
+                    Metal2 and Metal3 runs and vias where the trunk drops to a buffer or a
+                    tree buffer hangs on the trunk net, and a 0.2 um Metal4 stub into each
+                    lane's clock pin
+electrical          14,233 pins over the slew limit (1,009 ns on scan-enable pins), 48 over
+                    capacitance, 23 clock buffers with a fanout of 16
+DRC, main rules     2,648 ``M4.b`` markers all over the die, no other rule broken (front end,
+                    wells and four of the six extra decks clean; two extra decks stopped)
+=================== ==========================================================================
+
+Causes found:
+
+* The ``M4.b`` markers sit where the top's rail via stacks (Metal1 to TopMetal1) meet a
+  Metal4 wire. The top's stack and the lane's Metal1-to-Metal4 stack were both named
+  ``via3_4_2200_440_1_5_410_410`` but drawn with different Metal4 enclosures, and the GDS
+  merge adds the lane's shapes to the top's cell of that name, so the top's vias grew by
+  0.18 um on each side after routing. The top's TopMetal1 stripes are now 2.4 um wide,
+  which gives its vias names of their own.
+* The flow timed the top with the functional SDC, in which ``scan_en`` is held by case
+  analysis, so repair never buffered it. The flow now reads
+  ``constraints/harq_top_flow.sdc`` with both test controls free.
+* With all top sinks on two taps of 8 buffers, the top-level timing of this top with
+  sign-off's SPEF put the ungated registers at 5.07 to 5.25 ns and the registers behind
+  the read-out's clock gates at 5.66 to 6.20 ns. The gates now have taps of their own
+  with one buffer, and the register taps have 5.
+
+A trial of the top ECO (``eco.tcl``) on this database repaired setup from -0.679 to
++0.103 ns and hold from -0.064 to +0.099 ns on the old wires, with 1,618 cells more. Its
+incremental global route had not ended after 20 minutes, and was stopping the
+non-default rule on clock nets whose drivers the repair had resized. It was stopped; the
+ECO now leaves every clock net and its driver as built.
