@@ -618,5 +618,11 @@ a short four-state simulation in which no control output is unknown after reset.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. At RTL freeze the outline joins the locked limits and
-coverage joins CI.
+The RTL is frozen at commit 9d6cddf, the last commit that changed ``rtl/``. The routed
+runs of both levels since then called for no RTL change: the second review's cases were
+answered by bench runs on this RTL, and the remaining timing misses are taken in the
+layout. From here on an RTL change needs a reason from a report, a review finding or a
+failing bench run, named in its commit. CI runs coverage at both levels with the bench.
+
+The outline is fixed with the RTL: the lane is 1,701.12 x 922.32 um and the top
+8,494.08 x 1,183.14 um. The locked limits do not carry it yet.

@@ -13,6 +13,11 @@ synth = "build/harq_top/results/ihp-sg13g2/harq_top/base/1_2_yosys.v"
 odb = "build/harq_top/results/ihp-sg13g2/harq_top/$variant/6_final.odb"
 gds = "build/harq_top/results/ihp-sg13g2/harq_top/$variant/6_final.gds"
 
+# The kit's extra rules are left out, as a release of over 10,000 cells leaves them out;
+# on the 10 mm2 top they take over an hour more.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/harq_top_func.sdc"]
