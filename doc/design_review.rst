@@ -87,18 +87,22 @@ First round
        derated clock-to-output is 8.08 ns and data hold 1.10 to 1.16 ns.
      - minor
      - Figures corrected; about 1,100 hold cells a lane budgeted.
-     - lane timing after the clock tree and hold repair; open until the lane is routed
+     - flat timing of the second pass's routed top with the lane views: SRAM-input hold
+       +0.174 ns (slow) and +0.075 ns (fast) (``runs/top_route.rst``)
    * - R11
      - Unit counts left out repeaters, clock buffers and hold cells.
      - minor
      - Layout cells listed apart from synthesized ones.
-     - placed cell counts in ``runs/``: 15,302 synthesized logic cells, 21,244 placed cells in the lane
+     - placed cell counts in ``runs/``: 15,302 synthesized logic cells, 21,244 placed cells in the
+       lane; the routed top has 57,508 cells and 299 diodes without fill, against 37,359
+       synthesized logic cells (``runs/top_route.rst``)
    * - R12
      - Router to ``u_lane0`` and ``u_lane3`` to ``readout`` launch and capture on clocks
        that part for about 2.4 ns, up to 1.1 ns of hold.
      - minor
      - Those top flops are clocked from their lane's trunk branch.
-     - flat timing across the levels; open until both levels are routed
+     - flat timing of the second pass's routed top: boundary hold +0.679 ns (slow) and
+       +0.300 ns (fast) (``runs/top_route.rst``)
 
 Second round
 ------------

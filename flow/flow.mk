@@ -70,8 +70,11 @@ lane-cts: lane-place
 	$(LANE_ORFS) cts
 	$(call LANE_CLOCK_REPORT,4_cts,)
 
+# The stock repair after global routing is skipped: its incremental route took 44 minutes
+# and dropped the first clock level's rule to relieve congestion. Timing after routing is
+# repaired by the ECO against sign-off's extraction.
 lane-route: lane-cts
-	$(LANE_ORFS) route
+	$(LANE_ORFS) SKIP_INCREMENTAL_REPAIR=1 route
 
 # GDS, the final database, netlist and SPEF; then the routed clock, the
 # scan chain and the picture.

@@ -111,3 +111,49 @@ Neither was done in this pass.
 The flow and ECO of these runs are at commit 3387709. The hook scripts have since called
 ``repair_timing`` directly with the same margins, where these runs used the flow's own
 wrapper of it, which also passes the platform's footprint setting.
+
+Second pass: estimates at sign-off's corners, incremental ECO
+-------------------------------------------------------------
+
+Sign-off scales the kit's extracted capacitance by 1.12 at the slow corner and 0.88 at
+the fast one. On the first routed lane the flow's own SPEF and sign-off's had the same
+resistance and unscaled capacitance, so the 0.6 ns between the flow's final report
+(-1.21 ns) and sign-off (-1.82 ns) was that scaling; the rest of the gap to the global
+route estimate came from the 2 ohm vias of the platform's estimate and from detours in
+detailed routing. ``flow/common/rc_signoff.tcl`` now gives the tree and global-route
+repairs both corners as sign-off times them, and the setup margin went from 0.1 to
+0.3 ns. On the first lane's global-route database the estimate moved from -0.68 to
+-0.90 ns with it.
+
+The lane was run again from the floorplan (run 3 of this pass):
+
+=============================== ============== ============= ============ ================
+database                        setup (slow)   hold          slew pins    clock sink slew
+=============================== ============== ============= ============ ================
+``base``, flow's final report   -0.92 ns       not read      not read     0.73 ns (slow)
+``base``, sign-off's SPEF       -1.296 ns      +0.070 (fast) 238          not read
+``eco``, before rerouting       +0.160 ns      +0.070 (fast) 59           not read
+``eco``, sign-off (subset)      -0.891 ns      +0.040        87           691.6 ps (typ)
+=============================== ============== ============= ============ ================
+
+The ECO now reroutes only the nets of new, resized and moved cells (365 nets), and
+detailed routing converged to no violations. Sign-off's routing and LVS checks still
+found ``clk`` and ``clknet_0_clk`` in two pieces each: the repair had resized the root
+buffer, so both first-level nets were routed again, and the detailed router did not
+join them on their rule. The ECO now leaves every clock net and the cell that drives it
+as built. The worst setup path after the ECO is still the window's hit-flag loop
+(``entry_hit[3]`` to itself, about 30 stages through ``u_window``, ``u_ctrl`` and
+``u_in``), where five of the stages drive 90 to 260 fF of wire.
+
+The 0.73 ns clock edges come from one gated window entry whose leaf net spans 340 um
+round a bank. ``cts.tcl`` now gives the far half of any leaf net that spans over 250 um a
+buffer of its own (38 nets on this lane) and splits buffers with over 8 loads (2). The
+run with these (run 4) stopped in global routing: the incremental route after the stock
+repair took 44 minutes, and the next one, after antenna repair, dropped the rule of the
+first clock level (``GRT-0273`` on ``clknet_0_clk``). It was stopped. The lane's route
+stage now skips the stock repair after global routing, as the top's does, and leaves
+timing to the ECO (run 5).
+
+None of these lanes replaced the one of commit 3387709 in the lane views that the top
+reads: each of them failed LVS, lost the first level's rule or was not finished, so the
+views and the lane's sign-off record are still those of the first pass.

@@ -3,15 +3,32 @@ harq_lane,bench_newtx_cycles,10813
 harq_lane,bench_readout_cycles,688
 harq_lane,bench_readout_k2016_cycles,502
 harq_lane,bench_retx_cycles,10816
-harq_lane,cell_area_um2,348133
+harq_lane,cell_area_um2,346100
 harq_lane,core_area_um2,1.55436e+06
 harq_lane,die_area_um2,1.56898e+06
 harq_lane,excepted_endpoints,0
 harq_lane,exceptions,4
-harq_lane,hold_slack_ns,-0.036353
+harq_lane,hold_slack_ns,0.0217
 harq_lane,period_ns,10
-harq_lane,power_mw,11.6668
-harq_lane,setup_slack_ns,-1.82368
+harq_lane,power_mw,11.5991
+harq_lane,setup_slack_ns,-2.61467
 harq_lane,synth_cells,16606
 harq_lane,timed_endpoints,10699
-harq_lane,wire_length_um,1.69325e+06
+harq_lane,wire_length_um,1.61673e+06
+harq_top,bench_newtx_cycles,10813
+harq_top,bench_readout_cycles,688
+harq_top,bench_readout_k2016_cycles,502
+harq_top,bench_retx_cycles,10816
+harq_top,cell_area_um2,1.3037e+06
+harq_top,core_area_um2,9.46807e+06
+harq_top,die_area_um2,1.00497e+07
+harq_top,excepted_endpoints,1140
+harq_top,exceptions,16
+harq_top,hold_slack_ns,0.001007
+harq_top,max_delays_ns,10
+harq_top,period_ns,10
+harq_top,power_mw,32.5868
+harq_top,setup_slack_ns,-0.785441
+harq_top,synth_cells,40547
+harq_top,timed_endpoints,45366
+harq_top,wire_length_um,7.9619e+06

@@ -134,3 +134,56 @@ A trial of the top ECO (``eco.tcl``) on this database repaired setup from -0.679
 incremental global route had not ended after 20 minutes, and was stopping the
 non-default rule on clock nets whose drivers the repair had resized. It was stopped; the
 ECO now leaves every clock net and its driver as built.
+
+Second pass: the top again, from the floorplan
+----------------------------------------------
+
+The top was built again (``make top-final``, ``base`` variant) with the changes above:
+the flow SDC with the test controls free, 2.4 um TopMetal1 stripes, the gates' own taps
+(register taps of 5 buffers, gate taps of 1), clock nets over 8 loads split after the
+tree (36 buffers), and the repair after the tree at sign-off's corners. The lanes are the
+first pass's views, whose abstract is now widened to the die. Stage times on 4 threads:
+placement 24 minutes (19 of them in the resize step), tree 11, global route 7, detailed
+route and the antenna check 45. Detailed routing converged to no violations.
+
+After the tree (estimates)::
+
+   cts: slow setup WNS -0.267 ns, TNS -16.282 ns
+   balance: lane pins 3.812 to 3.841 ns, top registers 5.639 to 6.797 ns over 9100 pins
+
+The one hold miss left there (-2.68 ns into ``u_cdc/apb_rst_clk``) came from the flow
+SDC's zero input delay on ``test_mode`` against the propagated tree; the SDC now counts it
+from the mean register arrival, as every other port. Sign-off does not time that path.
+
+============================== ==================== ====================
+figure                         first pass           second pass (base)
+============================== ==================== ====================
+setup (sign-off, slow)         -0.68 ns             -0.785 ns
+hold (sign-off)                -0.064 ns (slow)     passes
+port-register skew             0.61 ns              0.522 ns
+slew over 0.8 ns (slow)        14,233 pins          3,890 pins
+capacitance over the limit     48 pins              54 pins
+clock fanout over 8            23 buffers           none
+antenna nets over the ratio    383                  440
+flat insertion, slow           4.48 to 5.99 ns      4.57 to 5.51 ns
+flat skew, slow / fast         1.51 / 0.70 ns       0.95 / 0.45 ns
+flat setup / hold, func slow   -1.142 / -0.359 ns   -1.105 / -0.092 ns
+boundary hold (R12), slow/fast +0.106 / +0.094 ns   +0.679 / +0.300 ns
+SRAM-input hold, slow / fast   +0.174 / +0.075 ns   +0.174 / +0.075 ns
+trunk report faults (top)      80                   82
+layout cells (no fill)         not counted          57,508 and 299 diodes
+============================== ==================== ====================
+
+The flat figures come from ``scripts/flat_timing.sh`` with the flow's SPEF of the top and
+the lane views' netlist and SPEF (48 lane nets unannotated, because the views netlist
+leaves out the lane's antenna diodes). The clock change took 0.5 ns off the latest top
+register and 0.57 ns off the skew, but the latest registers behind the read-out's gates
+still sit 0.45 ns after the lanes' latest.
+
+The top ECO (``make top-eco``) repaired the second pass against sign-off's SPEF from
+-3.74 ns (flow SDC, shift paths included) to +0.064 ns setup and +0.213 ns hold on the old
+wires, with 2,240 cells more and 443 antenna diodes; 2,080 slew misses were left. Its
+incremental global route of 4,002 nets had not ended after 40 minutes, and it was again
+stopping the non-default rule of clock nets that it was not asked to route. It was
+stopped, so the top's sign-off record of this pass is the ``base`` variant, without the
+repair after routing and without antenna repair.

@@ -43,25 +43,44 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# The clock nets and the cells that drive them are left as built, so that no clock net
+# The clock nets and the buffers that drive them are left as built, so that no clock net
 # with a non-default rule is routed again. A resized root buffer had its nets routed
-# again, and the detailed router left the first level in two pieces.
+# again, and the detailed router left the first level in two pieces. Clock gates cannot be
+# kept so, since repair then cannot buffer in front of their enables (RSZ-3006), so any
+# gate that repair resizes gets its own master back afterwards; the pins stay in place.
 set clock_nets 0
+set gate_masters [dict create]
 foreach net [get_nets *] {
     if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} { continue }
     set_dont_touch $net
     foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-        set_dont_touch [get_cells -of_objects $driver]
+        set inst [[sta::sta_to_db_pin $driver] getInst]
+        if {$inst eq "NULL"} { continue }
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_*lgcp* $master]} {
+            dict set gate_masters [$inst getName] $master
+        } else {
+            set_dont_touch [get_cells -of_objects $driver]
+        }
     }
     incr clock_nets
 }
-puts "eco: $clock_nets clock nets and their drivers kept as built"
+puts "eco: $clock_nets clock nets and their buffers kept as built"
 
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.2 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 eco_report "after repair, extracted nets unchanged"
+set restored 0
+dict for {name master} $gate_masters {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ne $master} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr restored
+    }
+}
+puts "eco: $restored clock gates given their own master back"
 
 # Unchanged cells are locked first, so that only new and resized cells move; if they
 # cannot all be placed so, the neighbours may move too.
@@ -109,10 +128,8 @@ puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells more
 global_route -end_incremental -congestion_iterations 100
 global_connect
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-if {[repair_antennas]} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-}
-check_antennas
+# No antenna repair here: its diodes could not all be legalized between the locked cells
+# (DPL-0036), and sign-off's antenna check judges the rerouted nets.
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

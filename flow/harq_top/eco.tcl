@@ -44,19 +44,29 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# The clock nets and the cells that drive them are left as built, so that no clock net
+# The clock nets and the buffers that drive them are left as built, so that no clock net
 # with a non-default rule is routed again. A resized root buffer had its nets routed
-# again, and the detailed router left the first level in two pieces.
+# again, and the detailed router left the first level in two pieces. Clock gates cannot be
+# kept so, since repair then cannot buffer in front of their enables (RSZ-3006), so any
+# gate that repair resizes gets its own master back afterwards; the pins stay in place.
 set clock_nets 0
+set gate_masters [dict create]
 foreach net [get_nets *] {
     if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} { continue }
     set_dont_touch $net
     foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-        set_dont_touch [get_cells -of_objects $driver]
+        set inst [[sta::sta_to_db_pin $driver] getInst]
+        if {$inst eq "NULL"} { continue }
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_*lgcp* $master]} {
+            dict set gate_masters [$inst getName] $master
+        } else {
+            set_dont_touch [get_cells -of_objects $driver]
+        }
     }
     incr clock_nets
 }
-puts "eco: $clock_nets clock nets and their drivers kept as built"
+puts "eco: $clock_nets clock nets and their buffers kept as built"
 
 global_route -start_incremental
 
@@ -65,6 +75,15 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 eco_report "after repair, extracted nets unchanged"
+set restored 0
+dict for {name master} $gate_masters {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ne $master} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr restored
+    }
+}
+puts "eco: $restored clock gates given their own master back"
 
 # Antenna diodes
 # One diode beside each reported gate. The kit's rule allows a cumulative ratio of 3,200
@@ -84,6 +103,7 @@ while {[gets $report line] >= 0} {
 }
 close $report
 set diodes 0
+set kept_clock 0
 dict for {pin_name net_name} $gates {
     set iterm [$block findITerm $pin_name]
     if {$iterm eq "NULL"} {
@@ -93,6 +113,10 @@ dict for {pin_name net_name} $gates {
         utl::warn FLW 95 "eco: antenna pin $pin_name is not in the database"
         continue
     }
+    if {[[$iterm getNet] isDoNotTouch]} {
+        incr kept_clock
+        continue
+    }
     set gate [$iterm getInst]
     set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_[incr diodes]]
     set box [$gate getBBox]
@@ -100,7 +124,7 @@ dict for {pin_name net_name} $gates {
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect [$iterm getNet]
 }
-puts "eco: $diodes antenna diodes at [dict size $gates] reported gates"
+puts "eco: $diodes antenna diodes at [dict size $gates] reported gates, $kept_clock on clock nets left as built"
 
 # New cells that the repair left over a lane are moved down into the strip below it,
 # where the legalizer can find rows.

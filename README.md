@@ -22,8 +22,9 @@ The routed top level (8,494 x 1,183 um): the four lanes (blue) in a row, the inp
 grey), the read-out in the east column (orange) and the strip under the lanes. Drawn by
 `scripts/layout_picture.py` from the routed DEF (cells only, wires not drawn).
 
-**Status: not signed off.** Both levels are routed to GDS and have had a full sign-off
-run; the misses are listed in `signoff/pending` and below. The RTL is not frozen.
+**Status: not signed off.** Both levels are routed to GDS and have had full sign-off
+runs; the misses are listed in `signoff/pending` and below. The RTL is frozen at commit
+9d6cddf (see the specification's section on RTL freeze).
 
 ## Targets and results
 
@@ -47,19 +48,22 @@ run; the misses are listed in `signoff/pending` and below. The RTL is not frozen
 | top setup WNS at placement, slow corner, end of life | no worse than -0.5 ns | -0.42 ns | `make top-place`, commit bb5cea4 (`runs/top_place.rst`) |
 | channels between lanes | at most 100 um | 62.88 um | `make partition-check`, commit 43ce1a7 |
 | strip track use east of `u_lane0` | within the strip | 514 wires on 836 tracks (61.5%) | top placement, commit bb5cea4 |
-| lane, routed: setup / hold at sign-off | at least 0 | -1.82 ns (slow) / -0.036 ns (fast) | `signoff run signoff/harq_lane.toml --record`, `eco` variant, commit 3387709 (`runs/lane_route.rst`, `runs/signoff.csv`) |
-| lane: slew, capacitance, fanout | 0.8 ns data, 0.4 ns clock, kit limits | 151 pins over slew, 5 over capacitance, 1 over fanout | the sign-off run of the row above |
-| lane clock sink slew (typical corner) | at most 150 ps | 155.6 ps, 4 of 2,312 pins | the sign-off run of the row above |
-| lane insertion delay and skew (slow, flow's SPEF) | at most 5.1 ns, 0.7 ns | 1.98 to 2.53 ns, skew 0.56 ns | `make lane-final` clock report, `base` variant, commit 2da190e |
-| lane DRC, LVS, antennas, IR drop | clean, the lane's 1.2% share of the 3% | clean, clean, clean, pass | the sign-off run of the row above |
-| top after the clock tree: setup / hold (estimates) | at least 0 | -0.14 ns (slow) / +0.10 ns (fast) | `make top-cts`, commit 3387709 (`runs/top_route.rst`) |
-| top clock: trunk to the lane pins, spread of the four pins (estimates) | 2.0 ns planned, balanced | 3.6 ns, 25 ps | `make top-cts`, commit 3387709 |
-| top detailed routing | no violations | 0 | `make top-route`, commit 3387709 |
-| top, routed: setup / hold at sign-off | at least 0 | -0.68 ns (slow) / -0.064 ns (slow), -0.041 ns (fast) | `signoff run signoff/harq_top.toml`, commit 3387709, DRC not finished (`runs/top_route.rst`) |
-| top port-register skew, mean latency of the top's registers | at most 0.5 ns | 0.61 ns, 5.38 ns | the sign-off run of the row above |
-| top LVS, IR drop, routing check | clean, the top's 1.8% share of the 3% | clean, pass, clean | the sign-off run of the row above |
-| top antennas | none over the ratio | 383 nets (repair skipped) | the sign-off run of the row above |
-| insertion delay and skew flat, trunk report of the top | 5.1 ns, 0.7 ns, clean | not run on the routed top | `signoff/pending` |
+| lane, routed, first pass: setup / hold at sign-off | at least 0 | -1.82 ns (slow) / -0.036 ns (fast) | `signoff run signoff/harq_lane.toml --record`, `eco` variant, commit 3387709 (`runs/lane_route.rst`); the lane views that the top reads |
+| lane, first pass: slew, capacitance, fanout; clock sink slew (typ) | 0.8 ns data, kit limits; 150 ps | 151 pins, 5, 1; 155.6 ps | the sign-off run of the row above |
+| lane, first pass: DRC, LVS, antennas, IR drop | clean, the lane's 1.2% share of the 3% | clean, clean, clean, pass | the sign-off run of the row above |
+| lane, routed, second pass (ECO): setup, clocks, LVS | at least 0; 150 ps; clean | -2.61 ns; passes; 2 opens on the first clock level | `signoff run signoff/harq_lane.toml --record`, commit of this pass (`runs/lane_route.rst`, `runs/signoff.csv`) |
+| top, routed: setup / hold at sign-off | at least 0 | -0.785 ns (slow) / passes | `signoff run signoff/harq_top.toml -D variant=base --record`, second pass (`runs/top_route.rst`, `runs/signoff.csv`) |
+| top port-register skew | at most 0.5 ns | 0.522 ns (3 of 280) | the sign-off run of the row above |
+| top slew, capacitance, fanout | 0.8 ns data, kit limits | 3,890 pins, 54, none | the sign-off run of the row above (no repair after routing) |
+| top antennas | none over the ratio | 440 nets (no antenna repair) | the sign-off run of the row above |
+| top LVS, DRC, IR drop, routing check | clean, the top's 1.8% share of the 3% | LVS not judged (the lane GDS has no run of its own); DRC stopped by the out-of-memory killer, rerun alone below; pass; clean | the sign-off run of the row above |
+| top detailed routing | no violations | 0 | `make top-final`, second pass |
+| insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 5.51 ns, 0.95 ns / 2.53 ns, 0.45 ns | `scripts/flat_timing.sh --clock` on the second pass's top with the lane views (`runs/top_route.rst`) |
+| flat timing, func, slow | setup and hold at least 0 | setup -1.105 ns, hold -0.092 ns (fast -0.086 ns); R12 boundary hold +0.679 ns; SRAM hold +0.174 / +0.075 ns | `scripts/flat_timing.sh`, same databases |
+| trunk report of the routed top | clean | 82 faults | `scripts/trunk_report.tcl`, second pass |
+| scan shift through every chain | all chains | 8 of 8 chains, 19,446 flops, pass | `scripts/scan_top.sh` on the second pass's routed top (`base`) with the lane views |
+| top layout cells (no fill) beside synthesized logic cells | none | 57,508 (and 299 diodes) against 37,359 | second pass |
+| read-out rate, `K` = 2,016 (`readout_rate`) | 8 triples a cycle (318 cycles) | 502 cycles for 253 beats, fails | `harq_extra_tb +test=readout_rate`, commit 9029be1 |
 
 ## Using it
 
@@ -79,28 +83,30 @@ NumPy, KLayout, and rumur for `make model`.
 | `make reset-xcheck`, `make combine-latency`, `make sdc-check`, `make own-checks-selftest` | the own four-state reset, combine latency and SDC checks, and their bad inputs |
 | `make flat-timing`, `make clock-flat`, `make trunk-report`, `make partition-check`, `make flat-checks-selftest` | flat timing, flat insertion delay and skew, the clock trunk report and the partition outline check |
 | `make lane-scan` | scan shift simulation through the lane's chain in its final netlist |
+| `make top-scan` | scan shift simulation through all eight chains of the routed top and its lanes |
+| `make top-eco` | the top's timing and antenna ECO (`eco` variant, the one signed off) |
 
 ## Open items
 
-- Lane timing after routing: sign-off reads setup -1.82 ns and 151 slew misses on the
-  routed lane, where the flow's own estimates (2 ohm vias against sign-off's 20 ohm)
-  showed it met. A timing ECO against sign-off's SPEF reached +0.12 ns before rerouting,
-  but routing the lane again undid it, and an incremental reroute opened the first clock
-  level. The flow's repair stages need parasitics that match sign-off
-  (`runs/lane_route.rst`).
-- Top level: routed with no detailed-routing violations, without the stock repair and
-  antenna repair after global routing (both failed to finish, see `runs/top_route.rst`);
-  its slew and timing repair after routing and its antenna check are open.
-- Top clock tree: by the tree's estimates the trunk reaches the lane pins at 3.6 ns (2.0
-  planned) and the top's registers spread from 5.7 to 7.0 ns, so flat insertion delay
-  (5.1 ns) and skew (0.7 ns) are expected to miss; the gated branches in the read-out are
-  not balanced against the ungated ones.
-- The lane's trunk report finds a Metal3 jog where an antenna diode joins `clk` beside
-  the root buffer.
+- Lane timing: the window's hit-flag loop (about 30 stages through `u_window`, `u_ctrl`
+  and `u_in`, with several stages driving 90 to 260 fF of wire) misses setup by 0.9 to
+  2.6 ns after routing. The ECO repairs it against sign-off's SPEF, but routing the
+  changed nets again takes most of the gain back.
+- Lane ECO: its incremental reroute leaves `clk` and `clknet_0_clk` (the first clock
+  level, on its non-default rule) in two pieces even when neither they nor their drivers
+  change, so the second-pass lane fails LVS. The top still reads the first pass's lane.
+- Top repair after routing: the top's ECO (`make top-eco`) repairs timing, slew and
+  antennas on the old wires, but its incremental global route did not finish in 40
+  minutes, so the top's record is the routed database without that repair (setup
+  -0.785 ns, 3,890 slew pins, 440 antenna nets).
+- Clock: flat insertion 5.51 ns and skew 0.95 ns at the slow corner; the registers behind
+  the read-out's clock gates are still the latest. The trunk report finds Metal2 and
+  Metal3 runs where the top's trunk nets drop to their buffers and a 0.2 um stub into
+  each lane's clock pin.
 - Read-out when `R` is a multiple of 8 (review case S4): `K` = 2,016 reads out in 502
-  cycles for 253 beats, about half rate; per-entry next-word registers (344 cycles) put
-  the top over its cell ceiling.
-- Every miss with its figure is in `signoff/pending`; the RTL is not frozen.
+  cycles for 253 beats, and `K` = 6,144 in 1,259 for 769; a fix needs either per-entry
+  next-word registers (over the top's cell ceiling) or a new mapping of words to lanes.
+- Every miss with its figure is in `signoff/pending`.
 
 ## Layout of the repository
 
