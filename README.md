@@ -17,7 +17,7 @@ band of combine logic between them and the pin channel down the middle. Drawn by
 
 ![Routed top level](doc/harq_top_routed.png)
 
-The routed top level (8,494 x 1,183 um): the four lanes (blue) in a row, the input side in the west column
+The routed top level of the second pass (8,494 x 1,183 um): the four lanes (blue) in a row, the input side in the west column
 (address generator purple, descrambler and input magenta, router green, APB and crossings
 grey), the read-out in the east column (orange) and the strip under the lanes. Drawn by
 `scripts/layout_picture.py` from the routed DEF (cells only, wires not drawn).
