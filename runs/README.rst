@@ -112,5 +112,46 @@ file.
      - 348,133
      - ``lane_route.rst``
 
+   * - lane
+     - second pass, run 3, ``base``, sign-off extraction
+     - GDS, parasitics only
+     - -1.296
+     - -46.3
+     - +0.070 (fast)
+     - 0
+     - not run
+     - not recorded
+     - ``lane_route.rst``
+   * - lane
+     - second pass, run 3, incremental ECO
+     - GDS, partial sign-off
+     - -0.891
+     - not recorded
+     - +0.040
+     - 0
+     - not run (LVS: 2 opens)
+     - not recorded
+     - ``lane_route.rst``
+   * - lane
+     - second pass, run 5, clock splits, incremental ECO
+     - GDS, full sign-off
+     - -2.61
+     - -52.4
+     - met
+     - 0
+     - 2 (M4.d, M5.d; LVS: 2 opens)
+     - not recorded
+     - ``lane_route.rst``
+   * - top
+     - second pass, ``base`` variant
+     - GDS, full sign-off
+     - -0.785
+     - -27.0
+     - met
+     - 0
+     - no verdict (deck stopped)
+     - not recorded (57,508 cells without fill)
+     - ``top_route.rst``
+
 Bench figures come from ``signoff run ... --only bench``; they are in the README's
 table with the commit that gave them.
