@@ -56,7 +56,7 @@ runs; the misses are listed in `signoff/pending` and below. The RTL is frozen at
 | top port-register skew | at most 0.5 ns | 0.522 ns (3 of 280) | the sign-off run of the row above |
 | top slew, capacitance, fanout | 0.8 ns data, kit limits | 3,890 pins, 54, none | the sign-off run of the row above (no repair after routing) |
 | top antennas | none over the ratio | 440 nets (no antenna repair) | the sign-off run of the row above |
-| top LVS, DRC, IR drop, routing check | clean, the top's 1.8% share of the 3% | LVS not judged (the lane GDS has no run of its own); DRC stopped by the out-of-memory killer, rerun alone below; pass; clean | the sign-off run of the row above |
+| top LVS, DRC, IR drop, routing check | clean, the top's 1.8% share of the 3% | LVS not judged (the lane GDS has no run of its own); DRC stopped by the out-of-memory killer, and a DRC-only run had only its wells deck done (clean) at this commit; pass; clean | the sign-off run of the row above |
 | top detailed routing | no violations | 0 | `make top-final`, second pass |
 | insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 5.51 ns, 0.95 ns / 2.53 ns, 0.45 ns | `scripts/flat_timing.sh --clock` on the second pass's top with the lane views (`runs/top_route.rst`) |
 | flat timing, func, slow | setup and hold at least 0 | setup -1.105 ns, hold -0.092 ns (fast -0.086 ns); R12 boundary hold +0.679 ns; SRAM hold +0.174 / +0.075 ns | `scripts/flat_timing.sh`, same databases |
