@@ -125,7 +125,8 @@ repairs both corners as sign-off times them, and the setup margin went from 0.1 
 0.3 ns. On the first lane's global-route database the estimate moved from -0.68 to
 -0.90 ns with it.
 
-The lane was run again from the floorplan (run 3 of this pass):
+The lane was run again from the floorplan (run 3 of this pass, flow of commit 8bc4476 but
+for the ECO's later clock-driver rule; run 5 with the flow of commit 731058e):
 
 =============================== ============== ============= ============ ================
 database                        setup (slow)   hold          slew pins    clock sink slew

@@ -138,7 +138,8 @@ ECO now leaves every clock net and its driver as built.
 Second pass: the top again, from the floorplan
 ----------------------------------------------
 
-The top was built again (``make top-final``, ``base`` variant) with the changes above:
+The top was built again (``make top-final``, ``base`` variant, flow at commit 8bc4476) with
+the changes above:
 the flow SDC with the test controls free, 2.4 um TopMetal1 stripes, the gates' own taps
 (register taps of 5 buffers, gate taps of 1), clock nets over 8 loads split after the
 tree (36 buffers), and the repair after the tree at sign-off's corners. The lanes are the

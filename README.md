@@ -17,7 +17,7 @@ band of combine logic between them and the pin channel down the middle. Drawn by
 
 ![Routed top level](doc/harq_top_routed.png)
 
-The routed top level of the second pass (8,494 x 1,183 um): the four lanes (blue) in a row, the input side in the west column
+The routed top level of the second pass, flow at commit 8bc4476 (8,494 x 1,183 um): the four lanes (blue) in a row, the input side in the west column
 (address generator purple, descrambler and input magenta, router green, APB and crossings
 grey), the read-out in the east column (orange) and the strip under the lanes. Drawn by
 `scripts/layout_picture.py` from the routed DEF (cells only, wires not drawn).
@@ -37,8 +37,8 @@ runs; the misses are listed in `signoff/pending` and below. The RTL is frozen at
 | read-out of every LTE block size | completes, data as the model | 188 of 188 | `harq_extra_tb +test=readout_sizes`, commit 355b10c |
 | combine latency without contention | at most 12 cycles | 10 cycles over 30 beats | `make combine-latency`, commit 9d6cddf |
 | no control output unknown after reset (four-state) | none | none at either level | `make reset-xcheck`, commit 9d6cddf |
-| end-of-life derate, transition limits and uncertainty in every SDC | present | all five SDCs | `make sdc-check` in the CI dry run of commit daf720f |
-| bench runs on RTL | all pass | 12 of 12, plus the extra and lane benches | sign-off runs of both levels, commit 3387709 |
+| end-of-life derate, transition limits and uncertainty in every SDC | present | all six SDCs (the top's flow SDC added) | `make sdc-check` in the CI dry run of commit 3b1f500 |
+| bench runs on RTL | all pass | 16 of 16 at the top (12 runs and the extra bench), 15 of 15 at the lane | sign-off runs of both levels of the second pass, commit 731058e |
 | coverage, lines and branches | 90% | 98.9% and 98.5% (top) | `signoff --only coverage`, commit 95e04b4; passes in the sign-off runs of commit 3387709 |
 | mutants, all / control | 26 of 30 / 14 of 20 | top 29 of 30 / 15 of 20; lane 30 of 30 / 20 of 20 | `signoff --only mutants`, commits 355b10c and 3711db2; passes in the sign-off runs of commit 3387709 |
 | lane logic cells (synthesis) | about 15,000 planned, 45,000 sign-off ceiling | 15,291 | lane synthesis, `WINDOW_DEPTH` 8, commit 2da190e |
@@ -51,18 +51,18 @@ runs; the misses are listed in `signoff/pending` and below. The RTL is frozen at
 | lane, routed, first pass: setup / hold at sign-off | at least 0 | -1.82 ns (slow) / -0.036 ns (fast) | `signoff run signoff/harq_lane.toml --record`, `eco` variant, commit 3387709 (`runs/lane_route.rst`); the lane views that the top reads |
 | lane, first pass: slew, capacitance, fanout; clock sink slew (typ) | 0.8 ns data, kit limits; 150 ps | 151 pins, 5, 1; 155.6 ps | the sign-off run of the row above |
 | lane, first pass: DRC, LVS, antennas, IR drop | clean, the lane's 1.2% share of the 3% | clean, clean, clean, pass | the sign-off run of the row above |
-| lane, routed, second pass (ECO): setup, clocks, LVS | at least 0; 150 ps; clean | -2.61 ns; passes; 2 opens on the first clock level | `signoff run signoff/harq_lane.toml --record`, commit of this pass (`runs/lane_route.rst`, `runs/signoff.csv`) |
-| top, routed: setup / hold at sign-off | at least 0 | -0.785 ns (slow) / passes | `signoff run signoff/harq_top.toml -D variant=base --record`, second pass (`runs/top_route.rst`, `runs/signoff.csv`) |
+| lane, routed, second pass (ECO): setup, clocks, LVS | at least 0; 150 ps; clean | -2.61 ns; passes; 2 opens on the first clock level | `signoff run signoff/harq_lane.toml --record`, run 5 of the second pass, flow at commit 731058e (`runs/lane_route.rst`, `runs/signoff.csv`) |
+| top, routed: setup / hold at sign-off | at least 0 | -0.785 ns (slow) / passes | `signoff run signoff/harq_top.toml -D variant=base --record`, second pass, flow at commit 8bc4476 (`runs/top_route.rst`, `runs/signoff.csv`) |
 | top port-register skew | at most 0.5 ns | 0.522 ns (3 of 280) | the sign-off run of the row above |
 | top slew, capacitance, fanout | 0.8 ns data, kit limits | 3,890 pins, 54, none | the sign-off run of the row above (no repair after routing) |
 | top antennas | none over the ratio | 440 nets (no antenna repair) | the sign-off run of the row above |
 | top LVS, DRC, IR drop, routing check | clean, the top's 1.8% share of the 3% | LVS not judged (the lane GDS has no run of its own); DRC stopped by the out-of-memory killer, and a DRC-only run had only its wells deck done (clean) at this commit; pass; clean | the sign-off run of the row above |
-| top detailed routing | no violations | 0 | `make top-final`, second pass |
-| insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 5.51 ns, 0.95 ns / 2.53 ns, 0.45 ns | `scripts/flat_timing.sh --clock` on the second pass's top with the lane views (`runs/top_route.rst`) |
+| top detailed routing | no violations | 0 | `make top-final`, second pass, commit 8bc4476 |
+| insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 5.51 ns, 0.95 ns / 2.53 ns, 0.45 ns | `scripts/flat_timing.sh --clock` on the second pass's top (commit 8bc4476) with the first pass's lane views (`runs/top_route.rst`) |
 | flat timing, func, slow | setup and hold at least 0 | setup -1.105 ns, hold -0.092 ns (fast -0.086 ns); R12 boundary hold +0.679 ns; SRAM hold +0.174 / +0.075 ns | `scripts/flat_timing.sh`, same databases |
-| trunk report of the routed top | clean | 82 faults | `scripts/trunk_report.tcl`, second pass |
-| scan shift through every chain | all chains | 8 of 8 chains, 19,446 flops, pass | `scripts/scan_top.sh` on the second pass's routed top (`base`) with the lane views |
-| top layout cells (no fill) beside synthesized logic cells | none | 57,508 (and 299 diodes) against 37,359 | second pass |
+| trunk report of the routed top | clean | 82 faults | `scripts/trunk_report.tcl`, second pass's top, commit 8bc4476 |
+| scan shift through every chain | all chains | 8 of 8 chains, 19,446 flops, pass | `scripts/scan_top.sh` on the second pass's routed top (`base`, commit 8bc4476) with the lane views |
+| top layout cells (no fill) beside synthesized logic cells | none | 57,508 (and 299 diodes) against 37,359 | second pass's routed top, commit 8bc4476; synthesis of commit 9d6cddf |
 | read-out rate, `K` = 2,016 (`readout_rate`) | 8 triples a cycle (318 cycles) | 502 cycles for 253 beats, fails | `harq_extra_tb +test=readout_rate`, commit 9029be1 |
 
 ## Using it
@@ -85,6 +85,16 @@ NumPy, KLayout, and rumur for `make model`.
 | `make lane-scan` | scan shift simulation through the lane's chain in its final netlist |
 | `make top-scan` | scan shift simulation through all eight chains of the routed top and its lanes |
 | `make top-eco` | the top's timing and antenna ECO (`eco` variant, the one signed off) |
+
+## Closed in the second pass
+
+- RTL freeze, at commit 9d6cddf.
+- The second review's cases S1, S2, S3, S5 and S6 each have a directed bench run that
+  passes (`tb/README.rst`, `doc/design_review.rst`).
+- Top: clock crossings listed (the crossings check passes), clock fanout within 8, hold
+  at both corners, scan enable buffered, the M4.b markers of the first top removed at
+  their cause, a scan shift through all eight chains.
+- Lane: clock sink slew within 150 ps at the typical corner (second pass).
 
 ## Open items
 
