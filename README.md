@@ -11,7 +11,7 @@ each with four of the banks.
 
 ![Routed lane partition](doc/harq_lane_routed.png)
 
-The routed lane partition (1,701 x 922 um): four SRAM banks (yellow) in two pairs, the
+The routed lane partition of the first pass, commit 3387709 (1,701 x 922 um), the one the top reads: four SRAM banks (yellow) in two pairs, the
 band of combine logic between them and the pin channel down the middle. Drawn by
 `make lane-image` from the lane's GDS.
 
