@@ -31,6 +31,7 @@ mutants:
 	signoff run signoff/harq_lane.toml --only mutants --out build/signoff/mutants_lane
 	signoff run signoff/harq_top.toml --only mutants --out build/signoff/mutants_top
 
+include flow/variants.mk
 include flow/flow.mk
 include flow/harq_top.mk
 include flow/own_checks.mk

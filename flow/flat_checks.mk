@@ -1,8 +1,8 @@
 # Checks across the hierarchy that the sign-off command does not make
 
 FLAT_WORK         := $(CURDIR)/build/flat_checks
-FLAT_TOP_RESULTS  := $(CURDIR)/build/harq_top/results/ihp-sg13g2/harq_top/base
-FLAT_LANE_RESULTS := $(CURDIR)/build/harq_lane/results/ihp-sg13g2/harq_lane/eco
+FLAT_TOP_RESULTS  := $(CURDIR)/build/harq_top/results/ihp-sg13g2/harq_top/$(HARQ_TOP_VARIANT)
+FLAT_LANE_RESULTS := $(CURDIR)/build/harq_lane/results/ihp-sg13g2/harq_lane/$(HARQ_LANE_VARIANT)
 FLAT_FLOW_HOME    := $(or $(FLOW_HOME),/opt/orfs/flow)
 FLAT_OPENROAD      = FLOW_HOME=$(FLAT_FLOW_HOME) openroad -no_init -no_splash -threads 3 -exit
 FLAT_TIMING        = FLOW_HOME=$(FLAT_FLOW_HOME) scripts/flat_timing.sh --threads 3

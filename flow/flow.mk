@@ -102,10 +102,10 @@ define LANE_CLOCK_REPORT
 	done
 endef
 
-# small picture of the routed lane for the README (doc/harq_lane_routed.png), after the ECO once there is one
+# small picture of the routed lane for the README (doc/harq_lane_routed.png), of the signed-off variant
 lane-image:
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/harq_lane/lane_image.py \
-	  -rd gds=$(lastword $(wildcard $(LANE_RESULTS)/6_final.gds $(LANE_WORK)/results/ihp-sg13g2/harq_lane/eco/6_final.gds)) \
+	  -rd gds=$(lastword $(wildcard $(LANE_RESULTS)/6_final.gds $(LANE_WORK)/results/ihp-sg13g2/harq_lane/$(HARQ_LANE_VARIANT)/6_final.gds)) \
 	  -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	  -rd png=$(LANE_WORK)/lane.png
 	test -s $(LANE_WORK)/lane.png && test $$(stat -c %s $(LANE_WORK)/lane.png) -lt 300000
@@ -116,13 +116,14 @@ lane-image:
 LANE_VIEWS := $(LANE_WORK)/views
 lane-views: lane-views-netlist
 
+LANE_FINAL_RESULTS := $(LANE_WORK)/results/ihp-sg13g2/harq_lane/$(HARQ_LANE_VARIANT)
 lane-views-netlist:
-	@if [ -f $(LANE_WORK)/results/ihp-sg13g2/harq_lane/eco/6_final.v ] && [ -f $(LANE_WORK)/results/ihp-sg13g2/harq_lane/eco/6_final.spef ]; then \
+	@if [ -f $(LANE_FINAL_RESULTS)/6_final.v ] && [ -f $(LANE_FINAL_RESULTS)/6_final.spef ]; then \
 	  mkdir -p $(LANE_VIEWS) && \
-	  cp $(LANE_WORK)/results/ihp-sg13g2/harq_lane/eco/6_final.v $(LANE_VIEWS)/harq_lane.v && \
-	  cp $(LANE_WORK)/results/ihp-sg13g2/harq_lane/eco/6_final.spef $(LANE_VIEWS)/harq_lane.spef && \
-	  echo "lane-views: harq_lane.v and harq_lane.spef from the routed lane after its ECO"; \
-	else echo "lane-views: no routed lane after its ECO yet, so no netlist or SPEF"; fi
+	  cp $(LANE_FINAL_RESULTS)/6_final.v $(LANE_VIEWS)/harq_lane.v && \
+	  cp $(LANE_FINAL_RESULTS)/6_final.spef $(LANE_VIEWS)/harq_lane.spef && \
+	  echo "lane-views: harq_lane.v and harq_lane.spef from the routed lane ($(HARQ_LANE_VARIANT))"; \
+	else echo "lane-views: no routed lane ($(HARQ_LANE_VARIANT)) yet, so no netlist or SPEF"; fi
 
 lane-clean:
 	rm -rf $(LANE_WORK)/results $(LANE_WORK)/logs $(LANE_WORK)/objects $(LANE_WORK)/reports $(LANE_CHECKS)

@@ -18,20 +18,21 @@ TOP_LANE_VIEW_SDC ?= $(HARQ_ROOT)/constraints/harq_lane_func.sdc
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check lane-views
 
 # lane abstract from the latest stage of the lane's results, from global placement on
-# (the routed lane is the eco variant, after the timing ECO)
-TOP_LANE_ECO_RESULTS = $(HARQ_ROOT)/build/harq_lane/results/ihp-sg13g2/harq_lane/eco
+# (the routed lane is the variant that flow/variants.mk names)
+HARQ_LANE_VARIANT ?= base
+TOP_LANE_FINAL_RESULTS = $(HARQ_ROOT)/build/harq_lane/results/ihp-sg13g2/harq_lane/$(HARQ_LANE_VARIANT)
 TOP_LANE_STAGE = $(lastword $(wildcard $(addprefix $(TOP_LANE_RESULTS)/,3_3_place_gp.odb 3_place.odb 4_cts.odb \
-	5_route.odb) $(TOP_LANE_ECO_RESULTS)/6_final.odb))
+	5_route.odb) $(TOP_LANE_FINAL_RESULTS)/6_final.odb))
 TOP_LANE_VIEW_RUN = LANE_ODB=$(TOP_LANE_STAGE) LANE_SDC=$(TOP_LANE_VIEW_SDC) VIEW_DIR=$(TOP_LANE_VIEWS_DIR) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	openroad -no_init -no_splash -threads 4 -exit $(HARQ_ROOT)/flow/harq_top/lane_views.tcl
 
 lane-views: $(TOP_LANE_VIEWS_DIR)/harq_lane.lef $(TOP_LANE_VIEWS_DIR)/harq_lane_slow.lib $(TOP_LANE_VIEWS_DIR)/harq_lane_fast.lib \
 		$(TOP_LANE_VIEWS_DIR)/harq_lane_typ.lib
-	@if [ -f $(TOP_LANE_ECO_RESULTS)/6_final.gds ]; then $(TOP_SUBMAKE) $(TOP_LANE_VIEWS_DIR)/harq_lane.gds; \
-	else echo "lane-views: no 6_final.gds in $(TOP_LANE_ECO_RESULTS) yet, so no harq_lane.gds"; fi
+	@if [ -f $(TOP_LANE_FINAL_RESULTS)/6_final.gds ]; then $(TOP_SUBMAKE) $(TOP_LANE_VIEWS_DIR)/harq_lane.gds; \
+	else echo "lane-views: no 6_final.gds in $(TOP_LANE_FINAL_RESULTS) yet, so no harq_lane.gds"; fi
 
-$(TOP_LANE_VIEWS_DIR)/harq_lane.gds: $(TOP_LANE_ECO_RESULTS)/6_final.gds
+$(TOP_LANE_VIEWS_DIR)/harq_lane.gds: $(TOP_LANE_FINAL_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 

@@ -24,8 +24,8 @@ A {corner} in a SPEF path is replaced by the corner's name.
 EOF
 }
 
-top_results=build/harq_top/results/ihp-sg13g2/harq_top/eco
-lane_results=build/harq_lane/results/ihp-sg13g2/harq_lane/eco
+top_results=build/harq_top/results/ihp-sg13g2/harq_top/${HARQ_TOP_VARIANT:-base}
+lane_results=build/harq_lane/results/ihp-sg13g2/harq_lane/${HARQ_LANE_VARIANT:-base}
 top_odb=""
 lane_odb=""
 top_spef=""

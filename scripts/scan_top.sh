@@ -5,7 +5,7 @@ set -uo pipefail
 usage() {
   cat <<EOF
 scripts/scan_top.sh [options] [TOP_NETLIST [LANE_NETLIST]], from the project root
-  TOP_NETLIST    default the top's eco/6_final.v, or base/6_final.v when there is no ECO netlist
+  TOP_NETLIST    default the top's 6_final.v of HARQ_TOP_VARIANT (base)
   LANE_NETLIST   default build/harq_lane/views/harq_lane.v
   --out DIR      default build/scan_top
   --timeout S    limit of the simulation in seconds, default 1800
@@ -86,8 +86,7 @@ fi
 # inputs
 top_netlist=${netlists[0]:-}
 if [ -z "$top_netlist" ]; then
-  top_netlist=$top_results/base/6_final.v
-  [ -e $top_results/eco/6_final.v ] && top_netlist=$top_results/eco/6_final.v
+  top_netlist=$top_results/${HARQ_TOP_VARIANT:-base}/6_final.v
 fi
 lane_netlist=${netlists[1]:-build/harq_lane/views/harq_lane.v}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2

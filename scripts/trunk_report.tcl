@@ -1,14 +1,16 @@
 # Clock trunk segments: layer, width and spacing from the routed databases
 # openroad -exit scripts/trunk_report.tcl, from the project root, with
 #   TRUNK_LEVELS    levels to judge (default "lane top")
-#   TRUNK_LANE_ODB  routed lane (default the lane's 6_final.odb)
-#   TRUNK_TOP_ODB   routed top (default the top's 6_final.odb)
+#   TRUNK_LANE_ODB  routed lane (default the 6_final.odb of HARQ_LANE_VARIANT, base)
+#   TRUNK_TOP_ODB   routed top (default the 6_final.odb of HARQ_TOP_VARIANT, base)
 #   TRUNK_CSV       segment table (default build/flat_checks/trunk/trunk.csv)
 
 set levels [expr {[info exists ::env(TRUNK_LEVELS)] ? $::env(TRUNK_LEVELS) : "lane top"}]
+set lane_variant [expr {[info exists ::env(HARQ_LANE_VARIANT)] ? $::env(HARQ_LANE_VARIANT) : "base"}]
+set top_variant [expr {[info exists ::env(HARQ_TOP_VARIANT)] ? $::env(HARQ_TOP_VARIANT) : "base"}]
 set files [dict create \
-  lane [expr {[info exists ::env(TRUNK_LANE_ODB)] ? $::env(TRUNK_LANE_ODB) : "build/harq_lane/results/ihp-sg13g2/harq_lane/eco/6_final.odb"}] \
-  top [expr {[info exists ::env(TRUNK_TOP_ODB)] ? $::env(TRUNK_TOP_ODB) : "build/harq_top/results/ihp-sg13g2/harq_top/eco/6_final.odb"}]]
+  lane [expr {[info exists ::env(TRUNK_LANE_ODB)] ? $::env(TRUNK_LANE_ODB) : "build/harq_lane/results/ihp-sg13g2/harq_lane/$lane_variant/6_final.odb"}] \
+  top [expr {[info exists ::env(TRUNK_TOP_ODB)] ? $::env(TRUNK_TOP_ODB) : "build/harq_top/results/ihp-sg13g2/harq_top/$top_variant/6_final.odb"}]]
 set csv [expr {[info exists ::env(TRUNK_CSV)] ? $::env(TRUNK_CSV) : "build/flat_checks/trunk/trunk.csv"}]
 if {![llength $levels]} {
   puts "FAIL: no level to judge"

@@ -3,10 +3,10 @@ include = "signoff/harq_lane.limits.toml"
 design = "designs/harq_lane.json"
 patience = 3
 
-# The routed lane is the timing ECO's variant; "-D variant=base" judges the database
-# before the ECO, whose extracted parasitics the ECO repairs against.
+# The routed lane is the flow's own variant (flow/variants.mk); "-D variant=eco" judges the
+# timing ECO's database (make lane-eco), which did not replace it in the runs of record.
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/harq_lane/results/ihp-sg13g2/harq_lane/base/1_2_yosys.v"

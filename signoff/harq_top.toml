@@ -3,10 +3,10 @@ include = "signoff/harq_top.limits.toml"
 design = "design.json"
 patience = 4
 
-# The routed top is the ECO's variant; "-D variant=base" judges the database before the
-# ECO, whose extracted parasitics the ECO repairs against.
+# The routed top is the flow's own variant (flow/variants.mk); "-D variant=eco" judges the
+# timing ECO's database (make top-eco), which did not replace it in the runs of record.
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/harq_top/results/ihp-sg13g2/harq_top/base/1_2_yosys.v"
