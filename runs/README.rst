@@ -142,6 +142,16 @@ file.
      - 2 (M4.d, M5.d; LVS: 2 opens)
      - not recorded
      - ``lane_route.rst``
+   * - lane
+     - third pass: run 5, ``base`` (the lane that the top reads)
+     - GDS, full sign-off (OPEN)
+     - -1.337
+     - -11.05
+     - +0.031 (fast)
+     - 0
+     - 0 (sign-off DRC; LVS clean)
+     - 344,275
+     - ``lane_route.rst``
    * - top
      - second pass, ``base`` variant
      - GDS, full sign-off

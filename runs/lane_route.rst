@@ -158,3 +158,87 @@ timing to the ECO (run 5).
 None of these lanes replaced the one of commit 3387709 in the lane views that the top
 reads: each of them failed LVS, lost the first level's rule or was not finished, so the
 views and the lane's sign-off record are still those of the first pass.
+
+Third pass: the flow's own lane is the one the top reads
+--------------------------------------------------------
+
+Neither ECO variant gave a lane that could replace the flow's own (the first level
+opened, or the gain was lost on rerouting), and the top read the first pass's lane
+views, whose database was gone, so no run of the lane judged the GDS that the top
+merged. The lane views now come from the flow's own routed lane: the ``base`` variant of
+run 5 (flow of commit 731058e). ``flow/variants.mk`` names that variant for the views,
+the flat checks, the scan simulation and ``make signoff``; the ECOs stay as their own
+targets.
+
+``signoff run signoff/harq_lane.toml --record`` (variant ``base``, configuration of
+commit 8027b46): **SIGNOFF OPEN**, 26 checks pass, among them routing, antenna, DRC,
+LVS, parasitics, clocks, IR drop, equivalence, gate-level simulation, coverage (99.4%
+of lines, 99.3% of branches) and mutants (30 of 30, control 20 of 20). Open:
+
+=============================== ==========================================================
+check                           figure
+=============================== ==========================================================
+setup, slow corner              -1.337 ns, 36 of 5,204 endpoints (11.05 ns in all)
+hold, slow / typical / fast     +0.164 / +0.090 / +0.031 ns (both modes)
+clock sink slew (typical)       132.9 ps against 150
+slew over 0.8 ns                222 pins (slow), 71 (typical), 5 (fast)
+capacitance                     10 pins (slow), worst ``input2868`` 400 fF against 300;
+                                SRAM ``A_DOUT`` 94 fF against 64 (typical)
+IR drop                         0.11% (VDD), 0.10% (VSS), against 1.2%
+=============================== ==========================================================
+
+Where the setup goes. The worst path runs from ``u_window/entry_hit[2]`` through 27
+stages (the hit, the merge checks, the read arbiter in ``u_ctrl`` and back) to the
+enable of entry 4's clock gate. Two things add up on it:
+
+- The clock gate is clocked early. Its clock pin sits three buffers below the root and
+  sees the edge at 0.82 ns; the launching flop sees it at 2.17 ns, behind six delay
+  buffers that the tree builder put at the root of the register tree to match the
+  flops behind the gates. The gating check loses those 1.34 ns.
+- The data path takes 9.25 ns, 0.75 ns of it on the 341 fF enable net from
+  ``u_window/_11752_`` at (1,089, 518) um to the gate at (854, 654) um.
+
+A probe of the routed lane with sign-off's SPEF (slow corner) gives the worst setup
+slack launched from, and captured at, the registers behind each gate:
+
+=============================== =================== ==========================
+registers behind the gate       launched from (Q)   captured at (D)
+=============================== =================== ==========================
+``u_window`` entries 0 to 7     +0.32 to +0.52 ns   -0.29 to +0.11 ns
+``u_in`` entries 0 to 2         +5.30 ns            +2.22 ns
+bank pipelines 0 to 3           +1.98 to +4.41 ns   +0.32 to +0.62 ns
+=============================== =================== ==========================
+
+The 36 failing endpoints of that run, by kind (slow corner, from the run's
+``timing/func/slow_1p08V_125C/sta.tsv``):
+
+=========================================== ========== ===================
+endpoint                                    count      worst
+=========================================== ========== ===================
+window entries' clock gate enables          8          -1.337 ns
+``u_in`` entries' and head clock gate        4          -0.865 ns
+bank 0 clock gate enable                    1          -0.266 ns
+``entry_hit`` flags (the loop itself)        8          -0.316 ns
+window entries' data from the compute stage 11         -0.293 ns
+input ports into ``u_in`` (``upd_*``)        4          -0.463 ns
+=========================================== ========== ===================
+
+Taking the deep ``take`` off the clock gates' enables (a gate opened by the entry
+that the head targets, and a hold on the registers when the head does not move)
+would remove the 1.34 ns early-clock penalty from the first three rows, but the
+others would still miss by up to 0.46 ns, so the change alone does not close the lane.
+
+So a later clock at the window's gates cannot help: the entries have no slack on
+either side. For the ``u_in`` gates (-0.87 and -0.63 ns on their enables) a later clock
+would; it was not tried. The banks take the lane's four corners, and the logic sits in
+a 1,700 x 242 um band between them and a 110 um column; ``u_window``'s cells spread
+over 1,480 um of the band (10th to 90th percentile), since every entry reaches all four
+banks. The loop therefore needs a change of the window (the clock gate's enable taken
+from registered state, with a hold on the entries' registers, or the hit logic
+pipelined), which the freeze allows with this record as its reason. It was not made in
+this pass.
+
+The slew misses sit on nets that routing made longer than the estimates after the tree:
+the worst is an input buffer (``input2868``) that drives 400 fF to ``u_in/pin_over[3]``.
+The route stage has no repair after global routing (see run 4 above), and ``cts.tcl``
+repairs timing but not slew after its clock-net splits.

@@ -27,7 +27,7 @@ harq_top,exceptions,16
 harq_top,hold_slack_ns,0.001007
 harq_top,max_delays_ns,10
 harq_top,period_ns,10
-harq_top,power_mw,32.5868
+harq_top,power_mw,78.8366
 harq_top,setup_slack_ns,-0.785441
 harq_top,synth_cells,40547
 harq_top,timed_endpoints,45366
