@@ -162,6 +162,36 @@ file.
      - no verdict (deck stopped)
      - not recorded (57,508 cells without fill)
      - ``top_route.rst``
+   * - top
+     - third pass: second pass's database, lane views of run 5 ``base``
+     - GDS, full sign-off (OPEN)
+     - -0.785
+     - -27.0
+     - met
+     - 0
+     - 0 (sign-off DRC; LVS clean)
+     - 1,303,700
+     - ``top_route.rst``
+   * - top
+     - third pass, ECO with functional constraints and a full reroute (``eco``)
+     - GDS, sign-off without record
+     - -1.833
+     - -154.9
+     - -0.019 (fast)
+     - 0
+     - not adopted
+     - not recorded
+     - ``top_route.rst``
+   * - lane
+     - trials from run 5's placement: ``repair_design`` after the tree; and a 1.5 ns setup margin
+     - global route; the second stopped there
+     - -0.758 (global route)
+     - not recorded
+     - -0.040 (second trial, after the tree)
+     - 0
+     - not run
+     - not recorded
+     - ``lane_route.rst``
 
 Bench figures come from ``signoff run ... --only bench``; they are in the README's
 table with the commit that gave them.

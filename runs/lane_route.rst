@@ -242,3 +242,29 @@ The slew misses sit on nets that routing made longer than the estimates after th
 the worst is an input buffer (``input2868``) that drives 400 fF to ``u_in/pin_over[3]``.
 The route stage has no repair after global routing (see run 4 above), and ``cts.tcl``
 repairs timing but not slew after its clock-net splits.
+
+Trials after the third pass's record (not adopted)
+--------------------------------------------------
+
+Both started from run 5's placed lane (``3_place.odb``) as variants of their own, with a
+copy of ``cts.tcl`` changed as below, and were judged at global route (flow's metrics of
+``5_1_grt``, the repair after global routing skipped as in the lane's route stage):
+
+================================================== =========== ============ ===========
+trial                                              setup after setup at     slew pins
+                                                   the tree    global route at global
+                                                                            route
+================================================== =========== ============ ===========
+run 5 ``base`` (as recorded)                       +0.259 ns   -0.760 ns    172
+``repair_design`` (20% margins) after the splits   +0.190 ns   -0.758 ns    104
+the same and a setup margin of 1.5 ns              +0.603 ns   not reached  not reached
+================================================== =========== ============ ===========
+
+(slow corner)
+
+The first trial takes 40% of the slew misses off at global route and leaves setup
+where it was, so it would serve the lane's electrical check but not its setup. In the
+second, repair after the tree reached only +0.603 ns of the 1.5 ns asked (RSZ-0062) and
+left hold at -0.040 ns, and the global route stage's antenna repair and the incremental
+route after it had not ended after 35 minutes, as in run 4; it was stopped. Neither
+change is in the committed flow, whose lane is the recorded one.

@@ -188,3 +188,97 @@ incremental global route of 4,002 nets had not ended after 40 minutes, and it wa
 stopping the non-default rule of clock nets that it was not asked to route. It was
 stopped, so the top's sign-off record of this pass is the ``base`` variant, without the
 repair after routing and without antenna repair.
+
+Third pass: the lane views of a signed lane; DRC and LVS
+--------------------------------------------------------
+
+The top database of the second pass (flow at commit 8bc4476) was kept. Only the lane
+views changed: they are now written from the lane's own routed database (run 5,
+``base``), whose sign-off record passes DRC and LVS (``runs/lane_route.rst``). The
+widened abstract made the new LEF the same as the old one line for line, so the top
+needed only its GDS merged again (ORFS ``do-gds``, 16 seconds).
+
+Before that, a DRC-only run of the top (with the first pass's lane GDS, which no run
+judged) took 2.4 hours and found 16,384 markers (the report's cap) of
+``metal1_pin_Offgrid``, all inside the kit's SRAMs within the lanes: a pin box of
+``RM_IHPSG13_1P_BLDRV`` lies 1 nm off the 5 nm grid. With no passing run of the lane's
+own, the top's decks checked the lanes' insides, SRAMs included; at the lane's own level
+the SRAMs are black boxes. Once the lane's run passed, the top's decks take the lane as
+a black box, and DRC took 20 minutes.
+
+``signoff run signoff/harq_top.toml --record`` (variant ``base``, configuration of commit
+604c740): **SIGNOFF OPEN**, 25 checks pass, among them DRC, LVS (the lane compared at its
+pins, as signed), routing, IR drop, power, crossings, structure, equivalence,
+gate-level simulation, coverage and mutants. Open:
+
+================================ ==================================================
+check                            figure
+================================ ==================================================
+setup, slow corner               -0.785 ns, 146 of 21,222 endpoints (26.99 ns in all)
+hold                             passes at every corner (least +0.001 ns)
+port-register skew               0.522 ns against 0.5 (3 of 280)
+slew over 0.8 ns                 4,051 pins (slow), 999 (typical)
+capacitance                      54 pins (slow), up to 1,074 fF against 600
+antenna                          440 nets (no antenna repair in the route stage)
+levels                           the lane's own run says OPEN
+power                            78.8 mW (the four lanes at their run's 11.57 mW each)
+================================ ==================================================
+
+The slew misses went from 3,890 to 4,051 with the new lane views, on the same top
+database; which pins changed was not examined (the new views' input capacitance is
+lower in all, 11.8 pF against 12.1 pF over 145 inputs, so it is not that).
+
+Flat checks on this top with the new lane views (``make flat-checks``, flow's SPEF of
+both levels, every lane net annotated now that the views netlist is the routed one with
+its diodes):
+
+=================================== ==================================================
+figure                              value
+=================================== ==================================================
+flat setup, func slow               -0.781 ns (a lane's window loop)
+flat hold, func slow / fast         -0.097 / -0.092 ns (``llr_data[4]`` to
+                                    ``u_llr_in/spare_data[4]``)
+boundary hold (R12), slow / fast    +0.522 / +0.169 ns
+SRAM-input hold, slow / fast        +0.150 / +0.066 ns
+flat insertion and skew, slow       4.567 to 5.512 ns, 0.946 ns (read-out cache latest)
+flat insertion and skew, fast       2.072 to 2.525 ns, 0.453 ns
+trunk report                        87 faults: 82 in the top (Metal2 and Metal3 drops
+                                    at trunk buffers, a 0.2 um Metal4 stub into each
+                                    lane clock pin), 5 in the lane (``clknet_0_clk``
+                                    drops to Metal2 at a buffer)
+=================================== ==================================================
+
+Top ECO with the functional constraints and a full reroute (not adopted)
+------------------------------------------------------------------------
+
+``flow/harq_top/eco.tcl`` now reads the functional mode's SDC (its reading before repair,
+-0.785 ns, equals sign-off's, where the flow SDC had read -3.74 ns), and routes every
+signal net again from scratch instead of the incremental route. On the third pass's top
+(4 to 6 threads):
+
+- Repair on the old wires with sign-off's SPEF: setup +0.105 ns, hold +0.213 ns, slew
+  misses 4,051 to 2,293, 2,244 cells more, 443 antenna diodes at the gates that the
+  route stage's antenna check named, 720 new cells moved off the lanes.
+- The incremental global route of the 3,861 touched nets was stopped after 27 minutes,
+  again disabling the non-default rule of clock nets (GRT-0273).
+- The full reroute (global route with no GRT-0273, so every clock rule kept; detailed
+  route to 0 violations; 41 minutes for the whole ECO on 6 threads) then gave, at
+  sign-off (``signoff run signoff/harq_top.toml -D variant=eco``, no record):
+
+=============================== ===================== =====================
+figure                          ``base`` (recorded)   ``eco``, full reroute
+=============================== ===================== =====================
+setup, slow                     -0.785 ns (146)       -1.833 ns (193)
+hold                            passes                -0.019 ns (1, fast)
+port-register skew              0.522 ns              0.564 ns
+slew pins over 0.8 ns (slow)    4,051                 2,707
+capacitance pins (slow)         54                    41
+antenna nets                    440                   372
+=============================== ===================== =====================
+
+Routing every net again undid the repair: the worst path is now a lane output
+(``u_lane2/upd_ready``) into a router strip register, which was not near the limit on the
+old wires, and the diodes sit at the gates that the old routes made long. The ``base``
+variant stays the top's record. What this leaves: the repair has to happen before
+detailed routing, with estimates that see the detours round the lanes, and an ECO after
+routing has to keep the untouched nets' wires (the incremental route does not finish).

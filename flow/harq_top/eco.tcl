@@ -10,7 +10,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
+# The functional mode's constraints, as sign-off times them. The flow SDC leaves scan_en
+# and test_mode free, so it times the shift paths at the functional period: with it the
+# ECO read -3.74 ns where sign-off read -0.785 ns, and its repair added 2,240 cells for
+# paths that no sign-off mode has. Hold passes at sign-off in both modes.
+read_sdc $::env(HARQ_ROOT)/constraints/harq_top_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(HARQ_RC_TCL)
 set_propagated_clock [all_clocks]
@@ -67,8 +71,6 @@ foreach net [get_nets *] {
     incr clock_nets
 }
 puts "eco: $clock_nets clock nets and their buffers kept as built"
-
-global_route -start_incremental
 
 # Timing
 repair_design -slew_margin 10 -cap_margin 10
@@ -166,28 +168,34 @@ if {$status} {
 }
 check_placement -verbose
 
-# Nets of new, resized and moved cells are routed again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
-        dict set touched [$net getName] $net
-    }
-}
-dict for {name net} $touched {
+# Routing again
+# The incremental global route of the ~4,000 nets that the repair touches did not end
+# in over 40 minutes, twice, and dropped the clock nets' non-default rules on the way
+# (GRT-0273). Every signal wire is routed again instead, with the route stage's settings:
+# a global route from scratch keeps the rules, as it did in the route stage.
+set touched 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr touched
     }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells more, [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_iterations 100
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells more, $touched nets routed again"
+global_route -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 global_connect
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# One round of the router's own antenna repair for what the diodes above left, when it
+# is a few nets: on the route stage's 440 nets it did not end in 35 minutes.
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+puts "eco: $antenna_nets nets over the antenna ratio after routing"
+if {$antenna_nets > 0 && $antenna_nets <= 100} {
+    if {[repair_antennas]} {
+        detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+    }
+    set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+    puts "eco: $antenna_nets nets over the antenna ratio after the router's repair"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -11,7 +11,8 @@ each with four of the banks.
 
 ![Routed lane partition](doc/harq_lane_routed.png)
 
-The routed lane partition of the first pass, commit 3387709 (1,701 x 922 um), the one the top reads: four SRAM banks (yellow) in two pairs, the
+The routed lane partition (run 5 of the second pass, flow at commit 731058e, `base`
+variant; 1,701 x 922 um), the one the top reads: four SRAM banks (yellow) in two pairs, the
 band of combine logic between them and the pin channel down the middle. Drawn by
 `make lane-image` from the lane's GDS.
 
@@ -22,8 +23,10 @@ The routed top level of the second pass, flow at commit 8bc4476 (8,494 x 1,183 u
 grey), the read-out in the east column (orange) and the strip under the lanes. Drawn by
 `scripts/layout_picture.py` from the routed DEF (cells only, wires not drawn).
 
-**Status: not signed off.** Both levels are routed to GDS and have had full sign-off
-runs; the misses are listed in `signoff/pending` and below. The RTL is frozen at commit
+**Status: not signed off.** Both levels are routed to GDS and have full sign-off runs on
+record, both SIGNOFF OPEN: every failing item is listed in `signoff/pending` and below.
+DRC and LVS pass at both levels; timing (setup), slew, the top's antennas and port skew,
+and the levels check (the lane is not PASS) are open. The RTL is frozen at commit
 9d6cddf (see the specification's section on RTL freeze).
 
 ## Targets and results
@@ -48,20 +51,20 @@ runs; the misses are listed in `signoff/pending` and below. The RTL is frozen at
 | top setup WNS at placement, slow corner, end of life | no worse than -0.5 ns | -0.42 ns | `make top-place`, commit bb5cea4 (`runs/top_place.rst`) |
 | channels between lanes | at most 100 um | 62.88 um | `make partition-check`, commit 43ce1a7 |
 | strip track use east of `u_lane0` | within the strip | 514 wires on 836 tracks (61.5%) | top placement, commit bb5cea4 |
-| lane, routed, first pass: setup / hold at sign-off | at least 0 | -1.82 ns (slow) / -0.036 ns (fast) | `signoff run signoff/harq_lane.toml --record`, `eco` variant, commit 3387709 (`runs/lane_route.rst`); the lane views that the top reads |
-| lane, first pass: slew, capacitance, fanout; clock sink slew (typ) | 0.8 ns data, kit limits; 150 ps | 151 pins, 5, 1; 155.6 ps | the sign-off run of the row above |
-| lane, first pass: DRC, LVS, antennas, IR drop | clean, the lane's 1.2% share of the 3% | clean, clean, clean, pass | the sign-off run of the row above |
-| lane, routed, second pass (ECO): setup, clocks, LVS | at least 0; 150 ps; clean | -2.61 ns; passes; 2 opens on the first clock level | `signoff run signoff/harq_lane.toml --record`, run 5 of the second pass, flow at commit 731058e (`runs/lane_route.rst`, `runs/signoff.csv`) |
-| top, routed: setup / hold at sign-off | at least 0 | -0.785 ns (slow) / passes | `signoff run signoff/harq_top.toml -D variant=base --record`, second pass, flow at commit 8bc4476 (`runs/top_route.rst`, `runs/signoff.csv`) |
+| lane, routed: setup / hold at sign-off | at least 0 | -1.337 ns (slow, 36 endpoints) / +0.031 ns (fast) | `signoff run signoff/harq_lane.toml --record`, run 5 `base` (flow at commit 731058e), configuration of commit 8027b46 (`runs/lane_route.rst`, `runs/signoff.csv`); the lane that the top reads |
+| lane: slew, capacitance, fanout; clock sink slew (typ) | 0.8 ns data, kit limits; 150 ps | 222 pins (slow), 10, none; 132.9 ps | the sign-off run of the row above |
+| lane: DRC, LVS, antennas, routing, IR drop | clean, the lane's 1.2% share of the 3% | clean, clean, clean, clean, 0.11% | the sign-off run of the row above |
+| top, routed: setup / hold at sign-off | at least 0 | -0.785 ns (slow, 146 endpoints) / passes (least +0.001 ns) | `signoff run signoff/harq_top.toml --record`, `base` (flow at commit 8bc4476, lane views of the row above), configuration of commit 604c740 (`runs/top_route.rst`) |
 | top port-register skew | at most 0.5 ns | 0.522 ns (3 of 280) | the sign-off run of the row above |
-| top slew, capacitance, fanout | 0.8 ns data, kit limits | 3,890 pins, 54, none | the sign-off run of the row above (no repair after routing) |
+| top slew, capacitance, fanout | 0.8 ns data, kit limits | 4,051 pins, 54, none | the sign-off run of the row above (no repair after routing) |
 | top antennas | none over the ratio | 440 nets (no antenna repair) | the sign-off run of the row above |
-| top LVS, DRC, IR drop, routing check | clean, the top's 1.8% share of the 3% | LVS not judged (the lane GDS has no run of its own); DRC stopped by the out-of-memory killer, and a DRC-only run had only its wells deck done (clean) at this commit; pass; clean | the sign-off run of the row above |
+| top DRC, LVS, IR drop, routing check | clean, the top's 1.8% share of the 3% | clean (lanes as signed black boxes), clean, pass, clean | the sign-off run of the row above |
+| top levels (the lane's own run is PASS) | PASS | the lane's run says OPEN | the sign-off run of the row above |
 | top detailed routing | no violations | 0 | `make top-final`, second pass, commit 8bc4476 |
-| insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 5.51 ns, 0.95 ns / 2.53 ns, 0.45 ns | `scripts/flat_timing.sh --clock` on the second pass's top (commit 8bc4476) with the first pass's lane views (`runs/top_route.rst`) |
-| flat timing, func, slow | setup and hold at least 0 | setup -1.105 ns, hold -0.092 ns (fast -0.086 ns); R12 boundary hold +0.679 ns; SRAM hold +0.174 / +0.075 ns | `scripts/flat_timing.sh`, same databases |
-| trunk report of the routed top | clean | 82 faults | `scripts/trunk_report.tcl`, second pass's top, commit 8bc4476 |
-| scan shift through every chain | all chains | 8 of 8 chains, 19,446 flops, pass | `scripts/scan_top.sh` on the second pass's routed top (`base`, commit 8bc4476) with the lane views |
+| insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 5.51 ns, 0.95 ns / 2.53 ns, 0.45 ns | `make clock-flat` on the top of the row above with the lane views of run 5 `base` (`runs/top_route.rst`, third pass) |
+| flat timing, func, slow | setup and hold at least 0 | setup -0.781 ns, hold -0.097 ns (fast -0.092 ns); R12 boundary hold +0.522 / +0.169 ns; SRAM hold +0.150 / +0.066 ns | `make flat-timing`, same databases (flow's SPEF) |
+| trunk report of the routed levels | clean | 87 faults (82 top, 5 lane) | `make trunk-report`, same databases |
+| scan shift through every chain | all chains | 8 of 8 chains, 19,446 flops, pass | `make top-scan` on the routed top (`base`, flow at commit 8bc4476) with the netlist of the lane views of run 5 `base` |
 | top layout cells (no fill) beside synthesized logic cells | none | 57,508 (and 299 diodes) against 37,359 | second pass's routed top, commit 8bc4476; synthesis of commit 9d6cddf |
 | read-out rate, `K` = 2,016 (`readout_rate`) | 8 triples a cycle (318 cycles) | 502 cycles for 253 beats, fails | `harq_extra_tb +test=readout_rate`, commit 9029be1 |
 
@@ -78,13 +81,14 @@ NumPy, KLayout, and rumur for `make model`.
 | `make model` | the Murphi models of the lane's protocol and pipeline (outside CI) |
 | `make model-test` | the reference model's unit tests |
 | `make bench`, `make mutants` | `signoff --only lock,design,bench` and the mutant check at both levels |
-| `make lane-final`, `make lane-eco`, `make lane-views` | the lane to GDS, its timing ECO (`eco` variant, the one signed off) and its hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF) |
+| `make lane-final`, `make lane-views` | the lane to GDS and its hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF) from the signed-off variant (`flow/variants.mk`, `base`) |
+| `make lane-eco` | the lane's timing ECO after routing (`eco` variant; not part of `make signoff`, see `runs/lane_route.rst`) |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-final` | the top level by stage |
 | `make reset-xcheck`, `make combine-latency`, `make sdc-check`, `make own-checks-selftest` | the own four-state reset, combine latency and SDC checks, and their bad inputs |
 | `make flat-timing`, `make clock-flat`, `make trunk-report`, `make partition-check`, `make flat-checks-selftest` | flat timing, flat insertion delay and skew, the clock trunk report and the partition outline check |
 | `make lane-scan` | scan shift simulation through the lane's chain in its final netlist |
 | `make top-scan` | scan shift simulation through all eight chains of the routed top and its lanes |
-| `make top-eco` | the top's timing and antenna ECO (`eco` variant, the one signed off) |
+| `make top-eco` | the top's timing and antenna ECO after routing (`eco` variant; not part of `make signoff`, see `runs/top_route.rst`) |
 
 ## Closed in the second pass
 
@@ -96,23 +100,39 @@ NumPy, KLayout, and rumur for `make model`.
   their cause, a scan shift through all eight chains.
 - Lane: clock sink slew within 150 ps at the typical corner (second pass).
 
+## Closed in the third pass
+
+- The top reads the views of a lane whose own sign-off run is on record (run 5,
+  `base`), and `make signoff`, the flat checks and the scan simulation read the same
+  variant (`flow/variants.mk`).
+- Lane: DRC, LVS, antennas, routing and parasitics pass (the second pass's ECO had left
+  the first clock level open).
+- Top: DRC and LVS pass, with the lanes as signed black boxes; the top's DRC now takes
+  20 minutes.
+
 ## Open items
 
-- Lane timing: the window's hit-flag loop (about 30 stages through `u_window`, `u_ctrl`
-  and `u_in`, with several stages driving 90 to 260 fF of wire) misses setup by 0.9 to
-  2.6 ns after routing. The ECO repairs it against sign-off's SPEF, but routing the
-  changed nets again takes most of the gain back.
-- Lane ECO: its incremental reroute leaves `clk` and `clknet_0_clk` (the first clock
-  level, on its non-default rule) in two pieces even when neither they nor their drivers
-  change, so the second-pass lane fails LVS. The top still reads the first pass's lane.
-- Top repair after routing: the top's ECO (`make top-eco`) repairs timing, slew and
-  antennas on the old wires, but its incremental global route did not finish in 40
-  minutes, so the top's record is the routed database without that repair (setup
-  -0.785 ns, 3,890 slew pins, 440 antenna nets).
-- Clock: flat insertion 5.51 ns and skew 0.95 ns at the slow corner; the registers behind
-  the read-out's clock gates are still the latest. The trunk report finds Metal2 and
-  Metal3 runs where the top's trunk nets drop to their buffers and a 0.2 um stub into
-  each lane's clock pin.
+- Lane timing: setup -1.337 ns at the slow corner on 36 endpoints. The enables of the
+  window's and input queue's clock gates come from the hit-flag loop (27 stages through
+  `u_window`, `u_ctrl` and back), and the gates see the clock 1.34 ns before the flops
+  that launch into them; the loop's nets run across the band between the banks. The
+  rest are the loop's own flags, entry data from the compute stage and four input ports
+  (up to -0.46 ns). `runs/lane_route.rst` (third pass) is the report behind a change of
+  the window that the freeze allows; it was not made.
+- Lane slew: 222 pins over 0.8 ns at the slow corner (worst behind an input buffer that
+  drives 400 fF once routed); the route stage has no repair after global routing.
+- Lane ECO: its incremental reroute leaves the first clock level in two pieces, so it is
+  not part of `make signoff`.
+- Top repair after routing: the route stage repairs neither timing nor slew nor
+  antennas, so the record has setup -0.785 ns, 4,051 slew pins and 440 antenna nets.
+  The ECO's incremental global route did not end (40 minutes twice, 27 minutes a third
+  time), and an ECO that routes every net again gave -1.83 ns, 2,707 slew pins and 372
+  antenna nets (`runs/top_route.rst`), so it was not adopted.
+- Clock: flat insertion 5.51 ns and skew 0.95 ns at the slow corner (the registers behind
+  the read-out's clock gates are the latest), and port-register skew 0.522 ns (three
+  read-out descriptor registers early). The trunk report finds Metal2 and Metal3 runs
+  where the trunk nets drop to their buffers and a 0.2 um stub into each lane's clock
+  pin, and the lane's first level dropping to Metal2 at one buffer.
 - Read-out when `R` is a multiple of 8 (review case S4): `K` = 2,016 reads out in 502
   cycles for 253 beats, and `K` = 6,144 in 1,259 for 769; a fix needs either per-entry
   next-word registers (over the top's cell ceiling) or a new mapping of words to lanes.
