@@ -192,6 +192,16 @@ file.
      - not run
      - not recorded
      - ``lane_route.rst``
+   * - lane
+     - run 6: run 5's placement, ``repair_design`` after the tree
+     - GDS, sign-off subset
+     - -1.284
+     - -20.34
+     - -0.098 (typical)
+     - 0
+     - not run (routing and antenna pass)
+     - not recorded
+     - ``lane_route.rst``
 
 Bench figures come from ``signoff run ... --only bench``; they are in the README's
 table with the commit that gave them.

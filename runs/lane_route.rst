@@ -268,3 +268,27 @@ second, repair after the tree reached only +0.603 ns of the 1.5 ns asked (RSZ-00
 left hold at -0.040 ns, and the global route stage's antenna repair and the incremental
 route after it had not ended after 35 minutes, as in run 4; it was stopped. Neither
 change is in the committed flow, whose lane is the recorded one.
+
+The first trial was then taken to GDS (run 6: the committed ``cts.tcl`` with that
+``repair_design``, route stage as committed; 22 minutes from the tree to GDS on 8
+threads). Detailed routing converged to no violations. A sign-off subset (``--only
+slack,electrical,clocks,antenna,routing``, no record) against run 5's record:
+
+=============================== ===================== =====================
+figure                          run 5 (recorded)      run 6
+=============================== ===================== =====================
+setup, slow                     -1.337 ns (36)        -1.284 ns (44)
+hold, slow / typical            passes                -0.056 / -0.098 ns
+                                                      (10 / 113 endpoints,
+                                                      window entries' scan
+                                                      inputs)
+clock sink slew (typical)       132.9 ps              468.4 ps (4 pins,
+                                                      ``u_in/head_slot_q``)
+slew pins over 0.8 ns (slow)    222                   148
+capacitance pins (slow)         10                    2
+antenna, routing                pass                  pass
+=============================== ===================== =====================
+
+It trades the slew misses for hold misses and a broken clock edge, so it was not
+adopted: the flow is back at run 5's ``cts.tcl``, and the lane of record and its views
+are run 5's.

@@ -276,7 +276,8 @@ capacitance pins (slow)         54                    41
 antenna nets                    440                   372
 =============================== ===================== =====================
 
-Routing every net again undid the repair: the worst path is now a lane output
+DRC, LVS and the other layout checks pass on it as on ``base``. Routing every net again
+undid the repair: the worst path is now a lane output
 (``u_lane2/upd_ready``) into a router strip register, which was not near the limit on the
 old wires, and the diodes sit at the gates that the old routes made long. The ``base``
 variant stays the top's record. What this leaves: the repair has to happen before
