@@ -87,22 +87,26 @@ First round
        derated clock-to-output is 8.08 ns and data hold 1.10 to 1.16 ns.
      - minor
      - Figures corrected; about 1,100 hold cells a lane budgeted.
-     - flat timing of the second pass's routed top with the lane views: SRAM-input hold
-       +0.174 ns (slow) and +0.075 ns (fast) (``runs/top_route.rst``)
+     - flat timing of the routed top with the lane views of the signed lane (third
+       pass): SRAM-input hold +0.150 ns (slow) and +0.066 ns (fast); the lane's own
+       sign-off reads +0.164 ns (slow) on the SRAM inputs (``runs/top_route.rst``,
+       ``runs/lane_route.rst``)
    * - R11
      - Unit counts left out repeaters, clock buffers and hold cells.
      - minor
      - Layout cells listed apart from synthesized ones.
-     - placed cell counts in ``runs/``: 15,302 synthesized logic cells, 21,244 placed cells in the
-       lane; the routed top has 57,508 cells and 299 diodes without fill, against 37,359
-       synthesized logic cells (``runs/top_route.rst``)
+     - cell counts in ``runs/``: the routed lane of record (run 5, ``base``) has 20,806
+       cells and 310 antenna diodes without fill, against 16,606 synthesized cells as
+       sign-off counts them; the routed top has 57,508 cells and 299 diodes without fill,
+       against 37,359 synthesized logic cells (``runs/top_route.rst``)
    * - R12
      - Router to ``u_lane0`` and ``u_lane3`` to ``readout`` launch and capture on clocks
        that part for about 2.4 ns, up to 1.1 ns of hold.
      - minor
      - Those top flops are clocked from their lane's trunk branch.
-     - flat timing of the second pass's routed top: boundary hold +0.679 ns (slow) and
-       +0.300 ns (fast) (``runs/top_route.rst``)
+     - flat timing of the routed top with the lane views of the signed lane (third
+       pass): boundary hold +0.522 ns (slow) and +0.169 ns (fast)
+       (``runs/top_route.rst``)
 
 Second round
 ------------

@@ -129,8 +129,11 @@ NumPy, KLayout, and rumur for `make model`.
   time), and an ECO that routes every net again gave -1.83 ns, 2,707 slew pins and 372
   antenna nets (`runs/top_route.rst`), so it was not adopted.
 - Clock: flat insertion 5.51 ns and skew 0.95 ns at the slow corner (the registers behind
-  the read-out's clock gates are the latest), and port-register skew 0.522 ns (three
-  read-out descriptor registers early). The trunk report finds Metal2 and Metal3 runs
+  some of the read-out's clock gates are the latest), and port-register skew 0.522 ns
+  (three read-out descriptor registers on the east register tap, 23 ps too early). A
+  later east tap would also delay the launch of the top's worst setup path (read-out
+  order register at 4.91 ns into an entry word captured behind its gate at 4.66 ns), so
+  the taps need balancing branch by branch, not one more stage. The trunk report finds Metal2 and Metal3 runs
   where the trunk nets drop to their buffers and a 0.2 um stub into each lane's clock
   pin, and the lane's first level dropping to Metal2 at one buffer.
 - Read-out when `R` is a multiple of 8 (review case S4): `K` = 2,016 reads out in 502
