@@ -130,7 +130,7 @@ NumPy, KLayout, and rumur for `make model`.
   antenna nets (`runs/top_route.rst`), so it was not adopted.
 - Clock: flat insertion 5.51 ns and skew 0.95 ns at the slow corner (the registers behind
   some of the read-out's clock gates are the latest), and port-register skew 0.522 ns
-  (three read-out descriptor registers on the east register tap, 23 ps too early). A
+  (three read-out descriptor registers on the east register tap, 22 ps too early). A
   later east tap would also delay the launch of the top's worst setup path (read-out
   order register at 4.91 ns into an entry word captured behind its gate at 4.66 ns), so
   the taps need balancing branch by branch, not one more stage. The trunk report finds Metal2 and Metal3 runs
