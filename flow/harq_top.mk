@@ -145,3 +145,29 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_BASE_RC)/paras
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ECO) do-6_report do-gds
+
+# Port-register skew ECO on the routed top (eco_port_skew.tcl) as the portskew variant:
+# a clock buffer in front of each port register that sits more than 0.45 ns before the
+# mean clock arrival, with only those nets routed again; then the stock final report,
+# netlist, SPEF and GDS of that variant. It times against sign-off's extraction of the
+# routed top. Not part of make signoff: the detailed router leaves 16 clock trunk and
+# tree nets on their non-default rules open (runs/top_route.rst).
+TOP_PORT_SKEW_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/harq_top/portskew
+TOP_PORT_SKEW = $(TOP_ORFS) FLOW_VARIANT=portskew
+
+.PHONY: top-port-skew
+
+top-port-skew: top-final
+	$(TOP_SUBMAKE) $(TOP_PORT_SKEW_RESULTS)/6_final.gds
+
+$(TOP_PORT_SKEW_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_BASE_RC)/parasitics/slow_1p08V_125C.spef \
+		$(TOP_FLOW_DIR)/eco_port_skew.tcl $(HARQ_ROOT)/flow/common/rc_signoff.tcl
+	mkdir -p $(TOP_PORT_SKEW_RESULTS)
+	$(TOP_PORT_SKEW) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_port_skew.tcl ECO_SOURCE=$(TOP_RESULTS) \
+	  ECO_SPEF_DIR=$(TOP_BASE_RC)/parasitics RUN_LOG_NAME_STEM=6_0_port_skew > $(TOP_WORK)/eco_port_skew.log 2>&1 \
+	  || { tail -30 $(TOP_WORK)/eco_port_skew.log; exit 1; }
+	grep '^eco_port_skew:' $(TOP_WORK)/eco_port_skew.log
+
+$(TOP_PORT_SKEW_RESULTS)/6_final.gds: $(TOP_PORT_SKEW_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_PORT_SKEW_RESULTS)/6_final.sdc
+	$(TOP_PORT_SKEW) do-6_report do-gds

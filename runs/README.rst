@@ -202,6 +202,16 @@ file.
      - not run (routing and antenna pass)
      - not recorded
      - ``lane_route.rst``
+   * - top
+     - port-register skew ECO (``portskew``), two routing methods
+     - GDS, sign-off stopped at parasitics
+     - -0.758
+     - -23.2
+     - not reached
+     - 0
+     - not run (16 trunk nets open)
+     - not recorded
+     - ``top_route.rst``
 
 Bench figures come from ``signoff run ... --only bench``; they are in the README's
 table with the commit that gave them.

@@ -283,3 +283,33 @@ old wires, and the diodes sit at the gates that the old routes made long. The ``
 variant stays the top's record. What this leaves: the repair has to happen before
 detailed routing, with estimates that see the detours round the lanes, and an ECO after
 routing has to keep the untouched nets' wires (the incremental route does not finish).
+
+Port-register skew ECO (not adopted)
+------------------------------------
+
+Sign-off's port-register skew misses by 22 ps: three read-out registers next to ports
+(``rdesc_req_slot[2]``, ``phase[7]`` and ``rdesc_end``, on the east register tap) see
+the clock 0.52 ns before the mean. ``flow/harq_top/eco_port_skew.tcl`` (``make
+top-port-skew``, ``portskew`` variant) finds the port registers by timing paths from the
+data inputs and to the outputs (182 found; sign-off counts 280), picks those over 0.45 ns
+before the mean clock arrival of the 9,100 registers (these three), and puts a
+``sg13g2_buf_2`` in front of each one's clock pin, with every other cell locked; six nets
+are routed again. Its own timing moved the three from 4.78 to 4.91 ns against a mean of
+5.34 ns (its clock arrivals sit about 0.33 ns above sign-off's, for the same registers).
+
+Two runs on the third pass's top, each followed by ``signoff run signoff/harq_top.toml
+-D variant=portskew``:
+
+- incremental global route of the six nets, then the detailed router (0 violations
+  after five iterations, starting from 1,387 on the untouched database): port-register
+  skew passes (``clocks`` 16 of 16), setup -0.758 ns (110 endpoints), but 16 clock nets
+  have no or partial parasitics: ``clk``, ``clk_trunk_main_3_net``,
+  ``clk_trunk_main_5_net``, ``clk_trunk_main_9_net``, ``clk_trunk_west_2_net`` and 11
+  more, all on the trunk's non-default rule and none of them touched. Stopped there.
+- a global route of every net (so that every net has a guide), the untouched wires
+  kept: the same 16 nets open. Stopped there.
+
+The detailed router thus opens non-default-rule nets that it was not asked to route,
+as on the lane in the second pass; the ECO can only be signed off once those nets are
+held out of its reach (made special for the run, for instance). The top's record stays
+the ``base`` variant.

@@ -1,0 +1,179 @@
+# Port-register skew ECO on the routed top
+# Sign-off holds every register next to a port within 0.5 ns of the mean clock arrival
+# over the registers, at the slow corner. The routed top has three port registers of the
+# read-out on the east register tap about 20 ps too early (0.522 ns). Each early port
+# register gets a clock buffer of its own in front of its clock pin, which delays it by
+# one stage; nothing else changes. Only the leaf nets that lose those pins and the new
+# buffers' nets are routed again (a handful of nets).
+# Timed with the functional mode's constraints and sign-off's SPEF of the routed top
+# (ECO_SPEF_DIR); the result is the fill stage of the variant, from which the stock
+# report and GDS steps run.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(HARQ_ROOT)/constraints/harq_top_func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(HARQ_RC_TCL)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+
+# limit of sign-off's port-register skew, and the margin that the ECO keeps inside it
+set skew_limit 0.5
+set skew_margin 0.05
+set block [ord::get_db_block]
+
+proc clock_arrival {pin} {
+    # in the SDC's unit, ns
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+        error "eco_port_skew: no clock arrival at [get_full_name $pin]"
+    }
+    return $arrival
+}
+
+# registers of clk, and the mean of their clock arrivals at the slow corner
+set registers [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} { continue }
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_*df* $master] && ![string match sg13g2_*dfr* $master]} { continue }
+    set clocks [get_property $pin clocks]
+    if {[lsearch -exact [lmap clock $clocks {get_name $clock}] clk] < 0} { continue }
+    dict set registers [$inst getName] [clock_arrival $pin]
+}
+if {[dict size $registers] == 0} {
+    error "eco_port_skew: no register of clk found"
+}
+set sum 0.0
+dict for {name arrival} $registers { set sum [expr {$sum + $arrival}] }
+set mean [expr {$sum / [dict size $registers]}]
+
+# port registers: the first register after an input port and the last before an output
+# port, through any logic (clock ports left out)
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[get_name $port] ni {clk pclk}} { lappend data_inputs $port }
+}
+set port_registers [dict create]
+proc note_register {pin} {
+    upvar registers registers port_registers port_registers
+    if {$pin eq "NULL" || $pin eq ""} { return }
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || $db_pin eq ""} { return }
+    set inst [$db_pin getInst]
+    if {$inst ne "NULL" && [dict exists $registers [$inst getName]]} {
+        dict set port_registers [$inst getName] 1
+    }
+}
+foreach path_end [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    note_register [$path_end pin]
+}
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    note_register [lindex [[$path_end path] pins] 0]
+}
+puts [format "eco_port_skew: %d registers of clk, mean arrival %.3f ns (slow), %d port registers" \
+    [dict size $registers] $mean [dict size $port_registers]]
+
+# early and late port registers
+set early {}
+set late 0
+dict for {name unused} $port_registers {
+    set arrival [dict get $registers $name]
+    if {$arrival < $mean - ($skew_limit - $skew_margin)} {
+        lappend early $name
+        puts [format "eco_port_skew: early %s at %.3f ns" $name $arrival]
+    } elseif {$arrival > $mean + ($skew_limit - $skew_margin)} {
+        incr late
+        puts [format "eco_port_skew: late %s at %.3f ns" $name $arrival]
+    }
+}
+if {$late} {
+    error "eco_port_skew: $late port registers late; this ECO only delays early ones"
+}
+if {[info exists ::env(ECO_DRY_RUN)]} {
+    puts "eco_port_skew: dry run, no change"
+    exit
+}
+
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+# one buffer in front of each early register's clock pin, beside the register
+set touched [dict create]
+set index 0
+foreach name $early {
+    set inst [$block findInst $name]
+    set old_net [[$inst findITerm CLK] getNet]
+    dict set touched [$old_net getName] $old_net
+    lassign [$inst getLocation] x y
+    set buffer_name port_skew_buffer_[incr index]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $name/CLK] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+}
+# insert_buffer may add a suffix to the names, so the new buffers are found by pattern.
+set buffers 0
+foreach inst [$block getInsts] {
+    if {[string match *port_skew_buffer_* [$inst getName]]} {
+        set net [[$inst findITerm X] getNet]
+        $net setSigType CLOCK
+        dict set touched [$net getName] $net
+        incr buffers
+    }
+}
+if {$buffers != [llength $early]} {
+    error "eco_port_skew: [llength $early] early registers but $buffers buffers"
+}
+
+# Unchanged cells are locked, so that only the new buffers move.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco_port_skew: $buffers buffers, [dict size $touched] nets to route again"
+# A global route of every net, with the route stage's settings, gives the detailed router
+# a guide for each net; the untouched nets keep their wires. With the incremental global
+# route (only the touched nets guided) and with this one alike, the detailed router left
+# 16 clock trunk and tree nets on their non-default rules open, untouched as they were
+# (runs/top_route.rst), so this variant is not signed off.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+global_route -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+global_connect
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_port_skew_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# The new nets have no extracted parasitics yet: report with global-route estimates on
+# them, the SPEF elsewhere.
+foreach name $early {
+    puts [format "eco_port_skew: %s now at %.3f ns (mean before %.3f ns)" $name \
+        [clock_arrival [get_pins $name/CLK]] $mean]
+}
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

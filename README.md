@@ -88,6 +88,7 @@ NumPy, KLayout, and rumur for `make model`.
 | `make flat-timing`, `make clock-flat`, `make trunk-report`, `make partition-check`, `make flat-checks-selftest` | flat timing, flat insertion delay and skew, the clock trunk report and the partition outline check |
 | `make lane-scan` | scan shift simulation through the lane's chain in its final netlist |
 | `make top-scan` | scan shift simulation through all eight chains of the routed top and its lanes |
+| `make top-port-skew` | the top's port-register skew ECO (`portskew` variant; not part of `make signoff`: it meets the skew, but the detailed router leaves 16 trunk nets open, see `runs/top_route.rst`) |
 | `make top-eco` | the top's timing and antenna ECO after routing (`eco` variant; not part of `make signoff`, see `runs/top_route.rst`) |
 
 ## Closed in the second pass
