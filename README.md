@@ -18,7 +18,8 @@ band of combine logic between them and the pin channel down the middle. Drawn by
 
 ![Routed top level](doc/harq_top_routed.png)
 
-The routed top level of the second pass, flow at commit 8bc4476 (8,494 x 1,183 um): the four lanes (blue) in a row, the input side in the west column
+The routed top level of record (the second pass's database, flow at commit 8bc4476,
+`base` variant; 8,494 x 1,183 um): the four lanes (blue) in a row, the input side in the west column
 (address generator purple, descrambler and input magenta, router green, APB and crossings
 grey), the read-out in the east column (orange) and the strip under the lanes. Drawn by
 `scripts/layout_picture.py` from the routed DEF (cells only, wires not drawn).
@@ -41,9 +42,9 @@ and the levels check (the lane is not PASS) are open. The RTL is frozen at commi
 | combine latency without contention | at most 12 cycles | 10 cycles over 30 beats | `make combine-latency`, commit 9d6cddf |
 | no control output unknown after reset (four-state) | none | none at either level | `make reset-xcheck`, commit 9d6cddf |
 | end-of-life derate, transition limits and uncertainty in every SDC | present | all six SDCs (the top's flow SDC added) | `make sdc-check` in the CI dry run of commit 3b1f500 |
-| bench runs on RTL | all pass | 16 of 16 at the top (12 runs and the extra bench), 15 of 15 at the lane | sign-off runs of both levels of the second pass, commit 731058e |
-| coverage, lines and branches | 90% | 98.9% and 98.5% (top) | `signoff --only coverage`, commit 95e04b4; passes in the sign-off runs of commit 3387709 |
-| mutants, all / control | 26 of 30 / 14 of 20 | top 29 of 30 / 15 of 20; lane 30 of 30 / 20 of 20 | `signoff --only mutants`, commits 355b10c and 3711db2; passes in the sign-off runs of commit 3387709 |
+| bench runs on RTL | all pass | 16 of 16 at the top (12 runs and the extra bench), 15 of 15 at the lane | the recorded sign-off runs of both levels (configurations of commits 8027b46 and 604c740) |
+| coverage, lines and branches | 90% | top 99.2% and 98.7%; lane 99.4% and 99.3% | the recorded sign-off runs of both levels (configurations of commits 8027b46 and 604c740) |
+| mutants, all / control | 26 of 30 / 14 of 20 | top 29 of 30 / 15 of 20; lane 30 of 30 / 20 of 20 | the recorded sign-off runs of both levels (configurations of commits 8027b46 and 604c740) |
 | lane logic cells (synthesis) | about 15,000 planned, 45,000 sign-off ceiling | 15,291 | lane synthesis, `WINDOW_DEPTH` 8, commit 2da190e |
 | top logic cells (synthesis) | 28,000 planned, 42,000 sign-off ceiling | 37,359 | top synthesis, commit 9d6cddf |
 | lane partition utilization at start | 52% | 52.0% | `make lane-floorplan-check`, `make partition-check`, commit 43ce1a7 |
@@ -131,11 +132,14 @@ NumPy, KLayout, and rumur for `make model`.
   antenna nets (`runs/top_route.rst`), so it was not adopted.
 - Clock: flat insertion 5.51 ns and skew 0.95 ns at the slow corner (the registers behind
   some of the read-out's clock gates are the latest), and port-register skew 0.522 ns
-  (three read-out descriptor registers on the east register tap, 22 ps too early). A
-  later east tap would also delay the launch of the top's worst setup path (read-out
+  (three read-out port registers, `rdesc_req_slot[2]`, `phase[7]` and `rdesc_end`, on
+  the east register tap, 22 ps too early). The port-skew ECO (`make top-port-skew`)
+  meets the skew with a clock buffer in front of each, but the detailed router then
+  leaves 16 untouched trunk nets on their non-default rule open, as the lane's ECO did
+  with its first level, so it is not signed off (`runs/top_route.rst`). A later east tap would also delay the launch of the top's worst setup path (read-out
   order register at 4.91 ns into an entry word captured behind its gate at 4.66 ns), so
-  the taps need balancing branch by branch, not one more stage. The trunk report finds Metal2 and Metal3 runs
-  where the trunk nets drop to their buffers and a 0.2 um stub into each lane's clock
+  the taps need balancing branch by branch, not one more stage. The trunk report finds
+  Metal2 and Metal3 runs where the trunk nets drop to their buffers and a 0.2 um stub into each lane's clock
   pin, and the lane's first level dropping to Metal2 at one buffer.
 - Read-out when `R` is a multiple of 8 (review case S4): `K` = 2,016 reads out in 502
   cycles for 253 beats, and `K` = 6,144 in 1,259 for 769; a fix needs either per-entry
