@@ -172,6 +172,28 @@ module harq_extra_tb;
       fail("pready high while presetn is held");
   end
 
+  // cycle of the first beat of a read-out and, once its last beat is taken, its beat
+  // count and the cycles from the first beat to the last, all at the transferring edges
+  int beat_edges;
+  int beat_first_cyc;
+  int readout_beats_seen;
+  int readout_after_first;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      beat_edges = 0;
+    else if (dec_valid && dec_ready) begin
+      if (beat_edges == 0)
+        beat_first_cyc = cyc;
+      beat_edges++;
+      if (dec_last) begin
+        readout_beats_seen = beat_edges;
+        readout_after_first = cyc - beat_first_cyc;
+        beat_edges = 0;
+      end
+    end
+  end
+
   // Figures of the internal monitors below. They stay zero in the sign-off build, which
   // must not reach inside dut; a hand build with HARQ_MONITORS defined fills them.
   bit monitors_built;
@@ -347,6 +369,10 @@ module harq_extra_tb;
     errors = 0;
     started = 1'b0;
     cyc = 0;
+    beat_edges = 0;
+    beat_first_cyc = 0;
+    readout_beats_seen = 0;
+    readout_after_first = 0;
     rst_low_edges = 0;
     presetn_low_edges = 0;
     presetn_low_pedges = 0;
@@ -413,6 +439,7 @@ module harq_extra_tb;
       "readout_reset":    test_readout_reset();
       "readout_rows":     test_readout_rows();
       "readout_rate":     test_readout_rate();
+      "readout_rate_all": test_readout_rate_all();
       "shift_inflight":   test_shift_inflight();
       "reset_sram":       test_reset_sram();
       "reset_cross":      test_reset_cross();

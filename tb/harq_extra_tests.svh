@@ -342,34 +342,83 @@ task automatic idle_cycles(int n);
   repeat (n) @(negedge clk);
 endtask
 
-// 6. With R a multiple of 8 every column changes word on the same row. The read-out must still
-// send close to a beat a cycle; the other two sizes are printed for comparison.
+// Read-out rate bound: from the first beat to the last, at most 720 cycles for every 649
+// beats, the ratio of the K = 5,184 limit
+function automatic bit rate_met(int after_first, int beats);
+  /* verilator no_inline_task */
+  return after_first * 649 <= beats * 720;
+endfunction
+
+// One read-out with dec_ready held high, its figures printed and held to the rate bound
+task automatic readout_rate_of(int slot, int k, int ncb);
+  /* verilator no_inline_task */
+  int beats;
+  int after_first;
+  readout_now(slot, 100);
+  // the beat monitor counts at the edge after the sink has seen the last beat
+  idle_cycles(2);
+  beats = readout_beats_seen;
+  after_first = readout_after_first;
+  $display("FIGURE readout_k%0d_beats %0d", k, beats);
+  $display("FIGURE readout_k%0d_after_first %0d", k, after_first);
+  $display("FIGURE readout_k%0d_cycles %0d", k, ro_last_cycles);
+  if (beats != (k + 4 + 7) / 8)
+    fail($sformatf("K %0d read-out has %0d beats, expected %0d", k, beats, (k + 4 + 7) / 8));
+  if (!rate_met(after_first, beats))
+    fail($sformatf("K %0d (R %0d, NCB %0d) read-out took %0d cycles after its first beat for %0d beats, more than %0d x 720 / 649",
+                   k, rows_of(k), ncb, after_first, beats, beats));
+endtask
+
+// 6. Read-out rate of a set of sizes, each buffer written whole. With R a multiple of 8 every
+// column changes word on the same row; R = 193 and 163 are the largest blocks, and the
+// others stand for R odd, R = 2 mod 4 and R = 4 mod 8.
 task automatic test_readout_rate();
   /* verilator no_inline_task */
-  int sizes [3];
-  int ncbs [3];
-  int cycles;
-  int beats;
+  int sizes [10];
+  int k;
+  int ncb;
   int limit;
-  sizes = '{2016, 5184, 6144};
-  ncbs = '{6144, 15648, 18528};
+  sizes = '{2016, 5184, 6144, 1024, 4096, 480, 2048, 3072, 1536, 200};
   foreach (sizes[i]) begin
-    fill_buffer(0, sizes[i], ncbs[i], 2048 * (2 * i + 1));
-    readout_now(0, 100);
-    cycles = ro_last_cycles;
-    beats = ro_beats;
-    $display("FIGURE readout_rate_k%0d_cycles %0d", sizes[i], cycles);
-    $display("FIGURE readout_rate_k%0d_beats %0d", sizes[i], beats);
-    if (sizes[i] == 2016) begin
-      if (beats != 253)
-        fail($sformatf("K 2016 read-out has %0d beats, expected 253", beats));
+    k = sizes[i];
+    ncb = 3 * kpi_of(k);
+    fill_buffer(0, k, ncb, 2048 * ((2 * i + 1) % 8) + i % 4);
+    readout_rate_of(0, k, ncb);
+    $display("FIGURE readout_rate_k%0d_cycles %0d", k, ro_last_cycles);
+    $display("FIGURE readout_rate_k%0d_beats %0d", k, ro_beats);
+    if (k == 2016) begin
       // a sustained beat a cycle with a short start
-      limit = (11 * beats) / 10 + 40;
-      if (cycles > limit)
+      limit = (11 * ro_beats) / 10 + 40;
+      if (ro_last_cycles > limit)
         fail($sformatf("K 2016 (R 64) read-out took %0d cycles for %0d beats, more than 1.1 x beats + 40 = %0d",
-                       cycles, beats, limit));
+                       ro_last_cycles, ro_beats, limit));
     end
   end
+endtask
+
+// 6a. Every LTE block size read out once with dec_ready held high, from a buffer that a short
+// new transmission has cleared (NCB = 3 Kpi, so every parity word is read), each held to the
+// rate bound. The base lane turns with the size.
+task automatic test_readout_rate_all();
+  /* verilator no_inline_task */
+  desc_t d;
+  int k;
+  int kpi;
+  int slot;
+  int over;
+  for (int size_index = 0; size_index < 188; size_index++) begin
+    k = block_size(size_index);
+    kpi = kpi_of(k);
+    slot = size_index % 8;
+    d = make_desc(k, 0, urand(8, 256), 3 * kpi, urand(0, 3), 1'b1, 1'b1, urand(0, 3),
+                  2048 * slot + size_index % 4);
+    send_packet(slot, d, LLR_RANDOM, 0);
+    wait_jobs_sent();
+    wait_slot_idle(slot);
+    readout_rate_of(slot, k, 3 * kpi);
+  end
+  over = errors;
+  note($sformatf("%0d of 188 sizes over the rate bound or short of beats", over));
 endtask
 
 // 7. Back-to-back packets with different shifts, three ways. On small buffers with many
