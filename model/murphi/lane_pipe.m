@@ -6,6 +6,12 @@
 -- token per stage for the whole lane. The read-out port competes for the SRAM
 -- of its bank. Ghost state follows every soft value through the pipeline and
 -- checks each SRAM write against the sequential reference.
+--
+-- The lookup reads hit flags that were registered when the head was loaded,
+-- and the merged entry goes to a merge register first, which writes the entry
+-- at the next edge. Until then the lookup and the compute stage take the entry
+-- from the merge register, and the stale entry behind it is left undefined, so
+-- that any read of it is an error.
 
 const
   WORDS: 2;            -- both words in one bank, so every access collides
@@ -53,6 +59,13 @@ type
     read: boolean;
   end;
 
+  merge_t: record
+    valid: boolean;
+    entry: entry_t;
+    compute: boolean;                      -- the pass of the entry is in C
+    content: entry_rec;
+  end;
+
   sram_in_t: record
     op: op_t;
     word: word_t;
@@ -79,6 +92,9 @@ var
   queue: array [0..QUEUE-1] of update_t;
   queued: 0..QUEUE;
   window: array [entry_t] of entry_rec;
+  merge: merge_t;
+  entry_hit: array [entry_t] of boolean;
+  merge_hit: boolean;
   victim_ptr: entry_t;
   stage_r: token_t;
   stage_d: token_t;
@@ -141,6 +157,30 @@ begin
   x.valid := false;
 end;
 
+procedure clear_merge(var x: merge_t);
+begin
+  undefine x;
+  x.valid := false;
+end;
+
+-- The entry as the lookup must see it: the merge register while it holds the
+-- entry, else the entry register
+procedure effective(e: entry_t; var x: entry_rec);
+begin
+  if merge.valid & merge.entry = e then
+    x := merge.content;
+  else
+    x := window[e];
+  endif;
+end;
+
+function holds(e: entry_t; w: word_t): boolean;
+var x: entry_rec;
+begin
+  effective(e, x);
+  return x.valid & x.word = w;
+end;
+
 procedure clear_sram_in(var x: sram_in_t);
 begin
   undefine x;
@@ -176,6 +216,9 @@ begin
   for e: entry_t do
     clear_entry(window[e]);
   endfor;
+  clear_merge(merge);
+  undefine entry_hit;
+  undefine merge_hit;
   victim_ptr := 0;
   clear_token(stage_r);
   clear_token(stage_d);
@@ -241,6 +284,10 @@ var
   next_in: array [bank_t] of sram_in_t;
   new_r: token_t;
   merged: entry_rec;
+  read_free: boolean;
+  loaded: boolean;
+  next_word: word_t;
+  next_hit: array [entry_t] of boolean;
   arrival: update_t;
   e: entry_t;
   n: count_t;
@@ -252,7 +299,13 @@ begin
 
   -- C: compute from the read-data register into the write flops
   if stage_c.valid then
-    c_entry := window[stage_c.entry];
+    if merge.valid & merge.compute then
+      assert merge.entry = stage_c.entry "merge bypass into the compute stage of another entry";
+      c_entry := merge.content;
+    else
+      assert !(merge.valid & merge.entry = stage_c.entry) "compute reads the entry under the merge register";
+      c_entry := window[stage_c.entry];
+    endif;
     assert c_entry.valid "compute on a free window entry";
     assert bank_of(c_entry.word) = stage_c.bank "pass on the wrong bank";
     for s: slot_t do
@@ -321,17 +374,24 @@ begin
         any_slot := true;
       endif;
     endfor;
+    -- the flags were registered with the head; they must agree with the window
     for i: entry_t do
-      if window[i].valid & window[i].word = head.word then
+      assert entry_hit[i] = holds(i, head.word) "hit flag differs from the window";
+      if entry_hit[i] then
         assert !hit "two window entries hold one word";
         hit := true;
         hit_entry := i;
       endif;
     endfor;
+    assert merge_hit = (merge.valid & hit & merge.entry = hit_entry) "merge hit flag differs from the merge register";
     if !any_slot then
       take := true;
     elsif hit then
-      merged := window[hit_entry];
+      if merge_hit then
+        merged := merge.content;
+      else
+        merged := window[hit_entry];
+      endif;
       target := hit_entry;
       in_c := stage_c.valid & stage_c.entry = hit_entry;
       open_pass := (stage_r.valid & stage_r.entry = hit_entry) | (stage_d.valid & stage_d.entry = hit_entry);
@@ -385,31 +445,29 @@ begin
 
   -- SRAM port: the pass write first, then the read-out and the pass read. The
   -- two take turns whenever the queue head is on the read-out's bank, whether
-  -- or not the head reads.
+  -- or not the head reads. Neither the turn nor read_free depends on the
+  -- lookup; the lookup only uses read_free.
   readout_go := false;
-  if take & new_pass & need_read then
-    read_bank := bank_of(head.word);
-    if write_next[read_bank] then
-      take := false;
-      stall := true;
-    endif;
-  endif;
   if readout_state = RO_WAIT then
     readout_bank := bank_of(readout_word);
     readout_go := !write_next[readout_bank];
     if readout_go & queued > 0 then
       if bank_of(queue[0].word) = readout_bank then
-        if readout_first then
-          if take & new_pass & need_read then
-            take := false;
-            stall := true;
-          endif;
-        else
+        if !readout_first then
           readout_go := false;
         endif;
         readout_first := !readout_first;
       endif;
     endif;
+  endif;
+  read_free := false;
+  if queued > 0 then
+    read_bank := bank_of(queue[0].word);
+    read_free := !write_next[read_bank] & !(readout_go & readout_bank = read_bank);
+  endif;
+  if take & new_pass & need_read & !read_free then
+    take := false;
+    stall := true;
   endif;
 
   if readout_go then
@@ -498,12 +556,56 @@ begin
     readout_state := RO_ISSUED;
   endif;
 
-  -- window and pass tokens
-  if stage_c.valid then
+  -- hit flags of the next queue head, taken in the cycle that loads it
+  loaded := false;
+  undefine next_word;
+  if take then
+    if queued > 1 then
+      loaded := true;
+      next_word := queue[1].word;
+    elsif send then
+      loaded := true;
+      next_word := uw;
+    endif;
+  elsif queued = 0 & send then
+    loaded := true;
+    next_word := uw;
+  endif;
+  if loaded then
+    for i: entry_t do
+      if take & any_slot & target = i then
+        next_hit[i] := head.word = next_word;
+      elsif merge.valid & merge.entry = i then
+        next_hit[i] := merge.content.word = next_word;
+      else
+        next_hit[i] := window[i].valid & window[i].word = next_word;
+      endif;
+    endfor;
+    entry_hit := next_hit;
+    merge_hit := take & any_slot & head.word = next_word;
+  elsif queued > 0 & !take then
+    merge_hit := false;
+  else
+    undefine entry_hit;
+    undefine merge_hit;
+  endif;
+
+  -- window: the merge register writes its entry; a reading pass in C writes
+  -- its result, which already holds that merge when both are on one entry
+  if merge.valid then
+    window[merge.entry] := merge.content;
+  endif;
+  if stage_c.valid & stage_c.read then
     window[stage_c.entry] := c_entry;
   endif;
   if take & any_slot then
-    window[target] := merged;
+    merge.valid := true;
+    merge.entry := target;
+    merge.compute := stage_d.valid & stage_d.entry = target;
+    merge.content := merged;
+    undefine window[target];
+  else
+    clear_merge(merge);
   endif;
   stage_c := stage_d;
   stage_d := stage_r;
@@ -561,17 +663,26 @@ end;
 end;
 
 invariant "one entry a word"
-  forall i: entry_t do forall j: entry_t do
-    (i != j & window[i].valid & window[j].valid) -> window[i].word != window[j].word
-  endforall endforall;
+  forall i: entry_t do forall j: entry_t do forall w: word_t do
+    (i != j & holds(i, w)) -> !holds(j, w)
+  endforall endforall endforall;
 
 invariant "pending adds only under a read pass"
   forall i: entry_t do
-    (window[i].valid & exists s: slot_t do window[i].pend[s] endexists)
+    (merge.valid & merge.entry = i
+       & exists s: slot_t do merge.content.pend[s] endexists)
+    | (!(merge.valid & merge.entry = i) & window[i].valid
+       & exists s: slot_t do window[i].pend[s] endexists)
     -> ((stage_r.valid & stage_r.entry = i & stage_r.read)
       | (stage_d.valid & stage_d.entry = i & stage_d.read)
       | (stage_c.valid & stage_c.entry = i & stage_c.read))
   endforall;
+
+invariant "merge register's entry held by a pass"
+  merge.valid
+  -> ((stage_r.valid & stage_r.entry = merge.entry)
+    | (stage_d.valid & stage_d.entry = merge.entry)
+    | (stage_c.valid & stage_c.entry = merge.entry));
 
 invariant "one pass of an entry before its write"
   forall i: entry_t do
