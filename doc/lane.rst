@@ -146,6 +146,77 @@ transmission with rv 0 carries one update to word 20 that overwrites slots 2 to
 5 and adds to slots 7 to 10. It makes slots 2 to 5 known and 7 to 10 pending,
 and its pass reads, so the word's other slots keep their stored values.
 
+Hit flags and the merge register
+--------------------------------
+
+The lookup does not compare addresses. When the head register is loaded, each
+entry compares its address with the incoming update and registers a hit flag,
+so the lookup in L starts from one-hot flags and selects the hit entry by
+AND-OR. The merged entry (address, values, ``known`` and ``pend``) is not
+written into the entry at the end of L. It goes to a merge register, which
+writes the entry at the next edge. Every entry therefore loads from registers
+alone (the merge register or the compute result), and its clock gate is enabled
+by a register decode. In the cycle after L the entry register is stale, and
+three bypasses stand in for it.
+
+.. list-table:: Bypasses of the merge register
+   :header-rows: 1
+
+   * - reader
+     - when
+     - takes
+   * - lookup of the next head
+     - the head's word is the merge register's word (``merge_hit``)
+     - ``data``, ``known`` and ``pend`` from the merge register
+   * - hit flags of the head being loaded
+     - the entry is the target of the head leaving now, or the merge register
+       writes it now
+     - a match against the address the entry will hold (the leaving head's, or
+       the merge register's)
+   * - compute stage C
+     - the update merged into an open pass that was in D, so the pass is in C
+       while the update is in the merge register (``merge_compute``)
+     - ``data``, ``known`` and ``pend`` from the merge register
+
+In the last case a reading pass writes its result back into the entry at the
+same edge as the merge register, and the result wins. It already holds the
+merged update, because C computed from the merge register. A pass that does not
+read writes nothing back, and the merge register writes the entry as usual.
+The entry under the merge register is always held by a pass in R, D or C, so it
+is never chosen for replacement.
+
+The stalls of the lookup table are unchanged, and so is every cycle in the
+tables below: the lane behaves at its ports exactly as with the entry written at
+the end of L. For example, word 21's second half (above) is looked up in the
+cycle in which the first half is in the merge register, and takes the first
+half's ``pend`` flags from there. A third update of word 21 two cycles behind the
+first finds its pass in D, merges, and C takes it from the merge register.
+
+We split the window this way because the routed lane missed setup at the slow
+corner by 1.337 ns (the lane's ``slack`` row in ``signoff/pending``, and the
+third pass of ``runs/lane_route.rst``). The path ran from the hit flags through
+the lookup, out to the read arbiter in ``lane_ctrl`` and back into every
+entry's clock-gate enable and next hit flag, 27 stages in one cycle, and the
+entries' clock gates see the clock about 1.34 ns before the flops that launch
+into them. Two other ways were weighed. Enabling the gates from registered
+state and holding the entries' registers with a recirculation multiplexer
+takes the gate penalty off, but keeps the path from the hit flags through the
+arbiter into the entries' data inputs, which that run also showed failing
+(the hit flags themselves missed by up to 0.316 ns). A lookup pipelined by a
+full stage, with the SRAM read issued after it, adds a cycle to every combine
+and leaves the block-level latency at 12 edges, the limit. The merge register
+keeps latency and throughput as they were for about 120 flip-flops and
+one clock gate.
+
+The merge register loads whenever the queue head is valid, and its content
+counts only where its entry select is set. A hit flag stays as it is while the
+head waits. What is still in one cycle after this change is the path from the
+hit flags through the lookup to the take decision and from there to the next
+hit flags, the update queue's pop (its pointers and the head register's clock
+gate in ``lane_in``), the pass tokens and the merge register, and the pass read
+request to the bank's SRAM input registers. None of these passes through the
+arbiter, and none of them reaches an entry.
+
 Bank pipeline
 -------------
 
@@ -165,11 +236,12 @@ accepted at the port.
      - pin registers hold the update, rescale and slot unpacking
    * - ``T+1``
      - L
-     - head register holds it, lookup, merge into the entry, pass start, SRAM
-       read address chosen
+     - head register holds it, lookup, merged entry to the merge register, pass
+       start, SRAM read address chosen
    * - ``T+2``
      - R
-     - read on the macro inputs (men, ren, row), read at edge ``T+3``
+     - read on the macro inputs (men, ren, row), read at edge ``T+3``; the merge
+       register writes the entry at edge ``T+3``
    * - ``T+3``
      - D
      - macro output valid, taken by the read-data register at edge ``T+4``
@@ -216,6 +288,12 @@ chosen in this order.
    * - 3
      - read-out read, or the read of a pass starting in L
      - they take turns, see below
+
+Whether the head's bank is free for a pass read in the next cycle
+(``read_free``) is decided from registers alone: no pass write of C falls on it
+and the read-out does not take it. The window then takes the head if its update
+needs no new read or the bank is free, so the arbiter's result never waits for
+the lookup.
 
 The read-out and the queue head take turns whenever the queue head is on the
 read-out's bank, whether or not the head's update reads. In such a cycle the
@@ -382,28 +460,37 @@ sequential reference (saturating at -7 and +7 after each update), and the queue
 head must not wait more than six cycles. It is checked with two window entries
 and again with one, which forces replacement under load.
 
-.. list-table:: Results
+``lane_pipe.m`` also has the hit flags and the merge register of the RTL. The
+flags are registered when the head is loaded, with the same bypass as the RTL,
+and each lookup asserts that they agree with the window as the merge register
+leaves it. The entry under the merge register is left undefined in the model
+until the merge register writes it, so that a read of the stale entry by the
+lookup, the compute stage or the hit flags is an error in itself.
+
+.. list-table:: Results (``model/murphi/run.sh`` at commit 11f6f1b, rumur 2025.02.02, 2 threads)
    :header-rows: 1
 
    * - model
      - size
      - states
-     - time (3 threads)
+     - time
    * - ``lane_msgs``
      - 2 words of one soft value in one bank, update queue 2, bank queue 3,
        3 updates, 1 clear, 1 read-out
      - 5,402,308
-     - 19 s
+     - 28 s
    * - ``lane_pipe``
      - 2 words of two soft values in one bank, 2 entries, queue 1, 3 updates
        of +7 or -7, 1 read-out, word 0 stored as +7 and -7
-     - 4,309,680
-     - 73 s
+     - 4,413,490
+     - 133 s
    * - ``lane_pipe`` with 1 entry
      - as above
-     - 2,690,752
-     - 47 s
+     - 2,768,734
+     - 74 s
 
+Before the merge register the pipeline model had 4,309,680 and 2,690,752
+states. ``lane_msgs`` does not see the window's timing and did not change.
 No errors remain. What the models leave out:
 
 * ``lane_msgs`` has no cycle timing and abstracts the window to one entry a
@@ -433,6 +520,16 @@ Findings and the rules they led to:
 * A clear that does not count the updates ahead of it, does not wait for their
   passes, or does not drop the window, or an update that overtakes a waiting
   clear, each leave a wrong value after the clear.
+* Without the compute stage's bypass, an update that joins a pass in D is missed
+  by that pass and then overwritten by its result (an add to slot 1 and an
+  overwrite of slot 1 of one word, accepted two cycles apart on an idle lane:
+  the word is left at the sum).
+* Without the hit flags' bypass, the head loaded while the merge register holds
+  its word's new entry misses it and takes a second entry for the same word
+  (the same two updates).
+* Without the lookup's bypass, the second of two back-to-back updates of a word
+  that is not held merges into the stale entry and loses the first update's
+  flags.
 
 Cases for the testbench
 -----------------------
@@ -456,6 +553,21 @@ not held.
      - word not held; an add to slot 1 at ``T`` and an overwrite of slot 0 at
        ``T+3``
      - both applied, the second pass stored at ``T+10``
+   * - update joining a pass in D (merge register into C)
+     - word not held; an add to slot 1 at ``T``, then an overwrite of slot 1 at
+       ``T+2``; again with an add to slot 0 at ``T+2``
+     - slot 1 holds the overwrite (in the second form slots 0 and 1 each hold
+       the stored value plus its add), one write stored at edge ``T+6``,
+       ``st_idle`` high again from edge ``T+7``
+   * - second update while the first is in the merge register
+     - word not held; adds to slots 0 and 1 at ``T`` and ``T+1``; again with
+       an overwrite of slot 0 at ``T`` and an add to slot 1 at ``T+1``
+     - one read and one write serve both, each slot correct
+   * - head loaded while the merge register holds its word
+     - word ``W`` not held; updates of ``W`` at ``T`` and ``T+2``; again with
+       ``W``, ``V``, ``W`` at ``T``, ``T+1`` and ``T+2`` (``V`` another word)
+     - every slot of ``W`` correct, also after further adds to ``W`` in the
+       following cycles (a second entry for ``W`` would merge them wrongly)
    * - add behind an overwrite-only pass
      - word not held; overwrite of slot 1 at ``T``, add to slot 0 at ``T+1``
      - slot 0 is the stored value plus the add

@@ -157,6 +157,14 @@ register sits at its macro's pins. The loop at edge 9 (compare with the window, 
 select and add) starts from that register and is a full cycle of logic, so the bank's
 pipeline is placed in the band against its macro.
 
+The window lookup at edge 6 decides from registered hit flags whether the update can go,
+and whether its bank is free for a read comes from registers of the arbiter alone. The
+merged entry is registered at edge 6 in a merge register, which writes the window entry
+at edge 7. In that cycle the lookup of the next update and the compute stage take the
+entry from the merge register instead of the stale entry. No stall is added and no edge
+of the table moves. The lane page (:doc:`lane`) gives the bypasses, the reason for the
+split and the model-check results.
+
 Throughput
 ----------
 
@@ -618,11 +626,22 @@ a short four-state simulation in which no control output is unknown after reset.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9d6cddf, the last commit that changed ``rtl/``. The routed
-runs of both levels since then called for no RTL change: the second review's cases were
-answered by bench runs on this RTL, and the remaining timing misses are taken in the
-layout. From here on an RTL change needs a reason from a report, a review finding or a
-failing bench run, named in its commit. CI runs coverage at both levels with the bench.
+The RTL is frozen at commit 9d6cddf. The routed runs of both levels after it called
+for no RTL change until the lane's third pass: the second review's cases were answered
+by bench runs on this RTL, and the other timing misses are taken in the layout. From here
+on an RTL change needs a reason from a report, a review finding or a failing bench run,
+named in its commit. CI runs coverage at both levels with the bench.
+
+One change has been made under this rule. The lane's routed sign-off run misses setup
+by 1.337 ns at the slow corner (the lane's ``slack`` row in ``signoff/pending``, and the
+third pass in ``runs/lane_route.rst``). The path ran from the window's hit flags through
+the lookup and the read arbiter back into the window entries' clock-gate enables, 27
+stages in one cycle, and those gates see the clock about 1.34 ns before their launching
+flops. The window now writes its entries from a merge register one cycle after the
+lookup, with bypasses, and the arbiter gives the window a bank-free signal made from
+registers, so that no single-cycle path runs from the hit flags through the arbiter into
+the entries (:doc:`lane`, section Hit flags and the merge register). The lane's ports,
+its port timing and the block's latency and throughput are unchanged.
 
 The outline is fixed with the RTL: the lane is 1,701.12 x 922.32 um and the top
 8,494.08 x 1,183.14 um. The locked limits do not carry it yet.
