@@ -88,7 +88,7 @@ module harq_lane (
     wire         read_want;
     wire [1:0]   read_bank;
     wire [9:0]   read_row;
-    wire         read_grant;
+    wire         read_free;
     wire         compute_valid;
     wire [1:0]   compute_bank;
     wire         compute_read;
@@ -118,7 +118,7 @@ module harq_lane (
         .read_want      (read_want),
         .read_bank      (read_bank),
         .read_row       (read_row),
-        .read_grant     (read_grant),
+        .read_free      (read_free),
         .compute_valid  (compute_valid),
         .compute_bank   (compute_bank),
         .compute_read   (compute_read),
@@ -162,7 +162,7 @@ module harq_lane (
         .head_bank     (head_addr[1:0]),
         .read_want     (read_want),
         .read_bank     (read_bank),
-        .read_grant    (read_grant),
+        .read_free     (read_free),
         .compute_valid (compute_valid),
         .compute_bank  (compute_bank),
         .combine_read  (combine_read),

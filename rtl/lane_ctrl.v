@@ -35,7 +35,7 @@ module lane_ctrl (
     input  wire [1:0]   head_bank,
     input  wire         read_want,
     input  wire [1:0]   read_bank,
-    output wire         read_grant,
+    output wire         read_free,
     input  wire         compute_valid,
     input  wire [1:0]   compute_bank,
 
@@ -174,7 +174,13 @@ module lane_ctrl (
     wire contest = readout_can && head_valid && head_bank == candidate_bank;
     wire readout_go = readout_can && !(contest && !readout_first);
 
-    assign read_grant = read_want && !write_next[read_bank] && !(readout_go && read_bank == candidate_bank);
+    // The bank of the queue head is free for a pass read unless a pass write or
+    // the read-out takes it. This is known from registers before the lookup
+    // ends, so the window decides whether the head goes without a round trip
+    // through the arbiter.
+    assign read_free = !write_next[head_bank] && !(readout_go && head_bank == candidate_bank);
+
+    wire read_grant = read_want && read_free;
 
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_bank

@@ -7,7 +7,9 @@
 // SRAM only when an add meets a soft value that is neither known nor pending.
 // The head waits when merging would not give the sequential result: an add to a
 // pending soft value, any update in the compute cycle of its entry, or a read
-// that the open pass of the entry does not make.
+// that the open pass of the entry does not make. The merged entry goes through
+// a merge register, so that every entry loads from registers. Until it has
+// written its entry, the lookup and the compute stage read it from there.
 module pending_window #(
     parameter WINDOW_DEPTH = 8
 ) (
@@ -30,7 +32,7 @@ module pending_window #(
     output wire         read_want,
     output wire [1:0]   read_bank,
     output wire [9:0]   read_row,
-    input  wire         read_grant,
+    input  wire         read_free,
 
     output wire         compute_valid,
     output wire [1:0]   compute_bank,
@@ -63,6 +65,15 @@ module pending_window #(
     reg                  w_valid;
     reg [INDEX_BITS-1:0] victim_ptr;
 
+    // merge register
+    reg [WINDOW_DEPTH-1:0] merge_select;
+    reg                    merge_hit;
+    reg                    merge_compute;
+    reg [11:0]             merge_addr;
+    reg [63:0]             merge_data;
+    reg [15:0]             merge_known;
+    reg [15:0]             merge_pend;
+
     // entry contents, one slice an entry
     wire [12*WINDOW_DEPTH-1:0] entry_addr;
     wire [64*WINDOW_DEPTH-1:0] entry_data;
@@ -73,21 +84,33 @@ module pending_window #(
     wire [WINDOW_DEPTH-1:0]    held;
 
     // lookup
-    reg                  hit;
-    reg [INDEX_BITS-1:0] hit_index;
-    reg                  victim_found;
-    reg [INDEX_BITS-1:0] victim;
+    reg                    victim_found;
+    reg [INDEX_BITS-1:0]   victim;
+    reg [INDEX_BITS-1:0]   hit_index;
+    reg [63:0]             select_data;
+    reg [15:0]             select_known;
+    reg [15:0]             select_pend;
+    wire [WINDOW_DEPTH-1:0] victim_select;
+    wire [WINDOW_DEPTH-1:0] r_select;
+    wire [WINDOW_DEPTH-1:0] d_select;
+    wire [WINDOW_DEPTH-1:0] c_select;
     integer e;
     integer k;
     integer probe;
 
+    // The flags are one-hot, so the hit entry is selected by AND-OR and no
+    // index sits on the path.
     always @(*) begin
-        hit = 1'b0;
         hit_index = {INDEX_BITS{1'b0}};
+        select_data = 64'd0;
+        select_known = 16'd0;
+        select_pend = 16'd0;
         for (e = 0; e < WINDOW_DEPTH; e = e + 1) begin
             if (entry_hit[e]) begin
-                hit = 1'b1;
-                hit_index = e[INDEX_BITS-1:0];
+                hit_index = hit_index | e[INDEX_BITS-1:0];
+                select_data = select_data | entry_data[64*e +: 64];
+                select_known = select_known | entry_known[16*e +: 16];
+                select_pend = select_pend | entry_pend[16*e +: 16];
             end
         end
     end
@@ -107,17 +130,18 @@ module pending_window #(
         end
     end
 
-    wire [63:0] hit_data = entry_data[64*hit_index +: 64];
-    wire [15:0] hit_known = hit ? entry_known[16*hit_index +: 16] : 16'd0;
-    wire [15:0] hit_pend = hit ? entry_pend[16*hit_index +: 16] : 16'd0;
+    wire hit = |entry_hit;
+    wire [63:0] hit_data = merge_hit ? merge_data : select_data;
+    wire [15:0] hit_known = merge_hit ? merge_known : select_known;
+    wire [15:0] hit_pend = merge_hit ? merge_pend : select_pend;
     wire [15:0] add_mask = head_slot & ~head_over;
 
     wire any_slot = |head_slot;
     wire pend_conflict = |(add_mask & hit_pend);
     wire need_read = |(add_mask & ~hit_known & ~hit_pend);
-    wire in_compute = c_valid && c_entry == hit_index;
-    wire open_pass = (r_valid && r_entry == hit_index) || (d_valid && d_entry == hit_index);
-    wire open_read = (r_valid && r_entry == hit_index && r_read) || (d_valid && d_entry == hit_index && d_read);
+    wire in_compute = |(entry_hit & c_select);
+    wire open_pass = |(entry_hit & (r_select | d_select));
+    wire open_read = (|(entry_hit & r_select) && r_read) || (|(entry_hit & d_select) && d_read);
 
     reg go;
 
@@ -138,15 +162,22 @@ module pending_window #(
         end
     end
 
+    // read_free comes from registers in lane_ctrl, so the arbiter is not on
+    // the path from the hit flags to take
     wire new_pass = any_slot & ~(hit & open_pass);
     assign read_want = go & new_pass & need_read;
-    wire take = go & (~read_want | read_grant);
+    wire take = go & (~read_want | read_free);
     wire write_entry = take & any_slot;
     wire [INDEX_BITS-1:0] target = hit ? hit_index : victim;
+    wire [WINDOW_DEPTH-1:0] target_select = hit ? entry_hit : victim_select;
 
     assign head_pop = take;
     assign read_bank = head_addr[1:0];
     assign read_row = head_addr[11:2];
+
+    // next head against the leaving head and the merge register
+    wire head_match = head_addr == head_next_addr;
+    wire merge_match = merge_addr == head_next_addr;
 
     // merge of the head into its entry
     function [3:0] add_saturate;
@@ -191,14 +222,15 @@ module pending_window #(
         end
     end
 
-    // compute view of the entry in C
+    // compute view of the entry in C, from the merge register while it holds
+    // an update of that entry
     assign compute_valid = c_valid;
     assign compute_bank = c_bank;
     assign compute_read = c_read;
     assign compute_row = entry_addr[12*c_entry+2 +: 10];
-    assign compute_data = entry_data[64*c_entry +: 64];
-    assign compute_known = entry_known[16*c_entry +: 16];
-    assign compute_pend = entry_pend[16*c_entry +: 16];
+    assign compute_data = merge_compute ? merge_data : entry_data[64*c_entry +: 64];
+    assign compute_known = merge_compute ? merge_known : entry_known[16*c_entry +: 16];
+    assign compute_pend = merge_compute ? merge_pend : entry_pend[16*c_entry +: 16];
 
     wire [63:0] result = compute_result[64*c_bank +: 64];
     wire write_back = c_valid & c_read;
@@ -216,9 +248,11 @@ module pending_window #(
             reg [15:0] pend;
             wire       entry_clk;
 
-            wire load_merge = write_entry && target == INDEX;
+            wire load_merge = merge_select[g];
             wire load_result = write_back && c_entry == INDEX;
 
+            // A result and a merge of one entry meet when the merge joined the
+            // pass in D; the result then already holds the merge.
             clock_gate u_gate (
                 .clk     (clk),
                 .enable  (load_merge | load_result),
@@ -232,10 +266,10 @@ module pending_window #(
                     known <= 16'hffff;
                     pend <= 16'd0;
                 end else begin
-                    addr <= head_addr;
-                    data <= merged_data;
-                    known <= merged_known;
-                    pend <= merged_pend;
+                    addr <= merge_addr;
+                    data <= merge_data;
+                    known <= merge_known;
+                    pend <= merge_pend;
                 end
             end
 
@@ -253,19 +287,27 @@ module pending_window #(
             assign entry_known[16*g +: 16] = known;
             assign entry_pend[16*g +: 16] = pend;
             // The match of the next head is taken a cycle early, so that the
-            // lookup starts from a register. The entry allocated now takes the
-            // address of the head leaving now.
-            wire next_match = (write_entry && target == INDEX) ? (head_addr == head_next_addr) : (valid && addr == head_next_addr);
+            // lookup starts from a register. The entry that the head leaving
+            // now goes to, and the entry that the merge register writes now,
+            // are matched on the address they will hold.
+            wire next_match = (write_entry && target_select[g]) ? head_match : merge_select[g] ? merge_match : (valid && addr == head_next_addr);
 
             assign entry_next_hit[g] = head_load ? next_match : entry_hit[g];
-            assign held[g] = (r_valid && r_entry == INDEX) || (d_valid && d_entry == INDEX) || (c_valid && c_entry == INDEX);
+            assign r_select[g] = r_valid && r_entry == INDEX;
+            assign d_select[g] = d_valid && d_entry == INDEX;
+            assign c_select[g] = c_valid && c_entry == INDEX;
+            assign held[g] = r_select[g] | d_select[g] | c_select[g];
+            assign victim_select[g] = victim_found && victim == INDEX;
         end
     endgenerate
 
-    // pass tokens, head match and replacement pointer
+    // pass tokens, head match, merge register and replacement pointer
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             entry_hit <= {WINDOW_DEPTH{1'b0}};
+            merge_hit <= 1'b0;
+            merge_select <= {WINDOW_DEPTH{1'b0}};
+            merge_compute <= 1'b0;
             r_valid <= 1'b0;
             d_valid <= 1'b0;
             c_valid <= 1'b0;
@@ -276,10 +318,15 @@ module pending_window #(
             d_valid <= r_valid;
             c_valid <= d_valid;
             w_valid <= c_valid;
-            if (invalidate)
+            if (invalidate) begin
                 entry_hit <= {WINDOW_DEPTH{1'b0}};
-            else
+                merge_hit <= 1'b0;
+            end else begin
                 entry_hit <= entry_next_hit;
+                merge_hit <= head_load && write_entry && head_match;
+            end
+            merge_select <= write_entry ? target_select : {WINDOW_DEPTH{1'b0}};
+            merge_compute <= write_entry && |(target_select & d_select);
             if (write_entry && !hit) begin
                 if (victim == LAST)
                     victim_ptr <= {INDEX_BITS{1'b0}};
@@ -287,6 +334,24 @@ module pending_window #(
                     victim_ptr <= victim + 1'b1;
             end
         end
+    end
+
+    // The merge register loads whenever a head is present, and its content
+    // counts only where merge_select is set.
+    wire merge_clk;
+
+    clock_gate u_merge_gate (
+        .clk     (clk),
+        .enable  (head_valid),
+        .test_en (test_mode),
+        .gclk    (merge_clk)
+    );
+
+    always @(posedge merge_clk) begin
+        merge_addr <= head_addr;
+        merge_data <= merged_data;
+        merge_known <= merged_known;
+        merge_pend <= merged_pend;
     end
 
     always @(posedge clk) begin
