@@ -5,10 +5,10 @@ export TMPDIR := /tmp
 
 LEVELS := harq_lane harq_top
 
-.PHONY: help model model-test bench bench-lane bench-top mutants ci clean signoff
+.PHONY: help model model-test bench bench-lane bench-top mutants ci clean signoff views views-check
 
 help:
-	@echo "targets: model model-test bench mutants lane-synth lane-place early ci signoff"
+	@echo "targets: model model-test bench mutants lane-synth lane-place early ci signoff views views-check"
 
 # reference model and protocol models
 model-test:
@@ -36,6 +36,8 @@ include flow/flow.mk
 include flow/harq_top.mk
 include flow/own_checks.mk
 include flow/flat_checks.mk
+include flow/stamps.mk
+include flow/views.mk
 
 # every level from a clean checkout to GDS, sign-off and the project's own checks;
 # hours, outside CI

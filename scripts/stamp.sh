@@ -1,0 +1,41 @@
+#!/bin/bash
+# Content stamp: rewrites STAMP with the sha256 of each input only when one has changed
+# A folder counts with every file below it. The stamp's date then moves only with the
+# content, so make's date comparison against it becomes a content comparison.
+set -uo pipefail
+
+if [ $# -lt 2 ]; then
+    echo "usage: stamp.sh STAMP INPUT..." >&2
+    exit 2
+fi
+stamp=$1
+shift
+
+files=()
+for input in "$@"; do
+    if [ -d "$input" ]; then
+        while IFS= read -r -d '' file; do files+=("$file"); done \
+            < <(find "$input" -type f ! -name '*.pyc' -print0 | LC_ALL=C sort -z)
+    elif [ -f "$input" ] && [ -r "$input" ]; then
+        files+=("$input")
+    else
+        echo "FAIL: stamp $(basename "$stamp"): cannot read $input" >&2
+        exit 1
+    fi
+done
+
+mkdir -p "$(dirname "$stamp")"
+sha256sum -- "${files[@]}" > "$stamp.new" || { rm -f "$stamp.new"; echo "FAIL: stamp $(basename "$stamp"): hashing failed" >&2; exit 1; }
+
+if [ -f "$stamp" ] && cmp -s "$stamp" "$stamp.new"; then
+    rm -f "$stamp.new"
+    exit 0
+fi
+
+if [ -f "$stamp" ]; then
+    changed=$(diff "$stamp" "$stamp.new" | sed -n 's/^> [0-9a-f]*  //p' | tr '\n' ' ')
+    echo "stamp: $(basename "$stamp") changed: ${changed:-inputs removed}"
+else
+    echo "stamp: $(basename "$stamp") new"
+fi
+mv "$stamp.new" "$stamp"
