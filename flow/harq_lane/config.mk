@@ -85,6 +85,15 @@ export HOLD_SLACK_MARGIN = 0.1
 # clock's non-default rule to make room.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/global_route.tcl
+# Repair after global routing, with the unchanged cells held in place (route_repair.tcl),
+# in place of the stock one. Slew and capacitance are overfixed by 20% against the
+# longer routes that detailed routing makes.
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/route_repair.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 # Fill goes in after routing (the stock step), so that the antenna repair after
 # detailed routing still finds room for its diodes. Plain fill only: the kit's
 # decap cells break M1.b.
@@ -98,6 +107,7 @@ LANE_STAGES = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VA
 $(LANE_STAGES)/1_synth.odb: $(HARQ_ROOT)/constraints/harq_lane_func.sdc $(HARQ_ROOT)/constraints/end_of_life.tcl
 $(LANE_STAGES)/2_1_floorplan.odb: $(LANE_FLOW)/config.mk $(POST_FLOORPLAN_TCL) $(MAKE_TRACKS) $(FASTROUTE_TCL) \
     $(IO_CONSTRAINTS) $(MACRO_PLACEMENT_TCL) $(TAPCELL_TCL) $(PDN_TCL)
-$(LANE_STAGES)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(LANE_FLOW)/scan_stitch.tcl $(LANE_FLOW)/ties.tcl
+$(LANE_STAGES)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(LANE_FLOW)/read_registers.tcl $(LANE_FLOW)/scan_stitch.tcl \
+    $(LANE_FLOW)/ties.tcl
 $(LANE_STAGES)/4_1_cts.odb: $(POST_CTS_TCL) $(LANE_SDC) $(HARQ_RC_TCL)
-$(LANE_STAGES)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)
+$(LANE_STAGES)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)

@@ -1,6 +1,7 @@
-# After global placement: the scan chain by location and shared tie cells.
-# The new cells then join the supplies with the buffers from port buffering
-# and timing-driven placement.
+# After global placement: read-data registers at the macro pins, the scan chain by
+# location and shared tie cells. The new cells then join the supplies with the
+# buffers from port buffering and timing-driven placement.
+source [file join [file dirname [info script]] read_registers.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] ties.tcl]
 global_connect
