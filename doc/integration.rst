@@ -1,72 +1,283 @@
 Integration notes
 =================
 
-Wentletrap-HARQ is delivered as one hard block, ``harq_top``, that holds four placed
-copies of the lane partition ``harq_lane``. The chip sees only the top level. This page
-lists what the chip integration needs beyond the port list of the interface
-specification.
+Wentletrap-HARQ is delivered as one hard block, ``harq_top``, a rectangle of
+8,494.08 x 1,183.14 um that holds four placed copies of the lane partition
+``harq_lane`` (1,701.12 x 922.32 um each) in a row along its north edge. The chip sees
+only ``harq_top``. The lane's views are delivered as well, because the top's own views
+and sign-off read them.
+
+The block is not signed off. Every view below comes from the databases of record, the
+``base`` variant that ``flow/variants.mk`` names: the lane of run 5 (flow at commit
+731058e, ``runs/lane_route.rst``) and the top of the second pass (flow at commit 8bc4476,
+``runs/top_route.rst``), both built from the RTL frozen at commit 9d6cddf. The known
+misses are listed at the end. Unless a row names another run, a figure on this page
+comes from ``make views`` and ``make views-check`` at commit 54e18b4.
 
 Views
 -----
 
-``make`` builds every view from the committed sources. The views of each level are:
+``make views`` writes one folder per level, ``build/views/harq_lane/`` and
+``build/views/harq_top/``, and a ``MANIFEST`` in each that gives every file's sha256,
+the variant, the database and its sha256, the commit of the flow that built it, the flow
+files changed since that commit, and the commit of the view scripts.
 
-============ =============================================== ============================
-view         lane (``build/harq_lane/``)                     top (``build/harq_top/``)
-============ =============================================== ============================
-GDS          ``views/harq_lane.gds``                         ``results/.../6_final.gds``
-LEF          ``views/harq_lane.lef``                         written by the top flow
-Liberty      ``views/harq_lane_{slow,typ,fast}.lib``         written by the top flow
-netlist      ``results/.../6_final.v``                       ``results/.../6_final.v``
-SPEF         ``results/.../6_final.spef``                    ``results/.../6_final.spef``
-SDC          ``constraints/harq_lane_{func,shift}.sdc``      ``constraints/harq_top_{func,shift}.sdc``
-============ =============================================== ============================
+=================================== ==========================================================
+file                                content and source
+=================================== ==========================================================
+``LEVEL.gds``                       ``6_final.gds`` of the database, copied; the top's holds
+                                    the lane's layout and the kit's SRAMs and cells
+``LEVEL.lef``                       ``write_abstract_lef -bloat_occupied_layers`` of
+                                    ``6_final.odb``, with each signal pin's antenna data added
+                                    (see Antenna data at the ports)
+``LEVEL.v``                         ``write_verilog`` of ``6_final.odb`` with every cell that
+                                    has a signal pin, antenna diodes and tie cells included;
+                                    fill and decap cells, which have only supply pins, are left
+                                    out (147,237 at the top, 14,051 in the lane)
+``LEVEL_{slow,typ,fast}.lib``       ``write_timing_model``, one OpenROAD session a corner with
+                                    only that corner loaded, the functional SDC without
+                                    ``set_driving_cell``, derates removed, that corner's SPEF;
+                                    the top's views time the lanes through the lane's own
+``LEVEL_{slow,typ,fast}.spef``      sign-off's extraction of ``6_final.odb``
+                                    (``signoff run ... --only parasitics``)
+``LEVEL_{func,shift}.sdc``          ``constraints/LEVEL_{func,shift}.sdc`` as committed
+=================================== ==========================================================
 
-Each Liberty view is written in an OpenROAD session of its own with one corner loaded,
-because with several corners loaded the fast view takes the slow clock-to-output and
-hides hold misses at the level above. At the time of writing the lane and the top are
-placed, and the routed views are not built yet (see the README's status table).
+Sign-off extracts once with the kit's rules and writes one SPEF a corner that differs only
+in its capacitance unit (``*C_UNIT`` 1.12 pF slow, 1 pF typical, 0.88 pF fast), so
+resistance is the same at every corner. The flow's single ``6_final.spef`` is not used.
 
-Clocks and resets
------------------
+The Liberty views model the functional mode. ``scan_en`` and ``test_mode`` are held at 0
+there, so they have no arcs, and neither have the unread inputs (``paddr[1:0]``,
+``pprot``, ``pwdata[31]``) nor the constant outputs (``dec_count[1:0]``, ``prdata[31]``).
+``write_timing_model`` gives ``VDD`` and ``VSS`` as plain input pins with no capacitance,
+not as ``pg_pin`` groups. The mode SDCs source ``constraints/end_of_life.tcl`` and the
+sign-off command's ``sdc.tcl`` (which defines ``at_mean_arrival``), both by path, so they
+are read from the root of this repository.
 
-``clk`` enters at the south edge near the south-west corner, beside the modem's clock
-generator, and ``pclk`` next to it. The two clocks are asynchronous. In scan shift both
-come from the tester at 25 MHz with ``test_mode`` and ``scan_en`` high. The block's
-budget for the clock is an insertion delay of at most 5.1 ns and a skew of at most
-0.7 ns over every ``clk`` register and SRAM clock pin.
+``build/harq_lane/views/`` is the lane view set that the top flow and the top's sign-off
+read. Its Liberty views were timed with the flow's single SPEF, so they differ from the
+hand-off lane views by about 2% (for example 1.375 ns against 1.401 ns on the first slow
+arc). Its netlist leaves out the lane's 310 antenna diodes, which the hand-off netlist
+keeps.
 
-``rst_n`` and ``presetn`` are asynchronous inputs and must each stay low for at least
-160 ns with both clocks running. The block synchronizes both edges of each in each
-domain, so the chip need not synchronize them.
+Checking the views
+------------------
+
+``make views-check`` reads the views as the chip would: the kit's technology and cell
+LEFs, the lane's LEF and Liberty, the top's netlist, SPEF and functional SDC, one session
+at the slow corner and one at the fast corner. It fails, with a ``FAIL:`` line, on a
+missing or empty view, a read or link error, a lane LEF and Liberty that name different
+pins, an instance without a LEF master or a Liberty cell, anything but four lanes, and any
+net with a load that lacks parasitics. Slack is reported, not judged. At commit 54e18b4:
+
+================================ ======================= =======================
+figure                           slow                    fast
+================================ ======================= =======================
+instances linked                 57,807 (4 lanes)        57,807 (4 lanes)
+nets with loads, unannotated     0                       0
+drivers without a load           222 (6 unread inputs,   222
+                                 216 dummy clock loads)
+setup WNS / TNS                  -0.785 / -26.99 ns      +3.420 / 0 ns
+hold WNS                         +0.052 ns               +0.001 ns
+================================ ======================= =======================
+
+These equal the sign-off record of the top (-0.785 ns setup at slow, +0.001 ns hold at
+fast), which read ``build/harq_lane/views``. ``make views-check-selftest`` gives the
+check three bad inputs in a folder of its own, and each fails as it must:
+
+::
+
+   FAIL: missing or empty view .../selftest/empty/harq_lane/harq_lane.lef
+   FAIL: read .../selftest/truncated/harq_lane/harq_lane.lef: ODB-0292
+   FAIL: link harq_top: ORD-2013
+
+The first is an empty views folder, the second a lane LEF cut at half its length, and the
+third a netlist with one cell renamed to one that no view defines. The typical corner and
+the shift mode were not read back.
+
+Outline and pins
+----------------
+
+The abstract obstructs the whole die on Metal1 to TopMetal2, so no chip wiring may cross
+the block. Every signal pin is 0.72 um deep at the die edge, and the pins are fixed.
+
+==================================================== ====== ========= ================================
+pins                                                 edge   layer     place (um from the south-west corner)
+==================================================== ====== ========= ================================
+``llr_*`` (56)                                       west   Metal3    y 774.24 to 879.84, 1.92 pitch
+``dec_*`` (108)                                      east   Metal3    y 487.68 to 693.12, 1.92 pitch
+``clk``                                              south  Metal4    x 50.40
+``rst_n``, ``pclk``, ``presetn``, APB (88),          south  Metal2    x 57.12 to 211.68
+``test_mode``, ``scan_en``
+``scan_in``/``scan_out`` [0], [3]                    south  Metal2    x 213.60 to 218.40
+``scan_in``/``scan_out`` [4 + i]                     south  Metal2    under ``u_lane<i>``: x 1,320.96,
+                                                                      3,084.96, 4,848.96, 6,612.96
+``scan_in``/``scan_out`` [1], [2]                    south  Metal2    x 7,483.68 to 7,488.96
+``VDD``, ``VSS`` (28 straps each)                    west,  TopMetal2 10 x 10 um at each strap end
+                                                     east
+==================================================== ====== ========= ================================
+
+Clocks
+------
+
+``clk`` enters on the south edge 50.40 um from the south-west corner, beside the modem's
+clock generator, and ``pclk`` at 59.04 um. The two clocks are asynchronous. The trunk
+runs from the ``clk`` pin along the strip under the lanes on Metal4 and Metal5. The chip
+should expect the insertion delay and skew below from the ``clk`` pin to the block's
+registers and SRAM clock pins, derates included (``make clock-flat`` on the ``base`` top
+with the lane views of run 5, ``runs/top_route.rst``, third pass, commit 604c740):
+
+========== ======================= ============== ===============================
+corner     insertion delay         skew           limit
+========== ======================= ============== ===============================
+slow       4.567 to 5.512 ns       0.946 ns       5.1 ns and 0.7 ns, both missed
+typical    not measured            not measured
+fast       2.072 to 2.525 ns       0.453 ns       met
+========== ======================= ============== ===============================
+
+The top's Liberty views carry the clock tree without derates as
+``min/max_clock_tree_path``: ``clk`` 2.919 to 5.231 ns slow and 1.179 to 2.230 ns fast,
+``pclk`` 0.638 to 1.037 ns slow and 0.297 to 0.466 ns fast. The latest ``clk``
+registers are in the read-out cache. In scan shift both clocks come from the tester at
+25 MHz.
 
 Port timing
 -----------
 
-The port budgets are those of the statement of work and count from the mean clock
-arrival at the block's port registers:
+The budgets are the specification's and are counted from the mean clock arrival at the
+block's registers (``at_mean_arrival`` in the SDCs), so the chip's timing sees the
+block's insertion delay through the Liberty views. Inputs are timed with an
+``sg13g2_buf_2`` driver, ``clk`` and ``pclk`` with ``sg13g2_buf_8``. Slack is the least
+over the group in the read-back of the views, functional mode:
 
-============================== ======== ========================================
-ports                          clock    budget outside the block
-============================== ======== ========================================
-``llr_*``                      ``clk``  4.0 ns in and out
-``dec_*``                      ``clk``  4.5 ns in and out
-APB4                           ``pclk`` 8.0 ns of 20 ns in and out
-``scan_in``, ``scan_out``      own      half the shift period
-============================== ======== ========================================
+=============================== ======== ============ ======== ============ ============
+ports                           clock    outside      load     setup, slow  hold, fast
+=============================== ======== ============ ======== ============ ============
+``llr_*`` in                    ``clk``  4.0 ns       (input)  +1.478 ns    +0.001 ns
+``llr_ready``                   ``clk``  4.0 ns       10 fF    +4.383 ns    +0.390 ns
+``dec_req_*``, ``dec_ready``    ``clk``  4.5 ns       (input)  +0.489 ns    +0.215 ns
+``dec_*`` out                   ``clk``  4.5 ns       10 fF    +3.120 ns    +0.125 ns
+APB in                          ``pclk`` 8.0 of 20 ns (input)  +0.748 ns    +0.098 ns
+APB out                         ``pclk`` 8.0 of 20 ns 20 fF    +10.769 ns   +0.109 ns
+``rst_n``, ``presetn``          own      10 ns bound  (input)  +8.862 ns    no hold check
+``scan_in``, ``scan_out``       own      half period  10 fF    not reported not reported
+=============================== ======== ============ ======== ============ ============
 
-Inputs are timed with an ``sg13g2_buf_2`` driver, outputs with 10 fF (20 fF on APB).
+In shift the scan ports have 20 ns on each side at 25 MHz. The sign-off record of the top
+measures the port-register skew at 0.522 ns against 0.5 ns: three read-out registers
+(``rdesc_req_slot[2]``, ``phase[7]``, ``rdesc_end``) see the clock early.
 
 Power
 -----
 
-The block's supplies are ``VDD`` and ``VSS`` on TopMetal2 straps that run across the
-die. They are fed at the straps' west and east ends, where the chip's ring meets the
-block. The static drop budget is 1.8% in the top level and 1.2% in each lane, 3%
-together.
+``VDD`` and ``VSS`` are TopMetal2 straps 10 um wide across the whole die, one pair every
+40 um, 28 straps a net. Only the last 10 um of each strap at the west and east edges is a
+pin, because the chip's ring feeds the straps there, at both ends. The lanes take their
+supply from TopMetal1 straps under the TopMetal2 ones.
 
-Layers
+The specification's 3% static drop is shared out as 1.8% for the top and 1.2% for each
+lane, because the drops add. Sign-off fed the grid at the strap ends only:
+
+====== ======= =========================== ===========================================
+level  share   measured                    run
+====== ======= =========================== ===========================================
+top    1.8%    0.21% (2.51 mV), 78.8 mW    sign-off record of ``base``, configuration
+                                           of commit 604c740
+lane   1.2%    0.11% (1.32 mV), 11.6 mW    sign-off record of run 5, configuration of
+                                           commit 8027b46
+====== ======= =========================== ===========================================
+
+Resets
 ------
 
-The lanes route on Metal1 to Metal5 and TopMetal1. The top level may use every layer,
-and TopMetal2 carries power.
+``rst_n`` (core) and ``presetn`` (APB) are asynchronous and active low. Each must stay
+low for at least 160 ns with both clocks running, and they may be asserted together or
+alone, in either order. The block synchronizes each into both domains, so the chip need
+not. The SRAM contents survive both resets. During a reset of its domain no port accepts
+a transfer (the interface specification gives what each reset clears).
+
+Test
+----
+
+``test_mode`` and ``scan_en`` are static and must be tied to 0 in functional use. In
+scan shift both are 1: ``test_mode`` holds both resets inactive and opens the clock
+gates, and no chain mixes ``clk`` and ``pclk`` flops. A scan shift through every chain
+passes (``make top-scan`` on the ``base`` top with the lane views' netlist, as recorded
+in the README):
+
+========== ========== ============== ===========================================
+chain      clock      length         flops
+========== ========== ============== ===========================================
+0, 1, 2    ``clk``    3,033 / 3,033  the top's ``clk`` flops
+                      / 3,034
+3          ``pclk``   1,098          the top's ``pclk`` flops
+4 to 7     ``clk``    2,312 each     ``u_lane0`` to ``u_lane3``
+========== ========== ============== ===========================================
+
+That is 19,446 scan flops, none off a chain. The SRAMs are in no chain. Their BIST port
+is tied off (``A_BIST_EN``, ``A_BIST_CLK`` and the BIST address, data and mask at 0) and
+``A_DLY`` is tied to 1 as the datasheet asks, so the block gives no access for a memory
+test.
+
+Layers and keep-outs
+--------------------
+
+The lanes route on Metal1 to Metal5 and TopMetal1 and obstruct all of them. The top's
+signals route on Metal2 to TopMetal1, and TopMetal2 carries power only (no signal wire on
+TopMetal2 in the sign-off record). The chip keeps out of the whole block on every layer.
+
+Antenna data at the ports
+-------------------------
+
+``write_abstract_lef`` gives pins, sizes and obstructions but no antenna data. ``make
+views`` adds to each signal pin the gate area (``ANTENNAMODEL OXIDE1``,
+``ANTENNAGATEAREA``) of every input behind it and the diffusion area
+(``ANTENNADIFFAREA``) of every driver and diode on it, taken from the kit's cell and SRAM
+LEFs and, at the top, from the lane's own abstract.
+
+=========== ============================================ =================================
+level       inputs                                        outputs
+=========== ============================================ =================================
+top         122 of 128 with 0.109 to 2.902 um2 of gate,  146 with 0.299 to 5.654 um2 of
+            none with a diode; the 6 unread inputs have  diffusion
+            none
+lane        143 with gate area, 142 of them with a       77 with 0.707 to 0.709 um2 of
+            diode (2.015 um2 or more of diffusion)        diffusion
+=========== ============================================ =================================
+
+The abstracts give no ``ANTENNAPARTIALMETALAREA`` or cumulative ratios, so the metal
+that the block itself puts on a pin's net is not counted at the chip. With no diode
+behind the top's inputs, the chip's wire to each must keep within the kit's ratio for
+that gate area, or the chip adds a diode.
+
+Known limitations
+-----------------
+
+Each row of ``signoff/pending`` is a miss of the views' databases:
+
+* Lane setup: -1.337 ns at the slow corner on 36 endpoints, in the window's hit-flag
+  loop into the entries' clock gates. The window's merge register (commit c23c230) is
+  meant to close it and is not in these views.
+* Lane slew and capacitance: 222 pins over the 0.8 ns slew limit at the slow corner and
+  10 over capacitance, since the lane's route stage had no repair after global routing.
+* Trunk report: 82 faults at the top, where trunk nets drop to Metal2 and Metal3 at their
+  buffers and a 0.2 um Metal4 stub enters each lane's clock pin.
+* Clock: insertion delay 5.51 ns and skew 0.95 ns at the slow corner, against 5.1 ns and
+  0.7 ns.
+* Flat timing: setup -1.105 ns and hold -0.092 ns across both levels in that record, with
+  48 lane nets unannotated because the old lane netlist left out its diodes (the hand-off
+  netlist keeps them).
+* Top setup: -0.785 ns at the slow corner on 146 endpoints (read-out cache move order
+  into an entry word). Hold passes at every corner.
+* Port-register skew: 0.522 ns against 0.5 ns on three read-out registers.
+* Top antennas: 440 nets over the ratio on the strip's long nets, with no antenna repair
+  in the route stage.
+* Top slew and capacitance: 4,051 pins over the slew limit at the slow corner and 54 over
+  capacitance, since the top's route stage had no repair after global routing.
+* Levels: the lane's own sign-off run says OPEN, so the top's does too.
+* Read-out rate: a code block with ``R`` a multiple of 8 reads out at fewer than 8
+  triples a cycle (``K`` = 2,016 in 502 cycles for 253 beats).
+
+Not measured: typical-corner insertion delay, the read-back at the typical corner and in
+shift mode, and a flat comparison of the Liberty views against the netlists.
