@@ -7,7 +7,12 @@
 # recipe, so the rules after it run only then. MADE lists the inputs that make builds,
 # such as the previous stage's result: they are made first and hashed with the rest, so
 # a change reaches every later stage. Inputs that make must take as they are, and never
-# rebuild, go under INPUTS only.
+# rebuild, go under INPUTS only. A stage's recipe calls the ORFS step itself (do-floorplan,
+# not floorplan), since ORFS's own rules compare dates again.
+#
+# A new stamp makes every result after it again. To adopt the stamps beside a build/ whose
+# results are trusted, run make once with STAMP_TRUST=1, which dates new stamps at the
+# epoch.
 
 STAMP_DIR ?= $(CURDIR)/build/stamps
 

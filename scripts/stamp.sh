@@ -33,9 +33,19 @@ if [ -f "$stamp" ] && cmp -s "$stamp" "$stamp.new"; then
 fi
 
 if [ -f "$stamp" ]; then
-    changed=$(diff "$stamp" "$stamp.new" | sed -n 's/^> [0-9a-f]*  //p' | tr '\n' ' ')
+    changed=$(diff "$stamp" "$stamp.new" | sed -n 's/^> [0-9a-f]*  //p' | paste -sd' ')
     echo "stamp: $(basename "$stamp") changed: ${changed:-inputs removed}"
+    mv "$stamp.new" "$stamp"
+    exit 0
+fi
+
+# A new stamp carries the current date, so every result after it is made again. With
+# STAMP_TRUST=1 it is dated at the epoch instead, so that results already in build/ are
+# taken once as they are, when the stamps are adopted beside an existing build.
+mv "$stamp.new" "$stamp"
+if [ "${STAMP_TRUST:-0}" = 1 ]; then
+    touch -d @0 "$stamp"
+    echo "stamp: $(basename "$stamp") new, results on hand trusted"
 else
     echo "stamp: $(basename "$stamp") new"
 fi
-mv "$stamp.new" "$stamp"
