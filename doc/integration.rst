@@ -71,20 +71,23 @@ missing or empty view, a read or link error, a lane LEF and Liberty that name di
 pins, an instance without a LEF master or a Liberty cell, anything but four lanes, and any
 net with a load that lacks parasitics. Slack is reported, not judged. At commit 54e18b4:
 
-================================ ======================= =======================
-figure                           slow                    fast
-================================ ======================= =======================
-instances linked                 57,807 (4 lanes)        57,807 (4 lanes)
-nets with loads, unannotated     0                       0
-drivers without a load           222 (6 unread inputs,   222
-                                 216 dummy clock loads)
-setup WNS / TNS                  -0.785 / -26.99 ns      +3.420 / 0 ns
-hold WNS                         +0.052 ns               +0.001 ns
-================================ ======================= =======================
+================================ ==================== ==================== ====================
+figure                           slow                 typical              fast
+================================ ==================== ==================== ====================
+instances linked                 57,807 (4 lanes)     57,807 (4 lanes)     57,807 (4 lanes)
+nets with loads, unannotated     0                    0                    0
+drivers without a load           222 (6 unread        222                  222
+                                 inputs, 216 dummy
+                                 clock loads)
+setup WNS / TNS                  -0.785 / -26.99 ns   +2.377 / 0 ns        +3.420 / 0 ns
+hold WNS                         +0.052 ns            +0.018 ns            +0.001 ns
+================================ ==================== ==================== ====================
 
-These equal the sign-off record of the top (-0.785 ns setup at slow, +0.001 ns hold at
-fast), which read ``build/harq_lane/views``. ``make views-check-selftest`` gives the
-check three bad inputs in a folder of its own, and each fails as it must:
+The typical corner was read by hand with the same script (``VIEWS_CORNER=typ``, commit
+2a9f5ac); the make target reads slow and fast. The figures equal the sign-off record of
+the top at every corner, which read ``build/harq_lane/views``. ``make
+views-check-selftest`` gives the check three bad inputs in a folder of its own, and each
+fails as it must:
 
 ::
 
@@ -93,8 +96,8 @@ check three bad inputs in a folder of its own, and each fails as it must:
    FAIL: link harq_top: ORD-2013
 
 The first is an empty views folder, the second a lane LEF cut at half its length, and the
-third a netlist with one cell renamed to one that no view defines. The typical corner and
-the shift mode were not read back.
+third a netlist with one cell renamed to one that no view defines. The shift mode was not
+read back.
 
 Outline and pins
 ----------------
@@ -279,5 +282,5 @@ Each row of ``signoff/pending`` is a miss of the views' databases:
 * Read-out rate: a code block with ``R`` a multiple of 8 reads out at fewer than 8
   triples a cycle (``K`` = 2,016 in 502 cycles for 253 beats).
 
-Not measured: typical-corner insertion delay, the read-back at the typical corner and in
-shift mode, and a flat comparison of the Liberty views against the netlists.
+Not measured: typical-corner insertion delay, the read-back in shift mode, and a flat
+comparison of the Liberty views against the netlists.
