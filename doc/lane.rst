@@ -187,7 +187,9 @@ is never chosen for replacement.
 
 The stalls of the lookup table are unchanged, and so is every cycle in the
 tables below: the lane behaves at its ports exactly as with the entry written at
-the end of L. For example, word 21's second half (above) is looked up in the
+the end of L. At commit c23c230 the workload run gives 10,813 cycles for the new
+transmission and 10,816 for the retransmission, and ``make combine-latency``
+gives 10 cycles, the figures of the RTL before the change. For example, word 21's second half (above) is looked up in the
 cycle in which the first half is in the merge register, and takes the first
 half's ``pend`` flags from there. A third update of word 21 two cycles behind the
 first finds its pass in D, merges, and C takes it from the merge register.
@@ -423,16 +425,70 @@ Each entry costs about 450 cells. A depth of 12 comes nearest the estimate of
 15,000 a lane. The RTL default is 8. The window is larger than its estimate
 (4,709 against 3,500) and the four banks are smaller (3,791 against 7,600).
 
-The longest path is the lookup in L (head register, entry match, stall decision,
-bank grant, then the queue, window and token registers). On the unplaced netlist
-after the resizer's buffering, with the slow library, the late derate of 1.09
-and 0.3 ns uncertainty but no wire load, the worst setup slack is +0.05 ns. Of
-its 9.45 ns, 4.5 ns are one net of the hit index, which selects about a hundred
-multiplexer inputs and was left unbuffered. This is an estimate until the lane
-has been placed. Should the placed lane miss, the lookup can take a cycle of its
-own, which brings the block-level figure to twelve edges, the limit. The match
-of the next head against the entries is taken a cycle early, in the cycle that
-loads the head register, to keep the comparators off that path.
+The merge register changed the count little. The flow's own synthesis
+(``make lane-synth``, ``WINDOW_DEPTH`` 8, counted without the buffers that ABC
+inserts, as on the Lane partition physical design page) gives these figures
+before and after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - logic cells
+     - area
+     - flip-flops
+     - clock gates
+   * - before the merge register (variant ``base``)
+     - 15,323
+     - 228,385 um2
+     - 2,312
+     - 16
+   * - with the merge register (commit c23c230, variant ``win``)
+     - 15,274
+     - 233,236 um2
+     - 2,430
+     - 17
+
+The 118 flip-flops of the merge register add 2.1% of area, and the one-hot
+selection of the hit entry saves about as many cells as the merge register's
+bypasses cost. At the frozen outline the utilization goes from 52.0% to 53.1%,
+inside the 2 points that the floorplan check allows.
+
+Before the merge register the longest path was the lookup in L: hit flags,
+stall decision, bank grant in ``lane_ctrl`` and back, then the update queue, the
+entries' clock-gate enables and the next hit flags. Routed, it missed setup by
+1.337 ns (section Hit flags and the merge register). We timed both synthesized
+netlists in OpenSTA with the slow library, ``constraints/harq_lane_func.sdc``
+(end-of-life derate, 0.3 ns uncertainty), ideal clocks and no wire load, so the
+figures below are estimates. They count cells from the launching register,
+buffers inserted by ABC included (logic cells alone in parentheses).
+
+.. list-table:: Paths from the hit flags (slow corner, unplaced)
+   :header-rows: 1
+
+   * - path
+     - before (``base``)
+     - after (``win``, commit c23c230)
+   * - hit flags to the next hit flags
+     - 38 (28) cells, 4.88 ns, through ``lane_ctrl``
+     - 22 (18) cells, 3.21 ns
+   * - hit flags to the entries' clock-gate enables
+     - 33 (24) cells, 4.46 ns
+     - no path
+   * - hit flags to the entries' registers
+     - 33 (24) cells, 4.51 ns
+     - no path
+   * - hit flags to the update queue's clock gates
+     - 35 (27) cells, 4.35 ns
+     - 22 (18) cells, 2.99 ns
+
+The entries' clock gates are now enabled by 9 cells (1.71 ns) from the compute
+token. The early clock of the gates, 1.34 ns on the routed lane, is not in these
+figures, and neither are the wires that the routed lane's loop had across the
+band. Whether the lane now meets setup is known only once it has been placed
+and routed again. The match of the next head against the entries is taken a
+cycle early, in the cycle that loads the head register, to keep the comparators
+off the lookup.
 
 Model checks
 ------------
