@@ -611,13 +611,15 @@ not held.
      - both applied, the second pass stored at ``T+10``
    * - update joining a pass in D (merge register into C)
      - word not held; an add to slot 1 at ``T``, then an overwrite of slot 1 at
-       ``T+2``; again with an add to slot 0 at ``T+2``
+       ``T+2``; again with an add to slot 0 at ``T+2``; and on a held word
+       (no read), overwrites of slots 1 and 2 at ``T`` and ``T+2``
      - slot 1 holds the overwrite (in the second form slots 0 and 1 each hold
        the stored value plus its add), one write stored at edge ``T+6``,
-       ``st_idle`` high again from edge ``T+7``
+       ``st_idle`` high again from edge ``T+7``; in the third form both
+       overwrites are stored by one write
    * - second update while the first is in the merge register
      - word not held; adds to slots 0 and 1 at ``T`` and ``T+1``; again with
-       an overwrite of slot 0 at ``T`` and an add to slot 1 at ``T+1``
+       an add to slot 0 at ``T`` and an overwrite of slot 1 at ``T+1``
      - one read and one write serve both, each slot correct
    * - head loaded while the merge register holds its word
      - word ``W`` not held; updates of ``W`` at ``T`` and ``T+2``; again with
