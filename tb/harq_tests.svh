@@ -802,6 +802,74 @@ task automatic test_reset_traffic();
   write_desc(0, dc);
   readout_now(0, 100);
   packet_and_readout(6, db, LLR_RANDOM, 0, 100);
+  reset_walk_pairs();
+endtask
+
+// The walk's null pattern follows each launch's K. rst_n meets the walk of block A in its
+// set-up, while it waits armed, or in mid-packet; block B has another dummy count, starts in
+// the interlaced part and its first beat is held over the end of the reset. B must be
+// combined as its own K gives, on a new transmission and on a retransmission.
+task automatic reset_walk_pairs();
+  /* verilator no_inline_task */
+  int sizes [4][2] = '{'{536, 520}, '{520, 536}, '{1056, 536}, '{536, 1056}};
+  int offsets [4] = '{2, 7, 30, -1};
+  desc_t da;
+  desc_t db;
+  job_t ja;
+  job_t jb;
+  bit err;
+  int kpi;
+  int cut_at;
+
+  wait_all_idle();
+  wait_readouts();
+  foreach (sizes[p]) begin
+    expect_equal($sformatf("pair %0d has two dummy counts", p), int'(dummies_of(sizes[p][0]) != dummies_of(sizes[p][1])), 1);
+    foreach (offsets[o]) begin
+      kpi = kpi_of(sizes[p][0]);
+      da = make_desc(sizes[p][0], 0, 2 * 3 * kpi, 3 * kpi, 3, 1'b1, 1'b1, urand(0, 3), 2048 * 5);
+      launch_desc(5, da, err);
+      if (err)
+        continue;
+      if (offsets[o] >= 0) begin
+        // in the set-up (9 cycles after the launch reaches the core) or armed, no beat sent
+        wait_cycles(offsets[o]);
+      end else begin
+        ja = make_job(5, slot_desc[5]);
+        send_job(ja);
+        cut_at = urand(20, 60);
+        while (!(drv_active && dj.id == ja.id && drv_beat >= cut_at))
+          @(negedge clk);
+      end
+      fork
+        pulse_reset(1'b1, 1'b0, 160.0);
+      join_none
+      wait_cycles(10);
+      kpi = kpi_of(sizes[p][1]);
+      db = make_desc(sizes[p][1], 0, 3 * kpi - urand(1, 200), 3 * kpi, 2, 1'b1, 1'b1, urand(0, 3), 2048 * 6 + urand(0, 3));
+      // descriptor writes are refused until CORE_READY, so only the beats wait over the release
+      jb = make_job(6, db);
+      send_job(jb);
+      while (!rst_n)
+        @(negedge clk);
+      wait_core_ready();
+      if (!slot_error[5] || slot_done[5])
+        fail($sformatf("pair %0d point %0d: slot 5 met by rst_n not flagged with ERROR", p, o));
+      if (job_first_cyc.exists(jb.id))
+        fail($sformatf("pair %0d point %0d: first beat of K %0d accepted before its launch", p, o, sizes[p][1]));
+      launch_desc(6, db, err);
+      wait_jobs_sent();
+      wait_slot_idle(6);
+      if (slot_error[6])
+        fail($sformatf("pair %0d point %0d: packet of K %0d after the reset ended with ERROR", p, o, sizes[p][1]));
+      readout_now(6, 100);
+      // retransmission of B, starting in the interlaced part and wrapping
+      db.newtx = 1'b0;
+      db.rv = 2'(3 - o % 2);
+      db.e = 17'(int'(db.ncb) + urand(100, 400));
+      packet_and_readout(6, db, LLR_RANDOM, 0, 100);
+    end
+  end
 endtask
 
 // 10. per-packet shift, updates still in flight, clear after updates, read-out beside combining
