@@ -426,6 +426,146 @@ task automatic test_merge();
     set_gaps(0, 0, 0);
     verify_words(first, 4 * count);
   end
+
+  merge_register_cases();
+endtask
+
+// The window writes an entry from its merge register one edge after the lookup, and the
+// lookup, the hit flags and the compute stage read the merge register in that cycle. None of
+// this may move an edge at the ports, so the cases below keep the timing of the tables.
+task automatic merge_register_cases();
+  /* verilator no_inline_task */
+  int t;
+  int id [8];
+  int w;
+  int v;
+  int tag;
+
+  fill_words(700, 64);
+
+  // An update joining a pass in D: one pass, stored at T+6, st_idle high again at T+7. The
+  // third form is on a held word, so both overwrites go in one write without a read.
+  for (int form = 0; form < 3; form++)
+    for (int round = 0; round < 4; round++) begin
+      w = 700 + 4 * round + form;
+      flush_window();
+      if (form == 2) begin
+        void'(random_update(w, 0));
+        wait_idle();
+      end
+      quiet_start(t);
+      if (form == 2)
+        id[0] = send_update(12'(w), 16'h0002, 16'h0002, 2'(urand(0, 3)), random_llrs(), t);
+      else
+        id[0] = send_update(12'(w), 16'h0002, '0, 2'(urand(0, 3)), random_llrs(), t);
+      case (form)
+        0: id[1] = send_update(12'(w), 16'h0002, 16'h0002, 2'(urand(0, 3)), random_llrs(), t + 2);
+        1: id[1] = send_update(12'(w), 16'h0001, '0, 2'(urand(0, 3)), random_llrs(), t + 2);
+        default: id[1] = send_update(12'(w), 16'h0004, 16'h0004, 2'(urand(0, 3)), random_llrs(), t + 2);
+      endcase
+      wait_idle();
+      expect_taken("update joining a pass in D", id[1], t + 2);
+      expect_idle_rise($sformatf("update joining a pass in D, form %0d", form), t, t + 7);
+      verify_words(w, 1);
+    end
+
+  // The second of two back-to-back updates finds the first in the merge register and joins
+  // its reading pass: two adds, or an add and then an overwrite.
+  for (int form = 0; form < 2; form++)
+    for (int round = 0; round < 4; round++) begin
+      w = 720 + round;
+      flush_window();
+      quiet_start(t);
+      id[0] = send_update(12'(w), 16'h0001, '0, 2'(urand(0, 3)), random_llrs(), t);
+      id[1] = send_update(12'(w), 16'h0002, form ? 16'h0002 : '0, 2'(urand(0, 3)), random_llrs(), t + 1);
+      wait_idle();
+      expect_taken("back-to-back updates", id[1], t + 1);
+      expect_idle_rise($sformatf("back-to-back updates to one word, form %0d", form), t, t + 7);
+      verify_words(w, 1);
+    end
+
+  // An overwrite of slot 0 and then an add to slot 1: the add meets a soft value that is
+  // neither known nor pending while the open pass does not read, so it waits until that
+  // pass has left C and makes a pass of its own.
+  for (int round = 0; round < 4; round++) begin
+    w = 724 + round;
+    flush_window();
+    quiet_start(t);
+    void'(send_update(12'(w), 16'h0001, 16'h0001, 2'(urand(0, 3)), random_llrs(), t));
+    void'(send_update(12'(w), 16'h0002, '0, 2'(urand(0, 3)), random_llrs(), t + 1));
+    wait_idle();
+    expect_idle_rise("add behind an overwrite in the merge register", t, t + 11);
+    verify_words(w, 1);
+  end
+
+  // The head loaded while the merge register holds its word must hit that entry: updates of
+  // W at T and T+2, or W, V, W at T, T+1, T+2, then adds to W in every cycle. A second
+  // entry for W would merge the later adds into a stale copy.
+  for (int form = 0; form < 4; form++)
+    for (int kind = 0; kind < 3; kind++) begin
+      w = 740 + 4 * urand(0, 3);
+      v = (form == 2) ? w + 16 : w + 1 + urand(0, 2);
+      flush_window();
+      quiet_start(t);
+      void'(sweep_update(w, kind == 0 ? ADD_SAME : (kind == 1 ? OVER_SAME : MIXED), 3, 9, t));
+      if (form >= 2)
+        void'(random_update(v, 30, t + 1));
+      void'(sweep_update(w, kind == 2 ? ADD_OTHER : MIXED, 3, 9, t + 2));
+      for (int i = 0; i < (form % 2 ? 6 : 2); i++)
+        void'(random_update(w, 0, t + 3 + i));
+      verify_words(w - 4, 24);
+      // the copy must be the only one: a later add to every slot reads it back correctly
+      void'(send_update(12'(w), 16'hFFFF, '0, 2'd0, random_llrs()));
+      void'(send_update(12'(w), 16'hFFFF, '0, 2'd0, random_llrs()));
+      verify_words(w, 1);
+    end
+
+  // updates to a word at every distance from its pass, from R to after W, each kind
+  for (int gap = 1; gap <= 5; gap++)
+    for (int kind = 0; kind <= MIXED; kind++) begin
+      w = 760 + urand(0, 15);
+      flush_window();
+      quiet_start(t);
+      void'(sweep_update(w, MIXED, 4, 12, t));
+      void'(sweep_update(w, kind, 4, 12, t + gap));
+      void'(sweep_update(w, (kind + gap) % (MIXED + 1), 4, 12, t + gap + 1));
+      verify_words(w, 1);
+    end
+
+  // A read-out meets, on its bank and in its lookup cycle, a head whose update joins the open
+  // pass of the update before it and needs no read of its own. The turn is still taken: the
+  // first turn after a reset goes to the read-out (answered after 4 edges), the next to the
+  // head (5 edges). Either way the one pass is stored at T+6.
+  reset_lane();
+  for (int round = 0; round < 4; round++) begin
+    w = 4 * urand(180, 190);
+    flush_window();
+    quiet_start(t);
+    void'(send_update(12'(w), 16'h0010, '0, 2'(urand(0, 3)), random_llrs(), t));
+    void'(send_update(12'(w), 16'h0020, '0, 2'(urand(0, 3)), random_llrs(), t + 1));
+    tag = send_read(12'(4 * urand(180, 190)), t + 2);
+    wait_idle();
+    if (read_taken[tag] != t + 2)
+      fail($sformatf("read-out beside a merging head: offered at edge %0d, taken at %0d", t + 2, read_taken[tag]));
+    if (response_edge[tag] - read_taken[tag] != (round % 2 ? 5 : 4))
+      fail($sformatf("read-out beside a merging head, turn %0d: answered after %0d edges, expected %0d", round,
+                     response_edge[tag] - read_taken[tag], round % 2 ? 5 : 4));
+    expect_idle_rise($sformatf("merging head beside a read-out, turn %0d", round), t, t + 7);
+    verify_words(w, 1);
+  end
+
+  // the same with a head that needs a read of its own while another word's pass is open
+  for (int round = 0; round < 6; round++) begin
+    w = 4 * urand(192, 200);
+    v = w + 4 * urand(1, 4);
+    flush_window();
+    quiet_start(t);
+    void'(send_update(12'(w), 16'h0010, '0, 2'(urand(0, 3)), random_llrs(), t));
+    void'(send_update(12'(v), 16'h0020, '0, 2'(urand(0, 3)), random_llrs(), t + 1));
+    void'(send_update(12'(w), 16'h0400, '0, 2'(urand(0, 3)), random_llrs(), t + 2));
+    tag = send_read(12'(4 * urand(192, 204)), t + round % 3);
+    verify_words(w - 4, 32);
+  end
 endtask
 
 // clear timing, ranges, ordering against updates, and the handshake
