@@ -151,13 +151,25 @@ Second round
        four APB transfers); sign-off's crossings check. Pass.
    * - S4
      - With ``R`` a multiple of 8 (``K`` = 2,016, ``R`` = 64) every column changes word
-       on one row, and a shared 16-word staging buffer stalls the read-out.
+       on one row, and a shared 16-word staging buffer stalls the read-out. Held from its
+       first beat to 720 cycles per 649 beats, the ratio of the specification's limit,
+       155 of the 188 LTE sizes are over: every size below ``K`` = 1,024 and 64 from
+       1,024 up, worst ``K`` = 40 at 5.83 cycles a beat, ``K`` = 2,016 at 1.87 and
+       ``K`` = 6,144 at 1.60.
      - serious
      - A next-word register for every column entry was built and then replaced by a
-       32-word staging buffer, two words for each lane and issue port, to meet the cell
-       ceiling.
-     - bench ``readout_rate`` (decoder always ready), which fails: ``K`` 2,016 reads out
-       in 502 cycles for 253 beats against 318, and ``K`` 6,144 in 1,259 for 769. Open: the per-entry next-word registers (344 cycles for 253 beats) put the top over its cell ceiling, and the 32-word staging buffer that replaced them reads ``K`` 2,016 in 502 cycles. The staging buffer first hung for ``K`` = 592 and 976, which the issue ports' strict first-use order fixed; ``harq_extra_tb`` ``+test=readout_sizes`` now reads out every LTE size.
+       32-word staging buffer, two words for each lane and issue port, to bring the top
+       back under its size check. Two further changes were estimated with cycle models and
+       neither is built in this pass. Permuting words to lanes by a sum of address fields
+       fails 180 sizes and puts two updates of one beat into one lane at the wrap (V1).
+       Staging shared by the lanes of each issue port costs about 1,000 cells and is
+       estimated at 99 sizes over, 11 of them from ``K`` = 1,024 up (V2).
+     - bench ``readout_rate_all`` (every LTE size, ``dec_ready`` high, bench of commit
+       738c60c on the RTL of commit 1bfcc99, ``runs/readout_sizes.rst``), which fails;
+       ``K`` = 5,184 passes with 671 cycles after its first beat. ``readout_rate`` (ten
+       sizes) fails too. Open, row ``readout_rate`` of ``signoff/pending``. The staging
+       buffer first hung for ``K`` = 592 and 976, which the issue ports' strict first-use
+       order fixed, and ``readout_sizes`` reads out every LTE size with the model's data.
    * - S5
      - After ``rst_n`` in mid-packet, the rest of the packet is bound to the next
        launch, and packets and launches stay one apart.
@@ -203,3 +215,137 @@ Later findings
      - minor
      - ``rst_n`` clears both sequence registers; ``presetn`` alone keeps them.
      - bench ``codeword`` and ``random`` (seeds 1 to 30). Pass.
+   * - L3
+     - The lane's routed sign-off run (run 5, ``base``) misses setup by 1.337 ns at the
+       slow corner on the window's hit-flag loop. The path runs from the hit flags through
+       the lookup and the read arbiter in ``lane_ctrl`` back into the entries' clock-gate
+       enables, 27 stages in one cycle, and those gates see the clock about 1.34 ns before
+       their launching flops (``runs/lane_route.rst``, third pass).
+     - serious
+     - A merge register between the lookup and the window entries, with bypasses into
+       the next lookup, the next hit flags and the compute stage, one-hot selection of the
+       hit entry, and ``read_free`` made from ``lane_ctrl``'s registers (specification in
+       commit 87a90f4, RTL in commit c23c230). Ports, port timing, latency and throughput
+       are unchanged. Unplaced, the loop from the hit flags to the next hit flags goes from
+       38 to 22 cells, and no path is left from the hit flags into the entries.
+     - Murphi pipeline model ``lane_pipe.m`` with the merge register (commit 11f6f1b):
+       4,413,490 states, no error. Lane bench ``merge`` (commit 5b41348), with the same
+       port log edge for edge before and after c23c230. Lane mutants on c23c230: 30 of 30
+       and 20 of 20. The routed figure stays open until the lane is placed and routed
+       again (row ``harq_lane:slack`` of ``signoff/pending``).
+   * - L4
+     - The top's mutant run on commit c23c230 leaves one survivor over all modules,
+       ``dummies`` in ``cb_addr_gen`` never reset (``rtl/cb_addr_gen.v`` line 118).
+     - minor
+     - None in the RTL, because the register's reset value is never read. The run source
+       leaves its idle state only at ``walk_start``, which loads ``dummies`` at the same
+       edge. A k-induction proof with SymbiYosys on ``cb_addr_gen`` alone, run outside the
+       repository and not kept, shows that outside the idle state ``dummies`` equals a
+       copy of it without reset (two steps), and it fails once the copy's load is changed.
+       The mutant stays listed as a survivor in ``tb/README.rst``.
+     - bench ``reset_traffic`` (commit ab96549): ``rst_n`` in the set-up, the armed wait
+       and the middle of a walk, then a block with another ``ND``. It passes on the mutant
+       and fails on a copy of ``cb_addr_gen`` whose ``dummies`` keeps a stale count. Top
+       mutants 29 of 30 and 16 of 20.
+
+Read-out rate change
+--------------------
+
+Two changes to the read-out's word fetch were worked out against the rate miss of S4 and
+reviewed by cases in the same way. Neither is built. Their cycle figures are estimates
+from cycle models of the fetch: the model of ``scripts/readout_table.py``, which lies
+within 4 cycles of the bench at every size (``runs/readout_sizes.rst``), and the review's
+own model, which gives 152 sizes over as built against the bench's 155. A size is over
+when it takes more than 720 cycles per 649 beats after its first beat, as in S4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - Words permuted to lanes inside each group of 16 by ``lane = (A[1:0] + A[3:2] +
+       A[5:4]) mod 4``. It fails 180 sizes, and ``K`` = 5,184 takes 841 cycles after its
+       first beat against 720. At the wrap a beat can also carry two words of one lane:
+       with ``K`` = 5,184, ``NCB`` = 978 words and ``BASE`` = 15, the beat that crosses
+       the wrap carries words 992 and 15, both in lane 2. As built these two words always
+       lie in two lanes, because their offset (977) is odd.
+     - serious
+     - Not built. Note that the wrap alone would lose nothing in this RTL, since the
+       address generator ends a sub-beat at the wrap and the router takes the two words
+       of a sub-beat as neighbours, which the sum never puts in one lane.
+     - cycle model, columns ``sum row`` and ``sum model`` of ``runs/readout_sizes.rst``
+   * - V2
+     - Staging shared by the lanes of each issue port (eight slots a port that any lane
+       can fill) was costed with a 64-bit 4-to-1 select in front of each of the 32 slots,
+       about 6,000 cells, which the top's size check does not allow. A port takes at most
+       one word a cycle, so one select per port in front of its eight slots does the same
+       work if only one lane lands a word for a port in a cycle. With slot enables, wider
+       tags and a landing reservation per port that comes to about 1,000 cells.
+     - serious
+     - Not built in this pass. With the select per port the review's model gives 99
+       sizes over, 11 of them from ``K`` = 1,024 up (``K`` = 5,184 in 662 cycles,
+       6,144 in 786 against 853). Our model, which has no landing rule, gives 104 and 13
+       (``K`` = 2,016 in 363 cycles). Blocks below ``K`` = 1,024 stay over in both.
+     - cycle model (staging shared by the lanes of a port, summary lines of
+       ``scripts/readout_table.py``); bench ``readout_rate_all`` once it is built
+   * - V3
+     - The cause given for ``R`` a multiple of 8, all 32 parity words of a row in one
+       lane, holds only when ``R`` is a multiple of 32 (``K`` = 992, 1,008, 2,016). At
+       ``K`` = 1,248 and 1,760 the 32 parity words that change on row 8 fall 8 to a lane
+       and 2 to each lane and port, and at ``K`` = 1,504 16 to each of two lanes. These
+       sizes still take 1.63, 1.60 and 1.81 cycles a beat.
+     - minor
+     - The specification's read-out section gives the lane spread per ``R``. The gain of
+       a change is read at ``K`` = 1,248, 1,504 and 1,760, not at ``K`` = 2,016 alone.
+     - column ``lane row`` of ``runs/readout_sizes.rst`` (16 at ``K`` = 1,248 and 1,760,
+       24 at 1,504, 64 at 2,016)
+   * - V4
+     - The bound counts cycles from the first beat, at 720 / 649 = 1.109 cycles a beat
+       (7.2 triples a cycle, where the statement of work asks for eight a cycle).
+       Start-up latency counts against it and the time before the first beat does not:
+       holding the first beat until the words of the first four beats are in takes
+       ``K`` = 5,184 from 670 to 648 cycles in the review's model while its last beat
+       comes a cycle later. The counts of V1 and V2 mix start-up with the steady rate.
+     - minor
+     - None in this pass. The specification's limit counts from the request
+       (``readout_cycles``, 688 for ``K`` = 5,184). A bound for every size, as a fixed
+       latency plus a rate, is open with the rate miss.
+     - bench ``readout_rate_all``, which prints the cycles from the request and after
+       the first beat for every size
+   * - V5
+     - The variants were weighed against about 1,450 cells left under the size check,
+       taken from 40,547 synthesized cells with ABC's buffers against 42,000 (1.5 times
+       the 28,000 planned cells of the sign-off limits). The statement of work estimates
+       the top at about 14,000 cells of its own.
+     - minor
+     - The specification's unit table now gives the synthesized count of every unit
+       beside its first estimate. Sign-off's size check counts 37,659 cells, buffers and
+       ties aside, so about 4,300 are left. The select per port of V2 fits, the select per
+       slot does not.
+     - sign-off's size check of the top's recorded run (synthesis of the RTL of commit
+       9d6cddf, ``synth_cells`` 40,547 in ``runs/signoff.csv``)
+   * - V6
+     - A systematic word holds 16 rows of one column only when ``R`` is a multiple of 16.
+       At ``K`` = 5,184 (``R`` = 163) systematic word 10 holds rows 160 to 162 of column 0
+       and rows 0 to 12 of column 16, so two entries fetch copies of one word in large
+       blocks too, not only in small ones.
+     - minor
+     - The specification's read-out section is corrected. The RTL fetches a word for each
+       entry that uses it and needs no change.
+     - bench ``readout_sizes`` (every LTE size, data against the model)
+   * - V7
+     - The fetch is described as a walker of the current and the next row. A model that
+       ties those two rows to the beats gives ``K`` = 5,184 in 1,111 cycles, against 671
+       measured, and matches the bench only when words up to three rows past the next
+       beat's row are marked.
+     - minor
+     - The specification now says that the walker's two rows are not tied to the beats.
+       It moves on once every entry marked on its older row has been taken, so its lead is
+       set by the entries still waiting for a word and by the staging slots.
+     - cycle model of ``scripts/readout_table.py``, which walks so and lies within 4
+       cycles of the bench
