@@ -79,40 +79,62 @@ both resets.
 Units
 -----
 
-The cell counts are synthesized logic cells and are estimates until the first
-synthesis.
+The cell counts are synthesized logic cells. The estimate is the plan's, made before
+the RTL. The synthesized count is from the flow's own synthesis (hierarchy kept,
+area-driven ABC), counted in its netlist without the buffers that ABC inserts, as the
+floorplan check counts them, with each unit's clock gates in the unit. The lane is that
+of commit c23c230 (``make lane-synth``, variant ``win``), the top that of the RTL of
+commit 9d6cddf (variant ``base``), which is still the top's RTL.
 
-================== ========= ================================================================== ==============
-unit               level     function                                                           cells (est.)
-================== ========= ================================================================== ==============
-``apb_regs``       top       APB4 slave on ``pclk``, eight descriptor slots, status              1,500
-``cdc``            top       reset synchronizers, launch, completion and status crossings,       600
-                             descriptor copies into ``clk`` registers
-``llr_in``         top       input register, packet and beat counting, discard after reset       300
-``descrambler``    top       Gold sequence, eight bits a cycle or ``llr_count`` on a partial     700
-                             last beat, 1600-step advance of ``x2`` by a fixed matrix
-``cb_addr_gen``    top       ``R``, ``ND``, ``Kpi`` and ``k0`` from the descriptor               2,000
-                             (sequential divide at load), eight non-null positions a cycle,
-                             wrap at ``NCB``, first-pass flag
-``router``         top       groups a beat by word, one update per lane a cycle, stalls on a     1,500
-                             lane conflict or a full lane queue
-``readout``        top       natural-order walk, column cache (32 columns x systematic and       8,000
-                             parity word, 4,096 bits), staging buffer, eight triples a beat
-misc               top       clock gates, scan                                                   800
-``lane_in``        lane      update queue (4 entries), rescale                                   1,500
-``pending_window`` lane      ``WINDOW_DEPTH`` entries: word address, merged data, slot and       3,500
-                             overwrite masks, state
-``bank_pipe`` x4   lane      SRAM wrapper, read-data register at the macro pins, merge and       7,600
-                             saturating add per soft value, write-back
-``lane_ctrl``      lane      bank arbitration (combine, clear, read-out), clear engine,          1,900
+================== ========= ============================================================ ============ ===========
+unit               level     function                                                     cells (est.) synthesized
+================== ========= ============================================================ ============ ===========
+``apb_regs``       top       APB4 slave on ``pclk``, eight descriptor slots, status              1,500       3,603
+``cdc``            top       reset synchronizers, launch, completion and status                    600         480
+                             crossings, descriptor copies into ``clk`` registers
+``llr_in``         top       input register, packet and beat counting, discard after               300       1,222
+                             reset
+``descrambler``    top       Gold sequence, eight bits a cycle or ``llr_count`` on a               700       1,486
+                             partial last beat, 1600-step advance of ``x2`` by a fixed
+                             matrix
+``cb_addr_gen``    top       ``R``, ``ND``, ``Kpi`` and ``k0`` from the descriptor               2,000       3,105
+                             (sequential divide at load), eight non-null positions a
+                             cycle, wrap at ``NCB``, first-pass flag
+``router``         top       groups a beat by word, one update per lane a cycle, stalls          1,500       5,123
+                             on a lane conflict or a full lane queue, strip queues
+``readout``        top       natural-order walk, column cache (64 entries of one word,           8,000      22,651
+                             4,096 bits), 32-word staging buffer, word fetch with four
+                             issue ports, eight triples a beat
+misc               top       clock gates, scan                                                     800           1
+``lane_in``        lane      update queue (4 entries), rescale                                   1,500       2,812
+``pending_window`` lane      ``WINDOW_DEPTH`` entries: word address, merged data, slot           3,500       6,360
+                             and overwrite masks, state, merge register
+``bank_pipe`` x4   lane      SRAM wrapper, read-data register at the macro pins, merge           7,600       4,773
+                             and saturating add per soft value, write-back
+``lane_ctrl``      lane      bank arbitration (combine, clear, read-out), clear engine,          1,900       1,323
                              read-out port
-================== ========= ================================================================== ==============
+================== ========= ============================================================ ============ ===========
 
-The lane units add up to about 14,500 cells. ``WINDOW_DEPTH`` is the parameter that
-moves the lane's size most. It is planned at 8, and 4 to 12 are accepted. It is set
-after the first synthesis to come nearest 15,000 cells a lane. The top's units add up
-to about 15,400 cells, which is above the 14,000 first estimated for the top and well
-inside its 28,000-cell ceiling. Four lanes and the top come to about 73,400 cells.
+The lane comes to 15,274 cells (6 of them outside the units) against the 14,500
+estimated. The window is larger than its estimate and the four bank pipelines smaller.
+``WINDOW_DEPTH`` is the parameter that moves the lane's size most. It is planned at 8,
+and 4 to 12 are accepted. It was set after the first synthesis to come nearest 15,000
+cells a lane, and 8 does. The misc row holds one tie cell at synthesis, because the
+top's 282 clock gates are counted in their units and the flops become scan flops only at
+the floorplan.
+
+The top comes to 37,671 cells against the 15,400 first estimated, and the read-out
+alone to 22,651 against 8,000. The read-out is mostly registers and selects: 6,144 of
+its 7,502 flip-flops hold the 64 entries' current words and the 32 staging words
+(``readout_cache``), and most of its logic picks each beat's values out of the entries'
+words with one-hot selects (about 7,100 cells in ``readout``) or moves a word from one
+of a port's eight staging slots into its entry. The planned size of the top is therefore
+about 37,700 cells, and four lanes and the top come to about 98,800 synthesized cells.
+The function is not cut to meet the first estimate, and nothing is added to reach it.
+The sign-off limits carry 30,000 planned cells for the lane and 28,000 for the top, and
+the size check allows 1.5 times that. Sign-off counts the top at 37,659 cells, buffers
+and ties aside, against at most 42,000 (size check of the top's recorded run), which
+leaves about 4,300 cells.
 
 Layout adds cells that synthesis does not see, and the floorplan allows for them:
 about 1,100 hold delay cells a lane on the SRAM inputs, about 400 clock buffers a lane
@@ -230,16 +252,19 @@ Read-out
 
 For triple ``n`` the read-out needs the systematic value of column ``c`` and the
 parity values of columns ``c`` and ``c - 1`` of row ``r`` (the formulas are in the
-interface specification). A systematic word holds 16 rows of one column and a parity
-word 8 rows of parity 1 and parity 2, so each column's cached words change once every
-16 and 8 rows. A parity word of column ``c`` is last used by parity 2 of column
-``c + 1`` (column 0 of the next row for column 31). Over a code block this is about
-1.5 word reads a beat, spread over 16 banks.
+interface specification). A systematic word holds 16 positions of the systematic
+stream and a parity word 8 of each parity stream. When ``R`` is a multiple of 16 these
+are 16 rows and 8 rows of one column, so each column's cached words change once every
+16 and 8 rows. Otherwise a word can span two columns. At ``K`` = 5,184 (``R`` = 163)
+systematic word 10 holds rows 160 to 162 of column 0 and rows 0 to 12 of column 16, and
+each of the two entries fetches its own copy. A parity word of column ``c`` is last
+used by parity 2 of column ``c + 1`` (column 0 of the next row for column 31). Over a
+code block this is about 1.5 word reads a beat, spread over 16 banks.
 
 A read takes 6 cycles from request to the read-out (top flop, lane pin flop, SRAM,
 read-data register, lane output flop, read-out capture). That is longer than the 3 to
-4 beats between a word's last use and its successor's first, so the read-out issues
-each read at least 8 beats ahead into a staging buffer and moves the word into its
+4 beats between a word's last use and its successor's first, so the read-out fetches
+each word ahead of its first use into a staging buffer and moves the word into its
 column entry once the entry's last use has been sent. Positions at or beyond ``NCB``
 and the filler of streams 0 and 1 are not read and give zero.
 
@@ -254,10 +279,15 @@ row all 32 systematic words change with them. The 32 systematic words that chang
 one row lie in one lane, and so do the 32 parity words, because their word offsets
 (4 ``P(c)`` and 8 ``P(c)`` plus a term of the row) differ by multiples of 4. A lane's
 read port returns one word a cycle, so such a row needs 32 or 64 cycles of one lane
-while it lasts four beats. We sketched the read-out's scheduling at cycle level (one
-word per lane a cycle, 6-cycle reads, reads issued in order of first use, a staging
-buffer that counts words from request until they enter their column entry) to see what
-the staging depth buys.
+while it lasts four beats. The single lane needs ``R`` a multiple of 32 for the parity
+words (``K`` = 992, 1,008 and 2,016) and a multiple of 64 for the systematic words. At
+``K`` = 1,248 and 1,760 (``R`` = 40 and 56) the 32 parity words that change together
+fall 8 to each lane and 2 to each lane and issue port, and at ``K`` = 1,504 (``R`` = 48)
+16 to each of two lanes. These sizes still take 1.6 to 1.8 cycles a beat, so one lane's
+read port is not their only limit. We sketched the read-out's scheduling at cycle
+level (one word per lane a cycle, 6-cycle reads, reads issued in order of first use, a
+staging buffer that counts words from request until they enter their column entry) to
+see what the staging depth buys.
 
 ============ ======= ======= ============================== ==============================
 ``K``        ``R``   beats   cycles, 16-word staging (est.)  cycles, 64-word staging (est.)
@@ -275,7 +305,12 @@ four. That adds about 4,096 bits to the read-out, so the staging depth is set wi
 read-out's first synthesis, and the bench reports the cycle count of both cases.
 
 As built, the staging buffer holds two words for each pair of lane and issue port (32
-words), and each issue port serves the columns of one residue modulo 4 in order. A port
+words), and each issue port serves the columns of one residue modulo 4 in order. A row
+walker marks the entries whose word starts on a row and holds the marks of two rows.
+These rows are not tied to the beats. The walker moves on once every entry marked on its
+older row has been taken, and an entry is taken only when no word is on its way to it,
+so the walker's lead over the beats is set by the entries that still wait and by the
+staging slots. A port
 takes the words of its columns strictly in order of first use, row by row and column by
 column, and waits at a column whose entry still has a word on its way rather than
 skipping it. Skipping it let a word first used one row later take the last staging slot
@@ -285,6 +320,14 @@ order every word in a staging slot is first used no later than the word that wai
 the current word that it replaces is last used at least 32 triples (four beats) before
 that, so each slot empties before the waiting word is needed. The extra bench reads out
 every LTE block size (``+test=readout_sizes``).
+
+Held from its first beat to 720 cycles per 649 beats, the ratio of the limit, the
+read-out is too slow for 155 of the 188 LTE sizes (``+test=readout_rate_all``,
+``runs/readout_sizes.rst``). The worst is ``K`` = 40 at 5.83 cycles a beat, and among
+the large blocks ``K`` = 2,016 at 1.87 and ``K`` = 6,144 at 1.60. ``K`` = 5,184 meets its
+limit with 688 cycles from the request. The miss stands in ``signoff/pending`` as
+``readout_rate``, and the changes estimated for it are in the design review (S4, V1 to
+V7).
 
 Clocks, modes and resets
 ------------------------
