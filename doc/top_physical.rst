@@ -46,13 +46,20 @@ um and the 0.42 um track pitches, so that every lane sees the same tracks at its
 lanes are placed R0, fixed, and flush with the core's north edge, which puts their pins,
 all on the south edge, on the strip.
 
-The plan gave the east column 500 um for a read-out of about 8,000 cells. As synthesized,
-the read-out is about 29,500 cells and 650,000 um2 once its flops are scan flops (its column
-cache holds a current and a next word for each of its 64 entries). A region of 1,123 um
-height then needs about 970 um of width to stay near 60% full, and the column adds the pin
-band and the gap to ``u_lane3``. If the read-out comes down to its planned
-size, ``outline(east_column)`` goes back to 600 um and the die to about 8,000 um. The die
-is lower than the planned 1,270 um because the lane came out at 922 um rather than 1,000.
+The plan gave the east column 500 um for a read-out of about 8,000 cells. As built, the
+read-out keeps one current word for each of its 64 column entries and a staging buffer of
+32 words, two for each lane and issue port (``readout_cache.v``), beside the word fetch
+(``readout_fetch.v``) and the beat assembly (``readout.v``). It synthesizes to 22,651
+logic cells, 7,502 of them flip-flops (RTL of commit 9d6cddf). At the floorplan, with its
+flops made scan flops and a tie cell on every constant pin, it is 29,517 cells and
+665,000 um2, of which 6,905 are tie cells (50,100 um2) that are shared after global
+placement (see below). A region of 1,123 um height then needs about 990 um of width to
+stay near 60% full, and the column adds the pin band and the gap to ``u_lane3``. The
+region is 975 um wide, 61% full at the floorplan and 66% after placement, where repair
+has added its buffers (721,000 um2, variant ``base``). If the read-out came down to its
+first estimate, ``outline(east_column)`` would go back to 600 um and the die to about
+8,000 um. The die is lower than the planned 1,270 um because the lane came out at 922 um
+rather than 1,000.
 
 Strip and track budget
 ----------------------
@@ -148,9 +155,10 @@ cell lies more than 20 um (about five rows) outside it. With 10 um one run stopp
 single flop of the descrambler.
 
 The floorplan gives every constant pin a tie cell of its own, on top of its load. The
-read-out's cache words have no reset, which came to about 9,000 tie cells in the read-out
-region alone. After global placement they are replaced by shared ones, eight loads to a tie
-cell within a region, in placement order (``ties.tcl``).
+read-out's entry and staging words have no reset, which comes to 6,905 tie cells in the
+read-out alone (floorplan of variant ``base``). After global placement they are replaced
+by shared ones, eight loads to a tie cell within a region, in placement order
+(``ties.tcl``).
 
 Pins
 ----
