@@ -292,3 +292,103 @@ antenna, routing                pass                  pass
 It trades the slew misses for hold misses and a broken clock edge, so it was not
 adopted: the flow is back at run 5's ``cts.tcl``, and the lane of record and its views
 are run 5's.
+
+Fourth pass: repair after global routing, and the new window
+-------------------------------------------------------------
+
+Why the stock repair did not end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stock route stage was profiled on run 5's clock tree (``4_cts.odb``) as a variant of
+its own (``grtprof``, 4 threads, flow of commit 1bfcc99). Global routing took 150 s,
+``repair_design`` 9 s and its incremental route 16 s, and ``repair_timing`` 37 s (25
+hold buffers). The detailed placement that follows the timing repair then moved
+nearly every cell::
+
+    Total cells:                   21510
+    total displacement      56353.6 u
+    average displacement        2.6 u
+    max displacement          113.7 u
+
+so every net touched a moved cell, and the incremental route that was meant for a few
+dozen nets routed most of the lane again, one net at a time. It had not ended after 20
+minutes and was stopped. Neither congestion (no overflow after the first route), the
+clock nets nor the antenna repair were the cause.
+
+Fix
+~~~
+
+``route_repair.tcl`` replaces the stock repair (``POST_GLOBAL_ROUTE_TCL``, with
+``SKIP_INCREMENTAL_REPAIR`` and ``SKIP_ANTENNA_REPAIR`` set in ``config.mk``). Each
+round records the cells, repairs, locks every cell further than 15 um from a new or
+resized one, legalizes and routes the changed nets incrementally. The rounds are slew
+and capacitance (20% margins), setup and hold twice, and a last slew pass. Clock nets
+and their buffers stay as built, so no net on a clock rule is routed again.
+
+Three versions were tried on the way:
+
+- Locking every unchanged cell: a resized cell on the worst path went 386 um away and
+  cost 1.5 ns.
+- Antenna diodes after the timing rounds (``repair_antennas``): they took 0.6 ns back
+  from the window's nets. Put first, the slew repair after them stopped with
+  ``EST-0104`` (inconsistent parasitics state). Antennas are therefore repaired after
+  detailed routing, as in the stock route step, which run 5 passed with.
+- ``place2`` below, with read-data registers at the pins.
+
+The read-data registers are placed at their SRAM pins after global placement
+(``read_registers.tcl``), one row outside the halo, because the kit's ``A_DOUT`` limit
+of 64 fF was broken by up to 94 fF of route to registers left in the band.
+
+At global route, old netlist (run 5's synthesis), slow corner:
+
+==================================== ============ ============ ========== ===========
+variant                              setup WNS    setup TNS    slew pins  repair time
+==================================== ============ ============ ========== ===========
+``grtprof``: stock repair            not reached  not reached  not read   > 20 min
+``grt2``: before repair              -0.662 ns    -3.93 ns     180
+``place2`` (read registers at pins), -0.410 ns    -4.80 ns     122
+before repair
+``place2``: after both timing rounds -0.087 ns    -0.15 ns     44         166 s
+==================================== ============ ============ ========== ===========
+
+Hold after repair: +0.253 ns (slow), +0.100 ns (fast).
+
+Run 7: the new window
+~~~~~~~~~~~~~~~~~~~~~
+
+Run 7 takes the window with its merge register (RTL of commit c23c230) from synthesis,
+with the flow above. After the tree, setup was +0.271 ns and the clock's insertion at the
+slow corner 1.87 to 2.21 ns (run 5: 1.94 to 2.37 ns, flow's estimate). Global routing was
+harder than with the old window: with Metal3 at 70% of its tracks it had not cleared 124
+overflowing edges, all at the east side of the pin channel (x 900 to 950 um, y 300 to
+600 um), after 100 iterations, and it took the non-default rule off ``clknet_0_clk``, the
+first level. With Metal3 at 80% (``global_route.tcl``) it routed with no overflow in 15
+minutes; the rule came off two gated subtree nets and one delay net of the register tree,
+none of the first level. Repair after global routing, slow corner:
+
+====================================== ============ ============ ========== ========
+step                                   setup WNS    setup TNS    slew pins  hold
+====================================== ============ ============ ========== ========
+global route                           -1.097 ns    -61.68 ns    217        +0.054
+after slew and capacitance             -0.742 ns    -7.00 ns     97         -0.205
+after timing repair                    -0.501 ns    -1.55 ns     119        +0.273
+final (195 s in all)                   -0.413 ns    -0.41 ns     85         +0.273
+====================================== ============ ============ ========== ========
+
+Of the 85 slew pins, 70 are SRAM test inputs (``A_BIST_*``, limit 0.38 ns in the
+macro's view) on tie nets that run along a whole bank edge: ``ties.tcl`` gathered the
+loads by instance, and a macro's location is its corner, so one tie cell served pins
+785 um apart. It now takes the pin's own position for a macro (run 8).
+
+Clock gates split beside their registers (tried, not adopted): each of the 17 gates
+was split into copies of at most 8 registers (213 copies), so that no gated branch has
+a buffer below its gate. The tree's gated branches came out two levels deep, but the
+delay buffer at the root stayed, and the copies' area left the hold buffers of the
+tree stage no room (``DPL-0036`` in ``cts.tcl``). The lane's free area is used to
+76% (``GPL-0302`` raises the placement density to 0.76), so the split was dropped.
+
+A fence for the window and the control at the band's centre (tried, not adopted):
+the global placer treats a region as exclusive, and the two units need 153,900 um2
+at the 0.76 target while the rest of the lane needs all of the remaining free area. At
+70% fill the region's placement diverged (``GPL-0305``), and at 55% the rest of the lane
+came to 103% (``GPL-0301``).

@@ -87,11 +87,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/global_route.tcl
 # Repair after global routing, with the unchanged cells held in place (route_repair.tcl),
 # in place of the stock one. Slew and capacitance are overfixed by 20% against the
-# longer routes that detailed routing makes.
+# longer routes that detailed routing makes. Antennas are repaired after detailed
+# routing (the stock step): diodes put in at global route cost the window's nets 0.6 ns,
+# and a repair after them stopped with EST-0104.
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/route_repair.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 # Fill goes in after routing (the stock step), so that the antenna repair after

@@ -6,7 +6,7 @@ source $::env(HARQ_RC_TCL)
 # layers, and over the banks only Metal5 is left, so Metal3 keeps 70%: at
 # 50% the hold buffers and the tree in front of the bank pins overflowed.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
 # Non-leaf clock nets, the first level among them, on Metal4 and Metal5 only

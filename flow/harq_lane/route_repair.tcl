@@ -83,15 +83,6 @@ proc ::route_repair_legalize {before} {
 
 route_repair_report "global route"
 
-# antennas
-# Diodes go in first: put in after the timing repair, they took 0.6 ns back from the
-# window's nets. Long Metal4 and Metal5 runs of the tree reach small buffer inputs, so
-# the clock nets may take diodes too.
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin 10
-check_placement -verbose
-estimate_parasitics -global_routing
-route_repair_report "after antenna repair"
-
 set clock_nets {}
 foreach net [get_nets *] {
   if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} { continue }
@@ -142,7 +133,6 @@ global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 route_repair_legalize $before
 global_route -end_incremental -congestion_iterations 100
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 estimate_parasitics -global_routing
 route_repair_report "final"
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/grt_electrical.rpt

@@ -23,7 +23,12 @@ foreach inst [$block getInsts] {
     if {![$iterm isInputSignal]} { continue }
     set load [$iterm getInst]
     set region [expr {[$load getRegion] eq "NULL" ? "" : [[$load getRegion] getName]}]
-    lassign [$load getLocation] x y
+    # an SRAM's test inputs spread along its 785 um edge, so they go by pin, not by macro
+    if {[[$load getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found x y
+    } else {
+      lassign [$load getLocation] x y
+    }
     set band [expr {$x / $column}]
     dict lappend loads [list [$master getName] [[$output getMTerm] getName] $region] \
       [list $band [expr {$band % 2 ? -$y : $y}] $x $y $iterm]
