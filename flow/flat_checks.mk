@@ -7,9 +7,26 @@ FLAT_FLOW_HOME    := $(or $(FLOW_HOME),/opt/orfs/flow)
 FLAT_OPENROAD      = FLOW_HOME=$(FLAT_FLOW_HOME) openroad -no_init -no_splash -threads 3 -exit
 FLAT_TIMING        = FLOW_HOME=$(FLAT_FLOW_HOME) scripts/flat_timing.sh --threads 3
 
-# Extra options for flat-timing and clock-flat, such as --no-top-spef before
-# the top is routed (the run is then marked as an estimate).
-FLAT_TIMING_ARGS ?=
+# Parasitics as sign-off extracted them (its scaled OpenRCX result of each level, from
+# the runs that make signoff records), linked under the corner names that the flat
+# scripts use. Extra options for flat-timing and clock-flat, such as --no-top-spef
+# before the top is routed (the run is then marked as an estimate), replace them.
+FLAT_SIGNOFF   ?= $(CURDIR)/build/signoff
+FLAT_RC        := $(FLAT_WORK)/rc
+FLAT_RC_ARGS    = --top-spef $(FLAT_RC)/top_{corner}.spef --lane-spef $(FLAT_RC)/lane_{corner}.spef
+FLAT_TIMING_ARGS ?= $(FLAT_RC_ARGS)
+
+.PHONY: flat-rc
+
+flat-rc:
+	mkdir -p $(FLAT_RC)
+	for level in lane top; do \
+	  for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	    spef=$(FLAT_SIGNOFF)/harq_$$level/parasitics/$${corner#*:}.spef; \
+	    test -s $$spef || { echo "flat-rc: no sign-off parasitics $$spef"; exit 1; }; \
+	    ln -sfn $$spef $(FLAT_RC)/$${level}_$${corner%%:*}.spef; \
+	  done; \
+	done
 
 # latest top database from placement on
 FLAT_TOP_ODB = $(lastword $(wildcard $(addprefix $(FLAT_TOP_RESULTS)/,3_place.odb 6_final.odb)))
@@ -18,10 +35,10 @@ FLAT_TOP_ODB = $(lastword $(wildcard $(addprefix $(FLAT_TOP_RESULTS)/,3_place.od
 
 flat-checks: flat-timing clock-flat trunk-report partition-check
 
-flat-timing:
+flat-timing: $(if $(filter $(FLAT_RC_ARGS),$(FLAT_TIMING_ARGS)),flat-rc)
 	$(FLAT_TIMING) --out $(FLAT_WORK)/timing $(FLAT_TIMING_ARGS)
 
-clock-flat:
+clock-flat: $(if $(filter $(FLAT_RC_ARGS),$(FLAT_TIMING_ARGS)),flat-rc)
 	$(FLAT_TIMING) --clock --out $(FLAT_WORK)/clock $(FLAT_TIMING_ARGS)
 
 trunk-report:
