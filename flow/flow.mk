@@ -128,10 +128,13 @@ lane-views-netlist:
 lane-clean:
 	rm -rf $(LANE_WORK)/results $(LANE_WORK)/logs $(LANE_WORK)/objects $(LANE_WORK)/reports $(LANE_CHECKS)
 
-# Timing ECO on the routed lane (eco.tcl) as the eco variant, then the stock final
-# report, netlist, SPEF and GDS of that variant.
-LANE_ECO_RESULTS := $(LANE_WORK)/results/ihp-sg13g2/harq_lane/eco
-LANE_ECO = $(LANE_ORFS) FLOW_VARIANT=eco
+# Timing ECO on the routed lane (eco.tcl) as its own variant (eco unless
+# LANE_ECO_VARIANT says otherwise), then the stock final report, netlist, SPEF and
+# GDS of that variant. LANE_ECO_SOURCE names the routed lane that it starts from.
+LANE_ECO_VARIANT ?= eco
+LANE_ECO_SOURCE ?= $(LANE_RESULTS)
+LANE_ECO_RESULTS := $(LANE_WORK)/results/ihp-sg13g2/harq_lane/$(LANE_ECO_VARIANT)
+LANE_ECO = $(LANE_ORFS) FLOW_VARIANT=$(LANE_ECO_VARIANT)
 
 lane-eco: $(LANE_ECO_RESULTS)/6_final.gds
 
@@ -142,12 +145,19 @@ $(LANE_BASE_RC)/parasitics/slow_1p08V_125C.spef: $(LANE_RESULTS)/6_final.odb
 	signoff run signoff/harq_lane.toml -D variant=base --only parasitics --out $(LANE_BASE_RC) -j 2
 	test -s $@ && test -s $(LANE_BASE_RC)/parasitics/fast_1p32V_m40C.spef
 
-$(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_RESULTS)/6_final.odb $(LANE_BASE_RC)/parasitics/slow_1p08V_125C.spef flow/harq_lane/eco.tcl
+# Every net of the result is traced from its wires and pins (flow/common/net_opens.py),
+# and a net in pieces fails the stage.
+ECO_NET_OPENS = openroad -python -no_init -no_splash -exit $(CURDIR)/flow/common/net_opens.py
+
+$(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_ECO_SOURCE)/6_final.odb $(LANE_BASE_RC)/parasitics/slow_1p08V_125C.spef \
+		flow/harq_lane/eco.tcl flow/common/eco_hold.tcl flow/common/net_opens.py
 	mkdir -p $(LANE_ECO_RESULTS)
-	$(LANE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/harq_lane/eco.tcl ECO_SOURCE=$(LANE_RESULTS) ECO_SPEF_DIR=$(LANE_BASE_RC)/parasitics \
-	  RUN_LOG_NAME_STEM=6_0_eco > $(LANE_WORK)/eco.log 2>&1 || { tail -30 $(LANE_WORK)/eco.log; exit 1; }
-	grep '^eco:' $(LANE_WORK)/eco.log
+	$(LANE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/harq_lane/eco.tcl ECO_SOURCE=$(LANE_ECO_SOURCE) ECO_SPEF_DIR=$(LANE_BASE_RC)/parasitics \
+	  RUN_LOG_NAME_STEM=6_0_eco > $(LANE_WORK)/$(LANE_ECO_VARIANT).log 2>&1 || { tail -30 $(LANE_WORK)/$(LANE_ECO_VARIANT).log; exit 1; }
+	grep -E '^(eco|eco_hold):' $(LANE_WORK)/$(LANE_ECO_VARIANT).log
+	NET_OPENS_ODB=$@ NET_OPENS_NETS=all NET_OPENS_REPORT=$(LANE_ECO_RESULTS)/6_1_fill_opens.txt $(ECO_NET_OPENS) \
+	  || { rm -f $@; exit 1; }
 
 $(LANE_ECO_RESULTS)/6_final.gds: $(LANE_ECO_RESULTS)/6_1_fill.odb
-	cp $(LANE_RESULTS)/6_final.sdc $(LANE_ECO_RESULTS)/6_final.sdc
+	cp $(LANE_ECO_SOURCE)/6_final.sdc $(LANE_ECO_RESULTS)/6_final.sdc
 	$(LANE_ECO) do-6_report do-gds

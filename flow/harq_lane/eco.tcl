@@ -1,11 +1,12 @@
 # Timing ECO on the routed lane
 # Routing parasitics differ from the estimates that the tree and route stages repaired
 # against, so the last setup, slew and hold misses are repaired here against the SPEF
-# that sign-off extracted from the routed lane (ECO_SPEF_DIR). The lane is then routed
-# again, and the result is written as the fill stage of the eco variant, from which the
-# stock final report and GDS steps run.
+# that sign-off extracted from the routed lane (ECO_SPEF_DIR). Only the changed nets are
+# routed again, and the result is written as the fill stage of the ECO's variant, from
+# which the stock final report and GDS steps run.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] .. common eco_hold.tcl]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
 set ::clock_tree_built 1
@@ -38,6 +39,7 @@ remove_fillers
 
 # cells as routed, to find afterwards the ones that changed or moved
 set block [ord::get_db_block]
+eco_note_rule_nets $block
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -127,7 +129,13 @@ dict for {name net} $touched {
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells more, $rerouted nets to route again"
 global_route -end_incremental -congestion_iterations 100
 global_connect
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# The first tree level and the other nets on the clock rule are held out of the
+# detailed route (flow/common/eco_hold.tcl): read back by the router, clk and
+# clknet_0_clk came out in two pieces, untouched as they were.
+eco_hold_rule_nets $block
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::eco_route_end_iteration -verbose 1
+eco_release_held_nets $block
 # No antenna repair here: its diodes could not all be legalized between the locked cells
 # (DPL-0036), and sign-off's antenna check judges the rerouted nets.
 filler_placement $::env(FILL_CELLS)
