@@ -392,3 +392,109 @@ the global placer treats a region as exclusive, and the two units need 153,900 u
 at the 0.76 target while the rest of the lane needs all of the remaining free area. At
 70% fill the region's placement diverged (``GPL-0305``), and at 55% the rest of the lane
 came to 103% (``GPL-0301``).
+
+ECO after routing: the clock rule nets held out of the detailed route
+---------------------------------------------------------------------
+
+``make lane-eco`` repairs the routed lane against sign-off's extraction and routes
+again only the nets whose cells the repair added, resized or moved. Until this change
+its detailed route left the first clock level in pieces, although the ECO keeps every
+clock net and its driver as built. Sign-off's routing check on that ``eco`` variant
+(second pass, run again for this record)::
+
+   fail opens: 2 of 21162 signal nets open: clk (port clk on Metal4 at 850.560 0.500 um
+   does not reach delaybuf_37_clk/A), clknet_0_clk (clkbuf_1_1_0_clk/A on Metal1 at
+   1122.050 557.345 um does not reach clkbuf_0_clk/X)
+
+Cause
+~~~~~
+
+The ECO is not needed to see it. A copy of run 5's routed lane, with nothing changed and
+no global route, given only ``detailed_route`` for two iterations (3 threads)::
+
+   [INFO DRT-0199]   Number of violations = 94.
+   Viol/Layer      Metal1 Metal2 Metal3 Metal4 Metal5
+   Metal Spacing       68     10      9      5      2
+
+Every one of the 94 markers names a net on a non-default rule (the first level's
+``clock_first_level`` or one of the tree builder's ``CTS_NDR_*``), 68 of them against
+VDD or VSS at a clock buffer's Metal1 pin. When the router routed these nets it tapered
+them to the default width and spacing at the pins. Read back from the database, the
+same pieces are held to the rule's spacing (0.42 um on Metal1 to Metal3 for
+``CTS_NDR_*``), so the finished lane looks broken to it. It writes all 68 rule nets back,
+and ``clk`` lost its Metal4 run from the port, (850.56, 0.84) to (850.56, 68.46) um,
+without a marker on it. The unchanged lane came out with ``clk`` open. Taking the rules
+off for the route removed the markers, but the router then wrote the 68 nets back at
+the default width (0.2 um where the first level has 0.4 um), and ``clk`` still lost the
+same run. In the ECO the router also rips up the rule nets where it sees the phantom
+markers, which is how ``clknet_0_clk`` was cut as well.
+
+Fix
+~~~
+
+``flow/common/eco_hold.tcl`` holds every routed net on a non-default rule out of the
+ECO's detailed route. For the route each such net becomes a special net whose wiring is
+copied into special wires, which the router takes as fixed shapes. Segments on the rule
+stay on the net with its rule. The tapered pin access, the vias and the router's
+patches go on a companion special net without a rule, so they are held to the LEF's
+spacing, as when they were drawn. The net's own wire is detached, and its cells' pins
+and its guides are taken off. With guides left on, the router stops
+(``ERROR DRT-0218 Guide is not connected to design for net clk``), and with pins left on
+a special net it crashes in ``drt::io::Writer::updateDbAccessPoints``. After the route
+everything is put back, and the ECO fails if any held net's wire encoding changed. The
+nets on a rule are noted when the database is read, so that a rule that the incremental
+global route disables (``GRT-0273``) is given back before the hold.
+
+One marker stays while the nets are held: a pin-access piece of
+``clock_fanout_1_net10665`` and the Via1 of ``g_bank[0].u_bank/u_sram/net11088``, 0.28 um
+apart on Metal2 in the routed lane, which passed the routing check there and does again
+after the ECO. The router can move neither, so the ECO's detailed route stops after 10
+iterations instead of running all 64. The changed nets had converged by the fifth.
+
+``flow/common/net_opens.py`` traces every net of the ECO's result from its wires, vias
+and pin shapes, and ``lane-eco`` fails on a net in more than one piece. It finds the two
+opens of the old ``eco`` variant and none in ``base``.
+
+Results
+~~~~~~~
+
+The ECO of commit a1d3720 on a copy of run 5's routed lane (``make lane-eco
+LANE_ECO_VARIANT=eco_ndr LANE_ECO_SOURCE=.../eco_ndr_base``, 3 threads). It repaired
+against sign-off's SPEF as before (57 cells more, 507 nets routed again, slow-corner setup
+from -1.337 to +0.103 ns on the old wires), and held 68 nets (2,086 shapes).
+
+================================ ============== ================= ========== ===============
+database                         router markers open nets         clock nets sign-off routing
+                                 at the end     (``net_opens``)   on a rule  check
+================================ ============== ================= ========== ===============
+``base`` (run 5)                 0              0 of 21,105       68         pass
+``eco``, second pass             0              2 (``clk``,       66 whole   fail: 2 opens,
+                                                ``clknet_0_clk``)            2 minimum-area
+untouched copy, route only       94             ``clk`` (clock    67 whole   not run
+                                                nets traced)
+``eco_ndr``, nets held           1 (above)      0 of 21,162       68 whole,  pass, 6 of 6
+                                                                  unchanged
+================================ ============== ================= ========== ===============
+
+The first level's segments and vias in the trunk report's table (``clk``,
+``delaynet_37_clk``, ``clknet_0_clk``: layer, box and width of all 77) are the same in
+``eco_ndr`` as in ``base``. The old ``eco`` variant has four fewer. Its five faults
+(``clknet_0_clk`` down to Metal2 at a buffer) are the route stage's, as before.
+
+Clock report (``flow/harq_lane/clock_report.tcl``, flow's SPEF of each variant):
+
+================ ======================== ======================== ==========
+database         slow: insertion, skew    fast: insertion, skew    sink slew
+================ ======================== ======================== ==========
+``base``         1.925 to 2.317, 0.392 ns 0.865 to 1.075, 0.210 ns 0.150 ns
+``eco``          1.583 to 1.989, 0.406 ns 0.721 to 0.930, 0.209 ns 0.150 ns
+``eco_ndr``      1.967 to 2.359, 0.392 ns 0.882 to 1.089, 0.208 ns 0.151 ns
+================ ======================== ======================== ==========
+
+The old variant's insertion reads 0.34 ns short because its open ``clk`` has no
+parasitics from the port. The ECO took 14 minutes (4.5 of repair, 9.8 of detailed
+route with pin access), and the report and GDS steps 1.5 more.
+
+Not run on ``eco_ndr``: sign-off's timing, electrical, DRC, LVS and antenna checks. The
+variant starts from run 5's lane and its RTL, not from run 7's, and it is not the lane
+of record.
