@@ -58,6 +58,11 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(HARQ_TOP_DIR)/after_global_place.tcl
+# Strip repeaters at a pitch that keeps the slow corner's slew at 0.57 ns on Metal3
+# (doc/top_physical.rst). Nets with more loads than TOP_STRIP_MAX_FANOUT are left to repair.
+export TOP_STRIP_PITCH = 1000
+export TOP_STRIP_REPEATER = sg13g2_buf_4
+export TOP_STRIP_MAX_FANOUT = 20000
 export PRE_DETAIL_PLACE_TCL = $(HARQ_TOP_DIR)/regroup.tcl
 export POST_DETAIL_PLACE_TCL = $(HARQ_TOP_DIR)/place_checks.tcl
 
