@@ -107,6 +107,107 @@ of ``u_lane0`` the count includes ``u_lane0``'s own update and clear ports, whic
 strip there. Metal2 and Metal4 stay free for the vertical runs to the lane pins and for
 repeater access.
 
+Strip repeaters
+---------------
+
+The strip's nets are the router's word updates and the clear ports from the west column
+to the lanes, the read requests and responses between the lanes and the read-out, the
+descriptor fields from the APB registers to the read-out, the lanes' ready and status
+outputs, and the scan enable. A repeater every so often keeps their transition under
+the 0.8 ns limit at the slow corner. We size the pitch on Metal3, the worse of the strip's two horizontal
+layers, with the wire values that the flow and sign-off use at the slow corner
+(``flow/common/rc_signoff.tcl``, capacitance scaled by 1.12):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - resistance
+     - capacitance
+   * - Metal3
+     - 1.543 ohm/um
+     - 0.205 fF/um
+   * - Metal5
+     - 0.684 ohm/um
+     - 0.096 fF/um
+
+The repeater is ``sg13g2_buf_4``: 3.5 fF at its input, and an output transition at the
+slow corner that grows by about 1.55 ns/pF (0.26 ns at 156 fF, 0.42 ns at 259 fF). For a
+segment of length L on Metal3, the transition at the next repeater's input is taken as
+the driver's own transition into the whole load plus ln 4 times the wire's Elmore delay
+(20% to 80% thresholds, as in the Liberty files):
+
+.. list-table::
+   :header-rows: 1
+
+   * - L (um)
+     - wire load (fF)
+     - driver (ns)
+     - wire (ns)
+     - transition (ns)
+   * - 800
+     - 164
+     - 0.28
+     - 0.15
+     - 0.43
+   * - 1,000
+     - 205
+     - 0.35
+     - 0.23
+     - 0.57
+   * - 1,200
+     - 246
+     - 0.41
+     - 0.32
+     - 0.74
+   * - 1,400
+     - 287
+     - 0.48
+     - 0.44
+     - 0.92
+
+Adding the two parts, rather than their root sum of squares, overstates the figure a
+little. We take a pitch of 1,000 um, which leaves 0.23 ns below the limit for the rise to
+the lane pins, the vias and a route that strays from its row. On Metal5 the same segment
+reaches only 0.23 ns. A stage costs about 0.6 ns, so the longest run, from the router's
+registers to ``u_lane3`` (about 7 mm with the run down the west column), takes about
+4.4 ns of the 10 ns cycle.
+
+``harq_strip_repeaters`` in ``flow/harq_top/strip.tcl`` places them after global
+placement (``TOP_STRIP_PITCH``, ``TOP_STRIP_REPEATER``). A strip net is a signal net,
+an input port's net included, with a pin on a lane or with pins on both sides of the lane
+row's west or east end. Its path runs
+from the driver straight to a row of the strip, along that row to the farthest load on
+that side, and up or down to that load. The repeaters stand on the path at equal steps of
+at most the pitch, and each load hangs on the last repeater before it, so that loads near
+the driver (a register's own feedback and scan) stay on the driver. The nets are dealt out
+over the strip's rows in turn, and every repeater of a net stands in that net's row, on
+a free site one site clear of its neighbours. A net with many loads, such as ``scan_en``
+with about 2,700 at that point, gets the same chain: the west column's loads stay on the
+port, the read-out's hang on the last repeaters, and repair then builds a local tree under
+each. Left to repair alone, its first buffer was placed in the middle of the strip, 4 mm
+from the port, and drove both columns (3.7 ns on that wire at placement).
+``TOP_STRIP_MAX_FANOUT`` (20,000) leaves no net out today.
+
+The global route closes the lane row, channels and north margin included, from 15 um
+above the lanes' south edge on every layer (``flow/harq_top/global_route.tcl``), so a
+strip net stays in the strip. Before the repeaters, 42 routes from the router's registers
+high in the west column ran up the column, along the die's north edge and down a channel,
+and the repair after global routing put buffers on them where no row could take them.
+With a repeater at most 1 mm on, no segment gains from that way round, and the closed
+row only makes sure of it.
+
+Every strip net that starts in the west column comes down the column's south part and
+turns east beside ``u_lane0``'s south-west corner, where the control region's ``u_cdc``
+registers also sit. That corner binds the global route. The plan puts a net's first
+repeater on its run down the column (209 of them stand in the strip rows between x = 280
+and 470 um) and deals the nets out over all the strip's rows, so every net crosses the
+corner and then spreads over the strip's height. With Metal2 keeping 35% of its tracks
+the corner had 2,100 units of overflow after ten congestion rounds, 570 with half of
+them, and 190 with 65% of them. None of these has converged yet (``runs/top_route.rst``).
+The next step is to place the first repeater at the strip's mouth, east of the column,
+and to give the nets from the column the strip's upper rows.
+
 Columns and placement regions
 -----------------------------
 

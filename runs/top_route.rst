@@ -313,3 +313,153 @@ The detailed router thus opens non-default-rule nets that it was not asked to ro
 as on the lane in the second pass; the ECO can only be signed off once those nets are
 held out of its reach (made special for the run, for instance). The top's record stays
 the ``base`` variant.
+
+Fourth pass: strip repeaters and the repair after global routing
+----------------------------------------------------------------
+
+This pass works on the route stage of the second pass's top (same netlist, lane views of
+the lane's run 5). Figures at global route are the flow's own estimates with sign-off's
+wire and via values (``flow/common/rc_signoff.tcl``) unless said otherwise. Variants live
+under ``build/harq_top/results/ihp-sg13g2/harq_top/``; ``base`` was not written.
+
+Profile of the stock repair (``strip_prof``)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The route stage of ``base``'s ``4_cts`` was run with the stock repair and antenna repair
+switched on (scripts at 1bfcc99, platform wire values, 3 to 4 threads)::
+
+   20:29:42 Took 84 seconds: global_route ...
+   20:33:36 [INFO RSZ-0034] Found 692 slew violations.
+   20:33:36 [INFO RSZ-0038] Inserted 807 buffers in 690 nets.
+   20:33:36 Took 227 seconds: repair_design -verbose
+   20:33:43 [INFO DPL-0034] Detailed placement failed on the following 75 instances:
+   20:33:43 [ERROR DPL-0036] Detailed placement failed.
+
+So the repair does not run long: it stops. The router's 380 strip registers sit in the
+input region, up to 1,145 um high in the west column, and 42 of their nets were routed
+up the column, along the die's north margin and down a channel between lanes, where
+there are no rows. The repair buffers a net along its route, and 75 of its buffers
+landed in the channels and the margin, too far from any row for the legalizer. Those
+detours also made the worst slews of ``base``: ``wire14623``, a ``sg13g2_buf_8`` that
+the placement's repair put 3.1 mm from its driver ``u_router/g_strip[2].strip_llr[17]``,
+saw 4.74 ns at its input at sign-off.
+
+With the stray buffers moved into the strip by hand (in the profile script only), the
+rest of the chain took: incremental global route 1.8 minutes (3,016 nets), setup and hold
+repair 10.4 minutes, incremental global route 2.0 minutes (2,410 nets), and antenna
+repair 3.5 minutes for its five rounds::
+
+   [INFO GRT-0012] Found 460 antenna violations.
+   [INFO GRT-0302] Inserted 331 jumpers for 263 nets.
+   [INFO GRT-0015] Inserted 246 diodes.
+   [INFO GRT-0009] rerouting 1430 nets.
+   ...
+   [INFO GRT-0012] Found 0 antenna violations.
+
+The antenna repair and the incremental routes end within minutes once the buffers are
+legal. No clock net lost its rule in these routes. The 40-minute incremental routes of
+the earlier ECOs (``eco_pass2``, ``eco_incremental3``) are the other case: their logs
+show the global router dropping the non-default rule of 17 and 37 clock nets
+(``GRT-0273``, pclk and the APB register gates in the control region) after its
+congestion rounds, on databases where the ECO had moved 720 cells by up to 365 um.
+
+The strip's use in that route, counted from the guides at the channel between
+``u_lane0`` and ``u_lane1``: 255 to 260 on Metal3 and 247 to 254 on Metal5 (291 and 354
+tracks after the adjustments), and 25 to 28 nets on the north margin.
+
+Fixes
+^^^^^
+
+* Strip repeaters by plan (``harq_strip_repeaters`` in ``flow/harq_top/strip.tcl``, after
+  global placement): ``sg13g2_buf_4`` at most every 1,000 um along each strip net's path,
+  in the net's own strip row (``doc/top_physical.rst`` derives the pitch). They are held
+  fixed during the incremental placement of ``regroup.tcl`` and kept out of the regions.
+* Input ports' nets are strip nets too. In the first placement with repeaters
+  (``strip``), ``scan_en`` was left to repair, whose first buffer was placed 3.8 mm from
+  the port in the middle of the strip and drove both columns: setup -3.31 ns at placement
+  and -10.26 ns with 13,664 failing endpoints at the start of the repair after the tree.
+  That run was stopped.
+* The lane row is closed to the global router from 15 um above the lanes' south edge
+  (``flow/harq_top/global_route.tcl``), and the repair after global routing reads
+  sign-off's wire values.
+* The route stage runs the stock repair and both antenna repairs (``flow/harq_top.mk``).
+
+Runs
+^^^^
+
+``strip2`` (placement from ``base``'s ``3_2_place_iop``, scripts as committed with this
+record): 3,630 repeaters on 891 of 901 strip nets. The placement's repair found the
+strip already repeated::
+
+   [INFO FLW-0048] strip repeaters: 3630 sg13g2_buf_4 every 1000 um at most on 891 of 901 strip nets
+   [INFO RSZ-0038] Inserted 8318 buffers in 2128 nets.
+   Took 282 seconds: repair_design -verbose -match_cell_footprint
+   [INFO FLW-0042] setup at the slow corner: WNS -0.618 ns, TNS -22.877 ns
+   cts: slow setup WNS -0.627 ns, TNS -67.690 ns, hold WNS 0.259 ns, TNS 0.000 ns
+
+against 13,167 buffers and 19 minutes of repair in ``base``'s placement.
+
+The global route of ``strip2`` did not converge. Its overflow sits at one place: the
+south-west corner of ``u_lane0``, where every strip net from the west column turns into
+the strip beside the ``u_cdc`` registers of the control region:
+
+=================================== ======= ======= ======= ======= =======
+overflow after congestion rounds     10      20      30      50      80
+=================================== ======= ======= ======= ======= =======
+Metal2 at 0.65, lane row closed      2,114   1,605
+Metal2 at 0.65, lane row open        2,114
+Metal2 at 0.5, lane row closed       572     445     305     253     187
+=================================== ======= ======= ======= ======= =======
+
+Each of these was stopped before its 100 rounds ended. A trial with 30 rounds and
+``-allow_congestion`` (``strip3``, for the repair's figures) then began to drop the
+trunk's rule to reduce congestion, which the specification does not allow::
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_trunk_entry_net
+
+and was stopped too. That is the route that the earlier ECOs met: congestion that the
+rounds do not clear ends in the router taking the rule off clock nets.
+
+The open and the closed row give the same overflow to the unit, so with the repeaters no
+net wants the way round any more and the closure costs nothing; the corner binds. About
+three quarters of the overflow after ten rounds is on global-route cells that the lane
+covers (capacity 0) at the corner.
+
+Why the corner binds. The plan puts the first repeater of a net from the west column on
+its run down the column, at the driver's x (209 repeaters stand in the strip rows
+between x = 280 and 470 um), and deals the nets out over all 52 strip rows. So every
+one of those nets, with its repeater's pins, comes down through the corner and then
+spreads over the strip's height, beside the ``u_cdc`` registers at the control region's
+north-east corner. Keeping more of Metal2 (an adjustment of 0.35, 65% of the tracks)
+brought the overflow to 189 after 10 rounds and 131 after 20; that route had not ended
+when this record was written. The next change is to the plan, not to the router: the
+first repeater at the strip's mouth east of the column, and the column's nets in the
+strip's upper rows.
+
+Figures at global route
+^^^^^^^^^^^^^^^^^^^^^^^
+
+============================ ====================== ==================== =======================
+figure                       ``base``               ``strip_prof``       ``strip2``
+============================ ====================== ==================== =======================
+scripts                      8bc4476                1bfcc99              5d43a12 and this record
+strip repeaters              none                   none                 3,630
+slew pins over 0.8 ns (slow) 3,497                  2,498 (platform RC)  not reached
+capacitance pins             31                     5 (platform RC)      not reached
+antenna nets                 440                    460, 0 after repair  not reached
+overflow                     0, 42 nets round lanes 0, the same route    189 after 10 rounds
+setup WNS / TNS, slow (ns)   -1.076 / -182.7        -0.604 / -19.8       not reached
+hold WNS (ns)                -1.711 (slow)          -1.388 (platform RC) not reached
+repair after global routing  skipped                DPL-0036 after 227 s not run
+============================ ====================== ==================== =======================
+
+``base``'s figures are from ``route_report.tcl`` on its ``5_1_grt`` with sign-off's wire
+values; its hold miss is the test-control path of that run's flow SDC, since corrected.
+The ``strip2`` placement and tree (above) are the only figures of the new plan so far.
+
+Not run: the repair after global routing and the antenna repair on the repeated strip,
+and detailed routing, since no global route with the repeaters converged in this pass.
+The route stage of ``flow/harq_top.mk`` keeps its skips, and ``make top-place`` now places
+the repeaters, so ``make top-route`` from a new placement meets the same overflow until
+the plan changes. Three repeaters were removed by the setup repair ahead of detailed
+placement (``UnbufferMove``), which the plan does not forbid.

@@ -88,4 +88,5 @@ export HOLD_SLACK_MARGIN = 0.1
 # routing
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(HARQ_TOP_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HARQ_TOP_DIR)/route_report.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
