@@ -204,7 +204,8 @@ repeater on its run down the column (209 of them stand in the strip rows between
 and 470 um) and deals the nets out over all the strip's rows, so every net crosses the
 corner and then spreads over the strip's height. With Metal2 keeping 35% of its tracks
 the corner had 2,100 units of overflow after ten congestion rounds, 570 with half of
-them, and 190 with 65% of them. None of these has converged yet (``runs/top_route.rst``).
+them, and 190 with 65% of them, which then stayed above 110 for 50 more rounds. None of
+these converges (``runs/top_route.rst``).
 The next step is to place the first repeater at the strip's mouth, east of the column,
 and to give the nets from the column the strip's upper rows.
 

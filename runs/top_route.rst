@@ -382,7 +382,8 @@ Fixes
 * The lane row is closed to the global router from 15 um above the lanes' south edge
   (``flow/harq_top/global_route.tcl``), and the repair after global routing reads
   sign-off's wire values.
-* The route stage runs the stock repair and both antenna repairs (``flow/harq_top.mk``).
+* The route stage keeps its skips of the repair and the antenna repairs
+  (``flow/harq_top.mk``) until a global route with the repeaters converges.
 
 Runs
 ^^^^
@@ -431,8 +432,8 @@ between x = 280 and 470 um), and deals the nets out over all 52 strip rows. So e
 one of those nets, with its repeater's pins, comes down through the corner and then
 spreads over the strip's height, beside the ``u_cdc`` registers at the control region's
 north-east corner. Keeping more of Metal2 (an adjustment of 0.35, 65% of the tracks)
-brought the overflow to 189 after 10 rounds and 131 after 20; that route had not ended
-when this record was written. The next change is to the plan, not to the router: the
+brought the overflow to 189 after 10 rounds, 131 after 20, and then held between 110 and
+126 from round 30 to round 60, so it does not converge either; it was stopped there. The next change is to the plan, not to the router: the
 first repeater at the strip's mouth east of the column, and the column's nets in the
 strip's upper rows.
 
@@ -447,7 +448,7 @@ strip repeaters              none                   none                 3,630
 slew pins over 0.8 ns (slow) 3,497                  2,498 (platform RC)  not reached
 capacitance pins             31                     5 (platform RC)      not reached
 antenna nets                 440                    460, 0 after repair  not reached
-overflow                     0, 42 nets round lanes 0, the same route    189 after 10 rounds
+overflow                     0, 42 nets round lanes 0, the same route    110 after 50 rounds
 setup WNS / TNS, slow (ns)   -1.076 / -182.7        -0.604 / -19.8       not reached
 hold WNS (ns)                -1.711 (slow)          -1.388 (platform RC) not reached
 repair after global routing  skipped                DPL-0036 after 227 s not run

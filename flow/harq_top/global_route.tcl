@@ -2,7 +2,8 @@
 # Metal2 keeps 65% of its tracks here, where the lane keeps 35%. Every strip net of the
 # west column comes down the column's south part and turns into the strip beside
 # u_lane0, and that corner overflowed: 2,100 units after ten congestion rounds with the
-# lane's 0.65, 570 with 0.5 and 190 with 0.35, none converged yet (runs/top_route.rst).
+# lane's 0.65, 570 with 0.5 and 190 with 0.35 (still 110 after 50 rounds), none
+# converged (runs/top_route.rst).
 set_global_routing_layer_adjustment Metal2 0.35
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
