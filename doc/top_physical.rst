@@ -173,41 +173,15 @@ reaches only 0.23 ns. A stage costs about 0.6 ns, so the longest run, from the r
 registers to ``u_lane3`` (about 7 mm with the run down the west column), takes about
 4.4 ns of the 10 ns cycle.
 
-``harq_strip_repeaters`` in ``flow/harq_top/strip.tcl`` places them after global
-placement (``TOP_STRIP_PITCH``, ``TOP_STRIP_REPEATER``). A strip net is a signal net,
-an input port's net included, with a pin on a lane or with pins on both sides of the lane
-row's west or east end. Its path runs
-from the driver straight to a row of the strip, along that row to the farthest load on
-that side, and up or down to that load. The repeaters stand on the path at equal steps of
-at most the pitch, and each load hangs on the last repeater before it, so that loads near
-the driver (a register's own feedback and scan) stay on the driver. The nets are dealt out
-over the strip's rows in turn, and every repeater of a net stands in that net's row, on
-a free site one site clear of its neighbours. A net with many loads, such as ``scan_en``
-with about 2,700 at that point, gets the same chain: the west column's loads stay on the
-port, the read-out's hang on the last repeaters, and repair then builds a local tree under
-each. Left to repair alone, its first buffer was placed in the middle of the strip, 4 mm
-from the port, and drove both columns (3.7 ns on that wire at placement).
-``TOP_STRIP_MAX_FANOUT`` (20,000) leaves no net out today.
-
-The global route closes the lane row, channels and north margin included, from 15 um
-above the lanes' south edge on every layer (``flow/harq_top/global_route.tcl``), so a
-strip net stays in the strip. Before the repeaters, 42 routes from the router's registers
-high in the west column ran up the column, along the die's north edge and down a channel,
-and the repair after global routing put buffers on them where no row could take them.
-With a repeater at most 1 mm on, no segment gains from that way round, and the closed
-row only makes sure of it.
-
-Every strip net that starts in the west column comes down the column's south part and
-turns east beside ``u_lane0``'s south-west corner, where the control region's ``u_cdc``
-registers also sit. That corner binds the global route. The plan puts a net's first
-repeater on its run down the column (209 of them stand in the strip rows between x = 280
-and 470 um) and deals the nets out over all the strip's rows, so every net crosses the
-corner and then spreads over the strip's height. With Metal2 keeping 35% of its tracks
-the corner had 2,100 units of overflow after ten congestion rounds, 570 with half of
-them, and 190 with 65% of them, which then stayed above 110 for 50 more rounds. None of
-these converges (``runs/top_route.rst``).
-The next step is to place the first repeater at the strip's mouth, east of the column,
-and to give the nets from the column the strip's upper rows.
+The repeaters are not in the flow yet. A trial placed them by script after global
+placement, at most 1,000 um apart, each net's chain in one strip row, with the lane row
+closed to the global router above the lanes' pins. Every strip net from the west column
+then turned east at ``u_lane0``'s south-west corner, and the global route did not converge
+there (2,100 units of overflow after ten congestion rounds, 190 with Metal2 at 65% of its
+tracks, none cleared). The trial was taken out of the flow, so the routed top still has
+the strip as the placer and the repair left it, with 42 routes round the lanes. The next
+plan puts each net's first repeater at the strip's mouth, east of the column, and gives
+the column's nets the strip's upper rows (``runs/top_route.rst``).
 
 Columns and placement regions
 -----------------------------

@@ -77,8 +77,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_HOOKS)
 
 # clock trunk and trees, routing, GDS
 TOP_CTS_HOOKS = $(addprefix $(TOP_FLOW_DIR)/,trunk.tcl cts.tcl clock_balance.tcl)
-TOP_ROUTE_HOOKS = $(addprefix $(TOP_FLOW_DIR)/,global_route.tcl outline.tcl route_report.tcl) \
-	$(HARQ_ROOT)/flow/common/rc_signoff.tcl
+TOP_ROUTE_HOOKS = $(TOP_FLOW_DIR)/global_route.tcl
 
 top-cts: top-place
 	$(TOP_SUBMAKE) $(TOP_RESULTS)/4_cts.odb
@@ -89,14 +88,12 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS)
 top-route: top-cts
 	$(TOP_SUBMAKE) $(TOP_RESULTS)/5_route.odb
 
-# The stock repair after global routing is skipped here. With the strip routed round the
-# lanes it stopped on 75 of its 807 buffers, which it had put in the channels and the north
-# margin where there are no rows (DPL-0036); the antenna repair after it took 3.5 minutes
-# once those buffers were moved by hand. The strip's repeaters (strip.tcl) and the lane row
-# closed to the global router (global_route.tcl) take those routes away, but the global
-# route with the repeaters has not converged yet (overflow at u_lane0's south-west corner),
-# so the stage keeps the skips until it does (runs/top_route.rst). Slew and timing after
-# routing are repaired as an ECO, and the top's antenna check stands open.
+# The stock repair after global routing buffers the strip's long nets along Steiner trees
+# that cross the lanes, and 75 of its 854 buffers could not be legalized (DPL-0036). It is
+# skipped here; slew and timing after routing are repaired as an ECO. The stock antenna
+# repair after global routing ran for over 35 minutes on the strip's long nets without
+# an end in sight, so both antenna repairs are skipped as well, and the top's antenna
+# check stands open.
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_ROUTE_HOOKS)
 	$(TOP_ORFS) SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 do-route
 

@@ -58,11 +58,6 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(HARQ_TOP_DIR)/after_global_place.tcl
-# Strip repeaters at a pitch that keeps the slow corner's slew at 0.57 ns on Metal3
-# (doc/top_physical.rst). Nets with more loads than TOP_STRIP_MAX_FANOUT are left to repair.
-export TOP_STRIP_PITCH = 1000
-export TOP_STRIP_REPEATER = sg13g2_buf_4
-export TOP_STRIP_MAX_FANOUT = 20000
 export PRE_DETAIL_PLACE_TCL = $(HARQ_TOP_DIR)/regroup.tcl
 export POST_DETAIL_PLACE_TCL = $(HARQ_TOP_DIR)/place_checks.tcl
 
@@ -88,5 +83,4 @@ export HOLD_SLACK_MARGIN = 0.1
 # routing
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(HARQ_TOP_DIR)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(HARQ_TOP_DIR)/route_report.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,37 +1,10 @@
-# Global-route capacity by layer
-# Metal2 keeps 65% of its tracks here, where the lane keeps 35%. Every strip net of the
-# west column comes down the column's south part and turns into the strip beside
-# u_lane0, and that corner overflowed: 2,100 units after ten congestion rounds with the
-# lane's 0.65, 570 with 0.5 and 190 with 0.35 (still 110 after 50 rounds), none
-# converged (runs/top_route.rst).
-set_global_routing_layer_adjustment Metal2 0.35
+# Global-route capacity by layer, as in the lane
+set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
 # trunk and tree nets on Metal4 and Metal5 only
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
-
-# Lane row closed above the lane pins
-# The lanes block Metal1 to TopMetal1, so the only ways past them outside the strip are the
-# plain channels and the margin north of the row. A strip net that took them ran up a
-# channel, along the die's north edge and down another, up to 2 mm longer, and the repair
-# after global routing put its buffers on those routes over the lanes, where no row could
-# take them (DPL-0036). No top net has a pin there, so the row is closed on every layer
-# from 15 um above the lanes' south edge. The box stops 15 um inside the outer lanes'
-# west and east edges, so that a global-route cell that a lane covers in part keeps the
-# tracks beside the lane for the columns' own nets.
-source [file join [file dirname [info script]] outline.tcl]
-set lane_master [[ord::get_db] findMaster harq_lane]
-outline_compute [ord::dbu_to_microns [$lane_master getWidth]] [ord::dbu_to_microns [$lane_master getHeight]]
-set last_lane [expr {$::outline(lanes) - 1}]
-set row_box [list [expr {$::outline(lane_x,0) + 15.0}] [expr {$::outline(lane_y) + 15.0}] \
-    [expr {$::outline(lane_x,$last_lane) + $::outline(lane_width) - 15.0}] [lindex $::outline(die) 3]]
-foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1} {
-    set_global_routing_region_adjustment $row_box -layer $layer -adjustment 1.0
-}
-
-# Estimates and repair after global routing use sign-off's wire and via values.
-source $::env(HARQ_RC_TCL)
 
 # Antenna diodes behind the lanes' outputs
 # The lane abstract carries no antenna figures, so the router cannot see how much lane

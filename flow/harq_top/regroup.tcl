@@ -23,7 +23,6 @@ foreach name [split [read $handle] \n] {
 close $handle
 
 # The gap between a region and the lanes has no rows, so a cell there joins the region too.
-# The strip repeaters belong to no unit and join none.
 proc join_regions {} {
     set block [ord::get_db_block]
     set reach [ord::microns_to_dbu 12.0]
@@ -42,8 +41,7 @@ proc join_regions {} {
             incr x0 -$reach
         }
         foreach inst [$block getInsts] {
-            if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]
-                    || [string match strip_repeater_* [$inst getName]]} {
+            if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
                 continue
             }
             lassign [$inst getLocation] x y
@@ -73,18 +71,7 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 80 "$added cells from repair, $joined of them joined the region they were put in"
 
-# The strip repeaters stay on the sites that strip.tcl gave them.
-set repeaters {}
-foreach inst [$block getInsts] {
-    if {[string match strip_repeater_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus FIRM
-        lappend repeaters $inst
-    }
-}
 global_placement -incremental -density $::env(PLACE_DENSITY) -skip_io
-foreach inst $repeaters {
-    $inst setPlacementStatus PLACED
-}
 utl::info FLW 81 "[join_regions] more cells joined a region after the incremental placement"
 
 # regions set aside for detailed placement
