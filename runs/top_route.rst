@@ -460,7 +460,8 @@ The ``strip2`` placement and tree (above) are the only figures of the new plan s
 
 Not run: the repair after global routing and the antenna repair on the repeated strip,
 and detailed routing, since no global route with the repeaters converged in this pass.
-The route stage of ``flow/harq_top.mk`` keeps its skips, and ``make top-place`` now places
-the repeaters, so ``make top-route`` from a new placement meets the same overflow until
-the plan changes. Three repeaters were removed by the setup repair ahead of detailed
+The route stage of ``flow/harq_top.mk`` keeps its skips. Since a placement with the
+repeaters does not route, the repeaters, the closed lane row, the Metal2 setting and the
+report at global route were taken out of the flow again (commit 2d1f34c), so that
+``make top-route`` rebuilds the routed record's database. Three repeaters were removed by the setup repair ahead of detailed
 placement (``UnbufferMove``), which the plan does not forbid.
