@@ -133,27 +133,36 @@ $(TOP_BASE_RC)/parasitics/slow_1p08V_125C.spef: $(TOP_RESULTS)/6_final.odb
 	signoff run signoff/harq_top.toml -D variant=base --only parasitics --out $(TOP_BASE_RC) -j 2
 	test -s $@ && test -s $(TOP_BASE_RC)/parasitics/fast_1p32V_m40C.spef
 
+# Every net of an ECO's result is traced from its wires and pins, and a net in pieces
+# fails the stage.
+TOP_NET_OPENS = openroad -python -no_init -no_splash -exit $(HARQ_ROOT)/flow/common/net_opens.py
+TOP_ECO_HOOKS = $(HARQ_ROOT)/flow/common/rc_signoff.tcl $(HARQ_ROOT)/flow/common/eco_hold.tcl \
+	$(HARQ_ROOT)/flow/common/net_opens.py
+
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_BASE_RC)/parasitics/slow_1p08V_125C.spef \
-		$(TOP_FLOW_DIR)/eco.tcl $(HARQ_ROOT)/flow/common/rc_signoff.tcl
+		$(TOP_FLOW_DIR)/eco.tcl $(TOP_ECO_HOOKS)
 	test -s $(TOP_REPORTS)/drt_antennas.log
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_ECO) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl ECO_SOURCE=$(TOP_RESULTS) ECO_SPEF_DIR=$(TOP_BASE_RC)/parasitics \
 	  ECO_ANTENNA_REPORT=$(TOP_REPORTS)/drt_antennas.log RUN_LOG_NAME_STEM=6_0_eco > $(TOP_WORK)/eco.log 2>&1 \
 	  || { tail -30 $(TOP_WORK)/eco.log; exit 1; }
-	grep '^eco:' $(TOP_WORK)/eco.log
+	grep -E '^(eco|eco_hold):' $(TOP_WORK)/eco.log
+	NET_OPENS_ODB=$@ NET_OPENS_NETS=all NET_OPENS_REPORT=$(TOP_ECO_RESULTS)/6_1_fill_opens.txt $(TOP_NET_OPENS) \
+	  || { rm -f $@; exit 1; }
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ECO) do-6_report do-gds
 
-# Port-register skew ECO on the routed top (eco_port_skew.tcl) as the portskew variant:
-# a clock buffer in front of each port register that sits more than 0.45 ns before the
-# mean clock arrival, with only those nets routed again; then the stock final report,
-# netlist, SPEF and GDS of that variant. It times against sign-off's extraction of the
-# routed top. Not part of make signoff: the detailed router leaves 16 clock trunk and
-# tree nets on their non-default rules open (runs/top_route.rst).
-TOP_PORT_SKEW_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/harq_top/portskew
-TOP_PORT_SKEW = $(TOP_ORFS) FLOW_VARIANT=portskew
+# Port-register skew ECO on the routed top (eco_port_skew.tcl) as its own variant
+# (portskew unless TOP_PORT_SKEW_VARIANT says otherwise): a clock buffer in front of each
+# port register that sits more than 0.45 ns before the mean clock arrival, with only
+# those nets routed again and the nets on the clock rules held as routed; then the stock
+# final report, netlist, SPEF and GDS of that variant. It times against sign-off's
+# extraction of the routed top.
+TOP_PORT_SKEW_VARIANT ?= portskew
+TOP_PORT_SKEW_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/harq_top/$(TOP_PORT_SKEW_VARIANT)
+TOP_PORT_SKEW = $(TOP_ORFS) FLOW_VARIANT=$(TOP_PORT_SKEW_VARIANT)
 
 .PHONY: top-port-skew
 
@@ -161,12 +170,14 @@ top-port-skew: top-final
 	$(TOP_SUBMAKE) $(TOP_PORT_SKEW_RESULTS)/6_final.gds
 
 $(TOP_PORT_SKEW_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_BASE_RC)/parasitics/slow_1p08V_125C.spef \
-		$(TOP_FLOW_DIR)/eco_port_skew.tcl $(HARQ_ROOT)/flow/common/rc_signoff.tcl
+		$(TOP_FLOW_DIR)/eco_port_skew.tcl $(TOP_ECO_HOOKS)
 	mkdir -p $(TOP_PORT_SKEW_RESULTS)
 	$(TOP_PORT_SKEW) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_port_skew.tcl ECO_SOURCE=$(TOP_RESULTS) \
-	  ECO_SPEF_DIR=$(TOP_BASE_RC)/parasitics RUN_LOG_NAME_STEM=6_0_port_skew > $(TOP_WORK)/eco_port_skew.log 2>&1 \
-	  || { tail -30 $(TOP_WORK)/eco_port_skew.log; exit 1; }
-	grep '^eco_port_skew:' $(TOP_WORK)/eco_port_skew.log
+	  ECO_SPEF_DIR=$(TOP_BASE_RC)/parasitics RUN_LOG_NAME_STEM=6_0_port_skew > $(TOP_WORK)/$(TOP_PORT_SKEW_VARIANT).log 2>&1 \
+	  || { tail -30 $(TOP_WORK)/$(TOP_PORT_SKEW_VARIANT).log; exit 1; }
+	grep -E '^(eco_port_skew|eco_hold):' $(TOP_WORK)/$(TOP_PORT_SKEW_VARIANT).log
+	NET_OPENS_ODB=$@ NET_OPENS_NETS=all NET_OPENS_REPORT=$(TOP_PORT_SKEW_RESULTS)/6_1_fill_opens.txt $(TOP_NET_OPENS) \
+	  || { rm -f $@; exit 1; }
 
 $(TOP_PORT_SKEW_RESULTS)/6_final.gds: $(TOP_PORT_SKEW_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_PORT_SKEW_RESULTS)/6_final.sdc

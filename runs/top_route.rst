@@ -465,3 +465,62 @@ repeaters does not route, the repeaters, the closed lane row, the Metal2 setting
 report at global route were taken out of the flow again (commit 2d1f34c), so that
 ``make top-route`` rebuilds the routed record's database. Three repeaters were removed by the setup repair ahead of detailed
 placement (``UnbufferMove``), which the plan does not forbid.
+
+ECO after routing: the clock rule nets held out of the detailed route
+---------------------------------------------------------------------
+
+The port-register skew ECO (``make top-port-skew``) puts three clock buffers in front of
+three early port registers and routes six nets again. Its earlier runs (above) left 16
+trunk and tree nets open that it had not touched. The cause is the lane's
+(``runs/lane_route.rst``, ECO section): the detailed router reads back every net on a
+non-default rule, holds the pin access that it tapered to the default width to the
+rule's spacing, and rips those nets up where it sees the markers it made. On the routed
+top with its six changed nets, the first iteration read::
+
+   [INFO DRT-0199]   Number of violations = 1387.
+   Viol/Layer      Metal1 Metal2 Metal3 Metal4 Metal5
+   Metal Spacing      853    314     94     57     47
+
+The router ended at no marker, but with ``clk``, ``clk_trunk_main_3_net`` and 14 more
+trunk and tap nets in two or three pieces each (``flow/common/net_opens.py`` on that
+``portskew`` database). In ``clk_trunk_main_3_net`` a 358 um Metal5 run was gone and a
+piece of Metal4 and Metal5 was put in near one end only.
+
+The ECO scripts now hold those nets out of the detailed route with
+``flow/common/eco_hold.tcl``: 741 nets at the top (the trunk, the taps and the tree
+builder's nets on ``CTS_NDR_*``), 18,131 shapes. ``eco_port_skew.tcl`` does so around its
+detailed route, and ``eco.tcl`` around each of its two (after the repair and after the
+router's antenna repair). ``eco.tcl`` also routes again only the nets of new, resized
+and moved cells, where it used to route every signal net again. Both make rules trace
+every net of the result and fail on an open.
+
+Results of ``eco_port_skew.tcl`` on the third pass's routed top,
+as the ``portskew_ndr`` variant, 3 threads:
+
+=============================== ======================== ==========================
+figure                          ``portskew`` (earlier)   ``portskew_ndr``
+=============================== ======================== ==========================
+router markers, first iteration 1,387                    89
+router markers at the end       0                        2 (see below)
+open nets (``net_opens``)       16 clock nets            0 of 57,721 nets
+held nets after the route       not held                 741, none changed
+trunk report segments           not run                  the same 514 as ``base``
+sign-off routing check          not run                  pass, 4 of 4 items
+=============================== ======================== ==========================
+
+The two markers left are of the lane's kind: a held pin-access piece and the Via1 of an
+untouched signal net (``u_descrambler/net11312``, ``u_apb_regs/_1554_``), which passed
+the routing check in ``base`` and do again in ``portskew_ndr``. The trunk report gives
+the same 82 faults as on ``base``, from the route stage. The ECO took 27 minutes with
+its report and GDS steps (15 of them in the detailed route, 6 of those in pin access).
+
+The run printed the three registers' clock arrivals after the route at 3.08 ns, against
+4.78 ns before: taking the held nets' pins off drops their extracted parasitics from the
+timer, so the trunk read as wires without delay. The script now prints the arrivals
+before the route; apart from that line it is the script that ran.
+
+Not run: sign-off's clocks check of ``portskew_ndr`` (the port-register skew that the
+buffers are for), and its timing, DRC, LVS and antenna checks. ``eco.tcl`` with the
+touched-net route and the hold was not run at the top: its repair of about 2,200 cells
+takes most of an hour, and its plain global route of the touched nets, which guides only
+nets without wires, is untried at that size.

@@ -7,6 +7,7 @@
 # is the fill stage of the eco variant, from which the stock report and GDS steps run.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] .. common eco_hold.tcl]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
 set ::clock_tree_built 1
@@ -43,6 +44,7 @@ remove_fillers
 
 # cells as routed
 set block [ord::get_db_block]
+eco_note_rule_nets $block
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -169,29 +171,43 @@ if {$status} {
 check_placement -verbose
 
 # Routing again
-# The incremental global route of the ~4,000 nets that the repair touches did not end
-# in over 40 minutes, twice, and dropped the clock nets' non-default rules on the way
-# (GRT-0273). Every signal wire is routed again instead, with the route stage's settings:
-# a global route from scratch keeps the rules, as it did in the route stage.
-set touched 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr touched
+# Only the nets of new, resized and moved cells lose their wires. A global route on the
+# routed top guides only the nets without wires: the incremental global route of the
+# ~4,000 nets did not end in over 40 minutes, twice. Routing every net again instead
+# converged, but undid the repair (runs/top_route.rst). The clock trunk and tree nets on
+# their rules are held out of the detailed route (flow/common/eco_hold.tcl).
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+        dict set touched [$net getName] $net
     }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells more, $touched nets routed again"
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells more, [dict size $touched] nets routed again"
 global_route -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 global_connect
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+eco_hold_rule_nets $block
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::eco_route_end_iteration -verbose 1
+eco_release_held_nets $block
 # One round of the router's own antenna repair for what the diodes above left, when it
 # is a few nets: on the route stage's 440 nets it did not end in 35 minutes.
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
 puts "eco: $antenna_nets nets over the antenna ratio after routing"
 if {$antenna_nets > 0 && $antenna_nets <= 100} {
     if {[repair_antennas]} {
-        detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+        eco_hold_rule_nets $block
+        detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::eco_route_end_iteration -verbose 1
+        eco_release_held_nets $block
     }
     set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
     puts "eco: $antenna_nets nets over the antenna ratio after the router's repair"

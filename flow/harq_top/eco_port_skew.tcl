@@ -10,6 +10,7 @@
 # report and GDS steps run.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] .. common eco_hold.tcl]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
 set ::clock_tree_built 1
@@ -24,6 +25,7 @@ read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 set skew_limit 0.5
 set skew_margin 0.05
 set block [ord::get_db_block]
+eco_note_rule_nets $block
 
 proc clock_arrival {pin} {
     # in the SDC's unit, ns
@@ -147,33 +149,36 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# Arrivals before routing: the SPEF on the old nets, no wire on the new ones. Holding the
+# nets on the clock rules for the detailed route takes their pins off, which drops their
+# extracted parasitics from the timer.
+foreach name $early {
+    puts [format "eco_port_skew: %s now at %.3f ns (mean before %.3f ns)" $name \
+        [clock_arrival [get_pins $name/CLK]] $mean]
+}
+
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 puts "eco_port_skew: $buffers buffers, [dict size $touched] nets to route again"
-# A global route of every net, with the route stage's settings, gives the detailed router
-# a guide for each net; the untouched nets keep their wires. With the incremental global
-# route (only the touched nets guided) and with this one alike, the detailed router left
-# 16 clock trunk and tree nets on their non-default rules open, untouched as they were
-# (runs/top_route.rst), so this variant is not signed off.
+# A global route on the routed top guides only the nets without wires, which are the
+# touched ones. The clock trunk and tree nets on their rules are held out of the
+# detailed route (flow/common/eco_hold.tcl): read back by the router, 16 of them came
+# out open, untouched as they were.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 global_route -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 global_connect
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_port_skew_drc.rpt -verbose 1
+eco_hold_rule_nets $block
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_port_skew_drc.rpt -droute_end_iter $::eco_route_end_iteration -verbose 1
+eco_release_held_nets $block
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# The new nets have no extracted parasitics yet: report with global-route estimates on
-# them, the SPEF elsewhere.
-foreach name $early {
-    puts [format "eco_port_skew: %s now at %.3f ns (mean before %.3f ns)" $name \
-        [clock_arrival [get_pins $name/CLK]] $mean]
-}
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
