@@ -32,11 +32,11 @@ mutants:
 	signoff run signoff/harq_top.toml --only mutants --out build/signoff/mutants_top
 
 include flow/variants.mk
+include flow/stamps.mk
 include flow/flow.mk
 include flow/harq_top.mk
 include flow/own_checks.mk
 include flow/flat_checks.mk
-include flow/stamps.mk
 include flow/views.mk
 
 # every level from a clean checkout to GDS, sign-off and the project's own checks;

@@ -13,8 +13,17 @@
 # A new stamp makes every result after it again. To adopt the stamps beside a build/ whose
 # results are trusted, run make once with STAMP_TRUST=1, which dates new stamps at the
 # epoch.
+#
+# A stamp names the files inside the checkout by their relative paths, so a checkout in
+# another folder beside the same build/ finds its stamps unchanged.
+#
+# make -n runs the stamp recipes too (they are marked +), so that it lists only the stages
+# whose inputs changed. It writes a changed stamp, as the real run would first, but never
+# a new one. A stage that follows one to be made again is listed only when it has no
+# result yet, because the earlier stage's new content decides.
 
 STAMP_DIR ?= $(CURDIR)/build/stamps
+STAMP_DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 .PHONY: stamp-force
 
@@ -22,5 +31,5 @@ stamp = $(STAMP_DIR)/$(1).stamp
 
 define STAMP_RULE
 $(1): stamp-force $(3)
-	@$(CURDIR)/scripts/stamp.sh $$@ $(2) $(3)
+	+@$(CURDIR)/scripts/stamp.sh $$(if $$(STAMP_DRY_RUN),--dry-run) $$@ $(patsubst $(CURDIR)/%,%,$(2) $(3))
 endef

@@ -4,11 +4,17 @@
 # content, so make's date comparison against it becomes a content comparison.
 set -uo pipefail
 
+dry_run=0
+if [ "${1:-}" = --dry-run ]; then
+    dry_run=1
+    shift
+fi
 if [ $# -lt 2 ]; then
-    echo "usage: stamp.sh STAMP INPUT..." >&2
+    echo "usage: stamp.sh [--dry-run] STAMP INPUT..." >&2
     exit 2
 fi
 stamp=$1
+name=${stamp#"$PWD"/}
 shift
 
 files=()
@@ -18,14 +24,18 @@ for input in "$@"; do
             < <(find "$input" -type f ! -name '*.pyc' -print0 | LC_ALL=C sort -z)
     elif [ -f "$input" ] && [ -r "$input" ]; then
         files+=("$input")
+    elif [ $dry_run = 1 ]; then
+        # make -n: a result that the run would make first is not there yet
+        echo "stamp: $name: no $input yet (dry run)"
+        exit 0
     else
-        echo "FAIL: stamp $(basename "$stamp"): cannot read $input" >&2
+        echo "FAIL: stamp $name: cannot read $input" >&2
         exit 1
     fi
 done
 
 mkdir -p "$(dirname "$stamp")"
-sha256sum -- "${files[@]}" > "$stamp.new" || { rm -f "$stamp.new"; echo "FAIL: stamp $(basename "$stamp"): hashing failed" >&2; exit 1; }
+sha256sum -- "${files[@]}" > "$stamp.new" || { rm -f "$stamp.new"; echo "FAIL: stamp $name: hashing failed" >&2; exit 1; }
 
 if [ -f "$stamp" ] && cmp -s "$stamp" "$stamp.new"; then
     rm -f "$stamp.new"
@@ -34,8 +44,15 @@ fi
 
 if [ -f "$stamp" ]; then
     changed=$(diff "$stamp" "$stamp.new" | sed -n 's/^> [0-9a-f]*  //p' | paste -sd' ')
-    echo "stamp: $(basename "$stamp") changed: ${changed:-inputs removed}"
+    echo "stamp: $name changed: ${changed:-inputs removed}"
     mv "$stamp.new" "$stamp"
+    exit 0
+fi
+
+# A dry run leaves a new stamp unwritten, and make then lists every result after it.
+if [ $dry_run = 1 ]; then
+    rm -f "$stamp.new"
+    echo "stamp: $name new (dry run)"
     exit 0
 fi
 
@@ -45,7 +62,7 @@ fi
 mv "$stamp.new" "$stamp"
 if [ "${STAMP_TRUST:-0}" = 1 ]; then
     touch -d @0 "$stamp"
-    echo "stamp: $(basename "$stamp") new, results on hand trusted"
+    echo "stamp: $name new, results on hand trusted"
 else
-    echo "stamp: $(basename "$stamp") new"
+    echo "stamp: $name new"
 fi
