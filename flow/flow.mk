@@ -31,16 +31,74 @@ $(LANE_LIBS)/$(SRAM)_%.lib: $(KIT_LIBS)/$(SRAM)_%.lib
 	grep -q 'max_capacitance : 0.064' $@.tmp && ! grep -q '6.4e-14' $@.tmp
 	mv $@.tmp $@
 
-lane-synth: $(LANE_SRAM_LIBS)
-	$(LANE_ORFS) synth
+# Stages on content stamps (flow/stamps.mk), in $(LANE_STAMPS). Each stage runs its own
+# ORFS steps when the files that it reads or the result before it change in content.
+# Every stamp takes config.mk, since its settings go by stage.
+LANE_STAMPS := $(LANE_WORK)/stamps/base
+LANE_DIR    := flow/harq_lane
+LANE_SDCS   := constraints/harq_lane_flow.sdc constraints/harq_lane_func.sdc constraints/end_of_life.tcl \
+	/opt/signoff/sdc.tcl
 
-lane-floorplan: $(LANE_SRAM_LIBS)
-	$(LANE_ORFS) floorplan
+# lane RTL, as config.mk lists it for ORFS
+LANE_RTL := $(addprefix rtl/,$(shell sed -n '/^export VERILOG_FILES/,/^export SDC_FILE/p' $(LANE_DIR)/config.mk \
+	| grep -o '[A-Za-z0-9_]*\.v'))
+$(if $(LANE_RTL),,$(error flow.mk: no lane RTL found in $(LANE_DIR)/config.mk))
+
+# synthesis
+$(eval $(call STAMP_RULE,$(LANE_STAMPS)/synth.stamp,$(LANE_DIR)/config.mk $(LANE_RTL) $(LANE_SDCS),$(LANE_SRAM_LIBS)))
+
+$(LANE_RESULTS)/1_synth.odb $(LANE_RESULTS)/1_synth.sdc &: $(LANE_STAMPS)/synth.stamp
+	$(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# floorplan, pins, macros, rows and power grid
+$(eval $(call STAMP_RULE,$(LANE_STAMPS)/floorplan.stamp,$(addprefix $(LANE_DIR)/,config.mk tracks.tcl floorplan.tcl \
+	pins.tcl macros.tcl rows.tcl pdn.tcl fastroute.tcl),$(LANE_RESULTS)/1_synth.odb $(LANE_RESULTS)/1_synth.sdc))
+
+$(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc &: $(LANE_STAMPS)/floorplan.stamp
+	$(LANE_ORFS) do-floorplan
+
+# global placement, with scan stitching and ties
+$(eval $(call STAMP_RULE,$(LANE_STAMPS)/place_gp.stamp,$(addprefix $(LANE_DIR)/,config.mk global_place.tcl \
+	read_registers.tcl scan_stitch.tcl ties.tcl),$(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc))
+
+$(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_STAMPS)/place_gp.stamp
+	$(LANE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# resizing and detailed placement
+$(eval $(call STAMP_RULE,$(LANE_STAMPS)/place.stamp,$(LANE_DIR)/config.mk,$(LANE_RESULTS)/3_3_place_gp.odb \
+	$(LANE_RESULTS)/2_floorplan.sdc))
+
+$(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc &: $(LANE_STAMPS)/place.stamp
+	$(LANE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# clock tree and timing repair (cts.tcl)
+$(eval $(call STAMP_RULE,$(LANE_STAMPS)/cts.stamp,$(LANE_DIR)/config.mk $(LANE_DIR)/cts.tcl flow/common/rc_signoff.tcl \
+	$(LANE_SDCS),$(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc))
+
+$(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/4_cts.sdc &: $(LANE_STAMPS)/cts.stamp
+	$(LANE_ORFS) do-cts
+
+# routing
+$(eval $(call STAMP_RULE,$(LANE_STAMPS)/route.stamp,$(addprefix $(LANE_DIR)/,config.mk fastroute.tcl global_route.tcl \
+	route_repair.tcl) flow/common/rc_signoff.tcl,$(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/4_cts.sdc))
+
+$(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc &: $(LANE_STAMPS)/route.stamp
+	$(LANE_ORFS) do-route
+
+# fill, final database, netlist, SPEF and GDS
+$(eval $(call STAMP_RULE,$(LANE_STAMPS)/final.stamp,$(LANE_DIR)/config.mk,$(LANE_RESULTS)/5_route.odb \
+	$(LANE_RESULTS)/5_route.sdc))
+
+$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds &: $(LANE_STAMPS)/final.stamp
+	$(LANE_ORFS) do-finish do-gds
+
+lane-synth: $(LANE_RESULTS)/1_synth.odb
+
+lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 
 # Through global placement, then the placed lane is held to its constraints,
 # macros and supplies in each mode; any failure fails the target.
-lane-place: $(LANE_SRAM_LIBS)
-	$(LANE_ORFS) $(LANE_RESULTS)/3_3_place_gp.odb
+lane-place: $(LANE_RESULTS)/3_3_place_gp.odb
 	$(LANE_PLACE_CHECK)
 
 lane-place-check:
@@ -66,20 +124,17 @@ lane-floorplan-check:
 
 # Clock tree and timing repair (cts.tcl), then insertion delay and skew at
 # both corners, one session a corner.
-lane-cts: lane-place
-	$(LANE_ORFS) cts
+lane-cts: lane-place $(LANE_RESULTS)/4_cts.odb
 	$(call LANE_CLOCK_REPORT,4_cts,)
 
-# The stock repair after global routing is skipped: its incremental route took 44 minutes
+# The stock repair after global routing is skipped (config.mk): its incremental route took 44 minutes
 # and dropped the first clock level's rule to relieve congestion. Timing after routing is
 # repaired by the ECO against sign-off's extraction.
-lane-route: lane-cts
-	$(LANE_ORFS) SKIP_INCREMENTAL_REPAIR=1 route
+lane-route: lane-cts $(LANE_RESULTS)/5_route.odb
 
 # GDS, the final database, netlist and SPEF; then the routed clock, the
 # scan chain and the picture.
-lane-final: lane-route
-	$(LANE_ORFS) finish
+lane-final: lane-route $(LANE_RESULTS)/6_final.gds
 	$(call LANE_CLOCK_REPORT,6_final,$(LANE_RESULTS)/6_final.spef)
 	scripts/scan_chains.sh $(LANE_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory lane-image
@@ -149,8 +204,14 @@ $(LANE_BASE_RC)/parasitics/slow_1p08V_125C.spef: $(LANE_RESULTS)/6_final.odb
 # and a net in pieces fails the stage.
 ECO_NET_OPENS = openroad -python -no_init -no_splash -exit $(CURDIR)/flow/common/net_opens.py
 
-$(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_ECO_SOURCE)/6_final.odb $(LANE_BASE_RC)/parasitics/slow_1p08V_125C.spef \
-		flow/harq_lane/eco.tcl flow/common/eco_hold.tcl flow/common/net_opens.py
+LANE_ECO_STAMPS := $(LANE_WORK)/stamps/$(LANE_ECO_VARIANT)
+
+$(eval $(call STAMP_RULE,$(LANE_ECO_STAMPS)/eco.stamp,$(LANE_DIR)/eco.tcl flow/common/eco_hold.tcl \
+	flow/common/net_opens.py flow/common/rc_signoff.tcl $(LANE_DIR)/config.mk $(LANE_SDCS) \
+	$(LANE_BASE_RC)/parasitics/fast_1p32V_m40C.spef,$(LANE_ECO_SOURCE)/6_final.odb \
+	$(LANE_BASE_RC)/parasitics/slow_1p08V_125C.spef))
+
+$(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_ECO_STAMPS)/eco.stamp
 	mkdir -p $(LANE_ECO_RESULTS)
 	$(LANE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/harq_lane/eco.tcl ECO_SOURCE=$(LANE_ECO_SOURCE) ECO_SPEF_DIR=$(LANE_BASE_RC)/parasitics \
 	  RUN_LOG_NAME_STEM=6_0_eco > $(LANE_WORK)/$(LANE_ECO_VARIANT).log 2>&1 || { tail -30 $(LANE_WORK)/$(LANE_ECO_VARIANT).log; exit 1; }
@@ -158,6 +219,8 @@ $(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_ECO_SOURCE)/6_final.odb $(LANE_BASE_RC)
 	NET_OPENS_ODB=$@ NET_OPENS_NETS=all NET_OPENS_REPORT=$(LANE_ECO_RESULTS)/6_1_fill_opens.txt $(ECO_NET_OPENS) \
 	  || { rm -f $@; exit 1; }
 
-$(LANE_ECO_RESULTS)/6_final.gds: $(LANE_ECO_RESULTS)/6_1_fill.odb
+$(eval $(call STAMP_RULE,$(LANE_ECO_STAMPS)/final.stamp,$(LANE_DIR)/config.mk,$(LANE_ECO_RESULTS)/6_1_fill.odb))
+
+$(LANE_ECO_RESULTS)/6_final.gds: $(LANE_ECO_STAMPS)/final.stamp
 	cp $(LANE_ECO_SOURCE)/6_final.sdc $(LANE_ECO_RESULTS)/6_final.sdc
 	$(LANE_ECO) do-6_report do-gds

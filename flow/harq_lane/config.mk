@@ -99,16 +99,3 @@ export CAP_MARGIN = 20
 # detailed routing still finds room for its diodes. Plain fill only: the kit's
 # decap cells break M1.b.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-
-# Files that the stock rules do not track. A change of the constraints that
-# the flow SDC sources, of these settings or of the hook scripts redoes the
-# flow from the stage that reads them; synthesis settings need the synthesis
-# results removed (make lane-clean).
-LANE_STAGES = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
-$(LANE_STAGES)/1_synth.odb: $(HARQ_ROOT)/constraints/harq_lane_func.sdc $(HARQ_ROOT)/constraints/end_of_life.tcl
-$(LANE_STAGES)/2_1_floorplan.odb: $(LANE_FLOW)/config.mk $(POST_FLOORPLAN_TCL) $(MAKE_TRACKS) $(FASTROUTE_TCL) \
-    $(IO_CONSTRAINTS) $(MACRO_PLACEMENT_TCL) $(TAPCELL_TCL) $(PDN_TCL)
-$(LANE_STAGES)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(LANE_FLOW)/read_registers.tcl $(LANE_FLOW)/scan_stitch.tcl \
-    $(LANE_FLOW)/ties.tcl
-$(LANE_STAGES)/4_1_cts.odb: $(POST_CTS_TCL) $(LANE_SDC) $(HARQ_RC_TCL)
-$(LANE_STAGES)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
