@@ -27,66 +27,98 @@ TOP_LANE_VIEW_RUN = LANE_ODB=$(TOP_LANE_STAGE) LANE_SDC=$(TOP_LANE_VIEW_SDC) VIE
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	openroad -no_init -no_splash -threads 4 -exit $(HARQ_ROOT)/flow/harq_top/lane_views.tcl
 
-lane-views: $(TOP_LANE_VIEWS_DIR)/harq_lane.lef $(TOP_LANE_VIEWS_DIR)/harq_lane_slow.lib $(TOP_LANE_VIEWS_DIR)/harq_lane_fast.lib \
-		$(TOP_LANE_VIEWS_DIR)/harq_lane_typ.lib
-	@if [ -f $(TOP_LANE_FINAL_RESULTS)/6_final.gds ]; then $(TOP_SUBMAKE) $(TOP_LANE_VIEWS_DIR)/harq_lane.gds; \
+TOP_LANE_VIEW_LEF = $(TOP_LANE_VIEWS_DIR)/harq_lane.lef
+TOP_LANE_VIEW_LIBS = $(addprefix $(TOP_LANE_VIEWS_DIR)/harq_lane_,slow.lib fast.lib typ.lib)
+TOP_LANE_VIEW_GDS = $(TOP_LANE_VIEWS_DIR)/harq_lane.gds
+
+lane-views: $(TOP_LANE_VIEW_LEF) $(TOP_LANE_VIEW_LIBS)
+	@if [ -f $(TOP_LANE_FINAL_RESULTS)/6_final.gds ]; then $(TOP_SUBMAKE) $(TOP_LANE_VIEW_GDS); \
 	else echo "lane-views: no 6_final.gds in $(TOP_LANE_FINAL_RESULTS) yet, so no harq_lane.gds"; fi
 
-$(TOP_LANE_VIEWS_DIR)/harq_lane.gds: $(TOP_LANE_FINAL_RESULTS)/6_final.gds
-	mkdir -p $(@D)
-	cp $< $@
+# The lane's database goes into the views' stamps as it stands, so that making the views
+# never makes the lane again.
+TOP_LANE_VIEW_STAMPS = $(HARQ_ROOT)/build/harq_lane/stamps/views
+TOP_LANE_VIEW_SDCS = $(TOP_LANE_VIEW_SDC) $(HARQ_ROOT)/constraints/end_of_life.tcl /opt/signoff/sdc.tcl
 
-$(TOP_LANE_VIEWS_DIR)/harq_lane.lef: $(TOP_LANE_STAGE) $(HARQ_ROOT)/flow/harq_top/lane_views.tcl
+$(eval $(call STAMP_RULE,$(TOP_LANE_VIEW_STAMPS)/gds.stamp,$(TOP_LANE_FINAL_RESULTS)/6_final.gds))
+$(eval $(call STAMP_RULE,$(TOP_LANE_VIEW_STAMPS)/lef.stamp,$(TOP_LANE_STAGE) $(HARQ_ROOT)/flow/harq_top/lane_views.tcl))
+$(eval $(call STAMP_RULE,$(TOP_LANE_VIEW_STAMPS)/lib.stamp,$(TOP_LANE_STAGE) $(TOP_LANE_VIEW_SDCS) \
+	$(HARQ_ROOT)/flow/harq_top/lane_views.tcl))
+
+$(TOP_LANE_VIEW_GDS): $(TOP_LANE_VIEW_STAMPS)/gds.stamp
+	mkdir -p $(@D)
+	cp $(TOP_LANE_FINAL_RESULTS)/6_final.gds $@
+
+$(TOP_LANE_VIEW_LEF): $(TOP_LANE_VIEW_STAMPS)/lef.stamp
 	@test -n "$(TOP_LANE_STAGE)" || { echo "lane-views: no placed or routed lane in $(TOP_LANE_RESULTS)"; exit 1; }
 	mkdir -p $(@D)
 	VIEW_CORNER=lef $(TOP_LANE_VIEW_RUN) > $(TOP_LANE_VIEWS_DIR)/harq_lane_lef.log 2>&1 || { tail -20 $(TOP_LANE_VIEWS_DIR)/harq_lane_lef.log; exit 1; }
 
 # one corner a session
-$(TOP_LANE_VIEWS_DIR)/harq_lane_%.lib: $(TOP_LANE_STAGE) $(TOP_LANE_VIEW_SDC) $(HARQ_ROOT)/flow/harq_top/lane_views.tcl
+$(TOP_LANE_VIEWS_DIR)/harq_lane_%.lib: $(TOP_LANE_VIEW_STAMPS)/lib.stamp
 	@test -n "$(TOP_LANE_STAGE)" || { echo "lane-views: no placed or routed lane in $(TOP_LANE_RESULTS)"; exit 1; }
 	mkdir -p $(@D)
 	VIEW_CORNER=$* $(TOP_LANE_VIEW_RUN) > $(TOP_LANE_VIEWS_DIR)/harq_lane_$*.log 2>&1 || { tail -20 $(TOP_LANE_VIEWS_DIR)/harq_lane_$*.log; exit 1; }
 
-# top level through global placement
-# ORFS does not see the hook scripts, so a stage is run again here when one of them changes.
+# Top stages on content stamps (flow/stamps.mk), in $(TOP_STAMPS): each stage runs its
+# own ORFS steps when its hook scripts, config.mk, the lane views that it reads or the
+# result before it change in content. The lane views go in as they stand (make
+# lane-views writes them).
 TOP_FLOW_DIR = $(HARQ_ROOT)/flow/harq_top
 TOP_SDC_FILE = $(or $(SDC_FILE),$(HARQ_ROOT)/constraints/harq_top_flow.sdc)
+TOP_SDCS = $(TOP_SDC_FILE) $(addprefix $(HARQ_ROOT)/constraints/,harq_top_func.sdc end_of_life.tcl) /opt/signoff/sdc.tcl
+TOP_RTL = $(sort $(wildcard $(HARQ_ROOT)/rtl/*.v))
 TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_FLOW_DIR)/,config.mk outline.tcl tracks.tcl scan.tcl scan_replace.tcl pins.tcl \
 	macro_place.tcl regions.tcl rows.tcl pdn.tcl floorplan_checks.tcl checks.tcl strip.tcl)
 TOP_PLACE_HOOKS = $(addprefix $(TOP_FLOW_DIR)/,scan.tcl ties.tcl after_global_place.tcl regroup.tcl place_checks.tcl \
 	checks.tcl strip.tcl)
+TOP_CTS_HOOKS = $(addprefix $(TOP_FLOW_DIR)/,trunk.tcl cts.tcl clock_balance.tcl)
+TOP_ROUTE_HOOKS = $(TOP_FLOW_DIR)/global_route.tcl
 TOP_SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+TOP_STAMPS = $(TOP_WORK)/stamps/base
 
-top-synth:
-	@if [ -f $(TOP_RESULTS)/1_2_yosys.sdc ] && [ $(TOP_SDC_FILE) -nt $(TOP_RESULTS)/1_2_yosys.sdc ]; then \
-		$(TOP_ORFS) clean_synth; fi
-	$(TOP_ORFS) synth
-	tclsh $(TOP_FLOW_DIR)/sdc_matches.tcl $(TOP_LOGS)/1_synth.log
+# synthesis, then a check that every SDC object matched
+$(eval $(call STAMP_RULE,$(TOP_STAMPS)/synth.stamp,$(TOP_FLOW_DIR)/config.mk $(TOP_RTL) $(TOP_SDCS) \
+	$(TOP_LANE_VIEW_LEF) $(TOP_LANE_VIEW_LIBS)))
 
-top-floorplan: top-synth
-	$(TOP_SUBMAKE) $(TOP_RESULTS)/2_floorplan.odb
+top-synth: $(TOP_RESULTS)/1_synth.odb
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_HOOKS)
+$(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc &: $(TOP_STAMPS)/synth.stamp
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	tclsh $(TOP_FLOW_DIR)/sdc_matches.tcl $(TOP_LOGS)/1_synth.log \
+	  || { rm -f $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc; exit 1; }
+
+# floorplan
+$(eval $(call STAMP_RULE,$(TOP_STAMPS)/floorplan.stamp,$(TOP_FLOORPLAN_HOOKS) $(TOP_LANE_VIEW_LEF),$(TOP_RESULTS)/1_synth.odb \
+	$(TOP_RESULTS)/1_synth.sdc))
+
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+
+$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc &: $(TOP_STAMPS)/floorplan.stamp
 	$(TOP_ORFS) do-floorplan
 
-top-place: top-floorplan
-	$(TOP_SUBMAKE) $(TOP_RESULTS)/3_place.odb
+# placement
+$(eval $(call STAMP_RULE,$(TOP_STAMPS)/place.stamp,$(TOP_FLOW_DIR)/config.mk $(TOP_PLACE_HOOKS),$(TOP_RESULTS)/2_floorplan.odb \
+	$(TOP_RESULTS)/2_floorplan.sdc))
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_HOOKS)
+top-place: $(TOP_RESULTS)/3_place.odb
+
+$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc &: $(TOP_STAMPS)/place.stamp
 	$(TOP_ORFS) do-place
 
 # clock trunk and trees, routing, GDS
-TOP_CTS_HOOKS = $(addprefix $(TOP_FLOW_DIR)/,trunk.tcl cts.tcl clock_balance.tcl)
-TOP_ROUTE_HOOKS = $(TOP_FLOW_DIR)/global_route.tcl
+$(eval $(call STAMP_RULE,$(TOP_STAMPS)/cts.stamp,$(TOP_FLOW_DIR)/config.mk $(TOP_CTS_HOOKS) \
+	$(HARQ_ROOT)/flow/common/rc_signoff.tcl $(TOP_SDCS) $(TOP_LANE_VIEW_LIBS),$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc))
 
-top-cts: top-place
-	$(TOP_SUBMAKE) $(TOP_RESULTS)/4_cts.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS)
+$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc &: $(TOP_STAMPS)/cts.stamp
 	$(TOP_ORFS) do-cts
 
-top-route: top-cts
-	$(TOP_SUBMAKE) $(TOP_RESULTS)/5_route.odb
+$(eval $(call STAMP_RULE,$(TOP_STAMPS)/route.stamp,$(TOP_FLOW_DIR)/config.mk $(TOP_ROUTE_HOOKS),$(TOP_RESULTS)/4_cts.odb \
+	$(TOP_RESULTS)/4_cts.sdc))
+
+top-route: $(TOP_RESULTS)/5_route.odb
 
 # The stock repair after global routing buffers the strip's long nets along Steiner trees
 # that cross the lanes, and 75 of its 854 buffers could not be legalized (DPL-0036). It is
@@ -94,13 +126,16 @@ top-route: top-cts
 # repair after global routing ran for over 35 minutes on the strip's long nets without
 # an end in sight, so both antenna repairs are skipped as well, and the top's antenna
 # check stands open.
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_ROUTE_HOOKS)
+$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc &: $(TOP_STAMPS)/route.stamp
 	$(TOP_ORFS) SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 do-route
 
-top-final: top-route
-	$(TOP_SUBMAKE) $(TOP_RESULTS)/6_final.odb
+# the lane GDS is merged into the top's
+$(eval $(call STAMP_RULE,$(TOP_STAMPS)/final.stamp,$(TOP_FLOW_DIR)/config.mk $(TOP_LANE_VIEW_GDS),$(TOP_RESULTS)/5_route.odb \
+	$(TOP_RESULTS)/5_route.sdc))
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.odb
+
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds &: $(TOP_STAMPS)/final.stamp
 	$(TOP_ORFS) do-finish do-gds
 
 # floorplan, scan and constraint targets on the placed top, one session a mode
@@ -126,8 +161,7 @@ TOP_ECO = $(TOP_ORFS) FLOW_VARIANT=eco
 top-scan:
 	scripts/scan_top.sh --out build/scan_top
 
-top-eco: top-final
-	$(TOP_SUBMAKE) $(TOP_ECO_RESULTS)/6_final.gds
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_BASE_RC)/parasitics/slow_1p08V_125C.spef: $(TOP_RESULTS)/6_final.odb
 	signoff run signoff/harq_top.toml -D variant=base --only parasitics --out $(TOP_BASE_RC) -j 2
@@ -139,8 +173,13 @@ TOP_NET_OPENS = openroad -python -no_init -no_splash -exit $(HARQ_ROOT)/flow/com
 TOP_ECO_HOOKS = $(HARQ_ROOT)/flow/common/rc_signoff.tcl $(HARQ_ROOT)/flow/common/eco_hold.tcl \
 	$(HARQ_ROOT)/flow/common/net_opens.py
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_BASE_RC)/parasitics/slow_1p08V_125C.spef \
-		$(TOP_FLOW_DIR)/eco.tcl $(TOP_ECO_HOOKS)
+TOP_ECO_INPUTS = $(TOP_ECO_HOOKS) $(TOP_FLOW_DIR)/config.mk $(TOP_SDCS) $(TOP_BASE_RC)/parasitics/fast_1p32V_m40C.spef
+TOP_ECO_MADE = $(TOP_RESULTS)/6_final.odb $(TOP_BASE_RC)/parasitics/slow_1p08V_125C.spef
+TOP_ECO_STAMPS = $(TOP_WORK)/stamps/eco
+
+$(eval $(call STAMP_RULE,$(TOP_ECO_STAMPS)/eco.stamp,$(TOP_FLOW_DIR)/eco.tcl $(TOP_ECO_INPUTS),$(TOP_ECO_MADE)))
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_STAMPS)/eco.stamp
 	test -s $(TOP_REPORTS)/drt_antennas.log
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_ECO) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl ECO_SOURCE=$(TOP_RESULTS) ECO_SPEF_DIR=$(TOP_BASE_RC)/parasitics \
@@ -150,7 +189,9 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_BASE_RC)/paras
 	NET_OPENS_ODB=$@ NET_OPENS_NETS=all NET_OPENS_REPORT=$(TOP_ECO_RESULTS)/6_1_fill_opens.txt $(TOP_NET_OPENS) \
 	  || { rm -f $@; exit 1; }
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
+$(eval $(call STAMP_RULE,$(TOP_ECO_STAMPS)/final.stamp,$(TOP_FLOW_DIR)/config.mk $(TOP_LANE_VIEW_GDS),$(TOP_ECO_RESULTS)/6_1_fill.odb))
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_STAMPS)/final.stamp
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ECO) do-6_report do-gds
 
@@ -166,11 +207,13 @@ TOP_PORT_SKEW = $(TOP_ORFS) FLOW_VARIANT=$(TOP_PORT_SKEW_VARIANT)
 
 .PHONY: top-port-skew
 
-top-port-skew: top-final
-	$(TOP_SUBMAKE) $(TOP_PORT_SKEW_RESULTS)/6_final.gds
+top-port-skew: $(TOP_PORT_SKEW_RESULTS)/6_final.gds
 
-$(TOP_PORT_SKEW_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_BASE_RC)/parasitics/slow_1p08V_125C.spef \
-		$(TOP_FLOW_DIR)/eco_port_skew.tcl $(TOP_ECO_HOOKS)
+TOP_PORT_SKEW_STAMPS = $(TOP_WORK)/stamps/$(TOP_PORT_SKEW_VARIANT)
+
+$(eval $(call STAMP_RULE,$(TOP_PORT_SKEW_STAMPS)/eco.stamp,$(TOP_FLOW_DIR)/eco_port_skew.tcl $(TOP_ECO_INPUTS),$(TOP_ECO_MADE)))
+
+$(TOP_PORT_SKEW_RESULTS)/6_1_fill.odb: $(TOP_PORT_SKEW_STAMPS)/eco.stamp
 	mkdir -p $(TOP_PORT_SKEW_RESULTS)
 	$(TOP_PORT_SKEW) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_port_skew.tcl ECO_SOURCE=$(TOP_RESULTS) \
 	  ECO_SPEF_DIR=$(TOP_BASE_RC)/parasitics RUN_LOG_NAME_STEM=6_0_port_skew > $(TOP_WORK)/$(TOP_PORT_SKEW_VARIANT).log 2>&1 \
@@ -179,6 +222,8 @@ $(TOP_PORT_SKEW_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_BASE_RC)
 	NET_OPENS_ODB=$@ NET_OPENS_NETS=all NET_OPENS_REPORT=$(TOP_PORT_SKEW_RESULTS)/6_1_fill_opens.txt $(TOP_NET_OPENS) \
 	  || { rm -f $@; exit 1; }
 
-$(TOP_PORT_SKEW_RESULTS)/6_final.gds: $(TOP_PORT_SKEW_RESULTS)/6_1_fill.odb
+$(eval $(call STAMP_RULE,$(TOP_PORT_SKEW_STAMPS)/final.stamp,$(TOP_FLOW_DIR)/config.mk $(TOP_LANE_VIEW_GDS),$(TOP_PORT_SKEW_RESULTS)/6_1_fill.odb))
+
+$(TOP_PORT_SKEW_RESULTS)/6_final.gds: $(TOP_PORT_SKEW_STAMPS)/final.stamp
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_PORT_SKEW_RESULTS)/6_final.sdc
 	$(TOP_PORT_SKEW) do-6_report do-gds
