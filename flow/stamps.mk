@@ -19,8 +19,9 @@
 #
 # make -n runs the stamp recipes too (they are marked +), so that it lists only the stages
 # whose inputs changed. It writes a changed stamp, as the real run would first, but never
-# a new one. A stage that follows one to be made again is listed only when it has no
-# result yet, because the earlier stage's new content decides.
+# a new one, so an edit taken back after a dry run still redoes its stage once. A stage
+# that follows one to be made again is listed only when it has no result yet, because
+# the earlier stage's new content decides.
 
 STAMP_DIR ?= $(CURDIR)/build/stamps
 STAMP_DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))

@@ -215,3 +215,27 @@ file.
 
 Bench figures come from ``signoff run ... --only bench``; they are in the README's
 table with the commit that gave them.
+
+Stage stamps
+------------
+
+The lane and top stage rules run on content stamps (``flow/stamps.mk``). We checked them
+at commit 9fd5ffe from an empty build folder, with two threads. ``make -n lane-place``
+listed synthesis, floorplan and global placement, and ``make -n top-final`` every top
+stage from synthesis to finish, and neither wrote a file. Without the lane views,
+``make top-synth`` stopped at its synthesis stamp (cannot read ``harq_lane.lef``), as
+the date-based rules of 20fd734 stopped (no rule for ``harq_lane_typ.lib``). The lane's synthesis
+and floorplan then took 36 s and its global placement with the placement check 168 s
+(slow setup WNS +0.863 ns, every mode clean).
+
+After every file of the checkout was touched, ``make -n lane-place`` listed no stage and
+``make lane-floorplan`` ran nothing. A comment added to ``flow/harq_lane/pdn.tcl`` redid
+the floorplan only, and the result came out byte for byte the same, so global placement
+was not listed. A trial TopMetal1 strap offset of 20.4 um in place of 20.0 um (not
+committed) changed the floorplan database, and ``make -n lane-place`` then listed global
+placement. With the file restored, ``make lane-place`` redid the floorplan (same result
+as the first) and the placement, whose stamp had taken the trial floorplan in the dry
+run. ``make lane-floorplan-check`` (clean), ``make lane-views top-synth`` (82 s,
+every SDC object matched) and both early sign-off runs (PARTIAL, 4 checks passed each)
+ran as in CI. Clock tree, routing, finish, the ECOs and the top stages after synthesis
+were not run, only listed.
