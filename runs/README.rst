@@ -213,6 +213,67 @@ file.
      - not recorded
      - ``top_route.rst``
 
+   * - lane
+     - ``grtprof``: run 5's tree, stock repair after global routing
+     - global route, stopped in the incremental route after 20 minutes
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not run
+     - not recorded
+     - ``lane_route.rst``
+   * - lane
+     - ``place2``: run 5's synthesis, read-data registers at the pins, ``route_repair.tcl``
+     - global route with repair
+     - -0.087 (before diodes)
+     - -0.15
+     - +0.100 (fast)
+     - 0
+     - not run
+     - not recorded
+     - ``lane_route.rst``
+   * - lane
+     - run 7: new window (c23c230), Metal3 at 80% for global routing
+     - global route with repair; detailed routing stopped for run 8
+     - -0.413
+     - -0.41
+     - +0.097 (fast)
+     - 0 (first level's rule kept, three other clock nets lost theirs)
+     - 15,466 after the first pass
+     - not recorded
+     - ``lane_route.rst``
+   * - lane
+     - run 8: run 7 with the SRAM test-input ties by pin
+     - global route with repair; detailed routing not converged (328 after 11 passes)
+     - -0.014
+     - -0.01
+     - +0.041 (fast)
+     - 0 (no rule lost)
+     - 328, at two spots in the band
+     - not recorded
+     - ``lane_route.rst``
+   * - top
+     - ``strip_prof`` and ``strip2``: stock repair after global routing; strip repeaters
+     - global route; ``strip2`` not converged
+     - -0.604 (``strip_prof``), -0.627 (``strip2`` after the tree)
+     - -19.8, -67.7
+     - -1.388
+     - 0; 110 to 126 (``strip2``)
+     - not run
+     - not recorded
+     - ``top_route.rst``
+   * - lane, top
+     - ECOs that hold the clock-rule nets (``eco_ndr``, ``portskew_ndr``)
+     - GDS; sign-off routing check only
+     - not run
+     - not run
+     - not run
+     - 0
+     - 1 and 2 held pin-access markers; no open
+     - not recorded
+     - ``lane_route.rst``, ``top_route.rst``
+
 Bench figures come from ``signoff run ... --only bench``; they are in the README's
 table with the commit that gave them.
 

@@ -28,25 +28,30 @@ grey), the read-out in the east column (orange) and the strip under the lanes. D
 record, both SIGNOFF OPEN: every failing item is listed in `signoff/pending` and below.
 DRC and LVS pass at both levels; timing (setup), slew, the top's antennas and port skew,
 and the levels check (the lane is not PASS) are open. The RTL is frozen at commit
-9d6cddf (see the specification's section on RTL freeze).
+9d6cddf (see the specification's section on RTL freeze), with one change since that the
+lane's setup miss asked for: the window's merge register (commit c23c230), which takes
+the hit-flag loop out of the entries' clock-gate enables. Both sign-off records are of
+the RTL before that change. The new window has been taken to global route with repair
+(lane run 8: setup -0.014 ns, one slew pin), but its detailed routing had not converged
+when this pass ended, so no layout of it is on record (`runs/lane_route.rst`).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, new transmission (`bench_newtx_cycles`) | at most 14,400 cycles | 10,813 | bench `workload`, commit 355b10c |
-| throughput, retransmission (`bench_retx_cycles`) | at most 14,400 cycles | 10,816 | bench `workload`, commit 355b10c |
+| throughput, new transmission (`bench_newtx_cycles`) | at most 14,400 cycles | 10,813 | bench `workload`, commits 355b10c and c23c230 |
+| throughput, retransmission (`bench_retx_cycles`) | at most 14,400 cycles | 10,816 | bench `workload`, commits 355b10c and c23c230 |
 | read-out of a K = 5,184 block (`bench_readout_cycles`) | at most 720 cycles | 688 | bench `workload`, commit 355b10c |
-| read-out of a K = 2,016 block (R = 64) | none stated | 502 cycles for 253 beats | bench `readout`, commit 355b10c |
 | read-out of every LTE block size | completes, data as the model | 188 of 188 | `harq_extra_tb +test=readout_sizes`, commit 355b10c |
-| combine latency without contention | at most 12 cycles | 10 cycles over 30 beats | `make combine-latency`, commit 9d6cddf |
+| combine latency without contention | at most 12 cycles | 10 cycles over 30 beats | `make combine-latency`, commits 9d6cddf and c23c230 |
 | no control output unknown after reset (four-state) | none | none at either level | `make reset-xcheck`, commit 9d6cddf |
 | end-of-life derate, transition limits and uncertainty in every SDC | present | all six SDCs (the top's flow SDC added) | `make sdc-check` in the CI dry run of commit 3b1f500 |
 | bench runs on RTL | all pass | 16 of 16 at the top (12 runs and the extra bench), 15 of 15 at the lane | the recorded sign-off runs of both levels (configurations of commits 8027b46 and 604c740) |
 | coverage, lines and branches | 90% | top 99.2% and 98.7%; lane 99.4% and 99.3% | the recorded sign-off runs of both levels (configurations of commits 8027b46 and 604c740) |
 | mutants, all / control | 26 of 30 / 14 of 20 | top 29 of 30 / 15 of 20; lane 30 of 30 / 20 of 20 | the recorded sign-off runs of both levels (configurations of commits 8027b46 and 604c740) |
-| lane logic cells (synthesis) | about 15,000 planned, 45,000 sign-off ceiling | 15,291 | lane synthesis, `WINDOW_DEPTH` 8, commit 2da190e |
-| top logic cells (synthesis) | 28,000 planned, 42,000 sign-off ceiling | 37,359 | top synthesis, commit 9d6cddf |
+| coverage and mutants on the new window and tests | as above | lane 99.4% / 99.3%, 30 of 30 / 20 of 20 (c23c230 with the merge-register cases); top 99.2% / 98.7%, 29 of 30 / 16 of 20 (ab96549) | `signoff run ... --only coverage,mutants`, not recorded; the top's survivor (`dummies` in `rtl/cb_addr_gen.v`, never read after a reset) and the top's unreachable `lane_ctrl` clear lines are explained in `doc/design_review.rst` and `tb/README.rst` |
+| lane logic cells (synthesis) | about 15,000 planned, 45,000 sign-off ceiling | 15,274 (2,430 flops, 17 clock gates) | lane synthesis, `WINDOW_DEPTH` 8, commit c23c230 |
+| top logic cells (synthesis, without buffers) | 28,000 planned, 42,000 sign-off ceiling | 37,671 (read-out 22,651) | top synthesis of the RTL of commit 9d6cddf (specification, unit table) |
 | lane partition utilization at start | 52% | 52.0% | `make lane-floorplan-check`, `make partition-check`, commit 43ce1a7 |
 | lane setup WNS at global placement, slow corner, end of life | no worse than -0.5 ns | +0.76 ns | `make lane-place`, commit 2da190e |
 | top setup WNS at placement, slow corner, end of life | no worse than -0.5 ns | -0.42 ns | `make top-place`, commit bb5cea4 (`runs/top_place.rst`) |
@@ -66,8 +71,9 @@ and the levels check (the lane is not PASS) are open. The RTL is frozen at commi
 | flat timing, func, slow | setup and hold at least 0 | setup -0.781 ns, hold -0.097 ns (fast -0.092 ns); R12 boundary hold +0.522 / +0.169 ns; SRAM hold +0.150 / +0.066 ns | `make flat-timing`, same databases (flow's SPEF) |
 | trunk report of the routed levels | clean | 87 faults (82 top, 5 lane) | `make trunk-report`, same databases |
 | scan shift through every chain | all chains | 8 of 8 chains, 19,446 flops, pass | `make top-scan` on the routed top (`base`, flow at commit 8bc4476) with the netlist of the lane views of run 5 `base` |
-| top layout cells (no fill) beside synthesized logic cells | none | 57,508 (and 299 diodes) against 37,359 | second pass's routed top, commit 8bc4476; synthesis of commit 9d6cddf |
-| read-out rate, `K` = 2,016 (`readout_rate`) | 8 triples a cycle (318 cycles) | 502 cycles for 253 beats, fails | `harq_extra_tb +test=readout_rate`, commit 9029be1 |
+| top layout cells (no fill) beside synthesized logic cells | none | 57,508 (and 299 diodes) against 37,671 | second pass's routed top, commit 8bc4476; synthesis of commit 9d6cddf |
+| read-out rate at every LTE block size (`readout_rate`, `readout_rate_all`) | after the first beat, at most 720/649 cycles a beat | 155 of 188 sizes over (worst K = 40 at 5.83, K = 2,016 at 1.87, K = 6,144 at 1.60 cycles a beat), fails | `harq_extra_tb`, bench of commit 738c60c on the RTL of 1bfcc99 (`runs/readout_sizes.rst`) |
+| lane, new window: setup / hold / slew pins at global route after repair | at least 0 / at least 0 / 0 | -0.014 ns / +0.041 ns (fast) / 1 | lane run 8 (commit 8958789 with the ties by pin), `runs/lane_route.rst`; detailed routing not converged |
 
 ## Using it
 
@@ -83,13 +89,14 @@ NumPy, KLayout, and rumur for `make model`.
 | `make model-test` | the reference model's unit tests |
 | `make bench`, `make mutants` | `signoff --only lock,design,bench` and the mutant check at both levels |
 | `make lane-final`, `make lane-views` | the lane to GDS and its hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF) from the signed-off variant (`flow/variants.mk`, `base`) |
-| `make lane-eco` | the lane's timing ECO after routing (`eco` variant; not part of `make signoff`, see `runs/lane_route.rst`) |
+| `make lane-eco` | the lane's timing ECO after routing (`eco` variant), with the clock-rule nets held out of its detailed route; not yet part of `make signoff` (`runs/lane_route.rst`) |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-final` | the top level by stage |
 | `make reset-xcheck`, `make combine-latency`, `make sdc-check`, `make own-checks-selftest` | the own four-state reset, combine latency and SDC checks, and their bad inputs |
 | `make flat-timing`, `make clock-flat`, `make trunk-report`, `make partition-check`, `make flat-checks-selftest` | flat timing, flat insertion delay and skew, the clock trunk report and the partition outline check |
 | `make lane-scan` | scan shift simulation through the lane's chain in its final netlist |
 | `make top-scan` | scan shift simulation through all eight chains of the routed top and its lanes |
-| `make top-port-skew` | the top's port-register skew ECO (`portskew` variant; not part of `make signoff`: it meets the skew, but the detailed router leaves 16 trunk nets open, see `runs/top_route.rst`) |
+| `make top-port-skew` | the top's port-register skew ECO (`portskew` variant), with the clock-rule nets held; not yet part of `make signoff` (`runs/top_route.rst`) |
+| `make views`, `make views-check` | hand-off views of both levels with a manifest, and their read-back in OpenROAD (`doc/integration.rst`) |
 | `make top-eco` | the top's timing and antenna ECO after routing (`eco` variant; not part of `make signoff`, see `runs/top_route.rst`) |
 
 ## Closed in the second pass
@@ -112,38 +119,46 @@ NumPy, KLayout, and rumur for `make model`.
 - Top: DRC and LVS pass, with the lanes as signed black boxes; the top's DRC now takes
   20 minutes.
 
+## Fourth pass
+
+- Lane window (commit c23c230, asked for by the lane's setup miss): a merge register
+  between the lookup and the entries, one-hot hit selection and the read grant from
+  registers, so no single-cycle path runs from the hit flags through the read arbiter
+  into the entries. Modelled first (Murphi pipeline model, 4,413,490 states, no error),
+  latency and throughput unchanged, new lane bench cases for each bypass.
+- Lane route stage: repair after global routing (`route_repair.tcl`), 3 to 5 minutes in
+  place of a stock repair that did not end, read-data registers at the SRAM pins, and
+  the SRAM test-input ties gathered by pin. On the new window: setup -0.014 ns and one
+  slew pin at global route (run 8).
+- ECOs keep the nets on clock rules whole (`flow/common/eco_hold.tcl`): the detailed
+  router re-read those nets and broke them even untouched; the lane ECO and the top's
+  port-skew ECO now end with no open net (`flow/common/net_opens.py`) and pass sign-off's
+  routing check. Neither has a full sign-off run yet.
+- Hand-off views (`make views`, `make views-check`), integration notes
+  (`doc/integration.rst`), stage rules on content stamps (`flow/stamps.mk`), flat checks
+  on sign-off's parasitics, and the read-out rate table of all 188 sizes with its review
+  (`runs/readout_sizes.rst`, `doc/design_review.rst`).
+
 ## Open items
 
-- Lane timing: setup -1.337 ns at the slow corner on 36 endpoints. The enables of the
-  window's and input queue's clock gates come from the hit-flag loop (27 stages through
-  `u_window`, `u_ctrl` and back), and the gates see the clock 1.34 ns before the flops
-  that launch into them; the loop's nets run across the band between the banks. The
-  rest are the loop's own flags, entry data from the compute stage and four input ports
-  (up to -0.46 ns). `runs/lane_route.rst` (third pass) is the report behind a change of
-  the window that the freeze allows; it was not made.
-- Lane slew: 222 pins over 0.8 ns at the slow corner (worst behind an input buffer that
-  drives 400 fF once routed); the route stage has no repair after global routing.
-- Lane ECO: its incremental reroute leaves the first clock level in two pieces, so it is
-  not part of `make signoff`.
+- Lane layout of the new window: detailed routing of run 8 had not converged (328
+  violations after 11 passes, at two dense spots of the window in the band) when the pass
+  ended, so the lane and top sign-off records are still of the RTL before c23c230, whose
+  lane misses setup by -1.337 ns (36 endpoints) and has 222 slew pins.
 - Top repair after routing: the route stage repairs neither timing nor slew nor
-  antennas, so the record has setup -0.785 ns, 4,051 slew pins and 440 antenna nets.
-  The ECO's incremental global route did not end (40 minutes twice, 27 minutes a third
-  time), and an ECO that routes every net again gave -1.83 ns, 2,707 slew pins and 372
-  antenna nets (`runs/top_route.rst`), so it was not adopted.
-- Clock: flat insertion 5.51 ns and skew 0.95 ns at the slow corner (the registers behind
-  some of the read-out's clock gates are the latest), and port-register skew 0.522 ns
-  (three read-out port registers, `rdesc_req_slot[2]`, `phase[7]` and `rdesc_end`, on
-  the east register tap, 22 ps too early). The port-skew ECO (`make top-port-skew`)
-  meets the skew with a clock buffer in front of each, but the detailed router then
-  leaves 16 untouched trunk nets on their non-default rule open, as the lane's ECO did
-  with its first level, so it is not signed off (`runs/top_route.rst`). A later east tap would also delay the launch of the top's worst setup path (read-out
-  order register at 4.91 ns into an entry word captured behind its gate at 4.66 ns), so
-  the taps need balancing branch by branch, not one more stage. The trunk report finds
-  Metal2 and Metal3 runs where the trunk nets drop to their buffers and a 0.2 um stub into each lane's clock
-  pin, and the lane's first level dropping to Metal2 at one buffer.
-- Read-out when `R` is a multiple of 8 (review case S4): `K` = 2,016 reads out in 502
-  cycles for 253 beats, and `K` = 6,144 in 1,259 for 769; a fix needs either per-entry
-  next-word registers (over the top's cell ceiling) or a new mapping of words to lanes.
+  antennas (setup -0.785 ns, 4,051 slew pins, 440 antenna nets in the record). The stock
+  repair stops on buffers that it puts on strip routes detouring round the lanes, where
+  no row can take them. Strip repeaters placed by plan (pitch derived in
+  `doc/top_physical.rst`) did not route at `u_lane0`'s south-west corner, so they are not
+  in the flow (`runs/top_route.rst`).
+- Clock: flat insertion 5.51 ns and skew 0.95 ns at the slow corner, port-register skew
+  0.522 ns (three read-out port registers on the east tap, 22 ps early; the port-skew ECO
+  meets it but has no sign-off run yet), and the trunk report's 87 faults (Metal2 and
+  Metal3 runs where trunk nets drop to their buffers, and the lanes' clock pin entry).
+- Read-out rate: 155 of 188 block sizes read out slower than 720 cycles per 649 beats.
+  Of the two variants estimated, shared staging per read-out port (about 1,000 cells) is
+  the one to build next; small blocks and `R` a multiple of 32 stay over the bound with
+  either (`doc/design_review.rst`, rows S4 and V1 to V7).
 - Every miss with its figure is in `signoff/pending`.
 
 ## Layout of the repository
