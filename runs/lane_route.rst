@@ -498,3 +498,20 @@ route with pin access), and the report and GDS steps 1.5 more.
 Not run on ``eco_ndr``: sign-off's timing, electrical, DRC, LVS and antenna checks. The
 variant starts from run 5's lane and its RTL, not from run 7's, and it is not the lane
 of record.
+
+Run 8: ties by pin
+~~~~~~~~~~~~~~~~~~
+
+Run 8 is run 7's synthesis placed again with the test-input ties gathered by pin. Global
+routing then took 266 s in place of 911 s and kept every clock rule, and the repair after
+it ended at setup -0.014 ns (one endpoint), hold +0.041 ns at the fast corner and one slew
+pin (slow corner, flow's estimate, 314 s). Detailed routing did not converge in the
+pass: it fell from 15,466 violations after the first pass to 330 after ten, then held
+near that, 6 to 16 minutes a pass on 8 threads. Nearly all are Metal2 shorts and spacing
+at two spots of the window in the band (x 1,350 to 1,425 um and 275 to 300 um, y about
+480 to 525 um), where small cells stand at 94% of the area after repair.
+
+Run 9 took run 8's tree with Metal3 back at 70% for global routing, to give detailed
+routing more room there. The global route did not converge in 15 minutes and took the
+rule off a gated subtree net, so it was stopped; the congestion at 70% comes from the
+new window, not from the ties.
