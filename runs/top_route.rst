@@ -524,3 +524,17 @@ buffers are for), and its timing, DRC, LVS and antenna checks. ``eco.tcl`` with 
 touched-net route and the hold was not run at the top: its repair of about 2,200 cells
 takes most of an hour, and its plain global route of the touched nets, which guides only
 nets without wires, is untried at that size.
+
+Port-skew ECO signed
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/harq_top.toml -D variant=portskew_ndr --record`` (configuration
+of commit 28c062b, lane views of run 5): 25 checks pass, among them clocks (port-register
+skew 0.391 ns against 0.5; the base record read 0.522 ns), routing, DRC, LVS, IR drop and
+gate-level simulation. Setup (-0.785 ns), hold (+0.001 ns), slew, capacitance and
+antennas read as in the base record, since the ECO touched only three clock buffers and
+their nets. The command failed the clocks check only because the pending row
+``harq_top:clocks`` no longer had anything under it; the row is removed. The variant's
+folder was then renamed ``portskew``, the name that ``make top-port-skew`` gives it, and
+``flow/variants.mk``, ``signoff/harq_top.toml`` and ``make signoff`` now name it as the
+top's database of record.

@@ -1,8 +1,9 @@
 #!/bin/bash
 # Full rebuild of both levels to GDS, the sign-off command at each level and the
 # project's own checks. Every step runs even after a failure; the summary lists them.
-# Each level signs off the variant that flow/variants.mk names (base): the timing
-# ECOs (make lane-eco, make top-eco) are not part of the rebuild.
+# Each level signs off the variant that flow/variants.mk names: the lane its flow's own
+# (base), the top its port-register skew ECO (portskew). The timing ECOs (make lane-eco,
+# make top-eco) are not part of the rebuild.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -25,7 +26,7 @@ step() {
 
 step lane-flow make lane-final lane-views
 step lane-signoff signoff run signoff/harq_lane.toml --out build/signoff/harq_lane -j 4
-step top-flow make top-final
+step top-flow make top-final top-port-skew
 step top-signoff signoff run signoff/harq_top.toml --out build/signoff/harq_top -j 4
 step lane-scan make lane-scan
 step top-scan make top-scan

@@ -3,10 +3,10 @@ include = "signoff/harq_top.limits.toml"
 design = "design.json"
 patience = 4
 
-# The routed top is the flow's own variant (flow/variants.mk); "-D variant=eco" judges the
-# timing ECO's database (make top-eco), which did not replace it in the runs of record.
+# The routed top is its port-register skew ECO (flow/variants.mk); "-D variant=base" judges
+# the flow's own database and "-D variant=eco" the timing ECO's (make top-eco).
 [vars]
-variant = "base"
+variant = "portskew"
 
 [files]
 synth = "build/harq_top/results/ihp-sg13g2/harq_top/base/1_2_yosys.v"

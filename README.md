@@ -61,7 +61,7 @@ when this pass ended, so no layout of it is on record (`runs/lane_route.rst`).
 | lane: slew, capacitance, fanout; clock sink slew (typ) | 0.8 ns data, kit limits; 150 ps | 222 pins (slow), 10, none; 132.9 ps | the sign-off run of the row above |
 | lane: DRC, LVS, antennas, routing, IR drop | clean, the lane's 1.2% share of the 3% | clean, clean, clean, clean, 0.11% | the sign-off run of the row above |
 | top, routed: setup / hold at sign-off | at least 0 | -0.785 ns (slow, 146 endpoints) / passes (least +0.001 ns) | `signoff run signoff/harq_top.toml --record`, `base` (flow at commit 8bc4476, lane views of the row above), configuration of commit 604c740 (`runs/top_route.rst`) |
-| top port-register skew | at most 0.5 ns | 0.522 ns (3 of 280) | the sign-off run of the row above |
+| top port-register skew | at most 0.5 ns | 0.391 ns (port-skew ECO, `portskew`; 0.522 ns before it) | `signoff run signoff/harq_top.toml -D variant=portskew_ndr --record`, configuration of commit 28c062b (`runs/top_route.rst`) |
 | top slew, capacitance, fanout | 0.8 ns data, kit limits | 4,051 pins, 54, none | the sign-off run of the row above (no repair after routing) |
 | top antennas | none over the ratio | 440 nets (no antenna repair) | the sign-off run of the row above |
 | top DRC, LVS, IR drop, routing check | clean, the top's 1.8% share of the 3% | clean (lanes as signed black boxes), clean, pass, clean | the sign-off run of the row above |
@@ -95,7 +95,7 @@ NumPy, KLayout, and rumur for `make model`.
 | `make flat-timing`, `make clock-flat`, `make trunk-report`, `make partition-check`, `make flat-checks-selftest` | flat timing, flat insertion delay and skew, the clock trunk report and the partition outline check |
 | `make lane-scan` | scan shift simulation through the lane's chain in its final netlist |
 | `make top-scan` | scan shift simulation through all eight chains of the routed top and its lanes |
-| `make top-port-skew` | the top's port-register skew ECO (`portskew` variant), with the clock-rule nets held; not yet part of `make signoff` (`runs/top_route.rst`) |
+| `make top-port-skew` | the top's port-register skew ECO (`portskew` variant, the top's database of record), with the clock-rule nets held (`runs/top_route.rst`) |
 | `make views`, `make views-check` | hand-off views of both levels with a manifest, and their read-back in OpenROAD (`doc/integration.rst`) |
 | `make top-eco` | the top's timing and antenna ECO after routing (`eco` variant; not part of `make signoff`, see `runs/top_route.rst`) |
 
@@ -133,7 +133,8 @@ NumPy, KLayout, and rumur for `make model`.
 - ECOs keep the nets on clock rules whole (`flow/common/eco_hold.tcl`): the detailed
   router re-read those nets and broke them even untouched; the lane ECO and the top's
   port-skew ECO now end with no open net (`flow/common/net_opens.py`) and pass sign-off's
-  routing check. Neither has a full sign-off run yet.
+  routing check. The top's port-skew ECO is now the top's database of record: its
+  sign-off run passes clocks (port-register skew 0.391 ns), DRC and LVS.
 - Hand-off views (`make views`, `make views-check`), integration notes
   (`doc/integration.rst`), stage rules on content stamps (`flow/stamps.mk`), flat checks
   on sign-off's parasitics, and the read-out rate table of all 188 sizes with its review
@@ -151,9 +152,7 @@ NumPy, KLayout, and rumur for `make model`.
   no row can take them. Strip repeaters placed by plan (pitch derived in
   `doc/top_physical.rst`) did not route at `u_lane0`'s south-west corner, so they are not
   in the flow (`runs/top_route.rst`).
-- Clock: flat insertion 5.51 ns and skew 0.95 ns at the slow corner, port-register skew
-  0.522 ns (three read-out port registers on the east tap, 22 ps early; the port-skew ECO
-  meets it but has no sign-off run yet), and the trunk report's 87 faults (Metal2 and
+- Clock: flat insertion 5.51 ns and skew 0.95 ns at the slow corner, and the trunk report's 87 faults (Metal2 and
   Metal3 runs where trunk nets drop to their buffers, and the lanes' clock pin entry).
 - Read-out rate: 155 of 188 block sizes read out slower than 720 cycles per 649 beats.
   Of the two variants estimated, shared staging per read-out port (about 1,000 cells) is
