@@ -84,6 +84,7 @@ proc ::route_repair_legalize {before} {
 route_repair_report "global route"
 
 set clock_nets {}
+set clock_drivers {}
 foreach net [get_nets *] {
   if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} { continue }
   set_dont_touch $net
@@ -91,7 +92,9 @@ foreach net [get_nets *] {
   foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
     set inst [[sta::sta_to_db_pin $driver] getInst]
     if {$inst ne "NULL" && ![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
-      set_dont_touch [get_cells -of_objects $driver]
+      set cell [get_cells -of_objects $driver]
+      set_dont_touch $cell
+      lappend clock_drivers $cell
     }
   }
 }
@@ -136,3 +139,12 @@ global_route -end_incremental -congestion_iterations 100
 estimate_parasitics -global_routing
 route_repair_report "final"
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/grt_electrical.rpt
+
+# The flags are kept in the database, and the antenna repair after detailed routing
+# stopped on a diode for a clock net that was still marked (ODB-0373), so they go now.
+foreach net $clock_nets {
+  unset_dont_touch $net
+}
+foreach cell $clock_drivers {
+  unset_dont_touch $cell
+}
