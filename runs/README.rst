@@ -245,12 +245,12 @@ file.
      - ``lane_route.rst``
    * - lane
      - run 8: run 7 with the SRAM test-input ties by pin
-     - global route with repair; detailed routing not converged (328 after 11 passes)
+     - detailed routing, 0 violations after 2.4 hours; stopped in the antenna repair (ODB-0373)
      - -0.014
      - -0.01
      - +0.041 (fast)
      - 0 (no rule lost)
-     - 328, at two spots in the band
+     - 0 (330 after ten passes, at two spots in the band)
      - not recorded
      - ``lane_route.rst``
    * - top

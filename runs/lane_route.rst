@@ -505,9 +505,19 @@ Run 8: ties by pin
 Run 8 is run 7's synthesis placed again with the test-input ties gathered by pin. Global
 routing then took 266 s in place of 911 s and kept every clock rule, and the repair after
 it ended at setup -0.014 ns (one endpoint), hold +0.041 ns at the fast corner and one slew
-pin (slow corner, flow's estimate, 314 s). Detailed routing did not converge in the
-pass: it fell from 15,466 violations after the first pass to 330 after ten, then held
-near that, 6 to 16 minutes a pass on 8 threads. Nearly all are Metal2 shorts and spacing
+pin (slow corner, flow's estimate, 314 s). Detailed routing took 2 hours 26 minutes on 8
+threads: it fell from 15,466 violations after the first pass to 330 after ten, held near
+that for three passes (6 to 16 minutes each), and reached 0 after 17 passes::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    [INFO GRT-0012] Found 60 antenna violations.
+    [ERROR ODB-0373] Attempt to connect iterm to dont_touch net u_window/clock_span_27_net10965
+
+The antenna repair that follows stopped there, before the routed database was written,
+so the route was lost. ``route_repair.tcl`` had marked the clock nets dont-touch to keep
+them out of its repairs, and the marks are kept in the database. It now clears them at
+its end. The slow passes were spent on Metal2 shorts and spacing
 at two spots of the window in the band (x 1,350 to 1,425 um and 275 to 300 um, y about
 480 to 525 um), where small cells stand at 94% of the area after repair.
 

@@ -32,8 +32,10 @@ and the levels check (the lane is not PASS) are open. The RTL is frozen at commi
 lane's setup miss asked for: the window's merge register (commit c23c230), which takes
 the hit-flag loop out of the entries' clock-gate enables. Both sign-off records are of
 the RTL before that change. The new window has been taken to global route with repair
-(lane run 8: setup -0.014 ns, one slew pin), but its detailed routing had not converged
-when this pass ended, so no layout of it is on record (`runs/lane_route.rst`).
+(lane run 8: setup -0.014 ns, one slew pin), and its detailed routing reached 0
+violations after 2.4 hours, but the antenna repair after it stopped on a dont-touch mark
+that the repair script had left on a clock net, so no layout of it is on record
+(`runs/lane_route.rst`; the script is fixed).
 
 ## Targets and results
 
@@ -73,7 +75,7 @@ when this pass ended, so no layout of it is on record (`runs/lane_route.rst`).
 | scan shift through every chain | all chains | 8 of 8 chains, 19,446 flops, pass | `make top-scan` on the routed top (`base`, flow at commit 8bc4476) with the netlist of the lane views of run 5 `base` |
 | top layout cells (no fill) beside synthesized logic cells | none | 57,508 (and 299 diodes) against 37,671 | second pass's routed top, commit 8bc4476; synthesis of commit 9d6cddf |
 | read-out rate at every LTE block size (`readout_rate`, `readout_rate_all`) | after the first beat, at most 720/649 cycles a beat | 155 of 188 sizes over (worst K = 40 at 5.83, K = 2,016 at 1.87, K = 6,144 at 1.60 cycles a beat), fails | `harq_extra_tb`, bench of commit 738c60c on the RTL of 1bfcc99 (`runs/readout_sizes.rst`) |
-| lane, new window: setup / hold / slew pins at global route after repair | at least 0 / at least 0 / 0 | -0.014 ns / +0.041 ns (fast) / 1 | lane run 8 (commit 8958789 with the ties by pin), `runs/lane_route.rst`; detailed routing not converged |
+| lane, new window: setup / hold / slew pins at global route after repair | at least 0 / at least 0 / 0 | -0.014 ns / +0.041 ns (fast) / 1 | lane run 8 (commit 8958789 with the ties by pin), `runs/lane_route.rst`; detailed routing converged, run lost in the antenna repair |
 
 ## Using it
 
@@ -142,10 +144,11 @@ NumPy, KLayout, and rumur for `make model`.
 
 ## Open items
 
-- Lane layout of the new window: detailed routing of run 8 had not converged (328
-  violations after 11 passes, at two dense spots of the window in the band) when the pass
-  ended, so the lane and top sign-off records are still of the RTL before c23c230, whose
-  lane misses setup by -1.337 ns (36 endpoints) and has 222 slew pins.
+- Lane layout of the new window: run 8's detailed routing converged only after 2.4 hours
+  (two 94%-dense spots of the window in the band) and the run was then lost to a
+  dont-touch mark in the antenna repair, so the lane and top sign-off records are still
+  of the RTL before c23c230, whose lane misses setup by -1.337 ns (36 endpoints) and has
+  222 slew pins. The dense spots need spreading at placement before the next run.
 - Top repair after routing: the route stage repairs neither timing nor slew nor
   antennas (setup -0.785 ns, 4,051 slew pins, 440 antenna nets in the record). The stock
   repair stops on buffers that it puts on strip routes detouring round the lanes, where
