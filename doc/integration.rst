@@ -7,10 +7,12 @@ Wentletrap-HARQ is delivered as one hard block, ``harq_top``, a rectangle of
 only ``harq_top``. The lane's views are delivered as well, because the top's own views
 and sign-off read them.
 
-The block is not signed off. Every view below comes from the databases of record, the
-``base`` variant that ``flow/variants.mk`` names: the lane of run 5 (flow at commit
-731058e, ``runs/lane_route.rst``) and the top of the second pass (flow at commit 8bc4476,
-``runs/top_route.rst``), both built from the RTL frozen at commit 9d6cddf. The known
+The block is not signed off. Every view below comes from the databases of record that
+``flow/variants.mk`` names: the lane of run 5 (``base``, flow at commit 731058e,
+``runs/lane_route.rst``) and the top of the second pass with its port-register skew ECO
+(``portskew``, flow at commit 8bc4476 and ECO of commit 20fd734, ``runs/top_route.rst``),
+both built from the RTL frozen at commit 9d6cddf. The lane window's change of commit
+c23c230 is not in them. The known
 misses are listed at the end. Unless a row names another run, a figure on this page
 comes from ``make views`` and ``make views-check`` at commit 54e18b4.
 
@@ -168,8 +170,9 @@ APB out                         ``pclk`` 8.0 of 20 ns 20 fF    +10.769 ns   +0.1
 =============================== ======== ============ ======== ============ ============
 
 In shift the scan ports have 20 ns on each side at 25 MHz. The sign-off record of the top
-measures the port-register skew at 0.522 ns against 0.5 ns: three read-out registers
-(``rdesc_req_slot[2]``, ``phase[7]``, ``rdesc_end``) see the clock early.
+(``portskew``) measures the port-register skew at 0.391 ns against 0.5 ns; three
+read-out registers (``rdesc_req_slot[2]``, ``phase[7]``, ``rdesc_end``) take the clock
+through a buffer of their own for it.
 
 Power
 -----
@@ -273,7 +276,6 @@ Each row of ``signoff/pending`` is a miss of the views' databases:
   netlist keeps them).
 * Top setup: -0.785 ns at the slow corner on 146 endpoints (read-out cache move order
   into an entry word). Hold passes at every corner.
-* Port-register skew: 0.522 ns against 0.5 ns on three read-out registers.
 * Top antennas: 440 nets over the ratio on the strip's long nets, with no antenna repair
   in the route stage.
 * Top slew and capacitance: 4,051 pins over the slew limit at the slow corner and 54 over
