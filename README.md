@@ -18,8 +18,9 @@ band of combine logic between them and the pin channel down the middle. Drawn by
 
 ![Routed top level](doc/harq_top_routed.png)
 
-The routed top level of record (the second pass's database, flow at commit 8bc4476,
-`base` variant; 8,494 x 1,183 um): the four lanes (blue) in a row, the input side in the west column
+The routed top level (the second pass's database, flow at commit 8bc4476, `base`
+variant, which the top's database of record, `portskew`, repeats with three more clock
+buffers; 8,494 x 1,183 um): the four lanes (blue) in a row, the input side in the west column
 (address generator purple, descrambler and input magenta, router green, APB and crossings
 grey), the read-out in the east column (orange) and the strip under the lanes. Drawn by
 `scripts/layout_picture.py` from the routed DEF (cells only, wires not drawn).
