@@ -10,6 +10,12 @@ channel brings the lane's pins to its south edge, where the top level's strip ru
 bank's pipeline is placed in the band against its macro's pins. The control logic, the
 update queue and the pending-write window sit around the centre, above the channel.
 
+.. figure:: harq_lane_routed.png
+
+   The routed lane of record (run 5, flow at commit 731058e, ``base``; 1,701 x 922 um):
+   the four banks (yellow), the band between them and the pin channel down the middle.
+   Drawn by ``make lane-image`` from the lane's GDS.
+
 The scripts are under ``flow/harq_lane`` and run on OpenROAD-flow-scripts. They find the
 banks, ports and cells by query, so a change of the RTL moves nothing by hand.
 

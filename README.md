@@ -9,13 +9,6 @@ natural order, eight triples a cycle. Parameters come over APB4 on their own clo
 top level `harq_top` holds four copies of the hardened lane partition `harq_lane`,
 each with four of the banks.
 
-![Routed lane partition](doc/harq_lane_routed.png)
-
-The routed lane partition (run 5 of the second pass, flow at commit 731058e, `base`
-variant; 1,701 x 922 um), the one the top reads: four SRAM banks (yellow) in two pairs, the
-band of combine logic between them and the pin channel down the middle. Drawn by
-`make lane-image` from the lane's GDS.
-
 ![Routed top level](doc/harq_top_routed.png)
 
 The routed top level (the second pass's database, flow at commit 8bc4476, `base`
@@ -23,12 +16,16 @@ variant, which the top's database of record, `portskew`, repeats with three more
 buffers; 8,494 x 1,183 um): the four lanes (blue) in a row, the input side in the west column
 (address generator purple, descrambler and input magenta, router green, APB and crossings
 grey), the read-out in the east column (orange) and the strip under the lanes. Drawn by
-`scripts/layout_picture.py` from the routed DEF (cells only, wires not drawn).
+`scripts/layout_picture.py` from the routed DEF (cells only, wires not drawn). The
+lane's own picture (run 5, flow at commit 731058e) is `doc/harq_lane_routed.png`.
 
 **Status: not signed off.** Both levels are routed to GDS and have full sign-off runs on
-record, both SIGNOFF OPEN: every failing item is listed in `signoff/pending` and below.
-DRC and LVS pass at both levels; timing (setup), slew, the top's antennas and port skew,
-and the levels check (the lane is not PASS) are open. The RTL is frozen at commit
+record. The lane's says SIGNOFF OPEN. The top's latest (the port-skew ECO) says SIGNOFF
+FAIL, only because its clocks check now passes and the pending row `harq_top:clocks`
+that expected a miss there was still in place; that row has since been removed. Every
+other failing item is listed in `signoff/pending` and below. DRC and LVS pass at both
+levels, and the top's port-register skew now passes; timing (setup), slew, the top's
+antennas and the levels check (the lane is not PASS) are open. The RTL is frozen at commit
 9d6cddf (see the specification's section on RTL freeze), with one change since that the
 lane's setup miss asked for: the window's merge register (commit c23c230), which takes
 the hit-flag loop out of the entries' clock-gate enables. Both sign-off records are of
@@ -63,14 +60,14 @@ that the repair script had left on a clock net, so no layout of it is on record
 | lane, routed: setup / hold at sign-off | at least 0 | -1.337 ns (slow, 36 endpoints) / +0.031 ns (fast) | `signoff run signoff/harq_lane.toml --record`, run 5 `base` (flow at commit 731058e), configuration of commit 8027b46 (`runs/lane_route.rst`, `runs/signoff.csv`); the lane that the top reads |
 | lane: slew, capacitance, fanout; clock sink slew (typ) | 0.8 ns data, kit limits; 150 ps | 222 pins (slow), 10, none; 132.9 ps | the sign-off run of the row above |
 | lane: DRC, LVS, antennas, routing, IR drop | clean, the lane's 1.2% share of the 3% | clean, clean, clean, clean, 0.11% | the sign-off run of the row above |
-| top, routed: setup / hold at sign-off | at least 0 | -0.785 ns (slow, 146 endpoints) / passes (least +0.001 ns) | `signoff run signoff/harq_top.toml --record`, `base` (flow at commit 8bc4476, lane views of the row above), configuration of commit 604c740 (`runs/top_route.rst`) |
-| top port-register skew | at most 0.5 ns | 0.391 ns (port-skew ECO, `portskew`; 0.522 ns before it) | `signoff run signoff/harq_top.toml -D variant=portskew_ndr --record`, configuration of commit 28c062b (`runs/top_route.rst`) |
+| top, routed: setup / hold at sign-off | at least 0 | -0.785 ns (slow, 145 endpoints) / passes (least +0.001 ns) | `signoff run signoff/harq_top.toml -D variant=portskew_ndr --record` (the port-skew ECO, since renamed `portskew`, on the second pass's `base` of flow commit 8bc4476; ECO of commit 20fd734; lane views of the row above), configuration of commit 28c062b (`runs/top_route.rst`, `runs/signoff.csv`); the earlier `base` record (configuration 604c740) read the same setup on 146 endpoints |
+| top port-register skew | at most 0.5 ns | 0.391 ns (0.522 ns in the `base` record) | the sign-off run of the row above |
 | top slew, capacitance, fanout | 0.8 ns data, kit limits | 4,051 pins, 54, none | the sign-off run of the row above (no repair after routing) |
 | top antennas | none over the ratio | 440 nets (no antenna repair) | the sign-off run of the row above |
 | top DRC, LVS, IR drop, routing check | clean, the top's 1.8% share of the 3% | clean (lanes as signed black boxes), clean, pass, clean | the sign-off run of the row above |
-| top levels (the lane's own run is PASS) | PASS | the lane's run says OPEN | the sign-off run of the row above |
+| top levels (the lane's own run is PASS) | PASS | the lane's run says OPEN, and the lane's RTL has changed since it (c23c230) | the sign-off run of the row above |
 | top detailed routing | no violations | 0 | `make top-final`, second pass, commit 8bc4476 |
-| insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 5.51 ns, 0.95 ns / 2.53 ns, 0.45 ns | `make clock-flat` on the top of the row above with the lane views of run 5 `base` (`runs/top_route.rst`, third pass) |
+| insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 5.51 ns, 0.95 ns / 2.53 ns, 0.45 ns | `make clock-flat` on the `base` top (before the port-skew ECO) with the lane views of run 5 `base`, flow's SPEF (`runs/top_route.rst`, third pass); not rerun on `portskew` |
 | flat timing, func, slow | setup and hold at least 0 | setup -0.781 ns, hold -0.097 ns (fast -0.092 ns); R12 boundary hold +0.522 / +0.169 ns; SRAM hold +0.150 / +0.066 ns | `make flat-timing`, same databases (flow's SPEF) |
 | trunk report of the routed levels | clean | 87 faults (82 top, 5 lane) | `make trunk-report`, same databases |
 | scan shift through every chain | all chains | 8 of 8 chains, 19,446 flops, pass | `make top-scan` on the routed top (`base`, flow at commit 8bc4476) with the netlist of the lane views of run 5 `base` |
