@@ -95,10 +95,15 @@ module readout (
     // cache and fetch
     wire [63:0]   cur_valid;
     wire [63:0]   busy;
-    wire [3:0]    lane_push;
-    wire [23:0]   push_entry;
-    wire [15:0]   slot_free;
-    wire [15:0]   slot_index;
+    wire [3:0]    port_push;
+    wire [15:0]   push_entry;
+    wire [55:0]   push_word;
+    wire [3:0]    replay_push;
+    wire [3:0]    slot_free;
+    wire [11:0]   slot_index;
+    wire [3:0]    replay_valid;
+    wire [11:0]   replay_slot;
+    wire [55:0]   replay_word;
     wire [31:0]   cur_zero;
     wire [31:0]   cur_partial;
     wire [4095:0] cur_word;
@@ -123,12 +128,17 @@ module readout (
         .entry_busy    (busy),
         .slot_free     (slot_free),
         .slot_index    (slot_index),
+        .replay_valid  (replay_valid),
+        .replay_slot   (replay_slot),
+        .replay_word   (replay_word),
         .picked        (picked),
         .issued        (issued),
         .issue_zero    (issue_zero),
         .issue_partial (issue_partial),
-        .lane_push     (lane_push),
+        .port_push     (port_push),
+        .replay_push   (replay_push),
         .push_entry    (push_entry),
+        .push_word     (push_word),
         .rd_req_valid  (rd_req_valid),
         .rd_req_ready  (rd_req_ready),
         .rd_req_addr   (rd_req_addr),
@@ -144,10 +154,15 @@ module readout (
         .issued        (issued),
         .issue_zero    (issue_zero),
         .issue_partial (issue_partial),
-        .lane_push     (lane_push),
+        .port_push     (port_push),
         .push_entry    (push_entry),
+        .push_word     (push_word),
+        .replay_push   (replay_push),
         .slot_free     (slot_free),
         .slot_index    (slot_index),
+        .replay_valid  (replay_valid),
+        .replay_slot   (replay_slot),
+        .replay_word   (replay_word),
         .rd_rsp_valid  (rd_rsp_valid),
         .rd_rsp_tag    (rd_rsp_tag),
         .rd_rsp_data   (rd_rsp_data),

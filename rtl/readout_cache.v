@@ -1,10 +1,10 @@
 // Column cache of the read-out. Each of the 64 entries (systematic and parity, one
-// per interleaver column) holds the current word that the beat assembly reads. Lane
-// responses land in a 32-word staging buffer, two words for each pair of lane and issue
-// port, so every staging word is written by one lane only. A word moves into its entry
-// once the entry's current word has been retired, over one of four move buses, one per
-// issue port (column modulo 4), each moving one word a cycle in the order the slots
-// were taken.
+// per interleaver column) holds the current word that the beat assembly reads. Each
+// issue port (column modulo 4) owns eight staging slots that any lane can fill, and a
+// lane's response lands through its port's one lane select, which the fetch's landing
+// reservation keeps to one lane a cycle when the lanes answer on time. A word moves into
+// its entry once the entry's current word has been retired, over the port's move bus, in
+// the order the slots were taken.
 module readout_cache (
     input  wire          clk,
     input  wire          rst_n,
@@ -16,10 +16,15 @@ module readout_cache (
     input  wire [3:0]    issue_zero,
     input  wire [3:0]    issue_partial,
 
-    input  wire [3:0]    lane_push,
-    input  wire [23:0]   push_entry,
-    output reg  [15:0]   slot_free,
-    output reg  [15:0]   slot_index,
+    input  wire [3:0]    port_push,
+    input  wire [15:0]   push_entry,
+    input  wire [55:0]   push_word,
+    input  wire [3:0]    replay_push,
+    output reg  [3:0]    slot_free,
+    output reg  [11:0]   slot_index,
+    output reg  [3:0]    replay_valid,
+    output reg  [11:0]   replay_slot,
+    output reg  [55:0]   replay_word,
 
     input  wire [3:0]    rd_rsp_valid,
     input  wire [27:0]   rd_rsp_tag,
@@ -37,26 +42,74 @@ module readout_cache (
     integer i;
     integer k;
     integer b;
+    integer l;
     genvar e;
     genvar q;
 
-    // staging slot state, slot 8l + 2p + s belongs to lane l and port p
+    // staging slot state, slot 8p + s belongs to port p
     reg  [31:0] used;
     reg  [31:0] full;
+    reg  [31:0] lost;
     reg  [5:0]  slot_entry [0:31];
+    wire [13:0] slot_address [0:31];
     reg  [31:0] allocate;
-    reg  [31:0] arrive;
+    reg  [31:0] resend;
     wire [63:0] slot_word [0:31];
 
-    // free slot per lane and port, slot 8l + 2p + s
+    // first free and first lost slot per port
     always @(*) begin
-        for (k = 0; k < 16; k = k + 1) begin
-            slot_free[k]  = !used[2*k] || !used[2*k + 1];
-            slot_index[k] = used[2*k];
+        for (b = 0; b < 4; b = b + 1) begin
+            slot_free[b]           = 1'b0;
+            slot_index[3*b +: 3]   = 3'd0;
+            replay_valid[b]        = 1'b0;
+            replay_slot[3*b +: 3]  = 3'd0;
+            for (i = 7; i >= 0; i = i - 1) begin
+                if (!used[8*b + i]) begin
+                    slot_free[b]         = 1'b1;
+                    slot_index[3*b +: 3] = i[2:0];
+                end
+                if (lost[8*b + i]) begin
+                    replay_valid[b]       = 1'b1;
+                    replay_slot[3*b +: 3] = i[2:0];
+                end
+            end
+            replay_word[14*b +: 14] = slot_address[8*b + replay_slot[3*b +: 3]];
         end
         for (i = 0; i < 32; i = i + 1) begin
-            allocate[i] = lane_push[i >> 3] && push_entry[6*(i >> 3) +: 2] == i[2:1] && slot_index[i >> 1] == i[0];
-            arrive[i]   = rd_rsp_valid[i >> 3] && rd_rsp_tag[7*(i >> 3) +: 3] == i[2:0];
+            allocate[i] = port_push[i >> 3] && slot_index[3*(i >> 3) +: 3] == i[2:0];
+            resend[i]   = replay_push[i >> 3] && replay_slot[3*(i >> 3) +: 3] == i[2:0];
+        end
+    end
+
+    // Landing. The tag names the port and slot, and each port takes the word of the
+    // lowest lane that answers it. A second lane meets it only when a lane has held a
+    // read back behind a pass or a clear on its bank. That word is dropped and its slot
+    // marked lost, to be read again from the address kept with the slot.
+    reg  [15:0] win;
+    reg  [3:0]  claimed;
+    reg  [63:0] land_word [0:3];
+    reg  [31:0] arrive;
+    reg  [31:0] drop;
+
+    always @(*) begin
+        for (b = 0; b < 4; b = b + 1) begin
+            claimed[b]   = 1'b0;
+            land_word[b] = 64'd0;
+            for (l = 0; l < 4; l = l + 1) begin
+                win[4*b + l] = rd_rsp_valid[l] && rd_rsp_tag[7*l + 3 +: 2] == b[1:0] && !claimed[b];
+                claimed[b]   = claimed[b] || win[4*b + l];
+                land_word[b] = land_word[b] | (rd_rsp_data[64*l +: 64] & {64{win[4*b + l]}});
+            end
+        end
+        for (i = 0; i < 32; i = i + 1) begin
+            arrive[i] = 1'b0;
+            drop[i]   = 1'b0;
+            for (l = 0; l < 4; l = l + 1) begin
+                if (rd_rsp_valid[l] && rd_rsp_tag[7*l +: 5] == i[4:0]) begin
+                    arrive[i] = arrive[i] || win[4*(i >> 3) + l];
+                    drop[i]   = drop[i] || !win[4*(i >> 3) + l];
+                end
+            end
         end
     end
 
@@ -69,8 +122,6 @@ module readout_cache (
     reg  [2:0]  order_read [0:3];
     reg  [2:0]  order_write [0:3];
     reg  [3:0]  order_count [0:3];
-    reg  [3:0]  push_any;
-    reg  [2:0]  push_id [0:3];
     reg  [2:0]  head_id;
     reg  [4:0]  head_slot [0:3];
     reg  [31:0] select [0:3];
@@ -85,16 +136,8 @@ module readout_cache (
     always @(*) begin
         entry_free = ~cur_valid | retire;
         for (b = 0; b < 4; b = b + 1) begin
-            push_any[b] = 1'b0;
-            push_id[b]  = 3'd0;
-            for (i = 0; i < 32; i = i + 1) begin
-                if (i[2:1] == b[1:0] && allocate[i]) begin
-                    push_any[b] = 1'b1;
-                    push_id[b]  = {i[4:3], i[0]};
-                end
-            end
             head_id       = order_id[8*b + order_read[b]];
-            head_slot[b]  = {head_id[2:1], b[1:0], head_id[0]};
+            head_slot[b]  = {b[1:0], head_id};
             move_entry[b] = slot_entry[head_slot[b]];
             move_any[b]   = order_count[b] != 4'd0 && full[head_slot[b]] && entry_free[move_entry[b]];
             move_bus[b]   = slot_word[head_slot[b]];
@@ -123,16 +166,16 @@ module readout_cache (
         end else begin
             for (b = 0; b < 4; b = b + 1) begin
                 order_read[b]  <= order_read[b] + {2'd0, move_any[b]};
-                order_write[b] <= order_write[b] + {2'd0, push_any[b]};
-                order_count[b] <= order_count[b] + {3'd0, push_any[b]} - {3'd0, move_any[b]};
+                order_write[b] <= order_write[b] + {2'd0, port_push[b]};
+                order_count[b] <= order_count[b] + {3'd0, port_push[b]} - {3'd0, move_any[b]};
             end
         end
     end
 
     always @(posedge clk) begin
         for (b = 0; b < 4; b = b + 1) begin
-            if (push_any[b]) begin
-                order_id[8*b + order_write[b]] <= push_id[b];
+            if (port_push[b]) begin
+                order_id[8*b + order_write[b]] <= slot_index[3*b +: 3];
             end
         end
     end
@@ -142,21 +185,25 @@ module readout_cache (
         if (!rst_n) begin
             used <= 32'd0;
             full <= 32'd0;
+            lost <= 32'd0;
         end else if (clear) begin
             used <= 32'd0;
             full <= 32'd0;
+            lost <= 32'd0;
         end else begin
             used <= (used & ~(select[0] | select[1] | select[2] | select[3])) | allocate;
             full <= (full & ~(select[0] | select[1] | select[2] | select[3])) | arrive;
+            lost <= (lost & ~resend) | drop;
         end
     end
 
     generate
         for (q = 0; q < 32; q = q + 1) begin : slot
-            localparam [1:0] PORT = (q >> 1) & 3;
+            localparam [1:0] PORT = q >> 3;
             wire        entry_clk;
             wire        word_clk;
             reg  [3:0]  entry;
+            reg  [13:0] address;
             reg  [63:0] word;
 
             clock_gate u_entry_gate (
@@ -174,18 +221,20 @@ module readout_cache (
             );
 
             always @(posedge entry_clk) begin
-                entry <= push_entry[6*(q >> 3) + 2 +: 4];
+                entry   <= push_entry[4*PORT +: 4];
+                address <= push_word[14*PORT +: 14];
             end
 
             always @(posedge word_clk) begin
-                word <= rd_rsp_data[64*(q >> 3) +: 64];
+                word <= land_word[PORT];
             end
 
             always @(*) begin
                 slot_entry[q] = {entry, PORT};
             end
 
-            assign slot_word[q] = word;
+            assign slot_address[q] = address;
+            assign slot_word[q]    = word;
         end
     endgenerate
 

@@ -4,9 +4,10 @@
 // its way. The walker holds two rows, so that one entry that waits does not hold up
 // the row after it. Each port holds up to two picks ahead of its address stage, so that
 // picking never waits on the stages behind it, computes the word address and pushes the
-// request into a two-deep queue of the lane that owns the word, once that lane has a
-// free staging slot. Parity words wholly at or beyond NCB are not fetched but marked
-// zero.
+// request into a two-deep queue of the lane that owns the word, once the port has a
+// free staging slot. A queue offers its head to the lane only in a cycle in which no
+// other lane is offered a read for the same port, which reserves the port's landing
+// cycle. Parity words wholly at or beyond NCB are not fetched but marked zero.
 module readout_fetch (
     input  wire         clk,
     input  wire         rst_n,
@@ -22,15 +23,20 @@ module readout_fetch (
     input  wire         part_en,
 
     input  wire [63:0]  entry_busy,
-    input  wire [15:0]  slot_free,
-    input  wire [15:0]  slot_index,
+    input  wire [3:0]   slot_free,
+    input  wire [11:0]  slot_index,
+    input  wire [3:0]   replay_valid,
+    input  wire [11:0]  replay_slot,
+    input  wire [55:0]  replay_word,
 
     output wire [63:0]  picked,
     output reg  [63:0]  issued,
     output reg  [3:0]   issue_zero,
     output reg  [3:0]   issue_partial,
-    output reg  [3:0]   lane_push,
-    output wire [23:0]  push_entry,
+    output reg  [3:0]   port_push,
+    output reg  [3:0]   replay_push,
+    output reg  [15:0]  push_entry,
+    output reg  [55:0]  push_word,
 
     output reg  [3:0]   rd_req_valid,
     input  wire [3:0]   rd_req_ready,
@@ -125,11 +131,16 @@ module readout_fetch (
     end
 
     // lane queues
+    reg  [3:0]  lane_push;
+    reg  [3:0]  head_valid;
     reg  [3:0]  tail_valid;
     reg  [1:0]  rotation;
     reg  [1:0]  grant_port [0:3];
     reg  [3:0]  push;
     reg  [1:0]  candidate;
+    reg  [3:0]  send_ready;
+    reg  [13:0] send_word [0:3];
+    reg  [2:0]  send_slot [0:3];
 
     // stage moves and picks
     reg  [3:0]  b_zero;
@@ -162,6 +173,24 @@ module readout_fetch (
         end
     end
 
+    // A lost word of a port is sent again ahead of the port's next new word. It keeps
+    // its slot, so it needs no free one.
+    always @(*) begin
+        for (m = 0; m < 4; m = m + 1) begin
+            if (replay_valid[m]) begin
+                send_ready[m] = 1'b1;
+                send_word[m]  = replay_word[14*m +: 14];
+                send_slot[m]  = replay_slot[3*m +: 3];
+            end else begin
+                send_ready[m] = b_valid[m] && !b_zero[m] && slot_free[m];
+                send_word[m]  = b_word[m];
+                send_slot[m]  = slot_index[3*m +: 3];
+            end
+            push_entry[4*m +: 4] = {b_stream[m], b_index[m]};
+            push_word[14*m +: 14] = b_word[m];
+        end
+    end
+
     always @(*) begin
         push      = 4'd0;
         lane_push = 4'd0;
@@ -171,18 +200,20 @@ module readout_fetch (
         for (k = 0; k < 4; k = k + 1) begin
             for (n = 0; n < 4; n = n + 1) begin
                 candidate = rotation + n[1:0];
-                if (!lane_push[k] && !tail_valid[k] && slot_free[4*k + candidate] && b_valid[candidate] && !b_zero[candidate] && b_word[candidate][1:0] == k[1:0]) begin
+                if (!lane_push[k] && !tail_valid[k] && send_ready[candidate] && send_word[candidate][1:0] == k[1:0]) begin
                     lane_push[k]       = 1'b1;
                     grant_port[k]      = candidate;
                     push[candidate]    = 1'b1;
                 end
             end
         end
+        port_push   = push & ~replay_valid;
+        replay_push = push & replay_valid;
     end
 
     always @(*) begin
         for (p = 0; p < 4; p = p + 1) begin
-            b_move[p] = b_valid[p] && (b_zero[p] || push[p]);
+            b_move[p] = b_valid[p] && (b_zero[p] || port_push[p]);
             a_move[p] = a_valid[p] && (!b_valid[p] || b_move[p]);
         end
 
@@ -366,16 +397,50 @@ module readout_fetch (
 
     // lane request queues
     wire [3:0] lane_pop = rd_req_valid & rd_req_ready;
+    wire [1:0] head_port [0:3];
+    wire [1:0] tail_port [0:3];
+    reg  [3:0] head_next;
+    reg  [1:0] port_next [0:3];
+    reg  [3:0] offer;
+    reg  [3:0] offered;
+    reg  [1:0] lane;
+
+    // Landing reservation. A lane answers a read a fixed time after taking it unless
+    // combining holds the read back, so offering each port's reads to one lane a cycle
+    // keeps the landings of a port one a cycle. The lanes take turns at the front.
+    always @(*) begin
+        for (k = 0; k < 4; k = k + 1) begin
+            head_next[k] = lane_pop[k] ? (tail_valid[k] || lane_push[k]) : (head_valid[k] || lane_push[k]);
+            if (lane_pop[k] && tail_valid[k]) begin
+                port_next[k] = tail_port[k];
+            end else if (lane_pop[k] || !head_valid[k]) begin
+                port_next[k] = grant_port[k];
+            end else begin
+                port_next[k] = head_port[k];
+            end
+        end
+        offer   = 4'd0;
+        offered = 4'd0;
+        for (n = 0; n < 4; n = n + 1) begin
+            lane = rotation + n[1:0];
+            if (head_next[lane] && !offered[port_next[lane]]) begin
+                offer[lane]              = 1'b1;
+                offered[port_next[lane]] = 1'b1;
+            end
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rd_req_valid <= 4'd0;
+            head_valid   <= 4'd0;
             tail_valid   <= 4'd0;
             rotation     <= 2'd0;
         end else begin
-            rotation <= rotation + 2'd1;
-            rd_req_valid <= (lane_pop & (tail_valid | lane_push)) | (~lane_pop & (rd_req_valid | lane_push));
-            tail_valid   <= ~lane_pop & (tail_valid | (lane_push & rd_req_valid));
+            rotation     <= rotation + 2'd1;
+            rd_req_valid <= offer;
+            head_valid   <= head_next;
+            tail_valid   <= ~lane_pop & (tail_valid | (lane_push & head_valid));
         end
     end
 
@@ -384,9 +449,9 @@ module readout_fetch (
         for (q = 0; q < 4; q = q + 1) begin : g_lane
             wire        head_clk;
             wire        tail_clk;
-            wire        pop = rd_req_valid[q] && rd_req_ready[q];
-            wire [11:0] push_addr = b_word[grant_port[q]][13:2];
-            wire [6:0]  push_tag = {4'd0, grant_port[q], slot_index[4*q + grant_port[q]]};
+            wire        pop = lane_pop[q];
+            wire [11:0] push_addr = send_word[grant_port[q]][13:2];
+            wire [6:0]  push_tag = {2'd0, grant_port[q], send_slot[grant_port[q]]};
             reg  [11:0] head_addr;
             reg  [6:0]  head_tag;
             reg  [11:0] tail_addr;
@@ -394,14 +459,14 @@ module readout_fetch (
 
             clock_gate u_head_gate (
                 .clk     (clk),
-                .enable  (pop || (lane_push[q] && !rd_req_valid[q])),
+                .enable  (pop || (lane_push[q] && !head_valid[q])),
                 .test_en (test_mode),
                 .gclk    (head_clk)
             );
 
             clock_gate u_tail_gate (
                 .clk     (clk),
-                .enable  (lane_push[q] && rd_req_valid[q] && !rd_req_ready[q]),
+                .enable  (lane_push[q] && head_valid[q] && !pop),
                 .test_en (test_mode),
                 .gclk    (tail_clk)
             );
@@ -423,7 +488,8 @@ module readout_fetch (
 
             assign rd_req_addr[12*q +: 12] = head_addr;
             assign rd_req_tag[7*q +: 7]    = head_tag;
-            assign push_entry[6*q +: 6]    = {b_stream[grant_port[q]], b_index[grant_port[q]], grant_port[q]};
+            assign head_port[q]            = head_tag[4:3];
+            assign tail_port[q]            = tail_tag[4:3];
         end
     endgenerate
 
