@@ -386,11 +386,11 @@ Column cache
 
 Each of the 64 entries (systematic and parity, one per column) holds one current
 word, 64 registers of 64 bits in all. The words on their way into the entries wait in
-a staging buffer of 32 words, two for each pair of lane and issue port (see Word
-fetch). Every staging word is written only by its own lane's response, so the
-staging registers load ``rd_rsp_data`` directly and need no input selection. The
-response tag names the slot: ``rd_req_tag[2:0]`` is the port and the slot within the
-pair, and bits 6:3 are 0.
+a staging buffer of 32 words, eight slots for each issue port, which any lane can fill
+(see Word fetch). A response reaches its port's slots through one 64-bit lane select
+per port, four selects in all, and the slot's own clock gate picks the slot. The
+response tag names the slot: ``rd_req_tag[4:3]`` is the port, bits 2:0 the slot
+within it, and bits 6:5 are 0.
 
 Words move from the staging buffer into the entries over four move buses, one per
 issue port, so bus ``p`` serves the 16 entries of the columns ``c`` with ``c mod 4 =
@@ -423,13 +423,27 @@ current words, the systematic value and the parity pair of the row it is read on
 the nine beat positions then selects among the values of its four possible columns.
 
 A slot is allocated when its request enters a lane queue and is held until the word
-moves, which can be several rows later. We use two slots for each lane and port
-because the issue ports are in order. With one, a port's request could wait for a
-slot held by a word that only moves after a beat that needs the waiting request, and
-the read-out then stops. In the testbench this hung the read-outs of the reset tests. We
-have no proof that two slots always avoid this. The evidence is the testbench, whose
-read-outs (with random ``dec_ready`` and the code block sizes of its tests) all
-finish, and which fails a read-out that does not.
+moves, which can be several rows later. A port takes the lowest free one of its eight
+slots, whatever the lane. Because the issue ports are in order, a port's request can
+wait for a slot held by a word that only moves after a beat that needs the waiting
+request, and the read-out then stops. With one slot for each lane and port this hung
+the read-outs of the reset tests. The specification's read-out section gives the
+argument why slots taken in first-use order always empty in time. We have no proof
+of it. The evidence is the testbench, whose read-outs (with random ``dec_ready``, the
+code block sizes of its tests and every LTE size in the extra bench) all finish, and
+which fails a read-out that does not.
+
+A port takes at most one word a cycle, and the fetch offers each port's reads to one
+lane a cycle (see Word fetch), so words that the lanes answer on time never meet. A
+lane that holds a read back behind a pass write, a clear or its turn with a pass read
+answers late, and its word can then meet another lane's word for the same port. The
+port takes the word of the lower-numbered lane. The other word is dropped and its slot
+is marked lost. Each slot keeps the 14-bit word address of its read (the lane in bits
+1:0), and the port sends the read of its lowest lost slot again, with the same tag,
+ahead of its next new word. The slot keeps its place in the move order. A lost word
+costs one more round trip, and it happens only while the lanes combine or clear beside
+a read-out. The main bench's ``inflight``, ``random`` and reset sweeps and the extra
+bench's ``readout_pressure`` and ``readout_rows`` send reads again this way and pass.
 
 Word fetch
 ~~~~~~~~~~
@@ -450,9 +464,14 @@ waits on the stages behind it. Each port computes ``u = P(c) R + r`` from a tabl
 ``R`` in one stage and the word address in the next (``BASE + (u >> 4)`` for
 systematic words, ``BASE + 2R + (u >> 3)`` for parity words, modulo 16,384). The
 request then enters a two-deep queue of the lane ``A[1:0]`` with the lane-local
-address ``A[13:2]``, once one of the two staging slots of that lane and port is free.
-The queue head drives ``rd_req_*`` from flops, and a lane queue takes one request a
-cycle, the ports being served in rotating order. A request can be taken by its lane
+address ``A[13:2]``, once one of the eight staging slots of its port is free. A
+lane queue takes one request a cycle, the ports being served in rotating order. The
+queue head drives ``rd_req_addr`` and ``rd_req_tag`` from flops. ``rd_req_valid`` is
+a flop too, and it is set only for a lane whose head is the one offered for its port
+in that cycle: the lanes are tried in a rotating order, and a lane whose head is for a
+port already offered waits a cycle. An unhindered lane answers a fixed time after it
+takes a read, so the reads of a port land one a cycle. This is the port's landing
+reservation. A request can be taken by its lane
 at the third edge after its entry is taken, and with a lane that answers 4 cycles
 after it takes a request, the word is in the staging buffer at the eighth edge and in
 the current register at the ninth if the entry is free by then.
@@ -467,15 +486,17 @@ With two move buses (even and odd columns) and the same 32 staging words, the
 read-out takes 870 cycles. At the start every entry needs its first word, and when ``R`` is a
 multiple of 16 all of them sit in one lane.
 
-When ``R`` is a multiple of 8, all 32 parity words of a row sit in one lane, and
-every 8 rows they are fetched through that lane's 8 staging slots, so about 8 words
-per round trip of the lane. This, and not the lane's read port of one word a cycle,
-is the limit at ``K`` = 2,016 (``R`` = 64).
+When ``R`` is a multiple of 32, all 32 parity words of a row sit in one lane. With two
+slots for each lane and port they were fetched through that lane's 8 slots, about 8
+words per round trip of the lane, which held ``K`` = 2,016 (``R`` = 64) to 506
+cycles. With the slots shared by the lanes, such a row can fill all 32 slots from the
+one lane, and the lane's read port of one word a cycle becomes the limit.
 
 The figures below are from the testbench's read-outs behind the lane RTL, with
-``dec_ready`` held high. The cycle count runs from the edge that accepts the request
-to the edge that takes the last beat. A sweep of the lane latency and of every valid
-``K`` has not been run for this cache.
+``dec_ready`` held high (``readout_cycles`` and ``readout_k2016_cycles`` of the main
+bench, RTL of commit 56b8ae6). The cycle count runs from the edge that accepts the
+request to the edge that takes the last beat. Every LTE size is read out in the extra
+bench (``runs/readout_sizes.rst``). A sweep of the lane latency has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -485,10 +506,10 @@ to the edge that takes the last beat. A sweep of the lane latency and of every v
      - cycles
    * - ``K`` = 5,184, ``R`` = 163
      - 649
-     - 693
+     - 680
    * - ``K`` = 2,016, ``R`` = 64
      - 253
-     - 506
+     - 392
 
 Sizes
 -----
@@ -520,7 +541,7 @@ multiplexers, so most of what is left is the slot read multiplexer and the valid
 check.
 
 The read-out is counted in the flow's own synthesis of ``harq_top`` (hierarchy kept,
-area-driven abc), buffers included and clock gates counted apart.
+area-driven abc, RTL of commit 56b8ae6), buffers included and clock gates counted apart.
 
 .. list-table::
    :header-rows: 1
@@ -530,22 +551,25 @@ area-driven abc), buffers included and clock gates counted apart.
      - of which flops
      - of which buffers
    * - ``readout``
-     - 7,097
-     - 248
-     - 596
+     - 7,652
+     - 283
+     - 636
    * - ``readout_cache``
-     - 11,970
-     - 6,624
-     - 492
+     - 13,568
+     - 7,240
+     - 647
    * - ``readout_fetch``
-     - 5,106
-     - 407
-     - 467
+     - 5,629
+     - 479
+     - 505
 
-Of the cache, 4,096 flops are the current words and 2,048 the staging words, and the
-cache has 128 clock gates. The four move buses select among 8 slots each. Each slot
+Of the cache, 4,096 flops are the current words, 2,048 the staging words and 448 the
+slots' word addresses, and the cache has 128 clock gates. The four move buses select
+among 8 slots each, and so do the four selections of a lost slot's address. Each slot
 keeps only bits 5:2 of its entry number, because its port gives bits 1:0, so the
-lookup of the entry's state per slot covers 16 entries. A cache with a current and a next word
+lookup of the entry's state per slot covers 16 entries. With two slots for each lane
+and port (RTL of commit 1481b1e, same synthesis) the cache came to 10,879 cells and the
+fetch to 5,479. A cache with a current and a next word
 per entry and one 4-way response bus per pair of entries took 27,585 cells.
 
 Differences from the interface specification

@@ -304,8 +304,8 @@ two, which the read-out must improve on. About 64 words bring it to three cycles
 four. That adds about 4,096 bits to the read-out, so the staging depth is set with the
 read-out's first synthesis, and the bench reports the cycle count of both cases.
 
-As built, the staging buffer holds two words for each pair of lane and issue port (32
-words), and each issue port serves the columns of one residue modulo 4 in order. A row
+As built, each issue port serves the columns of one residue modulo 4 in order and owns
+eight staging slots (32 words in all), which any lane can fill. A row
 walker marks the entries whose word starts on a row and holds the marks of two rows.
 These rows are not tied to the beats. The walker moves on once every entry marked on its
 older row has been taken, and an entry is taken only when no word is on its way to it,
@@ -313,21 +313,46 @@ so the walker's lead over the beats is set by the entries that still wait and by
 staging slots. A port
 takes the words of its columns strictly in order of first use, row by row and column by
 column, and waits at a column whose entry still has a word on its way rather than
-skipping it. Skipping it let a word first used one row later take the last staging slot
-of a lane, while the word that the next beat needed waited behind it for that slot, and
-the slot only freed after that beat (``K`` = 592 and 976 stopped after 7 beats). In first-use
+skipping it. Skipping it let a word first used one row later take the last staging slot,
+while the word that the next beat needed waited behind it for that slot, and the slot
+only freed after that beat (``K`` = 592 and 976 stopped after 7 beats, when the slots
+were two for each lane and port). In first-use
 order every word in a staging slot is first used no later than the word that waits, and
 the current word that it replaces is last used at least 32 triples (four beats) before
 that, so each slot empties before the waiting word is needed. The extra bench reads out
 every LTE block size (``+test=readout_sizes``).
 
+A response reaches its slot through one lane select per port, and its tag names the
+port and the slot. A port takes at most one word a cycle, so the fetch reserves the
+landing cycle when it offers a read: a lane queue offers its head only in a cycle in
+which no other lane is offered a read for the same port. A lane answers a fixed 4 cycles
+after taking a read unless a pass or a clear on the bank holds it back, so on-time words
+of one port never land together. A late word can still meet another lane's word for its
+port. The lower lane's word lands, the other is dropped, and the port reads it again
+from the word address kept with its slot, which keeps its place in the move order.
+Combining beside a read-out therefore costs time but never data. For example, with
+``K`` = 6,144 (``R`` = 193) the words that one port needs next fall in one lane for
+eight rows at a time, and that lane can now fill all eight of the port's slots where it
+had two before.
+
+The shared staging adds 2,555 logic cells to the top in the flow's synthesis (37,664 to
+40,219, buffers and ties aside, RTL of commit 1481b1e before and 56b8ae6 after), and sign-off's size
+check counts 40,215 against at most 42,000. With ABC's buffers ``synth_cells`` goes from
+40,551 to 43,292. About 990 of the logic cells are the 14-bit word addresses kept with the
+slots and the selection of a lost slot's address, and the rest the four lane selects,
+the landing and the per-port slot allocation. The unit table above is of the RTL
+before the change.
+
 Held from its first beat to 720 cycles per 649 beats, the ratio of the limit, the
-read-out is too slow for 155 of the 188 LTE sizes (``+test=readout_rate_all``,
-``runs/readout_sizes.rst``). The worst is ``K`` = 40 at 5.83 cycles a beat, and among
-the large blocks ``K`` = 2,016 at 1.87 and ``K`` = 6,144 at 1.60. ``K`` = 5,184 meets its
-limit with 688 cycles from the request. The miss stands in ``signoff/pending`` as
-``readout_rate``, and the changes estimated for it are in the design review (S4, V1 to
-V7).
+read-out is too slow for 101 of the 188 LTE sizes (``+test=readout_rate_all``,
+``runs/readout_sizes.rst``): 89 of the 91 sizes below ``K`` = 1,024 and 12 from 1,024
+up. The worst is ``K`` = 40 at 2.67 cycles a beat, and among the large blocks the sizes
+with ``R`` a multiple of 8, ``K`` = 2,016 at 1.43 and ``K`` = 1,248 and 1,760 at 1.41.
+``K`` = 6,144 keeps the ratio with 788 cycles after its first beat against 853, and
+``K`` = 5,184 meets its limit with 680 cycles from the request. With two slots for each
+lane and port, 155 sizes were over, ``K`` = 2,016 took 1.87 cycles a beat and ``K`` =
+6,144 1.60. The miss stands in ``signoff/pending`` as ``readout_rate``, and the changes
+estimated for it are in the design review (S4, V1 to V7, V2 built).
 
 Clocks, modes and resets
 ------------------------
