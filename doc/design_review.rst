@@ -252,10 +252,11 @@ Read-out rate change
 --------------------
 
 Two changes to the read-out's word fetch were worked out against the rate miss of S4 and
-reviewed by cases in the same way. Neither is built. Their cycle figures are estimates
-from cycle models of the fetch: the model of ``scripts/readout_table.py``, which lies
-within 4 cycles of the bench at every size (``runs/readout_sizes.rst``), and the review's
-own model, which gives 152 sizes over as built against the bench's 155. A size is over
+reviewed by cases in the same way. V2 is built and measured, and V1 is not. The cycle
+figures of V1 are estimates from cycle models of the fetch: the model of
+``scripts/readout_table.py``, which lay within 4 cycles of the bench at every size with
+two slots for each lane and port, and within 8 of the built V2 (``runs/readout_sizes.rst``),
+and the review's own model, which gave 152 sizes over against the bench's 155. A size is over
 when it takes more than 720 cycles per 649 beats after its first beat, as in S4.
 
 .. list-table::
@@ -285,14 +286,28 @@ when it takes more than 720 cycles per 649 beats after its first beat, as in S4.
        about 6,000 cells, which the top's size check does not allow. A port takes at most
        one word a cycle, so one select per port in front of its eight slots does the same
        work if only one lane lands a word for a port in a cycle. With slot enables, wider
-       tags and a landing reservation per port that comes to about 1,000 cells.
+       tags and a landing reservation per port that comes to about 1,000 cells. The
+       reservation alone does not hold in the RTL: a lane answers late when a pass or a
+       clear on its bank holds the read back (the lane page, Bank arbitration), so two
+       lanes can still land a word for one port in one cycle while the lanes combine
+       beside a read-out.
      - serious
-     - Not built in this pass. With the select per port the review's model gives 99
-       sizes over, 11 of them from ``K`` = 1,024 up (``K`` = 5,184 in 662 cycles,
-       6,144 in 786 against 853). Our model, which has no landing rule, gives 104 and 13
-       (``K`` = 2,016 in 363 cycles). Blocks below ``K`` = 1,024 stay over in both.
-     - cycle model (staging shared by the lanes of a port, summary lines of
-       ``scripts/readout_table.py``); bench ``readout_rate_all`` once it is built
+     - Built (RTL of commit 56b8ae6): eight slots a port, one lane select per port, tags
+       naming port and slot, and a reservation that offers each port's reads to one lane
+       a cycle. A late word that meets another lane's word is dropped and read again from
+       the 14-bit word address kept with its slot. 101 sizes are over the bound, 12 of
+       them from ``K`` = 1,024 up (155 and 64 before). After the first beat ``K`` = 2,016
+       takes 363 cycles, 5,184 664 and 6,144 788 against 853. The top comes to 40,219
+       logic cells in synthesis (37,664 before), and sign-off's size check counts 40,215
+       against 42,000. ``synth_cells``, with ABC's buffers, goes from 40,551 to 43,292,
+       which is 1,292 over 42,000. About 990 logic cells of the change are the kept
+       addresses and their selection, and without them it would be about 1,560.
+     - bench ``readout_rate_all`` (seed 1, RTL of commit 56b8ae6,
+       ``runs/readout_sizes.rst``), which fails on the 101 sizes; top bench 16 of 16
+       (``readout_cycles`` 680, workload 10,813 and 10,816); the extra bench's ten
+       listed runs pass, and reads are sent again in ``readout_pressure``,
+       ``readout_rows``, ``inflight``, ``random`` and the reset sweeps; top mutants 29 of
+       30 and 16 of 20, no survivor in the new logic; coverage passes
    * - V3
      - The cause given for ``R`` a multiple of 8, all 32 parity words of a row in one
        lane, holds only when ``R`` is a multiple of 32 (``K`` = 992, 1,008, 2,016). At
