@@ -284,8 +284,9 @@ with one beat with ``dec_count`` 0, ``dec_last`` set and ``dec_data`` zero.
 With ``dec_ready`` held high the block sends a beat in most cycles; the read-out of a
 code block with ``K`` = 5,184 takes at most 720 cycles from the request's acceptance
 to its last beat. When ``R`` is a multiple of 8, every column changes word on the same
-row and all those words sit in one lane, so the read-out slows to about half rate
-(``K`` = 2,016, ``R`` = 64: 253 beats in about 510 cycles).
+row and the words crowd into one or two lanes, so the read-out slows (``K`` = 2,016,
+``R`` = 64: 253 beats in about 390 cycles). Small blocks take longer per beat still,
+since every column fetches its own word (``K`` = 40: 16 cycles after the first of its 6 beats).
 
 Registers
 ---------

@@ -48,9 +48,10 @@ all on the south edge, on the strip.
 
 The plan gave the east column 500 um for a read-out of about 8,000 cells. As built, the
 read-out keeps one current word for each of its 64 column entries and a staging buffer of
-32 words, two for each lane and issue port (``readout_cache.v``), beside the word fetch
-(``readout_fetch.v``) and the beat assembly (``readout.v``). It synthesizes to 22,651
-logic cells, 7,502 of them flip-flops (RTL of commit 9d6cddf). At the floorplan, with its
+32 words, eight for each issue port that any lane can fill (``readout_cache.v``), beside
+the word fetch (``readout_fetch.v``) and the beat assembly (``readout.v``). It synthesized
+to 22,651 logic cells, 7,502 of them flip-flops, with the earlier staging of two words for
+each lane and port (RTL of commit 9d6cddf), and the shared staging adds about 2,550. At the floorplan, with its
 flops made scan flops and a tie cell on every constant pin, it is 29,517 cells and
 665,000 um2, of which 6,905 are tie cells (50,100 um2) that are shared after global
 placement (see below). A region of 1,123 um height then needs about 990 um of width to
