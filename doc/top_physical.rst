@@ -365,16 +365,24 @@ as in the first routed top, repair never buffered it (14,233 pins over the slew 
 1,009 ns at the scan-enable pins) and the shift paths had no hold repair. Sign-off times
 each mode with its own SDC.
 
-The route stage skips the stock repair after global routing and both antenna repairs
-(``flow/harq_top.mk`` gives the reasons), and its own antenna check after detailed
-routing takes about 35 minutes. ``flow/harq_top/eco.tcl`` does that work on the routed
-database: it reads sign-off's SPEF of each corner, repairs slew, capacitance, setup and
-hold with the trunk and trees left as built, puts an ``sg13g2_antennanp`` beside every
-gate that the route stage's antenna check reported (the kit's rule allows a cumulative
-ratio of 3,200 and more once 0.16 um2 of diffusion is on the net, against 200 without),
-moves any new cell that repair left over a lane into the strip below it, legalizes the new
-and resized cells with the others locked, and routes again only the nets of new, resized
-and moved cells.
+The route stage closes the lane row to the global router from 15 um above the lanes'
+south edge (``flow/harq_top/global_route.tcl``). The row's only open space is the
+channels and the margin north of it, and a strip net from a register high in the west
+column has two L-shaped routes of the same length to the strip: down the column and
+along the strip, or along the margin and down a channel. The router took the second for
+42 nets, where nothing else ran, and the repair after global routing then put its buffers
+there, where no row can take them (75 of 807 buffers, DPL-0036). With the row closed,
+every such net comes down its column and the global route still converges.
+
+The repair after global routing is the project's own (``flow/harq_top/route_repair.tcl``,
+the lane's scheme): slew and capacitance with 20% margin, two rounds of setup and hold, a
+last slew round, and antenna jumpers and diodes. The cells that a round leaves unchanged
+are locked while the new and resized ones are legalized, so the incremental route touches
+only their nets, and the trunk and tree nets with their drivers stay as built. The stock
+antenna repair after detailed routing takes what is left. ``flow/harq_top/eco.tcl`` is the
+timing and antenna ECO of the routed database from before this repair existed. It reads
+sign-off's SPEF of each corner and routes again only the nets of new, resized and moved
+cells.
 
 Each stage writes its database, and a stage runs again when one of its hook scripts
 changes. The flow stops on any of these:

@@ -73,7 +73,8 @@ TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_FLOW_DIR)/,config.mk outline.tcl tracks.
 TOP_PLACE_HOOKS = $(addprefix $(TOP_FLOW_DIR)/,scan.tcl ties.tcl after_global_place.tcl regroup.tcl place_checks.tcl \
 	checks.tcl strip.tcl)
 TOP_CTS_HOOKS = $(addprefix $(TOP_FLOW_DIR)/,trunk.tcl cts.tcl clock_balance.tcl)
-TOP_ROUTE_HOOKS = $(TOP_FLOW_DIR)/global_route.tcl
+TOP_ROUTE_HOOKS = $(addprefix $(TOP_FLOW_DIR)/,global_route.tcl route_repair.tcl outline.tcl) \
+	$(HARQ_ROOT)/flow/common/rc_signoff.tcl
 TOP_SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 TOP_STAMPS = $(TOP_WORK)/stamps/base
 
@@ -120,14 +121,11 @@ $(eval $(call STAMP_RULE,$(TOP_STAMPS)/route.stamp,$(TOP_FLOW_DIR)/config.mk $(T
 
 top-route: $(TOP_RESULTS)/5_route.odb
 
-# The stock repair after global routing buffers the strip's long nets along Steiner trees
-# that cross the lanes, and 75 of its 854 buffers could not be legalized (DPL-0036). It is
-# skipped here; slew and timing after routing are repaired as an ECO. The stock antenna
-# repair after global routing ran for over 35 minutes on the strip's long nets without
-# an end in sight, so both antenna repairs are skipped as well, and the top's antenna
-# check stands open.
+# Repair after global routing and antenna repair run in route_repair.tcl (config.mk), with
+# the lane row closed to the router (global_route.tcl); the stock antenna repair after
+# detailed routing takes what is left.
 $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc &: $(TOP_STAMPS)/route.stamp
-	$(TOP_ORFS) SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 do-route
+	$(TOP_ORFS) do-route
 
 # the lane GDS is merged into the top's
 $(eval $(call STAMP_RULE,$(TOP_STAMPS)/final.stamp,$(TOP_FLOW_DIR)/config.mk $(TOP_LANE_VIEW_GDS),$(TOP_RESULTS)/5_route.odb \

@@ -83,4 +83,12 @@ export HOLD_SLACK_MARGIN = 0.1
 # routing
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(HARQ_TOP_DIR)/global_route.tcl
+# Repair after global routing with the unchanged cells held in place, then antennas
+# (route_repair.tcl), in place of the stock steps. Slew and capacitance are overfixed by
+# 20% against the longer routes that detailed routing makes, as in the lane.
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(HARQ_TOP_DIR)/route_repair.tcl
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

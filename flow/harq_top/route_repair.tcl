@@ -1,0 +1,159 @@
+# Repair after global routing
+
+# As in the lane (flow/harq_lane/route_repair.tcl): the stock repair legalizes with every
+# cell free, so the incremental route that follows has to route most nets again. Here the
+# cells that a repair leaves unchanged are locked while the new and resized ones are
+# legalized, and only their nets are routed again. Clock nets and their drivers stay as
+# built, so that no net on the clock rules is routed again. The lane row is closed to the
+# global router (global_route.tcl), so the repair's buffers land in the strip and the
+# columns, where there are rows. Antennas are repaired last, at global route.
+set block [ord::get_db_block]
+estimate_parasitics -global_routing
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc route_repair_report {stage} {
+  foreach corner {slow fast} {
+    puts [format "top_route_repair: %s, %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $stage $corner \
+      [expr {[sta::worst_slack_scene $corner max] * 1e9}] \
+      [expr {[sta::total_negative_slack_scene_cmd $corner max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $corner min] * 1e9}]]
+  }
+  puts "top_route_repair: $stage, [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance misses"
+}
+
+
+proc ::route_repair_snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [[$inst getMaster] getName]
+  }
+  return $cells
+}
+
+# Cells within 15 um of a new or resized cell may move to make room for it; the rest
+# are locked. With every other cell locked, a resized cell on the worst path went 386 um
+# away and cost 1.5 ns.
+proc ::route_repair_legalize {before} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu 15.0]
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} { continue }
+    lassign [$inst getLocation] x y
+    dict lappend changed "[expr {$x / $reach}] [expr {$y / $reach}]" [list $x $y]
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} { continue }
+    lassign [$inst getLocation] x y
+    set near 0
+    set column [expr {$x / $reach}]
+    set row [expr {$y / $reach}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key "[expr {$column + $dx}] [expr {$row + $dy}]"
+        if {![dict exists $changed $key]} { continue }
+        foreach point [dict get $changed $key] {
+          lassign $point cx cy
+          if {abs($cx - $x) <= $reach && abs($cy - $y) <= $reach} {
+            set near 1
+            break
+          }
+        }
+        if {$near} { break }
+      }
+      if {$near} { break }
+    }
+    if {!$near} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "top_route_repair: [dict size $changed] places with new or resized cells, [llength $locked] cells locked"
+  set status [catch {detailed_placement} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$status} {
+    puts "top_route_repair: legalization with the other cells locked failed ($message), so they may move"
+    detailed_placement
+  }
+}
+
+route_repair_report "global route"
+
+set clock_nets {}
+set clock_drivers {}
+foreach net [get_nets *] {
+  if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} { continue }
+  set_dont_touch $net
+  lappend clock_nets $net
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    if {$inst ne "NULL" && ![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+      set cell [get_cells -of_objects $driver]
+      set_dont_touch $cell
+      lappend clock_drivers $cell
+    }
+  }
+}
+puts "top_route_repair: [llength $clock_nets] clock nets kept as built"
+
+# slew and capacitance
+set before [route_repair_snapshot]
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+route_repair_legalize $before
+global_route -end_incremental -congestion_iterations 100
+estimate_parasitics -global_routing
+route_repair_report "after slew and capacitance repair"
+
+# setup, then hold; the hold buffers can break slew limits, so slew is repaired again
+set before [route_repair_snapshot]
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+route_repair_legalize $before
+global_route -end_incremental -congestion_iterations 100
+estimate_parasitics -global_routing
+route_repair_report "after timing repair"
+
+# what legalization and the new routes took back
+set before [route_repair_snapshot]
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+route_repair_legalize $before
+global_route -end_incremental -congestion_iterations 100
+estimate_parasitics -global_routing
+route_repair_report "after the second timing repair"
+
+# final slew and capacitance pass on what the timing rounds left
+set before [route_repair_snapshot]
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+route_repair_legalize $before
+global_route -end_incremental -congestion_iterations 100
+estimate_parasitics -global_routing
+route_repair_report "final"
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/grt_electrical.rpt
+
+# The flags are kept in the database, and an antenna repair stops on a diode for a clock
+# net that is still marked (ODB-0373, lane run 8), so they go before it.
+foreach net $clock_nets {
+  unset_dont_touch $net
+}
+foreach cell $clock_drivers {
+  unset_dont_touch $cell
+}
+
+# antennas: jumpers and diodes at global route (the strip's long nets), then a check; the clock
+# nets drop to their buffers from Metal4 and Metal5 over short runs, so the repair leaves them
+repair_antennas -iterations 5
+check_placement -verbose
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log]
+estimate_parasitics -global_routing
+route_repair_report "after antenna repair"
+puts "top_route_repair: $antenna_nets antenna nets left at global route"
