@@ -291,7 +291,8 @@ if {[catch {harq_check_supplies 1} message]} {
     top_fail $message
 }
 
-# scan chains: 0 to 2 on clk, 3 on pclk, each top scan flop on exactly one, 4 to 7 through the lanes
+# scan chains: 0 to 2 on clk, 3 on pclk, 4 + i through u_lane<i> and on through clk flops of
+# the top, each top scan flop on exactly one, the clk chains within 1% of each other
 proc pass_through {inst} {
     return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
 }
@@ -324,15 +325,10 @@ proc reach {net} {
     }
     return [list $loads $ports]
 }
-source $flow_dir/scan.tcl
-set seen [dict create]
-foreach {chain port} $::scan_chains {
-    set start [$block findBTerm "scan_in\[$chain\]"]
-    if {$start eq "NULL" || [$start getNet] eq "NULL"} {
-        top_fail "chain $chain: scan_in\[$chain\] drives nothing"
-        continue
-    }
-    set net [$start getNet]
+
+# Top flops from a net to scan_out[chain], each on port's clock; gives their number.
+proc walk_chain {chain port net after} {
+    upvar #0 seen seen
     set length 0
     set last ""
     while 1 {
@@ -345,12 +341,12 @@ foreach {chain port} $::scan_chains {
         }
         if {[llength $next] == 0} {
             if {"scan_out\[$chain\]" ni $ports} {
-                top_fail "chain $chain breaks after [expr {$last eq {} ? {scan_in} : [$last getName]}]"
+                top_fail "chain $chain breaks after [expr {$last eq {} ? $after : [$last getName]}]"
             }
             break
         }
         if {[llength $next] > 1} {
-            top_fail "chain $chain forks after $length flops"
+            top_fail "chain $chain forks after $length flops of the top"
             break
         }
         set flop [lindex $next 0]
@@ -369,16 +365,33 @@ foreach {chain port} $::scan_chains {
     if {$last ne "" && [string match *stage1* [$last getName]]} {
         top_fail "chain $chain ends on a synchronizer's first stage, [$last getName]"
     }
-    puts "scan: chain $chain on $port, $length flops"
+    if {$last ne ""} {
+        set others [lsearch -all -inline -not -exact [lindex [reach [[$last findITerm Q] getNet]] 1] "scan_out\[$chain\]"]
+        if {[llength $others] > 0} {
+            top_fail "chain $chain ends on [$last getName], which drives [join $others {, }]"
+        }
+    }
+    return $length
 }
-set missing 0
-foreach flop [scan_flops] {
-    if {![dict exists $seen [$flop getName]]} {
-        incr missing
+
+source $flow_dir/scan.tcl
+set seen [dict create]
+set clk_lengths {}
+foreach {chain port} $::scan_chains {
+    set start [$block findBTerm "scan_in\[$chain\]"]
+    if {$start eq "NULL" || [$start getNet] eq "NULL"} {
+        top_fail "chain $chain: scan_in\[$chain\] drives nothing"
+        continue
+    }
+    set length [walk_chain $chain $port [$start getNet] "scan_in\[$chain\]"]
+    puts "scan: chain $chain on $port, $length flops"
+    if {$port eq "clk"} {
+        lappend clk_lengths $length
     }
 }
-if {$missing > 0} {
-    top_fail "$missing scan flops are on no chain"
+if {[catch {scan_lane_length} lane_length]} {
+    top_fail "lane scan flops: $lane_length"
+    set lane_length 0
 }
 for {set i 0} {$i < $::outline(lanes)} {incr i} {
     set chain [expr {4 + $i}]
@@ -393,15 +406,31 @@ for {set i 0} {$i < $::outline(lanes)} {incr i} {
         }
     }
     set lane [$block findInst u_lane$i]
-    if {$lane ne "NULL"} {
-        lassign [reach [[$lane findITerm scan_out] getNet]] loads ports
-        if {"scan_out\[$chain\]" ni $ports} {
-            set ok 0
-        }
+    if {$lane eq "NULL" || [[$lane findITerm scan_out] getNet] eq "NULL"} {
+        set ok 0
     }
     if {!$ok} {
-        top_fail "chain $chain does not run from scan_in\[$chain\] through u_lane$i to scan_out\[$chain\]"
+        top_fail "chain $chain does not run from scan_in\[$chain\] through u_lane$i"
+        continue
     }
+    set tail [walk_chain $chain clk [[$lane findITerm scan_out] getNet] u_lane$i]
+    puts "scan: chain $chain on clk, u_lane$i ($lane_length flops) and $tail flops of the top"
+    lappend clk_lengths [expr {$lane_length + $tail}]
+}
+set missing 0
+foreach flop [scan_flops] {
+    if {![dict exists $seen [$flop getName]]} {
+        incr missing
+    }
+}
+if {$missing > 0} {
+    top_fail "$missing scan flops are on no chain"
+}
+set longest [tcl::mathfunc::max 0 {*}$clk_lengths]
+set shortest [tcl::mathfunc::min $longest {*}$clk_lengths]
+puts "scan: clk chains from $shortest to $longest flops"
+if {$longest - $shortest > $longest / 100} {
+    top_fail "clk chains run from $shortest to $longest flops, more than 1% apart"
 }
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

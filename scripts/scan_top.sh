@@ -44,6 +44,8 @@ if [ $selftest = 1 ]; then
   mkdir -p "$work"
   sed -f $cases/swap_heads.sed $cases/harq_top_gate_closed.v > "$work/harq_top_swapped.v" \
     || fail "selftest: cannot apply $cases/swap_heads.sed"
+  sed -f $cases/tail_first.sed $cases/harq_top_gate_closed.v > "$work/harq_top_tail_first.v" \
+    || fail "selftest: cannot apply $cases/tail_first.sed"
   expect() {
     local name=$1 pattern=$2
     shift 2
@@ -71,6 +73,8 @@ if [ $selftest = 1 ]; then
   fi
   expect swapped 'traces back to port scan_in\[1\], not scan_in\[0\]' \
     "$0" --out "$work/swapped" "$work/harq_top_swapped.v" $cases/harq_lane_small.v || status=1
+  expect tail_first 'chain 4: flops of top, then u_lane0 in shift order' \
+    "$0" --out "$work/tail_first" "$work/harq_top_tail_first.v" $cases/harq_lane_small.v || status=1
   expect missing 'FAIL, cannot read .*no_such_top.v' \
     "$0" --out "$work/missing" $cases/no_such_top.v $cases/harq_lane_small.v || status=1
   expect no_tool 'FAIL, no openroad on the PATH' \

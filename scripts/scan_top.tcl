@@ -43,7 +43,8 @@ if {[catch {
 }
 set block [ord::get_db_block]
 
-# chain plan: chains 0 to 2 on clk and 3 on pclk take the top's flops, chain 4 + i runs through u_lane<i>
+# chain plan: chains 0 to 2 on clk and 3 on pclk take the top's flops, chain 4 + i runs through
+# u_lane<i> and then through clk flops of the top
 set plan {0 clk top 1 clk top 2 clk top 3 pclk top 4 clk u_lane0 5 clk u_lane1 6 clk u_lane2 7 clk u_lane3}
 
 proc plain {name} {
@@ -207,9 +208,10 @@ foreach {chain clock partition} $plan {
     fail "chain $chain: scan_in\[$chain\] reaches scan_out\[$chain\] without a flop"
   }
 
-  # clock, edge and partition of every flop
+  # clock, edge and partition of every flop, the partitions in shift order
   set clocks [dict create]
   set parts [dict create]
+  set order {}
   foreach flop $flops {
     lassign [clock_behind [$flop findITerm CLK]] source inverted
     if {$source eq ""} {
@@ -218,14 +220,22 @@ foreach {chain clock partition} $plan {
       set source "$source inverted"
     }
     dict incr clocks $source
-    dict incr parts [partition_of $flop]
+    set part [partition_of $flop]
+    dict incr parts $part
+    if {[lindex $order end] ne $part} {
+      lappend order $part
+    }
   }
   if {[dict keys $clocks] ne [list $clock]} {
     puts "FAIL: chain $chain: flops clocked from [join [dict keys $clocks] {, }] (counts [join [dict values $clocks] {, }]), not $clock alone"
     incr faults
   }
-  if {[dict keys $parts] ne [list $partition]} {
-    puts "FAIL: chain $chain: flops of [join [dict keys $parts] {, }] (counts [join [dict values $parts] {, }]), not of $partition alone"
+  set allowed [list [list $partition]]
+  if {$partition ne "top"} {
+    lappend allowed [list $partition top]
+  }
+  if {$order ni $allowed} {
+    puts "FAIL: chain $chain: flops of [join $order {, then }] in shift order (counts [join [dict values $parts] {, }]), not [join [lindex $allowed end] {, then }]"
     incr faults
   }
 
@@ -233,6 +243,13 @@ foreach {chain clock partition} $plan {
   puts "chain $chain: clock $clock, length $length, inversions [expr {$inversions % 2}], buffers $buffers, inverters $inversions"
   puts "chain $chain: first [plain [[lindex $flops 0] getName]]"
   puts "chain $chain: last $last"
+  if {$partition ne "top"} {
+    set counts {}
+    foreach part [list $partition top] {
+      lappend counts [expr {[dict exists $parts $part] ? [dict get $parts $part] : 0}]
+    }
+    puts "chain $chain: [lindex $counts 0] flops of $partition, then [lindex $counts 1] of the top"
+  }
   if {[string match *stage1* $last]} {
     puts "chain $chain: note, ends on a synchronizer's first stage"
   }

@@ -1,6 +1,6 @@
 # Scan flops in place of the plain ones, ahead of the power grid
 # scan_replace fails on this kit once the grid exists. The chains are stitched by name here
-# and again by location after global placement (scan_stitch.tcl).
+# and again by location after global placement (after_global_place.tcl).
 
 source [file join [file dirname [info script]] scan.tcl]
 

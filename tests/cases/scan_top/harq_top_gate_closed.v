@@ -1,7 +1,8 @@
 // Bad case for scripts/scan_top.sh: a small harq_top whose chain 2 passes a flop
 // behind a clock gate that stays closed in shift (GATE and SCE tied low). The
 // trace is clean, and the shift must fail on chain 2 alone. Chain 0 has one
-// inverter, and chains 4 to 7 run through the small lane of harq_lane_small.v.
+// inverter, and chains 4 to 7 run through the small lane of harq_lane_small.v
+// and then through one flop of the top.
 module harq_top (clk, rst_n, llr_valid, llr_ready, llr_data, llr_first, llr_last, llr_count,
     dec_req_valid, dec_req_ready, dec_req_slot, dec_valid, dec_ready, dec_data, dec_last,
     dec_count, pclk, presetn, psel, penable, pwrite, paddr, pwdata, pstrb, pprot, prdata,
@@ -48,6 +49,7 @@ module harq_top (clk, rst_n, llr_valid, llr_ready, llr_data, llr_first, llr_last
   wire c2_q0, c2_q1, c2_q2;
   wire c3_q0, c3_q1;
   wire [3:0] lane_scan_out;
+  wire [3:0] tail_q;
 
   sg13g2_tielo tie_zero (.L_LO(zero));
   sg13g2_buf_2 enable_buffer (.A(scan_en), .X(enable));
@@ -86,8 +88,12 @@ module harq_top (clk, rst_n, llr_valid, llr_ready, llr_data, llr_first, llr_last
     .scan_in(scan_in[6]), .scan_out(lane_scan_out[2]));
   harq_lane u_lane3 (.clk(clk), .rst_n(rst_n), .test_mode(test_mode), .scan_en(scan_en),
     .scan_in(scan_in[7]), .scan_out(lane_scan_out[3]));
-  sg13g2_buf_1 out4 (.A(lane_scan_out[0]), .X(scan_out[4]));
-  sg13g2_buf_1 out5 (.A(lane_scan_out[1]), .X(scan_out[5]));
-  sg13g2_buf_1 out6 (.A(lane_scan_out[2]), .X(scan_out[6]));
-  sg13g2_buf_1 out7 (.A(lane_scan_out[3]), .X(scan_out[7]));
+  sg13g2_sdfrbpq_1 c4_0 (.CLK(clk), .D(zero), .RESET_B(rst_n), .SCD(lane_scan_out[0]), .SCE(enable), .Q(tail_q[0]));
+  sg13g2_sdfrbpq_1 c5_0 (.CLK(clk), .D(zero), .RESET_B(rst_n), .SCD(lane_scan_out[1]), .SCE(enable), .Q(tail_q[1]));
+  sg13g2_sdfrbpq_1 c6_0 (.CLK(clk), .D(zero), .RESET_B(rst_n), .SCD(lane_scan_out[2]), .SCE(enable), .Q(tail_q[2]));
+  sg13g2_sdfrbpq_1 c7_0 (.CLK(clk), .D(zero), .RESET_B(rst_n), .SCD(lane_scan_out[3]), .SCE(enable), .Q(tail_q[3]));
+  sg13g2_buf_1 out4 (.A(tail_q[0]), .X(scan_out[4]));
+  sg13g2_buf_1 out5 (.A(tail_q[1]), .X(scan_out[5]));
+  sg13g2_buf_1 out6 (.A(tail_q[2]), .X(scan_out[6]));
+  sg13g2_buf_1 out7 (.A(tail_q[3]), .X(scan_out[7]));
 endmodule
