@@ -305,30 +305,115 @@ Scan
 Flops are swapped for scan flops right after the floorplan, before the power grid, since
 ``scan_replace`` fails on this kit once the grid exists. The chains are then stitched by
 instance name, so that no scan pin is ever left open, and stitched again by location after
-global placement. Each chain runs east through the northern half of its flops and back west
-through the southern half, in 100 um columns up and down in turn, so that both of its ends
-lie near the scan ports.
+global placement. Each of chains 0 to 3 runs east through the northern half of its flops
+and back west through the southern half, in 100 um columns up and down in turn, so that
+both of its ends lie near the scan ports.
+
+Shift time is set by the longest chain. A lane's own chain holds 2,312 flops, while the
+top has 9,100 ``clk`` flops of its own, so three chains of the top alone would hold about
+3,033 each. Each lane chain therefore goes on from the lane's ``scan_out`` pin through a
+share of the top's ``clk`` flops before it reaches ``scan_out[4 + i]``, and the share
+brings all seven ``clk`` chains to (top ``clk`` flops + 4 x lane flops) / 7, within one
+flop. The stitch counts the lane's flops in the lane views' netlist (``harq_lane.v``), so
+the top's floorplan needs the views of a routed lane. The ``pclk`` chain stays on its own,
+as the specification requires, because a chain that crossed between the two clocks would
+need a lock-up latch at the crossing.
+
+After global placement a lane chain takes the ``clk`` flops nearest the run from the
+lane's ``scan_out`` pin, on its south edge, down to its port under the lane. The strip
+under the lanes holds none of the top's flops, so ``u_lane0`` and ``u_lane1`` reach into
+the west column and ``u_lane2`` and ``u_lane3`` into the read-out column, and each chain
+comes back to its port. That is about 1 mm each way from ``u_lane0`` and ``u_lane3``, and
+2.6 to 3.3 mm from ``u_lane1`` and ``u_lane2``. Placement repair buffers these nets like
+any other long net. The step from the lane's ``scan_out`` to the top's first flop of the
+tail is a hold path in shift: with the routed top's clock tree and SPEF and the lane's
+Liberty view, it misses hold by 0.26 to 0.47 ns at the fast corner before any wire delay,
+so the wire and hold repair must make that up.
 
 .. list-table::
    :header-rows: 1
 
    * - chain
      - clock
-     - contents (current RTL)
+     - contents
+     - flops
    * - 0 to 2
      - ``clk``
-     - the top's ``clk`` flops, shared out in placement order, 3,535 each
+     - the top's ``clk`` flops outside the lane chains, shared out in placement order
+     - 2,621, 2,621, 2,622
    * - 3
      - ``pclk``
-     - the top's ``pclk`` flops, 1,098
+     - the top's ``pclk`` flops
+     - 1,098
    * - 4 + i
      - ``clk``
-     - ``u_lane<i>``, from ``scan_in[4 + i]`` to ``scan_out[4 + i]``; the RTL wires the
-       input and the flow the output
+     - ``u_lane<i>`` from ``scan_in[4 + i]``, then the top's ``clk`` flops nearest the
+       lane's scan pins, to ``scan_out[4 + i]``; the RTL wires the input and the flow the
+       rest
+     - 2,312 + 309 = 2,621
 
-A chain never ends on a synchronizer's first stage or on a flop that drives a port. The
-scan report (``scan_chains.rpt``) gives each chain's length and end flops. Every scan flop
-takes ``scan_en`` on its enable, which repair then buffers.
+These lengths come from the second pass's globally placed top (``3_3_place_gp.odb`` of the
+``base`` variant, flow at commit 8bc4476) stitched again by the ``scan.tcl`` of commit
+6cf6368 outside the flow, with the lane views in the build. Before, chains 0 to 2
+held 3,033, 3,033 and 3,034 flops and chains 4 to 7 their lane's 2,312 alone, so the
+longest chain falls from 3,034 to 2,622 flops, 14% fewer shift cycles. The sum of the
+chains' hops (the report's wire estimate) rises from 376 mm to 388 mm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops before
+     - flops after
+     - wire estimate before (mm)
+     - wire estimate after (mm)
+   * - 0
+     - 3,033
+     - 2,621
+     - 113.1
+     - 107.1
+   * - 1
+     - 3,033
+     - 2,621
+     - 114.5
+     - 99.7
+   * - 2
+     - 3,034
+     - 2,622
+     - 109.8
+     - 92.7
+   * - 3
+     - 1,098
+     - 1,098
+     - 37.3
+     - 37.3
+   * - 4, 5, 6, 7
+     - 2,312
+     - 2,621
+     - 0.2 each
+     - 10.0, 16.3, 14.0, 11.1
+
+On a netlist written from that database, with the lane views' netlist,
+``scripts/scan_top.sh`` traced every chain from port to port and shifted a pattern through
+all eight (8 of 8 chains pass, 19,446 flops). The place stage's repair and detailed
+placement (``3_4_place_resized`` and ``3_5_place_dp``, one thread) were then run on it.
+``check_top_floorplan.tcl`` passes on the result in both modes, with the ``clk`` chains at
+2,621 to 2,622 flops, and ``scan_top.sh`` passes again on its netlist (8 of 8 chains). In
+that placement the incremental placement of the repair cells (``regroup.tcl``) pulled the
+port buffer of ``scan_out[6]`` into the read-out column, next to the end of its chain, so
+the 2.6 mm run back to the port hangs on one ``sg13g2_buf_1`` (4.97 ns transition at the
+port). The check's worst functional setup is then -0.43 ns, at that port, against
+-0.23 ns on the second pass's own placement. Long nets of that kind are common at this
+stage (2,562 pins over the transition limit on the second pass's placement, 2,253 on this
+one), and the clock-tree stage's repair and the ECO take them up, but this one is on a
+scan port. The clock tree, routing and sign-off have not been run with this stitch, so the
+routed figures elsewhere still show the old chains.
+
+A chain never ends on a synchronizer's first stage or on a flop that drives a port, also
+through the port's buffer. The scan report (``scan_chains.rpt``) gives each chain's length,
+its lane and top flops, the wire estimate (Manhattan hops from port to port, the lane's
+inside left out) and its end flops. Every scan flop takes ``scan_en`` on its enable, which
+repair then buffers.
 
 Flow
 ----
@@ -396,7 +481,8 @@ its own for each mode, with every warning from reading the SDC and every line of
 ``check_setup`` counted as a failure. It also holds the pin sides, the clock pin's layer,
 the keep-outs around the lanes and in the channels, region utilization (75% at most),
 the supply pins at the die's west and east edges, the TopMetal2 vias on every lane
-supply strap, the routing layers and every scan chain, traced from port to port.
+supply strap, the routing layers and every scan chain, traced from port to port, with the
+``clk`` chains (lanes counted from their netlist view) within 1% of each other.
 
 Lane views
 ----------
