@@ -328,7 +328,9 @@ comes back to its port. That is about 1 mm each way from ``u_lane0`` and ``u_lan
 any other long net. The step from the lane's ``scan_out`` to the top's first flop of the
 tail is a hold path in shift: with the routed top's clock tree and SPEF and the lane's
 Liberty view, it misses hold by 0.26 to 0.47 ns at the fast corner before any wire delay,
-so the wire and hold repair must make that up.
+so the wire and hold repair must make that up. After the clock-tree stage on the
+restitched placement below, it holds with 0.23 to 1.11 ns to spare in shift at the fast
+corner (placement parasitics).
 
 .. list-table::
    :header-rows: 1
@@ -406,8 +408,11 @@ port). The check's worst functional setup is then -0.43 ns, at that port, agains
 -0.23 ns on the second pass's own placement. Long nets of that kind are common at this
 stage (2,562 pins over the transition limit on the second pass's placement, 2,253 on this
 one), and the clock-tree stage's repair and the ECO take them up, but this one is on a
-scan port. The clock tree, routing and sign-off have not been run with this stitch, so the
-routed figures elsewhere still show the old chains.
+scan port. The clock-tree stage (``4_1_cts``, one thread, scripts of commit 6cf6368)
+does not fix it: the path to ``scan_out[6]`` still arrives 3.9 ns later than in the second
+pass's clock-tree stage (11.53 against 7.61 ns at the slow corner, placement parasitics).
+Routing and sign-off have not been run with this stitch, so the routed figures elsewhere
+still show the old chains.
 
 A chain never ends on a synchronizer's first stage or on a flop that drives a port, also
 through the port's buffer. The scan report (``scan_chains.rpt``) gives each chain's length,
