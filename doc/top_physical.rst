@@ -412,8 +412,8 @@ one), and the clock-tree stage's repair and the ECO take them up, but this one i
 scan port. The clock-tree stage (``4_1_cts``, one thread, scripts of commit 6cf6368)
 does not fix it: the path to ``scan_out[6]`` still arrives 3.9 ns later than in the second
 pass's clock-tree stage (11.53 against 7.61 ns at the slow corner, placement parasitics).
-Routing and sign-off have not been run with this stitch, so the routed figures elsewhere
-still show the old chains.
+The port buffers are now held in place during that incremental placement, so each stays
+where global placement put it, and the repair after global routing buffers the run.
 
 A chain never ends on a synchronizer's first stage or on a flop that drives a port, also
 through the port's buffer. The scan report (``scan_chains.rpt``) gives each chain's length,

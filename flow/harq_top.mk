@@ -90,7 +90,8 @@ $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc &: $(TOP_STAMPS)/synth.sta
 	  || { rm -f $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc; exit 1; }
 
 # floorplan
-$(eval $(call STAMP_RULE,$(TOP_STAMPS)/floorplan.stamp,$(TOP_FLOORPLAN_HOOKS) $(TOP_LANE_VIEW_LEF),$(TOP_RESULTS)/1_synth.odb \
+$(eval $(call STAMP_RULE,$(TOP_STAMPS)/floorplan.stamp,$(TOP_FLOORPLAN_HOOKS) $(TOP_LANE_VIEW_LEF) \
+	$(TOP_LANE_VIEWS_DIR)/harq_lane.v,$(TOP_RESULTS)/1_synth.odb \
 	$(TOP_RESULTS)/1_synth.sdc))
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb

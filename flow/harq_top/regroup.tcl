@@ -71,7 +71,29 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 80 "$added cells from repair, $joined of them joined the region they were put in"
 
+# Port buffers stay where global placement put them. The incremental placement pulled the
+# buffer of scan_out[6] 2.6 mm into the read-out column, towards the end of its lane chain,
+# and left the port on a weak buffer at the end of that wire.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend port_buffers $inst
+        }
+    }
+}
+
 global_placement -incremental -density $::env(PLACE_DENSITY) -skip_io
+foreach inst $port_buffers {
+    $inst setPlacementStatus PLACED
+}
+utl::info FLW 84 "[llength $port_buffers] port buffers held in place"
 utl::info FLW 81 "[join_regions] more cells joined a region after the incremental placement"
 
 # regions set aside for detailed placement
