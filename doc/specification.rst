@@ -83,8 +83,8 @@ The cell counts are synthesized logic cells. The estimate is the plan's, made be
 the RTL. The synthesized count is from the flow's own synthesis (hierarchy kept,
 area-driven ABC), counted in its netlist without the buffers that ABC inserts, as the
 floorplan check counts them, with each unit's clock gates in the unit. The lane is that
-of commit c23c230 (``make lane-synth``, variant ``win``), the top that of the RTL of
-commit 9d6cddf (variant ``base``), which is still the top's RTL.
+of commit c23c230 (``make lane-synth``, variant ``win``), the top that of commit b039f4a
+(``make top-synth``, third top pass), whose read-out RTL is that of commit 56b8ae6.
 
 ================== ========= ============================================================ ============ ===========
 unit               level     function                                                     cells (est.) synthesized
@@ -102,9 +102,9 @@ unit               level     function                                           
                              cycle, wrap at ``NCB``, first-pass flag
 ``router``         top       groups a beat by word, one update per lane a cycle, stalls          1,500       5,123
                              on a lane conflict or a full lane queue, strip queues
-``readout``        top       natural-order walk, column cache (64 entries of one word,           8,000      22,651
-                             4,096 bits), 32-word staging buffer, word fetch with four
-                             issue ports, eight triples a beat
+``readout``        top       natural-order walk, column cache (64 entries of one word,           8,000      25,215
+                             4,096 bits), 32-word staging shared per issue port, word
+                             fetch with four issue ports, eight triples a beat
 misc               top       clock gates, scan                                                     800           1
 ``lane_in``        lane      update queue (4 entries), rescale                                   1,500       2,812
 ``pending_window`` lane      ``WINDOW_DEPTH`` entries: word address, merged data, slot           3,500       6,360
@@ -123,18 +123,18 @@ cells a lane, and 8 does. The misc row holds one tie cell at synthesis, because 
 top's 282 clock gates are counted in their units and the flops become scan flops only at
 the floorplan.
 
-The top comes to 37,671 cells against the 15,400 first estimated, and the read-out
-alone to 22,651 against 8,000. The read-out is mostly registers and selects: 6,144 of
+The top comes to 40,235 cells against the 15,400 first estimated, and the read-out
+alone to 25,215 against 8,000. The read-out is mostly registers and selects: 6,144 of
 its 7,502 flip-flops hold the 64 entries' current words and the 32 staging words
 (``readout_cache``), and most of its logic picks each beat's values out of the entries'
 words with one-hot selects (about 7,100 cells in ``readout``) or moves a word from one
 of a port's eight staging slots into its entry. The planned size of the top is therefore
-about 37,700 cells, and four lanes and the top come to about 98,800 synthesized cells.
+about 40,200 cells, and four lanes and the top come to about 101,300 synthesized cells.
 The function is not cut to meet the first estimate, and nothing is added to reach it.
 The sign-off limits carry 30,000 planned cells for the lane and 28,000 for the top, and
-the size check allows 1.5 times that. Sign-off counts the top at 37,659 cells, buffers
-and ties aside, against at most 42,000 (size check of the top's recorded run), which
-leaves about 4,300 cells.
+the size check allows 1.5 times that. Sign-off counts the top at 40,215 cells, buffers
+and ties aside, against at most 42,000 (size check on the RTL of commit 56b8ae6), which
+leaves about 1,800 cells.
 
 Layout adds cells that synthesis does not see, and the floorplan allows for them:
 about 1,100 hold delay cells a lane on the SRAM inputs, about 400 clock buffers a lane
@@ -340,8 +340,7 @@ The shared staging adds 2,555 logic cells to the top in the flow's synthesis (37
 check counts 40,215 against at most 42,000. With ABC's buffers ``synth_cells`` goes from
 40,551 to 43,292. About 990 of the logic cells are the 14-bit word addresses kept with the
 slots and the selection of a lost slot's address, and the rest the four lane selects,
-the landing and the per-port slot allocation. The unit table above is of the RTL
-before the change.
+the landing and the per-port slot allocation.
 
 Held from its first beat to 720 cycles per 649 beats, the ratio of the limit, the
 read-out is too slow for 101 of the 188 LTE sizes (``+test=readout_rate_all``,
