@@ -59,7 +59,7 @@ $(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc &: $(LANE_STAMPS
 
 # global placement, with scan stitching and ties
 $(eval $(call STAMP_RULE,$(LANE_STAMPS)/place_gp.stamp,$(addprefix $(LANE_DIR)/,config.mk global_place.tcl \
-	read_registers.tcl scan_stitch.tcl ties.tcl),$(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc))
+	read_registers.tcl scan_stitch.tcl ties.tcl port_buffers.tcl),$(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc))
 
 $(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_STAMPS)/place_gp.stamp
 	$(LANE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
