@@ -146,6 +146,15 @@ with the groups kept whole. The clock pin is 0.4 um wide on Metal4, with two fre
 either side. All x positions are multiples of 0.48 um from the lane's origin, so the top
 level sees them on its own tracks as long as it places the lane on that grid.
 
+Each signal pin has a port buffer, which ``port_buffers.tcl`` moves to the pin's x in the
+first row after global placement. The global placer had left the output buffers 450 um
+from their pins on average and 790 um at most, and the lane's timing view then carried
+each of those port wires as pin capacitance (up to 0.40 pF on ``rd_rsp_data`` and 0.34 pF
+on inputs). At the top level every lane output broke the 0.8 ns slew limit, since the top
+cannot buffer inside the lane. With the buffers at the pins the view gives outputs no pin
+capacitance and inputs at most 18 fF (run 11 at global route), and the wire from the
+internal flop to the buffer is the lane's own, which its repair buffers.
+
 Routing layers
 --------------
 

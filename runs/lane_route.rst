@@ -525,3 +525,51 @@ Run 9 took run 8's tree with Metal3 back at 70% for global routing, to give deta
 routing more room there. The global route did not converge in 15 minutes and took the
 rule off a gated subtree net, so it was stopped; the congestion at 70% comes from the
 new window, not from the ties.
+
+Run 10: run 8's tree routed again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 10 routed run 8's tree again with the route stage as committed (``make lane-final``,
+8 threads), the dont-touch marks now cleared at the end of ``route_repair.tcl``. The repair
+after global routing gave the same figures as in run 8 (setup -0.014 ns, hold +0.041 ns,
+one slew pin), and detailed routing again reached 0 violations after about 2 hours 15
+minutes. The antenna repair then found 60 nets, put in 100 diodes and ran detailed routing
+again. That incremental route fell from 5,190 violations to 982 and 780 in its first three
+passes, in the same dense spots of the window, and was stopped after 15 minutes in favour
+of run 11, which had reached the same point with its port buffers at the pins.
+
+Run 11: port buffers at their pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's slew misses after its own repair after global routing sat at the lane outputs
+(``runs/top_route.rst``, fifth pass). Port buffering had put the lane's output buffers 450
+um from their pins on average (790 um at most, run 8's global placement), and the lane's
+timing view carries that wire inside the lane as the output pin's capacitance, up to 0.40
+pF on ``rd_rsp_data`` and 0.34 pF on inputs. ``port_buffers.tcl`` now moves each port
+buffer to its pin's x in the first row after global placement (219 buffers), and the
+resize step buffers the wire behind it.
+
+Run 11 took run 8's floorplan through placement, tree and global routing with it, on 4
+threads (a make rebuild runs 8). The slow-corner view written from its global route gives
+the outputs no pin capacitance and the inputs at most 18 fF:
+
+======================= ========================== ==========================
+lane view, slow corner  run 5 (lane of record)     run 11, global route
+======================= ========================== ==========================
+output pins             77, up to 0.398 pF         77, 0 pF
+                        (mean 0.113)
+input pins              144, up to 0.344 pF        144, up to 0.018 pF
+                        (mean 0.081)               (mean 0.011)
+======================= ========================== ==========================
+
+The repair after global routing ended better than run 8's::
+
+   route_repair: global route, slow setup WNS -0.859 ns, TNS -164.696 ns, hold WNS 0.162 ns
+   route_repair: global route, 153 slew, 0 capacitance misses
+   route_repair: final, slow setup WNS 0.222 ns, TNS 0.000 ns, hold WNS 0.283 ns
+   route_repair: final, fast setup WNS 1.598 ns, TNS 0.000 ns, hold WNS 0.080 ns
+   route_repair: final, 6 slew, 0 capacitance misses
+
+Detailed routing reached 0 violations after 1 hour 40 minutes on 4 threads, falling from
+13,960 after the first pass to 290 after five and 10 after fourteen. The antenna repair
+found 65 nets and put in 92 diodes.

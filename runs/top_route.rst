@@ -538,3 +538,59 @@ their nets. The command failed the clocks check only because the pending row
 folder was then renamed ``portskew``, the name that ``make top-port-skew`` gives it, and
 ``flow/variants.mk``, ``signoff/harq_top.toml`` and ``make signoff`` now name it as the
 top's database of record.
+
+Fifth pass: the lane row closed and a repair after global routing of our own
+----------------------------------------------------------------------------
+
+The second pass's tree (``4_cts`` of ``base``, flow of commit 8bc4476, lane views of run 5)
+was routed again as variant ``rr1`` with the route stage of commit 739b3f3: the lane row
+closed to the global router above the lane pins, our own repair after global routing
+(``flow/harq_top/route_repair.tcl``) and the stock antenna repair after detailed routing,
+on 4 threads.
+
+Global routing converged with the row closed (0 overflow after 8 extra rounds), so the 42
+strip nets that ran round the lanes now come down their column. The repair then ran
+without a stop, in 26 minutes for the whole stage, pin access included::
+
+   top_route_repair: global route, slow setup WNS -1.024 ns, TNS -181.404 ns, hold WNS -1.710 ns
+   top_route_repair: global route, 3611 slew, 2 capacitance misses
+   top_route_repair: 1940 places with new or resized cells, 30809 cells locked
+   top_route_repair: after slew and capacitance repair, 408 slew, 0 capacitance misses
+   top_route_repair: after timing repair, slow setup WNS 0.047 ns, TNS 0.000 ns, hold WNS 0.309 ns
+   top_route_repair: after the second timing repair, slow setup WNS 0.102 ns, TNS 0.000 ns, hold WNS 0.309 ns
+   top_route_repair: after antenna repair, fast setup WNS 3.359 ns, TNS 0.000 ns, hold WNS 0.097 ns
+   top_route_repair: after antenna repair, 366 slew, 0 capacitance misses
+   top_route_repair: 0 antenna nets left at global route
+
+The antenna repair at global route found 252 nets and ended with none after four rounds
+(221 jumpers, 100 diodes); no diode went on a clock net. Detailed routing reached 0
+violations, and the antenna check after it found 53 nets, then 1, then none (75 diodes,
+each round followed by an incremental detailed route). The route stage took 1 hour 34
+minutes on 4 threads, against 45 minutes without the antenna rounds.
+
+``signoff run signoff/harq_top.toml -D variant=rr1 --only
+parasitics,electrical,slack,antenna,routing,clocks`` on the finished database:
+
+=============================== ======================== ==========================
+figure (sign-off)               ``base`` (second pass)    ``rr1`` (same tree)
+=============================== ======================== ==========================
+setup, func, slow               -0.785 ns, 145 endpoints -0.059 ns, 4 endpoints
+hold                            +0.001 ns                +0.069 ns
+slew over 0.8 ns, slow          4,051 pins               622 pins
+slew over 0.8 ns, typical       999 pins                 78 pins
+slew over 0.8 ns, fast          189 pins                 12 pins
+capacitance over the limit      54 pins                  none
+antenna nets over the ratio     440                      none
+routing check                   pass                     pass
+port-register skew              0.522 ns                 0.575 ns
+=============================== ======================== ==========================
+
+Of the 622 slow-corner slew pins, 115 are lane outputs and most of the rest sit on the
+same nets (the first buffer and the diode behind each output). The lane views of run 5
+give every lane output the port net inside the lane as pin capacitance (up to 0.40 pF,
+``rd_rsp_data``), because the lane's output buffers stood up to 790 um from their pins,
+and the top cannot buffer inside the lane. The lane now places its port buffers at the
+pins (``runs/lane_route.rst``, run 11). The worst pin off the lane nets is a read-out
+cache net (``u_readout/u_cache/wire8479``, 1.81 ns), which detailed routing lengthened
+past the repair's 20% margin. The port-register skew is what the port-skew ECO takes up
+after the route stage.
