@@ -208,20 +208,22 @@ Test
 
 ``test_mode`` and ``scan_en`` are static and must be tied to 0 in functional use. In
 scan shift both are 1: ``test_mode`` holds both resets inactive and opens the clock
-gates, and no chain mixes ``clk`` and ``pclk`` flops. A scan shift through every chain
-passes (``make top-scan`` on the ``base`` top with the lane views' netlist, as recorded
-in the README):
+gates, and no chain mixes ``clk`` and ``pclk`` flops. Each lane chain enters its lane at
+``scan_in[4 + i]`` and continues after the lane through a share of the top's ``clk``
+flops, so the seven ``clk`` chains are of one length (stitch of the third top pass, flow
+of commit b039f4a):
 
 ========== ========== ============== ===========================================
 chain      clock      length         flops
 ========== ========== ============== ===========================================
-0, 1, 2    ``clk``    3,033 / 3,033  the top's ``clk`` flops
-                      / 3,034
+0, 1, 2    ``clk``    2,693 / 2,693  the top's ``clk`` flops
+                      / 2,694
 3          ``pclk``   1,098          the top's ``pclk`` flops
-4 to 7     ``clk``    2,312 each     ``u_lane0`` to ``u_lane3``
+4 to 7     ``clk``    2,692 each     ``u_lane<i>`` (2,312), then 380 of the top's
+                                     ``clk`` flops
 ========== ========== ============== ===========================================
 
-That is 19,446 scan flops, none off a chain. The SRAMs are in no chain. Their BIST port
+That is 19,946 scan flops, none off a chain. The SRAMs are in no chain. Their BIST port
 is tied off (``A_BIST_EN``, ``A_BIST_CLK`` and the BIST address, data and mask at 0) and
 ``A_DLY`` is tied to 1 as the datasheet asks, so the block gives no access for a memory
 test.

@@ -181,8 +181,9 @@ Ports
      - scan chain outputs
 
 Chains 0 to 2 are ``clk`` chains of the top level and chain 3 is its ``pclk`` chain.
-Chain ``4 + i`` runs through lane ``u_lane<i>``. The chain lengths are listed in the
-flow's scan report. Until the chains are stitched, ``scan_out`` is driven low.
+Chain ``4 + i`` runs through lane ``u_lane<i>`` and then through a share of the top's
+``clk`` flops, so that the seven ``clk`` chains are of one length. The chain lengths are
+listed in the flow's scan report. Until the chains are stitched, ``scan_out`` is driven low.
 
 LLR stream
 ----------
