@@ -573,3 +573,35 @@ The repair after global routing ended better than run 8's::
 Detailed routing reached 0 violations after 1 hour 40 minutes on 4 threads, falling from
 13,960 after the first pass to 290 after five and 10 after fourteen. The antenna repair
 found 65 nets and put in 92 diodes.
+The second round found 3 nets (3 diodes), and detailed routing then ended with 0
+violations and no antenna net (2 hours 32 minutes for the stage on 4 threads). Run 11 was
+then taken as the flow's own lane (``base``; results adopted with ``STAMP_TRUST=1`` beside
+the committed flow of commit 372e688), and ``make lane-final`` wrote its GDS, reports and
+picture.
+
+Sign-off of run 11 (``signoff run signoff/harq_lane.toml --record``, configuration of
+commit 372e688), against the record of run 5 (old RTL, old route stage):
+
+=============================== ========================= =========================
+figure (sign-off)               run 5 (record until now)  run 11
+=============================== ========================= =========================
+setup, func, slow               -1.337 ns, 36 endpoints   -0.722 ns, 80 endpoints
+hold, fast                      +0.031 ns                 -0.057 ns, 4 endpoints
+slew over 0.8 ns, slow          222 pins                  113 pins
+capacitance over the limit      10 pins                   none
+clock sink slew, typical        132.9 ps                  338.75 ps (3 pins over 150)
+DRC, LVS, antennas, routing     pass                      pass
+IR drop, grid, power            pass                      pass
+bench, coverage, mutants        pass                      pass
+verdict                         SIGNOFF OPEN              SIGNOFF FAIL (clocks)
+=============================== ========================= =========================
+
+The worst setup path still starts at the window's hit flags, now a register
+(``u_window/entry_hit[3]``), and ends at the enable of an entry's clock gate in ``u_in``:
+one cycle with no loop in it, but 0.94 ns worse than the estimate at global route
+(+0.222 ns). The hold misses are from ``rst_n`` to the banks' ``A_MEN``, at the input
+port. The clock misses are three sinks of one leaf net of ``u_in``'s head registers,
+which the tree stage clustered with two flops 360 um from the leaf buffer
+(``clknet_4_13__leaf_u_in/head_clk``); the flow's own clock report gives 0.370 ns at the
+slow corner. The verdict is FAIL only because no pending row named the clocks check; the
+row ``harq_lane:clocks`` is added with this record.
