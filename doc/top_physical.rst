@@ -179,10 +179,12 @@ placement, at most 1,000 um apart, each net's chain in one strip row, with the l
 closed to the global router above the lanes' pins. Every strip net from the west column
 then turned east at ``u_lane0``'s south-west corner, and the global route did not converge
 there (2,100 units of overflow after ten congestion rounds, 190 with Metal2 at 65% of its
-tracks, none cleared). The trial was taken out of the flow, so the routed top still has
-the strip as the placer and the repair left it, with 42 routes round the lanes. The next
-plan puts each net's first repeater at the strip's mouth, east of the column, and gives
-the column's nets the strip's upper rows (``runs/top_route.rst``).
+tracks, none cleared). The trial was taken out of the flow. The routes round the lanes
+are gone another way: the route stage closes the lane row to the global router (see
+Flow), and the repair after global routing buffers the strip's long nets along their
+routes in the strip, where there are rows. The third top pass routes with no overflow, and
+its slew misses are on the lane nets and on nets that detailed routing lengthened past the
+repair's margin (``runs/top_route.rst``).
 
 Columns and placement regions
 -----------------------------
