@@ -273,6 +273,46 @@ file.
      - 1 and 2 held pin-access markers; no open
      - not recorded
      - ``lane_route.rst``, ``top_route.rst``
+   * - top
+     - ``rr1``: second pass's tree, lane row closed, own repair after global routing
+     - detailed routing, 0 violations, antenna repair after it
+     - -0.059 (sign-off)
+     - -0.16
+     - +0.069
+     - 0
+     - 0 (routing check passes)
+     - not recorded
+     - ``top_route.rst``
+   * - lane
+     - run 10: run 8's tree routed again (marks cleared)
+     - detailed routing, 0 violations; antenna repair's route stopped at 780
+     - -0.014 (global route)
+     - -0.01
+     - +0.041 (fast)
+     - 0
+     - 780 after the antenna diodes
+     - not recorded
+     - ``lane_route.rst``
+   * - lane
+     - run 11: port buffers at the pins (lane of record)
+     - GDS, sign-off recorded (FAIL on clock sink slew)
+     - -0.722 (sign-off)
+     - -20.2
+     - -0.057 (fast)
+     - 0
+     - 0 (DRC passes)
+     - 356,161
+     - ``lane_route.rst``
+   * - top
+     - third pass: from synthesis, shared staging, balanced chains (lane views of run 5)
+     - GDS and port-skew ECO
+     - passes (sign-off)
+     - 0
+     - passes
+     - 0
+     - 0 (routing check passes)
+     - 1,421,500
+     - ``top_route.rst``
 
 Bench figures come from ``signoff run ... --only bench``; they are in the README's
 table with the commit that gave them.

@@ -605,3 +605,21 @@ which the tree stage clustered with two flops 360 um from the leaf buffer
 (``clknet_4_13__leaf_u_in/head_clk``); the flow's own clock report gives 0.370 ns at the
 slow corner. The verdict is FAIL only because no pending row named the clocks check; the
 row ``harq_lane:clocks`` is added with this record.
+
+Lane ECO on run 11 (stopped)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make lane-eco`` on run 11, against sign-off's parasitics of the recorded lane, repaired
+it on the old wires with 19 cells more and 345 nets to route again::
+
+   eco: before, slow setup WNS -0.722 ns, TNS -20.203 ns, hold WNS -0.002 ns
+   eco: before, fast setup WNS 1.782 ns, TNS 0.000 ns, hold WNS -0.052 ns
+   eco: before, 113 slew misses
+   eco: after repair, extracted nets unchanged, slow setup WNS 0.069 ns, TNS 0.000 ns, hold WNS 0.237 ns
+   eco: after repair, extracted nets unchanged, fast setup WNS 1.748 ns, TNS 0.000 ns, hold WNS 0.059 ns
+   eco: after repair, extracted nets unchanged, 10 slew misses
+
+Its detailed route started from 11,170 violations (4,402 in the ECO of run 5) and stood at
+1,083 after eight passes and 70 minutes, again in the window's dense spots, so it was
+stopped. The ECO is not on record, and the clock sink slew is not its to fix: it keeps
+the clock nets as built, and the leaf must be clustered again at the tree stage.

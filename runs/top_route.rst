@@ -594,3 +594,52 @@ pins (``runs/lane_route.rst``, run 11). The worst pin off the lane nets is a rea
 cache net (``u_readout/u_cache/wire8479``, 1.81 ns), which detailed routing lengthened
 past the repair's 20% margin. The port-register skew is what the port-skew ECO takes up
 after the route stage.
+
+Third top pass: the top built again from synthesis
+---------------------------------------------------
+
+The top was built again from synthesis with ``make top-final top-port-skew`` (flow of
+commit b039f4a, 4 threads) on the RTL with the read-out's shared staging (commit 56b8ae6),
+the balanced scan chains, the port buffers held during the incremental placement, and the
+route stage of the fifth pass above. The lane views are still those of run 5, so that the
+top changed in one respect at a time; the lane of record (run 11) has its port buffers at
+the pins, and its views are not read yet.
+
+Stage times: synthesis 47 s, floorplan 44 s, global placement 112 s, resize 23 minutes,
+detailed placement 4.5 minutes, tree 5.5 minutes, global route with repair 19 minutes,
+detailed route with three antenna rounds 91 minutes, finish 4.5 minutes, 2 hours 30
+minutes in all. Figures along the way::
+
+   [INFO FLW-0084] 263 port buffers held in place
+   [INFO FLW-0042] setup at the slow corner: WNS -1.443 ns, TNS -1099.114 ns
+   cts: slow setup WNS -0.628 ns, TNS -12.256 ns, hold WNS 0.254 ns, TNS 0.000 ns
+   balance: top registers 5.671 to 6.585 ns over 9600 pins
+   top_route_repair: global route, slow setup WNS -1.645 ns, TNS -325.846 ns, hold WNS 0.196 ns
+   top_route_repair: global route, 2140 slew, 3 capacitance misses
+   top_route_repair: final, slow setup WNS 0.106 ns, TNS 0.000 ns, hold WNS 0.308 ns
+   top_route_repair: after antenna repair, 303 slew, 0 capacitance misses
+   top_route_repair: 0 antenna nets left at global route
+
+Detailed routing reached 0 violations, and the antenna check after it found 36 nets (49
+diodes), then 2, then none. The scan chains are stitched at 2,692 to 2,694 flops on
+``clk`` (1,098 on ``pclk``), and ``scripts/scan_top.sh`` on the routed netlist with the
+lane views' netlist shifts through all eight (19,946 flops, 208 s).
+
+Sign-off's timing, electrical and antenna checks on ``base`` (``--only
+parasitics,slack,electrical,antenna``): setup and hold pass in every mode and corner, no
+net breaks an antenna rule, capacitance passes, and 473 pins are over the slew limit at
+the slow corner (95 typical, 20 fast). 297 of the 473 are on nets to and from the lanes:
+the run 5 views give the lane's inputs up to 0.34 pF and its outputs up to 0.40 pF of pin
+capacitance, the worst at ``u_lane3/rd_req_tag[6]`` (3.00 ns). The other 176 are nets that
+detailed routing lengthened past the repair's 20% margin, the diodes that the antenna
+repair after detailed routing added, and ``scan_out[0]``.
+
+The port-skew ECO then put 11 clock buffers in front of the port registers that were
+early and routed 19 nets again with the clock-rule nets held (0 opens in 65,206 nets).
+``signoff run signoff/harq_top.toml --record`` on it (configuration of commit e57a003)
+says SIGNOFF OPEN: 28 checks pass, among them slack (setup +0.267 ns, hold +0.074 ns at
+the fast corner, every mode), clocks (port-register skew 0.428 ns against 0.5), antennas,
+capacitance, DRC, LVS, IR drop (0.21%), routing, bench (``bench_readout_cycles`` 680),
+coverage (99.2% and 98.7%), mutants (29 of 30, 16 of 20) and gate-level simulation. Open
+under pending rows: electrical (473 slew pins at the slow corner, as on ``base``) and
+levels (the lane views read are run 5's, whose record predates the window change).

@@ -11,69 +11,68 @@ each with four of the banks.
 
 ![Routed top level](doc/harq_top_routed.png)
 
-The routed top level (the second pass's database, flow at commit 8bc4476, `base`
-variant, which the top's database of record, `portskew`, repeats with three more clock
-buffers; 8,494 x 1,183 um): the four lanes (blue) in a row, the input side in the west column
+The routed top level (third pass, flow at commit b039f4a, `portskew` variant, the top's
+database of record; 8,494 x 1,183 um): the four lanes (blue) in a row, the input side in the west column
 (address generator purple, descrambler and input magenta, router green, APB and crossings
 grey), the read-out in the east column (orange) and the strip under the lanes. Drawn by
 `scripts/layout_picture.py` from the routed DEF (cells only, wires not drawn). The
-lane's own picture (run 5, flow at commit 731058e) is `doc/harq_lane_routed.png`.
+lane's own picture (run 11, flow at commit 372e688) is `doc/harq_lane_routed.png`.
 
 **Status: not signed off.** Both levels are routed to GDS and have full sign-off runs on
-record. The lane's says SIGNOFF OPEN. The top's latest (the port-skew ECO) says SIGNOFF
-FAIL, only because its clocks check now passes and the pending row `harq_top:clocks`
-that expected a miss there was still in place; that row has since been removed. Every
-other failing item is listed in `signoff/pending` and below. DRC and LVS pass at both
-levels, and the top's port-register skew now passes; timing (setup), slew, the top's
-antennas and the levels check (the lane is not PASS) are open. The RTL is frozen at commit
-9d6cddf (see the specification's section on RTL freeze), with one change since that the
-lane's setup miss asked for: the window's merge register (commit c23c230), which takes
-the hit-flag loop out of the entries' clock-gate enables. Both sign-off records are of
-the RTL before that change. The new window has been taken to global route with repair
-(lane run 8: setup -0.014 ns, one slew pin), and its detailed routing reached 0
-violations after 2.4 hours, but the antenna repair after it stopped on a dont-touch mark
-that the repair script had left on a clock net, so no layout of it is on record
-(`runs/lane_route.rst`; the script is fixed).
+record. The lane's record (run 11, the window of commit c23c230 with its port buffers at
+the pins) says SIGNOFF FAIL on the clocks check alone: three sinks of one leaf net see
+338.75 ps of clock slew at the typical corner against 150 ps. It also misses setup by
+-0.722 ns (80 endpoints) and hold by -0.057 ns (rst_n into the banks), and has 113 slew
+pins, all listed in `signoff/pending`. The top's record (third top pass, built again from
+synthesis with the read-out's shared staging and balanced scan chains, port-skew ECO)
+says SIGNOFF OPEN: 28 checks pass, and only the electrical check (slew) and the levels
+check (the lane is not PASS) are open, both under pending rows. Setup and hold pass at
+the top, and so do capacitance, antennas, port-register skew, DRC and LVS. The top still
+reads the views of lane run 5, and 297 of its 473 slow-corner slew pins are on the lane
+nets that those views load with the port wires inside the lane. Run 11 has fixed that at
+the lane, and the top is next built on its views. The RTL is frozen at commit 9d6cddf,
+with two changes since that failing reports asked for: the window's merge register
+(commit c23c230, the lane's setup miss) and the read-out's staging shared per issue port
+(commit 56b8ae6, `readout_rate`).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, new transmission (`bench_newtx_cycles`) | at most 14,400 cycles | 10,813 | bench `workload`, commits 355b10c and c23c230 |
-| throughput, retransmission (`bench_retx_cycles`) | at most 14,400 cycles | 10,816 | bench `workload`, commits 355b10c and c23c230 |
-| read-out of a K = 5,184 block (`bench_readout_cycles`) | at most 720 cycles | 688 | bench `workload`, commit 355b10c |
-| read-out of every LTE block size | completes, data as the model | 188 of 188 | `harq_extra_tb +test=readout_sizes`, commit 355b10c |
+| throughput, new transmission (`bench_newtx_cycles`) | at most 14,400 cycles | 10,813 | the recorded sign-off runs of both levels (bench `workload`, RTL of 56b8ae6) |
+| throughput, retransmission (`bench_retx_cycles`) | at most 14,400 cycles | 10,816 | the recorded sign-off runs of both levels (bench `workload`, RTL of 56b8ae6) |
+| read-out of a K = 5,184 block (`bench_readout_cycles`) | at most 720 cycles | 680 | the recorded sign-off runs of both levels (bench `workload`, RTL of 56b8ae6) |
+| read-out of every LTE block size | completes, data as the model | 188 of 188 | `harq_extra_tb +test=readout_sizes`, RTL of commit 56b8ae6 (`runs/readout_sizes.rst`) |
 | combine latency without contention | at most 12 cycles | 10 cycles over 30 beats | `make combine-latency`, commits 9d6cddf and c23c230 |
 | no control output unknown after reset (four-state) | none | none at either level | `make reset-xcheck`, commit 9d6cddf |
 | end-of-life derate, transition limits and uncertainty in every SDC | present | all six SDCs (the top's flow SDC added) | `make sdc-check` in the CI dry run of commit 3b1f500 |
-| bench runs on RTL | all pass | 16 of 16 at the top (12 runs and the extra bench), 15 of 15 at the lane | the recorded sign-off runs of both levels (configurations of commits 8027b46 and 604c740) |
-| coverage, lines and branches | 90% | top 99.2% and 98.7%; lane 99.4% and 99.3% | the recorded sign-off runs of both levels (configurations of commits 8027b46 and 604c740) |
-| mutants, all / control | 26 of 30 / 14 of 20 | top 29 of 30 / 15 of 20; lane 30 of 30 / 20 of 20 | the recorded sign-off runs of both levels (configurations of commits 8027b46 and 604c740) |
-| coverage and mutants on the new window and tests | as above | lane 99.4% / 99.3%, 30 of 30 / 20 of 20 (c23c230 with the merge-register cases); top 99.2% / 98.7%, 29 of 30 / 16 of 20 (ab96549) | `signoff run ... --only coverage,mutants`, not recorded; the top's survivor (`dummies` in `rtl/cb_addr_gen.v`, never read after a reset) and the top's unreachable `lane_ctrl` clear lines are explained in `doc/design_review.rst` and `tb/README.rst` |
+| bench runs on RTL | all pass | 16 of 16 (12 runs, clock, reset and top checks) at the top, 15 of 15 at the lane | the recorded sign-off runs of both levels (configurations of commits 372e688 and e57a003) |
+| coverage, lines and branches | 90% | top 99.2% and 98.7%; lane 99.4% and 99.3% | the recorded sign-off runs of both levels |
+| mutants, all / control | 26 of 30 / 14 of 20 | top 29 of 30 / 16 of 20; lane 30 of 30 / 20 of 20 | the recorded sign-off runs of both levels; the top's survivor `dummies` in `rtl/cb_addr_gen.v` is never read after a reset (`doc/design_review.rst`, `tb/README.rst`) |
 | lane logic cells (synthesis) | about 15,000 planned, 45,000 sign-off ceiling | 15,274 (2,430 flops, 17 clock gates) | lane synthesis, `WINDOW_DEPTH` 8, commit c23c230 |
-| top logic cells (synthesis, without buffers) | 28,000 planned, 42,000 sign-off ceiling | 37,671 (read-out 22,651) | top synthesis of the RTL of commit 9d6cddf (specification, unit table) |
+| top logic cells (synthesis, without buffers) | 28,000 planned, 42,000 sign-off ceiling | 40,235 (read-out 25,215); sign-off's size count 40,215 | top synthesis of the third pass, RTL of 56b8ae6 (specification, unit table) |
 | lane partition utilization at start | 52% | 52.0% | `make lane-floorplan-check`, `make partition-check`, commit 43ce1a7 |
 | lane setup WNS at global placement, slow corner, end of life | no worse than -0.5 ns | +0.76 ns | `make lane-place`, commit 2da190e |
 | top setup WNS at placement, slow corner, end of life | no worse than -0.5 ns | -0.42 ns | `make top-place`, commit bb5cea4 (`runs/top_place.rst`) |
 | channels between lanes | at most 100 um | 62.88 um | `make partition-check`, commit 43ce1a7 |
 | strip track use east of `u_lane0` | within the strip | 514 wires on 836 tracks (61.5%) | top placement, commit bb5cea4 |
-| lane, routed: setup / hold at sign-off | at least 0 | -1.337 ns (slow, 36 endpoints) / +0.031 ns (fast) | `signoff run signoff/harq_lane.toml --record`, run 5 `base` (flow at commit 731058e), configuration of commit 8027b46 (`runs/lane_route.rst`, `runs/signoff.csv`); the lane that the top reads |
-| lane: slew, capacitance, fanout; clock sink slew (typ) | 0.8 ns data, kit limits; 150 ps | 222 pins (slow), 10, none; 132.9 ps | the sign-off run of the row above |
-| lane: DRC, LVS, antennas, routing, IR drop | clean, the lane's 1.2% share of the 3% | clean, clean, clean, clean, 0.11% | the sign-off run of the row above |
-| top, routed: setup / hold at sign-off | at least 0 | -0.785 ns (slow, 145 endpoints) / passes (least +0.001 ns) | `signoff run signoff/harq_top.toml -D variant=portskew_ndr --record` (the port-skew ECO, since renamed `portskew`, on the second pass's `base` of flow commit 8bc4476; ECO of commit 20fd734; lane views of the row above), configuration of commit 28c062b (`runs/top_route.rst`, `runs/signoff.csv`); the earlier `base` record (configuration 604c740) read the same setup on 146 endpoints |
-| top port-register skew | at most 0.5 ns | 0.391 ns (0.522 ns in the `base` record) | the sign-off run of the row above |
-| top slew, capacitance, fanout | 0.8 ns data, kit limits | 4,051 pins, 54, none | the sign-off run of the row above (no repair after routing) |
-| top antennas | none over the ratio | 440 nets (no antenna repair) | the sign-off run of the row above |
-| top DRC, LVS, IR drop, routing check | clean, the top's 1.8% share of the 3% | clean (lanes as signed black boxes), clean, pass, clean | the sign-off run of the row above |
-| top levels (the lane's own run is PASS) | PASS | the lane's run says OPEN, and the lane's RTL has changed since it (c23c230) | the sign-off run of the row above |
-| top detailed routing | no violations | 0 | `make top-final`, second pass, commit 8bc4476 |
-| insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 5.51 ns, 0.95 ns / 2.53 ns, 0.45 ns | `make clock-flat` on the `base` top (before the port-skew ECO) with the lane views of run 5 `base`, flow's SPEF (`runs/top_route.rst`, third pass); not rerun on `portskew` |
-| flat timing, func, slow | setup and hold at least 0 | setup -0.781 ns, hold -0.097 ns (fast -0.092 ns); R12 boundary hold +0.522 / +0.169 ns; SRAM hold +0.150 / +0.066 ns | `make flat-timing`, same databases (flow's SPEF) |
-| trunk report of the routed levels | clean | 87 faults (82 top, 5 lane) | `make trunk-report`, same databases |
-| scan shift through every chain | all chains | 8 of 8 chains, 19,446 flops, pass | `make top-scan` on the routed top (`base`, flow at commit 8bc4476) with the netlist of the lane views of run 5 `base` |
-| top layout cells (no fill) beside synthesized logic cells | none | 57,508 (and 299 diodes) against 37,671 | second pass's routed top, commit 8bc4476; synthesis of commit 9d6cddf |
-| read-out rate at every LTE block size (`readout_rate`, `readout_rate_all`) | after the first beat, at most 720/649 cycles a beat | 155 of 188 sizes over (worst K = 40 at 5.83, K = 2,016 at 1.87, K = 6,144 at 1.60 cycles a beat), fails | `harq_extra_tb`, bench of commit 738c60c on the RTL of 1bfcc99 (`runs/readout_sizes.rst`) |
-| lane, new window: setup / hold / slew pins at global route after repair | at least 0 / at least 0 / 0 | -0.014 ns / +0.041 ns (fast) / 1 | lane run 8 (commit 8958789 with the ties by pin), `runs/lane_route.rst`; detailed routing converged, run lost in the antenna repair |
+| lane, routed: setup / hold at sign-off | at least 0 | -0.722 ns (slow, 80 endpoints) / -0.057 ns (fast, 4 endpoints, `rst_n` into the banks) | `signoff run signoff/harq_lane.toml --record`, lane run 11 `base` (flow at commit 372e688), configuration of commit 372e688 (`runs/lane_route.rst`, `runs/signoff.csv`); verdict SIGNOFF FAIL (clocks) |
+| lane: slew, capacitance, fanout; clock sink slew (typ) | 0.8 ns data, kit limits; 150 ps | 113 pins (slow), none, none; 338.75 ps at 3 sinks of one leaf | the sign-off run of the row above |
+| lane: DRC, LVS, antennas, routing, IR drop | clean, the lane's 1.2% share of the 3% | clean, clean, clean, clean, pass | the sign-off run of the row above |
+| top, routed: setup / hold at sign-off | at least 0 | +0.267 ns (slow) / +0.074 ns (fast, at an output); every mode and corner passes | `signoff run signoff/harq_top.toml --record`, third top pass `portskew` (flow at commit b039f4a, RTL of 56b8ae6, lane views of run 5), configuration of commit e57a003 (`runs/top_route.rst`, `runs/signoff.csv`); verdict SIGNOFF OPEN |
+| top port-register skew | at most 0.5 ns | 0.428 ns (0.575 ns on the same route stage before the ECO, `rr1`) | the sign-off run of the row above (11 clock buffers by the port-skew ECO) |
+| top slew, capacitance, fanout | 0.8 ns data, kit limits | 473 pins (slow), 95 (typical), 20 (fast); capacitance and fanout pass | the sign-off run of the row above (297 of the slow-corner slew pins on nets to and from the lanes, whose run 5 views carry the lanes' port wires) |
+| top antennas | none over the ratio | none | the sign-off run of the row above |
+| top DRC, LVS, IR drop, routing check | clean, the top's 1.8% share of the 3% | clean (lanes as signed black boxes), clean, 0.21%, pass | the sign-off run of the row above |
+| top levels (the lane's own run is PASS) | PASS | OPEN: the lane views that the top reads are of run 5, whose record predates the window change, and the lane's own record (run 11) is not PASS | the sign-off run of the row above |
+| top detailed routing | no violations | 0, and no antenna net after three antenna rounds | `make top-final`, third pass, commit b039f4a |
+| insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 5.51 ns, 0.95 ns / 2.53 ns, 0.45 ns (second pass) | `make clock-flat` on the second pass's `base` top with the lane views of run 5, flow's SPEF (`runs/top_route.rst`); not rerun on the third pass |
+| flat timing, func, slow | setup and hold at least 0 | setup -0.781 ns, hold -0.097 ns (fast -0.092 ns) (second pass) | `make flat-timing`, same databases; not rerun on the third pass |
+| trunk report of the routed levels | clean | 87 faults (82 top, 5 lane) (second pass) | `make trunk-report`, same databases; not rerun on the third pass |
+| scan shift through every chain | all chains | 8 of 8 chains, 19,946 flops, pass; `clk` chains of 2,692 to 2,694 flops (3,034 before) | `scripts/scan_top.sh` on the third pass's routed netlist (`base`, flow at commit b039f4a) with the netlist of the lane views of run 5 |
+| top layout cells beside synthesized logic cells | none | 65,479 cells in the routed DEF against 40,235 | third pass's `portskew`, commit b039f4a |
+| read-out rate at every LTE block size (`readout_rate`, `readout_rate_all`) | after the first beat, at most 720/649 cycles a beat | 101 of 188 sizes over (89 of the 91 below K = 1,024; worst K = 40 at 2.67, K = 2,016 at 1.43 cycles a beat; K = 6,144 passes), fails | `harq_extra_tb`, RTL of 56b8ae6 (`runs/readout_sizes.rst`) |
+| lane timing view, pin capacitance | none beyond the cell pins | outputs 0 pF, inputs at most 18 fF (was up to 0.40 pF) | view written from lane run 11's global route (`runs/lane_route.rst`) |
 
 ## Using it
 
@@ -140,25 +139,48 @@ NumPy, KLayout, and rumur for `make model`.
   on sign-off's parasitics, and the read-out rate table of all 188 sizes with its review
   (`runs/readout_sizes.rst`, `doc/design_review.rst`).
 
+## Fifth pass
+
+- Top route stage: the lane row is closed to the global router above the lane pins, so
+  no strip net runs round the lanes, and a repair after global routing of our own
+  (`flow/harq_top/route_repair.tcl`) repairs slew, capacitance, setup, hold and antennas
+  with the unchanged cells locked and the clock nets as built, in 19 to 26 minutes. On
+  the second pass's tree (`rr1`) sign-off's setup went from -0.785 to -0.059 ns, slew
+  pins from 4,051 to 622, capacitance pins from 54 to none and antenna nets from 440 to
+  none (`runs/top_route.rst`, fifth pass).
+- Read-out staging shared by the lanes of each issue port (review row V2, commit
+  56b8ae6): 101 of 188 sizes over the rate bound against 155, 12 from `K` = 1,024 up
+  against 64, `K` = 5,184 in 680 cycles, 2,555 cells more.
+- Scan chains balanced: each lane chain continues through 380 of the top's `clk` flops,
+  so the seven `clk` chains hold 2,692 to 2,694 flops (3,034 before), and the placement
+  check fails on chains more than 1% apart.
+- Top built again from synthesis with all of the above (third top pass): setup, hold,
+  capacitance and antennas pass at sign-off, detailed routing ends with no violation and
+  no antenna net, the scan shift passes through all eight chains.
+- Lane port buffers at their pins (`flow/harq_lane/port_buffers.tcl`): the lane's timing
+  view gave its output pins the port wires inside the lane as capacitance (up to 0.40
+  pF), which broke the top's slew limit at every lane output. Lane run 11, with the
+  buffers at the pins, is the lane of record: setup -0.722 ns (was -1.337 ns), 113 slew
+  pins (was 222), DRC and LVS clean.
+
 ## Open items
 
-- Lane layout of the new window: run 8's detailed routing converged only after 2.4 hours
-  (two 94%-dense spots of the window in the band) and the run was then lost to a
-  dont-touch mark in the antenna repair, so the lane and top sign-off records are still
-  of the RTL before c23c230, whose lane misses setup by -1.337 ns (36 endpoints) and has
-  222 slew pins. The dense spots need spreading at placement before the next run.
-- Top repair after routing: the route stage repairs neither timing nor slew nor
-  antennas (setup -0.785 ns, 4,051 slew pins, 440 antenna nets in the record). The stock
-  repair stops on buffers that it puts on strip routes detouring round the lanes, where
-  no row can take them. Strip repeaters placed by plan (pitch derived in
-  `doc/top_physical.rst`) did not route at `u_lane0`'s south-west corner, so they are not
-  in the flow (`runs/top_route.rst`).
-- Clock: flat insertion 5.51 ns and skew 0.95 ns at the slow corner, and the trunk report's 87 faults (Metal2 and
-  Metal3 runs where trunk nets drop to their buffers, and the lanes' clock pin entry).
-- Read-out rate: 155 of 188 block sizes read out slower than 720 cycles per 649 beats.
-  Of the two variants estimated, shared staging per read-out port (about 1,000 cells) is
-  the one to build next; small blocks and `R` a multiple of 32 stay over the bound with
-  either (`doc/design_review.rst`, rows S4 and V1 to V7).
+- Lane setup (-0.722 ns on 80 endpoints, from the window's hit-flag register into the
+  entries' clock-gate enables), hold at `rst_n` into the banks (-0.057 ns), 113 slew pins
+  and three clock sinks of one leaf net at 338.75 ps (typical corner). Run 11 read +0.222
+  ns at global route, so detailed routing costs the window about 0.9 ns in its dense
+  spots. The lane ECO on sign-off's parasitics repairs setup and hold on the old wires
+  (`make lane-eco`), but its detailed route stood at 1,083 violations after eight passes
+  and was stopped (`runs/lane_route.rst`).
+- The top still reads the views of lane run 5: its slew misses on the lane nets (297 of
+  473 at the slow corner) go once it reads run 11's views, which needs the top built
+  again. The other 176 are nets that detailed routing lengthened and the diodes of the
+  antenna repair after it, for the top's ECO after routing.
+- Clock: flat insertion delay and skew (5.51 ns and 0.95 ns at the slow corner in the
+  second pass) and the trunk report's faults, not rerun on the third pass.
+- Read-out rate: 101 of 188 block sizes over the bound, all but 12 of them below `K` =
+  1,024, where every column fetches its own word.
+- No `make signoff` from a fresh clone and no release yet.
 - Every miss with its figure is in `signoff/pending`.
 
 ## Layout of the repository
