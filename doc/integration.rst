@@ -223,7 +223,8 @@ chain      clock      length         flops
                                      ``clk`` flops
 ========== ========== ============== ===========================================
 
-That is 19,946 scan flops, none off a chain. The SRAMs are in no chain. Their BIST port
+That is 19,946 scan flops, none off a chain. A scan shift through every chain of the
+third pass's routed netlist, with the lane views' netlist, passes (``scripts/scan_top.sh``). The SRAMs are in no chain. Their BIST port
 is tied off (``A_BIST_EN``, ``A_BIST_CLK`` and the BIST address, data and mask at 0) and
 ``A_DLY`` is tied to 1 as the datasheet asks, so the block gives no access for a memory
 test.
