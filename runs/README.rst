@@ -305,10 +305,10 @@ file.
      - ``lane_route.rst``
    * - top
      - third pass: from synthesis, shared staging, balanced chains (lane views of run 5)
-     - GDS and port-skew ECO
-     - passes (sign-off)
+     - GDS and port-skew ECO, sign-off recorded (OPEN: slew, levels)
+     - +0.267 (sign-off)
      - 0
-     - passes
+     - +0.074 (fast)
      - 0
      - 0 (routing check passes)
      - 1,421,500

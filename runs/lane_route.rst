@@ -580,7 +580,7 @@ the committed flow of commit 372e688), and ``make lane-final`` wrote its GDS, re
 picture.
 
 Sign-off of run 11 (``signoff run signoff/harq_lane.toml --record``, configuration of
-commit 372e688), against the record of run 5 (old RTL, old route stage):
+commit d27e292), against the record of run 5 (old RTL, old route stage):
 
 =============================== ========================= =========================
 figure (sign-off)               run 5 (record until now)  run 11

@@ -636,7 +636,7 @@ repair after detailed routing added, and ``scan_out[0]``.
 
 The port-skew ECO then put 11 clock buffers in front of the port registers that were
 early and routed 19 nets again with the clock-rule nets held (0 opens in 65,206 nets).
-``signoff run signoff/harq_top.toml --record`` on it (configuration of commit e57a003)
+``signoff run signoff/harq_top.toml --record`` on it (configuration of commit 4c38122)
 says SIGNOFF OPEN: 28 checks pass, among them slack (setup +0.267 ns, hold +0.074 ns at
 the fast corner, every mode), clocks (port-register skew 0.428 ns against 0.5), antennas,
 capacitance, DRC, LVS, IR drop (0.21%), routing, bench (``bench_readout_cycles`` 680),

@@ -43,10 +43,10 @@ with two changes since that failing reports asked for: the window's merge regist
 | throughput, retransmission (`bench_retx_cycles`) | at most 14,400 cycles | 10,816 | the recorded sign-off runs of both levels (bench `workload`, RTL of 56b8ae6) |
 | read-out of a K = 5,184 block (`bench_readout_cycles`) | at most 720 cycles | 680 | the recorded sign-off runs of both levels (bench `workload`, RTL of 56b8ae6) |
 | read-out of every LTE block size | completes, data as the model | 188 of 188 | `harq_extra_tb +test=readout_sizes`, RTL of commit 56b8ae6 (`runs/readout_sizes.rst`) |
-| combine latency without contention | at most 12 cycles | 10 cycles over 30 beats | `make combine-latency`, commits 9d6cddf and c23c230 |
-| no control output unknown after reset (four-state) | none | none at either level | `make reset-xcheck`, commit 9d6cddf |
-| end-of-life derate, transition limits and uncertainty in every SDC | present | all six SDCs (the top's flow SDC added) | `make sdc-check` in the CI dry run of commit 3b1f500 |
-| bench runs on RTL | all pass | 16 of 16 (12 runs, clock, reset and top checks) at the top, 15 of 15 at the lane | the recorded sign-off runs of both levels (configurations of commits 372e688 and e57a003) |
+| combine latency without contention | at most 12 cycles | 10 cycles over 30 beats | `make combine-latency`, commit af80dad (RTL of 56b8ae6) |
+| no control output unknown after reset (four-state) | none | none at either level | `make reset-xcheck`, commit af80dad (RTL of 56b8ae6) |
+| end-of-life derate, transition limits and uncertainty in every SDC | present | all six SDCs (the top's flow SDC added) | `make sdc-check`, commit af80dad |
+| bench runs on RTL | all pass | 16 of 16 (12 runs, clock, reset and top checks) at the top, 15 of 15 at the lane | the recorded sign-off runs of both levels (configurations of commits d27e292 and 4c38122) |
 | coverage, lines and branches | 90% | top 99.2% and 98.7%; lane 99.4% and 99.3% | the recorded sign-off runs of both levels |
 | mutants, all / control | 26 of 30 / 14 of 20 | top 29 of 30 / 16 of 20; lane 30 of 30 / 20 of 20 | the recorded sign-off runs of both levels; the top's survivor `dummies` in `rtl/cb_addr_gen.v` is never read after a reset (`doc/design_review.rst`, `tb/README.rst`) |
 | lane logic cells (synthesis) | about 15,000 planned, 45,000 sign-off ceiling | 15,274 (2,430 flops, 17 clock gates) | lane synthesis, `WINDOW_DEPTH` 8, commit c23c230 |
@@ -56,16 +56,16 @@ with two changes since that failing reports asked for: the window's merge regist
 | top setup WNS at placement, slow corner, end of life | no worse than -0.5 ns | -0.42 ns | `make top-place`, commit bb5cea4 (`runs/top_place.rst`) |
 | channels between lanes | at most 100 um | 62.88 um | `make partition-check`, commit 43ce1a7 |
 | strip track use east of `u_lane0` | within the strip | 514 wires on 836 tracks (61.5%) | top placement, commit bb5cea4 |
-| lane, routed: setup / hold at sign-off | at least 0 | -0.722 ns (slow, 80 endpoints) / -0.057 ns (fast, 4 endpoints, `rst_n` into the banks) | `signoff run signoff/harq_lane.toml --record`, lane run 11 `base` (flow at commit 372e688), configuration of commit 372e688 (`runs/lane_route.rst`, `runs/signoff.csv`); verdict SIGNOFF FAIL (clocks) |
+| lane, routed: setup / hold at sign-off | at least 0 | -0.722 ns (slow, 80 endpoints) / -0.057 ns (fast, 4 endpoints, `rst_n` into the banks) | `signoff run signoff/harq_lane.toml --record`, lane run 11 `base` (flow at commit 372e688), configuration of commit d27e292 (`runs/lane_route.rst`, `runs/signoff.csv`); verdict SIGNOFF FAIL (clocks) |
 | lane: slew, capacitance, fanout; clock sink slew (typ) | 0.8 ns data, kit limits; 150 ps | 113 pins (slow), none, none; 338.75 ps at 3 sinks of one leaf | the sign-off run of the row above |
 | lane: DRC, LVS, antennas, routing, IR drop | clean, the lane's 1.2% share of the 3% | clean, clean, clean, clean, pass | the sign-off run of the row above |
-| top, routed: setup / hold at sign-off | at least 0 | +0.267 ns (slow) / +0.074 ns (fast, at an output); every mode and corner passes | `signoff run signoff/harq_top.toml --record`, third top pass `portskew` (flow at commit b039f4a, RTL of 56b8ae6, lane views of run 5), configuration of commit e57a003 (`runs/top_route.rst`, `runs/signoff.csv`); verdict SIGNOFF OPEN |
+| top, routed: setup / hold at sign-off | at least 0 | +0.267 ns (slow) / +0.074 ns (fast, at an output); every mode and corner passes | `signoff run signoff/harq_top.toml --record`, third top pass `portskew` (flow at commit b039f4a, RTL of 56b8ae6, lane views of run 5), configuration of commit 4c38122 (`runs/top_route.rst`, `runs/signoff.csv`); verdict SIGNOFF OPEN |
 | top port-register skew | at most 0.5 ns | 0.428 ns (0.575 ns on the same route stage before the ECO, `rr1`) | the sign-off run of the row above (11 clock buffers by the port-skew ECO) |
 | top slew, capacitance, fanout | 0.8 ns data, kit limits | 473 pins (slow), 95 (typical), 20 (fast); capacitance and fanout pass | the sign-off run of the row above (297 of the slow-corner slew pins on nets to and from the lanes, whose run 5 views carry the lanes' port wires) |
 | top antennas | none over the ratio | none | the sign-off run of the row above |
 | top DRC, LVS, IR drop, routing check | clean, the top's 1.8% share of the 3% | clean (lanes as signed black boxes), clean, 0.21%, pass | the sign-off run of the row above |
 | top levels (the lane's own run is PASS) | PASS | OPEN: the lane views that the top reads are of run 5, whose record predates the window change, and the lane's own record (run 11) is not PASS | the sign-off run of the row above |
-| top detailed routing | no violations | 0, and no antenna net after three antenna rounds | `make top-final`, third pass, commit b039f4a |
+| top detailed routing | no violations | 0, and no antenna net after two antenna repair rounds (36 nets, then 2) | `make top-final`, third pass, commit b039f4a |
 | insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 5.51 ns, 0.95 ns / 2.53 ns, 0.45 ns (second pass) | `make clock-flat` on the second pass's `base` top with the lane views of run 5, flow's SPEF (`runs/top_route.rst`); not rerun on the third pass |
 | flat timing, func, slow | setup and hold at least 0 | setup -0.781 ns, hold -0.097 ns (fast -0.092 ns) (second pass) | `make flat-timing`, same databases; not rerun on the third pass |
 | trunk report of the routed levels | clean | 87 faults (82 top, 5 lane) (second pass) | `make trunk-report`, same databases; not rerun on the third pass |
@@ -87,7 +87,7 @@ NumPy, KLayout, and rumur for `make model`.
 | `make model` | the Murphi models of the lane's protocol and pipeline (outside CI) |
 | `make model-test` | the reference model's unit tests |
 | `make bench`, `make mutants` | `signoff --only lock,design,bench` and the mutant check at both levels |
-| `make lane-final`, `make lane-views` | the lane to GDS and its hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF) from the signed-off variant (`flow/variants.mk`, `base`) |
+| `make lane-final`, `make lane-views` | the lane to GDS and its hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF) from the variant of record (`flow/variants.mk`, `base`) |
 | `make lane-eco` | the lane's timing ECO after routing (`eco` variant), with the clock-rule nets held out of its detailed route; not yet part of `make signoff` (`runs/lane_route.rst`) |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-final` | the top level by stage |
 | `make reset-xcheck`, `make combine-latency`, `make sdc-check`, `make own-checks-selftest` | the own four-state reset, combine latency and SDC checks, and their bad inputs |
