@@ -167,7 +167,8 @@ lane-image:
 
 # Views for the top level. flow/harq_top.mk writes the LEF, the GDS copy and
 # the Liberty views (one corner a session, from an SDC without driving cells);
-# the routed netlist and SPEF join them here.
+# the routed netlist (every cell with a signal pin, the antenna diodes too) and the
+# SPEF join them here.
 LANE_VIEWS := $(LANE_WORK)/views
 lane-views: lane-views-netlist
 
@@ -175,7 +176,8 @@ LANE_FINAL_RESULTS := $(LANE_WORK)/results/ihp-sg13g2/harq_lane/$(HARQ_LANE_VARI
 lane-views-netlist:
 	@if [ -f $(LANE_FINAL_RESULTS)/6_final.v ] && [ -f $(LANE_FINAL_RESULTS)/6_final.spef ]; then \
 	  mkdir -p $(LANE_VIEWS) && \
-	  cp $(LANE_FINAL_RESULTS)/6_final.v $(LANE_VIEWS)/harq_lane.v && \
+	  NETLIST_ODB=$(LANE_FINAL_RESULTS)/6_final.odb NETLIST_OUT=$(LANE_VIEWS)/harq_lane.v \
+	    openroad -no_init -no_splash -threads 2 -exit $(CURDIR)/flow/common/netlist_all_cells.tcl && \
 	  cp $(LANE_FINAL_RESULTS)/6_final.spef $(LANE_VIEWS)/harq_lane.spef && \
 	  echo "lane-views: harq_lane.v and harq_lane.spef from the routed lane ($(HARQ_LANE_VARIANT))"; \
 	else echo "lane-views: no routed lane ($(HARQ_LANE_VARIANT)) yet, so no netlist or SPEF"; fi

@@ -45,6 +45,56 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Clock leaf nets whose sinks lie over 250 um apart get a buffer of their own for the
+# far half of their sinks, at those sinks' centre, as in the tree stage (cts.tcl). The
+# tree stage of run 11 missed one such leaf (its dummy load was taken for a buffer),
+# whose far sinks saw 339 ps of clock slew at sign-off. The new buffer and its net are
+# routed here like any changed net; the leaf net keeps its driver.
+set span_fixes 0
+foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "CLOCK" || [$db_net getNonDefaultRule] ne "NULL"} { continue }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $drivers] != 1} { continue }
+    # the tree stage's own span buffers already sit at their far sinks' centre
+    if {[string match *clock_span_* [get_full_name [lindex $drivers 0]]]} { continue }
+    set loads {}
+    set leaf 1
+    lassign [[sta::sta_to_db_pin [lindex $drivers 0]] getAvgXY] found driver_x driver_y
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_*buf* $master] || [string match sg13g2_*inv* $master] || [string match sg13g2_*lgcp* $master]} {
+            # a dummy load drives nothing; any other buffer or gate makes this no leaf
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+                    && [llength [[$iterm getNet] getITerms]] > 1} { set leaf 0 }
+            }
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend loads [list $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $pin]
+    }
+    if {!$leaf || [llength $loads] < 2} { continue }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {$span <= [ord::microns_to_dbu 250.0]} { continue }
+    set far [lrange [lsort -integer -index 2 $loads] [expr {[llength $loads] / 2}] end]
+    set x [ord::dbu_to_microns [expr {round([::tcl::mathop::+ {*}[lmap load $far {lindex $load 0}]] / double([llength $far]))}]]
+    set y [ord::dbu_to_microns [expr {round([::tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far]))}]]
+    set name eco_clock_span_[incr span_fixes]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $far {lindex $load 3}] -location [list $x $y] \
+        -buffer_name $name -net_name ${name}_net
+    puts "eco: [get_full_name $net] spans [ord::dbu_to_microns $span] um, [llength $far] far sinks behind $name"
+}
+foreach inst [$block getInsts] {
+    if {[string match eco_clock_span_* [$inst getName]]} {
+        [[$inst findITerm X] getNet] setSigType CLOCK
+    }
+}
+puts "eco: $span_fixes clock leaf nets split for span"
+
 # The clock nets and the buffers that drive them are left as built, so that no clock net
 # with a non-default rule is routed again. A resized root buffer had its nets routed
 # again, and the detailed router left the first level in two pieces. Clock gates cannot be
@@ -85,7 +135,9 @@ dict for {name master} $gate_masters {
 puts "eco: $restored clock gates given their own master back"
 
 # Unchanged cells are locked first, so that only new and resized cells move; if they
-# cannot all be placed so, the neighbours may move too.
+# cannot all be placed so, the neighbours may move too. (Letting the cells within 15 um
+# of a changed cell move, as the route stage does, moved enough of them in the window's
+# densest spot that 2,247 nets had to be routed again on run 11, against 345.)
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -134,6 +186,10 @@ global_connect
 # detailed route (flow/common/eco_hold.tcl): read back by the router, clk and
 # clknet_0_clk came out in two pieces, untouched as they were.
 eco_hold_rule_nets $block
+# The window's densest spot takes the router more passes than eco_hold.tcl's default
+# (run 11's ECO: 1,083 markers after eight), so the lane gives it up to 30; the route
+# stage's own detailed route of the lane needed 17.
+set ::eco_route_end_iteration 30
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::eco_route_end_iteration -verbose 1
 eco_release_held_nets $block
 # No antenna repair here: its diodes could not all be legalized between the locked cells

@@ -100,10 +100,15 @@ foreach net [get_nets *] {
 }
 puts "route_repair: [llength $clock_nets] clock nets kept as built"
 
+# Slew is overfixed by more than at placement (SLEW_MARGIN): run 11 had 113 slow-corner
+# slew pins at sign-off, on window nets that detailed routing had lengthened past the
+# 20% margin (runs/lane_route.rst).
+set route_slew_margin 35
+
 # slew and capacitance
 set before [route_repair_snapshot]
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $route_slew_margin -cap_margin $::env(CAP_MARGIN)
 route_repair_legalize $before
 global_route -end_incremental -congestion_iterations 100
 estimate_parasitics -global_routing
@@ -114,7 +119,7 @@ set before [route_repair_snapshot]
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $route_slew_margin -cap_margin $::env(CAP_MARGIN)
 route_repair_legalize $before
 global_route -end_incremental -congestion_iterations 100
 estimate_parasitics -global_routing
@@ -133,7 +138,7 @@ route_repair_report "after the second timing repair"
 # final slew and capacitance pass on what the timing rounds left
 set before [route_repair_snapshot]
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $route_slew_margin -cap_margin $::env(CAP_MARGIN)
 route_repair_legalize $before
 global_route -end_incremental -congestion_iterations 100
 estimate_parasitics -global_routing
@@ -148,3 +153,4 @@ foreach net $clock_nets {
 foreach cell $clock_drivers {
   unset_dont_touch $cell
 }
+

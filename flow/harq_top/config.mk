@@ -91,4 +91,8 @@ export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(HARQ_TOP_DIR)/route_repair.tcl
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+# The repair after global routing overfixes slew by more than placement does: in the
+# third pass 176 slow-corner slew pins stood on nets that detailed routing and the
+# antenna diodes after it had lengthened past the 20% margin (runs/top_route.rst).
+export ROUTE_SLEW_MARGIN = 35
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
