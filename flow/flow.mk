@@ -208,7 +208,7 @@ ECO_NET_OPENS = openroad -python -no_init -no_splash -exit $(CURDIR)/flow/common
 
 LANE_ECO_STAMPS := $(LANE_WORK)/stamps/$(LANE_ECO_VARIANT)
 
-$(eval $(call STAMP_RULE,$(LANE_ECO_STAMPS)/eco.stamp,$(LANE_DIR)/eco.tcl flow/common/eco_hold.tcl \
+$(eval $(call STAMP_RULE,$(LANE_ECO_STAMPS)/eco.stamp,$(LANE_DIR)/eco.tcl flow/common/eco_hold.tcl flow/common/clock_span.tcl \
 	flow/common/net_opens.py flow/common/rc_signoff.tcl $(LANE_DIR)/config.mk $(LANE_SDCS) \
 	$(LANE_BASE_RC)/parasitics/fast_1p32V_m40C.spef,$(LANE_ECO_SOURCE)/6_final.odb \
 	$(LANE_BASE_RC)/parasitics/slow_1p08V_125C.spef))

@@ -44,6 +44,13 @@ fi
 
 if [ -f "$stamp" ]; then
     changed=$(diff "$stamp" "$stamp.new" | sed -n 's/^> [0-9a-f]*  //p' | paste -sd' ')
+    # A dry run (make -n) only reports: writing the stamp would date it after the
+    # results, and the next real make would build them again with nothing changed.
+    if [ $dry_run = 1 ]; then
+        rm -f "$stamp.new"
+        echo "stamp: $name changed: ${changed:-inputs removed} (dry run)"
+        exit 0
+    fi
     echo "stamp: $name changed: ${changed:-inputs removed}"
     mv "$stamp.new" "$stamp"
     exit 0

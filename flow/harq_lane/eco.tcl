@@ -45,49 +45,32 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Clock leaf nets whose sinks lie over 250 um apart get a buffer of their own for the
-# far half of their sinks, at those sinks' centre, as in the tree stage (cts.tcl). The
-# tree stage of run 11 missed one such leaf (its dummy load was taken for a buffer),
-# whose far sinks saw 339 ps of clock slew at sign-off. The new buffer and its net are
+# Far sinks of clock leaf nets get buffers of their own, as in the tree stage
+# (flow/common/clock_span.tcl), for the leaves that an older tree stage left (run 11: 339
+# ps of clock slew at sign-off; run 12: 312 ps). The new buffers and their nets are
 # routed here like any changed net; the leaf net keeps its driver.
-set span_fixes 0
-foreach net [get_nets *] {
+source [file join [file dirname [info script]] .. common clock_span.tcl]
+# Sinks whose clock edge is slower than 170 ps at the slow corner (the tree's sinks reach
+# about 145 ps; sign-off's limit is 150 ps at the typical corner, which is about 0.85
+# times the slow one) are the ones taken off their leaf.
+set slow_sinks [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} { continue }
+    if {[get_property $pin slew_max] > 0.170} {
+        dict lappend slow_sinks [get_full_name $net] [get_full_name $pin]
+    }
+}
+set ::span_fixes 0
+dict for {name pins} $slow_sinks {
+    set net [get_nets $name]
     set db_net [sta::sta_to_db_net $net]
     if {[$db_net getSigType] ne "CLOCK" || [$db_net getNonDefaultRule] ne "NULL"} { continue }
-    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {[llength $drivers] != 1} { continue }
-    # the tree stage's own span buffers already sit at their far sinks' centre
-    if {[string match *clock_span_* [get_full_name [lindex $drivers 0]]]} { continue }
-    set loads {}
-    set leaf 1
-    lassign [[sta::sta_to_db_pin [lindex $drivers 0]] getAvgXY] found driver_x driver_y
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
-        set inst [[sta::sta_to_db_pin $pin] getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_*buf* $master] || [string match sg13g2_*inv* $master] || [string match sg13g2_*lgcp* $master]} {
-            # a dummy load drives nothing; any other buffer or gate makes this no leaf
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
-                    && [llength [[$iterm getNet] getITerms]] > 1} { set leaf 0 }
-            }
-            continue
-        }
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        lappend loads [list $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $pin]
+    if {[set added [clock_span_split $net eco_clock_span ::span_fixes 250.0 $pins]] > 0} {
+        puts "eco: $name: $added buffers for [llength $pins] sinks with slow clock edges"
     }
-    if {!$leaf || [llength $loads] < 2} { continue }
-    set xs [lmap load $loads {lindex $load 0}]
-    set ys [lmap load $loads {lindex $load 1}]
-    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-    if {$span <= [ord::microns_to_dbu 250.0]} { continue }
-    set far [lrange [lsort -integer -index 2 $loads] [expr {[llength $loads] / 2}] end]
-    set x [ord::dbu_to_microns [expr {round([::tcl::mathop::+ {*}[lmap load $far {lindex $load 0}]] / double([llength $far]))}]]
-    set y [ord::dbu_to_microns [expr {round([::tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far]))}]]
-    set name eco_clock_span_[incr span_fixes]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $far {lindex $load 3}] -location [list $x $y] \
-        -buffer_name $name -net_name ${name}_net
-    puts "eco: [get_full_name $net] spans [ord::dbu_to_microns $span] um, [llength $far] far sinks behind $name"
 }
+set span_fixes $::span_fixes
 foreach inst [$block getInsts] {
     if {[string match eco_clock_span_* [$inst getName]]} {
         [[$inst findITerm X] getNet] setSigType CLOCK
@@ -190,7 +173,8 @@ eco_hold_rule_nets $block
 # (run 11's ECO: 1,083 markers after eight), so the lane gives it up to 30; the route
 # stage's own detailed route of the lane needed 17.
 set ::eco_route_end_iteration 30
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::eco_route_end_iteration -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter $::eco_route_end_iteration -verbose 1
 eco_release_held_nets $block
 # No antenna repair here: its diodes could not all be legalized between the locked cells
 # (DPL-0036), and sign-off's antenna check judges the rerouted nets.

@@ -1,10 +1,10 @@
-# Port-register skew ECO on the routed top
+# Port-register skew, tie and electrical ECO on the routed top
 # Sign-off holds every register next to a port within 0.5 ns of the mean clock arrival
-# over the registers, at the slow corner. The routed top has three port registers of the
-# read-out on the east register tap about 20 ps too early (0.522 ns). Each early port
-# register gets a clock buffer of its own in front of its clock pin, which delays it by
-# one stage; nothing else changes. Only the leaf nets that lose those pins and the new
-# buffers' nets are routed again (a handful of nets).
+# over the registers, at the slow corner. Each early port register gets a clock buffer of
+# its own in front of its clock pin, which delays it by one stage. Tie cells that feed
+# loads far apart are split, and slew, capacitance, setup and hold are repaired against
+# sign-off's extraction with the clock nets as built. Only the nets of new, resized and
+# moved cells are routed again.
 # Timed with the functional mode's constraints and sign-off's SPEF of the routed top
 # (ECO_SPEF_DIR); the result is the fill stage of the variant, from which the stock
 # report and GDS steps run.
@@ -135,19 +135,148 @@ if {$buffers != [llength $early]} {
     error "eco_port_skew: [llength $early] early registers but $buffers buffers"
 }
 
-# Unchanged cells are locked, so that only the new buffers move.
+# Tie cells whose loads lie far apart
+# The placement step shares a tie cell among up to eight constant pins in placement order
+# (ties.tcl), keyed by the load instance's origin, so one tie-low beside lane 0 fed
+# rd_req_tag[5] and [6] of all four lanes over 6,200 um of wire (3.4 ns of slew at
+# sign-off on the views of lane run 11). Each such net is split here: one tie cell for
+# the loads within each 100 um of x, placed beside them.
+set tie_span [ord::microns_to_dbu 100.0]
+set new_ties 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_tie* [$master getName]]} { continue }
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    if {$output eq "" || [$output getNet] eq "NULL"} { continue }
+    set net [$output getNet]
+    if {[llength [$net getBTerms]] > 0} { continue }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y $iterm]
+    }
+    if {[llength $loads] < 2} { continue }
+    set xs [lmap load $loads {lindex $load 0}]
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $tie_span} { continue }
+    set groups [dict create]
+    foreach load [lsort -integer -index 0 $loads] {
+        dict lappend groups [expr {[lindex $load 0] / $tie_span}] $load
+    }
+    set first 1
+    dict for {key group} $groups {
+        if {$first} {
+            # the old tie keeps the first group and moves beside it
+            set first 0
+            set keep $group
+            continue
+        }
+        set name eco_tie_[incr new_ties]
+        set tie [odb::dbInst_create $block $master $name]
+        set tie_net [odb::dbNet_create $block ${name}_net]
+        [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+        foreach load $group {
+            set iterm [lindex $load 2]
+            $iterm disconnect
+            $iterm connect $tie_net
+        }
+        set x [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
+        set y [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+        $tie setLocation $x [expr {$y - [ord::microns_to_dbu 8.0]}]
+        $tie setPlacementStatus PLACED
+        dict set touched [$tie_net getName] $tie_net
+    }
+    set x [expr {round([::tcl::mathop::+ {*}[lmap load $keep {lindex $load 0}]] / double([llength $keep]))}]
+    set y [expr {round([::tcl::mathop::+ {*}[lmap load $keep {lindex $load 1}]] / double([llength $keep]))}]
+    $inst setLocation $x [expr {$y - [ord::microns_to_dbu 8.0]}]
+    dict set touched [$net getName] $net
+    puts "eco_port_skew: tie [$inst getName] fed loads over [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]] um, now [dict size $groups] ties"
+}
+puts "eco_port_skew: $new_ties tie cells added"
+
+# Slew, capacitance and timing against sign-off's extraction
+# Detailed routing and the antenna diodes after it lengthen some nets beyond the margin of
+# the repair after global routing. Clock nets and their drivers stay as built; a clock gate
+# that the repair resizes gets its own master back.
+set gate_masters [dict create]
+set kept_nets {}
+set kept_cells {}
+foreach net [get_nets *] {
+    if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} { continue }
+    set_dont_touch $net
+    lappend kept_nets $net
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        set inst [[sta::sta_to_db_pin $driver] getInst]
+        if {$inst eq "NULL"} { continue }
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_*lgcp* $master]} {
+            dict set gate_masters [$inst getName] $master
+        } else {
+            set cell [get_cells -of_objects $driver]
+            set_dont_touch $cell
+            lappend kept_cells $cell
+        }
+    }
+}
+proc eco_report {stage} {
+    foreach corner {slow fast} {
+        puts [format "eco_port_skew: %s, %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $stage $corner \
+            [expr {[sta::worst_slack_scene $corner max] * 1e9}] \
+            [expr {[sta::total_negative_slack_scene_cmd $corner max] * 1e9}] \
+            [expr {[sta::worst_slack_scene $corner min] * 1e9}]]
+    }
+    puts "eco_port_skew: $stage, [sta::max_slew_violation_count] slew misses"
+}
+eco_report "before repair"
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+eco_report "after repair, extracted nets unchanged"
+dict for {name master} $gate_masters {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ne $master} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+}
+# the marks are kept in the database, so they go again (see route_repair.tcl)
+foreach net $kept_nets { unset_dont_touch $net }
+foreach cell $kept_cells { unset_dont_touch $cell }
+
+# Unchanged cells are locked, so that only new and resized cells move; if they cannot all
+# be placed so, the neighbours may move too.
 set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
-detailed_placement
+set status [catch {detailed_placement} message]
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+if {$status} {
+    puts "eco_port_skew: legalization with the old cells locked failed ($message), so they may move"
+    detailed_placement
+}
 check_placement -verbose
+# nets of new, resized and moved cells
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+        dict set touched [$net getName] $net
+    }
+}
 
 # Arrivals before routing: the SPEF on the old nets, no wire on the new ones. Holding the
 # nets on the clock rules for the detailed route takes their pins off, which drops their
@@ -162,7 +291,7 @@ dict for {name net} $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "eco_port_skew: $buffers buffers, [dict size $touched] nets to route again"
+puts "eco_port_skew: $buffers buffers, [expr {[llength [$block getInsts]] - [dict size $before]}] cells more, [dict size $touched] nets to route again"
 # A global route on the routed top guides only the nets without wires, which are the
 # touched ones. The clock trunk and tree nets on their rules are held out of the
 # detailed route (flow/common/eco_hold.tcl): read back by the router, 16 of them came
