@@ -623,3 +623,74 @@ Its detailed route started from 11,170 violations (4,402 in the ECO of run 5) an
 1,083 after eight passes and 70 minutes, again in the window's dense spots, so it was
 stopped. The ECO is not on record, and the clock sink slew is not its to fix: it keeps
 the clock nets as built, and the leaf must be clustered again at the tree stage.
+
+Run 12: the tree stage's leaf split, useful skew at the entry gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 12 is run 11's placement (unchanged, adopted) through the tree, route and final
+stages of commit 3bfbb2f, on 8 threads:
+
+- ``cts.tcl``: the leaf-span split no longer takes the builder's dummy loads (a buffer
+  with nothing on its output) for a tree buffer, which had kept run 11's
+  ``clknet_4_13__leaf_u_in/head_clk`` from being split (26 nets split, 25 in run 11).
+- ``cts.tcl``: useful skew at the entry clock gates. At sign-off of run 11 (own STA on
+  sign-off's SPEF), the three ``u_in`` entry gates' enables missed by -0.13, -0.44 and
+  -0.72 ns while the paths from their 108 registers each had +3.95 ns and those into them
+  +1.56 ns; the gates see the clock at 1.13 ns, their registers at 1.96 ns. A chain of
+  ``sg13g2_buf_2`` in front of each gate's clock pin delays gate and registers together.
+  Asked for 0.80 ns (``u_in``) and 0.30 ns (window entries), the lane's own clock report
+  after the tree failed (slow insertion 1.826 to 2.971 ns, skew 1.145 ns against 0.7), so
+  the amounts were cut to 0.35 and 0.10 ns (4 and 1 to 2 buffers a gate, 20 in all).
+- ``route_repair.tcl``: slew overfixed by 35% in place of 20%.
+
+A trial that scaled the wire capacitance of the repair after global routing by 1.3 was
+withdrawn. On run 11, sign-off's extraction gave nets above 30 fF 1.34 times the
+capacitance that the global-route estimate gives them (median 1.17; window 1.42, ``u_in``
+1.36, ``u_ctrl`` 1.57, banks 1.54), but nets below it 0.85 times (median), so the scale
+made every short net slow as well: the repair started from -2.800 ns (TNS -574 ns, 396
+slew pins) in place of -0.965 ns, changed 620 places, legalization moved cells by 76,561
+um in all and up to 390 um, and the incremental global route stopped with ``GRT-0183``
+(heap underflow on ``clknet_0_u_window/merge_clk``).
+
+The repair after global routing ended at::
+
+   route_repair: global route, slow setup WNS -0.965 ns, TNS -22.074 ns, hold WNS 0.109 ns
+   route_repair: global route, 166 slew, 0 capacitance misses
+   route_repair: final, slow setup WNS 0.118 ns, TNS 0.000 ns, hold WNS 0.284 ns
+   route_repair: final, fast setup WNS 1.460 ns, TNS 0.000 ns, hold WNS 0.101 ns
+   route_repair: final, 15 slew, 0 capacitance misses
+
+Detailed routing took 2 hours 42 minutes on 8 threads (15,324 violations after the first
+pass, 260 after eight, 0 after twenty; the antenna repair then found 65 and 4 nets). The
+lane's own clock report on the routed lane then failed, and ``make lane-final`` stopped
+there (so its scan check and picture did not run)::
+
+   clock: slow insertion 1.792 to 2.532 ns, skew 0.740 ns, sink slew 0.372 ns, 2434 sinks
+   FAIL: skew 0.740 ns is over 0.7 ns
+
+The latest sinks are the ``u_in`` entries behind the useful skew (2.532 ns), the earliest
+the window's merge registers (1.792 ns). The slow sink edges are the same two flops as in
+run 11 (``u_in/head_value_q[33]`` and ``[35]``, 312 ps at the typical corner): the split
+put the far half of that leaf behind a buffer at its centre, but the far half lay on two
+sides, 300 um from the buffer. ``flow/common/clock_span.tcl`` now groups far sinks by
+proximity, and the ECO splits the sinks whose extracted clock edge is slow.
+
+Sign-off subset of run 12 (``signoff run signoff/harq_lane.toml --out build/signoff/lane12
+-j 4``, no record; stopped after the checks below, so DRC, LVS, bench and clocks did not
+run on it):
+
+=============================== ========================= =========================
+figure (sign-off)               run 11 (record)           run 12
+=============================== ========================= =========================
+setup, func, slow               -0.722 ns, 80 endpoints   -1.437 ns, 171 endpoints
+hold, fast                      -0.057 ns, 4 endpoints    -0.009 ns, 3 endpoints
+slew over 0.8 ns, slow          113 pins                  40 pins
+antennas, grid, parasitics      pass                      pass
+=============================== ========================= =========================
+
+Setup is worse although the repair ended 0.1 ns lower than run 11's. The worst path
+(``u_window/entry_hit[2]`` to the ``u_in/g_entry[0]`` gate enable) runs through nets that
+sign-off extracts at 394 fF (``u_window/wire12596``, a ``buf_8``), 213 fF and 99 fF on
+``buf_2`` drivers, 0.72 to 0.80 ns each: the hit flags reach across the band, and the
+estimate at global route reads such nets far lighter than the routed result. The 0.35 ns
+of skew at the gates is smaller than that loss.

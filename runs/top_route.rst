@@ -643,3 +643,65 @@ capacitance, DRC, LVS, IR drop (0.21%), routing, bench (``bench_readout_cycles``
 coverage (99.2% and 98.7%), mutants (29 of 30, 16 of 20) and gate-level simulation. Open
 under pending rows: electrical (473 slew pins at the slow corner, as on ``base``) and
 levels (the lane views read are run 5's, whose record predates the window change).
+
+Fourth top pass: the views of lane run 11
+------------------------------------------
+
+The top was built again with ``make lane-views top-final top-port-skew`` (4 threads) on the
+views of lane run 11, with ``ROUTE_SLEW_MARGIN`` 35 for the repair after global routing
+(``flow/harq_top/config.mk``; placement keeps 20). Synthesis reran because the lane's
+Liberty views changed, and the rest followed. A trial that scaled the wire capacitance of
+that repair by 1.2 (from the third pass: nets above 150 fF carried 1.33 times the
+global-route estimate in sign-off's extraction, nets above 30 fF 1.21, median 1.00) started
+the repair from -3.461 ns (TNS -3,743 ns, 2,856 slew pins) and changed 3,146 places in its
+first round; it was stopped and the route stage run again without it.
+
+Stage times: resize 18 minutes, detailed placement 4 minutes, tree 9 minutes, global
+route with repair 20 minutes, detailed route with its antenna rounds 98 minutes, finish 5
+minutes. Figures::
+
+   top_route_repair: global route, slow setup WNS -2.183 ns, TNS -1180.703 ns, hold WNS 0.112 ns
+   top_route_repair: global route, 2046 slew, 2 capacitance misses
+   top_route_repair: final, slow setup WNS -0.001 ns, TNS -0.002 ns, hold WNS 0.318 ns
+   top_route_repair: final, 9 slew, 0 capacitance misses
+   top_route_repair: after antenna repair, 39 slew, 0 capacitance misses
+   top_route_repair: 0 antenna nets left at global route
+
+Detailed routing reached 0 violations; the antenna check after it found 42 nets, then 2,
+then none. The port-skew ECO of commit 3bfbb2f put 5 clock buffers in front of early
+read-out port registers. Sign-off's slack, electrical and clocks checks on that
+``portskew`` (``--only slack,electrical,clocks``, no record):
+
+=============================== ======================== ==========================
+figure (sign-off)               third pass (record)      fourth pass, ``portskew``
+=============================== ======================== ==========================
+setup, slow                     +0.267 ns                -0.170 ns, 119 endpoints
+hold, fast                      +0.074 ns                +0.087 ns
+slew over 0.8 ns, slow          473 pins                 238 pins
+port-register skew              0.428 ns                 0.415 ns
+clocks check                    pass                     pass (skew 0.701 ns,
+                                                         latency 4.90 ns)
+=============================== ======================== ==========================
+
+The setup miss runs from ``u_lane0/rd_rsp_tag[3]`` into the read-out cache's words. The
+worst slew pins are not the lane's pin capacitance, as the third pass's record had read
+them: ``rd_req_tag[5]`` and ``[6]`` of all four lanes (3.40 ns) hang on one tie-low,
+``tie_shared_1003`` beside lane 0, over 6,200 um of wire. ``ties.tcl`` shares a tie among
+up to eight constant pins in placement order, keyed by the load instance's origin, so the
+eight constant tag pins of the four lanes fell to one tie. The rest are strip registers,
+nets lengthened by detailed routing and the antenna diodes after it, and ``scan_out[0]``.
+
+The port-skew ECO (``flow/harq_top/eco_port_skew.tcl``) now also splits every tie whose
+loads lie more than 100 um apart in x (one tie for each 100 um, beside its loads), and
+repairs slew, capacitance, setup and hold on sign-off's extraction with the clock nets as
+built, before the clock buffers go in. On the fourth pass it split 5 ties (9 new, the
+lane tag tie into 4) and repaired on the old wires::
+
+   eco_port_skew: before repair, slow setup WNS -0.171 ns, TNS -6.355 ns, hold WNS 0.311 ns
+   eco_port_skew: before repair, 232 slew misses
+   eco_port_skew: after repair, extracted nets unchanged, slow setup WNS 0.073 ns, TNS 0.000 ns, hold WNS 0.311 ns
+   eco_port_skew: after repair, extracted nets unchanged, 67 slew misses
+   eco_port_skew: 5 buffers, 301 cells more, 541 nets to route again
+
+Its first run stopped in the placement check (``DPL-0033``: the moved old ties were held
+locked off the site grid); they now move with the new cells.

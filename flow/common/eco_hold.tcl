@@ -213,3 +213,36 @@ proc eco_release_held_nets {block} {
     error "eco_hold: the detailed route changed held nets: [lrange $changed 0 9]"
   }
 }
+
+# Pins of every signal net, to find afterwards the nets whose pins changed. A repair can
+# swap the inputs of a cell (repair_timing's pin swap) without moving or resizing it, and
+# a net whose pins changed keeps wires to its old pins: on the fourth top pass, five nets
+# of the read-out came out open and one unrouted when only the nets of new, resized and
+# moved cells were routed again.
+proc eco_net_pins_snapshot {block} {
+  set snapshot [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set snapshot [$net getName] [lsort $pins]
+  }
+  return $snapshot
+}
+
+# Nets (name -> dbNet) that are new or whose pins differ from the snapshot
+proc eco_changed_nets {block snapshot} {
+  set changed [dict create]
+  set now [eco_net_pins_snapshot $block]
+  dict for {name pins} $now {
+    if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne $pins} {
+      dict set changed $name [$block findNet $name]
+    }
+  }
+  return $changed
+}

@@ -44,6 +44,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+set net_pins_before [eco_net_pins_snapshot $block]
 
 # Far sinks of clock leaf nets get buffers of their own, as in the tree stage
 # (flow/common/clock_span.tcl), for the leaves that an older tree stage left (run 11: 339
@@ -153,6 +154,9 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
         dict set touched [$net getName] $net
     }
+}
+dict for {name net} [eco_changed_nets $block $net_pins_before] {
+    dict set touched $name $net
 }
 set rerouted 0
 dict for {name net} $touched {

@@ -108,6 +108,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+set net_pins_before [eco_net_pins_snapshot $block]
 # one buffer in front of each early register's clock pin, beside the register
 set touched [dict create]
 set index 0
@@ -245,12 +246,12 @@ dict for {name master} $gate_masters {
 foreach net $kept_nets { unset_dont_touch $net }
 foreach cell $kept_cells { unset_dont_touch $cell }
 
-# Unchanged cells are locked, so that only new and resized cells move; if they cannot all
-# be placed so, the neighbours may move too.
+# Unchanged cells are locked, so that only new, resized and moved cells (the old ties)
+# move; if they cannot all be placed so, the neighbours may move too.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
             && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -286,6 +287,9 @@ foreach name $early {
         [clock_arrival [get_pins $name/CLK]] $mean]
 }
 
+dict for {name net} [eco_changed_nets $block $net_pins_before] {
+    dict set touched $name $net
+}
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
