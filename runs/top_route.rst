@@ -691,17 +691,42 @@ up to eight constant pins in placement order, keyed by the load instance's origi
 eight constant tag pins of the four lanes fell to one tie. The rest are strip registers,
 nets lengthened by detailed routing and the antenna diodes after it, and ``scan_out[0]``.
 
-The port-skew ECO (``flow/harq_top/eco_port_skew.tcl``) now also splits every tie whose
-loads lie more than 100 um apart in x (one tie for each 100 um, beside its loads), and
-repairs slew, capacitance, setup and hold on sign-off's extraction with the clock nets as
-built, before the clock buffers go in. On the fourth pass it split 5 ties (9 new, the
-lane tag tie into 4) and repaired on the old wires::
+The port-skew ECO (``flow/harq_top/eco_port_skew.tcl``) was then extended to split every
+tie whose loads lie more than 100 um apart in x (one tie for each 100 um, beside its loads)
+and to repair slew, capacitance, setup and hold on sign-off's extraction with the clock
+nets as built, before the clock buffers go in. On the fourth pass it split 5 ties (9 new,
+the lane tag tie into 4) and repaired on the old wires::
 
    eco_port_skew: before repair, slow setup WNS -0.171 ns, TNS -6.355 ns, hold WNS 0.311 ns
    eco_port_skew: before repair, 232 slew misses
    eco_port_skew: after repair, extracted nets unchanged, slow setup WNS 0.073 ns, TNS 0.000 ns, hold WNS 0.311 ns
    eco_port_skew: after repair, extracted nets unchanged, 67 slew misses
-   eco_port_skew: 5 buffers, 301 cells more, 541 nets to route again
+   eco_port_skew: 5 buffers, 301 cells more, 547 nets to route again
 
 Its first run stopped in the placement check (``DPL-0033``: the moved old ties were held
-locked off the site grid); they now move with the new cells.
+locked off the site grid). Its second routed with no marker left but the held one, and
+``net_opens`` found five read-out nets open and one unrouted: the repair had swapped the
+inputs of cells that neither moved nor changed size, so their nets were not routed again.
+The ECOs now route again every net whose pins changed (``eco_net_pins_snapshot`` in
+``flow/common/eco_hold.tcl``). The third run ended with 0 opens in 65,828 nets, but a
+sign-off run with ``--record`` on it, stopped before it ended so that no record was
+written, read it far worse than before the ECO:
+
+=============================== ========================== ==========================
+figure (sign-off)               ``portskew`` before        with the tie split and
+                                (port skew only)           repair
+=============================== ========================== ==========================
+setup, slow                     -0.170 ns, 119 endpoints   -2.646 ns, 2,151 endpoints
+slew over 0.8 ns, slow          238 pins                   499 pins
+capacitance                     pass                       4 pins (up to 382 fF)
+antennas                        not run                    66 nets (ratio up to 311)
+=============================== ========================== ==========================
+
+The worst paths run through the repair's new ``sg13g2_buf_1`` repeaters, each driving 250
+to 290 fF of its new route (1.2 to 1.7 ns a stage): the ECO's own global route of the
+unwired nets does not close the lane row to the router as the route stage does
+(``flow/harq_top/global_route.tcl``), and no antenna repair follows it. The repair was
+taken out of the ECO again; the tie split stays (its nets are short), not yet run on its
+own. That stopped run emptied ``build/signoff/harq_top``, so the third pass's record stands
+in ``runs/signoff.csv`` only, and its ``portskew`` database was replaced by the fourth
+pass's. The top of record stays the third pass.

@@ -1,10 +1,9 @@
-# Port-register skew, tie and electrical ECO on the routed top
+# Port-register skew and tie ECO on the routed top
 # Sign-off holds every register next to a port within 0.5 ns of the mean clock arrival
 # over the registers, at the slow corner. Each early port register gets a clock buffer of
 # its own in front of its clock pin, which delays it by one stage. Tie cells that feed
-# loads far apart are split, and slew, capacitance, setup and hold are repaired against
-# sign-off's extraction with the clock nets as built. Only the nets of new, resized and
-# moved cells are routed again.
+# loads far apart are split. Only the nets of new, moved and rewired cells are routed
+# again.
 # Timed with the functional mode's constraints and sign-off's SPEF of the routed top
 # (ECO_SPEF_DIR); the result is the fill stage of the variant, from which the stock
 # report and GDS steps run.
@@ -198,53 +197,13 @@ foreach inst [$block getInsts] {
 }
 puts "eco_port_skew: $new_ties tie cells added"
 
-# Slew, capacitance and timing against sign-off's extraction
-# Detailed routing and the antenna diodes after it lengthen some nets beyond the margin of
-# the repair after global routing. Clock nets and their drivers stay as built; a clock gate
-# that the repair resizes gets its own master back.
-set gate_masters [dict create]
-set kept_nets {}
-set kept_cells {}
-foreach net [get_nets *] {
-    if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} { continue }
-    set_dont_touch $net
-    lappend kept_nets $net
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-        set inst [[sta::sta_to_db_pin $driver] getInst]
-        if {$inst eq "NULL"} { continue }
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_*lgcp* $master]} {
-            dict set gate_masters [$inst getName] $master
-        } else {
-            set cell [get_cells -of_objects $driver]
-            set_dont_touch $cell
-            lappend kept_cells $cell
-        }
-    }
-}
-proc eco_report {stage} {
-    foreach corner {slow fast} {
-        puts [format "eco_port_skew: %s, %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $stage $corner \
-            [expr {[sta::worst_slack_scene $corner max] * 1e9}] \
-            [expr {[sta::total_negative_slack_scene_cmd $corner max] * 1e9}] \
-            [expr {[sta::worst_slack_scene $corner min] * 1e9}]]
-    }
-    puts "eco_port_skew: $stage, [sta::max_slew_violation_count] slew misses"
-}
-eco_report "before repair"
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
-eco_report "after repair, extracted nets unchanged"
-dict for {name master} $gate_masters {
-    set inst [$block findInst $name]
-    if {[[$inst getMaster] getName] ne $master} {
-        $inst swapMaster [[ord::get_db] findMaster $master]
-    }
-}
-# the marks are kept in the database, so they go again (see route_repair.tcl)
-foreach net $kept_nets { unset_dont_touch $net }
-foreach cell $kept_cells { unset_dont_touch $cell }
+# No repair of slew, capacitance or timing here. Tried on the fourth top pass (repair_design
+# and repair_timing on sign-off's extraction with the clock nets kept: 301 cells more, 547
+# nets routed again), the repair met setup on the old wires (+0.073 ns), but sign-off then
+# read -2.646 ns and 499 slew pins: its new buffers drove the routes of the global route
+# below, 250 to 290 fF on sg13g2_buf_1 (1.2 to 1.7 ns a stage), and 66 nets broke an
+# antenna rule (runs/top_route.rst). That global route does not close the lane row as the
+# route stage does (global_route.tcl), so the cause to try next is there.
 
 # Unchanged cells are locked, so that only new, resized and moved cells (the old ties)
 # move; if they cannot all be placed so, the neighbours may move too.

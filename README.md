@@ -27,10 +27,13 @@ pins, all listed in `signoff/pending`. The top's record (third top pass, built a
 synthesis with the read-out's shared staging and balanced scan chains, port-skew ECO)
 says SIGNOFF OPEN: 28 checks pass, and only the electrical check (slew) and the levels
 check (the lane is not PASS) are open, both under pending rows. Setup and hold pass at
-the top, and so do capacitance, antennas, port-register skew, DRC and LVS. The top still
-reads the views of lane run 5, and 297 of its 473 slow-corner slew pins are on the lane
-nets that those views load with the port wires inside the lane. Run 11 has fixed that at
-the lane, and the top is next built on its views. The RTL is frozen at commit 9d6cddf,
+the top, and so do capacitance, antennas, port-register skew, DRC and LVS. The top of
+record still reads the views of lane run 5. Its worst slew pins (3.0 ns) are not the lane
+views' doing, as first read, but one tie-low that feeds a constant tag pair of all four
+lanes over 6,200 um; the port-skew ECO now splits such ties. A later lane (run 12) and a
+top built on run 11's views (fourth top pass) were routed and judged, but neither is on
+record: both miss setup by more than the runs they would replace (`runs/lane_route.rst`,
+`runs/top_route.rst`). The RTL is frozen at commit 9d6cddf,
 with two changes since that failing reports asked for: the window's merge register
 (commit c23c230, the lane's setup miss) and the read-out's staging shared per issue port
 (commit 56b8ae6, `readout_rate`).
@@ -163,6 +166,21 @@ NumPy, KLayout, and rumur for `make model`.
   buffers at the pins, is the lane of record: setup -0.722 ns (was -1.337 ns), 113 slew
   pins (was 222), DRC and LVS clean.
 
+## Sixth pass (trials, nothing new on record)
+
+- ECO stages route again every net whose pins changed, not only the nets of new and
+  moved cells: a pin swap of the repair had left five read-out nets open, which
+  `flow/common/net_opens.py` caught (`flow/common/eco_hold.tcl`).
+- Far clock sinks: the tree stage's leaf split no longer takes the builder's dummy loads
+  for buffers, and the lane ECO takes the sinks whose extracted clock edge is slow off
+  their leaf in groups by proximity (`flow/common/clock_span.tcl`).
+- The top's port-skew ECO splits ties whose loads lie far apart.
+- The lane views' netlist keeps the antenna diodes (`flow/common/netlist_all_cells.tcl`).
+- `make -n` no longer rewrites a changed stamp (it had dated stamps after their results,
+  so that the next `make` built them again).
+- Lane run 12 and the fourth top pass (on run 11's views) were routed and judged; both
+  missed setup further than the records they would have replaced (see Open items).
+
 ## Open items
 
 - Lane setup (-0.722 ns on 80 endpoints, from the window's hit-flag register into the
@@ -172,10 +190,19 @@ NumPy, KLayout, and rumur for `make model`.
   spots. The lane ECO on sign-off's parasitics repairs setup and hold on the old wires
   (`make lane-eco`), but its detailed route stood at 1,083 violations after eight passes
   and was stopped (`runs/lane_route.rst`).
-- The top still reads the views of lane run 5: its slew misses on the lane nets (297 of
-  473 at the slow corner) go once it reads run 11's views, which needs the top built
-  again. The other 176 are nets that detailed routing lengthened and the diodes of the
-  antenna repair after it, for the top's ECO after routing.
+- The top of record still reads the views of lane run 5. Built on run 11's views (fourth
+  pass, not on record), it read 238 slew pins and setup -0.170 ns (from lane 0's
+  `rd_rsp_tag` into the read-out cache). The worst slews are one tie-low that fed
+  `rd_req_tag[5]` and `[6]` of all four lanes (the placement step shares ties by the load
+  instance's origin), which the port-skew ECO now splits; `ties.tcl` itself is not changed.
+  A repair of slew and timing inside that ECO made the top far worse (setup -2.646 ns):
+  its global route does not close the lane row as the route stage does, and it was taken
+  out (`runs/top_route.rst`).
+- Lane run 12 (useful skew at the entry gates, leaf split fixed, slew overfixed by 35%)
+  missed setup by -1.437 ns at sign-off, against +0.118 ns at global route: the window's
+  hit flags drive nets that sign-off extracts at up to 394 fF. Long nets read about 1.34
+  times their estimate at global route; a uniform scale of the estimate made the repair
+  chase every short net and stopped the incremental global route (GRT-0183).
 - Clock: flat insertion delay and skew (5.51 ns and 0.95 ns at the slow corner in the
   second pass) and the trunk report's faults, not rerun on the third pass.
 - Read-out rate: 101 of 188 block sizes over the bound, all but 12 of them below `K` =
