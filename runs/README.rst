@@ -313,6 +313,26 @@ file.
      - 0 (routing check passes)
      - 1,421,500
      - ``top_route.rst``
+   * - lane
+     - run 12: run 11's placement, leaf split fixed, 0.35 ns useful skew at the u_in gates (not on record)
+     - GDS; sign-off subset (slack, electrical)
+     - -1.437 (sign-off)
+     - -78.1
+     - -0.009 (fast)
+     - 0
+     - 0 (detailed routing)
+     - not recorded
+     - ``lane_route.rst``
+   * - top
+     - fourth pass: lane views of run 11, slew overfixed by 35% (not on record)
+     - GDS and port-skew ECO; sign-off subset (slack, electrical, clocks)
+     - -0.170 (sign-off)
+     - -6.4
+     - +0.087 (fast)
+     - 0
+     - 0 (detailed routing)
+     - not recorded
+     - ``top_route.rst``
 
 Bench figures come from ``signoff run ... --only bench``; they are in the README's
 table with the commit that gave them.
@@ -340,3 +360,7 @@ run. ``make lane-floorplan-check`` (clean), ``make lane-views top-synth`` (82 s,
 every SDC object matched) and both early sign-off runs (PARTIAL, 4 checks passed each)
 ran as in CI. Clock tree, routing, finish, the ECOs and the top stages after synthesis
 were not run, only listed.
+
+Until commit 72e8fa7, ``make -n`` rewrote a stamp whose inputs had changed (as with the
+trial floorplan above), dating it after its results, so that the next ``make`` built them
+again although nothing had changed; a dry run now only reports.
