@@ -730,3 +730,9 @@ taken out of the ECO again; the tie split stays (its nets are short), not yet ru
 own. That stopped run emptied ``build/signoff/harq_top``, so the third pass's record stands
 in ``runs/signoff.csv`` only, and its ``portskew`` database was replaced by the fourth
 pass's. The top of record stays the third pass.
+
+``ties.tcl`` now takes each constant pin's own place and closes a group of up to eight
+once a pin lies over 100 um from the group's first. Run alone on the fourth pass's placed
+top (``harq_share_ties`` on ``3_place.odb``), it made 1,023 shared ties of the 1,004, and
+the widest tie net spans 125 um (width plus height of its pins' box). The top has not
+been built with it.

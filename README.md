@@ -194,7 +194,10 @@ NumPy, KLayout, and rumur for `make model`.
   pass, not on record), it read 238 slew pins and setup -0.170 ns (from lane 0's
   `rd_rsp_tag` into the read-out cache). The worst slews are one tie-low that fed
   `rd_req_tag[5]` and `[6]` of all four lanes (the placement step shares ties by the load
-  instance's origin), which the port-skew ECO now splits; `ties.tcl` itself is not changed.
+  instance's origin). `ties.tcl` now shares ties by pin, no group over 100 um (on the
+  fourth pass's placement: 1,004 ties become 1,023, the widest spanning 125 um), and the
+  port-skew ECO splits any that a routed top still has; neither has been through a top
+  build yet.
   A repair of slew and timing inside that ECO made the top far worse (setup -2.646 ns):
   its global route does not close the lane row as the route stage does, and it was taken
   out (`runs/top_route.rst`).
