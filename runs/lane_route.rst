@@ -694,3 +694,27 @@ sign-off extracts at 394 fF (``u_window/wire12596``, a ``buf_8``), 213 fF and 99
 ``buf_2`` drivers, 0.72 to 0.80 ns each: the hit flags reach across the band, and the
 estimate at global route reads such nets far lighter than the routed result. The 0.35 ns
 of skew at the gates is smaller than that loss.
+
+Lane ECO on run 12 (stopped)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make lane-eco`` on run 12 (commit a75b75f: the sinks whose extracted clock edge is over
+170 ps at the slow corner split off their leaf by proximity, every net whose pins changed
+routed again, up to 30 router passes) repaired on the old wires::
+
+   eco: before, slow setup WNS -1.437 ns, TNS -78.128 ns, hold WNS 0.062 ns
+   eco: before, fast setup WNS 1.767 ns, TNS 0.000 ns, hold WNS -0.008 ns
+   eco: u_in/clock_span_11_net10990: 2 buffers for 4 sinks with slow clock edges
+   eco: after repair, extracted nets unchanged, slow setup WNS 0.124 ns, TNS 0.000 ns, hold WNS 0.241 ns
+   eco: after repair, extracted nets unchanged, fast setup WNS 1.734 ns, TNS 0.000 ns, hold WNS 0.059 ns
+   eco: after repair, extracted nets unchanged, 3 slew misses
+   eco: 16 cells more, 372 nets to route again
+
+Its detailed route stood at 18,035, 8,548 and 7,620 violations after three passes (about
+70 minutes on 8 threads) and was stopped. The third pass's markers are 5,783 shorts and
+1,834 spacing faults, 71% on Metal2, and 5,476 of the 7,620 lie in x 1,300 to 1,500 um,
+y 400 to 600 um: the dense spot of ``u_in`` and the window beside bank 1's pins. The same
+script on run 11 (``eco_dev11``, 3 threads, the leaf split as then written) went from
+11,278 to 894 in six passes and held at 894 for five more before it was stopped. Neither
+ECO is on record. The lane is at 78% of its free area at global placement (the placer
+raised the 0.75 target to 0.79), which leaves the router no room there to move a net.
