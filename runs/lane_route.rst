@@ -718,3 +718,7 @@ script on run 11 (``eco_dev11``, 3 threads, the leaf split as then written) went
 11,278 to 894 in six passes and held at 894 for five more before it was stopped. Neither
 ECO is on record. The lane is at 78% of its free area at global placement (the placer
 raised the 0.75 target to 0.79), which leaves the router no room there to move a net.
+
+The useful skew at the entry gates is taken out of ``cts.tcl`` again (commit after
+dbccbac): it breaks the lane's own 0.7 ns skew bound once routed and did not save the
+setup; the dummy-load fix of the leaf split stays.

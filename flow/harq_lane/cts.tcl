@@ -111,60 +111,9 @@ puts "cts: $span_fixes clock nets split for span, $fanout_fixes buffers for fano
 detailed_placement
 estimate_parasitics -placement
 
-# Useful skew at the entry clock gates
-# Each entry's gate clocks about 108 registers spread over the band's width, so the
-# builder hangs it near the root, 0.8 ns (slow corner) ahead of its registers and of the
-# registers that launch its enable. At sign-off of run 11 the u_in entries' enables
-# missed by up to 0.722 ns while the paths from their registers had 3.95 ns to spare and
-# those into them 1.56 ns; the window entries' data inputs missed by up to 0.71 ns with
-# 0.79 ns to spare on the paths from them. None of these registers is on a port path
-# (the port registers sit in front of them), so the clocks check's port-register bound
-# does not apply. A chain of buffers in front of each gate's clock pin delays the gate
-# and its registers by the amount below (slow corner). The amounts keep the registers
-# inside the lane's existing spread of arrivals (run 11: u_in entries at 1.96 ns, window
-# entries 2.09 to 2.22 ns, latest register 2.32 ns), so the skew over the core domain
-# (0.7 ns) does not grow; the rest of the misses is for the repairs. The hold that this
-# takes from the paths into them is repaired by the timing repair that follows.
-set skew_targets {
-    {u_in/g_entry*.u_gate/u_icg 0.35}
-    {u_window/g_entry*.u_gate/u_icg 0.10}
-}
-proc cts_clock_arrival {pin} {
-    # latest arrival over the corners, in ns: the slow corner's
-    return [get_property $pin arrival_max_rise]
-}
-set skew_buffers 0
-foreach target $skew_targets {
-    lassign $target pattern delta
-    set gates [get_cells $pattern]
-    if {[llength $gates] == 0} { error "cts: no clock gate matches $pattern" }
-    foreach gate $gates {
-        set name [get_full_name $gate]
-        set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name==CLK"]
-        lassign [[sta::sta_to_db_inst $gate] getLocation] gate_x gate_y
-        set location [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]]
-        set start [cts_clock_arrival $clock_pin]
-        set arrival $start
-        set stages 0
-        while {$arrival < $start + $delta} {
-            if {[incr stages] > 16} { error "cts: $name/CLK reached only [expr {$arrival - $start}] ns of $delta" }
-            set buffer clock_skew_[incr skew_buffers]
-            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock_pin -location $location \
-                -buffer_name $buffer -net_name ${buffer}_net
-            estimate_parasitics -placement
-            set arrival [cts_clock_arrival $clock_pin]
-        }
-        puts [format "cts: %s clock %.3f -> %.3f ns (slow) behind %d buffers" $name $start $arrival $stages]
-    }
-}
-foreach inst [$block getInsts] {
-    if {[string match clock_skew_* [$inst getName]]} {
-        [[$inst findITerm X] getNet] setSigType CLOCK
-    }
-}
-puts "cts: $skew_buffers buffers of useful skew at the entry gates"
-detailed_placement
-estimate_parasitics -placement
+# No useful skew at the entry clock gates: run 12 delayed the u_in and window entry gates
+# by 0.35 and 0.10 ns, the lane's clock report then failed on skew (0.740 ns against 0.7)
+# and setup at sign-off came out worse than without (runs/lane_route.rst, run 12).
 
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
 detailed_placement
