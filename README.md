@@ -206,6 +206,9 @@ NumPy, KLayout, and rumur for `make model`.
   hit flags drive nets that sign-off extracts at up to 394 fF. Long nets read about 1.34
   times their estimate at global route; a uniform scale of the estimate made the repair
   chase every short net and stopped the incremental global route (GRT-0183).
+  The useful skew is out of the tree stage again (it broke the lane's 0.7 ns skew bound),
+  and the lane ECO on run 12 did not converge in the dense spot (7,620 router markers
+  after three passes, stopped).
 - Clock: flat insertion delay and skew (5.51 ns and 0.95 ns at the slow corner in the
   second pass) and the trunk report's faults, not rerun on the third pass.
 - Read-out rate: 101 of 188 block sizes over the bound, all but 12 of them below `K` =
