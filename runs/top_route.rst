@@ -633,6 +633,9 @@ the run 5 views give the lane's inputs up to 0.34 pF and its outputs up to 0.40 
 capacitance, the worst at ``u_lane3/rd_req_tag[6]`` (3.00 ns). The other 176 are nets that
 detailed routing lengthened past the repair's 20% margin, the diodes that the antenna
 repair after detailed routing added, and ``scan_out[0]``.
+(Corrected in the fourth pass below: the worst of these, ``rd_req_tag[5]`` and ``[6]`` of
+every lane, hang on one shared tie-low over 6,200 um of wire, not on the views' pin
+capacitance.)
 
 The port-skew ECO then put 11 clock buffers in front of the port registers that were
 early and routed 19 nets again with the clock-rule nets held (0 opens in 65,206 nets).

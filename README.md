@@ -12,7 +12,8 @@ each with four of the banks.
 ![Routed top level](doc/harq_top_routed.png)
 
 The routed top level (third pass, flow at commit b039f4a, `portskew` variant, the top's
-database of record; 8,494 x 1,183 um): the four lanes (blue) in a row, the input side in the west column
+record; 8,494 x 1,183 um; that database has since been replaced in `build/` by the fourth
+pass, which is not on record): the four lanes (blue) in a row, the input side in the west column
 (address generator purple, descrambler and input magenta, router green, APB and crossings
 grey), the read-out in the east column (orange) and the strip under the lanes. Drawn by
 `scripts/layout_picture.py` from the routed DEF (cells only, wires not drawn). The
@@ -64,7 +65,7 @@ with two changes since that failing reports asked for: the window's merge regist
 | lane: DRC, LVS, antennas, routing, IR drop | clean, the lane's 1.2% share of the 3% | clean, clean, clean, clean, pass | the sign-off run of the row above |
 | top, routed: setup / hold at sign-off | at least 0 | +0.267 ns (slow) / +0.074 ns (fast, at an output); every mode and corner passes | `signoff run signoff/harq_top.toml --record`, third top pass `portskew` (flow at commit b039f4a, RTL of 56b8ae6, lane views of run 5), configuration of commit 4c38122 (`runs/top_route.rst`, `runs/signoff.csv`); verdict SIGNOFF OPEN |
 | top port-register skew | at most 0.5 ns | 0.428 ns (0.575 ns on the same route stage before the ECO, `rr1`) | the sign-off run of the row above (11 clock buffers by the port-skew ECO) |
-| top slew, capacitance, fanout | 0.8 ns data, kit limits | 473 pins (slow), 95 (typical), 20 (fast); capacitance and fanout pass | the sign-off run of the row above (297 of the slow-corner slew pins on nets to and from the lanes, whose run 5 views carry the lanes' port wires) |
+| top slew, capacitance, fanout | 0.8 ns data, kit limits | 473 pins (slow), 95 (typical), 20 (fast); capacitance and fanout pass | the sign-off run of the row above (297 of the slow-corner slew pins on nets to and from the lanes; the worst of them, `rd_req_tag[5]` and `[6]` at 3.0 ns, turned out in the fourth pass to hang on one shared tie-low over 6,200 um, not on the run 5 views' pin capacitance) |
 | top antennas | none over the ratio | none | the sign-off run of the row above |
 | top DRC, LVS, IR drop, routing check | clean, the top's 1.8% share of the 3% | clean (lanes as signed black boxes), clean, 0.21%, pass | the sign-off run of the row above |
 | top levels (the lane's own run is PASS) | PASS | OPEN: the lane views that the top reads are of run 5, whose record predates the window change, and the lane's own record (run 11) is not PASS | the sign-off run of the row above |
@@ -191,7 +192,7 @@ NumPy, KLayout, and rumur for `make model`.
   (`make lane-eco`), but its detailed route stood at 1,083 violations after eight passes
   and was stopped (`runs/lane_route.rst`).
 - The top of record still reads the views of lane run 5. Built on run 11's views (fourth
-  pass, not on record), it read 238 slew pins and setup -0.170 ns (from lane 0's
+  pass, flow of commit 3bfbb2f, not on record), it read 238 slew pins and setup -0.170 ns (from lane 0's
   `rd_rsp_tag` into the read-out cache). The worst slews are one tie-low that fed
   `rd_req_tag[5]` and `[6]` of all four lanes (the placement step shares ties by the load
   instance's origin). `ties.tcl` now shares ties by pin, no group over 100 um (on the
@@ -201,13 +202,13 @@ NumPy, KLayout, and rumur for `make model`.
   A repair of slew and timing inside that ECO made the top far worse (setup -2.646 ns):
   its global route does not close the lane row as the route stage does, and it was taken
   out (`runs/top_route.rst`).
-- Lane run 12 (useful skew at the entry gates, leaf split fixed, slew overfixed by 35%)
-  missed setup by -1.437 ns at sign-off, against +0.118 ns at global route: the window's
+- Lane run 12 (flow of commit 3bfbb2f: useful skew at the entry gates, leaf split fixed,
+  slew overfixed by 35%) missed setup by -1.437 ns at sign-off, against +0.118 ns at global route: the window's
   hit flags drive nets that sign-off extracts at up to 394 fF. Long nets read about 1.34
   times their estimate at global route; a uniform scale of the estimate made the repair
   chase every short net and stopped the incremental global route (GRT-0183).
   The useful skew is out of the tree stage again (it broke the lane's 0.7 ns skew bound),
-  and the lane ECO on run 12 did not converge in the dense spot (7,620 router markers
+  and the lane ECO on run 12 (commit a75b75f) did not converge in the dense spot (7,620 router markers
   after three passes, stopped).
 - Clock: flat insertion delay and skew (5.51 ns and 0.95 ns at the slow corner in the
   second pass) and the trunk report's faults, not rerun on the third pass.
