@@ -18,7 +18,7 @@ LANE_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LANE_CHECK = $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/harq_lane/check_place.tcl
 
 .PHONY: lane-synth lane-floorplan lane-place lane-place-check lane-floorplan-check lane-cts lane-route lane-final lane-eco \
-	lane-clock lane-scan lane-image lane-views-netlist lane-clean
+	lane-clock lane-scan lane-image lane-views-netlist lane-clean lane-reroute
 
 # The kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 in a library
 # whose unit is 1 pF (64 fF meant in farads), which stops repair. The flow
@@ -80,7 +80,7 @@ $(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/4_cts.sdc &: $(LANE_STAMPS)/cts.stamp
 
 # routing
 $(eval $(call STAMP_RULE,$(LANE_STAMPS)/route.stamp,$(addprefix $(LANE_DIR)/,config.mk fastroute.tcl global_route.tcl \
-	route_repair.tcl) flow/common/rc_signoff.tcl,$(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/4_cts.sdc))
+	route_repair.tcl legalize_near.tcl) flow/common/rc_signoff.tcl,$(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/4_cts.sdc))
 
 $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc &: $(LANE_STAMPS)/route.stamp
 	$(LANE_ORFS) do-route
@@ -198,8 +198,8 @@ lane-eco: $(LANE_ECO_RESULTS)/6_final.gds
 # The ECO repairs against sign-off's own extraction of the routed lane.
 LANE_BASE_RC := $(CURDIR)/build/signoff/lane_base_rc
 
-$(LANE_BASE_RC)/parasitics/slow_1p08V_125C.spef: $(LANE_RESULTS)/6_final.odb
-	signoff run signoff/harq_lane.toml -D variant=base --only parasitics --out $(LANE_BASE_RC) -j 2
+$(LANE_BASE_RC)/parasitics/slow_1p08V_125C.spef: $(LANE_ECO_SOURCE)/6_final.odb
+	signoff run signoff/harq_lane.toml -D variant=$(notdir $(LANE_ECO_SOURCE)) --only parasitics --out $(LANE_BASE_RC) -j 2
 	test -s $@ && test -s $(LANE_BASE_RC)/parasitics/fast_1p32V_m40C.spef
 
 # Every net of the result is traced from its wires and pins (flow/common/net_opens.py),
@@ -208,7 +208,7 @@ ECO_NET_OPENS = openroad -python -no_init -no_splash -exit $(CURDIR)/flow/common
 
 LANE_ECO_STAMPS := $(LANE_WORK)/stamps/$(LANE_ECO_VARIANT)
 
-$(eval $(call STAMP_RULE,$(LANE_ECO_STAMPS)/eco.stamp,$(LANE_DIR)/eco.tcl flow/common/eco_hold.tcl flow/common/clock_span.tcl \
+$(eval $(call STAMP_RULE,$(LANE_ECO_STAMPS)/eco.stamp,$(LANE_DIR)/eco.tcl $(LANE_DIR)/eco_repair.tcl flow/common/eco_hold.tcl flow/common/clock_span.tcl \
 	flow/common/net_opens.py flow/common/rc_signoff.tcl $(LANE_DIR)/config.mk $(LANE_SDCS) \
 	$(LANE_BASE_RC)/parasitics/fast_1p32V_m40C.spef,$(LANE_ECO_SOURCE)/6_final.odb \
 	$(LANE_BASE_RC)/parasitics/slow_1p08V_125C.spef))
@@ -226,3 +226,41 @@ $(eval $(call STAMP_RULE,$(LANE_ECO_STAMPS)/final.stamp,$(LANE_DIR)/config.mk,$(
 $(LANE_ECO_RESULTS)/6_final.gds: $(LANE_ECO_STAMPS)/final.stamp
 	cp $(LANE_ECO_SOURCE)/6_final.sdc $(LANE_ECO_RESULTS)/6_final.sdc
 	$(LANE_ECO) do-6_report do-gds
+
+# Repair on sign-off's extraction, then the whole lane routed again (eco_reroute.tcl) as
+# its own variant (reroute unless LANE_REROUTE_VARIANT says otherwise): the repaired and
+# legalized lane without wires becomes the variant's tree stage, and the route stage and
+# the stock finish follow. LANE_ECO_SOURCE names the routed lane and LANE_BASE_RC its
+# extraction, as for lane-eco.
+LANE_REROUTE_VARIANT ?= reroute
+LANE_REROUTE_RESULTS := $(LANE_WORK)/results/ihp-sg13g2/harq_lane/$(LANE_REROUTE_VARIANT)
+LANE_REROUTE = $(LANE_ORFS) FLOW_VARIANT=$(LANE_REROUTE_VARIANT)
+LANE_REROUTE_STAMPS := $(LANE_WORK)/stamps/$(LANE_REROUTE_VARIANT)
+
+.PHONY: lane-reroute
+lane-reroute: $(LANE_REROUTE_RESULTS)/6_final.gds
+
+$(eval $(call STAMP_RULE,$(LANE_REROUTE_STAMPS)/repair.stamp,$(addprefix $(LANE_DIR)/,eco_reroute.tcl eco_repair.tcl \
+	legalize_near.tcl config.mk) flow/common/eco_hold.tcl flow/common/clock_span.tcl flow/common/rc_signoff.tcl \
+	$(LANE_SDCS) $(LANE_BASE_RC)/parasitics/fast_1p32V_m40C.spef,$(LANE_ECO_SOURCE)/6_final.odb \
+	$(LANE_BASE_RC)/parasitics/slow_1p08V_125C.spef))
+
+$(LANE_REROUTE_RESULTS)/4_cts.odb $(LANE_REROUTE_RESULTS)/4_cts.sdc &: $(LANE_REROUTE_STAMPS)/repair.stamp
+	mkdir -p $(LANE_REROUTE_RESULTS)
+	$(LANE_REROUTE) run RUN_SCRIPT=$(CURDIR)/flow/harq_lane/eco_reroute.tcl ECO_SOURCE=$(LANE_ECO_SOURCE) \
+	  ECO_SPEF_DIR=$(LANE_BASE_RC)/parasitics RUN_LOG_NAME_STEM=4_0_eco_reroute \
+	  > $(LANE_WORK)/$(LANE_REROUTE_VARIANT).log 2>&1 || { tail -30 $(LANE_WORK)/$(LANE_REROUTE_VARIANT).log; exit 1; }
+	grep -E '^(eco|eco_reroute):' $(LANE_WORK)/$(LANE_REROUTE_VARIANT).log
+
+$(eval $(call STAMP_RULE,$(LANE_REROUTE_STAMPS)/route.stamp,$(addprefix $(LANE_DIR)/,config.mk fastroute.tcl \
+	global_route.tcl route_repair.tcl legalize_near.tcl) flow/common/rc_signoff.tcl,$(LANE_REROUTE_RESULTS)/4_cts.odb \
+	$(LANE_REROUTE_RESULTS)/4_cts.sdc))
+
+$(LANE_REROUTE_RESULTS)/5_route.odb $(LANE_REROUTE_RESULTS)/5_route.sdc &: $(LANE_REROUTE_STAMPS)/route.stamp
+	$(LANE_REROUTE) do-route
+
+$(eval $(call STAMP_RULE,$(LANE_REROUTE_STAMPS)/final.stamp,$(LANE_DIR)/config.mk,$(LANE_REROUTE_RESULTS)/5_route.odb \
+	$(LANE_REROUTE_RESULTS)/5_route.sdc))
+
+$(LANE_REROUTE_RESULTS)/6_final.odb $(LANE_REROUTE_RESULTS)/6_final.gds &: $(LANE_REROUTE_STAMPS)/final.stamp
+	$(LANE_REROUTE) do-finish do-gds

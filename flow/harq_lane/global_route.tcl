@@ -26,6 +26,12 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} { continue }
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$bterm getSigType] eq "CLOCK"} { continue }
+  # a lane routed again (eco_reroute.tcl) has its diodes already
+  set has_diode 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} { set has_diode 1 }
+  }
+  if {$has_diode} { continue }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} { continue }
     set gate [$iterm getInst]
