@@ -264,3 +264,8 @@ $(eval $(call STAMP_RULE,$(LANE_REROUTE_STAMPS)/final.stamp,$(LANE_DIR)/config.m
 
 $(LANE_REROUTE_RESULTS)/6_final.odb $(LANE_REROUTE_RESULTS)/6_final.gds &: $(LANE_REROUTE_STAMPS)/final.stamp
 	$(LANE_REROUTE) do-finish do-gds
+
+# The routed lane of record, as flow/variants.mk names it: the flow's own (base), or its
+# full re-route after a repair on sign-off's extraction (reroute).
+.PHONY: lane-record
+lane-record: lane-final $(if $(filter $(LANE_REROUTE_VARIANT),$(HARQ_LANE_VARIANT)),lane-reroute)

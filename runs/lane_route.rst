@@ -722,3 +722,36 @@ raised the 0.75 target to 0.79), which leaves the router no room there to move a
 The useful skew at the entry gates is taken out of ``cts.tcl`` again (commit after
 dbccbac): it breaks the lane's own 0.7 ns skew bound once routed and did not save the
 setup; the dummy-load fix of the leaf split stays.
+
+Scan chain by clock leaf (tried, not adopted)
+---------------------------------------------
+
+Run 11's tree stage put 1,269 delay cells into the lane (20,722 um2, 5.9% of the cell
+area beside the banks). Traced to their loads on run 11's ``4_cts.odb``: 551 of them
+drive a scan data pin (``SCD``) straight, 451 drive another delay cell, and the rest sit
+in front of the banks' ``A_DIN`` (255 pins), ``A_BM`` (248) and ``A_ADDR`` (40) inputs,
+whose hold time in the kit's fast view is about 0.4 ns. ``scan_stitch.tcl`` orders the
+chain by location before the tree exists, so most neighbours of the chain hang on
+different branches of the tree, and the end-of-life derates on the branches' uncommon
+part ask for hold buffers on those links.
+
+A trial script re-stitched the chain after the tree with the flops of one leaf net
+together, keeping the chain's ends and its course along the stripes (run 11's
+placement, tree stage of the committed ``cts.tcl``, 4 threads; variants ``t13a`` without
+it and ``t13c`` with it):
+
+=================================== ================= =================
+figure after the tree stage          as stitched       by leaf
+=================================== ================= =================
+links between flops of one leaf      332               2,030
+wire between chain flops             45,324 um         124,656 um
+delay cells                          1,161             852
+slow setup WNS (placement estimate)  +0.186 ns         +0.159 ns
+=================================== ================= =================
+
+It saves 309 delay cells (about 5,000 um2, 1.1% of the free area) but adds 79,000 um of
+scan wire, because the leaf nets themselves are wide (median half-perimeter 122 um, 10%
+over 274 um, the widest 692 um): the gated entries' registers lie across the whole band,
+so their leaves do too. The bank inputs' delay cells stay either way. The re-stitch was
+not adopted. The same trial's ``t13a`` gives the committed flow's figure at global route
+on run 11's placement: +0.194 ns after the route stage's repair (run 11: +0.222 ns).

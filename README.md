@@ -87,12 +87,14 @@ NumPy, KLayout, and rumur for `make model`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, bench, coverage and mutants at both levels, the lane through global placement with its floorplan check, the top's synthesis, the own reset, latency and SDC checks, and early sign-off of both levels (about 15 minutes) |
-| `make signoff` | every level from a clean checkout to GDS, sign-off at both levels and the own checks (`scripts/signoff_all.sh`; hours, outside CI) |
+| `make signoff` | every level from a clean checkout to GDS with the stages of its variant of record, `signoff run --record` at both levels, the hand-off views and their read-back, the scan simulations and the own checks, with each step's verdict and wall-clock time in `build/signoff_all/times.txt` (`scripts/signoff_all.sh`; hours, outside CI) |
 | `make model` | the Murphi models of the lane's protocol and pipeline (outside CI) |
 | `make model-test` | the reference model's unit tests |
 | `make bench`, `make mutants` | `signoff --only lock,design,bench` and the mutant check at both levels |
 | `make lane-final`, `make lane-views` | the lane to GDS and its hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF) from the variant of record (`flow/variants.mk`, `base`) |
 | `make lane-eco` | the lane's timing ECO after routing (`eco` variant), with the clock-rule nets held out of its detailed route; not yet part of `make signoff` (`runs/lane_route.rst`) |
+| `make lane-reroute` | the lane repaired on sign-off's extraction of its routed database and then routed again whole (`reroute` variant; `LANE_ECO_SOURCE` and `LANE_BASE_RC` name another routed lane and its extraction) (`runs/lane_route.rst`) |
+| `make lane-record` | the lane's variant of record (`flow/variants.mk`), with the stages that it needs |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-final` | the top level by stage |
 | `make reset-xcheck`, `make combine-latency`, `make sdc-check`, `make own-checks-selftest` | the own four-state reset, combine latency and SDC checks, and their bad inputs |
 | `make flat-timing`, `make clock-flat`, `make trunk-report`, `make partition-check`, `make flat-checks-selftest` | flat timing, flat insertion delay and skew, the clock trunk report and the partition outline check |
