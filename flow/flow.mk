@@ -18,7 +18,7 @@ LANE_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LANE_CHECK = $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/harq_lane/check_place.tcl
 
 .PHONY: lane-synth lane-floorplan lane-place lane-place-check lane-floorplan-check lane-cts lane-route lane-final lane-eco \
-	lane-clock lane-scan lane-image lane-views-netlist lane-clean lane-reroute
+	lane-clock lane-scan lane-image lane-views-netlist lane-clean lane-reroute lane-route-fix
 
 # The kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 in a library
 # whose unit is 1 pF (64 fF meant in farads), which stops repair. The flow
@@ -269,3 +269,34 @@ $(LANE_REROUTE_RESULTS)/6_final.odb $(LANE_REROUTE_RESULTS)/6_final.gds &: $(LAN
 # full re-route after a repair on sign-off's extraction (reroute).
 .PHONY: lane-record
 lane-record: lane-final $(if $(filter $(LANE_REROUTE_VARIANT),$(HARQ_LANE_VARIANT)),lane-reroute)
+
+# Last routing markers of a routed lane (LANE_FIX_SOURCE_VARIANT, the re-route unless
+# said otherwise) fixed by routing their nets again (route_fix.tcl), as the variant
+# LANE_FIX_VARIANT; the stock final report and GDS follow. A marker left fails it.
+LANE_FIX_SOURCE_VARIANT ?= $(LANE_REROUTE_VARIANT)
+LANE_FIX_VARIANT ?= $(LANE_FIX_SOURCE_VARIANT)_fix
+LANE_FIX_SOURCE := $(LANE_WORK)/results/ihp-sg13g2/harq_lane/$(LANE_FIX_SOURCE_VARIANT)
+LANE_FIX_DRC := $(LANE_WORK)/reports/ihp-sg13g2/harq_lane/$(LANE_FIX_SOURCE_VARIANT)/5_route_drc.rpt
+LANE_FIX_RESULTS := $(LANE_WORK)/results/ihp-sg13g2/harq_lane/$(LANE_FIX_VARIANT)
+LANE_FIX = $(LANE_ORFS) FLOW_VARIANT=$(LANE_FIX_VARIANT)
+LANE_FIX_STAMPS := $(LANE_WORK)/stamps/$(LANE_FIX_VARIANT)
+
+.PHONY: lane-route-fix
+lane-route-fix: $(LANE_FIX_RESULTS)/6_final.gds
+
+$(eval $(call STAMP_RULE,$(LANE_FIX_STAMPS)/fix.stamp,$(LANE_DIR)/route_fix.tcl flow/common/eco_hold.tcl \
+	flow/common/net_opens.py $(LANE_DIR)/config.mk $(LANE_FIX_DRC),$(LANE_FIX_SOURCE)/6_final.odb))
+
+$(LANE_FIX_RESULTS)/6_1_fill.odb: $(LANE_FIX_STAMPS)/fix.stamp
+	mkdir -p $(LANE_FIX_RESULTS)
+	$(LANE_FIX) run RUN_SCRIPT=$(CURDIR)/flow/harq_lane/route_fix.tcl FIX_SOURCE=$(LANE_FIX_SOURCE) FIX_DRC=$(LANE_FIX_DRC) \
+	  RUN_LOG_NAME_STEM=6_0_route_fix > $(LANE_WORK)/$(LANE_FIX_VARIANT).log 2>&1 || { tail -30 $(LANE_WORK)/$(LANE_FIX_VARIANT).log; exit 1; }
+	grep -E '^(route_fix|eco_hold):' $(LANE_WORK)/$(LANE_FIX_VARIANT).log
+	NET_OPENS_ODB=$@ NET_OPENS_NETS=all NET_OPENS_REPORT=$(LANE_FIX_RESULTS)/6_1_fill_opens.txt $(ECO_NET_OPENS) \
+	  || { rm -f $@; exit 1; }
+
+$(eval $(call STAMP_RULE,$(LANE_FIX_STAMPS)/final.stamp,$(LANE_DIR)/config.mk,$(LANE_FIX_RESULTS)/6_1_fill.odb))
+
+$(LANE_FIX_RESULTS)/6_final.gds: $(LANE_FIX_STAMPS)/final.stamp
+	cp $(LANE_FIX_SOURCE)/6_final.sdc $(LANE_FIX_RESULTS)/6_final.sdc
+	$(LANE_FIX) do-6_report do-gds
