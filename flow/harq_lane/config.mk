@@ -93,6 +93,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/route_repair.tcl
+# The router's last passes: the re-route after run 11's repair held one Metal2 short from
+# its 18th pass on, each later pass taking 5 to 12 minutes towards the stock 64. The
+# route stage stops after 20 passes, and route_fix.tcl (make lane-route-fix) routes the
+# nets of any marker left again.
+export DETAILED_ROUTE_END_ITERATION = 20
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 # Fill goes in after routing (the stock step), so that the antenna repair after
