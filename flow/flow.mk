@@ -265,11 +265,6 @@ $(eval $(call STAMP_RULE,$(LANE_REROUTE_STAMPS)/final.stamp,$(LANE_DIR)/config.m
 $(LANE_REROUTE_RESULTS)/6_final.odb $(LANE_REROUTE_RESULTS)/6_final.gds &: $(LANE_REROUTE_STAMPS)/final.stamp
 	$(LANE_REROUTE) do-finish do-gds
 
-# The routed lane of record, as flow/variants.mk names it: the flow's own (base), or its
-# full re-route after a repair on sign-off's extraction (reroute).
-.PHONY: lane-record
-lane-record: lane-final $(if $(filter $(LANE_REROUTE_VARIANT),$(HARQ_LANE_VARIANT)),lane-reroute)
-
 # Last routing markers of a routed lane (LANE_FIX_SOURCE_VARIANT, the re-route unless
 # said otherwise) fixed by routing their nets again (route_fix.tcl), as the variant
 # LANE_FIX_VARIANT; the stock final report and GDS follow. A marker left fails it.
@@ -300,3 +295,11 @@ $(eval $(call STAMP_RULE,$(LANE_FIX_STAMPS)/final.stamp,$(LANE_DIR)/config.mk,$(
 $(LANE_FIX_RESULTS)/6_final.gds: $(LANE_FIX_STAMPS)/final.stamp
 	cp $(LANE_FIX_SOURCE)/6_final.sdc $(LANE_FIX_RESULTS)/6_final.sdc
 	$(LANE_FIX) do-6_report do-gds
+
+# The routed lane of record, as flow/variants.mk names it: the flow's own (base), its
+# full re-route after a repair on sign-off's extraction (reroute), or that re-route with
+# its last markers routed again (reroute_fix).
+LANE_RECORD_STAGES_$(LANE_REROUTE_VARIANT) := lane-reroute
+LANE_RECORD_STAGES_$(LANE_FIX_VARIANT) := lane-reroute lane-route-fix
+.PHONY: lane-record
+lane-record: lane-final $(LANE_RECORD_STAGES_$(HARQ_LANE_VARIANT))

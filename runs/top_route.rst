@@ -739,3 +739,44 @@ once a pin lies over 100 um from the group's first. Run alone on the fourth pass
 top (``harq_share_ties`` on ``3_place.odb``), it made 1,023 shared ties of the 1,004, and
 the widest tie net spans 125 um (width plus height of its pins' box). The top has not
 been built with it.
+
+Fifth top pass: ties shared by pin (not on record)
+--------------------------------------------------
+
+The top was built again from placement (``make top-final top-port-skew``, 4 threads, flow
+of commit 45829dd) on the views of lane run 11, with ``ties.tcl`` sharing a tie only among
+constant pins within 100 um of each other (commit fd3ac56): 8,028 tie pins on 1,024
+shared ties. Synthesis and floorplan stood. Stage times: resize 22 minutes, detailed
+placement 5, tree 7, global route with its repair 21, detailed route with five antenna
+rounds 2 hours 38 minutes, finish 5; the port-skew ECO about 20 minutes. Figures::
+
+   top_route_repair: global route, slow setup WNS -1.830 ns, TNS -1205.376 ns, hold WNS 0.091 ns
+   top_route_repair: global route, 2042 slew, 0 capacitance misses
+   top_route_repair: final, slow setup WNS 0.101 ns, TNS 0.000 ns, hold WNS 0.307 ns
+   top_route_repair: final, 1 slew, 0 capacitance misses
+   top_route_repair: 0 antenna nets left at global route
+
+Detailed routing reached 0 violations in 7 passes (28,548 after the first). The antenna
+check after it then found 4 nets, and after each of the next four rounds one net was
+left that the repair did not clear. The port-skew ECO split 26 ties whose loads still
+lay 100 to 137 um apart (32 ties more) and put 2 clock buffers in front of early
+read-out registers. Sign-off's ``--only slack,electrical,clocks,antenna,routing`` on
+``portskew`` (``build/signoff/top5_sub``, no record):
+
+=============================== ========================= ============================
+figure (sign-off)               third pass (record)       fifth pass, ``portskew``
+=============================== ========================= ============================
+setup, slow                     +0.267 ns                 -0.076 ns, 4 endpoints
+hold, fast                      +0.074 ns                 +0.054 ns
+slew over 0.8 ns, slow/typ/fast 473 / 95 / 20 pins        220 / 47 / 26 pins
+antennas                        pass                      2 nets (ratio 250 and 228)
+clocks, routing                 pass                      pass
+=============================== ========================= ============================
+
+The worst setup path runs from ``u_lane3/st_idle`` (a lane output) to
+``u_llr_in/done_slot[2]``. The worst slew pins are now read-out cache repeaters
+(``u_readout/u_cache/wire21312``, 2.27 ns) and ``scan_out[0]``; the shared tie of the
+lanes' tag pins is gone from the list. The two antenna nets are the one that the route
+stage's repair left (``u_readout/net22975`` into the ``u_derive_gate`` clock gate's
+scan enable, Metal4) and a read-out cache net (Metal3). The pass is not on record: its
+verdict would be SIGNOFF FAIL (slack, antenna) against the third pass's OPEN.
