@@ -755,3 +755,55 @@ over 274 um, the widest 692 um): the gated entries' registers lie across the who
 so their leaves do too. The bank inputs' delay cells stay either way. The re-stitch was
 not adopted. The same trial's ``t13a`` gives the committed flow's figure at global route
 on run 11's placement: +0.194 ns after the route stage's repair (run 11: +0.222 ns).
+
+Run 13: run 11 repaired on sign-off's extraction and routed again whole (not finished)
+--------------------------------------------------------------------------------------
+
+The ECO's incremental detailed route has not converged in the window's dense spot on
+either run (above). ``make lane-reroute`` (commit dcc5612, ``flow/harq_lane/eco_reroute.tcl``)
+makes the same repair on sign-off's extraction of a routed lane
+(``eco_repair.tcl``, shared with ``eco.tcl``), legalizes the changed cells as the route
+stage does (cells within 15 um of a changed one may move, ``legalize_near.tcl``), takes
+every signal wire off and hands the result to the route stage as the tree stage of the
+``reroute`` variant. It ran on run 11 (``LANE_ECO_SOURCE`` its routed database,
+``LANE_BASE_RC`` sign-off's extraction of it, ``build/signoff/lane_r11_rc``; 8 threads;
+the repair 8 minutes)::
+
+   eco: before, slow setup WNS -0.722 ns, TNS -20.203 ns, hold WNS -0.002 ns
+   eco: before, fast setup WNS 1.782 ns, TNS 0.000 ns, hold WNS -0.052 ns
+   eco: before, 113 slew misses
+   eco: clknet_4_13__leaf_u_in/head_clk: 2 buffers for 3 sinks with slow clock edges
+   eco: after repair, extracted nets unchanged, slow setup WNS 0.069 ns, TNS 0.000 ns, hold WNS 0.237 ns
+   eco: after repair, extracted nets unchanged, fast setup WNS 1.748 ns, TNS 0.000 ns, hold WNS 0.059 ns
+   eco: after repair, extracted nets unchanged, 10 slew misses
+   eco_reroute: 21 cells more, 874 old cells moved, wires of 21240 nets taken off
+
+The route stage's global route and its repair (8 minutes; the first run stopped at
+the input diodes, which ``global_route.tcl`` now adds only to inputs without one)::
+
+   route_repair: global route, slow setup WNS -1.544 ns, TNS -10.891 ns, hold WNS 0.282 ns
+   route_repair: global route, 48 slew, 0 capacitance misses
+   route_repair: final, slow setup WNS -0.109 ns, TNS -0.117 ns, hold WNS 0.282 ns
+   route_repair: final, 3 slew, 0 capacitance misses
+
+So on the global route's estimate the repaired lane reads worse than run 11 did
+(+0.222 ns): the estimate does not see what sign-off's extraction made the repair
+fix, and the repair after global routing works on the estimate's own worst paths.
+
+Detailed routing converged faster than in runs 11 and 12 (15,287 markers after the first
+pass, 88 after twelve, 1 after eighteen, against 15,324 after the first and none after
+twenty in run 12), but one Metal2 short between ``u_window/_01967_`` and ``net10676`` at (1,416.4,
+519.4) um stayed from the eighteenth pass on, while each later "stubborn tiles" pass
+took 5 to 12 minutes. The run was stopped at its 43rd pass (2 hours 40 minutes). The
+route stage now stops after 20 passes (``DETAILED_ROUTE_END_ITERATION``), and
+``make lane-route-fix`` (``flow/harq_lane/route_fix.tcl``) routes the nets of any marker
+left again on the routed database. That script was seen to fail on a report naming a net
+that is not in the database, and on run 11's database it routed the two nets of that
+short again to no marker.
+
+Started again from the same global route (10 threads, 20 passes), detailed routing gave
+the same figures and ended with the same short. The antenna check after it found 59
+nets; the repair put in 90 diodes, and the detailed route that followed began at 4,449
+markers and stood at 519 after three passes in the dense spot when the session's time
+ran out and it was stopped. Run 13 has no routed database and no sign-off figures. Its
+global route (``reroute/5_1_grt.odb``) is kept in ``build/``.

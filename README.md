@@ -31,10 +31,11 @@ check (the lane is not PASS) are open, both under pending rows. Setup and hold p
 the top, and so do capacitance, antennas, port-register skew, DRC and LVS. The top of
 record still reads the views of lane run 5. Its worst slew pins (3.0 ns) are not the lane
 views' doing, as first read, but one tie-low that feeds a constant tag pair of all four
-lanes over 6,200 um; the port-skew ECO now splits such ties. A later lane (run 12) and a
-top built on run 11's views (fourth top pass) were routed and judged, but neither is on
-record: both miss setup by more than the runs they would replace (`runs/lane_route.rst`,
-`runs/top_route.rst`). The RTL is frozen at commit 9d6cddf,
+lanes over 6,200 um; the port-skew ECO now splits such ties. A later lane (run 12) and
+tops built on run 11's views (fourth and fifth top passes) were routed and judged, but
+none is on record: each misses setup, or fails antennas, where the run that it would
+replace passes or misses less (`runs/lane_route.rst`, `runs/top_route.rst`). A re-route
+of run 11 after its repair on sign-off's extraction (run 13) was not routed to the end. The RTL is frozen at commit 9d6cddf,
 with two changes since that failing reports asked for: the window's merge register
 (commit c23c230, the lane's setup miss) and the read-out's staging shared per issue port
 (commit 56b8ae6, `readout_rate`).
@@ -184,6 +185,24 @@ NumPy, KLayout, and rumur for `make model`.
 - Lane run 12 and the fourth top pass (on run 11's views) were routed and judged; both
   missed setup further than the records they would have replaced (see Open items).
 
+## Seventh pass (trials, nothing new on record)
+
+- Lane re-route after a repair on sign-off's extraction (`make lane-reroute`, run 13):
+  on run 11 the repair reads setup +0.069 ns and hold +0.059 ns on the old wires, and the
+  whole lane is then routed again by the route stage instead of only the changed nets.
+  Its detailed route came to one marker in 18 passes (runs 8 and 12 needed 17 and 20 to
+  none), but that short stayed; the antenna round after it had not ended when the run
+  was stopped, so run 13 has no sign-off figures (`runs/lane_route.rst`).
+- The lane's detailed route stops after 20 passes, and `make lane-route-fix` routes the
+  nets of any marker left again on the routed database (`flow/harq_lane/route_fix.tcl`).
+- Fifth top pass on run 11's views with ties shared by pin: the tie that fed all four
+  lanes' tag pins is gone, slew pins 220 (third pass 473, fourth 238), setup -0.076 ns
+  on 4 endpoints, two antenna nets; not on record (`runs/top_route.rst`).
+- The scan chain by clock leaf saved 309 hold delay cells for 79,000 um more scan wire
+  and was not adopted (`runs/lane_route.rst`).
+- `make signoff` records both levels, writes and reads back the views, and gives each
+  step's wall-clock time.
+
 ## Open items
 
 - Lane setup (-0.722 ns on 80 endpoints, from the window's hit-flag register into the
@@ -216,7 +235,14 @@ NumPy, KLayout, and rumur for `make model`.
   second pass) and the trunk report's faults, not rerun on the third pass.
 - Read-out rate: 101 of 188 block sizes over the bound, all but 12 of them below `K` =
   1,024, where every column fetches its own word.
-- No `make signoff` from a fresh clone and no release yet.
+- Run 13 (the re-route of run 11 after its repair on sign-off's extraction) is to be
+  routed to the end: its global route is kept in `build/`, its detailed route stops
+  after 20 passes, `make lane-route-fix` then takes any marker left, and the antenna
+  round puts about 90 diodes into the window's dense spot, which costs a further
+  detailed route of its own.
+- No `make signoff` from a fresh clone and no release yet. With the re-route in the
+  lane's chain, a full rebuild routes the lane twice (about 2 to 2.5 hours of detailed
+  routing each on 8 threads) before the top (about 2.5 hours on 4 threads).
 - Every miss with its figure is in `signoff/pending`.
 
 ## Layout of the repository
