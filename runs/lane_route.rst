@@ -804,6 +804,6 @@ short again to no marker.
 Started again from the same global route (10 threads, 20 passes), detailed routing gave
 the same figures and ended with the same short. The antenna check after it found 59
 nets; the repair put in 90 diodes, and the detailed route that followed began at 4,449
-markers and stood at 519 after three passes in the dense spot when the session's time
-ran out and it was stopped. Run 13 has no routed database and no sign-off figures. Its
+markers and stood at 100 after four passes (about 25 minutes, in the dense spot) when it
+was stopped for lack of time. Run 13 has no routed database and no sign-off figures. Its
 global route (``reroute/5_1_grt.odb``) is kept in ``build/``.
