@@ -12,8 +12,8 @@ each with four of the banks.
 ![Routed top level](doc/harq_top_routed.png)
 
 The routed top level (third pass, flow at commit b039f4a, `portskew` variant, the top's
-record; 8,494 x 1,183 um; that database has since been replaced in `build/` by the fourth
-pass, which is not on record): the four lanes (blue) in a row, the input side in the west column
+record; 8,494 x 1,183 um; that database has since been replaced in `build/` by the fourth and
+fifth passes, which are not on record): the four lanes (blue) in a row, the input side in the west column
 (address generator purple, descrambler and input magenta, router green, APB and crossings
 grey), the read-out in the east column (orange) and the strip under the lanes. Drawn by
 `scripts/layout_picture.py` from the routed DEF (cells only, wires not drawn). The
@@ -187,19 +187,21 @@ NumPy, KLayout, and rumur for `make model`.
 
 ## Seventh pass (trials, nothing new on record)
 
-- Lane re-route after a repair on sign-off's extraction (`make lane-reroute`, run 13):
-  on run 11 the repair reads setup +0.069 ns and hold +0.059 ns on the old wires, and the
+- Lane re-route after a repair on sign-off's extraction (`make lane-reroute`, run 13,
+  flow of commits dcc5612 and adf0b2c): on run 11 the repair reads setup +0.069 ns and hold +0.059 ns on the old wires, and the
   whole lane is then routed again by the route stage instead of only the changed nets.
   Its detailed route came to one marker in 18 passes (runs 8 and 12 needed 17 and 20 to
   none), but that short stayed; the antenna round after it had not ended when the run
   was stopped, so run 13 has no sign-off figures (`runs/lane_route.rst`).
 - The lane's detailed route stops after 20 passes, and `make lane-route-fix` routes the
   nets of any marker left again on the routed database (`flow/harq_lane/route_fix.tcl`).
-- Fifth top pass on run 11's views with ties shared by pin: the tie that fed all four
+- Fifth top pass on run 11's views with ties shared by pin (flow of commit 45829dd;
+  sign-off `--only slack,electrical,clocks,antenna,routing`, no record): the tie that fed all four
   lanes' tag pins is gone, slew pins 220 (third pass 473, fourth 238), setup -0.076 ns
   on 4 endpoints, two antenna nets; not on record (`runs/top_route.rst`).
 - The scan chain by clock leaf saved 309 hold delay cells for 79,000 um more scan wire
-  and was not adopted (`runs/lane_route.rst`).
+  and was not adopted (trial on run 11's placement, tree stage of commit 45829dd;
+  `runs/lane_route.rst`).
 - `make signoff` records both levels, writes and reads back the views, and gives each
   step's wall-clock time.
 
@@ -216,10 +218,12 @@ NumPy, KLayout, and rumur for `make model`.
   pass, flow of commit 3bfbb2f, not on record), it read 238 slew pins and setup -0.170 ns (from lane 0's
   `rd_rsp_tag` into the read-out cache). The worst slews are one tie-low that fed
   `rd_req_tag[5]` and `[6]` of all four lanes (the placement step shares ties by the load
-  instance's origin). `ties.tcl` now shares ties by pin, no group over 100 um (on the
-  fourth pass's placement: 1,004 ties become 1,023, the widest spanning 125 um), and the
-  port-skew ECO splits any that a routed top still has; neither has been through a top
-  build yet.
+  instance's origin). `ties.tcl` now shares ties by pin, no group over 100 um, and the
+  port-skew ECO splits any that a routed top still has. The fifth pass (flow of commit
+  45829dd, same views, not on record) built both: that tie is gone and slew pins fell
+  to 220, but setup read -0.076 ns (4 endpoints, `u_lane3/st_idle` into
+  `u_llr_in/done_slot[2]`) and two nets broke the antenna rule, one of them left by five
+  rounds of the route stage's antenna repair (`runs/top_route.rst`).
   A repair of slew and timing inside that ECO made the top far worse (setup -2.646 ns):
   its global route does not close the lane row as the route stage does, and it was taken
   out (`runs/top_route.rst`).
