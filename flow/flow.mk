@@ -303,3 +303,19 @@ LANE_RECORD_STAGES_$(LANE_REROUTE_VARIANT) := lane-reroute
 LANE_RECORD_STAGES_$(LANE_FIX_VARIANT) := lane-reroute lane-route-fix
 .PHONY: lane-record
 lane-record: lane-final $(LANE_RECORD_STAGES_$(HARQ_LANE_VARIANT))
+
+# Wire parasitics fitted to sign-off's extraction (scripts/rc_lengths.py, scripts/rc_fit.py):
+# the routed length by layer of every net of RC_FIT_ODB against RC_FIT_SPEF, sign-off's
+# SPEF of the same database. Prints the fitted figures and the table that
+# flow/common/rc_signoff.tcl takes; changes no file of the flow. Defaults: the lane of
+# record and its recorded sign-off run.
+RC_FIT_ODB ?= $(LANE_WORK)/results/ihp-sg13g2/harq_lane/$(HARQ_LANE_VARIANT)/6_final.odb
+RC_FIT_SPEF ?= $(CURDIR)/build/signoff/harq_lane/parasitics/typ_1p20V_25C.spef
+RC_FIT_DIR := $(CURDIR)/build/rc_fit
+
+.PHONY: rc-fit
+rc-fit:
+	mkdir -p $(RC_FIT_DIR)
+	RC_ODB=$(RC_FIT_ODB) RC_OUT=$(RC_FIT_DIR)/lengths.csv openroad -python -no_init -no_splash -exit \
+	  $(CURDIR)/scripts/rc_lengths.py
+	python3 scripts/rc_fit.py $(RC_FIT_DIR)/lengths.csv $(RC_FIT_SPEF)

@@ -73,7 +73,7 @@ TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_FLOW_DIR)/,config.mk outline.tcl tracks.
 TOP_PLACE_HOOKS = $(addprefix $(TOP_FLOW_DIR)/,scan.tcl ties.tcl after_global_place.tcl regroup.tcl place_checks.tcl \
 	checks.tcl strip.tcl)
 TOP_CTS_HOOKS = $(addprefix $(TOP_FLOW_DIR)/,trunk.tcl cts.tcl clock_balance.tcl)
-TOP_ROUTE_HOOKS = $(addprefix $(TOP_FLOW_DIR)/,global_route.tcl route_repair.tcl outline.tcl) \
+TOP_ROUTE_HOOKS = $(addprefix $(TOP_FLOW_DIR)/,global_route.tcl lane_row.tcl route_repair.tcl outline.tcl) \
 	$(HARQ_ROOT)/flow/common/rc_signoff.tcl
 TOP_SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 TOP_STAMPS = $(TOP_WORK)/stamps/base
@@ -146,13 +146,18 @@ top-check: top-place
 		test $$status -eq 0 || { echo "top-check: $$mode check failed, see $(TOP_WORK)/check_top_$$mode.log"; exit 1; }; \
 	done
 
-# Timing and antenna ECO on the routed top (eco.tcl) as the eco variant, then the stock
-# final report, netlist, SPEF and GDS of that variant. It repairs against sign-off's own
-# extraction of the routed top and puts diodes at the gates that the route stage's
-# antenna check reported.
-TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/harq_top/eco
+# Timing and antenna ECO on the routed top (eco.tcl), then the stock final report,
+# netlist, SPEF and GDS of its variant. It repairs against sign-off's own extraction of
+# the source database and puts diodes at the gates that the router's antenna check
+# reports on it. The source is the port-skew ECO (portskew, variant portskew_eco) unless
+# TOP_ECO_SOURCE_VARIANT names another, such as the route stage's top (base, variant eco).
+TOP_ECO_SOURCE_VARIANT ?= portskew
+TOP_ECO_VARIANT ?= $(if $(filter base,$(TOP_ECO_SOURCE_VARIANT)),eco,$(TOP_ECO_SOURCE_VARIANT)_eco)
+TOP_ECO_SOURCE = $(TOP_WORK)/results/ihp-sg13g2/harq_top/$(TOP_ECO_SOURCE_VARIANT)
+TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/harq_top/$(TOP_ECO_VARIANT)
 TOP_BASE_RC = $(HARQ_ROOT)/build/signoff/top_base_rc
-TOP_ECO = $(TOP_ORFS) FLOW_VARIANT=eco
+TOP_ECO_RC = $(HARQ_ROOT)/build/signoff/top_$(TOP_ECO_SOURCE_VARIANT)_rc
+TOP_ECO = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT)
 
 .PHONY: top-eco top-scan
 
@@ -166,6 +171,15 @@ $(TOP_BASE_RC)/parasitics/slow_1p08V_125C.spef: $(TOP_RESULTS)/6_final.odb
 	signoff run signoff/harq_top.toml -D variant=base --only parasitics --out $(TOP_BASE_RC) -j 2
 	test -s $@ && test -s $(TOP_BASE_RC)/parasitics/fast_1p32V_m40C.spef
 
+# sign-off's extraction of another ECO source, by the content of its database
+ifneq ($(TOP_ECO_SOURCE_VARIANT),base)
+$(eval $(call STAMP_RULE,$(TOP_WORK)/stamps/$(TOP_ECO_VARIANT)/source.stamp,$(TOP_ECO_SOURCE)/6_final.odb))
+
+$(TOP_ECO_RC)/parasitics/slow_1p08V_125C.spef: $(TOP_WORK)/stamps/$(TOP_ECO_VARIANT)/source.stamp
+	signoff run signoff/harq_top.toml -D variant=$(TOP_ECO_SOURCE_VARIANT) --only parasitics --out $(TOP_ECO_RC) -j 2
+	test -s $@ && test -s $(TOP_ECO_RC)/parasitics/fast_1p32V_m40C.spef
+endif
+
 # Every net of an ECO's result is traced from its wires and pins, and a net in pieces
 # fails the stage.
 TOP_NET_OPENS = openroad -python -no_init -no_splash -exit $(HARQ_ROOT)/flow/common/net_opens.py
@@ -174,24 +188,50 @@ TOP_ECO_HOOKS = $(HARQ_ROOT)/flow/common/rc_signoff.tcl $(HARQ_ROOT)/flow/common
 
 TOP_ECO_INPUTS = $(TOP_ECO_HOOKS) $(TOP_FLOW_DIR)/config.mk $(TOP_SDCS) $(TOP_BASE_RC)/parasitics/fast_1p32V_m40C.spef
 TOP_ECO_MADE = $(TOP_RESULTS)/6_final.odb $(TOP_BASE_RC)/parasitics/slow_1p08V_125C.spef
-TOP_ECO_STAMPS = $(TOP_WORK)/stamps/eco
+TOP_ECO_STAMPS = $(TOP_WORK)/stamps/$(TOP_ECO_VARIANT)
 
-$(eval $(call STAMP_RULE,$(TOP_ECO_STAMPS)/eco.stamp,$(TOP_FLOW_DIR)/eco.tcl $(TOP_ECO_INPUTS),$(TOP_ECO_MADE)))
+$(eval $(call STAMP_RULE,$(TOP_ECO_STAMPS)/eco.stamp,$(addprefix $(TOP_FLOW_DIR)/,eco.tcl lane_row.tcl outline.tcl) \
+	$(HARQ_ROOT)/flow/harq_lane/route_fix.tcl $(TOP_ECO_HOOKS) $(TOP_FLOW_DIR)/config.mk $(TOP_SDCS) $(TOP_ECO_RC)/parasitics/fast_1p32V_m40C.spef,$(TOP_ECO_SOURCE)/6_final.odb \
+	$(TOP_ECO_RC)/parasitics/slow_1p08V_125C.spef))
+
+# The antenna check on the source database is in eco.tcl. When the detailed router
+# leaves a net in pieces (DRT-0206), the ECO runs once more with those nets and their
+# cells' other nets routed again (ECO_FREE_NETS); a second failure stops the stage.
+TOP_ECO_RUN = $(TOP_ECO) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl ECO_SOURCE=$(TOP_ECO_SOURCE) \
+	ECO_SPEF_DIR=$(TOP_ECO_RC)/parasitics RUN_LOG_NAME_STEM=6_0_eco
+
+# Nets that the ECO's routes leave in pieces (flow/common/net_opens.py) and the router's
+# last markers are routed again on its result (flow/harq_lane/route_fix.tcl), and the
+# stage fails if any is left.
+TOP_ECO_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/harq_top/$(TOP_ECO_VARIANT)
+TOP_ECO_FIX = $(TOP_ECO) run RUN_SCRIPT=$(HARQ_ROOT)/flow/harq_lane/route_fix.tcl FIX_ODB=$(TOP_ECO_RESULTS)/6_1_fill.odb \
+	FIX_SDC=$(TOP_ECO_RESULTS)/6_1_fill.sdc FIX_DRC=$(TOP_ECO_REPORTS)/eco_route_drc.rpt RUN_LOG_NAME_STEM=6_0_route_fix
 
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_STAMPS)/eco.stamp
-	test -s $(TOP_REPORTS)/drt_antennas.log
 	mkdir -p $(TOP_ECO_RESULTS)
-	$(TOP_ECO) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl ECO_SOURCE=$(TOP_RESULTS) ECO_SPEF_DIR=$(TOP_BASE_RC)/parasitics \
-	  ECO_ANTENNA_REPORT=$(TOP_REPORTS)/drt_antennas.log RUN_LOG_NAME_STEM=6_0_eco > $(TOP_WORK)/eco.log 2>&1 \
-	  || { tail -30 $(TOP_WORK)/eco.log; exit 1; }
-	grep -E '^(eco|eco_hold):' $(TOP_WORK)/eco.log
-	NET_OPENS_ODB=$@ NET_OPENS_NETS=all NET_OPENS_REPORT=$(TOP_ECO_RESULTS)/6_1_fill_opens.txt $(TOP_NET_OPENS) \
-	  || { rm -f $@; exit 1; }
+	log=$(TOP_WORK)/$(TOP_ECO_VARIANT).log; \
+	if ! $(TOP_ECO_RUN) > $$log 2>&1; then \
+	  nets=$$(sed -n 's/^Error: checkConnectivity break, net \(.*\)$$/\1/p' $$log | sort -u | paste -sd' '); \
+	  if [ -z "$$nets" ]; then tail -30 $$log; exit 1; fi; \
+	  echo "top-eco: the router left $$nets in pieces; running the ECO again with them freed"; \
+	  mv $$log $$log.first; \
+	  $(TOP_ECO_RUN) ECO_FREE_NETS="$$nets" > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	fi
+	grep -E '^(eco|eco_hold):' $(TOP_WORK)/$(TOP_ECO_VARIANT).log
+	opens=$(TOP_ECO_RESULTS)/6_1_fill_opens.txt; \
+	if ! NET_OPENS_ODB=$@ NET_OPENS_NETS=all NET_OPENS_REPORT=$$opens $(TOP_NET_OPENS) \
+	    || grep -q '^violation type' $(TOP_ECO_REPORTS)/eco_route_drc.rpt; then \
+	  cp $$opens $$opens.eco; \
+	  $(TOP_ECO_FIX) FIX_OPENS=$$opens.eco > $(TOP_WORK)/$(TOP_ECO_VARIANT)_fix.log 2>&1 \
+	    || { tail -30 $(TOP_WORK)/$(TOP_ECO_VARIANT)_fix.log; rm -f $@; exit 1; }; \
+	  grep -E '^route_fix:' $(TOP_WORK)/$(TOP_ECO_VARIANT)_fix.log; \
+	  NET_OPENS_ODB=$@ NET_OPENS_NETS=all NET_OPENS_REPORT=$$opens $(TOP_NET_OPENS) || { rm -f $@; exit 1; }; \
+	fi
 
 $(eval $(call STAMP_RULE,$(TOP_ECO_STAMPS)/final.stamp,$(TOP_FLOW_DIR)/config.mk $(TOP_LANE_VIEW_GDS),$(TOP_ECO_RESULTS)/6_1_fill.odb))
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_STAMPS)/final.stamp
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	cp $(TOP_ECO_SOURCE)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ECO) do-6_report do-gds
 
 # Port-register skew ECO on the routed top (eco_port_skew.tcl) as its own variant
@@ -226,3 +266,13 @@ $(eval $(call STAMP_RULE,$(TOP_PORT_SKEW_STAMPS)/final.stamp,$(TOP_FLOW_DIR)/con
 $(TOP_PORT_SKEW_RESULTS)/6_final.gds: $(TOP_PORT_SKEW_STAMPS)/final.stamp
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_PORT_SKEW_RESULTS)/6_final.sdc
 	$(TOP_PORT_SKEW) do-6_report do-gds
+
+# The routed top of record, as flow/variants.mk names it: the port-skew ECO (portskew)
+# or the timing and antenna ECO after it (portskew_eco).
+TOP_RECORD_STAGES_portskew := top-final top-port-skew
+TOP_RECORD_STAGES_portskew_eco := top-final top-port-skew top-eco
+.PHONY: top-record
+top-record:
+	@test -n "$(TOP_RECORD_STAGES_$(HARQ_TOP_VARIANT))" \
+	  || { echo "top-record: no stages for the variant $(HARQ_TOP_VARIANT)"; exit 1; }
+	$(TOP_SUBMAKE) $(TOP_RECORD_STAGES_$(HARQ_TOP_VARIANT))

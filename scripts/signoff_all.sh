@@ -1,7 +1,7 @@
 #!/bin/bash
 # Full rebuild of both levels from a clean checkout: each level to GDS with the stages of
-# its variant of record (flow/variants.mk; the lane's make lane-record, the top's port-
-# register skew ECO), the sign-off command at each level with --record, the hand-off
+# its variant of record (flow/variants.mk; the lane's make lane-record, the top's make
+# top-record), the sign-off command at each level with --record, the hand-off
 # views and their read-back, the scan shift simulations and the project's own checks.
 # Thread counts are pinned: the lane's flow 8, the top's 4, each sign-off run -j 4.
 # Every step runs even after a failure. The summary gives each step's verdict and
@@ -44,7 +44,7 @@ verdicts() {
 
 step lane-flow make lane-record lane-views
 step harq_lane-signoff signoff run signoff/harq_lane.toml --record --out build/signoff/harq_lane -j 4
-step top-flow make top-final top-port-skew
+step top-flow make top-record
 step harq_top-signoff signoff run signoff/harq_top.toml --record --out build/signoff/harq_top -j 4
 step views make views views-check
 step lane-scan make lane-scan

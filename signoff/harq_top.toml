@@ -3,10 +3,11 @@ include = "signoff/harq_top.limits.toml"
 design = "design.json"
 patience = 4
 
-# The routed top is its port-register skew ECO (flow/variants.mk); "-D variant=base" judges
-# the flow's own database and "-D variant=eco" the timing ECO's (make top-eco).
+# The routed top is the timing and antenna ECO after the port-register skew ECO
+# (flow/variants.mk, make top-record); "-D variant=portskew" judges the port-skew ECO's
+# database and "-D variant=base" the route stage's.
 [vars]
-variant = "portskew"
+variant = "portskew_eco"
 
 [files]
 synth = "build/harq_top/results/ihp-sg13g2/harq_top/base/1_2_yosys.v"

@@ -8,11 +8,18 @@
 # rule held as they are (flow/common/eco_hold.tcl). No cell changes. The result is the
 # fill stage of the fix's variant, from which the stock final report and GDS run. Fails
 # when the report cannot be read, names no net, or markers are left.
+# The top's ECO uses it too (flow/harq_top.mk): FIX_ODB then names the database to fix
+# (the ECO's own 6_1_fill.odb), FIX_OPENS a report of flow/common/net_opens.py whose
+# open nets are routed again as well, and FIX_SDC the SDC that goes with the result.
+# Markers against the ECO's temporary access shapes (eco_hold_access_*, which stand for
+# held clock nets during the ECO's detailed route) name only their other net.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] .. common eco_hold.tcl]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(FIX_SOURCE)/6_final.odb
+set fix_odb [expr {[info exists ::env(FIX_ODB)] ? $::env(FIX_ODB) : "$::env(FIX_SOURCE)/6_final.odb"}]
+set fix_sdc [expr {[info exists ::env(FIX_SDC)] ? $::env(FIX_SDC) : "$::env(FIX_SOURCE)/6_final.sdc"}]
+read_db $fix_odb
 set block [ord::get_db_block]
 
 # nets named by the markers
@@ -26,15 +33,32 @@ while {[gets $report line] >= 0} {
     if {[regexp {^violation type:} $line]} { incr markers }
     if {[regexp {^\s*srcs:} $line]} {
         foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            if {[string match eco_hold_access_* $name]} { continue }
             dict set names $name 1
         }
     }
 }
 close $report
-if {$markers == 0} {
-    puts "route_fix: no marker in $::env(FIX_DRC), nothing to fix"
-} elseif {[dict size $names] == 0} {
+if {$markers > 0 && [dict size $names] == 0} {
     error "route_fix: $markers markers name no net"
+}
+# nets in pieces, from net_opens.py's report
+set opens 0
+if {[info exists ::env(FIX_OPENS)] && $::env(FIX_OPENS) ne ""} {
+    if {![file readable $::env(FIX_OPENS)]} {
+        error "route_fix: cannot read $::env(FIX_OPENS)"
+    }
+    set report [open $::env(FIX_OPENS)]
+    while {[gets $report line] >= 0} {
+        if {[regexp {^open (\S+):} $line -> name]} {
+            dict set names $name 1
+            incr opens
+        }
+    }
+    close $report
+}
+if {$markers == 0 && $opens == 0} {
+    puts "route_fix: no marker in $::env(FIX_DRC) and no open net, nothing to fix"
 }
 
 set_global_routing_layer_adjustment Metal2 0.65
@@ -61,21 +85,35 @@ foreach net $nets {
     }
 }
 global_route -end_incremental -congestion_iterations 100
-puts "route_fix: $markers markers, [llength $nets] nets routed again: [join [lmap net $nets {$net getName}] {, }]"
+puts "route_fix: $markers markers, $opens open nets, [llength $nets] nets routed again: [join [lmap net $nets {$net getName}] {, }]"
 
 eco_hold_rule_nets $block
 detailed_route -output_drc $::env(REPORTS_DIR)/route_fix_drc.rpt -droute_end_iter 10 -verbose 1
 eco_release_held_nets $block
 
+# A marker against a held pin-access piece (eco_hold_access_*) is the phantom spacing
+# marker that flow/common/eco_hold.tcl describes: the piece is a special wire only while
+# it is held. Such markers are counted apart and left to sign-off's DRC; any other fails.
 set left 0
+set held 0
+set marker ""
 set report [open $::env(REPORTS_DIR)/route_fix_drc.rpt]
 while {[gets $report line] >= 0} {
-    if {[regexp {^violation type:} $line]} { incr left }
+    if {[regexp {^violation type:} $line]} {
+        if {$marker eq "held"} { incr held } elseif {$marker ne ""} { incr left }
+        set marker other
+    }
+    if {$marker ne "" && [regexp {^\s*srcs:} $line] && [string match *net:eco_hold_access_* $line]} {
+        set marker held
+    }
 }
+if {$marker eq "held"} { incr held } elseif {$marker ne ""} { incr left }
 close $report
-puts "route_fix: $left markers left"
+puts "route_fix: $left markers left, $held against held pin access"
 if {$left > 0} {
     error "route_fix: $left markers left after the fix"
 }
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(FIX_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+if {[file normalize $fix_sdc] ne [file normalize $::env(RESULTS_DIR)/6_1_fill.sdc]} {
+    file copy -force $fix_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+}

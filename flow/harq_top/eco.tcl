@@ -1,16 +1,25 @@
 # Timing and antenna ECO on the routed top
-# The top routes without the stock repair after global routing and without antenna
-# repair (see flow/harq_top.mk), so both are done here on the routed database. Timing is
-# repaired against the SPEF that sign-off extracted from it (ECO_SPEF_DIR), and every
-# gate that the route stage's antenna check reported (ECO_ANTENNA_REPORT) gets a diode
-# beside it. Only the nets of new, resized and moved cells are routed again. The result
-# is the fill stage of the eco variant, from which the stock report and GDS steps run.
+# Slew, capacitance, setup and hold are repaired against the SPEF that sign-off extracted
+# from the source database (ECO_SPEF_DIR), and every gate that the router's antenna check
+# reports on the source database (or ECO_ANTENNA_REPORT) gets a diode beside it. Only the
+# nets of new, resized and moved cells are routed again, with the lane row closed as in
+# the route stage; one more round of diodes follows for the nets that the new routes put
+# over the antenna ratio. The result is the fill stage of the ECO's variant, from which
+# the stock report and GDS steps run (flow/harq_top.mk, make top-eco).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] .. common eco_hold.tcl]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
 set ::clock_tree_built 1
+# The antenna report that the diodes below answer: the route stage's last one when it
+# describes the source database (the route stage's own result), else the check run here
+# on the source database as routed.
+if {![info exists ::env(ECO_ANTENNA_REPORT)] || $::env(ECO_ANTENNA_REPORT) eq ""} {
+    set ::env(ECO_ANTENNA_REPORT) $::env(REPORTS_DIR)/eco_antennas_source.log
+    set source_antenna_nets [check_antennas -report_file $::env(ECO_ANTENNA_REPORT)]
+    puts "eco: $source_antenna_nets nets over the antenna ratio on the source database"
+}
 # The functional mode's constraints, as sign-off times them. The flow SDC leaves scan_en
 # and test_mode free, so it times the shift paths at the functional period: with it the
 # ECO read -3.74 ns where sign-off read -0.785 ns, and its repair added 2,240 cells for
@@ -75,6 +84,12 @@ foreach net [get_nets *] {
 puts "eco: $clock_nets clock nets and their buffers kept as built"
 
 # Timing
+# The repair estimates each net that it makes or changes from placement; the others keep
+# sign-off's extraction. With the extraction alone a new net had no wire at all (0 fF
+# where the placement estimate gives 20 fF, on a buffer that splits a 12-pin net), so the
+# repair sized new buffers for their pins only. (Estimating every net from placement
+# before reading the extraction stopped this repair with EST-0104.)
+est::set_parasitics_src placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
@@ -92,43 +107,55 @@ puts "eco: $restored clock gates given their own master back"
 # Antenna diodes
 # One diode beside each reported gate. The kit's rule allows a cumulative ratio of 3,200
 # and more once a net has 0.16 um2 of diffusion, against 200 without, which covers the
-# worst reported ratio (about 6,900).
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set report [open $::env(ECO_ANTENNA_REPORT)]
-set net_name ""
-set pin_name ""
-set gates [dict create]
-while {[gets $report line] >= 0} {
-    if {[regexp {^Net: (\S+)} $line -> net_name]} { continue }
-    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} { continue }
-    if {[string match *VIOLATED* $line] && $pin_name ne ""} {
-        dict set gates $pin_name $net_name
+# worst reported ratio (about 6,900). The gates are those that the router's antenna check
+# reports on the source database as routed (ECO_ANTENNA_REPORT, written before any change
+# above), the check that sign-off runs.
+# eco_place_diodes REPORT: a diode beside each gate that the check_antennas REPORT marks
+# VIOLATED, on its net; returns the nets that got one. Clock nets stay as built.
+set ::eco_diodes 0
+proc eco_place_diodes {block report_file} {
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    set report [open $report_file]
+    set net_name ""
+    set pin_name ""
+    set gates [dict create]
+    while {[gets $report line] >= 0} {
+        if {[regexp {^Net: (\S+)} $line -> net_name]} { continue }
+        if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} { continue }
+        if {[string match *VIOLATED* $line] && $pin_name ne ""} {
+            dict set gates $pin_name $net_name
+        }
     }
+    close $report
+    set diodes 0
+    set kept_clock 0
+    set nets [dict create]
+    dict for {pin_name net_name} $gates {
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL"} {
+            set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+        }
+        if {$iterm eq "NULL"} {
+            utl::warn FLW 95 "eco: antenna pin $pin_name is not in the database"
+            continue
+        }
+        if {[[$iterm getNet] isDoNotTouch]} {
+            incr kept_clock
+            continue
+        }
+        set gate [$iterm getInst]
+        set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_[incr ::eco_diodes]]
+        incr diodes
+        set box [$gate getBBox]
+        $diode setLocation [$box xMax] [$box yMin]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect [$iterm getNet]
+        dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+    puts "eco: $diodes antenna diodes at [dict size $gates] reported gates, $kept_clock on clock nets left as built"
+    return $nets
 }
-close $report
-set diodes 0
-set kept_clock 0
-dict for {pin_name net_name} $gates {
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-        set iterm [$block findITerm [string map {\\ {}} $pin_name]]
-    }
-    if {$iterm eq "NULL"} {
-        utl::warn FLW 95 "eco: antenna pin $pin_name is not in the database"
-        continue
-    }
-    if {[[$iterm getNet] isDoNotTouch]} {
-        incr kept_clock
-        continue
-    }
-    set gate [$iterm getInst]
-    set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_[incr diodes]]
-    set box [$gate getBBox]
-    $diode setLocation [$box xMax] [$box yMin]
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect [$iterm getNet]
-}
-puts "eco: $diodes antenna diodes at [dict size $gates] reported gates, $kept_clock on clock nets left as built"
+eco_place_diodes $block $::env(ECO_ANTENNA_REPORT)
 
 # New cells that the repair left over a lane are moved down into the strip below it,
 # where the legalizer can find rows.
@@ -188,29 +215,95 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
+# ECO_FREE_NETS: nets that an earlier run of this ECO left in pieces (the detailed
+# router's DRT-0206 check names them; flow/harq_top.mk runs the ECO once more with them).
+# Each such net and every net on the cells that it joins lose their wires, so that the
+# router has room round those pins; the clock nets stay as built.
+set freed 0
+foreach name [split [string trim [expr {[info exists ::env(ECO_FREE_NETS)] ? $::env(ECO_FREE_NETS) : ""}]]] {
+    if {$name eq ""} { continue }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: ECO_FREE_NETS names $name, which is not in the database"
+    }
+    foreach iterm [$net getITerms] {
+        foreach other [[$iterm getInst] getITerms] {
+            set neighbour [$other getNet]
+            if {$neighbour eq "NULL" || [$neighbour getSigType] in {POWER GROUND CLOCK}} { continue }
+            if {![dict exists $touched [$neighbour getName]]} { incr freed }
+            dict set touched [$neighbour getName] $neighbour
+        }
+    }
+}
+if {$freed > 0} {
+    puts "eco: $freed nets more routed again round the pins of ECO_FREE_NETS"
+}
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells more, [dict size $touched] nets routed again"
+# The lane row is closed as in the route stage (lane_row.tcl). Without it, the ECO of the
+# fourth top pass routed its new buffers' nets round the lanes, 250 to 290 fF on
+# sg13g2_buf_1 at sign-off (runs/top_route.rst).
+source [file join [file dirname [info script]] lane_row.tcl]
+puts "eco: lane row closed to routing above \{$row_box\} um"
 global_route -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 global_connect
 eco_hold_rule_nets $block
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::eco_route_end_iteration -verbose 1
 eco_release_held_nets $block
-# One round of the router's own antenna repair for what the diodes above left, when it
-# is a few nets: on the route stage's 440 nets it did not end in 35 minutes.
+# One more round of diodes for the nets that the new routes put over the antenna ratio,
+# when they are a few: diodes at the reported gates, placed with every other cell
+# locked, and only their nets (and any cell that legalization moved) routed again. The
+# router's own repair_antennas stopped the detailed route after it with DRT-0053
+# (updateGCWorker cannot find frNet) on the fifth top pass.
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
 puts "eco: $antenna_nets nets over the antenna ratio after routing"
 if {$antenna_nets > 0 && $antenna_nets <= 100} {
-    if {[repair_antennas]} {
-        eco_hold_rule_nets $block
-        detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::eco_route_end_iteration -verbose 1
-        eco_release_held_nets $block
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [$inst getLocation]
     }
+    set diode_nets [eco_place_diodes $block $::env(REPORTS_DIR)/eco_antennas.log]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set status [catch {detailed_placement} message]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    if {$status} {
+        puts "eco: diode legalization with the other cells locked failed ($message), so they may move"
+        detailed_placement
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} { continue }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} { continue }
+            dict set diode_nets [$net getName] $net
+        }
+    }
+    dict for {name net} $diode_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: [dict size $diode_nets] nets routed again for their diodes"
+    global_route -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+    global_connect
+    eco_hold_rule_nets $block
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::eco_route_end_iteration -verbose 1
+    eco_release_held_nets $block
     set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
-    puts "eco: $antenna_nets nets over the antenna ratio after the router's repair"
+    puts "eco: $antenna_nets nets over the antenna ratio after the diodes"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
