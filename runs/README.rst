@@ -333,6 +333,36 @@ file.
      - 0 (detailed routing)
      - not recorded
      - ``top_route.rst``
+   * - lane
+     - run 13: run 11 repaired on sign-off's extraction and routed again whole, last marker fixed (``reroute_fix``, not on record)
+     - GDS; sign-off without record
+     - -0.895 (sign-off)
+     - -53.2
+     - -0.089 (slow), -0.064 (fast)
+     - 0
+     - 0 (after ``make lane-route-fix``)
+     - not recorded
+     - ``lane_route.rst``
+   * - lane
+     - trial ``rcfit``: run 11's placement with wire figures fitted to sign-off's extraction
+     - global route and its repair (stopped)
+     - -1.542 (global route, fitted figures)
+     - -173.6
+     - +0.112 (slow)
+     - not recorded
+     - not run
+     - not recorded
+     - ``lane_route.rst``
+   * - top
+     - sixth pass: timing and antenna ECO on the fifth pass (``portskew_eco``, record)
+     - GDS; sign-off with record
+     - +0.120 (sign-off)
+     - 0
+     - +0.066 (fast)
+     - 0
+     - 0 (sign-off DRC)
+     - 1,430,177
+     - ``top_route.rst``
 
 Bench figures come from ``signoff run ... --only bench``; they are in the README's
 table with the commit that gave them.

@@ -11,9 +11,8 @@ each with four of the banks.
 
 ![Routed top level](doc/harq_top_routed.png)
 
-The routed top level (third pass, flow at commit b039f4a, `portskew` variant, the top's
-record; 8,494 x 1,183 um; that database has since been replaced in `build/` by the fourth and
-fifth passes, which are not on record): the four lanes (blue) in a row, the input side in the west column
+The routed top level (sixth pass, the top's record: the timing and antenna ECO
+`portskew_eco` on the fifth pass, flow at commit 4ee7b20; 8,494 x 1,183 um): the four lanes (blue) in a row, the input side in the west column
 (address generator purple, descrambler and input magenta, router green, APB and crossings
 grey), the read-out in the east column (orange) and the strip under the lanes. Drawn by
 `scripts/layout_picture.py` from the routed DEF (cells only, wires not drawn). The
@@ -64,18 +63,18 @@ with two changes since that failing reports asked for: the window's merge regist
 | lane, routed: setup / hold at sign-off | at least 0 | -0.722 ns (slow, 80 endpoints) / -0.057 ns (fast, 4 endpoints, `rst_n` into the banks) | `signoff run signoff/harq_lane.toml --record`, lane run 11 `base` (flow at commit 372e688), configuration of commit d27e292 (`runs/lane_route.rst`, `runs/signoff.csv`); verdict SIGNOFF FAIL (clocks) |
 | lane: slew, capacitance, fanout; clock sink slew (typ) | 0.8 ns data, kit limits; 150 ps | 113 pins (slow), none, none; 338.75 ps at 3 sinks of one leaf | the sign-off run of the row above |
 | lane: DRC, LVS, antennas, routing, IR drop | clean, the lane's 1.2% share of the 3% | clean, clean, clean, clean, pass | the sign-off run of the row above |
-| top, routed: setup / hold at sign-off | at least 0 | +0.267 ns (slow) / +0.074 ns (fast, at an output); every mode and corner passes | `signoff run signoff/harq_top.toml --record`, third top pass `portskew` (flow at commit b039f4a, RTL of 56b8ae6, lane views of run 5), configuration of commit 4c38122 (`runs/top_route.rst`, `runs/signoff.csv`); verdict SIGNOFF OPEN |
-| top port-register skew | at most 0.5 ns | 0.428 ns (0.575 ns on the same route stage before the ECO, `rr1`) | the sign-off run of the row above (11 clock buffers by the port-skew ECO) |
-| top slew, capacitance, fanout | 0.8 ns data, kit limits | 473 pins (slow), 95 (typical), 20 (fast); capacitance and fanout pass | the sign-off run of the row above (297 of the slow-corner slew pins on nets to and from the lanes; the worst of them, `rd_req_tag[5]` and `[6]` at 3.0 ns, turned out in the fourth pass to hang on one shared tie-low over 6,200 um, not on the run 5 views' pin capacitance) |
-| top antennas | none over the ratio | none | the sign-off run of the row above |
-| top DRC, LVS, IR drop, routing check | clean, the top's 1.8% share of the 3% | clean (lanes as signed black boxes), clean, 0.21%, pass | the sign-off run of the row above |
-| top levels (the lane's own run is PASS) | PASS | OPEN: the lane views that the top reads are of run 5, whose record predates the window change, and the lane's own record (run 11) is not PASS | the sign-off run of the row above |
-| top detailed routing | no violations | 0, and no antenna net after two antenna repair rounds (36 nets, then 2) | `make top-final`, third pass, commit b039f4a |
-| insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 5.51 ns, 0.95 ns / 2.53 ns, 0.45 ns (second pass) | `make clock-flat` on the second pass's `base` top with the lane views of run 5, flow's SPEF (`runs/top_route.rst`); not rerun on the third pass |
-| flat timing, func, slow | setup and hold at least 0 | setup -0.781 ns, hold -0.097 ns (fast -0.092 ns) (second pass) | `make flat-timing`, same databases; not rerun on the third pass |
-| trunk report of the routed levels | clean | 87 faults (82 top, 5 lane) (second pass) | `make trunk-report`, same databases; not rerun on the third pass |
-| scan shift through every chain | all chains | 8 of 8 chains, 19,946 flops, pass; `clk` chains of 2,692 to 2,694 flops (3,034 before) | `scripts/scan_top.sh` on the third pass's routed netlist (`base`, flow at commit b039f4a) with the netlist of the lane views of run 5 |
-| top layout cells beside synthesized logic cells | none | 65,479 cells in the routed DEF against 40,235 | third pass's `portskew`, commit b039f4a |
+| top, routed: setup / hold at sign-off | at least 0 | +0.120 ns (slow) / +0.066 ns (fast); every mode and corner passes | `signoff run signoff/harq_top.toml --record`, sixth top pass `portskew_eco` (flow at commit 4ee7b20, RTL of 56b8ae6, lane views of run 11), configuration of commit 4ee7b20 (`runs/top_route.rst`, `runs/signoff.csv`); verdict SIGNOFF OPEN |
+| top port-register skew | at most 0.5 ns | 0.414 ns | the sign-off run of the row above (port-skew ECO of the fifth pass) |
+| top slew, capacitance, fanout | 0.8 ns data, kit limits | 8 pins (slow), 1 (typical), 1 (fast); capacitance and fanout pass | the sign-off run of the row above (`scan_out[0]` 1.36 ns, five repeater inputs and two flops at 0.83 to 0.94 ns; the third pass had 473, the fifth 220) |
+| top antennas | none over the ratio | none | the sign-off run of the row above (28 diodes by the ECO) |
+| top DRC, LVS, IR drop, routing check | clean, the top's 1.8% share of the 3% | clean (lanes as signed black boxes), clean, 0.22%, pass | the sign-off run of the row above |
+| top levels (the lane's own run is PASS) | PASS | OPEN: the top reads the views of lane run 11, the lane of record, whose own record is SIGNOFF FAIL | the sign-off run of the row above |
+| top detailed routing | no violations | 0 open nets and no marker after the ECO's route fix (two phantom markers against held clock pin access, clean at sign-off's DRC) | `make top-eco`, sixth pass, commit 4ee7b20 |
+| insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 5.482 ns, 0.769 ns / 2.333 ns, 0.359 ns | `make clock-flat HARQ_LANE_VARIANT=run11_keep` on the sixth pass and lane run 11 with the parasitics of their sign-off runs, commit 4ee7b20 (`runs/top_route.rst`) |
+| flat timing, func, slow | setup and hold at least 0 | setup -0.684 ns (inside the lanes), hold +0.234 ns; fast hold -0.001 ns at the input `llr_count[0]` (both modes); shift slow passes | `make flat-timing`, same databases and commit |
+| trunk report of the routed levels | clean | 106 faults (90 top, 16 lane) | `make trunk-report`, same databases and commit |
+| scan shift through every chain | all chains | 8 of 8 chains, 20,418 flops, pass; `clk` chains of 2,760 flops, the `pclk` chain 1,098 | `make top-scan` on the sixth pass's routed netlist (`portskew_eco`, commit 4ee7b20) with the netlist of the lane views of run 11 |
+| top layout cells beside synthesized logic cells | none | 65,975 cells placed (sign-off's count) against 40,215 logic cells | sixth pass's `portskew_eco`, commit 4ee7b20 |
 | read-out rate at every LTE block size (`readout_rate`, `readout_rate_all`) | after the first beat, at most 720/649 cycles a beat | 101 of 188 sizes over (89 of the 91 below K = 1,024; worst K = 40 at 2.67, K = 2,016 at 1.43 cycles a beat; K = 6,144 passes), fails | `harq_extra_tb`, RTL of 56b8ae6 (`runs/readout_sizes.rst`) |
 | lane timing view, pin capacitance | none beyond the cell pins | outputs 0 pF, inputs at most 18 fF (was up to 0.40 pF) | view written from lane run 11's global route (`runs/lane_route.rst`) |
 
@@ -205,48 +204,63 @@ NumPy, KLayout, and rumur for `make model`.
 - `make signoff` records both levels, writes and reads back the views, and gives each
   step's wall-clock time.
 
+## Eighth pass: the top on record with the lane of record's views
+
+- The top's timing and antenna ECO now runs on the port-skew ECO's database
+  (`make top-eco`, variant `portskew_eco`, flow of commit 4ee7b20; `make top-record` builds
+  base, port skew and this ECO). It repairs on sign-off's extraction with the new nets
+  estimated from placement (they had no wire at all before), closes the lane row for its
+  global route as the route stage does, puts diodes at the gates that the antenna check
+  reports on its source and on its own new routes, and routes again what the router
+  leaves in pieces. Recorded (`signoff run signoff/harq_top.toml --record`): SIGNOFF
+  OPEN with 28 checks passing, setup +0.120 ns, hold +0.066 ns, port skew 0.414 ns,
+  antennas, DRC and LVS clean, 8 slew pins left (third pass: 473), levels open
+  (`runs/top_route.rst`).
+- The flat checks ran on the records (lane run 11 and the sixth pass with their sign-off
+  parasitics): flat setup -0.684 ns inside the lanes, no lane net unannotated (48
+  before), slow insertion 5.482 ns and skew 0.769 ns, 106 trunk faults.
+- The flow's wire estimates were fitted to sign-off's extraction (`make rc-fit`,
+  `scripts/rc_fit.py`): they explain the lane's gap between global route and sign-off,
+  and show that the lane's setup must be fixed at placement (`runs/lane_route.rst`).
+
 ## Open items
 
 - Lane setup (-0.722 ns on 80 endpoints, from the window's hit-flag register into the
   entries' clock-gate enables), hold at `rst_n` into the banks (-0.057 ns), 113 slew pins
-  and three clock sinks of one leaf net at 338.75 ps (typical corner). Run 11 read +0.222
-  ns at global route, so detailed routing costs the window about 0.9 ns in its dense
-  spots. The lane ECO on sign-off's parasitics repairs setup and hold on the old wires
-  (`make lane-eco`), but its detailed route stood at 1,083 violations after eight passes
-  and was stopped (`runs/lane_route.rst`).
-- The top of record still reads the views of lane run 5. Built on run 11's views (fourth
-  pass, flow of commit 3bfbb2f, not on record), it read 238 slew pins and setup -0.170 ns (from lane 0's
-  `rd_rsp_tag` into the read-out cache). The worst slews are one tie-low that fed
-  `rd_req_tag[5]` and `[6]` of all four lanes (the placement step shares ties by the load
-  instance's origin). `ties.tcl` now shares ties by pin, no group over 100 um, and the
-  port-skew ECO splits any that a routed top still has. The fifth pass (flow of commit
-  45829dd, same views, not on record) built both: that tie is gone and slew pins fell
-  to 220, but setup read -0.076 ns (4 endpoints, `u_lane3/st_idle` into
-  `u_llr_in/done_slot[2]`) and two nets broke the antenna rule, one of them left by five
-  rounds of the route stage's antenna repair (`runs/top_route.rst`).
-  A repair of slew and timing inside that ECO made the top far worse (setup -2.646 ns):
-  its global route does not close the lane row as the route stage does, and it was taken
-  out (`runs/top_route.rst`).
-- Lane run 12 (flow of commit 3bfbb2f: useful skew at the entry gates, leaf split fixed,
-  slew overfixed by 35%) missed setup by -1.437 ns at sign-off, against +0.118 ns at global route: the window's
-  hit flags drive nets that sign-off extracts at up to 394 fF. Long nets read about 1.34
-  times their estimate at global route; a uniform scale of the estimate made the repair
-  chase every short net and stopped the incremental global route (GRT-0183).
-  The useful skew is out of the tree stage again (it broke the lane's 0.7 ns skew bound),
-  and the lane ECO on run 12 (commit a75b75f) did not converge in the dense spot (7,620 router markers
-  after three passes, stopped).
-- Clock: flat insertion delay and skew (5.51 ns and 0.95 ns at the slow corner in the
-  second pass) and the trunk report's faults, not rerun on the third pass.
+  and three clock sinks of one leaf net at 338.75 ps (typical corner), all of run 11.
+  The flow's wire estimates are the platform's: with figures fitted to sign-off's
+  extraction (`make rc-fit`; Metal5 carries 2.4 times the platform's capacitance, and
+  the lower layers a fifth of its resistance) run 11's global route reads -1.069 ns
+  where the flow read +0.222 ns and sign-off -0.722 ns, and a trial from run 11's
+  placement with them could not be repaired past -1.542 ns at global route
+  (`runs/lane_route.rst`). The window's paths lose their time to route length in its
+  dense spot, so the fix is in the window's placement (or the RTL), not in repair
+  after routing. The fitted figures are not in `flow/common/rc_signoff.tcl` yet: with
+  them the route stage's repair stops on `GRT-0183` unless the tree's non-default rules
+  come off.
+- The lane ECOs (`make lane-eco`, `make lane-reroute`) repair with sign-off's SPEF read
+  and no estimate, so the nets that their repair makes have no wire (the top's ECO now
+  sets `est::set_parasitics_src placement`); their figures "on the old wires" are
+  optimistic for the new nets.
+- The top is on record (sixth pass) with 8 slew pins at the slow corner (`scan_out[0]`
+  1.36 ns, five repeater inputs and two flops under 0.95 ns) and levels open, since the
+  lane's record is not PASS.
+- Clock, flat: slow insertion 5.482 ns against 5.1 and skew 0.769 ns against 0.7 (sixth
+  pass with lane run 11); the trunk report has 106 faults (90 top, 16 on the lane's clk
+  from its port); flat hold reads -0.001 ns at the fast corner from the input
+  `llr_count[0]`, where sign-off's timing of the top reads +0.066 ns.
 - Read-out rate: 101 of 188 block sizes over the bound, all but 12 of them below `K` =
   1,024, where every column fetches its own word.
-- Run 13 (the re-route of run 11 after its repair on sign-off's extraction) is to be
-  routed to the end: its global route is kept in `build/`, its detailed route stops
-  after 20 passes, `make lane-route-fix` then takes any marker left, and the antenna
-  round puts about 90 diodes into the window's dense spot, which costs a further
-  detailed route of its own.
+- Run 13 (the re-route of run 11 after its repair on sign-off's extraction) was routed to
+  the end (3 hours 37 minutes on 8 threads, three antenna rounds, one short left and
+  cleared by `make lane-route-fix`), and read setup -0.895 ns, hold -0.089 ns, 13 slew
+  pins and one clock sink at 288 ps at sign-off (no record): better slew and clock
+  edges than run 11, worse timing, so run 11 stays the lane's record
+  (`runs/lane_route.rst`).
 - No `make signoff` from a fresh clone and no release yet. With the re-route in the
   lane's chain, a full rebuild routes the lane twice (about 2 to 2.5 hours of detailed
-  routing each on 8 threads) before the top (about 2.5 hours on 4 threads).
+  routing each on 8 threads) before the top (about 2.5 hours on 4 threads, then the two
+  ECOs, about 1.5 hours).
 - Every miss with its figure is in `signoff/pending`.
 
 ## Layout of the repository
