@@ -7,14 +7,15 @@ Wentletrap-HARQ is delivered as one hard block, ``harq_top``, a rectangle of
 only ``harq_top``. The lane's views are delivered as well, because the top's own views
 and sign-off read them.
 
-The block is not signed off. Every view below comes from the databases of record that
-``flow/variants.mk`` names: the lane of run 5 (``base``, flow at commit 731058e,
-``runs/lane_route.rst``) and the top of the second pass with its port-register skew ECO
-(``portskew``, flow at commit 8bc4476 and ECO of commit 20fd734, ``runs/top_route.rst``),
-both built from the RTL frozen at commit 9d6cddf. The lane window's change of commit
-c23c230 is not in them. The known
-misses are listed at the end. Unless a row names another run, a figure on this page
-comes from ``make views`` and ``make views-check`` at commit 54e18b4.
+The block is not signed off. Every view below comes from the databases of record: the
+lane of run 11 (the ``base`` variant of the flow at commit 372e688, kept in ``build/``
+as ``run11_keep`` and read with ``HARQ_LANE_VARIANT=run11_keep``, RTL of commit c23c230,
+``runs/lane_route.rst``) and the top of the sixth pass, the timing and antenna ECO on
+the port-register skew ECO (``portskew_eco``, flow at commit 4ee7b20, lane views of run
+11, ``runs/top_route.rst``). The known misses are listed at the end. Unless a row names
+another run, a figure on this page comes from ``make views views-check
+HARQ_LANE_VARIANT=run11_keep`` with the flow of commit 4ee7b20 and ``VIEWS_FLOW_COMMIT``
+as ``flow/views.mk`` now gives it (372e688 and 4ee7b20).
 
 Views
 -----
@@ -35,7 +36,7 @@ file                                content and source
 ``LEVEL.v``                         ``write_verilog`` of ``6_final.odb`` with every cell that
                                     has a signal pin, antenna diodes and tie cells included;
                                     fill and decap cells, which have only supply pins, are left
-                                    out (147,237 at the top, 14,051 in the lane)
+                                    out (139,942 at the top, 12,253 in the lane)
 ``LEVEL_{slow,typ,fast}.lib``       ``write_timing_model``, one OpenROAD session a corner with
                                     only that corner loaded, the functional SDC without
                                     ``set_driving_cell``, derates removed, that corner's SPEF;
@@ -58,10 +59,10 @@ sign-off command's ``sdc.tcl`` (which defines ``at_mean_arrival``), both by path
 are read from the root of this repository.
 
 ``build/harq_lane/views/`` is the lane view set that the top flow and the top's sign-off
-read. Its Liberty views were timed with the flow's single SPEF, so they differ from the
-hand-off lane views by about 2% (for example 1.375 ns against 1.401 ns on the first slow
-arc). Its netlist leaves out the lane's 310 antenna diodes, which the hand-off netlist
-keeps.
+read. Its Liberty views were timed with the flow's single SPEF, not with sign-off's
+extraction as the hand-off lane views are, so the two sets differ by a few per cent (the
+top's setup reads +0.120 ns at sign-off on the first and +0.015 ns in the read-back on
+the second).
 
 Checking the views
 ------------------
@@ -71,24 +72,23 @@ LEFs, the lane's LEF and Liberty, the top's netlist, SPEF and functional SDC, on
 at the slow corner and one at the fast corner. It fails, with a ``FAIL:`` line, on a
 missing or empty view, a read or link error, a lane LEF and Liberty that name different
 pins, an instance without a LEF master or a Liberty cell, anything but four lanes, and any
-net with a load that lacks parasitics. Slack is reported, not judged. At commit 54e18b4:
+net with a load that lacks parasitics. Slack is reported, not judged. At commit 4ee7b20:
 
-================================ ==================== ==================== ====================
-figure                           slow                 typical              fast
-================================ ==================== ==================== ====================
-instances linked                 57,807 (4 lanes)     57,807 (4 lanes)     57,807 (4 lanes)
-nets with loads, unannotated     0                    0                    0
-drivers without a load           222 (6 unread        222                  222
-                                 inputs, 216 dummy
-                                 clock loads)
-setup WNS / TNS                  -0.785 / -26.99 ns   +2.377 / 0 ns        +3.420 / 0 ns
-hold WNS                         +0.052 ns            +0.018 ns            +0.001 ns
-================================ ==================== ==================== ====================
+================================ ==================== ====================
+figure                           slow                 fast
+================================ ==================== ====================
+instances linked                 65,979 (4 lanes)     65,979 (4 lanes)
+nets with loads, unannotated     0                    0
+drivers without a load           308                  308
+setup WNS / TNS                  +0.015 / 0 ns        +2.744 / 0 ns
+hold WNS                         +0.284 ns            +0.066 ns
+================================ ==================== ====================
 
-The typical corner was read by hand with the same script (``VIEWS_CORNER=typ``, commit
-2a9f5ac); the make target reads slow and fast. The figures equal the sign-off record of
-the top at every corner, which read ``build/harq_lane/views``. ``make
-views-check-selftest`` gives the check three bad inputs in a folder of its own, and each
+The make target reads slow and fast; the typical corner was not read back for these
+views. The fast figures equal the top's sign-off record; at the slow corner the
+read-back reads setup 0.105 ns lower than the record, which reads the flow's lane views
+(above). ``make views-check-selftest`` (run at commit 54e18b4 on the views of that
+time) gives the check three bad inputs in a folder of its own, and each
 fails as it must:
 
 ::
@@ -130,20 +130,21 @@ Clocks
 clock generator, and ``pclk`` at 59.04 um. The two clocks are asynchronous. The trunk
 runs from the ``clk`` pin along the strip under the lanes on Metal4 and Metal5. The chip
 should expect the insertion delay and skew below from the ``clk`` pin to the block's
-registers and SRAM clock pins, derates included (``make clock-flat`` on the ``base`` top
-with the lane views of run 5, ``runs/top_route.rst``, third pass, commit 604c740):
+registers and SRAM clock pins, derates included (``make clock-flat
+HARQ_LANE_VARIANT=run11_keep`` on the sixth pass and lane run 11 with the parasitics of
+their sign-off runs, commit 4ee7b20, ``runs/top_route.rst``):
 
 ========== ======================= ============== ===============================
 corner     insertion delay         skew           limit
 ========== ======================= ============== ===============================
-slow       4.567 to 5.512 ns       0.946 ns       5.1 ns and 0.7 ns, both missed
+slow       4.714 to 5.482 ns       0.769 ns       5.1 ns and 0.7 ns, both missed
 typical    not measured            not measured
-fast       2.072 to 2.525 ns       0.453 ns       met
+fast       1.974 to 2.333 ns       0.359 ns       met
 ========== ======================= ============== ===============================
 
 The top's Liberty views carry the clock tree without derates as
-``min/max_clock_tree_path``: ``clk`` 2.919 to 5.231 ns slow and 1.179 to 2.230 ns fast,
-``pclk`` 0.638 to 1.037 ns slow and 0.297 to 0.466 ns fast. The latest ``clk``
+``min/max_clock_tree_path``: ``clk`` 2.895 to 5.009 ns slow and 1.183 to 2.143 ns fast,
+``pclk`` 0.642 to 1.066 ns slow and 0.294 to 0.476 ns fast. The latest ``clk``
 registers are in the read-out cache. In scan shift both clocks come from the tester at
 25 MHz.
 
@@ -159,20 +160,20 @@ over the group in the read-back of the views, functional mode:
 =============================== ======== ============ ======== ============ ============
 ports                           clock    outside      load     setup, slow  hold, fast
 =============================== ======== ============ ======== ============ ============
-``llr_*`` in                    ``clk``  4.0 ns       (input)  +1.478 ns    +0.001 ns
-``llr_ready``                   ``clk``  4.0 ns       10 fF    +4.383 ns    +0.390 ns
-``dec_req_*``, ``dec_ready``    ``clk``  4.5 ns       (input)  +0.489 ns    +0.215 ns
-``dec_*`` out                   ``clk``  4.5 ns       10 fF    +3.120 ns    +0.125 ns
-APB in                          ``pclk`` 8.0 of 20 ns (input)  +0.748 ns    +0.098 ns
-APB out                         ``pclk`` 8.0 of 20 ns 20 fF    +10.769 ns   +0.109 ns
-``rst_n``, ``presetn``          own      10 ns bound  (input)  +8.862 ns    no hold check
+``llr_*`` in                    ``clk``  4.0 ns       (input)  +0.358 ns    +0.066 ns
+``llr_ready``                   ``clk``  4.0 ns       10 fF    +4.318 ns    +0.429 ns
+``dec_req_*``, ``dec_ready``    ``clk``  4.5 ns       (input)  +0.120 ns    +0.255 ns
+``dec_*`` out                   ``clk``  4.5 ns       10 fF    +3.713 ns    +0.113 ns
+APB in                          ``pclk`` 8.0 of 20 ns (input)  +1.775 ns    +0.104 ns
+APB out                         ``pclk`` 8.0 of 20 ns 20 fF    +10.875 ns   +0.156 ns
+``rst_n``, ``presetn``          own      10 ns bound  (input)  +8.846 ns    no hold check
 ``scan_in``, ``scan_out``       own      half period  10 fF    not reported not reported
 =============================== ======== ============ ======== ============ ============
 
 In shift the scan ports have 20 ns on each side at 25 MHz. The sign-off record of the top
-(``portskew``) measures the port-register skew at 0.391 ns against 0.5 ns; three
-read-out registers (``rdesc_req_slot[2]``, ``phase[7]``, ``rdesc_end``) take the clock
-through a buffer of their own for it.
+(``portskew_eco``) measures the port-register skew at 0.414 ns against 0.5 ns; the
+port-skew ECO put a clock buffer of their own in front of two early read-out registers
+(``retire[63]``, ``dec_count[2]``) for it.
 
 Power
 -----
@@ -188,10 +189,10 @@ lane, because the drops add. Sign-off fed the grid at the strap ends only:
 ====== ======= =========================== ===========================================
 level  share   measured                    run
 ====== ======= =========================== ===========================================
-top    1.8%    0.21% (2.51 mV), 78.8 mW    sign-off record of ``base``, configuration
-                                           of commit 604c740
-lane   1.2%    0.11% (1.32 mV), 11.6 mW    sign-off record of run 5, configuration of
-                                           commit 8027b46
+top    1.8%    0.22% (2.69 mV), 84.0 mW    sign-off record of the sixth pass
+                                           (``portskew_eco``), commit 4ee7b20
+lane   1.2%    0.22% (2.65 mV), 12.5 mW    sign-off record of run 11, configuration of
+                                           commit d27e292
 ====== ======= =========================== ===========================================
 
 Resets
@@ -210,21 +211,20 @@ Test
 scan shift both are 1: ``test_mode`` holds both resets inactive and opens the clock
 gates, and no chain mixes ``clk`` and ``pclk`` flops. Each lane chain enters its lane at
 ``scan_in[4 + i]`` and continues after the lane through a share of the top's ``clk``
-flops, so the seven ``clk`` chains are of one length (stitch of the third top pass, flow
-of commit b039f4a):
+flops, so the seven ``clk`` chains are of one length (``make top-scan`` on the sixth
+pass's routed netlist with the netlist of the lane views of run 11, commit 4ee7b20):
 
 ========== ========== ============== ===========================================
 chain      clock      length         flops
 ========== ========== ============== ===========================================
-0, 1, 2    ``clk``    2,693 / 2,693  the top's ``clk`` flops
-                      / 2,694
+0, 1, 2    ``clk``    2,760 each     the top's ``clk`` flops
 3          ``pclk``   1,098          the top's ``pclk`` flops
-4 to 7     ``clk``    2,692 each     ``u_lane<i>`` (2,312), then 380 of the top's
+4 to 7     ``clk``    2,760 each     ``u_lane<i>``, then a share of the top's
                                      ``clk`` flops
 ========== ========== ============== ===========================================
 
-That is 19,946 scan flops, none off a chain. A scan shift through every chain of the
-third pass's routed netlist, with the lane views' netlist, passes (``scripts/scan_top.sh``). The SRAMs are in no chain. Their BIST port
+That is 20,418 scan flops, none off a chain, and a scan shift through every chain of that
+netlist passes (3,016 shift cycles on the longest chain). The SRAMs are in no chain. Their BIST port
 is tied off (``A_BIST_EN``, ``A_BIST_CLK`` and the BIST address, data and mask at 0) and
 ``A_DLY`` is tied to 1 as the datasheet asks, so the block gives no access for a memory
 test.
@@ -249,43 +249,38 @@ LEFs and, at the top, from the lane's own abstract.
 level       inputs                                        outputs
 =========== ============================================ =================================
 top         122 of 128 with 0.109 to 2.902 um2 of gate,  146 with 0.299 to 5.654 um2 of
-            none with a diode; the 6 unread inputs have  diffusion
-            none
+            8 of them with a diode (2.015 um2 or more);  diffusion
+            the 6 unread inputs have none
 lane        143 with gate area, 142 of them with a       77 with 0.707 to 0.709 um2 of
             diode (2.015 um2 or more of diffusion)        diffusion
 =========== ============================================ =================================
 
 The abstracts give no ``ANTENNAPARTIALMETALAREA`` or cumulative ratios, so the metal
 that the block itself puts on a pin's net is not counted at the chip. With no diode
-behind the top's inputs, the chip's wire to each must keep within the kit's ratio for
-that gate area, or the chip adds a diode.
+behind most of the top's inputs, the chip's wire to each must keep within the kit's
+ratio for that gate area, or the chip adds a diode.
 
 Known limitations
 -----------------
 
 Each row of ``signoff/pending`` is a miss of the views' databases:
 
-* Lane setup: -1.337 ns at the slow corner on 36 endpoints, in the window's hit-flag
-  loop into the entries' clock gates. The window's merge register (commit c23c230) is
-  meant to close it and is not in these views.
-* Lane slew and capacitance: 222 pins over the 0.8 ns slew limit at the slow corner and
-  10 over capacitance, since the lane's route stage had no repair after global routing.
-* Trunk report: 82 faults at the top, where trunk nets drop to Metal2 and Metal3 at their
-  buffers and a 0.2 um Metal4 stub enters each lane's clock pin.
-* Clock: insertion delay 5.51 ns and skew 0.95 ns at the slow corner, against 5.1 ns and
-  0.7 ns.
-* Flat timing: setup -1.105 ns and hold -0.092 ns across both levels in that record, with
-  48 lane nets unannotated because the old lane netlist left out its diodes (the hand-off
-  netlist keeps them).
-* Top setup: -0.785 ns at the slow corner on 146 endpoints (read-out cache move order
-  into an entry word). Hold passes at every corner.
-* Top antennas: 440 nets over the ratio on the strip's long nets, with no antenna repair
-  in the route stage.
-* Top slew and capacitance: 4,051 pins over the slew limit at the slow corner and 54 over
-  capacitance, since the top's route stage had no repair after global routing.
-* Levels: the lane's own sign-off run says OPEN, so the top's does too.
-* Read-out rate: a code block with ``R`` a multiple of 8 reads out at fewer than 8
-  triples a cycle (``K`` = 2,016 in 502 cycles for 253 beats).
+* Lane setup: -0.722 ns at the slow corner on 80 endpoints, from the window's hit-flag
+  register into the ``u_in`` entries' clock-gate enables; hold -0.057 ns at the fast
+  corner from ``rst_n`` into the banks' ``A_MEN``.
+* Lane slew: 113 pins over the 0.8 ns slew limit at the slow corner; clock sink slew
+  338.75 ps against 150 ps at three sinks of one leaf.
+* Top slew: 8 pins over the 0.8 ns limit at the slow corner (``scan_out[0]`` at 1.36 ns,
+  behind 4,075 um of wire from its chain's end), 1 at the typical and fast corners.
+* Trunk report: 106 faults, 90 at the top where trunk nets drop to Metal2 and Metal3 at
+  their buffers, 16 on the lane's ``clk`` from its port.
+* Clock: insertion delay 5.482 ns and skew 0.769 ns at the slow corner, against 5.1 ns
+  and 0.7 ns.
+* Flat timing: setup -0.684 ns inside the lanes (the lane's own miss) and hold -0.001 ns
+  at the fast corner from the input ``llr_count[0]``; no lane net unannotated.
+* Levels: the lane's own sign-off record is SIGNOFF FAIL, so the top's is OPEN.
+* Read-out rate: 101 of 188 LTE block sizes read out slower than 720 cycles per 649
+  beats, most of them below ``K`` = 1,024.
 
 Not measured: typical-corner insertion delay, the read-back in shift mode, and a flat
 comparison of the Liberty views against the netlists.

@@ -23,18 +23,17 @@ record. The lane's record (run 11, the window of commit c23c230 with its port bu
 the pins) says SIGNOFF FAIL on the clocks check alone: three sinks of one leaf net see
 338.75 ps of clock slew at the typical corner against 150 ps. It also misses setup by
 -0.722 ns (80 endpoints) and hold by -0.057 ns (rst_n into the banks), and has 113 slew
-pins, all listed in `signoff/pending`. The top's record (third top pass, built again from
-synthesis with the read-out's shared staging and balanced scan chains, port-skew ECO)
-says SIGNOFF OPEN: 28 checks pass, and only the electrical check (slew) and the levels
-check (the lane is not PASS) are open, both under pending rows. Setup and hold pass at
-the top, and so do capacitance, antennas, port-register skew, DRC and LVS. The top of
-record still reads the views of lane run 5. Its worst slew pins (3.0 ns) are not the lane
-views' doing, as first read, but one tie-low that feeds a constant tag pair of all four
-lanes over 6,200 um; the port-skew ECO now splits such ties. A later lane (run 12) and
-tops built on run 11's views (fourth and fifth top passes) were routed and judged, but
-none is on record: each misses setup, or fails antennas, where the run that it would
-replace passes or misses less (`runs/lane_route.rst`, `runs/top_route.rst`). A re-route
-of run 11 after its repair on sign-off's extraction (run 13) was not routed to the end. The RTL is frozen at commit 9d6cddf,
+pins, all listed in `signoff/pending`. The top's record (sixth top pass: the fifth
+pass, built on run 11's views, with its port-skew ECO and a timing and antenna ECO after
+it) says SIGNOFF OPEN: 28 checks pass, and only the electrical check (8 slew pins) and
+the levels check (the lane is not PASS) are open, both under pending rows. Setup and hold
+pass at the top, and so do capacitance, antennas, port-register skew, DRC and LVS. The
+top of record reads the views of the lane of record. A later lane (run 12) and a re-route
+of run 11 after its repair on sign-off's extraction (run 13) were routed and judged, but
+neither is on record: both miss setup by more than run 11 (`runs/lane_route.rst`). The
+flow's wire estimates, fitted to sign-off's extraction, show why: the window's paths
+lose their time to route length in its dense spot, which no repair after routing
+recovers. The RTL is frozen at commit 9d6cddf,
 with two changes since that failing reports asked for: the window's merge register
 (commit c23c230, the lane's setup miss) and the read-out's staging shared per issue port
 (commit 56b8ae6, `readout_rate`).
@@ -100,9 +99,11 @@ NumPy, KLayout, and rumur for `make model`.
 | `make flat-timing`, `make clock-flat`, `make trunk-report`, `make partition-check`, `make flat-checks-selftest` | flat timing, flat insertion delay and skew, the clock trunk report and the partition outline check |
 | `make lane-scan` | scan shift simulation through the lane's chain in its final netlist |
 | `make top-scan` | scan shift simulation through all eight chains of the routed top and its lanes |
-| `make top-port-skew` | the top's port-register skew ECO (`portskew` variant, the top's database of record), with the clock-rule nets held (`runs/top_route.rst`) |
+| `make top-port-skew` | the top's port-register skew ECO (`portskew` variant), with the clock-rule nets held (`runs/top_route.rst`) |
 | `make views`, `make views-check` | hand-off views of both levels with a manifest, and their read-back in OpenROAD (`doc/integration.rst`) |
-| `make top-eco` | the top's timing and antenna ECO after routing (`eco` variant; not part of `make signoff`, see `runs/top_route.rst`) |
+| `make top-eco` | the top's timing and antenna ECO on the port-skew ECO's database (`portskew_eco` variant, the top's database of record; `TOP_ECO_SOURCE_VARIANT=base` runs it on the route stage's top as `eco`), with the open nets and last markers routed again (`runs/top_route.rst`) |
+| `make top-record` | the top's variant of record (`flow/variants.mk`) with the stages that it needs: `top-final`, `top-port-skew`, `top-eco` |
+| `make rc-fit` | wire capacitance and resistance by layer fitted to sign-off's extraction of a routed database (`RC_FIT_ODB`, `RC_FIT_SPEF`; default the lane of record and its recorded run); prints the table for `flow/common/rc_signoff.tcl` and changes no file |
 
 ## Closed in the second pass
 
@@ -219,6 +220,10 @@ NumPy, KLayout, and rumur for `make model`.
 - The flat checks ran on the records (lane run 11 and the sixth pass with their sign-off
   parasitics): flat setup -0.684 ns inside the lanes, no lane net unannotated (48
   before), slow insertion 5.482 ns and skew 0.769 ns, 106 trunk faults.
+- The hand-off views were written again from the two records and read back (`make views
+  views-check HARQ_LANE_VARIANT=run11_keep`: 65,979 instances linked, no net unannotated,
+  slow setup +0.015 ns and fast hold +0.066 ns), and `doc/integration.rst` now gives their
+  figures.
 - The flow's wire estimates were fitted to sign-off's extraction (`make rc-fit`,
   `scripts/rc_fit.py`): they explain the lane's gap between global route and sign-off,
   and show that the lane's setup must be fixed at placement (`runs/lane_route.rst`).
@@ -244,7 +249,10 @@ NumPy, KLayout, and rumur for `make model`.
   optimistic for the new nets.
 - The top is on record (sixth pass) with 8 slew pins at the slow corner (`scan_out[0]`
   1.36 ns, five repeater inputs and two flops under 0.95 ns) and levels open, since the
-  lane's record is not PASS.
+  lane's record is not PASS. `scan_out[0]` is one `sg13g2_buf_16` at x = 4,220 um driving
+  4,075 um of wire to its port at the west edge: chain 0 ends far from its port, which
+  no repair in the route stage or the ECO buffered; the chain's end or the port must
+  move.
 - Clock, flat: slow insertion 5.482 ns against 5.1 and skew 0.769 ns against 0.7 (sixth
   pass with lane run 11); the trunk report has 106 faults (90 top, 16 on the lane's clk
   from its port); flat hold reads -0.001 ns at the fast corner from the input
