@@ -68,7 +68,7 @@ with two changes since that failing reports asked for: the window's merge regist
 | top antennas | none over the ratio | none | the sign-off run of the row above (28 diodes by the ECO) |
 | top DRC, LVS, IR drop, routing check | clean, the top's 1.8% share of the 3% | clean (lanes as signed black boxes), clean, 0.22%, pass | the sign-off run of the row above |
 | top levels (the lane's own run is PASS) | PASS | OPEN: the top reads the views of lane run 11, the lane of record, whose own record is SIGNOFF FAIL | the sign-off run of the row above |
-| top detailed routing | no violations | 0 open nets and no marker after the ECO's route fix (two phantom markers against held clock pin access, clean at sign-off's DRC) | `make top-eco`, sixth pass, commit 4ee7b20 |
+| top detailed routing | no violations | 0 open nets and no marker after the ECO's route fix (two phantom markers against held clock pin access, clean at sign-off's DRC) | the ECO and its route fix of the sixth pass, run by hand with the commands of `make top-eco` at commit 4ee7b20 (`runs/top_route.rst`) |
 | insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 5.482 ns, 0.769 ns / 2.333 ns, 0.359 ns | `make clock-flat HARQ_LANE_VARIANT=run11_keep` on the sixth pass and lane run 11 with the parasitics of their sign-off runs, commit 4ee7b20 (`runs/top_route.rst`) |
 | flat timing, func, slow | setup and hold at least 0 | setup -0.684 ns (inside the lanes), hold +0.234 ns; fast hold -0.001 ns at the input `llr_count[0]` (both modes); shift slow passes | `make flat-timing`, same databases and commit |
 | trunk report of the routed levels | clean | 106 faults (90 top, 16 lane) | `make trunk-report`, same databases and commit |
@@ -217,9 +217,11 @@ NumPy, KLayout, and rumur for `make model`.
   OPEN with 28 checks passing, setup +0.120 ns, hold +0.066 ns, port skew 0.414 ns,
   antennas, DRC and LVS clean, 8 slew pins left (third pass: 473), levels open
   (`runs/top_route.rst`).
-- The flat checks ran on the records (lane run 11 and the sixth pass with their sign-off
-  parasitics): flat setup -0.684 ns inside the lanes, no lane net unannotated (48
-  before), slow insertion 5.482 ns and skew 0.769 ns, 106 trunk faults.
+- The flat checks ran on the records (lane run 11 and the sixth pass with sign-off's
+  parasitics of each, commit 4ee7b20): flat setup -0.684 ns inside the lanes, no lane net
+  unannotated (48 before), slow insertion 5.482 ns and skew 0.769 ns, 106 trunk faults.
+- The ECO's rerun after `DRT-0206` and its route fix of open nets were run by hand with
+  the commands that `make top-eco` now gives; the rule has not run them end to end.
 - The hand-off views were written again from the two records and read back (`make views
   views-check HARQ_LANE_VARIANT=run11_keep`: 65,979 instances linked, no net unannotated,
   slow setup +0.015 ns and fast hold +0.066 ns), and `doc/integration.rst` now gives their
