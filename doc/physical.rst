@@ -344,8 +344,10 @@ Flow settings
    * - ECO
      - ``eco.tcl`` (``make lane-eco``, the ``eco`` variant)
      - setup, hold, slew and capacitance repaired against sign-off's own SPEF of the routed
-       lane; only new and resized cells move, and only their nets are routed again, so the
-       tree and the first level's rule stay as built
+       lane; only new and resized cells move. Their nets and the nets round them are routed
+       again, and every other net is held as built for the detailed route, which otherwise
+       routes the whole lane again (``eco_hold_far_nets`` in ``flow/common/eco_hold.tcl``);
+       the router's last markers go to ``route_fix.tcl``
 
 Builds go to ``build/harq_lane`` (``WORK_HOME``), with 8 threads. ``make lane-synth``,
 ``make lane-floorplan`` and ``make lane-place`` run the flow to synthesis, to the power grid

@@ -195,10 +195,13 @@ LANE_ECO = $(LANE_ORFS) FLOW_VARIANT=$(LANE_ECO_VARIANT)
 
 lane-eco: $(LANE_ECO_RESULTS)/6_final.gds
 
-# The ECO repairs against sign-off's own extraction of the routed lane.
-LANE_BASE_RC := $(CURDIR)/build/signoff/lane_base_rc
+# The ECO repairs against sign-off's own extraction of the routed lane, one folder for
+# each source, made again when the source's database changes in content.
+LANE_BASE_RC := $(CURDIR)/build/signoff/lane_$(notdir $(LANE_ECO_SOURCE))_rc
 
-$(LANE_BASE_RC)/parasitics/slow_1p08V_125C.spef: $(LANE_ECO_SOURCE)/6_final.odb
+$(eval $(call STAMP_RULE,$(LANE_WORK)/stamps/rc_$(notdir $(LANE_ECO_SOURCE))/source.stamp,$(LANE_ECO_SOURCE)/6_final.odb))
+
+$(LANE_BASE_RC)/parasitics/slow_1p08V_125C.spef: $(LANE_WORK)/stamps/rc_$(notdir $(LANE_ECO_SOURCE))/source.stamp
 	signoff run signoff/harq_lane.toml -D variant=$(notdir $(LANE_ECO_SOURCE)) --only parasitics --out $(LANE_BASE_RC) -j 2
 	test -s $@ && test -s $(LANE_BASE_RC)/parasitics/fast_1p32V_m40C.spef
 
@@ -208,18 +211,38 @@ ECO_NET_OPENS = openroad -python -no_init -no_splash -exit $(CURDIR)/flow/common
 
 LANE_ECO_STAMPS := $(LANE_WORK)/stamps/$(LANE_ECO_VARIANT)
 
-$(eval $(call STAMP_RULE,$(LANE_ECO_STAMPS)/eco.stamp,$(LANE_DIR)/eco.tcl $(LANE_DIR)/eco_repair.tcl flow/common/eco_hold.tcl flow/common/clock_span.tcl \
+$(eval $(call STAMP_RULE,$(LANE_ECO_STAMPS)/eco.stamp,$(LANE_DIR)/eco.tcl $(LANE_DIR)/eco_antenna.tcl $(LANE_DIR)/eco_repair.tcl $(LANE_DIR)/route_fix.tcl flow/common/eco_hold.tcl flow/common/eco_diodes.tcl flow/common/clock_span.tcl \
 	flow/common/net_opens.py flow/common/rc_signoff.tcl $(LANE_DIR)/config.mk $(LANE_SDCS) \
 	$(LANE_BASE_RC)/parasitics/fast_1p32V_m40C.spef,$(LANE_ECO_SOURCE)/6_final.odb \
 	$(LANE_BASE_RC)/parasitics/slow_1p08V_125C.spef))
+
+# Nets left in pieces and the router's last markers are routed again on the ECO's
+# result (route_fix.tcl), as in the top's ECO; the stage fails if any is left.
+LANE_ECO_REPORTS := $(LANE_WORK)/reports/ihp-sg13g2/harq_lane/$(LANE_ECO_VARIANT)
+LANE_ECO_FIX = $(LANE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/harq_lane/route_fix.tcl FIX_ODB=$(LANE_ECO_RESULTS)/6_1_fill.odb \
+	FIX_SDC=$(LANE_ECO_RESULTS)/6_1_fill.sdc FIX_DRC=$(LANE_ECO_REPORTS)/eco_markers.rpt FIX_HOLD_OTHERS=1 \
+	RUN_LOG_NAME_STEM=6_0_route_fix
 
 $(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_ECO_STAMPS)/eco.stamp
 	mkdir -p $(LANE_ECO_RESULTS)
 	$(LANE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/harq_lane/eco.tcl ECO_SOURCE=$(LANE_ECO_SOURCE) ECO_SPEF_DIR=$(LANE_BASE_RC)/parasitics \
 	  RUN_LOG_NAME_STEM=6_0_eco > $(LANE_WORK)/$(LANE_ECO_VARIANT).log 2>&1 || { tail -30 $(LANE_WORK)/$(LANE_ECO_VARIANT).log; exit 1; }
 	grep -E '^(eco|eco_hold):' $(LANE_WORK)/$(LANE_ECO_VARIANT).log
-	NET_OPENS_ODB=$@ NET_OPENS_NETS=all NET_OPENS_REPORT=$(LANE_ECO_RESULTS)/6_1_fill_opens.txt $(ECO_NET_OPENS) \
-	  || { rm -f $@; exit 1; }
+	rm -f $(LANE_ECO_REPORTS)/eco_antenna_drc.rpt
+	$(LANE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/harq_lane/eco_antenna.tcl ECO_SOURCE=$(LANE_ECO_SOURCE) \
+	  RUN_LOG_NAME_STEM=6_0_eco_antenna > $(LANE_WORK)/$(LANE_ECO_VARIANT)_antenna.log 2>&1 \
+	  || { tail -30 $(LANE_WORK)/$(LANE_ECO_VARIANT)_antenna.log; exit 1; }
+	grep -E '^(eco|eco_hold):' $(LANE_WORK)/$(LANE_ECO_VARIANT)_antenna.log
+	cd $(LANE_ECO_REPORTS) && cat eco_route_drc.rpt $$(ls eco_antenna_drc.rpt 2>/dev/null) > eco_markers.rpt
+	opens=$(LANE_ECO_RESULTS)/6_1_fill_opens.txt; \
+	if ! NET_OPENS_ODB=$@ NET_OPENS_NETS=all NET_OPENS_REPORT=$$opens $(ECO_NET_OPENS) \
+	    || grep -q '^violation type' $(LANE_ECO_REPORTS)/eco_markers.rpt; then \
+	  cp $$opens $$opens.eco; \
+	  $(LANE_ECO_FIX) FIX_OPENS=$$opens.eco > $(LANE_WORK)/$(LANE_ECO_VARIANT)_fix.log 2>&1 \
+	    || { tail -30 $(LANE_WORK)/$(LANE_ECO_VARIANT)_fix.log; rm -f $@; exit 1; }; \
+	  grep -E '^(route_fix|eco_hold):' $(LANE_WORK)/$(LANE_ECO_VARIANT)_fix.log; \
+	  NET_OPENS_ODB=$@ NET_OPENS_NETS=all NET_OPENS_REPORT=$$opens $(ECO_NET_OPENS) || { rm -f $@; exit 1; }; \
+	fi
 
 $(eval $(call STAMP_RULE,$(LANE_ECO_STAMPS)/final.stamp,$(LANE_DIR)/config.mk,$(LANE_ECO_RESULTS)/6_1_fill.odb))
 

@@ -183,7 +183,7 @@ endif
 # Every net of an ECO's result is traced from its wires and pins, and a net in pieces
 # fails the stage.
 TOP_NET_OPENS = openroad -python -no_init -no_splash -exit $(HARQ_ROOT)/flow/common/net_opens.py
-TOP_ECO_HOOKS = $(HARQ_ROOT)/flow/common/rc_signoff.tcl $(HARQ_ROOT)/flow/common/eco_hold.tcl \
+TOP_ECO_HOOKS = $(HARQ_ROOT)/flow/common/rc_signoff.tcl $(HARQ_ROOT)/flow/common/eco_hold.tcl $(HARQ_ROOT)/flow/common/eco_diodes.tcl \
 	$(HARQ_ROOT)/flow/common/net_opens.py
 
 TOP_ECO_INPUTS = $(TOP_ECO_HOOKS) $(TOP_FLOW_DIR)/config.mk $(TOP_SDCS) $(TOP_BASE_RC)/parasitics/fast_1p32V_m40C.spef
@@ -271,6 +271,13 @@ $(TOP_PORT_SKEW_RESULTS)/6_final.gds: $(TOP_PORT_SKEW_STAMPS)/final.stamp
 # or the timing and antenna ECO after it (portskew_eco).
 TOP_RECORD_STAGES_portskew := top-final top-port-skew
 TOP_RECORD_STAGES_portskew_eco := top-final top-port-skew top-eco
+TOP_RECORD_STAGES_slew_eco := top-final top-port-skew top-eco top-slew-eco
+# A second timing ECO on the first one's database, for the nets that the first routed past
+# its margin and the long nets to the ports (variant slew_eco).
+.PHONY: top-slew-eco
+top-slew-eco:
+	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=portskew_eco TOP_ECO_VARIANT=slew_eco
+
 .PHONY: top-record
 top-record:
 	@test -n "$(TOP_RECORD_STAGES_$(HARQ_TOP_VARIANT))" \

@@ -128,6 +128,40 @@ proc eco_wire_print {wire} {
   return [list [$wire length] $sum]
 }
 
+# Holds one routed net: its wiring becomes special wires, its pins and guides come off.
+proc eco_hold_net {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+      [$guide isJumper] [$guide isConnectedToTerm]]
+    odb::dbGuide_destroy $guide
+  }
+  set block [$net getBlock]
+  set access_net [odb::dbNet_create $block eco_hold_access_[dict size $::eco_held]]
+  $access_net setSpecial
+  $access_net setSigType CLOCK
+  set shapes [eco_copy_to_special $net $access_net]
+  # dont_touch on the net or its cells would refuse the disconnection (ODB-0370)
+  set iterms {}
+  set kept_net [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $::eco_held_insts [$inst getName]]} {
+      dict set ::eco_held_insts [$inst getName] [$inst isDoNotTouch]
+    }
+    lappend iterms $iterm
+    $inst setDoNotTouch 0
+    $iterm disconnect
+  }
+  set wire [$net getWire]
+  set print [eco_wire_print $wire]
+  $wire detach
+  $net setSpecial
+  dict set ::eco_held [$net getName] [list $wire $print $iterms $kept_net $guides $access_net]
+  return $shapes
+}
+
 # Holds every net noted on a non-default rule whose wire the ECO kept, with its rule.
 proc eco_hold_rule_nets {block} {
   if {![dict size $::eco_rule_nets]} {
@@ -135,6 +169,7 @@ proc eco_hold_rule_nets {block} {
   }
   set shapes 0
   set restored_rules 0
+  set held 0
   dict for {name rule} $::eco_rule_nets {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} { continue }
@@ -142,36 +177,66 @@ proc eco_hold_rule_nets {block} {
       $net setNonDefaultRule $rule
       incr restored_rules
     }
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-        [$guide isJumper] [$guide isConnectedToTerm]]
-      odb::dbGuide_destroy $guide
-    }
-    set access_net [odb::dbNet_create $block eco_hold_access_[dict size $::eco_held]]
-    $access_net setSpecial
-    $access_net setSigType CLOCK
-    incr shapes [eco_copy_to_special $net $access_net]
-    # dont_touch on the net or its cells would refuse the disconnection (ODB-0370)
-    set iterms {}
-    set kept_net [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![dict exists $::eco_held_insts [$inst getName]]} {
-        dict set ::eco_held_insts [$inst getName] [$inst isDoNotTouch]
-      }
-      lappend iterms $iterm
-      $inst setDoNotTouch 0
-      $iterm disconnect
-    }
-    set wire [$net getWire]
-    set print [eco_wire_print $wire]
-    $wire detach
-    $net setSpecial
-    dict set ::eco_held [$net getName] [list $wire $print $iterms $kept_net $guides $access_net]
+    incr shapes [eco_hold_net $net]
+    incr held
   }
-  puts "eco_hold: [dict size $::eco_held] nets on a non-default rule held, $shapes shapes, $restored_rules rules given back"
+  puts "eco_hold: $held nets on a non-default rule held, $shapes shapes, $restored_rules rules given back"
+}
+
+# Holds the routed signal nets whose pins' bounding box stays RADIUS um clear of every
+# CHANGED cell (a list of dbInst) and that are not in KEEP (a dict of net names routed
+# again). The detailed route then works only on the nets routed again and on the nets
+# round the changed cells; the rest of the routed lane stays as built (eco.tcl).
+proc eco_hold_far_nets {block changed radius keep} {
+  set reach [ord::microns_to_dbu $radius]
+  set areas {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    lappend areas [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  set shapes 0
+  set held 0
+  set near 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} { continue }
+    if {[dict exists $keep [$net getName]] || [$net getNonDefaultRule] ne "NULL"} { continue }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set is_near 0
+    if {[llength $xs]} {
+      set net_x1 [tcl::mathfunc::min {*}$xs]
+      set net_x2 [tcl::mathfunc::max {*}$xs]
+      set net_y1 [tcl::mathfunc::min {*}$ys]
+      set net_y2 [tcl::mathfunc::max {*}$ys]
+      foreach area $areas {
+        lassign $area x1 y1 x2 y2
+        if {$net_x2 >= $x1 && $net_x1 <= $x2 && $net_y2 >= $y1 && $net_y1 <= $y2} {
+          set is_near 1
+          break
+        }
+      }
+    }
+    if {$is_near} {
+      incr near
+      continue
+    }
+    incr shapes [eco_hold_net $net]
+    incr held
+  }
+  puts "eco_hold: $held signal nets held as built, $shapes shapes; $near nets over or beside the changed cells left to the router"
 }
 
 proc eco_release_held_nets {block} {

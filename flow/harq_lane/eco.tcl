@@ -1,12 +1,14 @@
 # Timing ECO on the routed lane
 # Routing parasitics differ from the estimates that the tree and route stages repaired
 # against, so the last setup, slew and hold misses are repaired here against the SPEF
-# that sign-off extracted from the routed lane (ECO_SPEF_DIR). Only the changed nets are
-# routed again, and the result is written as the fill stage of the ECO's variant, from
-# which the stock final report and GDS steps run.
+# that sign-off extracted from the routed lane (ECO_SPEF_DIR). Only the changed nets and
+# the nets beside the changed cells are routed again, every other net is held as built,
+# and the result is written as the fill stage of the ECO's variant, from which the stock
+# final report and GDS steps run.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] .. common eco_hold.tcl]
+source [file join [file dirname [info script]] .. common eco_diodes.tcl]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
 set ::clock_tree_built 1
@@ -45,7 +47,7 @@ if {$status} {
 check_placement -verbose
 
 # Only the nets of new, resized and moved cells are routed again. Their old wires go,
-# and the incremental global route gives them new guides.
+# and the global route gives them new guides.
 set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -69,27 +71,38 @@ dict for {name net} $touched {
     incr rerouted
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells more, $rerouted nets to route again"
-global_route -end_incremental -congestion_iterations 100
+# The lane's global route is taken again whole, for guides. On run 11 it stopped with
+# overflow (GRT-0116), so some is allowed: the detailed route follows only the guides of
+# the nets that it routes again, and the held nets keep their wires.
+global_route -congestion_iterations 100 -allow_congestion
 global_connect
 
-# The first tree level and the other nets on the clock rule are held out of the
-# detailed route (flow/common/eco_hold.tcl): read back by the router, clk and
-# clknet_0_clk came out in two pieces, untouched as they were.
+# Detailed route
+# The router's first pass appears to take every net that has a guide, wired or not: on
+# run 11 and run 12 it took up to 22 minutes and left 11,278 and 18,035 markers (a full route's
+# first pass leaves about 15,000), and stood at 894 markers after ten passes. So the nets on a
+# non-default rule (flow/common/eco_hold.tcl) and every signal net whose pins lie clear
+# of the changed cells by ECO_FREE_RADIUS um are held as built, and the router works on
+# the nets routed again and those round the changed cells only. (Nets held by pin
+# distance alone ran over moved cells and left shorts with their pins.)
+set changed_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        lappend changed_cells $inst
+    }
+}
+set free_radius [expr {[info exists ::env(ECO_FREE_RADIUS)] ? $::env(ECO_FREE_RADIUS) : 5.0}]
 eco_hold_rule_nets $block
-# The window's densest spot takes the router more passes than eco_hold.tcl's default
-# (run 11's ECO: 1,083 markers after eight), so the lane gives it up to 30; the route
-# stage's own detailed route of the lane needed 17.
-set ::eco_route_end_iteration 30
+eco_hold_far_nets $block $changed_cells $free_radius $touched
+# The router's passes from the 17th on rip up whole regions, which the held nets do not
+# allow for: on run 11 the markers on nets routed again went from 63 after the 16th pass
+# to 576 after the 17th, at 8 to 13 minutes a pass, and from the 12th on they fell by
+# a few a pass. The route stops after 12, and the markers left go to route_fix.tcl
+# (make lane-eco).
+set ::eco_route_end_iteration 12
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 1 \
     -droute_end_iter $::eco_route_end_iteration -verbose 1
 eco_release_held_nets $block
-# No antenna repair here: its diodes could not all be legalized between the locked cells
-# (DPL-0036), and sign-off's antenna check judges the rerouted nets.
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-estimate_parasitics -global_routing
-eco_report "after, global-route estimates"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+eco_report "after routing, estimates before extraction"
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb

@@ -17,7 +17,7 @@ eco_report "before"
 
 # the global route settings of the route stage
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 
@@ -89,7 +89,10 @@ foreach net [get_nets *] {
 }
 puts "eco: $clock_nets clock nets and their buffers kept as built"
 
-global_route -start_incremental
+# The repair estimates each net that it makes or changes from placement, the others keep
+# sign-off's extraction (as in the top's ECO: with the extraction alone a new net has no
+# wire at all).
+est::set_parasitics_src placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.2 -repair_tns 100
 repair_timing -hold -hold_margin 0.05

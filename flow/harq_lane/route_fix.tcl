@@ -28,19 +28,27 @@ if {![file readable $::env(FIX_DRC)]} {
 }
 set report [open $::env(FIX_DRC)]
 set markers 0
+set held_markers 0
 set names [dict create]
 while {[gets $report line] >= 0} {
     if {[regexp {^violation type:} $line]} { incr markers }
     if {[regexp {^\s*srcs:} $line]} {
+        # markers against held wiring are the phantom kind (flow/common/eco_hold.tcl)
+        if {[string match *net:eco_hold_access_* $line]} {
+            incr held_markers
+            continue
+        }
         foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-            if {[string match eco_hold_access_* $name]} { continue }
             dict set names $name 1
         }
     }
 }
 close $report
-if {$markers > 0 && [dict size $names] == 0} {
+if {$markers > $held_markers && [dict size $names] == 0} {
     error "route_fix: $markers markers name no net"
+}
+if {$held_markers > 0} {
+    puts "route_fix: $held_markers markers against held wiring in $::env(FIX_DRC) left to sign-off's DRC"
 }
 # nets in pieces, from net_opens.py's report
 set opens 0
@@ -73,21 +81,51 @@ dict for {name value} $names {
     if {$net eq "NULL"} {
         error "route_fix: the marker net $name is not in the database"
     }
-    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getNonDefaultRule] ne "NULL"} {
-        error "route_fix: the marker net $name is a supply, clock or rule net, which this stage does not route"
+    # A clock leaf net without a rule is routed again like a signal net; the lane's ECO
+    # leaves such nets to the router when they run beside its changed cells.
+    # A supply or rule net is left as built; the marker's other net is routed again.
+    if {[$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] ne "NULL"} {
+        puts "route_fix: $name is a supply or rule net, left as built"
+        continue
     }
     lappend nets $net
 }
-global_route -start_incremental
+if {![llength $nets]} {
+    puts "route_fix: no net to route again"
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    if {[file normalize $fix_sdc] ne [file normalize $::env(RESULTS_DIR)/6_1_fill.sdc]} {
+        file copy -force $fix_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    }
+    exit
+}
+
+# FIX_HOLD_OTHERS=1 (the lane's ECO): a whole global route, and every other net held as
+# built for the detailed route. On the lane's ECO result the incremental global route ran
+# out of memory, and free nets kept guides that no longer reach their pins (DRT-0218).
+set hold_others [expr {[info exists ::env(FIX_HOLD_OTHERS)] && $::env(FIX_HOLD_OTHERS) eq "1"}]
+if {!$hold_others} {
+    global_route -start_incremental
+}
+set fixed [dict create]
 foreach net $nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
+    dict set fixed [$net getName] $net
 }
-global_route -end_incremental -congestion_iterations 100
+if {$hold_others} {
+    global_route -congestion_iterations 100 -allow_congestion
+} else {
+    global_route -end_incremental -congestion_iterations 100
+}
 puts "route_fix: $markers markers, $opens open nets, [llength $nets] nets routed again: [join [lmap net $nets {$net getName}] {, }]"
 
 eco_hold_rule_nets $block
+# Only the marker nets are free. Freeing the nets within 3 um of their cells as well
+# (5,782 nets on lane run 11's ECO) left 4,205 markers after three passes, against 79.
+if {$hold_others} {
+    eco_hold_far_nets $block {} 0.0 $fixed
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/route_fix_drc.rpt -droute_end_iter 10 -verbose 1
 eco_release_held_nets $block
 

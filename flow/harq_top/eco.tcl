@@ -9,6 +9,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] .. common eco_hold.tcl]
+source [file join [file dirname [info script]] .. common eco_diodes.tcl]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
 set ::clock_tree_built 1
@@ -58,6 +59,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+set net_pins_before [eco_net_pins_snapshot $block]
 
 # The clock nets and the buffers that drive them are left as built, so that no clock net
 # with a non-default rule is routed again. A resized root buffer had its nets routed
@@ -90,8 +92,115 @@ puts "eco: $clock_nets clock nets and their buffers kept as built"
 # repair sized new buffers for their pins only. (Estimating every net from placement
 # before reading the extraction stopped this repair with EST-0104.)
 est::set_parasitics_src placement
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+
+# Repeaters by plan on the far loads that miss the slew limit on the extraction. The
+# repair below judges a net by its estimate, which reads these long routes lighter
+# than sign-off does, so it leaves them (on the sixth pass, scan_out[0] at 1.36 ns,
+# 4,075 um from its chain's last buffer). A load more than 500 um from its driver gets
+# sg13g2_buf_4 repeaters on the line between them, at most the strip's pitch of
+# 1,000 um apart (doc/top_physical.rst); a driver that misses gets one for its loads
+# beyond 400 um. Repeaters over a lane move into the strip below it further down.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_pins [dict create]
+foreach line [split $slew_report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        dict set slew_pins $pin_name 1
+    }
+}
+if {[sta::max_slew_violation_count] > 0 && [dict size $slew_pins] == 0} {
+    error "eco: [sta::max_slew_violation_count] slew misses, but none read from report_check_types"
+}
+# eco_terminal_xy TERM: place of a dbITerm or dbBTerm in DBU
+proc eco_terminal_xy {term} {
+    if {[catch {$term getInst}]} {
+        lassign [$term getFirstPinLocation] found x y
+        return [list $x $y]
+    }
+    lassign [$term getAvgXY] found x y
+    if {!$found} { lassign [[$term getInst] getLocation] x y }
+    return [list $x $y]
+}
+proc eco_sta_terminal {term} {
+    if {[catch {$term getInst}]} {
+        return [get_ports [$term getName]]
+    }
+    return [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+}
+set pitch [ord::microns_to_dbu 1000.0]
+set repeaters 0
+set done_nets [dict create]
+dict for {pin_name value} $slew_pins {
+    set term [$block findBTerm $pin_name]
+    if {$term eq "NULL"} {
+        set sta_pin [sta::find_pin $pin_name]
+        if {$sta_pin ne "NULL" && $sta_pin ne ""} { set term [sta::sta_to_db_pin $sta_pin] }
+    }
+    if {$term eq "NULL"} {
+        error "eco: slew pin $pin_name is not in the database"
+    }
+    set net [$term getNet]
+    if {$net eq "NULL" || [dict exists $done_nets [$net getName]] || [$net getSigType] ne "SIGNAL"} { continue }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { set driver $bterm } else { lappend loads $bterm }
+    }
+    if {$driver eq ""} { continue }
+    lassign [eco_terminal_xy $driver] dx dy
+    if {$term eq $driver} {
+        set far [lmap load $loads {
+            lassign [eco_terminal_xy $load] lx ly
+            expr {abs($lx - $dx) + abs($ly - $dy) > [ord::microns_to_dbu 400.0] ? $load : [continue]}
+        }]
+    } else {
+        lassign [eco_terminal_xy $term] px py
+        if {abs($px - $dx) + abs($py - $dy) <= [ord::microns_to_dbu 500.0]} { continue }
+        set far [lmap load $loads {
+            lassign [eco_terminal_xy $load] lx ly
+            expr {abs($lx - $px) + abs($ly - $py) <= [ord::microns_to_dbu 150.0] ? $load : [continue]}
+        }]
+    }
+    if {![llength $far]} { continue }
+    dict set done_nets [$net getName] 1
+    set cx 0
+    set cy 0
+    foreach load $far {
+        lassign [eco_terminal_xy $load] lx ly
+        set cx [expr {$cx + $lx}]
+        set cy [expr {$cy + $ly}]
+    }
+    set cx [expr {$cx / [llength $far]}]
+    set cy [expr {$cy / [llength $far]}]
+    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    set stages [expr {max(2, int(ceil(double($distance) / $pitch)))}]
+    set load_pins [lmap load $far {eco_sta_terminal $load}]
+    set net_name [$net getName]
+    for {set stage 1} {$stage < $stages} {incr stage} {
+        # the driver's side of the net takes a new name when a port is the load
+        if {$stage > 1} { set net_name [get_full_name [get_nets -of_objects $load_pins]] }
+        set x [expr {$cx + ($dx - $cx) * $stage / $stages}]
+        set y [expr {$cy + ($dy - $cy) * $stage / $stages}]
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -load_pins $load_pins \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_repeater]
+        incr repeaters
+        set load_pins [get_pins [get_full_name $buffer]/A]
+    }
+    puts "eco: [$net getName]: [expr {$stages - 1}] repeaters for [llength $far] loads [format %.0f [ord::dbu_to_microns $distance]] um from the driver"
+}
+puts "eco: $repeaters repeaters on [dict size $done_nets] nets"
+
+# Slew is repaired with a 20% margin, since the nets that the sixth pass's ECO routed
+# again came out up to 10% slower than its estimate.
+repair_design -slew_margin 20 -cap_margin 10
+# Buffers stay in: on the seventh pass the setup repair took out a strip repeater
+# (wire18012) whose replacement, placed by the repair, drove 533 um from a scan flop at
+# 1.06 ns on sign-off's extraction.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 eco_report "after repair, extracted nets unchanged"
 set restored 0
@@ -110,51 +219,6 @@ puts "eco: $restored clock gates given their own master back"
 # worst reported ratio (about 6,900). The gates are those that the router's antenna check
 # reports on the source database as routed (ECO_ANTENNA_REPORT, written before any change
 # above), the check that sign-off runs.
-# eco_place_diodes REPORT: a diode beside each gate that the check_antennas REPORT marks
-# VIOLATED, on its net; returns the nets that got one. Clock nets stay as built.
-set ::eco_diodes 0
-proc eco_place_diodes {block report_file} {
-    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-    set report [open $report_file]
-    set net_name ""
-    set pin_name ""
-    set gates [dict create]
-    while {[gets $report line] >= 0} {
-        if {[regexp {^Net: (\S+)} $line -> net_name]} { continue }
-        if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} { continue }
-        if {[string match *VIOLATED* $line] && $pin_name ne ""} {
-            dict set gates $pin_name $net_name
-        }
-    }
-    close $report
-    set diodes 0
-    set kept_clock 0
-    set nets [dict create]
-    dict for {pin_name net_name} $gates {
-        set iterm [$block findITerm $pin_name]
-        if {$iterm eq "NULL"} {
-            set iterm [$block findITerm [string map {\\ {}} $pin_name]]
-        }
-        if {$iterm eq "NULL"} {
-            utl::warn FLW 95 "eco: antenna pin $pin_name is not in the database"
-            continue
-        }
-        if {[[$iterm getNet] isDoNotTouch]} {
-            incr kept_clock
-            continue
-        }
-        set gate [$iterm getInst]
-        set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_[incr ::eco_diodes]]
-        incr diodes
-        set box [$gate getBBox]
-        $diode setLocation [$box xMax] [$box yMin]
-        $diode setPlacementStatus PLACED
-        [$diode findITerm A] connect [$iterm getNet]
-        dict set nets [[$iterm getNet] getName] [$iterm getNet]
-    }
-    puts "eco: $diodes antenna diodes at [dict size $gates] reported gates, $kept_clock on clock nets left as built"
-    return $nets
-}
 eco_place_diodes $block $::env(ECO_ANTENNA_REPORT)
 
 # New cells that the repair left over a lane are moved down into the strip below it,
@@ -215,6 +279,9 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
+dict for {name net} [eco_changed_nets $block $net_pins_before] {
+    dict set touched $name $net
+}
 # ECO_FREE_NETS: nets that an earlier run of this ECO left in pieces (the detailed
 # router's DRT-0206 check names them; flow/harq_top.mk runs the ECO once more with them).
 # Each such net and every net on the cells that it joins lose their wires, so that the
@@ -261,7 +328,10 @@ eco_release_held_nets $block
 # (updateGCWorker cannot find frNet) on the fifth top pass.
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
 puts "eco: $antenna_nets nets over the antenna ratio after routing"
-if {$antenna_nets > 0 && $antenna_nets <= 100} {
+# Up to three rounds: the routes of one round's diode nets can put another gate of the
+# same net over the ratio (u_readout/net13197 on the seventh pass, 1 net after round one).
+set diode_round 0
+while {$antenna_nets > 0 && $antenna_nets <= 100 && [incr diode_round] <= 3} {
     set places [dict create]
     foreach inst [$block getInsts] {
         dict set places [$inst getName] [$inst getLocation]
@@ -303,7 +373,7 @@ if {$antenna_nets > 0 && $antenna_nets <= 100} {
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::eco_route_end_iteration -verbose 1
     eco_release_held_nets $block
     set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
-    puts "eco: $antenna_nets nets over the antenna ratio after the diodes"
+    puts "eco: $antenna_nets nets over the antenna ratio after diode round $diode_round"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
