@@ -272,11 +272,15 @@ $(TOP_PORT_SKEW_RESULTS)/6_final.gds: $(TOP_PORT_SKEW_STAMPS)/final.stamp
 TOP_RECORD_STAGES_portskew := top-final top-port-skew
 TOP_RECORD_STAGES_portskew_eco := top-final top-port-skew top-eco
 TOP_RECORD_STAGES_slew_eco := top-final top-port-skew top-eco top-slew-eco
-# A second timing ECO on the first one's database, for the nets that the first routed past
-# its margin and the long nets to the ports (variant slew_eco).
-.PHONY: top-slew-eco
+TOP_RECORD_STAGES_slew_eco2 := top-final top-port-skew top-eco top-slew-eco top-slew-eco2
+# Two more timing ECOs, each on the one before, for the nets that the one before routed
+# past its margin and the long nets to the ports (variants slew_eco and slew_eco2).
+.PHONY: top-slew-eco top-slew-eco2
 top-slew-eco:
 	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=portskew_eco TOP_ECO_VARIANT=slew_eco
+
+top-slew-eco2: top-slew-eco
+	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=slew_eco TOP_ECO_VARIANT=slew_eco2
 
 .PHONY: top-record
 top-record:

@@ -91,7 +91,7 @@ NumPy, KLayout, and rumur for `make model`.
 | `make model-test` | the reference model's unit tests |
 | `make bench`, `make mutants` | `signoff --only lock,design,bench` and the mutant check at both levels |
 | `make lane-final`, `make lane-views` | the lane to GDS and its hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF) from the variant of record (`flow/variants.mk`, `base`) |
-| `make lane-eco` | the lane's timing ECO after routing (`eco` variant), with the clock-rule nets held out of its detailed route; not yet part of `make signoff` (`runs/lane_route.rst`) |
+| `make lane-eco` | the lane's timing ECO after routing (`eco` variant): repair on sign-off's extraction, a detailed route of the changed nets with every net away from the changed cells held, antenna diodes (`eco_antenna.tcl`) and the last markers routed again (`route_fix.tcl`); not part of `make signoff` (on run 11 it left 2 markers, `runs/lane_route.rst`) |
 | `make lane-reroute` | the lane repaired on sign-off's extraction of its routed database and then routed again whole (`reroute` variant; `LANE_ECO_SOURCE` and `LANE_BASE_RC` name another routed lane and its extraction) (`runs/lane_route.rst`) |
 | `make lane-record` | the lane's variant of record (`flow/variants.mk`), with the stages that it needs |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-final` | the top level by stage |
@@ -102,6 +102,7 @@ NumPy, KLayout, and rumur for `make model`.
 | `make top-port-skew` | the top's port-register skew ECO (`portskew` variant), with the clock-rule nets held (`runs/top_route.rst`) |
 | `make views`, `make views-check` | hand-off views of both levels with a manifest, and their read-back in OpenROAD (`doc/integration.rst`) |
 | `make top-eco` | the top's timing and antenna ECO on the port-skew ECO's database (`portskew_eco` variant, the top's database of record; `TOP_ECO_SOURCE_VARIANT=base` runs it on the route stage's top as `eco`), with the open nets and last markers routed again (`runs/top_route.rst`) |
+| `make top-slew-eco` | a second timing ECO on `portskew_eco` (`slew_eco` variant): repeaters on the far loads that miss slew on sign-off's extraction, then the same repair, routes and diodes (`runs/top_route.rst`) |
 | `make top-record` | the top's variant of record (`flow/variants.mk`) with the stages that it needs: `top-final`, `top-port-skew`, `top-eco` |
 | `make rc-fit` | wire capacitance and resistance by layer fitted to sign-off's extraction of a routed database (`RC_FIT_ODB`, `RC_FIT_SPEF`; default the lane of record and its recorded run); prints the table for `flow/common/rc_signoff.tcl` and changes no file |
 
@@ -245,10 +246,12 @@ NumPy, KLayout, and rumur for `make model`.
   after routing. The fitted figures are not in `flow/common/rc_signoff.tcl` yet: with
   them the route stage's repair stops on `GRT-0183` unless the tree's non-default rules
   come off.
-- The lane ECOs (`make lane-eco`, `make lane-reroute`) repair with sign-off's SPEF read
-  and no estimate, so the nets that their repair makes have no wire (the top's ECO now
-  sets `est::set_parasitics_src placement`); their figures "on the old wires" are
-  optimistic for the new nets.
+- The lane's ECO now holds every net away from its changed cells for the detailed route
+  and estimates its new nets from placement, but on run 11 it did not give a lane to
+  record: 65 markers between routed nets were left after the route (and 589 phantom
+  markers against held wiring), the route fix left 2, and sign-off's subset read setup
+  -1.014 ns with shorts in the extraction. Its clock-leaf split did clear the clock sink
+  slew (118.5 ps). `make lane-reroute` still repairs with no estimate for new nets.
 - The top is on record (sixth pass) with 8 slew pins at the slow corner (`scan_out[0]`
   1.36 ns, five repeater inputs and two flops under 0.95 ns) and levels open, since the
   lane's record is not PASS. `scan_out[0]` is one `sg13g2_buf_16` at x = 4,220 um driving
