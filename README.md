@@ -11,8 +11,8 @@ each with four of the banks.
 
 ![Routed top level](doc/harq_top_routed.png)
 
-The routed top level (sixth pass, the top's record: the timing and antenna ECO
-`portskew_eco` on the fifth pass, flow at commit 4ee7b20; 8,494 x 1,183 um): the four lanes (blue) in a row, the input side in the west column
+The routed top level (seventh pass, the top's record: the third timing ECO `slew_eco2`
+on the sixth pass's `portskew_eco`, flow at commit f3b81b6; 8,494 x 1,183 um): the four lanes (blue) in a row, the input side in the west column
 (address generator purple, descrambler and input magenta, router green, APB and crossings
 grey), the read-out in the east column (orange) and the strip under the lanes. Drawn by
 `scripts/layout_picture.py` from the routed DEF (cells only, wires not drawn). The
@@ -23,17 +23,17 @@ record. The lane's record (run 11, the window of commit c23c230 with its port bu
 the pins) says SIGNOFF FAIL on the clocks check alone: three sinks of one leaf net see
 338.75 ps of clock slew at the typical corner against 150 ps. It also misses setup by
 -0.722 ns (80 endpoints) and hold by -0.057 ns (rst_n into the banks), and has 113 slew
-pins, all listed in `signoff/pending`. The top's record (sixth top pass: the fifth
-pass, built on run 11's views, with its port-skew ECO and a timing and antenna ECO after
-it) says SIGNOFF OPEN: 28 checks pass, and only the electrical check (8 slew pins) and
-the levels check (the lane is not PASS) are open, both under pending rows. Setup and hold
-pass at the top, and so do capacitance, antennas, port-register skew, DRC and LVS. The
-top of record reads the views of the lane of record. A later lane (run 12) and a re-route
-of run 11 after its repair on sign-off's extraction (run 13) were routed and judged, but
-neither is on record: both miss setup by more than run 11 (`runs/lane_route.rst`). The
-flow's wire estimates, fitted to sign-off's extraction, show why: the window's paths
-lose their time to route length in its dense spot, which no repair after routing
-recovers. The RTL is frozen at commit 9d6cddf,
+pins, all listed in `signoff/pending`. The top's record (seventh top pass: the fifth
+pass, built on run 11's views, with its port-skew ECO and three timing and antenna ECOs
+after it) says SIGNOFF OPEN, and the levels check (the lane is not PASS) is the only
+one open. Setup, hold, slew, capacitance, antennas, port-register skew, DRC and LVS
+pass at the top. The top of record reads the views of the lane of record. A later lane
+(run 12), a re-route of run 11 after its repair on sign-off's extraction (run 13) and an
+ECO of run 11 that routes only the nets round its changes were routed and judged, but
+none is on record: the first two miss setup by more than run 11, and the ECO left
+routing markers (`runs/lane_route.rst`). The flow's wire estimates, fitted to sign-off's
+extraction, show why: the window's paths lose their time to route length in its dense
+spot, which no repair after routing recovers. The RTL is frozen at commit 9d6cddf,
 with two changes since that failing reports asked for: the window's merge register
 (commit c23c230, the lane's setup miss) and the read-out's staging shared per issue port
 (commit 56b8ae6, `readout_rate`).
@@ -62,18 +62,18 @@ with two changes since that failing reports asked for: the window's merge regist
 | lane, routed: setup / hold at sign-off | at least 0 | -0.722 ns (slow, 80 endpoints) / -0.057 ns (fast, 4 endpoints, `rst_n` into the banks) | `signoff run signoff/harq_lane.toml --record`, lane run 11 `base` (flow at commit 372e688), configuration of commit d27e292 (`runs/lane_route.rst`, `runs/signoff.csv`); verdict SIGNOFF FAIL (clocks) |
 | lane: slew, capacitance, fanout; clock sink slew (typ) | 0.8 ns data, kit limits; 150 ps | 113 pins (slow), none, none; 338.75 ps at 3 sinks of one leaf | the sign-off run of the row above |
 | lane: DRC, LVS, antennas, routing, IR drop | clean, the lane's 1.2% share of the 3% | clean, clean, clean, clean, pass | the sign-off run of the row above |
-| top, routed: setup / hold at sign-off | at least 0 | +0.120 ns (slow) / +0.066 ns (fast); every mode and corner passes | `signoff run signoff/harq_top.toml --record`, sixth top pass `portskew_eco` (flow at commit 4ee7b20, RTL of 56b8ae6, lane views of run 11), configuration of commit 4ee7b20 (`runs/top_route.rst`, `runs/signoff.csv`); verdict SIGNOFF OPEN |
+| top, routed: setup / hold at sign-off | at least 0 | +0.105 ns (slow) / +0.065 ns (fast); every mode and corner passes | `signoff run signoff/harq_top.toml --record`, seventh top pass `slew_eco2` (flow at commit f3b81b6, RTL of 56b8ae6, lane views of run 11), configuration of commit c1f8cbc (`runs/top_route.rst`, `runs/signoff.csv`); verdict SIGNOFF OPEN (levels only) |
 | top port-register skew | at most 0.5 ns | 0.414 ns | the sign-off run of the row above (port-skew ECO of the fifth pass) |
-| top slew, capacitance, fanout | 0.8 ns data, kit limits | 8 pins (slow), 1 (typical), 1 (fast); capacitance and fanout pass | the sign-off run of the row above (`scan_out[0]` 1.36 ns, five repeater inputs and two flops at 0.83 to 0.94 ns; the third pass had 473, the fifth 220) |
-| top antennas | none over the ratio | none | the sign-off run of the row above (28 diodes by the ECO) |
-| top DRC, LVS, IR drop, routing check | clean, the top's 1.8% share of the 3% | clean (lanes as signed black boxes), clean, 0.22%, pass | the sign-off run of the row above |
+| top slew, capacitance, fanout | 0.8 ns data, kit limits | none at any corner | the sign-off run of the row above (the sixth pass had 8 pins, the fifth 220, the third 473) |
+| top antennas | none over the ratio | none | the sign-off run of the row above (diodes by the three ECOs) |
+| top DRC, LVS, IR drop, routing check | clean, the top's 1.8% share of the 3% | clean (lanes as signed black boxes), clean, 0.22%, pass | the sign-off run of the row above (power 84.0 mW in `workload`) |
 | top levels (the lane's own run is PASS) | PASS | OPEN: the top reads the views of lane run 11, the lane of record, whose own record is SIGNOFF FAIL | the sign-off run of the row above |
-| top detailed routing | no violations | 0 open nets and no marker after the ECO's route fix (two phantom markers against held clock pin access, clean at sign-off's DRC) | the ECO and its route fix of the sixth pass, run by hand with the commands of `make top-eco` at commit 4ee7b20 (`runs/top_route.rst`) |
-| insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 5.482 ns, 0.769 ns / 2.333 ns, 0.359 ns | `make clock-flat HARQ_LANE_VARIANT=run11_keep` on the sixth pass and lane run 11 with the parasitics of their sign-off runs, commit 4ee7b20 (`runs/top_route.rst`) |
+| top detailed routing | no violations | 0 open nets; 4 phantom markers against held clock wiring, clean at sign-off's DRC | `make top-slew-eco` and the ECO of `slew_eco2` (`make top-eco TOP_ECO_SOURCE_VARIANT=slew_eco TOP_ECO_VARIANT=slew_eco2`), each run end to end by its make rule, commit f3b81b6 (`runs/top_route.rst`) |
+| insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 5.482 ns, 0.769 ns / 2.333 ns, 0.359 ns | `make clock-flat HARQ_LANE_VARIANT=run11_keep` on the sixth pass and lane run 11 with the parasitics of their sign-off runs, commit 4ee7b20 (`runs/top_route.rst`); not run again on the seventh pass |
 | flat timing, func, slow | setup and hold at least 0 | setup -0.684 ns (inside the lanes), hold +0.234 ns; fast hold -0.001 ns at the input `llr_count[0]` (both modes); shift slow passes | `make flat-timing`, same databases and commit |
 | trunk report of the routed levels | clean | 106 faults (90 top, 16 lane) | `make trunk-report`, same databases and commit |
-| scan shift through every chain | all chains | 8 of 8 chains, 20,418 flops, pass; `clk` chains of 2,760 flops, the `pclk` chain 1,098 | `make top-scan` on the sixth pass's routed netlist (`portskew_eco`, commit 4ee7b20) with the netlist of the lane views of run 11 |
-| top layout cells beside synthesized logic cells | none | 65,975 cells placed (sign-off's count) against 40,215 logic cells | sixth pass's `portskew_eco`, commit 4ee7b20 |
+| scan shift through every chain | all chains | 8 of 8 chains, 20,418 flops, pass; `clk` chains of 2,760 flops, the `pclk` chain 1,098 | `make top-scan` on the seventh pass's routed netlist (`slew_eco2`, commit c1f8cbc) with the netlist of the lane views of run 11 |
+| top layout cells beside synthesized logic cells | none | 66,111 cells placed (sign-off's count) against 40,215 logic cells | the top's record run, seventh pass's `slew_eco2` |
 | read-out rate at every LTE block size (`readout_rate`, `readout_rate_all`) | after the first beat, at most 720/649 cycles a beat | 101 of 188 sizes over (89 of the 91 below K = 1,024; worst K = 40 at 2.67, K = 2,016 at 1.43 cycles a beat; K = 6,144 passes), fails | `harq_extra_tb`, RTL of 56b8ae6 (`runs/readout_sizes.rst`) |
 | lane timing view, pin capacitance | none beyond the cell pins | outputs 0 pF, inputs at most 18 fF (was up to 0.40 pF) | view written from lane run 11's global route (`runs/lane_route.rst`) |
 
@@ -103,7 +103,7 @@ NumPy, KLayout, and rumur for `make model`.
 | `make views`, `make views-check` | hand-off views of both levels with a manifest, and their read-back in OpenROAD (`doc/integration.rst`) |
 | `make top-eco` | the top's timing and antenna ECO on the port-skew ECO's database (`portskew_eco` variant, the top's database of record; `TOP_ECO_SOURCE_VARIANT=base` runs it on the route stage's top as `eco`), with the open nets and last markers routed again (`runs/top_route.rst`) |
 | `make top-slew-eco` | a second timing ECO on `portskew_eco` (`slew_eco` variant): repeaters on the far loads that miss slew on sign-off's extraction, then the same repair, routes and diodes (`runs/top_route.rst`) |
-| `make top-record` | the top's variant of record (`flow/variants.mk`) with the stages that it needs: `top-final`, `top-port-skew`, `top-eco` |
+| `make top-record` | the top's variant of record (`flow/variants.mk`, `slew_eco2`) with the stages that it needs: `top-final`, `top-port-skew`, `top-eco`, `top-slew-eco`, `top-slew-eco2` (a fresh build runs every ECO with the committed `eco.tcl`; the record's `slew_eco` was made before its setup repair kept buffers) |
 | `make rc-fit` | wire capacitance and resistance by layer fitted to sign-off's extraction of a routed database (`RC_FIT_ODB`, `RC_FIT_SPEF`; default the lane of record and its recorded run); prints the table for `flow/common/rc_signoff.tcl` and changes no file |
 
 ## Closed in the second pass
@@ -231,6 +231,24 @@ NumPy, KLayout, and rumur for `make model`.
   `scripts/rc_fit.py`): they explain the lane's gap between global route and sign-off,
   and show that the lane's setup must be fixed at placement (`runs/lane_route.rst`).
 
+## Ninth pass: the top's slew closed, the lane's ECO routes only round its changes
+
+- Two more timing ECOs on the top's record (`make top-slew-eco`, `make top-slew-eco2`,
+  flow of commit f3b81b6) put repeaters on the far loads that sign-off's extraction reads
+  over the slew limit (`scan_out[0]` got four over its 4,079 um), keep buffers in the setup
+  repair and run up to three diode rounds. Recorded (`signoff run signoff/harq_top.toml
+  --record`, configuration of commit c1f8cbc, -j 8, 19 minutes): SIGNOFF OPEN with 29
+  checks passing, setup +0.105 ns, hold +0.065 ns, no slew, capacitance or fanout miss,
+  port skew 0.414 ns, antennas, DRC and LVS clean, IR drop 0.22%; only levels open. The
+  row `harq_top:electrical` is gone (`runs/top_route.rst`).
+- The lane's ECO now holds every net away from its changed cells for the detailed route
+  (the router otherwise routed the whole lane again), estimates its new nets from
+  placement, adds diodes as a stage of its own and routes the last markers with every
+  other net held. On run 11 (`eco11`) it left 2 markers after the route fix and is not
+  on record; its clock-leaf split cleared the clock sink slew (`runs/lane_route.rst`).
+- The top ECO's route fix ran end to end from its make rule for the first time, and the
+  lane ECO's extraction folder now follows its source database by content.
+
 ## Open items
 
 - Lane setup (-0.722 ns on 80 endpoints, from the window's hit-flag register into the
@@ -252,14 +270,14 @@ NumPy, KLayout, and rumur for `make model`.
   markers against held wiring), the route fix left 2, and sign-off's subset read setup
   -1.014 ns with shorts in the extraction. Its clock-leaf split did clear the clock sink
   slew (118.5 ps). `make lane-reroute` still repairs with no estimate for new nets.
-- The top is on record (sixth pass) with 8 slew pins at the slow corner (`scan_out[0]`
-  1.36 ns, five repeater inputs and two flops under 0.95 ns) and levels open, since the
-  lane's record is not PASS. `scan_out[0]` is one `sg13g2_buf_16` at x = 4,220 um driving
-  4,075 um of wire to its port at the west edge: chain 0 ends far from its port, which
-  no repair in the route stage or the ECO buffered; the chain's end or the port must
-  move.
+- The top is on record (seventh pass, `slew_eco2`) with only levels open, since the lane's
+  record is not PASS. Its three timing ECOs were needed because each ECO's new routes
+  came out slower than the placement estimate that its repair used (up to 1.06 ns of
+  slew where the estimate read no miss); the last two put repeaters on the far loads
+  that sign-off's extraction reads over the limit. The flat checks, the trunk report and the hand-off views below are still those
+  of the sixth pass; the scan shift was run again on the seventh.
 - Clock, flat: slow insertion 5.482 ns against 5.1 and skew 0.769 ns against 0.7 (sixth
-  pass with lane run 11); the trunk report has 106 faults (90 top, 16 on the lane's clk
+  pass with lane run 11; not run again on the seventh); the trunk report has 106 faults (90 top, 16 on the lane's clk
   from its port); flat hold reads -0.001 ns at the fast corner from the input
   `llr_count[0]`, where sign-off's timing of the top reads +0.066 ns.
 - Read-out rate: 101 of 188 block sizes over the bound, all but 12 of them below `K` =
