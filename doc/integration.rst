@@ -12,7 +12,10 @@ lane of run 11 (the ``base`` variant of the flow at commit 372e688, kept in ``bu
 as ``run11_keep`` and read with ``HARQ_LANE_VARIANT=run11_keep``, RTL of commit c23c230,
 ``runs/lane_route.rst``) and the top of the sixth pass, the timing and antenna ECO on
 the port-register skew ECO (``portskew_eco``, flow at commit 4ee7b20, lane views of run
-11, ``runs/top_route.rst``). The known misses are listed at the end. Unless a row names
+11, ``runs/top_route.rst``). The top's record has since moved to the seventh pass
+(``slew_eco2``, two more timing ECOs with 136 placed cells more, no slew miss left), whose views
+have not been written yet; the outline, pins and port budgets are the same. The known
+misses are listed at the end. Unless a row names
 another run, a figure on this page comes from ``make views views-check
 HARQ_LANE_VARIANT=run11_keep`` with the flow of commit 4ee7b20 and ``VIEWS_FLOW_COMMIT``
 as ``flow/views.mk`` now gives it (372e688 and 4ee7b20).
@@ -271,7 +274,9 @@ Each row of ``signoff/pending`` is a miss of the views' databases:
 * Lane slew: 113 pins over the 0.8 ns slew limit at the slow corner; clock sink slew
   338.75 ps against 150 ps at three sinks of one leaf.
 * Top slew: 8 pins over the 0.8 ns limit at the slow corner (``scan_out[0]`` at 1.36 ns,
-  behind 4,075 um of wire from its chain's end), 1 at the typical and fast corners.
+  behind 4,075 um of wire from its chain's end), 1 at the typical and fast corners. The
+  seventh pass has repeaters on that route and passes at every corner (its row is gone
+  from ``signoff/pending``); its views are still to be written.
 * Trunk report: 106 faults, 90 at the top where trunk nets drop to Metal2 and Metal3 at
   their buffers, 16 on the lane's ``clk`` from its port.
 * Clock: insertion delay 5.482 ns and skew 0.769 ns at the slow corner, against 5.1 ns
