@@ -189,6 +189,8 @@ lane-clean:
 # LANE_ECO_VARIANT says otherwise), then the stock final report, netlist, SPEF and
 # GDS of that variant. LANE_ECO_SOURCE names the routed lane that it starts from.
 LANE_ECO_VARIANT ?= eco
+# all: slew, setup and hold repaired; hold: the clock leaf split and hold alone
+LANE_ECO_SCOPE ?= all
 LANE_ECO_SOURCE ?= $(LANE_RESULTS)
 LANE_ECO_RESULTS := $(LANE_WORK)/results/ihp-sg13g2/harq_lane/$(LANE_ECO_VARIANT)
 LANE_ECO = $(LANE_ORFS) FLOW_VARIANT=$(LANE_ECO_VARIANT)
@@ -226,6 +228,7 @@ LANE_ECO_FIX = $(LANE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/harq_lane/route_fix.tcl
 $(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_ECO_STAMPS)/eco.stamp
 	mkdir -p $(LANE_ECO_RESULTS)
 	$(LANE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/harq_lane/eco.tcl ECO_SOURCE=$(LANE_ECO_SOURCE) ECO_SPEF_DIR=$(LANE_BASE_RC)/parasitics \
+	  ECO_REPAIR_SCOPE=$(LANE_ECO_SCOPE) \
 	  RUN_LOG_NAME_STEM=6_0_eco > $(LANE_WORK)/$(LANE_ECO_VARIANT).log 2>&1 || { tail -30 $(LANE_WORK)/$(LANE_ECO_VARIANT).log; exit 1; }
 	grep -E '^(eco|eco_hold):' $(LANE_WORK)/$(LANE_ECO_VARIANT).log
 	rm -f $(LANE_ECO_REPORTS)/eco_antenna_drc.rpt

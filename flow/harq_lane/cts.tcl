@@ -119,6 +119,29 @@ repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_
 detailed_placement
 estimate_parasitics -placement
 
+# Reset into the banks' enables
+# rst_n reaches each macro's A_MEN through the reset buffers alone, and the macros'
+# clock comes late. Sign-off read -0.057 ns (run 11) and -0.009 ns (run 12) of hold
+# there at the fast corner where the flow's estimate read +0.08 ns, so each A_MEN
+# gets a delay gate of its own (about 0.25 ns fast, against several ns of setup slack).
+# The routed lane of run 14's form A met hold at sign-off with them.
+set enable_delays 0
+foreach pin [get_pins g_bank*/u_sram/u_macro/A_MEN] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set name bank_enable_delay_[incr enable_delays]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + 4000}]]] \
+        -buffer_name $name -net_name ${name}_net
+}
+if {$enable_delays != 4} {
+    error "cts: $enable_delays bank enable pins found, 4 expected"
+}
+foreach inst [$block getInsts] {
+    if {[string match bank_enable_delay_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Legalizing the hold buffers in front of the bank pins moves their
 # neighbours, which cost up to 0.9 ns of setup, so setup is repaired once more.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100

@@ -64,6 +64,10 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: $span_fixes clock leaf nets split for span"
+# The new buffers join the supplies now: on eco12 they were left with no supply, most
+# likely because the clock drivers are marked dont_touch below, before eco.tcl's
+# global_connect.
+global_connect
 
 # The clock nets and the buffers that drive them are left as built, so that no clock net
 # with a non-default rule is routed again. A resized root buffer had its nets routed
@@ -92,9 +96,18 @@ puts "eco: $clock_nets clock nets and their buffers kept as built"
 # The repair estimates each net that it makes or changes from placement, the others keep
 # sign-off's extraction (as in the top's ECO: with the extraction alone a new net has no
 # wire at all).
+# ECO_REPAIR_SCOPE hold leaves slew and setup as routed: the leaf split and the hold
+# repair alone touch a few nets (run 11: rst_n into the banks' A_MEN and one leaf),
+# where the full repair changed 318 nets in the window's dense spot.
 est::set_parasitics_src placement
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.2 -repair_tns 100
+set scope [expr {[info exists ::env(ECO_REPAIR_SCOPE)] ? $::env(ECO_REPAIR_SCOPE) : "all"}]
+if {$scope eq "all"} {
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 0.2 -repair_tns 100
+} elseif {$scope ne "hold"} {
+    error "eco: ECO_REPAIR_SCOPE is '$scope', not all or hold"
+}
+puts "eco: repair scope $scope"
 repair_timing -hold -hold_margin 0.05
 eco_report "after repair, extracted nets unchanged"
 set restored 0
