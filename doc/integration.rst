@@ -10,15 +10,12 @@ and sign-off read them.
 The block is not signed off. Every view below comes from the databases of record: the
 lane of run 11 (the ``base`` variant of the flow at commit 372e688, kept in ``build/``
 as ``run11_keep`` and read with ``HARQ_LANE_VARIANT=run11_keep``, RTL of commit c23c230,
-``runs/lane_route.rst``) and the top of the sixth pass, the timing and antenna ECO on
-the port-register skew ECO (``portskew_eco``, flow at commit 4ee7b20, lane views of run
-11, ``runs/top_route.rst``). The top's record has since moved to the seventh pass
-(``slew_eco2``, two more timing ECOs with 136 placed cells more, no slew miss left), whose views
-have not been written yet; the outline, pins and port budgets are the same. The known
-misses are listed at the end. Unless a row names
+``runs/lane_route.rst``) and the top of the seventh pass, the third timing ECO after the
+port-register skew ECO (``slew_eco2``, flow at commit f3b81b6, lane views of run 11,
+``runs/top_route.rst``). The known misses are listed at the end. Unless a row names
 another run, a figure on this page comes from ``make views views-check
-HARQ_LANE_VARIANT=run11_keep`` with the flow of commit 4ee7b20 and ``VIEWS_FLOW_COMMIT``
-as ``flow/views.mk`` now gives it (372e688 and 4ee7b20).
+HARQ_LANE_VARIANT=run11_keep`` on those two databases, with ``VIEWS_FLOW_COMMIT`` as
+``flow/views.mk`` gives it (372e688 and f3b81b6).
 
 Views
 -----
@@ -75,22 +72,22 @@ LEFs, the lane's LEF and Liberty, the top's netlist, SPEF and functional SDC, on
 at the slow corner and one at the fast corner. It fails, with a ``FAIL:`` line, on a
 missing or empty view, a read or link error, a lane LEF and Liberty that name different
 pins, an instance without a LEF master or a Liberty cell, anything but four lanes, and any
-net with a load that lacks parasitics. Slack is reported, not judged. At commit 4ee7b20:
+net with a load that lacks parasitics. Slack is reported, not judged. On the seventh
+pass's views:
 
 ================================ ==================== ====================
 figure                           slow                 fast
 ================================ ==================== ====================
-instances linked                 65,979 (4 lanes)     65,979 (4 lanes)
+instances linked                 66,115 (4 lanes)     66,115 (4 lanes)
 nets with loads, unannotated     0                    0
 drivers without a load           308                  308
-setup WNS / TNS                  +0.015 / 0 ns        +2.744 / 0 ns
-hold WNS                         +0.284 ns            +0.066 ns
+setup WNS / TNS                  +0.031 / 0 ns        +3.073 / 0 ns
+hold WNS                         +0.284 ns            +0.065 ns
 ================================ ==================== ====================
 
 The make target reads slow and fast; the typical corner was not read back for these
-views. The fast figures equal the top's sign-off record; at the slow corner the
-read-back reads setup 0.105 ns lower than the record, which reads the flow's lane views
-(above). ``make views-check-selftest`` (run at commit 54e18b4 on the views of that
+views. The fast hold equals the top's sign-off record (+0.065 ns); at the slow corner
+the read-back reads setup 0.074 ns lower than the record (+0.105 ns). ``make views-check-selftest`` (run at commit 54e18b4 on the views of that
 time) gives the check three bad inputs in a folder of its own, and each
 fails as it must:
 
@@ -134,20 +131,20 @@ clock generator, and ``pclk`` at 59.04 um. The two clocks are asynchronous. The 
 runs from the ``clk`` pin along the strip under the lanes on Metal4 and Metal5. The chip
 should expect the insertion delay and skew below from the ``clk`` pin to the block's
 registers and SRAM clock pins, derates included (``make clock-flat
-HARQ_LANE_VARIANT=run11_keep`` on the sixth pass and lane run 11 with the parasitics of
-their sign-off runs, commit 4ee7b20, ``runs/top_route.rst``):
+HARQ_LANE_VARIANT=run11_keep`` on the seventh pass and lane run 11 with the parasitics
+of their recorded sign-off runs, ``runs/top_route.rst``):
 
 ========== ======================= ============== ===============================
 corner     insertion delay         skew           limit
 ========== ======================= ============== ===============================
-slow       4.714 to 5.482 ns       0.769 ns       5.1 ns and 0.7 ns, both missed
+slow       4.709 to 5.483 ns       0.774 ns       5.1 ns and 0.7 ns, both missed
 typical    not measured            not measured
-fast       1.974 to 2.333 ns       0.359 ns       met
+fast       1.975 to 2.333 ns       0.358 ns       met
 ========== ======================= ============== ===============================
 
 The top's Liberty views carry the clock tree without derates as
-``min/max_clock_tree_path``: ``clk`` 2.895 to 5.009 ns slow and 1.183 to 2.143 ns fast,
-``pclk`` 0.642 to 1.066 ns slow and 0.294 to 0.476 ns fast. The latest ``clk``
+``min/max_clock_tree_path``: ``clk`` 2.891 to 5.010 ns slow and 1.181 to 2.143 ns fast,
+``pclk`` 0.645 to 1.076 ns slow and 0.295 to 0.480 ns fast. The latest ``clk``
 registers are in the read-out cache. In scan shift both clocks come from the tester at
 25 MHz.
 
@@ -163,18 +160,18 @@ over the group in the read-back of the views, functional mode:
 =============================== ======== ============ ======== ============ ============
 ports                           clock    outside      load     setup, slow  hold, fast
 =============================== ======== ============ ======== ============ ============
-``llr_*`` in                    ``clk``  4.0 ns       (input)  +0.358 ns    +0.066 ns
-``llr_ready``                   ``clk``  4.0 ns       10 fF    +4.318 ns    +0.429 ns
-``dec_req_*``, ``dec_ready``    ``clk``  4.5 ns       (input)  +0.120 ns    +0.255 ns
-``dec_*`` out                   ``clk``  4.5 ns       10 fF    +3.713 ns    +0.113 ns
-APB in                          ``pclk`` 8.0 of 20 ns (input)  +1.775 ns    +0.104 ns
-APB out                         ``pclk`` 8.0 of 20 ns 20 fF    +10.875 ns   +0.156 ns
-``rst_n``, ``presetn``          own      10 ns bound  (input)  +8.846 ns    no hold check
+``llr_*`` in                    ``clk``  4.0 ns       (input)  +0.246 ns    +0.065 ns
+``llr_ready``                   ``clk``  4.0 ns       10 fF    +4.318 ns    +0.430 ns
+``dec_req_*``, ``dec_ready``    ``clk``  4.5 ns       (input)  +0.105 ns    +0.258 ns
+``dec_*`` out                   ``clk``  4.5 ns       10 fF    +3.715 ns    +0.113 ns
+APB in                          ``pclk`` 8.0 of 20 ns (input)  +1.846 ns    +0.104 ns
+APB out                         ``pclk`` 8.0 of 20 ns 20 fF    +10.876 ns   +0.155 ns
+``rst_n``, ``presetn``          own      10 ns bound  (input)  +8.844 ns    no hold check
 ``scan_in``, ``scan_out``       own      half period  10 fF    not reported not reported
 =============================== ======== ============ ======== ============ ============
 
 In shift the scan ports have 20 ns on each side at 25 MHz. The sign-off record of the top
-(``portskew_eco``) measures the port-register skew at 0.414 ns against 0.5 ns; the
+(``slew_eco2``) measures the port-register skew at 0.414 ns against 0.5 ns; the
 port-skew ECO put a clock buffer of their own in front of two early read-out registers
 (``retire[63]``, ``dec_count[2]``) for it.
 
@@ -192,8 +189,8 @@ lane, because the drops add. Sign-off fed the grid at the strap ends only:
 ====== ======= =========================== ===========================================
 level  share   measured                    run
 ====== ======= =========================== ===========================================
-top    1.8%    0.22% (2.69 mV), 84.0 mW    sign-off record of the sixth pass
-                                           (``portskew_eco``), commit 4ee7b20
+top    1.8%    0.22% (2.69 mV), 84.0 mW    sign-off record of the seventh pass
+                                           (``slew_eco2``), configuration of c1f8cbc
 lane   1.2%    0.22% (2.65 mV), 12.5 mW    sign-off record of run 11, configuration of
                                            commit d27e292
 ====== ======= =========================== ===========================================
@@ -214,8 +211,8 @@ Test
 scan shift both are 1: ``test_mode`` holds both resets inactive and opens the clock
 gates, and no chain mixes ``clk`` and ``pclk`` flops. Each lane chain enters its lane at
 ``scan_in[4 + i]`` and continues after the lane through a share of the top's ``clk``
-flops, so the seven ``clk`` chains are of one length (``make top-scan`` on the sixth
-pass's routed netlist with the netlist of the lane views of run 11, commit 4ee7b20):
+flops, so the seven ``clk`` chains are of one length (``make top-scan`` on the seventh
+pass's routed netlist with the netlist of the lane views of run 11, commit c1f8cbc):
 
 ========== ========== ============== ===========================================
 chain      clock      length         flops
@@ -273,15 +270,11 @@ Each row of ``signoff/pending`` is a miss of the views' databases:
   corner from ``rst_n`` into the banks' ``A_MEN``.
 * Lane slew: 113 pins over the 0.8 ns slew limit at the slow corner; clock sink slew
   338.75 ps against 150 ps at three sinks of one leaf.
-* Top slew: 8 pins over the 0.8 ns limit at the slow corner (``scan_out[0]`` at 1.36 ns,
-  behind 4,075 um of wire from its chain's end), 1 at the typical and fast corners. The
-  seventh pass has repeaters on that route and passes at every corner (its row is gone
-  from ``signoff/pending``); its views are still to be written.
 * Trunk report: 106 faults, 90 at the top where trunk nets drop to Metal2 and Metal3 at
   their buffers, 16 on the lane's ``clk`` from its port.
-* Clock: insertion delay 5.482 ns and skew 0.769 ns at the slow corner, against 5.1 ns
+* Clock: insertion delay 5.483 ns and skew 0.774 ns at the slow corner, against 5.1 ns
   and 0.7 ns.
-* Flat timing: setup -0.684 ns inside the lanes (the lane's own miss) and hold -0.001 ns
+* Flat timing: setup -0.684 ns inside the lanes (the lane's own miss) and hold -0.003 ns
   at the fast corner from the input ``llr_count[0]``; no lane net unannotated.
 * Levels: the lane's own sign-off record is SIGNOFF FAIL, so the top's is OPEN.
 * Read-out rate: 101 of 188 LTE block sizes read out slower than 720 cycles per 649

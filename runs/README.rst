@@ -354,7 +354,7 @@ file.
      - not recorded
      - ``lane_route.rst``
    * - top
-     - sixth pass: timing and antenna ECO on the fifth pass (``portskew_eco``, record)
+     - sixth pass: timing and antenna ECO on the fifth pass (``portskew_eco``, record until the seventh)
      - GDS; sign-off with record
      - +0.120 (sign-off)
      - 0
@@ -363,6 +363,56 @@ file.
      - 0 (sign-off DRC)
      - 1,430,177
      - ``top_route.rst``
+   * - top
+     - seventh pass: third timing ECO (``slew_eco2``, record)
+     - GDS; sign-off with record
+     - +0.105 (sign-off)
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0 (sign-off DRC)
+     - 1,432,772
+     - ``top_route.rst``
+   * - lane
+     - run 14, form A: one-hot compute select and the queue's gate enables (RTL trial)
+     - GDS; sign-off without record
+     - -0.839 (sign-off)
+     - -15.9
+     - +0.056 (fast)
+     - 0
+     - 0 (sign-off DRC)
+     - 361,984
+     - ``lane_route.rst``
+   * - lane
+     - run 14, form B: form A with the window's own head load and the banks' gate enables
+     - GDS; sign-off without record
+     - -1.669 (sign-off)
+     - -33.5
+     - -0.151 (fast)
+     - 0
+     - 0 (sign-off DRC)
+     - 361,162
+     - ``lane_route.rst``
+   * - lane
+     - run 15: form B with the fitted wire figures at placement
+     - global route (stopped, ``GRT-0116``)
+     - not reached
+     - not reached
+     - not reached
+     - 236
+     - not run
+     - not recorded
+     - ``lane_route.rst``
+   * - lane
+     - ``eco12``: run 11's ECO for hold and the clock leaf alone
+     - GDS; sign-off, record not kept
+     - -0.725 (sign-off)
+     - -23.9
+     - +0.052 (fast)
+     - 0
+     - 10 spacing faults, 10 shorts
+     - 356,334
+     - ``lane_route.rst``
 
 Bench figures come from ``signoff run ... --only bench``; they are in the README's
 table with the commit that gave them.

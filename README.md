@@ -29,11 +29,13 @@ after it) says SIGNOFF OPEN, and the levels check (the lane is not PASS) is the 
 one open. Setup, hold, slew, capacitance, antennas, port-register skew, DRC and LVS
 pass at the top. The top of record reads the views of the lane of record. A later lane
 (run 12), a re-route of run 11 after its repair on sign-off's extraction (run 13) and an
-ECO of run 11 that routes only the nets round its changes were routed and judged, but
-none is on record: the first two miss setup by more than run 11, and the ECO left
-routing markers (`runs/lane_route.rst`). The flow's wire estimates, fitted to sign-off's
+ECO of run 11 that routes only the nets round its changes, and in the tenth pass two RTL
+forms of the window and an ECO for hold alone, were routed and judged, but none is on
+record: the lanes miss setup by more than run 11, and the ECOs left routing markers
+or shorts (`runs/lane_route.rst`). The flow's wire estimates, fitted to sign-off's
 extraction, show why: the window's paths lose their time to route length in its dense
-spot, which no repair after routing recovers. The RTL is frozen at commit 9d6cddf,
+spot, which no repair after routing recovers, and which moves by up to 0.9 ns between
+placements of the same RTL. The RTL is frozen at commit 9d6cddf,
 with two changes since that failing reports asked for: the window's merge register
 (commit c23c230, the lane's setup miss) and the read-out's staging shared per issue port
 (commit 56b8ae6, `readout_rate`).
@@ -69,9 +71,10 @@ with two changes since that failing reports asked for: the window's merge regist
 | top DRC, LVS, IR drop, routing check | clean, the top's 1.8% share of the 3% | clean (lanes as signed black boxes), clean, 0.22%, pass | the sign-off run of the row above (power 84.0 mW in `workload`) |
 | top levels (the lane's own run is PASS) | PASS | OPEN: the top reads the views of lane run 11, the lane of record, whose own record is SIGNOFF FAIL | the sign-off run of the row above |
 | top detailed routing | no violations | 0 open nets; 4 phantom markers against held clock wiring, clean at sign-off's DRC | `make top-slew-eco` and the ECO of `slew_eco2` (`make top-eco TOP_ECO_SOURCE_VARIANT=slew_eco TOP_ECO_VARIANT=slew_eco2`), each run end to end by its make rule, commit f3b81b6 (`runs/top_route.rst`) |
-| insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 5.482 ns, 0.769 ns / 2.333 ns, 0.359 ns | `make clock-flat HARQ_LANE_VARIANT=run11_keep` on the sixth pass and lane run 11 with the parasitics of their sign-off runs, commit 4ee7b20 (`runs/top_route.rst`); not run again on the seventh pass |
-| flat timing, func, slow | setup and hold at least 0 | setup -0.684 ns (inside the lanes), hold +0.234 ns; fast hold -0.001 ns at the input `llr_count[0]` (both modes); shift slow passes | `make flat-timing`, same databases and commit |
-| trunk report of the routed levels | clean | 106 faults (90 top, 16 lane) | `make trunk-report`, same databases and commit |
+| insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 5.483 ns, 0.774 ns / 2.333 ns, 0.358 ns | `make clock-flat HARQ_LANE_VARIANT=run11_keep` on the seventh pass (`slew_eco2`) and lane run 11 with the parasitics of their recorded sign-off runs, scripts of commit 4ee7b20 (`runs/top_route.rst`, "Checks across the hierarchy and hand-off views of the seventh pass") |
+| flat timing, func, slow | setup and hold at least 0 | setup -0.684 ns (inside the lanes), hold +0.231 ns; fast hold -0.003 ns at the input `llr_count[0]` (both modes); shift slow passes | `make flat-timing`, same databases and scripts |
+| trunk report of the routed levels | clean | 106 faults (90 top, 16 lane) | `make trunk-report`, same databases and scripts |
+| hand-off views read back | every view loads, links and is annotated | 66,115 instances linked, no net unannotated; slow setup +0.031 ns, fast hold +0.065 ns (reported, not judged) | `make views views-check HARQ_LANE_VARIANT=run11_keep` on the seventh pass and lane run 11 (`runs/top_route.rst`) |
 | scan shift through every chain | all chains | 8 of 8 chains, 20,418 flops, pass; `clk` chains of 2,760 flops, the `pclk` chain 1,098 | `make top-scan` on the seventh pass's routed netlist (`slew_eco2`, commit c1f8cbc) with the netlist of the lane views of run 11 |
 | top layout cells beside synthesized logic cells | none | 66,111 cells placed (sign-off's count) against 40,215 logic cells | the top's record run, seventh pass's `slew_eco2` |
 | read-out rate at every LTE block size (`readout_rate`, `readout_rate_all`) | after the first beat, at most 720/649 cycles a beat | 101 of 188 sizes over (89 of the 91 below K = 1,024; worst K = 40 at 2.67, K = 2,016 at 1.43 cycles a beat; K = 6,144 passes), fails | `harq_extra_tb`, RTL of 56b8ae6 (`runs/readout_sizes.rst`) |
@@ -91,7 +94,7 @@ NumPy, KLayout, and rumur for `make model`.
 | `make model-test` | the reference model's unit tests |
 | `make bench`, `make mutants` | `signoff --only lock,design,bench` and the mutant check at both levels |
 | `make lane-final`, `make lane-views` | the lane to GDS and its hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF) from the variant of record (`flow/variants.mk`, `base`) |
-| `make lane-eco` | the lane's timing ECO after routing (`eco` variant): repair on sign-off's extraction, a detailed route of the changed nets with every net away from the changed cells held, antenna diodes (`eco_antenna.tcl`) and the last markers routed again (`route_fix.tcl`); not part of `make signoff` (on run 11 it left 2 markers, `runs/lane_route.rst`) |
+| `make lane-eco` | the lane's timing ECO after routing (`eco` variant): repair on sign-off's extraction (`LANE_ECO_SCOPE=hold` for the clock leaf split and hold alone), a detailed route of the changed nets with every net away from the changed cells held, antenna diodes (`eco_antenna.tcl`) and the last markers routed again (`route_fix.tcl`); not part of `make signoff` (on run 11 it left 2 markers, and for hold alone shorts against held wiring, `runs/lane_route.rst`) |
 | `make lane-reroute` | the lane repaired on sign-off's extraction of its routed database and then routed again whole (`reroute` variant; `LANE_ECO_SOURCE` and `LANE_BASE_RC` name another routed lane and its extraction) (`runs/lane_route.rst`) |
 | `make lane-record` | the lane's variant of record (`flow/variants.mk`), with the stages that it needs |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-final` | the top level by stage |
@@ -249,6 +252,30 @@ NumPy, KLayout, and rumur for `make model`.
 - The top ECO's route fix ran end to end from its make rule for the first time, and the
   lane ECO's extraction folder now follows its source database by content.
 
+## Tenth pass: the lane's setup tried in the RTL, the top's own checks on its record
+
+- Two RTL forms that change no cycle at any port took the decode of `c_entry` and the
+  window's pop off the lane's failing paths (a one-hot compute select, the queue's gates
+  enabled by the accepted update, and in the second form the window's own head load and
+  the banks' input gates from registers). Both passed the lane bench with unchanged
+  cycles, and a formal check written for the trial proved their invariants and found no
+  difference within 12 cycles of reset. Routed from synthesis, they read -0.839 ns and
+  -1.669 ns of setup at sign-off against run 11's -0.722 ns: the same change moved setup
+  by up to 0.9 ns between placements, so neither was adopted and the RTL stays as it
+  was. The wire figures fitted to sign-off's extraction, now close predictors (-1.611 ns
+  at global route against -1.669 ns), made the lane's global route fail on congestion
+  when placement used them (`runs/lane_route.rst`, runs 14 and 15).
+- The tree stage puts a delay gate in front of each bank's `A_MEN`, which cleared the
+  hold misses from `rst_n` on the routed form A (`flow/harq_lane/cts.tcl`).
+- `make lane-eco LANE_ECO_SCOPE=hold` on run 11 cleared hold and the clock leaf on the
+  old wires, and sign-off found the clock row closed and hold met, but its route left 10
+  shorts against held wiring that the route fix took for phantom markers, and its two new
+  clock buffers had no supply (`eco12`, not on record).
+- The flat timing, flat clock, trunk and partition checks and the hand-off views ran on
+  the seventh top pass with lane run 11: flat setup -0.684 ns inside the lanes, fast hold
+  -0.003 ns at `llr_count[0]`, slow insertion 5.483 ns and skew 0.774 ns, 106 trunk
+  faults, partition passes, views read back at both corners (`runs/top_route.rst`).
+
 ## Open items
 
 - Lane setup (-0.722 ns on 80 endpoints, from the window's hit-flag register into the
@@ -264,6 +291,9 @@ NumPy, KLayout, and rumur for `make model`.
   after routing. The fitted figures are not in `flow/common/rc_signoff.tcl` yet: with
   them the route stage's repair stops on `GRT-0183` unless the tree's non-default rules
   come off.
+- The lane's ECO route fix takes every marker against held wiring for a phantom one;
+  on `eco12` 19 of those were shorts and sign-off found shorts there. It must route both
+  nets of such a short again before the lane ECO can give a record.
 - The lane's ECO now holds every net away from its changed cells for the detailed route
   and estimates its new nets from placement, but on run 11 it did not give a lane to
   record: 65 markers between routed nets were left after the route (and 589 phantom
@@ -274,12 +304,11 @@ NumPy, KLayout, and rumur for `make model`.
   record is not PASS. Its three timing ECOs were needed because each ECO's new routes
   came out slower than the placement estimate that its repair used (up to 1.06 ns of
   slew where the estimate read no miss); the last two put repeaters on the far loads
-  that sign-off's extraction reads over the limit. The flat checks, the trunk report and the hand-off views below are still those
-  of the sixth pass; the scan shift was run again on the seventh.
-- Clock, flat: slow insertion 5.482 ns against 5.1 and skew 0.769 ns against 0.7 (sixth
-  pass with lane run 11; not run again on the seventh); the trunk report has 106 faults (90 top, 16 on the lane's clk
-  from its port); flat hold reads -0.001 ns at the fast corner from the input
-  `llr_count[0]`, where sign-off's timing of the top reads +0.066 ns.
+  that sign-off's extraction reads over the limit.
+- Clock, flat: slow insertion 5.483 ns against 5.1 and skew 0.774 ns against 0.7 (seventh
+  pass with lane run 11); the trunk report has 106 faults (90 top, 16 on the lane's clk
+  from its port); flat hold reads -0.003 ns at the fast corner from the input
+  `llr_count[0]`, where sign-off's timing of the top reads +0.065 ns.
 - Read-out rate: 101 of 188 block sizes over the bound, all but 12 of them below `K` =
   1,024, where every column fetches its own word.
 - Run 13 (the re-route of run 11 after its repair on sign-off's extraction) was routed to
