@@ -238,8 +238,8 @@ $(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_ECO_STAMPS)/eco.stamp
 	grep -E '^(eco|eco_hold):' $(LANE_WORK)/$(LANE_ECO_VARIANT)_antenna.log
 	cd $(LANE_ECO_REPORTS) && cat eco_route_drc.rpt $$(ls eco_antenna_drc.rpt 2>/dev/null) > eco_markers.rpt
 	opens=$(LANE_ECO_RESULTS)/6_1_fill_opens.txt; \
-	if ! NET_OPENS_ODB=$@ NET_OPENS_NETS=all NET_OPENS_REPORT=$$opens $(ECO_NET_OPENS) \
-	    || grep -q '^violation type' $(LANE_ECO_REPORTS)/eco_markers.rpt; then \
+	if ! NET_OPENS_ODB=$@ NET_OPENS_NETS=all NET_OPENS_REPORT=$$opens NET_OPENS_SHORTS=$(LANE_ECO_REPORTS)/eco_markers.rpt \
+	    $(ECO_NET_OPENS) || grep -q '^violation type' $(LANE_ECO_REPORTS)/eco_markers.rpt; then \
 	  cp $$opens $$opens.eco; \
 	  $(LANE_ECO_FIX) FIX_OPENS=$$opens.eco > $(LANE_WORK)/$(LANE_ECO_VARIANT)_fix.log 2>&1 \
 	    || { tail -30 $(LANE_WORK)/$(LANE_ECO_VARIANT)_fix.log; rm -f $@; exit 1; }; \

@@ -413,6 +413,16 @@ file.
      - 10 spacing faults, 10 shorts
      - 356,334
      - ``lane_route.rst``
+   * - lane
+     - ``eco13``: ``eco12`` with the route fix taking shorts against held wiring as real
+     - route fix (stopped, 19 markers left)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 18 shorts left at the route fix
+     - not recorded
+     - ``lane_route.rst``
 
 Bench figures come from ``signoff run ... --only bench``; they are in the README's
 table with the commit that gave them.

@@ -3,7 +3,11 @@
 #   NET_OPENS_ODB     routed database
 #   NET_OPENS_NETS    "clock" (clock nets and nets on a non-default rule, the default) or "all"
 #   NET_OPENS_REPORT  report file (optional)
-# Fails when a net's pins lie in more than one connected piece, or on a missing input.
+#   NET_OPENS_SHORTS  detailed router's marker report (optional): every net with wiring
+#                     under a short against a held net's access piece (eco_hold_access_*)
+#                     is listed as "short NAME", for the route fix to route again
+# Fails when a net's pins lie in more than one connected piece, when a short against held
+# wiring names a net, or on a missing input.
 
 import os
 import sys
@@ -165,9 +169,35 @@ block = database.getChip().getBlock() if database.getChip() is not None else Non
 if block is None:
     fail(f"no block in {odb_file}")
 
+# shorts against held wiring, as (layer, box in database units)
+held_shorts = []
+if "NET_OPENS_SHORTS" in os.environ:
+    marker_file = os.environ["NET_OPENS_SHORTS"]
+    if not os.access(marker_file, os.R_OK):
+        fail(f"cannot read {marker_file}")
+    units = block.getDbUnitsPerMicron()
+    kind = None
+    held = False
+    with open(marker_file) as markers:
+        for line in markers:
+            if line.startswith("violation type:"):
+                kind = line.split(":", 1)[1].strip()
+                held = False
+            elif line.strip().startswith("srcs:"):
+                held = "net:eco_hold_access_" in line
+            elif line.strip().startswith("bbox") and kind == "Short" and held:
+                numbers = [float(value) for value in
+                           line.replace("(", " ").replace(")", " ").replace(",", " ").split()
+                           if value.replace(".", "", 1).replace("-", "", 1).isdigit()]
+                layer = line.rsplit("on Layer", 1)[-1].strip()
+                if len(numbers) != 4 or not layer:
+                    fail(f"cannot read the marker line: {line.strip()}")
+                held_shorts.append((layer, tuple(round(value * units) for value in numbers)))
+
 checked = 0
 unrouted = []
 opens = []
+shorted = []
 for net in block.getNets():
     if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
         continue
@@ -179,7 +209,14 @@ for net in block.getNets():
     if net.getWire() is None:
         unrouted.append(net.getName())
         continue
-    owners = pieces_of(net_shapes(net))
+    shapes = net_shapes(net)
+    for layer, box in held_shorts:
+        if any(shape_layer == layer and owner is None and shape_box[0] <= box[2] and box[0] <= shape_box[2]
+               and shape_box[1] <= box[3] and box[1] <= shape_box[3]
+               for shape_layer, shape_box, _, owner in shapes):
+            shorted.append((net.getName(), layer, box))
+            break
+    owners = pieces_of(shapes)
     if len(owners) > 1:
         sizes = sorted((len(pins) for pins in owners.values()), reverse=True)
         opens.append((net.getName(), sizes, sorted(owners.values(), key=len)[0]))
@@ -190,7 +227,12 @@ for name in unrouted:
 for name, sizes, smallest in opens:
     pins = " ".join(sorted(smallest)[:4])
     lines.append(f"open {name}: {len(sizes)} pieces of {'+'.join(map(str, sizes))} pins, smallest holds {pins}")
+for name, layer, box in shorted:
+    lines.append(f"short {name}: wiring under a short against held wiring on {layer} at "
+                 f"{box[0] / block.getDbUnitsPerMicron():.3f} {box[1] / block.getDbUnitsPerMicron():.3f} um")
 lines.append(f"net_opens: {len(opens)} open, {len(unrouted)} unrouted")
+if held_shorts:
+    lines.append(f"net_opens: {len(held_shorts)} shorts against held wiring, {len(shorted)} nets under them")
 if "NET_OPENS_REPORT" in os.environ:
     with open(os.environ["NET_OPENS_REPORT"], "w") as report:
         report.write("\n".join(lines) + "\n")
@@ -198,4 +240,7 @@ shown = lines if len(lines) <= 42 else lines[:41] + lines[-1:]
 print("\n".join(shown))
 if opens or unrouted:
     print("FAIL: nets open")
+if shorted:
+    print("FAIL: nets under shorts against held wiring")
+if opens or unrouted or shorted:
     sys.exit(1)

@@ -29,13 +29,17 @@ if {![file readable $::env(FIX_DRC)]} {
 set report [open $::env(FIX_DRC)]
 set markers 0
 set held_markers 0
+set held_shorts 0
 set names [dict create]
+set kind ""
 while {[gets $report line] >= 0} {
-    if {[regexp {^violation type:} $line]} { incr markers }
+    if {[regexp {^violation type:\s*(.*)$} $line -> kind]} { incr markers }
     if {[regexp {^\s*srcs:} $line]} {
-        # markers against held wiring are the phantom kind (flow/common/eco_hold.tcl)
+        # Spacing markers against held wiring are the phantom kind (flow/common/eco_hold.tcl).
+        # A short against it is real (eco12: sign-off found shorts where 19 were), and
+        # net_opens.py names the nets under it in FIX_OPENS.
         if {[string match *net:eco_hold_access_* $line]} {
-            incr held_markers
+            if {$kind eq "Short"} { incr held_shorts } else { incr held_markers }
             continue
         }
         foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
@@ -44,26 +48,33 @@ while {[gets $report line] >= 0} {
     }
 }
 close $report
-if {$markers > $held_markers && [dict size $names] == 0} {
+if {$markers > $held_markers + $held_shorts && [dict size $names] == 0} {
     error "route_fix: $markers markers name no net"
 }
 if {$held_markers > 0} {
-    puts "route_fix: $held_markers markers against held wiring in $::env(FIX_DRC) left to sign-off's DRC"
+    puts "route_fix: $held_markers spacing markers against held wiring in $::env(FIX_DRC) left to sign-off's DRC"
 }
-# nets in pieces, from net_opens.py's report
+if {$held_shorts > 0} {
+    puts "route_fix: $held_shorts shorts against held wiring, their nets from FIX_OPENS"
+}
+# nets in pieces, and nets under shorts against held wiring, from net_opens.py's report
 set opens 0
+set shorted 0
 if {[info exists ::env(FIX_OPENS)] && $::env(FIX_OPENS) ne ""} {
     if {![file readable $::env(FIX_OPENS)]} {
         error "route_fix: cannot read $::env(FIX_OPENS)"
     }
     set report [open $::env(FIX_OPENS)]
     while {[gets $report line] >= 0} {
-        if {[regexp {^open (\S+):} $line -> name]} {
+        if {[regexp {^(open|short) (\S+):} $line -> what name]} {
             dict set names $name 1
-            incr opens
+            if {$what eq "open"} { incr opens } else { incr shorted }
         }
     }
     close $report
+}
+if {$held_shorts > 0 && $shorted == 0} {
+    error "route_fix: $held_shorts shorts against held wiring, and FIX_OPENS names no net under them"
 }
 if {$markers == 0 && $opens == 0} {
     puts "route_fix: no marker in $::env(FIX_DRC) and no open net, nothing to fix"
@@ -129,19 +140,23 @@ if {$hold_others} {
 detailed_route -output_drc $::env(REPORTS_DIR)/route_fix_drc.rpt -droute_end_iter 10 -verbose 1
 eco_release_held_nets $block
 
-# A marker against a held pin-access piece (eco_hold_access_*) is the phantom spacing
+# A spacing marker against a held pin-access piece (eco_hold_access_*) is the phantom
 # marker that flow/common/eco_hold.tcl describes: the piece is a special wire only while
-# it is held. Such markers are counted apart and left to sign-off's DRC; any other fails.
+# it is held. Such markers are counted apart and left to sign-off's DRC; any other,
+# shorts against held wiring included, fails.
 set left 0
 set held 0
 set marker ""
+set kind ""
 set report [open $::env(REPORTS_DIR)/route_fix_drc.rpt]
 while {[gets $report line] >= 0} {
-    if {[regexp {^violation type:} $line]} {
+    if {[regexp {^violation type:\s*(.*)$} $line -> next_kind]} {
         if {$marker eq "held"} { incr held } elseif {$marker ne ""} { incr left }
         set marker other
+        set kind $next_kind
     }
-    if {$marker ne "" && [regexp {^\s*srcs:} $line] && [string match *net:eco_hold_access_* $line]} {
+    if {$marker ne "" && $kind ne "Short" && [regexp {^\s*srcs:} $line]
+            && [string match *net:eco_hold_access_* $line]} {
         set marker held
     }
 }

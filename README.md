@@ -270,7 +270,8 @@ NumPy, KLayout, and rumur for `make model`.
 - `make lane-eco LANE_ECO_SCOPE=hold` on run 11 cleared hold and the clock leaf on the
   old wires, and sign-off found the clock row closed and hold met, but its route left 10
   shorts against held wiring that the route fix took for phantom markers, and its two new
-  clock buffers had no supply (`eco12`, not on record).
+  clock buffers had no supply (`eco12`, not on record). With both faults fixed in the
+  scripts, the route fix could not clear those shorts (`eco13`, stopped as it must).
 - The flat timing, flat clock, trunk and partition checks and the hand-off views ran on
   the seventh top pass with lane run 11: flat setup -0.684 ns inside the lanes, fast hold
   -0.003 ns at `llr_count[0]`, slow insertion 5.483 ns and skew 0.774 ns, 106 trunk
@@ -291,9 +292,11 @@ NumPy, KLayout, and rumur for `make model`.
   after routing. The fitted figures are not in `flow/common/rc_signoff.tcl` yet: with
   them the route stage's repair stops on `GRT-0183` unless the tree's non-default rules
   come off.
-- The lane's ECO route fix takes every marker against held wiring for a phantom one;
-  on `eco12` 19 of those were shorts and sign-off found shorts there. It must route both
-  nets of such a short again before the lane ECO can give a record.
+- The lane's ECO route fix took every marker against held wiring for a phantom one; on
+  `eco12` 19 of those were shorts and sign-off found shorts there. It now routes the nets
+  under such shorts again (`net_opens.py` names them) and fails on any left: on `eco13`
+  18 shorts against held access pieces round bank 1 were left with every other net held,
+  so the lane ECO gives no record until held nets stay ordinary fixed wiring.
 - The lane's ECO now holds every net away from its changed cells for the detailed route
   and estimates its new nets from placement, but on run 11 it did not give a lane to
   record: 65 markers between routed nets were left after the route (and 589 phantom
