@@ -258,8 +258,8 @@ NumPy, KLayout, and rumur for `make model`.
   window's pop off the lane's failing paths (a one-hot compute select, the queue's gates
   enabled by the accepted update, and in the second form the window's own head load and
   the banks' input gates from registers). Both passed the lane bench with unchanged
-  cycles, and a formal check written for the trial proved their invariants and found no
-  difference within 12 cycles of reset. Routed from synthesis, they read -0.839 ns and
+  cycles, and a formal check written for the trial proved their invariants and, on the
+  second form, found no difference within 12 cycles of reset. Routed from synthesis, they read -0.839 ns and
   -1.669 ns of setup at sign-off against run 11's -0.722 ns: the same change moved setup
   by up to 0.9 ns between placements, so neither was adopted and the RTL stays as it
   was. The wire figures fitted to sign-off's extraction, now close predictors (-1.611 ns
