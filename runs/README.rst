@@ -404,6 +404,16 @@ file.
      - not recorded
      - ``lane_route.rst``
    * - lane
+     - run 16: form A with every far clock sink split off its leaf in the tree stage
+     - GDS; sign-off subset, no record
+     - -1.463 (sign-off)
+     - -29.0
+     - passes (fast)
+     - 0
+     - not run
+     - not recorded
+     - ``lane_route.rst``
+   * - lane
      - ``eco12``: run 11's ECO for hold and the clock leaf alone
      - GDS; sign-off, record not kept
      - -0.725 (sign-off)

@@ -264,7 +264,9 @@ NumPy, KLayout, and rumur for `make model`.
   by up to 0.9 ns between placements, so neither was adopted and the RTL stays as it
   was. The wire figures fitted to sign-off's extraction, now close predictors (-1.611 ns
   at global route against -1.669 ns), made the lane's global route fail on congestion
-  when placement used them (`runs/lane_route.rst`, runs 14 and 15).
+  when placement used them, and splitting every far clock sink in the tree stage took
+  form A's clock sink slew from 544 to 167 ps but its setup to -1.463 ns
+  (`runs/lane_route.rst`, runs 14 to 16).
 - The tree stage puts a delay gate in front of each bank's `A_MEN`, which cleared the
   hold misses from `rst_n` on the routed form A (`flow/harq_lane/cts.tcl`).
 - `make lane-eco LANE_ECO_SCOPE=hold` on run 11 cleared hold and the clock leaf on the
