@@ -87,9 +87,9 @@ hold WNS                         +0.284 ns            +0.065 ns
 
 The make target reads slow and fast; the typical corner was not read back for these
 views. The fast hold equals the top's sign-off record (+0.065 ns); at the slow corner
-the read-back reads setup 0.074 ns lower than the record (+0.105 ns). ``make views-check-selftest`` (run at commit 54e18b4 on the views of that
-time) gives the check three bad inputs in a folder of its own, and each
-fails as it must:
+the read-back reads setup 0.074 ns lower than the record (+0.105 ns). ``make
+views-check-selftest`` (run again on the seventh pass's views) gives the check three bad
+inputs in a folder of its own, and each fails as it must:
 
 ::
 
