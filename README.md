@@ -71,10 +71,10 @@ with two changes since that failing reports asked for: the window's merge regist
 | top DRC, LVS, IR drop, routing check | clean, the top's 1.8% share of the 3% | clean (lanes as signed black boxes), clean, 0.22%, pass | the sign-off run of the row above (power 84.0 mW in `workload`) |
 | top levels (the lane's own run is PASS) | PASS | OPEN: the top reads the views of lane run 11, the lane of record, whose own record is SIGNOFF FAIL | the sign-off run of the row above |
 | top detailed routing | no violations | 0 open nets; 4 phantom markers against held clock wiring, clean at sign-off's DRC | `make top-slew-eco` and the ECO of `slew_eco2` (`make top-eco TOP_ECO_SOURCE_VARIANT=slew_eco TOP_ECO_VARIANT=slew_eco2`), each run end to end by its make rule, commit f3b81b6 (`runs/top_route.rst`) |
-| insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 5.483 ns, 0.774 ns / 2.333 ns, 0.358 ns | `make clock-flat HARQ_LANE_VARIANT=run11_keep` on the seventh pass (`slew_eco2`) and lane run 11 with the parasitics of their recorded sign-off runs, scripts of commit 4ee7b20 (`runs/top_route.rst`, "Checks across the hierarchy and hand-off views of the seventh pass") |
+| insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 5.483 ns, 0.774 ns / 2.333 ns, 0.358 ns | `make clock-flat HARQ_LANE_VARIANT=run11_keep` on the seventh pass (`slew_eco2`) and lane run 11 with the parasitics of their recorded sign-off runs, scripts of commit 4ee7b20, run at commit 6a97304 (`runs/top_route.rst`, "Checks across the hierarchy and hand-off views of the seventh pass") |
 | flat timing, func, slow | setup and hold at least 0 | setup -0.684 ns (inside the lanes), hold +0.231 ns; fast hold -0.003 ns at the input `llr_count[0]` (both modes); shift slow passes | `make flat-timing`, same databases and scripts |
 | trunk report of the routed levels | clean | 106 faults (90 top, 16 lane) | `make trunk-report`, same databases and scripts |
-| hand-off views read back | every view loads, links and is annotated | 66,115 instances linked, no net unannotated; slow setup +0.031 ns, fast hold +0.065 ns (reported, not judged) | `make views views-check HARQ_LANE_VARIANT=run11_keep` on the seventh pass and lane run 11 (`runs/top_route.rst`) |
+| hand-off views read back | every view loads, links and is annotated | 66,115 instances linked, no net unannotated; slow setup +0.031 ns, fast hold +0.065 ns (reported, not judged) | `make views views-check HARQ_LANE_VARIANT=run11_keep` on the seventh pass and lane run 11, commit 6a97304 (`runs/top_route.rst`) |
 | scan shift through every chain | all chains | 8 of 8 chains, 20,418 flops, pass; `clk` chains of 2,760 flops, the `pclk` chain 1,098 | `make top-scan` on the seventh pass's routed netlist (`slew_eco2`, commit c1f8cbc) with the netlist of the lane views of run 11 |
 | top layout cells beside synthesized logic cells | none | 66,111 cells placed (sign-off's count) against 40,215 logic cells | the top's record run, seventh pass's `slew_eco2` |
 | read-out rate at every LTE block size (`readout_rate`, `readout_rate_all`) | after the first beat, at most 720/649 cycles a beat | 101 of 188 sizes over (89 of the 91 below K = 1,024; worst K = 40 at 2.67, K = 2,016 at 1.43 cycles a beat; K = 6,144 passes), fails | `harq_extra_tb`, RTL of 56b8ae6 (`runs/readout_sizes.rst`) |
