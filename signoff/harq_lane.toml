@@ -62,4 +62,4 @@ plusargs = ["+test=clear_range", "+test=readout_pressure", "+test=readout_sizes"
 top = "harq_lane_tb"
 files = ["tb/harq_lane_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=rescale", "+test=merge", "+test=clear", "+test=readout", "+test=reset", "+test=random"]
+plusargs = ["+test=rescale", "+test=merge", "+test=clear", "+test=readout", "+test=reset", "+test=random", "+test=known_add"]

@@ -3,6 +3,63 @@
 
 /* verilator lint_off IMPURE */
 
+// SRAM accesses at the macro pins, as the macro takes them
+package harq_lane_sram_log;
+  typedef struct {
+    int       edge_number;
+    int       bank;
+    bit       write;
+    bit [9:0] row;
+  } access_t;
+
+  access_t accesses [$];
+  bit      logging = 1'b0;
+  int      probe_banks [$];
+endpackage
+
+// Bound to every macro of the lane. The mutant builds flatten the lane and rename the banks'
+// instances, so the pins are reached by bind and the bank is taken from the instance name.
+module harq_lane_sram_probe (
+  input logic       clk,
+  input logic       men,
+  input logic       wen,
+  input logic       ren,
+  input logic [9:0] addr
+);
+  int edges = 0;
+  int bank = -1;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int i = 0; i + 7 < path.len(); i++)
+      if (path.substr(i, i + 6) == "g_bank[" && path[i + 7] >= "0" && path[i + 7] <= "3")
+        bank = path[i + 7] - "0";
+    harq_lane_sram_log::probe_banks.push_back(bank);
+  end
+
+  // edges counted from time 0, as the bench counts them
+  always @(posedge clk) begin
+    harq_lane_sram_log::access_t access;
+    edges <= edges + 1;
+    if (harq_lane_sram_log::logging && men === 1'b1 && (wen === 1'b1 || ren === 1'b1)) begin
+      access.edge_number = edges + 1;
+      access.bank = bank;
+      access.write = wen === 1'b1;
+      access.row = addr;
+      harq_lane_sram_log::accesses.push_back(access);
+    end
+  end
+endmodule
+
+bind RM_IHPSG13_1P_1024x64_c2_bm_bist harq_lane_sram_probe sram_probe (
+  .clk  (A_CLK),
+  .men  (A_MEN),
+  .wen  (A_WEN),
+  .ren  (A_REN),
+  .addr (A_ADDR)
+);
+
 module harq_lane_tb;
 
   // clock, reset and test port
@@ -237,6 +294,7 @@ module harq_lane_tb;
       "readout": test_readout();
       "reset":   test_reset();
       "random":  test_random();
+      "known_add": test_known_add();
       default:   fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -1006,3 +1006,158 @@ task automatic test_random();
   end
   verify_words(0, 512);
 endtask
+
+// edges at which the macro of word w's bank took a read or a write of its row, since the log
+// was cleared
+function automatic string row_access_text(int w, bit write);
+  /* verilator no_inline_task */
+  string text;
+  text = "";
+  foreach (harq_lane_sram_log::accesses[i])
+    if (harq_lane_sram_log::accesses[i].bank == w % 4 && int'(harq_lane_sram_log::accesses[i].row) == w / 4 &&
+        harq_lane_sram_log::accesses[i].write == write)
+      text = {text, $sformatf(" %0d", harq_lane_sram_log::accesses[i].edge_number)};
+  return text;
+endfunction
+
+function automatic string edge_text(int edges [$]);
+  /* verilator no_inline_task */
+  string text;
+  text = "";
+  foreach (edges[i])
+    text = {text, $sformatf(" %0d", edges[i])};
+  return text;
+endfunction
+
+function automatic void expect_row_accesses(string what, int w, int reads [$], int writes [$]);
+  /* verilator no_inline_task */
+  string seen_reads;
+  string seen_writes;
+  seen_reads = row_access_text(w, 1'b0);
+  seen_writes = row_access_text(w, 1'b1);
+  if (seen_reads != edge_text(reads) || seen_writes != edge_text(writes))
+    fail($sformatf("%s, word %0d: SRAM reads at edges {%s } and writes at {%s }, expected reads {%s } and writes {%s }",
+                   what, w, seen_reads, seen_writes, edge_text(reads), edge_text(writes)));
+endfunction
+
+// every macro of the lane has a probe that knows its bank
+function automatic bit sram_probes_ready();
+  /* verilator no_inline_task */
+  bit [3:0] banks;
+  banks = '0;
+  foreach (harq_lane_sram_log::probe_banks[i])
+    if (harq_lane_sram_log::probe_banks[i] >= 0 && harq_lane_sram_log::probe_banks[i] < 4)
+      banks[harq_lane_sram_log::probe_banks[i]] = 1'b1;
+  if (harq_lane_sram_log::probe_banks.size() != 4 || banks != 4'hF) begin
+    fail($sformatf("bench: %0d SRAM probes bound, banks %b, expected one on each of the four banks",
+                   harq_lane_sram_log::probe_banks.size(), banks));
+    return 1'b0;
+  end
+  return 1'b1;
+endfunction
+
+// adds of up to eight slots that always include slot 7
+function automatic bit [15:0] mask_with_slot_7();
+  /* verilator no_inline_task */
+  bit [15:0] mask;
+  mask = 16'h0080;
+  while ($countones(mask) < 8 && chance(70))
+    mask[urand(0, 15)] = 1'b1;
+  return mask;
+endfunction
+
+// Updates of word w offered at T plus their offsets on a quiet lane, each taken at once. The
+// macro of the word's bank must read and write its row at exactly the given edges after T,
+// and st_idle must be high again at T + idle.
+task automatic pass_case(string what, int w, bit [15:0] slots [$], bit [15:0] overs [$], int offsets [$],
+                         int reads [$], int writes [$], int idle);
+  /* verilator no_inline_task */
+  int t;
+  int id [$];
+  int read_edges [$];
+  int write_edges [$];
+  quiet_start(t);
+  harq_lane_sram_log::accesses.delete();
+  foreach (slots[i])
+    id.push_back(send_update(12'(w), slots[i], overs[i], 2'(urand(0, 3)), random_llrs(), t + offsets[i]));
+  wait_idle();
+  foreach (id[i])
+    expect_taken($sformatf("%s, update %0d", what, i), id[i], t + offsets[i]);
+  expect_idle_rise($sformatf("%s, word %0d", what, w), t, t + idle);
+  foreach (reads[i])
+    read_edges.push_back(t + reads[i]);
+  foreach (writes[i])
+    write_edges.push_back(t + writes[i]);
+  expect_row_accesses(what, w, read_edges, write_edges);
+endtask
+
+// A pass reads the SRAM only when an add meets a soft value that is neither known nor pending.
+// Each round starts from a word that is not held with an overwrite-only pass, which an update
+// joins in D (no merge register hit, so the lookup takes the entry's own registers) or, in
+// the last form, in R and D through the merge register. Adds that meet only known soft values
+// then go to the copy once the pass has left, alone, joined in R, and joined in D. None of
+// these passes reads, and each is stored by one write at T+6. Every round takes exactly one
+// new entry on a quiet lane, so consecutive rounds go through every entry of the window.
+task automatic test_known_add();
+  /* verilator no_inline_task */
+  int w;
+  int slot;
+  int other;
+  bit [15:0] mask;
+  int none [$];
+
+  if (!sram_probes_ready())
+    return;
+  harq_lane_sram_log::logging = 1'b1;
+  fill_words(800, 256);
+
+  for (int form = 0; form < 3; form++)
+    for (int round = 0; round < 2 * window_depth; round++) begin
+      w = 800 + 40 * form + round;
+      flush_window();
+      case (form)
+        // slots 8 to 15 overwritten in D: all sixteen known
+        0: pass_case("overwrite joining an overwrite-only pass in D", w, '{16'h00FF, 16'hFF00}, '{16'h00FF, 16'hFF00},
+                     '{0, 2}, none, '{6}, 7);
+        // adds on slots the first overwrite made known, then slots 8 to 15 on the copy
+        1: begin
+          pass_case("adds on known soft values joining an overwrite-only pass in D", w,
+                    '{16'h00FF, mask_with_slot_7() & 16'h00FF},
+                    '{16'h00FF, 16'h0000}, '{0, 2}, none, '{6}, 7);
+          pass_case("overwrite of a copy", w, '{16'hFF00}, '{16'hFF00}, '{0}, none, '{6}, 7);
+        end
+        // slots 8 to 15 overwritten in R, then adds in D, both through the merge register
+        default: pass_case("adds on known soft values joining an overwrite-only pass in R and D", w,
+                           '{16'h00FF, 16'hFF00, mask_with_slot_7()}, '{16'h00FF, 16'hFF00, 16'h0000}, '{0, 1, 2},
+                           none, '{6}, 7);
+      endcase
+      pass_case("adds to a copy with every soft value known", w, '{16'h00FF}, '{16'h0000}, '{0}, none, '{6}, 7);
+      pass_case("adds to a copy joined in R", w, '{16'h00FF, 16'hFF00}, '{16'h0000, 16'h0000}, '{0, 1}, none, '{6}, 7);
+      mask = mask_with_slot_7();
+      pass_case("adds to a copy joined in D", w, '{mask, (~mask & 16'h0F07) | 16'h0080}, '{16'h0000, 16'h0000}, '{0, 2},
+                none, '{6}, 7);
+      verify_words(w, 1);
+    end
+
+  // Slot 7 made known by an overwrite that joins the pass of another slot's overwrite in D.
+  // Adds to both on the copy, with a second add to slot 7 joining in D, need no read. An add
+  // that also meets a third slot, neither known nor pending, makes the one pass that reads
+  // (at T+3), which also shows that the probes see reads.
+  for (int round = 0; round < 2 * window_depth; round++) begin
+    w = 920 + 3 * round;
+    slot = (7 + urand(1, 15)) % 16;
+    other = slot;
+    while (other == slot || other == 7)
+      other = urand(0, 15);
+    flush_window();
+    pass_case("overwrite of slot 7 joining an overwrite-only pass in D", w, '{16'(1) << slot, 16'h0080},
+              '{16'(1) << slot, 16'h0080}, '{0, 2}, none, '{6}, 7);
+    pass_case("adds on slot 7 and the other known slot", w, '{16'h0080 | 16'(1) << slot, 16'h0080}, '{16'h0000, 16'h0000},
+              '{0, 2}, none, '{6}, 7);
+    pass_case("add meeting a soft value that is neither known nor pending", w, '{16'h0080 | 16'(1) << other},
+              '{16'h0000}, '{0}, '{3}, '{6}, 7);
+    pass_case("adds to a copy with every soft value known", w, '{16'h00FF, 16'hFF00}, '{16'h0000, 16'h0000}, '{0, 1},
+              none, '{6}, 7);
+    verify_words(w, 1);
+  end
+endtask
