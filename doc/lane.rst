@@ -23,17 +23,20 @@ it.
        (head register and three entries)
      - 2,141
    * - ``pending_window``
-     - ``WINDOW_DEPTH`` entries, lookup and merge at the queue head, pass tokens
+     - ``WINDOW_DEPTH`` entries, lookup and merge at the queue head, pass tokens,
+       compute operands and combine step
      - 4,709
    * - ``bank_pipe`` (four)
-     - SRAM input registers, the macro, read-data register, combine step
+     - SRAM input registers, the macro, read-data register
      - 948 each
    * - ``lane_ctrl``
      - clear engine, read-out port and queue, bank arbitration, ``st_idle``
      - 727
 
 The counts come from a hierarchical synthesis and differ slightly from the flat
-figure in the Size and timing section.
+figure in the Size and timing section. They are those of the RTL before the
+combine step moved into the window; the specification's unit table gives the
+flow's counts of the present RTL (window 7,701, each bank pipeline 335).
 
 Update path
 -----------
@@ -219,12 +222,42 @@ gate in ``lane_in``), the pass tokens and the merge register, and the pass read
 request to the bank's SRAM input registers. None of these passes through the
 arbiter, and none of them reaches an entry.
 
+Compute operands and the combine step
+-------------------------------------
+
+The combine step sits in the window, next to the entries that take its result.
+C reads its bank's read-data register, which stays at the macro's pins, and the
+result goes both into the entry and out to the bank's write registers. The
+step's operands (``data``, ``known`` and ``pend`` of the pass's entry) are
+copied into C's own registers at the edge at which the pass enters C, so no
+entry select stands in front of the add. The copy takes the entry selected by
+D's token, or the merge register when that register writes the same entry at
+that edge. Nothing else can write the entry then: a new pass never starts on an
+entry held in R, D or C, so no result is written into it. An update that merges
+while the pass is in D reaches C through ``merge_compute``, as before.
+
+The lookup forms its two conditions, a read is needed and an add meets a
+pending soft value, once for every entry from the entry's registers and the
+head, and the hit flags then pick one of them. With the flags one-hot or zero
+this is the same as selecting the entry's masks first. The flags still select
+the entry's value for the merge, which goes to the merge register only.
+
+We moved the step because the lane's routed sign-off run (run 11) missed setup
+by 0.722 ns at the slow corner on two paths. In 76 of the 80 failing endpoints
+the path ran from C's token through the entry select, out across the band to
+the bank holding the add, and back into an entry's data input, a trip of about
+800 um each way in one cycle. The other four went from the hit flags through
+the 96-bit selection of the hit entry's masks (a fanout tree of 1.45 ns) to the
+take decision, and on to the update queue's clock gates and the banks' input
+gates. Ports, port timing, every stall and every cycle of the tables above are
+unchanged: the same operands meet the same read data at the same edge.
+
 Bank pipeline
 -------------
 
 The bank is ``addr[1:0]`` of the lane-local word address and the row is
-``addr[11:2]``. Each bank has its own input registers, macro, read-data register
-and combine step. Edges are counted from edge ``T``, at which the update is
+``addr[11:2]``. Each bank has its own input registers, macro and read-data
+register, and the window's combine step serves all four. Edges are counted from edge ``T``, at which the update is
 accepted at the port.
 
 .. list-table:: One update on an idle lane
@@ -249,8 +282,9 @@ accepted at the port.
      - macro output valid, taken by the read-data register at edge ``T+4``
    * - ``T+4``
      - C
-     - combine from the read-data register and the entry, result to the write
-       registers and, for a reading pass, back to the entry
+     - combine in the window from the bank's read-data register and C's operand
+       registers, result to the bank's write registers and, for a reading pass,
+       back to the entry
    * - ``T+5``
      - W
      - write on the macro inputs, written at edge ``T+6``

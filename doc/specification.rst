@@ -29,9 +29,10 @@ hands each word update to the lane that owns the word, one update per lane a cyc
 
 In the lane, ``lane_in`` queues the update and rescales its LLRs to soft values. The
 ``pending_window`` looks the word up among the words in flight. A word that is not
-in flight and has a slot to add is read from its bank. ``bank_pipe`` then merges the
-update into the read data, slot by slot (overwrite or saturating add), and writes the
-word back with a bit mask, so that only the update's slots change. Updates to one
+in flight and has a slot to add is read from its bank. The window then merges the
+update into the read data, slot by slot (overwrite or saturating add), and
+``bank_pipe`` writes the word back with a bit mask, so that only the update's slots
+change. Updates to one
 word take effect in arrival order, which is the packet's order.
 
 The ``readout`` unit serves the decoder. It reads the words of a code block through
@@ -83,7 +84,8 @@ The cell counts are synthesized logic cells. The estimate is the plan's, made be
 the RTL. The synthesized count is from the flow's own synthesis (hierarchy kept,
 area-driven ABC), counted in its netlist without the buffers that ABC inserts, as the
 floorplan check counts them, with each unit's clock gates in the unit. The lane is that
-of commit c23c230 (``make lane-synth``, variant ``win``), the top that of commit b039f4a
+with the combine step in the window (``make lane-synth``, variant ``base``; section RTL
+freeze), the top that of commit b039f4a
 (``make top-synth``, third top pass), whose read-out RTL is that of commit 56b8ae6.
 
 ================== ========= ============================================================ ============ ===========
@@ -106,17 +108,20 @@ unit               level     function                                           
                              4,096 bits), 32-word staging shared per issue port, word
                              fetch with four issue ports, eight triples a beat
 misc               top       clock gates, scan                                                     800           1
-``lane_in``        lane      update queue (4 entries), rescale                                   1,500       2,812
-``pending_window`` lane      ``WINDOW_DEPTH`` entries: word address, merged data, slot           3,500       6,360
-                             and overwrite masks, state, merge register
-``bank_pipe`` x4   lane      SRAM wrapper, read-data register at the macro pins, merge           7,600       4,773
-                             and saturating add per soft value, write-back
-``lane_ctrl``      lane      bank arbitration (combine, clear, read-out), clear engine,          1,900       1,323
+``lane_in``        lane      update queue (4 entries), rescale                                   1,500       2,742
+``pending_window`` lane      ``WINDOW_DEPTH`` entries: word address, merged data, slot           3,500       7,701
+                             and overwrite masks, state, merge register, compute
+                             operands, saturating add per soft value
+``bank_pipe`` x4   lane      SRAM wrapper, read-data register at the macro pins,                 7,600       1,340
+                             write registers
+``lane_ctrl``      lane      bank arbitration (combine, clear, read-out), clear engine,          1,900       1,297
                              read-out port
 ================== ========= ============================================================ ============ ===========
 
-The lane comes to 15,274 cells (6 of them outside the units) against the 14,500
-estimated. The window is larger than its estimate and the four bank pipelines smaller.
+The lane comes to 13,086 cells (6 of them outside the units) against the 14,500
+estimated, and to 15,274 before the combine step moved into the window (commit
+c23c230). The window is larger than its estimate and the four bank pipelines smaller,
+since the add is now done once in the window instead of in each bank.
 ``WINDOW_DEPTH`` is the parameter that moves the lane's size most. It is planned at 8,
 and 4 to 12 are accepted. It was set after the first synthesis to come nearest 15,000
 cells a lane, and 8 does. The misc row holds one tie cell at synthesis, because the
@@ -160,7 +165,7 @@ edge   registered                                                       unit
 6      rescaled update, window lookup and allocate, SRAM read request   ``pending_window``
 7      SRAM read (the macro samples address and read enable)            ``bank_pipe``
 8      read data in the register at the macro pins                      ``bank_pipe``
-9      compare, forward, select and saturating add                      ``bank_pipe``
+9      compare, forward, select and saturating add                      ``pending_window``
 10     SRAM write (the macro samples address, data and mask)            ``bank_pipe``
 11, 12 spare                                                            
 ====== ================================================================ =====================
@@ -175,9 +180,11 @@ reads stale data.
 
 Two paths in this pipeline set the floorplan. The SRAM read path at edge 8 has about
 1.3 ns for wire and clock skew (see `Timing at end of life`_), so each read-data
-register sits at its macro's pins. The loop at edge 9 (compare with the window, forward,
-select and add) starts from that register and is a full cycle of logic, so the bank's
-pipeline is placed in the band against its macro.
+register sits at its macro's pins. The step at edge 9 (compare with the window, forward,
+select and add) starts from that register and from the compute stage's own operand
+registers in the window, and its result goes to the window entry and to the bank's
+write registers, so the bank's pipeline is placed in the band against its macro and the
+add beside the window's entries.
 
 The window lookup at edge 6 decides from registered hit flags whether the update can go,
 and whether its bank is free for a read comes from registers of the arbiter alone. The
@@ -709,6 +716,20 @@ lookup, with bypasses, and the arbiter gives the window a bank-free signal made 
 registers, so that no single-cycle path runs from the hit flags through the arbiter into
 the entries (:doc:`lane`, section Hit flags and the merge register). The lane's ports,
 its port timing and the block's latency and throughput are unchanged.
+
+A second change was made under the same rule. The lane's routed sign-off run of record
+(run 11 in ``runs/lane_route.rst``, the lane's ``slack`` row in ``signoff/pending``)
+missed setup by 0.722 ns at the slow corner, in 76 of 80 endpoints on a path from the
+compute stage's token through the entry select, across the band to the bank's add and
+back into the window entry within one cycle. The combine step moved into the window,
+where it reads the bank's read-data register and writes both the entry and the bank's
+write registers, and its operands are copied from the entry into registers of their own
+as the pass enters the compute stage. The lookup's two conditions (read needed, add on a
+pending soft value) are formed for each entry and then selected by the hit flags, which
+took the other four endpoints' 96-bit select off the path (:doc:`lane`, section Compute
+operands and the combine step). Ports, port timing, stalls, latency and throughput are
+unchanged: the lane bench gives the same cycle counts (10,813 and 10,816 for the
+workload).
 
 The outline is fixed with the RTL: the lane is 1,701.12 x 922.32 um and the top
 8,494.08 x 1,183.14 um. The locked limits do not carry it yet.

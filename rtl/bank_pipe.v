@@ -1,11 +1,12 @@
-// One SRAM bank with its input registers, read-data register and combine step.
+// One SRAM bank with its input registers and read-data register.
 //
 // The read-data register takes the macro output every cycle with nothing in
 // between, because the macro's clock-to-output leaves no room for logic. The
-// combine step uses it in the following cycle: a known soft value comes from
-// the window, a pending add is added to the value read with saturation, and
-// any other soft value is the value read. The result goes to the write
-// registers and back to the window entry.
+// combine step that uses it in the following cycle sits in the window
+// (pending_window), beside the entry that it writes: the read data goes to the
+// window, and the window's result comes back to the write registers here. The
+// step used to sit here, and its result ran from the window through the bank
+// and back into the window's entries within one cycle, across the lane's band.
 module bank_pipe #(
     parameter BANK = 0
 ) (
@@ -25,42 +26,11 @@ module bank_pipe #(
     input  wire [1:0]  compute_bank,
     input  wire        compute_read,
     input  wire [9:0]  compute_row,
-    input  wire [63:0] compute_data,
     input  wire [15:0] compute_known,
-    input  wire [15:0] compute_pend,
+    input  wire [63:0] compute_result,
 
-    output reg  [63:0] result,
     output reg  [63:0] read_data
 );
-
-    function [3:0] add_saturate;
-        input [3:0] a;
-        input [3:0] b;
-        reg [4:0] total;
-        begin
-            total = {a[3], a} + {b[3], b};
-            if (!total[4] && total[3])
-                add_saturate = 4'b0111;
-            else if (total[4] && (!total[3] || total[2:0] == 3'd0))
-                add_saturate = 4'b1001;
-            else
-                add_saturate = total[3:0];
-        end
-    endfunction
-
-    // combine step
-    integer s;
-
-    always @(*) begin
-        for (s = 0; s < 16; s = s + 1) begin
-            if (compute_known[s])
-                result[4*s +: 4] = compute_data[4*s +: 4];
-            else if (compute_pend[s])
-                result[4*s +: 4] = add_saturate(read_data[4*s +: 4], compute_data[4*s +: 4]);
-            else
-                result[4*s +: 4] = read_data[4*s +: 4];
-        end
-    end
 
     // next SRAM access: the pass write is fixed, then clear, read-out, pass read
     wire combine_write = compute_valid && compute_bank == BANK;
@@ -82,7 +52,7 @@ module bank_pipe #(
         else
             next_row = combine_row;
         if (combine_write)
-            next_data = result;
+            next_data = compute_result;
         else
             next_data = 64'd0;
         if (combine_write && !compute_read)

@@ -93,10 +93,9 @@ module harq_lane (
     wire [1:0]   compute_bank;
     wire         compute_read;
     wire [9:0]   compute_row;
-    wire [63:0]  compute_data;
     wire [15:0]  compute_known;
-    wire [15:0]  compute_pend;
-    wire [255:0] compute_result;
+    wire [63:0]  compute_result;
+    wire [255:0] read_data;
     wire         busy;
 
     pending_window #(
@@ -123,10 +122,9 @@ module harq_lane (
         .compute_bank   (compute_bank),
         .compute_read   (compute_read),
         .compute_row    (compute_row),
-        .compute_data   (compute_data),
         .compute_known  (compute_known),
-        .compute_pend   (compute_pend),
         .compute_result (compute_result),
+        .read_data      (read_data),
         .busy           (busy)
     );
 
@@ -136,7 +134,6 @@ module harq_lane (
     wire [9:0]   readout_row;
     wire [3:0]   clear_write;
     wire [9:0]   clear_row;
-    wire [255:0] read_data;
 
     lane_ctrl u_ctrl (
         .clk           (clk),
@@ -194,10 +191,8 @@ module harq_lane (
                 .compute_bank  (compute_bank),
                 .compute_read  (compute_read),
                 .compute_row   (compute_row),
-                .compute_data  (compute_data),
-                .compute_known (compute_known),
-                .compute_pend  (compute_pend),
-                .result        (compute_result[64*b +: 64]),
+                .compute_known  (compute_known),
+                .compute_result (compute_result),
                 .read_data     (read_data[64*b +: 64])
             );
         end

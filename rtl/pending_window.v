@@ -10,6 +10,15 @@
 // that the open pass of the entry does not make. The merged entry goes through
 // a merge register, so that every entry loads from registers. Until it has
 // written its entry, the lookup and the compute stage read it from there.
+//
+// The compute stage's combine step is here, beside the entries that it writes:
+// it takes the read data of its bank from that bank's register at the macro
+// pins, and its result goes to the entry and to the bank's write registers.
+// Its operands are copied from the entry into C's own registers as the pass
+// enters C, so no entry select sits in front of the add.
+// The lookup's read and conflict conditions are formed for each entry from its
+// registers and the head, and the hit flags only select among them; the flags
+// are one-hot or zero (they select the entry of the head's word).
 module pending_window #(
     parameter WINDOW_DEPTH = 8
 ) (
@@ -38,10 +47,9 @@ module pending_window #(
     output wire [1:0]   compute_bank,
     output wire         compute_read,
     output wire [9:0]   compute_row,
-    output wire [63:0]  compute_data,
     output wire [15:0]  compute_known,
-    output wire [15:0]  compute_pend,
-    input  wire [255:0] compute_result,
+    output wire [63:0]  compute_result,
+    input  wire [255:0] read_data,
 
     output wire         busy
 );
@@ -62,6 +70,9 @@ module pending_window #(
     reg [INDEX_BITS-1:0] c_entry;
     reg [1:0]            c_bank;
     reg                  c_read;
+    reg [63:0]           c_data;
+    reg [15:0]           c_known;
+    reg [15:0]           c_pend;
     reg                  w_valid;
     reg [INDEX_BITS-1:0] victim_ptr;
 
@@ -90,6 +101,8 @@ module pending_window #(
     reg [63:0]             select_data;
     reg [15:0]             select_known;
     reg [15:0]             select_pend;
+    wire [WINDOW_DEPTH-1:0] entry_need_read;
+    wire [WINDOW_DEPTH-1:0] entry_pend_conflict;
     wire [WINDOW_DEPTH-1:0] victim_select;
     wire [WINDOW_DEPTH-1:0] r_select;
     wire [WINDOW_DEPTH-1:0] d_select;
@@ -137,8 +150,13 @@ module pending_window #(
     wire [15:0] add_mask = head_slot & ~head_over;
 
     wire any_slot = |head_slot;
-    wire pend_conflict = |(add_mask & hit_pend);
-    wire need_read = |(add_mask & ~hit_known & ~hit_pend);
+    // The same as |(add_mask & hit_pend) and |(add_mask & ~hit_known & ~hit_pend)
+    // while the flags are one-hot or zero, with the hit flags after the
+    // reduction instead of before it.
+    wire merge_need_read = |(add_mask & ~merge_known & ~merge_pend);
+    wire merge_pend_conflict = |(add_mask & merge_pend);
+    wire pend_conflict = merge_hit ? merge_pend_conflict : |(entry_hit & entry_pend_conflict);
+    wire need_read = merge_hit ? merge_need_read : hit ? |(entry_hit & entry_need_read) : |add_mask;
     wire in_compute = |(entry_hit & c_select);
     wire open_pass = |(entry_hit & (r_select | d_select));
     wire open_read = (|(entry_hit & r_select) && r_read) || (|(entry_hit & d_select) && d_read);
@@ -228,11 +246,28 @@ module pending_window #(
     assign compute_bank = c_bank;
     assign compute_read = c_read;
     assign compute_row = entry_addr[12*c_entry+2 +: 10];
-    assign compute_data = merge_compute ? merge_data : entry_data[64*c_entry +: 64];
-    assign compute_known = merge_compute ? merge_known : entry_known[16*c_entry +: 16];
-    assign compute_pend = merge_compute ? merge_pend : entry_pend[16*c_entry +: 16];
+    wire [63:0] compute_data = merge_compute ? merge_data : c_data;
+    assign compute_known = merge_compute ? merge_known : c_known;
+    wire [15:0] compute_pend = merge_compute ? merge_pend : c_pend;
 
-    wire [63:0] result = compute_result[64*c_bank +: 64];
+    // combine step: a known soft value is the entry's, a pending add is added
+    // to the value read with saturation, any other soft value is the value read
+    wire [63:0] compute_read_data = read_data[64*c_bank +: 64];
+    reg [63:0] result;
+    integer t;
+
+    always @(*) begin
+        for (t = 0; t < 16; t = t + 1) begin
+            if (compute_known[t])
+                result[4*t +: 4] = compute_data[4*t +: 4];
+            else if (compute_pend[t])
+                result[4*t +: 4] = add_saturate(compute_read_data[4*t +: 4], compute_data[4*t +: 4]);
+            else
+                result[4*t +: 4] = compute_read_data[4*t +: 4];
+        end
+    end
+
+    assign compute_result = result;
     wire write_back = c_valid & c_read;
 
     // entry registers
@@ -286,6 +321,8 @@ module pending_window #(
             assign entry_data[64*g +: 64] = data;
             assign entry_known[16*g +: 16] = known;
             assign entry_pend[16*g +: 16] = pend;
+            assign entry_need_read[g] = |(add_mask & ~known & ~pend);
+            assign entry_pend_conflict[g] = |(add_mask & pend);
             // The match of the next head is taken a cycle early, so that the
             // lookup starts from a register. The entry that the head leaving
             // now goes to, and the entry that the merge register writes now,
@@ -334,6 +371,42 @@ module pending_window #(
                     victim_ptr <= victim + 1'b1;
             end
         end
+    end
+
+    // compute operands
+    // The entry in D takes no result at the next edge (a new pass never starts on
+    // an entry held in R, D or C), but the merge register may write it then.
+    reg [63:0] d_data;
+    reg [15:0] d_known;
+    reg [15:0] d_pend;
+    wire       d_merge = |(merge_select & d_select);
+    wire       compute_clk;
+    integer    u;
+
+    always @(*) begin
+        d_data = 64'd0;
+        d_known = 16'd0;
+        d_pend = 16'd0;
+        for (u = 0; u < WINDOW_DEPTH; u = u + 1) begin
+            if (d_select[u]) begin
+                d_data = d_data | entry_data[64*u +: 64];
+                d_known = d_known | entry_known[16*u +: 16];
+                d_pend = d_pend | entry_pend[16*u +: 16];
+            end
+        end
+    end
+
+    clock_gate u_compute_gate (
+        .clk     (clk),
+        .enable  (d_valid),
+        .test_en (test_mode),
+        .gclk    (compute_clk)
+    );
+
+    always @(posedge compute_clk) begin
+        c_data <= d_merge ? merge_data : d_data;
+        c_known <= d_merge ? merge_known : d_known;
+        c_pend <= d_merge ? merge_pend : d_pend;
     end
 
     // The merge register loads whenever a head is present, and its content
