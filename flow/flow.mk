@@ -274,7 +274,7 @@ $(eval $(call STAMP_RULE,$(LANE_REROUTE_STAMPS)/repair.stamp,$(addprefix $(LANE_
 $(LANE_REROUTE_RESULTS)/4_cts.odb $(LANE_REROUTE_RESULTS)/4_cts.sdc &: $(LANE_REROUTE_STAMPS)/repair.stamp
 	mkdir -p $(LANE_REROUTE_RESULTS)
 	$(LANE_REROUTE) run RUN_SCRIPT=$(CURDIR)/flow/harq_lane/eco_reroute.tcl ECO_SOURCE=$(LANE_ECO_SOURCE) \
-	  ECO_SPEF_DIR=$(LANE_BASE_RC)/parasitics RUN_LOG_NAME_STEM=4_0_eco_reroute \
+	  ECO_SPEF_DIR=$(LANE_BASE_RC)/parasitics ECO_REPAIR_SCOPE=$(LANE_ECO_SCOPE) RUN_LOG_NAME_STEM=4_0_eco_reroute \
 	  > $(LANE_WORK)/$(LANE_REROUTE_VARIANT).log 2>&1 || { tail -30 $(LANE_WORK)/$(LANE_REROUTE_VARIANT).log; exit 1; }
 	grep -E '^(eco|eco_reroute):' $(LANE_WORK)/$(LANE_REROUTE_VARIANT).log
 

@@ -98,14 +98,20 @@ puts "eco: $clock_nets clock nets and their buffers kept as built"
 # wire at all).
 # ECO_REPAIR_SCOPE hold leaves slew and setup as routed: the leaf split and the hold
 # repair alone touch a few nets (run 11: rst_n into the banks' A_MEN and one leaf),
-# where the full repair changed 318 nets in the window's dense spot.
+# where the full repair changed 318 nets in the window's dense spot. ECO_REPAIR_SCOPE
+# size repairs setup by sizing alone.
 est::set_parasitics_src placement
 set scope [expr {[info exists ::env(ECO_REPAIR_SCOPE)] ? $::env(ECO_REPAIR_SCOPE) : "all"}]
 if {$scope eq "all"} {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 0.2 -repair_tns 100
+} elseif {$scope eq "size"} {
+    # Setup by cell sizes and pin swaps alone: no cell is added or taken out, so the
+    # routes change only round the resized cells.
+    repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_buffering -skip_buffer_removal \
+        -skip_gate_cloning
 } elseif {$scope ne "hold"} {
-    error "eco: ECO_REPAIR_SCOPE is '$scope', not all or hold"
+    error "eco: ECO_REPAIR_SCOPE is '$scope', not all, size or hold"
 }
 puts "eco: repair scope $scope"
 repair_timing -hold -hold_margin 0.05
