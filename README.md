@@ -16,29 +16,23 @@ on the sixth pass's `portskew_eco`, flow at commit f3b81b6; 8,494 x 1,183 um): t
 (address generator purple, descrambler and input magenta, router green, APB and crossings
 grey), the read-out in the east column (orange) and the strip under the lanes. Drawn by
 `scripts/layout_picture.py` from the routed DEF (cells only, wires not drawn). The
-lane's own picture (run 11, flow at commit 372e688) is `doc/harq_lane_routed.png`.
+lane's own picture (run 18, RTL and flow of commit 8c1383b) is `doc/harq_lane_routed.png`.
 
 **Status: not signed off.** Both levels are routed to GDS and have full sign-off runs on
-record. The lane's record (run 11, the window of commit c23c230 with its port buffers at
-the pins) says SIGNOFF FAIL on the clocks check alone: three sinks of one leaf net see
-338.75 ps of clock slew at the typical corner against 150 ps. It also misses setup by
--0.722 ns (80 endpoints) and hold by -0.057 ns (rst_n into the banks), and has 113 slew
-pins, all listed in `signoff/pending`. The top's record (seventh top pass: the fifth
-pass, built on run 11's views, with its port-skew ECO and three timing and antenna ECOs
-after it) says SIGNOFF OPEN, and the levels check (the lane is not PASS) is the only
-one open. Setup, hold, slew, capacitance, antennas, port-register skew, DRC and LVS
-pass at the top. The top of record reads the views of the lane of record. A later lane
-(run 12), a re-route of run 11 after its repair on sign-off's extraction (run 13) and an
-ECO of run 11 that routes only the nets round its changes, and in the tenth pass two RTL
-forms of the window and an ECO for hold alone, were routed and judged, but none is on
-record: the lanes miss setup by more than run 11, and the ECOs left routing markers
-or shorts (`runs/lane_route.rst`). The flow's wire estimates, fitted to sign-off's
-extraction, show why: the window's paths lose their time to route length in its dense
-spot, which no repair after routing recovers, and which moves by up to 0.9 ns between
-placements of the same RTL. The RTL is frozen at commit 9d6cddf,
-with two changes since that failing reports asked for: the window's merge register
-(commit c23c230, the lane's setup miss) and the read-out's staging shared per issue port
-(commit 56b8ae6, `readout_rate`).
+record. The lane's record is run 18 (RTL and flow of commit 8c1383b, in which the
+combine step moved from the banks into the window): SIGNOFF OPEN, with setup -0.549 ns
+at 18 endpoints and 63 slew pins open in `signoff/pending`; hold, the clock checks, DRC,
+LVS, antennas, routing and IR drop pass. The lane's earlier record, run 11, said SIGNOFF
+FAIL (clock sink slew) with setup -0.722 ns at 80 endpoints, hold -0.057 ns and 113
+slew pins. The top's record is still the seventh top pass (`slew_eco2`, built and
+signed off on run 11's views): SIGNOFF OPEN, levels only. Read with run 18's views it
+misses setup by 0.025 ns at one endpoint (`u_lane0/rd_rsp_data[21]` into the read-out
+cache) and has 17 slew pins on the lanes' read-out outputs, so the top is not yet on
+record with the new lane (`runs/top_route.rst`, eleventh pass). The RTL is frozen at
+commit 9d6cddf, with three changes since that failing reports asked for: the window's
+merge register (commit c23c230), the read-out's staging shared per issue port (commit
+56b8ae6, `readout_rate`) and the combine step in the window (commit 8c1383b, the lane's
+setup miss).
 
 ## Targets and results
 
@@ -54,15 +48,15 @@ with two changes since that failing reports asked for: the window's merge regist
 | bench runs on RTL | all pass | 16 of 16 (12 runs, clock, reset and top checks) at the top, 15 of 15 at the lane | the recorded sign-off runs of both levels (configurations of commits d27e292 and 4c38122) |
 | coverage, lines and branches | 90% | top 99.2% and 98.7%; lane 99.4% and 99.3% | the recorded sign-off runs of both levels |
 | mutants, all / control | 26 of 30 / 14 of 20 | top 29 of 30 / 16 of 20; lane 30 of 30 / 20 of 20 | the recorded sign-off runs of both levels; the top's survivor `dummies` in `rtl/cb_addr_gen.v` is never read after a reset (`doc/design_review.rst`, `tb/README.rst`) |
-| lane logic cells (synthesis) | about 15,000 planned, 45,000 sign-off ceiling | 15,274 (2,430 flops, 17 clock gates) | lane synthesis, `WINDOW_DEPTH` 8, commit c23c230 |
+| lane logic cells (synthesis) | about 15,000 planned, 45,000 sign-off ceiling | 13,086 (2,526 flops, 18 clock gates); 15,274 before the combine step moved into the window | lane synthesis, `WINDOW_DEPTH` 8, commit 8c1383b (specification, unit table) |
 | top logic cells (synthesis, without buffers) | 28,000 planned, 42,000 sign-off ceiling | 40,235 (read-out 25,215); sign-off's size count 40,215 | top synthesis of the third pass, RTL of 56b8ae6 (specification, unit table) |
 | lane partition utilization at start | 52% | 52.0% | `make lane-floorplan-check`, `make partition-check`, commit 43ce1a7 |
 | lane setup WNS at global placement, slow corner, end of life | no worse than -0.5 ns | +0.76 ns | `make lane-place`, commit 2da190e |
 | top setup WNS at placement, slow corner, end of life | no worse than -0.5 ns | -0.42 ns | `make top-place`, commit bb5cea4 (`runs/top_place.rst`) |
 | channels between lanes | at most 100 um | 62.88 um | `make partition-check`, commit 43ce1a7 |
 | strip track use east of `u_lane0` | within the strip | 514 wires on 836 tracks (61.5%) | top placement, commit bb5cea4 |
-| lane, routed: setup / hold at sign-off | at least 0 | -0.722 ns (slow, 80 endpoints) / -0.057 ns (fast, 4 endpoints, `rst_n` into the banks) | `signoff run signoff/harq_lane.toml --record`, lane run 11 `base` (flow at commit 372e688), configuration of commit d27e292 (`runs/lane_route.rst`, `runs/signoff.csv`); verdict SIGNOFF FAIL (clocks) |
-| lane: slew, capacitance, fanout; clock sink slew (typ) | 0.8 ns data, kit limits; 150 ps | 113 pins (slow), none, none; 338.75 ps at 3 sinks of one leaf | the sign-off run of the row above |
+| lane, routed: setup / hold at sign-off | at least 0 | -0.549 ns (slow, 18 endpoints) / +0.067 ns (fast) | `signoff run signoff/harq_lane.toml --record`, lane run 18 `base` (RTL and flow of commit 8c1383b), configuration of the commit that records it (`runs/lane_route.rst`, `runs/signoff.csv`); verdict SIGNOFF OPEN (slack, electrical). Run 11 read -0.722 ns (80 endpoints) / -0.057 ns |
+| lane: slew, capacitance, fanout; clock sink slew (typ) | 0.8 ns data, kit limits; 150 ps | 63 pins (slow), none, none; passes | the sign-off run of the row above (run 11: 113 pins; 338.75 ps at 3 sinks of one leaf) |
 | lane: DRC, LVS, antennas, routing, IR drop | clean, the lane's 1.2% share of the 3% | clean, clean, clean, clean, pass | the sign-off run of the row above |
 | top, routed: setup / hold at sign-off | at least 0 | +0.105 ns (slow) / +0.065 ns (fast); every mode and corner passes | `signoff run signoff/harq_top.toml --record`, seventh top pass `slew_eco2` (flow at commit f3b81b6, RTL of 56b8ae6, lane views of run 11), configuration of commit c1f8cbc (`runs/top_route.rst`, `runs/signoff.csv`); verdict SIGNOFF OPEN (levels only) |
 | top port-register skew | at most 0.5 ns | 0.414 ns | the sign-off run of the row above (port-skew ECO of the fifth pass) |
