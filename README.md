@@ -273,26 +273,54 @@ NumPy, KLayout, and rumur for `make model`.
   -0.003 ns at `llr_count[0]`, slow insertion 5.483 ns and skew 0.774 ns, 106 trunk
   faults, partition passes, views read back at both corners (`runs/top_route.rst`).
 
+## Eleventh pass: the combine step in the window, the lane at SIGNOFF OPEN
+
+- Run 11's setup misses all crossed the band within one cycle: from the compute stage
+  through the entry select to the add in the bank and back into the entry, and from the
+  hit flags through a 96-bit mask select to the take decision. The add moved into the
+  window, which reads each bank's read-data register and writes the bank's write
+  registers; the compute stage copies its operands from the entry into registers of its
+  own as the pass enters it; and the lookup's conditions are formed per entry, then
+  selected by the hit flags (commit 8c1383b, specification section RTL freeze, lane page
+  section Compute operands and the combine step). No cycle at any port changed: lane
+  bench 15 of 15, workload 10,813 and 10,816 cycles, combine latency 10 cycles, lane
+  mutants 30 of 30 and 20 of 20. The lane shrank from 15,274 to 13,086 cells.
+- A new lane-bench run, `+test=known_add`, checks against the SRAM accesses that a pass
+  reads only when an add meets a soft value that is neither known nor pending; it kills
+  the mutant that survived the first draw on the new RTL (`tb/README_lane.rst`).
+- Run 18 (that RTL, routed from synthesis) is the lane of record: SIGNOFF OPEN with
+  setup -0.549 ns at 18 endpoints and 63 slew pins, hold and the clock checks met
+  (`runs/lane_route.rst`, run 18). Its remaining setup paths are a 64-load bank select
+  that the placement's repair hung on five buf_1 stages, and the head register's paths
+  through the lookup into the queue's entry gates. A sizing ECO on sign-off's extraction
+  reaches +0.226 ns before routing, but its route between held wiring left 10 markers
+  (`eco18`), and routing the sized lane again whole moved the misses onto other paths
+  (`reroute18`, -0.935 ns with the fitted figures at global route).
+- The queue's and the banks' gate enables taken off the take decision (run 19) read
+  -0.805 ns at global route with the fitted figures, worse than run 18, and are not
+  adopted. On that run the router's dropping of the tree builder's spacing rules in the
+  window (`GRT-0273`) led to `GRT-0183` in the route repair.
+- The top's record is still the seventh pass with run 11's views. With run 18's views
+  the top misses setup by 0.025 ns at one endpoint and has 17 slew pins on the lanes'
+  read-out outputs (`runs/top_route.rst`, eleventh pass).
+
 ## Open items
 
-- Lane setup (-0.722 ns on 80 endpoints, from the window's hit-flag register into the
-  entries' clock-gate enables), hold at `rst_n` into the banks (-0.057 ns), 113 slew pins
-  and three clock sinks of one leaf net at 338.75 ps (typical corner), all of run 11.
-  The flow's wire estimates are the platform's: with figures fitted to sign-off's
-  extraction (`make rc-fit`; Metal5 carries 2.4 times the platform's capacitance, and
-  the lower layers a fifth of its resistance) run 11's global route reads -1.069 ns
-  where the flow read +0.222 ns and sign-off -0.722 ns, and a trial from run 11's
-  placement with them could not be repaired past -1.542 ns at global route
-  (`runs/lane_route.rst`). The window's paths lose their time to route length in its
-  dense spot, so the fix is in the window's placement (or the RTL), not in repair
-  after routing. The fitted figures are not in `flow/common/rc_signoff.tcl` yet: with
-  them the route stage's repair stops on `GRT-0183` unless the tree's non-default rules
-  come off.
+- Lane setup: -0.549 ns at 18 endpoints and 63 slew pins (run 18). The bank select's
+  buffer chain is a sizing matter that the flow's repairs do not see with the platform's
+  wire figures; with figures fitted to sign-off's extraction (`make rc-fit`; Metal5
+  carries 2.4 times the platform's capacitance) run 18's global route reads -0.653 ns
+  where the flow read +0.014 ns and sign-off -0.549 ns. The head register's paths into
+  the queue's entry gates lose 1.24 ns to the gates' early clock. The fitted figures are
+  not in the flow yet: used in the tree stage's repairs alone they gave +0.314 ns after
+  the tree, but the route repair then stopped on `GRT-0183`, and with the tree builder's
+  rules taken off on `DPL-0036` in the window (a trial of this pass, not in the record).
 - The lane's ECO route fix took every marker against held wiring for a phantom one; on
   `eco12` 19 of those were shorts and sign-off found shorts there. It now routes the nets
   under such shorts again (`net_opens.py` names them) and fails on any left: on `eco13`
   18 shorts against held access pieces round bank 1 were left with every other net held,
-  so the lane ECO gives no record until held nets stay ordinary fixed wiring.
+  so the lane ECO gives no record until held nets stay ordinary fixed wiring. On run 18
+  the sizing ECO (`eco18`) ended the same way, with 10 markers left.
 - The lane's ECO now holds every net away from its changed cells for the detailed route
   and estimates its new nets from placement, but on run 11 it did not give a lane to
   record: 65 markers between routed nets were left after the route (and 589 phantom
@@ -314,12 +342,11 @@ NumPy, KLayout, and rumur for `make model`.
   the end (3 hours 37 minutes on 8 threads, three antenna rounds, one short left and
   cleared by `make lane-route-fix`), and read setup -0.895 ns, hold -0.089 ns, 13 slew
   pins and one clock sink at 288 ps at sign-off (no record): better slew and clock
-  edges than run 11, worse timing, so run 11 stays the lane's record
-  (`runs/lane_route.rst`).
-- No `make signoff` from a fresh clone and no release yet. With the re-route in the
-  lane's chain, a full rebuild routes the lane twice (about 2 to 2.5 hours of detailed
-  routing each on 8 threads) before the top (about 2.5 hours on 4 threads, then the two
-  ECOs, about 1.5 hours).
+  edges than run 11, worse timing, so it was not adopted (`runs/lane_route.rst`).
+- No `make signoff` from a fresh clone and no release yet. A full rebuild routes the
+  lane once (run 18: about 1 hour 45 minutes on 8 threads, 70 minutes of it detailed
+  routing) before the top (about 2.5 hours on 4 threads, then the port-skew ECO and the
+  three timing ECOs, about 2 hours), more than one working session.
 - Every miss with its figure is in `signoff/pending`.
 
 ## Layout of the repository
