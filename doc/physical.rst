@@ -103,6 +103,16 @@ which is 52.0% of the same outline. ``scripts/check_floorplan.tcl`` holds the st
 utilization to 52% within 2 points either way, so the outline must be set again when the
 logic grows or shrinks by more than about 4%. Counting the banks, the core is 83% full.
 
+That has now happened. With the combine step in the window (commit 8c1383b) the lane's
+synthesis gives 217,088 um2, 49.4% of the frozen outline, against 53.1% for the RTL of
+commit c23c230 (233,267 um2), because one add in the window replaced the four in the
+banks. The outline stays as it is for now, since the top is placed and routed round it,
+and the miss stands as the pending row ``lane_floorplan:utilization``. Setting it again
+means a lower band between the banks (four rows fewer, 15.1 um across the 1,699.2 um
+width, take the free area to about 413,800 um2 and the utilization to 52.5%), or a
+``WINDOW_DEPTH`` of 12, which the specification's rule of the nearest 15,000 cells would
+now choose (about 450 cells an entry), and then both levels placed and routed again.
+
 Pins
 ----
 
@@ -378,7 +388,12 @@ and MX on the south edge, every signal pin on the south edge between the south b
 Metal2 or Metal4 with ``clk`` on Metal4 at the centre, supply pins only on TopMetal1 and
 no TopMetal2 shape, ``MIN_ROUTING_LAYER`` Metal2, ``MAX_ROUTING_LAYER`` TopMetal1 and
 ``MACRO_PLACE_HALO`` 10 10, and every synthesized flop a scan flop. It exits non-zero on any
-departure and on a missing input.
+departure and on a missing input. A start utilization outside its band may stand as the
+row ``lane_floorplan:utilization`` of ``signoff/pending`` (``LANE_PENDING``), which the
+check then prints as OPEN, and the check fails if that row is still there once the
+utilization is back in its band. Both were seen to fail once, at commit 47c20bb's RTL:
+without the row the lane's 49.4% fails, and with the row the synthesis and placement of
+commit c23c230 (53.1%) fail on the row that is left.
 
 Results at global placement
 ---------------------------

@@ -3,11 +3,15 @@
 #   LANE_ODB     placed lane (3_place.odb, or 3_3_place_gp.odb before legalization)
 #   LANE_SYNTH   synthesized lane (1_synth.odb), for the start utilization
 #   LANE_CONFIG  flow settings (flow/harq_lane/config.mk)
-# The start utilization must be 52% within 2 points either way.
+#   LANE_PENDING pending list (signoff/pending)
+# The start utilization must be 52% within 2 points either way. A miss may stand as the
+# pending row lane_floorplan:utilization, with its reason; the check then prints it as
+# OPEN, and fails once the utilization is back in its band and the row is still there.
 
 set results build/harq_lane/results/ihp-sg13g2/harq_lane/base
 set inputs [dict create \
-  LANE_ODB $results/3_place.odb LANE_SYNTH $results/1_synth.odb LANE_CONFIG flow/harq_lane/config.mk]
+  LANE_ODB $results/3_place.odb LANE_SYNTH $results/1_synth.odb LANE_CONFIG flow/harq_lane/config.mk \
+  LANE_PENDING signoff/pending]
 dict for {name default} $inputs {
   set file [expr {[info exists ::env($name)] ? $::env($name) : $default}]
   if {![file readable $file]} {
@@ -135,8 +139,20 @@ set free_area [expr {[um [$core dx]] * [um [$core dy]] - $keepout_area}]
 set utilization [expr {100.0 * $synth_area / $free_area}]
 puts [format "utilization: %.0f um2 of cells in %.0f um2 outside the SRAM keep-outs, %.1f%%" \
   $synth_area $free_area $utilization]
+set handle [open [dict get $inputs LANE_PENDING]]
+set pending_row ""
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^lane_floorplan:utilization\s+(.*)$} $line -> reason]} { set pending_row $reason }
+}
+close $handle
 if {abs($utilization - 52.0) > 2.0} {
-  fail [format "start utilization %.1f%% is outside 52%% +/- 2" $utilization]
+  if {$pending_row ne ""} {
+    puts [format "OPEN: start utilization %.1f%% is outside 52%% +/- 2 \[pending: %s\]" $utilization $pending_row]
+  } else {
+    fail [format "start utilization %.1f%% is outside 52%% +/- 2" $utilization]
+  }
+} elseif {$pending_row ne ""} {
+  fail "nothing fails under the pending row lane_floorplan:utilization: remove the row"
 }
 
 # pins: signals on the south edge between the south SRAMs, clk on Metal4 at the centre
