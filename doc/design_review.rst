@@ -247,6 +247,26 @@ Later findings
        and the middle of a walk, then a block with another ``ND``. It passes on the mutant
        and fails on a copy of ``cb_addr_gen`` whose ``dummies`` keeps a stale count. Top
        mutants 29 of 30 and 16 of 20.
+   * - L5
+     - The lane's routed sign-off run of record (run 11) misses setup by 0.722 ns at the
+       slow corner on 80 endpoints. In 76 the path runs from the compute stage's token
+       through the entry select, across the band to the add in the bank and back into a
+       window entry in one cycle; in the other four the hit flags fan out to a 96-bit
+       select of the hit entry's masks ahead of the take decision
+       (``runs/lane_route.rst``, run 14).
+     - serious
+     - The combine step moved into the window, where it reads the bank's read-data
+       register and writes the entry and the bank's write registers; the compute
+       operands are copied into registers as the pass enters C, with the merge register
+       taking the entry's place when it writes that entry at the same edge; the lookup's
+       two conditions are formed per entry and selected by the hit flags (commit
+       8c1383b). No cycle at any port changes, so the pipeline models stand.
+     - Lane bench 15 of 15 with the workload's 10,813 and 10,816 cycles as before, and
+       ``known_add`` (commit 78fa7b4), which checks a pass's SRAM reads against the rule
+       and killed the first draw's survivor; lane mutants 30 of 30 and 20 of 20; combine
+       latency 10 cycles. Routed, run 18 misses setup by 0.549 ns at 18 endpoints (row
+       ``harq_lane:slack``), and the lane starts at 49.4% of its frozen outline (row
+       ``lane_floorplan:utilization``).
 
 Read-out rate change
 --------------------

@@ -294,7 +294,7 @@ file.
      - not recorded
      - ``lane_route.rst``
    * - lane
-     - run 11: port buffers at the pins (lane of record)
+     - run 11: port buffers at the pins (lane of record until run 18)
      - GDS, sign-off recorded (FAIL on clock sink slew)
      - -0.722 (sign-off)
      - -20.2
@@ -364,7 +364,7 @@ file.
      - 1,430,177
      - ``top_route.rst``
    * - top
-     - seventh pass: third timing ECO (``slew_eco2``, record)
+     - seventh pass: third timing ECO (``slew_eco2``, record until the eleventh)
      - GDS; sign-off with record
      - +0.105 (sign-off)
      - 0
@@ -433,6 +433,66 @@ file.
      - 18 shorts left at the route fix
      - not recorded
      - ``lane_route.rst``
+   * - lane
+     - run 17: combine step in the window without the compute operand registers (RTL trial)
+     - global route (stopped, ``DPL-0036`` in the route repair)
+     - -0.778 (global route, before repair)
+     - -2.97
+     - -0.034
+     - 0
+     - not run
+     - not recorded
+     - ``lane_route.rst``
+   * - lane
+     - run 18: combine step in the window (commit 8c1383b, record)
+     - GDS; sign-off with record
+     - -0.549 (sign-off)
+     - -4.245
+     - +0.067 (fast)
+     - 0
+     - 0 (sign-off DRC)
+     - 350,546
+     - ``lane_route.rst``
+   * - lane
+     - ``eco18``: run 18's ECO, setup by sizing alone
+     - route fix (stopped, 10 markers left)
+     - +0.226 (before routing)
+     - 0
+     - +0.054 (fast, before routing)
+     - 0
+     - 10 markers left at the route fix
+     - not recorded
+     - ``lane_route.rst``
+   * - lane
+     - ``reroute18``: run 18 sized and routed again whole
+     - global route (stopped)
+     - -0.935 (global route, fitted figures)
+     - -8.5
+     - +0.065 (fast, fitted)
+     - 0
+     - not run
+     - not recorded
+     - ``lane_route.rst``
+   * - lane
+     - run 19: run 18's RTL with the queue's and banks' gate enables (RTL trial)
+     - global route (stopped; ``GRT-0183``, then -0.805 fitted)
+     - -0.805 (global route, fitted figures)
+     - -3.9
+     - +0.005 (fast, fitted)
+     - 0
+     - not run
+     - not recorded
+     - ``lane_route.rst``
+   * - top
+     - eleventh pass: fourth timing ECO on the seventh (``slew_eco3``, lane views of run 18, record)
+     - GDS; sign-off with record
+     - +0.105 (sign-off)
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0 (sign-off DRC)
+     - 1,432,931
+     - ``top_route.rst``
 
 Bench figures come from ``signoff run ... --only bench``; they are in the README's
 table with the commit that gave them.

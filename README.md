@@ -11,11 +11,13 @@ each with four of the banks.
 
 ![Routed top level](doc/harq_top_routed.png)
 
-The routed top level (seventh pass, the top's record: the third timing ECO `slew_eco2`
-on the sixth pass's `portskew_eco`, flow at commit f3b81b6; 8,494 x 1,183 um): the four lanes (blue) in a row, the input side in the west column
+The routed top level (eleventh pass, the top's record: the fourth timing ECO `slew_eco3`
+on the seventh pass's `slew_eco2`, scripts of commit 52a259f; 8,494 x 1,183 um): the four lanes (blue) in a row, the input side in the west column
 (address generator purple, descrambler and input magenta, router green, APB and crossings
 grey), the read-out in the east column (orange) and the strip under the lanes. Drawn by
-`scripts/layout_picture.py` from the routed DEF (cells only, wires not drawn). The
+`scripts/layout_picture.py` from the routed DEF (`python3 scripts/layout_picture.py
+6_final.def doc/harq_top_routed.png 900` with the kit's tech and cell LEFs and the lane's
+LEF; cells only, wires not drawn). The
 lane's own picture (run 18, RTL and flow of commit 8c1383b) is `doc/harq_lane_routed.png`.
 
 **Status: not signed off.** Both levels are routed to GDS and have full sign-off runs on
@@ -24,11 +26,12 @@ combine step moved from the banks into the window): SIGNOFF OPEN, with setup -0.
 at 18 endpoints and 63 slew pins open in `signoff/pending`; hold, the clock checks, DRC,
 LVS, antennas, routing and IR drop pass. The lane's earlier record, run 11, said SIGNOFF
 FAIL (clock sink slew) with setup -0.722 ns at 80 endpoints, hold -0.057 ns and 113
-slew pins. The top's record is still the seventh top pass (`slew_eco2`, built and
-signed off on run 11's views): SIGNOFF OPEN, levels only. Read with run 18's views it
-misses setup by 0.025 ns at one endpoint (`u_lane0/rd_rsp_data[21]` into the read-out
-cache) and has 17 slew pins on the lanes' read-out outputs, so the top is not yet on
-record with the new lane (`runs/top_route.rst`, eleventh pass). The RTL is frozen at
+slew pins. The top's record is the eleventh top pass (`slew_eco3`: a fourth timing ECO,
+for the lanes' read-out outputs once run 18's views replaced run 11's): SIGNOFF OPEN,
+levels only, with setup, hold, slew, antennas, port skew, DRC, LVS and IR drop met
+(`runs/top_route.rst`, eleventh pass). The lane's start utilization fell to 49.4% of its
+frozen outline with the new RTL, against 52% +/- 2, and stands as a pending row until
+the outline is set again. The RTL is frozen at
 commit 9d6cddf, with three changes since that failing reports asked for: the window's
 merge register (commit c23c230), the read-out's staging shared per issue port (commit
 56b8ae6, `readout_rate`) and the combine step in the window (commit 8c1383b, the lane's
@@ -50,7 +53,7 @@ setup miss).
 | mutants, all / control | 26 of 30 / 14 of 20 | top 29 of 30 / 16 of 20; lane 30 of 30 / 20 of 20 | the recorded sign-off runs of both levels; the top's survivor `dummies` in `rtl/cb_addr_gen.v` is never read after a reset (`doc/design_review.rst`, `tb/README.rst`) |
 | lane logic cells (synthesis) | about 15,000 planned, 45,000 sign-off ceiling | 13,086 (2,526 flops, 18 clock gates); 15,274 before the combine step moved into the window | lane synthesis, `WINDOW_DEPTH` 8, commit 8c1383b (specification, unit table) |
 | top logic cells (synthesis, without buffers) | 28,000 planned, 42,000 sign-off ceiling | 40,235 (read-out 25,215); sign-off's size count 40,215 | top synthesis of the third pass, RTL of 56b8ae6 (specification, unit table) |
-| lane partition utilization at start | 52% | 52.0% | `make lane-floorplan-check`, `make partition-check`, commit 43ce1a7 |
+| lane partition utilization at start | 52% | 49.4% (open, row `lane_floorplan:utilization`); 52.0% at commit 43ce1a7, 53.1% at c23c230 | `make lane-floorplan-check` and `make partition-check` on the RTL of commit 8c1383b (outline frozen; `doc/physical.rst`, Floorplan) |
 | lane setup WNS at global placement, slow corner, end of life | no worse than -0.5 ns | +0.76 ns | `make lane-place`, commit 2da190e |
 | top setup WNS at placement, slow corner, end of life | no worse than -0.5 ns | -0.42 ns | `make top-place`, commit bb5cea4 (`runs/top_place.rst`) |
 | channels between lanes | at most 100 um | 62.88 um | `make partition-check`, commit 43ce1a7 |
@@ -58,19 +61,19 @@ setup miss).
 | lane, routed: setup / hold at sign-off | at least 0 | -0.549 ns (slow, 18 endpoints) / +0.067 ns (fast) | `signoff run signoff/harq_lane.toml --record`, lane run 18 `base` (RTL and flow of commit 8c1383b), configuration of the commit that records it (`runs/lane_route.rst`, `runs/signoff.csv`); verdict SIGNOFF OPEN (slack, electrical). Run 11 read -0.722 ns (80 endpoints) / -0.057 ns |
 | lane: slew, capacitance, fanout; clock sink slew (typ) | 0.8 ns data, kit limits; 150 ps | 63 pins (slow), none, none; passes | the sign-off run of the row above (run 11: 113 pins; 338.75 ps at 3 sinks of one leaf) |
 | lane: DRC, LVS, antennas, routing, IR drop | clean, the lane's 1.2% share of the 3% | clean, clean, clean, clean, pass | the sign-off run of the row above |
-| top, routed: setup / hold at sign-off | at least 0 | +0.105 ns (slow) / +0.065 ns (fast); every mode and corner passes | `signoff run signoff/harq_top.toml --record`, seventh top pass `slew_eco2` (flow at commit f3b81b6, RTL of 56b8ae6, lane views of run 11), configuration of commit c1f8cbc (`runs/top_route.rst`, `runs/signoff.csv`); verdict SIGNOFF OPEN (levels only) |
+| top, routed: setup / hold at sign-off | at least 0 | +0.105 ns (slow) / +0.065 ns (fast); every mode and corner passes | `signoff run signoff/harq_top.toml --record`, eleventh top pass `slew_eco3` (the fourth timing ECO, scripts of commit 52a259f, on the seventh pass; RTL of 56b8ae6, lane views of run 18), configuration of commit 37e49aa (`runs/top_route.rst`, `runs/signoff.csv`); verdict SIGNOFF OPEN (levels only) |
 | top port-register skew | at most 0.5 ns | 0.414 ns | the sign-off run of the row above (port-skew ECO of the fifth pass) |
 | top slew, capacitance, fanout | 0.8 ns data, kit limits | none at any corner | the sign-off run of the row above (the sixth pass had 8 pins, the fifth 220, the third 473) |
-| top antennas | none over the ratio | none | the sign-off run of the row above (diodes by the three ECOs) |
-| top DRC, LVS, IR drop, routing check | clean, the top's 1.8% share of the 3% | clean (lanes as signed black boxes), clean, 0.22%, pass | the sign-off run of the row above (power 84.0 mW in `workload`) |
-| top levels (the lane's own run is PASS) | PASS | OPEN: the top reads the views of lane run 11, the lane of record, whose own record is SIGNOFF FAIL | the sign-off run of the row above |
-| top detailed routing | no violations | 0 open nets; 4 phantom markers against held clock wiring, clean at sign-off's DRC | `make top-slew-eco` and the ECO of `slew_eco2` (`make top-eco TOP_ECO_SOURCE_VARIANT=slew_eco TOP_ECO_VARIANT=slew_eco2`), each run end to end by its make rule, commit f3b81b6 (`runs/top_route.rst`) |
-| insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 5.483 ns, 0.774 ns / 2.333 ns, 0.358 ns | `make clock-flat HARQ_LANE_VARIANT=run11_keep` on the seventh pass (`slew_eco2`) and lane run 11 with the parasitics of their recorded sign-off runs, scripts of commit 4ee7b20, run at commit 6a97304 (`runs/top_route.rst`, "Checks across the hierarchy and hand-off views of the seventh pass") |
-| flat timing, func, slow | setup and hold at least 0 | setup -0.684 ns (inside the lanes), hold +0.231 ns; fast hold -0.003 ns at the input `llr_count[0]` (both modes); shift slow passes | `make flat-timing`, same databases and scripts |
-| trunk report of the routed levels | clean | 106 faults (90 top, 16 lane) | `make trunk-report`, same databases and scripts |
-| hand-off views read back | every view loads, links and is annotated | 66,115 instances linked, no net unannotated; slow setup +0.031 ns, fast hold +0.065 ns (reported, not judged) | `make views views-check HARQ_LANE_VARIANT=run11_keep` on the seventh pass and lane run 11, commit 6a97304 (`runs/top_route.rst`) |
-| scan shift through every chain | all chains | 8 of 8 chains, 20,418 flops, pass; `clk` chains of 2,760 flops, the `pclk` chain 1,098 | `make top-scan` on the seventh pass's routed netlist (`slew_eco2`, commit c1f8cbc) with the netlist of the lane views of run 11 |
-| top layout cells beside synthesized logic cells | none | 66,111 cells placed (sign-off's count) against 40,215 logic cells | the top's record run, seventh pass's `slew_eco2` |
+| top antennas | none over the ratio | none | the sign-off run of the row above (diodes by the four ECOs) |
+| top DRC, LVS, IR drop, routing check | clean, the top's 1.8% share of the 3% | clean (lanes as signed black boxes), clean, 0.22%, pass | the sign-off run of the row above (power 83.6 mW in `workload`) |
+| top levels (the lane's own run is PASS) | PASS | OPEN: the top reads the views of lane run 18, the lane of record, whose own record is SIGNOFF OPEN | the sign-off run of the row above |
+| top detailed routing | no violations | 0 open nets; 4 spacing markers against held wiring, clean at sign-off's DRC | the ECO of `slew_eco3` (`make top-eco TOP_ECO_SOURCE_VARIANT=slew_eco2 TOP_ECO_VARIANT=slew_eco3`), run end to end by its make rule, commit 52a259f (`runs/top_route.rst`, eleventh pass) |
+| insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 5.483 ns, 0.763 ns / 2.333 ns, 0.362 ns | `make clock-flat` on the eleventh pass (`slew_eco3`) and lane run 18 with the parasitics of their recorded sign-off runs, scripts of commit 4ee7b20, run at commit 37e49aa (`runs/top_route.rst`, "Checks across the hierarchy of the eleventh pass") |
+| flat timing, func, slow | setup and hold at least 0 | setup -0.510 ns (inside the lanes, the lane's own miss), hold +0.203 ns; fast hold -0.007 ns at the input `llr_count[0]` (both modes); shift slow passes | `make flat-timing`, same databases and scripts |
+| trunk report of the routed levels | clean | 90 faults (all at the top; the lane's clk has none) | `make trunk-report`, same databases and scripts |
+| hand-off views read back | every view loads, links and is annotated | 66,126 instances linked, no net unannotated; slow setup +0.105 ns, fast hold +0.065 ns (reported, not judged) | `make views views-check` on the eleventh pass and lane run 18, commit 37e49aa (`runs/top_route.rst`) |
+| scan shift through every chain | all chains | 8 of 8 chains, 20,802 flops, pass; `clk` chains of 2,760 and 2,856 flops, the `pclk` chain 1,098 | `make top-scan` on the eleventh pass's routed netlist (`slew_eco3`, commit 37e49aa) with the netlist of the lane views of run 18; the lane's own chain (2,526 flops) passes `make lane-scan` |
+| top layout cells beside synthesized logic cells | none | 66,122 cells placed (sign-off's count) against 40,215 logic cells | the top's record run, eleventh pass's `slew_eco3` |
 | read-out rate at every LTE block size (`readout_rate`, `readout_rate_all`) | after the first beat, at most 720/649 cycles a beat | 101 of 188 sizes over (89 of the 91 below K = 1,024; worst K = 40 at 2.67, K = 2,016 at 1.43 cycles a beat; K = 6,144 passes), fails | `harq_extra_tb`, RTL of 56b8ae6 (`runs/readout_sizes.rst`) |
 | lane timing view, pin capacitance | none beyond the cell pins | outputs 0 pF, inputs at most 18 fF (was up to 0.40 pF) | view written from lane run 11's global route (`runs/lane_route.rst`) |
 
@@ -300,9 +303,17 @@ NumPy, KLayout, and rumur for `make model`.
   -0.805 ns at global route with the fitted figures, worse than run 18, and are not
   adopted. On that run the router's dropping of the tree builder's spacing rules in the
   window (`GRT-0273`) led to `GRT-0183` in the route repair.
-- The top's record is still the seventh pass with run 11's views. With run 18's views
-  the top misses setup by 0.025 ns at one endpoint and has 17 slew pins on the lanes'
-  read-out outputs (`runs/top_route.rst`, eleventh pass).
+- With run 18's views the top first missed setup by 0.025 ns at one endpoint and had 17
+  slew pins on the lanes' read-out outputs. A fourth timing ECO (`make top-slew-eco3`, 6
+  repeaters, 9 cells, 20 nets routed again) cleared both, and `slew_eco3` is the top's
+  record: SIGNOFF OPEN, levels only. Flat timing, flat clock, the trunk report, the
+  partition check, the hand-off views and the scan shift ran on the two new records
+  (`runs/top_route.rst`, eleventh pass): flat setup -0.510 ns inside the lanes, flat slow
+  insertion 5.483 ns and skew 0.763 ns, 90 trunk faults all at the top, views read back
+  at both corners, 8 of 8 chains shift.
+- The lane's start utilization is 49.4% of the frozen outline (52% +/- 2 asked). The
+  floorplan check now lets such a miss stand as a pending row, printed as OPEN, and
+  fails once the row is left with the utilization back in band.
 
 ## Open items
 
@@ -327,15 +338,18 @@ NumPy, KLayout, and rumur for `make model`.
   markers against held wiring), the route fix left 2, and sign-off's subset read setup
   -1.014 ns with shorts in the extraction. Its clock-leaf split did clear the clock sink
   slew (118.5 ps). `make lane-reroute` still repairs with no estimate for new nets.
-- The top is on record (seventh pass, `slew_eco2`) with only levels open, since the lane's
-  record is not PASS. Its three timing ECOs were needed because each ECO's new routes
+- The top is on record (eleventh pass, `slew_eco3`) with only levels open, since the
+  lane's record is not PASS. Its four timing ECOs were needed because each ECO's new routes
   came out slower than the placement estimate that its repair used (up to 1.06 ns of
   slew where the estimate read no miss); the last two put repeaters on the far loads
   that sign-off's extraction reads over the limit.
-- Clock, flat: slow insertion 5.483 ns against 5.1 and skew 0.774 ns against 0.7 (seventh
-  pass with lane run 11); the trunk report has 106 faults (90 top, 16 on the lane's clk
-  from its port); flat hold reads -0.003 ns at the fast corner from the input
-  `llr_count[0]`, where sign-off's timing of the top reads +0.065 ns.
+- Clock, flat: slow insertion 5.483 ns against 5.1 and skew 0.763 ns against 0.7 (eleventh
+  pass with lane run 18); the trunk report has 90 faults, all at the top (the lane's clk
+  from its port has none on run 18); flat hold reads -0.007 ns at the fast corner from
+  the input `llr_count[0]`, where sign-off's timing of the top reads +0.065 ns.
+- The lane's start utilization (49.4% against 52% +/- 2, rows `lane_floorplan:utilization`
+  and `partition_check`): the outline must be set again (four rows fewer in the band) or
+  `WINDOW_DEPTH` raised to 12, and both levels placed and routed again.
 - Read-out rate: 101 of 188 block sizes over the bound, all but 12 of them below `K` =
   1,024, where every column fetches its own word.
 - Run 13 (the re-route of run 11 after its repair on sign-off's extraction) was routed to
