@@ -91,8 +91,8 @@ NumPy, KLayout, and rumur for `make model`.
 | `make model-test` | the reference model's unit tests |
 | `make bench`, `make mutants` | `signoff --only lock,design,bench` and the mutant check at both levels |
 | `make lane-final`, `make lane-views` | the lane to GDS and its hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF) from the variant of record (`flow/variants.mk`, `base`) |
-| `make lane-eco` | the lane's timing ECO after routing (`eco` variant): repair on sign-off's extraction (`LANE_ECO_SCOPE=hold` for the clock leaf split and hold alone), a detailed route of the changed nets with every net away from the changed cells held, antenna diodes (`eco_antenna.tcl`) and the last markers routed again (`route_fix.tcl`); not part of `make signoff` (on run 11 it left 2 markers, and for hold alone shorts against held wiring, `runs/lane_route.rst`) |
-| `make lane-reroute` | the lane repaired on sign-off's extraction of its routed database and then routed again whole (`reroute` variant; `LANE_ECO_SOURCE` and `LANE_BASE_RC` name another routed lane and its extraction) (`runs/lane_route.rst`) |
+| `make lane-eco` | the lane's timing ECO after routing (`eco` variant): repair on sign-off's extraction (`LANE_ECO_SCOPE=hold` for the clock leaf split and hold alone, `size` for setup by sizing alone), a detailed route of the changed nets with every net away from the changed cells held, antenna diodes (`eco_antenna.tcl`) and the last markers routed again (`route_fix.tcl`); not part of `make signoff` (on run 11 it left 2 markers, and for hold alone shorts against held wiring, `runs/lane_route.rst`) |
+| `make lane-reroute` | the lane repaired on sign-off's extraction of its routed database (`LANE_ECO_SCOPE` as for `make lane-eco`) and then routed again whole (`reroute` variant; `LANE_ECO_SOURCE` and `LANE_BASE_RC` name another routed lane and its extraction) (`runs/lane_route.rst`) |
 | `make lane-record` | the lane's variant of record (`flow/variants.mk`), with the stages that it needs |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-final` | the top level by stage |
 | `make reset-xcheck`, `make combine-latency`, `make sdc-check`, `make own-checks-selftest` | the own four-state reset, combine latency and SDC checks, and their bad inputs |
@@ -103,7 +103,7 @@ NumPy, KLayout, and rumur for `make model`.
 | `make views`, `make views-check` | hand-off views of both levels with a manifest, and their read-back in OpenROAD (`doc/integration.rst`) |
 | `make top-eco` | the top's timing and antenna ECO on the port-skew ECO's database (`portskew_eco` variant, the top's database of record; `TOP_ECO_SOURCE_VARIANT=base` runs it on the route stage's top as `eco`), with the open nets and last markers routed again (`runs/top_route.rst`) |
 | `make top-slew-eco` | a second timing ECO on `portskew_eco` (`slew_eco` variant): repeaters on the far loads that miss slew on sign-off's extraction, then the same repair, routes and diodes (`runs/top_route.rst`) |
-| `make top-record` | the top's variant of record (`flow/variants.mk`, `slew_eco2`) with the stages that it needs: `top-final`, `top-port-skew`, `top-eco`, `top-slew-eco`, `top-slew-eco2` (a fresh build runs every ECO with the committed `eco.tcl`; the record's `slew_eco` was made before its setup repair kept buffers) |
+| `make top-record` | the top's variant of record (`flow/variants.mk`, `slew_eco3`) with the stages that it needs: `top-final`, `top-port-skew`, `top-eco`, `top-slew-eco`, `top-slew-eco2`, `top-slew-eco3` (a fresh build runs every ECO with the committed `eco.tcl`; the record's `slew_eco` was made before its setup repair kept buffers) |
 | `make rc-fit` | wire capacitance and resistance by layer fitted to sign-off's extraction of a routed database (`RC_FIT_ODB`, `RC_FIT_SPEF`; default the lane of record and its recorded run); prints the table for `flow/common/rc_signoff.tcl` and changes no file |
 
 ## Closed in the second pass
