@@ -93,7 +93,8 @@ $(VIEWS_DIR)/$(1)/$(1)_%.lib: $(call VIEWS_STAMP,$(1)_odb) $(VIEWS_DIR)/$(1)/$(1
 	  $(VIEWS_OPENROAD) > $$(@D)/liberty_$$*.log 2>&1 || { tail -5 $$(@D)/liberty_$$*.log; rm -f $$@; exit 1; }
 	grep '^views:' $$(@D)/liberty_$$*.log
 
-$(VIEWS_DIR)/$(1)/MANIFEST: $$(addprefix $(VIEWS_DIR)/$(1)/,$$($(1)_VIEW_FILES)) scripts/views_manifest.sh
+# flow/views.mk too, since the manifest names VIEWS_FLOW_COMMIT from it
+$(VIEWS_DIR)/$(1)/MANIFEST: $$(addprefix $(VIEWS_DIR)/$(1)/,$$($(1)_VIEW_FILES)) scripts/views_manifest.sh flow/views.mk
 	scripts/views_manifest.sh --dir $$(@D) --variant $(VIEWS_VARIANT_$(1)) --database $(VIEWS_DB_$(1))/6_final.odb \
 	  --extraction $(VIEWS_DIR)/extract/$(1)/report.json --flow-commit $(VIEWS_FLOW_COMMIT_$(1)) \
 	  --flow-files "$(VIEWS_FLOW_FILES_$(1))" $$($(1)_VIEW_FILES)
