@@ -41,15 +41,15 @@ setup miss).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, new transmission (`bench_newtx_cycles`) | at most 14,400 cycles | 10,813 | the recorded sign-off runs of both levels (bench `workload`, RTL of 56b8ae6) |
-| throughput, retransmission (`bench_retx_cycles`) | at most 14,400 cycles | 10,816 | the recorded sign-off runs of both levels (bench `workload`, RTL of 56b8ae6) |
-| read-out of a K = 5,184 block (`bench_readout_cycles`) | at most 720 cycles | 680 | the recorded sign-off runs of both levels (bench `workload`, RTL of 56b8ae6) |
+| throughput, new transmission (`bench_newtx_cycles`) | at most 14,400 cycles | 10,813 | the recorded sign-off runs of both levels (bench `workload`, RTL of 8c1383b) |
+| throughput, retransmission (`bench_retx_cycles`) | at most 14,400 cycles | 10,816 | the recorded sign-off runs of both levels (bench `workload`, RTL of 8c1383b) |
+| read-out of a K = 5,184 block (`bench_readout_cycles`) | at most 720 cycles | 680 | the recorded sign-off runs of both levels (bench `workload`, RTL of 8c1383b) |
 | read-out of every LTE block size | completes, data as the model | 188 of 188 | `harq_extra_tb +test=readout_sizes`, RTL of commit 56b8ae6 (`runs/readout_sizes.rst`) |
-| combine latency without contention | at most 12 cycles | 10 cycles over 30 beats | `make combine-latency`, commit af80dad (RTL of 56b8ae6) |
-| no control output unknown after reset (four-state) | none | none at either level | `make reset-xcheck`, commit af80dad (RTL of 56b8ae6) |
-| end-of-life derate, transition limits and uncertainty in every SDC | present | all six SDCs (the top's flow SDC added) | `make sdc-check`, commit af80dad |
-| bench runs on RTL | all pass | 16 of 16 (12 runs, clock, reset and top checks) at the top, 15 of 15 at the lane | the recorded sign-off runs of both levels (configurations of commits d27e292 and 4c38122) |
-| coverage, lines and branches | 90% | top 99.2% and 98.7%; lane 99.4% and 99.3% | the recorded sign-off runs of both levels |
+| combine latency without contention | at most 12 cycles | 10 cycles over 30 beats | `make combine-latency` in the CI dry run at commit dd79f0d (RTL of 8c1383b; the same by hand at 8c1383b) |
+| no control output unknown after reset (four-state) | none | none at either level | `make reset-xcheck` in the CI dry run at commit dd79f0d (RTL of 8c1383b) |
+| end-of-life derate, transition limits and uncertainty in every SDC | present | all six SDCs (the top's flow SDC added) | `make sdc-check` in the CI dry run at commit dd79f0d |
+| bench runs on RTL | all pass | 16 of 16 (12 runs, clock, reset and top checks) at the top, 15 of 15 at the lane | the recorded sign-off runs of both levels (lane run 18, configuration of commit e9a6c8b; top eleventh pass, configuration of commit 37e49aa; RTL of 8c1383b) |
+| coverage, lines and branches | 90% | top 99.2% and 98.8%; lane 99.5% and 99.4% | the recorded sign-off runs of both levels (same runs) |
 | mutants, all / control | 26 of 30 / 14 of 20 | top 29 of 30 / 16 of 20; lane 30 of 30 / 20 of 20 | the recorded sign-off runs of both levels; the top's survivor `dummies` in `rtl/cb_addr_gen.v` is never read after a reset (`doc/design_review.rst`, `tb/README.rst`) |
 | lane logic cells (synthesis) | about 15,000 planned, 45,000 sign-off ceiling | 13,086 (2,526 flops, 18 clock gates); 15,274 before the combine step moved into the window | lane synthesis, `WINDOW_DEPTH` 8, commit 8c1383b (specification, unit table) |
 | top logic cells (synthesis, without buffers) | 28,000 planned, 42,000 sign-off ceiling | 40,235 (read-out 25,215); sign-off's size count 40,215 | top synthesis of the third pass, RTL of 56b8ae6 (specification, unit table) |
