@@ -242,7 +242,7 @@ head, and the hit flags then pick one of them. With the flags one-hot or zero
 this is the same as selecting the entry's masks first. The flags still select
 the entry's value for the merge, which goes to the merge register only.
 
-We moved the step because the lane's routed sign-off run (run 11) missed setup
+The step moved because the lane's routed sign-off run (run 11) missed setup
 by 0.722 ns at the slow corner on two paths. In 76 of the 80 failing endpoints
 the path ran from C's token through the entry select, out across the band to
 the bank holding the add, and back into an entry's data input, a trip of about
@@ -251,6 +251,35 @@ the 96-bit selection of the hit entry's masks (a fanout tree of 1.45 ns) to the
 take decision, and on to the update queue's clock gates and the banks' input
 gates. Ports, port timing, every stall and every cycle of the tables above are
 unchanged: the same operands meet the same read data at the same edge.
+
+Bank select copies and the update queue's gate enables
+------------------------------------------------------
+
+C selects its bank's read data in eight slices of 8 bits. Each slice has a
+copy of C's bank register of its own (``g_bank_copy``), loaded from D's bank
+at the same edge as ``c_bank``, so that no register drives more than 16 of the
+select's inputs. ``c_bank`` itself stays for the bank write and the control.
+The copies are marked ``keep``, since synthesis would otherwise merge equal
+registers back into one. Lane run 18's sign-off report had four of its five
+worst endpoints on this select: one register drove all 64 selects behind a
+chain of five small buffers, 2.5 ns at sign-off.
+
+An accepted update is written into the update queue's entry at the write
+pointer whether it goes on to that entry or straight to the head register.
+That entry is free whenever an update is accepted (``upd_ready`` reserves it),
+and the write pointer moves only when the update stays in the entry, so a
+write that is not kept is overwritten before it is read. The entries' clock
+gates are then enabled by the accepted update and the write pointer alone,
+without the window's pop. The head register's gate is enabled when the head is
+free or popped and an update waits at the pins or in an entry; a load while the
+head stays empty is harmless, since ``head_valid`` is low. Lane run 18's fifth
+worst endpoint ran from the head register's slot mask through the lookup and
+the pop into an entry gate, whose clock comes 1.24 ns before the head
+register's.
+
+Neither change moves a cycle at the lane's ports: the lane bench gives the same
+cycle counts (10,813 and 10,816 for the workload), and the mutants of the lane
+(30 of 30 and 20 of 20 caught) and coverage pass on this RTL.
 
 Bank pipeline
 -------------
@@ -491,8 +520,8 @@ inside the 2 points that the floorplan check allows.
 Before the merge register the longest path was the lookup in L: hit flags,
 stall decision, bank grant in ``lane_ctrl`` and back, then the update queue, the
 entries' clock-gate enables and the next hit flags. Routed, it missed setup by
-1.337 ns (section Hit flags and the merge register). We timed both synthesized
-netlists in OpenSTA with the slow library, ``constraints/harq_lane_func.sdc``
+1.337 ns (section Hit flags and the merge register). Both synthesized netlists
+were timed in OpenSTA with the slow library, ``constraints/harq_lane_func.sdc``
 (end-of-life derate, 0.3 ns uncertainty), ideal clocks and no wire load, so the
 figures below are estimates. They count cells from the launching register,
 buffers inserted by ABC included (logic cells alone in parentheses).

@@ -706,7 +706,7 @@ by bench runs on this RTL, and the other timing misses are taken in the layout. 
 on an RTL change needs a reason from a report, a review finding or a failing bench run,
 named in its commit. CI runs coverage at both levels with the bench.
 
-One change has been made under this rule. The lane's routed sign-off run misses setup
+A first change was made under this rule. The lane's routed sign-off run misses setup
 by 1.337 ns at the slow corner (the lane's ``slack`` row in ``signoff/pending``, and the
 third pass in ``runs/lane_route.rst``). The path ran from the window's hit flags through
 the lookup and the read arbiter back into the window entries' clock-gate enables, 27
@@ -730,6 +730,17 @@ took the other four endpoints' 96-bit select off the path (:doc:`lane`, section 
 operands and the combine step). Ports, port timing, stalls, latency and throughput are
 unchanged: the lane bench gives the same cycle counts (10,813 and 10,816 for the
 workload).
+
+A third change was made under the same rule. The lane's recorded sign-off run (run 18
+in ``runs/lane_route.rst``, the lane's ``slack`` row in ``signoff/pending``) missed setup
+by 0.549 ns at the slow corner in two classes: from C's bank register, whose 64 selects of
+the read data hung behind a chain of five small buffers, through the add into the banks'
+write registers; and from the update queue's head register through the lookup and the
+pop into the queue entries' clock-gate enables, whose clock comes 1.24 ns early. The
+read-data select now takes its bank from eight copies of that register, one for each
+8-bit slice, and the queue's entry gates are enabled by the accepted update at the write
+pointer without the pop (:doc:`lane`, section Bank select copies and the update queue's
+gate enables). Ports, port timing, stalls, latency and throughput are unchanged.
 
 The outline is fixed with the RTL: the lane is 1,701.12 x 922.32 um and the top
 8,494.08 x 1,183.14 um. The locked limits do not carry it yet.

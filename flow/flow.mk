@@ -59,20 +59,20 @@ $(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc &: $(LANE_STAMPS
 
 # global placement, with scan stitching and ties
 $(eval $(call STAMP_RULE,$(LANE_STAMPS)/place_gp.stamp,$(addprefix $(LANE_DIR)/,config.mk global_place.tcl \
-	read_registers.tcl scan_stitch.tcl ties.tcl port_buffers.tcl),$(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc))
+	read_registers.tcl scan_stitch.tcl ties.tcl port_buffers.tcl rc_fitted.tcl),$(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc))
 
 $(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_STAMPS)/place_gp.stamp
 	$(LANE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # resizing and detailed placement
-$(eval $(call STAMP_RULE,$(LANE_STAMPS)/place.stamp,$(LANE_DIR)/config.mk,$(LANE_RESULTS)/3_3_place_gp.odb \
+$(eval $(call STAMP_RULE,$(LANE_STAMPS)/place.stamp,$(LANE_DIR)/config.mk $(LANE_DIR)/rc_fitted.tcl,$(LANE_RESULTS)/3_3_place_gp.odb \
 	$(LANE_RESULTS)/2_floorplan.sdc))
 
 $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc &: $(LANE_STAMPS)/place.stamp
 	$(LANE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # clock tree and timing repair (cts.tcl)
-$(eval $(call STAMP_RULE,$(LANE_STAMPS)/cts.stamp,$(LANE_DIR)/config.mk $(LANE_DIR)/cts.tcl flow/common/rc_signoff.tcl \
+$(eval $(call STAMP_RULE,$(LANE_STAMPS)/cts.stamp,$(LANE_DIR)/config.mk $(LANE_DIR)/cts.tcl $(LANE_DIR)/rc_fitted.tcl \
 	$(LANE_SDCS),$(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc))
 
 $(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/4_cts.sdc &: $(LANE_STAMPS)/cts.stamp
@@ -80,10 +80,13 @@ $(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/4_cts.sdc &: $(LANE_STAMPS)/cts.stamp
 
 # routing
 $(eval $(call STAMP_RULE,$(LANE_STAMPS)/route.stamp,$(addprefix $(LANE_DIR)/,config.mk fastroute.tcl global_route.tcl \
-	route_repair.tcl legalize_near.tcl) flow/common/rc_signoff.tcl,$(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/4_cts.sdc))
+	route_repair.tcl legalize_near.tcl rc_fitted.tcl),$(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/4_cts.sdc))
 
+# The route repair's incremental routes allow congestion (route_repair.tcl): the
+# warnings that they left are counted here, and the detailed route must clear them.
 $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc &: $(LANE_STAMPS)/route.stamp
 	$(LANE_ORFS) do-route
+	@echo "lane-route: $$(grep -c 'GRT-0115' $(LANE_LOGS)/5_1_grt.log) incremental global routes left congestion (GRT-0115 in 5_1_grt.log)"
 
 # fill, final database, netlist, SPEF and GDS
 $(eval $(call STAMP_RULE,$(LANE_STAMPS)/final.stamp,$(LANE_DIR)/config.mk,$(LANE_RESULTS)/5_route.odb \
@@ -214,7 +217,7 @@ ECO_NET_OPENS = openroad -python -no_init -no_splash -exit $(CURDIR)/flow/common
 LANE_ECO_STAMPS := $(LANE_WORK)/stamps/$(LANE_ECO_VARIANT)
 
 $(eval $(call STAMP_RULE,$(LANE_ECO_STAMPS)/eco.stamp,$(LANE_DIR)/eco.tcl $(LANE_DIR)/eco_antenna.tcl $(LANE_DIR)/eco_repair.tcl $(LANE_DIR)/route_fix.tcl flow/common/eco_hold.tcl flow/common/eco_diodes.tcl flow/common/clock_span.tcl \
-	flow/common/net_opens.py flow/common/rc_signoff.tcl $(LANE_DIR)/config.mk $(LANE_SDCS) \
+	flow/common/net_opens.py $(LANE_DIR)/rc_fitted.tcl $(LANE_DIR)/config.mk $(LANE_SDCS) \
 	$(LANE_BASE_RC)/parasitics/fast_1p32V_m40C.spef,$(LANE_ECO_SOURCE)/6_final.odb \
 	$(LANE_BASE_RC)/parasitics/slow_1p08V_125C.spef))
 
@@ -267,7 +270,7 @@ LANE_REROUTE_STAMPS := $(LANE_WORK)/stamps/$(LANE_REROUTE_VARIANT)
 lane-reroute: $(LANE_REROUTE_RESULTS)/6_final.gds
 
 $(eval $(call STAMP_RULE,$(LANE_REROUTE_STAMPS)/repair.stamp,$(addprefix $(LANE_DIR)/,eco_reroute.tcl eco_repair.tcl \
-	legalize_near.tcl config.mk) flow/common/eco_hold.tcl flow/common/clock_span.tcl flow/common/rc_signoff.tcl \
+	legalize_near.tcl config.mk rc_fitted.tcl) flow/common/eco_hold.tcl flow/common/clock_span.tcl \
 	$(LANE_SDCS) $(LANE_BASE_RC)/parasitics/fast_1p32V_m40C.spef,$(LANE_ECO_SOURCE)/6_final.odb \
 	$(LANE_BASE_RC)/parasitics/slow_1p08V_125C.spef))
 
@@ -279,7 +282,7 @@ $(LANE_REROUTE_RESULTS)/4_cts.odb $(LANE_REROUTE_RESULTS)/4_cts.sdc &: $(LANE_RE
 	grep -E '^(eco|eco_reroute):' $(LANE_WORK)/$(LANE_REROUTE_VARIANT).log
 
 $(eval $(call STAMP_RULE,$(LANE_REROUTE_STAMPS)/route.stamp,$(addprefix $(LANE_DIR)/,config.mk fastroute.tcl \
-	global_route.tcl route_repair.tcl legalize_near.tcl) flow/common/rc_signoff.tcl,$(LANE_REROUTE_RESULTS)/4_cts.odb \
+	global_route.tcl route_repair.tcl legalize_near.tcl rc_fitted.tcl),$(LANE_REROUTE_RESULTS)/4_cts.odb \
 	$(LANE_REROUTE_RESULTS)/4_cts.sdc))
 
 $(LANE_REROUTE_RESULTS)/5_route.odb $(LANE_REROUTE_RESULTS)/5_route.sdc &: $(LANE_REROUTE_STAMPS)/route.stamp
@@ -323,8 +326,13 @@ $(LANE_FIX_RESULTS)/6_final.gds: $(LANE_FIX_STAMPS)/final.stamp
 	$(LANE_FIX) do-6_report do-gds
 
 # The routed lane of record, as flow/variants.mk names it: the flow's own (base), its
-# full re-route after a repair on sign-off's extraction (reroute), or that re-route with
-# its last markers routed again (reroute_fix).
+# ECO on sign-off's extraction with the clock leaf split and hold repair alone (eco20),
+# its full re-route after a repair on sign-off's extraction (reroute), or that re-route
+# with its last markers routed again (reroute_fix).
+.PHONY: lane-eco-record
+lane-eco-record:
+	$(MAKE) --no-print-directory lane-eco LANE_ECO_VARIANT=eco20 LANE_ECO_SCOPE=hold
+LANE_RECORD_STAGES_eco20 := lane-eco-record
 LANE_RECORD_STAGES_$(LANE_REROUTE_VARIANT) := lane-reroute
 LANE_RECORD_STAGES_$(LANE_FIX_VARIANT) := lane-reroute lane-route-fix
 .PHONY: lane-record

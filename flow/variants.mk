@@ -6,7 +6,7 @@
 # slew_eco3) on the port-register skew ECO (make top-port-skew, portskew), which meets the
 # port skew with the clock-rule nets held whole (runs/top_route.rst); make top-record
 # builds that chain.
-# The lane's timing ECO (make lane-eco) is kept as its own variant, so the lane signs off
-# base (make lane-record).
-export HARQ_LANE_VARIANT ?= base
+# The lane signs off its ECO eco20 (make lane-record: the clock leaf split of
+# LANE_ECO_SCOPE=hold on the routed base, runs/lane_route.rst, run 20).
+export HARQ_LANE_VARIANT ?= eco20
 export HARQ_TOP_VARIANT ?= slew_eco3

@@ -179,6 +179,9 @@ module lane_in (
         end
     end
 
+    // An accepted update is written into the entry at the write pointer even
+    // when it goes straight to the head. That entry is free whenever an update
+    // is accepted, and the enable then stays off the window's pop.
     genvar e;
     generate
         for (e = 0; e < 3; e = e + 1) begin : g_entry
@@ -192,7 +195,7 @@ module lane_in (
 
             clock_gate u_gate (
                 .clk     (clk),
-                .enable  (pin_to_body && write_ptr == INDEX),
+                .enable  (accepted && write_ptr == INDEX),
                 .test_en (test_mode),
                 .gclk    (entry_clk)
             );
@@ -221,9 +224,12 @@ module lane_in (
     assign head_load = body_to_head | pin_to_head;
     assign head_next_addr = (body_count != 2'd0) ? body_addr[12*read_ptr +: 12] : pin_addr;
 
+    // The head register is also loaded when it is free and an update waits at
+    // the pins without being accepted. That is harmless while head_valid is low,
+    // and it keeps the gate enable one cell behind the window's pop.
     clock_gate u_head_gate (
         .clk     (clk),
-        .enable  (head_load),
+        .enable  (head_free & (pin_valid | (body_count != 2'd0))),
         .test_en (test_mode),
         .gclk    (head_clk)
     );

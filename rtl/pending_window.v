@@ -69,6 +69,7 @@ module pending_window #(
     reg                  c_valid;
     reg [INDEX_BITS-1:0] c_entry;
     reg [1:0]            c_bank;
+    wire [15:0]          c_bank_copy;
     reg                  c_read;
     reg [63:0]           c_data;
     reg [15:0]           c_known;
@@ -252,7 +253,17 @@ module pending_window #(
 
     // combine step: a known soft value is the entry's, a pending add is added
     // to the value read with saturation, any other soft value is the value read
-    wire [63:0] compute_read_data = read_data[64*c_bank +: 64];
+    // The read data of C's bank, selected in eight slices of 8 bits, each by a copy
+    // of C's bank register of its own: one register fanned out to all 64 selects
+    // took 2.5 ns behind a chain of small buffers at sign-off (lane run 18). The
+    // copies are kept apart from c_bank and from each other through synthesis.
+    reg [63:0] compute_read_data;
+    integer q;
+
+    always @(*) begin
+        for (q = 0; q < 8; q = q + 1)
+            compute_read_data[8*q +: 8] = read_data[64*c_bank_copy[2*q +: 2] + 8*q +: 8];
+    end
     reg [63:0] result;
     integer t;
 
@@ -435,9 +446,25 @@ module pending_window #(
         d_bank <= r_bank;
         d_read <= r_read;
         c_entry <= d_entry;
-        c_bank <= d_bank;
         c_read <= d_read;
     end
+
+    // C's bank for the banks' write and the control, apart from the copies below
+    (* keep *)
+    always @(posedge clk)
+        c_bank <= d_bank;
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : g_bank_copy
+            reg [1:0] bank;
+
+            (* keep *)
+            always @(posedge clk)
+                bank <= d_bank;
+
+            assign c_bank_copy[2*g +: 2] = bank;
+        end
+    endgenerate
 
     assign busy = r_valid | d_valid | c_valid | w_valid;
 

@@ -3,10 +3,11 @@ include = "signoff/harq_lane.limits.toml"
 design = "designs/harq_lane.json"
 patience = 3
 
-# The routed lane is the flow's own variant (flow/variants.mk); "-D variant=eco" judges the
-# timing ECO's database (make lane-eco), which did not replace it in the runs of record.
+# The routed lane is the variant of record (flow/variants.mk): eco20, the ECO with the
+# clock leaf split on the routed base (make lane-record); "-D variant=base" judges the
+# route stage's database.
 [vars]
-variant = "base"
+variant = "eco20"
 
 [files]
 synth = "build/harq_lane/results/ihp-sg13g2/harq_lane/base/1_2_yosys.v"

@@ -25,6 +25,8 @@ proc clock_span_split {net prefix counter_name {reach 250.0} {slow_pins {}} {cel
         set master [[$inst getMaster] getName]
         # a net into clock gates is part of the tree above them, whose balance it keeps
         if {[string match sg13g2_*lgcp* $master]} { return 0 }
+        # a span buffer made earlier (the tree stage's or an ECO's) is part of the leaf
+        if {[string match *clock_span_* [$inst getName]]} { continue }
         if {[string match sg13g2_*buf* $master] || [string match sg13g2_*inv* $master]} {
             foreach iterm [$inst getITerms] {
                 if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"

@@ -73,7 +73,9 @@ export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_FLOW)/cts.tcl
 export LANE_SDC := $(SDC_FILE)
-export HARQ_RC_TCL = $(HARQ_ROOT)/flow/common/rc_signoff.tcl
+# Wire figures fitted to sign-off's extraction, for every stage (rc_fitted.tcl)
+export HARQ_RC_TCL = $(LANE_FLOW)/rc_fitted.tcl
+export LAYER_PARASITICS_FILE = $(LANE_FLOW)/rc_fitted.tcl
 # Setup is repaired with 0.3 ns in hand: the routed lane read 0.6 to 1.0 ns worse at
 # sign-off than at global route, mostly on nets that detailed routing lengthened.
 export SETUP_SLACK_MARGIN = 0.3

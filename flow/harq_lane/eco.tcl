@@ -1,10 +1,11 @@
 # Timing ECO on the routed lane
 # Routing parasitics differ from the estimates that the tree and route stages repaired
 # against, so the last setup, slew and hold misses are repaired here against the SPEF
-# that sign-off extracted from the routed lane (ECO_SPEF_DIR). Only the changed nets and
-# the nets beside the changed cells are routed again, every other net is held as built,
-# and the result is written as the fill stage of the ECO's variant, from which the stock
-# final report and GDS steps run.
+# that sign-off extracted from the routed lane (ECO_SPEF_DIR). The global router tracks
+# the changes incrementally, only the nets of changed and moved cells lose their wires,
+# and one detailed route of the whole lane keeps every other wire as it is. The result
+# is written as the fill stage of the ECO's variant, from which the stock final report
+# and GDS steps run.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] .. common eco_hold.tcl]
@@ -19,6 +20,14 @@ set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The global router takes the routed lane's guides as they are and follows the changes
+# from here (-start_incremental), so that only the changed nets get new guides.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+global_route -start_incremental
 
 # repair on sign-off's parasitics (eco_repair.tcl)
 source [file join [file dirname [info script]] eco_repair.tcl]
@@ -71,38 +80,23 @@ dict for {name net} $touched {
     incr rerouted
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells more, $rerouted nets to route again"
-# The lane's global route is taken again whole, for guides. On run 11 it stopped with
-# overflow (GRT-0116), so some is allowed: the detailed route follows only the guides of
-# the nets that it routes again, and the held nets keep their wires.
-global_route -congestion_iterations 100 -allow_congestion
+global_route -end_incremental -congestion_iterations 100 -allow_congestion
 global_connect
 
-# Detailed route
-# The router's first pass appears to take every net that has a guide, wired or not: on
-# run 11 and run 12 it took up to 22 minutes and left 11,278 and 18,035 markers (a full route's
-# first pass leaves about 15,000), and stood at 894 markers after ten passes. So the nets on a
-# non-default rule (flow/common/eco_hold.tcl) and every signal net whose pins lie clear
-# of the changed cells by ECO_FREE_RADIUS um are held as built, and the router works on
-# the nets routed again and those round the changed cells only. (Nets held by pin
-# distance alone ran over moved cells and left shorts with their pins.)
-set changed_cells {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        lappend changed_cells $inst
-    }
-}
-set free_radius [expr {[info exists ::env(ECO_FREE_RADIUS)] ? $::env(ECO_FREE_RADIUS) : 5.0}]
+# Detailed route of the whole lane. The router keeps the wires of every net that still
+# has them and routes the nets without: on lane run 18 with eco18's repair (48 nets
+# without wires, 19,439 with theirs, 83 on a non-default rule among them) it began at
+# 632 markers and reached 0 at its seventh pass, in 18 minutes on 4 threads, with no net
+# left open. The ECOs before held every net outside the changed places as special
+# wires (flow/common/eco_hold.tcl), because a full global route had given every net new
+# guides; their routes between the held wiring did not converge (eco13: 19 markers,
+# eco18: 10). The nets on a non-default rule (the first level of the tree) are still
+# held as special wires for the route (eco_hold_rule_nets): on run 20 with no cell
+# changed, the router left the lane's clk in three pieces.
 eco_hold_rule_nets $block
-eco_hold_far_nets $block $changed_cells $free_radius $touched
-# The router's passes from the 17th on rip up whole regions, which the held nets do not
-# allow for: on run 11 the markers on nets routed again went from 63 after the 16th pass
-# to 576 after the 17th, at 8 to 13 minutes a pass, and from the 12th on they fell by
-# a few a pass. The route stops after 12, and the markers left go to route_fix.tcl
-# (make lane-eco).
-set ::eco_route_end_iteration 12
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 1 \
-    -droute_end_iter $::eco_route_end_iteration -verbose 1
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 eco_release_held_nets $block
+estimate_parasitics -global_routing
 eco_report "after routing, estimates before extraction"
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb

@@ -1,8 +1,8 @@
 # Antenna diodes after the lane's timing ECO
 # Reads the ECO's routed result (6_0_eco_routed.odb of the variant, eco.tcl), puts a
 # diode beside every gate that the router's antenna check reports, routes the diode
-# nets again with every other net held, for up to three rounds, and writes the fill
-# stage of the variant.
+# nets again with every other wire kept (as in eco.tcl), for up to three rounds, and
+# writes the fill stage of the variant.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] .. common eco_hold.tcl]
@@ -27,6 +27,7 @@ set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.l
 puts "eco: $antenna_nets nets over the antenna ratio after routing"
 set diode_round 0
 while {$antenna_nets > 0 && $antenna_nets <= 100 && [incr diode_round] <= 3} {
+    global_route -start_incremental
     set places [dict create]
     foreach inst [$block getInsts] {
         dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -64,16 +65,13 @@ while {$antenna_nets > 0 && $antenna_nets <= 100 && [incr diode_round] <= 3} {
         }
     }
     puts "eco: [dict size $diode_nets] nets routed again for their diodes"
-    # Only the diode nets are routed, on guides of their own: every other net is held.
-    # With the nets round the diodes free as well, the router stopped with DRT-0218
-    # (guides not connected to the pins) on nets that the ECO's first route had left to
-    # it, with or without a new global route, on run 11; the incremental global route ran
-    # out of memory instead.
-    global_route -congestion_iterations 100 -allow_congestion
+    # The diode nets get new guides from the incremental global route, and one detailed
+    # route of the whole lane keeps every other wire (eco.tcl).
+    global_route -end_incremental -congestion_iterations 100 -allow_congestion
     global_connect
     eco_hold_rule_nets $block
-    eco_hold_far_nets $block {} 0.0 $diode_nets
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_antenna_drc.rpt -droute_end_iter 10 -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_antenna_drc.rpt \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
     eco_release_held_nets $block
     set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
     puts "eco: $antenna_nets nets over the antenna ratio after diode round $diode_round"

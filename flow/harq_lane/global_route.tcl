@@ -1,6 +1,20 @@
 # Repair after global routing sees sign-off's corners
 source $::env(HARQ_RC_TCL)
 
+# The tree builder's own rules (CTS_NDR_*, twice the spacing on each tree's upper levels)
+# go; the first level keeps clock_first_level. The window's trees crowd its Metal4 and
+# Metal5, the router dropped those rules there to clear its overflow (GRT-0273), and the
+# incremental route of the repair then stopped on one such net with GRT-0183 (run 19 and
+# the tree-stage trial on run 18).
+set tree_rules 0
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] eq "clock_first_level"} { continue }
+  $net setNonDefaultRule NULL
+  incr tree_rules
+}
+puts "global_route: tree builder's rule taken off $tree_rules clock nets"
+
 # Global-route capacity by layer. Metal2 is kept lightest because crowding
 # it slows detailed routing most. Metal3 and Metal5 are the only horizontal
 # layers, and over the banks only Metal5 is left, so Metal3 keeps 70%: at

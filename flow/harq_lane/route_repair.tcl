@@ -24,6 +24,19 @@ proc route_repair_report {stage} {
 
 source [file join [file dirname [info script]] legalize_near.tcl]
 
+# The incremental route after a repair round. Run 20's second timing round changed 7
+# places, the legalization moved 246 cells round them by up to 96 um, and the
+# incremental route then stopped with congestion (GRT-0116), as did a route of the whole
+# lane after it. A route of the whole lane after the last round, with congestion allowed,
+# ended without overflow but took the setup from +0.213 to -0.412 ns and left 21 slew
+# misses, since every net took a new path. So congestion is allowed here; the router
+# then warns (GRT-0115) and writes no congestion report, so the route stage's make rule
+# counts those warnings in the stage's log, and the detailed route must clear them.
+proc route_repair_route {stage} {
+  global_route -end_incremental -congestion_iterations 100 -allow_congestion
+  puts "route_repair: $stage, incremental route with congestion allowed (GRT-0115 after it if any is left)"
+}
+
 route_repair_report "global route"
 
 set clock_nets {}
@@ -53,7 +66,7 @@ set before [route_repair_snapshot]
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $::env(CAP_MARGIN)
 route_repair_legalize $before
-global_route -end_incremental -congestion_iterations 100
+route_repair_route slew
 estimate_parasitics -global_routing
 route_repair_report "after slew and capacitance repair"
 
@@ -64,7 +77,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_design -slew_margin $route_slew_margin -cap_margin $::env(CAP_MARGIN)
 route_repair_legalize $before
-global_route -end_incremental -congestion_iterations 100
+route_repair_route timing
 estimate_parasitics -global_routing
 route_repair_report "after timing repair"
 
@@ -74,7 +87,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 route_repair_legalize $before
-global_route -end_incremental -congestion_iterations 100
+route_repair_route second_timing
 estimate_parasitics -global_routing
 route_repair_report "after the second timing repair"
 
@@ -83,7 +96,7 @@ set before [route_repair_snapshot]
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $::env(CAP_MARGIN)
 route_repair_legalize $before
-global_route -end_incremental -congestion_iterations 100
+route_repair_route final
 estimate_parasitics -global_routing
 route_repair_report "final"
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/grt_electrical.rpt
