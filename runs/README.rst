@@ -483,6 +483,36 @@ file.
      - not run
      - not recorded
      - ``lane_route.rst``
+   * - lane
+     - trial A: run 18's RTL with the fitted wire figures in every stage
+     - global route (stopped; ``DPL-0036`` in the route repair)
+     - -0.875 (global route, fitted figures)
+     - not recorded
+     - -0.364 (slow, global route)
+     - 0
+     - not run
+     - not recorded
+     - ``lane_route.rst``
+   * - lane
+     - run 20: fitted figures in every stage, bank select copies, queue gates off the pop (commit c6152de)
+     - GDS; sign-off (not recorded)
+     - +0.294 (sign-off)
+     - 0
+     - +0.073 (fast)
+     - 0 (congestion of the repair's incremental routes cleared by detailed routing)
+     - 0 (sign-off DRC)
+     - 349,190
+     - ``lane_route.rst``
+   * - lane
+     - ``eco20``: run 20's ECO, clock leaf split (record)
+     - GDS; sign-off with record, SIGNOFF PASS
+     - +0.295 (sign-off)
+     - 0
+     - +0.073 (fast)
+     - 0
+     - 0 (sign-off DRC)
+     - 349,218
+     - ``lane_route.rst``
    * - top
      - eleventh pass: fourth timing ECO on the seventh (``slew_eco3``, lane views of run 18, record)
      - GDS; sign-off with record

@@ -3,18 +3,18 @@ harq_lane,bench_newtx_cycles,10813
 harq_lane,bench_readout_cycles,680
 harq_lane,bench_readout_k2016_cycles,392
 harq_lane,bench_retx_cycles,10816
-harq_lane,cell_area_um2,350546
+harq_lane,cell_area_um2,349218
 harq_lane,core_area_um2,1.55436e+06
 harq_lane,die_area_um2,1.56898e+06
 harq_lane,excepted_endpoints,0
 harq_lane,exceptions,4
-harq_lane,hold_slack_ns,0.067088
+harq_lane,hold_slack_ns,0.072598
 harq_lane,period_ns,10
-harq_lane,power_mw,12.3365
-harq_lane,setup_slack_ns,-0.549242
-harq_lane,synth_cells,14421
-harq_lane,timed_endpoints,11569
-harq_lane,wire_length_um,1.79096e+06
+harq_lane,power_mw,12.5638
+harq_lane,setup_slack_ns,0.294818
+harq_lane,synth_cells,14542
+harq_lane,timed_endpoints,11633
+harq_lane,wire_length_um,1.66682e+06
 harq_top,bench_newtx_cycles,10813
 harq_top,bench_readout_cycles,680
 harq_top,bench_readout_k2016_cycles,392
