@@ -274,11 +274,12 @@ TOP_RECORD_STAGES_portskew_eco := top-final top-port-skew top-eco
 TOP_RECORD_STAGES_slew_eco := top-final top-port-skew top-eco top-slew-eco
 TOP_RECORD_STAGES_slew_eco2 := top-final top-port-skew top-eco top-slew-eco top-slew-eco2
 TOP_RECORD_STAGES_slew_eco3 := top-final top-port-skew top-eco top-slew-eco top-slew-eco2 top-slew-eco3
+TOP_RECORD_STAGES_slew_eco4 := top-final top-port-skew top-eco top-slew-eco top-slew-eco2 top-slew-eco3 top-slew-eco4
 # Three more timing ECOs, each on the one before, for the nets that the one before routed
 # past its margin and the long nets to the ports (variants slew_eco and slew_eco2), and
 # for the lanes' read-out outputs once the lane views of run 18 replaced run 11's
-# (slew_eco3).
-.PHONY: top-slew-eco top-slew-eco2 top-slew-eco3
+# (slew_eco3), and for the lane views of run 20 (slew_eco4).
+.PHONY: top-slew-eco top-slew-eco2 top-slew-eco3 top-slew-eco4
 top-slew-eco:
 	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=portskew_eco TOP_ECO_VARIANT=slew_eco
 
@@ -287,6 +288,9 @@ top-slew-eco2: top-slew-eco
 
 top-slew-eco3: top-slew-eco2
 	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=slew_eco2 TOP_ECO_VARIANT=slew_eco3
+
+top-slew-eco4: top-slew-eco3
+	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=slew_eco3 TOP_ECO_VARIANT=slew_eco4
 
 .PHONY: top-record
 top-record:
