@@ -267,6 +267,23 @@ Later findings
        latency 10 cycles. Routed, run 18 misses setup by 0.549 ns at 18 endpoints (row
        ``harq_lane:slack``), and the lane starts at 49.4% of its frozen outline (row
        ``lane_floorplan:utilization``).
+   * - L6
+     - The lane's recorded sign-off run (run 18) misses setup by 0.549 ns at the slow
+       corner on 18 endpoints: C's bank register drives all 64 selects of the read data
+       behind five small buffers (2.5 ns) into the add and the banks' write registers, and
+       the head register's slot mask runs through the lookup and the pop into the update
+       queue's entry gates, whose clock comes 1.24 ns early (``runs/lane_route.rst``,
+       run 18).
+     - serious
+     - The select takes its bank from eight kept copies of C's bank register, one per
+       8-bit slice; the queue's entry gates are enabled by the accepted update at the
+       write pointer, the head register's gate one cell behind the pop (commit c6152de).
+       No cycle at any port changes. The flow reads wire figures fitted to sign-off's
+       extraction in every stage (same commit).
+     - Lane bench 15 of 15 (workload 10,813 and 10,816 cycles), lane mutants 30 of 30
+       and 20 of 20, coverage; routed as run 20 and its ECO ``eco20``, the lane's
+       recorded sign-off run is SIGNOFF PASS with setup +0.295 ns and hold +0.073 ns
+       (``runs/lane_route.rst``, run 20).
 
 Read-out rate change
 --------------------

@@ -36,7 +36,7 @@ it.
 The counts come from a hierarchical synthesis and differ slightly from the flat
 figure in the Size and timing section. They are those of the RTL before the
 combine step moved into the window; the specification's unit table gives the
-flow's counts of the present RTL (window 7,701, each bank pipeline 335).
+flow's counts of the present RTL (window 7,745, each bank pipeline 335).
 
 Update path
 -----------

@@ -334,7 +334,7 @@ Flow settings
      - ``global_place.tcl`` (``POST_GLOBAL_PLACE_TCL``)
      - ``global_connect`` for the buffers that placement adds
    * - clock tree
-     - ``CTS_CLUSTER_SIZE = 8``, ``CTS_BUF_DISTANCE = 100``
+     - ``CTS_CLUSTER_SIZE = 8``, ``CTS_BUF_DISTANCE = 200``
      - the kit's fanout limit of 8 binds the tree as well
    * - clock tree
      - ``cts.tcl`` (``POST_CTS_TCL``)
@@ -342,22 +342,41 @@ Flow settings
        far half, and a buffer with more than 8 loads is split into groups of 8 (one gated
        entry's leaf net spanned 340 um round a bank, and its far flops saw 0.73 ns edges
        once routed)
-   * - repair
-     - ``flow/common/rc_signoff.tcl`` in the tree and global-route hooks
-     - sign-off scales the kit's extracted capacitance by 1.12 at the slow corner and 0.88
-       at the fast one and gives each via cut the tech LEF's 20 ohm; the platform's estimate
-       has neither, so the repairs now see each corner as sign-off will time it
+   * - wire figures
+     - ``flow/harq_lane/rc_fitted.tcl`` (``LAYER_PARASITICS_FILE`` for every stage, and
+       ``HARQ_RC_TCL`` in the tree, global-route and ECO hooks)
+     - capacitance and resistance per um by layer fitted to sign-off's extraction of a
+       routed lane (``make rc-fit``), scaled by 1.12 at the slow corner and 0.88 at the
+       fast one as sign-off scales them, and the tech LEF's 20 ohm per via cut. The
+       platform's figures give Metal5 less than half the extracted capacitance: lane run
+       18 read +0.014 ns after the route repair with them and -0.549 ns at sign-off; run
+       20, with the fitted figures from placement on, read +0.213 ns at the same point and
+       +0.294 ns at sign-off (``runs/lane_route.rst``, run 20)
+   * - global route
+     - ``global_route.tcl`` (``PRE_GLOBAL_ROUTE_TCL``)
+     - the tree builder's spacing rules come off every clock net but the first level:
+       the router dropped them in the window to clear its overflow (``GRT-0273``), and the
+       route repair's incremental route then stopped on such a net (``GRT-0183``)
+   * - repair after global routing
+     - ``route_repair.tcl`` (``POST_GLOBAL_ROUTE_TCL``)
+     - slew and capacitance, then two rounds of setup and hold, then slew again, with the
+       unchanged cells locked; the incremental routes between the rounds allow congestion
+       (``GRT-0115`` names what is left, and the detailed route clears it)
    * - repair
      - ``SETUP_SLACK_MARGIN = 0.3``, ``HOLD_SLACK_MARGIN = 0.1``
      - the routed lane read 0.6 to 1.0 ns worse at sign-off than at global route; the SRAM
        inputs need about 1.1 ns of hold at the slow corner
    * - ECO
-     - ``eco.tcl`` (``make lane-eco``, the ``eco`` variant)
-     - setup, hold, slew and capacitance repaired against sign-off's own SPEF of the routed
-       lane; only new and resized cells move. Their nets and the nets round them are routed
-       again, and every other net is held as built for the detailed route, which otherwise
-       routes the whole lane again (``eco_hold_far_nets`` in ``flow/common/eco_hold.tcl``);
-       the router's last markers go to ``route_fix.tcl``
+     - ``eco.tcl`` (``make lane-eco``; the lane of record is its ``eco20`` variant with
+       ``LANE_ECO_SCOPE=hold``)
+     - setup, hold, slew and capacitance, or the clock leaf split and hold alone, repaired
+       against sign-off's own SPEF of the routed lane; only new and resized cells move.
+       The global router follows the changes incrementally from the routed lane's own
+       guides, only the nets of changed cells lose their wires, and one detailed route of
+       the whole lane keeps every other wire; the nets on a non-default rule (the first
+       level) are held as special wires meanwhile (``flow/common/eco_hold.tcl``), since the
+       router left an untouched ``clk`` in pieces otherwise. Markers left go to
+       ``route_fix.tcl``
 
 Builds go to ``build/harq_lane`` (``WORK_HOME``), with 8 threads. ``make lane-synth``,
 ``make lane-floorplan`` and ``make lane-place`` run the flow to synthesis, to the power grid

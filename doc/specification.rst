@@ -108,8 +108,8 @@ unit               level     function                                           
                              4,096 bits), 32-word staging shared per issue port, word
                              fetch with four issue ports, eight triples a beat
 misc               top       clock gates, scan                                                     800           1
-``lane_in``        lane      update queue (4 entries), rescale                                   1,500       2,742
-``pending_window`` lane      ``WINDOW_DEPTH`` entries: word address, merged data, slot           3,500       7,701
+``lane_in``        lane      update queue (4 entries), rescale                                   1,500       2,812
+``pending_window`` lane      ``WINDOW_DEPTH`` entries: word address, merged data, slot           3,500       7,745
                              and overwrite masks, state, merge register, compute
                              operands, saturating add per soft value
 ``bank_pipe`` x4   lane      SRAM wrapper, read-data register at the macro pins,                 7,600       1,340
@@ -118,9 +118,11 @@ misc               top       clock gates, scan                                  
                              read-out port
 ================== ========= ============================================================ ============ ===========
 
-The lane comes to 13,086 cells (6 of them outside the units) against the 14,500
-estimated, and to 15,274 before the combine step moved into the window (commit
-c23c230). The window is larger than its estimate and the four bank pipelines smaller,
+The lane comes to 13,200 cells (6 of them outside the units) against the 14,500
+estimated, 13,086 before the bank select copies and the queue's gate enables (commit
+c6152de: ``lane_in`` +70, the window +44, counted without ABC's buffers in the
+synthesis report of run 20), and 15,274 before the combine step moved into the window
+(commit c23c230). The window is larger than its estimate and the four bank pipelines smaller,
 since the add is now done once in the window instead of in each bank.
 ``WINDOW_DEPTH`` is the parameter that moves the lane's size most. It is planned at 8,
 and 4 to 12 are accepted. It was set after the first synthesis to come nearest 15,000

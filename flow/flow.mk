@@ -145,8 +145,9 @@ lane-final: lane-route $(LANE_RESULTS)/6_final.gds
 lane-clock:
 	$(call LANE_CLOCK_REPORT,6_final,$(LANE_RESULTS)/6_final.spef)
 
+# the routed variant of record's netlist (flow/variants.mk)
 lane-scan:
-	scripts/scan_chains.sh $(LANE_RESULTS)/6_final.v
+	scripts/scan_chains.sh $(LANE_WORK)/results/ihp-sg13g2/harq_lane/$(HARQ_LANE_VARIANT)/6_final.v
 
 define LANE_CLOCK_REPORT
 	mkdir -p $(LANE_CHECKS)

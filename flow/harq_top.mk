@@ -197,8 +197,10 @@ $(eval $(call STAMP_RULE,$(TOP_ECO_STAMPS)/eco.stamp,$(addprefix $(TOP_FLOW_DIR)
 # The antenna check on the source database is in eco.tcl. When the detailed router
 # leaves a net in pieces (DRT-0206), the ECO runs once more with those nets and their
 # cells' other nets routed again (ECO_FREE_NETS); a second failure stops the stage.
+# TOP_ECO_SCOPE size: setup repaired by sizes and pin swaps alone (eco.tcl)
+TOP_ECO_SCOPE ?= all
 TOP_ECO_RUN = $(TOP_ECO) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl ECO_SOURCE=$(TOP_ECO_SOURCE) \
-	ECO_SPEF_DIR=$(TOP_ECO_RC)/parasitics RUN_LOG_NAME_STEM=6_0_eco
+	ECO_SPEF_DIR=$(TOP_ECO_RC)/parasitics ECO_REPAIR_SCOPE=$(TOP_ECO_SCOPE) RUN_LOG_NAME_STEM=6_0_eco
 
 # Nets that the ECO's routes leave in pieces (flow/common/net_opens.py) and the router's
 # last markers are routed again on its result (flow/harq_lane/route_fix.tcl), and the
@@ -290,7 +292,7 @@ top-slew-eco3: top-slew-eco2
 	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=slew_eco2 TOP_ECO_VARIANT=slew_eco3
 
 top-slew-eco4: top-slew-eco3
-	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=slew_eco3 TOP_ECO_VARIANT=slew_eco4
+	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=slew_eco3 TOP_ECO_VARIANT=slew_eco4 TOP_ECO_SCOPE=size
 
 .PHONY: top-record
 top-record:

@@ -85,6 +85,13 @@ foreach net [get_nets *] {
 }
 puts "eco: $clock_nets clock nets and their buffers kept as built"
 
+# The global router is started on the routed top's guides before any cell changes: on
+# slew_eco3 with the views of lane eco20 the repair's first cell swap crashed OpenROAD in
+# the router's change callback (SIGSEGV in GlobalRouter::addDirtyNet from
+# dbInst::swapMaster) when it had not been. Its incremental mode is closed again before
+# the route below.
+global_route -start_incremental
+
 # Timing
 # The repair estimates each net that it makes or changes from placement; the others keep
 # sign-off's extraction. With the extraction alone a new net had no wire at all (0 fF
@@ -200,7 +207,19 @@ repair_design -slew_margin 20 -cap_margin 10
 # Buffers stay in: on the seventh pass the setup repair took out a strip repeater
 # (wire18012) whose replacement, placed by the repair, drove 533 um from a scan flop at
 # 1.06 ns on sign-off's extraction.
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
+# ECO_REPAIR_SCOPE size repairs setup by cell sizes and pin swaps alone: on slew_eco3 with
+# the views of lane eco20 the rebuffering of the setup repair crashed OpenROAD (SIGSEGV in
+# GlobalRouter::getPinGridPositions from Resizer::makeBufferedNetGroute) on a miss of 5 ps.
+set scope [expr {[info exists ::env(ECO_REPAIR_SCOPE)] ? $::env(ECO_REPAIR_SCOPE) : "all"}]
+if {$scope eq "all"} {
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
+} elseif {$scope eq "size"} {
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_buffering \
+        -skip_gate_cloning
+} else {
+    error "eco: ECO_REPAIR_SCOPE is '$scope', not all or size"
+}
+puts "eco: setup repair scope $scope"
 repair_timing -hold -hold_margin 0.05
 eco_report "after repair, extracted nets unchanged"
 set restored 0
@@ -314,6 +333,7 @@ puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells more
 # The lane row is closed as in the route stage (lane_row.tcl). Without it, the ECO of the
 # fourth top pass routed its new buffers' nets round the lanes, 250 to 290 fF on
 # sg13g2_buf_1 at sign-off (runs/top_route.rst).
+global_route -end_incremental -congestion_iterations 100 -allow_congestion
 source [file join [file dirname [info script]] lane_row.tcl]
 puts "eco: lane row closed to routing above \{$row_box\} um"
 global_route -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
