@@ -61,7 +61,9 @@ partition-check:
 FLAT_SELFTEST := $(FLAT_WORK)/selftest
 FLAT_KIT_LEF  := $(FLAT_FLOW_HOME)/platforms/ihp-sg13g2/lef
 FLAT_LANE_ODB  = $(lastword $(wildcard $(addprefix $(FLAT_LANE_RESULTS)/,4_cts.odb 6_final.odb)))
-FLAT_BAD_TIMING = $(FLAT_TIMING) --no-top-spef --top-odb $(FLAT_TOP_RESULTS)/3_place.odb \
+# (the placed top is the route stage's base: an ECO variant's folder holds no placement)
+FLAT_TOP_PLACED := $(CURDIR)/build/harq_top/results/ihp-sg13g2/harq_top/base/3_place.odb
+FLAT_BAD_TIMING = $(FLAT_TIMING) --no-top-spef --top-odb $(FLAT_TOP_PLACED) \
 	--lane-odb $(or $(FLAT_LANE_ODB),$(FLAT_LANE_RESULTS)/4_cts.odb) --modes func --corners slow
 
 define FLAT_EXPECT

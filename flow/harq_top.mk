@@ -24,6 +24,7 @@ TOP_LANE_FINAL_RESULTS = $(HARQ_ROOT)/build/harq_lane/results/ihp-sg13g2/harq_la
 TOP_LANE_STAGE = $(lastword $(wildcard $(addprefix $(TOP_LANE_RESULTS)/,3_3_place_gp.odb 3_place.odb 4_cts.odb \
 	5_route.odb) $(TOP_LANE_FINAL_RESULTS)/6_final.odb))
 TOP_LANE_VIEW_RUN = LANE_ODB=$(TOP_LANE_STAGE) LANE_SDC=$(TOP_LANE_VIEW_SDC) VIEW_DIR=$(TOP_LANE_VIEWS_DIR) \
+	VIEW_SPEF_DIR=$(if $(TOP_LANE_VIEW_RC),$(TOP_LANE_VIEW_RC)/parasitics) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	openroad -no_init -no_splash -threads 4 -exit $(HARQ_ROOT)/flow/harq_top/lane_views.tcl
 
@@ -42,8 +43,22 @@ TOP_LANE_VIEW_SDCS = $(TOP_LANE_VIEW_SDC) $(HARQ_ROOT)/constraints/end_of_life.t
 
 $(eval $(call STAMP_RULE,$(TOP_LANE_VIEW_STAMPS)/gds.stamp,$(TOP_LANE_FINAL_RESULTS)/6_final.gds))
 $(eval $(call STAMP_RULE,$(TOP_LANE_VIEW_STAMPS)/lef.stamp,$(TOP_LANE_STAGE) $(HARQ_ROOT)/flow/harq_top/lane_views.tcl))
+
+# Once the lane is routed, its timing views read sign-off's own extraction of it (one
+# folder for each variant, made again when the database changes in content), so that
+# the top times the lane as sign-off extracts it (lane_views.tcl).
+TOP_LANE_VIEW_RC = $(if $(filter $(TOP_LANE_FINAL_RESULTS)/6_final.odb,$(TOP_LANE_STAGE)),$(HARQ_ROOT)/build/signoff/lane_$(HARQ_LANE_VARIANT)_rc)
+TOP_LANE_VIEW_RC_SPEFS = $(if $(TOP_LANE_VIEW_RC),$(addprefix $(TOP_LANE_VIEW_RC)/parasitics/,slow_1p08V_125C.spef \
+	fast_1p32V_m40C.spef typ_1p20V_25C.spef))
+ifneq ($(TOP_LANE_VIEW_RC),)
+$(eval $(call STAMP_RULE,$(TOP_LANE_VIEW_STAMPS)/rc.stamp,$(TOP_LANE_FINAL_RESULTS)/6_final.odb))
+$(TOP_LANE_VIEW_RC_SPEFS) &: $(TOP_LANE_VIEW_STAMPS)/rc.stamp
+	signoff run signoff/harq_lane.toml -D variant=$(HARQ_LANE_VARIANT) --only parasitics --out $(TOP_LANE_VIEW_RC) -j 2
+	for spef in $(TOP_LANE_VIEW_RC_SPEFS); do test -s $$spef || { echo "lane-views: no $$spef"; exit 1; }; done
+endif
+
 $(eval $(call STAMP_RULE,$(TOP_LANE_VIEW_STAMPS)/lib.stamp,$(TOP_LANE_STAGE) $(TOP_LANE_VIEW_SDCS) \
-	$(HARQ_ROOT)/flow/harq_top/lane_views.tcl))
+	$(HARQ_ROOT)/flow/harq_top/lane_views.tcl,$(TOP_LANE_VIEW_RC_SPEFS)))
 
 $(TOP_LANE_VIEW_GDS): $(TOP_LANE_VIEW_STAMPS)/gds.stamp
 	mkdir -p $(@D)
@@ -277,11 +292,14 @@ TOP_RECORD_STAGES_slew_eco := top-final top-port-skew top-eco top-slew-eco
 TOP_RECORD_STAGES_slew_eco2 := top-final top-port-skew top-eco top-slew-eco top-slew-eco2
 TOP_RECORD_STAGES_slew_eco3 := top-final top-port-skew top-eco top-slew-eco top-slew-eco2 top-slew-eco3
 TOP_RECORD_STAGES_slew_eco4 := top-final top-port-skew top-eco top-slew-eco top-slew-eco2 top-slew-eco3 top-slew-eco4
+TOP_RECORD_STAGES_slew_eco5 := top-final top-port-skew top-eco top-slew-eco top-slew-eco2 top-slew-eco3 top-slew-eco4 \
+	top-slew-eco5
 # Three more timing ECOs, each on the one before, for the nets that the one before routed
 # past its margin and the long nets to the ports (variants slew_eco and slew_eco2), and
 # for the lanes' read-out outputs once the lane views of run 18 replaced run 11's
-# (slew_eco3), and for the lane views of run 20 (slew_eco4).
-.PHONY: top-slew-eco top-slew-eco2 top-slew-eco3 top-slew-eco4
+# (slew_eco3), for the lane views of run 20 (slew_eco4), and for those views written from
+# sign-off's extraction of the lane (slew_eco5).
+.PHONY: top-slew-eco top-slew-eco2 top-slew-eco3 top-slew-eco4 top-slew-eco5
 top-slew-eco:
 	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=portskew_eco TOP_ECO_VARIANT=slew_eco
 
@@ -293,6 +311,9 @@ top-slew-eco3: top-slew-eco2
 
 top-slew-eco4: top-slew-eco3
 	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=slew_eco3 TOP_ECO_VARIANT=slew_eco4 TOP_ECO_SCOPE=size
+
+top-slew-eco5: top-slew-eco4
+	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=slew_eco4 TOP_ECO_VARIANT=slew_eco5 TOP_ECO_SCOPE=size
 
 .PHONY: top-record
 top-record:

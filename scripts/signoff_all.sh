@@ -4,8 +4,10 @@
 # top-record), the sign-off command at each level with --record, the hand-off
 # views and their read-back, the scan shift simulations and the project's own checks.
 # Thread counts are pinned: the lane's flow 8, the top's 4, each sign-off run -j 4.
-# Every step runs even after a failure. The summary gives each step's verdict and
-# wall-clock time, also written to build/signoff_all/times.txt.
+# Every step runs even after a failure, and the checks of one step with make -k, so that
+# a failing flat timing run does not leave the clock, trunk and partition checks unrun.
+# The summary gives each step's verdict and wall-clock time, also written to
+# build/signoff_all/times.txt.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -42,15 +44,17 @@ verdicts() {
     done
 }
 
-step lane-flow make lane-record lane-views
+step lane-flow make lane-record
+# a make of its own, so that the views see the routed lane when make reads its rules
+step lane-views make lane-views
 step harq_lane-signoff signoff run signoff/harq_lane.toml --record --out build/signoff/harq_lane -j 4
 step top-flow make top-record
 step harq_top-signoff signoff run signoff/harq_top.toml --record --out build/signoff/harq_top -j 4
 step views make views views-check
 step lane-scan make lane-scan
 step top-scan make top-scan
-step own-checks make own-checks own-checks-selftest
-step flat-checks make flat-checks flat-checks-selftest
+step own-checks make -k own-checks own-checks-selftest
+step flat-checks make -k flat-checks flat-checks-selftest
 
 verdicts | tee -a "$times"
 if [ ${#failed[@]} -ne 0 ]; then

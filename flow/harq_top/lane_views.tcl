@@ -82,9 +82,23 @@ read_sdc $view_dir/harq_lane_view.sdc
 # without the lane's own derates to avoid applying them twice.
 unset_timing_derate
 
-# parasitics: the extracted ones once routed, else estimates from placement
+# parasitics: sign-off's own extraction of the routed lane for the view's corner
+# (VIEW_SPEF_DIR), else the flow's extraction once routed, else estimates from placement.
+# The flow's SPEF is unscaled, where sign-off scales capacitance by 1.12 at the slow corner:
+# views written from it gave the lane's read-out outputs of eco20 0.141 ns less
+# clock-to-output at the slow corner than sign-off's extraction does, and the top's
+# sign-off read +0.105 ns where flat timing read -0.047 ns on those paths.
 source $platform/setRC.tcl
-if {[file exists $stem.spef]} {
+set corner_spef {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef typ typ_1p20V_25C.spef}
+if {[info exists ::env(VIEW_SPEF_DIR)] && $::env(VIEW_SPEF_DIR) ne "" && [dict exists $corner_spef $corner]} {
+    set spef [file join $::env(VIEW_SPEF_DIR) [dict get $corner_spef $corner]]
+    if {![file readable $spef]} {
+        puts "FAIL: lane_views: cannot read sign-off's extraction $spef"
+        exit 1
+    }
+    read_spef $spef
+    puts "lane_views: parasitics from $spef"
+} elseif {[file exists $stem.spef]} {
     read_spef $stem.spef
 } else {
     estimate_parasitics -placement
