@@ -7,14 +7,16 @@ Wentletrap-HARQ is delivered as one hard block, ``harq_top``, a rectangle of
 only ``harq_top``. The lane's views are delivered as well, because the top's own views
 and sign-off read them.
 
-The block is not signed off. Every view below comes from the databases of record: the
-lane of run 18 (the ``base`` variant, RTL and flow of commit 8c1383b,
-``runs/lane_route.rst``) and the top of the eleventh pass, the fourth timing ECO after
-the port-register skew ECO (``slew_eco3``, scripts of commit 52a259f, lane views of run
-18, ``runs/top_route.rst``). The known misses are listed at the end. Unless a row names
+Both levels are signed off by the sign-off command (SIGNOFF PASS on record); the
+project's own checks across the hierarchy and the release are still open. Every view below
+comes from the databases of record: the lane ``eco20`` (run 20 and its clock leaf split
+ECO, RTL and flow of commit c6152de, ``runs/lane_route.rst``) and the top of the twelfth
+pass, the sixth timing ECO after the port-register skew ECO (``slew_eco5``, scripts of
+commit d0e37e2, lane views of ``eco20`` from sign-off's extraction of the lane,
+``runs/top_route.rst``). The known misses are listed at the end. Unless a row names
 another run, a figure on this page comes from ``make views views-check`` on those two
-databases at commit 37e49aa, with ``VIEWS_FLOW_COMMIT`` as ``flow/views.mk`` gives it
-(8c1383b and 52a259f).
+databases at commit d0e37e2, with ``VIEWS_FLOW_COMMIT`` as ``flow/views.mk`` gives it
+(c6152de and d0e37e2).
 
 Views
 -----
@@ -71,24 +73,26 @@ LEFs, the lane's LEF and Liberty, the top's netlist, SPEF and functional SDC, on
 at the slow corner and one at the fast corner. It fails, with a ``FAIL:`` line, on a
 missing or empty view, a read or link error, a lane LEF and Liberty that name different
 pins, an instance without a LEF master or a Liberty cell, anything but four lanes, and any
-net with a load that lacks parasitics. Slack is reported, not judged. On the eleventh
+net with a load that lacks parasitics. Slack is reported, not judged. On the twelfth
 pass's views:
 
 ================================ ==================== ====================
 figure                           slow                 fast
 ================================ ==================== ====================
-instances linked                 66,126 (4 lanes)     66,126 (4 lanes)
+instances linked                 66,127 (4 lanes)     66,127 (4 lanes)
 nets with loads, unannotated     0                    0
 drivers without a load           308                  308
-setup WNS / TNS                  +0.105 / 0 ns        +3.073 / 0 ns
+setup WNS / TNS                  +0.101 / 0 ns        +3.073 / 0 ns
 hold WNS                         +0.284 ns            +0.065 ns
 ================================ ==================== ====================
 
 The make target reads slow and fast; the typical corner was not read back for these
-views. Setup at the slow corner and hold at the fast one equal the top's sign-off
-record (+0.105 and +0.065 ns); on the seventh pass's views (lane run 11) the read-back
-had read setup 0.074 ns below its record. ``make
-views-check-selftest`` (run again on the eleventh pass's views) gives the check three bad
+views. Hold at the fast corner equals the top's sign-off record (+0.065 ns) and setup at
+the slow one reads 0.004 ns below it (+0.105 ns). On ``slew_eco4``, whose lane views had
+been written from the flow's unscaled SPEF, the read-back read -0.041 ns against the
+record's +0.105 ns; that difference led to the views for the top being written from
+sign-off's extraction (``runs/top_route.rst``, twelfth pass). ``make
+views-check-selftest`` (run again on the twelfth pass's views) gives the check three bad
 inputs in a folder of its own, and each fails as it must:
 
 ::
@@ -130,16 +134,16 @@ Clocks
 clock generator, and ``pclk`` at 59.04 um. The two clocks are asynchronous. The trunk
 runs from the ``clk`` pin along the strip under the lanes on Metal4 and Metal5. The chip
 should expect the insertion delay and skew below from the ``clk`` pin to the block's
-registers and SRAM clock pins, derates included (``make clock-flat`` on the eleventh
-pass and lane run 18 with the parasitics of their recorded sign-off runs, commit
-37e49aa, ``runs/top_route.rst``):
+registers and SRAM clock pins, derates included (``make clock-flat`` on the twelfth
+pass and lane ``eco20`` with the parasitics of their recorded sign-off runs, commit
+d0e37e2, ``runs/top_route.rst``):
 
 ========== ======================= ============== ===============================
 corner     insertion delay         skew           limit
 ========== ======================= ============== ===============================
-slow       4.720 to 5.483 ns       0.763 ns       5.1 ns and 0.7 ns, both missed
+slow       4.722 to 5.483 ns       0.760 ns       5.1 ns and 0.7 ns, both missed
 typical    not measured            not measured
-fast       1.972 to 2.333 ns       0.362 ns       met
+fast       1.975 to 2.348 ns       0.373 ns       met
 ========== ======================= ============== ===============================
 
 The top's Liberty views carry the clock tree without derates as
@@ -189,10 +193,10 @@ lane, because the drops add. Sign-off fed the grid at the strap ends only:
 ====== ======= =========================== ===========================================
 level  share   measured                    run
 ====== ======= =========================== ===========================================
-top    1.8%    0.22% (2.67 mV), 83.6 mW    sign-off record of the eleventh pass
-                                           (``slew_eco3``), configuration of 37e49aa
-lane   1.2%    0.12% (1.44 mV), 12.3 mW    sign-off record of run 18, configuration of
-                                           commit e9a6c8b
+top    1.8%    0.23% (2.71 mV), 84.5 mW    sign-off record of the twelfth pass
+                                           (``slew_eco5``), configuration of d0e37e2
+lane   1.2%    0.14% (1.62 mV), 12.6 mW    sign-off record of ``eco20``, configuration
+                                           of commit c6152de
 ====== ======= =========================== ===========================================
 
 Resets
@@ -212,22 +216,22 @@ scan shift both are 1: ``test_mode`` holds both resets inactive and opens the cl
 gates, and no chain mixes ``clk`` and ``pclk`` flops. Each lane chain enters its lane at
 ``scan_in[4 + i]`` and continues after the lane through a share of the top's ``clk``
 flops. The top's stitching gave the seven ``clk`` chains one length for run 11's lane
-(2,430 flops); run 18's lane has 96 more (the compute operands), so its four chains are
-96 flops longer than the top's three until the top is stitched again (``make top-scan``
-on the eleventh pass's routed netlist with the netlist of the lane views of run 18,
-commit 37e49aa):
+(2,430 flops); ``eco20``'s lane has 112 more (the compute operands and the bank select
+copies), so its four chains are 112 flops longer than the top's three until the top is
+stitched again (``make top-scan`` on the twelfth pass's routed netlist with the netlist
+of the lane views of ``eco20``, commit d0e37e2):
 
 ========== ========== ============== ===========================================
 chain      clock      length         flops
 ========== ========== ============== ===========================================
 0, 1, 2    ``clk``    2,760 each     the top's ``clk`` flops
 3          ``pclk``   1,098          the top's ``pclk`` flops
-4 to 7     ``clk``    2,856 each     ``u_lane<i>`` (2,526), then 330 of the top's
+4 to 7     ``clk``    2,872 each     ``u_lane<i>`` (2,542), then 330 of the top's
                                      ``clk`` flops
 ========== ========== ============== ===========================================
 
-That is 20,802 scan flops, none off a chain, and a scan shift through every chain of that
-netlist passes (3,112 shift cycles on the longest chain). The SRAMs are in no chain. Their BIST port
+That is 20,866 scan flops, none off a chain, and a scan shift through every chain of that
+netlist passes (3,128 shift cycles on the longest chain). The SRAMs are in no chain. Their BIST port
 is tied off (``A_BIST_EN``, ``A_BIST_CLK`` and the BIST address, data and mask at 0) and
 ``A_DLY`` is tied to 1 as the datasheet asks, so the block gives no access for a memory
 test.
@@ -268,19 +272,16 @@ Known limitations
 
 Each row of ``signoff/pending`` is a miss of the views' databases:
 
-* Lane setup: -0.549 ns at the slow corner on 18 endpoints, from the compute stage's
-  bank select into the add and the banks' write registers, and from the head register
-  through the lookup into an update queue entry gate.
-* Lane slew: 63 pins over the 0.8 ns slew limit at the slow corner.
-* Lane start utilization: 49.4% of the frozen outline against 52% +/- 2 (the floorplan
+* Lane start utilization: 49.6% of the frozen outline against 52% +/- 2 (the floorplan
   and partition checks).
 * Trunk report: 90 faults, all at the top, where trunk nets drop to Metal2 and Metal3 at
   their buffers (the lane's ``clk`` from its port has none).
-* Clock: insertion delay 5.483 ns and skew 0.763 ns at the slow corner, against 5.1 ns
+* Clock: insertion delay 5.483 ns and skew 0.760 ns at the slow corner, against 5.1 ns
   and 0.7 ns.
-* Flat timing: setup -0.510 ns inside the lanes (the lane's own miss) and hold -0.007 ns
-  at the fast corner from the input ``llr_count[0]``; no lane net unannotated.
-* Levels: the lane's own sign-off record is SIGNOFF OPEN, so the top's is OPEN.
+* Flat timing: hold -0.007 ns at the fast corner from the input ``llr_count[0]`` (setup
+  passes, +0.063 ns); no lane net unannotated.
+* Scan: the four chains through the lanes are 112 flops longer than the top's other
+  three ``clk`` chains.
 * Read-out rate: 101 of 188 LTE block sizes read out slower than 720 cycles per 649
   beats, most of them below ``K`` = 1,024.
 

@@ -12,7 +12,8 @@ update queue and the pending-write window sit around the centre, above the chann
 
 .. figure:: harq_lane_routed.png
 
-   The routed lane of record (run 18, RTL and flow of commit 8c1383b, ``base``; 1,701 x 922 um):
+   The routed lane of record (``eco20``: run 20 and its clock leaf split ECO, RTL and flow of
+   commit c6152de; 1,701 x 922 um):
    the four banks (yellow), the band between them and the pin channel down the middle.
    Drawn by ``make lane-image`` from the lane's GDS.
 

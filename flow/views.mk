@@ -9,7 +9,7 @@ VIEWS_CORNERS  := slow typ fast
 # (runs/lane_route.rst, run 20; runs/top_route.rst, twelfth pass). Set it anew when a
 # variant is built again; the manifest lists the flow files changed since.
 VIEWS_FLOW_COMMIT_harq_lane ?= c6152de
-VIEWS_FLOW_COMMIT_harq_top  ?= 974aa2c
+VIEWS_FLOW_COMMIT_harq_top  ?= d0e37e2
 VIEWS_FLOW_FILES_harq_lane  := flow/harq_lane flow/flow.mk constraints/harq_lane_func.sdc \
 	constraints/harq_lane_shift.sdc constraints/end_of_life.tcl
 VIEWS_FLOW_FILES_harq_top   := flow/harq_top flow/harq_top.mk constraints/harq_top_flow.sdc \

@@ -523,6 +523,26 @@ file.
      - 0 (sign-off DRC)
      - 1,432,931
      - ``top_route.rst``
+   * - top
+     - twelfth pass: fifth timing ECO (``slew_eco4``, lane views of ``eco20`` from the flow's SPEF)
+     - GDS; sign-off with record, SIGNOFF PASS (replaced: the views were optimistic)
+     - +0.105 (sign-off)
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0 (sign-off DRC)
+     - 1,432,940
+     - ``top_route.rst``
+   * - top
+     - twelfth pass: sixth timing ECO (``slew_eco5``, lane views of ``eco20`` from sign-off's extraction, record)
+     - GDS; sign-off with record, SIGNOFF PASS
+     - +0.105 (sign-off)
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0 (sign-off DRC)
+     - 1,433,000
+     - ``top_route.rst``
 
 Bench figures come from ``signoff run ... --only bench``; they are in the README's
 table with the commit that gave them.

@@ -11,31 +11,32 @@ each with four of the banks.
 
 ![Routed top level](doc/harq_top_routed.png)
 
-The routed top level (eleventh pass, the top's record: the fourth timing ECO `slew_eco3`
-on the seventh pass's `slew_eco2`, scripts of commit 52a259f; 8,494 x 1,183 um): the four lanes (blue) in a row, the input side in the west column
-(address generator purple, descrambler and input magenta, router green, APB and crossings
-grey), the read-out in the east column (orange) and the strip under the lanes. Drawn by
-`scripts/layout_picture.py` from the routed DEF (`python3 scripts/layout_picture.py
-6_final.def doc/harq_top_routed.png 900` with the kit's tech and cell LEFs and the lane's
-LEF; cells only, wires not drawn). The
-lane's own picture (run 18, RTL and flow of commit 8c1383b) is `doc/harq_lane_routed.png`.
+The routed top level (twelfth pass, the top's record: the sixth timing ECO `slew_eco5`
+on the seventh pass's chain, scripts of commit d0e37e2; 8,494 x 1,183 um): the four
+lanes (blue) in a row, the input side in the west column (address generator purple,
+descrambler and input magenta, router green, APB and crossings grey), the read-out in the
+east column (orange) and the strip under the lanes. Drawn by `scripts/layout_picture.py`
+from the routed DEF (`python3 scripts/layout_picture.py 6_final.def
+doc/harq_top_routed.png 900` with the kit's tech and cell LEFs and the lane's LEF; cells
+only, wires not drawn). The lane's own picture (`eco20`, RTL and flow of commit c6152de)
+is `doc/harq_lane_routed.png`.
 
-**Status: not signed off.** Both levels are routed to GDS and have full sign-off runs on
-record. The lane's record is run 18 (RTL and flow of commit 8c1383b, in which the
-combine step moved from the banks into the window): SIGNOFF OPEN, with setup -0.549 ns
-at 18 endpoints and 63 slew pins open in `signoff/pending`; hold, the clock checks, DRC,
-LVS, antennas, routing and IR drop pass. The lane's earlier record, run 11, said SIGNOFF
-FAIL (clock sink slew) with setup -0.722 ns at 80 endpoints, hold -0.057 ns and 113
-slew pins. The top's record is the eleventh top pass (`slew_eco3`: a fourth timing ECO,
-for the lanes' read-out outputs once run 18's views replaced run 11's): SIGNOFF OPEN,
-levels only, with setup, hold, slew, antennas, port skew, DRC, LVS and IR drop met
-(`runs/top_route.rst`, eleventh pass). The lane's start utilization fell to 49.4% of its
-frozen outline with the new RTL, against 52% +/- 2, and stands as a pending row until
-the outline is set again. The RTL is frozen at
-commit 9d6cddf, with three changes since that failing reports asked for: the window's
-merge register (commit c23c230), the read-out's staging shared per issue port (commit
-56b8ae6, `readout_rate`) and the combine step in the window (commit 8c1383b, the lane's
-setup miss).
+**Status: both levels SIGNOFF PASS; the project's own checks and the release still
+open.** The lane's record is `eco20` (run 20 and its clock leaf split, RTL and flow of
+commit c6152de): SIGNOFF PASS with setup +0.295 ns and hold +0.073 ns (`runs/lane_route.rst`,
+run 20). The top's record is the twelfth top pass (`slew_eco5`, on the views of
+`eco20`): SIGNOFF PASS, levels included, with setup +0.105 ns and hold +0.065 ns
+(`runs/top_route.rst`, twelfth pass). Rows still open in `signoff/pending`, all outside
+what the sign-off command measures: the flat insertion delay and skew at the slow corner
+and the clock trunk report, flat timing (a lane read-out response into the read-out
+cache at the slow corner, and `llr_count[0]` at the fast one), the lane's start
+utilization at its frozen outline (49.6% against 52% +/- 2) and the partition check that
+repeats it, and the read-out rate of small blocks (`readout_rate`). There is no release
+yet. The RTL is frozen at commit 9d6cddf, with four changes since that failing reports
+asked for: the window's merge register (commit c23c230), the read-out's staging shared
+per issue port (commit 56b8ae6, `readout_rate`), the combine step in the window (commit
+8c1383b) and the bank select copies with the queue's gate enables (commit c6152de), the
+last two for the lane's setup misses.
 
 ## Targets and results
 
@@ -45,35 +46,35 @@ setup miss).
 | throughput, retransmission (`bench_retx_cycles`) | at most 14,400 cycles | 10,816 | the recorded sign-off runs of both levels (bench `workload`, RTL of 8c1383b) |
 | read-out of a K = 5,184 block (`bench_readout_cycles`) | at most 720 cycles | 680 | the recorded sign-off runs of both levels (bench `workload`, RTL of 8c1383b) |
 | read-out of every LTE block size | completes, data as the model | 188 of 188 | `harq_extra_tb +test=readout_sizes`, RTL of commit 56b8ae6 (`runs/readout_sizes.rst`) |
-| combine latency without contention | at most 12 cycles | 10 cycles over 30 beats | `make combine-latency` in the CI dry run at commit dd79f0d (RTL of 8c1383b; the same by hand at 8c1383b) |
-| no control output unknown after reset (four-state) | none | none at either level | `make reset-xcheck` in the CI dry run at commit dd79f0d (RTL of 8c1383b) |
-| end-of-life derate, transition limits and uncertainty in every SDC | present | all six SDCs (the top's flow SDC added) | `make sdc-check` in the CI dry run at commit dd79f0d |
-| bench runs on RTL | all pass | 16 of 16 (12 runs, clock, reset and top checks) at the top, 15 of 15 at the lane | the recorded sign-off runs of both levels (lane run 18, configuration of commit e9a6c8b; top eleventh pass, configuration of commit 37e49aa; RTL of 8c1383b) |
-| coverage, lines and branches | 90% | top 99.2% and 98.8%; lane 99.5% and 99.4% | the recorded sign-off runs of both levels (same runs) |
-| mutants, all / control | 26 of 30 / 14 of 20 | top 29 of 30 / 16 of 20; lane 30 of 30 / 20 of 20 | the recorded sign-off runs of both levels; the top's survivor `dummies` in `rtl/cb_addr_gen.v` is never read after a reset (`doc/design_review.rst`, `tb/README.rst`) |
-| lane logic cells (synthesis) | about 15,000 planned, 45,000 sign-off ceiling | 13,086 (2,526 flops, 18 clock gates); 15,274 before the combine step moved into the window | lane synthesis, `WINDOW_DEPTH` 8, commit 8c1383b (specification, unit table) |
+| combine latency without contention | at most 12 cycles | 10 cycles over 30 beats | `make combine-latency` in the CI dry run at commit 89b4b21 (RTL of c6152de) |
+| no control output unknown after reset (four-state) | none | none at either level | `make reset-xcheck` in the CI dry run at commit 89b4b21 (RTL of c6152de) |
+| end-of-life derate, transition limits and uncertainty in every SDC | present | all six SDCs (the top's flow SDC added) | `make sdc-check` in the CI dry run at commit 89b4b21 |
+| bench runs on RTL | all pass | 16 of 16 (12 runs, clock, reset and top checks) at the top, 15 of 15 at the lane | the recorded sign-off runs of both levels (lane `eco20`, configuration of commit c6152de; top `slew_eco5`, configuration of commit d0e37e2; RTL of c6152de) |
+| coverage, lines and branches | 90% | top 99.2% and 98.8%; lane 98.9% and 98.2% | the recorded sign-off runs of both levels (same runs) |
+| mutants, all / control | 26 of 30 / 14 of 20 | top 29 of 30 / 16 of 20; lane 30 of 30 / 20 of 20 | the recorded sign-off runs of both levels; the top's survivor `dummies` in `rtl/cb_addr_gen.v` is never read after a reset (`doc/design_review.rst`, `tb/README.rst`); three control survivors in the read-out have no test of their own yet (`tb/README.rst`) |
+| lane logic cells (synthesis) | about 15,000 planned, 45,000 sign-off ceiling | 13,200 (2,542 flops, 18 clock gates); 13,086 before the bank select copies and the queue's gate enables, 15,274 before the combine step moved into the window | lane synthesis of run 20, `WINDOW_DEPTH` 8, commit c6152de (specification, unit table) |
 | top logic cells (synthesis, without buffers) | 28,000 planned, 42,000 sign-off ceiling | 40,235 (read-out 25,215); sign-off's size count 40,215 | top synthesis of the third pass, RTL of 56b8ae6 (specification, unit table) |
-| lane partition utilization at start | 52% | 49.4% (open, row `lane_floorplan:utilization`); 52.0% at commit 43ce1a7, 53.1% at c23c230 | `make lane-floorplan-check` and `make partition-check` on the RTL of commit 8c1383b (outline frozen; `doc/physical.rst`, Floorplan) |
+| lane partition utilization at start | 52% | 49.6% (open, row `lane_floorplan:utilization`); 49.4% at commit 8c1383b, 52.0% at 43ce1a7, 53.1% at c23c230 | `make lane-floorplan-check` on the RTL of commit c6152de (run 20; outline frozen; `doc/physical.rst`, Floorplan) |
 | lane setup WNS at global placement, slow corner, end of life | no worse than -0.5 ns | +0.76 ns | `make lane-place`, commit 2da190e |
 | top setup WNS at placement, slow corner, end of life | no worse than -0.5 ns | -0.42 ns | `make top-place`, commit bb5cea4 (`runs/top_place.rst`) |
 | channels between lanes | at most 100 um | 62.88 um | `make partition-check`, commit 43ce1a7 |
 | strip track use east of `u_lane0` | within the strip | 514 wires on 836 tracks (61.5%) | top placement, commit bb5cea4 |
-| lane, routed: setup / hold at sign-off | at least 0 | -0.549 ns (slow, 18 endpoints) / +0.067 ns (fast) | `signoff run signoff/harq_lane.toml --record`, lane run 18 `base` (RTL and flow of commit 8c1383b), configuration of the commit that records it (`runs/lane_route.rst`, `runs/signoff.csv`); verdict SIGNOFF OPEN (slack, electrical). Run 11 read -0.722 ns (80 endpoints) / -0.057 ns |
-| lane: slew, capacitance, fanout; clock sink slew (typ) | 0.8 ns data, kit limits; 150 ps | 63 pins (slow), none, none; passes | the sign-off run of the row above (run 11: 113 pins; 338.75 ps at 3 sinks of one leaf) |
+| lane, routed: setup / hold at sign-off | at least 0 | +0.295 ns (slow) / +0.073 ns (fast) | `signoff run signoff/harq_lane.toml --record`, lane `eco20` (run 20 and its clock leaf split ECO; RTL and flow of commit c6152de), configuration of commit c6152de (`runs/lane_route.rst`, run 20; `runs/signoff.csv`); verdict **SIGNOFF PASS**. Run 18 read -0.549 ns (18 endpoints) / +0.067 ns, run 11 -0.722 ns / -0.057 ns |
+| lane: slew, capacitance, fanout; clock sink slew (typ) | 0.8 ns data, kit limits; 150 ps | none, none, none; passes | the sign-off run of the row above (run 18: 63 slew pins; run 20 before its ECO: one sink at 232 ps) |
 | lane: DRC, LVS, antennas, routing, IR drop | clean, the lane's 1.2% share of the 3% | clean, clean, clean, clean, pass | the sign-off run of the row above |
-| top, routed: setup / hold at sign-off | at least 0 | +0.105 ns (slow) / +0.065 ns (fast); every mode and corner passes | `signoff run signoff/harq_top.toml --record`, eleventh top pass `slew_eco3` (the fourth timing ECO, scripts of commit 52a259f, on the seventh pass; RTL of 56b8ae6, lane views of run 18), configuration of commit 37e49aa (`runs/top_route.rst`, `runs/signoff.csv`); verdict SIGNOFF OPEN (levels only) |
-| top port-register skew | at most 0.5 ns | 0.414 ns | the sign-off run of the row above (port-skew ECO of the fifth pass) |
+| top, routed: setup / hold at sign-off | at least 0 | +0.105 ns (slow) / +0.065 ns (fast); every mode and corner passes | `signoff run signoff/harq_top.toml --record`, twelfth top pass `slew_eco5` (the sixth timing ECO, scripts of commit d0e37e2, on the seventh pass's chain; lane views of `eco20` from sign-off's extraction), configuration of commit d0e37e2 (`runs/top_route.rst`, `runs/signoff.csv`); verdict **SIGNOFF PASS** |
+| top port-register skew | at most 0.5 ns | within the limit (the clocks check passes) | the sign-off run of the row above (0.414 ns at the port-skew ECO of the fifth pass) |
 | top slew, capacitance, fanout | 0.8 ns data, kit limits | none at any corner | the sign-off run of the row above (the sixth pass had 8 pins, the fifth 220, the third 473) |
-| top antennas | none over the ratio | none | the sign-off run of the row above (diodes by the four ECOs) |
-| top DRC, LVS, IR drop, routing check | clean, the top's 1.8% share of the 3% | clean (lanes as signed black boxes), clean, 0.22%, pass | the sign-off run of the row above (power 83.6 mW in `workload`) |
-| top levels (the lane's own run is PASS) | PASS | OPEN: the top reads the views of lane run 18, the lane of record, whose own record is SIGNOFF OPEN | the sign-off run of the row above |
-| top detailed routing | no violations | 0 open nets; 4 spacing markers against held wiring, clean at sign-off's DRC | the ECO of `slew_eco3` (`make top-eco TOP_ECO_SOURCE_VARIANT=slew_eco2 TOP_ECO_VARIANT=slew_eco3`), run end to end by its make rule, commit 52a259f (`runs/top_route.rst`, eleventh pass) |
-| insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 5.483 ns, 0.763 ns / 2.333 ns, 0.362 ns | `make clock-flat` on the eleventh pass (`slew_eco3`) and lane run 18 with the parasitics of their recorded sign-off runs, scripts of commit 4ee7b20, run at commit 37e49aa (`runs/top_route.rst`, "Checks across the hierarchy of the eleventh pass") |
-| flat timing, func, slow | setup and hold at least 0 | setup -0.510 ns (inside the lanes, the lane's own miss), hold +0.203 ns; fast hold -0.007 ns at the input `llr_count[0]` (both modes); shift slow passes | `make flat-timing`, same databases and scripts |
-| trunk report of the routed levels | clean | 90 faults (all at the top; the lane's clk has none) | `make trunk-report`, same databases and scripts |
-| hand-off views read back | every view loads, links and is annotated | 66,126 instances linked, no net unannotated; slow setup +0.105 ns, fast hold +0.065 ns (reported, not judged) | `make views views-check` on the eleventh pass and lane run 18, commit 37e49aa (`runs/top_route.rst`) |
-| scan shift through every chain | all chains | 8 of 8 chains, 20,802 flops, pass; `clk` chains of 2,760 and 2,856 flops, the `pclk` chain 1,098 | `make top-scan` on the eleventh pass's routed netlist (`slew_eco3`, commit 37e49aa) with the netlist of the lane views of run 18; the lane's own chain (2,526 flops) passes `make lane-scan` |
-| top layout cells beside synthesized logic cells | none | 66,122 cells placed (sign-off's count) against 40,215 logic cells | the top's record run, eleventh pass's `slew_eco3` |
+| top antennas | none over the ratio | none | the sign-off run of the row above (diodes by the ECOs) |
+| top DRC, LVS, IR drop, routing check | clean, the top's 1.8% share of the 3% | clean (lanes as signed black boxes), clean, pass, pass | the sign-off run of the row above (power 84.5 mW in `workload`) |
+| top levels (the lane's own run is PASS) | PASS | PASS: the top reads the views of lane `eco20`, whose own record is SIGNOFF PASS | the sign-off run of the row above |
+| top detailed routing | no violations | 0 open nets; 2 spacing markers against held wiring, clean at sign-off's DRC | the ECO of `slew_eco5` (`make top-slew-eco5`), run end to end by its make rule, commit d0e37e2 (`runs/top_route.rst`, twelfth pass) |
+| insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 5.483 ns, 0.760 ns / 2.348 ns, 0.373 ns | `make clock-flat` on `slew_eco5` and lane `eco20` with the parasitics of their recorded sign-off runs, run at commit d0e37e2 (`runs/top_route.rst`, "Checks across the hierarchy of the twelfth pass") |
+| flat timing, func, slow | setup and hold at least 0 | setup +0.063 ns, hold +0.237 ns; fast hold -0.007 ns at the input `llr_count[0]` (both modes); shift slow passes | `make flat-timing`, same databases and commit |
+| trunk report of the routed levels | clean | 90 faults (all at the top; the lane's clk has none) | `make trunk-report`, same databases and commit |
+| hand-off views read back | every view loads, links and is annotated | 66,127 instances linked, no net unannotated; slow setup +0.101 ns, fast hold +0.065 ns (reported, not judged) | `make views views-check` on `slew_eco5` and lane `eco20`, commit d0e37e2 (`runs/top_route.rst`) |
+| scan shift through every chain | all chains | 8 of 8 chains, 20,866 flops, pass; `clk` chains of 2,760 and 2,872 flops, the `pclk` chain 1,098 | `make top-scan` on `slew_eco5`'s routed netlist (commit d0e37e2) with the netlist of the lane views of `eco20`; the lane's own chain (2,542 flops) passes `make lane-scan` |
+| top layout cells beside synthesized logic cells | none | 66,123 cells placed against 40,215 logic cells | the top's record run, `slew_eco5` |
 | read-out rate at every LTE block size (`readout_rate`, `readout_rate_all`) | after the first beat, at most 720/649 cycles a beat | 101 of 188 sizes over (89 of the 91 below K = 1,024; worst K = 40 at 2.67, K = 2,016 at 1.43 cycles a beat; K = 6,144 passes), fails | `harq_extra_tb`, RTL of 56b8ae6 (`runs/readout_sizes.rst`) |
 | lane timing view, pin capacitance | none beyond the cell pins | outputs 0 pF, inputs at most 18 fF (was up to 0.40 pF) | view written from lane run 11's global route (`runs/lane_route.rst`) |
 
@@ -90,10 +91,10 @@ NumPy, KLayout, and rumur for `make model`.
 | `make model` | the Murphi models of the lane's protocol and pipeline (outside CI) |
 | `make model-test` | the reference model's unit tests |
 | `make bench`, `make mutants` | `signoff --only lock,design,bench` and the mutant check at both levels |
-| `make lane-final`, `make lane-views` | the lane to GDS and its hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF) from the variant of record (`flow/variants.mk`, `base`) |
-| `make lane-eco` | the lane's timing ECO after routing (`eco` variant): repair on sign-off's extraction (`LANE_ECO_SCOPE=hold` for the clock leaf split and hold alone, `size` for setup by sizing alone), a detailed route of the changed nets with every net away from the changed cells held, antenna diodes (`eco_antenna.tcl`) and the last markers routed again (`route_fix.tcl`); not part of `make signoff` (on run 11 it left 2 markers, and for hold alone shorts against held wiring, `runs/lane_route.rst`) |
+| `make lane-final`, `make lane-views` | the lane's route stage to GDS (`base`), and the lane's views for the top (GDS, LEF, Liberty per corner from sign-off's extraction of the lane, netlist, SPEF) from the variant of record (`flow/variants.mk`, `eco20`) |
+| `make lane-eco` | the lane's timing ECO after routing (`eco` variant): repair on sign-off's extraction (`LANE_ECO_SCOPE=hold` for the clock leaf split and hold alone, `size` for setup by sizing alone), the global router incremental on the routed lane's guides and one detailed route of the whole lane that keeps every untouched wire (the first clock level held), antenna diodes (`eco_antenna.tcl`) and the last markers routed again (`route_fix.tcl`); `make lane-record` runs it as `eco20` with `LANE_ECO_SCOPE=hold` (`runs/lane_route.rst`, run 20) |
 | `make lane-reroute` | the lane repaired on sign-off's extraction of its routed database (`LANE_ECO_SCOPE` as for `make lane-eco`) and then routed again whole (`reroute` variant; `LANE_ECO_SOURCE` and `LANE_BASE_RC` name another routed lane and its extraction) (`runs/lane_route.rst`) |
-| `make lane-record` | the lane's variant of record (`flow/variants.mk`), with the stages that it needs |
+| `make lane-record` | the lane's variant of record (`flow/variants.mk`, `eco20`), with the stages that it needs: the route stage, then `make lane-eco-record` |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-final` | the top level by stage |
 | `make reset-xcheck`, `make combine-latency`, `make sdc-check`, `make own-checks-selftest` | the own four-state reset, combine latency and SDC checks, and their bad inputs |
 | `make flat-timing`, `make clock-flat`, `make trunk-report`, `make partition-check`, `make flat-checks-selftest` | flat timing, flat insertion delay and skew, the clock trunk report and the partition outline check |
@@ -103,8 +104,8 @@ NumPy, KLayout, and rumur for `make model`.
 | `make views`, `make views-check` | hand-off views of both levels with a manifest, and their read-back in OpenROAD (`doc/integration.rst`) |
 | `make top-eco` | the top's timing and antenna ECO on the port-skew ECO's database (`portskew_eco` variant, the top's database of record; `TOP_ECO_SOURCE_VARIANT=base` runs it on the route stage's top as `eco`), with the open nets and last markers routed again (`runs/top_route.rst`) |
 | `make top-slew-eco` | a second timing ECO on `portskew_eco` (`slew_eco` variant): repeaters on the far loads that miss slew on sign-off's extraction, then the same repair, routes and diodes (`runs/top_route.rst`) |
-| `make top-record` | the top's variant of record (`flow/variants.mk`, `slew_eco3`) with the stages that it needs: `top-final`, `top-port-skew`, `top-eco`, `top-slew-eco`, `top-slew-eco2`, `top-slew-eco3` (a fresh build runs every ECO with the committed `eco.tcl`; the record's `slew_eco` was made before its setup repair kept buffers) |
-| `make rc-fit` | wire capacitance and resistance by layer fitted to sign-off's extraction of a routed database (`RC_FIT_ODB`, `RC_FIT_SPEF`; default the lane of record and its recorded run); prints the table for `flow/common/rc_signoff.tcl` and changes no file |
+| `make top-record` | the top's variant of record (`flow/variants.mk`, `slew_eco5`) with the stages that it needs: `top-final`, `top-port-skew`, `top-eco`, `top-slew-eco` to `top-slew-eco5` (the last two with `TOP_ECO_SCOPE=size`; a fresh build runs every ECO with the committed `eco.tcl`; the record's `slew_eco` was made before its setup repair kept buffers, and its ECOs before `slew_eco4` before the global router was started ahead of the repair) |
+| `make rc-fit` | wire capacitance and resistance by layer fitted to sign-off's extraction of a routed database (`RC_FIT_ODB`, `RC_FIT_SPEF`; default the lane of record and its recorded run); prints the tables that `flow/harq_lane/rc_fitted.tcl` (the lane's figures, read in every stage) and `flow/common/rc_signoff.tcl` take, and changes no file |
 
 ## Closed in the second pass
 
@@ -315,52 +316,76 @@ NumPy, KLayout, and rumur for `make model`.
   floorplan check now lets such a miss stand as a pending row, printed as OPEN, and
   fails once the row is left with the utilization back in band.
 
+## Twelfth pass: the lane signed off
+
+- Run 18's sign-off report asked for two RTL changes that move no cycle at any port
+  (commit c6152de, specification section RTL freeze, lane page section Bank select copies
+  and the update queue's gate enables): the compute stage's read-data select takes its
+  bank from eight kept copies of its bank register, one per 8-bit slice, and the update
+  queue's entry gates are enabled by the accepted update at the write pointer, without
+  the window's pop. Lane bench 15 of 15 with the workload's 10,813 and 10,816 cycles,
+  lane mutants 30 of 30 and 20 of 20, coverage, and combine latency 10 cycles pass.
+- The lane's flow reads wire figures fitted to sign-off's extraction in every stage,
+  placement included (`flow/harq_lane/rc_fitted.tcl`), the tree builder's spacing rules
+  come off every clock net but the first level before global routing, and the route
+  repair's incremental routes allow congestion that detailed routing then clears. Run 20
+  read +0.213 ns of setup after the route repair and +0.294 ns at sign-off (run 18:
+  +0.014 and -0.549 ns); its detailed route was clean after six passes in 18 minutes
+  (run 18: 70 minutes).
+- The lane's ECO now starts the global router incrementally on the routed lane's own
+  guides and routes the whole lane once, keeping every untouched wire, with only the
+  first clock level held: a trial on run 18 with the sizing ECO that had left 10 markers
+  between held wiring routed clean in 18 minutes. On run 20 it split the one slow clock
+  leaf (one buffer, two nets routed again, 6 minutes).
+- The lane of record is `eco20`: **SIGNOFF PASS** (`signoff run signoff/harq_lane.toml
+  --record`, configuration of commit c6152de), setup +0.295 ns, hold +0.073 ns, no slew
+  pin, every clock sink within 150 ps, DRC, LVS, antennas, routing and IR drop clean. The
+  rows `harq_lane:slack` and `harq_lane:electrical` are gone, as sign-off asked
+  (`runs/lane_route.rst`, run 20).
+- `make lane-scan` reads the netlist of the variant of record (it had read the route
+  stage's); it passes on `eco20`, 2,606 bits through 2,542 flops.
+- The top on `eco20`'s views: the ECO's repair crashed OpenROAD in the global router's
+  change callback until the router was started on the routed top's guides ahead of the
+  repair (`flow/harq_top/eco.tcl`); with that, a fifth timing ECO (`slew_eco4`, sizes
+  and pin swaps) closed a 5 ps miss and was recorded SIGNOFF PASS. The hand-off read-back
+  and flat timing then showed that the lane views the top reads were written from the
+  flow's unscaled SPEF, 0.12 to 0.14 ns early on the lanes' outputs at the slow corner.
+  `make lane-views` now writes them from sign-off's extraction of the lane, and a sixth
+  timing ECO on them (`slew_eco5`) is the top's record: **SIGNOFF PASS**, setup +0.105
+  ns, hold +0.065 ns, levels passing (`runs/top_route.rst`, twelfth pass).
+- On the two records flat setup passes for the first time (+0.063 ns); fast hold at
+  `llr_count[0]` (-0.007 ns), the flat clock (5.483 ns, skew 0.760 ns), the trunk report
+  (90 faults at the top) and the lane's start utilization stay open. The views read back
+  at both corners and all eight scan chains shift.
+- `make signoff` runs the own and flat checks with `make -k` and the lane views in a make
+  of their own; the flat timing self-test reads the placed top from the route stage.
+
 ## Open items
 
-- Lane setup: -0.549 ns at 18 endpoints and 63 slew pins (run 18). The bank select's
-  buffer chain is a sizing matter that the flow's repairs do not see with the platform's
-  wire figures; with figures fitted to sign-off's extraction (`make rc-fit`; Metal5
-  carries 2.4 times the platform's capacitance) run 18's global route reads -0.653 ns
-  where the flow read +0.014 ns and sign-off -0.549 ns. The head register's paths into
-  the queue's entry gates lose 1.24 ns to the gates' early clock. The fitted figures are
-  not in the flow yet: used in the tree stage's repairs alone they gave +0.314 ns after
-  the tree, but the route repair then stopped on `GRT-0183`, and with the tree builder's
-  rules taken off on `DPL-0036` in the window (a trial of this pass, not in the record).
-- The lane's ECO route fix took every marker against held wiring for a phantom one; on
-  `eco12` 19 of those were shorts and sign-off found shorts there. It now routes the nets
-  under such shorts again (`net_opens.py` names them) and fails on any left: on `eco13`
-  18 shorts against held access pieces round bank 1 were left with every other net held,
-  so the lane ECO gives no record until held nets stay ordinary fixed wiring. On run 18
-  the sizing ECO (`eco18`) ended the same way, with 10 markers left.
-- The lane's ECO now holds every net away from its changed cells for the detailed route
-  and estimates its new nets from placement, but on run 11 it did not give a lane to
-  record: 65 markers between routed nets were left after the route (and 589 phantom
-  markers against held wiring), the route fix left 2, and sign-off's subset read setup
-  -1.014 ns with shorts in the extraction. Its clock-leaf split did clear the clock sink
-  slew (118.5 ps). `make lane-reroute` still repairs with no estimate for new nets.
-- The top is on record (eleventh pass, `slew_eco3`) with only levels open, since the
-  lane's record is not PASS. Its four timing ECOs were needed because each ECO's new routes
-  came out slower than the placement estimate that its repair used (up to 1.06 ns of
-  slew where the estimate read no miss); the last two put repeaters on the far loads
-  that sign-off's extraction reads over the limit.
-- Clock, flat: slow insertion 5.483 ns against 5.1 and skew 0.763 ns against 0.7 (eleventh
-  pass with lane run 18); the trunk report has 90 faults, all at the top (the lane's clk
-  from its port has none on run 18); flat hold reads -0.007 ns at the fast corner from
-  the input `llr_count[0]`, where sign-off's timing of the top reads +0.065 ns.
-- The lane's start utilization (49.4% against 52% +/- 2, rows `lane_floorplan:utilization`
+- Clock, flat: the flat insertion delay and skew at the slow corner and the trunk
+  report's faults at the top (rows `clock_flat`, `trunk_report`; figures of this pass in
+  the targets table). Both need the top's trunk placed again: the trunk buffers oriented
+  so that their pins lie under the trunk's Metal4, and the lanes' tree root delay taken
+  down, which re-implements the top from its tree.
+- Flat hold at the fast corner from the input `llr_count[0]`, -0.007 ns (row
+  `flat_timing`), where sign-off's own timing of the top passes hold (+0.065 ns).
+- The lane's start utilization (49.6% against 52% +/- 2, rows `lane_floorplan:utilization`
   and `partition_check`): the outline must be set again (four rows fewer in the band) or
-  `WINDOW_DEPTH` raised to 12, and both levels placed and routed again.
+  `WINDOW_DEPTH` raised to 12, and both levels placed and routed again. Run 20's route
+  stage now takes about 40 minutes, so the lane is no longer the long part of that.
 - Read-out rate: 101 of 188 block sizes over the bound, all but 12 of them below `K` =
-  1,024, where every column fetches its own word.
-- Run 13 (the re-route of run 11 after its repair on sign-off's extraction) was routed to
-  the end (3 hours 37 minutes on 8 threads, three antenna rounds, one short left and
-  cleared by `make lane-route-fix`), and read setup -0.895 ns, hold -0.089 ns, 13 slew
-  pins and one clock sink at 288 ps at sign-off (no record): better slew and clock
-  edges than run 11, worse timing, so it was not adopted (`runs/lane_route.rst`).
+  1,024, where every column fetches its own word (row `readout_rate`).
+- Scan chains: the four chains through the lanes hold 2,872 flops (the lane's 2,542 and
+  330 of the top's) against 2,760 in the top's other three `clk` chains; shift time is
+  set by the longest, and the top must be stitched again to balance them.
+- The top's layout is the seventh pass's, built against run 11's lane abstract, with six
+  timing ECOs since; the lanes' LEF has not changed since run 11. Its `base` from
+  synthesis to placement in the build folder was made again by a dry run by mistake
+  (`runs/top_route.rst`, twelfth pass), so the chain of record rests on a tree and routes
+  built on the earlier placement.
 - No `make signoff` from a fresh clone and no release yet. A full rebuild routes the
-  lane once (run 18: about 1 hour 45 minutes on 8 threads, 70 minutes of it detailed
-  routing) before the top (about 2.5 hours on 4 threads, then the port-skew ECO and the
-  three timing ECOs, about 2 hours), more than one working session.
+  lane (about 45 minutes on 8 threads with run 20's flow) before the top (about 2.5
+  hours on 4 threads, then the port-skew ECO and the six timing ECOs).
 - Every miss with its figure is in `signoff/pending`.
 
 ## Layout of the repository
