@@ -21,8 +21,8 @@ doc/harq_top_routed.png 900` with the kit's tech and cell LEFs and the lane's LE
 only, wires not drawn). The lane's own picture (`eco20`, RTL and flow of commit c6152de)
 is `doc/harq_lane_routed.png`.
 
-**Status: both levels SIGNOFF PASS; the project's own checks and the release still
-open.** The lane's record is `eco20` (run 20 and its clock leaf split, RTL and flow of
+**Status: both levels SIGNOFF PASS, recorded from one commit (252ca33); the project's
+own checks and the release still open.** The lane's record is `eco20` (run 20 and its clock leaf split, RTL and flow of
 commit c6152de): SIGNOFF PASS with setup +0.295 ns and hold +0.073 ns (`runs/lane_route.rst`,
 run 20). The top's record is the twelfth top pass (`slew_eco5`, on the views of
 `eco20`): SIGNOFF PASS, levels included, with setup +0.105 ns and hold +0.065 ns
@@ -59,10 +59,10 @@ last two for the lane's setup misses.
 | top setup WNS at placement, slow corner, end of life | no worse than -0.5 ns | -0.42 ns | `make top-place`, commit bb5cea4 (`runs/top_place.rst`) |
 | channels between lanes | at most 100 um | 62.88 um | `make partition-check`, commit 43ce1a7 |
 | strip track use east of `u_lane0` | within the strip | 514 wires on 836 tracks (61.5%) | top placement, commit bb5cea4 |
-| lane, routed: setup / hold at sign-off | at least 0 | +0.295 ns (slow) / +0.073 ns (fast) | `signoff run signoff/harq_lane.toml --record`, lane `eco20` (run 20 and its clock leaf split ECO; RTL and flow of commit c6152de), configuration of commit c6152de (`runs/lane_route.rst`, run 20; `runs/signoff.csv`); verdict **SIGNOFF PASS**. Run 18 read -0.549 ns (18 endpoints) / +0.067 ns, run 11 -0.722 ns / -0.057 ns |
+| lane, routed: setup / hold at sign-off | at least 0 | +0.295 ns (slow) / +0.073 ns (fast) | `signoff run signoff/harq_lane.toml --record`, lane `eco20` (run 20 and its clock leaf split ECO; RTL and flow of commit c6152de), recorded at commit c6152de and again at 252ca33 with the top (`runs/lane_route.rst`, run 20; `runs/signoff.csv`); verdict **SIGNOFF PASS**. Run 18 read -0.549 ns (18 endpoints) / +0.067 ns, run 11 -0.722 ns / -0.057 ns |
 | lane: slew, capacitance, fanout; clock sink slew (typ) | 0.8 ns data, kit limits; 150 ps | none, none, none; passes | the sign-off run of the row above (run 18: 63 slew pins; run 20 before its ECO: one sink at 232 ps) |
 | lane: DRC, LVS, antennas, routing, IR drop | clean, the lane's 1.2% share of the 3% | clean, clean, clean, clean, pass | the sign-off run of the row above |
-| top, routed: setup / hold at sign-off | at least 0 | +0.105 ns (slow) / +0.065 ns (fast); every mode and corner passes | `signoff run signoff/harq_top.toml --record`, twelfth top pass `slew_eco5` (the sixth timing ECO, scripts of commit d0e37e2, on the seventh pass's chain; lane views of `eco20` from sign-off's extraction), configuration of commit d0e37e2 (`runs/top_route.rst`, `runs/signoff.csv`); verdict **SIGNOFF PASS** |
+| top, routed: setup / hold at sign-off | at least 0 | +0.105 ns (slow) / +0.065 ns (fast); every mode and corner passes | `signoff run signoff/harq_top.toml --record`, twelfth top pass `slew_eco5` (the sixth timing ECO, scripts of commit d0e37e2, on the seventh pass's chain; lane views of `eco20` from sign-off's extraction), recorded at commit d0e37e2 and again at 252ca33 with the lane (`runs/top_route.rst`, `runs/signoff.csv`); verdict **SIGNOFF PASS** |
 | top port-register skew | at most 0.5 ns | within the limit (the clocks check passes) | the sign-off run of the row above (0.414 ns at the port-skew ECO of the fifth pass) |
 | top slew, capacitance, fanout | 0.8 ns data, kit limits | none at any corner | the sign-off run of the row above (the sixth pass had 8 pins, the fifth 220, the third 473) |
 | top antennas | none over the ratio | none | the sign-off run of the row above (diodes by the ECOs) |
