@@ -16,20 +16,20 @@ on the seventh pass's chain, scripts of commit d0e37e2; 8,494 x 1,183 um): the f
 lanes (blue) in a row, the input side in the west column (address generator purple,
 descrambler and input magenta, router green, APB and crossings grey), the read-out in the
 east column (orange) and the strip under the lanes. Drawn by `scripts/layout_picture.py`
-from the routed DEF (`python3 scripts/layout_picture.py 6_final.def
+from `slew_eco5`'s routed DEF (`python3 scripts/layout_picture.py 6_final.def
 doc/harq_top_routed.png 900` with the kit's tech and cell LEFs and the lane's LEF; cells
-only, wires not drawn). The lane's own picture (`eco20`, RTL and flow of commit c6152de)
+only, wires not drawn; 66,123 cells). The lane's own picture (`eco20`, RTL and flow of commit c6152de)
 is `doc/harq_lane_routed.png`.
 
 **Status: both levels SIGNOFF PASS, recorded from one commit (252ca33); the project's
-own checks and the release still open.** The lane's record is `eco20` (run 20 and its clock leaf split, RTL and flow of
-commit c6152de): SIGNOFF PASS with setup +0.295 ns and hold +0.073 ns (`runs/lane_route.rst`,
+own checks and the release still open.** The lane's record is `eco20` (run 20 and its
+clock leaf split, RTL and flow of commit c6152de): SIGNOFF PASS with setup +0.295 ns and hold +0.073 ns (`runs/lane_route.rst`,
 run 20). The top's record is the twelfth top pass (`slew_eco5`, on the views of
 `eco20`): SIGNOFF PASS, levels included, with setup +0.105 ns and hold +0.065 ns
 (`runs/top_route.rst`, twelfth pass). Rows still open in `signoff/pending`, all outside
 what the sign-off command measures: the flat insertion delay and skew at the slow corner
-and the clock trunk report, flat timing (a lane read-out response into the read-out
-cache at the slow corner, and `llr_count[0]` at the fast one), the lane's start
+and the clock trunk report, flat hold at the fast corner from the input `llr_count[0]`
+(-0.007 ns; flat setup passes), the lane's start
 utilization at its frozen outline (49.6% against 52% +/- 2) and the partition check that
 repeats it, and the read-out rate of small blocks (`readout_rate`). There is no release
 yet. The RTL is frozen at commit 9d6cddf, with four changes since that failing reports
@@ -49,7 +49,7 @@ last two for the lane's setup misses.
 | combine latency without contention | at most 12 cycles | 10 cycles over 30 beats | `make combine-latency` in the CI dry run at commit 89b4b21 (RTL of c6152de) |
 | no control output unknown after reset (four-state) | none | none at either level | `make reset-xcheck` in the CI dry run at commit 89b4b21 (RTL of c6152de) |
 | end-of-life derate, transition limits and uncertainty in every SDC | present | all six SDCs (the top's flow SDC added) | `make sdc-check` in the CI dry run at commit 89b4b21 |
-| bench runs on RTL | all pass | 16 of 16 (12 runs, clock, reset and top checks) at the top, 15 of 15 at the lane | the recorded sign-off runs of both levels (lane `eco20`, configuration of commit c6152de; top `slew_eco5`, configuration of commit d0e37e2; RTL of c6152de) |
+| bench runs on RTL | all pass | 16 of 16 (12 runs, clock, reset and top checks) at the top, 15 of 15 at the lane | the recorded sign-off runs of both levels (lane `eco20` and top `slew_eco5`, both recorded at commit 252ca33, as at c6152de and d0e37e2 before; RTL of c6152de) |
 | coverage, lines and branches | 90% | top 99.2% and 98.8%; lane 98.9% and 98.2% | the recorded sign-off runs of both levels (same runs) |
 | mutants, all / control | 26 of 30 / 14 of 20 | top 29 of 30 / 16 of 20; lane 30 of 30 / 20 of 20 | the recorded sign-off runs of both levels; the top's survivor `dummies` in `rtl/cb_addr_gen.v` is never read after a reset (`doc/design_review.rst`, `tb/README.rst`); three control survivors in the read-out have no test of their own yet (`tb/README.rst`) |
 | lane logic cells (synthesis) | about 15,000 planned, 45,000 sign-off ceiling | 13,200 (2,542 flops, 18 clock gates); 13,086 before the bank select copies and the queue's gate enables, 15,274 before the combine step moved into the window | lane synthesis of run 20, `WINDOW_DEPTH` 8, commit c6152de (specification, unit table) |
