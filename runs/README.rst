@@ -444,7 +444,7 @@ file.
      - not recorded
      - ``lane_route.rst``
    * - lane
-     - run 18: combine step in the window (commit 8c1383b, record)
+     - run 18: combine step in the window (commit 8c1383b, record until eco20)
      - GDS; sign-off with record
      - -0.549 (sign-off)
      - -4.245
@@ -514,7 +514,7 @@ file.
      - 349,218
      - ``lane_route.rst``
    * - top
-     - eleventh pass: fourth timing ECO on the seventh (``slew_eco3``, lane views of run 18, record)
+     - eleventh pass: fourth timing ECO on the seventh (``slew_eco3``, lane views of run 18, record until the twelfth pass)
      - GDS; sign-off with record
      - +0.105 (sign-off)
      - 0
