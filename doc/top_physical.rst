@@ -521,19 +521,42 @@ Clock trunk
 ``trunk.tcl`` builds the trunk ahead of the tree builder, as the specification draws it:
 an entry buffer beside the ``clk`` pin, a run along the middle of the strip to the point
 halfway between ``u_lane1`` and ``u_lane2``, and two levels of equal branches to the four
-lane clock pins, with a buffer at least every 480 um. Two tap chains feed the top's own
-registers: one starts beside ``u_lane0``'s last trunk buffer and runs west to the west
-column, the other beside ``u_lane3``'s and runs east to the read-out, so the router's
-flops for ``u_lane0`` and the read-out's for ``u_lane3`` share a branch with their lane.
-The number of buffers in each chain (``TOP_TAP_WEST_STAGES``, ``TOP_TAP_EAST_STAGES``)
+lane clock pins. Two tap chains feed the top's own registers: one starts beside
+``u_lane0``'s last trunk buffer and runs west to the west column, the other beside
+``u_lane3``'s and runs east to the read-out, so the router's flops for ``u_lane0`` and the
+read-out's for ``u_lane3`` share a branch with their lane.
+
+The trunk is built from few, strong stages. On its double-width Metal5 a 1 mm segment has
+about 0.34 kohm and 0.1 pF (``flow/common/rc_signoff.tcl``), so the wire adds some 20 ps and
+a stage costs what its buffer costs, about 0.1 ns with placement estimates and more with
+the end-of-life derate. Up to the twelfth pass the trunk had a ``sg13g2_buf_8`` at least
+every 480 um, 16 stages from the pin to a lane, and the flat insertion delay at the slow
+corner was 5.48 ns against the 5.1 ns cap. It now has ``sg13g2_buf_16`` at most 1,400 um
+apart (``TOP_TRUNK_CELL``, ``TOP_TRUNK_SEGMENT`` in ``flow/harq_top/clock.mk``): the entry,
+three stages to the centre, two to each pair point and one to each lane pin, seven in all.
+The tree stage's own estimate reads little of this gain, because it gives every clock
+net the platform's single wire figure (2.49 ohm and 0.145 fF a micron), about seven times
+the resistance of the double-width Metal5. It puts the lane pins at 3.50 to 3.62 ns, against
+3.80 to 3.83 ns for the old trunk on the same placement. Segments of 2,000 um would save
+one stage more. They were not taken, to keep margin on the 0.4 ns transition limit.
+
+Each trunk buffer is placed on the trunk's row and locked. It keeps 1 um clear of the
+TopMetal1 stripes, whose via stacks from Metal1 block Metal2 to Metal5 over every rail, and
+one site clear of the other trunk buffers. Where the twelfth pass's buffers stood under a
+stripe or on top of another trunk buffer, the router reached their pins with Metal2 and
+Metal3 runs of up to 11 um, which the trunk report counts as faults. The last buffer of
+each lane branch is centred under the lane's clock pin, so that one of its output fingers
+lies under the pin's Metal4 track.
+
+The number of buffers in each tap chain (``TOP_TAP_WEST_STAGES``, ``TOP_TAP_EAST_STAGES``)
 sets the delay that balances the top's registers against the lanes' own trees, which add
-``TOP_LANE_LATENCY`` behind the lane pin. The clock gates get tap chains of their own
-beside the others, with fewer buffers (``TOP_TAP_GATE_STAGES``), because the registers
-behind a gate sit below the gate and the tree that the builder makes under it. In the
-first routed top, with the gates on the register taps, they came 0.5 to 1.0 ns after
-the ungated registers (5.07 to 5.25 ns against 5.66 to 6.20 ns, top-level timing of the
-routed top with sign-off's SPEF). The register taps were then cut from 8 buffers to 5 and
-the gate taps given 1. The trunk and tap nets take the ``clock_trunk`` rule, twice the
+``TOP_LANE_LATENCY`` behind the lane pin. The clock gates hang directly on a twin of the
+lane's last trunk buffer (``TOP_TAP_GATE_STAGES`` of 0), because the registers behind a
+gate sit below the gate and the tree that the builder makes under it. Flat timing of the
+twelfth pass (sign-off's extraction, slow corner) had the read-out's ungated registers at
+4.72 to 4.95 ns and its gated words at 5.1 to 5.48 ns, with the lanes' registers at 4.77 to
+5.44 ns and the west column at 5.16 to 5.21 ns, so the east chain gained a stage and the
+gate chains lost theirs. The trunk and tap nets take the ``clock_trunk`` rule, twice the
 minimum width and spacing on Metal4 and Metal5, and the tree builder is given only the
 nets below the taps, on ``pclk`` and under the clock gates. After the tree, a clock net
 with more than 8 loads (the builder gives the first buffer below a gate up to 16) is

@@ -88,6 +88,15 @@ if {[info exists ::env(FLAT_CSV)] && $::env(FLAT_CSV) ne ""} {
     [llength $sinks] $earliest $latest $skew $verdict]
   close $handle
 }
+# every sink's arrival, latest first, for finding where skew comes from
+if {[info exists ::env(FLAT_SINKS_CSV)] && $::env(FLAT_SINKS_CSV) ne ""} {
+  set handle [open $::env(FLAT_SINKS_CSV) w]
+  puts $handle "arrival_ns,sink"
+  foreach row [lsort -real -decreasing -index 0 [dict get $groups all]] {
+    puts $handle [format "%.3f,%s" {*}$row]
+  }
+  close $handle
+}
 foreach line $lines { puts "clock: $corner $line" }
 foreach miss $misses { puts "FAIL: $corner $miss" }
 puts [format "clock: %s insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f), %s" \

@@ -5,7 +5,7 @@ export HARQ_ROOT ?= $(abspath $(HARQ_TOP_DIR)/../..)
 
 export DESIGN_NAME = harq_top
 export PLATFORM = ihp-sg13g2
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 # Lane views: the abstract that make lane-views writes from the lane's own results.
 export TOP_LANE_VIEWS ?= $(HARQ_ROOT)/build/harq_lane/views
@@ -61,22 +61,9 @@ export POST_GLOBAL_PLACE_TCL = $(HARQ_TOP_DIR)/after_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(HARQ_TOP_DIR)/regroup.tcl
 export POST_DETAIL_PLACE_TCL = $(HARQ_TOP_DIR)/place_checks.tcl
 
-# clock tree
-# trunk.tcl builds the trunk and hands the tree builder only the nets below it. Timing
-# repair runs in cts.tcl against the built tree; TOP_SDC carries the SDC's path there.
-# The tap chains' lengths balance the top's registers against the lanes' own trees, which
-# add TOP_LANE_LATENCY behind the lane clock pin at the slow corner.
-export PRE_CTS_TCL = $(HARQ_TOP_DIR)/trunk.tcl
-export POST_CTS_TCL = $(HARQ_TOP_DIR)/cts.tcl
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export TOP_SDC := $(SDC_FILE)
+# clock tree (clock.mk)
+include $(HARQ_TOP_DIR)/clock.mk
 export HARQ_RC_TCL = $(HARQ_ROOT)/flow/common/rc_signoff.tcl
-export TOP_TAP_WEST_STAGES = 5
-export TOP_TAP_EAST_STAGES = 5
-export TOP_TAP_GATE_STAGES = 1
-export TOP_LANE_LATENCY = 2.1
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.1
 

@@ -6,7 +6,17 @@
 # between them and those lanes share one branch. A chain of buffers behind each tap
 # carries the clock to its column and adds the delay that balances the tap's tree
 # against the lanes' own trees.
-
+#
+# Stages and pitch (doc/top_physical.rst, Clock trunk). On the trunk's double-width
+# Metal5 a 1 mm segment has about 0.34 kohm and 0.1 pF, so its wire delay is some 20 ps
+# and a trunk stage costs what its buffer costs (about 0.15 ns at the slow corner with
+# the end-of-life derate). The trunk therefore takes few, strong stages: sg13g2_buf_16
+# (TOP_TRUNK_CELL) at most TOP_TRUNK_SEGMENT um apart, within the 0.4 ns clock transition
+# limit. Each buffer stands on the trunk's row, clear of the TopMetal1 stripes (whose via
+# stacks block Metal2 to Metal5 over every rail) and of the other trunk buffers, so that
+# the router reaches its pins by a via stack from the trunk's Metal4 and Metal5; the
+# last buffer of each lane branch stands under the lane's clock pin, so that its output
+# goes straight up on Metal4. The trunk buffers are locked against the legalizer.
 source [file join [file dirname [info script]] outline.tcl]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -14,25 +24,90 @@ set lane_master [[ord::get_db] findMaster harq_lane]
 outline_compute [ord::dbu_to_microns [$lane_master getWidth]] [ord::dbu_to_microns [$lane_master getHeight]]
 lassign $::outline(core) core_x0 core_y0 core_x1 core_y1
 # Hook scripts run inside a procedure, so what the procedures below share is global.
-set ::buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-set ::segment_max 480.0
+set ::buffer_master [[ord::get_db] findMaster $::env(TOP_TRUNK_CELL)]
+set ::tap_master [[ord::get_db] findMaster sg13g2_buf_8]
+if {$::buffer_master eq "NULL"} {
+    utl::error FLW 93 "trunk.tcl: no cell $::env(TOP_TRUNK_CELL)"
+}
+set ::segment_max $::env(TOP_TRUNK_SEGMENT)
 set ::trunk_y [expr {($core_y0 + $::outline(lane_y)) / 2.0}]
+set ::row_y0 [expr {$core_y0 + round(($::trunk_y - $core_y0) / $::outline(row)) * $::outline(row)}]
 
-proc trunk_buffer {name net x y} {
+# x ranges kept free of trunk buffers: the TopMetal1 stripes with their via stacks (1 um
+# either side) and the buffers already placed (one site either side)
+set ::keep_out {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} { continue }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} { continue }
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getName] ne "TopMetal1"} { continue }
+            set x0 [ord::dbu_to_microns [$box xMin]]
+            set x1 [ord::dbu_to_microns [$box xMax]]
+            if {$x1 - $x0 > 20.0 || [$box getDY] < [$box getDX]} { continue }
+            lappend ::keep_out [list [expr {$x0 - 1.0}] [expr {$x1 + 1.0}] stripe]
+        }
+    }
+}
+if {[llength $::keep_out] == 0} {
+    utl::error FLW 94 "trunk.tcl: no TopMetal1 stripes found"
+}
+set ::placed_boxes {}
+
+# The first legal x at or next to x (alternately east and west by one site) where a cell
+# of the given width on the given row meets no keep-out
+proc trunk_free_x {x width row_y} {
+    set site $::outline(site)
+    for {set step 0} {$step < 400} {incr step} {
+        set shift [expr {($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site}]
+        set x0 [expr {$x + $shift}]
+        set x1 [expr {$x0 + $width}]
+        set clear 1
+        foreach keep $::keep_out {
+            lassign $keep k0 k1 kind
+            if {$x1 > $k0 && $x0 < $k1} { set clear 0; break }
+        }
+        if {$clear} {
+            foreach placed $::placed_boxes {
+                lassign $placed p0 p1 py
+                if {abs($py - $row_y) < 0.01 && $x1 + $site > $p0 && $x0 - $site < $p1} { set clear 0; break }
+            }
+        }
+        if {$clear} { return $x0 }
+    }
+    utl::error FLW 95 "trunk.tcl: no free place for a trunk buffer near x $x"
+}
+
+# A trunk buffer whose lower-left corner is as near x as the keep-outs allow, on the row
+# `row` rows below the trunk's. With `pin_x`, x is the spot that the output pin must
+# cover (the buffer's X finger at 6 um from its west edge).
+proc trunk_buffer {name net x y {master ""} {row 0} {locked 1}} {
     set block [ord::get_db_block]
+    if {$master eq ""} { set master $::buffer_master }
     set core_x0 [lindex $::outline(core) 0]
-    set core_y0 [lindex $::outline(core) 1]
-    set site_x [expr {$core_x0 + round(($x - $core_x0) / $::outline(site)) * $::outline(site)}]
-    set row_y [expr {$core_y0 + round(($y - $core_y0) / $::outline(row)) * $::outline(row)}]
-    set inst [odb::dbInst_create $block $::buffer_master $name]
+    set width [ord::dbu_to_microns [$master getWidth]]
+    set row_y [expr {$::row_y0 - $row * $::outline(row)}]
+    if {$row == 0 && $y == $::trunk_y} {
+        set site_x [expr {$core_x0 + round(($x - $width / 2.0 - $core_x0) / $::outline(site)) * $::outline(site)}]
+        set site_x [trunk_free_x $site_x $width $row_y]
+    } else {
+        set core_y0 [lindex $::outline(core) 1]
+        set row_y [expr {$core_y0 + round(($y - $core_y0) / $::outline(row)) * $::outline(row)}]
+        set site_x [expr {$core_x0 + round(($x - $width / 2.0 - $core_x0) / $::outline(site)) * $::outline(site)}]
+        set site_x [trunk_free_x $site_x $width $row_y]
+    }
+    lappend ::placed_boxes [list $site_x [expr {$site_x + $width}] $row_y]
+    set inst [odb::dbInst_create $block $master $name]
     $inst setLocation [ord::microns_to_dbu $site_x] [ord::microns_to_dbu $row_y]
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus [expr {$locked ? "LOCKED" : "PLACED"}]
     [$inst findITerm A] connect $net
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm X] connect $output
     lappend ::trunk_nets $output
     incr ::trunk_buffers
+    set ::last_inst $inst
     return $output
 }
 
@@ -107,19 +182,19 @@ set pair_net(east) [trunk_run clk_trunk_east $centre $centre_x $::pair_x(east) $
 foreach lane {0 1 2 3} side {west west east east} {
     set lane_net($lane) [trunk_run clk_trunk_lane$lane $pair_net($side) $::pair_x($side) $::pin_x($lane) $::trunk_y]
     $lane_pin($lane) connect $lane_net($lane)
+    set ::lane_last($lane) $::last_inst
 }
 
 # Taps for the top's own registers
 # Each tap buffer is a twin of its lane's last trunk buffer, fed by the same net. The chain
 # behind it has TAP_STAGES buffers (flow config) spread out to the column it serves.
 proc tap_chain {name lane target_x stages row} {
-    set last_count [expr {max(1, int(ceil(abs($::pin_x($lane) - $::pair_x([expr {$lane < 2 ? "west" : "east"}])) / $::segment_max - 1e-9)))}]
-    set feed [[[[ord::get_db_block] findInst clk_trunk_lane${lane}_$last_count] findITerm A] getNet]
+    set feed [[$::lane_last($lane) findITerm A] getNet]
     set y [expr {$::trunk_y - 3.78 * $row}]
-    set net [trunk_buffer clk_tap_${name}_0 $feed $::pin_x($lane) $y]
+    set net [trunk_buffer clk_tap_${name}_0 $feed $::pin_x($lane) $y $::buffer_master $row 1]
     for {set index 1} {$index <= $stages} {incr index} {
         set x [expr {$::pin_x($lane) + ($target_x - $::pin_x($lane)) * $index / double($stages)}]
-        set net [trunk_buffer clk_tap_${name}_$index $net $x $y]
+        set net [trunk_buffer clk_tap_${name}_$index $net $x $y $::tap_master $row 0]
     }
     return $net
 }
