@@ -438,6 +438,7 @@ module harq_extra_tb;
       "readout_sizes":    test_readout_sizes();
       "readout_reset":    test_readout_reset();
       "readout_rows":     test_readout_rows();
+      "readout_schedule": readout_schedule();
       "readout_rate":     test_readout_rate();
       "readout_rate_all": test_readout_rate_all();
       "shift_inflight":   test_shift_inflight();

@@ -323,6 +323,54 @@ task automatic test_readout_rows();
     if (ro_last_cycles > 720)
       fail($sformatf("K 5184 read-out took %0d cycles, at most 720 allowed", ro_last_cycles));
   end
+
+  readout_schedule();
+endtask
+
+// 5a. Read-out schedule. In an idle core with dec_ready held high, the cycles from the accepted
+// request to the last beat depend only on the block and on the fetch's lane rotation, which
+// turns every cycle from the reset. The bench counts that phase as the accepted request's cycle
+// since the power-up reset, modulo 4. The counts below are those of the RTL as built, so that
+// a change in the fetch order that moves no data still shows. A change of the read-out's
+// scheduling must measure them again.
+int schedule_k [6] = '{256, 264, 512, 336, 344, 576};
+int schedule_span [6] = '{1, 1, 1, 3, 3, 3};
+int schedule_cycles [6][4] = '{'{59, 57, 57, 57}, '{63, 61, 61, 61}, '{89, 89, 89, 89},
+                               '{79, 80, 81, 82}, '{75, 75, 77, 76}, '{103, 102, 102, 103}};
+
+task automatic readout_schedule();
+  /* verilator no_inline_task */
+  bit seen [4];
+  int k;
+  int ncb;
+  int phase;
+  int reads;
+  int phases;
+
+  if (reset_count != 0) begin
+    fail("read-out schedule: the phase count holds only after the power-up reset");
+    return;
+  end
+  foreach (schedule_k[i]) begin
+    k = schedule_k[i];
+    // NCB = Kpi reads no parity word, so the systematic words alone set the pace
+    ncb = schedule_span[i] * kpi_of(k);
+    fill_buffer(0, k, ncb, urand(0, 12000));
+    seen = '{0, 0, 0, 0};
+    phases = 0;
+    for (reads = 0; reads < 32 && phases < 4; reads++) begin
+      idle_cycles(urand(0, 7));
+      readout_now(0, 100);
+      phase = (ro_accept_cyc - reset_release_cyc) % 4;
+      if (!seen[phase])
+        phases++;
+      seen[phase] = 1'b1;
+      if (ro_last_cycles != schedule_cycles[i][phase])
+        fail($sformatf("K %0d NCB %0d read out in %0d cycles at rotation phase %0d, the schedule gives %0d",
+                       k, ncb, ro_last_cycles, phase, schedule_cycles[i][phase]));
+    end
+    note($sformatf("schedule K %0d NCB %0d: %0d read-outs, %0d of 4 phases", k, ncb, reads, phases));
+  end
 endtask
 
 // LTE turbo code block size i, TS 36.212 table 5.1.3-3
