@@ -315,6 +315,14 @@ top-slew-eco4: top-slew-eco3
 top-slew-eco5: top-slew-eco4
 	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=slew_eco4 TOP_ECO_VARIANT=slew_eco5 TOP_ECO_SCOPE=size
 
+# Thirteenth pass: the route stage's top with the trunk of commit c76ce58, and one timing
+# and antenna ECO on it (eco13).
+.PHONY: top-eco13
+top-eco13:
+	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=base TOP_ECO_VARIANT=eco13
+
+TOP_RECORD_STAGES_eco13 := top-final top-eco13
+
 .PHONY: top-record
 top-record:
 	@test -n "$(TOP_RECORD_STAGES_$(HARQ_TOP_VARIANT))" \
