@@ -98,7 +98,19 @@ proc trunk_buffer {name net x y {master ""} {row 0} {locked 1}} {
         set site_x [trunk_free_x $site_x $width $row_y]
     }
     lappend ::placed_boxes [list $site_x [expr {$site_x + $width}] $row_y]
+    # A locked cell is never flipped by the legalizer, so it takes its row's orientation here.
+    set orient ""
+    foreach placement_row [$block getRows] {
+        if {[lindex [$placement_row getOrigin] 1] == [ord::microns_to_dbu $row_y]} {
+            set orient [$placement_row getOrient]
+            break
+        }
+    }
+    if {$orient eq ""} {
+        utl::error FLW 96 "trunk.tcl: no row at y $row_y for $name"
+    }
     set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
     $inst setLocation [ord::microns_to_dbu $site_x] [ord::microns_to_dbu $row_y]
     $inst setPlacementStatus [expr {$locked ? "LOCKED" : "PLACED"}]
     [$inst findITerm A] connect $net
