@@ -321,7 +321,13 @@ top-slew-eco5: top-slew-eco4
 top-eco13:
 	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=base TOP_ECO_VARIANT=eco13
 
+# A second round on eco13 for the 9 slow-corner slew pins that its new routes left (eco13b).
+.PHONY: top-eco13b
+top-eco13b: top-eco13
+	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=eco13 TOP_ECO_VARIANT=eco13b
+
 TOP_RECORD_STAGES_eco13 := top-final top-eco13
+TOP_RECORD_STAGES_eco13b := top-final top-eco13 top-eco13b
 
 .PHONY: top-record
 top-record:

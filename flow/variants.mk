@@ -1,12 +1,11 @@
 # The routed variant of each level that the lane views, the flat checks and the
 # scan simulation read, and that make signoff signs off (the sign-off
 # configurations name the same variant in their [vars]).
-# The top signs off the sixth of its timing and antenna ECOs (make top-eco, portskew_eco;
-# make top-slew-eco, slew_eco; make top-slew-eco2, slew_eco2; make top-slew-eco3,
-# slew_eco3; make top-slew-eco4, slew_eco4; make top-slew-eco5, slew_eco5) on the
-# port-register skew ECO (make top-port-skew, portskew), which meets the port skew with
-# the clock-rule nets held whole (runs/top_route.rst); make top-record builds that chain.
+# The top signs off the thirteenth pass: the route stage's top with the trunk of seven
+# sg13g2_buf_16 stages, a timing and antenna ECO on it (make top-eco13, eco13) and a
+# second round for the slew pins that the first one's routes left (make top-eco13b,
+# eco13b; runs/top_route.rst); make top-record builds that chain.
 # The lane signs off its ECO eco20 (make lane-record: the clock leaf split of
 # LANE_ECO_SCOPE=hold on the routed base, runs/lane_route.rst, run 20).
 export HARQ_LANE_VARIANT ?= eco20
-export HARQ_TOP_VARIANT ?= slew_eco5
+export HARQ_TOP_VARIANT ?= eco13b

@@ -3,13 +3,11 @@ include = "signoff/harq_top.limits.toml"
 design = "design.json"
 patience = 4
 
-# The routed top is the sixth timing ECO after the port-register skew ECO (slew_eco5 on
-# slew_eco4 on slew_eco3 on slew_eco2 on slew_eco on portskew_eco; flow/variants.mk,
-# make top-record);
-# "-D variant=portskew_eco" judges the first timing ECO's database and "-D variant=base"
-# the route stage's.
+# The routed top is the thirteenth pass's second timing and antenna ECO (eco13b on eco13
+# on the route stage's base; flow/variants.mk, make top-record); "-D variant=base" judges
+# the route stage's database.
 [vars]
-variant = "slew_eco5"
+variant = "eco13b"
 
 [files]
 synth = "build/harq_top/results/ihp-sg13g2/harq_top/base/1_2_yosys.v"
