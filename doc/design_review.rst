@@ -284,6 +284,21 @@ Later findings
        and 20 of 20, coverage; routed as run 20 and its ECO ``eco20``, the lane's
        recorded sign-off run is SIGNOFF PASS with setup +0.295 ns and hold +0.073 ns
        (``runs/lane_route.rst``, run 20).
+   * - L7
+     - Flat timing of the top's record (twelfth pass) puts the clock's insertion delay at
+       up to 5.483 ns at the slow corner, against 5.1 ns, and its skew at 0.760 ns,
+       against 0.7. The trunk has 16 ``sg13g2_buf_8`` stages from the pin to each lane, and
+       the read-out's ungated registers come 0.5 ns before its gated words.
+     - serious
+     - Seven ``sg13g2_buf_16`` trunk stages at most 1,400 um apart, each locked on the
+       trunk's row clear of the TopMetal1 via stacks; one stage more on the east tap and
+       the gate taps on the lane-branch twins (commits c76ce58 and the orientation fix
+       after it, ``doc/top_physical.rst``, Clock trunk). The top was built again from
+       synthesis.
+     - ``make clock-flat`` on the thirteenth pass ``eco13b`` and lane ``eco20`` with the
+       parasitics of their records (commit 8b84ead): 4.107 ns and 0.668 ns at the slow
+       corner, passing; the top's recorded sign-off run is SIGNOFF PASS
+       (``runs/top_route.rst``, thirteenth pass). The trunk report still finds 52 faults.
 
 Read-out rate change
 --------------------

@@ -7,16 +7,16 @@ Wentletrap-HARQ is delivered as one hard block, ``harq_top``, a rectangle of
 only ``harq_top``. The lane's views are delivered as well, because the top's own views
 and sign-off read them.
 
-Both levels are signed off by the sign-off command (SIGNOFF PASS on record); the
-project's own checks across the hierarchy and the release are still open. Every view below
-comes from the databases of record: the lane ``eco20`` (run 20 and its clock leaf split
-ECO, RTL and flow of commit c6152de, ``runs/lane_route.rst``) and the top of the twelfth
-pass, the sixth timing ECO after the port-register skew ECO (``slew_eco5``, scripts of
-commit d0e37e2, lane views of ``eco20`` from sign-off's extraction of the lane,
+Both levels are signed off by the sign-off command (SIGNOFF PASS on record, both from
+commit 8b84ead), and the project's own checks across the hierarchy pass but for the clock
+trunk report and the lane's start utilization; the release is still open. Every view
+below comes from the databases of record: the lane ``eco20`` (run 20 and its clock leaf
+split ECO, RTL and flow of commit c6152de, ``runs/lane_route.rst``) and the top of the
+thirteenth pass, the second timing ECO on the route stage's top (``eco13b``, flow of
+commit 8b84ead, lane views of ``eco20`` from sign-off's extraction of the lane,
 ``runs/top_route.rst``). The known misses are listed at the end. Unless a row names
 another run, a figure on this page comes from ``make views views-check`` on those two
-databases at commit d0e37e2, with ``VIEWS_FLOW_COMMIT`` as ``flow/views.mk`` gives it
-(c6152de and d0e37e2).
+databases at commit 8b84ead, with ``VIEWS_FLOW_COMMIT`` as ``flow/views.mk`` gives it.
 
 Views
 -----
@@ -134,16 +134,16 @@ Clocks
 clock generator, and ``pclk`` at 59.04 um. The two clocks are asynchronous. The trunk
 runs from the ``clk`` pin along the strip under the lanes on Metal4 and Metal5. The chip
 should expect the insertion delay and skew below from the ``clk`` pin to the block's
-registers and SRAM clock pins, derates included (``make clock-flat`` on the twelfth
+registers and SRAM clock pins, derates included (``make clock-flat`` on the thirteenth
 pass and lane ``eco20`` with the parasitics of their recorded sign-off runs, commit
-d0e37e2, ``runs/top_route.rst``):
+8b84ead, ``runs/top_route.rst``):
 
 ========== ======================= ============== ===============================
 corner     insertion delay         skew           limit
 ========== ======================= ============== ===============================
-slow       4.722 to 5.483 ns       0.760 ns       5.1 ns and 0.7 ns, both missed
+slow       3.438 to 4.107 ns       0.668 ns       5.1 ns and 0.7 ns, met
 typical    not measured            not measured
-fast       1.975 to 2.348 ns       0.373 ns       met
+fast       1.636 to 1.992 ns       0.355 ns       met
 ========== ======================= ============== ===============================
 
 The top's Liberty views carry the clock tree without derates as
@@ -193,10 +193,10 @@ lane, because the drops add. Sign-off fed the grid at the strap ends only:
 ====== ======= =========================== ===========================================
 level  share   measured                    run
 ====== ======= =========================== ===========================================
-top    1.8%    0.23% (2.71 mV), 84.5 mW    sign-off record of the twelfth pass
-                                           (``slew_eco5``), configuration of d0e37e2
-lane   1.2%    0.14% (1.62 mV), 12.6 mW    sign-off record of ``eco20``, configuration
-                                           of commit c6152de
+top    1.8%    0.23% (2.71 mV), 84.5 mW    sign-off record of the thirteenth pass
+                                           (``eco13b``), commit 8b84ead
+lane   1.2%    0.14% (1.62 mV), 12.6 mW    sign-off record of ``eco20``, commit
+                                           8b84ead
 ====== ======= =========================== ===========================================
 
 Resets
@@ -215,23 +215,21 @@ Test
 scan shift both are 1: ``test_mode`` holds both resets inactive and opens the clock
 gates, and no chain mixes ``clk`` and ``pclk`` flops. Each lane chain enters its lane at
 ``scan_in[4 + i]`` and continues after the lane through a share of the top's ``clk``
-flops. The top's stitching gave the seven ``clk`` chains one length for run 11's lane
-(2,430 flops); ``eco20``'s lane has 112 more (the compute operands and the bank select
-copies), so its four chains are 112 flops longer than the top's three until the top is
-stitched again (``make top-scan`` on the twelfth pass's routed netlist with the netlist
-of the lane views of ``eco20``, commit d0e37e2):
+flops, so that the seven ``clk`` chains have one length (``make top-scan`` on the
+thirteenth pass's routed netlist ``eco13b`` with the netlist of the lane views of
+``eco20``):
 
 ========== ========== ============== ===========================================
 chain      clock      length         flops
 ========== ========== ============== ===========================================
-0, 1, 2    ``clk``    2,760 each     the top's ``clk`` flops
+0, 1, 2    ``clk``    2,824 each     the top's ``clk`` flops
 3          ``pclk``   1,098          the top's ``pclk`` flops
-4 to 7     ``clk``    2,872 each     ``u_lane<i>`` (2,542), then 330 of the top's
+4 to 7     ``clk``    2,824 each     ``u_lane<i>`` (2,542), then 282 of the top's
                                      ``clk`` flops
 ========== ========== ============== ===========================================
 
 That is 20,866 scan flops, none off a chain, and a scan shift through every chain of that
-netlist passes (3,128 shift cycles on the longest chain). The SRAMs are in no chain. Their BIST port
+netlist passes (3,080 shift cycles on the longest chain). The SRAMs are in no chain. Their BIST port
 is tied off (``A_BIST_EN``, ``A_BIST_CLK`` and the BIST address, data and mask at 0) and
 ``A_DLY`` is tied to 1 as the datasheet asks, so the block gives no access for a memory
 test.

@@ -534,7 +534,7 @@ file.
      - 1,432,940
      - ``top_route.rst``
    * - top
-     - twelfth pass: sixth timing ECO (``slew_eco5``, lane views of ``eco20`` from sign-off's extraction, record)
+     - twelfth pass: sixth timing ECO (``slew_eco5``, lane views of ``eco20`` from sign-off's extraction, record until the thirteenth pass)
      - GDS; sign-off with record, SIGNOFF PASS
      - +0.105 (sign-off)
      - 0
@@ -542,6 +542,36 @@ file.
      - 0
      - 0 (sign-off DRC)
      - 1,433,000
+     - ``top_route.rst``
+   * - top
+     - thirteenth pass: route stage from synthesis with the trunk of seven ``sg13g2_buf_16`` stages (``base``, flow of commit c76ce58 and the orientation fix)
+     - GDS; timed by the ECO on sign-off's extraction
+     - +0.061 (sign-off's extraction)
+     - 0
+     - +0.054 (fast)
+     - 0
+     - 0 (router)
+     - not recorded
+     - ``top_route.rst``
+   * - top
+     - thirteenth pass: first timing ECO on the route stage with the new trunk (``eco13``)
+     - GDS; sign-off without record, slew failed (9 pins at the slow corner)
+     - +0.086 (sign-off)
+     - 0
+     - +0.062 (fast)
+     - 0
+     - 0 (sign-off DRC)
+     - 1,428,400
+     - ``top_route.rst``
+   * - top
+     - thirteenth pass: second timing ECO (``eco13b``, lane views of ``eco20`` from sign-off's extraction, record)
+     - GDS; sign-off with record, SIGNOFF PASS
+     - +0.109 (sign-off)
+     - 0
+     - +0.062 (fast)
+     - 0
+     - 0 (sign-off DRC)
+     - 1,428,700
      - ``top_route.rst``
 
 Bench figures come from ``signoff run ... --only bench``; they are in the README's

@@ -19,16 +19,16 @@ harq_top,bench_newtx_cycles,10813
 harq_top,bench_readout_cycles,680
 harq_top,bench_readout_k2016_cycles,392
 harq_top,bench_retx_cycles,10816
-harq_top,cell_area_um2,1.43297e+06
+harq_top,cell_area_um2,1.42873e+06
 harq_top,core_area_um2,9.46807e+06
 harq_top,die_area_um2,1.00497e+07
-harq_top,excepted_endpoints,1144
+harq_top,excepted_endpoints,1140
 harq_top,exceptions,16
-harq_top,hold_slack_ns,0.065057
+harq_top,hold_slack_ns,0.062231
 harq_top,max_delays_ns,10
 harq_top,period_ns,10
-harq_top,power_mw,84.4883
-harq_top,setup_slack_ns,0.10461
+harq_top,power_mw,84.5242
+harq_top,setup_slack_ns,0.108501
 harq_top,synth_cells,43292
-harq_top,timed_endpoints,47420
-harq_top,wire_length_um,8.04841e+06
+harq_top,timed_endpoints,47418
+harq_top,wire_length_um,8.08232e+06

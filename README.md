@@ -11,32 +11,35 @@ each with four of the banks.
 
 ![Routed top level](doc/harq_top_routed.png)
 
-The routed top level (twelfth pass, the top's record: the sixth timing ECO `slew_eco5`
-on the seventh pass's chain, scripts of commit d0e37e2; 8,494 x 1,183 um): the four
-lanes (blue) in a row, the input side in the west column (address generator purple,
-descrambler and input magenta, router green, APB and crossings grey), the read-out in the
-east column (orange) and the strip under the lanes. Drawn by `scripts/layout_picture.py`
-from `slew_eco5`'s routed DEF (`python3 scripts/layout_picture.py 6_final.def
-doc/harq_top_routed.png 900` with the kit's tech and cell LEFs and the lane's LEF; cells
-only, wires not drawn; 66,123 cells). The lane's own picture (`eco20`, RTL and flow of commit c6152de)
-is `doc/harq_lane_routed.png`.
+The routed top level (thirteenth pass, the top's record: `eco13b`, the second timing ECO
+on the route stage's top with the trunk of seven `sg13g2_buf_16` stages, flow of commit
+8b84ead; 8,494 x 1,183 um): the four lanes (blue) in a row, the input side in the west
+column (address generator purple, descrambler and input magenta, router green, APB and
+crossings grey), the read-out in the east column (orange) and the strip under the lanes.
+Drawn by `scripts/layout_picture.py` from `eco13b`'s routed DEF (`python3
+scripts/layout_picture.py 6_final.def doc/harq_top_routed.png 900` with the kit's tech and
+cell LEFs and the lane's LEF; cells only, wires not drawn; 65,460 cells). The lane's own
+picture (`eco20`, RTL and flow of commit c6152de) is `doc/harq_lane_routed.png`.
 
-**Status: both levels SIGNOFF PASS, recorded from one commit (252ca33); the project's
-own checks and the release still open.** The lane's record is `eco20` (run 20 and its
-clock leaf split, RTL and flow of commit c6152de): SIGNOFF PASS with setup +0.295 ns and hold +0.073 ns (`runs/lane_route.rst`,
-run 20). The top's record is the twelfth top pass (`slew_eco5`, on the views of
-`eco20`): SIGNOFF PASS, levels included, with setup +0.105 ns and hold +0.065 ns
-(`runs/top_route.rst`, twelfth pass). Rows still open in `signoff/pending`, all outside
-what the sign-off command measures: the flat insertion delay and skew at the slow corner
-and the clock trunk report, flat hold at the fast corner from the input `llr_count[0]`
-(-0.007 ns; flat setup passes), the lane's start
-utilization at its frozen outline (49.6% against 52% +/- 2) and the partition check that
-repeats it, and the read-out rate of small blocks (`readout_rate`). There is no release
-yet. The RTL is frozen at commit 9d6cddf, with four changes since that failing reports
-asked for: the window's merge register (commit c23c230), the read-out's staging shared
-per issue port (commit 56b8ae6, `readout_rate`), the combine step in the window (commit
-8c1383b) and the bank select copies with the queue's gate enables (commit c6152de), the
-last two for the lane's setup misses.
+**Status: both levels SIGNOFF PASS, recorded from one commit (8b84ead), and the
+checks across the hierarchy pass but for the trunk report; the lane's start utilization,
+the read-out rate of small blocks and the release still open.** The lane's record is
+`eco20` (run 20 and its clock leaf split, RTL and flow of commit c6152de): SIGNOFF PASS
+with setup +0.295 ns and hold +0.073 ns (`runs/lane_route.rst`, run 20). The top's record
+is the thirteenth top pass (`eco13b`, on the views of `eco20`), built again from synthesis
+with a clock trunk of seven strong stages: SIGNOFF PASS, levels included, with setup
++0.109 ns and hold +0.062 ns (`runs/top_route.rst`, thirteenth pass). On those two records
+the flat insertion delay is 4.107 ns and the skew 0.668 ns at the slow corner (limits 5.1
+and 0.7), and flat timing passes in both modes at both corners. Rows still open in
+`signoff/pending`, all outside what the sign-off command measures: the clock trunk report
+(52 faults at the top, 90 before), the lane's start utilization at its frozen outline
+(49.6% against 52% +/- 2, three attempts recorded) and the partition check that repeats
+it, and the read-out rate of small blocks (`readout_rate`). There is no release yet. The
+RTL is frozen at commit 9d6cddf, with four changes since that failing reports asked for:
+the window's merge register (commit c23c230), the read-out's staging shared per issue port
+(commit 56b8ae6, `readout_rate`), the combine step in the window (commit 8c1383b) and the
+bank select copies with the queue's gate enables (commit c6152de), the last two for the
+lane's setup misses.
 
 ## Targets and results
 
@@ -49,9 +52,9 @@ last two for the lane's setup misses.
 | combine latency without contention | at most 12 cycles | 10 cycles over 30 beats | `make combine-latency` in the CI dry run at commit 89b4b21 (RTL of c6152de) |
 | no control output unknown after reset (four-state) | none | none at either level | `make reset-xcheck` in the CI dry run at commit 89b4b21 (RTL of c6152de) |
 | end-of-life derate, transition limits and uncertainty in every SDC | present | all six SDCs (the top's flow SDC added) | `make sdc-check` in the CI dry run at commit 89b4b21 |
-| bench runs on RTL | all pass | 16 of 16 (12 runs, clock, reset and top checks) at the top, 15 of 15 at the lane | the recorded sign-off runs of both levels (lane `eco20` and top `slew_eco5`, both recorded at commit 252ca33, as at c6152de and d0e37e2 before; RTL of c6152de) |
-| coverage, lines and branches | 90% | top 99.2% and 98.8%; lane 98.9% and 98.2% | the recorded sign-off runs of both levels (same runs) |
-| mutants, all / control | 26 of 30 / 14 of 20 | top 29 of 30 / 16 of 20; lane 30 of 30 / 20 of 20 | the recorded sign-off runs of both levels; the top's survivor `dummies` in `rtl/cb_addr_gen.v` is never read after a reset (`doc/design_review.rst`, `tb/README.rst`); three control survivors in the read-out have no test of their own yet (`tb/README.rst`) |
+| bench runs on RTL | all pass | 16 of 16 (12 runs, clock, reset and top checks) at the top, 15 of 15 at the lane | the recorded sign-off runs of both levels (lane `eco20` and top `eco13b`, both recorded at commit 8b84ead; RTL of c6152de) |
+| coverage, lines and branches | 90% | top 99.2% and 98.8%; lane 99.5% and 99.4% | the recorded sign-off runs of both levels (same runs) |
+| mutants, all / control | 26 of 30 / 14 of 20 | top 29 of 30 / 18 of 20; lane 30 of 30 / 20 of 20 | the recorded sign-off runs of both levels; the top's survivors are `dummies` in `rtl/cb_addr_gen.v` and `order_read` in `rtl/readout_cache.v`, both never read after a reset (proofs in `tb/README.rst` and `tests/formal/`), and `clear_accepted` in `rtl/lane_ctrl.v`, which the lane bench catches; `readout_rows` now kills the two read-out fetch survivors (`tb/README.rst`) |
 | lane logic cells (synthesis) | about 15,000 planned, 45,000 sign-off ceiling | 13,200 (2,542 flops, 18 clock gates); 13,086 before the bank select copies and the queue's gate enables, 15,274 before the combine step moved into the window | lane synthesis of run 20, `WINDOW_DEPTH` 8, commit c6152de (specification, unit table) |
 | top logic cells (synthesis, without buffers) | 28,000 planned, 42,000 sign-off ceiling | 40,235 (read-out 25,215); sign-off's size count 40,215 | top synthesis of the third pass, RTL of 56b8ae6 (specification, unit table) |
 | lane partition utilization at start | 52% | 49.6% (open, row `lane_floorplan:utilization`); 49.4% at commit 8c1383b, 52.0% at 43ce1a7, 53.1% at c23c230 | `make lane-floorplan-check` on the RTL of commit c6152de (run 20; outline frozen; `doc/physical.rst`, Floorplan) |
@@ -62,19 +65,19 @@ last two for the lane's setup misses.
 | lane, routed: setup / hold at sign-off | at least 0 | +0.295 ns (slow) / +0.073 ns (fast) | `signoff run signoff/harq_lane.toml --record`, lane `eco20` (run 20 and its clock leaf split ECO; RTL and flow of commit c6152de), recorded at commit c6152de and again at 252ca33 with the top (`runs/lane_route.rst`, run 20; `runs/signoff.csv`); verdict **SIGNOFF PASS**. Run 18 read -0.549 ns (18 endpoints) / +0.067 ns, run 11 -0.722 ns / -0.057 ns |
 | lane: slew, capacitance, fanout; clock sink slew (typ) | 0.8 ns data, kit limits; 150 ps | none, none, none; passes | the sign-off run of the row above (run 18: 63 slew pins; run 20 before its ECO: one sink at 232 ps) |
 | lane: DRC, LVS, antennas, routing, IR drop | clean, the lane's 1.2% share of the 3% | clean, clean, clean, clean, pass | the sign-off run of the row above |
-| top, routed: setup / hold at sign-off | at least 0 | +0.105 ns (slow) / +0.065 ns (fast); every mode and corner passes | `signoff run signoff/harq_top.toml --record`, twelfth top pass `slew_eco5` (the sixth timing ECO, scripts of commit d0e37e2, on the seventh pass's chain; lane views of `eco20` from sign-off's extraction), recorded at commit d0e37e2 and again at 252ca33 with the lane (`runs/top_route.rst`, `runs/signoff.csv`); verdict **SIGNOFF PASS** |
-| top port-register skew | at most 0.5 ns | within the limit (the clocks check passes) | the sign-off run of the row above (0.414 ns at the port-skew ECO of the fifth pass) |
-| top slew, capacitance, fanout | 0.8 ns data, kit limits | none at any corner | the sign-off run of the row above (the sixth pass had 8 pins, the fifth 220, the third 473) |
+| top, routed: setup / hold at sign-off | at least 0 | +0.109 ns (slow) / +0.062 ns (fast); every mode and corner passes | `signoff run signoff/harq_top.toml --record`, thirteenth top pass `eco13b` (the second timing ECO on the route stage's top, flow of commit 8b84ead; lane views of `eco20` from sign-off's extraction), recorded at commit 8b84ead with the lane (`runs/top_route.rst`, `runs/signoff.csv`); verdict **SIGNOFF PASS**. The twelfth pass (`slew_eco5`, six timing ECOs and a port-skew ECO) read +0.105 ns / +0.065 ns |
+| top port-register skew | at most 0.5 ns | 0.231 ns (`clk`, slow) | the sign-off run of the row above (0.414 ns in the twelfth pass) |
+| top slew, capacitance, fanout | 0.8 ns data, kit limits | none at any corner | the sign-off run of the row above (`eco13` before the second ECO: 9 slow-corner pins) |
 | top antennas | none over the ratio | none | the sign-off run of the row above (diodes by the ECOs) |
-| top DRC, LVS, IR drop, routing check | clean, the top's 1.8% share of the 3% | clean (lanes as signed black boxes), clean, pass, pass | the sign-off run of the row above (power 84.5 mW in `workload`) |
+| top DRC, LVS, IR drop, routing check | clean, the top's 1.8% share of the 3% | clean (lanes as signed black boxes), clean, 0.23% (2.71 mV), pass | the sign-off run of the row above (power 84.5 mW in `workload`) |
 | top levels (the lane's own run is PASS) | PASS | PASS: the top reads the views of lane `eco20`, whose own record is SIGNOFF PASS | the sign-off run of the row above |
-| top detailed routing | no violations | 0 open nets; 2 spacing markers against held wiring, clean at sign-off's DRC | the ECO of `slew_eco5` (`make top-slew-eco5`), run end to end by its make rule, commit d0e37e2 (`runs/top_route.rst`, twelfth pass) |
-| insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 5.483 ns, 0.760 ns / 2.348 ns, 0.373 ns | `make clock-flat` on `slew_eco5` and lane `eco20` with the parasitics of their recorded sign-off runs, run at commit d0e37e2 (`runs/top_route.rst`, "Checks across the hierarchy of the twelfth pass") |
-| flat timing, func, slow | setup and hold at least 0 | setup +0.063 ns, hold +0.237 ns; fast hold -0.007 ns at the input `llr_count[0]` (both modes); shift slow passes | `make flat-timing`, same databases and commit |
-| trunk report of the routed levels | clean | 90 faults (all at the top; the lane's clk has none) | `make trunk-report`, same databases and commit |
+| top detailed routing | no violations | 0 open nets; 3 spacing markers against held wiring, clean at sign-off's DRC | the ECO of `eco13b` (`make top-eco13b`), run end to end by its make rule, commit 8b84ead (`runs/top_route.rst`, thirteenth pass) |
+| insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 4.107 ns, 0.668 ns / 1.992 ns, 0.355 ns, pass | `make clock-flat` on `eco13b` and lane `eco20` with the parasitics of their recorded sign-off runs, commit 8b84ead (`runs/top_route.rst`, thirteenth pass); the twelfth pass read 5.483 ns and 0.760 ns |
+| flat timing, func and shift, slow and fast | setup and hold at least 0 | func slow setup +0.109 ns, hold +0.116 ns; fast hold +0.008 ns at the input `llr_data[3]` (both modes); pass | `make flat-timing`, same databases and commit |
+| trunk report of the routed levels | clean | 52 faults, all at the top: the four lane drops on Metal2 through the lanes' pin fields and jogs at six trunk buffers (90 in the twelfth pass); the lane's clk has none | `make trunk-report`, same databases and commit |
 | hand-off views read back | every view loads, links and is annotated | 66,127 instances linked, no net unannotated; slow setup +0.101 ns, fast hold +0.065 ns (reported, not judged) | `make views views-check` on `slew_eco5` and lane `eco20`, commit d0e37e2 (`runs/top_route.rst`) |
-| scan shift through every chain | all chains | 8 of 8 chains, 20,866 flops, pass; `clk` chains of 2,760 and 2,872 flops, the `pclk` chain 1,098 | `make top-scan` on `slew_eco5`'s routed netlist (commit d0e37e2) with the netlist of the lane views of `eco20`; the lane's own chain (2,542 flops) passes `make lane-scan` |
-| top layout cells beside synthesized logic cells | none | 66,123 cells placed against 40,215 logic cells | the top's record run, `slew_eco5` |
+| scan shift through every chain | all chains | 8 of 8 chains, 20,866 flops, pass; seven `clk` chains of 2,824 flops, the `pclk` chain 1,098 | `make top-scan` on `eco13b`'s routed netlist (commit 8b84ead) with the netlist of the lane views of `eco20`; the lane's own chain (2,542 flops) passes `make lane-scan` |
+| top layout cells beside synthesized logic cells | none | 65,460 cells placed against 40,215 logic cells (sign-off's size count, buffers and ties aside) | the top's record run, `eco13b` |
 | read-out rate at every LTE block size (`readout_rate`, `readout_rate_all`) | after the first beat, at most 720/649 cycles a beat | 101 of 188 sizes over (89 of the 91 below K = 1,024; worst K = 40 at 2.67, K = 2,016 at 1.43 cycles a beat; K = 6,144 passes), fails | `harq_extra_tb`, RTL of 56b8ae6 (`runs/readout_sizes.rst`) |
 | lane timing view, pin capacitance | none beyond the cell pins | outputs 0 pF, inputs at most 18 fF (was up to 0.40 pF) | view written from lane run 11's global route (`runs/lane_route.rst`) |
 
@@ -104,7 +107,7 @@ NumPy, KLayout, and rumur for `make model`.
 | `make views`, `make views-check` | hand-off views of both levels with a manifest, and their read-back in OpenROAD (`doc/integration.rst`) |
 | `make top-eco` | the top's timing and antenna ECO on the port-skew ECO's database (`portskew_eco` variant, the top's database of record; `TOP_ECO_SOURCE_VARIANT=base` runs it on the route stage's top as `eco`), with the open nets and last markers routed again (`runs/top_route.rst`) |
 | `make top-slew-eco` | a second timing ECO on `portskew_eco` (`slew_eco` variant): repeaters on the far loads that miss slew on sign-off's extraction, then the same repair, routes and diodes (`runs/top_route.rst`) |
-| `make top-record` | the top's variant of record (`flow/variants.mk`, `slew_eco5`) with the stages that it needs: `top-final`, `top-port-skew`, `top-eco`, `top-slew-eco` to `top-slew-eco5` (the last two with `TOP_ECO_SCOPE=size`; a fresh build runs every ECO with the committed `eco.tcl`; the record's `slew_eco` was made before its setup repair kept buffers, and its ECOs before `slew_eco4` before the global router was started ahead of the repair) |
+| `make top-record` | the top's variant of record (`flow/variants.mk`, `eco13b`) with the stages that it needs: `top-final`, then `top-eco13` and `top-eco13b`, the two timing and antenna ECOs on the route stage's top (`make top-eco` with `TOP_ECO_SOURCE_VARIANT` and `TOP_ECO_VARIANT`); the older chains (`top-port-skew`, `top-slew-eco` to `top-slew-eco5`) stay for the twelfth pass's record |
 | `make rc-fit` | wire capacitance and resistance by layer fitted to sign-off's extraction of a routed database (`RC_FIT_ODB`, `RC_FIT_SPEF`; default the lane of record and its recorded run); prints the tables that `flow/harq_lane/rc_fitted.tcl` (the lane's figures, read in every stage) and `flow/common/rc_signoff.tcl` take, and changes no file |
 
 ## Closed in the second pass
@@ -360,32 +363,46 @@ NumPy, KLayout, and rumur for `make model`.
 - `make signoff` runs the own and flat checks with `make -k` and the lane views in a make
   of their own; the flat timing self-test reads the placed top from the route stage.
 
+## Thirteenth pass: the top built again with a trunk of few strong stages
+
+- The top was built again from synthesis (`runs/top_route.rst`, thirteenth pass). Its
+  trunk has seven `sg13g2_buf_16` stages at most 1,400 um apart in place of sixteen
+  `sg13g2_buf_8` at 480 um, each locked on the trunk row in its row's orientation, clear of
+  the TopMetal1 via stacks and of the other trunk buffers (`flow/harq_top/trunk.tcl`,
+  `doc/top_physical.rst`). The east tap chain gained a stage and the gate taps lost theirs,
+  from the twelfth pass's flat sink arrivals (`FLAT_SINKS_CSV` in `scripts/clock_flat.tcl`).
+- Flat insertion delay at the slow corner fell from 5.483 to 4.107 ns and the skew from
+  0.760 to 0.668 ns; flat timing passes in both modes at both corners; the trunk report's
+  faults fell from 90 to 52. The rows `clock_flat` and `flat_timing` left `signoff/pending`.
+- The top on 8 threads takes 90 minutes from synthesis to GDS, then two timing ECOs (49
+  and 32 minutes) in place of the port-skew ECO and six timing ECOs. The clock settings
+  sit in `flow/harq_top/clock.mk`, which only the tree stage's stamp hashes.
+- The scan chains are even again (seven `clk` chains of 2,824 flops), since the top was
+  stitched on the netlist of `eco20`'s views.
+- The lane's start utilization was tried three ways and missed each time: the outline
+  four or two rows lower does not route, and `WINDOW_DEPTH` 12 gives 58.7%
+  (`runs/lane_route.rst`, Three trials at the start utilization).
+- The read-out bench's schedule check (`readout_rows`) kills two of the top's control
+  mutants in the read-out, and a SymbiYosys proof shows the third (`order_read` never
+  reset) unused until the first start after a reset (`tb/README.rst`, `tests/formal/`).
+  The top's control mutants went from 16 to 18 of 20 in the record run.
+
 ## Open items
 
-- Clock, flat: the flat insertion delay and skew at the slow corner and the trunk
-  report's faults at the top (rows `clock_flat`, `trunk_report`; figures of this pass in
-  the targets table). Both need the top's trunk placed again: the trunk buffers oriented
-  so that their pins lie under the trunk's Metal4, and the lanes' tree root delay taken
-  down, which re-implements the top from its tree.
-- Flat hold at the fast corner from the input `llr_count[0]`, -0.007 ns (row
-  `flat_timing`), where sign-off's own timing of the top passes hold (+0.065 ns).
+- The trunk report's 52 faults at the top (row `trunk_report`): each lane branch drops to
+  its lane's clock pin on Metal2 through the lane's pin field, where the global router's
+  guides put it although clock nets are held to Metal4 and Metal5 there, and six trunk
+  buffers are reached by short Metal2 and Metal3 jogs.
 - The lane's start utilization (49.6% against 52% +/- 2, rows `lane_floorplan:utilization`
-  and `partition_check`): the outline must be set again (four rows fewer in the band) or
-  `WINDOW_DEPTH` raised to 12, and both levels placed and routed again. Run 20's route
-  stage now takes about 40 minutes, so the lane is no longer the long part of that.
+  and `partition_check`), with three attempts recorded: the band between the banks routes
+  only at its present height.
 - Read-out rate: 101 of 188 block sizes over the bound, all but 12 of them below `K` =
   1,024, where every column fetches its own word (row `readout_rate`).
-- Scan chains: the four chains through the lanes hold 2,872 flops (the lane's 2,542 and
-  330 of the top's) against 2,760 in the top's other three `clk` chains; shift time is
-  set by the longest, and the top must be stitched again to balance them.
-- The top's layout is the seventh pass's, built against run 11's lane abstract, with six
-  timing ECOs since; the lanes' LEF has not changed since run 11. Its `base` from
-  synthesis to placement in the build folder was made again by a dry run by mistake
-  (`runs/top_route.rst`, twelfth pass), so the chain of record rests on a tree and routes
-  built on the earlier placement.
-- No `make signoff` from a fresh clone and no release yet. A full rebuild routes the
-  lane (about 45 minutes on 8 threads with run 20's flow) before the top (about 2.5
-  hours on 4 threads, then the port-skew ECO and the six timing ECOs).
+- The flat skew passes by 32 ps. The lanes' own tree spreads their sinks over 0.605 ns
+  behind the pin, and that is where the next gain lies.
+- No `make signoff` from a fresh clone and no release yet. A full rebuild now routes the
+  lane (about 45 minutes on 8 threads) before the top (about 90 minutes on 8 threads, then
+  its two ECOs), so it can run within one working session.
 - Every miss with its figure is in `signoff/pending`.
 
 ## Layout of the repository
