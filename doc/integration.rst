@@ -73,26 +73,26 @@ LEFs, the lane's LEF and Liberty, the top's netlist, SPEF and functional SDC, on
 at the slow corner and one at the fast corner. It fails, with a ``FAIL:`` line, on a
 missing or empty view, a read or link error, a lane LEF and Liberty that name different
 pins, an instance without a LEF master or a Liberty cell, anything but four lanes, and any
-net with a load that lacks parasitics. Slack is reported, not judged. On the twelfth
+net with a load that lacks parasitics. Slack is reported, not judged. On the thirteenth
 pass's views:
 
 ================================ ==================== ====================
 figure                           slow                 fast
 ================================ ==================== ====================
-instances linked                 66,127 (4 lanes)     66,127 (4 lanes)
+instances linked                 65,464 (4 lanes)     65,464 (4 lanes)
 nets with loads, unannotated     0                    0
-drivers without a load           308                  308
-setup WNS / TNS                  +0.101 / 0 ns        +3.073 / 0 ns
-hold WNS                         +0.284 ns            +0.065 ns
+drivers without a load           284                  284
+setup WNS / TNS                  +0.109 / 0 ns        +3.354 / 0 ns
+hold WNS                         +0.177 ns            +0.062 ns
 ================================ ==================== ====================
 
 The make target reads slow and fast; the typical corner was not read back for these
-views. Hold at the fast corner equals the top's sign-off record (+0.065 ns) and setup at
-the slow one reads 0.004 ns below it (+0.105 ns). On ``slew_eco4``, whose lane views had
-been written from the flow's unscaled SPEF, the read-back read -0.041 ns against the
-record's +0.105 ns; that difference led to the views for the top being written from
-sign-off's extraction (``runs/top_route.rst``, twelfth pass). ``make
-views-check-selftest`` (run again on the twelfth pass's views) gives the check three bad
+views. Setup at the slow corner and hold at the fast one equal the top's sign-off record
+(+0.109 ns and +0.062 ns). In the twelfth pass, on ``slew_eco4``, whose lane views had been
+written from the flow's unscaled SPEF, the read-back read -0.041 ns against the record's
++0.105 ns; that difference led to the views for the top being written from sign-off's
+extraction (``runs/top_route.rst``, twelfth pass). ``make
+views-check-selftest`` (run on the twelfth pass's views) gives the check three bad
 inputs in a folder of its own, and each fails as it must:
 
 ::
@@ -164,20 +164,19 @@ over the group in the read-back of the views, functional mode:
 =============================== ======== ============ ======== ============ ============
 ports                           clock    outside      load     setup, slow  hold, fast
 =============================== ======== ============ ======== ============ ============
-``llr_*`` in                    ``clk``  4.0 ns       (input)  +0.246 ns    +0.065 ns
-``llr_ready``                   ``clk``  4.0 ns       10 fF    +4.318 ns    +0.430 ns
-``dec_req_*``, ``dec_ready``    ``clk``  4.5 ns       (input)  +0.105 ns    +0.258 ns
-``dec_*`` out                   ``clk``  4.5 ns       10 fF    +3.715 ns    +0.113 ns
-APB in                          ``pclk`` 8.0 of 20 ns (input)  +1.846 ns    +0.104 ns
-APB out                         ``pclk`` 8.0 of 20 ns 20 fF    +10.876 ns   +0.155 ns
-``rst_n``, ``presetn``          own      10 ns bound  (input)  +8.844 ns    no hold check
+``llr_*`` in                    ``clk``  4.0 ns       (input)  +1.577 ns    +0.079 ns
+``llr_ready``                   ``clk``  4.0 ns       10 fF    +4.370 ns    +0.373 ns
+``dec_req_*``, ``dec_ready``    ``clk``  4.5 ns       (input)  +0.383 ns    +0.199 ns
+``dec_*`` out                   ``clk``  4.5 ns       10 fF    +4.055 ns    +0.182 ns
+APB in                          ``pclk`` 8.0 of 20 ns (input)  +1.566 ns    +0.110 ns
+APB out                         ``pclk`` 8.0 of 20 ns 20 fF    +10.836 ns   +0.148 ns
+``rst_n``, ``presetn``          own      10 ns bound  (input)  +8.883 ns    no hold check
 ``scan_in``, ``scan_out``       own      half period  10 fF    not reported not reported
 =============================== ======== ============ ======== ============ ============
 
 In shift the scan ports have 20 ns on each side at 25 MHz. The sign-off record of the top
-(``slew_eco2``) measures the port-register skew at 0.414 ns against 0.5 ns; the
-port-skew ECO put a clock buffer of their own in front of two early read-out registers
-(``retire[63]``, ``dec_count[2]``) for it.
+(``eco13b``) measures the port-register skew at 0.231 ns for ``clk`` and 0.342 ns for
+``pclk`` at the slow corner, against 0.5 ns and 0.6 ns.
 
 Power
 -----
@@ -272,16 +271,15 @@ Each row of ``signoff/pending`` is a miss of the views' databases:
 
 * Lane start utilization: 49.6% of the frozen outline against 52% +/- 2 (the floorplan
   and partition checks).
-* Trunk report: 90 faults, all at the top, where trunk nets drop to Metal2 and Metal3 at
-  their buffers (the lane's ``clk`` from its port has none).
-* Clock: insertion delay 5.483 ns and skew 0.760 ns at the slow corner, against 5.1 ns
-  and 0.7 ns.
-* Flat timing: hold -0.007 ns at the fast corner from the input ``llr_count[0]`` (setup
-  passes, +0.063 ns); no lane net unannotated.
-* Scan: the four chains through the lanes are 112 flops longer than the top's other
-  three ``clk`` chains.
+* Trunk report: 52 faults, all at the top, where each lane branch drops to its lane's
+  clock pin on Metal2 through the lane's pin field and six trunk buffers are reached by
+  short Metal2 and Metal3 jogs (the lane's ``clk`` from its port has none).
 * Read-out rate: 101 of 188 LTE block sizes read out slower than 720 cycles per 649
   beats, most of them below ``K`` = 1,024.
+
+The flat clock passes with 32 ps to spare on the skew at the slow corner, and flat timing
+with 8 ps of hold at the fast corner from the input ``llr_data[3]`` (``make clock-flat`` and
+``make flat-timing`` on the two records, ``runs/top_route.rst``, thirteenth pass).
 
 Not measured: typical-corner insertion delay, the read-back in shift mode, and a flat
 comparison of the Liberty views against the netlists.

@@ -75,7 +75,7 @@ lane's setup misses.
 | insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 4.107 ns, 0.668 ns / 1.992 ns, 0.355 ns, pass | `make clock-flat` on `eco13b` and lane `eco20` with the parasitics of their recorded sign-off runs, commit 8b84ead (`runs/top_route.rst`, thirteenth pass); the twelfth pass read 5.483 ns and 0.760 ns |
 | flat timing, func and shift, slow and fast | setup and hold at least 0 | func slow setup +0.109 ns, hold +0.116 ns; fast hold +0.008 ns at the input `llr_data[3]` (both modes); pass | `make flat-timing`, same databases and commit |
 | trunk report of the routed levels | clean | 52 faults, all at the top: the four lane drops on Metal2 through the lanes' pin fields and jogs at six trunk buffers (90 in the twelfth pass); the lane's clk has none | `make trunk-report`, same databases and commit |
-| hand-off views read back | every view loads, links and is annotated | 66,127 instances linked, no net unannotated; slow setup +0.101 ns, fast hold +0.065 ns (reported, not judged) | `make views views-check` on `slew_eco5` and lane `eco20`, commit d0e37e2 (`runs/top_route.rst`) |
+| hand-off views read back | every view loads, links and is annotated | 65,464 instances linked, no net unannotated; slow setup +0.109 ns, fast hold +0.062 ns (reported, not judged), as sign-off's record | `make views views-check` on `eco13b` and lane `eco20`, commit 8b84ead (`runs/top_route.rst`, thirteenth pass) |
 | scan shift through every chain | all chains | 8 of 8 chains, 20,866 flops, pass; seven `clk` chains of 2,824 flops, the `pclk` chain 1,098 | `make top-scan` on `eco13b`'s routed netlist (commit 8b84ead) with the netlist of the lane views of `eco20`; the lane's own chain (2,542 flops) passes `make lane-scan` |
 | top layout cells beside synthesized logic cells | none | 65,460 cells placed against 40,215 logic cells (sign-off's size count, buffers and ties aside) | the top's record run, `eco13b` |
 | read-out rate at every LTE block size (`readout_rate`, `readout_rate_all`) | after the first beat, at most 720/649 cycles a beat | 101 of 188 sizes over (89 of the 91 below K = 1,024; worst K = 40 at 2.67, K = 2,016 at 1.43 cycles a beat; K = 6,144 passes), fails | `harq_extra_tb`, RTL of 56b8ae6 (`runs/readout_sizes.rst`) |
