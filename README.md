@@ -392,7 +392,10 @@ NumPy, KLayout, and rumur for `make model`.
 - The trunk report's 52 faults at the top (row `trunk_report`): each lane branch drops to
   its lane's clock pin on Metal2 through the lane's pin field, where the global router's
   guides put it although clock nets are held to Metal4 and Metal5 there, and six trunk
-  buffers are reached by short Metal2 and Metal3 jogs.
+  buffers are reached by short Metal2 and Metal3 jogs. A second attempt, with each drop moved into the
+  channel at its pair point and run to the lane on Metal5 along the strip's top rows,
+  keeps every long trunk run on Metal4 and Metal5 at global route; it was not routed in
+  detail and is not in the flow of record (`runs/top_route.rst`).
 - The lane's start utilization (49.6% against 52% +/- 2, rows `lane_floorplan:utilization`
   and `partition_check`), with three attempts recorded: the band between the banks routes
   only at its present height.
