@@ -54,15 +54,15 @@ lane's setup misses.
 | end-of-life derate, transition limits and uncertainty in every SDC | present | all six SDCs (the top's flow SDC added) | `make sdc-check` in the CI dry run at commit 89b4b21 |
 | bench runs on RTL | all pass | 16 of 16 (12 runs, clock, reset and top checks) at the top, 15 of 15 at the lane | the recorded sign-off runs of both levels (lane `eco20` and top `eco13b`, both recorded at commit 8b84ead; RTL of c6152de) |
 | coverage, lines and branches | 90% | top 99.2% and 98.8%; lane 99.5% and 99.4% | the recorded sign-off runs of both levels (same runs) |
-| mutants, all / control | 26 of 30 / 14 of 20 | top 29 of 30 / 18 of 20; lane 30 of 30 / 20 of 20 | the recorded sign-off runs of both levels; the top's survivors are `dummies` in `rtl/cb_addr_gen.v` and `order_read` in `rtl/readout_cache.v`, both never read after a reset (proofs in `tb/README.rst` and `tests/formal/`), and `clear_accepted` in `rtl/lane_ctrl.v`, which the lane bench catches; `readout_rows` now kills the two read-out fetch survivors (`tb/README.rst`) |
+| mutants, all / control | 26 of 30 / 14 of 20 | top 29 of 30 / 18 of 20; lane 30 of 30 / 20 of 20 | the recorded sign-off runs of both levels; the top's survivors are `dummies` in `rtl/cb_addr_gen.v` and `order_read` in `rtl/readout_cache.v`, both never read after a reset (a proof described in `tb/README.rst` and not kept for `dummies`, the proof in `tests/formal/` for `order_read`, run by hand and outside CI), and `clear_accepted` in `rtl/lane_ctrl.v`, which the lane bench catches; `readout_rows` now kills the two read-out fetch survivors (`tb/README.rst`) |
 | lane logic cells (synthesis) | about 15,000 planned, 45,000 sign-off ceiling | 13,200 (2,542 flops, 18 clock gates); 13,086 before the bank select copies and the queue's gate enables, 15,274 before the combine step moved into the window | lane synthesis of run 20, `WINDOW_DEPTH` 8, commit c6152de (specification, unit table) |
 | top logic cells (synthesis, without buffers) | 28,000 planned, 42,000 sign-off ceiling | 40,235 (read-out 25,215); sign-off's size count 40,215 | top synthesis of the third pass, RTL of 56b8ae6 (specification, unit table) |
 | lane partition utilization at start | 52% | 49.6% (open, row `lane_floorplan:utilization`); 49.4% at commit 8c1383b, 52.0% at 43ce1a7, 53.1% at c23c230 | `make lane-floorplan-check` on the RTL of commit c6152de (run 20; outline frozen; `doc/physical.rst`, Floorplan) |
 | lane setup WNS at global placement, slow corner, end of life | no worse than -0.5 ns | +0.76 ns | `make lane-place`, commit 2da190e |
 | top setup WNS at placement, slow corner, end of life | no worse than -0.5 ns | -0.42 ns | `make top-place`, commit bb5cea4 (`runs/top_place.rst`) |
-| channels between lanes | at most 100 um | 62.88 um | `make partition-check`, commit 43ce1a7 |
+| channels between lanes | at most 100 um | 62.88 um | `make partition-check` on `eco13b`, commit 8b84ead (first measured at 43ce1a7) |
 | strip track use east of `u_lane0` | within the strip | 514 wires on 836 tracks (61.5%) | top placement, commit bb5cea4 |
-| lane, routed: setup / hold at sign-off | at least 0 | +0.295 ns (slow) / +0.073 ns (fast) | `signoff run signoff/harq_lane.toml --record`, lane `eco20` (run 20 and its clock leaf split ECO; RTL and flow of commit c6152de), recorded at commit c6152de and again at 252ca33 with the top (`runs/lane_route.rst`, run 20; `runs/signoff.csv`); verdict **SIGNOFF PASS**. Run 18 read -0.549 ns (18 endpoints) / +0.067 ns, run 11 -0.722 ns / -0.057 ns |
+| lane, routed: setup / hold at sign-off | at least 0 | +0.295 ns (slow) / +0.073 ns (fast) | `signoff run signoff/harq_lane.toml --record`, lane `eco20` (run 20 and its clock leaf split ECO; RTL and flow of commit c6152de), recorded at commit c6152de again at 252ca33 and at 8b84ead with the top (`runs/lane_route.rst`, run 20; `runs/signoff.csv`); verdict **SIGNOFF PASS**. Run 18 read -0.549 ns (18 endpoints) / +0.067 ns, run 11 -0.722 ns / -0.057 ns |
 | lane: slew, capacitance, fanout; clock sink slew (typ) | 0.8 ns data, kit limits; 150 ps | none, none, none; passes | the sign-off run of the row above (run 18: 63 slew pins; run 20 before its ECO: one sink at 232 ps) |
 | lane: DRC, LVS, antennas, routing, IR drop | clean, the lane's 1.2% share of the 3% | clean, clean, clean, clean, pass | the sign-off run of the row above |
 | top, routed: setup / hold at sign-off | at least 0 | +0.109 ns (slow) / +0.062 ns (fast); every mode and corner passes | `signoff run signoff/harq_top.toml --record`, thirteenth top pass `eco13b` (the second timing ECO on the route stage's top, flow of commit 8b84ead; lane views of `eco20` from sign-off's extraction), recorded at commit 8b84ead with the lane (`runs/top_route.rst`, `runs/signoff.csv`); verdict **SIGNOFF PASS**. The twelfth pass (`slew_eco5`, six timing ECOs and a port-skew ECO) read +0.105 ns / +0.065 ns |
@@ -85,7 +85,7 @@ lane's setup misses.
 
 Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts
 with the ihp-sg13g2 platform, Yosys, OpenROAD, Verilator, Icarus Verilog, Python 3 with
-NumPy, KLayout, and rumur for `make model`.
+NumPy, KLayout, rumur for `make model`, and SymbiYosys for the proof in `tests/formal/`.
 
 | command | what it does |
 |---|---|
@@ -354,7 +354,7 @@ NumPy, KLayout, and rumur for `make model`.
   and flat timing then showed that the lane views the top reads were written from the
   flow's unscaled SPEF, 0.12 to 0.14 ns early on the lanes' outputs at the slow corner.
   `make lane-views` now writes them from sign-off's extraction of the lane, and a sixth
-  timing ECO on them (`slew_eco5`) is the top's record: **SIGNOFF PASS**, setup +0.105
+  timing ECO on them (`slew_eco5`) was the top's record until the thirteenth pass: **SIGNOFF PASS**, setup +0.105
   ns, hold +0.065 ns, levels passing (`runs/top_route.rst`, twelfth pass).
 - On the two records flat setup passes for the first time (+0.063 ns); fast hold at
   `llr_count[0]` (-0.007 ns), the flat clock (5.483 ns, skew 0.760 ns), the trunk report
@@ -422,3 +422,4 @@ NumPy, KLayout, and rumur for `make model`.
 | `runs/` | run table and records |
 | `scripts/` | CI and the project's own checks |
 | `tests/cases/` | the bad inputs that each own check must reject |
+| `tests/formal/` | the SymbiYosys proof that the read-out's `order_read` is unused until the first start after a reset, with a changed copy that must fail |
