@@ -23,16 +23,15 @@ module cb_addr_gen (
 
     output reg         desc_valid,
     output reg  [3:0]  desc_end,
+    output wire [3:0]  ahead_closes,
+    output wire        ahead_full,
     input  wire        s1_load,
     input  wire [3:0]  load_limit,
 
     output reg  [13:0] s1_word,
-    output reg  [3:0]  s1_a_start,
-    output reg  [4:0]  s1_a_end,
-    output reg  [4:0]  s1_b_start,
-    output reg  [4:0]  s1_b_end,
-    output reg         s1_a_over,
-    output reg         s1_b_over,
+    output reg  [39:0] s1_place,
+    output reg  [7:0]  s1_keep,
+    output reg  [7:0]  s1_over,
     output reg  [2:0]  s1_first,
     output reg  [3:0]  s1_second,
     output reg         s1_two_words
@@ -175,18 +174,14 @@ module cb_addr_gen (
     reg         b_first_pass;
     reg  [3:0]  need;
 
-    reg  [10:0] desc_word;
-    reg  [3:0]  desc_a_start;
-    reg  [4:0]  desc_a_end;
-    reg  [4:0]  desc_b_start;
-    reg  [4:0]  desc_b_end;
-    reg         desc_a_pass;
-    reg         desc_b_pass;
-    reg  [2:0]  desc_first;
 
-    wire        step = !desc_valid || s1_load;
     wire        a_done = a_valid && (a_length[8:4] == 5'd0) && (a_length[3:0] <= need);
     wire        a_moves = !a_valid || a_done;
+    // A run that ends short of the beat waits for the next run, so that both share one
+    // sub-beat where they can.
+    wire        queue_room;
+    wire        b_wait = a_valid && a_done && !b_valid && (a_length[3:0] < need);
+    wire        step = queue_room && !b_wait;
     wire [3:0]  take_a = a_done ? a_length[3:0] : need;
     wire [4:0]  a_end = {1'b0, a_position[3:0]} + {1'b0, take_a};
 
@@ -245,73 +240,199 @@ module cb_addr_gen (
         end
     end
 
-    // sub-beat descriptor
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            desc_valid   <= 1'b0;
-            desc_end     <= 4'd0;
-            desc_word    <= 11'd0;
-            desc_a_start <= 4'd0;
-            desc_a_end   <= 5'd0;
-            desc_b_start <= 5'd0;
-            desc_b_end   <= 5'd0;
-            desc_a_pass  <= 1'b0;
-            desc_b_pass  <= 1'b0;
-            desc_first   <= 3'd0;
-        end else if (walk_start) begin
-            desc_valid <= 1'b0;
-        end else if (step) begin
-            desc_valid   <= a_valid;
-            desc_end     <= {1'b0, first} + taken;
-            desc_word    <= a_position[14:4];
-            desc_a_start <= a_position[3:0];
-            desc_a_end   <= a_end;
-            desc_b_start <= b_start;
-            desc_b_end   <= b_end;
-            desc_a_pass  <= a_first_pass;
-            desc_b_pass  <= b_first_pass;
-            desc_first   <= first;
+    // Places of the walker's sub-beat, one for each LLR of the beat that it covers, counted
+    // from the start of its first word
+    wire [3:0]  push_end = {1'b0, first} + taken;
+    wire [4:0]  a_count = a_end - {1'b0, a_position[3:0]};
+    reg  [7:0]  push_keep;
+    reg  [7:0]  push_over;
+    reg  [39:0] push_place;
+    reg  [3:0]  offset;
+    integer     j;
+
+    always @(*) begin
+        for (j = 0; j < 8; j = j + 1) begin
+            offset        = j[3:0] - {1'b0, first};
+            push_keep[j]  = j >= first && j < push_end;
+            push_over[j]  = ({1'b0, offset} < a_count) ? a_first_pass : b_first_pass;
+            push_place[5*j +: 5] = ({1'b0, offset} < a_count) ? {1'b0, a_position[3:0]} + {1'b0, offset}
+                                                             : b_start + {1'b0, offset} - a_count;
         end
     end
 
+    // Merging. Sub-beats of one beat that fall inside the same two words are joined into
+    // one, so that a beat of a small code block leaves as one or two sub-beats and not
+    // four. A joined sub-beat goes to the queue once its beat is complete or the next
+    // sub-beat lies outside its words.
+    wire        push = step && a_valid;
+    reg         build_valid;
+    reg  [10:0] build_word;
+    reg  [3:0]  build_end;
+    reg  [2:0]  build_first;
+    reg  [7:0]  build_keep;
+    reg  [7:0]  build_over;
+    reg  [39:0] build_place;
+
+    wire [10:0] push_word = a_position[14:4];
+    wire        push_low = (push_keep & {push_place[39], push_place[34], push_place[29], push_place[24],
+                                         push_place[19], push_place[14], push_place[9], push_place[4]}) == 8'd0;
+    wire        joins = build_valid && !build_end[3]
+                     && (push_word == build_word || (push_word == build_word + 11'd1 && push_low));
+    wire        shifted = push_word != build_word;
+    wire        build_out = build_valid && queue_room && (build_end[3] || (push && !joins));
+    reg  [39:0] join_place;
+
+    always @(*) begin
+        for (j = 0; j < 8; j = j + 1) begin
+            if (push_keep[j])
+                join_place[5*j +: 5] = push_place[5*j +: 5] + (shifted ? 5'd16 : 5'd0);
+            else
+                join_place[5*j +: 5] = build_place[5*j +: 5];
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            build_valid <= 1'b0;
+        end else if (walk_start) begin
+            build_valid <= 1'b0;
+        end else if (push || build_out) begin
+            build_valid <= push;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (push) begin
+            if (joins) begin
+                build_end   <= push_end;
+                build_keep  <= build_keep | push_keep;
+                build_over  <= (build_over & build_keep) | (push_over & push_keep);
+                build_place <= join_place;
+            end else begin
+                build_word  <= push_word;
+                build_end   <= push_end;
+                build_first <= first;
+                build_keep  <= push_keep;
+                build_over  <= push_over & push_keep;
+                build_place <= push_place;
+            end
+        end
+    end
+
+    // Sub-beat queue. Entry 0 is the head that stage 1 and the input read. The walk runs
+    // ahead into the queue, so that the input can hold a beat back until every sub-beat
+    // of it is queued and the beat then leaves in consecutive cycles.
+    localparam DEPTH = 6;
+
+    reg  [DEPTH-1:0] queue_valid;
+    reg  [DEPTH-1:0] queue_closes;
+    reg  [73:0]      queue_entry [0:DEPTH-1];
+
+    wire [73:0] entry_in = {build_end, build_word, build_first, build_keep, build_over, build_place};
+    wire        enter = build_out;
+    wire        pop = s1_load;
+
+    reg  [DEPTH-1:0] valid_next;
+    reg  [DEPTH-1:0] closes_next;
+    integer          q;
+
+    always @(*) begin
+        for (q = 0; q < DEPTH; q = q + 1) begin
+            if (pop) begin
+                if (q < DEPTH - 1 && queue_valid[(q + 1) % DEPTH]) begin
+                    valid_next[q]  = 1'b1;
+                    closes_next[q] = queue_closes[(q + 1) % DEPTH];
+                end else begin
+                    valid_next[q]  = queue_valid[q] && enter;
+                    closes_next[q] = queue_valid[q] && enter && build_end[3];
+                end
+            end else if (queue_valid[q]) begin
+                valid_next[q]  = 1'b1;
+                closes_next[q] = queue_closes[q];
+            end else begin
+                valid_next[q]  = enter && (q == 0 || queue_valid[(q + DEPTH - 1) % DEPTH]);
+                closes_next[q] = enter && (q == 0 || queue_valid[(q + DEPTH - 1) % DEPTH]) && build_end[3];
+            end
+        end
+    end
+
+    // the walker holds while the queue could not take a finished sub-beat
+    assign queue_room = !queue_valid[DEPTH-1] || pop;
+    assign ahead_closes = walk_start ? 4'd0 : closes_next[3:0];
+    assign ahead_full = !walk_start && valid_next[DEPTH-1];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_valid  <= {DEPTH{1'b0}};
+            queue_closes <= {DEPTH{1'b0}};
+        end else if (walk_start) begin
+            queue_valid  <= {DEPTH{1'b0}};
+            queue_closes <= {DEPTH{1'b0}};
+        end else begin
+            queue_valid  <= valid_next;
+            queue_closes <= closes_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        for (q = 0; q < DEPTH; q = q + 1) begin
+            if (pop) begin
+                if (q < DEPTH - 1 && queue_valid[(q + 1) % DEPTH])
+                    queue_entry[q] <= queue_entry[(q + 1) % DEPTH];
+                else if (queue_valid[q] && enter)
+                    queue_entry[q] <= entry_in;
+            end else if (!queue_valid[q] && enter && (q == 0 || queue_valid[(q + DEPTH - 1) % DEPTH])) begin
+                queue_entry[q] <= entry_in;
+            end
+        end
+    end
+
+    wire [73:0] head_entry = queue_entry[0];
+    wire [10:0] desc_word  = head_entry[69:59];
+    wire [2:0]  desc_first = head_entry[58:56];
+    wire [7:0]  desc_keep  = head_entry[55:48];
+    wire [7:0]  desc_over  = head_entry[47:40];
+    wire [39:0] desc_place = head_entry[39:0];
+
+    always @(*) begin
+        desc_valid = queue_valid[0];
+        desc_end   = head_entry[73:70];
+    end
+
     // stage 1: trim to the beat's LLR count, split by word
-    wire [3:0]  allowed = load_limit - {1'b0, desc_first};
-    wire [4:0]  a_count = desc_a_end - {1'b0, desc_a_start};
-    wire        a_only = {1'b0, allowed} <= a_count;
-    wire [4:0]  trim_a_end = a_only ? {1'b0, desc_a_start} + {1'b0, allowed} : desc_a_end;
-    wire [4:0]  b_reach = desc_b_start + ({1'b0, allowed} - a_count);
-    wire [4:0]  trim_b_end = a_only ? desc_b_start : (b_reach < desc_b_end ? b_reach : desc_b_end);
-    wire [3:0]  trim_end = (load_limit < desc_end) ? load_limit : desc_end;
-    // word 1 starts after the same LLRs whether or not the beat is trimmed
-    wire [4:0]  a_low_end = desc_a_end[4] ? 5'd16 : desc_a_end;
-    wire [4:0]  b_low_end = desc_b_end[4] ? 5'd16 : desc_b_end;
-    wire [4:0]  a_low = a_low_end - {1'b0, desc_a_start};
-    wire [4:0]  b_low = desc_b_start[4] ? 5'd0 : b_low_end - desc_b_start;
-    wire [4:0]  second = {2'd0, desc_first} + a_low + b_low;
+    reg  [7:0]  trim_keep;
+    reg  [3:0]  low_count;
+    reg         high_used;
+
+    always @(*) begin
+        low_count = 4'd0;
+        high_used = 1'b0;
+        for (j = 0; j < 8; j = j + 1) begin
+            trim_keep[j] = desc_keep[j] && j < load_limit;
+            if (trim_keep[j] && !desc_place[5*j + 4])
+                low_count = low_count + 4'd1;
+            if (trim_keep[j] && desc_place[5*j + 4])
+                high_used = 1'b1;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             s1_word      <= 14'd0;
-            s1_a_start   <= 4'd0;
-            s1_a_end     <= 5'd0;
-            s1_b_start   <= 5'd0;
-            s1_b_end     <= 5'd0;
-            s1_a_over    <= 1'b0;
-            s1_b_over    <= 1'b0;
+            s1_place     <= 40'd0;
+            s1_keep      <= 8'd0;
+            s1_over      <= 8'd0;
             s1_first     <= 3'd0;
             s1_second    <= 4'd0;
             s1_two_words <= 1'b0;
         end else if (s1_load) begin
             s1_word      <= base + {3'd0, desc_word};
-            s1_a_start   <= desc_a_start;
-            s1_a_end     <= trim_a_end;
-            s1_b_start   <= desc_b_start;
-            s1_b_end     <= trim_b_end;
-            s1_a_over    <= desc_a_pass && newtx;
-            s1_b_over    <= desc_b_pass && newtx;
+            s1_place     <= desc_place;
+            s1_keep      <= trim_keep;
+            s1_over      <= newtx ? (desc_over & trim_keep) : 8'd0;
             s1_first     <= desc_first;
-            s1_second    <= second[3:0];
-            s1_two_words <= second < {1'b0, trim_end};
+            s1_second    <= {1'b0, desc_first} + low_count;
+            s1_two_words <= high_used;
         end
     end
 

@@ -122,6 +122,9 @@ module harq_top (
     wire        prep_done;
     wire        desc_valid;
     wire [3:0]  desc_end;
+    wire [3:0]  ahead_closes;
+    wire        ahead_full;
+    wire [2:0]  advance_count;
     wire [47:0] beat_data;
     wire        s1_load;
     wire [3:0]  load_limit;
@@ -131,12 +134,9 @@ module harq_top (
     wire        router_empty;
     wire [47:0] s1_data;
     wire [13:0] s1_word;
-    wire [3:0]  s1_a_start;
-    wire [4:0]  s1_a_end;
-    wire [4:0]  s1_b_start;
-    wire [4:0]  s1_b_end;
-    wire        s1_a_over;
-    wire        s1_b_over;
+    wire [39:0] s1_place;
+    wire [7:0]  s1_keep;
+    wire [7:0]  s1_over;
     wire [2:0]  s1_first;
     wire [3:0]  s1_second;
     wire        s1_two_words;
@@ -310,10 +310,13 @@ module harq_top (
         .prep_done    (prep_done),
         .desc_valid   (desc_valid),
         .desc_end     (desc_end),
+        .ahead_closes (ahead_closes),
+        .ahead_full   (ahead_full),
         .beat_data    (beat_data),
         .s1_load      (s1_load),
         .load_limit   (load_limit),
         .advance      (advance),
+        .advance_count (advance_count),
         .s1_ready     (s1_ready),
         .front_empty  (front_empty),
         .router_empty (router_empty),
@@ -333,7 +336,7 @@ module harq_top (
         .beat_data     (beat_data),
         .s1_load       (s1_load),
         .advance       (advance),
-        .advance_count (load_limit[2:0]),
+        .advance_count (advance_count),
         .s1_data       (s1_data)
     );
 
@@ -352,15 +355,14 @@ module harq_top (
         .walk_start   (walk_start),
         .desc_valid   (desc_valid),
         .desc_end     (desc_end),
+        .ahead_closes (ahead_closes),
+        .ahead_full   (ahead_full),
         .s1_load      (s1_load),
         .load_limit   (load_limit),
         .s1_word      (s1_word),
-        .s1_a_start   (s1_a_start),
-        .s1_a_end     (s1_a_end),
-        .s1_b_start   (s1_b_start),
-        .s1_b_end     (s1_b_end),
-        .s1_a_over    (s1_a_over),
-        .s1_b_over    (s1_b_over),
+        .s1_place     (s1_place),
+        .s1_keep      (s1_keep),
+        .s1_over      (s1_over),
         .s1_first     (s1_first),
         .s1_second    (s1_second),
         .s1_two_words (s1_two_words)
@@ -375,12 +377,9 @@ module harq_top (
         .s1_ready      (s1_ready),
         .s1_data       (s1_data),
         .s1_word       (s1_word),
-        .s1_a_start    (s1_a_start),
-        .s1_a_end      (s1_a_end),
-        .s1_b_start    (s1_b_start),
-        .s1_b_end      (s1_b_end),
-        .s1_a_over     (s1_a_over),
-        .s1_b_over     (s1_b_over),
+        .s1_place      (s1_place),
+        .s1_keep       (s1_keep),
+        .s1_over       (s1_over),
         .s1_first      (s1_first),
         .s1_second     (s1_second),
         .s1_two_words  (s1_two_words),

@@ -35,10 +35,13 @@ module llr_in (
     input  wire        prep_done,
     input  wire        desc_valid,
     input  wire [3:0]  desc_end,
+    input  wire [3:0]  ahead_closes,
+    input  wire        ahead_full,
     output wire [47:0] beat_data,
     output wire        s1_load,
     output wire [3:0]  load_limit,
     output wire        advance,
+    output wire [2:0]  advance_count,
 
     input  wire        s1_ready,
     input  wire        front_empty,
@@ -106,10 +109,29 @@ module llr_in (
     wire        packet_end = cut || (beat_done && head_last) || (overrun_beat && head_last);
     wire        end_error = cut || state == OVER || {13'd0, head_count} != remaining;
 
-    assign beat_data  = head_data;
-    assign s1_load    = packet_beat && joinable;
-    assign load_limit = limit;
-    assign advance    = beat_done;
+    // A packet that ends before E LLRs leaves the sequence where its last LLR took it.
+    // The sequence then moves on over the LLRs that never came, eight a cycle, so that
+    // the next code block of the codeword starts at its own position. The next launch
+    // waits for that.
+    reg  [16:0] skip_left;
+    wire        skipping = skip_left != 17'd0;
+    wire [2:0]  skip_step = (skip_left[16:3] != 14'd0) ? 3'd0 : skip_left[2:0];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skip_left <= 17'd0;
+        end else if (packet_end) begin
+            skip_left <= beat_done ? remaining_after : remaining;
+        end else if (skipping) begin
+            skip_left <= skip_left - ((skip_step == 3'd0) ? 17'd8 : {14'd0, skip_step});
+        end
+    end
+
+    assign beat_data     = head_data;
+    assign s1_load       = packet_beat && joinable;
+    assign load_limit    = limit;
+    assign advance       = beat_done || skipping;
+    assign advance_count = beat_done ? limit[2:0] : skip_step;
 
     // The walk for the waiting launch starts as soon as the last packet has ended, but
     // the launch is only taken when its packet's first beat is at the head, so that a
@@ -117,7 +139,7 @@ module llr_in (
     reg         armed;
 
     assign walk_start   = launch_valid && prep_done && !armed && state == NONE;
-    assign launch_ready = armed && state == NONE && front_empty && head_valid && head_first;
+    assign launch_ready = armed && state == NONE && !skipping && front_empty && head_valid && head_first;
     assign launch_bind  = launch_valid && launch_ready;
 
     always @(posedge clk or negedge rst_n) begin
@@ -147,10 +169,25 @@ module llr_in (
     // never waits at the head for the address generator and every accepted LLR reaches
     // its bank within the combine latency.
     wire        unbound_packet = port_packets > {1'b0, state != NONE};
-    wire        launch_offer = launch_valid && !launch_bind && (!launch_drop || launch_claim) && armed && desc_valid;
+    wire        first_ready = ahead_full || ahead_closes[2:0] != 3'd0;
+    wire        launch_offer = launch_valid && !launch_bind && (!launch_drop || launch_claim) && armed && first_ready;
     wire [1:0]  launches = state_next_bound + {1'b0, launch_offer};
 
     assign launch_claim = launch_valid && (unbound_packet || (accept && llr_first));
+
+    // Every LLR must reach its bank within 12 cycles of its acceptance, so the port only
+    // takes a beat of a packet being combined once all of its sub-beats are queued close
+    // enough to the head: a first beat within three queue places, as its launch binds
+    // first, and any other beat within four. A full queue opens the port once nothing
+    // ahead of it can drain the queue, to avoid a dead lock on a beat that is cut into
+    // more sub-beats than that.
+    wire [2:0]  queued_beats = {2'd0, ahead_closes[0]} + {2'd0, ahead_closes[1]}
+                             + {2'd0, ahead_closes[2]} + {2'd0, ahead_closes[3]};
+    wire        head_next = head_free ? (spare_valid || accept) : 1'b1;
+    wire        beat_ready = (ahead_full && !head_next) || queued_beats > {2'd0, head_next};
+    wire        dropping_next = !launch_bind && !packet_end
+                              && (state == OVER || (beat_done && remaining_after == 17'd0));
+    wire        gate_next = !open_next || dropping_next || beat_ready;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -191,7 +228,7 @@ module llr_in (
             spare_valid  <= spare_next;
             port_open    <= open_next;
             port_packets <= packets_next;
-            llr_ready    <= !spare_next && (open_next || packets_next < launches);
+            llr_ready    <= !spare_next && (open_next || packets_next < launches) && gate_next;
         end
     end
 
@@ -265,7 +302,7 @@ module llr_in (
             end else if (done_ready) begin
                 done_valid <= 1'b0;
             end
-            in_idle <= state == NONE && !launch_bind && !finish_pending && !done_valid && drained && !clearing;
+            in_idle <= state == NONE && !launch_bind && !finish_pending && !done_valid && drained && !clearing && !skipping;
         end
     end
 

@@ -16,12 +16,9 @@ module router (
     output wire         s1_ready,
     input  wire [47:0]  s1_data,
     input  wire [13:0]  s1_word,
-    input  wire [3:0]   s1_a_start,
-    input  wire [4:0]   s1_a_end,
-    input  wire [4:0]   s1_b_start,
-    input  wire [4:0]   s1_b_end,
-    input  wire         s1_a_over,
-    input  wire         s1_b_over,
+    input  wire [39:0]  s1_place,
+    input  wire [7:0]   s1_keep,
+    input  wire [7:0]   s1_over,
     input  wire [2:0]   s1_first,
     input  wire [3:0]   s1_second,
     input  wire         s1_two_words,
@@ -47,12 +44,9 @@ module router (
     reg         skid_high_sent;
     reg  [47:0] skid_data;
     reg  [13:0] skid_word;
-    reg  [3:0]  skid_a_start;
-    reg  [4:0]  skid_a_end;
-    reg  [4:0]  skid_b_start;
-    reg  [4:0]  skid_b_end;
-    reg         skid_a_over;
-    reg         skid_b_over;
+    reg  [39:0] skid_place;
+    reg  [7:0]  skid_keep;
+    reg  [7:0]  skid_over;
     reg  [2:0]  skid_first;
     reg  [3:0]  skid_second;
     reg         skid_two_words;
@@ -68,12 +62,9 @@ module router (
     wire        in_valid     = skid_valid || s1_valid;
     wire [47:0] in_data      = skid_valid ? skid_data : s1_data;
     wire [13:0] in_word      = skid_valid ? skid_word : s1_word;
-    wire [3:0]  in_a_start   = skid_valid ? skid_a_start : s1_a_start;
-    wire [4:0]  in_a_end     = skid_valid ? skid_a_end : s1_a_end;
-    wire [4:0]  in_b_start   = skid_valid ? skid_b_start : s1_b_start;
-    wire [4:0]  in_b_end     = skid_valid ? skid_b_end : s1_b_end;
-    wire        in_a_over    = skid_valid ? skid_a_over : s1_a_over;
-    wire        in_b_over    = skid_valid ? skid_b_over : s1_b_over;
+    wire [39:0] in_place     = skid_valid ? skid_place : s1_place;
+    wire [7:0]  in_keep      = skid_valid ? skid_keep : s1_keep;
+    wire [7:0]  in_over_llr  = skid_valid ? skid_over : s1_over;
     wire [2:0]  in_first     = skid_valid ? skid_first : s1_first;
     wire [3:0]  in_second    = skid_valid ? skid_second : s1_second;
     wire        in_two_words = skid_valid ? skid_two_words : s1_two_words;
@@ -82,11 +73,18 @@ module router (
     reg  [31:0] in_slots;
     reg  [31:0] in_over;
     integer     k;
+    integer     j;
 
     always @(*) begin
-        for (k = 0; k < 32; k = k + 1) begin
-            in_slots[k] = (k >= in_a_start && k < in_a_end) || (k >= in_b_start && k < in_b_end);
-            in_over[k]  = (in_a_over && k >= in_a_start && k < in_a_end) || (in_b_over && k >= in_b_start && k < in_b_end);
+        in_slots = 32'd0;
+        in_over  = 32'd0;
+        for (j = 0; j < 8; j = j + 1) begin
+            for (k = 0; k < 32; k = k + 1) begin
+                if (in_keep[j] && in_place[5*j +: 5] == k) begin
+                    in_slots[k] = 1'b1;
+                    in_over[k]  = in_over_llr[j];
+                end
+            end
         end
     end
 
@@ -124,12 +122,9 @@ module router (
             skid_high_sent <= 1'b0;
             skid_data      <= 48'd0;
             skid_word      <= 14'd0;
-            skid_a_start   <= 4'd0;
-            skid_a_end     <= 5'd0;
-            skid_b_start   <= 5'd0;
-            skid_b_end     <= 5'd0;
-            skid_a_over    <= 1'b0;
-            skid_b_over    <= 1'b0;
+            skid_place     <= 40'd0;
+            skid_keep      <= 8'd0;
+            skid_over      <= 8'd0;
             skid_first     <= 3'd0;
             skid_second    <= 4'd0;
             skid_two_words <= 1'b0;
@@ -140,12 +135,9 @@ module router (
             if (!skid_valid) begin
                 skid_data      <= s1_data;
                 skid_word      <= s1_word;
-                skid_a_start   <= s1_a_start;
-                skid_a_end     <= s1_a_end;
-                skid_b_start   <= s1_b_start;
-                skid_b_end     <= s1_b_end;
-                skid_a_over    <= s1_a_over;
-                skid_b_over    <= s1_b_over;
+                skid_place     <= s1_place;
+                skid_keep      <= s1_keep;
+                skid_over      <= s1_over;
                 skid_first     <= s1_first;
                 skid_second    <= s1_second;
                 skid_two_words <= s1_two_words;
