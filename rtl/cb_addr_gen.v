@@ -281,13 +281,14 @@ module cb_addr_gen (
     wire        shifted = push_word != build_word;
     wire        build_out = build_valid && queue_room && (build_end[3] || (push && !joins));
     reg  [39:0] join_place;
+    integer     m;
 
     always @(*) begin
-        for (j = 0; j < 8; j = j + 1) begin
-            if (push_keep[j])
-                join_place[5*j +: 5] = push_place[5*j +: 5] + (shifted ? 5'd16 : 5'd0);
+        for (m = 0; m < 8; m = m + 1) begin
+            if (push_keep[m])
+                join_place[5*m +: 5] = push_place[5*m +: 5] + (shifted ? 5'd16 : 5'd0);
             else
-                join_place[5*j +: 5] = build_place[5*j +: 5];
+                join_place[5*m +: 5] = build_place[5*m +: 5];
         end
     end
 
@@ -322,7 +323,7 @@ module cb_addr_gen (
     // Sub-beat queue. Entry 0 is the head that stage 1 and the input read. The walk runs
     // ahead into the queue, so that the input can hold a beat back until every sub-beat
     // of it is queued and the beat then leaves in consecutive cycles.
-    localparam DEPTH = 6;
+    localparam DEPTH = 4;
 
     reg  [DEPTH-1:0] queue_valid;
     reg  [DEPTH-1:0] queue_closes;
@@ -374,15 +375,17 @@ module cb_addr_gen (
         end
     end
 
+    integer          r;
+
     always @(posedge clk) begin
-        for (q = 0; q < DEPTH; q = q + 1) begin
+        for (r = 0; r < DEPTH; r = r + 1) begin
             if (pop) begin
-                if (q < DEPTH - 1 && queue_valid[(q + 1) % DEPTH])
-                    queue_entry[q] <= queue_entry[(q + 1) % DEPTH];
-                else if (queue_valid[q] && enter)
-                    queue_entry[q] <= entry_in;
-            end else if (!queue_valid[q] && enter && (q == 0 || queue_valid[(q + DEPTH - 1) % DEPTH])) begin
-                queue_entry[q] <= entry_in;
+                if (r < DEPTH - 1 && queue_valid[(r + 1) % DEPTH])
+                    queue_entry[r] <= queue_entry[(r + 1) % DEPTH];
+                else if (queue_valid[r] && enter)
+                    queue_entry[r] <= entry_in;
+            end else if (!queue_valid[r] && enter && (r == 0 || queue_valid[(r + DEPTH - 1) % DEPTH])) begin
+                queue_entry[r] <= entry_in;
             end
         end
     end
@@ -403,15 +406,16 @@ module cb_addr_gen (
     reg  [7:0]  trim_keep;
     reg  [3:0]  low_count;
     reg         high_used;
+    integer     n;
 
     always @(*) begin
         low_count = 4'd0;
         high_used = 1'b0;
-        for (j = 0; j < 8; j = j + 1) begin
-            trim_keep[j] = desc_keep[j] && j < load_limit;
-            if (trim_keep[j] && !desc_place[5*j + 4])
+        for (n = 0; n < 8; n = n + 1) begin
+            trim_keep[n] = desc_keep[n] && n < load_limit;
+            if (trim_keep[n] && !desc_place[5*n + 4])
                 low_count = low_count + 4'd1;
-            if (trim_keep[j] && desc_place[5*j + 4])
+            if (trim_keep[n] && desc_place[5*n + 4])
                 high_used = 1'b1;
         end
     end
