@@ -496,6 +496,7 @@ int        drv_beat;
 bit        drv_held;
 bit        drv_acc;
 int        drv_beat_llrs;
+int        drv_steps;
 int        minus32_seen [2];
 
 function automatic job_t make_job(int slot, desc_t d);
@@ -577,6 +578,7 @@ function automatic void apply_beat();
         model_clear(dj.d);
       if (dj.d.first)
         gold_seed(dj.d.cinit);
+      drv_steps = 0;
     end
   end
   if (dj.bound)
@@ -585,6 +587,7 @@ function automatic void apply_beat();
       if (index < int'(dj.d.e)) begin
         raw = int'($signed(llr_data[6 * i +: 6]));
         c = gold_next();
+        drv_steps++;
         if (raw == -32)
           minus32_seen[c]++;
         x = descramble(raw, c);
@@ -594,6 +597,13 @@ function automatic void apply_beat();
   if (drv_beat == drv_beats - 1) begin
     job_last_cyc[dj.id] = cyc + 1;
     job_last_time[dj.id] = $realtime + clk_period / 2.0;
+    // A packet that ends short or is cut still moves the codeword's sequence by its whole E,
+    // because the next code block starts at its own position (TS 36.212 clause 5.1.5).
+    if (dj.bound)
+      while (drv_steps < int'(dj.d.e)) begin
+        gold_step();
+        drv_steps++;
+      end
     if (dj.bound && slot_state[dj.slot] == S_STARTED) begin
       slot_state[dj.slot] = S_SENT;
       slot_expect_error[dj.slot] = dj.n_send != int'(dj.d.e) || dj.no_last;
@@ -985,6 +995,7 @@ function automatic void agents_init();
   drv_held = 1'b0;
   drv_acc = 1'b0;
   drv_beat_llrs = 0;
+  drv_steps = 0;
   dj = '0;
   minus32_seen = '{0, 0};
   walk_len = 1;

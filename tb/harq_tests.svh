@@ -602,7 +602,7 @@ task automatic test_packet_errors();
   wait_slot_idle(2);
   readout_now(2, 100);
 
-  // long: 611 LLRs for E 603, then a packet that continues the sequence after E
+  // long: 611 LLRs for E 603, then the next code block, whose sequence starts at 603
   d = make_desc(512, 0, 603, 1000, 2, 1'b1, 1'b1, 2, 2048 * 4);
   launch_desc(4, d, err);
   j = make_job(4, slot_desc[4]);
@@ -635,7 +635,7 @@ task automatic test_packet_errors();
   j = make_job(6, slot_desc[6]);
   j.n_send = 30;
   send_job(j);
-  // short retransmission, then a packet that continues the sequence after the 30 LLRs
+  // short retransmission, then the next code block, whose sequence still starts at E (200)
   kpi = kpi_of(512);
   next = make_desc(512, 0, 900, 3 * kpi, 1, 1'b1, 1'b0, 1, 2048 * 7);
   packet(7, next, LLR_SMALL, 0);
