@@ -446,6 +446,8 @@ module harq_extra_tb;
       "reset_cross":      test_reset_cross();
       "reset_stream":     test_reset_stream();
       "reset_slots":      test_reset_slots();
+      "descramble_after_short": test_descramble_after(1'b0);
+      "descramble_after_long":  test_descramble_after(1'b1);
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

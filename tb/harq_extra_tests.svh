@@ -1020,3 +1020,139 @@ task automatic test_reset_slots();
     readout_now(urand(0, count - 1), 100);
   end
 endtask
+
+// 12. A slot with FIRST clear is the next code block of the codeword. TS 36.211 scrambles the
+// codeword's bits as one sequence and TS 36.212 places code block r from E_0 + ... + E_(r-1)
+// on, so its first LLR takes c(E) of the slot before, whatever that packet carried. The model
+// steps its sequence once for every LLR combined, so the bench moves it to c(E) itself between
+// the two packets.
+localparam int AFTER_SHORT = 0;
+localparam int AFTER_CUT   = 1;
+localparam int AFTER_LONG  = 2;
+localparam int AFTER_EXACT = 3;
+localparam int AFTER_SHORT_PARTIAL = 4;
+
+function automatic string after_name(int kind);
+  /* verilator no_inline_task */
+  case (kind)
+    AFTER_SHORT:         return "short";
+    AFTER_CUT:           return "cut";
+    AFTER_LONG:          return "long";
+    AFTER_EXACT:         return "exact";
+    default:             return "short_partial";
+  endcase
+endfunction
+
+task automatic test_descramble_after(bit whole_only);
+  /* verilator no_inline_task */
+  desc_t d0;
+  desc_t d1;
+  desc_t d2;
+  job_t j0;
+  job_t j1;
+  job_t j2;
+  int sends [5];
+  int waited;
+  int polls;
+  int errors_before;
+  int wrong [3];
+  int order [3];
+  int wait_max [5];
+  bit moved;
+  bit taken;
+
+  sends = '{200, 192, 320, 300, 203};
+  order = '{1, 2, 0};
+  wait_max = '{0, 0, 0, 0, 0};
+  for (int round = 0; round < 4; round++)
+    for (int kind = 0; kind < 5; kind++) begin
+      if (whole_only && kind != AFTER_LONG && kind != AFTER_EXACT)
+        continue;
+      d0 = make_desc(40, 0, 300, 192, 0, 1'b1, 1'b1, 0, 0);
+      d1 = make_desc(40, 0, 132, 192, 0, 1'b1, 1'b0, 0, 100);
+      d2 = make_desc(40, 0, 132, 192, 0, 1'b1, 1'b0, 0, 200);
+      launch_checked(0, d0);
+      launch_checked(1, d1);
+      launch_checked(2, d2);
+
+      // packets back to back; slot 1's first beat ends a cut packet
+      j0 = make_job(0, slot_desc[0]);
+      j0.n_send = sends[kind];
+      j0.no_last = kind == AFTER_CUT;
+      j0.gap = round % 2 == 0 ? 0 : 25;
+      j1 = make_job(1, slot_desc[1]);
+      j1.mode = 3'(LLR_LARGE);
+      j1.gap = j0.gap;
+      j2 = make_job(2, slot_desc[2]);
+      j2.mode = 3'(LLR_LARGE);
+      j2.gap = j0.gap;
+      send_job(j0);
+      send_job(j1);
+      send_job(j2);
+
+      // The model's sequence moves to c(E) in the quarter cycle after the driver applied slot
+      // 0's last beat, ahead of the edge at which it can present slot 1's first beat.
+      moved = 1'b0;
+      polls = 0;
+      while (!moved && polls < 60000) begin
+        @(negedge clk);
+        #(clk_period / 4.0);
+        if (drv_active && dj.id == j0.id && drv_acc && drv_beat == drv_beats - 1) begin
+          gold_seed(slot_desc[0].cinit);
+          repeat (int'(slot_desc[0].e)) gold_step();
+          moved = 1'b1;
+        end
+        polls++;
+      end
+      if (!moved)
+        stall($sformatf("%s packet of slot 0 never taken whole", after_name(kind)));
+
+      // cycles in which slot 1's first beat is offered and llr_ready is low
+      waited = 0;
+      taken = 1'b0;
+      polls = 0;
+      while (!taken && polls < 60000) begin
+        @(negedge clk);
+        #(clk_period / 4.0);
+        if (drv_active && dj.id == j1.id && drv_beat == 0 && llr_valid) begin
+          if (llr_ready)
+            taken = 1'b1;
+          else
+            waited++;
+        end
+        polls++;
+      end
+      if (!taken)
+        stall($sformatf("first beat of slot 1 after a %s packet never taken", after_name(kind)));
+      if (waited > wait_max[kind])
+        wait_max[kind] = waited;
+
+      wait_jobs_sent();
+      wait_all_idle();
+      if (!slot_done[0] || slot_error[0] != (kind != AFTER_EXACT))
+        fail($sformatf("%s packet: slot 0 ended with DONE %0d ERROR %0d, expected 1 %0d", after_name(kind),
+                       slot_done[0], slot_error[0], kind != AFTER_EXACT));
+      for (int slot = 1; slot < 3; slot++)
+        if (!slot_done[slot] || slot_error[slot])
+          fail($sformatf("%s packet: slot %0d with FIRST clear ended with DONE %0d ERROR %0d, expected 1 0",
+                         after_name(kind), slot, slot_done[slot], slot_error[slot]));
+
+      // every stored value of slots 1 and 2 is one overwrite of +7 or -7
+      foreach (order[i]) begin
+        errors_before = errors;
+        readout_now(order[i], 100);
+        wrong[order[i]] = errors - errors_before;
+      end
+      if (wrong[1] != 0)
+        fail($sformatf("%s packet of %0d LLRs: %0d of slot 1's 132 values differ from descrambling with c(%0d) on",
+                       after_name(kind), sends[kind], wrong[1], slot_desc[0].e));
+      if (wrong[2] != 0)
+        fail($sformatf("%s packet of %0d LLRs: %0d of slot 2's 132 values differ from descrambling with c(%0d) on",
+                       after_name(kind), sends[kind], wrong[2], slot_desc[0].e + slot_desc[1].e));
+      note($sformatf("round %0d, %s packet of %0d LLRs: slot 1's first beat waited %0d cycles, values off: slot 0 %0d, slot 1 %0d, slot 2 %0d",
+                     round, after_name(kind), sends[kind], waited, wrong[0], wrong[1], wrong[2]));
+    end
+  for (int kind = 0; kind < 5; kind++)
+    if (!whole_only || kind == AFTER_LONG || kind == AFTER_EXACT)
+      $display("FIGURE descramble_after_%s_wait %0d", after_name(kind), wait_max[kind]);
+endtask
