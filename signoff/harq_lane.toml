@@ -57,7 +57,8 @@ files = ["rtl/cdc.v", "rtl/apb_regs.v", "rtl/llr_in.v", "rtl/descrambler.v", "rt
          "rtl/router.v", "rtl/readout_fetch.v", "rtl/readout_cache.v", "rtl/readout.v", "rtl/harq_top.v", "tb/harq_extra_tb.sv"]
 plusargs = ["+test=clear_range", "+test=readout_pressure", "+test=readout_sizes", "+test=readout_reset",
             "+test=readout_rows", "+test=shift_inflight", "+test=reset_sram",
-            "+test=reset_cross", "+test=reset_stream", "+test=reset_slots"]
+            "+test=reset_cross", "+test=reset_stream", "+test=reset_slots",
+            "+test=descramble_after_short", "+test=descramble_after_long"]
 
 [[extra_bench]]
 top = "harq_lane_tb"
