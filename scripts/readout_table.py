@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Read-out rate of every LTE block size: bench figures, model word counts and a cycle estimate.
+"""Read-out rate of every LTE block size at every placement that the bench tried.
 
-Usage: readout_table.py BENCH_LOG [RECORD]
+Usage: readout_table.py [-o RECORD] BENCH_LOG...
 
-BENCH_LOG is the output of harq_extra_tb +test=readout_rate_all. The table goes to
-stdout, or between the marker comments of RECORD when one is given, and the summary to
-stderr. The exit status is 1 when a size breaks the bound or a figure is missing.
+Each BENCH_LOG is the output of harq_extra_tb +test=readout_rate_all, which prints a RATE
+line for every measured read-out. Figures of several logs (other seeds) are merged. The
+summary and table go to stdout, or between the marker comments of RECORD with -o, and the
+summary also to stderr. The exit status is 1 when a size breaks the bound at any
+placement, or a figure is missing.
 """
 
 import os
@@ -45,15 +47,24 @@ def lane_xor(address):
     return (address ^ (address >> 2) ^ (address >> 4)) & 3
 
 
-def bench_figures(path):
-    figures = {}
-    pattern = re.compile(r"^FIGURE readout_k(\d+)_(beats|after_first|cycles) (\d+)\s*$")
-    with open(path) as log:
-        for line in log:
-            match = pattern.match(line)
-            if match:
-                figures.setdefault(int(match.group(1)), {})[match.group(2)] = int(match.group(3))
-    return figures
+RATE_LINE = re.compile(r"^RATE K (\d+) BASE (\d+) class (\d+) pass (\d+) beats (\d+) "
+                       r"after_first (\d+) cycles (\d+) lead (.*)$")
+
+
+def bench_reads(paths):
+    """Every measured read-out of the logs, per K, as dicts of the RATE line's fields."""
+    reads = {}
+    for path in paths:
+        with open(path) as log:
+            for line in log:
+                match = RATE_LINE.match(line.rstrip("\n"))
+                if not match:
+                    continue
+                k, base, placement, sweep, beats, after_first, cycles = map(int, match.groups()[:7])
+                reads.setdefault(k, []).append({"base": base, "class": placement, "pass": sweep, "beats": beats,
+                                                "after_first": after_first, "cycles": cycles,
+                                                "lead": match.group(8), "log": path})
+    return reads
 
 
 def beat_words(k, base):
@@ -267,88 +278,138 @@ def bound(beats):
     return beats * BOUND_CYCLES // BOUND_BEATS
 
 
+def met(after_first, beats):
+    return after_first * BOUND_BEATS <= beats * BOUND_CYCLES
+
+
+HEADER = ["K", "R", "beats", "worst", "best", "a beat", "bound", "result", "over at", "worst BASE",
+          "reads", "lanes", "lane row"]
+
+
 def rst_table(rows):
-    header = ["K", "R", "beats", "bench", "a beat", "bound", "result", "reads", "lanes",
-              "lane row", "model", "sum row", "sum model"]
-    cells = [header] + [[str(value) for value in row] for row in rows]
-    widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
+    cells = [HEADER] + [[str(value) for value in row] for row in rows]
+    widths = [max(len(row[column]) for row in cells) for column in range(len(HEADER))]
     rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(HEADER, widths)).rstrip(), rule]
     for row in cells[1:]:
         lines.append("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
     lines.append(rule)
     return "\n".join(lines) + "\n"
 
 
+def figures_of(k, reads):
+    """Worst and best cycles after the first beat over every read-out of K, and the worst per placement class."""
+    worst = max(reads, key=lambda read: read["after_first"])
+    best = min(read["after_first"] for read in reads)
+    by_class = {}
+    for read in reads:
+        key = (read["log"], read["class"])
+        by_class[key] = max(by_class.get(key, 0), read["after_first"])
+    return worst, best, by_class
+
+
 def main():
-    if len(sys.argv) not in (2, 3):
+    arguments = sys.argv[1:]
+    record = None
+    if arguments[:1] == ["-o"]:
+        if len(arguments) < 2:
+            print(__doc__, file=sys.stderr)
+            return 2
+        record = arguments[1]
+        arguments = arguments[2:]
+    if not arguments:
         print(__doc__, file=sys.stderr)
         return 2
-    figures = bench_figures(sys.argv[1])
+    reads = bench_reads(arguments)
     sizes = block_sizes()
-    missing = [k for k in sizes if set(figures.get(k, {})) != {"beats", "after_first", "cycles"}]
+    missing = [k for k in sizes if k not in reads]
     if missing:
         print("no bench figures for K = %s" % ", ".join(map(str, missing)), file=sys.stderr)
         return 1
 
     rows = []
     failing = []
-    model_gap = 0
-    summary = {"now": [], "sum": [], "xor": [], "port": []}
-    for index, k in enumerate(sizes):
-        # the base that readout_rate_all gives this size
-        base = 2048 * (index % 8) + index % 4
-        beats, interleaver_rows = beat_words(k, base)
-        figure = figures[k]
-        if figure["beats"] != len(beats):
-            print("K = %d: %d beats in the bench, %d in the model" % (k, figure["beats"], len(beats)),
+    class_over = {}
+    models = {"now": [], "sum": [], "xor": [], "port": []}
+    placements = set()
+    for k in sizes:
+        worst, best, by_class = figures_of(k, reads[k])
+        beats, interleaver_rows = beat_words(k, worst["base"])
+        if any(read["beats"] != len(beats) for read in reads[k]):
+            print("K = %d: a read-out in the bench without the %d beats of the model" % (k, len(beats)),
                   file=sys.stderr)
             return 1
-        after_first = figure["after_first"]
-        passed = after_first * BOUND_BEATS <= len(beats) * BOUND_CYCLES
+        over_at = 0
+        for key, after_first in by_class.items():
+            placements.add(key)
+            class_over.setdefault(key, 0)
+            if not met(after_first, len(beats)):
+                class_over[key] += 1
+                over_at += 1
+        passed = met(worst["after_first"], len(beats))
         if not passed:
             failing.append(k)
-        reads, lanes, lane_row = analytic_counts(beats, lane_now)
-        _, _, sum_lane_row = analytic_counts(beats, lane_sum)
-        now = estimate_cycles(beats, interleaver_rows, lane_now)
-        with_sum = estimate_cycles(beats, interleaver_rows, lane_sum)
-        with_xor = estimate_cycles(beats, interleaver_rows, lane_xor)
-        by_port = estimate_cycles(beats, interleaver_rows, lane_now, pool="port")
-        model_gap = max(model_gap, abs(now - after_first))
-        for name, cycles in (("now", now), ("sum", with_sum), ("xor", with_xor), ("port", by_port)):
-            summary[name].append((cycles * BOUND_BEATS > len(beats) * BOUND_CYCLES, cycles / len(beats), k, cycles))
-        rows.append([k, interleaver_rows, len(beats), after_first, "%.2f" % (after_first / len(beats)),
-                     bound(len(beats)), "pass" if passed else "fail", "%.2f" % reads, "%.2f" % lanes, lane_row, now,
-                     sum_lane_row, with_sum])
+        reads_per_beat, lanes, lane_row = analytic_counts(beats, lane_now)
+        for name, lane_of, pool in (("now", lane_now, "pair"), ("sum", lane_sum, "pair"), ("xor", lane_xor, "pair"),
+                                    ("port", lane_now, "port")):
+            cycles = estimate_cycles(beats, interleaver_rows, lane_of, pool=pool)
+            models[name].append((not met(cycles, len(beats)), cycles / len(beats), k, cycles))
+        rows.append([k, interleaver_rows, len(beats), worst["after_first"], best,
+                     "%.2f" % (worst["after_first"] / len(beats)), bound(len(beats)), "pass" if passed else "fail",
+                     "%d of %d" % (over_at, len(by_class)), worst["base"], "%.2f" % reads_per_beat, "%.2f" % lanes,
+                     lane_row])
 
-    table = rst_table(rows)
-    worst = max(rows, key=lambda row: row[3] / row[2])
-    lines = ["%d of %d sizes over the bound, worst K = %d at %.2f cycles a beat" %
-             (len(failing), len(sizes), worst[0], worst[3] / worst[2]),
-             "cycle model against the bench: at most %d cycles apart" % model_gap]
-    names = {"now": "model, mapping as built", "sum": "model, lane = A[1:0] + A[3:2] + A[5:4]",
+    count = sum(len(reads[k]) for k in sizes)
+    logs = len(arguments)
+    worst_row = max(rows, key=lambda row: (row[3] / row[2], row[3]))
+    best_of_worst = min(reads[worst_row[0]], key=lambda read: read["after_first"])
+    fewest = min(class_over.values())
+    most = max(class_over.values())
+    at = {row[0]: row for row in rows}
+    below = [k for k in failing if k < 1024]
+    summary = [
+        "Generated by scripts/readout_table.py from %d log%s of harq_extra_tb +test=readout_rate_all, "
+        "%d measured read-outs at %d placements of each size." % (logs, "" if logs == 1 else "s", count,
+                                                                  len(placements) // logs),
+        "",
+        "Sizes over the bound at one placement or more: %d of %d (%d of the %d below K = 1,024, %d from 1,024 up). "
+        "At a single placement class: %d to %d." % (len(failing), len(sizes), len(below),
+                                                    sum(1 for k in sizes if k < 1024), len(failing) - len(below),
+                                                    fewest, most),
+        "Worst size: K = {:,}, %d beats, %d to %d cycles after the first beat, at most %.2f cycles a beat "
+        "(bound %d).".format(worst_row[0]) % (worst_row[2], best_of_worst["after_first"], worst_row[3],
+                         worst_row[3] / worst_row[2], worst_row[6]),
+    ]
+    for k in (1024, 2016, 5184, 6144):
+        row = at[k]
+        summary.append("K = {:,}: %d to %d cycles after the first beat for %d beats, bound %d, %s.".format(k) %
+                       (row[4], row[3], row[2], row[6], row[7]))
+    text = "\n".join(summary) + "\n\n" + rst_table(rows)
+    for line in summary:
+        if line:
+            print(line, file=sys.stderr)
+    # the cycle model of the word fetch at each size's worst BASE, for the design review's estimates
+    names = {"now": "model, two slots a lane and port", "sum": "model, lane = A[1:0] + A[3:2] + A[5:4]",
              "xor": "model, lane = A[1:0] ^ A[3:2] ^ A[5:4]", "port": "model, staging shared by the lanes of a port"}
-    for name, results in summary.items():
-        over = [result for result in results if result[0]]
+    for name, results in models.items():
         worst_result = max(results, key=lambda result: result[1])
-        at = {result[2]: result[3] for result in results}
-        lines.append("%s: %d over, worst K = %d at %.2f, K = 2,016 %d, 5,184 %d, 6,144 %d cycles" %
-                     (names[name], len(over), worst_result[2], worst_result[1], at[2016], at[5184], at[6144]))
-    for line in lines:
-        print(line, file=sys.stderr)
+        cycles_at = {result[2]: result[3] for result in results}
+        print("%s: %d over, worst K = %d at %.2f, K = 2,016 %d, 5,184 %d, 6,144 %d cycles" %
+              (names[name], sum(1 for result in results if result[0]), worst_result[2], worst_result[1],
+               cycles_at[2016], cycles_at[5184], cycles_at[6144]), file=sys.stderr)
 
-    if len(sys.argv) == 3:
-        with open(sys.argv[2]) as record:
-            text = record.read()
-        if BEGIN_MARK not in text or END_MARK not in text:
-            print("%s has no table markers" % sys.argv[2], file=sys.stderr)
+    if record:
+        with open(record) as handle:
+            original = handle.read()
+        if BEGIN_MARK not in original or END_MARK not in original:
+            print("%s has no table markers" % record, file=sys.stderr)
             return 1
-        head = text[:text.index(BEGIN_MARK) + len(BEGIN_MARK)]
-        tail = text[text.index(END_MARK):]
-        with open(sys.argv[2], "w") as record:
-            record.write(head + "\n\n" + table + "\n" + tail)
+        head = original[:original.index(BEGIN_MARK) + len(BEGIN_MARK)]
+        tail = original[original.index(END_MARK):]
+        with open(record, "w") as handle:
+            handle.write(head + "\n\n" + text + "\n" + tail)
     else:
-        sys.stdout.write(table)
+        sys.stdout.write(text)
     return 1 if failing else 0
 
 

@@ -137,6 +137,15 @@ module harq_extra_tb;
     return urand(0, 99) < percent;
   endfunction
 
+  // figures of each read-out, as the beat monitor below records them
+  typedef struct {
+    int beats;
+    int after_first;
+    int cycles;
+  } readout_figure_t;
+
+  readout_figure_t readout_figures [$];
+
   `include "harq_model.svh"
   `include "harq_agents.svh"
   `include "harq_extra_tests.svh"
@@ -180,6 +189,7 @@ module harq_extra_tb;
   int readout_after_first;
 
   always @(posedge clk) begin
+    readout_figure_t figure;
     if (!rst_n)
       beat_edges = 0;
     else if (dec_valid && dec_ready) begin
@@ -189,6 +199,11 @@ module harq_extra_tb;
       if (dec_last) begin
         readout_beats_seen = beat_edges;
         readout_after_first = cyc - beat_first_cyc;
+        // the sink has counted this read-out's cycles from its request at the falling edge before
+        figure.beats = beat_edges;
+        figure.after_first = readout_after_first;
+        figure.cycles = ro_last_cycles;
+        readout_figures.push_back(figure);
         beat_edges = 0;
       end
     end
@@ -401,8 +416,12 @@ module harq_extra_tb;
     rng_main = 32'h7F4A_7C15 ^ (seed * 32'h0101_0101) ^ name_hash(test_name);
     if (rng_main == 0)
       rng_main = 32'h1234_5678;
-    // watchdog: far beyond the longest run
+    // watchdog: far beyond the longest run, of which the rate runs take about 1.8 and 38 ms
     watchdog_ns = 2.0e6 * clk_period / 10.0;
+    if (test_name == "readout_rate")
+      watchdog_ns = 10.0e6 * clk_period / 10.0;
+    if (test_name == "readout_rate_all")
+      watchdog_ns = 100.0e6 * clk_period / 10.0;
     fork
       begin
         #(watchdog_ns);

@@ -10,6 +10,27 @@ bit burst_low;
 // cycles the bench waits for dec_valid with dec_ready held low
 localparam int FIRST_BEAT_LIMIT = 200;
 
+// Placements of one size in the rate runs. Classes 0 to 15 are the values of BASE mod 16,
+// with the rest of BASE random. Classes from 16 on are BASEs drawn whole at random.
+localparam int RATE_CLASSES = 32;
+localparam int RATE_OTHER_SLOT = 7;
+
+int    rate_class_over [RATE_CLASSES];
+int    rate_class_worst [RATE_CLASSES];
+int    rate_slot_class [8];
+int    rate_slot_base [8];
+int    rate_other_k;
+int    rate_worst;
+int    rate_best;
+int    rate_worst_cycles;
+string rate_worst_at;
+int    rate_reads;
+
+// read-out sequence, taken back to back
+int    seq_slot [$];
+int    seq_pct [$];
+string seq_lead [$];
+
 function automatic void extra_init();
   /* verilator no_inline_task */
   burst_on = 1'b0;
@@ -26,6 +47,11 @@ function automatic void extra_init();
   binds = 0;
   binds_inflight = 0;
   inflight_updates_max = 0;
+  // The rate counts start here, because a test that sets a count to zero before the tasks that
+  // add to it gets the zero folded into its own later reads (Verilator 5.046).
+  rate_reads = 0;
+  for (int c = 0; c < RATE_CLASSES; c++)
+    rate_class_over[c] = 0;
 endfunction
 
 task automatic ready_pattern();
@@ -397,76 +423,247 @@ function automatic bit rate_met(int after_first, int beats);
   return after_first * 649 <= beats * 720;
 endfunction
 
-// One read-out with dec_ready held high, its figures printed and held to the rate bound
-task automatic readout_rate_of(int slot, int k, int ncb);
+task automatic rate_sequence(int k, int pass);
   /* verilator no_inline_task */
+  readout_figure_t figure;
   int beats;
-  int after_first;
-  readout_now(slot, 100);
-  // the beat monitor counts at the edge after the sink has seen the last beat
+  int cls;
+  if (seq_slot.size() == 0)
+    return;
+  beats = (k + 4 + 7) / 8;
+  readout_figures.delete();
+  ro_overlap_request = 1'b1;
+  foreach (seq_slot[i])
+    request_readout(seq_slot[i], seq_pct[i]);
+  wait_readouts();
+  ro_overlap_request = 1'b0;
+  // the beat monitor records at the edge after the sink has seen the last beat
   idle_cycles(2);
-  beats = readout_beats_seen;
-  after_first = readout_after_first;
-  $display("FIGURE readout_k%0d_beats %0d", k, beats);
-  $display("FIGURE readout_k%0d_after_first %0d", k, after_first);
-  $display("FIGURE readout_k%0d_cycles %0d", k, ro_last_cycles);
-  if (beats != (k + 4 + 7) / 8)
-    fail($sformatf("K %0d read-out has %0d beats, expected %0d", k, beats, (k + 4 + 7) / 8));
-  if (!rate_met(after_first, beats))
-    fail($sformatf("K %0d (R %0d, NCB %0d) read-out took %0d cycles after its first beat for %0d beats, more than %0d x 720 / 649",
-                   k, rows_of(k), ncb, after_first, beats, beats));
+  if (readout_figures.size() != seq_slot.size()) begin
+    fail($sformatf("K %0d: %0d read-outs recorded for %0d requests", k, readout_figures.size(), seq_slot.size()));
+    seq_slot.delete();
+    seq_pct.delete();
+    seq_lead.delete();
+    return;
+  end
+  foreach (seq_slot[i]) begin
+    if (seq_slot[i] == RATE_OTHER_SLOT)
+      continue;
+    figure = readout_figures[i];
+    cls = rate_slot_class[seq_slot[i]];
+    rate_reads = rate_reads + 1;
+    $display("RATE K %0d BASE %0d class %0d pass %0d beats %0d after_first %0d cycles %0d lead %s",
+             k, rate_slot_base[seq_slot[i]], cls, pass, figure.beats, figure.after_first, figure.cycles, seq_lead[i]);
+    if (figure.beats != beats)
+      fail($sformatf("K %0d read-out has %0d beats, expected %0d", k, figure.beats, beats));
+    if (figure.after_first > rate_class_worst[cls])
+      rate_class_worst[cls] = figure.after_first;
+    if (figure.after_first < rate_best)
+      rate_best = figure.after_first;
+    if (figure.cycles > rate_worst_cycles)
+      rate_worst_cycles = figure.cycles;
+    if (figure.after_first > rate_worst) begin
+      rate_worst = figure.after_first;
+      rate_worst_at = $sformatf("BASE %0d, %s", rate_slot_base[seq_slot[i]], seq_lead[i]);
+    end
+  end
+  seq_slot.delete();
+  seq_pct.delete();
+  seq_lead.delete();
 endtask
 
-// 6. Read-out rate of a set of sizes, each buffer written whole. With R a multiple of 8 every
-// column changes word on the same row; R = 193 and 163 are the largest blocks, and the
-// others stand for R odd, R = 2 mod 4 and R = 4 mod 8.
+// One size at 16 + randoms placements, each read out passes times with dec_ready held high.
+// Seven buffers at a time sit in slots 0 to 6, one to each 2,048-word region, and the first
+// `whole` of them are written whole, the rest cleared by a short new transmission. Before
+// each measured read-out comes an idle gap of 0 to 12 cycles, the read-out before it back to
+// back, or a read-out of another block (slot 7) under random dec_ready, so that the read-out
+// path starts from a different state and lane rotation each time.
+task automatic rate_size(int k, int randoms, int passes, int whole);
+  /* verilator no_inline_task */
+  desc_t d;
+  desc_t other;
+  int kpi;
+  int ncb;
+  int words;
+  int beats;
+  int total;
+  int residues [16];
+  int members [$];
+  int region_turn;
+  int swap;
+  int j;
+  int slot;
+  int region;
+  int base;
+  int cls;
+  int gap;
+  int pct;
+  int other_kpi;
+  int other_ncb;
+  string lead;
+
+  kpi = kpi_of(k);
+  ncb = 3 * kpi;
+  words = (ncb + 15) / 16;
+  beats = (k + 4 + 7) / 8;
+  total = 16 + randoms;
+  for (int r = 0; r < 16; r++)
+    residues[r] = r;
+  for (int r = 15; r > 0; r--) begin
+    j = urand(0, r);
+    swap = residues[r];
+    residues[r] = residues[j];
+    residues[j] = swap;
+  end
+  for (int c = 0; c < RATE_CLASSES; c++)
+    rate_class_worst[c] = -1;
+  rate_worst = -1;
+  rate_best = 1 << 30;
+  rate_worst_cycles = 0;
+  rate_worst_at = "";
+  region_turn = urand(0, 6);
+
+  for (int first = 0; first < total; first += 7) begin
+    // the group's buffers and the other block
+    members.delete();
+    for (int p = first; p < total && p < first + 7; p++) begin
+      slot = p - first;
+      region = 2048 * ((slot + region_turn) % 7);
+      if (p < 16) begin
+        cls = residues[p];
+        base = region + 16 * urand(0, (2048 - words - 16) / 16) + cls;
+      end else begin
+        cls = p;
+        base = region + urand(0, 2048 - words);
+      end
+      if (p < whole)
+        d = make_desc(k, 0, ncb + urand(0, 64), ncb, urand(0, 3), 1'b1, 1'b1, urand(0, 3), base);
+      else
+        d = make_desc(k, 0, urand(8, 256), ncb, urand(0, 3), 1'b1, 1'b1, urand(0, 3), base);
+      send_packet(slot, d, LLR_RANDOM, 0);
+      rate_slot_class[slot] = cls;
+      rate_slot_base[slot] = base;
+      members.push_back(slot);
+    end
+    rate_other_k = block_size(urand(0, 187));
+    other_kpi = kpi_of(rate_other_k);
+    other_ncb = urand(other_kpi, 3 * other_kpi);
+    other = make_desc(rate_other_k, urand(0, 7), urand(8, 256), other_ncb, urand(0, 3), 1'b1, 1'b1, urand(0, 3),
+                      2048 * 7 + urand(0, 2048 - (other_ncb + 15) / 16));
+    send_packet(RATE_OTHER_SLOT, other, LLR_RANDOM, 0);
+    wait_jobs_sent();
+    wait_all_idle();
+
+    for (int pass = 0; pass < passes; pass++) begin
+      for (int i = members.size() - 1; i > 0; i--) begin
+        j = urand(0, i);
+        swap = members[i];
+        members[i] = members[j];
+        members[j] = swap;
+      end
+      foreach (members[i]) begin
+        if (i == 0 || chance(40)) begin
+          rate_sequence(k, pass);
+          gap = urand(0, 12);
+          idle_cycles(gap);
+          lead = $sformatf("gap %0d", gap);
+        end else
+          lead = "back to back";
+        if (chance(40)) begin
+          pct = chance(30) ? 100 : urand(30, 99);
+          seq_slot.push_back(RATE_OTHER_SLOT);
+          seq_pct.push_back(pct);
+          seq_lead.push_back("");
+          lead = $sformatf("%s, behind K %0d at %0d%% ready", lead, rate_other_k, pct);
+        end
+        seq_slot.push_back(members[i]);
+        seq_pct.push_back(100);
+        seq_lead.push_back(lead);
+      end
+      rate_sequence(k, pass);
+    end
+  end
+
+  for (int c = 0; c < total; c++)
+    if (!rate_met(rate_class_worst[c], beats))
+      rate_class_over[c]++;
+  $display("FIGURE readout_k%0d_beats %0d", k, beats);
+  $display("FIGURE readout_k%0d_worst %0d", k, rate_worst);
+  $display("FIGURE readout_k%0d_best %0d", k, rate_best);
+  $display("FIGURE readout_k%0d_cycles %0d", k, rate_worst_cycles);
+  if (!rate_met(rate_worst, beats))
+    fail($sformatf("K %0d (R %0d) read-out took up to %0d cycles after its first beat for %0d beats (%s), more than %0d x 720 / 649; best %0d",
+                   k, rows_of(k), rate_worst, beats, rate_worst_at, beats, rate_best));
+endtask
+
+// 6. Read-out rate of a set of sizes at every BASE mod 16 and two random BASEs, the first
+// seven buffers of each size written whole. With R a multiple of 8 every column changes word
+// on the same row; R = 193 and 163 are the largest blocks, and the others stand for R odd,
+// R = 2 mod 4 and R = 4 mod 8.
 task automatic test_readout_rate();
   /* verilator no_inline_task */
   int sizes [10];
   int k;
-  int ncb;
+  int beats;
   int limit;
   sizes = '{2016, 5184, 6144, 1024, 4096, 480, 2048, 3072, 1536, 200};
   foreach (sizes[i]) begin
     k = sizes[i];
-    ncb = 3 * kpi_of(k);
-    fill_buffer(0, k, ncb, 2048 * ((2 * i + 1) % 8) + i % 4);
-    readout_rate_of(0, k, ncb);
-    $display("FIGURE readout_rate_k%0d_cycles %0d", k, ro_last_cycles);
-    $display("FIGURE readout_rate_k%0d_beats %0d", k, ro_beats);
+    beats = (k + 4 + 7) / 8;
+    rate_size(k, 2, 1, 7);
+    $display("FIGURE readout_rate_k%0d_cycles %0d", k, rate_worst_cycles);
     if (k == 2016) begin
       // a sustained beat a cycle with a short start
-      limit = (11 * ro_beats) / 10 + 40;
-      if (ro_last_cycles > limit)
-        fail($sformatf("K 2016 (R 64) read-out took %0d cycles for %0d beats, more than 1.1 x beats + 40 = %0d",
-                       ro_last_cycles, ro_beats, limit));
+      limit = (11 * beats) / 10 + 40;
+      if (rate_worst_cycles > limit)
+        fail($sformatf("K 2016 (R 64) read-out took up to %0d cycles for %0d beats, more than 1.1 x beats + 40 = %0d",
+                       rate_worst_cycles, beats, limit));
     end
   end
+  note($sformatf("%0d measured read-outs", rate_reads));
 endtask
 
-// 6a. Every LTE block size read out once with dec_ready held high, from a buffer that a short
-// new transmission has cleared (NCB = 3 Kpi, so every parity word is read), each held to the
-// rate bound. The base lane turns with the size.
+// 6a. Every LTE block size at every BASE mod 16 and at +rate_random random BASEs (4), each
+// buffer cleared by a short new transmission (NCB = 3 Kpi, so every parity word is read) and
+// read out +rate_passes times (2), each held to the rate bound at its worst
 task automatic test_readout_rate_all();
   /* verilator no_inline_task */
-  desc_t d;
   int k;
-  int kpi;
-  int slot;
+  int randoms;
+  int passes;
   int over;
+  int fewest;
+  int most;
+  randoms = 4;
+  passes = 2;
+  if ($value$plusargs("rate_random=%d", randoms))
+    ;
+  if ($value$plusargs("rate_passes=%d", passes))
+    ;
+  if (randoms < 0 || randoms > RATE_CLASSES - 16 || passes < 1) begin
+    fail($sformatf("+rate_random=%0d +rate_passes=%0d out of range", randoms, passes));
+    return;
+  end
+  over = 0;
   for (int size_index = 0; size_index < 188; size_index++) begin
     k = block_size(size_index);
-    kpi = kpi_of(k);
-    slot = size_index % 8;
-    d = make_desc(k, 0, urand(8, 256), 3 * kpi, urand(0, 3), 1'b1, 1'b1, urand(0, 3),
-                  2048 * slot + size_index % 4);
-    send_packet(slot, d, LLR_RANDOM, 0);
-    wait_jobs_sent();
-    wait_slot_idle(slot);
-    readout_rate_of(slot, k, 3 * kpi);
+    rate_size(k, randoms, passes, 0);
+    if (!rate_met(rate_worst, (k + 4 + 7) / 8))
+      over++;
   end
-  over = errors;
-  note($sformatf("%0d of 188 sizes over the rate bound or short of beats", over));
+  fewest = 188;
+  most = 0;
+  for (int c = 0; c < 16 + randoms; c++) begin
+    if (rate_class_over[c] < fewest)
+      fewest = rate_class_over[c];
+    if (rate_class_over[c] > most)
+      most = rate_class_over[c];
+  end
+  note($sformatf("%0d measured read-outs, %0d of 188 sizes over the rate bound at some placement, %0d to %0d at one",
+                 rate_reads, over, fewest, most));
+  $display("FIGURE readout_rate_sizes_over %0d", over);
+  $display("FIGURE readout_rate_sizes_over_fewest %0d", fewest);
+  $display("FIGURE readout_rate_sizes_over_most %0d", most);
 endtask
 
 // 7. Back-to-back packets with different shifts, three ways. On small buffers with many
