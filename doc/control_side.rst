@@ -571,25 +571,3 @@ lookup of the entry's state per slot covers 16 entries. With two slots for each 
 and port (RTL of commit 1481b1e, same synthesis) the cache came to 10,879 cells and the
 fetch to 5,479. A cache with a current and a next word
 per entry and one 4-way response bus per pair of entries took 27,585 cells.
-
-Differences from the interface specification
---------------------------------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - specification
-     - this design
-   * - Every APB transfer completes in its first access cycle, and a transfer started
-       in the first ``pclk`` cycle after ``presetn`` rises completes normally.
-     - Such a transfer completes correctly but with one or two wait states, because
-       ``presetn`` is released through two synchronizer flops. Zero wait states would
-       need the first flop to release the registers.
-   * - ``dec_req_ready`` rises within four ``clk`` cycles of ``rst_n`` rising.
-     - ``core_rst_n`` itself is released at the third ``clk`` edge, and a request is
-       accepted only after its descriptor fetch, about 110 ns after ``dec_req_valid``
-       is seen, and three cycles of preparation, so ``dec_req_ready`` first rises
-       about 20 cycles after ``rst_n``.
-   * - Reads of ``CLEAR`` and ``LAUNCH``, and writes of ``ID``, ``STATUS`` and
-       unmapped addresses, are not specified.
-     - As in the table under Registers.

@@ -9,9 +9,10 @@ has four units: ``llr_in`` (port, packet control, clears and completion),
 page describes how the units implement them.
 
 The main idea is that the circular-buffer walk does not depend on the data. We
-therefore run the address generator ahead of the beats. When a beat reaches the head
-of the input buffer, the positions for its LLRs already wait in a descriptor
-register, and the beat needs only two more register stages before the lane.
+therefore run the address generator ahead of the beats, into a short queue of
+sub-beats. The port takes a beat only when the positions of all its LLRs already wait
+in that queue, so the beat needs only two more register stages before the lane, and a
+beat that needs more than one sub-beat leaves in consecutive cycles.
 
 Pipeline
 --------
@@ -23,18 +24,19 @@ edge   registered                                                     unit
 ====== ============================================================== ===============
 0      beat in the head register (or the spare register if the head   ``llr_in``
        is busy)
-1      stage 1: descrambled LLRs, the sub-beat's word address,        ``descrambler``,
-       slot ranges, overwrite flags and LLR indices                   ``cb_addr_gen``
-2      word updates at the heads of the strip queues, one per lane      ``router``
+1      stage 1: descrambled LLRs, the sub-beat's word address, the    ``descrambler``,
+       place of each LLR in its two words, overwrite flags             ``cb_addr_gen``
+2      word updates at the heads of the strip queues, one per lane    ``router``
 3      update in the lane's pin registers                             lane
 ====== ============================================================== ===============
 
-With the lane's five cycles from pin to SRAM write, an LLR is written at edge 8.
-The first beat of a packet binds the launch at edge 1 and so reaches the lane at
-edge 4 and its bank at edge 9. Both are inside the 12 cycles of the statement of
-work. The descriptor that stage 1 uses was made one or more cycles earlier by the
-walker, which in turn works on runs made by the run source before that, so the two
-cycles of address generation sit ahead of the beat rather than in its path.
+The first beat of a packet binds its launch at edge 1 and so reaches each row one edge
+later. The specification's pipeline table (Pipeline and latency) follows the first
+beat on to the SRAM write. A second sub-beat of the same beat follows one edge behind
+the first, and the lane merges it into the write of the same word where it can. The
+sub-beat that stage 1 uses was made several cycles earlier by the walker, which in turn
+works on runs made by the run source before that, so address generation sits ahead of
+the beat rather than in its path.
 
 Every stall decision upstream of the router is taken on registered signals. The
 router is the only place where the lanes' ``upd_ready`` enters, and it only drives
@@ -55,15 +57,27 @@ three gates and a multiplexer before a flip-flop.
 ``llr_ready`` is high in the next cycle when the spare will be empty and one of these
 holds:
 
-* the port is inside a packet (a first beat was accepted and its last beat was not), or
+* the port is inside a packet (a first beat was accepted and its last beat was not),
+  and the packet's next beat can leave at once, or
 * fewer packets have entered at the port and not yet ended than there are launches in
-  the core, counting the bound slot and a waiting ``launch_valid`` whose walk is set up.
+  the core, counting the bound slot and a waiting ``launch_valid`` whose first beat is
+  queued.
 
-A waiting launch counts only once the address generator has started its walk and holds
-the first sub-beat (``armed`` and ``desc_valid``). A first beat taken earlier would wait
-at the head for the walk's set-up, about 11 cycles after the launch reaches the core,
-and its LLRs would reach their banks only after about 21 cycles, against the 12 that the
-specification allows.
+A beat can leave at once when, after the current edge, the sub-beat queue holds the
+last sub-beat of that beat within its first four places, behind those of the beat at
+the head. Sub-beats then go to stage 1 one a cycle, so the beat's last sub-beat reaches
+stage 1 at most four edges after the beat is accepted. A waiting launch counts only
+once the walk holds the last sub-beat of the first beat within three places, because
+that beat binds the launch first. Beats that the packet drops (``OVER``) and beats
+outside a packet are not held back. A beat cut into more sub-beats than that (only
+with nearly all of a small block filler, ``F`` > ``K``/2) could never be taken, so a
+full queue opens the port once no beat at the head can drain it; such a beat reaches
+its bank late (see Stalls).
+
+Without the hold a beat would wait at the head for its positions. The walk of a small
+block makes about one position a cycle (see Stalls), and before the queue a lone first
+beat of ``K`` = 40 reached its bank in three writes, the last 19 edges after its
+acceptance.
 
 The second rule keeps ``llr_ready`` low while no launched slot is waiting. At most
 three packets can be counted, so a 2-bit counter is enough.
@@ -83,8 +97,9 @@ state      meaning
 ========== ================================================================
 
 The launch is taken (``launch_ready`` high with ``launch_valid``) when the slot is
-armed, no slot is bound, stage 1 and the router's skid hold nothing of the previous
-packet, and the head holds a first beat. Taking it loads ``E``, the slot number, the
+armed, no slot is bound, the sequence has moved on past the previous code block (see
+``descrambler``), stage 1 and the router's skid hold nothing of the previous packet,
+and the head holds a first beat. Taking it loads ``E``, the slot number, the
 clear parameters, the descrambler seed (for ``FIRST``) and the router's shift.
 
 The head beat combines ``limit = min(count, remaining)`` LLRs, where ``remaining``
@@ -161,8 +176,11 @@ The state holds x1 and x2 of TS 36.211 clause 7.2 already advanced by Nc = 1600,
 bits each, so that bit ``i`` of ``x1 ^ x2`` is the sequence bit of LLR ``i`` of the head
 beat. The eight following bits of each register are formed in parallel from the
 recursions, and the state moves on by 1 to 8 bits (``limit``) when the beat leaves the
-head, so that a code block of a codeword continues exactly where the previous one
-stopped, whatever ``E mod 8``.
+head. A code block ``r`` of a codeword starts at ``c(E_0 + ... + E_(r-1))`` (TS 36.212
+clause 5.1.5), so a packet must move the sequence by exactly its ``E``. A packet that
+ends short or is cut leaves ``E`` minus the LLRs combined, and ``llr_in`` then moves the
+state on over them, eight a cycle with the same logic, before the next launch is
+taken. A long packet stops at ``E`` by itself, since its extra LLRs are not combined.
 
 A slot with ``FIRST`` set loads the state when its launch is taken: x1 with the
 constant x1(1600..1630) and x2 with ``M c_init``, where column ``j`` of the 31x31 GF(2)
@@ -239,30 +257,53 @@ Walker
 
 The walker holds the current run A and the next run B, and ``need``, the number of
 LLRs of the current beat still without a position (8 at a beat start). In each cycle
-in which the descriptor register is free it forms one sub-beat:
+in which the queue has room it forms one sub-beat:
 
 * A gives ``min(need, length of A)`` consecutive positions;
 * if A runs out and B's gap is below 8, B continues the sub-beat with up to the rest.
+
+When A runs out short of the beat and the run source has not yet given B, the walker
+waits a cycle for it, so that both runs can share the sub-beat.
 
 A sub-beat therefore covers two ranges of positions and LLR indices ``first`` to
 ``end - 1`` of a beat. B starts at offset ``A[3:0] + len(A) + gap`` inside the two
 words from A's word, and ``relB + takeB = A[3:0] + need + gap <= 15 + 8 + 7 = 30``,
 so a sub-beat never leaves two consecutive words and never crosses the wrap. Two
 consecutive words belong to two different lanes, so one sub-beat needs at most one
-update per lane. A beat is cut into two sub-beats where A runs out and B cannot
-follow (the wrap at ``NCB``, or runs shorter than the beat when ``R`` is small or ``F``
-is large). A buffer with fewer than eight non-null positions works too: every run is
-used up within a beat, and each soft value that a beat hits twice goes out in a later
-sub-beat.
+update per lane. Where A runs out and B cannot follow (the wrap at ``NCB``, or runs
+shorter than the beat when ``R`` is small or ``F`` is large), the beat takes further
+sub-beats.
+
+Joining and the queue
+~~~~~~~~~~~~~~~~~~~~~
+
+Each sub-beat is turned into the place of each of its LLRs, 0 to 31 counted from the
+start of its first word, and the LLRs' first-pass flags. A join register collects the
+sub-beats of one beat while they stay inside the same two words. A sub-beat one word
+further on joins too if all its LLRs lie in that word, with 16 added to their places.
+The joined sub-beat goes into the queue when its beat is complete, or when the next
+sub-beat lies outside its words. The walk of a small block gives runs of one to three
+positions with gaps of one, so the two-run limit of the walker would cut a beat into
+two to four sub-beats, and joining makes most of them one. For example ``K`` = 40,
+``F`` = 0, ``NCB`` = 192, RV 0 gives the first beat positions 5, 6, 7, 9, 10, 11, 13
+and 14 from three walker sub-beats, all in one word, so one sub-beat goes to the lane.
+
+The queue holds four joined sub-beats, each with its word, the index of its first LLR,
+its end index, and the place, first-pass flag and presence of each of the eight LLRs.
+Entry 0 is the head, which stage 1 and ``llr_in`` read directly, and the entries move
+down when the head is taken. ``llr_in`` gets from the queue which of its first four
+places, after the current edge, hold the last sub-beat of a beat (end index 8), and
+whether it will be full. A buffer with fewer than eight non-null positions works too:
+every run is used up within a beat, and each soft value that a beat hits twice goes out
+in a later sub-beat after the wrap.
 
 Stage 1
 ~~~~~~~
 
-Stage 1 takes the descriptor with the beat and trims it to ``limit`` LLRs, which only
-changes anything on the last beat of a packet. It adds ``BASE`` to the word, counts
-the LLRs in the first word (``c0``) and sets ``second = first + c0``, the index of the
-first LLR of the second word. Trimming never changes ``second``, because the trim
-keeps a prefix of the sub-beat's LLRs.
+Stage 1 takes the head of the queue with the beat and keeps the LLRs below ``limit``,
+which only changes anything on the last beat of a packet. It adds ``BASE`` to the
+word, counts the kept LLRs in the first word (``c0``) and sets ``second = first + c0``,
+the index of the first LLR of the second word.
 
 ``router``
 ----------
@@ -270,7 +311,7 @@ keeps a prefix of the sub-beat's LLRs.
 The router takes stage 1, or its own skid copy when that is full. The first word
 ``W = BASE + (j >> 4)`` goes to lane ``W[1:0]`` and the second word to lane
 ``W[1:0] + 1``, each with its lane-local address ``W[13:2]``, the slot mask decoded from
-the two ranges, the overwrite mask (the ranges whose run was in the first pass, on a
+the places of the kept LLRs, the overwrite mask (the kept LLRs in the first pass, on a
 new transmission), the LLRs shifted down by ``first`` or ``second`` and the slot's
 shift. Each lane has a strip queue of two entries, whose head drives the lane's
 ``upd_*`` port. An update goes into the queue when its second entry is empty, which is
@@ -292,20 +333,49 @@ Stalls
      - cost
      - in the workload
    * - preparation of a launch that arrives while the core is idle
-     - up to 9 cycles after ``launch_valid``
+     - up to 9 cycles after ``launch_valid``, then the walk to the end of the first
+       beat (see below)
      - once, at the first code block
    * - next code block
      - drain of the previous packet
      - about 10 cycles per code block
-   * - beat cut into two sub-beats
-     - one cycle
+   * - next code block after a packet that ended short or was cut
+     - ``ceil(n / 8)`` cycles for the ``n`` LLRs that did not come, while the sequence
+       moves on
+     - none
+   * - beat that needs two or more sub-beats
+     - one cycle per extra sub-beat
      - 2 (RV 0) and 6 (RV 2) per subframe
+   * - walk slower than a beat a cycle (small ``R``, long filler)
+     - the walk's own rate, in the table below
+     - none
    * - clear before a new transmission with ``E`` < ``NCB``
      - the previous packet's drain and the clear's acceptance
      - none
    * - lane not ready
      - until the lane takes the update
      - none with ``upd_ready`` high
+
+The run source takes a cycle to enter each interleaver column and a cycle for each run,
+empty columns included, so small buffers are walked far more slowly than eight
+positions a cycle, and the port then takes a beat only as fast as its positions come.
+With ``llr_valid`` held high (RV 0, a retransmission, 48 beats):
+
+=============================== ==================
+``K``, ``F``, ``NCB``           cycles a beat
+=============================== ==================
+40, 39, 64 and 64, 63, 96       102
+40, 39, 133                     27
+64, 63, 288                     15
+40, 0, 64                       11
+40, 0, 192                      7.0
+104, 0, 128                     4.4
+512, 0, 544                     1.0
+=============================== ==================
+
+The first beat of a packet waits for the same walk. From the ``LAUNCH`` write to
+``llr_ready`` took 18 ``clk`` cycles for large blocks, 27 for ``K`` = 40 with ``F`` = 0
+and up to 124 for ``K`` = 40 with ``F`` = 39.
 
 Sizes
 -----

@@ -195,9 +195,12 @@ first beat and ``llr_last`` the last; a one-beat packet has both.
 
 Packets are bound to launched descriptor slots in launch order. Outside a packet,
 ``llr_ready`` is low while no launched slot is waiting, so a packet waits for its launch.
-It also stays low until the block has set up the address walk of the waiting slot, about
-11 ``clk`` cycles after the launch reaches the core, so that every LLR accepted at the
-port is combined in its bank within 12 cycles when nothing contends. A beat whose ``llr_first`` is low and that does not belong to a
+It also stays low until the block has worked out the positions of the packet's next
+beat (for a first beat, about 11 ``clk`` cycles after the launch reaches the core for
+most blocks, and longer for small ones), so that every LLR accepted at the port is
+combined in its bank within 12 cycles when nothing contends. The clear of a new
+transmission with ``E`` < ``NCB`` starts once its first beat has been accepted, and the
+packet's LLRs wait for it; the clear counts as contention. A beat whose ``llr_first`` is low and that does not belong to a
 packet in progress is accepted, once a launch is waiting, and discarded. After ``rst_n`` the block discards beats in this way until one has
 ``llr_first`` set, so the remainder of a packet that was cut by the reset is never
 bound to a later slot.
@@ -220,8 +223,12 @@ Processing of a packet
 The descrambler runs the length-31 Gold sequence of TS 36.211 clause 7.2,
 ``c(n) = x1(n + 1600) + x2(n + 1600) mod 2``, with ``x1`` started at 1 and ``x2``
 started at the slot's ``C_INIT``. A slot with ``FIRST`` set restarts the sequence at
-its first LLR. A slot with ``FIRST`` clear continues the sequence where the previous
-packet left it: the sequence advances by one for each LLR that is combined. An LLR
+its first LLR. A slot with ``FIRST`` clear is the next code block of the codeword, and
+its first LLR takes ``c(E_0 + ... + E_(r-1))``, the sum of the ``E`` of the packets
+since the last slot with ``FIRST`` set (TS 36.212 clause 5.1.5): each packet moves the
+sequence by exactly its ``E``, whether it is short, cut or long. After a packet that
+ends short or is cut, the next launch waits one ``clk`` cycle for each eight LLRs that
+did not come, while the sequence moves on. An LLR
 whose sequence bit is 1 is negated, and -32 then becomes +31. ``rst_n`` sets ``x1`` and
 ``x2`` to zero, so a slot with ``FIRST`` clear that comes before any slot with ``FIRST`` set
 negates no LLR. ``presetn`` alone keeps the sequence.
@@ -263,7 +270,9 @@ Decoder read-out
 
 A request on ``dec_req_*`` names a slot. It is accepted when no read-out is in
 progress, when the slot is not launched or its packet has been combined completely,
-and when neither domain is in reset. The slot's descriptor is then copied into the
+and when neither domain is in reset. After ``presetn``, the slot of a packet still
+being combined counts as not launched, so a request for it is accepted and answered
+with the one zero beat of its cleared descriptor. The slot's descriptor is then copied into the
 core, and the block sends the slot's ``D = K + 4`` natural-order triples, eight a
 beat, ``ceil(D / 8)`` beats. Each beat holds ``dec_count`` triples from triple 0 up;
 the unused triples of the last beat are zero.
@@ -287,7 +296,8 @@ code block with ``K`` = 5,184 takes at most 720 cycles from the request's accept
 to its last beat. When ``R`` is a multiple of 8, every column changes word on the same
 row and the words crowd into one or two lanes, so the read-out slows (``K`` = 2,016,
 ``R`` = 64: 253 beats in about 390 cycles). Small blocks take longer per beat still,
-since every column fetches its own word (``K`` = 40: 16 cycles after the first of its 6 beats).
+since every column fetches its own word (``K`` = 80: up to 31 cycles after the first of
+its 11 beats, depending on the buffer's ``BASE`` and on the read-out before).
 
 Registers
 ---------
@@ -296,8 +306,10 @@ Every APB transfer completes in its first access cycle (no wait states), except 
 that starts while the APB logic is still held in reset by its synchronizer, up to three
 ``pclk`` cycles after ``presetn`` rises. That transfer is held with wait states
 (``pready`` low) until the logic is out of reset and then completes normally. Reads of an
-unmapped address return zero with ``pslverr``. Writes honour ``pstrb`` byte by byte in
-the descriptor registers. ``LAUNCH`` and ``CLEAR`` act when ``pstrb[0]`` is set.
+unmapped address return zero with ``pslverr``. Reads of ``CLEAR`` and ``LAUNCH`` return
+zero without ``pslverr``. Writes of ``ID``, ``STATUS`` and unmapped addresses complete
+with ``pslverr`` and change nothing. Writes honour ``pstrb`` byte by byte in the
+descriptor registers. ``LAUNCH`` and ``CLEAR`` act when ``pstrb[0]`` is set.
 
 .. list-table::
    :header-rows: 1
@@ -315,7 +327,8 @@ the descriptor registers. ``LAUNCH`` and ``CLEAR`` act when ``pstrb[0]`` is set.
      - RO
      - [7:0] ``BUSY`` per slot, [15:8] ``DONE`` per slot, [23:16] ``ERROR`` per slot,
        [24] ``CORE_READY``, [25] ``READOUT`` (a read-out is in progress), [30:28]
-       ``READOUT_SLOT``
+       ``READOUT_SLOT``, the last slot read out while ``READOUT`` is 0 (0 after
+       ``presetn``); bits 26, 27 and 31 read as zero
    * - 0x008
      - ``CLEAR``
      - W1C
@@ -371,6 +384,11 @@ Resets
 is sampled by a synchronizer in each domain, so both its assertion and its release
 act at clock edges. Both must stay low for at least 160 ns (eight ``pclk`` cycles)
 with both clocks running. They may be asserted together or alone, at any time.
+A port can still complete a transfer at up to the third ``clk`` edge after ``rst_n``
+falls (``llr_*``, ``dec_req_*``), the fourth ``clk`` edge after ``presetn`` falls
+(``dec_req_*``) and the second ``pclk`` edge after ``presetn`` falls (APB). An APB
+transfer set up at up to the fourth ``pclk`` edge after ``rst_n`` falls may see the state
+from before the reset.
 
 .. list-table::
    :header-rows: 1
@@ -379,9 +397,8 @@ with both clocks running. They may be asserted together or alone, at any time.
      - outcome
    * - ``rst_n`` alone
      - The core's pipelines, queues and pending-write windows clear. Writes in flight
-       are lost, and the SRAM contents survive: the SRAM enables are blocked from the
-       second ``clk`` edge after ``rst_n`` falls, one cycle before the other core
-       registers clear. Every busy or queued slot ends with ``ERROR`` set and
+       are lost, and the SRAM contents survive: a write that a macro samples at the
+       second ``clk`` edge after ``rst_n`` falls is still made, and none after it. Every busy or queued slot ends with ``ERROR`` set and
        ``BUSY`` clear. A read-out in progress stops without ``dec_last``.
        ``llr_ready`` and ``dec_req_ready`` are low until the core is out of reset,
        and then beats are discarded until one with ``llr_first``. ``LAUNCH`` and

@@ -319,10 +319,9 @@ accepted at the port.
      - write on the macro inputs, written at edge ``T+6``
 
 The update reaches the SRAM write registers five edges after the pin register
-took it and the macro stores it at the sixth (``T+6``). At the block level the
-pin register takes the update five edges after the LLR was accepted at the LLR
-port, so the soft value is stored eleven edges after its acceptance, against the
-limit of twelve. A pass that does not read keeps the same timing.
+took it and the macro stores it at the sixth (``T+6``). The specification's pipeline
+table (Pipeline and latency) counts these edges from the LLR port. A pass that does
+not read keeps the same timing.
 
 The macro's clock-to-output is about 8.1 ns at the slow corner with derates, so
 nothing but the read-data register is connected to ``dout``. That register takes

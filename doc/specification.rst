@@ -22,9 +22,11 @@ descriptor slot that software has launched over APB. The top level takes the bea
 into ``llr_in``, and the ``descrambler`` negates each LLR whose Gold sequence bit is
 1 (3GPP TS 36.211 clause 7.2). The circular-buffer address generator,
 ``cb_addr_gen``, gives each LLR its position ``j`` in the circular buffer. It starts
-at ``k0``, skips the null positions of the three streams and wraps at ``NCB``, eight
-non-null positions a cycle. It also flags the LLRs of the first pass, which on a new
-transmission overwrite instead of adding. The ``router`` groups the beat by word and
+at ``k0``, skips the null positions of the three streams and wraps at ``NCB``. It
+runs ahead of the data and queues each beat's positions before the port takes the
+beat, a beat a cycle for large blocks and more slowly for small buffers (see
+Throughput). It also flags the LLRs of the first pass, which on a new transmission
+overwrite instead of adding. The ``router`` groups the beat by word and
 hands each word update to the lane that owns the word, one update per lane a cycle.
 
 In the lane, ``lane_in`` queues the update and rescales its LLRs to soft values. The
@@ -100,8 +102,9 @@ unit               level     function                                           
                              partial last beat, 1600-step advance of ``x2`` by a fixed
                              matrix
 ``cb_addr_gen``    top       ``R``, ``ND``, ``Kpi`` and ``k0`` from the descriptor               2,000       3,105
-                             (sequential divide at load), eight non-null positions a
-                             cycle, wrap at ``NCB``, first-pass flag
+                             (sequential divide at load), walk one column a cycle and
+                             one run a cycle, wrap at ``NCB``, first-pass flag, queue of
+                             four sub-beats
 ``router``         top       groups a beat by word, one update per lane a cycle, stalls          1,500       5,123
                              on a lane conflict or a full lane queue, strip queues
 ``readout``        top       natural-order walk, column cache (64 entries of one word,           8,000      25,215
@@ -158,21 +161,27 @@ accepts the beat (edge 0). Each row gives what is registered at that edge.
 ====== ================================================================ =====================
 edge   registered                                                       unit
 ====== ================================================================ =====================
-0      beat accepted (``llr_valid`` and ``llr_ready`` high)             ``llr_in``
-1      descrambled LLRs                                                 ``descrambler``
-2      walk positions of the eight LLRs                                 ``cb_addr_gen``
-3      word address, soft value and overwrite flag of each LLR          ``cb_addr_gen``
-4      word updates in the top's flops at the strip, one per lane       ``router``
-5      update in the lane's input flops at the partition pins           ``lane_in``
-6      rescaled update, window lookup and allocate, SRAM read request   ``pending_window``
+0      beat accepted (``llr_valid`` and ``llr_ready`` high) into the    ``llr_in``
+       head register
+1      launch bound (first beat of a packet only)                       ``llr_in``
+2      descrambled LLRs, word address, place and overwrite flag of      ``descrambler``,
+       each LLR (stage 1)                                               ``cb_addr_gen``
+3      word updates in the top's flops at the strip, one per lane       ``router``
+4      update in the lane's input flops at the partition pins           ``lane_in``
+5      rescaled update at the head of the lane queue                    ``lane_in``
+6      window lookup and allocate, SRAM read request                    ``pending_window``
 7      SRAM read (the macro samples address and read enable)            ``bank_pipe``
 8      read data in the register at the macro pins                      ``bank_pipe``
 9      compare, forward, select and saturating add                      ``pending_window``
 10     SRAM write (the macro samples address, data and mask)            ``bank_pipe``
-11, 12 spare                                                            
+11, 12 spare
 ====== ================================================================ =====================
 
-The soft value is in its bank at edge 10, which leaves two cycles of the 12. An update
+The soft value is in its bank at edge 10, which leaves two cycles of the 12. A later
+beat of the packet skips edge 1 and is written at edge 9. A beat that needs a second
+or third sub-beat sends it one and two edges behind the first, and the port takes a
+beat only when those sub-beats are already queued (:doc:`input_side`), so its last LLR
+is written by edge 12. An update
 whose slots all overwrite skips the read and goes from the window to the merge stage.
 An update that hits a word still in the window merges into that entry instead of
 reading the macro, because the macro may not yet hold the entry's earlier updates. The
@@ -226,8 +235,11 @@ these.
    * - cause
      - cost
      - in the workload (est.)
-   * - two or more updates for one lane in a beat
-     - one cycle per extra update
+   * - beat that needs two or more sub-beats (two words each)
+     - one cycle per extra sub-beat
+     - 2 (RV 0) and 6 (RV 2) per subframe
+   * - walk slower than a beat a cycle (small ``R``, long filler)
+     - the walk's rate, up to 102 cycles a beat (:doc:`input_side`, Stalls)
      - none
    * - start of a code block (descriptor set-up, sequential divide, first walk positions)
      - about 20 cycles
@@ -253,8 +265,8 @@ filler bits the null positions of streams 0 and 1 cluster, and one beat can touc
 seven words and send up to four updates to one lane (for example ``K`` = 40, ``F`` =
 39, ``NCB`` = 133, and ``K`` = 64, ``F`` = 63, ``NCB`` = 96). A buffer with fewer
 than eight non-null positions (``K`` = 40, ``F`` = 39, ``NCB`` = 64 has five) makes one
-beat update a soft value twice. The router must split such beats into as many updates
-as needed and stall, one update per lane a cycle.
+beat update a soft value twice. Such beats go out as several sub-beats of two words
+each, one a cycle, and their walk is slow (:doc:`input_side`, Stalls).
 
 Read-out
 --------
@@ -292,7 +304,7 @@ while it lasts four beats. The single lane needs ``R`` a multiple of 32 for the 
 words (``K`` = 992, 1,008 and 2,016) and a multiple of 64 for the systematic words. At
 ``K`` = 1,248 and 1,760 (``R`` = 40 and 56) the 32 parity words that change together
 fall 8 to each lane and 2 to each lane and issue port, and at ``K`` = 1,504 (``R`` = 48)
-16 to each of two lanes. These sizes still take 1.6 to 1.8 cycles a beat, so one lane's
+16 to each of two lanes. These sizes still take 1.38 to 1.41 cycles a beat, so one lane's
 read port is not their only limit. We sketched the read-out's scheduling at cycle
 level (one word per lane a cycle, 6-cycle reads, reads issued in order of first use, a
 staging buffer that counts words from request until they enter their column entry) to
@@ -352,14 +364,16 @@ slots and the selection of a lost slot's address, and the rest the four lane sel
 the landing and the per-port slot allocation.
 
 Held from its first beat to 720 cycles per 649 beats, the ratio of the limit, the
-read-out is too slow for 101 of the 188 LTE sizes (``+test=readout_rate_all``,
-``runs/readout_sizes.rst``): 89 of the 91 sizes below ``K`` = 1,024 and 12 from 1,024
-up. The worst is ``K`` = 40 at 2.67 cycles a beat, and among the large blocks the sizes
-with ``R`` a multiple of 8, ``K`` = 2,016 at 1.43 and ``K`` = 1,248 and 1,760 at 1.41.
-``K`` = 6,144 keeps the ratio with 788 cycles after its first beat against 853, and
-``K`` = 5,184 meets its limit with 680 cycles from the request. With two slots for each
-lane and port, 155 sizes were over, ``K`` = 2,016 took 1.87 cycles a beat and ``K`` =
-6,144 1.60. The miss stands in ``signoff/pending`` as ``readout_rate``, and the changes
+read-out is too slow for 106 of the 188 LTE sizes at one placement or more and for 102
+to 106 at any single one (``+test=readout_rate_all``, every ``BASE`` mod 16 and random
+``BASE`` values, ``runs/readout_sizes.rst``): all 91 sizes below ``K`` = 1,024 and 15 from
+1,024 up. The worst is ``K`` = 80 at 31 cycles after the first of its 11 beats (2.82
+cycles a beat), and among the large blocks the sizes with ``R`` a multiple of 8, ``K`` =
+2,016 at 1.44 and ``K`` = 1,248 and 1,760 at 1.41. ``K`` = 1,024 takes 142 to 146 cycles
+against 143. ``K`` = 6,144 keeps the ratio with at most 788 cycles after its first beat
+against 853, and ``K`` = 5,184 meets its limit with at most 683 cycles from the request.
+With two slots for each lane and port, 155 sizes were over, ``K`` = 2,016 took 1.87
+cycles a beat and ``K`` = 6,144 1.60. The miss stands in ``signoff/pending`` as ``readout_rate``, and the changes
 estimated for it are in the design review (S4, V1 to V7, V2 built).
 
 Clocks, modes and resets
