@@ -299,6 +299,7 @@ module harq_top (
         .launch_e     (launch_e),
         .launch_ncb   (launch_ncb),
         .launch_newtx (launch_newtx),
+        .launch_first (launch_first),
         .launch_base  (launch_base),
         .launch_bind  (launch_bind),
         .walk_start   (walk_start),

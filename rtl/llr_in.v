@@ -22,6 +22,7 @@ module llr_in (
     input  wire [16:0] launch_e,
     input  wire [14:0] launch_ncb,
     input  wire        launch_newtx,
+    input  wire        launch_first,
     input  wire [13:0] launch_base,
     output wire        launch_bind,
     output wire        walk_start,
@@ -112,7 +113,7 @@ module llr_in (
     // A packet that ends before E LLRs leaves the sequence where its last LLR took it.
     // The sequence then moves on over the LLRs that never came, eight a cycle, so that
     // the next code block of the codeword starts at its own position. The next launch
-    // waits for that.
+    // waits for that unless it starts a new codeword, whose seed ends the skip.
     reg  [16:0] skip_left;
     wire        skipping = skip_left != 17'd0;
     wire [2:0]  skip_step = (skip_left[16:3] != 14'd0) ? 3'd0 : skip_left[2:0];
@@ -122,6 +123,8 @@ module llr_in (
             skip_left <= 17'd0;
         end else if (packet_end) begin
             skip_left <= beat_done ? remaining_after : remaining;
+        end else if (launch_bind && launch_first) begin
+            skip_left <= 17'd0;
         end else if (skipping) begin
             skip_left <= skip_left - ((skip_step == 3'd0) ? 17'd8 : {14'd0, skip_step});
         end
@@ -139,7 +142,9 @@ module llr_in (
     reg         armed;
 
     assign walk_start   = launch_valid && prep_done && !armed && state == NONE;
-    assign launch_ready = armed && state == NONE && !skipping && front_empty && head_valid && head_first;
+    wire        skip_done = !skipping || launch_first;
+
+    assign launch_ready = armed && state == NONE && skip_done && front_empty && head_valid && head_first;
     assign launch_bind  = launch_valid && launch_ready;
 
     always @(posedge clk or negedge rst_n) begin
@@ -170,7 +175,7 @@ module llr_in (
     // its bank within the combine latency.
     wire        unbound_packet = port_packets > {1'b0, state != NONE};
     wire        first_ready = ahead_full || ahead_closes[2:0] != 3'd0;
-    wire        launch_offer = launch_valid && !launch_bind && (!launch_drop || launch_claim) && armed && first_ready;
+    wire        launch_offer = launch_valid && !launch_bind && (!launch_drop || launch_claim) && armed && skip_done && first_ready;
     wire [1:0]  launches = state_next_bound + {1'b0, launch_offer};
 
     assign launch_claim = launch_valid && (unbound_packet || (accept && llr_first));
