@@ -44,7 +44,7 @@ own-checks-selftest-reset-no-tool:
 
 own-checks-selftest-latency-late:
 	@$(call expect_failure,latency-late,scripts/combine_latency.sh --cases tests/cases/combine_latency_settled.txt \
-		--replace tests/cases/combine_latency_late_write.v,^combine_latency: 1[3-9] cycles \(limit 12\) FAIL)
+		--replace tests/cases/combine_latency_late_write.v,^combine_latency: 1[3-9] cycles \(limit 12\), 1 of 1 packet over FAIL$$)
 
 own-checks-selftest-latency-no-write:
 	@$(call expect_failure,latency-no-write,scripts/combine_latency.sh --cases tests/cases/combine_latency_settled.txt \

@@ -1,7 +1,9 @@
 #!/bin/bash
 # Combine latency of harq_top without contention, on RTL in Icarus Verilog.
-#   scripts/combine_latency.sh [--cases FILE] [--replace FILE]...    from the project root
-# A case file holds one beat a line: K F E NCB RV NEWTX FIRST SHIFT C_INIT BASE SETTLE LLRS.
+#   scripts/combine_latency.sh [--cases FILE] [--rate] [--trace] [--replace FILE]...    from the project root
+# A case file holds one packet a line: K F E NCB RV NEWTX FIRST SHIFT C_INIT BASE SETTLE BEATS LLRS.
+# --rate times no LLR and reports the port's cycles per beat instead.
+# --trace logs every macro write, edge 0 being the acceptance of the packet's first beat.
 # A --replace file stands in for the design files that define the same modules.
 # Exits non-zero on a latency above 12 cycles, a missing write or any failure to run.
 set -euo pipefail
@@ -17,14 +19,19 @@ fail() {
 }
 
 case_file=
+rate=0
+trace=
 replacements=()
 while [ $# -gt 0 ]; do
   case $1 in
     --cases) [ $# -ge 2 ] || fail "--cases needs a file"; case_file=$2; shift 2 ;;
+    --rate) rate=1; shift ;;
+    --trace) trace=+trace; shift ;;
     --replace) [ $# -ge 2 ] || fail "--replace needs a file"; replacements+=("$2"); shift 2 ;;
     *) fail "unknown argument $1" ;;
   esac
 done
+[ $rate -eq 0 ] || [ -n "$case_file" ] || fail "--rate needs --cases"
 
 for tool in iverilog vvp python3 timeout; do
   command -v $tool >/dev/null || fail "no $tool"
@@ -57,18 +64,26 @@ for path in json.load(open('design.json'))['files']:
 open(output, 'w').write('\n'.join(files + replacements) + '\n')
 EOF
 
-# Cases: one beat of a retransmission (every LLR reads, adds and writes back)
-# into each lane and bank at scattered rows, and new transmissions with E = NCB
+# Default cases, each a packet alone on the block.
+# Single beats: a retransmission (every LLR reads, adds and writes back) into
+# each lane and bank at scattered rows, and new transmissions with E = NCB
 # (overwrite, no clear) cut short after one beat. Each is sent once 100 cycles
 # after its launch, when the walk is set up, and once as soon as the port takes
-# it, 32 rows further on. The reference model gives each LLR's word, soft value
-# and stored value, which starts from zero. No two cases share a word.
-python3 - "$work/cases.txt" "$case_file" <<'EOF' || fail "case table not generated"
+# it, 32 rows further on.
+# Short blocks (K = 40 to 200, where dummy positions cut the walk into short
+# runs, and K = 512 beside them): a lone first beat and a burst of up to six
+# beats at full rate, each 300 cycles after the launch, as a new transmission
+# with E = NCB and as a retransmission.
+# The reference model gives each LLR's word, soft value and stored value, which
+# starts from zero. No two packets share a word and no packet uses a position twice.
+python3 - "$work/cases.txt" "$case_file" "$rate" <<'EOF' || fail "case table not generated"
 import sys
 sys.path.insert(0, 'model')
 from harq_model import CircularBuffer, Descriptor, GoldSequence, descramble, rescale, word_address
 
-names = ('k', 'f', 'e', 'ncb', 'rv', 'newtx', 'first', 'shift', 'cinit', 'base', 'settle', 'llrs')
+names = ('k', 'f', 'e', 'ncb', 'rv', 'newtx', 'first', 'shift', 'cinit', 'base', 'settle', 'beats', 'llrs')
+timed = sys.argv[3] == '0'
+kpi_of = lambda k: 32 * -(-(k + 4) // 32)
 cases = []
 if sys.argv[2]:
     for number, line in enumerate(open(sys.argv[2]), 1):
@@ -85,40 +100,69 @@ else:
         lane, bank = index & 3, index >> 2
         row = (index * 67 + 5) % 1024
         k, f = sizes[index % 4]
-        kpi = 32 * -(-(k + 4) // 32)
+        kpi = kpi_of(k)
         ncb = kpi if index % 2 else 3 * kpi
         descriptors.append(dict(k=k, f=f, e=8, ncb=ncb, rv=index % 4, newtx=0, first=1, shift=index % 4,
-                                cinit=0x1234567 + index, base=row * 16 + bank * 4 + lane, llrs=8))
+                                cinit=0x1234567 + index, base=row * 16 + bank * 4 + lane, beats=1, llrs=8))
     for index, (k, f, rv, base, llrs) in enumerate([(40, 0, 0, 0x3fff, 8), (2048, 0, 3, 0x0123, 8),
                                                      (6144, 40, 1, 0x2ffe, 5), (104, 8, 2, 0x1111, 3)]):
-        kpi = 32 * -(-(k + 4) // 32)
+        kpi = kpi_of(k)
         descriptors.append(dict(k=k, f=f, e=2 * kpi, ncb=2 * kpi, rv=rv, newtx=1, first=1, shift=1,
-                                cinit=0x55aa + index, base=base, llrs=llrs))
+                                cinit=0x55aa + index, base=base, beats=1, llrs=llrs))
     for settle, offset in ((100, 0), (0, 0x200)):
         cases += [dict(case, settle=settle, base=(case['base'] + offset) % 16384) for case in descriptors]
 
+    # short blocks, placed below on the first free words from 512 up
+    for k in (40, 48, 56, 64, 72, 104, 152, 200, 512):
+        kpi = kpi_of(k)
+        for index, (ncb, rv) in enumerate(((3 * kpi, 0), (2 * kpi, 2), (kpi, 3))):
+            beats = min(6, CircularBuffer(k, 0, ncb, rv).non_null // 8)
+            for count in (1, beats):
+                for newtx in (1, 0):
+                    cases.append(dict(k=k, f=0, e=ncb if newtx else 8 * count, ncb=ncb, rv=rv, newtx=newtx,
+                                      first=1, shift=index if newtx else 3 - index,
+                                      cinit=0x4c11 + 97 * len(cases), base=None, settle=300, beats=count, llrs=8))
+
 owner = {}
+next_base = 512
 with open(sys.argv[1], 'w') as table:
     for number, case in enumerate(cases):
-        descriptor = Descriptor(**{name: case[name] for name in ('k', 'f', 'e', 'ncb', 'rv', 'base')})
-        if not descriptor.is_valid() or not 1 <= case['llrs'] <= min(8, case['e']):
-            sys.exit(f"case {number}: invalid descriptor or LLR count")
+        where = f"case {number} (K {case['k']}, NCB {case['ncb']}, RV {case['rv']})"
+        if not 1 <= case['beats'] <= (8 if timed else 256) or not 1 <= case['llrs'] <= 8:
+            sys.exit(f"{where}: {case['beats']} beats with {case['llrs']} LLRs in the last")
+        count = 8 * (case['beats'] - 1) + case['llrs']
+        descriptor = Descriptor(**{name: case[name] or 0 for name in ('k', 'f', 'e', 'ncb', 'rv', 'base')})
+        if not descriptor.is_valid() or count > case['e']:
+            sys.exit(f"{where}: invalid descriptor or more LLRs than E")
         if not case['first']:
-            sys.exit(f"case {number}: FIRST must be set, so that the sequence starts from C_INIT")
+            sys.exit(f"{where}: FIRST must be set, so that the sequence starts from C_INIT")
         if case['newtx'] and case['e'] < case['ncb']:
-            sys.exit(f"case {number}: a new transmission with E < NCB clears its buffer first")
-        walk = CircularBuffer(case['k'], case['f'], case['ncb'], case['rv']).walk(case['llrs'])
-        bits = GoldSequence(case['cinit']).bits(case['llrs'])
+            sys.exit(f"{where}: a new transmission with E < NCB clears its buffer first")
         targets = []
-        for index, (position, _) in enumerate(walk):
-            llr = (9 + 3 * index) * (-1) ** index
-            value = rescale(descramble(llr, bits[index]), case['shift'])
-            word = word_address(case['base'], position)
-            targets.append(f"{llr & 63} {word} {position & 15} {value & 15}")
-            if owner.setdefault(word, number) != number:
-                sys.exit(f"word {word} is in two cases")
+        if timed:
+            positions = [position for position, _ in CircularBuffer(case['k'], case['f'], case['ncb'], case['rv']).walk(count)]
+            if len(set(positions)) != count:
+                sys.exit(f"{where}: the walk wraps, so a position is used twice")
+            words = lambda base: {word_address(base, position) for position in positions}
+            if case['base'] is None:
+                case['base'] = next_base
+                while words(case['base']) & owner.keys():
+                    case['base'] += 32
+                next_base = case['base'] + 32
+            for word in words(case['base']):
+                if owner.setdefault(word, number) != number:
+                    sys.exit(f"{where}: word {word} is also in case {owner[word]}")
+            bits = GoldSequence(case['cinit']).bits(count)
+            for index, position in enumerate(positions):
+                llr = ((9 + 5 * index) % 23 + 8) * (-1) ** index
+                value = rescale(descramble(llr, bits[index]), case['shift'])
+                if value == 0:
+                    sys.exit(f"{where}: LLR {index} combines to zero, the value that its word holds before")
+                targets.append(f"{llr & 63} {word_address(case['base'], position)} {position & 15} {value & 15}")
+        elif case['base'] is None:
+            sys.exit(f"{where}: no base")
         fields = ' '.join(str(case[name]) for name in names)
-        table.write(f"{fields} {' '.join(targets)}\n")
+        table.write(f"{fields} {int(timed)} {' '.join(targets)}\n")
 EOF
 
 # compile and run
@@ -131,60 +175,112 @@ iverilog -g2012 -DFUNCTIONAL -s combine_latency_tb -o "$work/bench.vvp" \
   || { grep -v 'sorry: ifnone' "$work/compile.log" | tail -20; fail "compile, see $work/compile.log"; }
 
 status=0
-timeout 600 vvp -n "$work/bench.vvp" +cases="$work/cases.txt" > "$work/sim.log" 2>&1 || status=$?
+timeout 600 vvp -n "$work/bench.vvp" +cases="$work/cases.txt" $trace > "$work/sim.log" 2>&1 || status=$?
 [ $status -eq 0 ] || fail "simulation exit $status (124 is the time-out), see $work/sim.log"
 grep '^combine_latency_tb: case .*: no write' "$work/sim.log" || true
 grep '^combine_latency_tb: FAIL' "$work/sim.log" && fail "bench, see $work/sim.log"
 
-# case lines, then the worst by group
-expected=$(grep -c . "$work/cases.txt")
-python3 - "$work/sim.log" "$expected" "$limit" <<'EOF' || fail "unreadable case lines in $work/sim.log"
+# case lines, the worst by group and the result
+[ "$(grep -c '^combine_latency_tb: RESULT' "$work/sim.log")" -eq 1 ] || fail "no single result line in $work/sim.log"
+status=0
+python3 - "$work/sim.log" "$work/cases.txt" "$limit" "$rate" <<'EOF' || status=$?
 import re, sys
-log, expected, limit = sys.argv[1], int(sys.argv[2]), int(sys.argv[3])
-pattern = re.compile(r'combine_latency_tb: case (\d+) K (\d+) base (0x[0-9a-f]+) rv (\d) newtx (\d) settle (\d+) '
-                     r'llrs (\d) words (\S+) first (\d+) worst (\d+) other (\d+) sub_beats (\d+)$')
-groups = {}
-count = 0
+log, table, limit, rate = sys.argv[1], sys.argv[2], int(sys.argv[3]), sys.argv[4] == '1'
+
+def broken(message):
+    print(f"combine_latency: FAIL, {message}")
+    sys.exit(2)
+
+expected = sum(1 for line in open(table) if line.strip())
+pattern = re.compile(r'combine_latency_tb: case (\d+) K (\d+) F (\d+) E (\d+) NCB (\d+) rv (\d) newtx (\d) base 0x[0-9a-f]{4} '
+                     r'settle (\d+) beats (\d+) llrs (\d) accepted (\d+) steady (\d+) over (\d+)'
+                     r'( beat_worst ([0-9,]+) worst (\d+) other (\d+))?$')
+result = re.compile(r'combine_latency_tb: RESULT cases (\d+) missing (\d+)$')
+rows = []
+missing = None
 for line in open(log):
+    line = line.strip()
+    if line.startswith('combine_latency_tb: RESULT'):
+        match = result.match(line)
+        if not match:
+            broken(f"unparsed result line: {line}")
+        if int(match.group(1)) != expected:
+            broken(f"{match.group(1)} of {expected} cases ran")
+        missing = int(match.group(2))
+        continue
     if not line.startswith('combine_latency_tb: case ') or ': no write' in line:
         continue
-    match = pattern.match(line.strip())
+    match = pattern.match(line)
     if not match:
-        sys.exit(f"unparsed: {line.strip()}")
-    count += 1
-    number, k, base, rv, newtx, settle, llrs, words, first, worst, other, sub_beats = match.groups()
-    group = (int(settle) == 0, int(k))
-    entry = groups.setdefault(group, [0, -1, -1, 0])
-    entry[0] += 1
-    entry[1] = max(entry[1], int(first))
-    entry[2] = max(entry[2], int(worst))
-    entry[3] += int(sub_beats) > 1
-if count != expected:
-    sys.exit(f"{count} case lines for {expected} cases")
-shown = lambda value: 'no write' if value >= 1000 else f"{value} cycles"
-for (right_after, k), (cases, first, worst, split) in sorted(groups.items()):
-    timing = 'beat right after its launch' if right_after else 'launch settled'
-    contention = f", {split} cut into sub-beats (contention, not held to the limit)" if split else ""
-    print(f"combine_latency: {timing}, K {k}: {cases} beat{'s' if cases > 1 else ''}, "
-          f"first LLR {shown(first)}, every LLR {shown(worst)}{contention}")
-EOF
+        broken(f"unparsed: {line}")
+    fields = match.groups()
+    number, k, f, e, ncb, rv, newtx, settle, beats, llrs, span, steady, over = map(int, fields[:13])
+    if len(rows) != number or (fields[13] is None) != rate:
+        broken(f"case line out of order or of the wrong kind: {line}")
+    by_beat = [int(value) for value in fields[14].split(',')] if not rate else []
+    if not rate and len(by_beat) != beats:
+        broken(f"{len(by_beat)} beat figures for {beats} beats: {line}")
+    rows.append(dict(k=k, f=f, e=e, ncb=ncb, rv=rv, newtx=newtx, settle=settle, beats=beats, llrs=llrs,
+                     span=span, steady=steady, over=over, by_beat=by_beat))
+if missing is None or len(rows) != expected:
+    broken(f"{len(rows)} case lines for {expected} cases")
+transmission = lambda row: 'new tx' if row['newtx'] else 'retx'
 
-# result
-[ "$(grep -c '^combine_latency_tb: RESULT' "$work/sim.log")" -eq 1 ] || fail "no single result line in $work/sim.log"
-result=$(grep '^combine_latency_tb: RESULT' "$work/sim.log")
-if [[ $result =~ ^combine_latency_tb:\ RESULT\ missing\ ([0-9]+)\ cases\ ([0-9]+)$ ]]; then
-  echo "combine_latency: no write seen for ${BASH_REMATCH[1]} LLRs (limit $limit) FAIL"
-  exit 1
-fi
-[[ $result =~ ^combine_latency_tb:\ RESULT\ worst\ ([0-9]+)\ case\ ([0-9]+)\ cases\ ([0-9]+)\ contended\ ([0-9]+)$ ]] \
-  || fail "unparsed result line: $result"
-worst=${BASH_REMATCH[1]}
-contended=${BASH_REMATCH[4]}
-[ "${BASH_REMATCH[3]}" -eq "$expected" ] || fail "${BASH_REMATCH[3]} of $expected cases ran"
-[ "$contended" -lt "$expected" ] || fail "every case met contention, so nothing was measured"
-if [ "$worst" -le "$limit" ]; then
-  echo "combine_latency: $worst cycles (limit $limit) over $((expected - contended)) beats without contention PASS"
-else
-  echo "combine_latency: $worst cycles (limit $limit) FAIL"
-  exit 1
-fi
+# rate: cycles per beat with llr_valid held high
+if rate:
+    for row in rows:
+        per_beat = row['steady'] / row['over'] if row['over'] else float('nan')
+        print(f"combine_latency: rate K {row['k']} F {row['f']} NCB {row['ncb']} E {row['e']} RV {row['rv']} "
+              f"{transmission(row)}: {row['beats']} beats, {per_beat:.2f} cycles per beat over the last "
+              f"{row['over']}, {row['span']} cycles from the first to the last")
+    print(f"combine_latency: rate of {len(rows)} packets measured, no LLR timed")
+    sys.exit(0)
+
+# latency by group
+shown = lambda value: 'no write' if value >= 1000 else str(value)
+groups = {}
+for row in rows:
+    packet = 'first beat' if row['beats'] == 1 else f"burst of {row['beats']}"
+    key = (row['k'], row['beats'] > 1, packet, row['settle'], row['newtx'])
+    entry = groups.setdefault(key, dict(cases=0, llrs=0, by_beat=[]))
+    entry['cases'] += 1
+    entry['llrs'] += 8 * (row['beats'] - 1) + row['llrs']
+    for index, value in enumerate(row['by_beat']):
+        if index == len(entry['by_beat']):
+            entry['by_beat'].append(value)
+        entry['by_beat'][index] = max(entry['by_beat'][index], value)
+print(f"combine_latency: {'K':>5}  {'packet':<12} {'offered':>8}  {'sent as':<7} {'cases':>5} {'LLRs':>5} "
+      f"{'worst':>6}  worst by beat")
+for (k, _, packet, settle, newtx), entry in sorted(groups.items(), key=lambda item: (item[0][0], item[0][1], item[0][3], -item[0][4])):
+    worst = max(entry['by_beat'])
+    by_beat = ' '.join(shown(value) for value in entry['by_beat']) if len(entry['by_beat']) > 1 else ''
+    print(f"combine_latency: {k:>5}  {packet:<12} {'+' + str(settle):>8}  {'new tx' if newtx else 'retx':<7} "
+          f"{entry['cases']:>5} {entry['llrs']:>5} {shown(worst):>6}  {by_beat}")
+
+# cases over the limit
+worst = -1
+over_cases = 0
+over_llrs = 0
+for number, row in enumerate(rows):
+    case_worst = max(row['by_beat'])
+    worst = max(worst, case_worst)
+    if case_worst > limit:
+        over_cases += 1
+        late = [index for index, value in enumerate(row['by_beat']) if value > limit]
+        print(f"combine_latency: FAIL, case {number} K {row['k']} NCB {row['ncb']} RV {row['rv']} "
+              f"{transmission(row)}, {'first beat' if row['beats'] == 1 else str(row['beats']) + '-beat burst'}: "
+              f"{shown(case_worst) + (' cycles' if case_worst < 1000 else '')} (beat {', '.join(str(index) for index in late)} over {limit})")
+total = sum(8 * (row['beats'] - 1) + row['llrs'] for row in rows)
+if missing:
+    print(f"combine_latency: no write seen for {missing} LLRs (limit {limit}) FAIL")
+    sys.exit(3)
+if worst > limit:
+    print(f"combine_latency: {worst} cycles (limit {limit}), {over_cases} of {len(rows)} packet{'s' if len(rows) > 1 else ''} over FAIL")
+    sys.exit(3)
+print(f"combine_latency: {worst} cycles (limit {limit}) over {total} LLRs in {len(rows)} packet{'s' if len(rows) > 1 else ''} PASS")
+EOF
+case $status in
+  0) ;;
+  2|3) exit 1 ;;
+  *) fail "unreadable case lines in $work/sim.log" ;;
+esac

@@ -1,4 +1,4 @@
-// Combine latency of single LLR beats without contention (run by scripts/combine_latency.sh)
+// Combine latency and port rate of LLR packets without contention (run by scripts/combine_latency.sh)
 `timescale 1ns/1ps
 
 module combine_latency_tb;
@@ -123,33 +123,43 @@ module combine_latency_tb;
         end
     endgenerate
 
-    // expected targets of the beat in flight
+    // targets of the packet in flight
+    localparam MAX_TARGETS = 64;
+    localparam MAX_BEATS = 256;
+
     integer       target_count = 0;
-    reg [13:0]    target_word [0:7];
-    reg [3:0]     target_soft [0:7];
-    reg [5:0]     target_llr [0:7];
-    reg [3:0]     target_value [0:7];
-    integer       target_latency [0:7];
-    integer       accept_edge = -1;
+    reg [13:0]    target_word [0:MAX_TARGETS-1];
+    reg [3:0]     target_soft [0:MAX_TARGETS-1];
+    reg [5:0]     target_llr [0:MAX_TARGETS-1];
+    reg [3:0]     target_value [0:MAX_TARGETS-1];
+    integer       target_latency [0:MAX_TARGETS-1];
+    integer       accept_edge [0:MAX_BEATS-1];
+    integer       accepted = 0;
     reg           watching = 1'b0;
     integer       stray_writes = 0;
 
-    // A beat that the address generator cuts into more than one sub-beat sends more than
-    // one update to a lane and waits at the router, which counts as contention.
-    integer       sub_beats = 0;
-    integer       contended = 0;
+    // acceptance at the port
+    always @(posedge clk) begin
+        if (watching && llr_valid && llr_ready) begin
+            if (accepted < MAX_BEATS)
+                accept_edge[accepted] = edge_count;
+            accepted = accepted + 1;
+        end
+    end
 
-    // A target is met at the first macro write of its word that carries its
-    // combined soft value under the bit mask. The macro samples it at this edge.
+    // An LLR is met at the first macro write of its word, after its beat was
+    // accepted, that carries its combined soft value under the bit mask. No
+    // position is used twice in a packet and no combined value is zero, the
+    // value that every word holds before, so no other write can match.
     integer t;
     integer slice;
     reg     matched;
+    reg     trace = 1'b0;
+
+    initial
+        trace = $test$plusargs("trace");
 
     always @(posedge clk) begin
-        if (llr_valid && llr_ready && accept_edge < 0)
-            accept_edge = edge_count;
-        if (watching && dut.s1_load === 1'b1)
-            sub_beats = sub_beats + 1;
         if (watching) begin
             for (slice = 0; slice < 16; slice = slice + 1) begin
                 if (macro_write[slice] === 1'b1) begin
@@ -157,13 +167,18 @@ module combine_latency_tb;
                     for (t = 0; t < target_count; t = t + 1) begin
                         if (slice == {target_word[t][1:0], target_word[t][3:2]} && macro_row[10*slice +: 10] == target_word[t][13:4]) begin
                             matched = 1'b1;
-                            if (target_latency[t] < 0 && macro_mask[64*slice + 4*target_soft[t] +: 4] === 4'hf
+                            if (target_latency[t] < 0 && accepted > t / 8
+                                && macro_mask[64*slice + 4*target_soft[t] +: 4] === 4'hf
                                 && macro_data[64*slice + 4*target_soft[t] +: 4] === target_value[t])
-                                target_latency[t] = edge_count - accept_edge;
+                                target_latency[t] = edge_count - accept_edge[t / 8];
                         end
                     end
                     if (!matched)
                         stray_writes = stray_writes + 1;
+                    if (trace)
+                        $display("combine_latency_tb: write at edge %0d word 0x%04h mask %016h data %016h",
+                                 edge_count - accept_edge[0], {macro_row[10*slice +: 10], slice[1:0], slice[3:2]},
+                                 macro_mask[64*slice +: 64], macro_data[64*slice +: 64]);
                 end
             end
         end
@@ -209,16 +224,18 @@ module combine_latency_tb;
     integer cases;
     integer status;
     integer case_number = 0;
-    integer failures = 0;
-    integer worst = -1;
-    integer worst_case = -1;
+    integer missing = 0;
     integer k_value, f_value, e_value, ncb_value, rv_value, newtx_value, first_value, shift_value;
-    integer cinit_value, base_value, settle_value, llr_total;
+    integer cinit_value, base_value, settle_value, beat_total, last_llrs, timed;
+    integer llr_total;
     integer llr_value, word_value, soft_value, expected_value;
     integer slot;
     integer i;
+    integer beat_index;
     integer waits;
     integer case_worst;
+    integer beat_worst;
+    integer steady_from;
     reg [31:0] read_value;
     reg        error;
     reg        apb_failed;
@@ -232,6 +249,25 @@ module combine_latency_tb;
             apb(1'b1, address, data, read_value, error);
             if (error)
                 apb_failed = 1'b1;
+        end
+    endtask
+
+    // Untimed cases carry no target list, so their LLRs follow a fixed pattern.
+    task present_beat;
+        input integer index;
+        integer slot_index;
+        begin
+            for (slot_index = 0; slot_index < 8; slot_index = slot_index + 1) begin
+                if (timed && 8 * index + slot_index < llr_total)
+                    beat[6*slot_index +: 6] = target_llr[8 * index + slot_index];
+                else
+                    beat[6*slot_index +: 6] = 6'd9 + 6'd3 * slot_index[5:0];
+            end
+            llr_valid = 1'b1;
+            llr_first = index == 0;
+            llr_last = index == beat_total - 1;
+            llr_count = index == beat_total - 1 ? last_llrs : 8;
+            llr_data = beat;
         end
     endtask
 
@@ -265,26 +301,31 @@ module combine_latency_tb;
             $finish;
         end
 
-        status = $fscanf(cases, "%d %d %d %d %d %d %d %d %d %d %d %d",
+        status = $fscanf(cases, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d",
                          k_value, f_value, e_value, ncb_value, rv_value, newtx_value,
-                         first_value, shift_value, cinit_value, base_value, settle_value, llr_total);
-        while (status == 12) begin
-            if (llr_total < 1 || llr_total > 8) begin
-                $display("combine_latency_tb: FAIL, case %0d has %0d LLRs", case_number, llr_total);
+                         first_value, shift_value, cinit_value, base_value, settle_value,
+                         beat_total, last_llrs, timed);
+        while (status == 14) begin
+            if (beat_total < 1 || beat_total > MAX_BEATS || last_llrs < 1 || last_llrs > 8
+                || (timed && 8 * (beat_total - 1) + last_llrs > MAX_TARGETS)) begin
+                $display("combine_latency_tb: FAIL, case %0d has %0d beats and %0d LLRs in the last", case_number, beat_total, last_llrs);
                 $finish;
             end
-            target_count = llr_total;
-            for (i = 0; i < llr_total; i = i + 1) begin
-                status = $fscanf(cases, "%d %d %d %d", llr_value, word_value, soft_value, expected_value);
-                if (status != 4) begin
-                    $display("combine_latency_tb: FAIL, case %0d: short target list", case_number);
-                    $finish;
+            llr_total = 8 * (beat_total - 1) + last_llrs;
+            target_count = 0;
+            if (timed) begin
+                for (i = 0; i < llr_total; i = i + 1) begin
+                    status = $fscanf(cases, "%d %d %d %d", llr_value, word_value, soft_value, expected_value);
+                    if (status != 4) begin
+                        $display("combine_latency_tb: FAIL, case %0d: short target list", case_number);
+                        $finish;
+                    end
+                    target_word[i] = word_value;
+                    target_soft[i] = soft_value;
+                    target_llr[i] = llr_value;
+                    target_value[i] = expected_value;
+                    target_latency[i] = -1;
                 end
-                target_word[i] = word_value;
-                target_soft[i] = soft_value;
-                target_llr[i] = llr_value;
-                target_value[i] = expected_value;
-                target_latency[i] = -1;
             end
 
             // descriptor and launch
@@ -302,61 +343,70 @@ module combine_latency_tb;
                 $finish;
             end
 
-            // one beat
-            for (i = 0; i < 8; i = i + 1)
-                beat[6*i +: 6] = i < llr_total ? target_llr[i] : 6'd0;
-
-            // A settled launch has finished its walk set-up before the beat comes.
+            // packet at full rate, llr_valid high from the first beat to the last
             repeat (settle_value) @(posedge clk);
-            accept_edge = -1;
+            accepted = 0;
             stray_writes = 0;
-            sub_beats = 0;
+            target_count = timed ? llr_total : 0;
             watching = 1'b1;
             @(posedge clk);
             #1;
-            llr_valid = 1'b1;
-            llr_first = 1'b1;
-            llr_last = 1'b1;
-            llr_count = llr_total;
-            llr_data = beat;
+            beat_index = 0;
+            present_beat(0);
             waits = 0;
-            while (accept_edge < 0 && waits < 1000) begin
+            while (beat_index < beat_total && waits < 1000) begin
                 @(posedge clk);
+                #1;
                 waits = waits + 1;
+                if (accepted > beat_index) begin
+                    beat_index = beat_index + 1;
+                    waits = 0;
+                    if (beat_index < beat_total)
+                        present_beat(beat_index);
+                end
             end
-            #1;
             llr_valid = 1'b0;
             llr_first = 1'b0;
             llr_last = 1'b0;
-            if (accept_edge < 0) begin
-                $display("combine_latency_tb: FAIL, case %0d: beat never accepted", case_number);
+            if (beat_index < beat_total) begin
+                $display("combine_latency_tb: FAIL, case %0d: beat %0d never accepted", case_number, beat_index);
                 $finish;
             end
 
-            // 40 cycles is ample, since anything past 12 fails anyway
-            repeat (40) @(posedge clk);
+            // 100 cycles after the last beat is ample, since anything past 12 fails anyway
+            repeat (100) @(posedge clk);
             watching = 1'b0;
 
-            case_worst = -1;
-            for (i = 0; i < llr_total; i = i + 1) begin
-                if (target_latency[i] < 0) begin
-                    $display("combine_latency_tb: case %0d LLR %0d: no write of %0d to word 0x%04h soft value %0d",
-                             case_number, i, $signed(target_value[i]), target_word[i], target_soft[i]);
-                    failures = failures + 1;
-                    case_worst = 1000;
-                end else if (target_latency[i] > case_worst) begin
-                    case_worst = target_latency[i];
+            $write("combine_latency_tb: case %0d K %0d F %0d E %0d NCB %0d rv %0d newtx %0d base 0x%04h settle %0d beats %0d llrs %0d",
+                   case_number, k_value, f_value, e_value, ncb_value, rv_value, newtx_value, base_value[13:0],
+                   settle_value, beat_total, last_llrs);
+            steady_from = beat_total > 16 ? 8 : 0;
+            $write(" accepted %0d steady %0d over %0d", accept_edge[beat_total - 1] - accept_edge[0],
+                   accept_edge[beat_total - 1] - accept_edge[steady_from], beat_total - 1 - steady_from);
+            if (timed) begin
+                case_worst = -1;
+                $write(" beat_worst");
+                for (beat_index = 0; beat_index < beat_total; beat_index = beat_index + 1) begin
+                    beat_worst = -1;
+                    for (i = 8 * beat_index; i < 8 * beat_index + 8 && i < llr_total; i = i + 1) begin
+                        if (target_latency[i] < 0)
+                            beat_worst = 1000;
+                        else if (target_latency[i] > beat_worst)
+                            beat_worst = target_latency[i];
+                    end
+                    $write("%s%0d", beat_index ? "," : " ", beat_worst);
+                    if (beat_worst > case_worst)
+                        case_worst = beat_worst;
                 end
+                $write(" worst %0d other %0d", case_worst, stray_writes);
             end
-            $display("combine_latency_tb: case %0d K %0d base 0x%04h rv %0d newtx %0d settle %0d llrs %0d words 0x%04h-0x%04h first %0d worst %0d other %0d sub_beats %0d",
-                     case_number, k_value, base_value[13:0], rv_value, newtx_value, settle_value, llr_total,
-                     target_word[0], target_word[llr_total - 1], target_latency[0] < 0 ? 1000 : target_latency[0],
-                     case_worst, stray_writes, sub_beats);
-            if (sub_beats > 1 && case_worst < 1000)
-                contended = contended + 1;
-            else if (case_worst > worst) begin
-                worst = case_worst;
-                worst_case = case_number;
+            $write("\n");
+            for (i = 0; i < target_count; i = i + 1) begin
+                if (target_latency[i] < 0) begin
+                    $display("combine_latency_tb: case %0d beat %0d LLR %0d: no write of %0d to word 0x%04h soft value %0d",
+                             case_number, i / 8, i % 8, $signed(target_value[i]), target_word[i], target_soft[i]);
+                    missing = missing + 1;
+                end
             end
 
             // slot done before the next case, so that nothing contends
@@ -372,19 +422,17 @@ module combine_latency_tb;
             end
 
             case_number = case_number + 1;
-            status = $fscanf(cases, "%d %d %d %d %d %d %d %d %d %d %d %d",
+            status = $fscanf(cases, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d",
                              k_value, f_value, e_value, ncb_value, rv_value, newtx_value,
-                             first_value, shift_value, cinit_value, base_value, settle_value, llr_total);
+                             first_value, shift_value, cinit_value, base_value, settle_value,
+                             beat_total, last_llrs, timed);
         end
 
         if (!$feof(cases) || case_number == 0) begin
             $display("combine_latency_tb: FAIL, case table unreadable after %0d cases", case_number);
             $finish;
         end
-        if (failures > 0)
-            $display("combine_latency_tb: RESULT missing %0d cases %0d", failures, case_number);
-        else
-            $display("combine_latency_tb: RESULT worst %0d case %0d cases %0d contended %0d", worst, worst_case, case_number, contended);
+        $display("combine_latency_tb: RESULT cases %0d missing %0d", case_number, missing);
         $finish;
     end
 
