@@ -81,64 +81,108 @@ RTL only. A four-state run on the netlist was not made.
 Combine latency
 ---------------
 
-The testbench ``tb/combine_latency_tb.sv`` drives ``harq_top`` from its ports. It waits
-for ``CORE_READY``, writes a descriptor to one slot over APB, launches it and sends one
-beat with ``llr_first`` and ``llr_last`` set. The next case starts only after the slot
-reports ``DONE``, so nothing contends. The latency of an LLR counts ``clk`` edges from
-the edge that accepts its beat (edge 0) to the edge at which the SRAM macro of its lane
-and bank samples a write of its row that carries its combined soft value under the bit
-mask (``A_MEN``, ``A_WEN``, ``A_ADDR``, ``A_BM`` and ``A_DIN`` of
-``u_lane<i>.g_bank[<b>].u_bank.u_sram.u_macro``). A retransmission writes back the whole
-word, so the strobe alone would mark LLRs that are still on their way. The behavioural
-SRAM is zeroed once before any traffic, and no two cases share a word, so every
-LLR's stored value is known in advance.
+The testbench ``tb/combine_latency_tb.sv`` drives ``harq_top`` from its ports. For each
+packet it waits for ``CORE_READY``, writes a descriptor to one slot over APB, launches it
+and, after a set number of cycles, sends the packet's beats with ``llr_valid`` held high
+from the first beat to the last. The next packet starts only after the slot reports
+``DONE``. Every packet is therefore alone on the block: no other packet, no clear (a new
+transmission has ``E`` = ``NCB``), no read-out and ``dec_ready`` high. Nothing contends,
+so every LLR of every beat is held to the limit. A beat that waits at the port for
+``llr_ready`` is not late, because its time starts when the port accepts it.
 
-The script takes each LLR's word, soft value and expected stored value from the
-reference model (circular-buffer walk, scrambling sequence and rescale). The default
-table has 20 descriptors, each sent twice:
+The latency of an LLR counts ``clk`` edges from the edge that accepts its beat
+(``llr_valid`` and ``llr_ready`` high, edge 0) to the edge at which the SRAM macro of its
+lane and bank samples a write of its word (``A_MEN``, ``A_WEN``, ``A_ADDR``, ``A_BM`` and
+``A_DIN`` of ``u_lane<i>.g_bank[<b>].u_bank.u_sram.u_macro``). An LLR is met by the first
+write of its word after its beat was accepted that holds its combined soft value at its
+position under the bit mask. The strobe alone is not enough, since a retransmission writes
+back the whole word and a burst writes one word several times as its LLRs arrive. The
+behavioural SRAM is zeroed before any traffic, no two packets share a word, no packet
+uses a position twice and no combined value is zero, so no earlier write can hold the
+value. The script takes each LLR's word, position and combined value from the reference
+model (circular-buffer walk, scrambling sequence and rescale).
 
-* 16 retransmissions of eight LLRs (read, add and write back), one into each lane and
-  bank, at scattered rows, with ``K`` of 40, 512, 1,024 and 6,144, all four ``RV``
-  values and all four shifts,
-* four new transmissions with ``E`` = ``NCB``, so that no clear comes first, cut short
-  after one beat of eight, five or three LLRs (overwrite, no read).
+For example, a new transmission with ``K`` = 40, ``F`` = 0, ``NCB`` = ``E`` = 192,
+``RV`` 0, shift 0 and ``BASE`` = 512 sends its first beat 300 cycles after ``LAUNCH``. Its
+eight LLRs go to positions 5, 6, 7, 9, 10, 11, 13 and 14 of word 512. The macro writes
+that word at edges 10 (positions 5 to 7), 15 (adding 9 to 11) and 19 (adding 13 and 14),
+so the beat takes 19 cycles.
 
-The first time the beat is offered 100 cycles after the ``LAUNCH`` write completes, when
-the walk of the slot has been set up. The second time it is offered as soon as the ``LAUNCH``
-write completes and is accepted when ``llr_ready`` rises.
+The default set has 148 packets:
 
-A beat counts as contended when the address generator cuts it into more than one
-sub-beat, because it then sends more than one update to a lane and waits at the router
-(the specification's throughput section gives ``K`` = 40 as such a case). The bench
-counts the sub-beats of each beat, reports contended beats, and holds only the others to
-the limit.
+* 40 single beats: 16 retransmissions of eight LLRs into each lane and bank at scattered
+  rows, with ``K`` of 40, 512, 1,024 and 6,144, all four ``RV`` values and all four shifts,
+  and four new transmissions cut short after one beat of eight, five or three LLRs. Each
+  is sent once 100 cycles after ``LAUNCH`` and once as soon as the port takes it.
+* 108 packets of ``K`` = 40, 48, 56, 64, 72, 104, 152, 200 and 512 (``F`` = 0), with
+  ``NCB`` and ``RV`` of (3 ``Kpi``, 0), (2 ``Kpi``, 2) and (``Kpi``, 3). Each is a lone
+  first beat and a burst of six beats at full rate (five for ``K`` = 40 with
+  ``NCB`` = ``Kpi``, which has only 44 positions), sent 300 cycles after ``LAUNCH`` as a
+  new transmission and as a retransmission.
 
-Results of ``make combine-latency`` on the RTL of this checkout (40 beats, Icarus
-Verilog 13.0):
+The script prints the worst latency of each group, a line for every packet over 12 cycles
+and a result line. It fails on a latency over 12 cycles, a missing write and whenever it
+cannot run (a missing tool or file, a compile error, a time-out, an unparsed or missing
+case line). ``--trace`` logs every macro write. ``--cases FILE`` runs the packets of a
+case file, one a line as ``K F E NCB RV NEWTX FIRST SHIFT C_INIT BASE SETTLE BEATS LLRS``.
 
-========================================= ====== =========== =========== ===========
-case                                      beats  first LLR   every LLR   contended
-========================================= ====== =========== =========== ===========
-launch settled, ``K`` >= 104              15     10 cycles   10 cycles   0
-launch settled, ``K`` = 40                5      10 cycles   19 cycles   5
-beat right after ``LAUNCH``, ``K`` >= 104 15     10 cycles   10 cycles   0
-beat right after ``LAUNCH``, ``K`` = 40   5      10 cycles   19 cycles   5
-========================================= ====== =========== =========== ===========
+Results of ``make combine-latency`` on the RTL of commit 14c6e74 (Icarus Verilog 13.0).
+New transmissions and retransmissions gave the same figures in every group.
 
-The check passes at 10 cycles over the 30 beats without contention, which is the
-pipeline table of the specification (the write at edge 10). With ``K`` = 40 the
-sub-block interleaver has two rows, so dummy positions break the walk into runs of one
-or two LLRs, one beat reaches its word as four partial updates two cycles apart, and
-the last LLR is written at edge 19.
+========= =========== ============ ========================== ======
+``K``     first beat  burst        burst, worst by beat       result
+========= =========== ============ ========================== ======
+40        19          31           19 31 29 29 29 27          FAIL
+48        15          27           15 24 27 25 27 25          FAIL
+56        15          25           15 24 25 23 23 23          FAIL
+64        15          24           15 22 24 21 21 23          FAIL
+72        15          21           15 20 17 21 21 20          FAIL
+104       12          18           12 15 16 15 18 16          FAIL
+152       12          17           12 15 12 13 17 12          FAIL
+200       10          14           10 13 9 12 14 12           FAIL
+512       10          10           10 10 9 9 9 9              PASS
+1,024     10                                                  PASS
+2,048     10                                                  PASS
+6,144     10                                                  PASS
+========= =========== ============ ========================== ======
 
-The first run of the check failed at 29 cycles. ``llr_ready`` rose once the launch had
-reached the core, while the walk of the slot was set up afterwards (the sequential
-divide of the address generator), so a first beat taken at once waited at the head for
-21 cycles in all. A run on one ``K`` = 1,024 retransmission offered 0, 4, 8 and 12 cycles
-after the ``LAUNCH`` write gave 21, 20, 16 and 12 cycles. ``llr_in`` now opens the port
-to a new packet only once the walk of its slot is set up, and the same beats take 10
-cycles. Contention cases other than split beats (bank conflicts, a full lane queue, a
-clear) are not measured, and the check runs on RTL only.
+The check fails at 31 cycles, with 72 of the 148 packets over the limit:
+
+* every packet with ``K`` = 40 except the lone first beat with ``NCB`` = 128 and ``RV`` 2,
+  which takes 10 cycles (first beats take 19 cycles, bursts 23 to 31),
+* lone first beats with ``K`` = 48 to 72 at ``RV`` 0 and 3 (15 cycles), while those at
+  ``RV`` 2 pass,
+* every burst with ``K`` = 48 to 72 (16 to 27 cycles),
+* bursts with ``K`` = 104, 152 and 200 at ``RV`` 0 and 3 (14 to 18 cycles), while those at
+  ``RV`` 2 pass.
+
+Every packet with ``K`` of 512 or more takes 10 cycles, which is the pipeline table of the
+specification (the write at edge 10). In the short blocks, dummy positions of the
+sub-block interleaver break the walk into runs of a few LLRs, and the lane writes one
+word in several partial updates four or five cycles apart (the example above). Contention
+cases (bank conflicts, a full lane queue, a clear, read-out back-pressure) are not
+measured, and the check runs on RTL only.
+
+The same testbench measures the rate of the port with ``llr_valid`` held high
+(``scripts/combine_latency.sh --cases tests/cases/combine_latency_rate.txt --rate``).
+It sends 40 beats of each packet, times no LLR and gives the cycles per beat over the
+last 31. On commit 14c6e74, with ``RV`` 0 and ``E`` of 320 LLRs (544 for the new
+transmission with ``NCB`` = 544):
+
+======= ======= ======= =============== ============
+``K``   ``F``   ``NCB`` cycles per beat LLRs/cycle
+======= ======= ======= =============== ============
+40      39      64      102.45          0.08
+64      63      96      102.45          0.08
+40      39      133     28.84           0.28
+64      63      288     15.97           0.50
+40      0       64      11.61           0.69
+40      0       192     7.81            1.02
+104     0       128     4.71            1.70
+512     0       544     1.00            8.00
+======= ======= ======= =============== ============
+
+New transmissions and retransmissions gave the same rate.
 
 SDC limits
 ----------
