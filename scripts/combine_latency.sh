@@ -237,7 +237,7 @@ if rate:
     sys.exit(0)
 
 # latency by group
-shown = lambda value: 'no write' if value >= 1000 else str(value)
+shown = lambda value: 'no write' if value >= 999999 else str(value)
 groups = {}
 for row in rows:
     packet = 'first beat' if row['beats'] == 1 else f"burst of {row['beats']}"
@@ -269,7 +269,7 @@ for number, row in enumerate(rows):
         late = [index for index, value in enumerate(row['by_beat']) if value > limit]
         print(f"combine_latency: FAIL, case {number} K {row['k']} NCB {row['ncb']} RV {row['rv']} "
               f"{transmission(row)}, {'first beat' if row['beats'] == 1 else str(row['beats']) + '-beat burst'}: "
-              f"{shown(case_worst) + (' cycles' if case_worst < 1000 else '')} (beat {', '.join(str(index) for index in late)} over {limit})")
+              f"{shown(case_worst) + (' cycles' if case_worst < 999999 else '')} (beat {', '.join(str(index) for index in late)} over {limit})")
 total = sum(8 * (row['beats'] - 1) + row['llrs'] for row in rows)
 if missing:
     print(f"combine_latency: no write seen for {missing} LLRs (limit {limit}) FAIL")

@@ -373,8 +373,20 @@ module combine_latency_tb;
                 $finish;
             end
 
-            // 100 cycles after the last beat is ample, since anything past 12 fails anyway
+            // Writes are watched until the slot is done, so that a late one still
+            // gives a figure. The next case starts only then, so nothing contends.
             repeat (100) @(posedge clk);
+            waits = 0;
+            read_value = 32'd0;
+            while (!read_value[8 + slot] && waits < 2000) begin
+                apb(1'b0, 12'h004, 32'd0, read_value, error);
+                waits = waits + 1;
+            end
+            if (!read_value[8 + slot]) begin
+                $display("combine_latency_tb: FAIL, case %0d: slot %0d never done", case_number, slot);
+                $finish;
+            end
+            repeat (20) @(posedge clk);
             watching = 1'b0;
 
             $write("combine_latency_tb: case %0d K %0d F %0d E %0d NCB %0d rv %0d newtx %0d base 0x%04h settle %0d beats %0d llrs %0d",
@@ -390,7 +402,7 @@ module combine_latency_tb;
                     beat_worst = -1;
                     for (i = 8 * beat_index; i < 8 * beat_index + 8 && i < llr_total; i = i + 1) begin
                         if (target_latency[i] < 0)
-                            beat_worst = 1000;
+                            beat_worst = 999999;
                         else if (target_latency[i] > beat_worst)
                             beat_worst = target_latency[i];
                     end
@@ -407,18 +419,6 @@ module combine_latency_tb;
                              case_number, i / 8, i % 8, $signed(target_value[i]), target_word[i], target_soft[i]);
                     missing = missing + 1;
                 end
-            end
-
-            // slot done before the next case, so that nothing contends
-            waits = 0;
-            read_value = 32'd0;
-            while (!read_value[8 + slot] && waits < 200) begin
-                apb(1'b0, 12'h004, 32'd0, read_value, error);
-                waits = waits + 1;
-            end
-            if (!read_value[8 + slot]) begin
-                $display("combine_latency_tb: FAIL, case %0d: slot %0d never done", case_number, slot);
-                $finish;
             end
 
             case_number = case_number + 1;
