@@ -29,9 +29,8 @@ module cb_addr_gen (
     input  wire [3:0]  load_limit,
 
     output reg  [13:0] s1_word,
-    output reg  [39:0] s1_place,
-    output reg  [7:0]  s1_keep,
-    output reg  [7:0]  s1_over,
+    output reg  [31:0] s1_slots,
+    output reg         s1_over,
     output reg  [2:0]  s1_first,
     output reg  [3:0]  s1_second,
     output reg         s1_two_words
@@ -185,8 +184,9 @@ module cb_addr_gen (
     wire [3:0]  take_a = a_done ? a_length[3:0] : need;
     wire [4:0]  a_end = {1'b0, a_position[3:0]} + {1'b0, take_a};
 
-    // B continues the sub-beat when A runs out; a gap below 8 keeps it in the window
-    wire        use_b = a_done && b_valid && !b_gap[3];
+    // B continues the sub-beat when A runs out; a gap below 8 keeps it in the window.
+    // The end of the first pass also ends a sub-beat, which then needs one overwrite flag.
+    wire        use_b = a_done && b_valid && !b_gap[3] && b_first_pass == a_first_pass;
     wire [4:0]  b_start = {1'b0, a_position[3:0]} + {1'b0, a_length[3:0]} + {2'b00, b_gap[2:0]};
     wire [3:0]  need_b = need - a_length[3:0];
     wire        b_short = (b_length[8:3] == 6'd0) && (b_length[2:0] < need_b[2:0]);
@@ -245,7 +245,6 @@ module cb_addr_gen (
     wire [3:0]  push_end = {1'b0, first} + taken;
     wire [4:0]  a_count = a_end - {1'b0, a_position[3:0]};
     reg  [7:0]  push_keep;
-    reg  [7:0]  push_over;
     reg  [39:0] push_place;
     reg  [3:0]  offset;
     integer     j;
@@ -254,7 +253,6 @@ module cb_addr_gen (
         for (j = 0; j < 8; j = j + 1) begin
             offset        = j[3:0] - {1'b0, first};
             push_keep[j]  = j >= first && j < push_end;
-            push_over[j]  = ({1'b0, offset} < a_count) ? a_first_pass : b_first_pass;
             push_place[5*j +: 5] = ({1'b0, offset} < a_count) ? {1'b0, a_position[3:0]} + {1'b0, offset}
                                                              : b_start + {1'b0, offset} - a_count;
         end
@@ -268,15 +266,13 @@ module cb_addr_gen (
     reg         build_valid;
     reg  [10:0] build_word;
     reg  [3:0]  build_end;
-    reg  [2:0]  build_first;
-    reg  [7:0]  build_keep;
-    reg  [7:0]  build_over;
+    reg         build_over;
     reg  [39:0] build_place;
 
     wire [10:0] push_word = a_position[14:4];
     wire        push_low = (push_keep & {push_place[39], push_place[34], push_place[29], push_place[24],
                                          push_place[19], push_place[14], push_place[9], push_place[4]}) == 8'd0;
-    wire        joins = build_valid && !build_end[3]
+    wire        joins = build_valid && !build_end[3] && build_over == a_first_pass
                      && (push_word == build_word || (push_word == build_word + 11'd1 && push_low));
     wire        shifted = push_word != build_word;
     wire        build_out = build_valid && queue_room && (build_end[3] || (push && !joins));
@@ -292,6 +288,17 @@ module cb_addr_gen (
         end
     end
 
+    // the LLRs that a sub-beat covers run from its first index up to its end
+    function [7:0] covered;
+        input [2:0] from;
+        input [3:0] upto;
+        integer i;
+        begin
+            for (i = 0; i < 8; i = i + 1)
+                covered[i] = i >= from && i < upto;
+        end
+    endfunction
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             build_valid <= 1'b0;
@@ -306,15 +313,11 @@ module cb_addr_gen (
         if (push) begin
             if (joins) begin
                 build_end   <= push_end;
-                build_keep  <= build_keep | push_keep;
-                build_over  <= (build_over & build_keep) | (push_over & push_keep);
                 build_place <= join_place;
             end else begin
                 build_word  <= push_word;
                 build_end   <= push_end;
-                build_first <= first;
-                build_keep  <= push_keep;
-                build_over  <= push_over & push_keep;
+                build_over  <= a_first_pass;
                 build_place <= push_place;
             end
         end
@@ -323,13 +326,13 @@ module cb_addr_gen (
     // Sub-beat queue. Entry 0 is the head that stage 1 and the input read. The walk runs
     // ahead into the queue, so that the input can hold a beat back until every sub-beat
     // of it is queued and the beat then leaves in consecutive cycles.
-    localparam DEPTH = 4;
+    localparam DEPTH = 3;
 
     reg  [DEPTH-1:0] queue_valid;
     reg  [DEPTH-1:0] queue_closes;
-    reg  [73:0]      queue_entry [0:DEPTH-1];
+    reg  [55:0]      queue_entry [0:DEPTH-1];
 
-    wire [73:0] entry_in = {build_end, build_word, build_first, build_keep, build_over, build_place};
+    wire [55:0] entry_in = {build_end, build_word, build_over, build_place};
     wire        enter = build_out;
     wire        pop = s1_load;
 
@@ -359,7 +362,11 @@ module cb_addr_gen (
 
     // the walker holds while the queue could not take a finished sub-beat
     assign queue_room = !queue_valid[DEPTH-1] || pop;
-    assign ahead_closes = walk_start ? 4'd0 : closes_next[3:0];
+    // A finished sub-beat in the join register enters the queue behind its entries, so
+    // it counts as the place after them.
+    wire        build_closes_next = push ? push_end[3] : (!build_out && build_valid && build_end[3]);
+
+    assign ahead_closes = walk_start ? 4'd0 : {build_closes_next, closes_next};
     assign ahead_full = !walk_start && valid_next[DEPTH-1];
 
     always @(posedge clk or negedge rst_n) begin
@@ -390,53 +397,63 @@ module cb_addr_gen (
         end
     end
 
-    wire [73:0] head_entry = queue_entry[0];
-    wire [10:0] desc_word  = head_entry[69:59];
-    wire [2:0]  desc_first = head_entry[58:56];
-    wire [7:0]  desc_keep  = head_entry[55:48];
-    wire [7:0]  desc_over  = head_entry[47:40];
+    wire [55:0] head_entry = queue_entry[0];
+    wire [10:0] desc_word  = head_entry[51:41];
+    wire        desc_over  = head_entry[40];
     wire [39:0] desc_place = head_entry[39:0];
 
     always @(*) begin
         desc_valid = queue_valid[0];
-        desc_end   = head_entry[73:70];
+        desc_end   = head_entry[55:52];
     end
 
-    // stage 1: trim to the beat's LLR count, split by word
-    reg  [7:0]  trim_keep;
+    // each sub-beat starts at the LLR index where the one before it ended
+    reg  [2:0]  desc_first;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            desc_first <= 3'd0;
+        end else if (walk_start) begin
+            desc_first <= 3'd0;
+        end else if (pop) begin
+            desc_first <= desc_end[2:0];
+        end
+    end
+
+    // stage 1: trim to the beat's LLR count, slot mask over both words
+    wire [3:0]  trim_end = (load_limit < desc_end) ? load_limit : desc_end;
+    wire [7:0]  trim_keep = covered(desc_first, trim_end);
+    reg  [31:0] trim_slots;
     reg  [3:0]  low_count;
-    reg         high_used;
     integer     n;
 
     always @(*) begin
-        low_count = 4'd0;
-        high_used = 1'b0;
+        low_count  = 4'd0;
+        trim_slots = 32'd0;
         for (n = 0; n < 8; n = n + 1) begin
-            trim_keep[n] = desc_keep[n] && n < load_limit;
-            if (trim_keep[n] && !desc_place[5*n + 4])
-                low_count = low_count + 4'd1;
-            if (trim_keep[n] && desc_place[5*n + 4])
-                high_used = 1'b1;
+            if (trim_keep[n]) begin
+                trim_slots[desc_place[5*n +: 5]] = 1'b1;
+                if (!desc_place[5*n + 4])
+                    low_count = low_count + 4'd1;
+            end
         end
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             s1_word      <= 14'd0;
-            s1_place     <= 40'd0;
-            s1_keep      <= 8'd0;
-            s1_over      <= 8'd0;
+            s1_slots     <= 32'd0;
+            s1_over      <= 1'b0;
             s1_first     <= 3'd0;
             s1_second    <= 4'd0;
             s1_two_words <= 1'b0;
         end else if (s1_load) begin
             s1_word      <= base + {3'd0, desc_word};
-            s1_place     <= desc_place;
-            s1_keep      <= trim_keep;
-            s1_over      <= newtx ? (desc_over & trim_keep) : 8'd0;
+            s1_slots     <= trim_slots;
+            s1_over      <= newtx && desc_over;
             s1_first     <= desc_first;
             s1_second    <= {1'b0, desc_first} + low_count;
-            s1_two_words <= high_used;
+            s1_two_words <= trim_slots[31:16] != 16'd0;
         end
     end
 

@@ -134,9 +134,8 @@ module harq_top (
     wire        router_empty;
     wire [47:0] s1_data;
     wire [13:0] s1_word;
-    wire [39:0] s1_place;
-    wire [7:0]  s1_keep;
-    wire [7:0]  s1_over;
+    wire [31:0] s1_slots;
+    wire        s1_over;
     wire [2:0]  s1_first;
     wire [3:0]  s1_second;
     wire        s1_two_words;
@@ -361,8 +360,7 @@ module harq_top (
         .s1_load      (s1_load),
         .load_limit   (load_limit),
         .s1_word      (s1_word),
-        .s1_place     (s1_place),
-        .s1_keep      (s1_keep),
+        .s1_slots     (s1_slots),
         .s1_over      (s1_over),
         .s1_first     (s1_first),
         .s1_second    (s1_second),
@@ -378,8 +376,7 @@ module harq_top (
         .s1_ready      (s1_ready),
         .s1_data       (s1_data),
         .s1_word       (s1_word),
-        .s1_place      (s1_place),
-        .s1_keep       (s1_keep),
+        .s1_slots      (s1_slots),
         .s1_over       (s1_over),
         .s1_first      (s1_first),
         .s1_second     (s1_second),

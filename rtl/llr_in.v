@@ -114,21 +114,10 @@ module llr_in (
     // The sequence then moves on over the LLRs that never came, eight a cycle, so that
     // the next code block of the codeword starts at its own position. The next launch
     // waits for that unless it starts a new codeword, whose seed ends the skip.
-    reg  [16:0] skip_left;
-    wire        skipping = skip_left != 17'd0;
-    wire [2:0]  skip_step = (skip_left[16:3] != 14'd0) ? 3'd0 : skip_left[2:0];
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            skip_left <= 17'd0;
-        end else if (packet_end) begin
-            skip_left <= beat_done ? remaining_after : remaining;
-        end else if (launch_bind && launch_first) begin
-            skip_left <= 17'd0;
-        end else if (skipping) begin
-            skip_left <= skip_left - ((skip_step == 3'd0) ? 17'd8 : {14'd0, skip_step});
-        end
-    end
+    // remaining keeps those LLRs once the packet has ended
+    wire        skipping = state == NONE && remaining != 17'd0;
+    wire [2:0]  skip_step = (remaining[16:3] != 14'd0) ? 3'd0 : remaining[2:0];
+    wire [16:0] remaining_skipped = remaining - ((skip_step == 3'd0) ? 17'd8 : {14'd0, skip_step});
 
     assign beat_data     = head_data;
     assign s1_load       = packet_beat && joinable;
@@ -239,7 +228,7 @@ module llr_in (
 
     // LLRs of the head beat that the packet combines, kept in a register for timing
     wire [3:0]  count_next = !head_free ? head_count : (spare_valid ? spare_count : port_count);
-    wire [16:0] remaining_next = launch_bind ? launch_e : (beat_done ? remaining_after : remaining);
+    wire [16:0] remaining_next = launch_bind ? launch_e : (beat_done ? remaining_after : (skipping ? remaining_skipped : remaining));
     wire        few_next = remaining_next[16:4] == 13'd0 && remaining_next[3:0] < count_next;
 
     always @(posedge clk or negedge rst_n) begin
@@ -273,6 +262,8 @@ module llr_in (
             end else begin
                 if (beat_done) begin
                     remaining <= remaining_after;
+                end else if (skipping) begin
+                    remaining <= remaining_skipped;
                 end
                 if (packet_end) begin
                     state          <= NONE;

@@ -16,9 +16,8 @@ module router (
     output wire         s1_ready,
     input  wire [47:0]  s1_data,
     input  wire [13:0]  s1_word,
-    input  wire [39:0]  s1_place,
-    input  wire [7:0]   s1_keep,
-    input  wire [7:0]   s1_over,
+    input  wire [31:0]  s1_slots,
+    input  wire         s1_over,
     input  wire [2:0]   s1_first,
     input  wire [3:0]   s1_second,
     input  wire         s1_two_words,
@@ -44,9 +43,8 @@ module router (
     reg         skid_high_sent;
     reg  [47:0] skid_data;
     reg  [13:0] skid_word;
-    reg  [39:0] skid_place;
-    reg  [7:0]  skid_keep;
-    reg  [7:0]  skid_over;
+    reg  [31:0] skid_slots;
+    reg         skid_over;
     reg  [2:0]  skid_first;
     reg  [3:0]  skid_second;
     reg         skid_two_words;
@@ -62,31 +60,11 @@ module router (
     wire        in_valid     = skid_valid || s1_valid;
     wire [47:0] in_data      = skid_valid ? skid_data : s1_data;
     wire [13:0] in_word      = skid_valid ? skid_word : s1_word;
-    wire [39:0] in_place     = skid_valid ? skid_place : s1_place;
-    wire [7:0]  in_keep      = skid_valid ? skid_keep : s1_keep;
-    wire [7:0]  in_over_llr  = skid_valid ? skid_over : s1_over;
+    wire [31:0] in_slots     = skid_valid ? skid_slots : s1_slots;
+    wire        in_over      = skid_valid ? skid_over : s1_over;
     wire [2:0]  in_first     = skid_valid ? skid_first : s1_first;
     wire [3:0]  in_second    = skid_valid ? skid_second : s1_second;
     wire        in_two_words = skid_valid ? skid_two_words : s1_two_words;
-
-    // slot masks over the two words
-    reg  [31:0] in_slots;
-    reg  [31:0] in_over;
-    integer     k;
-    integer     j;
-
-    always @(*) begin
-        in_slots = 32'd0;
-        in_over  = 32'd0;
-        for (j = 0; j < 8; j = j + 1) begin
-            for (k = 0; k < 32; k = k + 1) begin
-                if (in_keep[j] && in_place[5*j +: 5] == k) begin
-                    in_slots[k] = 1'b1;
-                    in_over[k]  = in_over_llr[j];
-                end
-            end
-        end
-    end
 
     // LLRs packed from the first one of each word
     wire [47:0] low_llr  = in_data >> (6 * in_first);
@@ -122,9 +100,8 @@ module router (
             skid_high_sent <= 1'b0;
             skid_data      <= 48'd0;
             skid_word      <= 14'd0;
-            skid_place     <= 40'd0;
-            skid_keep      <= 8'd0;
-            skid_over      <= 8'd0;
+            skid_slots     <= 32'd0;
+            skid_over      <= 1'b0;
             skid_first     <= 3'd0;
             skid_second    <= 4'd0;
             skid_two_words <= 1'b0;
@@ -135,8 +112,7 @@ module router (
             if (!skid_valid) begin
                 skid_data      <= s1_data;
                 skid_word      <= s1_word;
-                skid_place     <= s1_place;
-                skid_keep      <= s1_keep;
+                skid_slots     <= s1_slots;
                 skid_over      <= s1_over;
                 skid_first     <= s1_first;
                 skid_second    <= s1_second;
@@ -155,18 +131,18 @@ module router (
             reg [11:0] strip_addr;
             reg [47:0] strip_llr;
             reg [15:0] strip_slots;
-            reg [15:0] strip_over;
+            reg        strip_over;
             reg [1:0]  strip_shift;
             reg        tail_valid;
             reg [11:0] tail_addr;
             reg [47:0] tail_llr;
             reg [15:0] tail_slots;
-            reg [15:0] tail_over;
+            reg        tail_over;
             reg [1:0]  tail_shift;
             reg [11:0] new_addr;
             reg [47:0] new_llr;
             reg [15:0] new_slots;
-            reg [15:0] new_over;
+            wire       new_over = in_over;
 
             wire load_low  = low_go && low_lane == LANE;
             wire load_high = high_go && high_lane == LANE;
@@ -180,12 +156,10 @@ module router (
                     new_addr  = in_word[13:2];
                     new_llr   = low_llr;
                     new_slots = in_slots[15:0];
-                    new_over  = in_over[15:0];
                 end else begin
                     new_addr  = high_word[13:2];
                     new_llr   = high_llr;
                     new_slots = in_slots[31:16];
-                    new_over  = in_over[31:16];
                 end
             end
 
@@ -204,7 +178,7 @@ module router (
                     strip_addr  <= 12'd0;
                     strip_llr   <= 48'd0;
                     strip_slots <= 16'd0;
-                    strip_over  <= 16'd0;
+                    strip_over  <= 1'b0;
                     strip_shift <= 2'd0;
                 end else if (head_load) begin
                     if (tail_valid) begin
@@ -238,7 +212,8 @@ module router (
             assign upd_addr[12*lane +: 12]      = strip_addr;
             assign upd_llr[48*lane +: 48]       = strip_llr;
             assign upd_slot_mask[16*lane +: 16] = strip_slots;
-            assign upd_over_mask[16*lane +: 16] = strip_over;
+            // every slot of an update overwrites, or none does
+            assign upd_over_mask[16*lane +: 16] = strip_over ? strip_slots : 16'd0;
             assign upd_shift[2*lane +: 2]       = strip_shift;
         end
     endgenerate
