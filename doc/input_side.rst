@@ -263,7 +263,9 @@ in which the queue has room it forms one sub-beat:
 * if A runs out and B's gap is below 8, B continues the sub-beat with up to the rest.
 
 When A runs out short of the beat and the run source has not yet given B, the walker
-waits a cycle for it, so that both runs can share the sub-beat.
+waits a cycle for it, so that both runs can share the sub-beat. B does not continue a
+sub-beat across the end of the first pass, so that every sub-beat needs only one
+overwrite flag.
 
 A sub-beat therefore covers two ranges of positions and LLR indices ``first`` to
 ``end - 1`` of a beat. B starts at offset ``A[3:0] + len(A) + gap`` inside the two
@@ -278,22 +280,24 @@ Joining and the queue
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each sub-beat is turned into the place of each of its LLRs, 0 to 31 counted from the
-start of its first word, and the LLRs' first-pass flags. A join register collects the
-sub-beats of one beat while they stay inside the same two words. A sub-beat one word
-further on joins too if all its LLRs lie in that word, with 16 added to their places.
-The joined sub-beat goes into the queue when its beat is complete, or when the next
-sub-beat lies outside its words. The walk of a small block gives runs of one to three
+start of its first word. A join register collects the sub-beats of one beat while they
+stay inside the same two words and on the same side of the end of the first pass. A
+sub-beat one word further on joins too if all its LLRs lie in that word, with 16 added
+to their places. The joined sub-beat goes into the queue when its beat is complete, or
+when the next sub-beat cannot join it. The walk of a small block gives runs of one to three
 positions with gaps of one, so the two-run limit of the walker would cut a beat into
 two to four sub-beats, and joining makes most of them one. For example ``K`` = 40,
 ``F`` = 0, ``NCB`` = 192, RV 0 gives the first beat positions 5, 6, 7, 9, 10, 11, 13
 and 14 from three walker sub-beats, all in one word, so one sub-beat goes to the lane.
 
-The queue holds four joined sub-beats, each with its word, the index of its first LLR,
-its end index, and the place, first-pass flag and presence of each of the eight LLRs.
-Entry 0 is the head, which stage 1 and ``llr_in`` read directly, and the entries move
-down when the head is taken. ``llr_in`` gets from the queue which of its first four
-places, after the current edge, hold the last sub-beat of a beat (end index 8), and
-whether it will be full. A buffer with fewer than eight non-null positions works too:
+The queue holds three joined sub-beats, each with its word, its end index, its
+first-pass flag and the place of each of the eight LLRs. The index of its first LLR is
+where the sub-beat before it ended, which a register beside the head keeps. Entry 0 is
+the head, which stage 1 and ``llr_in`` read directly, and the entries move down when the
+head is taken. ``llr_in`` gets from the queue which of its four places, after the current
+edge, hold the last sub-beat of a beat (end index 8), and whether the queue will be
+full. The join register counts as the fourth place, because a finished sub-beat in it
+enters the queue behind the three entries. A buffer with fewer than eight non-null positions works too:
 every run is used up within a beat, and each soft value that a beat hits twice goes out
 in a later sub-beat after the wrap.
 
@@ -302,18 +306,19 @@ Stage 1
 
 Stage 1 takes the head of the queue with the beat and keeps the LLRs below ``limit``,
 which only changes anything on the last beat of a packet. It adds ``BASE`` to the
-word, counts the kept LLRs in the first word (``c0``) and sets ``second = first + c0``,
-the index of the first LLR of the second word.
+word, decodes the places of the kept LLRs into a slot mask over the two words, counts
+the kept LLRs in the first word (``c0``) and sets ``second = first + c0``, the index of
+the first LLR of the second word.
 
 ``router``
 ----------
 
 The router takes stage 1, or its own skid copy when that is full. The first word
 ``W = BASE + (j >> 4)`` goes to lane ``W[1:0]`` and the second word to lane
-``W[1:0] + 1``, each with its lane-local address ``W[13:2]``, the slot mask decoded from
-the places of the kept LLRs, the overwrite mask (the kept LLRs in the first pass, on a
-new transmission), the LLRs shifted down by ``first`` or ``second`` and the slot's
-shift. Each lane has a strip queue of two entries, whose head drives the lane's
+``W[1:0] + 1``, each with its lane-local address ``W[13:2]``, its half of the slot mask,
+the overwrite flag (a sub-beat in the first pass, on a new transmission), the LLRs
+shifted down by ``first`` or ``second`` and the slot's shift. The lane's overwrite mask
+is the slot mask where the flag is set and zero elsewhere. Each lane has a strip queue of two entries, whose head drives the lane's
 ``upd_*`` port. An update goes into the queue when its second entry is empty, which is
 known from registers, so the lane's ``upd_ready`` only pops the queue. That signal
 comes back across the strip from lanes up to 6.5 mm away, and taking it into the stall
@@ -380,26 +385,29 @@ and up to 124 for ``K`` = 40 with ``F`` = 39.
 Sizes
 -----
 
-Synthesized with Yosys and ABC for the typical IHP SG13G2 library, per unit:
+Synthesized with Yosys and ABC for the typical IHP SG13G2 library, per unit (``synth
+-flatten``, ``dfflibmap`` and ``abc`` on each unit alone):
 
 =============== ========= ====== ===================
 unit            cells     flops  estimate
 =============== ========= ====== ===================
-``llr_in``      903       198    300
-``descrambler`` 1,225     110    700
-``cb_addr_gen`` 2,612     315    2,000
-``router``      2,439     477    1,500
-total           7,179     1,100  4,500
+``llr_in``      1,058     286    300
+``descrambler`` 1,222     110    700
+``cb_addr_gen`` 3,926     521    2,000
+``router``      3,887     749    1,500
+total           10,093    1,666  4,500
 =============== ========= ====== ===================
 
 ``cb_addr_gen`` includes its run source (about 670 cells). The registers are most of
 the excess over the estimates: two 54-bit entries of skid buffer at the port, the
-router's 91-bit skid and its four 95-bit strip registers, each with its hold
-multiplexer. The x2 jump matrix takes most of the descrambler's 268 XOR and XNOR
-cells.
+sub-beat queue of three 56-bit entries and its join register, the router's skid and
+its four strip queues of two entries, each with its hold multiplexer. The x2 jump
+matrix takes most of the descrambler's 268 XOR and XNOR cells. Before the queue
+(commit 14c6e74, same synthesis) the four units came to 9,340 cells, of which
+``cb_addr_gen`` 2,587 and the router 4,555.
 
-The input side was also synthesized flat and buffered by OpenROAD ``repair_design``
-without placement, at the slow corner with the 1.09 late derate and 0.3 ns of
+An earlier version of the input side, before the strip queues and the sub-beat queue,
+was also synthesized flat and buffered by OpenROAD ``repair_design`` without placement, at the slow corner with the 1.09 late derate and 0.3 ns of
 uncertainty. The worst register-to-register path has 2.1 ns of slack (16 levels,
 from the router's skid through the take decision into ``limit``). With 4.0 ns of input
 delay on the LLR port the slack is 3.0 ns, and with ``upd_ready`` arriving at 5.0 ns it
@@ -408,23 +416,22 @@ is 1.1 ns. These figures leave out placed wires and the scan flops' penalty.
 Results
 -------
 
-The units were checked in simulation against a direct model of the interface
+The units were first checked in simulation against a direct model of the interface
 specification: positions from a position-by-position walk with null tests, Gold
-sequence bits from the recursions, and the update stream compared word by word in
-the packet's order, with the overwrite flags, the shift, the clears and the
-completions.
+sequence bits from the recursions, and the update stream compared word by word in the
+packet's order, with the overwrite flags, the shift, the clears and the completions
+(random valid descriptors with ``F > 0`` and ``NCB < 3 Kpi``, random ``llr_valid`` and
+``upd_ready``, short, long and cut packets, stray beats, buffers with 5 to 64 non-null
+positions). That model is not part of the repository. The input side as it is now is
+checked in the whole block by the testbenches and the own checks:
 
-========================================================= ========================
-run                                                       result
-========================================================= ========================
-workload, new transmission (RV 0) then retransmission     both 10,822 cycles
-(RV 2), ``upd_ready`` always high                         (7.98 LLRs a cycle)
-random valid descriptors, random ``llr_valid`` and        pass
-``upd_ready``, ``F > 0`` and ``NCB < 3 Kpi`` included
-short, long and cut packets, stray beats                  pass
-small ``K`` with large ``F``, and buffers with 5 to 64    pass
-non-null positions
-========================================================= ========================
-
-The workload's cycle count assumes a lane whose ``upd_ready`` stays high. The
-self-checking testbench of the top level gives the figures with the real lanes.
+================================================ =====================================
+run                                              result
+================================================ =====================================
+``harq_tb +test=workload``, new transmission     10,813 and 10,816 cycles
+(RV 0) then retransmission (RV 2)
+``harq_tb``, ``harq_extra_tb`` listed runs       pass, ``packet_errors`` and
+                                                 ``descramble_after_short`` included
+combine latency (``make combine-latency``),      at most 11 cycles over 148 packets,
+small blocks, first beats and full-rate bursts   12 over the 13 packets with filler
+================================================ =====================================
