@@ -368,7 +368,11 @@ out of reset and has reported itself idle since the last ``presetn``.
 Writing slot ``s`` to ``LAUNCH`` sets ``BUSY[s]``, clears ``DONE[s]`` and
 ``ERROR[s]``, and queues the slot for the next packet. The write completes with
 ``pslverr`` and changes nothing when ``CORE_READY`` is 0, when the slot is busy or
-being read out, or when the descriptor is not valid. A descriptor is valid when
+being read out, or when the descriptor is not valid. A slot is being read out while
+``READOUT`` is 1 with ``READOUT_SLOT`` naming it, from its descriptor fetch until
+``READOUT`` clears, at most 13 ``clk`` cycles after the last beat (a ``STATUS`` read
+that returns it clear completes at most 18 ``clk`` cycles after the last beat). A
+descriptor is valid when
 40 <= ``K`` <= 6,144, ``K`` is a multiple of 8, ``F`` < ``K``, ``Kpi`` <= ``NCB`` <=
 3 ``Kpi`` and ``E`` >= 1. When the slot's packet has been combined completely,
 ``BUSY[s]`` clears and ``DONE[s]`` sets, with ``ERROR[s]`` for a short or long
@@ -407,7 +411,10 @@ from before the reset.
      - Every register clears. A packet that the core has started is combined to its
        end with its copied descriptor, and a read-out in progress finishes; their
        completion is not reported. Launches that the core has not started are
-       discarded. ``pready`` is low and ``dec_req_ready`` is low during the reset.
+       discarded. A first beat accepted up to the fourth ``clk`` edge after ``presetn``
+       falls may still start the launch that the core holds; its packet is then
+       combined and not reported. From the next edge such a launch is discarded, and
+       the beat waits for a new launch. ``pready`` is low and ``dec_req_ready`` is low during the reset.
        After it, ``CORE_READY`` stays 0 until the core reports itself idle, so
        ``LAUNCH`` and descriptor writes complete with ``pslverr`` until then.
    * - both
