@@ -104,7 +104,7 @@ unit               level     function                                           
 ``cb_addr_gen``    top       ``R``, ``ND``, ``Kpi`` and ``k0`` from the descriptor               2,000       3,105
                              (sequential divide at load), walk one column a cycle and
                              one run a cycle, wrap at ``NCB``, first-pass flag, queue of
-                             four sub-beats
+                             three joined sub-beats
 ``router``         top       groups a beat by word, one update per lane a cycle, stalls          1,500       5,123
                              on a lane conflict or a full lane queue, strip queues
 ``readout``        top       natural-order walk, column cache (64 entries of one word,           8,000      25,215
@@ -142,9 +142,11 @@ of a port's eight staging slots into its entry. The planned size of the top is t
 about 40,200 cells, and four lanes and the top come to about 101,300 synthesized cells.
 The function is not cut to meet the first estimate, and nothing is added to reach it.
 The sign-off limits carry 30,000 planned cells for the lane and 28,000 for the top, and
-the size check allows 1.5 times that. Sign-off counts the top at 40,215 cells, buffers
-and ties aside, against at most 42,000 (size check on the RTL of commit 56b8ae6), which
-leaves about 1,800 cells.
+the size check allows 1.5 times that. Sign-off counts the top at 41,539 cells, buffers
+and ties aside, against at most 42,000 (size check on the RTL of commit ec27d38), which
+leaves about 460 cells. The sub-beat queue of the input side took 1,324 of them (40,215
+on the RTL of commit 14c6e74). The synthesized column of the table gives the units as
+they were before that queue.
 
 Layout adds cells that synthesis does not see, and the floorplan allows for them:
 about 1,100 hold delay cells a lane on the SRAM inputs, about 400 clock buffers a lane
