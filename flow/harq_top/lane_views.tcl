@@ -75,12 +75,12 @@ close $source
 close $filtered
 set stem [file rootname $lane_odb]
 set stage [string index [file tail $lane_odb] 0]
-set ::clock_tree_built [expr {$stage >= 4}]
-read_sdc $view_dir/harq_lane_view.sdc
 
-# The top's SDC derates the lane's arcs as it does every cell's, so the view is written
-# without the lane's own derates to avoid applying them twice.
-unset_timing_derate
+# The SDC is read as before the tree, so that no input delay names a reference pin: the
+# check margins below replace every input delay, which OpenSTA can't do for one that does.
+# The model itself takes no port delay.
+set ::clock_tree_built 0
+read_sdc $view_dir/harq_lane_view.sdc
 
 # parasitics: sign-off's own extraction of the routed lane for the view's corner
 # (VIEW_SPEF_DIR), else the flow's extraction once routed, else estimates from placement.
@@ -109,3 +109,112 @@ if {$stage >= 4} {
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name harq_lane_$cell_suffix -cell_name harq_lane $view_dir/harq_lane_$corner.lib
+
+# End-of-life derate on the check arcs
+# write_timing_model sets every derate aside while it works, so its setup and hold arcs
+# at the inputs leave the derate out of the lane's clock tree and input logic. Each check
+# value is found again with the derates in place and written into the view. The delay
+# arcs are left as written, because the top derates them as it does every cell, while a cell
+# delay derate never reaches a check arc.
+proc input_margins {} {
+    set types {setup setup recovery setup hold hold removal hold}
+    set inputs [all_inputs -no_clocks]
+    set margins {}
+    foreach clock [all_clocks] {
+        set sources [get_property $clock sources]
+        if {![llength $sources]} continue
+        # a virtual copy of the clock launches every input at time 0, as the model's default arrival does
+        set launch view_launch_[get_name $clock]
+        if {![llength [get_clocks -quiet $launch]]} {
+            create_clock -name $launch -period [get_property $clock period] -waveform [$clock waveform]
+        }
+        set_input_delay 0 -clock $launch $inputs
+        foreach port $inputs {
+            foreach side {max min} {
+                foreach rf {rise fall} {
+                    set ends [find_timing_paths -path_delay $side -${rf}_from $port -endpoint_path_count 1 \
+                        -group_path_count 1000000]
+                    foreach end $ends {
+                        set edge [$end target_clk_edge]
+                        if {[$end is_output_delay] || $edge eq "NULL"} continue
+                        if {[get_name [$edge clock]] ne [get_name $clock]} continue
+                        if {![dict exists $types [$end check_role]]} {
+                            puts "FAIL: lane_views: check role [$end check_role] from [get_full_name $port]"
+                            exit 1
+                        }
+                        set data [$end data_arrival_time]
+                        set latency [$end target_clk_delay]
+                        set margin [expr {$side eq "max" ? $data - $latency + [$end margin] : $latency - $data + [$end margin]}]
+                        set type [dict get $types [$end check_role]]_[string map {^ rising v falling} [$edge transition]]
+                        foreach source $sources {
+                            set key [list [get_full_name $port] [get_full_name $source] $type $rf]
+                            if {![dict exists $margins {*}$key] || $margin > [dict get $margins {*}$key]} {
+                                dict set margins {*}$key $margin
+                            }
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $margins
+}
+
+# Check values of the view, each replaced by its derated margin. Every check arc must
+# match the margin found here without derates to 1 ps, so that the search above is known
+# to find what write_timing_model found.
+proc derate_checks {path plain derated} {
+    set source [open $path]
+    set text [read $source]
+    close $source
+    if {![regexp {time_unit\s*:\s*"1ns"} $text]} {
+        puts "FAIL: lane_views: $path is not in ns"
+        exit 1
+    }
+    set lines {}
+    set pin ""
+    set related ""
+    set type ""
+    set rf ""
+    set replaced 0
+    set worst 0.0
+    foreach line [split $text \n] {
+        if {[regexp {^\s*pin\("(.+)"\)} $line -> pin]} { set type "" }
+        if {[regexp {^\s*timing\(\)} $line]} { lassign {"" "" ""} related type rf }
+        regexp {^\s*related_pin\s*:\s*"(.+)"} $line -> related
+        regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type
+        regexp {^\s*(rise|fall)_constraint\(} $line -> rf
+        if {[regexp {^(setup|hold)_} $type] && $rf ne "" && [regexp {^(\s*values\(")([^"]+)("\).*)$} $line -> head value tail]} {
+            set key [list $pin $related $type $rf]
+            if {![dict exists $plain {*}$key] || ![dict exists $derated {*}$key]} {
+                puts "FAIL: lane_views: no margin found for $key"
+                exit 1
+            }
+            set found [expr {[dict get $plain {*}$key] * 1e9}]
+            if {abs($found - $value) > 0.001} {
+                puts "FAIL: lane_views: $key is $value ns in the model and [format %.5f $found] ns without derates here"
+                exit 1
+            }
+            set value [expr {[dict get $derated {*}$key] * 1e9}]
+            set worst [expr {max($worst, abs($value - $found))}]
+            set line $head[format %.5f $value]$tail
+            incr replaced
+            set rf ""
+        }
+        lappend lines $line
+    }
+    set expected 0
+    dict for {pin clocks} $plain { dict for {clock types} $clocks { dict for {type sides} $types { incr expected [dict size $sides] } } }
+    if {$replaced != $expected} {
+        puts "FAIL: lane_views: $replaced check values in the model, $expected margins found"
+        exit 1
+    }
+    set target [open $path w]
+    puts -nonewline $target [join $lines \n]
+    close $target
+    puts "lane_views: $replaced check values derated, by at most [format %.4f $worst] ns"
+}
+
+set derated [input_margins]
+unset_timing_derate
+derate_checks $view_dir/harq_lane_$corner.lib [input_margins] $derated
