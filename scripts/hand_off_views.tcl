@@ -198,7 +198,7 @@ file delete $view_dir/${level}_view_$kind.sdc
 
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${level}_$cell_suffix -cell_name $level $view_dir/${level}_$kind.lib
+write_timing_model -library_name ${level}_$cell_suffix -cell_name $level $view_dir/${level}_$kind.lib.model
 puts "views: ${level}_$kind.lib from [file tail $spef]"
 
 # End-of-life derate on the check arcs
@@ -250,15 +250,15 @@ proc input_margins {} {
     return $margins
 }
 
-# Check values of the view, each replaced by its derated margin. Every check arc must
-# match the margin found here without derates to 1 ps, so that the search above is known
-# to find what write_timing_model found.
-proc derate_checks {path plain derated} {
-    set source [open $path]
+# Check values of the model, each replaced by its derated margin, to the view. Every check
+# arc must match the margin found here without derates to 1 ps, so that the search above
+# is known to find what write_timing_model found.
+proc derate_checks {model path plain derated} {
+    set source [open $model]
     set text [read $source]
     close $source
     if {![regexp {time_unit\s*:\s*"1ns"} $text]} {
-        fail "$path is not in ns"
+        fail "$model is not in ns"
     }
     set lines {}
     set pin ""
@@ -298,9 +298,10 @@ proc derate_checks {path plain derated} {
     set target [open $path w]
     puts -nonewline $target [join $lines \n]
     close $target
+    file delete $model
     puts "views: $replaced check values derated, by at most [format %.4f $worst] ns"
 }
 
 set derated [input_margins]
 unset_timing_derate
-derate_checks $view_dir/${level}_$kind.lib [input_margins] $derated
+derate_checks $view_dir/${level}_$kind.lib.model $view_dir/${level}_$kind.lib [input_margins] $derated

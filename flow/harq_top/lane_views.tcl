@@ -108,7 +108,7 @@ if {$stage >= 4} {
 }
 
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name harq_lane_$cell_suffix -cell_name harq_lane $view_dir/harq_lane_$corner.lib
+write_timing_model -library_name harq_lane_$cell_suffix -cell_name harq_lane $view_dir/harq_lane_$corner.lib.model
 
 # End-of-life derate on the check arcs
 # write_timing_model sets every derate aside while it works, so its setup and hold arcs
@@ -160,15 +160,15 @@ proc input_margins {} {
     return $margins
 }
 
-# Check values of the view, each replaced by its derated margin. Every check arc must
-# match the margin found here without derates to 1 ps, so that the search above is known
-# to find what write_timing_model found.
-proc derate_checks {path plain derated} {
-    set source [open $path]
+# Check values of the model, each replaced by its derated margin, to the view. Every check
+# arc must match the margin found here without derates to 1 ps, so that the search above
+# is known to find what write_timing_model found.
+proc derate_checks {model path plain derated} {
+    set source [open $model]
     set text [read $source]
     close $source
     if {![regexp {time_unit\s*:\s*"1ns"} $text]} {
-        puts "FAIL: lane_views: $path is not in ns"
+        puts "FAIL: lane_views: $model is not in ns"
         exit 1
     }
     set lines {}
@@ -212,9 +212,10 @@ proc derate_checks {path plain derated} {
     set target [open $path w]
     puts -nonewline $target [join $lines \n]
     close $target
+    file delete $model
     puts "lane_views: $replaced check values derated, by at most [format %.4f $worst] ns"
 }
 
 set derated [input_margins]
 unset_timing_derate
-derate_checks $view_dir/harq_lane_$corner.lib [input_margins] $derated
+derate_checks $view_dir/harq_lane_$corner.lib.model $view_dir/harq_lane_$corner.lib [input_margins] $derated
