@@ -42,8 +42,10 @@ file                                content and source
                                     out (139,942 at the top, 12,253 in the lane)
 ``LEVEL_{slow,typ,fast}.lib``       ``write_timing_model``, one OpenROAD session a corner with
                                     only that corner loaded, the functional SDC without
-                                    ``set_driving_cell``, derates removed, that corner's SPEF;
-                                    the top's views time the lanes through the lane's own
+                                    ``set_driving_cell``, that corner's SPEF, and the
+                                    end-of-life derate on the setup and hold arcs (see
+                                    Derates); the top's views time the lanes through the
+                                    lane's own
 ``LEVEL_{slow,typ,fast}.spef``      sign-off's extraction of ``6_final.odb``
                                     (``signoff run ... --only parasitics``)
 ``LEVEL_{func,shift}.sdc``          ``constraints/LEVEL_{func,shift}.sdc`` as committed
@@ -65,7 +67,34 @@ are read from the root of this repository.
 read. Its Liberty views were timed with the flow's single SPEF, not with sign-off's
 extraction as the hand-off lane views are, so the two sets differ by a few per cent (the
 top's setup reads +0.120 ns at sign-off on the first and +0.015 ns in the read-back on
-the second).
+the second). ``flow/harq_top/lane_views.tcl`` writes them with the derated check arcs
+described below, as ``make views`` does.
+
+Derates
+-------
+
+The block is timed with the end-of-life derates of ``constraints/end_of_life.tcl``: 1.09
+late and 0.95 early on cells, 1.05 late and 0.95 early on nets. The chip derates the
+``harq_top`` instance as it does every cell, with its own ``-cell_delay`` derate, and adds
+no ``-cell_check`` derate to it.
+
+The two kinds of arc in the Liberty views take the derate differently. The clock-to-output
+arcs and the clock tree arcs (``min/max_clock_tree_path``) carry no derate, so the chip's
+cell derate applies to them once. The setup and hold arcs at the inputs already carry the
+block's derates, because they fold in the block's own clock tree and input logic, and a
+``-cell_delay`` derate at the chip never reaches a check arc. ``write_timing_model`` sets
+every derate of its session aside while it works, so its check values have none. The view
+scripts therefore time each input again after the model is written, with the derates in
+place, and replace each check value by the derated one. The same search without derates
+must first give back every check value of the model to within 1 ps, or the view is not
+written. For the lane of ``eco20`` the derate moves the check values by up to 0.22 ns at
+the slow corner and 0.10 ns at the fast one.
+
+The chip's late cell derate of 9% also covers the block's own wires inside a
+clock-to-output arc, where the block's timing gives them 5%, so setup at the outputs reads
+a few picoseconds pessimistic (16 ps at most at the lane's outputs). Hold at the outputs is
+exact, since both early derates are 0.95. The same holds for the lanes inside the top, whose
+SDC derates the lane views as every cell.
 
 Checking the views
 ------------------
@@ -106,6 +135,35 @@ inputs in a folder of its own, and each fails as it must:
 The first is an empty views folder, the second a lane LEF cut at half its length, and the
 third a netlist with one cell renamed to one that no view defines. The shift mode was not
 read back.
+
+``make views-check`` also compares each level's Liberty views with the level timed flat
+from the netlist and SPEF of the same views folder (``scripts/views_compare.tcl``, one
+``sta`` session for each side and corner). The flat side is the level's netlist with its
+SPEF, the top with the lane's netlist and SPEF under each lane instance, and the view side
+is a wrapper with one instance of the view. Both read the level's functional SDC without
+``set_driving_cell`` (as the views are written) and as before the clock tree, so port
+delays count from the clock edge at the pin and the slacks are not the port budgets of
+Port timing. For each port group (a bus or a single port) the worst setup and hold slack at
+slow and fast must agree to within 20 ps, and a group timed on one side only fails. The 20
+ps cover the pessimism at the outputs described in Derates, and are a third of the least
+error (62 ps) that a view without the derate on its check arcs gives at the lane's inputs.
+On the lane ``eco20`` (``make views-compare-harq_lane``, view minus flat slack, worst port
+group):
+
+============================ ============================== ==============================
+check                        slow                           fast
+============================ ============================== ==============================
+input setup                  0.000 ns                       0.000 ns
+input hold                   0.000 ns                       -0.000 ns
+output setup                 -0.016 ns (``rd_rsp_data``)    -0.013 ns (``rd_rsp_data``)
+output hold                  -0.001 ns                      -0.000 ns
+============================ ============================== ==============================
+
+Views written without the derate on their check arcs read up to +0.196 ns of input hold
+and +0.220 ns of input setup at slow, and +0.088 and +0.098 ns at fast, and fail. ``make
+views-check-selftest`` gives the comparison a small block in ``tests/cases/views_compare``
+whose views are written that way, and a missing SPEF, and both fail. The top's views were
+not compared.
 
 Outline and pins
 ----------------
@@ -287,5 +345,9 @@ The flat clock passes with 32 ps to spare on the skew at the slow corner, and fl
 with 8 ps of hold at the fast corner from the input ``llr_data[3]`` (``make clock-flat`` and
 ``make flat-timing`` on the two records, ``runs/top_route.rst``, thirteenth pass).
 
-Not measured: typical-corner insertion delay, the read-back in shift mode, and a flat
-comparison of the Liberty views against the netlists.
+Not measured: typical-corner insertion delay, the read-back in shift mode, and the flat
+comparison of the top's Liberty views. The top's views of the thirteenth pass were written
+without the derate on their check arcs, so the input slacks of Port timing and of the
+read-back above read high, by up to 9% of the block's own clock tree (flat timing gives
+``llr_data[3]`` 8 ps of hold at the fast corner where the read-back gives +0.079 ns for
+the group).

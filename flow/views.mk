@@ -109,9 +109,9 @@ VIEWS_CHECK := $(VIEWS_DIR)/check
 VIEWS_READBACK = PLATFORM_DIR=$(VIEWS_PLATFORM) openroad -no_init -no_splash -threads 2 -exit \
 	$(CURDIR)/scripts/views_readback.tcl
 
-.PHONY: views-check views-check-selftest
+.PHONY: views-check views-check-selftest views-compare-harq_lane views-compare-harq_top
 
-views-check:
+views-check: views-compare-harq_lane views-compare-harq_top
 	mkdir -p $(VIEWS_CHECK)
 	for corner in slow fast; do \
 	  log=$(VIEWS_CHECK)/readback_$$corner.log; \
@@ -120,6 +120,52 @@ views-check:
 	  test $$status -eq 0 && grep -q "^readback: PASS $$corner" $$log \
 	    || { echo "views-check: $$corner failed, see $$log"; exit 1; }; \
 	done
+
+# Boundary slack of each level's Liberty views against the level timed flat, from the
+# netlists and SPEFs of the same views folder, at slow and fast, one sta session a side
+# and corner. A {corner} in a path is replaced by the corner's name.
+# The 20 ps tolerance covers the clock-to-output arcs, which take the level above's 9% cell
+# derate on the block's own wires where flat timing gives wires 5% (16 ps of setup at the
+# lane's outputs), and is a third of the least error (62 ps) that a check arc without the
+# end-of-life derate gave at the lane's inputs.
+VIEWS_COMPARE_TOLERANCE ?= 0.020
+VIEWS_FLOW_HOME = $(or $(FLOW_HOME),/opt/orfs/flow)
+VIEWS_COMPARE = FLOW_HOME=$(VIEWS_FLOW_HOME) timeout 3600 sta -no_init -no_splash -threads 2 -exit \
+	$(CURDIR)/scripts/views_compare.tcl
+VIEWS_COMPARE_NETLIST_harq_lane ?= $(VIEWS_DIR)/harq_lane/harq_lane.v
+VIEWS_COMPARE_LIB_harq_lane     ?= $(VIEWS_DIR)/harq_lane/harq_lane_{corner}.lib
+VIEWS_COMPARE_SPEF_harq_lane    ?= $(VIEWS_DIR)/harq_lane/harq_lane_{corner}.spef
+VIEWS_COMPARE_NETLIST_harq_top  ?= $(VIEWS_DIR)/harq_top/harq_top.v
+VIEWS_COMPARE_LIB_harq_top      ?= $(VIEWS_DIR)/harq_top/harq_top_{corner}.lib
+VIEWS_COMPARE_SPEF_harq_top     ?= $(VIEWS_DIR)/harq_top/harq_top_{corner}.spef
+VIEWS_COMPARE_SDC_harq_lane     ?= constraints/harq_lane_func.sdc
+VIEWS_COMPARE_SDC_harq_top      ?= constraints/harq_top_func.sdc
+
+# the top is timed flat with the lane's netlist and SPEF under each lane instance
+VIEWS_COMPARE_BELOW_harq_top = COMPARE_LANE_NETLIST=$(VIEWS_COMPARE_NETLIST_harq_lane) \
+	COMPARE_LANE_SPEF=$${lane_spef//\{corner\}/$$corner}
+
+# the block of tests/cases/views_compare is a level too, for the self-test
+views-compare-harq_lane views-compare-harq_top views-compare-block: views-compare-%:
+	out=$(VIEWS_CHECK)/compare_$*; rm -rf $$out && mkdir -p $$out; \
+	lane_spef='$(VIEWS_COMPARE_SPEF_harq_lane)'; netlist='$(VIEWS_COMPARE_NETLIST_$*)'; \
+	lib='$(VIEWS_COMPARE_LIB_$*)'; spef='$(VIEWS_COMPARE_SPEF_$*)'; \
+	for corner in slow fast; do \
+	  for side in flat view; do \
+	    run=$$out/$${side}_$$corner; \
+	    COMPARE_SIDE=$$side COMPARE_CORNER=$$corner COMPARE_LEVEL=$* COMPARE_SDC=$(VIEWS_COMPARE_SDC_$*) \
+	      COMPARE_CSV=$$run.csv COMPARE_NETLIST=$$netlist COMPARE_LIB=$${lib//\{corner\}/$$corner} \
+	      COMPARE_SPEF=$${spef//\{corner\}/$$corner} $(VIEWS_COMPARE_BELOW_$*) $(VIEWS_COMPARE) > $$run.log 2>&1; \
+	    status=$$?; grep -E '^(FAIL|compare):' $$run.log; \
+	    test $$status -eq 0 && test -s $$run.csv \
+	      || { echo "views-compare: $* $$side $$corner failed, see $$run.log"; exit 1; }; \
+	  done; \
+	done; \
+	COMPARE_SIDE=compare COMPARE_TOLERANCE=$(VIEWS_COMPARE_TOLERANCE) COMPARE_FLAT="$$out/flat_slow.csv $$out/flat_fast.csv" \
+	  COMPARE_VIEW="$$out/view_slow.csv $$out/view_fast.csv" tclsh scripts/views_compare.tcl > $$out/compare.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|compare: (largest|PASS|FAIL))' $$out/compare.log; \
+	test $$status -eq 0 && grep -q '^compare: PASS' $$out/compare.log \
+	  || { echo "views-compare: $* failed, see $$out/compare.log"; exit 1; }
 
 # The read-back must fail on an empty views folder, a truncated lane LEF and a netlist
 # cell that no view defines.
@@ -133,7 +179,7 @@ define VIEWS_EXPECT_FAIL
 	echo "views-check-selftest: $(1) fails as it must"
 endef
 
-views-check-selftest:
+views-check-selftest: views-compare-selftest
 	rm -rf $(VIEWS_SELFTEST) && mkdir -p $(VIEWS_SELFTEST)/empty $(VIEWS_SELFTEST)/truncated $(VIEWS_SELFTEST)/unknown
 	@$(call VIEWS_EXPECT_FAIL,empty,$(VIEWS_SELFTEST)/empty)
 	for level in harq_lane harq_top; do \
@@ -151,3 +197,33 @@ views-check-selftest:
 	  > $(VIEWS_SELFTEST)/unknown/harq_top/harq_top.v
 	grep -q sg13g2_no_such_cell $(VIEWS_SELFTEST)/unknown/harq_top/harq_top.v
 	@$(call VIEWS_EXPECT_FAIL,unknown_cell,$(VIEWS_SELFTEST)/unknown)
+
+# The comparison must fail on the block of tests/cases/views_compare, whose views are
+# written as write_timing_model gives them, without the derate on their check arcs, and
+# on a missing SPEF.
+VIEWS_COMPARE_CASE := $(CURDIR)/tests/cases/views_compare
+VIEWS_COMPARE_SELFTEST := $(VIEWS_CHECK)/compare_selftest
+VIEWS_COMPARE_BLOCK = VIEWS_COMPARE_NETLIST_block=$(VIEWS_COMPARE_CASE)/block.v \
+	VIEWS_COMPARE_SDC_block=tests/cases/views_compare/block.sdc \
+	VIEWS_COMPARE_LIB_block=$(VIEWS_COMPARE_SELFTEST)/block_{corner}.lib
+
+.PHONY: views-compare-selftest views-compare-block
+
+views-compare-selftest:
+	rm -rf $(VIEWS_COMPARE_SELFTEST) && mkdir -p $(VIEWS_COMPARE_SELFTEST)
+	for corner in slow fast; do \
+	  COMPARE_CORNER=$$corner MODEL_OUT=$(VIEWS_COMPARE_SELFTEST)/block_$$corner.lib FLOW_HOME=$(VIEWS_FLOW_HOME) \
+	    timeout 600 sta -no_init -no_splash -threads 1 -exit $(VIEWS_COMPARE_CASE)/write_model.tcl \
+	    > $(VIEWS_COMPARE_SELFTEST)/model_$$corner.log 2>&1 && test -s $(VIEWS_COMPARE_SELFTEST)/block_$$corner.lib \
+	    || { echo "views-compare-selftest: no view of the case block, see $(VIEWS_COMPARE_SELFTEST)/model_$$corner.log"; exit 1; }; \
+	done
+	for case in no_derate:block.spef:beyond no_spef:missing.spef:missing; do \
+	  IFS=: read -r name spef expected <<< "$$case"; log=$(VIEWS_COMPARE_SELFTEST)/$$name.log; \
+	  if $(MAKE) --no-print-directory views-compare-block $(VIEWS_COMPARE_BLOCK) \
+	      VIEWS_COMPARE_SPEF_block=$(VIEWS_COMPARE_CASE)/$$spef VIEWS_CHECK=$(VIEWS_COMPARE_SELFTEST)/$$name > $$log 2>&1; then \
+	    echo "views-compare-selftest: $$name passed, a failure was expected"; exit 1; fi; \
+	  grep -E '^FAIL' $$log | head -3; \
+	  grep -q -E "^FAIL.*$$expected" $$log \
+	    || { echo "views-compare-selftest: $$name stopped without its FAIL line, see $$log"; exit 1; }; \
+	  echo "views-compare-selftest: $$name fails as it must"; \
+	done
