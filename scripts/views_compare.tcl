@@ -1,6 +1,4 @@
-# Boundary slack of a level's Liberty view against the same level timed flat
-# COMPARE_SIDE flat or view times one corner in sta and writes a CSV of the worst setup and
-# hold slack of each port group; COMPARE_SIDE compare (tclsh) judges the CSVs of both sides.
+# Boundary slack of a level's Liberty view against the level timed flat
 # Run from the project root, where the SDC finds the files that it sources.
 
 proc fail {message} {
@@ -27,8 +25,7 @@ proc readable {files} {
 need {COMPARE_SIDE}
 set side $::env(COMPARE_SIDE)
 
-# Judgement: every port group must have the same worst slack both ways, to within the
-# tolerance, at every corner and for setup and hold alike.
+# judgement of the flat and view CSVs (tclsh)
 if {$side eq "compare"} {
     need {COMPARE_FLAT COMPARE_VIEW COMPARE_TOLERANCE}
     set tolerance $::env(COMPARE_TOLERANCE)
@@ -128,9 +125,9 @@ set libraries [list $platform/lib/sg13g2_stdcell_$cell_suffix.lib $platform/lib/
 if {[catch {
 
 # design
-# Flat: the level's netlist, the lane's netlist below the top, and their SPEFs, each lane
-# instance reading the lane's. View: a wrapper with the level's ports around one
-# instance of its Liberty view.
+# The flat side reads the level's netlist and SPEF, and at the top the lane's netlist and
+# SPEF under each lane instance. The view side links a wrapper with the level's ports
+# around one instance of its view.
 if {$side eq "flat"} {
     need {COMPARE_NETLIST COMPARE_SPEF}
     set netlists [list $::env(COMPARE_NETLIST)]
@@ -149,7 +146,12 @@ if {$side eq "flat"} {
         if {![llength $lanes]} {
             fail "$level has no harq_lane instance"
         }
-        foreach lane $lanes { read_spef -path [get_full_name $lane] $::env(COMPARE_LANE_SPEF) }
+        foreach lane $lanes {
+            if {![get_property $lane is_hierarchical]} {
+                fail "[get_full_name $lane] is no harq_lane from $::env(COMPARE_LANE_NETLIST)"
+            }
+            read_spef -path [get_full_name $lane] $::env(COMPARE_LANE_SPEF)
+        }
     }
     sta::redirect_string_begin
     report_parasitic_annotation
