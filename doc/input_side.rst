@@ -69,10 +69,10 @@ the head. Sub-beats then go to stage 1 one a cycle, so the beat's last sub-beat 
 stage 1 at most four edges after the beat is accepted. A waiting launch counts only
 once the walk holds the last sub-beat of the first beat within three places, because
 that beat binds the launch first. Beats that the packet drops (``OVER``) and beats
-outside a packet are not held back. A beat cut into more sub-beats than that (only
-with nearly all of a small block filler, ``F`` > ``K``/2) could never be taken, so a
-full queue opens the port once no beat at the head can drain it; such a beat reaches
-its bank late (see Stalls).
+outside a packet are not held back. A beat cut into more sub-beats than that (as
+where a small buffer has fewer than eight non-null positions) could never be taken, so
+a full queue opens the port once no beat at the head can drain it, and such a beat can
+reach its bank late (see :doc:`own_checks`, Combine latency).
 
 Without the hold a beat would wait at the head for its positions. The walk of a small
 block makes about one position a cycle (see Stalls), and before the queue a lone first
@@ -364,23 +364,26 @@ Stalls
 The run source takes a cycle to enter each interleaver column and a cycle for each run,
 empty columns included, so small buffers are walked far more slowly than eight
 positions a cycle, and the port then takes a beat only as fast as its positions come.
-With ``llr_valid`` held high (RV 0, a retransmission, 48 beats):
+With ``llr_valid`` held high (RV 0, 40 beats, own check ``scripts/combine_latency.sh
+--cases tests/cases/combine_latency_rate.txt --rate`` at commit 48203cc, see
+:doc:`own_checks`):
 
 =============================== ==================
 ``K``, ``F``, ``NCB``           cycles a beat
 =============================== ==================
 40, 39, 64 and 64, 63, 96       102
 40, 39, 133                     27
-64, 63, 288                     15
-40, 0, 64                       11
-40, 0, 192                      7.0
-104, 0, 128                     4.4
+64, 63, 288                     18
+40, 0, 64                       12
+40, 0, 192                      7.9
+104, 0, 128                     4.7
 512, 0, 544                     1.0
 =============================== ==================
 
 The first beat of a packet waits for the same walk. From the ``LAUNCH`` write to
 ``llr_ready`` took 18 ``clk`` cycles for large blocks, 27 for ``K`` = 40 with ``F`` = 0
-and up to 124 for ``K`` = 40 with ``F`` = 39.
+and 124 for ``K`` = 40 with ``F`` = 39 and ``NCB`` = 64 (a bench of our own on the RTL of
+commit ec27d38, not kept in the repository).
 
 Sizes
 -----

@@ -104,9 +104,10 @@ model (circular-buffer walk, scrambling sequence and rescale).
 
 For example, a new transmission with ``K`` = 40, ``F`` = 0, ``NCB`` = ``E`` = 192,
 ``RV`` 0, shift 0 and ``BASE`` = 512 sends its first beat 300 cycles after ``LAUNCH``. Its
-eight LLRs go to positions 5, 6, 7, 9, 10, 11, 13 and 14 of word 512. The macro writes
-that word at edges 10 (positions 5 to 7), 15 (adding 9 to 11) and 19 (adding 13 and 14),
-so the beat takes 19 cycles.
+eight LLRs go to positions 5, 6, 7, 9, 10, 11, 13 and 14 of word 512, and the macro
+writes that word with all eight at edge 10. An address generator that sends them as
+three partial updates, which the input side did before its sub-beat queue, writes the
+word at edges 10, 15 and 19, and the check reports 19 cycles.
 
 The default set has 148 packets:
 
@@ -120,64 +121,66 @@ The default set has 148 packets:
   ``NCB`` = ``Kpi``, which has only 44 positions), sent 300 cycles after ``LAUNCH`` as a
   new transmission and as a retransmission.
 
+A second set, ``tests/cases/combine_latency_filler.txt``, has 13 retransmissions of
+small blocks with filler bits (``F`` from 20 to 63, buffers with 5 to 204 non-null
+positions), as lone beats and bursts of up to six beats. A packet never carries more
+LLRs than its buffer has non-null positions, since the check cannot time a soft value
+that one packet hits twice. ``make combine-latency`` runs both sets.
+
 The script prints the worst latency of each group, a line for every packet over 12 cycles
 and a result line. It fails on a latency over 12 cycles, a missing write and whenever it
 cannot run (a missing tool or file, a compile error, a time-out, an unparsed or missing
 case line). ``--trace`` logs every macro write. ``--cases FILE`` runs the packets of a
 case file, one a line as ``K F E NCB RV NEWTX FIRST SHIFT C_INIT BASE SETTLE BEATS LLRS``.
 
-Results of ``make combine-latency`` on the RTL of commit 14c6e74 (Icarus Verilog 13.0).
-New transmissions and retransmissions gave the same figures in every group.
+Results of ``make combine-latency`` at commit 48203cc (Icarus Verilog 13.0). New
+transmissions and retransmissions gave the same figures in every group.
 
 ========= =========== ============ ========================== ======
 ``K``     first beat  burst        burst, worst by beat       result
 ========= =========== ============ ========================== ======
-40        19          31           19 31 29 29 29 27          FAIL
-48        15          27           15 24 27 25 27 25          FAIL
-56        15          25           15 24 25 23 23 23          FAIL
-64        15          24           15 22 24 21 21 23          FAIL
-72        15          21           15 20 17 21 21 20          FAIL
-104       12          18           12 15 16 15 18 16          FAIL
-152       12          17           12 15 12 13 17 12          FAIL
-200       10          14           10 13 9 12 14 12           FAIL
+40        10          11           10 11 9 9 9                PASS
+48 to 72  10          11           10 11 9 9 9 9              PASS
+104       10          10           10 9 10 10 10 9            PASS
+152       10          10           10 10 9 10 10 9            PASS
+200       10          10           10 10 9 9 10 9             PASS
 512       10          10           10 10 9 9 9 9              PASS
 1,024     10                                                  PASS
 2,048     10                                                  PASS
 6,144     10                                                  PASS
 ========= =========== ============ ========================== ======
 
-The check fails at 31 cycles, with 72 of the 148 packets over the limit:
+::
 
-* every packet with ``K`` = 40 except the lone first beat with ``NCB`` = 128 and ``RV`` 2,
-  which takes 10 cycles (first beats take 19 cycles, bursts 23 to 31),
-* lone first beats with ``K`` = 48 to 72 at ``RV`` 0 and 3 (15 cycles), while those at
-  ``RV`` 2 pass,
-* every burst with ``K`` = 48 to 72 (16 to 27 cycles),
-* bursts with ``K`` = 104, 152 and 200 at ``RV`` 0 and 3 (14 to 18 cycles), while those at
-  ``RV`` 2 pass.
+   combine_latency: 11 cycles (limit 12) over 3312 LLRs in 148 packets PASS
+   combine_latency: 12 cycles (limit 12) over 332 LLRs in 13 packets PASS
 
-Every packet with ``K`` of 512 or more takes 10 cycles, which is the pipeline table of the
-specification (the write at edge 10). In the short blocks, dummy positions of the
-sub-block interleaver break the walk into runs of a few LLRs, and the lane writes one
-word in several partial updates four or five cycles apart (the example above). Contention
-cases (bank conflicts, a full lane queue, a clear, read-out back-pressure) are not
-measured, and the check runs on RTL only.
+A first beat is written at edge 10, the pipeline table of the specification, and a later
+beat of a burst at edge 9 or, where it joins a write of the same word, earlier. A beat
+that needs a second or third sub-beat takes one or two edges more, which the filler set
+reaches at 12 (``K`` = 40 with ``NCB`` = 133, and ``K`` = 64 and 72 with ``F`` = 63).
+Contention cases (bank conflicts, a full lane queue, a clear, read-out back-pressure) are
+not measured, and the check runs on RTL only. A beat that hits one soft value twice
+(a buffer with fewer than eight non-null positions, such as ``K`` = 40, ``F`` = 39,
+``NCB`` = 64) cannot be timed. Such a beat can need more sub-beats than the queue holds,
+and the port then takes it once the queue is full, so its last LLRs may reach their bank
+after more than 12 cycles.
 
 The same testbench measures the rate of the port with ``llr_valid`` held high
 (``scripts/combine_latency.sh --cases tests/cases/combine_latency_rate.txt --rate``).
 It sends 40 beats of each packet, times no LLR and gives the cycles per beat over the
-last 31. On commit 14c6e74, with ``RV`` 0 and ``E`` of 320 LLRs (544 for the new
+last 31. At commit 48203cc, with ``RV`` 0 and ``E`` of 320 LLRs (544 for the new
 transmission with ``NCB`` = 544):
 
 ======= ======= ======= =============== ============
 ``K``   ``F``   ``NCB`` cycles per beat LLRs/cycle
 ======= ======= ======= =============== ============
-40      39      64      102.45          0.08
-64      63      96      102.45          0.08
-40      39      133     28.84           0.28
-64      63      288     15.97           0.50
-40      0       64      11.61           0.69
-40      0       192     7.81            1.02
+40      39      64      102.23          0.08
+64      63      96      102.23          0.08
+40      39      133     27.19           0.29
+64      63      288     17.94           0.45
+40      0       64      11.68           0.68
+40      0       192     7.90            1.01
 104     0       128     4.71            1.70
 512     0       544     1.00            8.00
 ======= ======= ======= =============== ============
