@@ -183,7 +183,9 @@ The soft value is in its bank at edge 10, which leaves two cycles of the 12. A l
 beat of the packet skips edge 1 and is written at edge 9. A beat that needs a second
 or third sub-beat sends it one and two edges behind the first, and the port takes a
 beat only when those sub-beats are already queued (:doc:`input_side`), so its last LLR
-is written by edge 12. An update
+is written by edge 12. A beat that hits one soft value twice, which only a buffer with
+fewer than eight non-null positions gives, may need more sub-beats than the queue holds
+and is then late (:doc:`own_checks`, Combine latency). An update
 whose slots all overwrite skips the read and goes from the window to the merge stage.
 An update that hits a word still in the window merges into that entry instead of
 reading the macro, because the macro may not yet hold the entry's earlier updates. The

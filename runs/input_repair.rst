@@ -1,0 +1,110 @@
+Input side and views repair
+===========================
+
+Four faults were found on the design of release 1.0 (commit 14c6e74): LLRs of small
+code blocks reached their bank up to 31 cycles after acceptance, a short or cut packet
+left the next code block of its codeword descrambled from the wrong sequence position,
+the listed read-out miss undercounted what the design does, and the Liberty views left
+the end-of-life derate out of their check arcs. The own check of combine latency had
+also been eased to hide the first. This record gives each cause, its mend and the runs
+before and after. The top was laid out again on the repaired RTL with the derated lane
+views, and both levels were signed off again.
+
+Combine latency of small blocks
+-------------------------------
+
+The run source spends a cycle entering each interleaver column and a cycle on each run,
+and the walker formed a sub-beat from at most two runs and held one sub-beat ahead. With
+columns of up to four positions (``K`` up to about 104) the eight positions of a beat
+come from up to six runs, so a beat was cut into two to four sub-beats produced two or
+more cycles apart, and the router sent each as its own update. The own check counted
+such a beat as contended and left it out, although nothing else used the block.
+
+The check (``tb/combine_latency_tb.sv``, ``scripts/combine_latency.sh``) now holds every
+LLR of every packet to 12 cycles, sends bursts at full rate, and has a second case set of
+small blocks with filler bits. The input side now runs the walk ahead into a queue of
+three sub-beats, joins the sub-beats of one beat that fall in the same two words, and
+takes a beat at the port only once all its sub-beats are queued near the head, so they
+leave in consecutive cycles (``doc/input_side.rst``). A launch whose first beat's
+positions are not yet queued is not offered to the port.
+
+=============================================== =================== ===================
+``make combine-latency``                        commit 14c6e74      commit 48203cc
+=============================================== =================== ===================
+default set, 148 packets                        31 cycles, 72 over  11 cycles, none
+                                                (FAIL)              over (PASS)
+filler set, 13 packets                          not run             12 cycles (PASS)
+lone first beat, ``K`` = 40, ``NCB`` = 192      19                  10
+burst, ``K`` = 40, worst beat                   31                  11
+burst, ``K`` = 104, 152, 200, worst beat        18, 17, 14          10, 10, 10
+=============================================== =================== ===================
+
+The walk's rate changes little (``scripts/combine_latency.sh --rate``: ``K`` = 40,
+``NCB`` = 192 at 7.81 cycles a beat before and 7.90 after, ``K`` = 64, ``F`` = 63,
+``NCB`` = 288 at 15.97 and 17.94, ``K`` = 512 at 1.00 both), so small buffers still take
+several cycles a beat, now as a hold at the port. The queue and the join register cost
+1,324 logic cells at the top (sign-off's size count 40,215 before, 41,539 after, against
+at most 42,000). To stay inside that ceiling the sub-beats carry one overwrite flag (the
+end of the first pass ends a sub-beat) and the router's strip keeps one flag an update.
+A beat that hits one soft value twice (fewer than eight non-null positions) cannot be
+timed by the check, and can reach its bank after more than 12 cycles. This was found by
+reasoning and a bench of our own, not by the check.
+
+Sequence after a short or cut packet
+------------------------------------
+
+``llr_in`` moved the descrambler on by the LLRs that each beat combined, so after a packet
+that ended before ``E`` LLRs the next code block of the codeword started at the count
+combined and not at ``E_0 + ... + E_(r-1)`` (TS 36.212 clause 5.1.5). After a packet
+ends, ``llr_in`` now moves the sequence on over the LLRs that did not come, eight a
+cycle, and the next launch waits for that unless its slot has ``FIRST`` set, whose seed
+makes the skip needless. The interface specification's rule and the top bench's model
+were corrected with it.
+
+==================================================== =================== ===============
+run                                                  commit 14c6e74      commit ec27d38
+==================================================== =================== ===============
+``harq_extra_tb +test=descramble_after_short``        FAIL, 51 to 79 of    pass
+                                                     132 values wrong
+``harq_extra_tb +test=descramble_after_long``        pass                pass
+``harq_tb +test=packet_errors`` (model corrected)    FAIL at slot 7      pass
+==================================================== =================== ===============
+
+Both extra runs are in the sign-off bench lists.
+
+Read-out rate
+-------------
+
+``readout_rate_all`` read each size at one ``BASE``. It now reads every size at all 16
+values of ``BASE`` mod 16 and four random ones, twice, from varied starting states, and
+``readout_rate`` reads its ten sizes at 18 placements. The design is unchanged. At least
+one placement is over the bound for 106 of the 188 sizes (101 were listed), and 102 to
+106 at any one placement. The worst is ``K`` = 80 at 2.82 cycles a beat, not ``K`` = 40
+at 2.67 (``runs/readout_sizes.rst``). The row ``readout_rate`` gives those figures.
+
+Views and the end-of-life derate
+--------------------------------
+
+``write_timing_model`` sets every derate aside while it writes a model, so the setup and
+hold arcs at the block's inputs, into which its clock tree and input logic are folded,
+carried no derate, and a derate applied at the level above never reaches a check arc.
+Both writers (``scripts/hand_off_views.tcl`` and ``flow/harq_top/lane_views.tcl``) now
+time every input again with the derates in place and write those check values into the
+view, after finding every value that the model holds again without derates to within
+1 ps. The delay arcs are left as written, since the level above derates them as it does
+every cell (``doc/integration.rst``). ``make views-check`` now compares the boundary
+slacks of the views with flat timing of the same database, within 20 ps.
+
+================================ ===================== =====================
+lane ``eco20``, view minus flat  before (slow / fast)  after (slow / fast)
+================================ ===================== =====================
+input hold                       +0.196 / +0.088 ns    0.000 / 0.000 ns
+input setup                      +0.220 / +0.098 ns    0.000 / 0.000 ns
+output setup                     -0.061 / -0.030 ns    -0.016 / -0.013 ns
+output hold                      +0.041 / +0.017 ns    -0.001 / 0.000 ns
+comparison                       FAIL (77 of 88)       PASS (88 of 88)
+================================ ===================== =====================
+
+The old hand-off writer also read the SDC as after the tree, which is where its output
+errors came from. The lane views that the top reads moved by up to 0.22 ns at the slow
+corner and 0.10 ns at the fast one.
