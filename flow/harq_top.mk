@@ -205,7 +205,7 @@ TOP_ECO_INPUTS = $(TOP_ECO_HOOKS) $(TOP_FLOW_DIR)/config.mk $(TOP_SDCS) $(TOP_BA
 TOP_ECO_MADE = $(TOP_RESULTS)/6_final.odb $(TOP_BASE_RC)/parasitics/slow_1p08V_125C.spef
 TOP_ECO_STAMPS = $(TOP_WORK)/stamps/$(TOP_ECO_VARIANT)
 
-$(eval $(call STAMP_RULE,$(TOP_ECO_STAMPS)/eco.stamp,$(addprefix $(TOP_FLOW_DIR)/,eco.tcl lane_row.tcl outline.tcl) \
+$(eval $(call STAMP_RULE,$(TOP_ECO_STAMPS)/eco.stamp,$(addprefix $(TOP_FLOW_DIR)/,eco.tcl lane_row.tcl outline.tcl $(TOP_ECO_SCRIPT)) \
 	$(HARQ_ROOT)/flow/harq_lane/route_fix.tcl $(TOP_ECO_HOOKS) $(TOP_FLOW_DIR)/config.mk $(TOP_SDCS) $(TOP_ECO_RC)/parasitics/fast_1p32V_m40C.spef,$(TOP_ECO_SOURCE)/6_final.odb \
 	$(TOP_ECO_RC)/parasitics/slow_1p08V_125C.spef))
 
@@ -214,8 +214,13 @@ $(eval $(call STAMP_RULE,$(TOP_ECO_STAMPS)/eco.stamp,$(addprefix $(TOP_FLOW_DIR)
 # cells' other nets routed again (ECO_FREE_NETS); a second failure stops the stage.
 # TOP_ECO_SCOPE size: setup repaired by sizes and pin swaps alone (eco.tcl)
 TOP_ECO_SCOPE ?= all
-TOP_ECO_RUN = $(TOP_ECO) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl ECO_SOURCE=$(TOP_ECO_SOURCE) \
-	ECO_SPEF_DIR=$(TOP_ECO_RC)/parasitics ECO_REPAIR_SCOPE=$(TOP_ECO_SCOPE) RUN_LOG_NAME_STEM=6_0_eco
+# TOP_ECO_SCRIPT names a script that runs eco.tcl with a change of its own
+# (eco_port_hold.tcl: more hold margin on the LLR inputs, TOP_ECO_PORT_HOLD in ns).
+TOP_ECO_SCRIPT ?=
+TOP_ECO_PORT_HOLD ?=
+TOP_ECO_RUN = $(TOP_ECO) run RUN_SCRIPT=$(TOP_FLOW_DIR)/$(or $(TOP_ECO_SCRIPT),eco.tcl) ECO_SOURCE=$(TOP_ECO_SOURCE) \
+	ECO_SPEF_DIR=$(TOP_ECO_RC)/parasitics ECO_REPAIR_SCOPE=$(TOP_ECO_SCOPE) ECO_PORT_HOLD=$(TOP_ECO_PORT_HOLD) \
+	RUN_LOG_NAME_STEM=6_0_eco
 
 # Nets that the ECO's routes leave in pieces (flow/common/net_opens.py) and the router's
 # last markers are routed again on its result (flow/harq_lane/route_fix.tcl), and the
@@ -326,8 +331,15 @@ top-eco13:
 top-eco13b: top-eco13
 	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=eco13 TOP_ECO_VARIANT=eco13b
 
+# A third round on eco13b for the hold of the LLR inputs that flat timing reads (eco13c).
+.PHONY: top-eco13c
+top-eco13c: top-eco13b
+	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=eco13b TOP_ECO_VARIANT=eco13c TOP_ECO_SCRIPT=eco_port_hold.tcl \
+	  TOP_ECO_PORT_HOLD=0.15
+
 TOP_RECORD_STAGES_eco13 := top-final top-eco13
 TOP_RECORD_STAGES_eco13b := top-final top-eco13 top-eco13b
+TOP_RECORD_STAGES_eco13c := top-final top-eco13 top-eco13b top-eco13c
 
 .PHONY: top-record
 top-record:
