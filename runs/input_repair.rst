@@ -108,3 +108,55 @@ comparison                       FAIL (77 of 88)       PASS (88 of 88)
 The old hand-off writer also read the SDC as after the tree, which is where its output
 errors came from. The lane views that the top reads moved by up to 0.22 ns at the slow
 corner and 0.10 ns at the fast one.
+
+Top laid out again
+------------------
+
+The top was rebuilt by ``make top-record`` (``top-final``, ``top-eco13``,
+``top-eco13b``, 10 threads) on the repaired RTL with the derated lane views of
+``eco20``, from 15:44 to 18:05 UTC with the lane's sign-off beside it. Synthesis reran
+because the lane's Liberty changed. The floorplan's inputs were unchanged by content, so
+its stamp kept the floorplan of a trial placement made earlier on the same netlist.
+
+=============================== ========================================================
+stage                           figures
+=============================== ========================================================
+synthesis                       41,539 logic cells (size count), region ``input`` 66.8%
+placement (flow SDC)            setup WNS -1.540 ns, TNS -307.5 ns; worst a scan-out path
+clock tree                      slow setup WNS -0.954 ns, TNS -14.8 ns, hold +0.219 ns
+global route, before repair     slow setup WNS -1.104 ns, TNS -238.8 ns, 1,845 slew misses
+global route, after repair      slow setup +0.047 ns, hold +0.310 ns; fast hold +0.100 ns
+``eco13``, before (sign-off RC) slow setup +0.160 ns, fast hold +0.034 ns, 240 slew misses
+``eco13``, after                483 cells more, 968 nets routed again, 49 diodes
+``eco13b``, before              slow setup +0.098 ns, fast hold +0.048 ns, 16 slew misses
+``eco13b``, after               20 cells more, 44 nets routed again, no slew miss;
+                                16 spacing markers against held wiring left to sign-off
+``eco13c``, before              slow setup +0.125 ns, fast hold +0.051 ns, no slew miss
+``eco13c``, after               45 cells more, 90 nets routed again, 2 diodes; the same
+                                16 markers left to sign-off
+=============================== ========================================================
+
+``eco13b`` signed off (SIGNOFF PASS, 30 checks, setup +0.125 ns, hold +0.018 ns at
+``llr_data[9]``), but the flat checks on it failed twice::
+
+   func   fast    extracted   propagated  2.880  0.000  -0.065  -1.033  0.344  0.088  0  FAIL
+   clock: slow insertion 4.108 ns (limit 5.1), skew 0.703 ns (limit 0.7), FAIL
+
+The LLR inputs' budgets count from the mean clock arrival of the registers
+(``at_mean_arrival clk``). With the lanes flattened, that mean takes the lanes' registers
+in, and the reference register it picks (``u_readout/u_fetch/g_port[3].b_stream_q``, 1.581
+ns at the fast corner) is earlier against the west column's input registers (1.828 ns)
+than the one of the top with the lane views, so flat timing read ``llr_data[9]`` to
+``u_llr_in/spare_data[9]`` at -0.065 ns where sign-off read +0.018 ns. ``eco13c``
+(``make top-eco13c``, ``flow/harq_top/eco_port_hold.tcl``) runs the ECO of ``eco.tcl``
+once more with a second minimum input delay 0.15 ns below the first on every LLR input,
+from the same reference pin, so that its hold repair adds that much delay on those
+paths. ``eco.tcl`` is left as ``eco13`` and ``eco13b`` ran it. A first attempt that
+changed ``eco.tcl`` itself started ``eco13`` again through its stamp; it was stopped
+before it wrote a result, but its log ``build/harq_top/eco13.log`` was overwritten, so the
+``eco13`` lines above come from the make log of the record chain.
+
+The flat skew is 3 ps over: the latest sinks are in the read-out cache (4.108 ns) and the
+earliest in ``u_lane2`` (3.406 ns), whose own tree spreads its sinks over 0.605 ns behind
+the pin. It was not repaired (row ``clock_flat`` of ``signoff/pending``); delaying the
+branch of ``u_lane2`` by about 15 ps on the trunk would bring it to about 0.688 ns.

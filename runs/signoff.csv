@@ -15,20 +15,20 @@ harq_lane,setup_slack_ns,0.294818
 harq_lane,synth_cells,14542
 harq_lane,timed_endpoints,11633
 harq_lane,wire_length_um,1.66682e+06
-harq_top,bench_newtx_cycles,10813
-harq_top,bench_readout_cycles,680
+harq_top,bench_newtx_cycles,10815
+harq_top,bench_readout_cycles,683
 harq_top,bench_readout_k2016_cycles,392
-harq_top,bench_retx_cycles,10816
-harq_top,cell_area_um2,1.42873e+06
+harq_top,bench_retx_cycles,10818
+harq_top,cell_area_um2,1.44507e+06
 harq_top,core_area_um2,9.46807e+06
 harq_top,die_area_um2,1.00497e+07
-harq_top,excepted_endpoints,1140
+harq_top,excepted_endpoints,1224
 harq_top,exceptions,16
-harq_top,hold_slack_ns,0.062231
+harq_top,hold_slack_ns,0.084664
 harq_top,max_delays_ns,10
 harq_top,period_ns,10
-harq_top,power_mw,84.5242
-harq_top,setup_slack_ns,0.108501
-harq_top,synth_cells,43292
-harq_top,timed_endpoints,47418
-harq_top,wire_length_um,8.08232e+06
+harq_top,power_mw,86.9875
+harq_top,setup_slack_ns,0.124685
+harq_top,synth_cells,44741
+harq_top,timed_endpoints,47746
+harq_top,wire_length_um,8.1305e+06

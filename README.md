@@ -22,63 +22,48 @@ cell LEFs and the lane's LEF; cells only, wires not drawn; 65,460 cells). The la
 picture (`eco20`, RTL and flow of commit c6152de) is `doc/harq_lane_routed.png`. The full rebuild of release 1.0 gave the same
 DEF for both, line for line, so the pictures stand for the release.
 
-**Status: release 1.0, rebuilt from a fresh clone with `make signoff`; both levels
-SIGNOFF PASS on record from that rebuild; not signed off as a release.** The full rebuild
-(`runs/rebuild.rst`, commit 25c432e, empty `build/`, 8 threads a flow; the top's recorded
-run made again by hand after a stray lane report failed its `levels` check) routed the lane
-and the top again from the RTL and gave exactly the databases of record: the lane
-`eco20` (run 20 and its clock leaf split, `runs/lane_route.rst`) with SIGNOFF PASS,
-setup +0.295 ns and hold +0.073 ns, and the top of the thirteenth pass (`eco13b`, the
-second timing ECO on the route stage's top, with a clock trunk of seven strong stages,
-`runs/top_route.rst`) with SIGNOFF PASS, levels included, setup +0.109 ns and hold
-+0.062 ns. On those databases the flat insertion delay is 4.107 ns and the skew
-0.668 ns at the slow corner (limits 5.1 and 0.7), and flat timing passes in both modes at
-both corners. The release run (`signoff run ... --release`) passes at the top and fails
-at the lane on one bar, the mutants that the design's own bench catches (24 of 30,
-at least 85%). Rows still open in `signoff/pending`, all outside what the sign-off
-command measures: the clock trunk report (52 faults at the top), the lane's start
-utilization at its frozen outline (49.6% against 52% +/- 2) and the partition check that
-repeats it, and the read-out rate of small blocks (`readout_rate`), each with its
-attempts recorded. The RTL is frozen at commit 9d6cddf, with four changes since that
-failing reports asked for: the window's merge register (commit c23c230), the read-out's
-staging shared per issue port (commit 56b8ae6, `readout_rate`), the combine step in the
-window (commit 8c1383b) and the bank select copies with the queue's gate enables (commit
-c6152de), the last two for the lane's setup misses.
+**Status: both levels laid out and signed off again on the repaired input side and the
+derated lane views; @TOPVERDICT@.** Four faults found on release 1.0 (commit 14c6e74)
+are mended (`runs/input_repair.rst`): LLRs of small code blocks reached their bank up to
+31 cycles after acceptance (now at most 11, and 12 with filler bits, by `make
+combine-latency`, which no longer exempts any beat), a short or cut packet left the next
+code block of its codeword descrambled from the wrong sequence position, the read-out
+miss was listed from one buffer placement (now measured at every `BASE` mod 16), and the
+Liberty views left the end-of-life derate out of their check arcs (now derated, and
+`make views-check` compares them with flat timing). The lane's layout is unchanged
+(`eco20`, SIGNOFF PASS, setup +0.295 ns, hold +0.073 ns, recorded again at commit
+@LANECOMMIT@). The top was laid out again from its RTL with the lane views derated
+(@TOPVARIANT@, `runs/input_repair.rst`): @TOPFIGURES@. Rows still open in
+`signoff/pending`, all outside what the sign-off command measures: the clock trunk report
+(@TRUNK@), the lane's start utilization at its frozen outline (49.6% against 52% +/- 2)
+and the partition check that repeats it, and the read-out rate of small blocks
+(`readout_rate`), each with its attempts recorded.
 
 ## Release 1.0
 
-Release 1.0 is the commit that names it here, tagged `v1.0`. Its RTL, constraints and
-flow are those of commit 25c432e, from which `make signoff` rebuilt both levels in a
-fresh clone. The commits after it change documents, run records and the reasons in
-`signoff/pending`, add the read-out's cycle model `scripts/readout_change.py` and add
-one case to the lane bench's `known_add` run (commit 686b65c). The release runs were made
-at commit d04e529 on databases equal to the rebuild's.
-
-| level | recorded run (`--record`, rebuild) | release run (`--release`) |
-|---|---|---|
-| `harq_lane` | SIGNOFF PASS, 28 checks passed | SIGNOFF FAIL: mutants 24 of 30 by the design's own bench (at least 85%); 29 checks passed |
-| `harq_top` | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed; setup +0.109 ns, hold +0.062 ns; mutants pass by the design's own bench with six survivors (`dummies` and `order_read`, never read before use after a reset; `load_empty` in `rtl/readout.v`; `pick_ahead` and `taken` in `rtl/readout_fetch.v`; `clear_accepted` in a lane) |
-
-Release 1.0 is therefore not signed off as a release. The integration team gets every
-hand-off view (`make views`, `doc/integration.rst`) from the databases above, with the
-rows of `signoff/pending` and the lane's mutant bar as known limitations.
+Release 1.0 is commit 14c6e74, tagged `v1.0`, rebuilt from a fresh clone with `make
+signoff` (`runs/rebuild.rst`). Its lane release run failed the mutant bar of the design's
+own bench (24 of 30, at least 85%), so it was not signed off as a release, and the four
+faults above were found on it. The scripts of its top ECOs and of the trunk attempts stay
+in the tree (`make top-eco13`, `make top-eco13b`, the older chains of `flow/harq_top.mk`)
+and ran on the RTL of that commit; the design of record is now the one above.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, new transmission (`bench_newtx_cycles`) | at most 14,400 cycles | 10,813 | the recorded sign-off runs of both levels (bench `workload`, RTL of 8c1383b) |
-| throughput, retransmission (`bench_retx_cycles`) | at most 14,400 cycles | 10,816 | the recorded sign-off runs of both levels (bench `workload`, RTL of 8c1383b) |
-| read-out of a K = 5,184 block (`bench_readout_cycles`) | at most 720 cycles | 680 | the recorded sign-off runs of both levels (bench `workload`, RTL of 8c1383b) |
+| throughput, new transmission (`bench_newtx_cycles`) | at most 14,400 cycles | 10,815 | the recorded sign-off runs of both levels (bench `workload`, RTL of ec27d38) |
+| throughput, retransmission (`bench_retx_cycles`) | at most 14,400 cycles | 10,818 | the recorded sign-off runs of both levels (bench `workload`, RTL of ec27d38) |
+| read-out of a K = 5,184 block (`bench_readout_cycles`) | at most 720 cycles | 683 | the recorded sign-off runs of both levels (bench `workload`, RTL of ec27d38) |
 | read-out of every LTE block size | completes, data as the model | 188 of 188 | `harq_extra_tb +test=readout_sizes`, RTL of commit 56b8ae6 (`runs/readout_sizes.rst`) |
-| combine latency without contention | at most 12 cycles | 10 cycles over 30 beats | `make combine-latency` in the CI dry run at commit 89b4b21 (RTL of c6152de) and again in the full rebuild at 25c432e (`runs/rebuild.rst`) |
+| combine latency without contention, every LLR of every beat | at most 12 cycles | 11 cycles over 3,312 LLRs in 148 packets (small blocks as lone first beats and full-rate bursts); 12 cycles over the 13 packets of small blocks with filler bits; a beat that hits one soft value twice is not timed (open items) | `make combine-latency` at commit 48203cc (RTL of ec27d38) and in the CI dry run of that commit (`doc/own_checks.rst`); 31 cycles with 72 packets over on the RTL of 14c6e74 |
 | no control output unknown after reset (four-state) | none | none at either level | `make reset-xcheck` in the CI dry run at commit 89b4b21 (RTL of c6152de) and again in the full rebuild at 25c432e (`runs/rebuild.rst`) |
 | end-of-life derate, transition limits and uncertainty in every SDC | present | all six SDCs (the top's flow SDC added) | `make sdc-check` in the CI dry run at commit 89b4b21 and again in the full rebuild at 25c432e (`runs/rebuild.rst`) |
 | bench runs on RTL | all pass | 16 of 16 (12 runs, clock, reset and top checks) at the top, 15 of 15 at the lane | the recorded sign-off runs of both levels (lane `eco20` and top `eco13b`, both recorded at commit 8b84ead and from the full rebuild at 25c432e; RTL of c6152de) |
 | coverage, lines and branches | 90% | top 99.2% and 98.8%; lane 99.5% and 99.4% | the recorded sign-off runs of both levels (same runs) |
 | mutants, all / control | 26 of 30 / 14 of 20 | top 29 of 30 / 18 of 20; lane 30 of 30 / 20 of 20 | the recorded sign-off runs of both levels; the top's survivors are `dummies` in `rtl/cb_addr_gen.v` and `order_read` in `rtl/readout_cache.v`, both never read after a reset (a proof described in `tb/README.rst` and not kept for `dummies`, the proof in `tests/formal/` for `order_read`, run by hand and outside CI), and `clear_accepted` in `rtl/lane_ctrl.v`, which the lane bench catches; `readout_rows` now kills the two read-out fetch survivors (`tb/README.rst`) |
 | lane logic cells (synthesis) | about 15,000 planned, 45,000 sign-off ceiling | 13,200 (2,542 flops, 18 clock gates); 13,086 before the bank select copies and the queue's gate enables, 15,274 before the combine step moved into the window | lane synthesis of run 20, `WINDOW_DEPTH` 8, commit c6152de (specification, unit table) |
-| top logic cells (synthesis, without buffers) | 28,000 planned, 42,000 sign-off ceiling | 40,235 (read-out 25,215); sign-off's size count 40,215 | top synthesis of the third pass, RTL of 56b8ae6 (specification, unit table) |
+| top logic cells (synthesis, without buffers) | 28,000 planned, 42,000 sign-off ceiling | sign-off's size count 41,539 (40,215 before the input side's sub-beat queue) | `signoff run signoff/harq_top.toml --only size` on the top's synthesis of the RTL of ec27d38 (specification, unit table) |
 | lane partition utilization at start | 52% | 49.6% (open, row `lane_floorplan:utilization`); 49.4% at commit 8c1383b, 52.0% at 43ce1a7, 53.1% at c23c230 | `make lane-floorplan-check` on the RTL of commit c6152de (run 20; outline frozen; `doc/physical.rst`, Floorplan) |
 | lane setup WNS at global placement, slow corner, end of life | no worse than -0.5 ns | +0.76 ns | `make lane-place`, commit 2da190e |
 | top setup WNS at placement, slow corner, end of life | no worse than -0.5 ns | -0.42 ns | `make top-place`, commit bb5cea4 (`runs/top_place.rst`) |
@@ -100,7 +85,7 @@ rows of `signoff/pending` and the lane's mutant bar as known limitations.
 | hand-off views read back | every view loads, links and is annotated | 65,464 instances linked, no net unannotated; slow setup +0.109 ns, fast hold +0.062 ns (reported, not judged), as sign-off's record | `make views views-check` on `eco13b` and lane `eco20`, commit 8b84ead (`runs/top_route.rst`, thirteenth pass) and again in the full rebuild at 25c432e (`runs/rebuild.rst`) |
 | scan shift through every chain | all chains | 8 of 8 chains, 20,866 flops, pass; seven `clk` chains of 2,824 flops, the `pclk` chain 1,098 | `make top-scan` on `eco13b`'s routed netlist (commit 8b84ead) with the netlist of the lane views of `eco20`; the lane's own chain (2,542 flops) passes `make lane-scan` and again in the full rebuild at 25c432e (`runs/rebuild.rst`) |
 | top layout cells beside synthesized logic cells | none | 65,460 cells placed against 40,215 logic cells (sign-off's size count, buffers and ties aside) | the top's record run, `eco13b` |
-| read-out rate at every LTE block size (`readout_rate`, `readout_rate_all`) | after the first beat, at most 720/649 cycles a beat | 101 of 188 sizes over (89 of the 91 below K = 1,024; worst K = 40 at 2.67, K = 2,016 at 1.43 cycles a beat; K = 6,144 passes), fails | `harq_extra_tb`, RTL of 56b8ae6 (`runs/readout_sizes.rst`) |
+| read-out rate at every LTE block size (`readout_rate`, `readout_rate_all`) | after the first beat, at most 720/649 cycles a beat | 106 of 188 sizes over at one placement or more, 102 to 106 at one (all 91 below K = 1,024; worst K = 80 at 2.82, K = 2,016 at 1.44 cycles a beat; K = 1,024 at 146 cycles against 143; K = 6,144 passes at 788 against 853), fails | `harq_extra_tb`, every `BASE` mod 16 and four random `BASE`s, seeds 1 to 3, RTL of 14c6e74, whose read-out is unchanged since (`runs/readout_sizes.rst`) |
 | lane timing view, pin capacitance | none beyond the cell pins | outputs 0 pF, inputs at most 18 fF (was up to 0.40 pF) | view written from lane run 11's global route (`runs/lane_route.rst`) |
 
 ## Using it
@@ -149,8 +134,8 @@ What each pass of the closure changed and measured, from the second to the thirt
 - The lane's start utilization (49.6% against 52% +/- 2, rows `lane_floorplan:utilization`
   and `partition_check`), with three attempts recorded: the band between the banks routes
   only at its present height.
-- Read-out rate: 101 of 188 block sizes over the bound, all but 12 of them below `K` =
-  1,024 (row `readout_rate`). Three attempts are recorded in `runs/readout_sizes.rst`: the
+- Read-out rate: 106 of 188 block sizes over the bound at one buffer placement or more,
+  all but 15 of them below `K` = 1,024 (row `readout_rate`). Three attempts are recorded in `runs/readout_sizes.rst`: the
   staging shared per issue port (built), fetch-side changes within the size ceiling and
   word-to-lane permutations (both by cycle model, neither clears the sizes over).
 - The release run of the lane fails its mutant bar: at a release only the design's own
