@@ -8,17 +8,17 @@ only ``harq_top``. The lane's views are delivered as well, because the top's own
 and sign-off read them.
 
 Both levels are signed off by the sign-off command (SIGNOFF PASS on record), and the
-project's own checks across the hierarchy pass but for the clock trunk report and the
-lane's start utilization. Release 1.0 is delivered from the full rebuild of
-``runs/rebuild.rst``, whose databases equal the ones below. Its release run passes at the
-top and fails at the lane on the mutant bar alone (the README, Release 1.0). Every view
-below comes from the databases of record: the lane ``eco20`` (run 20 and its clock leaf
-split ECO, RTL and flow of commit c6152de, ``runs/lane_route.rst``) and the top of the
-thirteenth pass, the second timing ECO on the route stage's top (``eco13b``, flow of
-commit 8b84ead, lane views of ``eco20`` from sign-off's extraction of the lane,
-``runs/top_route.rst``). The known misses are listed at the end. Unless a row names
-another run, a figure on this page comes from ``make views views-check`` on those two
-databases at commit 8b84ead, with ``VIEWS_FLOW_COMMIT`` as ``flow/views.mk`` gives it.
+project's own checks across the hierarchy pass but for the clock trunk report, the
+lane's start utilization, the flat skew at the slow corner and the comparison of the
+top's views with flat timing. Every view below comes from the databases of record: the
+lane ``eco20`` (run 20 and its clock leaf split ECO, RTL and flow of commit c6152de,
+``runs/lane_route.rst``) and the top of the fourteenth pass, the third timing ECO on the
+route stage's top of the repaired input side (``eco13c``, flow of commit c9b05e5, lane
+views of ``eco20`` from sign-off's extraction of the lane with derated check arcs,
+``runs/input_repair.rst``). The known misses are listed at the end. Unless a row names
+another run, a figure on this page comes from ``make views`` and ``make views-check`` on
+those two databases at commit c9b05e5, with ``VIEWS_FLOW_COMMIT`` as ``flow/views.mk``
+gives it.
 
 Views
 -----
@@ -104,22 +104,23 @@ LEFs, the lane's LEF and Liberty, the top's netlist, SPEF and functional SDC, on
 at the slow corner and one at the fast corner. It fails, with a ``FAIL:`` line, on a
 missing or empty view, a read or link error, a lane LEF and Liberty that name different
 pins, an instance without a LEF master or a Liberty cell, anything but four lanes, and any
-net with a load that lacks parasitics. Slack is reported, not judged. On the thirteenth
+net with a load that lacks parasitics. Slack is reported, not judged. On the fourteenth
 pass's views:
 
 ================================ ==================== ====================
 figure                           slow                 fast
 ================================ ==================== ====================
-instances linked                 65,464 (4 lanes)     65,464 (4 lanes)
+instances linked                 66,745 (4 lanes)     66,745 (4 lanes)
 nets with loads, unannotated     0                    0
-drivers without a load           284                  284
-setup WNS / TNS                  +0.109 / 0 ns        +3.354 / 0 ns
-hold WNS                         +0.177 ns            +0.062 ns
+drivers without a load           312                  312
+setup WNS / TNS                  +0.125 / 0 ns        +2.974 / 0 ns
+hold WNS                         +0.210 ns            +0.085 ns
 ================================ ==================== ====================
 
 The make target reads slow and fast; the typical corner was not read back for these
 views. Setup at the slow corner and hold at the fast one equal the top's sign-off record
-(+0.109 ns and +0.062 ns). In the twelfth pass, on ``slew_eco4``, whose lane views had been
+(+0.125 ns and +0.085 ns). The top's comparison failed in this run, so the read-back was
+run by hand with the same command as the make target. In the twelfth pass, on ``slew_eco4``, whose lane views had been
 written from the flow's unscaled SPEF, the read-back read -0.041 ns against the record's
 +0.105 ns; that difference led to the views for the top being written from sign-off's
 extraction (``runs/top_route.rst``, twelfth pass). ``make
@@ -162,8 +163,29 @@ output hold                  -0.001 ns                      -0.000 ns
 Views written without the derate on their check arcs read up to +0.196 ns of input hold
 and +0.220 ns of input setup at slow, and +0.088 and +0.098 ns at fast, and fail. ``make
 views-check-selftest`` gives the comparison a small block in ``tests/cases/views_compare``
-whose views are written that way, and a missing SPEF, and both fail. The top's views were
-not compared.
+whose views are written that way, and a missing SPEF, and both fail.
+
+The top's views of the fourteenth pass fail the comparison (``make
+views-compare-harq_top``), with 14 slacks beyond 20 ps:
+
+============================ ============================== ==============================
+check                        slow                           fast
+============================ ============================== ==============================
+input setup, ``rst_n``,      +0.919 and +0.907 ns           +0.419 ns
+``presetn``
+input setup, ``scan_in``     +0.096 ns                      +0.026 ns
+output setup                 -0.049 ns (``scan_out``),      -0.037 ns (``scan_out``)
+                             -0.021 to -0.024 ns (``dec_*``,
+                             ``llr_ready``)
+input hold, output hold      within 0.001 ns                within 0.001 ns
+============================ ============================== ==============================
+
+The views read the reset inputs' setup better than flat timing, which the reset ports'
+maximum-delay bound of the SDC sets, and the outputs' setup worse, because the top's 9%
+cell derate falls on the lanes' wires that flat timing derates by 5%. The integrator
+should time ``rst_n`` and ``presetn`` against the 10 ns bound of Port timing and not
+against the view's setup arc. This stands as the row ``views_compare`` of
+``signoff/pending``.
 
 Outline and pins
 ----------------
@@ -194,22 +216,20 @@ Clocks
 clock generator, and ``pclk`` at 59.04 um. The two clocks are asynchronous. The trunk
 runs from the ``clk`` pin along the strip under the lanes on Metal4 and Metal5. The chip
 should expect the insertion delay and skew below from the ``clk`` pin to the block's
-registers and SRAM clock pins, derates included (``make clock-flat`` on the thirteenth
-pass and lane ``eco20`` with the parasitics of their recorded sign-off runs, commit
-8b84ead, ``runs/top_route.rst``):
+registers and SRAM clock pins, derates included (``make clock-flat`` on the fourteenth
+pass and lane ``eco20`` with the parasitics of their recorded sign-off runs, flow of
+commit c9b05e5, ``runs/input_repair.rst``):
 
 ========== ======================= ============== ===============================
 corner     insertion delay         skew           limit
 ========== ======================= ============== ===============================
-slow       3.438 to 4.107 ns       0.668 ns       5.1 ns and 0.7 ns, met
+slow       3.406 to 4.108 ns       0.703 ns       5.1 ns and 0.7 ns, skew 3 ps over
 typical    not measured            not measured
-fast       1.636 to 1.992 ns       0.355 ns       met
+fast       1.614 to 1.978 ns       0.364 ns       met
 ========== ======================= ============== ===============================
 
 The top's Liberty views carry the clock tree without derates as
-``min/max_clock_tree_path``: ``clk`` 2.891 to 5.010 ns slow and 1.181 to 2.143 ns fast,
-``pclk`` 0.645 to 1.076 ns slow and 0.295 to 0.480 ns fast. The latest ``clk``
-registers are in the read-out cache. In scan shift both clocks come from the tester at
+``min/max_clock_tree_path`` of ``clk`` and ``pclk``. The latest ``clk`` registers are in the read-out cache. In scan shift both clocks come from the tester at
 25 MHz.
 
 Port timing
@@ -224,19 +244,22 @@ over the group in the read-back of the views, functional mode:
 =============================== ======== ============ ======== ============ ============
 ports                           clock    outside      load     setup, slow  hold, fast
 =============================== ======== ============ ======== ============ ============
-``llr_*`` in                    ``clk``  4.0 ns       (input)  +1.577 ns    +0.079 ns
-``llr_ready``                   ``clk``  4.0 ns       10 fF    +4.370 ns    +0.373 ns
-``dec_req_*``, ``dec_ready``    ``clk``  4.5 ns       (input)  +0.383 ns    +0.199 ns
-``dec_*`` out                   ``clk``  4.5 ns       10 fF    +4.055 ns    +0.182 ns
-APB in                          ``pclk`` 8.0 of 20 ns (input)  +1.566 ns    +0.110 ns
-APB out                         ``pclk`` 8.0 of 20 ns 20 fF    +10.836 ns   +0.148 ns
-``rst_n``, ``presetn``          own      10 ns bound  (input)  +8.883 ns    no hold check
+``llr_*`` in                    ``clk``  4.0 ns       (input)  +0.858 ns    +0.133 ns
+``llr_ready``                   ``clk``  4.0 ns       10 fF    +4.207 ns    +0.443 ns
+``dec_req_*``, ``dec_ready``    ``clk``  4.5 ns       (input)  +0.508 ns    +0.225 ns
+``dec_*`` out                   ``clk``  4.5 ns       10 fF    +3.448 ns    +0.173 ns
+APB in                          ``pclk`` 8.0 of 20 ns (input)  +1.261 ns    +0.105 ns
+APB out                         ``pclk`` 8.0 of 20 ns 20 fF    +10.763 ns   +0.162 ns
+``rst_n``, ``presetn``          own      10 ns bound  (input)  +8.826 ns    no hold check
 ``scan_in``, ``scan_out``       own      half period  10 fF    not reported not reported
 =============================== ======== ============ ======== ============ ============
 
 In shift the scan ports have 20 ns on each side at 25 MHz. The sign-off record of the top
-(``eco13b``) measures the port-register skew at 0.231 ns for ``clk`` and 0.342 ns for
-``pclk`` at the slow corner, against 0.5 ns and 0.6 ns.
+(``eco13c``) measures the port-register skew at 0.289 ns for ``clk`` and 0.345 ns for
+``pclk`` at the slow corner, against 0.5 ns and 0.6 ns. The third ECO gave the LLR inputs
+more hold delay than the top's own view needs (hold +0.133 ns in the read-back, +0.018 ns
+before it), so that flat timing, whose clock mean takes the lanes' registers in, keeps
+their hold too (``runs/input_repair.rst``).
 
 Power
 -----
@@ -252,10 +275,10 @@ lane, because the drops add. Sign-off fed the grid at the strap ends only:
 ====== ======= =========================== ===========================================
 level  share   measured                    run
 ====== ======= =========================== ===========================================
-top    1.8%    0.23% (2.71 mV), 84.5 mW    sign-off record of the thirteenth pass
-                                           (``eco13b``), commit 8b84ead
+top    1.8%    0.23% (2.73 mV), 87.0 mW    sign-off record of the fourteenth pass
+                                           (``eco13c``), commit c9b05e5
 lane   1.2%    0.14% (1.62 mV), 12.6 mW    sign-off record of ``eco20``, commit
-                                           8b84ead
+                                           48203cc
 ====== ======= =========================== ===========================================
 
 Resets
@@ -275,20 +298,20 @@ scan shift both are 1: ``test_mode`` holds both resets inactive and opens the cl
 gates, and no chain mixes ``clk`` and ``pclk`` flops. Each lane chain enters its lane at
 ``scan_in[4 + i]`` and continues after the lane through a share of the top's ``clk``
 flops, so that the seven ``clk`` chains have one length (``make top-scan`` on the
-thirteenth pass's routed netlist ``eco13b`` with the netlist of the lane views of
+fourteenth pass's routed netlist ``eco13c`` with the netlist of the lane views of
 ``eco20``):
 
 ========== ========== ============== ===========================================
 chain      clock      length         flops
 ========== ========== ============== ===========================================
-0, 1, 2    ``clk``    2,824 each     the top's ``clk`` flops
+0, 1, 2    ``clk``    2,838 each     the top's ``clk`` flops
 3          ``pclk``   1,098          the top's ``pclk`` flops
-4 to 7     ``clk``    2,824 each     ``u_lane<i>`` (2,542), then 282 of the top's
+4 to 7     ``clk``    2,838 each     ``u_lane<i>`` (2,542), then 296 of the top's
                                      ``clk`` flops
 ========== ========== ============== ===========================================
 
-That is 20,866 scan flops, none off a chain, and a scan shift through every chain of that
-netlist passes (3,080 shift cycles on the longest chain). The SRAMs are in no chain. Their BIST port
+That is 20,964 scan flops, none off a chain, and a scan shift through every chain of that
+netlist passes (3,094 shift cycles on the longest chain). The SRAMs are in no chain. Their BIST port
 is tied off (``A_BIST_EN``, ``A_BIST_CLK`` and the BIST address, data and mask at 0) and
 ``A_DLY`` is tied to 1 as the datasheet asks, so the block gives no access for a memory
 test.
@@ -331,23 +354,21 @@ Each row of ``signoff/pending`` is a miss of the views' databases:
 
 * Lane start utilization: 49.6% of the frozen outline against 52% +/- 2 (the floorplan
   and partition checks).
-* Trunk report: 52 faults, all at the top, where each lane branch drops to its lane's
-  clock pin on Metal2 through the lane's pin field and six trunk buffers are reached by
+* Trunk report: 48 faults, all at the top, where each lane branch drops to its lane's
+  clock pin on Metal2 through the lane's pin field and the trunk buffers are reached by
   short Metal2 and Metal3 jogs (the lane's ``clk`` from its port has none).
-* Read-out rate: 101 of 188 LTE block sizes read out slower than 720 cycles per 649
-  beats, most of them below ``K`` = 1,024.
+* Read-out rate: 106 of 188 LTE block sizes read out slower than 720 cycles per 649
+  beats at one buffer placement or more, most of them below ``K`` = 1,024.
+* Flat skew at the slow corner: 0.703 ns against 0.7 ns (Clocks above).
+* The top's views against flat timing (Checking the views above).
 
 Beside those rows, the lane's release run catches 24 of 30 mutants with the design's own
 bench, where a release needs 85%. This is a verification figure and does not change the
 views.
 
-The flat clock passes with 32 ps to spare on the skew at the slow corner, and flat timing
-with 8 ps of hold at the fast corner from the input ``llr_data[3]`` (``make clock-flat`` and
-``make flat-timing`` on the two records, ``runs/top_route.rst``, thirteenth pass).
+Flat timing passes with 6 ps of hold at the fast corner from ``scan_in[0]`` into the
+first flop of chain 0, in both modes (``make flat-timing`` on the two records,
+``runs/input_repair.rst``). Before the third ECO it read -0.065 ns at ``llr_data[9]``.
 
-Not measured: typical-corner insertion delay, the read-back in shift mode, and the flat
-comparison of the top's Liberty views. The top's views of the thirteenth pass were written
-without the derate on their check arcs, so the input slacks of Port timing and of the
-read-back above read high, by up to 9% of the block's own clock tree (flat timing gives
-``llr_data[3]`` 8 ps of hold at the fast corner where the read-back gives +0.079 ns for
-the group).
+Not measured: typical-corner insertion delay and the read-back in shift mode.
+

@@ -77,7 +77,7 @@ before (`runs/top_route.rst`); the layout of record no longer needs them.
 | lane: slew, capacitance, fanout; clock sink slew (typ) | 0.8 ns data, kit limits; 150 ps | none, none, none; passes | the sign-off run of the row above (run 18: 63 slew pins; run 20 before its ECO: one sink at 232 ps) |
 | lane: DRC, LVS, antennas, routing, IR drop | clean, the lane's 1.2% share of the 3% | clean, clean, clean, clean, pass | the sign-off run of the row above |
 | top, routed: setup / hold at sign-off | at least 0 | +0.125 ns (slow) / +0.085 ns (fast); every mode and corner passes | `signoff run signoff/harq_top.toml --record`, fourteenth top pass `eco13c` (the third timing ECO on the route stage's top of the repaired input side, flow of commit c9b05e5; lane views of `eco20` with derated check arcs), recorded at commit c9b05e5 (`runs/input_repair.rst`, `runs/signoff.csv`); verdict **SIGNOFF PASS**. Its second ECO `eco13b` read +0.125 ns / +0.018 ns and passed too; the thirteenth pass (release 1.0) read +0.109 ns / +0.062 ns |
-| top port-register skew | at most 0.5 ns | 0.345 ns (`clk`, slow) | the sign-off run of the row above (0.231 ns in the thirteenth pass) |
+| top port-register skew | at most 0.5 ns (`clk`), 0.6 ns (`pclk`) | 0.289 ns (`clk`, slow), 0.345 ns (`pclk`, slow) | the sign-off run of the row above (0.231 ns for `clk` in the thirteenth pass) |
 | top slew, capacitance, fanout | 0.8 ns data, kit limits | none at any corner | the sign-off run of the row above (`eco13` before the second ECO: 16 slow-corner pins) |
 | top antennas | none over the ratio | none | the sign-off run of the row above (diodes by the ECOs) |
 | top DRC, LVS, IR drop, routing check | clean, the top's 1.8% share of the 3% | clean (lanes as signed black boxes), clean, 0.23% (2.73 mV), pass | the sign-off run of the row above (power 87.0 mW in `workload`) |
