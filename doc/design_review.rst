@@ -295,10 +295,12 @@ Later findings
        the gate taps on the lane-branch twins (commits c76ce58 and the orientation fix
        after it, ``doc/top_physical.rst``, Clock trunk). The top was built again from
        synthesis.
-     - ``make clock-flat`` on the thirteenth pass ``eco13b`` and lane ``eco20`` with the
-       parasitics of their records (commit 8b84ead): 4.107 ns and 0.668 ns at the slow
-       corner, passing; the top's recorded sign-off run is SIGNOFF PASS
-       (``runs/top_route.rst``, thirteenth pass). The trunk report still finds 52 faults.
+     - ``make clock-flat`` on the fourteenth pass ``eco13c`` and lane ``eco20`` with the
+       parasitics of their records (flow of commit c9b05e5): 4.108 ns and 0.703 ns at the
+       slow corner, the skew 3 ps over (the thirteenth pass read 4.107 ns and 0.668 ns);
+       the top's recorded sign-off run is SIGNOFF PASS (``runs/input_repair.rst``). The
+       trunk report finds 48 faults. Open as the rows ``clock_flat`` and
+       ``trunk_report``.
 
 Read-out rate change
 --------------------

@@ -5,8 +5,9 @@ One row per flow run that decided something. Setup and hold are at the slow corn
 with the end-of-life derate and 0.3 ns / 0.05 ns uncertainty, before the clock tree
 (ideal clocks) unless the stage says otherwise. Figures of routed runs come from
 sign-off's own extraction. Records of the runs are beside this
-file, ``passes.md`` gives what each pass of the closure changed, in order, and ``rebuild.rst``
-the full rebuild of release 1.0 from a fresh clone.
+file, ``passes.md`` gives what each pass of the closure changed, in order, ``rebuild.rst``
+the full rebuild of release 1.0 from a fresh clone, and ``input_repair.rst`` the repair
+of the input side and the views and the fourteenth pass of the top.
 
 .. list-table::
    :header-rows: 1
@@ -565,7 +566,7 @@ the full rebuild of release 1.0 from a fresh clone.
      - 1,428,400
      - ``top_route.rst``
    * - top
-     - thirteenth pass: second timing ECO (``eco13b``, lane views of ``eco20`` from sign-off's extraction, record)
+     - thirteenth pass: second timing ECO (``eco13b``, lane views of ``eco20`` from sign-off's extraction, record of release 1.0)
      - GDS; sign-off with record, SIGNOFF PASS
      - +0.109 (sign-off)
      - 0
@@ -574,6 +575,16 @@ the full rebuild of release 1.0 from a fresh clone.
      - 0 (sign-off DRC)
      - 1,428,700
      - ``top_route.rst``
+   * - top
+     - fourteenth pass: the repaired input side from synthesis, derated lane views, three ECOs (``eco13c``, record)
+     - GDS; sign-off with record, SIGNOFF PASS
+     - +0.125 (sign-off)
+     - 0
+     - +0.085 (fast)
+     - 0
+     - 0 (sign-off DRC)
+     - 1,445,070
+     - ``input_repair.rst``
 
 Bench figures come from ``signoff run ... --only bench``; they are in the README's
 table with the commit that gave them.

@@ -160,3 +160,42 @@ The flat skew is 3 ps over: the latest sinks are in the read-out cache (4.108 ns
 earliest in ``u_lane2`` (3.406 ns), whose own tree spreads its sinks over 0.605 ns behind
 the pin. It was not repaired (row ``clock_flat`` of ``signoff/pending``); delaying the
 branch of ``u_lane2`` by about 15 ps on the trunk would bring it to about 0.688 ns.
+
+Sign-off and checks of the fourteenth pass
+------------------------------------------
+
+``eco13c`` is the top's variant of record (``make top-record`` builds ``top-final``,
+``top-eco13``, ``top-eco13b`` and ``top-eco13c``). Both levels were recorded
+(``signoff run ... --record``): the lane at commit 48203cc (-j 3, beside the top's
+placement), the top at commit c9b05e5 (-j 6, 21 minutes)::
+
+   SIGNOFF PASS harq_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS harq_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=============================== =============================== ===============================
+figure                          thirteenth pass, ``eco13b``     fourteenth pass, ``eco13c``
+=============================== =============================== ===============================
+setup, slow (func)              +0.109 ns                       +0.125 ns
+hold, fast (func)               +0.062 ns                       +0.085 ns
+port-register skew, slow        0.231 ns (``clk``)              0.289 ns (``clk``), 0.345 ns
+                                                                (``pclk``)
+IR drop, power                  0.23%, 84.5 mW                  0.23%, 87.0 mW
+logic cells, placed cells       40,215, 65,460                  41,539, 66,741
+bench workload, read-out        10,813 / 10,816, 680            10,815 / 10,818, 683
+mutants, all / control          29 of 30 / 18 of 20             29 of 30 / 18 of 20
+flat timing                     pass (fast hold +0.008 ns)      pass (fast hold +0.006 ns)
+flat clock, slow                4.107 ns, skew 0.668 ns         4.108 ns, skew 0.703 ns (FAIL)
+trunk report                    52 faults                       48 faults
+views against flat timing       not compared                    lane pass, top FAIL (14)
+hand-off views read back        65,464 instances                66,745 instances
+scan shift                      8 chains, 20,866 flops          8 chains, 20,964 flops
+=============================== =============================== ===============================
+
+The own checks (reset, combine latency with both case sets, SDC) and their bad inputs,
+the flat checks' bad inputs, the lane's scan shift and the CI dry run passed at the same
+commits. ``make views-check`` stops at the top's comparison (the row ``views_compare``),
+so its read-back was run by hand with the make target's command at both corners, and
+``make top-scan`` ran after it. Not run: ``make signoff`` as one script from a fresh clone
+(the stages ran by hand in the order of ``scripts/signoff_all.sh``), the release runs
+(``--release``), the kit's stricter antenna deck on the top's GDS, the typical-corner
+insertion delay, and the read-back in shift mode.
