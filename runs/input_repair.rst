@@ -191,9 +191,9 @@ hand-off views read back        65,464 instances                66,745 instances
 scan shift                      8 chains, 20,866 flops          8 chains, 20,964 flops
 =============================== =============================== ===============================
 
-The own checks (reset, combine latency with both case sets, SDC) and their bad inputs,
-the flat checks' bad inputs, the lane's scan shift and the CI dry run passed at the same
-commits. ``make views-check`` stops at the top's comparison (the row ``views_compare``),
+The own checks (reset, combine latency with both case sets, SDC) and their bad inputs
+passed on the RTL of ec27d38 beside the top's flow, and the flat checks' bad inputs and
+the lane's scan shift on the databases above. ``make views-check`` stops at the top's comparison (the row ``views_compare``),
 so its read-back was run by hand with the make target's command at both corners, and
 ``make top-scan`` ran after it. Not run: ``make signoff`` as one script from a fresh clone
 (the stages ran by hand in the order of ``scripts/signoff_all.sh``), the release runs
