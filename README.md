@@ -60,7 +60,7 @@ before (`runs/top_route.rst`); the layout of record no longer needs them.
 | throughput, retransmission (`bench_retx_cycles`) | at most 14,400 cycles | 10,818 | the recorded sign-off runs of both levels (bench `workload`, RTL of ec27d38) |
 | read-out of a K = 5,184 block (`bench_readout_cycles`) | at most 720 cycles | 683 | the recorded sign-off runs of both levels (bench `workload`, RTL of ec27d38) |
 | read-out of every LTE block size | completes, data as the model | 188 of 188 | `harq_extra_tb +test=readout_sizes`, RTL of commit 56b8ae6 (`runs/readout_sizes.rst`) |
-| combine latency without contention, every LLR of every beat | at most 12 cycles | 11 cycles over 3,312 LLRs in 148 packets (small blocks as lone first beats and full-rate bursts); 12 cycles over the 13 packets of small blocks with filler bits; a beat that hits one soft value twice is not timed (open items) | `make combine-latency` at commit 48203cc (RTL of ec27d38) and in the CI dry run of that commit (`doc/own_checks.rst`); 31 cycles with 72 packets over on the RTL of 14c6e74 |
+| combine latency without contention, every LLR of every beat | at most 12 cycles | 11 cycles over 3,312 LLRs in 148 packets (small blocks as lone first beats and full-rate bursts); 12 cycles over the 13 packets of small blocks with filler bits; a beat that hits one soft value twice is not timed (open items) | `make combine-latency` at commit 48203cc (RTL of ec27d38) and in the CI dry runs after it (`doc/own_checks.rst`); 31 cycles with 72 packets over on the RTL of 14c6e74 |
 | no control output unknown after reset (four-state) | none | none at either level | `make reset-xcheck` on the RTL of ec27d38, run beside the top's record (`runs/input_repair.rst`) |
 | end-of-life derate, transition limits and uncertainty in every SDC | present | all six SDCs (the top's flow SDC added) | `make sdc-check` on the SDCs and netlists of the top's record, run beside it (`runs/input_repair.rst`) |
 | bench runs on RTL | all pass | 16 of 16 (12 runs, clock, reset and top checks) at the top, 15 of 15 at the lane | the recorded sign-off runs of both levels (lane `eco20` and top `eco13c`, recorded at commits 48203cc and c9b05e5; RTL of ec27d38) |
