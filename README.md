@@ -36,10 +36,10 @@ Liberty views left the end-of-life derate out of their check arcs (now derated, 
 hold +0.085 ns, and flat timing passes in both modes at both corners. Open since this
 layout: the flat skew at the slow corner is 0.703 ns against 0.7 (row `clock_flat`), and
 the top's hand-off views differ from flat timing at the reset inputs and some outputs
-(row `views_compare`). Rows still open in
-`signoff/pending`, all outside what the sign-off command measures: the clock trunk report
-(48 faults at the top), the lane's start utilization at its frozen outline (49.6% against 52% +/- 2)
-and the partition check that repeats it, and the read-out rate of small blocks
+(row `views_compare`). Rows still open in `signoff/pending`, all outside what the sign-off
+command measures: these two, the clock trunk report (48 faults at the top), the lane's
+start utilization at its frozen outline (49.6% against 52% +/- 2) and the partition check
+that repeats it, and the read-out rate of small blocks
 (`readout_rate`), each with its attempts recorded.
 
 ## Release 1.0
@@ -49,8 +49,8 @@ signoff` (`runs/rebuild.rst`). Its lane release run failed the mutant bar of the
 own bench (24 of 30, at least 85%), so it was not signed off as a release, and the four
 faults above were found on it. The scripts of the earlier top ECO chains (`make
 top-port-skew`, `make top-slew-eco` to `top-slew-eco5`) stay in the tree, outside the
-build and CI. They ran on the RTL of commit 14c6e74 and
-before (`runs/top_route.rst`); the layout of record no longer needs them.
+build and CI. They ran in the twelfth pass, on the RTL of commit c6152de
+(`runs/top_route.rst`), and the layout of record no longer needs them.
 
 ## Targets and results
 
