@@ -129,7 +129,7 @@ files = ["rtl/sram_1024x64.v", "rtl/clock_gate.v", "rtl/cdc_sync.v", "rtl/lane_i
 plusargs = ["+test=clear_range", "+test=readout_pressure", "+test=readout_sizes", "+test=readout_reset",
             "+test=readout_rows", "+test=shift_inflight", "+test=reset_sram",
             "+test=reset_cross", "+test=reset_stream", "+test=reset_slots",
-            "+test=descramble_after_short", "+test=descramble_after_long"]
+            "+test=descramble_after_short", "+test=descramble_after_long", "+test=small_blocks"]
 
 # Crossings between pclk and clk (cdc)
 [[crossing]]

@@ -467,6 +467,7 @@ module harq_extra_tb;
       "reset_slots":      test_reset_slots();
       "descramble_after_short": test_descramble_after(1'b0);
       "descramble_after_long":  test_descramble_after(1'b1);
+      "small_blocks":     test_small_blocks();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -26,6 +26,10 @@ int    rate_worst_cycles;
 string rate_worst_at;
 int    rate_reads;
 
+// packets and read-outs of the small-block run
+int    small_packets;
+int    small_reads;
+
 // read-out sequence, taken back to back
 int    seq_slot [$];
 int    seq_pct [$];
@@ -52,6 +56,8 @@ function automatic void extra_init();
   rate_reads = 0;
   for (int c = 0; c < RATE_CLASSES; c++)
     rate_class_over[c] = 0;
+  small_packets = 0;
+  small_reads = 0;
 endfunction
 
 task automatic ready_pattern();
@@ -1352,4 +1358,79 @@ task automatic test_descramble_after(bit whole_only);
   for (int kind = 0; kind < 5; kind++)
     if (!whole_only || kind == AFTER_LONG || kind == AFTER_EXACT)
       $display("FIGURE descramble_after_%s_wait %0d", after_name(kind), wait_max[kind]);
+endtask
+
+// 13. Small blocks through the whole path. For K of 40 to 104 with F = 0, the walk's runs of
+// non-null positions are short, so one beat's LLRs land in two words of the buffer with gaps
+// between them. NCB is Kpi, 2 Kpi, 3 Kpi and a random value between. Each (K, NCB) group puts
+// RV 0 to 3 in slots 0 to 3 as new transmissions with E = NCB, which overwrite every non-null
+// position, then sends two retransmissions of each slot at other RVs. Every slot is read out
+// after each of its three packets. SHIFT is 1 to 3, so that the soft values spread over the
+// whole range and a missed LLR rarely leaves the value it should have had.
+task automatic test_small_blocks();
+  /* verilator no_inline_task */
+  desc_t d [4];
+  int sizes [6];
+  int k;
+  int kpi;
+  int ncb;
+  int rv;
+  int f;
+  int errors_before;
+
+  sizes = '{40, 48, 56, 64, 72, 104};
+  foreach (sizes[i])
+    for (int span = 1; span <= 4; span++) begin
+      k = sizes[i];
+      kpi = kpi_of(k);
+      ncb = span < 4 ? span * kpi : urand(kpi + 1, 3 * kpi - 1);
+      // filler bits leave longer gaps in the walk, so the LLRs of a beat reach further
+      // into the second word of a sub-beat
+      f = span == 1 ? 0 : urand(1, k - 1 < 63 ? k - 1 : 63);
+      errors_before = errors;
+
+      // new transmissions, RV 0 to 3
+      for (int slot = 0; slot < 4; slot++) begin
+        d[slot] = make_desc(k, f, ncb, ncb, slot, 1'b1, 1'b1, urand(1, 3), 2048 * slot + urand(0, 2000));
+        send_packet(slot, d[slot], LLR_RANDOM, chance(25) ? urand(5, 30) : 0);
+        small_packets++;
+      end
+      wait_jobs_sent();
+      wait_all_idle();
+      for (int slot = 0; slot < 4; slot++) begin
+        if (!slot_done[slot] || slot_error[slot])
+          fail($sformatf("slot %0d (%s) ended with DONE %0d ERROR %0d", slot, desc_text(slot_desc[slot]),
+                         slot_done[slot], slot_error[slot]));
+        readout_now(slot, chance(70) ? 100 : urand(40, 90));
+        small_reads++;
+      end
+
+      // two retransmissions of each buffer at the other RVs, of any length
+      for (int round = 1; round <= 2; round++) begin
+        for (int slot = 0; slot < 4; slot++) begin
+          rv = (slot + round + urand(0, 1)) % 4;
+          d[slot].newtx = 1'b0;
+          d[slot].rv = 2'(rv);
+          d[slot].e = 17'(urand(8, 2 * ncb));
+          d[slot].shift = 2'(urand(1, 3));
+          d[slot].cinit = 31'(xorshift(rng_main));
+          send_packet(slot, d[slot], LLR_RANDOM, chance(25) ? urand(5, 30) : 0);
+          small_packets++;
+        end
+        wait_jobs_sent();
+        wait_all_idle();
+        for (int slot = 0; slot < 4; slot++) begin
+          if (!slot_done[slot] || slot_error[slot])
+            fail($sformatf("slot %0d (%s) ended with DONE %0d ERROR %0d", slot, desc_text(slot_desc[slot]),
+                           slot_done[slot], slot_error[slot]));
+          readout_now(slot, chance(70) ? 100 : urand(40, 90));
+          small_reads++;
+        end
+      end
+
+      if (errors != errors_before)
+        note($sformatf("K %0d F %0d NCB %0d: %0d mismatches", k, f, ncb, errors - errors_before));
+    end
+  note($sformatf("%0d packets, %0d read-outs", small_packets, small_reads));
+  $display("FIGURE small_blocks_readouts %0d", small_reads);
 endtask
