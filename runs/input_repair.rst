@@ -172,6 +172,13 @@ placement), the top at commit c9b05e5 (-j 6, 21 minutes)::
    SIGNOFF PASS harq_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS harq_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
+The top's run left one mutant of the new logic alive: bit 28 of the stage-1 slot mask
+stuck at 0 for one LLR of a beat, which only small blocks reach. The extra bench's new run
+``small_blocks`` (small blocks of every RV, ``NCB`` from ``Kpi`` to 3 ``Kpi``, with filler
+bits) catches it, and both levels were recorded again at commit 0eaed1a with that run in
+the top's bench list: the same verdicts and figures, the top's mutants 30 of 30 (18 of 20
+control).
+
 =============================== =============================== ===============================
 figure                          thirteenth pass, ``eco13b``     fourteenth pass, ``eco13c``
 =============================== =============================== ===============================
@@ -182,7 +189,7 @@ port-register skew, slow        0.231 ns (``clk``)              0.289 ns (``clk`
 IR drop, power                  0.23%, 84.5 mW                  0.23%, 87.0 mW
 logic cells, placed cells       40,215, 65,460                  41,539, 66,741
 bench workload, read-out        10,813 / 10,816, 680            10,815 / 10,818, 683
-mutants, all / control          29 of 30 / 18 of 20             29 of 30 / 18 of 20
+mutants, all / control          29 of 30 / 18 of 20             30 of 30 / 18 of 20
 flat timing                     pass (fast hold +0.008 ns)      pass (fast hold +0.006 ns)
 flat clock, slow                4.107 ns, skew 0.668 ns         4.108 ns, skew 0.703 ns (FAIL)
 trunk report                    52 faults                       48 faults

@@ -31,7 +31,7 @@ miss was listed from one buffer placement (now measured at every `BASE` mod 16),
 Liberty views left the end-of-life derate out of their check arcs (now derated, and
 `make views-check` compares them with flat timing). The lane's layout is unchanged
 (`eco20`, SIGNOFF PASS, setup +0.295 ns, hold +0.073 ns, recorded again at commit
-48203cc). The top was laid out again from its RTL with the lane views derated
+0eaed1a). The top was laid out again from its RTL with the lane views derated
 (`eco13c`, `runs/input_repair.rst`): SIGNOFF PASS with 30 checks, setup +0.125 ns and
 hold +0.085 ns, and flat timing passes in both modes at both corners. Open since this
 layout: the flat skew at the slow corner is 0.703 ns against 0.7 (row `clock_flat`), and
@@ -59,24 +59,24 @@ build and CI. They ran in the twelfth pass, on the RTL of commit c6152de
 | throughput, new transmission (`bench_newtx_cycles`) | at most 14,400 cycles | 10,815 | the recorded sign-off runs of both levels (bench `workload`, RTL of ec27d38) |
 | throughput, retransmission (`bench_retx_cycles`) | at most 14,400 cycles | 10,818 | the recorded sign-off runs of both levels (bench `workload`, RTL of ec27d38) |
 | read-out of a K = 5,184 block (`bench_readout_cycles`) | at most 720 cycles | 683 | the recorded sign-off runs of both levels (bench `workload`, RTL of ec27d38) |
-| read-out of every LTE block size | completes, data as the model | 188 of 188 | `harq_extra_tb +test=readout_sizes`, RTL of commit 56b8ae6 (`runs/readout_sizes.rst`) |
+| read-out of every LTE block size | completes, data as the model | 188 of 188 | `harq_extra_tb +test=readout_sizes` in the recorded sign-off runs of both levels (RTL of ec27d38; first run on the RTL of 56b8ae6, `runs/readout_sizes.rst`) |
 | combine latency without contention, every LLR of every beat | at most 12 cycles | 11 cycles over 3,312 LLRs in 148 packets (small blocks as lone first beats and full-rate bursts); 12 cycles over the 13 packets of small blocks with filler bits; a beat that hits one soft value twice is not timed (open items) | `make combine-latency` at commit 48203cc (RTL of ec27d38) and in the CI dry runs after it (`doc/own_checks.rst`); 31 cycles with 72 packets over on the RTL of 14c6e74 |
 | no control output unknown after reset (four-state) | none | none at either level | `make reset-xcheck` on the RTL of ec27d38, run beside the top's record (`runs/input_repair.rst`) |
 | end-of-life derate, transition limits and uncertainty in every SDC | present | all six SDCs (the top's flow SDC added) | `make sdc-check` on the SDCs and netlists of the top's record, run beside it (`runs/input_repair.rst`) |
-| bench runs on RTL | all pass | 16 of 16 (12 runs, clock, reset and top checks) at the top, 15 of 15 at the lane | the recorded sign-off runs of both levels (lane `eco20` and top `eco13c`, recorded at commits 48203cc and c9b05e5; RTL of ec27d38) |
+| bench runs on RTL | all pass | 16 of 16 (12 runs, clock, reset and top checks) at the top, 15 of 15 at the lane | the recorded sign-off runs of both levels (lane `eco20` and top `eco13c`, recorded at commit 0eaed1a; RTL of ec27d38) |
 | coverage, lines and branches | 90% | top 99.2% and 98.8%; lane 99.5% and 99.4% | the recorded sign-off runs of both levels (same runs) |
-| mutants, all / control | 26 of 30 / 14 of 20 | top 29 of 30 / 18 of 20; lane 30 of 30 / 20 of 20 | the recorded sign-off runs of both levels (same runs); the top's survivors are listed in the report of its run (`build/signoff/harq_top/report.json`), and at the release bar only the design's own bench counts (Release 1.0 above) |
+| mutants, all / control | 26 of 30 / 14 of 20 | top 30 of 30 / 18 of 20; lane 30 of 30 / 20 of 20 | the recorded sign-off runs of both levels at commit 0eaed1a; the top's control survivors are `order_read` in `rtl/readout_cache.v`, never read before use after a reset (proof in `tests/formal/`, run by hand outside CI), and `clear_accepted` in `rtl/lane_ctrl.v`, which the lane bench catches; the new `small_blocks` run kills the survivor at place 28 of the stage-1 slot mask that the runs before it left |
 | lane logic cells (synthesis) | about 15,000 planned, 45,000 sign-off ceiling | 13,200 (2,542 flops, 18 clock gates); 13,086 before the bank select copies and the queue's gate enables, 15,274 before the combine step moved into the window | lane synthesis of run 20, `WINDOW_DEPTH` 8, commit c6152de (specification, unit table) |
 | top logic cells (synthesis, without buffers) | 28,000 planned, 42,000 sign-off ceiling | sign-off's size count 41,539 (40,215 before the input side's sub-beat queue) | `signoff run signoff/harq_top.toml --only size` on the top's synthesis of the RTL of ec27d38 (specification, unit table) |
 | lane partition utilization at start | 52% | 49.6% (open, row `lane_floorplan:utilization`); 49.4% at commit 8c1383b, 52.0% at 43ce1a7, 53.1% at c23c230 | `make lane-floorplan-check` on the RTL of commit c6152de (run 20; outline frozen; `doc/physical.rst`, Floorplan) |
 | lane setup WNS at global placement, slow corner, end of life | no worse than -0.5 ns | +0.76 ns | `make lane-place`, commit 2da190e |
-| top setup WNS at placement, slow corner, end of life | no worse than -0.5 ns | -1.540 ns with the flow SDC (worst a scan-out path); after the tree -0.954 ns (TNS -14.8 ns) in the functional mode | `make top-record`, fourteenth pass, commit 48203cc (`runs/input_repair.rst`); the thirteenth pass read -0.42 ns at its fourth placement (`runs/top_place.rst`) |
+| top setup WNS at placement, slow corner, end of life | no worse than -0.5 ns | -1.540 ns with the flow SDC (worst a scan-out path), missed; after the tree -0.954 ns (TNS -14.8 ns) in the functional mode, and +0.047 ns after the repair at global route | `make top-record`, fourteenth pass, commit 48203cc (`runs/input_repair.rst`); the thirteenth pass read -0.42 ns at its fourth placement (`runs/top_place.rst`) |
 | channels between lanes | at most 100 um | 62.88 um | `make partition-check` on `eco13c`, flow of commit c9b05e5 (first measured at 43ce1a7) |
 | strip track use east of `u_lane0` | within the strip | 555 wires on 836 tracks west of `u_lane0` (66.4%), at most 54.1% further east | top placement of the fourteenth pass, commit 48203cc |
-| lane, routed: setup / hold at sign-off | at least 0 | +0.295 ns (slow) / +0.073 ns (fast) | `signoff run signoff/harq_lane.toml --record`, lane `eco20` (run 20 and its clock leaf split ECO; RTL and flow of commit c6152de), recorded at commit c6152de, again at 252ca33 and at 8b84ead with the top, from the full rebuild at 25c432e (`runs/rebuild.rst`) and at 48203cc with the repaired input side's benches (`runs/lane_route.rst`, run 20; `runs/signoff.csv`); verdict **SIGNOFF PASS**. Run 18 read -0.549 ns (18 endpoints) / +0.067 ns, run 11 -0.722 ns / -0.057 ns |
+| lane, routed: setup / hold at sign-off | at least 0 | +0.295 ns (slow) / +0.073 ns (fast) | `signoff run signoff/harq_lane.toml --record`, lane `eco20` (run 20 and its clock leaf split ECO; RTL and flow of commit c6152de), recorded at commit c6152de, again at 252ca33 and at 8b84ead with the top, from the full rebuild at 25c432e (`runs/rebuild.rst`) and at 48203cc and 0eaed1a with the repaired input side's benches (`runs/lane_route.rst`, run 20; `runs/signoff.csv`); verdict **SIGNOFF PASS**. Run 18 read -0.549 ns (18 endpoints) / +0.067 ns, run 11 -0.722 ns / -0.057 ns |
 | lane: slew, capacitance, fanout; clock sink slew (typ) | 0.8 ns data, kit limits; 150 ps | none, none, none; passes | the sign-off run of the row above (run 18: 63 slew pins; run 20 before its ECO: one sink at 232 ps) |
 | lane: DRC, LVS, antennas, routing, IR drop | clean, the lane's 1.2% share of the 3% | clean, clean, clean, clean, pass | the sign-off run of the row above |
-| top, routed: setup / hold at sign-off | at least 0 | +0.125 ns (slow) / +0.085 ns (fast); every mode and corner passes | `signoff run signoff/harq_top.toml --record`, fourteenth top pass `eco13c` (the third timing ECO on the route stage's top of the repaired input side, flow of commit c9b05e5; lane views of `eco20` with derated check arcs), recorded at commit c9b05e5 (`runs/input_repair.rst`, `runs/signoff.csv`); verdict **SIGNOFF PASS**. Its second ECO `eco13b` read +0.125 ns / +0.018 ns and passed too; the thirteenth pass (release 1.0) read +0.109 ns / +0.062 ns |
+| top, routed: setup / hold at sign-off | at least 0 | +0.125 ns (slow) / +0.085 ns (fast); every mode and corner passes | `signoff run signoff/harq_top.toml --record`, fourteenth top pass `eco13c` (the third timing ECO on the route stage's top of the repaired input side, flow of commit c9b05e5; lane views of `eco20` with derated check arcs), recorded at commit c9b05e5 and again at 0eaed1a with the `small_blocks` run in its bench list, same figures (`runs/input_repair.rst`, `runs/signoff.csv`); verdict **SIGNOFF PASS**. Its second ECO `eco13b` read +0.125 ns / +0.018 ns and passed too; the thirteenth pass (release 1.0) read +0.109 ns / +0.062 ns |
 | top port-register skew | at most 0.5 ns (`clk`), 0.6 ns (`pclk`) | 0.289 ns (`clk`, slow), 0.345 ns (`pclk`, slow) | the sign-off run of the row above (0.231 ns for `clk` in the thirteenth pass) |
 | top slew, capacitance, fanout | 0.8 ns data, kit limits | none at any corner | the sign-off run of the row above (`eco13` before the second ECO: 16 slow-corner pins) |
 | top antennas | none over the ratio | none | the sign-off run of the row above (diodes by the ECOs) |
