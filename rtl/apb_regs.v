@@ -145,6 +145,7 @@ module apb_regs (
     reg  [7:0]  kpi_rows;
     reg  [14:0] kpi;
     reg  [15:0] kpi_three;
+    reg         filler_ok;
     reg         new_valid;
 
     always @(*) begin
@@ -168,8 +169,15 @@ module apb_regs (
         kpi_rows  = new_k[12:5] + 8'd1 + {7'd0, new_k[4:0] > 5'd28};
         kpi       = {2'd0, kpi_rows, 5'd0};
         kpi_three = {1'b0, kpi} + {kpi, 1'b0};
+        // F stays below the larger step of the LTE block-size table next to K: 8 below
+        // K = 512, 16 below 1,024, 32 below 2,048 (a six-bit F is below 64 above), as in
+        // every LTE code block. More filler bits leave buffers so small that a beat
+        // meeting their wrap at NCB cannot reach its banks within the combine latency.
+        filler_ok = new_k[12:9] == 4'd0 ? new_f[5:3] == 3'd0
+                  : new_k[12:10] == 3'd0 ? new_f[5:4] == 2'd0
+                  : new_k[12:11] == 2'd0 ? !new_f[5] : 1'b1;
         new_valid = new_k >= 13'd40 && new_k <= 13'd6144 && new_k[2:0] == 3'd0
-                 && {7'd0, new_f} < new_k && new_ncb >= kpi && {1'b0, new_ncb} <= kpi_three
+                 && filler_ok && new_ncb >= kpi && {1'b0, new_ncb} <= kpi_three
                  && new_e != 17'd0;
     end
 
