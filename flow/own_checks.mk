@@ -28,7 +28,7 @@ expect_failure = output=$$(OWN_CHECKS_DIR=$(SELFTEST_DIR)/$(1) $(2) 2>&1); statu
 		printf "%s\n" "$$output" | tail -5; exit 1; fi; \
 	echo "own-checks-selftest: $(1) failed as expected"
 
-SELFTEST_CASES = reset-lane reset-top reset-no-tool latency-late latency-no-write latency-no-tool \
+SELFTEST_CASES = reset-lane reset-top reset-no-tool latency-late latency-no-write latency-taken latency-no-tool \
 	sdc-derate sdc-clock sdc-missing sdc-no-tool scan-top
 
 own-checks-selftest: $(addprefix own-checks-selftest-,$(SELFTEST_CASES))
@@ -50,6 +50,13 @@ own-checks-selftest-latency-late:
 own-checks-selftest-latency-no-write:
 	@$(call expect_failure,latency-no-write,scripts/combine_latency.sh --cases tests/cases/combine_latency_settled.txt \
 		--replace tests/cases/combine_latency_no_write.v,no write seen)
+
+# an APB block without the rule on F, made from the RTL
+own-checks-selftest-latency-taken:
+	@mkdir -p $(SELFTEST_DIR)
+	@sed 's/ && filler_ok//' rtl/apb_regs.v > $(SELFTEST_DIR)/apb_regs_any_filler.v
+	@$(call expect_failure,latency-taken,scripts/combine_latency.sh --cases tests/cases/combine_latency_refused.txt \
+		--replace $(SELFTEST_DIR)/apb_regs_any_filler.v,LAUNCH took a descriptor outside the valid range)
 
 own-checks-selftest-latency-no-tool:
 	@$(call expect_failure,latency-no-tool,env PATH=/nonexistent scripts/combine_latency.sh,FAIL. no iverilog)

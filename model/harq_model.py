@@ -150,6 +150,17 @@ def unpack_llrs(data, count=LLRS_PER_BEAT):
 
 # Descriptors and the circular buffer
 
+def filler_limit(k):
+    """Smallest invalid F for K, the larger step of TS 36.212 table 5.1.3-3 next to K."""
+    if k < 512:
+        return 8
+    if k < 1024:
+        return 16
+    if k < 2048:
+        return 32
+    return 64
+
+
 @dataclass(frozen=True, kw_only=True)
 class Descriptor:
     k: int = 0
@@ -166,7 +177,7 @@ class Descriptor:
     def is_valid(self):
         if not 40 <= self.k <= 6144 or self.k % 8:
             return False
-        if self.f >= self.k or self.e < 1:
+        if self.f >= filler_limit(self.k) or self.e < 1:
             return False
         kpi = COLUMNS * ceil_div(self.k + 4, COLUMNS)
         return kpi <= self.ncb <= 3 * kpi

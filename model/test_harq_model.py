@@ -127,7 +127,9 @@ class DescriptorTest(unittest.TestCase):
 
     def test_validity(self):
         self.assertTrue(WORKLOAD.is_valid())
-        self.assertTrue(replace(WORKLOAD, k=40, ncb=64, f=39).is_valid())
+        self.assertTrue(replace(WORKLOAD, k=40, ncb=64, f=7).is_valid())
+        self.assertFalse(replace(WORKLOAD, k=40, ncb=64, f=8).is_valid())
+        self.assertFalse(replace(WORKLOAD, k=40, ncb=64, f=39).is_valid())
         self.assertTrue(replace(WORKLOAD, k=6144, ncb=18528).is_valid())
         self.assertFalse(replace(WORKLOAD, k=6152, ncb=18528).is_valid())
         self.assertFalse(replace(WORKLOAD, k=5188).is_valid())
@@ -136,6 +138,15 @@ class DescriptorTest(unittest.TestCase):
         self.assertFalse(replace(WORKLOAD, ncb=15649).is_valid())
         self.assertFalse(replace(WORKLOAD, e=0).is_valid())
         self.assertFalse(model.Descriptor().is_valid())
+
+    def test_filler_limit_at_each_step(self):
+        # K, largest valid F
+        steps = [(40, 7), (504, 7), (512, 15), (1016, 15), (1024, 31), (2040, 31), (2048, 63), (6144, 63)]
+        for k, largest in steps:
+            kpi = 32 * -(-(k + 4) // 32)
+            descriptor = replace(WORKLOAD, k=k, ncb=kpi, f=largest)
+            self.assertTrue(descriptor.is_valid(), (k, largest))
+            self.assertFalse(replace(descriptor, f=largest + 1).is_valid(), (k, largest + 1))
 
 
 class CircularBufferTest(unittest.TestCase):
@@ -283,22 +294,28 @@ class BeatTest(unittest.TestCase):
                          [(9, [3, 4], 0b11000), (9, [3], 0), (10, [0], 0)])
         self.assertEqual([update.llrs for update in updates], [[1, 2], [3], [4]])
 
-    def test_soft_value_repeats_split_the_update(self):
-        descriptor = model.Descriptor(k=40, f=39, e=8, ncb=64, newtx=True, first=True)
+    def test_soft_value_repeats_combine_in_the_wrap_beat(self):
+        # The smallest valid buffer (K 40, F 7, NCB 64) holds 37 LLRs, so a soft value
+        # comes round again only in a later beat, here the fifth.
+        descriptor = model.Descriptor(k=40, f=7, e=40, ncb=64, newtx=True, first=True)
         block = model.HarqBlock(model.SoftMemory(initial=0))
         block.write_descriptor(0, descriptor)
-        block.launch(0)
-        llrs = [1, 2, 3, 4, 5, 6, 7, -7]
-        result = block.push_beat(llrs, first=True, last=True, count=8)
-        self.assertEqual(result.status, "accepted")
-        self.assertEqual([update.address for update in result.updates], [0, 1, 2, 3, 0, 1, 2])
-        self.assertEqual(result.updates[3].slots(), [7, 15])
-        self.assertEqual([update.over_mask != 0 for update in result.updates], [True] * 4 + [False] * 3)
-        sequence = model.GoldSequence(0).bits(8)
+        self.assertTrue(block.launch(0))
+        llrs = [(5 * index) % 15 - 7 for index in range(40)]
+        results = block.run_packet(llrs)
+        self.assertEqual([result.status for result in results], ["accepted"] * 5)
+        self.assertEqual([(update.address, update.slots(), update.over_mask) for update in results[4].updates],
+                         [(3, [13, 14, 15], 0xE000), (0, [1, 3, 5, 7, 9], 0b1010)])
+        sequence = model.GoldSequence(0).bits(40)
         values = [model.descramble(llr, bit) for llr, bit in zip(llrs, sequence)]
-        self.assertEqual(block.memory.read(0, 15), model.saturate(values[0] + values[5]))
-        self.assertEqual(block.memory.read(3, 15), values[4])
+        self.assertEqual(block.memory.read(0, 5), model.saturate(values[0] + values[37]))
+        self.assertEqual(block.memory.read(0, 9), model.saturate(values[2] + values[39]))
+        self.assertEqual(block.memory.read(0, 3), values[36])
         self.assertFalse(block.error[0])
+
+        # F 39 at K 40 would have met one soft value twice in a beat
+        block.write_descriptor(1, replace(descriptor, f=39))
+        self.assertFalse(block.launch(1))
 
 
 class CombineTest(unittest.TestCase):
@@ -558,9 +575,10 @@ class ReadoutTest(unittest.TestCase):
 
     def test_natural_order(self):
         self.check_readout(40, 0, 132, 1)
-        self.check_readout(40, 11, 64, 2)
-        self.check_readout(480, 30, 1111, 3)
-        self.check_readout(2016, 63, 6144, 4)
+        self.check_readout(40, 7, 64, 2)
+        self.check_readout(480, 7, 1111, 3)
+        self.check_readout(2016, 31, 6144, 4)
+        self.check_readout(2048, 63, 6144, 7)
         self.check_readout(6144, 0, 18528, 5)
 
     def test_workload_block_beats(self):

@@ -74,12 +74,14 @@ EOF
 # runs, and K = 512 beside them): a lone first beat and a burst of up to six
 # beats at full rate, each 300 cycles after the launch, as a new transmission
 # with E = NCB and as a retransmission.
+# Wraps: the smallest buffers (K = 40 to 104, F = 0 and 7, NCB from Kpi to
+# 3 Kpi, every RV), as a lone first beat and as a burst through two wraps at NCB.
 # The reference model gives each LLR's word, soft value and stored value, which
-# starts from zero. No two packets share a word and no packet uses a position twice.
-python3 - "$work/cases.txt" "$case_file" "$rate" <<'EOF' || fail "case table not generated"
+# starts from zero. No two packets share a word.
+python3 - "$work/cases.txt" "$case_file" "$rate" "$work/wraps.txt" <<'EOF' || fail "case table not generated"
 import sys
 sys.path.insert(0, 'model')
-from harq_model import CircularBuffer, Descriptor, GoldSequence, descramble, rescale, word_address
+from harq_model import CircularBuffer, Descriptor, GoldSequence, descramble, rescale, saturate, word_address
 
 names = ('k', 'f', 'e', 'ncb', 'rv', 'newtx', 'first', 'shift', 'cinit', 'base', 'settle', 'beats', 'llrs')
 timed = sys.argv[3] == '0'
@@ -95,7 +97,7 @@ if sys.argv[2]:
         cases.append(dict(zip(names, (int(field, 0) for field in line))))
 else:
     descriptors = []
-    sizes = [(40, 0), (1024, 12), (6144, 0), (512, 20)]
+    sizes = [(40, 0), (1024, 12), (6144, 0), (512, 15)]
     for index in range(16):
         lane, bank = index & 3, index >> 2
         row = (index * 67 + 5) % 1024
@@ -105,7 +107,7 @@ else:
         descriptors.append(dict(k=k, f=f, e=8, ncb=ncb, rv=index % 4, newtx=0, first=1, shift=index % 4,
                                 cinit=0x1234567 + index, base=row * 16 + bank * 4 + lane, beats=1, llrs=8))
     for index, (k, f, rv, base, llrs) in enumerate([(40, 0, 0, 0x3fff, 8), (2048, 0, 3, 0x0123, 8),
-                                                     (6144, 40, 1, 0x2ffe, 5), (104, 8, 2, 0x1111, 3)]):
+                                                     (6144, 40, 1, 0x2ffe, 5), (104, 7, 2, 0x1111, 3)]):
         kpi = kpi_of(k)
         descriptors.append(dict(k=k, f=f, e=2 * kpi, ncb=2 * kpi, rv=rv, newtx=1, first=1, shift=1,
                                 cinit=0x55aa + index, base=base, beats=1, llrs=llrs))
@@ -123,46 +125,88 @@ else:
                                       first=1, shift=index if newtx else 3 - index,
                                       cinit=0x4c11 + 97 * len(cases), base=None, settle=300, beats=count, llrs=8))
 
+    # wrap at NCB inside a beat
+    for k in (40, 48, 64, 104):
+        kpi = kpi_of(k)
+        for f in (0, 7):
+            for ncb in (kpi, kpi + 4, 2 * kpi - 3, 3 * kpi):
+                for rv in range(4):
+                    walk = CircularBuffer(k, f, ncb, rv)
+                    before = sum(1 for position in walk.order if position >= walk.k0)
+                    for count in (1, min(64, (before + walk.non_null) // 8 + 2)):
+                        for newtx in (1, 0):
+                            cases.append(dict(k=k, f=f, e=max(ncb, 8 * count) if newtx else 8 * count, ncb=ncb, rv=rv,
+                                              newtx=newtx, first=1, shift=rv % 3, cinit=0x2d5 + 61 * len(cases), base=None,
+                                              settle=300, beats=count, llrs=8))
+
 owner = {}
 next_base = 512
-with open(sys.argv[1], 'w') as table:
+with open(sys.argv[1], 'w') as table, open(sys.argv[4], 'w') as wraps:
     for number, case in enumerate(cases):
-        where = f"case {number} (K {case['k']}, NCB {case['ncb']}, RV {case['rv']})"
-        if not 1 <= case['beats'] <= (8 if timed else 256) or not 1 <= case['llrs'] <= 8:
+        where = f"case {number} (K {case['k']}, F {case['f']}, NCB {case['ncb']}, RV {case['rv']})"
+        if not 1 <= case['beats'] <= (64 if timed else 256) or not 1 <= case['llrs'] <= 8:
             sys.exit(f"{where}: {case['beats']} beats with {case['llrs']} LLRs in the last")
         count = 8 * (case['beats'] - 1) + case['llrs']
         descriptor = Descriptor(**{name: case[name] or 0 for name in ('k', 'f', 'e', 'ncb', 'rv', 'base')})
-        if not descriptor.is_valid() or count > case['e']:
-            sys.exit(f"{where}: invalid descriptor or more LLRs than E")
+        # LAUNCH must refuse a descriptor outside the valid range. Its LLRs are listed all
+        # the same, so that a launch that goes through is timed.
+        refused = not descriptor.is_valid()
+        if count > case['e'] or not 40 <= case['k'] <= 6144 or case['f'] >= case['k'] \
+                or not kpi_of(case['k']) <= case['ncb'] <= 3 * kpi_of(case['k']) or (refused and not timed):
+            sys.exit(f"{where}: no walk for this descriptor, or more LLRs than E")
         if not case['first']:
             sys.exit(f"{where}: FIRST must be set, so that the sequence starts from C_INIT")
         if case['newtx'] and case['e'] < case['ncb']:
             sys.exit(f"{where}: a new transmission with E < NCB clears its buffer first")
         targets = []
         if timed:
-            positions = [position for position, _ in CircularBuffer(case['k'], case['f'], case['ncb'], case['rv']).walk(count)]
-            if len(set(positions)) != count:
-                sys.exit(f"{where}: the walk wraps, so a position is used twice")
-            words = lambda base: {word_address(base, position) for position in positions}
+            buffer = CircularBuffer(case['k'], case['f'], case['ncb'], case['rv'])
+            walk = buffer.walk(count)
+            before = sum(1 for position in buffer.order if position >= buffer.k0) % buffer.non_null
+            wrapping = sorted({index // 8 for index in range(count - 1)
+                               if (index + 1) % buffer.non_null == before and index % 8 != 7})
+            wraps.write(f"{number} {' '.join(map(str, wrapping))}\n")
+            words = lambda base: {word_address(base, position) for position, _ in walk}
             if case['base'] is None:
                 case['base'] = next_base
                 while words(case['base']) & owner.keys():
-                    case['base'] += 32
-                next_base = case['base'] + 32
+                    case['base'] += 4
+                    if case['base'] >= 16384:
+                        sys.exit(f"{where}: no free words left")
+                next_base = case['base'] + 4 * -(-(max(position for position, _ in walk) // 16 + 1) // 4)
             for word in words(case['base']):
                 if owner.setdefault(word, number) != number:
                     sys.exit(f"{where}: word {word} is also in case {owner[word]}")
+            # A walk that wraps hits a soft value again. Each LLR is chosen so that its
+            # soft value takes a value that it has not held before in the packet (zero
+            # included), so that only a write holding this update can match it.
             bits = GoldSequence(case['cinit']).bits(count)
-            for index, position in enumerate(positions):
-                llr = ((9 + 5 * index) % 23 + 8) * (-1) ** index
-                value = rescale(descramble(llr, bits[index]), case['shift'])
-                if value == 0:
-                    sys.exit(f"{where}: LLR {index} combines to zero, the value that its word holds before")
-                targets.append(f"{llr & 63} {word_address(case['base'], position)} {position & 15} {value & 15}")
+            held = {}
+            llrs, after = [], []
+            for index, (position, first_pass) in enumerate(walk):
+                history = held.setdefault(position, [0])
+                for attempt in range(63):
+                    magnitude = (9 + 5 * index) % 23 + 8 if attempt == 0 else (attempt + 1) // 2
+                    llr = magnitude * (-1) ** (index + attempt)
+                    value = rescale(descramble(llr, bits[index]), case['shift'])
+                    value = value if case['newtx'] and first_pass else saturate(history[-1] + value)
+                    if value not in history:
+                        break
+                else:
+                    sys.exit(f"{where}: LLR {index} can give position {position} no value that it has not held")
+                history.append(value)
+                llrs.append(llr)
+                after.append(value)
+            # The target of an LLR is its soft value once every LLR of its beat is combined,
+            # so a soft value that one beat hits twice is met by the write holding both.
+            for index, (position, _) in enumerate(walk):
+                beat_end = min(count, index - index % 8 + 8)
+                last = max(other for other in range(index, beat_end) if walk[other][0] == position)
+                targets.append(f"{llrs[index] & 63} {word_address(case['base'], position)} {position & 15} {after[last] & 15}")
         elif case['base'] is None:
             sys.exit(f"{where}: no base")
         fields = ' '.join(str(case[name]) for name in names)
-        table.write(f"{fields} {int(timed)} {' '.join(targets)}\n")
+        table.write(f"{fields} {2 if refused else int(timed)} {' '.join(targets)}\n")
 EOF
 
 # compile and run
@@ -183,7 +227,7 @@ grep '^combine_latency_tb: FAIL' "$work/sim.log" && fail "bench, see $work/sim.l
 # case lines, the worst by group and the result
 [ "$(grep -c '^combine_latency_tb: RESULT' "$work/sim.log")" -eq 1 ] || fail "no single result line in $work/sim.log"
 status=0
-python3 - "$work/sim.log" "$work/cases.txt" "$limit" "$rate" <<'EOF' || status=$?
+python3 - "$work/sim.log" "$work/cases.txt" "$limit" "$rate" "$work/wraps.txt" <<'EOF' || status=$?
 import re, sys
 log, table, limit, rate = sys.argv[1], sys.argv[2], int(sys.argv[3]), sys.argv[4] == '1'
 
@@ -191,10 +235,17 @@ def broken(message):
     print(f"combine_latency: FAIL, {message}")
     sys.exit(2)
 
-expected = sum(1 for line in open(table) if line.strip())
+kinds = [int(line.split()[13]) for line in open(table) if line.strip()]
+expected = len(kinds)
+wrapping = {}
+for line in open(sys.argv[5]):
+    fields = [int(field) for field in line.split()]
+    wrapping[fields[0]] = fields[1:]
 pattern = re.compile(r'combine_latency_tb: case (\d+) K (\d+) F (\d+) E (\d+) NCB (\d+) rv (\d) newtx (\d) base 0x[0-9a-f]{4} '
                      r'settle (\d+) beats (\d+) llrs (\d) accepted (\d+) steady (\d+) over (\d+)'
                      r'( beat_worst ([0-9,]+) worst (\d+) other (\d+))?$')
+refusal = re.compile(r'combine_latency_tb: case (\d+) K (\d+) F (\d+) E (\d+) NCB (\d+) rv (\d) newtx (\d) base 0x[0-9a-f]{4} '
+                     r'settle (\d+) beats (\d+) llrs (\d) refused$')
 result = re.compile(r'combine_latency_tb: RESULT cases (\d+) missing (\d+)$')
 rows = []
 missing = None
@@ -210,6 +261,13 @@ for line in open(log):
         continue
     if not line.startswith('combine_latency_tb: case ') or ': no write' in line:
         continue
+    match = refusal.match(line)
+    if match:
+        number, k, f, e, ncb, rv, newtx = map(int, match.groups()[:7])
+        if len(rows) != number or kinds[number] != 2:
+            broken(f"case line out of order, or a refusal of a valid descriptor: {line}")
+        rows.append(dict(k=k, f=f, e=e, ncb=ncb, rv=rv, newtx=newtx, refused=True))
+        continue
     match = pattern.match(line)
     if not match:
         broken(f"unparsed: {line}")
@@ -221,7 +279,7 @@ for line in open(log):
     if not rate and len(by_beat) != beats:
         broken(f"{len(by_beat)} beat figures for {beats} beats: {line}")
     rows.append(dict(k=k, f=f, e=e, ncb=ncb, rv=rv, newtx=newtx, settle=settle, beats=beats, llrs=llrs,
-                     span=span, steady=steady, over=over, by_beat=by_beat))
+                     span=span, steady=steady, over=over, by_beat=by_beat, refused=False))
 if missing is None or len(rows) != expected:
     broken(f"{len(rows)} case lines for {expected} cases")
 transmission = lambda row: 'new tx' if row['newtx'] else 'retx'
@@ -238,46 +296,64 @@ if rate:
 
 # latency by group
 shown = lambda value: 'no write' if value >= 999999 else str(value)
+timed_rows = [(number, row) for number, row in enumerate(rows) if not row['refused']]
 groups = {}
-for row in rows:
-    packet = 'first beat' if row['beats'] == 1 else f"burst of {row['beats']}"
-    key = (row['k'], row['beats'] > 1, packet, row['settle'], row['newtx'])
-    entry = groups.setdefault(key, dict(cases=0, llrs=0, by_beat=[]))
+for number, row in timed_rows:
+    packet = 'first beat' if row['beats'] == 1 else 'burst'
+    key = (row['k'], row['f'], row['beats'] > 1, packet, row['settle'], row['newtx'])
+    entry = groups.setdefault(key, dict(cases=0, llrs=0, worst=-1, beats=0, wraps=0, wrap_worst=-1))
     entry['cases'] += 1
     entry['llrs'] += 8 * (row['beats'] - 1) + row['llrs']
-    for index, value in enumerate(row['by_beat']):
-        if index == len(entry['by_beat']):
-            entry['by_beat'].append(value)
-        entry['by_beat'][index] = max(entry['by_beat'][index], value)
-print(f"combine_latency: {'K':>5}  {'packet':<12} {'offered':>8}  {'sent as':<7} {'cases':>5} {'LLRs':>5} "
-      f"{'worst':>6}  worst by beat")
-for (k, _, packet, settle, newtx), entry in sorted(groups.items(), key=lambda item: (item[0][0], item[0][1], item[0][3], -item[0][4])):
-    worst = max(entry['by_beat'])
-    by_beat = ' '.join(shown(value) for value in entry['by_beat']) if len(entry['by_beat']) > 1 else ''
-    print(f"combine_latency: {k:>5}  {packet:<12} {'+' + str(settle):>8}  {'new tx' if newtx else 'retx':<7} "
-          f"{entry['cases']:>5} {entry['llrs']:>5} {shown(worst):>6}  {by_beat}")
+    entry['beats'] = max(entry['beats'], row['beats'])
+    entry['worst'] = max(entry['worst'], max(row['by_beat']))
+    for index in wrapping.get(number, []):
+        entry['wraps'] += 1
+        entry['wrap_worst'] = max(entry['wrap_worst'], row['by_beat'][index])
+print(f"combine_latency: {'K':>5} {'F':>3}  {'packet':<10} {'beats':>5} {'offered':>8}  {'sent as':<7} {'cases':>5} "
+      f"{'LLRs':>5} {'worst':>6}  {'beats at the wrap':>17} {'worst':>6}")
+for (k, f, _, packet, settle, newtx), entry in sorted(groups.items(), key=lambda item: (item[0][0], item[0][1], item[0][2], item[0][4], -item[0][5])):
+    wrap_worst = shown(entry['wrap_worst']) if entry['wraps'] else '-'
+    print(f"combine_latency: {k:>5} {f:>3}  {packet:<10} {entry['beats']:>5} {'+' + str(settle):>8}  "
+          f"{'new tx' if newtx else 'retx':<7} {entry['cases']:>5} {entry['llrs']:>5} {shown(entry['worst']):>6}  "
+          f"{entry['wraps']:>17} {wrap_worst:>6}")
+
+# descriptors outside the valid range
+refused = [row for row in rows if row['refused']]
+taken = [(number, row) for number, row in timed_rows if kinds[number] == 2]
+if refused:
+    print(f"combine_latency: LAUNCH refused {len(refused)} descriptors outside the valid range, as it must: "
+          + ', '.join(sorted({f"K {row['k']} F {row['f']} NCB {row['ncb']}" for row in refused})))
+for number, row in taken:
+    print(f"combine_latency: FAIL, case {number} K {row['k']} F {row['f']} NCB {row['ncb']} RV {row['rv']}: "
+          f"LAUNCH took a descriptor outside the valid range")
 
 # cases over the limit
 worst = -1
 over_cases = 0
-over_llrs = 0
-for number, row in enumerate(rows):
+wrap_beats = 0
+for number, row in timed_rows:
     case_worst = max(row['by_beat'])
     worst = max(worst, case_worst)
+    wrap_beats += len(wrapping.get(number, []))
     if case_worst > limit:
         over_cases += 1
         late = [index for index, value in enumerate(row['by_beat']) if value > limit]
-        print(f"combine_latency: FAIL, case {number} K {row['k']} NCB {row['ncb']} RV {row['rv']} "
+        print(f"combine_latency: FAIL, case {number} K {row['k']} F {row['f']} NCB {row['ncb']} RV {row['rv']} "
               f"{transmission(row)}, {'first beat' if row['beats'] == 1 else str(row['beats']) + '-beat burst'}: "
               f"{shown(case_worst) + (' cycles' if case_worst < 999999 else '')} (beat {', '.join(str(index) for index in late)} over {limit})")
-total = sum(8 * (row['beats'] - 1) + row['llrs'] for row in rows)
+total = sum(8 * (row['beats'] - 1) + row['llrs'] for _, row in timed_rows)
+packets = f"{len(timed_rows)} packet{'s' if len(timed_rows) != 1 else ''}"
 if missing:
     print(f"combine_latency: no write seen for {missing} LLRs (limit {limit}) FAIL")
     sys.exit(3)
 if worst > limit:
-    print(f"combine_latency: {worst} cycles (limit {limit}), {over_cases} of {len(rows)} packet{'s' if len(rows) > 1 else ''} over FAIL")
+    print(f"combine_latency: {worst} cycles (limit {limit}), {over_cases} of {packets} over FAIL")
     sys.exit(3)
-print(f"combine_latency: {worst} cycles (limit {limit}) over {total} LLRs in {len(rows)} packet{'s' if len(rows) > 1 else ''} PASS")
+if taken:
+    print(f"combine_latency: {worst} cycles (limit {limit}), but LAUNCH took {len(taken)} descriptors outside the valid range FAIL")
+    sys.exit(3)
+print(f"combine_latency: {worst} cycles (limit {limit}) over {total} LLRs in {packets}, "
+      f"{wrap_beats} beats meeting the wrap at NCB, {len(refused)} refused PASS")
 EOF
 case $status in
   0) ;;

@@ -124,7 +124,7 @@ module combine_latency_tb;
     endgenerate
 
     // targets of the packet in flight
-    localparam MAX_TARGETS = 64;
+    localparam MAX_TARGETS = 512;
     localparam MAX_BEATS = 256;
 
     integer       target_count = 0;
@@ -148,9 +148,9 @@ module combine_latency_tb;
     end
 
     // An LLR is met at the first macro write of its word, after its beat was
-    // accepted, that carries its combined soft value under the bit mask. No
-    // position is used twice in a packet and no combined value is zero, the
-    // value that every word holds before, so no other write can match.
+    // accepted, that carries its soft value under the bit mask as it stands once
+    // the whole beat is combined. That value is one that the soft value has not
+    // held before in the packet, zero included, so no earlier write can match.
     integer t;
     integer slice;
     reg     matched;
@@ -337,12 +337,44 @@ module combine_latency_tb;
             write_register(12'h10c + 12'h20 * slot, rv_value | (newtx_value << 4) | (first_value << 8) | (shift_value << 12));
             write_register(12'h110 + 12'h20 * slot, cinit_value);
             write_register(12'h114 + 12'h20 * slot, base_value);
-            write_register(12'h00c, slot);
             if (apb_failed) begin
-                $display("combine_latency_tb: FAIL, case %0d: descriptor or launch refused", case_number);
+                $display("combine_latency_tb: FAIL, case %0d: descriptor refused", case_number);
+                $finish;
+            end
+            apb(1'b1, 12'h00c, slot, read_value, error);
+            if (error && timed != 2) begin
+                $display("combine_latency_tb: FAIL, case %0d: launch refused", case_number);
                 $finish;
             end
 
+            // A descriptor outside the valid range must be refused, and is sent and timed
+            // like any other when it is not.
+            if (error) begin
+                $display("combine_latency_tb: case %0d K %0d F %0d E %0d NCB %0d rv %0d newtx %0d base 0x%04h settle %0d beats %0d llrs %0d refused",
+                         case_number, k_value, f_value, e_value, ncb_value, rv_value, newtx_value, base_value[13:0],
+                         settle_value, beat_total, last_llrs);
+            end else begin
+                send_case;
+            end
+
+            case_number = case_number + 1;
+            status = $fscanf(cases, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d",
+                             k_value, f_value, e_value, ncb_value, rv_value, newtx_value,
+                             first_value, shift_value, cinit_value, base_value, settle_value,
+                             beat_total, last_llrs, timed);
+        end
+
+        if (!$feof(cases) || case_number == 0) begin
+            $display("combine_latency_tb: FAIL, case table unreadable after %0d cases", case_number);
+            $finish;
+        end
+        $display("combine_latency_tb: RESULT cases %0d missing %0d", case_number, missing);
+        $finish;
+    end
+
+    // packet of a launched case and its figures
+    task send_case;
+        begin
             // packet at full rate, llr_valid high from the first beat to the last
             repeat (settle_value) @(posedge clk);
             accepted = 0;
@@ -420,20 +452,7 @@ module combine_latency_tb;
                     missing = missing + 1;
                 end
             end
-
-            case_number = case_number + 1;
-            status = $fscanf(cases, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d",
-                             k_value, f_value, e_value, ncb_value, rv_value, newtx_value,
-                             first_value, shift_value, cinit_value, base_value, settle_value,
-                             beat_total, last_llrs, timed);
         end
-
-        if (!$feof(cases) || case_number == 0) begin
-            $display("combine_latency_tb: FAIL, case table unreadable after %0d cases", case_number);
-            $finish;
-        end
-        $display("combine_latency_tb: RESULT cases %0d missing %0d", case_number, missing);
-        $finish;
-    end
+    endtask
 
 endmodule

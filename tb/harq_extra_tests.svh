@@ -146,7 +146,7 @@ task automatic test_clear_range();
       send_packet(0, fill, LLR_LARGE, 0);
       fill = make_desc(40, 0, 192, 192, 0, 1'b1, 1'b1, 0, base + words);
       send_packet(1, fill, LLR_LARGE, 0);
-      d = make_desc(40, urand(0, 8), urand(1, 40), 16 * words - urand(0, 15), urand(0, 3), 1'b1, 1'b1, urand(0, 3), base);
+      d = make_desc(40, urand(0, 7), urand(1, 40), 16 * words - urand(0, 15), urand(0, 3), 1'b1, 1'b1, urand(0, 3), base);
       send_packet(2, d, LLR_RANDOM, 0);
       wait_jobs_sent();
       wait_all_idle();
@@ -672,9 +672,9 @@ task automatic test_readout_rate_all();
   $display("FIGURE readout_rate_sizes_over_most %0d", most);
 endtask
 
-// 7. Back-to-back packets with different shifts, three ways. On small buffers with many
-// fillers the walk of the second packet starts while the last sub-beat of the first is still in
-// the router. When the first packet carries its E LLRs without llr_last, the second packet's
+// 7. Back-to-back packets with different shifts, three ways. On small buffers with the most
+// fillers that K allows the walk of the second packet starts while the last sub-beat of the
+// first is still in the router. When the first packet carries its E LLRs without llr_last, the second packet's
 // first beat ends it and binds a few cycles later. A short first packet behind its own clear of a
 // large buffer leaves its updates queued in the lanes and strip queues while the second packet
 // binds and the router takes the new shift, so a shift kept in the router for the lanes rather
@@ -695,7 +695,7 @@ task automatic test_shift_inflight();
     kind = pair % 3;
     k = chance(50) ? 40 : 64;
     kpi = kpi_of(k);
-    d0 = make_desc(k, k - urand(1, 8), urand(9, 64), urand(kpi, 3 * kpi), urand(0, 3), 1'b1, 1'b1,
+    d0 = make_desc(k, filler_limit(k) - urand(1, 4), urand(9, 64), urand(kpi, 3 * kpi), urand(0, 3), 1'b1, 1'b1,
                    shifts[(pair / 3) % 4][0], 2048 * 0 + 16 * (pair % 8));
     d0.newtx = pair < 12 || chance(30);
     if (kind == 2) begin
@@ -704,7 +704,7 @@ task automatic test_shift_inflight();
       d0 = make_desc(5184, 0, 0, 15648, urand(0, 3), 1'b1, 1'b1, shifts[(pair / 3) % 4][0], 2048 * 2 + urand(0, 3));
       d0.e = 17'(d0.rv < 2 ? urand(80, 128) : urand(144, 192));
     end
-    d1 = make_desc(k, k - urand(1, 8), urand(9, 64), urand(kpi_of(k), 3 * kpi_of(k)), urand(0, 3), 1'b1, chance(50),
+    d1 = make_desc(k, filler_limit(k) - urand(1, 4), urand(9, 64), urand(kpi_of(k), 3 * kpi_of(k)), urand(0, 3), 1'b1, chance(50),
                    shifts[(pair / 3) % 4][1], 2048 * 1 + 16 * (pair % 8) + urand(0, 3));
     // later pairs add onto what the earlier ones left
     d1.newtx = pair < 12 || chance(30);
@@ -1386,7 +1386,7 @@ task automatic test_small_blocks();
       ncb = span < 4 ? span * kpi : urand(kpi + 1, 3 * kpi - 1);
       // filler bits leave longer gaps in the walk, so the LLRs of a beat reach further
       // into the second word of a sub-beat
-      f = span == 1 ? 0 : urand(1, k - 1 < 63 ? k - 1 : 63);
+      f = span == 1 ? 0 : urand(1, filler_limit(k) - 1);
       errors_before = errors;
 
       // new transmissions, RV 0 to 3

@@ -48,6 +48,18 @@ function automatic int k0_of(desc_t d);
   return (r * (2 * columns * int'(d.rv) + 2)) % ncb;
 endfunction
 
+// smallest invalid F for K, the larger step of TS 36.212 table 5.1.3-3 next to K
+function automatic int filler_limit(int k);
+  /* verilator no_inline_task */
+  if (k < 512)
+    return 8;
+  if (k < 1024)
+    return 16;
+  if (k < 2048)
+    return 32;
+  return 64;
+endfunction
+
 function automatic bit desc_valid(desc_t d);
   /* verilator no_inline_task */
   int k;
@@ -55,7 +67,7 @@ function automatic bit desc_valid(desc_t d);
   k = int'(d.k);
   if (k < 40 || k > 6144 || (k % 8) != 0)
     return 0;
-  if (int'(d.f) >= k)
+  if (int'(d.f) >= filler_limit(k))
     return 0;
   kpi = kpi_of(k);
   if (int'(d.ncb) < kpi || int'(d.ncb) > 3 * kpi)

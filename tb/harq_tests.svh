@@ -183,7 +183,7 @@ endtask
 task automatic test_readout();
   /* verilator no_inline_task */
   desc_t d;
-  d = make_desc(480, 24, 1400, 1300, 1, 1'b1, 1'b1, 1, 2048 * 1);
+  d = make_desc(480, 7, 1400, 1300, 1, 1'b1, 1'b1, 1, 2048 * 1);
   packet_and_readout(0, d, LLR_RANDOM, 0, 100);
   note($sformatf("K 480 read-out took %0d cycles", ro_last_cycles));
   ro_overlap_request = 1'b1;
@@ -963,7 +963,7 @@ task automatic test_inflight();
   for (int pair = 0; pair < 4; pair++) begin
     d = make_desc(5184, 0, 0, 15648, urand(0, 3), 1'b1, 1'b1, shifts[pair][0], 2048 * 4 + pair);
     d.e = 17'(d.rv < 2 ? urand(80, 128) : urand(144, 192));
-    dq = make_desc(40, 34, urand(20, 60), 100, urand(0, 3), 1'b1, 1'b1, shifts[pair][1], 2048 * 5 + 16 * pair);
+    dq = make_desc(40, 7, urand(20, 60), 100, urand(0, 3), 1'b1, 1'b1, shifts[pair][1], 2048 * 5 + 16 * pair);
     launch_desc(0, d, err);
     launch_desc(1, dq, err);
     j = make_job(0, slot_desc[0]);
@@ -990,6 +990,8 @@ task automatic test_registers();
   desc_t bad;
   job_t j;
   int kpi;
+  int k;
+  int filler_edges [6];
 
   reg_read(ADDR_ID, value, err);
   if (value != ID_VALUE || err)
@@ -1048,14 +1050,32 @@ task automatic test_registers();
     read_status(1'b1, s);
   end
 
+  // F at the step of the block-size table, at K on both sides of each step change
+  filler_edges = '{40, 504, 512, 1016, 1024, 2040};
+  foreach (filler_edges[i]) begin
+    k = filler_edges[i];
+    bad = make_desc(k, filler_limit(k), 500, kpi_of(k), 0, 1'b1, 1'b1, 1, 2048 * 1);
+    write_desc(0, bad);
+    launch(0, EXPECT_ERR, err);
+    read_status(1'b1, s);
+  end
+
   // LAUNCH and CLEAR need pstrb[0]
   write_desc(0, d);
   reg_write(ADDR_LAUNCH, 32'd0, 4'hE, err);
   wait_cycles(20);
   read_status(1'b1, s);
 
+  // largest F on both sides of each step change, and at K = 2,048, where any six-bit F is valid
+  filler_edges = '{504, 512, 1016, 1024, 2040, 2048};
+  foreach (filler_edges[i]) begin
+    k = filler_edges[i];
+    d = make_desc(k, filler_limit(k) - 1, urand(1, 40), kpi_of(k), urand(0, 3), 1'b1, 1'b1, 0, 2048 * 1);
+    packet_and_readout(0, d, LLR_RANDOM, 0, 100);
+  end
+
   // smallest and largest valid descriptors, a single LLR, llr_count 0 or above 8
-  d = make_desc(40, 39, 1, 64, 0, 1'b1, 1'b1, 0, 2048 * 1);
+  d = make_desc(40, 7, 1, 64, 0, 1'b1, 1'b1, 0, 2048 * 1);
   packet_and_readout(0, d, LLR_RANDOM, 0, 100);
   kpi = kpi_of(6144);
   d = make_desc(6144, 63, 1, 3 * kpi, 3, 1'b1, 1'b1, 3, 16384 - 500);
@@ -1138,7 +1158,7 @@ task automatic test_random();
         if (chance(50))
           k = lte_size(urand(0, 60));
         kpi = kpi_of(k);
-        d = make_desc(k, chance(30) ? urand(0, k < 64 ? k - 1 : 63) : 0, 1, urand(kpi, 3 * kpi), 0, 1'b1, 1'b1, 0,
+        d = make_desc(k, chance(30) ? urand(0, filler_limit(k) - 1) : 0, 1, urand(kpi, 3 * kpi), 0, 1'b1, 1'b1, 0,
                       (2048 * slot + urand(0, 2047 - 1158)) & 16383);
         transport[slot] = d;
         has_data[slot] = 1'b1;
