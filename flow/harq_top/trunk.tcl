@@ -193,8 +193,20 @@ set pair_net(west) [trunk_run clk_trunk_west $centre $centre_x $::pair_x(west) $
 set pair_net(east) [trunk_run clk_trunk_east $centre $centre_x $::pair_x(east) $::trunk_y]
 foreach lane {0 1 2 3} side {west west east east} {
     set lane_net($lane) [trunk_run clk_trunk_lane$lane $pair_net($side) $::pair_x($side) $::pin_x($lane) $::trunk_y]
-    $lane_pin($lane) connect $lane_net($lane)
     set ::lane_last($lane) $::last_inst
+}
+
+# Lane delay stages
+# Each lane's own tree spreads its registers over about 0.6 ns, and the read-out's gated
+# registers come up to 0.1 ns after the latest of them, so the lanes' earliest registers
+# set the skew across the domain. TOP_LANE_DELAY_STAGES buffers under each lane's pin
+# move every lane register later by one buffer's delay. The taps stay twins of the
+# branch's last trunk buffer, so the top's own registers keep their arrival.
+for {set lane 0} {$lane < $::outline(lanes)} {incr lane} {
+    for {set stage 1} {$stage <= $::env(TOP_LANE_DELAY_STAGES)} {incr stage} {
+        set lane_net($lane) [trunk_buffer clk_trunk_lane${lane}_delay_$stage $lane_net($lane) $::pin_x($lane) $::trunk_y]
+    }
+    $lane_pin($lane) connect $lane_net($lane)
 }
 
 # Taps for the top's own registers
