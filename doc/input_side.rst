@@ -69,10 +69,12 @@ the head. Sub-beats then go to stage 1 one a cycle, so the beat's last sub-beat 
 stage 1 at most four edges after the beat is accepted. A waiting launch counts only
 once the walk holds the last sub-beat of the first beat within three places, because
 that beat binds the launch first. Beats that the packet drops (``OVER``) and beats
-outside a packet are not held back. A beat cut into more sub-beats than that (as
-where a small buffer has fewer than eight non-null positions) could never be taken, so
-a full queue opens the port once no beat at the head can drain it, and such a beat can
-reach its bank late (see :doc:`own_checks`, Combine latency).
+outside a packet are not held back. A full queue also opens the port once no beat at
+the head can drain it, so that a beat cut into more sub-beats than four can never hold
+the port shut. Such beats would come from buffers with fewer than eight non-null
+positions, which ``LAUNCH`` refuses (every valid buffer has at least 37), and the
+combine-latency check times the beats that meet the wrap of the smallest valid buffers
+(see :doc:`own_checks`, Combine latency).
 
 Without the hold a beat would wait at the head for its positions. The walk of a small
 block makes about one position a cycle (see Stalls), and before the queue a lone first
@@ -351,7 +353,7 @@ Stalls
    * - beat that needs two or more sub-beats
      - one cycle per extra sub-beat
      - 2 (RV 0) and 6 (RV 2) per subframe
-   * - walk slower than a beat a cycle (small ``R``, long filler)
+   * - walk slower than a beat a cycle (small ``R``)
      - the walk's own rate, in the table below
      - none
    * - clear before a new transmission with ``E`` < ``NCB``
@@ -365,17 +367,18 @@ The run source takes a cycle to enter each interleaver column and a cycle for ea
 empty columns included, so small buffers are walked far more slowly than eight
 positions a cycle, and the port then takes a beat only as fast as its positions come.
 With ``llr_valid`` held high (RV 0, 40 beats, own check ``scripts/combine_latency.sh
---cases tests/cases/combine_latency_rate.txt --rate`` at commit 48203cc, see
+--cases tests/cases/combine_latency_rate.txt --rate`` on the RTL of commit 52c0343, see
 :doc:`own_checks`):
 
 =============================== ==================
 ``K``, ``F``, ``NCB``           cycles a beat
 =============================== ==================
-40, 39, 64 and 64, 63, 96       102
-40, 39, 133                     27
-64, 63, 288                     18
-40, 0, 64                       12
+40, 7, 64                       13.9
+40, 0, 64                       11.7
+40, 7, 133                      10.2
+64, 7, 96                       8.4
 40, 0, 192                      7.9
+64, 7, 288                      5.1
 104, 0, 128                     4.7
 512, 0, 544                     1.0
 =============================== ==================

@@ -371,12 +371,28 @@ Writing slot ``s`` to ``LAUNCH`` sets ``BUSY[s]``, clears ``DONE[s]`` and
 being read out, or when the descriptor is not valid. A slot is being read out while
 ``READOUT`` is 1 with ``READOUT_SLOT`` naming it, from its descriptor fetch until
 ``READOUT`` clears, at most 13 ``clk`` cycles after the last beat (a ``STATUS`` read
-that returns it clear completes at most 18 ``clk`` cycles after the last beat). A
-descriptor is valid when
-40 <= ``K`` <= 6,144, ``K`` is a multiple of 8, ``F`` < ``K``, ``Kpi`` <= ``NCB`` <=
-3 ``Kpi`` and ``E`` >= 1. When the slot's packet has been combined completely,
-``BUSY[s]`` clears and ``DONE[s]`` sets, with ``ERROR[s]`` for a short or long
-packet.
+that returns it clear completes at most 18 ``clk`` cycles after the last beat). When
+the slot's packet has been combined completely, ``BUSY[s]`` clears and ``DONE[s]``
+sets, with ``ERROR[s]`` for a short or long packet.
+
+A descriptor is valid when 40 <= ``K`` <= 6,144, ``K`` is a multiple of 8, ``Kpi`` <=
+``NCB`` <= 3 ``Kpi``, ``E`` >= 1, and ``F`` is below the larger step of the LTE code
+block sizes next to ``K`` (3GPP TS 36.212, Table 5.1.3-3):
+
+============================ ==============
+``K``                        valid ``F``
+============================ ==============
+40 to 504                    0 to 7
+512 to 1,016                 0 to 15
+1,024 to 2,040               0 to 31
+2,048 to 6,144               0 to 63
+============================ ==============
+
+Every LTE code block meets the rule on ``F``, because its filler bits are fewer than
+the step between the two block sizes of its segmentation. Smaller buffers with more
+filler bits (such as ``K`` = 40, ``F`` = 39, ``NCB`` = 64, which has five non-null
+positions) are refused, because a beat that meets their wrap at ``NCB`` cannot reach its
+banks within the combine latency.
 
 A write to a descriptor register of a slot that is busy or being read out, or of any
 slot while ``CORE_READY`` is 0, completes with ``pslverr`` and changes nothing.

@@ -183,9 +183,11 @@ The soft value is in its bank at edge 10, which leaves two cycles of the 12. A l
 beat of the packet skips edge 1 and is written at edge 9. A beat that needs a second
 or third sub-beat sends it one and two edges behind the first, and the port takes a
 beat only when those sub-beats are already queued (:doc:`input_side`), so its last LLR
-is written by edge 12. A beat that hits one soft value twice, which only a buffer with
-fewer than eight non-null positions gives, may need more sub-beats than the queue holds
-and is then late (:doc:`own_checks`, Combine latency). An update
+is written by edge 12. Because ``LAUNCH`` takes only an ``F`` below the step of the
+LTE block-size table, every valid buffer holds at least 37 non-null positions, so no
+beat hits one soft value twice, and a beat that meets the wrap at ``NCB`` touches at
+most three words. The combine-latency check times such beats in the smallest valid
+buffers (:doc:`own_checks`, Combine latency). An update
 whose slots all overwrite skips the read and goes from the window to the merge stage.
 An update that hits a word still in the window merges into that entry instead of
 reading the macro, because the macro may not yet hold the entry's earlier updates. The
@@ -242,8 +244,8 @@ these.
    * - beat that needs two or more sub-beats (two words each)
      - one cycle per extra sub-beat
      - 2 (RV 0) and 6 (RV 2) per subframe
-   * - walk slower than a beat a cycle (small ``R``, long filler)
-     - the walk's rate, up to 102 cycles a beat (:doc:`input_side`, Stalls)
+   * - walk slower than a beat a cycle (small ``R``)
+     - the walk's rate, up to 14 cycles a beat (:doc:`input_side`, Stalls)
      - none
    * - start of a code block (descriptor set-up, sequential divide, first walk positions)
      - about 20 cycles
@@ -262,15 +264,15 @@ We therefore expect about 10,820 cycles for both figures (estimate), which is 75
 the limit. With a 4-entry window the statement of work accepts 5 LLRs a cycle, or
 17,280 cycles.
 
-Outside the workload a beat can meet more words. Going through every ``K`` and
-``NCB``, we find that with ``F`` = 0 a beat touches at most two words, except across
-the wrap at ``NCB``, where it can touch three. With
-filler bits the null positions of streams 0 and 1 cluster, and one beat can touch up to
-seven words and send up to four updates to one lane (for example ``K`` = 40, ``F`` =
-39, ``NCB`` = 133, and ``K`` = 64, ``F`` = 63, ``NCB`` = 96). A buffer with fewer
-than eight non-null positions (``K`` = 40, ``F`` = 39, ``NCB`` = 64 has five) makes one
-beat update a soft value twice. Such beats go out as several sub-beats of two words
-each, one a cycle, and their walk is slow (:doc:`input_side`, Stalls).
+Outside the workload a beat can meet more words. Going through every valid ``K``
+below 512 and the ``K`` on both sides of each step of the block-size table, with ``F``
+= 0 and the largest valid ``F``, ``NCB`` from ``Kpi`` to 3 ``Kpi`` and every start
+position, a beat touches at most two words, except across the wrap at ``NCB``, where it
+can touch three, and it never sends more than two updates to one lane. More filler bits
+than the step would cluster the null positions of streams 0 and 1 (``K`` = 40, ``F`` =
+39, ``NCB`` = 64 leaves five non-null positions, so one beat would update a soft value
+twice and need more sub-beats than the queue holds). No LTE code block has that many,
+and ``LAUNCH`` refuses them (interface specification, Registers).
 
 Read-out
 --------
