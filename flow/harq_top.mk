@@ -205,7 +205,7 @@ TOP_ECO_INPUTS = $(TOP_ECO_HOOKS) $(TOP_FLOW_DIR)/config.mk $(TOP_SDCS) $(TOP_BA
 TOP_ECO_MADE = $(TOP_RESULTS)/6_final.odb $(TOP_BASE_RC)/parasitics/slow_1p08V_125C.spef
 TOP_ECO_STAMPS = $(TOP_WORK)/stamps/$(TOP_ECO_VARIANT)
 
-$(eval $(call STAMP_RULE,$(TOP_ECO_STAMPS)/eco.stamp,$(addprefix $(TOP_FLOW_DIR)/,eco.tcl lane_row.tcl outline.tcl $(TOP_ECO_SCRIPT)) \
+$(eval $(call STAMP_RULE,$(TOP_ECO_STAMPS)/eco.stamp,$(addprefix $(TOP_FLOW_DIR)/,eco.tcl lane_row.tcl outline.tcl route_fix_clock.tcl $(TOP_ECO_SCRIPT)) \
 	$(HARQ_ROOT)/flow/harq_lane/route_fix.tcl $(TOP_ECO_HOOKS) $(TOP_FLOW_DIR)/config.mk $(TOP_SDCS) $(TOP_ECO_RC)/parasitics/fast_1p32V_m40C.spef,$(TOP_ECO_SOURCE)/6_final.odb \
 	$(TOP_ECO_RC)/parasitics/slow_1p08V_125C.spef))
 
@@ -228,6 +228,10 @@ TOP_ECO_RUN = $(TOP_ECO) run RUN_SCRIPT=$(TOP_FLOW_DIR)/$(or $(TOP_ECO_SCRIPT),e
 TOP_ECO_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/harq_top/$(TOP_ECO_VARIANT)
 TOP_ECO_FIX = $(TOP_ECO) run RUN_SCRIPT=$(HARQ_ROOT)/flow/harq_lane/route_fix.tcl FIX_ODB=$(TOP_ECO_RESULTS)/6_1_fill.odb \
 	FIX_SDC=$(TOP_ECO_RESULTS)/6_1_fill.sdc FIX_DRC=$(TOP_ECO_REPORTS)/eco_route_drc.rpt RUN_LOG_NAME_STEM=6_0_route_fix
+# Shorts that the fix leaves against held clock wiring: both nets routed again on the
+# ECO's result (route_fix_clock.tcl).
+TOP_ECO_FIX_CLOCK = $(TOP_ECO) run RUN_SCRIPT=$(TOP_FLOW_DIR)/route_fix_clock.tcl FIX_ODB=$(TOP_ECO_RESULTS)/6_1_fill.odb \
+	FIX_DRC=$(TOP_ECO_REPORTS)/route_fix_drc.rpt RUN_LOG_NAME_STEM=6_0_route_fix_clock
 
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_STAMPS)/eco.stamp
 	mkdir -p $(TOP_ECO_RESULTS)
@@ -244,8 +248,13 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_STAMPS)/eco.stamp
 	if ! NET_OPENS_ODB=$@ NET_OPENS_NETS=all NET_OPENS_REPORT=$$opens $(TOP_NET_OPENS) \
 	    || grep -q '^violation type' $(TOP_ECO_REPORTS)/eco_route_drc.rpt; then \
 	  cp $$opens $$opens.eco; \
-	  $(TOP_ECO_FIX) FIX_OPENS=$$opens.eco > $(TOP_WORK)/$(TOP_ECO_VARIANT)_fix.log 2>&1 \
-	    || { tail -30 $(TOP_WORK)/$(TOP_ECO_VARIANT)_fix.log; rm -f $@; exit 1; }; \
+	  if ! $(TOP_ECO_FIX) FIX_OPENS=$$opens.eco > $(TOP_WORK)/$(TOP_ECO_VARIANT)_fix.log 2>&1; then \
+	    grep -q 'markers left after the fix' $(TOP_WORK)/$(TOP_ECO_VARIANT)_fix.log \
+	      || { tail -30 $(TOP_WORK)/$(TOP_ECO_VARIANT)_fix.log; rm -f $@; exit 1; }; \
+	    $(TOP_ECO_FIX_CLOCK) > $(TOP_WORK)/$(TOP_ECO_VARIANT)_fix_clock.log 2>&1 \
+	      || { tail -30 $(TOP_WORK)/$(TOP_ECO_VARIANT)_fix_clock.log; rm -f $@; exit 1; }; \
+	    grep -E '^route_fix_clock:' $(TOP_WORK)/$(TOP_ECO_VARIANT)_fix_clock.log; \
+	  fi; \
 	  grep -E '^route_fix:' $(TOP_WORK)/$(TOP_ECO_VARIANT)_fix.log; \
 	  NET_OPENS_ODB=$@ NET_OPENS_NETS=all NET_OPENS_REPORT=$$opens $(TOP_NET_OPENS) || { rm -f $@; exit 1; }; \
 	fi
@@ -340,6 +349,21 @@ top-eco13c: top-eco13b
 TOP_RECORD_STAGES_eco13 := top-final top-eco13
 TOP_RECORD_STAGES_eco13b := top-final top-eco13 top-eco13b
 TOP_RECORD_STAGES_eco13c := top-final top-eco13 top-eco13b top-eco13c
+
+# Fifteenth pass: the route stage's top with the lane delay stages, and one timing and
+# antenna ECO on it with the LLR inputs' extra hold margin of eco13c from the start
+# (eco15), then a second round for what the first one's routes left (eco15b).
+.PHONY: top-eco15 top-eco15b
+top-eco15:
+	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=base TOP_ECO_VARIANT=eco15 TOP_ECO_SCRIPT=eco_port_hold.tcl \
+	  TOP_ECO_PORT_HOLD=0.15
+
+top-eco15b: top-eco15
+	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=eco15 TOP_ECO_VARIANT=eco15b TOP_ECO_SCRIPT=eco_port_hold.tcl \
+	  TOP_ECO_PORT_HOLD=0.15
+
+TOP_RECORD_STAGES_eco15 := top-final top-eco15
+TOP_RECORD_STAGES_eco15b := top-final top-eco15 top-eco15b
 
 .PHONY: top-record
 top-record:
