@@ -97,10 +97,14 @@ lane and bank samples a write of its word (``A_MEN``, ``A_WEN``, ``A_ADDR``, ``A
 write of its word after its beat was accepted that holds its combined soft value at its
 position under the bit mask. The strobe alone is not enough, since a retransmission writes
 back the whole word and a burst writes one word several times as its LLRs arrive. The
-behavioural SRAM is zeroed before any traffic, no two packets share a word, no packet
-uses a position twice and no combined value is zero, so no earlier write can hold the
-value. The script takes each LLR's word, position and combined value from the reference
-model (circular-buffer walk, scrambling sequence and rescale).
+behavioural SRAM is zeroed before any traffic and no two packets share a word. A walk
+that runs past ``NCB`` hits its soft values again, so the target of an LLR is its soft
+value once every LLR of its beat is combined, and the script picks each LLR so that its
+soft value takes a value that it has not held before in the packet, zero included. No
+earlier write can then hold the target, and a soft value that one beat hits twice is met
+by the write that holds both updates. The script takes each LLR's word, position and
+value from the reference model (circular-buffer walk, scrambling sequence, rescale and
+saturation).
 
 For example, a new transmission with ``K`` = 40, ``F`` = 0, ``NCB`` = ``E`` = 192,
 ``RV`` 0, shift 0 and ``BASE`` = 512 sends its first beat 300 cycles after ``LAUNCH``. Its
@@ -109,7 +113,12 @@ writes that word with all eight at edge 10. An address generator that sends them
 three partial updates, which the input side did before its sub-beat queue, writes the
 word at edges 10, 15 and 19, and the check reports 19 cycles.
 
-The default set has 148 packets:
+A case whose descriptor is outside the valid range (interface specification,
+Registers) must be refused by ``LAUNCH`` with ``pslverr``. Its LLRs are listed all the
+same, so that a launch that goes through is sent and timed, and the check then fails
+on the launch as well as on any late LLR.
+
+The default set has 660 packets:
 
 * 40 single beats: 16 retransmissions of eight LLRs into each lane and bank at scattered
   rows, with ``K`` of 40, 512, 1,024 and 6,144, all four ``RV`` values and all four shifts,
@@ -120,67 +129,73 @@ The default set has 148 packets:
   first beat and a burst of six beats at full rate (five for ``K`` = 40 with
   ``NCB`` = ``Kpi``, which has only 44 positions), sent 300 cycles after ``LAUNCH`` as a
   new transmission and as a retransmission.
+* 512 packets in the smallest buffers, where the walk wraps at ``NCB``: ``K`` = 40, 48,
+  64 and 104, ``F`` = 0 and 7, ``NCB`` of ``Kpi``, ``Kpi`` + 4, 2 ``Kpi`` - 3 and 3
+  ``Kpi``, every ``RV``, each as a lone first beat and as a burst at full rate that runs
+  through two wraps (at most 64 beats), as a new transmission with ``E`` of at least
+  ``NCB`` and as a retransmission.
 
-A second set, ``tests/cases/combine_latency_filler.txt``, has 13 retransmissions of
-small blocks with filler bits (``F`` from 20 to 63, buffers with 5 to 204 non-null
-positions), as lone beats and bursts of up to six beats. A packet never carries more
-LLRs than its buffer has non-null positions, since the check cannot time a soft value
-that one packet hits twice. ``make combine-latency`` runs both sets.
+A second set, ``tests/cases/combine_latency_filler.txt``, has 72 packets in buffers where
+a beat meets the wrap at ``NCB``. The first 32 have more filler bits than the valid range
+allows (``K`` = 40, ``F`` = 39, ``NCB`` = 64 and 68 at ``RV`` 1 and 3, ``K`` = 64, ``F`` =
+60, ``NCB`` = 96 at ``RV`` 2, and three more), as lone first beats and bursts of four,
+and must be refused. The other 40 carry the largest valid ``F`` in the same buffers and
+in two larger ones (``K`` = 512, ``F`` = 15 and ``K`` = 1,024, ``F`` = 31), as lone first
+beats and bursts through two wraps. ``make combine-latency`` runs both sets.
 
-The script prints the worst latency of each group, a line for every packet over 12 cycles
-and a result line. It fails on a latency over 12 cycles, a missing write and whenever it
-cannot run (a missing tool or file, a compile error, a time-out, an unparsed or missing
-case line). ``--trace`` logs every macro write. ``--cases FILE`` runs the packets of a
-case file, one a line as ``K F E NCB RV NEWTX FIRST SHIFT C_INIT BASE SETTLE BEATS LLRS``.
+The script prints, for each size, filler count, kind of packet and delay, the worst
+latency and the worst of the beats that meet the wrap at ``NCB`` inside the beat, a line
+for every packet over 12 cycles and every descriptor outside the valid range that
+``LAUNCH`` took, and a result line. It fails on a latency over 12 cycles, a missing
+write, a launch that should have been refused, and whenever it cannot run (a missing
+tool or file, a compile error, a time-out, an unparsed or missing case line). ``--trace``
+logs every macro write. ``--cases FILE`` runs the packets of a case file, one a line as
+``K F E NCB RV NEWTX FIRST SHIFT C_INIT BASE SETTLE BEATS LLRS``.
 
-Results of ``make combine-latency`` at commit 48203cc (Icarus Verilog 13.0). New
-transmissions and retransmissions gave the same figures in every group.
+Results of ``make combine-latency`` at commit 12f243c (RTL of 52c0343, Icarus Verilog
+13.0). New transmissions and retransmissions gave the same figures in every group::
 
-========= =========== ============ ========================== ======
-``K``     first beat  burst        burst, worst by beat       result
-========= =========== ============ ========================== ======
-40        10          11           10 11 9 9 9                PASS
-48 to 72  10          11           10 11 9 9 9 9              PASS
-104       10          10           10 9 10 10 10 9            PASS
-152       10          10           10 10 9 10 10 9            PASS
-200       10          10           10 10 9 9 10 9             PASS
-512       10          10           10 10 9 9 9 9              PASS
-1,024     10                                                  PASS
-2,048     10                                                  PASS
-6,144     10                                                  PASS
-========= =========== ============ ========================== ======
+   combine_latency: 11 cycles (limit 12) over 54112 LLRs in 660 packets, 464 beats meeting the wrap at NCB, 0 refused PASS
+   combine_latency: 11 cycles (limit 12) over 3744 LLRs in 40 packets, 36 beats meeting the wrap at NCB, 32 refused PASS
 
-::
+========= ========= =========== ========= ==========================
+``K``     ``F``     first beat  burst     beats at the wrap, worst
+========= ========= =========== ========= ==========================
+40 to 104 0 and 7   10 or 11    11        11
+152, 200  0         10          10        10
+512       0, 15     10          10 or 11  10
+1,024     12, 31    10          10        10
+2,048     0         10
+6,144     0, 40     10
+========= ========= =========== ========= ==========================
 
-   combine_latency: 11 cycles (limit 12) over 3312 LLRs in 148 packets PASS
-   combine_latency: 12 cycles (limit 12) over 332 LLRs in 13 packets PASS
+On the RTL of commit 68da7e6, which took any ``F`` below ``K``, the filler set fails: all
+32 launches outside the valid range are taken, and their beats reach their banks up to
+26 cycles after acceptance (20 of 72 packets over).
 
 A first beat is written at edge 10, the pipeline table of the specification, and a later
 beat of a burst at edge 9 or, where it joins a write of the same word, earlier. A beat
-that needs a second or third sub-beat takes one or two edges more, which the filler set
-reaches at 12 (``K`` = 40 with ``NCB`` = 133, and ``K`` = 64 and 72 with ``F`` = 63).
+that needs a second sub-beat, as where it meets the wrap, takes an edge more.
 Contention cases (bank conflicts, a full lane queue, a clear, read-out back-pressure) are
-not measured, and the check runs on RTL only. A beat that hits one soft value twice
-(a buffer with fewer than eight non-null positions, such as ``K`` = 40, ``F`` = 39,
-``NCB`` = 64) cannot be timed. Such a beat can need more sub-beats than the queue holds,
-and the port then takes it once the queue is full, so its last LLRs may reach their bank
-after more than 12 cycles.
+not measured, and the check runs on RTL only. ``own-checks-selftest`` makes the check
+fail on a late write, a missing write, an APB block without the rule on ``F`` (made from
+``rtl/apb_regs.v`` by the make target) and a missing tool.
 
 The same testbench measures the rate of the port with ``llr_valid`` held high
 (``scripts/combine_latency.sh --cases tests/cases/combine_latency_rate.txt --rate``).
 It sends 40 beats of each packet, times no LLR and gives the cycles per beat over the
-last 31. At commit 48203cc, with ``RV`` 0 and ``E`` of 320 LLRs (544 for the new
-transmission with ``NCB`` = 544):
+last 31. On the RTL of commit 52c0343, with ``RV`` 0 and ``E`` of 320 LLRs (544 for the
+new transmission with ``NCB`` = 544):
 
 ======= ======= ======= =============== ============
 ``K``   ``F``   ``NCB`` cycles per beat LLRs/cycle
 ======= ======= ======= =============== ============
-40      39      64      102.23          0.08
-64      63      96      102.23          0.08
-40      39      133     27.19           0.29
-64      63      288     17.94           0.45
+40      7       64      13.94           0.57
 40      0       64      11.68           0.68
+40      7       133     10.19           0.79
+64      7       96      8.39            0.95
 40      0       192     7.90            1.01
+64      7       288     5.10            1.57
 104     0       128     4.71            1.70
 512     0       544     1.00            8.00
 ======= ======= ======= =============== ============

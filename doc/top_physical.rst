@@ -533,7 +533,8 @@ the end-of-life derate. Up to the twelfth pass the trunk had a ``sg13g2_buf_8`` 
 every 480 um, 16 stages from the pin to a lane, and the flat insertion delay at the slow
 corner was 5.48 ns against the 5.1 ns cap. It now has ``sg13g2_buf_16`` at most 1,400 um
 apart (``TOP_TRUNK_CELL``, ``TOP_TRUNK_SEGMENT`` in ``flow/harq_top/clock.mk``): the entry,
-three stages to the centre, two to each pair point and one to each lane pin, seven in all.
+three stages to the centre, two to each pair point and one to each lane pin, seven in all,
+and the lane delay stage below.
 The tree stage's own estimate reads little of this gain, because it gives every clock
 net the platform's single wire figure (2.49 ohm and 0.145 fF a micron), about seven times
 the resistance of the double-width Metal5. It puts the lane pins at 3.50 to 3.62 ns, against
@@ -556,7 +557,19 @@ gate sit below the gate and the tree that the builder makes under it. Flat timin
 twelfth pass (sign-off's extraction, slow corner) had the read-out's ungated registers at
 4.72 to 4.95 ns and its gated words at 5.1 to 5.48 ns, with the lanes' registers at 4.77 to
 5.44 ns and the west column at 5.16 to 5.21 ns, so the east chain gained a stage and the
-gate chains lost theirs. The trunk and tap nets take the ``clock_trunk`` rule, twice the
+gate chains lost theirs.
+
+The lanes' own trees spread their registers over about 0.6 ns behind the pin, so the
+skew across the core domain is set by the lanes' earliest registers against the latest
+of the read-out's gated words, which cannot come earlier. One ``sg13g2_buf_16`` under each
+lane's pin, after the branch's last trunk buffer (``TOP_LANE_DELAY_STAGES`` of 1), moves
+every lane register later by that buffer's delay, about 0.1 ns at the slow corner. The
+taps stay twins of the last trunk buffer, so the top's own registers keep their arrival.
+On the fourteenth pass the lanes ran from 3.406 to 4.034 ns and the gated words to 4.108
+ns (skew 0.703 ns), and any lane delay between 0.074 and about 0.19 ns leaves the lanes'
+own spread of some 0.63 ns.
+
+The trunk and tap nets take the ``clock_trunk`` rule, twice the
 minimum width and spacing on Metal4 and Metal5, and the tree builder is given only the
 nets below the taps, on ``pclk`` and under the clock gates. After the tree, a clock net
 with more than 8 loads (the builder gives the first buffer below a gate up to 16) is
