@@ -352,7 +352,8 @@ TOP_RECORD_STAGES_eco13c := top-final top-eco13 top-eco13b top-eco13c
 
 # Fifteenth pass: the route stage's top with the lane delay stages, and one timing and
 # antenna ECO on it with the LLR inputs' extra hold margin of eco13c from the start
-# (eco15), then a second round for what the first one's routes left (eco15b).
+# (eco15), then a second round for the slew pins and the setup miss that the first
+# one's routes left (eco15b).
 .PHONY: top-eco15 top-eco15b
 top-eco15:
 	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=base TOP_ECO_VARIANT=eco15 TOP_ECO_SCRIPT=eco_port_hold.tcl \
