@@ -363,8 +363,15 @@ top-eco15b: top-eco15
 	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=eco15 TOP_ECO_VARIANT=eco15b TOP_ECO_SCRIPT=eco_port_hold.tcl \
 	  TOP_ECO_PORT_HOLD=0.15
 
+# A third round on eco15b for the four slow-corner slew pins that its routes left (eco15c).
+.PHONY: top-eco15c
+top-eco15c: top-eco15b
+	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=eco15b TOP_ECO_VARIANT=eco15c TOP_ECO_SCRIPT=eco_port_hold.tcl \
+	  TOP_ECO_PORT_HOLD=0.15
+
 TOP_RECORD_STAGES_eco15 := top-final top-eco15
 TOP_RECORD_STAGES_eco15b := top-final top-eco15 top-eco15b
+TOP_RECORD_STAGES_eco15c := top-final top-eco15 top-eco15b top-eco15c
 
 .PHONY: top-record
 top-record:

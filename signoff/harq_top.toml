@@ -3,11 +3,11 @@ include = "signoff/harq_top.limits.toml"
 design = "design.json"
 patience = 4
 
-# The routed top is the fifteenth pass's second ECO (eco15b on eco15 on the route
-# stage's base; flow/variants.mk, make top-record); "-D variant=base" judges the route
-# stage's database.
+# The routed top is the fifteenth pass's third ECO (eco15c on eco15b on eco15 on the
+# route stage's base; flow/variants.mk, make top-record); "-D variant=base" judges the
+# route stage's database.
 [vars]
-variant = "eco15b"
+variant = "eco15c"
 
 [files]
 synth = "build/harq_top/results/ihp-sg13g2/harq_top/base/1_2_yosys.v"
