@@ -299,7 +299,10 @@ Later findings
        parasitics of their records (flow of commit c9b05e5): 4.108 ns and 0.703 ns at the
        slow corner, the skew 3 ps over (the thirteenth pass read 4.107 ns and 0.668 ns);
        the top's recorded sign-off run is SIGNOFF PASS (``runs/input_repair.rst``). The
-       trunk report finds 48 faults. Open as the rows ``clock_flat`` and
+       trunk report finds 48 faults. On the fifteenth pass (``eco15c``, flow of commit
+       f46a97f), with a ``sg13g2_buf_16`` under each lane's clock pin, the same check
+       reads 4.199 ns and 0.664 ns at the slow corner and passes
+       (``runs/wrap_latency.rst``); the trunk report finds 55 faults, open as the row
        ``trunk_report``.
 
 Read-out rate change

@@ -9,16 +9,16 @@ and sign-off read them.
 
 Both levels are signed off by the sign-off command (SIGNOFF PASS on record), and the
 project's own checks across the hierarchy pass but for the clock trunk report, the
-lane's start utilization, the flat skew at the slow corner and the comparison of the
-top's views with flat timing. Every view below comes from the databases of record: the
-lane ``eco20`` (run 20 and its clock leaf split ECO, RTL and flow of commit c6152de,
-``runs/lane_route.rst``) and the top of the fourteenth pass, the third timing ECO on the
-route stage's top of the repaired input side (``eco13c``, flow of commit c9b05e5, lane
-views of ``eco20`` from sign-off's extraction of the lane with derated check arcs,
-``runs/input_repair.rst``). The known misses are listed at the end. Unless a row names
-another run, a figure on this page comes from ``make views`` and ``make views-check`` on
-those two databases at commit c9b05e5, with ``VIEWS_FLOW_COMMIT`` as ``flow/views.mk``
-gives it.
+lane's start utilization and the comparison of the top's views with flat timing. Every
+view below comes from the databases of record: the lane ``eco20`` (run 20 and its clock
+leaf split ECO, RTL and flow of commit c6152de, ``runs/lane_route.rst``) and the top of
+the fifteenth pass, the third timing ECO on the route stage's top with the lane delay
+stages (``eco15c``, flow of commit f46a97f, lane views of ``eco20`` from sign-off's
+extraction of the lane with derated check arcs, ``runs/wrap_latency.rst``). The known
+misses are listed at the end. Unless a row names another run, a figure on this page
+comes from ``make views``, the two comparisons of ``make views-check`` and its read-back
+(run by hand with the target's command, since the top's comparison fails) on those two
+databases at commit f46a97f, with ``VIEWS_FLOW_COMMIT`` as ``flow/views.mk`` gives it.
 
 Views
 -----
@@ -104,22 +104,22 @@ LEFs, the lane's LEF and Liberty, the top's netlist, SPEF and functional SDC, on
 at the slow corner and one at the fast corner. It fails, with a ``FAIL:`` line, on a
 missing or empty view, a read or link error, a lane LEF and Liberty that name different
 pins, an instance without a LEF master or a Liberty cell, anything but four lanes, and any
-net with a load that lacks parasitics. Slack is reported, not judged. On the fourteenth
+net with a load that lacks parasitics. Slack is reported, not judged. On the fifteenth
 pass's views:
 
 ================================ ==================== ====================
 figure                           slow                 fast
 ================================ ==================== ====================
-instances linked                 66,745 (4 lanes)     66,745 (4 lanes)
+instances linked                 66,888 (4 lanes)     66,888 (4 lanes)
 nets with loads, unannotated     0                    0
-drivers without a load           312                  312
-setup WNS / TNS                  +0.125 / 0 ns        +2.974 / 0 ns
-hold WNS                         +0.210 ns            +0.085 ns
+drivers without a load           296                  296
+setup WNS / TNS                  +0.228 / 0 ns        +2.853 / 0 ns
+hold WNS                         +0.152 ns            +0.050 ns
 ================================ ==================== ====================
 
 The make target reads slow and fast; the typical corner was not read back for these
 views. Setup at the slow corner and hold at the fast one equal the top's sign-off record
-(+0.125 ns and +0.085 ns). The top's comparison failed in this run, so the read-back was
+(+0.228 ns and +0.050 ns). The top's comparison failed in this run, so the read-back was
 run by hand with the same command as the make target. In the twelfth pass, on ``slew_eco4``, whose lane views had been
 written from the flow's unscaled SPEF, the read-back read -0.041 ns against the record's
 +0.105 ns; that difference led to the views for the top being written from sign-off's
@@ -165,16 +165,16 @@ and +0.220 ns of input setup at slow, and +0.088 and +0.098 ns at fast, and fail
 views-check-selftest`` gives the comparison a small block in ``tests/cases/views_compare``
 whose views are written that way, and a missing SPEF, and both fail.
 
-The top's views of the fourteenth pass fail the comparison (``make
-views-compare-harq_top``), with 14 slacks beyond 20 ps:
+The top's views of the fifteenth pass fail the comparison (``make
+views-compare-harq_top``), with 14 slacks beyond 20 ps, as those of the fourteenth did:
 
 ============================ ============================== ==============================
 check                        slow                           fast
 ============================ ============================== ==============================
-input setup, ``rst_n``,      +0.919 and +0.907 ns           +0.419 ns
+input setup, ``rst_n``,      +0.885 and +0.911 ns           +0.404 and +0.420 ns
 ``presetn``
-input setup, ``scan_in``     +0.096 ns                      +0.026 ns
-output setup                 -0.049 ns (``scan_out``),      -0.037 ns (``scan_out``)
+input setup, ``scan_in``     +0.106 ns                      +0.029 ns
+output setup                 -0.055 ns (``scan_out``),      -0.042 ns (``scan_out``)
                              -0.021 to -0.024 ns (``dec_*``,
                              ``llr_ready``)
 input hold, output hold      within 0.001 ns                within 0.001 ns
@@ -216,20 +216,21 @@ Clocks
 clock generator, and ``pclk`` at 59.04 um. The two clocks are asynchronous. The trunk
 runs from the ``clk`` pin along the strip under the lanes on Metal4 and Metal5. The chip
 should expect the insertion delay and skew below from the ``clk`` pin to the block's
-registers and SRAM clock pins, derates included (``make clock-flat`` on the fourteenth
-pass and lane ``eco20`` with the parasitics of their recorded sign-off runs, flow of
-commit c9b05e5, ``runs/input_repair.rst``):
+registers and SRAM clock pins, derates included (``make clock-flat`` on the fifteenth
+pass and lane ``eco20`` with sign-off's extraction of both, flow of commit f46a97f,
+``runs/wrap_latency.rst``):
 
 ========== ======================= ============== ===============================
 corner     insertion delay         skew           limit
 ========== ======================= ============== ===============================
-slow       3.406 to 4.108 ns       0.703 ns       5.1 ns and 0.7 ns, skew 3 ps over
+slow       3.535 to 4.199 ns       0.664 ns       5.1 ns and 0.7 ns, met
 typical    not measured            not measured
-fast       1.614 to 1.978 ns       0.364 ns       met
+fast       1.674 to 2.044 ns       0.369 ns       met
 ========== ======================= ============== ===============================
 
 The top's Liberty views carry the clock tree without derates as
-``min/max_clock_tree_path`` of ``clk`` and ``pclk``. The latest ``clk`` registers are in the read-out cache. In scan shift both clocks come from the tester at
+``min/max_clock_tree_path`` of ``clk`` and ``pclk``. The lanes' own trees set the skew:
+their earliest registers are in ``u_lane2`` and their latest in ``u_lane0``. In scan shift both clocks come from the tester at
 25 MHz.
 
 Port timing
@@ -255,11 +256,11 @@ APB out                         ``pclk`` 8.0 of 20 ns 20 fF    +10.763 ns   +0.1
 =============================== ======== ============ ======== ============ ============
 
 In shift the scan ports have 20 ns on each side at 25 MHz. The sign-off record of the top
-(``eco13c``) measures the port-register skew at 0.289 ns for ``clk`` and 0.345 ns for
-``pclk`` at the slow corner, against 0.5 ns and 0.6 ns. The third ECO gave the LLR inputs
-more hold delay than the top's own view needs (hold +0.133 ns in the read-back, +0.018 ns
-before it), so that flat timing, whose clock mean takes the lanes' registers in, keeps
-their hold too (``runs/input_repair.rst``).
+(``eco15c``) measures the port-register skew at 0.222 ns for ``clk`` and 0.339 ns for
+``pclk`` at the slow corner, against 0.5 ns and 0.6 ns. The ECOs give the LLR inputs
+0.15 ns more hold delay than the top's own view needs (``flow/harq_top/eco_port_hold.tcl``;
+hold +0.221 ns at the fast corner in the read-back), so that flat timing, whose clock mean
+takes the lanes' registers in, keeps their hold too (``runs/input_repair.rst``).
 
 Power
 -----
@@ -275,8 +276,8 @@ lane, because the drops add. Sign-off fed the grid at the strap ends only:
 ====== ======= =========================== ===========================================
 level  share   measured                    run
 ====== ======= =========================== ===========================================
-top    1.8%    0.23% (2.73 mV), 87.0 mW    sign-off record of the fourteenth pass
-                                           (``eco13c``), commit c9b05e5
+top    1.8%    0.23% (2.72 mV), 85.9 mW    sign-off record of the fifteenth pass
+                                           (``eco15c``), commit f46a97f
 lane   1.2%    0.14% (1.62 mV), 12.6 mW    sign-off record of ``eco20``, commit
                                            48203cc
 ====== ======= =========================== ===========================================
@@ -298,7 +299,7 @@ scan shift both are 1: ``test_mode`` holds both resets inactive and opens the cl
 gates, and no chain mixes ``clk`` and ``pclk`` flops. Each lane chain enters its lane at
 ``scan_in[4 + i]`` and continues after the lane through a share of the top's ``clk``
 flops, so that the seven ``clk`` chains have one length (``make top-scan`` on the
-fourteenth pass's routed netlist ``eco13c`` with the netlist of the lane views of
+fifteenth pass's routed netlist ``eco15c`` with the netlist of the lane views of
 ``eco20``):
 
 ========== ========== ============== ===========================================
@@ -354,21 +355,20 @@ Each row of ``signoff/pending`` is a miss of the views' databases:
 
 * Lane start utilization: 49.6% of the frozen outline against 52% +/- 2 (the floorplan
   and partition checks).
-* Trunk report: 48 faults, all at the top, where each lane branch drops to its lane's
-  clock pin on Metal2 through the lane's pin field and the trunk buffers are reached by
-  short Metal2 and Metal3 jogs (the lane's ``clk`` from its port has none).
+* Trunk report: 55 faults, all at the top, where each lane's delay buffer drops to its
+  lane's clock pin on Metal2 and Metal3 with a minimum-width Metal4 stub into the pin, and
+  the trunk buffers are reached by short Metal2 jogs and via stacks (the lane's ``clk``
+  from its port has none).
 * Read-out rate: 106 of 188 LTE block sizes read out slower than 720 cycles per 649
   beats at one buffer placement or more, most of them below ``K`` = 1,024.
-* Flat skew at the slow corner: 0.703 ns against 0.7 ns (Clocks above).
 * The top's views against flat timing (Checking the views above).
 
 Beside those rows, the lane's release run catches 24 of 30 mutants with the design's own
 bench, where a release needs 85%. This is a verification figure and does not change the
 views.
 
-Flat timing passes with 6 ps of hold at the fast corner from ``scan_in[0]`` into the
-first flop of chain 0, in both modes (``make flat-timing`` on the two records,
-``runs/input_repair.rst``). Before the third ECO it read -0.065 ns at ``llr_data[9]``.
+Flat timing passes with 50 ps of hold at the fast corner, in both modes (``make
+flat-timing`` on the two records, ``runs/wrap_latency.rst``).
 
 Not measured: typical-corner insertion delay and the read-back in shift mode.
 

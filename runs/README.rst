@@ -6,8 +6,9 @@ with the end-of-life derate and 0.3 ns / 0.05 ns uncertainty, before the clock t
 (ideal clocks) unless the stage says otherwise. Figures of routed runs come from
 sign-off's own extraction. Records of the runs are beside this
 file, ``passes.md`` gives what each pass of the closure changed, in order, ``rebuild.rst``
-the full rebuild of release 1.0 from a fresh clone, and ``input_repair.rst`` the repair
-of the input side and the views and the fourteenth pass of the top.
+the full rebuild of release 1.0 from a fresh clone, ``input_repair.rst`` the repair
+of the input side and the views and the fourteenth pass of the top, and
+``wrap_latency.rst`` the rule on ``F``, the lane delay stages and the fifteenth pass.
 
 .. list-table::
    :header-rows: 1
@@ -585,6 +586,16 @@ of the input side and the views and the fourteenth pass of the top.
      - 0 (sign-off DRC)
      - 1,445,070
      - ``input_repair.rst``
+   * - top
+     - fifteenth pass: the rule on ``F`` from synthesis, a delay stage under each lane's clock pin, three ECOs (``eco15c``, record)
+     - GDS; sign-off with record, SIGNOFF PASS
+     - +0.228 (sign-off)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0 (sign-off DRC)
+     - 1,446,450
+     - ``wrap_latency.rst``
 
 Bench figures come from ``signoff run ... --only bench``; they are in the README's
 table with the commit that gave them.

@@ -11,46 +11,46 @@ each with four of the banks.
 
 ![Routed top level](doc/harq_top_routed.png)
 
-The routed top level (fourteenth pass, the top's record: `eco13c`, the third timing ECO
-on the route stage's top of the repaired input side, flow of commit c9b05e5; 8,494 x
+The routed top level (fifteenth pass, the top's record: `eco15c`, the third timing ECO
+on the route stage's top with the lane delay stages, flow of commit f46a97f; 8,494 x
 1,183 um): the four lanes (blue) in a row, the input side in the west column (address
 generator purple, descrambler and input magenta, router green, APB and crossings grey),
 the read-out in the east column (orange) and the strip under the lanes. Drawn by
-`scripts/layout_picture.py` from `eco13c`'s routed DEF (`python3 scripts/layout_picture.py
+`scripts/layout_picture.py` from `eco15c`'s routed DEF (`python3 scripts/layout_picture.py
 6_final.def doc/harq_top_routed.png 900` with the kit's tech and cell LEFs and the lane's
-LEF; cells only, wires not drawn; 66,741 cells). The lane's own picture (`eco20`, RTL and
+LEF; cells only, wires not drawn; 66,884 cells). The lane's own picture (`eco20`, RTL and
 flow of commit c6152de, rebuilt unchanged) is `doc/harq_lane_routed.png`.
 
-**Status: both levels laid out and signed off again on the repaired input side and the
-derated lane views; both SIGNOFF PASS.** Four faults found on release 1.0 (commit 14c6e74)
-are mended (`runs/input_repair.rst`): LLRs of small code blocks reached their bank up to
-31 cycles after acceptance (now at most 11, and 12 with filler bits, by `make
-combine-latency`, which no longer exempts any beat), a short or cut packet left the next
-code block of its codeword descrambled from the wrong sequence position, the read-out
-miss was listed from one buffer placement (now measured at every `BASE` mod 16), and the
-Liberty views left the end-of-life derate out of their check arcs (now derated, and
-`make views-check` compares them with flat timing). The lane's layout is unchanged
-(`eco20`, SIGNOFF PASS, setup +0.295 ns, hold +0.073 ns, recorded again at commit
-0eaed1a). The top was laid out again from its RTL with the lane views derated
-(`eco13c`, `runs/input_repair.rst`): SIGNOFF PASS with 30 checks, setup +0.125 ns and
-hold +0.085 ns, and flat timing passes in both modes at both corners. Open since this
-layout: the flat skew at the slow corner is 0.703 ns against 0.7 (row `clock_flat`), and
-the top's hand-off views differ from flat timing at the reset inputs and some outputs
-(row `views_compare`). Rows still open in `signoff/pending`, all outside what the sign-off
-command measures: these two, the clock trunk report (48 faults at the top), the lane's
-start utilization at its frozen outline (49.6% against 52% +/- 2) and the partition check
-that repeats it, and the read-out rate of small blocks
-(`readout_rate`), each with its attempts recorded.
+**Status: both levels signed off again; both SIGNOFF PASS.** Two faults found on commit
+68da7e6 are mended (`runs/wrap_latency.rst`). Beats that met the wrap at `NCB` of a very
+small buffer (such as `K` = 40, `F` = 39, `NCB` = 64) reached their banks up to 26
+cycles after acceptance, and `make combine-latency` sent no such beat. `LAUNCH` now
+refuses a descriptor whose `F` is at or above the step of the LTE block-size table next
+to `K`, which no LTE code block has, and the check times wrapping beats: at most 11
+cycles over 700 packets, 500 of their beats meeting the wrap, and the descriptors of the
+fault refused. The flat skew of the core clock was 0.703 ns against 0.7. A buffer under
+each lane's clock pin now moves the lanes' registers later, and the top was laid out
+again (fifteenth pass, `eco15c`): flat skew 0.664 ns at the slow corner. The
+lane's layout is unchanged (`eco20`, SIGNOFF PASS, setup +0.295 ns, hold +0.073 ns,
+recorded again at commit c15171a). The top's record `eco15c` is SIGNOFF PASS with 30
+checks, setup +0.228 ns and hold +0.050 ns, and flat timing passes in both modes at both corners.
+Rows still open in `signoff/pending`, all outside what the sign-off command measures:
+the top's hand-off views against flat timing (`views_compare`), the clock trunk report
+(55 faults at the top), the lane's start utilization at its frozen outline
+(49.6% against 52% +/- 2) and the partition check that repeats it, and the read-out rate
+of small blocks (`readout_rate`), each with its attempts recorded.
 
 ## Release 1.0
 
 Release 1.0 is commit 14c6e74, tagged `v1.0`, rebuilt from a fresh clone with `make
 signoff` (`runs/rebuild.rst`). Its lane release run failed the mutant bar of the design's
 own bench (24 of 30, at least 85%), so it was not signed off as a release, and the four
-faults above were found on it. The scripts of the earlier top ECO chains (`make
-top-port-skew`, `make top-slew-eco` to `top-slew-eco5`) stay in the tree, outside the
-build and CI. They ran in the twelfth pass, on the RTL of commit c6152de
-(`runs/top_route.rst`), and the layout of record no longer needs them.
+faults above were found on it. The scripts of the earlier top ECO chains stay in the
+tree, outside the build and CI, and the layout of record no longer needs them: `make
+top-port-skew` and `make top-slew-eco` to `top-slew-eco5` ran in the twelfth pass, on the
+RTL of commit c6152de (`runs/top_route.rst`), and `make top-eco13` to `top-eco13c` in the
+fourteenth, on the flow of commit c9b05e5, and rebuild that layout at commit 68da7e6
+(`runs/input_repair.rst`).
 
 ## Targets and results
 
@@ -60,36 +60,36 @@ build and CI. They ran in the twelfth pass, on the RTL of commit c6152de
 | throughput, retransmission (`bench_retx_cycles`) | at most 14,400 cycles | 10,818 | the recorded sign-off runs of both levels (bench `workload`, RTL of ec27d38) |
 | read-out of a K = 5,184 block (`bench_readout_cycles`) | at most 720 cycles | 683 | the recorded sign-off runs of both levels (bench `workload`, RTL of ec27d38) |
 | read-out of every LTE block size | completes, data as the model | 188 of 188 | `harq_extra_tb +test=readout_sizes` in the recorded sign-off runs of both levels (RTL of ec27d38; first run on the RTL of 56b8ae6, `runs/readout_sizes.rst`) |
-| combine latency without contention, every LLR of every beat | at most 12 cycles | 11 cycles over 3,312 LLRs in 148 packets (small blocks as lone first beats and full-rate bursts); 12 cycles over the 13 packets of small blocks with filler bits; a beat that hits one soft value twice is not timed (open items) | `make combine-latency` at commit 48203cc (RTL of ec27d38) and in the CI dry runs after it (`doc/own_checks.rst`); 31 cycles with 72 packets over on the RTL of 14c6e74 |
-| no control output unknown after reset (four-state) | none | none at either level | `make reset-xcheck` on the RTL of ec27d38, run beside the top's record (`runs/input_repair.rst`) |
-| end-of-life derate, transition limits and uncertainty in every SDC | present | all six SDCs (the top's flow SDC added) | `make sdc-check` on the SDCs and netlists of the top's record, run beside it (`runs/input_repair.rst`) |
-| bench runs on RTL | all pass | 16 of 16 (12 runs, clock, reset and top checks) at the top, 15 of 15 at the lane | the recorded sign-off runs of both levels (lane `eco20` and top `eco13c`, recorded at commit 0eaed1a; RTL of ec27d38) |
-| coverage, lines and branches | 90% | top 99.2% and 98.8%; lane 99.5% and 99.4% | the recorded sign-off runs of both levels (same runs) |
-| mutants, all / control | 26 of 30 / 14 of 20 | top 30 of 30 / 18 of 20; lane 30 of 30 / 20 of 20 | the recorded sign-off runs of both levels at commit 0eaed1a; the top's control survivors are `order_read` in `rtl/readout_cache.v`, never read before use after a reset (proof in `tests/formal/`, run by hand outside CI), and `clear_accepted` in `rtl/lane_ctrl.v`, which the lane bench catches; the new `small_blocks` run kills the survivor at place 28 of the stage-1 slot mask that the runs before it left |
+| combine latency without contention, every LLR of every beat | at most 12 cycles | 11 cycles over 54,112 LLRs in 660 packets, 464 of their beats meeting the wrap at `NCB`; 11 cycles over the 40 packets of the largest valid `F` in the smallest buffers, and the 32 descriptors with more filler bits refused at `LAUNCH` | `make combine-latency` at commit 12f243c (RTL of 52c0343) and in the CI dry runs after it (`doc/own_checks.rst`); on the RTL of 68da7e6 the filler set read 26 cycles with 20 of 72 packets over and 32 launches taken (`runs/wrap_latency.rst`) |
+| no control output unknown after reset (four-state) | none | none at either level | `make reset-xcheck` on the RTL of 52c0343, run beside the top's record (`runs/wrap_latency.rst`) |
+| end-of-life derate, transition limits and uncertainty in every SDC | present | all six SDCs (the top's flow SDC added) | `make sdc-check` on the SDCs and netlists of the top's record, run beside it (`runs/wrap_latency.rst`) |
+| bench runs on RTL | all pass | 16 of 16 (12 runs, clock, reset and top checks) at the top, 15 of 15 at the lane | the recorded sign-off runs of both levels (lane `eco20` recorded at commit c15171a, top `eco15c` at f46a97f; RTL of 52c0343) |
+| coverage, lines and branches | 90% | top 98.9% and 98.2%; lane 99.5% and 99.4% | the recorded sign-off runs of both levels (same runs) |
+| mutants, all / control | 26 of 30 / 14 of 20 | top 29 of 30 / 18 of 20; lane 30 of 30 / 20 of 20 | the recorded sign-off runs of both levels (same runs); the top's survivor among all is place 28 of the stage-1 slot mask for one LLR of index 3 to 6, which no valid buffer reaches by our reasoning (open items); the control survivors are `order_read` in `rtl/readout_cache.v`, never read before use after a reset (proof in `tests/formal/`, run by hand outside CI), and `clear_accepted` in `rtl/lane_ctrl.v`, which the lane bench catches |
 | lane logic cells (synthesis) | about 15,000 planned, 45,000 sign-off ceiling | 13,200 (2,542 flops, 18 clock gates); 13,086 before the bank select copies and the queue's gate enables, 15,274 before the combine step moved into the window | lane synthesis of run 20, `WINDOW_DEPTH` 8, commit c6152de (specification, unit table) |
-| top logic cells (synthesis, without buffers) | 28,000 planned, 42,000 sign-off ceiling | sign-off's size count 41,539 (40,215 before the input side's sub-beat queue) | `signoff run signoff/harq_top.toml --only size` on the top's synthesis of the RTL of ec27d38 (specification, unit table) |
+| top logic cells (synthesis, without buffers) | 28,000 planned, 42,000 sign-off ceiling | sign-off's size count 41,573 (41,539 before the rule on `F`, 40,215 before the input side's sub-beat queue) | the top's record run, synthesis of the RTL of 52c0343 (specification, unit table) |
 | lane partition utilization at start | 52% | 49.6% (open, row `lane_floorplan:utilization`); 49.4% at commit 8c1383b, 52.0% at 43ce1a7, 53.1% at c23c230 | `make lane-floorplan-check` on the RTL of commit c6152de (run 20; outline frozen; `doc/physical.rst`, Floorplan) |
 | lane setup WNS at global placement, slow corner, end of life | no worse than -0.5 ns | +0.76 ns | `make lane-place`, commit 2da190e |
-| top setup WNS at placement, slow corner, end of life | no worse than -0.5 ns | -1.540 ns with the flow SDC (worst a scan-out path), missed; after the tree -0.954 ns (TNS -14.8 ns) in the functional mode, and +0.047 ns after the repair at global route | `make top-record`, fourteenth pass, commit 48203cc (`runs/input_repair.rst`); the thirteenth pass read -0.42 ns at its fourth placement (`runs/top_place.rst`) |
-| channels between lanes | at most 100 um | 62.88 um | `make partition-check` on `eco13c`, flow of commit c9b05e5 (first measured at 43ce1a7) |
-| strip track use east of `u_lane0` | within the strip | 555 wires on 836 tracks west of `u_lane0` (66.4%), at most 54.1% further east | top placement of the fourteenth pass, commit 48203cc |
-| lane, routed: setup / hold at sign-off | at least 0 | +0.295 ns (slow) / +0.073 ns (fast) | `signoff run signoff/harq_lane.toml --record`, lane `eco20` (run 20 and its clock leaf split ECO; RTL and flow of commit c6152de), recorded at commit c6152de, again at 252ca33 and at 8b84ead with the top, from the full rebuild at 25c432e (`runs/rebuild.rst`) and at 48203cc and 0eaed1a with the repaired input side's benches (`runs/lane_route.rst`, run 20; `runs/signoff.csv`); verdict **SIGNOFF PASS**. Run 18 read -0.549 ns (18 endpoints) / +0.067 ns, run 11 -0.722 ns / -0.057 ns |
+| top setup WNS at placement, slow corner, end of life | no worse than -0.5 ns | -1.599 ns with the flow SDC, missed; after the tree -0.958 ns (TNS -267.8 ns), and +0.033 ns after the repair at global route | `make top-place` and `make top-final`, fifteenth pass, RTL of 52c0343 and trunk of 354f777 (`runs/wrap_latency.rst`); the fourteenth pass read -1.540 ns, the thirteenth -0.42 ns at its fourth placement (`runs/top_place.rst`) |
+| channels between lanes | at most 100 um | 62.88 um | `make partition-check` on `eco15c`, flow of commit f46a97f (first measured at 43ce1a7) |
+| strip track use east of `u_lane0` | within the strip | 557 wires on 836 tracks west of `u_lane0` (66.6%), at most 62.1% further east | top placement of the fifteenth pass (`runs/wrap_latency.rst`) |
+| lane, routed: setup / hold at sign-off | at least 0 | +0.295 ns (slow) / +0.073 ns (fast) | `signoff run signoff/harq_lane.toml --record`, lane `eco20` (run 20 and its clock leaf split ECO; RTL and flow of commit c6152de), recorded at commit c6152de, again at 252ca33 and at 8b84ead with the top, from the full rebuild at 25c432e (`runs/rebuild.rst`), at 48203cc and 0eaed1a with the repaired input side's benches and at c15171a with the rule on `F` (`runs/lane_route.rst`, run 20; `runs/signoff.csv`); verdict **SIGNOFF PASS**. Run 18 read -0.549 ns (18 endpoints) / +0.067 ns, run 11 -0.722 ns / -0.057 ns |
 | lane: slew, capacitance, fanout; clock sink slew (typ) | 0.8 ns data, kit limits; 150 ps | none, none, none; passes | the sign-off run of the row above (run 18: 63 slew pins; run 20 before its ECO: one sink at 232 ps) |
 | lane: DRC, LVS, antennas, routing, IR drop | clean, the lane's 1.2% share of the 3% | clean, clean, clean, clean, pass | the sign-off run of the row above |
-| top, routed: setup / hold at sign-off | at least 0 | +0.125 ns (slow) / +0.085 ns (fast); every mode and corner passes | `signoff run signoff/harq_top.toml --record`, fourteenth top pass `eco13c` (the third timing ECO on the route stage's top of the repaired input side, flow of commit c9b05e5; lane views of `eco20` with derated check arcs), recorded at commit c9b05e5 and again at 0eaed1a with the `small_blocks` run in its bench list, same figures (`runs/input_repair.rst`, `runs/signoff.csv`); verdict **SIGNOFF PASS**. Its second ECO `eco13b` read +0.125 ns / +0.018 ns and passed too; the thirteenth pass (release 1.0) read +0.109 ns / +0.062 ns |
-| top port-register skew | at most 0.5 ns (`clk`), 0.6 ns (`pclk`) | 0.289 ns (`clk`, slow), 0.345 ns (`pclk`, slow) | the sign-off run of the row above (0.231 ns for `clk` in the thirteenth pass) |
-| top slew, capacitance, fanout | 0.8 ns data, kit limits | none at any corner | the sign-off run of the row above (`eco13` before the second ECO: 16 slow-corner pins) |
+| top, routed: setup / hold at sign-off | at least 0 | +0.228 ns (slow) / +0.050 ns (fast); every mode and corner passes | `signoff run signoff/harq_top.toml --record`, fifteenth top pass `eco15c` (the third timing ECO on the route stage's top with the lane delay stages, flow of commit f46a97f; lane views of `eco20`), recorded at commit f46a97f (`runs/wrap_latency.rst`, `runs/signoff.csv`); verdict **SIGNOFF PASS**. Its first ECO `eco15` read -0.001 ns with six slew pins over and `eco15b` four slew pins over, both SIGNOFF FAIL; the fourteenth pass read +0.125 ns / +0.085 ns |
+| top port-register skew | at most 0.5 ns (`clk`), 0.6 ns (`pclk`) | 0.222 ns (`clk`, slow), 0.339 ns (`pclk`, slow) | the sign-off run of the row above (0.289 ns for `clk` in the fourteenth pass) |
+| top slew, capacitance, fanout | 0.8 ns data, kit limits | none at any corner | the sign-off run of the row above (`eco15`: 6 slow-corner pins, `eco15b`: 4) |
 | top antennas | none over the ratio | none | the sign-off run of the row above (diodes by the ECOs) |
-| top DRC, LVS, IR drop, routing check | clean, the top's 1.8% share of the 3% | clean (lanes as signed black boxes), clean, 0.23% (2.73 mV), pass | the sign-off run of the row above (power 87.0 mW in `workload`) |
+| top DRC, LVS, IR drop, routing check | clean, the top's 1.8% share of the 3% | clean (lanes as signed black boxes), clean, 0.23% (2.72 mV), pass | the sign-off run of the row above (power 85.9 mW in `workload`) |
 | top levels (the lane's own run is PASS) | PASS | PASS: the top reads the views of lane `eco20`, whose own record is SIGNOFF PASS | the sign-off run of the row above |
-| top detailed routing | no violations | 0 open nets; 16 spacing markers against held wiring, clean at sign-off's DRC | the ECO of `eco13c` (`make top-eco13c`), flow of commit c9b05e5 (`runs/input_repair.rst`) |
-| insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 4.108 ns, 0.703 ns / 1.978 ns, 0.364 ns; skew over at the slow corner (open, row `clock_flat`) | `make clock-flat` on `eco13c` and lane `eco20` with the parasitics of their recorded sign-off runs, flow of commit c9b05e5; the thirteenth pass read 4.107 ns and 0.668 ns |
-| flat timing, func and shift, slow and fast | setup and hold at least 0 | func slow setup +0.103 ns, hold +0.210 ns; fast hold +0.006 ns at `scan_in[0]` into the first flop of chain 0 (both modes); pass | `make flat-timing`, same databases and commit; on `eco13b` fast hold read -0.065 ns at `llr_data[9]`, which `eco13c` repaired (`runs/input_repair.rst`) |
-| trunk report of the routed levels | clean | 48 faults, all at the top: Metal2 wires and Via2 and Via3 stacks at the lane drops and the trunk buffers (52 in the thirteenth pass); the lane's clk has none | `make trunk-report`, same databases and commit |
-| hand-off views read back | every view loads, links and is annotated | 66,745 instances linked, no net unannotated; slow setup +0.125 ns, fast hold +0.085 ns (reported, not judged), as sign-off's record | `make views` and the read-back of `make views-check` on `eco13c` and lane `eco20`, flow of commit c9b05e5 |
-| Liberty views against flat timing (boundary slack) | within 0.020 ns | lane: 88 slacks within 0.020 ns, pass; top: 14 slacks beyond (reset inputs up to 0.92 ns better in the view, some outputs up to 0.049 ns worse), fails (open, row `views_compare`) | `make views-check` on `eco13c` and lane `eco20`, flow of commit c9b05e5 (`doc/integration.rst`); on the lane views written without the derate, 77 of 88 beyond |
-| scan shift through every chain | all chains | 8 of 8 chains, 20,964 flops, pass; seven `clk` chains of 2,838 flops, the `pclk` chain 1,098 | `make top-scan` on `eco13c`'s routed netlist (flow of commit c9b05e5) with the netlist of the lane views of `eco20`; the lane's own chain (2,542 flops) passes `make lane-scan` |
-| top layout cells beside synthesized logic cells | none | 66,741 cells placed against 41,539 logic cells (sign-off's size count, buffers and ties aside) | the top's record run, `eco13c` |
+| top detailed routing | no violations | 0 open nets; 4 spacing markers against held wiring, clean at sign-off's DRC | the ECO of `eco15c` (`make top-eco15c`), flow of commit f46a97f (`runs/wrap_latency.rst`) |
+| insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 4.199 ns, 0.664 ns / 2.044 ns, 0.369 ns; pass | `make clock-flat` on `eco15c` and lane `eco20` with the parasitics of their recorded sign-off runs, flow of commit f46a97f; the fourteenth pass read 4.108 ns and 0.703 ns (FAIL), the thirteenth 4.107 ns and 0.668 ns |
+| flat timing, func and shift, slow and fast | setup and hold at least 0 | func slow setup +0.216 ns, hold +0.152 ns; fast hold +0.050 ns (both modes); shift slow setup +2.667 ns; pass | `make flat-timing`, same databases and commit |
+| trunk report of the routed levels | clean | 55 faults, all at the top: Metal2 wires and Via2 and Via3 stacks at the lane drops and the trunk buffers (48 in the fourteenth pass); the lane's clk has none | `make trunk-report`, same databases and commit |
+| hand-off views read back | every view loads, links and is annotated | 66,888 instances linked, no net unannotated; slow setup +0.228 ns, fast hold +0.050 ns (reported, not judged), as sign-off's record | `make views` and the read-back of `make views-check` on `eco15c` and lane `eco20`, flow of commit f46a97f |
+| Liberty views against flat timing (boundary slack) | within 0.020 ns | lane: 88 slacks within 0.020 ns, pass; top: 14 slacks beyond (reset inputs up to 0.91 ns better in the view, `scan_in` up to 0.11 ns better, some outputs up to 0.055 ns worse), fails (open, row `views_compare`) | `make views-check` on `eco15c` and lane `eco20`, flow of commit f46a97f (`doc/integration.rst`); on the lane views written without the derate, 77 of 88 beyond |
+| scan shift through every chain | all chains | 8 of 8 chains, 20,964 flops, pass; seven `clk` chains of 2,838 flops, the `pclk` chain 1,098 | `make top-scan` on `eco15c`'s routed netlist (flow of commit f46a97f) with the netlist of the lane views of `eco20`; the lane's own chain (2,542 flops) passes `make lane-scan` |
+| top layout cells beside synthesized logic cells | none | 66,884 cells placed against 41,573 logic cells (sign-off's size count, buffers and ties aside) | the top's record run, `eco15c` |
 | read-out rate at every LTE block size (`readout_rate`, `readout_rate_all`) | after the first beat, at most 720/649 cycles a beat | 106 of 188 sizes over at one placement or more, 102 to 106 at one (all 91 below K = 1,024; worst K = 80 at 2.82, K = 2,016 at 1.44 cycles a beat; K = 1,024 at 146 cycles against 143; K = 6,144 passes at 788 against 853), fails | `harq_extra_tb`, every `BASE` mod 16 and four random `BASE`s, seeds 1 to 3, RTL of 14c6e74, whose read-out is unchanged since (`runs/readout_sizes.rst`) |
 | lane timing view, pin capacitance | none beyond the cell pins | outputs 0 pF, inputs at most 18 fF (was up to 0.40 pF) | view written from lane run 11's global route (`runs/lane_route.rst`) |
 
@@ -119,7 +119,7 @@ NumPy, KLayout, rumur for `make model`, and SymbiYosys for the proof in `tests/f
 | `make views`, `make views-check` | hand-off views of both levels with a manifest, their boundary slacks against flat timing (`scripts/views_compare.tcl`) and their read-back in OpenROAD (`doc/integration.rst`) |
 | `make top-eco` | the top's timing and antenna ECO on the port-skew ECO's database (`portskew_eco` variant, the top's database of record; `TOP_ECO_SOURCE_VARIANT=base` runs it on the route stage's top as `eco`), with the open nets and last markers routed again (`runs/top_route.rst`) |
 | `make top-slew-eco` | a second timing ECO on `portskew_eco` (`slew_eco` variant): repeaters on the far loads that miss slew on sign-off's extraction, then the same repair, routes and diodes (`runs/top_route.rst`) |
-| `make top-record` | the top's variant of record (`flow/variants.mk`, `eco13c`) with the stages that it needs: `top-final`, then `top-eco13`, `top-eco13b` and `top-eco13c`, the three timing and antenna ECOs on the route stage's top (`make top-eco` with `TOP_ECO_SOURCE_VARIANT` and `TOP_ECO_VARIANT`; the third runs `flow/harq_top/eco_port_hold.tcl` with more hold margin on the LLR inputs); the older chains (`top-port-skew`, `top-slew-eco` to `top-slew-eco5`) stay for the twelfth pass's record |
+| `make top-record` | the top's variant of record (`flow/variants.mk`, `eco15c`) with the stages that it needs: `top-final`, then `top-eco15`, the timing and antenna ECO on the route stage's top (`make top-eco` with `TOP_ECO_SOURCE_VARIANT=base`, through `flow/harq_top/eco_port_hold.tcl` with 0.15 ns more hold margin on the LLR inputs), and `top-eco15b` and `top-eco15c`, two more rounds for the slew pins that each one's routes left; a short against held clock wiring that the fix step leaves is routed again by `flow/harq_top/route_fix_clock.tcl`. The older chains stay in the tree for the records of earlier passes (Release 1.0 and earlier passes) |
 | `make rc-fit` | wire capacitance and resistance by layer fitted to sign-off's extraction of a routed database (`RC_FIT_ODB`, `RC_FIT_SPEF`; default the lane of record and its recorded run); prints the tables that `flow/harq_lane/rc_fitted.tcl` (the lane's figures, read in every stage) and `flow/common/rc_signoff.tcl` take, and changes no file |
 
 ## Earlier passes
@@ -128,10 +128,10 @@ What each pass of the closure changed and measured, from the second to the thirt
 
 ## Open items
 
-- The trunk report at the top (row `trunk_report`): 48 faults on the record (52 on the
-  thirteenth pass), where each lane branch drops to its lane's clock pin on Metal2
-  through the lane's pin field and the trunk buffers are reached by short Metal2 and
-  Metal3 jogs. A second attempt on the thirteenth pass, with each drop moved into the
+- The trunk report at the top (row `trunk_report`): 55 faults on the record (48 on the
+  fourteenth pass, 52 on the thirteenth), where each lane's delay buffer drops to its
+  lane's clock pin on Metal2 and Metal3 with a minimum-width Metal4 stub into the pin,
+  and the trunk buffers are reached by short Metal2 jogs and via stacks. A second attempt on the thirteenth pass, with each drop moved into the
   channel at its pair point, was routed and taken through both ECOs: 49 faults, all of
   them pin access at the trunk buffers and the lane pins, with one slow-corner slew pin
   over at sign-off and the flat skew at 0.717 ns, so it was not taken. A third attempt, with the pin accesses drawn by script and held,
@@ -150,16 +150,14 @@ What each pass of the closure changed and measured, from the second to the thirt
   six survivors, but it counts only outside a release. None of the six is visible at the
   top's ports through the present twelve runs, because the other three lanes set the pace
   (`tb/README_lane.rst`).
-- The flat skew at the slow corner is 0.703 ns against 0.7 (row `clock_flat`): the
-  earliest sinks are in `u_lane2` and the latest in the read-out cache, and the lanes'
-  own tree spreads their sinks over 0.605 ns behind the pin. A delay of about 15 ps on
-  `u_lane2`'s branch of the trunk was not tried.
 - The top's hand-off views differ from flat timing at the reset inputs (setup up to
-  0.92 ns better in the view), `scan_in` and some outputs (row `views_compare`); the
+  0.91 ns better in the view), `scan_in` and some outputs (row `views_compare`); the
   lane's views agree within 0.020 ns.
-- A beat that hits one soft value twice (a buffer with fewer than eight non-null
-  positions, such as `K` = 40, `F` = 39, `NCB` = 64) cannot be timed by the combine
-  latency check, and may reach its bank after more than 12 cycles (`doc/own_checks.rst`).
+- The top's mutant run keeps one survivor in the address generator: place 28 of the
+  stage-1 slot mask dropped for one LLR of index 3 to 6. The extra bench's `small_blocks`
+  run killed it with `F` up to 63, which `LAUNCH` now refuses. By our reasoning no valid
+  buffer can put those LLRs at place 28 (a run of null positions is at most three long),
+  but that is not proved (`tb/README_extra.rst`, `runs/wrap_latency.rst`).
 - The lane's Liberty view leaves out the slew at the lane's clock pin, which only flat
   timing sees (`doc/integration.rst`).
 - Every miss that the own checks find is in `signoff/pending` with its figure.
