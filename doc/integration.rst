@@ -175,8 +175,8 @@ input setup, ``rst_n``,      +0.885 and +0.911 ns           +0.404 and +0.420 ns
 ``presetn``
 input setup, ``scan_in``     +0.106 ns                      +0.029 ns
 output setup                 -0.055 ns (``scan_out``),      -0.042 ns (``scan_out``)
-                             -0.021 to -0.024 ns (``dec_*``,
-                             ``llr_ready``)
+                             -0.021 to -0.024 ns
+                             (``dec_*``, ``llr_ready``)
 input hold, output hold      within 0.001 ns                within 0.001 ns
 ============================ ============================== ==============================
 

@@ -56,13 +56,13 @@ fourteenth, on the flow of commit c9b05e5, and rebuild that layout at commit 68d
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, new transmission (`bench_newtx_cycles`) | at most 14,400 cycles | 10,815 | the recorded sign-off runs of both levels (bench `workload`, RTL of ec27d38) |
-| throughput, retransmission (`bench_retx_cycles`) | at most 14,400 cycles | 10,818 | the recorded sign-off runs of both levels (bench `workload`, RTL of ec27d38) |
-| read-out of a K = 5,184 block (`bench_readout_cycles`) | at most 720 cycles | 683 | the recorded sign-off runs of both levels (bench `workload`, RTL of ec27d38) |
-| read-out of every LTE block size | completes, data as the model | 188 of 188 | `harq_extra_tb +test=readout_sizes` in the recorded sign-off runs of both levels (RTL of ec27d38; first run on the RTL of 56b8ae6, `runs/readout_sizes.rst`) |
+| throughput, new transmission (`bench_newtx_cycles`) | at most 14,400 cycles | 10,815 | the recorded sign-off runs of both levels (bench `workload`; lane at c15171a, top at f46a97f; RTL of 52c0343) |
+| throughput, retransmission (`bench_retx_cycles`) | at most 14,400 cycles | 10,818 | the recorded sign-off runs of both levels (bench `workload`; lane at c15171a, top at f46a97f; RTL of 52c0343) |
+| read-out of a K = 5,184 block (`bench_readout_cycles`) | at most 720 cycles | 683 | the recorded sign-off runs of both levels (bench `workload`; lane at c15171a, top at f46a97f; RTL of 52c0343) |
+| read-out of every LTE block size | completes, data as the model | 188 of 188 | `harq_extra_tb +test=readout_sizes` in the recorded sign-off runs of both levels (RTL of 52c0343; first run on the RTL of 56b8ae6, `runs/readout_sizes.rst`) |
 | combine latency without contention, every LLR of every beat | at most 12 cycles | 11 cycles over 54,112 LLRs in 660 packets, 464 of their beats meeting the wrap at `NCB`; 11 cycles over the 40 packets of the largest valid `F` in the smallest buffers, and the 32 descriptors with more filler bits refused at `LAUNCH` | `make combine-latency` at commit 12f243c (RTL of 52c0343) and in the CI dry runs after it (`doc/own_checks.rst`); on the RTL of 68da7e6 the filler set read 26 cycles with 20 of 72 packets over and 32 launches taken (`runs/wrap_latency.rst`) |
-| no control output unknown after reset (four-state) | none | none at either level | `make reset-xcheck` on the RTL of 52c0343, run beside the top's record (`runs/wrap_latency.rst`) |
-| end-of-life derate, transition limits and uncertainty in every SDC | present | all six SDCs (the top's flow SDC added) | `make sdc-check` on the SDCs and netlists of the top's record, run beside it (`runs/wrap_latency.rst`) |
+| no control output unknown after reset (four-state) | none | none at either level | `make reset-xcheck` on the RTL of 52c0343, run during the fifteenth pass's ECOs (`runs/wrap_latency.rst`) |
+| end-of-life derate, transition limits and uncertainty in every SDC | present | all six SDCs (the top's flow SDC added) | `make sdc-check` on the SDCs and the synthesized netlists of the fifteenth pass (RTL of 52c0343), run during its ECOs (`runs/wrap_latency.rst`) |
 | bench runs on RTL | all pass | 16 of 16 (12 runs, clock, reset and top checks) at the top, 15 of 15 at the lane | the recorded sign-off runs of both levels (lane `eco20` recorded at commit c15171a, top `eco15c` at f46a97f; RTL of 52c0343) |
 | coverage, lines and branches | 90% | top 98.9% and 98.2%; lane 99.5% and 99.4% | the recorded sign-off runs of both levels (same runs) |
 | mutants, all / control | 26 of 30 / 14 of 20 | top 29 of 30 / 18 of 20; lane 30 of 30 / 20 of 20 | the recorded sign-off runs of both levels (same runs); the top's survivor among all is place 28 of the stage-1 slot mask for one LLR of index 3 to 6, which no valid buffer reaches by our reasoning (open items); the control survivors are `order_read` in `rtl/readout_cache.v`, never read before use after a reset (proof in `tests/formal/`, run by hand outside CI), and `clear_accepted` in `rtl/lane_ctrl.v`, which the lane bench catches |
@@ -83,7 +83,7 @@ fourteenth, on the flow of commit c9b05e5, and rebuild that layout at commit 68d
 | top DRC, LVS, IR drop, routing check | clean, the top's 1.8% share of the 3% | clean (lanes as signed black boxes), clean, 0.23% (2.72 mV), pass | the sign-off run of the row above (power 85.9 mW in `workload`) |
 | top levels (the lane's own run is PASS) | PASS | PASS: the top reads the views of lane `eco20`, whose own record is SIGNOFF PASS | the sign-off run of the row above |
 | top detailed routing | no violations | 0 open nets; 4 spacing markers against held wiring, clean at sign-off's DRC | the ECO of `eco15c` (`make top-eco15c`), flow of commit f46a97f (`runs/wrap_latency.rst`) |
-| insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 4.199 ns, 0.664 ns / 2.044 ns, 0.369 ns; pass | `make clock-flat` on `eco15c` and lane `eco20` with the parasitics of their recorded sign-off runs, flow of commit f46a97f; the fourteenth pass read 4.108 ns and 0.703 ns (FAIL), the thirteenth 4.107 ns and 0.668 ns |
+| insertion delay and skew, flat, slow / fast | 5.1 ns, 0.7 ns | 4.199 ns, 0.664 ns / 2.044 ns, 0.369 ns; pass | `make clock-flat` on `eco15c` and lane `eco20` with sign-off's extraction of both (the lane's record run, and `signoff run signoff/harq_top.toml -D variant=eco15c --only parasitics`, the same extraction as the top's record run), flow of commit f46a97f; the fourteenth pass read 4.108 ns and 0.703 ns (FAIL), the thirteenth 4.107 ns and 0.668 ns |
 | flat timing, func and shift, slow and fast | setup and hold at least 0 | func slow setup +0.216 ns, hold +0.152 ns; fast hold +0.050 ns (both modes); shift slow setup +2.667 ns; pass | `make flat-timing`, same databases and commit |
 | trunk report of the routed levels | clean | 55 faults, all at the top: Metal2 wires and Via2 and Via3 stacks at the lane drops and the trunk buffers (48 in the fourteenth pass); the lane's clk has none | `make trunk-report`, same databases and commit |
 | hand-off views read back | every view loads, links and is annotated | 66,888 instances linked, no net unannotated; slow setup +0.228 ns, fast hold +0.050 ns (reported, not judged), as sign-off's record | `make views` and the read-back of `make views-check` on `eco15c` and lane `eco20`, flow of commit f46a97f |
