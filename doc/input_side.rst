@@ -181,8 +181,9 @@ recursions, and the state moves on by 1 to 8 bits (``limit``) when the beat leav
 head. A code block ``r`` of a codeword starts at ``c(E_0 + ... + E_(r-1))`` (TS 36.212
 clause 5.1.5), so a packet must move the sequence by exactly its ``E``. A packet that
 ends short or is cut leaves ``E`` minus the LLRs combined, and ``llr_in`` then moves the
-state on over them, eight a cycle with the same logic, before the next launch is
-taken. A long packet stops at ``E`` by itself, since its extra LLRs are not combined.
+state on over them, eight a cycle with the same logic, before it takes the next launch
+with ``FIRST`` clear. A launch with ``FIRST`` set loads its own seed, so it ends that
+wait and is taken at once. A long packet stops at ``E`` by itself, since its extra LLRs are not combined.
 
 A slot with ``FIRST`` set loads the state when its launch is taken: x1 with the
 constant x1(1600..1630) and x2 with ``M c_init``, where column ``j`` of the 31x31 GF(2)
@@ -346,9 +347,9 @@ Stalls
    * - next code block
      - drain of the previous packet
      - about 10 cycles per code block
-   * - next code block after a packet that ended short or was cut
+   * - next code block with ``FIRST`` clear after a packet that ended short or was cut
      - ``ceil(n / 8)`` cycles for the ``n`` LLRs that did not come, while the sequence
-       moves on
+       moves on (none when the next launch has ``FIRST`` set)
      - none
    * - beat that needs two or more sub-beats
      - one cycle per extra sub-beat
@@ -384,9 +385,8 @@ With ``llr_valid`` held high (RV 0, 40 beats, own check ``scripts/combine_latenc
 =============================== ==================
 
 The first beat of a packet waits for the same walk. From the ``LAUNCH`` write to
-``llr_ready`` took 18 ``clk`` cycles for large blocks, 27 for ``K`` = 40 with ``F`` = 0
-and 124 for ``K`` = 40 with ``F`` = 39 and ``NCB`` = 64 (a bench of our own on the RTL of
-commit ec27d38, not kept in the repository).
+``llr_ready`` took 18 ``clk`` cycles for large blocks and 27 for ``K`` = 40 with ``F`` = 0 (a bench
+of our own on the RTL of commit ec27d38, not kept in the repository).
 
 Sizes
 -----

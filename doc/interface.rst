@@ -227,8 +227,9 @@ its first LLR. A slot with ``FIRST`` clear is the next code block of the codewor
 its first LLR takes ``c(E_0 + ... + E_(r-1))``, the sum of the ``E`` of the packets
 since the last slot with ``FIRST`` set (TS 36.212 clause 5.1.5): each packet moves the
 sequence by exactly its ``E``, whether it is short, cut or long. After a packet that
-ends short or is cut, the next launch waits one ``clk`` cycle for each eight LLRs that
-did not come, while the sequence moves on. An LLR
+ends short or is cut, the next launch with ``FIRST`` clear waits one ``clk`` cycle for
+each eight LLRs that did not come, while the sequence moves on. A launch with ``FIRST``
+set loads its seed and does not wait. An LLR
 whose sequence bit is 1 is negated, and -32 then becomes +31. ``rst_n`` sets ``x1`` and
 ``x2`` to zero, so a slot with ``FIRST`` clear that comes before any slot with ``FIRST`` set
 negates no LLR. ``presetn`` alone keeps the sequence.
