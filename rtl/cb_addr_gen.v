@@ -30,7 +30,9 @@ module cb_addr_gen (
 
     output reg  [13:0] s1_word,
     output reg  [31:0] s1_slots,
-    output reg         s1_over,
+    output reg  [1:0]  s1_over,
+    output reg  [3:0]  s1_split,
+    output reg         s1_split_high,
     output reg  [2:0]  s1_first,
     output reg  [3:0]  s1_second,
     output reg         s1_two_words
@@ -184,9 +186,8 @@ module cb_addr_gen (
     wire [3:0]  take_a = a_done ? a_length[3:0] : need;
     wire [4:0]  a_end = {1'b0, a_position[3:0]} + {1'b0, take_a};
 
-    // B continues the sub-beat when A runs out; a gap below 8 keeps it in the window.
-    // The end of the first pass also ends a sub-beat, which then needs one overwrite flag.
-    wire        use_b = a_done && b_valid && !b_gap[3] && b_first_pass == a_first_pass;
+    // B continues the sub-beat when A runs out; a gap below 8 keeps it in the window
+    wire        use_b = a_done && b_valid && !b_gap[3];
     wire [4:0]  b_start = {1'b0, a_position[3:0]} + {1'b0, a_length[3:0]} + {2'b00, b_gap[2:0]};
     wire [3:0]  need_b = need - a_length[3:0];
     wire        b_short = (b_length[8:3] == 6'd0) && (b_length[2:0] < need_b[2:0]);
@@ -194,6 +195,8 @@ module cb_addr_gen (
     wire [4:0]  b_end = b_start + {1'b0, take_b};
     wire [3:0]  taken = take_a + take_b;
     wire [2:0]  first = 3'd0 - need[2:0];
+    // the first-pass LLRs of a sub-beat come first, and they end at its overwrite end
+    wire [3:0]  push_over_end = {1'b0, first} + (a_first_pass ? take_a : 4'd0) + (b_first_pass ? take_b : 4'd0);
     wire        b_left = b_valid && ({5'd0, take_b} < b_length);
     wire        b_load = !b_valid || (step && a_moves);
 
@@ -266,13 +269,13 @@ module cb_addr_gen (
     reg         build_valid;
     reg  [10:0] build_word;
     reg  [3:0]  build_end;
-    reg         build_over;
+    reg  [3:0]  build_over_end;
     reg  [39:0] build_place;
 
     wire [10:0] push_word = a_position[14:4];
     wire        push_low = (push_keep & {push_place[39], push_place[34], push_place[29], push_place[24],
                                          push_place[19], push_place[14], push_place[9], push_place[4]}) == 8'd0;
-    wire        joins = build_valid && !build_end[3] && build_over == a_first_pass
+    wire        joins = build_valid && !build_end[3]
                      && (push_word == build_word || (push_word == build_word + 11'd1 && push_low));
     wire        shifted = push_word != build_word;
     wire        build_out = build_valid && queue_room && (build_end[3] || (push && !joins));
@@ -314,11 +317,13 @@ module cb_addr_gen (
             if (joins) begin
                 build_end   <= push_end;
                 build_place <= join_place;
+                if (a_first_pass)
+                    build_over_end <= push_over_end;
             end else begin
-                build_word  <= push_word;
-                build_end   <= push_end;
-                build_over  <= a_first_pass;
-                build_place <= push_place;
+                build_word     <= push_word;
+                build_end      <= push_end;
+                build_over_end <= push_over_end;
+                build_place    <= push_place;
             end
         end
     end
@@ -330,9 +335,9 @@ module cb_addr_gen (
 
     reg  [DEPTH-1:0] queue_valid;
     reg  [DEPTH-1:0] queue_closes;
-    reg  [55:0]      queue_entry [0:DEPTH-1];
+    reg  [58:0]      queue_entry [0:DEPTH-1];
 
-    wire [55:0] entry_in = {build_end, build_word, build_over, build_place};
+    wire [58:0] entry_in = {build_end, build_word, build_over_end, build_place};
     wire        enter = build_out;
     wire        pop = s1_load;
 
@@ -397,14 +402,14 @@ module cb_addr_gen (
         end
     end
 
-    wire [55:0] head_entry = queue_entry[0];
-    wire [10:0] desc_word  = head_entry[51:41];
-    wire        desc_over  = head_entry[40];
-    wire [39:0] desc_place = head_entry[39:0];
+    wire [58:0] head_entry    = queue_entry[0];
+    wire [10:0] desc_word     = head_entry[54:44];
+    wire [3:0]  desc_over_end = head_entry[43:40];
+    wire [39:0] desc_place    = head_entry[39:0];
 
     always @(*) begin
         desc_valid = queue_valid[0];
-        desc_end   = head_entry[55:52];
+        desc_end   = head_entry[58:55];
     end
 
     // each sub-beat starts at the LLR index where the one before it ended
@@ -423,34 +428,49 @@ module cb_addr_gen (
     // stage 1: trim to the beat's LLR count, slot mask over both words
     wire [3:0]  trim_end = (load_limit < desc_end) ? load_limit : desc_end;
     wire [7:0]  trim_keep = covered(desc_first, trim_end);
+    wire [7:0]  trim_over = trim_keep & covered(desc_first, desc_over_end);
     reg  [31:0] trim_slots;
     reg  [3:0]  low_count;
+    reg  [1:0]  over_words;
     integer     n;
 
     always @(*) begin
         low_count  = 4'd0;
         trim_slots = 32'd0;
+        over_words = 2'd0;
         for (n = 0; n < 8; n = n + 1) begin
             if (trim_keep[n]) begin
                 trim_slots[desc_place[5*n +: 5]] = 1'b1;
                 if (!desc_place[5*n + 4])
                     low_count = low_count + 4'd1;
             end
+            if (trim_over[n])
+                over_words[desc_place[5*n + 4]] = 1'b1;
         end
     end
+
+    // A sub-beat that ends the first pass and starts the second can split a word. Its
+    // first add and every slot above it in that word add, and the slots below overwrite,
+    // so the word still goes to its lane as one update.
+    wire [4:0]  add_place = desc_place[5*desc_over_end[2:0] +: 5];
+    wire        split = !desc_over_end[3] && trim_keep[desc_over_end[2:0]] && over_words[add_place[4]];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             s1_word      <= 14'd0;
             s1_slots     <= 32'd0;
-            s1_over      <= 1'b0;
+            s1_over      <= 2'd0;
+            s1_split     <= 4'd0;
+            s1_split_high <= 1'b0;
             s1_first     <= 3'd0;
             s1_second    <= 4'd0;
             s1_two_words <= 1'b0;
         end else if (s1_load) begin
             s1_word      <= base + {3'd0, desc_word};
             s1_slots     <= trim_slots;
-            s1_over      <= newtx && desc_over;
+            s1_over      <= newtx ? over_words : 2'd0;
+            s1_split     <= (newtx && split) ? add_place[3:0] : 4'd0;
+            s1_split_high <= add_place[4];
             s1_first     <= desc_first;
             s1_second    <= {1'b0, desc_first} + low_count;
             s1_two_words <= trim_slots[31:16] != 16'd0;

@@ -135,7 +135,9 @@ module harq_top (
     wire [47:0] s1_data;
     wire [13:0] s1_word;
     wire [31:0] s1_slots;
-    wire        s1_over;
+    wire [1:0]  s1_over;
+    wire [3:0]  s1_split;
+    wire        s1_split_high;
     wire [2:0]  s1_first;
     wire [3:0]  s1_second;
     wire        s1_two_words;
@@ -362,6 +364,8 @@ module harq_top (
         .s1_word      (s1_word),
         .s1_slots     (s1_slots),
         .s1_over      (s1_over),
+        .s1_split     (s1_split),
+        .s1_split_high (s1_split_high),
         .s1_first     (s1_first),
         .s1_second    (s1_second),
         .s1_two_words (s1_two_words)
@@ -378,6 +382,8 @@ module harq_top (
         .s1_word       (s1_word),
         .s1_slots      (s1_slots),
         .s1_over       (s1_over),
+        .s1_split      (s1_split),
+        .s1_split_high (s1_split_high),
         .s1_first      (s1_first),
         .s1_second     (s1_second),
         .s1_two_words  (s1_two_words),

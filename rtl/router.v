@@ -17,7 +17,9 @@ module router (
     input  wire [47:0]  s1_data,
     input  wire [13:0]  s1_word,
     input  wire [31:0]  s1_slots,
-    input  wire         s1_over,
+    input  wire [1:0]   s1_over,
+    input  wire [3:0]   s1_split,
+    input  wire         s1_split_high,
     input  wire [2:0]   s1_first,
     input  wire [3:0]   s1_second,
     input  wire         s1_two_words,
@@ -44,7 +46,9 @@ module router (
     reg  [47:0] skid_data;
     reg  [13:0] skid_word;
     reg  [31:0] skid_slots;
-    reg         skid_over;
+    reg  [1:0]  skid_over;
+    reg  [3:0]  skid_split;
+    reg         skid_split_high;
     reg  [2:0]  skid_first;
     reg  [3:0]  skid_second;
     reg         skid_two_words;
@@ -61,7 +65,9 @@ module router (
     wire [47:0] in_data      = skid_valid ? skid_data : s1_data;
     wire [13:0] in_word      = skid_valid ? skid_word : s1_word;
     wire [31:0] in_slots     = skid_valid ? skid_slots : s1_slots;
-    wire        in_over      = skid_valid ? skid_over : s1_over;
+    wire [1:0]  in_over      = skid_valid ? skid_over : s1_over;
+    wire [3:0]  in_split     = skid_valid ? skid_split : s1_split;
+    wire        in_split_high = skid_valid ? skid_split_high : s1_split_high;
     wire [2:0]  in_first     = skid_valid ? skid_first : s1_first;
     wire [3:0]  in_second    = skid_valid ? skid_second : s1_second;
     wire        in_two_words = skid_valid ? skid_two_words : s1_two_words;
@@ -101,7 +107,9 @@ module router (
             skid_data      <= 48'd0;
             skid_word      <= 14'd0;
             skid_slots     <= 32'd0;
-            skid_over      <= 1'b0;
+            skid_over      <= 2'd0;
+            skid_split     <= 4'd0;
+            skid_split_high <= 1'b0;
             skid_first     <= 3'd0;
             skid_second    <= 4'd0;
             skid_two_words <= 1'b0;
@@ -114,6 +122,8 @@ module router (
                 skid_word      <= s1_word;
                 skid_slots     <= s1_slots;
                 skid_over      <= s1_over;
+                skid_split     <= s1_split;
+                skid_split_high <= s1_split_high;
                 skid_first     <= s1_first;
                 skid_second    <= s1_second;
                 skid_two_words <= s1_two_words;
@@ -132,17 +142,20 @@ module router (
             reg [47:0] strip_llr;
             reg [15:0] strip_slots;
             reg        strip_over;
+            reg [3:0]  strip_split;
             reg [1:0]  strip_shift;
             reg        tail_valid;
             reg [11:0] tail_addr;
             reg [47:0] tail_llr;
             reg [15:0] tail_slots;
             reg        tail_over;
+            reg [3:0]  tail_split;
             reg [1:0]  tail_shift;
             reg [11:0] new_addr;
             reg [47:0] new_llr;
             reg [15:0] new_slots;
-            wire       new_over = in_over;
+            reg        new_over;
+            reg [3:0]  new_split;
 
             wire load_low  = low_go && low_lane == LANE;
             wire load_high = high_go && high_lane == LANE;
@@ -156,10 +169,14 @@ module router (
                     new_addr  = in_word[13:2];
                     new_llr   = low_llr;
                     new_slots = in_slots[15:0];
+                    new_over  = in_over[0];
+                    new_split = in_split_high ? 4'd0 : in_split;
                 end else begin
                     new_addr  = high_word[13:2];
                     new_llr   = high_llr;
                     new_slots = in_slots[31:16];
+                    new_over  = in_over[1];
+                    new_split = in_split_high ? in_split : 4'd0;
                 end
             end
 
@@ -179,6 +196,7 @@ module router (
                     strip_llr   <= 48'd0;
                     strip_slots <= 16'd0;
                     strip_over  <= 1'b0;
+                    strip_split <= 4'd0;
                     strip_shift <= 2'd0;
                 end else if (head_load) begin
                     if (tail_valid) begin
@@ -186,12 +204,14 @@ module router (
                         strip_llr   <= tail_llr;
                         strip_slots <= tail_slots;
                         strip_over  <= tail_over;
+                        strip_split <= tail_split;
                         strip_shift <= tail_shift;
                     end else begin
                         strip_addr  <= new_addr;
                         strip_llr   <= new_llr;
                         strip_slots <= new_slots;
                         strip_over  <= new_over;
+                        strip_split <= new_split;
                         strip_shift <= shift;
                     end
                 end
@@ -203,6 +223,7 @@ module router (
                     tail_llr   <= new_llr;
                     tail_slots <= new_slots;
                     tail_over  <= new_over;
+                    tail_split <= new_split;
                     tail_shift <= shift;
                 end
             end
@@ -212,8 +233,10 @@ module router (
             assign upd_addr[12*lane +: 12]      = strip_addr;
             assign upd_llr[48*lane +: 48]       = strip_llr;
             assign upd_slot_mask[16*lane +: 16] = strip_slots;
-            // every slot of an update overwrites, or none does
-            assign upd_over_mask[16*lane +: 16] = strip_over ? strip_slots : 16'd0;
+            // a split update overwrites only below its split slot
+            wire [15:0] over_slots = strip_split == 4'd0 ? 16'hffff : ~(16'hffff << strip_split);
+
+            assign upd_over_mask[16*lane +: 16] = strip_over ? strip_slots & over_slots : 16'd0;
             assign upd_shift[2*lane +: 2]       = strip_shift;
         end
     endgenerate
