@@ -112,6 +112,7 @@ module cb_addr_gen (
     reg  [5:0]  start_segment;
     reg  [13:0] base;
     reg         newtx;
+    reg  [3:0]  k0_slot;
 
     wire [4:0]  launch_dummies = 5'd28 - launch_k[4:0];
 
@@ -124,6 +125,7 @@ module cb_addr_gen (
             start_segment <= 6'd0;
             base          <= 14'd0;
             newtx         <= 1'b0;
+            k0_slot       <= 4'd0;
         end else if (walk_start) begin
             rows          <= prep_rows;
             null_limit    <= {2'd0, launch_dummies} + {1'b0, launch_f};
@@ -132,6 +134,7 @@ module cb_addr_gen (
             start_segment <= prep_segment;
             base          <= launch_base;
             newtx         <= launch_newtx;
+            k0_slot       <= prep_k0[3:0];
         end
     end
 
@@ -432,28 +435,31 @@ module cb_addr_gen (
     reg  [31:0] trim_slots;
     reg  [3:0]  low_count;
     reg  [1:0]  over_words;
+    reg  [1:0]  add_words;
     integer     n;
 
     always @(*) begin
         low_count  = 4'd0;
         trim_slots = 32'd0;
         over_words = 2'd0;
+        add_words  = 2'd0;
         for (n = 0; n < 8; n = n + 1) begin
             if (trim_keep[n]) begin
                 trim_slots[desc_place[5*n +: 5]] = 1'b1;
                 if (!desc_place[5*n + 4])
                     low_count = low_count + 4'd1;
+                if (trim_over[n])
+                    over_words[desc_place[5*n + 4]] = 1'b1;
+                else
+                    add_words[desc_place[5*n + 4]] = 1'b1;
             end
-            if (trim_over[n])
-                over_words[desc_place[5*n + 4]] = 1'b1;
         end
     end
 
-    // A sub-beat that ends the first pass and starts the second can split a word. Its
-    // first add and every slot above it in that word add, and the slots below overwrite,
-    // so the word still goes to its lane as one update.
-    wire [4:0]  add_place = desc_place[5*desc_over_end[2:0] +: 5];
-    wire        split = !desc_over_end[3] && trim_keep[desc_over_end[2:0]] && over_words[add_place[4]];
+    // A sub-beat that ends the first pass and starts the second can hold both in the
+    // word of k0. Its slots below k0 overwrite and the rest add, so that the word still
+    // goes to its lane as one update.
+    wire [1:0]  split_words = over_words & add_words;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -469,8 +475,8 @@ module cb_addr_gen (
             s1_word      <= base + {3'd0, desc_word};
             s1_slots     <= trim_slots;
             s1_over      <= newtx ? over_words : 2'd0;
-            s1_split     <= (newtx && split) ? add_place[3:0] : 4'd0;
-            s1_split_high <= add_place[4];
+            s1_split     <= (newtx && split_words != 2'd0) ? k0_slot : 4'd0;
+            s1_split_high <= split_words[1];
             s1_first     <= desc_first;
             s1_second    <= {1'b0, desc_first} + low_count;
             s1_two_words <= trim_slots[31:16] != 16'd0;

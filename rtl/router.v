@@ -81,15 +81,29 @@ module router (
 
     wire        low_pending  = in_valid && !(skid_valid && skid_low_sent);
     wire        high_pending = in_valid && in_two_words && !(skid_valid && skid_high_sent);
-    wire        low_go  = low_pending && lane_free[low_lane];
-    wire        high_go = high_pending && lane_free[high_lane];
+    // One split word at a time: its slots below the split overwrite, the others add. The
+    // split is held here for the strips, so a second split word waits until the first
+    // has left them.
+    wire        in_mixed = in_split != 4'd0;
+    wire [3:0]  mixed_held;
+    wire        mixed_wait = in_mixed && mixed_held != 4'd0;
+    reg  [3:0]  split;
+    wire [15:0] split_slots = ~(16'hffff << split);
+
+    wire        low_go  = low_pending && lane_free[low_lane] && !(mixed_wait && !in_split_high);
+    wire        high_go = high_pending && lane_free[high_lane] && !(mixed_wait && in_split_high);
     wire        complete = (!low_pending || low_go) && (!high_pending || high_go);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             s1_valid <= 1'b0;
             shift    <= 2'd0;
+            split    <= 4'd0;
         end else begin
+            if ((low_go && !in_split_high) || (high_go && in_split_high)) begin
+                if (in_mixed)
+                    split <= in_split;
+            end
             if (s1_ready) begin
                 s1_valid <= s1_load;
             end
@@ -142,20 +156,20 @@ module router (
             reg [47:0] strip_llr;
             reg [15:0] strip_slots;
             reg        strip_over;
-            reg [3:0]  strip_split;
+            reg        strip_mixed;
             reg [1:0]  strip_shift;
             reg        tail_valid;
             reg [11:0] tail_addr;
             reg [47:0] tail_llr;
             reg [15:0] tail_slots;
             reg        tail_over;
-            reg [3:0]  tail_split;
+            reg        tail_mixed;
             reg [1:0]  tail_shift;
             reg [11:0] new_addr;
             reg [47:0] new_llr;
             reg [15:0] new_slots;
             reg        new_over;
-            reg [3:0]  new_split;
+            reg        new_mixed;
 
             wire load_low  = low_go && low_lane == LANE;
             wire load_high = high_go && high_lane == LANE;
@@ -170,13 +184,13 @@ module router (
                     new_llr   = low_llr;
                     new_slots = in_slots[15:0];
                     new_over  = in_over[0];
-                    new_split = in_split_high ? 4'd0 : in_split;
+                    new_mixed = in_mixed && !in_split_high;
                 end else begin
                     new_addr  = high_word[13:2];
                     new_llr   = high_llr;
                     new_slots = in_slots[31:16];
                     new_over  = in_over[1];
-                    new_split = in_split_high ? in_split : 4'd0;
+                    new_mixed = in_mixed && in_split_high;
                 end
             end
 
@@ -196,7 +210,7 @@ module router (
                     strip_llr   <= 48'd0;
                     strip_slots <= 16'd0;
                     strip_over  <= 1'b0;
-                    strip_split <= 4'd0;
+                    strip_mixed <= 1'b0;
                     strip_shift <= 2'd0;
                 end else if (head_load) begin
                     if (tail_valid) begin
@@ -204,14 +218,14 @@ module router (
                         strip_llr   <= tail_llr;
                         strip_slots <= tail_slots;
                         strip_over  <= tail_over;
-                        strip_split <= tail_split;
+                        strip_mixed <= tail_mixed;
                         strip_shift <= tail_shift;
                     end else begin
                         strip_addr  <= new_addr;
                         strip_llr   <= new_llr;
                         strip_slots <= new_slots;
                         strip_over  <= new_over;
-                        strip_split <= new_split;
+                        strip_mixed <= new_mixed;
                         strip_shift <= shift;
                     end
                 end
@@ -223,7 +237,7 @@ module router (
                     tail_llr   <= new_llr;
                     tail_slots <= new_slots;
                     tail_over  <= new_over;
-                    tail_split <= new_split;
+                    tail_mixed <= new_mixed;
                     tail_shift <= shift;
                 end
             end
@@ -233,10 +247,8 @@ module router (
             assign upd_addr[12*lane +: 12]      = strip_addr;
             assign upd_llr[48*lane +: 48]       = strip_llr;
             assign upd_slot_mask[16*lane +: 16] = strip_slots;
-            // a split update overwrites only below its split slot
-            wire [15:0] over_slots = strip_split == 4'd0 ? 16'hffff : ~(16'hffff << strip_split);
-
-            assign upd_over_mask[16*lane +: 16] = strip_over ? strip_slots & over_slots : 16'd0;
+            assign mixed_held[lane] = (strip_valid && strip_mixed) || (tail_valid && tail_mixed);
+            assign upd_over_mask[16*lane +: 16] = strip_over ? strip_slots & (strip_mixed ? split_slots : 16'hffff) : 16'd0;
             assign upd_shift[2*lane +: 2]       = strip_shift;
         end
     endgenerate
