@@ -88,8 +88,8 @@ TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_FLOW_DIR)/,config.mk outline.tcl tracks.
 TOP_PLACE_HOOKS = $(addprefix $(TOP_FLOW_DIR)/,scan.tcl ties.tcl after_global_place.tcl regroup.tcl place_checks.tcl \
 	checks.tcl strip.tcl)
 TOP_CTS_HOOKS = $(addprefix $(TOP_FLOW_DIR)/,clock.mk trunk.tcl cts.tcl clock_balance.tcl)
-TOP_ROUTE_HOOKS = $(addprefix $(TOP_FLOW_DIR)/,global_route.tcl lane_row.tcl route_repair.tcl outline.tcl) \
-	$(HARQ_ROOT)/flow/common/rc_signoff.tcl
+TOP_ROUTE_HOOKS = $(addprefix $(TOP_FLOW_DIR)/,global_route.tcl lane_row.tcl route_repair.tcl outline.tcl trunk_drops.tcl \
+	trunk_drops_release.tcl) $(HARQ_ROOT)/flow/common/rc_signoff.tcl $(HARQ_ROOT)/flow/common/eco_hold.tcl
 TOP_SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 TOP_STAMPS = $(TOP_WORK)/stamps/base
 

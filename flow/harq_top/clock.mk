@@ -21,4 +21,8 @@ export TOP_TAP_WEST_STAGES = 5
 export TOP_TAP_EAST_STAGES = 6
 export TOP_TAP_GATE_STAGES = 0
 export TOP_LANE_DELAY_STAGES = 1
+# The drops from the last delay stages into the lane pins are drawn on the trunk's rule
+# and held while the detailed router works round them.
+export PRE_DETAIL_ROUTE_TCL = $(HARQ_TOP_DIR)/trunk_drops.tcl
+export POST_DETAIL_ROUTE_TCL = $(HARQ_TOP_DIR)/trunk_drops_release.tcl
 export TOP_LANE_LATENCY = 2.1

@@ -191,8 +191,14 @@ set ::pair_x(west) [expr {($::pin_x(0) + $::pin_x(1)) / 2.0}]
 set ::pair_x(east) [expr {($::pin_x(2) + $::pin_x(3)) / 2.0}]
 set pair_net(west) [trunk_run clk_trunk_west $centre $centre_x $::pair_x(west) $::trunk_y]
 set pair_net(east) [trunk_run clk_trunk_east $centre $centre_x $::pair_x(east) $::trunk_y]
+# With delay stages, the last one stands under the lane's clock pin and the branch ends
+# beside it, towards the pair point (delay stages below).
+set stages $::env(TOP_LANE_DELAY_STAGES)
+set stage_step [expr {[ord::dbu_to_microns [$::buffer_master getWidth]] + 2 * $::outline(site)}]
 foreach lane {0 1 2 3} side {west west east east} {
-    set lane_net($lane) [trunk_run clk_trunk_lane$lane $pair_net($side) $::pair_x($side) $::pin_x($lane) $::trunk_y]
+    set ::towards_pair($lane) [expr {$::pair_x($side) > $::pin_x($lane) ? 1 : -1}]
+    set ::last_x($lane) [expr {$::pin_x($lane) + $::towards_pair($lane) * $stages * $stage_step}]
+    set lane_net($lane) [trunk_run clk_trunk_lane$lane $pair_net($side) $::pair_x($side) $::last_x($lane) $::trunk_y]
     set ::lane_last($lane) $::last_inst
 }
 
@@ -202,9 +208,23 @@ foreach lane {0 1 2 3} side {west west east east} {
 # set the skew across the domain. TOP_LANE_DELAY_STAGES buffers under each lane's pin
 # move every lane register later by one buffer's delay. The taps stay twins of the
 # branch's last trunk buffer, so the top's own registers keep their arrival.
+# The last stage's output finger at 1.92 um from its west edge lies on the pin's column,
+# so that the drop to the pin can be one straight Metal4 run (trunk_drops.tcl draws it).
+set finger_x 1.92
 for {set lane 0} {$lane < $::outline(lanes)} {incr lane} {
-    for {set stage 1} {$stage <= $::env(TOP_LANE_DELAY_STAGES)} {incr stage} {
-        set lane_net($lane) [trunk_buffer clk_trunk_lane${lane}_delay_$stage $lane_net($lane) $::pin_x($lane) $::trunk_y]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set x [expr {$::pin_x($lane) + $::towards_pair($lane) * ($stages - $stage) * $stage_step}]
+        if {$stage == $stages} {
+            set x [expr {$x - $finger_x + [ord::dbu_to_microns [$::buffer_master getWidth]] / 2.0}]
+        }
+        set lane_net($lane) [trunk_buffer clk_trunk_lane${lane}_delay_$stage $lane_net($lane) $x $::trunk_y]
+    }
+    if {$stages > 0} {
+        set finger [expr {[ord::dbu_to_microns [lindex [$::last_inst getLocation] 0]] + $finger_x}]
+        if {abs($finger - $::pin_x($lane)) > 0.001} {
+            utl::error FLW 97 [format "trunk.tcl: the last delay stage of lane %d has its finger at x %.3f um, not on the pin at %.3f um" \
+                $lane $finger $::pin_x($lane)]
+        }
     }
     $lane_pin($lane) connect $lane_net($lane)
 }
@@ -215,9 +235,9 @@ for {set lane 0} {$lane < $::outline(lanes)} {incr lane} {
 proc tap_chain {name lane target_x stages row} {
     set feed [[$::lane_last($lane) findITerm A] getNet]
     set y [expr {$::trunk_y - 3.78 * $row}]
-    set net [trunk_buffer clk_tap_${name}_0 $feed $::pin_x($lane) $y $::buffer_master $row 1]
+    set net [trunk_buffer clk_tap_${name}_0 $feed $::last_x($lane) $y $::buffer_master $row 1]
     for {set index 1} {$index <= $stages} {incr index} {
-        set x [expr {$::pin_x($lane) + ($target_x - $::pin_x($lane)) * $index / double($stages)}]
+        set x [expr {$::last_x($lane) + ($target_x - $::last_x($lane)) * $index / double($stages)}]
         set net [trunk_buffer clk_tap_${name}_$index $net $x $y $::tap_master $row 0]
     }
     return $net
