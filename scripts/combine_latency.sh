@@ -1,7 +1,10 @@
 #!/bin/bash
 # Combine latency of harq_top without contention, on RTL in Icarus Verilog.
 #   scripts/combine_latency.sh [--cases FILE] [--rate] [--trace] [--replace FILE]...    from the project root
-# A case file holds one packet a line: K F E NCB RV NEWTX FIRST SHIFT C_INIT BASE SETTLE BEATS LLRS.
+# A case file holds one packet a line: K F E NCB RV NEWTX FIRST SHIFT C_INIT BASE SETTLE BEATS LLRS [ALONE].
+# ALONE, if given and not 0, is a beat that is offered 100 cycles after the port accepts the beat
+# before it, llr_valid being low in between. The other beats follow at full rate.
+# Packets may share words. Each soft value then starts from what the packets before it left.
 # --rate times no LLR and reports the port's cycles per beat instead.
 # --trace logs every macro write, edge 0 being the acceptance of the packet's first beat.
 # A --replace file stands in for the design files that define the same modules.
@@ -78,12 +81,12 @@ EOF
 # 3 Kpi, every RV), as a lone first beat and as a burst through two wraps at NCB.
 # The reference model gives each LLR's word, soft value and stored value, which
 # starts from zero. No two packets share a word.
-python3 - "$work/cases.txt" "$case_file" "$rate" "$work/wraps.txt" <<'EOF' || fail "case table not generated"
+python3 - "$work/cases.txt" "$case_file" "$rate" "$work/wraps.txt" "$work/second_pass.txt" <<'EOF' || fail "case table not generated"
 import sys
 sys.path.insert(0, 'model')
 from harq_model import CircularBuffer, Descriptor, GoldSequence, descramble, rescale, saturate, word_address
 
-names = ('k', 'f', 'e', 'ncb', 'rv', 'newtx', 'first', 'shift', 'cinit', 'base', 'settle', 'beats', 'llrs')
+names = ('k', 'f', 'e', 'ncb', 'rv', 'newtx', 'first', 'shift', 'cinit', 'base', 'settle', 'beats', 'llrs', 'alone')
 timed = sys.argv[3] == '0'
 kpi_of = lambda k: 32 * -(-(k + 4) // 32)
 cases = []
@@ -92,9 +95,9 @@ if sys.argv[2]:
         line = line.split('#')[0].split()
         if not line:
             continue
-        if len(line) != len(names):
-            sys.exit(f"{sys.argv[2]} line {number}: {len(line)} fields, not {len(names)}")
-        cases.append(dict(zip(names, (int(field, 0) for field in line))))
+        if len(line) not in (len(names) - 1, len(names)):
+            sys.exit(f"{sys.argv[2]} line {number}: {len(line)} fields, not {len(names) - 1} or {len(names)}")
+        cases.append(dict(zip(names, (int(field, 0) for field in line + ['0']))))
 else:
     descriptors = []
     sizes = [(40, 0), (1024, 12), (6144, 0), (512, 15)]
@@ -140,12 +143,16 @@ else:
                                               settle=300, beats=count, llrs=8))
 
 owner = {}
+stored = {}
 next_base = 512
-with open(sys.argv[1], 'w') as table, open(sys.argv[4], 'w') as wraps:
+with open(sys.argv[1], 'w') as table, open(sys.argv[4], 'w') as wraps, open(sys.argv[5], 'w') as passes:
     for number, case in enumerate(cases):
+        case.setdefault('alone', 0)
         where = f"case {number} (K {case['k']}, F {case['f']}, NCB {case['ncb']}, RV {case['rv']})"
-        if not 1 <= case['beats'] <= (64 if timed else 256) or not 1 <= case['llrs'] <= 8:
+        if not 1 <= case['beats'] <= 2560 or not 1 <= case['llrs'] <= 8:
             sys.exit(f"{where}: {case['beats']} beats with {case['llrs']} LLRs in the last")
+        if not 0 <= case['alone'] < case['beats']:
+            sys.exit(f"{where}: beat {case['alone']} to offer alone in {case['beats']} beats")
         count = 8 * (case['beats'] - 1) + case['llrs']
         descriptor = Descriptor(**{name: case[name] or 0 for name in ('k', 'f', 'e', 'ncb', 'rv', 'base')})
         # LAUNCH must refuse a descriptor outside the valid range. Its LLRs are listed all
@@ -166,6 +173,8 @@ with open(sys.argv[1], 'w') as table, open(sys.argv[4], 'w') as wraps:
             wrapping = sorted({index // 8 for index in range(count - 1)
                                if (index + 1) % buffer.non_null == before and index % 8 != 7})
             wraps.write(f"{number} {' '.join(map(str, wrapping))}\n")
+            second_pass = [buffer.non_null // 8] if count > buffer.non_null else []
+            passes.write(f"{number} {' '.join(map(str, second_pass))}\n")
             words = lambda base: {word_address(base, position) for position, _ in walk}
             if case['base'] is None:
                 case['base'] = next_base
@@ -175,16 +184,17 @@ with open(sys.argv[1], 'w') as table, open(sys.argv[4], 'w') as wraps:
                         sys.exit(f"{where}: no free words left")
                 next_base = case['base'] + 4 * -(-(max(position for position, _ in walk) // 16 + 1) // 4)
             for word in words(case['base']):
-                if owner.setdefault(word, number) != number:
-                    sys.exit(f"{where}: word {word} is also in case {owner[word]}")
+                owner.setdefault(word, number)
             # A walk that wraps hits a soft value again. Each LLR is chosen so that its
-            # soft value takes a value that it has not held before in the packet (zero
-            # included), so that only a write holding this update can match it.
+            # soft value takes a value that it has not held before in the packet (its
+            # stored value included, zero in a word that no packet wrote before), so that
+            # only a write holding this update can match it.
             bits = GoldSequence(case['cinit']).bits(count)
             held = {}
             llrs, after = [], []
             for index, (position, first_pass) in enumerate(walk):
-                history = held.setdefault(position, [0])
+                place = (word_address(case['base'], position), position & 15)
+                history = held.setdefault(place, [stored.get(place, 0)])
                 for attempt in range(63):
                     magnitude = (9 + 5 * index) % 23 + 8 if attempt == 0 else (attempt + 1) // 2
                     llr = magnitude * (-1) ** (index + attempt)
@@ -203,6 +213,8 @@ with open(sys.argv[1], 'w') as table, open(sys.argv[4], 'w') as wraps:
                 beat_end = min(count, index - index % 8 + 8)
                 last = max(other for other in range(index, beat_end) if walk[other][0] == position)
                 targets.append(f"{llrs[index] & 63} {word_address(case['base'], position)} {position & 15} {after[last] & 15}")
+            if not refused:
+                stored.update((place, history[-1]) for place, history in held.items())
         elif case['base'] is None:
             sys.exit(f"{where}: no base")
         fields = ' '.join(str(case[name]) for name in names)
@@ -227,7 +239,7 @@ grep '^combine_latency_tb: FAIL' "$work/sim.log" && fail "bench, see $work/sim.l
 # case lines, the worst by group and the result
 [ "$(grep -c '^combine_latency_tb: RESULT' "$work/sim.log")" -eq 1 ] || fail "no single result line in $work/sim.log"
 status=0
-python3 - "$work/sim.log" "$work/cases.txt" "$limit" "$rate" "$work/wraps.txt" <<'EOF' || status=$?
+python3 - "$work/sim.log" "$work/cases.txt" "$limit" "$rate" "$work/wraps.txt" "$work/second_pass.txt" <<'EOF' || status=$?
 import re, sys
 log, table, limit, rate = sys.argv[1], sys.argv[2], int(sys.argv[3]), sys.argv[4] == '1'
 
@@ -235,17 +247,18 @@ def broken(message):
     print(f"combine_latency: FAIL, {message}")
     sys.exit(2)
 
-kinds = [int(line.split()[13]) for line in open(table) if line.strip()]
+kinds = [int(line.split()[14]) for line in open(table) if line.strip()]
 expected = len(kinds)
-wrapping = {}
-for line in open(sys.argv[5]):
-    fields = [int(field) for field in line.split()]
-    wrapping[fields[0]] = fields[1:]
+wrapping, second_pass = {}, {}
+for path, beats in ((sys.argv[5], wrapping), (sys.argv[6], second_pass)):
+    for line in open(path):
+        fields = [int(field) for field in line.split()]
+        beats[fields[0]] = fields[1:]
 pattern = re.compile(r'combine_latency_tb: case (\d+) K (\d+) F (\d+) E (\d+) NCB (\d+) rv (\d) newtx (\d) base 0x[0-9a-f]{4} '
-                     r'settle (\d+) beats (\d+) llrs (\d) accepted (\d+) steady (\d+) over (\d+)'
+                     r'settle (\d+) beats (\d+) llrs (\d) alone (\d+) accepted (\d+) steady (\d+) over (\d+)'
                      r'( beat_worst ([0-9,]+) worst (\d+) other (\d+))?$')
 refusal = re.compile(r'combine_latency_tb: case (\d+) K (\d+) F (\d+) E (\d+) NCB (\d+) rv (\d) newtx (\d) base 0x[0-9a-f]{4} '
-                     r'settle (\d+) beats (\d+) llrs (\d) refused$')
+                     r'settle (\d+) beats (\d+) llrs (\d) alone (\d+) refused$')
 result = re.compile(r'combine_latency_tb: RESULT cases (\d+) missing (\d+)$')
 rows = []
 missing = None
@@ -272,14 +285,14 @@ for line in open(log):
     if not match:
         broken(f"unparsed: {line}")
     fields = match.groups()
-    number, k, f, e, ncb, rv, newtx, settle, beats, llrs, span, steady, over = map(int, fields[:13])
-    if len(rows) != number or (fields[13] is None) != rate:
+    number, k, f, e, ncb, rv, newtx, settle, beats, llrs, alone, span, steady, over = map(int, fields[:14])
+    if len(rows) != number or (fields[14] is None) != rate:
         broken(f"case line out of order or of the wrong kind: {line}")
-    by_beat = [int(value) for value in fields[14].split(',')] if not rate else []
+    by_beat = [int(value) for value in fields[15].split(',')] if not rate else []
     if not rate and len(by_beat) != beats:
         broken(f"{len(by_beat)} beat figures for {beats} beats: {line}")
     rows.append(dict(k=k, f=f, e=e, ncb=ncb, rv=rv, newtx=newtx, settle=settle, beats=beats, llrs=llrs,
-                     span=span, steady=steady, over=over, by_beat=by_beat, refused=False))
+                     alone=alone, span=span, steady=steady, over=over, by_beat=by_beat, refused=False))
 if missing is None or len(rows) != expected:
     broken(f"{len(rows)} case lines for {expected} cases")
 transmission = lambda row: 'new tx' if row['newtx'] else 'retx'
@@ -299,23 +312,42 @@ shown = lambda value: 'no write' if value >= 999999 else str(value)
 timed_rows = [(number, row) for number, row in enumerate(rows) if not row['refused']]
 groups = {}
 for number, row in timed_rows:
-    packet = 'first beat' if row['beats'] == 1 else 'burst'
+    packet = 'first beat' if row['beats'] == 1 else 'paused' if row['alone'] else 'burst'
     key = (row['k'], row['f'], row['beats'] > 1, packet, row['settle'], row['newtx'])
-    entry = groups.setdefault(key, dict(cases=0, llrs=0, worst=-1, beats=0, wraps=0, wrap_worst=-1))
+    entry = groups.setdefault(key, dict(cases=0, over=0, llrs=0, worst=-1, beats=0, wraps=0, wrap_worst=-1,
+                                        passes=0, pass_worst=-1))
     entry['cases'] += 1
+    entry['over'] += max(row['by_beat']) > limit
     entry['llrs'] += 8 * (row['beats'] - 1) + row['llrs']
     entry['beats'] = max(entry['beats'], row['beats'])
     entry['worst'] = max(entry['worst'], max(row['by_beat']))
     for index in wrapping.get(number, []):
         entry['wraps'] += 1
         entry['wrap_worst'] = max(entry['wrap_worst'], row['by_beat'][index])
+    for index in second_pass.get(number, []):
+        entry['passes'] += 1
+        entry['pass_worst'] = max(entry['pass_worst'], row['by_beat'][index])
 print(f"combine_latency: {'K':>5} {'F':>3}  {'packet':<10} {'beats':>5} {'offered':>8}  {'sent as':<7} {'cases':>5} "
-      f"{'LLRs':>5} {'worst':>6}  {'beats at the wrap':>17} {'worst':>6}")
-for (k, f, _, packet, settle, newtx), entry in sorted(groups.items(), key=lambda item: (item[0][0], item[0][1], item[0][2], item[0][4], -item[0][5])):
+      f"{'LLRs':>6} {'worst':>6} {'over':>5}  {'beats at the wrap':>17} {'worst':>6}  {'second pass':>11} {'worst':>6}")
+for (k, f, _, packet, settle, newtx), entry in sorted(groups.items(), key=lambda item: (item[0][0], item[0][1], item[0][2], item[0][3], item[0][4], -item[0][5])):
     wrap_worst = shown(entry['wrap_worst']) if entry['wraps'] else '-'
+    pass_worst = shown(entry['pass_worst']) if entry['passes'] else '-'
     print(f"combine_latency: {k:>5} {f:>3}  {packet:<10} {entry['beats']:>5} {'+' + str(settle):>8}  "
-          f"{'new tx' if newtx else 'retx':<7} {entry['cases']:>5} {entry['llrs']:>5} {shown(entry['worst']):>6}  "
-          f"{entry['wraps']:>17} {wrap_worst:>6}")
+          f"{'new tx' if newtx else 'retx':<7} {entry['cases']:>5} {entry['llrs']:>6} {shown(entry['worst']):>6} {entry['over']:>5}  "
+          f"{entry['wraps']:>17} {wrap_worst:>6}  {entry['passes']:>11} {pass_worst:>6}")
+
+# Beats that start the second pass of a new transmission, where the walk goes back to
+# k0 and adds to what the first pass wrote
+starts = {}
+for number, row in timed_rows:
+    for index in second_pass.get(number, []) if row['newtx'] else []:
+        entry = starts.setdefault('alone' if row['alone'] == index else 'at full rate', dict(beats=0, over=0, worst=-1))
+        entry['beats'] += 1
+        entry['over'] += row['by_beat'][index] > limit
+        entry['worst'] = max(entry['worst'], row['by_beat'][index])
+for offered, entry in sorted(starts.items(), key=lambda item: item[0] == 'alone'):
+    print(f"combine_latency: second pass of a new transmission, beat offered {offered}: {entry['beats']} beats, "
+          f"{entry['over']} over {limit}, worst {shown(entry['worst'])}")
 
 # descriptors outside the valid range
 refused = [row for row in rows if row['refused']]
@@ -331,15 +363,20 @@ for number, row in taken:
 worst = -1
 over_cases = 0
 wrap_beats = 0
+pass_beats = 0
 for number, row in timed_rows:
     case_worst = max(row['by_beat'])
     worst = max(worst, case_worst)
     wrap_beats += len(wrapping.get(number, []))
+    pass_beats += len(second_pass.get(number, [])) if row['newtx'] else 0
     if case_worst > limit:
         over_cases += 1
         late = [index for index, value in enumerate(row['by_beat']) if value > limit]
+        packet = 'first beat' if row['beats'] == 1 else f"{row['beats']}-beat burst"
+        if row['alone']:
+            packet += f", beat {row['alone']} alone"
         print(f"combine_latency: FAIL, case {number} K {row['k']} F {row['f']} NCB {row['ncb']} RV {row['rv']} "
-              f"{transmission(row)}, {'first beat' if row['beats'] == 1 else str(row['beats']) + '-beat burst'}: "
+              f"{transmission(row)}, {packet}: "
               f"{shown(case_worst) + (' cycles' if case_worst < 999999 else '')} (beat {', '.join(str(index) for index in late)} over {limit})")
 total = sum(8 * (row['beats'] - 1) + row['llrs'] for _, row in timed_rows)
 packets = f"{len(timed_rows)} packet{'s' if len(timed_rows) != 1 else ''}"
@@ -353,7 +390,7 @@ if taken:
     print(f"combine_latency: {worst} cycles (limit {limit}), but LAUNCH took {len(taken)} descriptors outside the valid range FAIL")
     sys.exit(3)
 print(f"combine_latency: {worst} cycles (limit {limit}) over {total} LLRs in {packets}, "
-      f"{wrap_beats} beats meeting the wrap at NCB, {len(refused)} refused PASS")
+      f"{wrap_beats} beats meeting the wrap at NCB, {pass_beats} starting a second pass, {len(refused)} refused PASS")
 EOF
 case $status in
   0) ;;

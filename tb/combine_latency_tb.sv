@@ -109,7 +109,8 @@ module combine_latency_tb;
             // Zeroing the behavioural model before any traffic gives every target
             // a known value to reach, since a retransmission writes back the whole
             // word. Later zeroing would be hidden by words still held in the
-            // lane's pending-write window, so no two cases share a word.
+            // lane's pending-write window, so a packet that shares a word with an
+            // earlier one starts from the value that the script carried over.
             integer row;
 
             always @(wipe) begin
@@ -124,8 +125,8 @@ module combine_latency_tb;
     endgenerate
 
     // targets of the packet in flight
-    localparam MAX_TARGETS = 512;
-    localparam MAX_BEATS = 256;
+    localparam MAX_BEATS = 2560;
+    localparam MAX_TARGETS = 8 * MAX_BEATS;
 
     integer       target_count = 0;
     reg [13:0]    target_word [0:MAX_TARGETS-1];
@@ -137,12 +138,23 @@ module combine_latency_tb;
     integer       accepted = 0;
     reg           watching = 1'b0;
     integer       stray_writes = 0;
+    reg           packet_word [0:16383];
+
+    // Targets of accepted beats that no write has met yet. A write is compared with
+    // these alone, because a packet can hold thousands of targets.
+    integer       open_target [0:MAX_TARGETS-1];
+    integer       open_count = 0;
+    integer       added;
 
     // acceptance at the port
     always @(posedge clk) begin
         if (watching && llr_valid && llr_ready) begin
             if (accepted < MAX_BEATS)
                 accept_edge[accepted] = edge_count;
+            for (added = 8 * accepted; added < 8 * accepted + 8 && added < target_count; added = added + 1) begin
+                open_target[open_count] = added;
+                open_count = open_count + 1;
+            end
             accepted = accepted + 1;
         end
     end
@@ -150,10 +162,11 @@ module combine_latency_tb;
     // An LLR is met at the first macro write of its word, after its beat was
     // accepted, that carries its soft value under the bit mask as it stands once
     // the whole beat is combined. That value is one that the soft value has not
-    // held before in the packet, zero included, so no earlier write can match.
+    // held before in the packet, its stored value included, so no earlier write
+    // can match.
     integer t;
+    integer open_index;
     integer slice;
-    reg     matched;
     reg     trace = 1'b0;
 
     initial
@@ -163,17 +176,20 @@ module combine_latency_tb;
         if (watching) begin
             for (slice = 0; slice < 16; slice = slice + 1) begin
                 if (macro_write[slice] === 1'b1) begin
-                    matched = 1'b0;
-                    for (t = 0; t < target_count; t = t + 1) begin
-                        if (slice == {target_word[t][1:0], target_word[t][3:2]} && macro_row[10*slice +: 10] == target_word[t][13:4]) begin
-                            matched = 1'b1;
-                            if (target_latency[t] < 0 && accepted > t / 8
-                                && macro_mask[64*slice + 4*target_soft[t] +: 4] === 4'hf
-                                && macro_data[64*slice + 4*target_soft[t] +: 4] === target_value[t])
-                                target_latency[t] = edge_count - accept_edge[t / 8];
+                    open_index = 0;
+                    while (open_index < open_count) begin
+                        t = open_target[open_index];
+                        if (slice == {target_word[t][1:0], target_word[t][3:2]} && macro_row[10*slice +: 10] == target_word[t][13:4]
+                            && macro_mask[64*slice + 4*target_soft[t] +: 4] === 4'hf
+                            && macro_data[64*slice + 4*target_soft[t] +: 4] === target_value[t]) begin
+                            target_latency[t] = edge_count - accept_edge[t / 8];
+                            open_count = open_count - 1;
+                            open_target[open_index] = open_target[open_count];
+                        end else begin
+                            open_index = open_index + 1;
                         end
                     end
-                    if (!matched)
+                    if (packet_word[{macro_row[10*slice +: 10], slice[1:0], slice[3:2]}] !== 1'b1)
                         stray_writes = stray_writes + 1;
                     if (trace)
                         $display("combine_latency_tb: write at edge %0d word 0x%04h mask %016h data %016h",
@@ -226,7 +242,7 @@ module combine_latency_tb;
     integer case_number = 0;
     integer missing = 0;
     integer k_value, f_value, e_value, ncb_value, rv_value, newtx_value, first_value, shift_value;
-    integer cinit_value, base_value, settle_value, beat_total, last_llrs, timed;
+    integer cinit_value, base_value, settle_value, beat_total, last_llrs, alone_beat, timed;
     integer llr_total;
     integer llr_value, word_value, soft_value, expected_value;
     integer slot;
@@ -301,11 +317,11 @@ module combine_latency_tb;
             $finish;
         end
 
-        status = $fscanf(cases, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d",
+        status = $fscanf(cases, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d %d",
                          k_value, f_value, e_value, ncb_value, rv_value, newtx_value,
                          first_value, shift_value, cinit_value, base_value, settle_value,
-                         beat_total, last_llrs, timed);
-        while (status == 14) begin
+                         beat_total, last_llrs, alone_beat, timed);
+        while (status == 15) begin
             if (beat_total < 1 || beat_total > MAX_BEATS || last_llrs < 1 || last_llrs > 8
                 || (timed && 8 * (beat_total - 1) + last_llrs > MAX_TARGETS)) begin
                 $display("combine_latency_tb: FAIL, case %0d has %0d beats and %0d LLRs in the last", case_number, beat_total, last_llrs);
@@ -313,6 +329,8 @@ module combine_latency_tb;
             end
             llr_total = 8 * (beat_total - 1) + last_llrs;
             target_count = 0;
+            for (i = 0; i < 16384; i = i + 1)
+                packet_word[i] = 1'b0;
             if (timed) begin
                 for (i = 0; i < llr_total; i = i + 1) begin
                     status = $fscanf(cases, "%d %d %d %d", llr_value, word_value, soft_value, expected_value);
@@ -325,6 +343,7 @@ module combine_latency_tb;
                     target_llr[i] = llr_value;
                     target_value[i] = expected_value;
                     target_latency[i] = -1;
+                    packet_word[word_value] = 1'b1;
                 end
             end
 
@@ -350,18 +369,18 @@ module combine_latency_tb;
             // A descriptor outside the valid range must be refused, and is sent and timed
             // like any other when it is not.
             if (error) begin
-                $display("combine_latency_tb: case %0d K %0d F %0d E %0d NCB %0d rv %0d newtx %0d base 0x%04h settle %0d beats %0d llrs %0d refused",
+                $display("combine_latency_tb: case %0d K %0d F %0d E %0d NCB %0d rv %0d newtx %0d base 0x%04h settle %0d beats %0d llrs %0d alone %0d refused",
                          case_number, k_value, f_value, e_value, ncb_value, rv_value, newtx_value, base_value[13:0],
-                         settle_value, beat_total, last_llrs);
+                         settle_value, beat_total, last_llrs, alone_beat);
             end else begin
                 send_case;
             end
 
             case_number = case_number + 1;
-            status = $fscanf(cases, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d",
+            status = $fscanf(cases, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d %d",
                              k_value, f_value, e_value, ncb_value, rv_value, newtx_value,
                              first_value, shift_value, cinit_value, base_value, settle_value,
-                             beat_total, last_llrs, timed);
+                             beat_total, last_llrs, alone_beat, timed);
         end
 
         if (!$feof(cases) || case_number == 0) begin
@@ -376,8 +395,10 @@ module combine_latency_tb;
     task send_case;
         begin
             // packet at full rate, llr_valid high from the first beat to the last
+            // but for the gap before a lone beat
             repeat (settle_value) @(posedge clk);
             accepted = 0;
+            open_count = 0;
             stray_writes = 0;
             target_count = timed ? llr_total : 0;
             watching = 1'b1;
@@ -393,6 +414,12 @@ module combine_latency_tb;
                 if (accepted > beat_index) begin
                     beat_index = beat_index + 1;
                     waits = 0;
+                    // lone beat, first offered at the 100th edge after the one before it was accepted
+                    if (beat_index == alone_beat && beat_index < beat_total) begin
+                        llr_valid = 1'b0;
+                        repeat (99) @(posedge clk);
+                        #1;
+                    end
                     if (beat_index < beat_total)
                         present_beat(beat_index);
                 end
@@ -421,9 +448,9 @@ module combine_latency_tb;
             repeat (20) @(posedge clk);
             watching = 1'b0;
 
-            $write("combine_latency_tb: case %0d K %0d F %0d E %0d NCB %0d rv %0d newtx %0d base 0x%04h settle %0d beats %0d llrs %0d",
+            $write("combine_latency_tb: case %0d K %0d F %0d E %0d NCB %0d rv %0d newtx %0d base 0x%04h settle %0d beats %0d llrs %0d alone %0d",
                    case_number, k_value, f_value, e_value, ncb_value, rv_value, newtx_value, base_value[13:0],
-                   settle_value, beat_total, last_llrs);
+                   settle_value, beat_total, last_llrs, alone_beat);
             steady_from = beat_total > 16 ? 8 : 0;
             $write(" accepted %0d steady %0d over %0d", accept_edge[beat_total - 1] - accept_edge[0],
                    accept_edge[beat_total - 1] - accept_edge[steady_from], beat_total - 1 - steady_from);
