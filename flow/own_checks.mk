@@ -14,6 +14,7 @@ reset-xcheck:
 combine-latency:
 	OWN_CHECKS_DIR=$(OWN_CHECKS_DIR) scripts/combine_latency.sh
 	OWN_CHECKS_DIR=$(OWN_CHECKS_DIR)/filler scripts/combine_latency.sh --cases tests/cases/combine_latency_filler.txt
+	OWN_CHECKS_DIR=$(OWN_CHECKS_DIR)/second_pass scripts/combine_latency.sh --cases tests/cases/combine_latency_second_pass.txt
 
 # needs the synthesized netlists of both levels and the lane's Liberty view
 sdc-check:
