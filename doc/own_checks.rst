@@ -84,7 +84,9 @@ Combine latency
 The testbench ``tb/combine_latency_tb.sv`` drives ``harq_top`` from its ports. For each
 packet it waits for ``CORE_READY``, writes a descriptor to one slot over APB, launches it
 and, after a set number of cycles, sends the packet's beats with ``llr_valid`` held high
-from the first beat to the last. The next packet starts only after the slot reports
+from the first beat to the last. A case can name one beat that is offered alone instead:
+``llr_valid`` goes low once the beat before it is accepted and the beat is offered at the
+100th edge after that one. The next packet starts only after the slot reports
 ``DONE``. Every packet is therefore alone on the block: no other packet, no clear (a new
 transmission has ``E`` = ``NCB``), no read-out and ``dec_ready`` high. Nothing contends,
 so every LLR of every beat is held to the limit. A beat that waits at the port for
@@ -97,14 +99,15 @@ lane and bank samples a write of its word (``A_MEN``, ``A_WEN``, ``A_ADDR``, ``A
 write of its word after its beat was accepted that holds its combined soft value at its
 position under the bit mask. The strobe alone is not enough, since a retransmission writes
 back the whole word and a burst writes one word several times as its LLRs arrive. The
-behavioural SRAM is zeroed before any traffic and no two packets share a word. A walk
-that runs past ``NCB`` hits its soft values again, so the target of an LLR is its soft
-value once every LLR of its beat is combined, and the script picks each LLR so that its
-soft value takes a value that it has not held before in the packet, zero included. No
-earlier write can then hold the target, and a soft value that one beat hits twice is met
-by the write that holds both updates. The script takes each LLR's word, position and
-value from the reference model (circular-buffer walk, scrambling sequence, rescale and
-saturation).
+behavioural SRAM is zeroed before any traffic. The first two sets below never put two
+packets in one word. The third does, and the script then starts each soft value from
+what the packets before it left there. A walk that runs past ``NCB`` hits its soft values
+again, so the target of an LLR is its soft value once every LLR of its beat is combined,
+and the script picks each LLR so that its soft value takes a value that it has not held
+before in the packet, its stored value included. No earlier write can then hold the
+target, and a soft value that one beat hits twice is met by the write that holds both
+updates. The script takes each LLR's word, position and value from the reference model
+(circular-buffer walk, scrambling sequence, rescale and saturation).
 
 For example, a new transmission with ``K`` = 40, ``F`` = 0, ``NCB`` = ``E`` = 192,
 ``RV`` 0, shift 0 and ``BASE`` = 512 sends its first beat 300 cycles after ``LAUNCH``. Its
@@ -141,22 +144,58 @@ allows (``K`` = 40, ``F`` = 39, ``NCB`` = 64 and 68 at ``RV`` 1 and 3, ``K`` = 6
 60, ``NCB`` = 96 at ``RV`` 2, and three more), as lone first beats and bursts of four,
 and must be refused. The other 40 carry the largest valid ``F`` in the same buffers and
 in two larger ones (``K`` = 512, ``F`` = 15 and ``K`` = 1,024, ``F`` = 31), as lone first
-beats and bursts through two wraps. ``make combine-latency`` runs both sets.
+beats and bursts through two wraps.
+
+A third set, ``tests/cases/combine_latency_second_pass.txt``, has 210 new transmissions
+with ``E`` = ``NCB``, so no clear. After the last non-null position the walk starts again
+at ``k0`` and adds to what the first pass wrote. The beat that holds the first LLR of this
+second pass (beat n / 8 of the reference model's walk, n being the buffer's non-null
+positions) can end the first pass in the same word, and that word then gets an overwrite
+and an add from one beat. For example, with ``K`` = 1,024, ``F`` = 0, ``NCB`` = 3,168,
+``RV`` 0 and ``BASE`` = 512, beat 385 carries LLRs 3,080 to 3,087. The first four go to
+positions 14 and 15 of word 515 and 0 and 1 of word 516, and the other four start again
+at ``k0`` in positions 3 to 6 of word 516. Each packet runs at full rate up to that beat
+and ends one beat after it, or at it where ``E`` runs out. The beat follows the others at
+full rate in half of the packets and is offered alone in the other half. ``F`` is 0 or the
+largest valid ``F``, and ``NCB`` is 1, 2 or 3 ``Kpi``. Every packet starts at word 512.
+
+The whole table of 17 sizes (``K`` = 40, 48, 64, 104, 200, 256, 504, 512, 520, 1,016,
+1,024, 1,056, 2,040, 2,048, 3,072, 5,184 and 6,144), two ``F``, three ``NCB``, four ``RV``
+and two timings is 816 packets and about 290,000 beats and takes about 7 minutes, so the
+set runs a part of it, about 45,000 beats in 75 seconds. Every size keeps both ``F``, all
+three ``NCB``, all four ``RV`` and both timings in some combination:
+
+======================== ======== =======================================================
+``K``                    packets  combinations
+======================== ======== =======================================================
+200, 256                 48 each  every ``F``, ``NCB``, ``RV`` and timing
+512, 520, 1,024, 1,056   12 each  every ``NCB`` and ``RV``, with ``F`` and timing in turn
+the other eleven         6 each   every ``NCB`` and timing, with ``RV`` and ``F`` in turn
+======================== ======== =======================================================
+
+Where a size offers a choice, ``F`` and ``RV`` are chosen so that the reference model puts
+LLRs of both passes in one word of that beat (160 of the 210 packets). It never does for
+``K`` = 504, 1,016 and 2,040, whose buffers have only four dummy positions a stream.
+``make combine-latency`` runs all three sets.
 
 The script prints, for each size, filler count, kind of packet and delay, the worst
-latency and the worst of the beats that meet the wrap at ``NCB`` inside the beat, a line
-for every packet over 12 cycles and every descriptor outside the valid range that
-``LAUNCH`` took, and a result line. It fails on a latency over 12 cycles, a missing
-write, a launch that should have been refused, and whenever it cannot run (a missing
-tool or file, a compile error, a time-out, an unparsed or missing case line). ``--trace``
-logs every macro write. ``--cases FILE`` runs the packets of a case file, one a line as
-``K F E NCB RV NEWTX FIRST SHIFT C_INIT BASE SETTLE BEATS LLRS``.
+latency, the packets over 12 cycles, and the worst of the beats that meet the wrap at
+``NCB`` inside the beat and of those that start a second pass. A packet with a lone beat
+is listed as paused. The beats that start the second pass of a new transmission are also
+summed by timing. Then come a line for every packet over 12 cycles and every descriptor
+outside the valid range that ``LAUNCH`` took, and a result line. The script fails on a
+latency over 12 cycles, a missing write, a launch that should have been refused, and
+whenever it cannot run (a missing tool or file, a compile error, a time-out, an unparsed
+or missing case line). ``--trace`` logs every macro write. ``--cases FILE`` runs the packets of a case file, one a line as
+``K F E NCB RV NEWTX FIRST SHIFT C_INIT BASE SETTLE BEATS LLRS``, optionally followed by
+``ALONE``, the number of the beat to offer alone (0 for none).
 
-Results of ``make combine-latency`` at commit 12f243c (RTL of 52c0343, Icarus Verilog
-13.0). New transmissions and retransmissions gave the same figures in every group::
+Results of the first two sets of ``make combine-latency`` on the RTL of commit 52c0343
+(Icarus Verilog 13.0). New transmissions and retransmissions gave the same figures in
+every group::
 
-   combine_latency: 11 cycles (limit 12) over 54112 LLRs in 660 packets, 464 beats meeting the wrap at NCB, 0 refused PASS
-   combine_latency: 11 cycles (limit 12) over 3744 LLRs in 40 packets, 36 beats meeting the wrap at NCB, 32 refused PASS
+   combine_latency: 11 cycles (limit 12) over 54112 LLRs in 660 packets, 464 beats meeting the wrap at NCB, 128 starting a second pass, 0 refused PASS
+   combine_latency: 11 cycles (limit 12) over 3744 LLRs in 40 packets, 36 beats meeting the wrap at NCB, 9 starting a second pass, 32 refused PASS
 
 ========= ========= =========== ========= ==========================
 ``K``     ``F``     first beat  burst     beats at the wrap, worst
@@ -168,6 +207,35 @@ Results of ``make combine-latency`` at commit 12f243c (RTL of 52c0343, Icarus Ve
 2,048     0         10
 6,144     0, 40     10
 ========= ========= =========== ========= ==========================
+
+The second-pass set fails on the same RTL. 75 of its 210 packets are over, all with ``K``
+of 200 or more, and each of them at the beat that starts the second pass (in three
+packets at full rate also the beat after it). Every late beat has LLRs of both passes in
+one word in the reference model, though 85 of the 160 such beats are in time. In the
+example above, the macro writes positions 3 to 6 of word 516 at edge 13. The whole
+``make combine-latency`` took 3 minutes 7 seconds on one core, 75 seconds of it for
+this set::
+
+   combine_latency: second pass of a new transmission, beat offered at full rate: 105 beats, 29 over 12, worst 14
+   combine_latency: second pass of a new transmission, beat offered alone: 105 beats, 46 over 12, worst 13
+   combine_latency: 14 cycles (limit 12), 75 of 210 packets over FAIL
+
+=================== ========================= =========================
+``K``               at full rate: over, worst alone: over, worst
+=================== ========================= =========================
+40 to 104           0 of 12, 11               0 of 12, 10
+200                 5 of 24, 14               6 of 24, 13
+256                 10 of 24, 14              12 of 24, 13
+504, 1,016, 2,040   0 of 9, 10                0 of 9, 10
+512, 520            2 of 12, 13               6 of 12, 13
+1,024, 1,056        6 of 12, 13               10 of 12, 13
+2,048, 3,072        4 of 6, 13                6 of 6, 13
+5,184               0 of 3, 12                3 of 3, 13
+6,144               2 of 3, 13                3 of 3, 13
+=================== ========================= =========================
+
+Run once as the whole table of 816 packets, the set gave 229 packets over (73 of 408
+beats at full rate, worst 14, and 156 of 408 alone, worst 13).
 
 On the RTL of commit 68da7e6, which took any ``F`` below ``K``, the filler set fails: all
 32 launches outside the valid range are taken, and their beats reach their banks up to
