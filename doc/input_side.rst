@@ -266,9 +266,9 @@ in which the queue has room it forms one sub-beat:
 * if A runs out and B's gap is below 8, B continues the sub-beat with up to the rest.
 
 When A runs out short of the beat and the run source has not yet given B, the walker
-waits a cycle for it, so that both runs can share the sub-beat. B does not continue a
-sub-beat across the end of the first pass, so that every sub-beat needs only one
-overwrite flag.
+waits a cycle for it, so that both runs can share the sub-beat. B continues a sub-beat
+across the end of the first pass too. The sub-beat then keeps its overwrite end, the
+index of its first LLR of a later pass, since the first-pass LLRs always come first.
 
 A sub-beat therefore covers two ranges of positions and LLR indices ``first`` to
 ``end - 1`` of a beat. B starts at offset ``A[3:0] + len(A) + gap`` inside the two
@@ -284,8 +284,7 @@ Joining and the queue
 
 Each sub-beat is turned into the place of each of its LLRs, 0 to 31 counted from the
 start of its first word. A join register collects the sub-beats of one beat while they
-stay inside the same two words and on the same side of the end of the first pass. A
-sub-beat one word further on joins too if all its LLRs lie in that word, with 16 added
+stay inside the same two words. A sub-beat one word further on joins too if all its LLRs lie in that word, with 16 added
 to their places. The joined sub-beat goes into the queue when its beat is complete, or
 when the next sub-beat cannot join it. The walk of a small block gives runs of one to three
 positions with gaps of one, so the two-run limit of the walker would cut a beat into
@@ -294,7 +293,7 @@ two to four sub-beats, and joining makes most of them one. For example ``K`` = 4
 and 14 from three walker sub-beats, all in one word, so one sub-beat goes to the lane.
 
 The queue holds three joined sub-beats, each with its word, its end index, its
-first-pass flag and the place of each of the eight LLRs. The index of its first LLR is
+overwrite end and the place of each of the eight LLRs. The index of its first LLR is
 where the sub-beat before it ended, which a register beside the head keeps. Entry 0 is
 the head, which stage 1 and ``llr_in`` read directly, and the entries move down when the
 head is taken. ``llr_in`` gets from the queue which of its four places, after the current
@@ -311,7 +310,12 @@ Stage 1 takes the head of the queue with the beat and keeps the LLRs below ``lim
 which only changes anything on the last beat of a packet. It adds ``BASE`` to the
 word, decodes the places of the kept LLRs into a slot mask over the two words, counts
 the kept LLRs in the first word (``c0``) and sets ``second = first + c0``, the index of
-the first LLR of the second word.
+the first LLR of the second word. On a new transmission it flags each word that holds a
+first-pass LLR. A word that holds LLRs of both passes is the word of ``k0``, whose
+positions below ``k0`` end the first pass and the others start the second, so stage 1
+marks that word as split at ``k0``'s slot (the walk keeps ``k0 & 15`` from its start).
+The beat that ends the first pass therefore reaches each word as one update, which the
+window reads once. The workload's beat 1,945 (:doc:`specification`, Data flow) is such a beat.
 
 ``router``
 ----------
@@ -319,9 +323,14 @@ the first LLR of the second word.
 The router takes stage 1, or its own skid copy when that is full. The first word
 ``W = BASE + (j >> 4)`` goes to lane ``W[1:0]`` and the second word to lane
 ``W[1:0] + 1``, each with its lane-local address ``W[13:2]``, its half of the slot mask,
-the overwrite flag (a sub-beat in the first pass, on a new transmission), the LLRs
-shifted down by ``first`` or ``second`` and the slot's shift. The lane's overwrite mask
-is the slot mask where the flag is set and zero elsewhere. Each lane has a strip queue of two entries, whose head drives the lane's
+the word's overwrite flag, the LLRs shifted down by ``first`` or ``second`` and the
+slot's shift. The lane's overwrite mask is all ones where the flag is set and zero
+elsewhere, and for a split word the slots below the split (the lane ignores the bits
+outside the slot mask). Each strip queue keeps the split in one register beside its two
+entries, which keep only whether they are split. That is enough, because a code block
+has one split word, and the lane's first update of that word, at ``k0``, goes into the
+same queue after the split word of any earlier code block and before its own, so a
+queue never holds two split updates. Each lane has a strip queue of two entries, whose head drives the lane's
 ``upd_*`` port. An update goes into the queue when its second entry is empty, which is
 known from registers, so the lane's ``upd_ready`` only pops the queue. That signal
 comes back across the strip from lanes up to 6.5 mm away, and taking it into the stall

@@ -545,9 +545,7 @@ Each trunk buffer is placed on the trunk's row and locked. It keeps 1 um clear o
 TopMetal1 stripes, whose via stacks from Metal1 block Metal2 to Metal5 over every rail, and
 one site clear of the other trunk buffers. Where the twelfth pass's buffers stood under a
 stripe or on top of another trunk buffer, the router reached their pins with Metal2 and
-Metal3 runs of up to 11 um, which the trunk report counts as faults. The last buffer of
-each lane branch is centred under the lane's clock pin, so that one of its output fingers
-lies under the pin's Metal4 track.
+Metal3 runs of up to 11 um, which the trunk report counts as faults.
 
 The number of buffers in each tap chain (``TOP_TAP_WEST_STAGES``, ``TOP_TAP_EAST_STAGES``)
 sets the delay that balances the top's registers against the lanes' own trees, which add
@@ -564,7 +562,21 @@ skew across the core domain is set by the lanes' earliest registers against the 
 of the read-out's gated words, which cannot come earlier. One ``sg13g2_buf_16`` under each
 lane's pin, after the branch's last trunk buffer (``TOP_LANE_DELAY_STAGES`` of 1), moves
 every lane register later by that buffer's delay, about 0.1 ns at the slow corner. The
-taps stay twins of the last trunk buffer, so the top's own registers keep their arrival.
+branch's last trunk buffer stands one buffer width and two sites beside it, towards the
+pair point, and the taps stay twins of that buffer, so the top's own registers keep their
+arrival.
+
+The delay stage is placed so that its output finger at 1.92 um from its west edge lies on
+the lane pin's Metal4 column, and ``trunk.tcl`` stops if a keep-out moves it off. Left to
+the router, the drop of about 100 um from the trunk's row to the pin ran on Metal2 through
+the strip's pin field, where the signal nets into the lanes fill Metal4, and entered the
+pin on a 0.2 um Metal4 stub. ``trunk_drops.tcl`` therefore draws each drop before the
+detailed route: a via stack on the finger (``Via1_YY_s``, ``Via2_YX_s`` and ``Via3_XY``,
+whose stretched pads meet the minimum area) and one Metal4 run of 0.4 um on the
+``clock_trunk`` rule up to the pin's top edge. The net is held as fixed wiring while the
+router works, so that the other nets keep the rule's spacing from it
+(``flow/common/eco_hold.tcl``), and ``trunk_drops_release.tcl`` returns it to a routed net
+afterwards.
 On the fourteenth pass the lanes ran from 3.406 to 4.034 ns and the gated words to 4.108
 ns (skew 0.703 ns), and any lane delay between 0.074 and about 0.19 ns leaves the lanes'
 own spread of some 0.63 ns.

@@ -81,29 +81,16 @@ module router (
 
     wire        low_pending  = in_valid && !(skid_valid && skid_low_sent);
     wire        high_pending = in_valid && in_two_words && !(skid_valid && skid_high_sent);
-    // One split word at a time: its slots below the split overwrite, the others add. The
-    // split is held here for the strips, so a second split word waits until the first
-    // has left them.
     wire        in_mixed = in_split != 4'd0;
-    wire [3:0]  mixed_held;
-    wire        mixed_wait = in_mixed && mixed_held != 4'd0;
-    reg  [3:0]  split;
-    wire [15:0] split_slots = ~(16'hffff << split);
-
-    wire        low_go  = low_pending && lane_free[low_lane] && !(mixed_wait && !in_split_high);
-    wire        high_go = high_pending && lane_free[high_lane] && !(mixed_wait && in_split_high);
+    wire        low_go  = low_pending && lane_free[low_lane];
+    wire        high_go = high_pending && lane_free[high_lane];
     wire        complete = (!low_pending || low_go) && (!high_pending || high_go);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             s1_valid <= 1'b0;
             shift    <= 2'd0;
-            split    <= 4'd0;
         end else begin
-            if ((low_go && !in_split_high) || (high_go && in_split_high)) begin
-                if (in_mixed)
-                    split <= in_split;
-            end
             if (s1_ready) begin
                 s1_valid <= s1_load;
             end
@@ -170,6 +157,7 @@ module router (
             reg [15:0] new_slots;
             reg        new_over;
             reg        new_mixed;
+            reg [3:0]  split;
 
             wire load_low  = low_go && low_lane == LANE;
             wire load_high = high_go && high_lane == LANE;
@@ -242,13 +230,21 @@ module router (
                 end
             end
 
+            // The split word of a code block is its only one. The lane's first update of
+            // that word, at k0, comes before it and after any split word before it, so a
+            // lane never holds two split updates and one split register serves both entries.
+            always @(posedge clk) begin
+                if (push && new_mixed)
+                    split <= in_split;
+            end
+
             assign lane_free[lane]              = !tail_valid;
             assign upd_valid[lane]              = strip_valid;
             assign upd_addr[12*lane +: 12]      = strip_addr;
             assign upd_llr[48*lane +: 48]       = strip_llr;
             assign upd_slot_mask[16*lane +: 16] = strip_slots;
-            assign mixed_held[lane] = (strip_valid && strip_mixed) || (tail_valid && tail_mixed);
-            assign upd_over_mask[16*lane +: 16] = strip_over ? strip_slots & (strip_mixed ? split_slots : 16'hffff) : 16'd0;
+            // the lane ignores overwrite bits outside the slot mask
+            assign upd_over_mask[16*lane +: 16] = !strip_over ? 16'd0 : strip_mixed ? ~(16'hffff << split) : 16'hffff;
             assign upd_shift[2*lane +: 2]       = strip_shift;
         end
     endgenerate

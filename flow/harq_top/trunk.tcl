@@ -191,13 +191,19 @@ set ::pair_x(west) [expr {($::pin_x(0) + $::pin_x(1)) / 2.0}]
 set ::pair_x(east) [expr {($::pin_x(2) + $::pin_x(3)) / 2.0}]
 set pair_net(west) [trunk_run clk_trunk_west $centre $centre_x $::pair_x(west) $::trunk_y]
 set pair_net(east) [trunk_run clk_trunk_east $centre $centre_x $::pair_x(east) $::trunk_y]
-# With delay stages, the last one stands under the lane's clock pin and the branch ends
-# beside it, towards the pair point (delay stages below).
+# Lane branches
+# With delay stages (below), the last one stands under the lane's clock pin with its
+# output finger, 1.92 um from its west edge, on the pin's column, so that trunk_drops.tcl
+# can draw the drop as one straight Metal4 run. The stages before it and the branch's
+# last buffer follow one buffer width and two sites apart, towards the pair point.
 set stages $::env(TOP_LANE_DELAY_STAGES)
-set stage_step [expr {[ord::dbu_to_microns [$::buffer_master getWidth]] + 2 * $::outline(site)}]
+set finger_x 1.92
+set buffer_width [ord::dbu_to_microns [$::buffer_master getWidth]]
+set stage_step [expr {$buffer_width + 2 * $::outline(site)}]
 foreach lane {0 1 2 3} side {west west east east} {
     set ::towards_pair($lane) [expr {$::pair_x($side) > $::pin_x($lane) ? 1 : -1}]
-    set ::last_x($lane) [expr {$::pin_x($lane) + $::towards_pair($lane) * $stages * $stage_step}]
+    set ::stage_x($lane) [expr {$::pin_x($lane) - $finger_x + $buffer_width / 2.0}]
+    set ::last_x($lane) [expr {$::stage_x($lane) + $::towards_pair($lane) * $stages * $stage_step}]
     set lane_net($lane) [trunk_run clk_trunk_lane$lane $pair_net($side) $::pair_x($side) $::last_x($lane) $::trunk_y]
     set ::lane_last($lane) $::last_inst
 }
@@ -208,15 +214,9 @@ foreach lane {0 1 2 3} side {west west east east} {
 # set the skew across the domain. TOP_LANE_DELAY_STAGES buffers under each lane's pin
 # move every lane register later by one buffer's delay. The taps stay twins of the
 # branch's last trunk buffer, so the top's own registers keep their arrival.
-# The last stage's output finger at 1.92 um from its west edge lies on the pin's column,
-# so that the drop to the pin can be one straight Metal4 run (trunk_drops.tcl draws it).
-set finger_x 1.92
 for {set lane 0} {$lane < $::outline(lanes)} {incr lane} {
     for {set stage 1} {$stage <= $stages} {incr stage} {
-        set x [expr {$::pin_x($lane) + $::towards_pair($lane) * ($stages - $stage) * $stage_step}]
-        if {$stage == $stages} {
-            set x [expr {$x - $finger_x + [ord::dbu_to_microns [$::buffer_master getWidth]] / 2.0}]
-        }
+        set x [expr {$::stage_x($lane) + $::towards_pair($lane) * ($stages - $stage) * $stage_step}]
         set lane_net($lane) [trunk_buffer clk_trunk_lane${lane}_delay_$stage $lane_net($lane) $x $::trunk_y]
     }
     if {$stages > 0} {
