@@ -208,7 +208,24 @@ every group::
 6,144     0, 40     10
 ========= ========= =========== ========= ==========================
 
-The second-pass set fails on the same RTL. 75 of its 210 packets are over, all with ``K``
+On the RTL of commit 833435a, where a sub-beat runs on across the end of the first pass
+and the word that holds both passes goes to its lane as one update with its own
+overwrite mask (:doc:`input_side`, Stage 1), all three sets pass::
+
+   combine_latency: 11 cycles (limit 12) over 54112 LLRs in 660 packets, 464 beats meeting the wrap at NCB, 128 starting a second pass, 0 refused PASS
+   combine_latency: 11 cycles (limit 12) over 3744 LLRs in 40 packets, 36 beats meeting the wrap at NCB, 9 starting a second pass, 32 refused PASS
+   combine_latency: second pass of a new transmission, beat offered at full rate: 105 beats, 0 over 12, worst 12
+   combine_latency: second pass of a new transmission, beat offered alone: 105 beats, 0 over 12, worst 9
+   combine_latency: 12 cycles (limit 12) over 362736 LLRs in 210 packets, 172 beats meeting the wrap at NCB, 210 starting a second pass, 0 refused PASS
+
+The 12 cycles at full rate fall where the beat before has already written first-pass
+positions of the word of ``k0``. Its update overwrites and needs no read, and the update
+of the beat that starts the second pass, which adds, waits for the pass that it started.
+For example, with ``K`` = 256, ``F`` = 7, ``NCB`` = 864 and ``RV`` 3, beat 94 overwrites
+positions 0 to 3 of word 553 and beat 95 overwrites 4 to 9 and adds to 12 and 13, and
+the macro writes beat 95's update 12 edges after it was accepted.
+
+On the RTL of commit 52c0343 the second-pass set fails. 75 of its 210 packets are over, all with ``K``
 of 200 or more, and each of them at the beat that starts the second pass (in three
 packets at full rate also the beat after it). Every late beat has LLRs of both passes in
 one word in the reference model, though 85 of the 160 such beats are in time. In the
@@ -247,7 +264,9 @@ that needs a second sub-beat, as where it meets the wrap, takes an edge more.
 Contention cases (bank conflicts, a full lane queue, a clear, read-out back-pressure) are
 not measured, and the check runs on RTL only. ``own-checks-selftest`` makes the check
 fail on a late write, a missing write, an APB block without the rule on ``F`` (made from
-``rtl/apb_regs.v`` by the make target) and a missing tool.
+``rtl/apb_regs.v`` by the make target), an address generator that ends a sub-beat at the
+end of the first pass (made from ``rtl/cb_addr_gen.v``, with the two example beats of
+``tests/cases/combine_latency_split.txt``: 14 cycles, both over) and a missing tool.
 
 The same testbench measures the rate of the port with ``llr_valid`` held high
 (``scripts/combine_latency.sh --cases tests/cases/combine_latency_rate.txt --rate``).

@@ -29,7 +29,7 @@ expect_failure = output=$$(OWN_CHECKS_DIR=$(SELFTEST_DIR)/$(1) $(2) 2>&1); statu
 		printf "%s\n" "$$output" | tail -5; exit 1; fi; \
 	echo "own-checks-selftest: $(1) failed as expected"
 
-SELFTEST_CASES = reset-lane reset-top reset-no-tool latency-late latency-no-write latency-taken latency-no-tool \
+SELFTEST_CASES = reset-lane reset-top reset-no-tool latency-late latency-no-write latency-taken latency-split latency-no-tool \
 	sdc-derate sdc-clock sdc-missing sdc-no-tool scan-top
 
 own-checks-selftest: $(addprefix own-checks-selftest-,$(SELFTEST_CASES))
@@ -58,6 +58,19 @@ own-checks-selftest-latency-taken:
 	@sed 's/ && filler_ok//' rtl/apb_regs.v > $(SELFTEST_DIR)/apb_regs_any_filler.v
 	@$(call expect_failure,latency-taken,scripts/combine_latency.sh --cases tests/cases/combine_latency_refused.txt \
 		--replace $(SELFTEST_DIR)/apb_regs_any_filler.v,LAUNCH took a descriptor outside the valid range)
+
+# an address generator that ends a sub-beat at the end of the first pass, made from the RTL
+LATENCY_PASS_END = $(SELFTEST_DIR)/cb_addr_gen_pass_end.v
+
+own-checks-selftest-latency-split:
+	@mkdir -p $(SELFTEST_DIR)
+	@sed -e 's/^\(    wire        use_b = a_done && b_valid && !b_gap\[3\]\);$$/\1 \&\& b_first_pass == a_first_pass;/' \
+	  -e 's/^\(    wire        joins = build_valid && !build_end\[3\]\)$$/\1 \&\& ((build_over_end == build_end) == a_first_pass)/' \
+	  rtl/cb_addr_gen.v > $(LATENCY_PASS_END)
+	@grep -q 'b_first_pass == a_first_pass;' $(LATENCY_PASS_END) && grep -q '(build_over_end == build_end) == a_first_pass' $(LATENCY_PASS_END) \
+	  || { echo "own-checks-selftest: latency-split could not make its address generator"; exit 1; }
+	@$(call expect_failure,latency-split,scripts/combine_latency.sh --cases tests/cases/combine_latency_split.txt \
+		--replace $(LATENCY_PASS_END),^combine_latency: 1[3-9] cycles \(limit 12\), 2 of 2 packets over FAIL$$)
 
 own-checks-selftest-latency-no-tool:
 	@$(call expect_failure,latency-no-tool,env PATH=/nonexistent scripts/combine_latency.sh,FAIL. no iverilog)
