@@ -254,6 +254,14 @@ this set::
 Run once as the whole table of 816 packets, the set gave 229 packets over (73 of 408
 beats at full rate, worst 14, and 156 of 408 alone, worst 13).
 
+``scripts/second_pass_cases.py`` writes that whole table as a case file, outside CI. On
+the RTL of commit 833435a it passed in 420 seconds on one core, at most 12 cycles at full
+rate and 10 alone::
+
+   combine_latency: second pass of a new transmission, beat offered at full rate: 408 beats, 0 over 12, worst 12
+   combine_latency: second pass of a new transmission, beat offered alone: 408 beats, 0 over 12, worst 10
+   combine_latency: 12 cycles (limit 12) over 2288256 LLRs in 816 packets, 706 beats meeting the wrap at NCB, 816 starting a second pass, 0 refused PASS
+
 On the RTL of commit 68da7e6, which took any ``F`` below ``K``, the filler set fails: all
 32 launches outside the valid range are taken, and their beats reach their banks up to
 26 cycles after acceptance (20 of 72 packets over).

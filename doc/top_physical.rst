@@ -566,8 +566,12 @@ branch's last trunk buffer stands one buffer width and two sites beside it, towa
 pair point, and the taps stay twins of that buffer, so the top's own registers keep their
 arrival.
 
-The delay stage is placed so that its output finger at 1.92 um from its west edge lies on
-the lane pin's Metal4 column, and ``trunk.tcl`` stops if a keep-out moves it off. Left to
+The delay stage is placed so that one of its output fingers lies on the lane pin's Metal4
+column. Only the finger 1.92 um from the cell's west edge is on the site grid, or the one
+1.92 um from its east edge when the cell is mirrored, so ``trunk.tcl`` takes the first of
+the two spots that no keep-out covers, before it places any other trunk buffer, and stops
+if neither is free. On the sixteenth pass the stages of ``u_lane0`` and ``u_lane3`` are
+mirrored, because a TopMetal1 stripe covers the other spot. Left to
 the router, the drop of about 100 um from the trunk's row to the pin ran on Metal2 through
 the strip's pin field, where the signal nets into the lanes fill Metal4, and entered the
 pin on a 0.2 um Metal4 stub. ``trunk_drops.tcl`` therefore draws each drop before the

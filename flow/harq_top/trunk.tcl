@@ -82,13 +82,16 @@ proc trunk_free_x {x width row_y} {
 # A trunk buffer whose lower-left corner is as near x as the keep-outs allow, on the row
 # `row` rows below the trunk's. With `pin_x`, x is the spot that the output pin must
 # cover (the buffer's X finger at 6 um from its west edge).
-proc trunk_buffer {name net x y {master ""} {row 0} {locked 1}} {
+# With `site_x`, the cell goes exactly there on the trunk's row, mirrored in x if `mirror`.
+proc trunk_buffer {name net x y {master ""} {row 0} {locked 1} {site_x ""} {mirror 0}} {
     set block [ord::get_db_block]
     if {$master eq ""} { set master $::buffer_master }
     set core_x0 [lindex $::outline(core) 0]
     set width [ord::dbu_to_microns [$master getWidth]]
     set row_y [expr {$::row_y0 - $row * $::outline(row)}]
-    if {$row == 0 && $y == $::trunk_y} {
+    if {$site_x ne ""} {
+        set row_y $::row_y0
+    } elseif {$row == 0 && $y == $::trunk_y} {
         set site_x [expr {$core_x0 + round(($x - $width / 2.0 - $core_x0) / $::outline(site)) * $::outline(site)}]
         set site_x [trunk_free_x $site_x $width $row_y]
     } else {
@@ -108,6 +111,9 @@ proc trunk_buffer {name net x y {master ""} {row 0} {locked 1}} {
     }
     if {$orient eq ""} {
         utl::error FLW 96 "trunk.tcl: no row at y $row_y for $name"
+    }
+    if {$mirror} {
+        set orient [dict get {R0 MY MX R180} $orient]
     }
     set inst [odb::dbInst_create $block $master $name]
     $inst setOrient $orient
@@ -179,6 +185,42 @@ foreach iterm [$clk_net getITerms] {
 foreach iterm [concat $sinks(west) $sinks(east) $gates(west) $gates(east)] { $iterm disconnect }
 for {set lane 0} {$lane < $::outline(lanes)} {incr lane} { $lane_pin($lane) disconnect }
 
+# Spots of the last lane delay stages
+# The last delay stage (below) stands under the lane's clock pin with an output finger
+# on the pin's column, so that trunk_drops.tcl can draw the drop as one straight Metal4
+# run. Of the cell's fingers only the one 1.92 um from its west edge lies on the site
+# grid, or the one 1.92 um from its east edge when the cell is mirrored, so the first of
+# the two spots that no keep-out covers is held before any other trunk buffer is placed.
+# The stages before it and the branch's last buffer follow one buffer width and two
+# sites apart, towards the pair point.
+set stages $::env(TOP_LANE_DELAY_STAGES)
+set finger_x 1.92
+set buffer_width [ord::dbu_to_microns [$::buffer_master getWidth]]
+set stage_step [expr {$buffer_width + 2 * $::outline(site)}]
+for {set lane 0} {$lane < $::outline(lanes)} {incr lane} {
+    set ::stage_site($lane) ""
+    foreach mirror {0 1} offset [list $finger_x [expr {$buffer_width - $finger_x}]] {
+        set site_x [expr {$::pin_x($lane) - $offset}]
+        set sites [expr {($site_x - [lindex $::outline(core) 0]) / $::outline(site)}]
+        if {abs($sites - round($sites)) > 0.001} { continue }
+        if {abs([trunk_free_x $site_x $buffer_width $::row_y0] - $site_x) < 0.001} {
+            set ::stage_site($lane) $site_x
+            set ::stage_mirror($lane) $mirror
+            break
+        }
+    }
+    if {$stages > 0} {
+        if {$::stage_site($lane) eq ""} {
+            utl::error FLW 97 [format "trunk.tcl: no free spot puts a finger of the last delay stage on lane %d's pin at x %.3f um" \
+                $lane $::pin_x($lane)]
+        }
+        lappend ::placed_boxes [list $::stage_site($lane) [expr {$::stage_site($lane) + $buffer_width}] $::row_y0]
+        set ::stage_x($lane) [expr {$::stage_site($lane) + $buffer_width / 2.0}]
+    } else {
+        set ::stage_x($lane) $::pin_x($lane)
+    }
+}
+
 # entry and the run to the centre
 set ::trunk_nets [list $clk_net]
 set ::trunk_buffers 0
@@ -191,18 +233,10 @@ set ::pair_x(west) [expr {($::pin_x(0) + $::pin_x(1)) / 2.0}]
 set ::pair_x(east) [expr {($::pin_x(2) + $::pin_x(3)) / 2.0}]
 set pair_net(west) [trunk_run clk_trunk_west $centre $centre_x $::pair_x(west) $::trunk_y]
 set pair_net(east) [trunk_run clk_trunk_east $centre $centre_x $::pair_x(east) $::trunk_y]
+
 # Lane branches
-# With delay stages (below), the last one stands under the lane's clock pin with its
-# output finger, 1.92 um from its west edge, on the pin's column, so that trunk_drops.tcl
-# can draw the drop as one straight Metal4 run. The stages before it and the branch's
-# last buffer follow one buffer width and two sites apart, towards the pair point.
-set stages $::env(TOP_LANE_DELAY_STAGES)
-set finger_x 1.92
-set buffer_width [ord::dbu_to_microns [$::buffer_master getWidth]]
-set stage_step [expr {$buffer_width + 2 * $::outline(site)}]
 foreach lane {0 1 2 3} side {west west east east} {
     set ::towards_pair($lane) [expr {$::pair_x($side) > $::pin_x($lane) ? 1 : -1}]
-    set ::stage_x($lane) [expr {$::pin_x($lane) - $finger_x + $buffer_width / 2.0}]
     set ::last_x($lane) [expr {$::stage_x($lane) + $::towards_pair($lane) * $stages * $stage_step}]
     set lane_net($lane) [trunk_run clk_trunk_lane$lane $pair_net($side) $::pair_x($side) $::last_x($lane) $::trunk_y]
     set ::lane_last($lane) $::last_inst
@@ -215,16 +249,13 @@ foreach lane {0 1 2 3} side {west west east east} {
 # move every lane register later by one buffer's delay. The taps stay twins of the
 # branch's last trunk buffer, so the top's own registers keep their arrival.
 for {set lane 0} {$lane < $::outline(lanes)} {incr lane} {
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-        set x [expr {$::stage_x($lane) + $::towards_pair($lane) * ($stages - $stage) * $stage_step}]
+    for {set stage 1} {$stage < $stages} {incr stage} {
+        set x [expr {$::last_x($lane) - $::towards_pair($lane) * $stage * $stage_step}]
         set lane_net($lane) [trunk_buffer clk_trunk_lane${lane}_delay_$stage $lane_net($lane) $x $::trunk_y]
     }
     if {$stages > 0} {
-        set finger [expr {[ord::dbu_to_microns [lindex [$::last_inst getLocation] 0]] + $finger_x}]
-        if {abs($finger - $::pin_x($lane)) > 0.001} {
-            utl::error FLW 97 [format "trunk.tcl: the last delay stage of lane %d has its finger at x %.3f um, not on the pin at %.3f um" \
-                $lane $finger $::pin_x($lane)]
-        }
+        set lane_net($lane) [trunk_buffer clk_trunk_lane${lane}_delay_$stages $lane_net($lane) $::pin_x($lane) $::trunk_y \
+            "" 0 1 $::stage_site($lane) $::stage_mirror($lane)]
     }
     $lane_pin($lane) connect $lane_net($lane)
 }

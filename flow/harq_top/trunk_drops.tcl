@@ -42,18 +42,27 @@ foreach lane_inst [$block getInsts] {
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set cell [$driver getInst]
     lassign [$cell getLocation] cell_x cell_y
+    set width [[$cell getMaster] getWidth]
     set height [[$cell getMaster] getHeight]
-    if {[$cell getOrient] ni {R0 MX}} {
-        utl::error FLW 126 "trunk_drops.tcl: [$cell getName] stands [$cell getOrient], not R0 or MX"
+    set orient [$cell getOrient]
+    if {$orient ni {R0 MX MY R180}} {
+        utl::error FLW 126 "trunk_drops.tcl: [$cell getName] stands $orient"
     }
+    set mirrored [expr {$orient in {MY R180}}]
+    set flipped [expr {$orient in {MX R180}}]
     set y ""
     foreach mpin [[$driver getMTerm] getMPins] {
         foreach geometry [$mpin getGeometry] {
-            set x0 [expr {$cell_x + [$geometry xMin]}]
-            set x1 [expr {$cell_x + [$geometry xMax]}]
+            if {$mirrored} {
+                set x0 [expr {$cell_x + $width - [$geometry xMax]}]
+                set x1 [expr {$cell_x + $width - [$geometry xMin]}]
+            } else {
+                set x0 [expr {$cell_x + [$geometry xMin]}]
+                set x1 [expr {$cell_x + [$geometry xMax]}]
+            }
             if {[$geometry getDY] > [$geometry getDX] && $x0 <= $x - $half_cut && $x1 >= $x + $half_cut} {
                 set middle [expr {([$geometry yMin] + [$geometry yMax]) / 2}]
-                set y [expr {$cell_y + ([$cell getOrient] eq "R0" ? $middle : $height - $middle)}]
+                set y [expr {$cell_y + ($flipped ? $height - $middle : $middle)}]
             }
         }
     }
