@@ -469,9 +469,14 @@ every such net comes down its column and the global route still converges.
 The repair after global routing is the project's own (``flow/harq_top/route_repair.tcl``,
 the lane's scheme): slew and capacitance with 20% margin, two rounds of setup and hold, a
 last slew round, and antenna jumpers and diodes. The cells that a round leaves unchanged
-are locked while the new and resized ones are legalized, so the incremental route touches
-only their nets, and the trunk and tree nets with their drivers stay as built. The stock
-antenna repair after detailed routing takes what is left. ``flow/harq_top/eco.tcl`` is the
+are locked while the new and resized ones are legalized, and the trunk and tree nets with
+their drivers stay as built. After each round the whole design is routed again globally
+(about 90 s). The rounds used to route only the nets that they changed, incrementally,
+but on the sixteenth pass the first incremental route stopped on congestion
+(``GRT-0232``) round the APB clock gates in the control region, which the larger input
+side had left 68% full at the floorplan, with or without ``-allow_congestion``, while a
+whole route of the same placement had no overflow. The stock antenna repair after
+detailed routing takes what is left. ``flow/harq_top/eco.tcl`` is the
 timing and antenna ECO of the routed database from before this repair existed. It reads
 sign-off's SPEF of each corner and routes again only the nets of new, resized and moved
 cells.

@@ -7,8 +7,10 @@ with the end-of-life derate and 0.3 ns / 0.05 ns uncertainty, before the clock t
 sign-off's own extraction. Records of the runs are beside this
 file, ``passes.md`` gives what each pass of the closure changed, in order, ``rebuild.rst``
 the full rebuild of release 1.0 from a fresh clone, ``input_repair.rst`` the repair
-of the input side and the views and the fourteenth pass of the top, and
-``wrap_latency.rst`` the rule on ``F``, the lane delay stages and the fifteenth pass.
+of the input side and the views and the fourteenth pass of the top,
+``wrap_latency.rst`` the rule on ``F``, the lane delay stages and the fifteenth pass, and
+``second_pass.rst`` the beat that starts a second pass, the drawn lane drops and the
+sixteenth pass.
 
 .. list-table::
    :header-rows: 1
@@ -596,6 +598,16 @@ of the input side and the views and the fourteenth pass of the top, and
      - 0 (sign-off DRC)
      - 1,446,450
      - ``wrap_latency.rst``
+   * - top
+     - sixteenth pass: the split word of the second pass from synthesis (41,887 cells), drawn lane drops
+     - clock tree; global route with repair on placement parasitics
+     - -4.17 (placement), -1.606 (tree), -2.804 (after the first timing repair)
+     - -1,472.8, -8,232.4, -385.8
+     - -0.012 (slow), -0.092 (fast), after the first timing repair
+     - 0 after each repair (whole global routes); two earlier repairs stopped on ``GRT-0232``
+     - not run
+     - not recorded
+     - ``second_pass.rst``
 
 Bench figures come from ``signoff run ... --only bench``; they are in the README's
 table with the commit that gave them.

@@ -1,8 +1,8 @@
 name,figure,value
-harq_lane,bench_newtx_cycles,10815
-harq_lane,bench_readout_cycles,683
+harq_lane,bench_newtx_cycles,10813
+harq_lane,bench_readout_cycles,680
 harq_lane,bench_readout_k2016_cycles,392
-harq_lane,bench_retx_cycles,10818
+harq_lane,bench_retx_cycles,10816
 harq_lane,cell_area_um2,349218
 harq_lane,core_area_um2,1.55436e+06
 harq_lane,die_area_um2,1.56898e+06
@@ -10,7 +10,7 @@ harq_lane,excepted_endpoints,0
 harq_lane,exceptions,4
 harq_lane,hold_slack_ns,0.072598
 harq_lane,period_ns,10
-harq_lane,power_mw,12.5618
+harq_lane,power_mw,12.5395
 harq_lane,setup_slack_ns,0.294818
 harq_lane,synth_cells,14542
 harq_lane,timed_endpoints,11633

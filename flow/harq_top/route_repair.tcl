@@ -1,15 +1,38 @@
 # Repair after global routing
 
-# As in the lane (flow/harq_lane/route_repair.tcl): the stock repair legalizes with every
-# cell free, so the incremental route that follows has to route most nets again. Here the
-# cells that a repair leaves unchanged are locked while the new and resized ones are
-# legalized, and only their nets are routed again. Clock nets and their drivers stay as
-# built, so that no net on the clock rules is routed again. The lane row is closed to the
+# As in the lane (flow/harq_lane/route_repair.tcl), the cells that a repair leaves
+# unchanged are locked while the new and resized ones are legalized, so that the
+# placement moves only round the repair. Clock nets and their drivers stay as built. The
+# lane row is closed to the
 # global router (global_route.tcl), so the repair's buffers land in the strip and the
 # columns, where there are rows. Antennas are repaired last, at global route.
 set block [ord::get_db_block]
 estimate_parasitics -global_routing
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Each repair works on placement parasitics, and the whole design is then routed again
+# globally. On the sixteenth pass a repair on global-route parasitics kept the routes of
+# the nets that it changed up to date itself and stopped on congestion (GRT-0232, with or
+# without -allow_congestion) round the APB clock gates in the control region, which the
+# larger input side had left 68% full at the floorplan, while a whole route of the same
+# placement had no overflow. A whole route takes about 90 s here. Any overflow that it
+# leaves is counted from its congestion report, for the detailed router.
+set ::route_repair_rounds 0
+proc ::route_repair_route {} {
+  incr ::route_repair_rounds
+  set report $::env(REPORTS_DIR)/congestion_repair_$::route_repair_rounds.rpt
+  file delete $report
+  global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $report
+  set overflow 0
+  if {[file exists $report]} {
+    set handle [open $report]
+    while {[gets $handle line] >= 0} {
+      if {[string match "violation type:*" $line]} { incr overflow }
+    }
+    close $handle
+  }
+  puts "top_route_repair: global route $::route_repair_rounds after repair, $overflow congested gcells"
+}
 
 proc route_repair_report {stage} {
   foreach corner {slow fast} {
@@ -101,41 +124,41 @@ foreach net [get_nets *] {
 puts "top_route_repair: [llength $clock_nets] clock nets kept as built"
 
 # slew and capacitance
+estimate_parasitics -placement
 set before [route_repair_snapshot]
-global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 route_repair_legalize $before
-global_route -end_incremental -congestion_iterations 100
+route_repair_route
 estimate_parasitics -global_routing
 route_repair_report "after slew and capacitance repair"
 
 # setup, then hold; the hold buffers can break slew limits, so slew is repaired again
+estimate_parasitics -placement
 set before [route_repair_snapshot]
-global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 route_repair_legalize $before
-global_route -end_incremental -congestion_iterations 100
+route_repair_route
 estimate_parasitics -global_routing
 route_repair_report "after timing repair"
 
 # what legalization and the new routes took back
+estimate_parasitics -placement
 set before [route_repair_snapshot]
-global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 route_repair_legalize $before
-global_route -end_incremental -congestion_iterations 100
+route_repair_route
 estimate_parasitics -global_routing
 route_repair_report "after the second timing repair"
 
 # final slew and capacitance pass on what the timing rounds left
+estimate_parasitics -placement
 set before [route_repair_snapshot]
-global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 route_repair_legalize $before
-global_route -end_incremental -congestion_iterations 100
+route_repair_route
 estimate_parasitics -global_routing
 route_repair_report "final"
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/grt_electrical.rpt

@@ -1,0 +1,126 @@
+Second-pass latency and the lane drops (sixteenth pass)
+=======================================================
+
+Two faults were found on commit d5a5930, whose RTL is that of 52c0343. This record gives
+their cause, the mend, the check that now covers each, and the sixteenth pass of the top
+that carries both.
+
+Beat that ends the first pass
+-----------------------------
+
+On a new transmission whose ``E`` covers more than the buffer's non-null positions, one
+beat holds the last LLRs of the first pass and the first LLRs of the second, which add
+onto what the first pass wrote. The address generator ended a sub-beat at the end of the
+first pass, so that each sub-beat needed one overwrite flag. Where both parts fell in one
+word, that word reached its lane as an overwrite-only update and, a cycle later, an add.
+The window started a pass without a read for the first and held the add until that pass
+had left its compute cycle, so the add was written three or four cycles late. With
+``K`` = 1,024, ``F`` = 0, ``NCB`` = ``E`` = 3,168 and ``RV`` 0, beat 385 offered alone
+wrote slots 3 to 6 of word 516 at edge 13. With ``K`` = 256 and ``RV`` 1 at full rate,
+beat 97 reached edge 14.
+
+The mend is in the input side alone, so the lane and its layout are unchanged. A sub-beat
+now runs on across the end of the first pass (``rtl/cb_addr_gen.v``): it keeps the index
+of its first LLR of the later pass, and stage 1 flags each word that holds first-pass
+LLRs. The one word that can hold both passes is the word of ``k0``, whose positions
+below ``k0`` end the first pass, so stage 1 marks it as split at ``k0``'s slot. The
+router keeps the split in one register in each lane's strip queue and sends the slots
+below it as the overwrite mask (``rtl/router.v``; ``doc/input_side.rst``, Stage 1). The word
+then reaches its lane as one update, which the window reads once, as the specification's
+workload example has it (beat 1,945 of ``K`` = 5,184, slot mask ``0x07BC``, overwrite
+mask ``0x003C``).
+
+The first version kept the split in one register for all four strip queues. At the
+top's placement its decode into the ports put a path of -3.01 ns across the die (the
+register sat in the west column), so the register moved into each strip queue. The
+split's decode was left merged with the port's bits: each variant that kept the bits
+apart (the slot mask anded in, a kept net for the decode, or the decoded slots held in
+flops) took the top over its ceiling of 42,000 cells (42,035 to 42,114). With the
+decode merged, synthesis forms one port bit from another in each lane, which the route
+stage's repair has to buffer (see below).
+
+``make combine-latency`` gained a third set (``tests/cases/combine_latency_second_pass.txt``,
+210 packets, the beat that starts the second pass at full rate and alone), and
+``scripts/second_pass_cases.py`` writes the whole table of 816 packets for a run outside
+CI. The self-test ``latency-split`` builds an address generator that ends a sub-beat at
+the end of the first pass and must fail on the two beats above.
+
+======================================= ===================== =====================
+``make combine-latency``                RTL of 52c0343        RTL of 833435a
+======================================= ===================== =====================
+default set (660 packets)               11 cycles, pass       11 cycles, pass
+filler set (72 packets)                 11 cycles, pass       11 cycles, pass
+second-pass set, full rate (105 beats)  29 over, worst 14     0 over, worst 12
+second-pass set, alone (105 beats)      46 over, worst 13     0 over, worst 9
+whole table (816 packets, outside CI)   229 over, worst 14    0 over, worst 12
+top size count (sign-off)               41,573                41,887
+======================================= ===================== =====================
+
+Both the filler set and the second-pass set now report the beats that start a second
+pass. The 12 cycles fall where the beat before has already written first-pass positions
+of the word of ``k0``. Its update needs no read, and the split update that follows waits
+for the pass that it started.
+
+Drops into the lane clock pins
+------------------------------
+
+The fifteenth pass put one ``sg13g2_buf_16`` under each lane's clock pin for the skew
+of the core clock. It stood one buffer beside the pin, behind the branch's last trunk
+buffer, and the router took the drop of about 100 um to the pin on Metal2 and Metal3
+through the strip's pin field, into the pin on a 0.2 um Metal4 stub. The trunk report
+read 55 faults on ``eco15c``, 31 of them on the four drops::
+
+   FAIL: top clk_trunk_lane0_delay_1_net: wire Metal2 at (1304.540 136.700) (1304.740 215.620) (layer)
+   FAIL: top clk_trunk_lane0_delay_1_net: wire Metal4 at (1320.860 229.220) (1321.060 230.880) width 0.200 um spacing 0.760 um to net net22461 (width)
+
+Now the delay stage stands under the pin with an output finger on the pin's column
+(``trunk.tcl``), and ``trunk_drops.tcl`` draws the drop before the detailed route as a
+via stack on that finger and one Metal4 run of 0.4 um on the trunk rule up to the pin,
+held as fixed wiring while the router works (``doc/top_physical.rst``, Clock trunk).
+Only one finger of the cell lies on the site grid from each side, and the unmirrored
+spots of ``u_lane0`` and ``u_lane3`` lie under a TopMetal1 stripe, so those two stages
+are mirrored. The spots are held before the other trunk buffers are placed, because a
+buffer of the west pair run stood under ``u_lane1``'s pin.
+
+Sixteenth pass of the top
+-------------------------
+
+The top was synthesized and placed again on the RTL of commit 833435a (the lane is
+unchanged, ``eco20``, and its record was run again on this RTL: SIGNOFF PASS, setup
++0.295 ns, hold +0.073 ns). Figures are from the stage logs of ``make top-final`` (8
+threads), slow corner with the end-of-life derate.
+
+================================ ==================================== ===============================
+stage                            fifteenth pass (RTL of 52c0343)      sixteenth pass (RTL of 833435a)
+================================ ==================================== ===============================
+synthesis, sign-off size count   41,573                               41,887
+placement, flow SDC              WNS -1.599 ns, TNS -739.5 ns         WNS -4.17 ns, TNS -1,472.8 ns
+after the tree                   WNS -0.958 ns, TNS -267.8 ns         WNS -1.606 ns, TNS -8,232.4 ns
+global route, before repair      WNS -1.269 ns, TNS -406.2 ns         WNS -1.845 ns, TNS -939.9 ns
+================================ ==================================== ===============================
+
+The worst placement path ran from a strip flop of ``u_router`` through two bits of
+``upd_over_mask`` into ``u_lane2``: synthesis merged the split's decode into the port and
+formed one port bit from another, so two of the port's long wires lay in one path. The
+variants that keep the bits apart cost 148 to 227 cells and took the size count over its
+ceiling, so the decode stays merged and the repair buffers the paths. After the tree the
+worst endpoints are those port bits and the long paths from the lanes to the read-out and
+the router, and the tree stage's repair left chains of up to 20 ``rebuffer`` cells on the
+lane-to-read-out paths.
+
+The repair after global routing stopped twice on congestion (``GRT-0232``), both times
+after its first slew round, while the global router gave up the non-default rules of the
+APB clock gates' nets (``GRT-0273``). The control region beside the APB pins was 68.3%
+full at the floorplan, and the input region 67.9%, against the 70% that the floorplan
+check allows. Running the incremental routes with ``-allow_congestion`` did not help, and
+neither did whole global routes after each round: the repair itself updated the routes of
+the nets that it changed, because it ran on global-route parasitics. Each repair now runs
+on placement parasitics and the whole design is routed globally after it; those routes had
+no congested gcell. The repair's figures on that run::
+
+   top_route_repair: after slew and capacitance repair, slow setup WNS -1.654 ns, TNS -712.872 ns, hold WNS 0.288 ns
+   top_route_repair: global route 2 after repair, 0 congested gcells
+   top_route_repair: after timing repair, slow setup WNS -2.804 ns, TNS -385.799 ns, hold WNS -0.012 ns
+
+The repair on placement parasitics converges less well than on global-route parasitics,
+whose estimate it used to meet on the fifteenth pass.

@@ -21,31 +21,33 @@ the read-out in the east column (orange) and the strip under the lanes. Drawn by
 LEF; cells only, wires not drawn; 66,884 cells). The lane's own picture (`eco20`, RTL and
 flow of commit c6152de, rebuilt unchanged) is `doc/harq_lane_routed.png`.
 
-**Status: both levels signed off again; both SIGNOFF PASS.** Two faults found on commit
-68da7e6 are mended (`runs/wrap_latency.rst`). Beats that met the wrap at `NCB` of a very
-small buffer (such as `K` = 40, `F` = 39, `NCB` = 64) reached their banks up to 26
-cycles after acceptance, and `make combine-latency` sent no such beat. `LAUNCH` now
-refuses a descriptor whose `F` is at or above the step of the LTE block-size table next
-to `K`, which no LTE code block has, and the check times wrapping beats: at most 11
-cycles over 700 packets, 500 of their beats meeting the wrap, and the descriptors of the
-fault refused. The flat skew of the core clock was 0.703 ns against 0.7. A buffer under
-each lane's clock pin now moves the lanes' registers later, and the top was laid out
-again (fifteenth pass, `eco15c`): flat skew 0.664 ns at the slow corner. The
-lane's layout is unchanged (`eco20`, SIGNOFF PASS, setup +0.295 ns, hold +0.073 ns,
-recorded again at commit c15171a). The top's record `eco15c` is SIGNOFF PASS with 30
-checks, setup +0.228 ns and hold +0.050 ns, and flat timing passes in both modes at both corners.
-Rows still open in `signoff/pending`, all outside what the sign-off command measures:
-the top's hand-off views against flat timing (`views_compare`), the clock trunk report
-(55 faults at the top), the lane's start utilization at its frozen outline
-(49.6% against 52% +/- 2) and the partition check that repeats it, and the read-out rate
-of small blocks (`readout_rate`), each with its attempts recorded.
+**Status: the lane is signed off (SIGNOFF PASS); the top's layout of record is of the
+RTL before the input side's latest change, so the top is not signed off on the present
+RTL.** The lane's record `eco20` passes with setup +0.295 ns and hold +0.073 ns, recorded
+again on the present RTL. The input side now sends the word that holds both the end of
+a new transmission's first pass and the start of its second as one update, with an
+overwrite mask split at `k0` (`doc/input_side.rst`), so `make combine-latency` holds
+every LLR to 12 cycles, the beats that start a second pass included. The top's record
+`eco15c` (SIGNOFF PASS with 30 checks, setup +0.228 ns and hold +0.050 ns, flat timing
+passing in both modes at both corners) is the layout of the RTL of commit 52c0343, and
+the figures in the table below that name it are of that layout. The top's layout on the
+present RTL, which also draws the clock drops into the lane pins on the trunk rule
+(sixteenth pass), has not reached sign-off (`runs/second_pass.rst`). Rows still open in
+`signoff/pending`, all outside what the sign-off command measures: the top's hand-off
+views against flat timing (`views_compare`), the clock trunk report (55 faults on
+`eco15c`), the lane's start utilization at its frozen outline (49.6% against 52% +/- 2)
+and the partition check that repeats it, and the read-out rate of small blocks
+(`readout_rate`), each with its attempts recorded.
 
 ## Release 1.0
 
 Release 1.0 is commit 14c6e74, tagged `v1.0`, rebuilt from a fresh clone with `make
 signoff` (`runs/rebuild.rst`). Its lane release run failed the mutant bar of the design's
-own bench (24 of 30, at least 85%), so it was not signed off as a release, and the four
-faults above were found on it. The scripts of the earlier top ECO chains stay in the
+own bench (24 of 30, at least 85%), so it was not signed off as a release, and later
+faults were found on it (`runs/input_repair.rst`, `runs/wrap_latency.rst`). The top's
+record `eco15c` is rebuilt by `make top-record` at commit d5a5930, whose RTL and flow made
+it; at later commits the same targets build the sixteenth pass's flow on the present RTL.
+The scripts of the earlier top ECO chains stay in the
 tree, outside the build and CI, and the layout of record no longer needs them: `make
 top-port-skew` and `make top-slew-eco` to `top-slew-eco5` ran in the twelfth pass, on the
 RTL of commit c6152de (`runs/top_route.rst`), and `make top-eco13` to `top-eco13c` in the
@@ -56,24 +58,24 @@ fourteenth, on the flow of commit c9b05e5, and rebuild that layout at commit 68d
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, new transmission (`bench_newtx_cycles`) | at most 14,400 cycles | 10,815 | the recorded sign-off runs of both levels (bench `workload`; lane at c15171a, top at f46a97f; RTL of 52c0343) |
-| throughput, retransmission (`bench_retx_cycles`) | at most 14,400 cycles | 10,818 | the recorded sign-off runs of both levels (bench `workload`; lane at c15171a, top at f46a97f; RTL of 52c0343) |
-| read-out of a K = 5,184 block (`bench_readout_cycles`) | at most 720 cycles | 683 | the recorded sign-off runs of both levels (bench `workload`; lane at c15171a, top at f46a97f; RTL of 52c0343) |
+| throughput, new transmission (`bench_newtx_cycles`) | at most 14,400 cycles | 10,813 | the lane's recorded sign-off run on the present RTL (bench `workload`, RTL of 833435a); 10,815 in both records on the RTL of 52c0343 |
+| throughput, retransmission (`bench_retx_cycles`) | at most 14,400 cycles | 10,816 | the lane's recorded sign-off run on the present RTL (bench `workload`, RTL of 833435a); 10,818 in both records on the RTL of 52c0343 |
+| read-out of a K = 5,184 block (`bench_readout_cycles`) | at most 720 cycles | 680 | the lane's recorded sign-off run on the present RTL (bench `workload`, RTL of 833435a); 683 in both records on the RTL of 52c0343 |
 | read-out of every LTE block size | completes, data as the model | 188 of 188 | `harq_extra_tb +test=readout_sizes` in the recorded sign-off runs of both levels (RTL of 52c0343; first run on the RTL of 56b8ae6, `runs/readout_sizes.rst`) |
-| combine latency without contention, every LLR of every beat | at most 12 cycles | 11 cycles over 54,112 LLRs in 660 packets, 464 of their beats meeting the wrap at `NCB`; 11 cycles over the 40 packets of the largest valid `F` in the smallest buffers, and the 32 descriptors with more filler bits refused at `LAUNCH` | `make combine-latency` at commit 12f243c (RTL of 52c0343) and in the CI dry runs after it (`doc/own_checks.rst`); on the RTL of 68da7e6 the filler set read 26 cycles with 20 of 72 packets over and 32 launches taken (`runs/wrap_latency.rst`) |
+| combine latency without contention, every LLR of every beat | at most 12 cycles | 11 cycles over 54,112 LLRs in 660 packets, 464 of their beats meeting the wrap at `NCB`; 11 cycles over the 40 packets of the largest valid `F` in the smallest buffers, and the 32 descriptors with more filler bits refused at `LAUNCH`; 12 cycles over the 210 packets whose timed beat starts the second pass of a new transmission (at most 12 at full rate, 9 alone), and 12 over the whole table of 816 such packets (outside CI) | `make combine-latency` on the RTL of 833435a (`doc/own_checks.rst`); on the RTL of 52c0343 the second-pass set read 14 cycles with 75 of 210 packets over (`runs/second_pass.rst`) |
 | no control output unknown after reset (four-state) | none | none at either level | `make reset-xcheck` on the RTL of 52c0343, run during the fifteenth pass's ECOs (`runs/wrap_latency.rst`) |
 | end-of-life derate, transition limits and uncertainty in every SDC | present | all six SDCs (the top's flow SDC added) | `make sdc-check` on the SDCs and the synthesized netlists of the fifteenth pass (RTL of 52c0343), run during its ECOs (`runs/wrap_latency.rst`) |
-| bench runs on RTL | all pass | 16 of 16 (12 runs, clock, reset and top checks) at the top, 15 of 15 at the lane | the recorded sign-off runs of both levels (lane `eco20` recorded at commit c15171a, top `eco15c` at f46a97f; RTL of 52c0343) |
-| coverage, lines and branches | 90% | top 98.9% and 98.2%; lane 99.5% and 99.4% | the recorded sign-off runs of both levels (same runs) |
-| mutants, all / control | 26 of 30 / 14 of 20 | top 29 of 30 / 18 of 20; lane 30 of 30 / 20 of 20 | the recorded sign-off runs of both levels (same runs); the top's survivor among all is place 28 of the stage-1 slot mask for one LLR of index 3 to 6, which no valid buffer reaches by our reasoning (open items); the control survivors are `order_read` in `rtl/readout_cache.v`, never read before use after a reset (proof in `tests/formal/`, run by hand outside CI), and `clear_accepted` in `rtl/lane_ctrl.v`, which the lane bench catches |
+| bench runs on RTL | all pass | 16 of 16 (12 runs, clock, reset and top checks) at the top, 15 of 15 at the lane | on the present RTL (833435a): the lane's recorded sign-off run and `signoff run signoff/harq_top.toml --only lock,design,bench,coverage,mutants` at the top; the same on the RTL of 52c0343 in both records |
+| coverage, lines and branches | 90% | top 98.9% and 98.3%; lane 99.5% and 99.4% | the same runs on the present RTL (top 98.9% and 98.2% in the record `eco15c`) |
+| mutants, all / control | 26 of 30 / 14 of 20 | top 29 of 30 / 18 of 20; lane 30 of 30 / 20 of 20 | the same runs on the present RTL, and both records; the top's survivor among all is place 28 of the stage-1 slot mask for one LLR of index 3 to 6, which no valid buffer reaches by our reasoning (open items); the control survivors are `order_read` in `rtl/readout_cache.v`, never read before use after a reset (proof in `tests/formal/`, run by hand outside CI), and `clear_accepted` in `rtl/lane_ctrl.v`, which the lane bench catches |
 | lane logic cells (synthesis) | about 15,000 planned, 45,000 sign-off ceiling | 13,200 (2,542 flops, 18 clock gates); 13,086 before the bank select copies and the queue's gate enables, 15,274 before the combine step moved into the window | lane synthesis of run 20, `WINDOW_DEPTH` 8, commit c6152de (specification, unit table) |
-| top logic cells (synthesis, without buffers) | 28,000 planned, 42,000 sign-off ceiling | sign-off's size count 41,573 (41,539 before the rule on `F`, 40,215 before the input side's sub-beat queue) | the top's record run, synthesis of the RTL of 52c0343 (specification, unit table) |
+| top logic cells (synthesis, without buffers) | 28,000 planned, 42,000 sign-off ceiling | sign-off's size count 41,887 (41,573 before the split word of the second pass, 40,215 before the input side's sub-beat queue) | `signoff run signoff/harq_top.toml --only size` on the synthesis of the RTL of 833435a (specification, unit table) |
 | lane partition utilization at start | 52% | 49.6% (open, row `lane_floorplan:utilization`); 49.4% at commit 8c1383b, 52.0% at 43ce1a7, 53.1% at c23c230 | `make lane-floorplan-check` on the RTL of commit c6152de (run 20; outline frozen; `doc/physical.rst`, Floorplan) |
 | lane setup WNS at global placement, slow corner, end of life | no worse than -0.5 ns | +0.76 ns | `make lane-place`, commit 2da190e |
 | top setup WNS at placement, slow corner, end of life | no worse than -0.5 ns | -1.599 ns with the flow SDC, missed; after the tree -0.958 ns (TNS -267.8 ns), and +0.033 ns after the repair at global route | `make top-place` and `make top-final`, fifteenth pass, RTL of 52c0343 and trunk of 354f777 (`runs/wrap_latency.rst`); the fourteenth pass read -1.540 ns, the thirteenth -0.42 ns at its fourth placement (`runs/top_place.rst`) |
 | channels between lanes | at most 100 um | 62.88 um | `make partition-check` on `eco15c`, flow of commit f46a97f (first measured at 43ce1a7) |
 | strip track use east of `u_lane0` | within the strip | 557 wires on 836 tracks west of `u_lane0` (66.6%), at most 62.1% further east | top placement of the fifteenth pass (`runs/wrap_latency.rst`) |
-| lane, routed: setup / hold at sign-off | at least 0 | +0.295 ns (slow) / +0.073 ns (fast) | `signoff run signoff/harq_lane.toml --record`, lane `eco20` (run 20 and its clock leaf split ECO; RTL and flow of commit c6152de), recorded at commit c6152de, again at 252ca33 and at 8b84ead with the top, from the full rebuild at 25c432e (`runs/rebuild.rst`), at 48203cc and 0eaed1a with the repaired input side's benches and at c15171a with the rule on `F` (`runs/lane_route.rst`, run 20; `runs/signoff.csv`); verdict **SIGNOFF PASS**. Run 18 read -0.549 ns (18 endpoints) / +0.067 ns, run 11 -0.722 ns / -0.057 ns |
+| lane, routed: setup / hold at sign-off | at least 0 | +0.295 ns (slow) / +0.073 ns (fast) | `signoff run signoff/harq_lane.toml --record`, lane `eco20` (run 20 and its clock leaf split ECO; RTL and flow of commit c6152de), recorded at commit c6152de, again at 252ca33 and at 8b84ead with the top, from the full rebuild at 25c432e (`runs/rebuild.rst`), at 48203cc and 0eaed1a with the repaired input side's benches, at c15171a with the rule on `F` and at 963aeb1 on the RTL of 833435a (`runs/lane_route.rst`, run 20; `runs/signoff.csv`); verdict **SIGNOFF PASS**. Run 18 read -0.549 ns (18 endpoints) / +0.067 ns, run 11 -0.722 ns / -0.057 ns |
 | lane: slew, capacitance, fanout; clock sink slew (typ) | 0.8 ns data, kit limits; 150 ps | none, none, none; passes | the sign-off run of the row above (run 18: 63 slew pins; run 20 before its ECO: one sink at 232 ps) |
 | lane: DRC, LVS, antennas, routing, IR drop | clean, the lane's 1.2% share of the 3% | clean, clean, clean, clean, pass | the sign-off run of the row above |
 | top, routed: setup / hold at sign-off | at least 0 | +0.228 ns (slow) / +0.050 ns (fast); every mode and corner passes | `signoff run signoff/harq_top.toml --record`, fifteenth top pass `eco15c` (the third timing ECO on the route stage's top with the lane delay stages, flow of commit f46a97f; lane views of `eco20`), recorded at commit f46a97f (`runs/wrap_latency.rst`, `runs/signoff.csv`); verdict **SIGNOFF PASS**. Its first ECO `eco15` read -0.001 ns with six slew pins over and `eco15b` four slew pins over, both SIGNOFF FAIL; the fourteenth pass read +0.125 ns / +0.085 ns |
@@ -128,14 +130,29 @@ What each pass of the closure changed and measured, from the second to the thirt
 
 ## Open items
 
+- The top on the present RTL. The input side's change for the beat that starts a second
+  pass (`runs/second_pass.rst`) was laid out again as the sixteenth pass: synthesis
+  41,887 cells, placement setup WNS -4.17 ns with the flow SDC (the split word's
+  overwrite bits, whose decode synthesis merges with the port, and the lanes' long
+  paths), -1.606 ns after the tree. Its repair after global routing stopped twice on
+  congestion round the APB clock gates (`GRT-0232`) and now repairs on placement
+  parasitics with whole global routes between the rounds, which route without overflow.
+  The route stage, the ECO rounds and sign-off of that layout are not finished, so the
+  top's record is still `eco15c` on the RTL of 52c0343, and the rows of the table that
+  name `eco15c` are of that layout.
 - The trunk report at the top (row `trunk_report`): 55 faults on the record (48 on the
   fourteenth pass, 52 on the thirteenth), where each lane's delay buffer drops to its
   lane's clock pin on Metal2 and Metal3 with a minimum-width Metal4 stub into the pin,
   and the trunk buffers are reached by short Metal2 jogs and via stacks. A second attempt on the thirteenth pass, with each drop moved into the
   channel at its pair point, was routed and taken through both ECOs: 49 faults, all of
   them pin access at the trunk buffers and the lane pins, with one slow-corner slew pin
-  over at sign-off and the flat skew at 0.717 ns, so it was not taken. A third attempt, with the pin accesses drawn by script and held,
-  was not made (`runs/top_route.rst`).
+  over at sign-off and the flat skew at 0.717 ns, so it was not taken (`runs/top_route.rst`).
+  The flow now places each delay stage with an output finger on its lane pin's column and
+  draws the drop as one Metal4 run on the trunk rule, held through the detailed route
+  (`trunk_drops.tcl`, `doc/top_physical.rst`); on `eco15c` with the delay buffers moved
+  onto the columns the trunk report read the four drops as one rule-width wire each. It
+  has not yet been through a detailed route, so the report on a routed layout with the
+  drawn drops is not measured.
 - The lane's start utilization (49.6% against 52% +/- 2, rows `lane_floorplan:utilization`
   and `partition_check`), with three attempts recorded: the band between the banks routes
   only at its present height.
