@@ -121,6 +121,18 @@ no congested gcell. The repair's figures on that run::
    top_route_repair: after slew and capacitance repair, slow setup WNS -1.654 ns, TNS -712.872 ns, hold WNS 0.288 ns
    top_route_repair: global route 2 after repair, 0 congested gcells
    top_route_repair: after timing repair, slow setup WNS -2.804 ns, TNS -385.799 ns, hold WNS -0.012 ns
+   top_route_repair: global route 3 after repair, 31 congested gcells
+   top_route_repair: after the second timing repair, slow setup WNS -1.305 ns, TNS -365.805 ns, hold WNS 0.206 ns
+   top_route_repair: global route 4 after repair, 22 congested gcells
+   top_route_repair: final, slow setup WNS -1.218 ns, TNS -503.824 ns, hold WNS 0.297 ns
+   top_route_repair: final, 518 slew, 0 capacitance misses
 
-The repair on placement parasitics converges less well than on global-route parasitics,
-whose estimate it used to meet on the fifteenth pass.
+The repair on placement parasitics converges far less well than on global-route
+parasitics: the fifteenth pass left the global route at +0.033 ns with no slew miss, this
+one at -1.218 ns with 518 slew misses at global-route parasitics and 22 congested gcells.
+Such a layout needs more than the three ECO rounds that the fifteenth pass took, so the
+sixteenth pass is not a candidate for sign-off as it stands. The next attempt should
+take the congestion out of the control region rather than the repair's parasitics out of
+the global route: the region shares the west column with the input region in proportion
+to cell area, both near 68% at the floorplan, and the die cannot widen, because the
+outline is at the locked die-area goal (10.05 mm2 at 8,494 x 1,183 um).

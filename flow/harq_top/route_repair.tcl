@@ -176,6 +176,9 @@ foreach cell $clock_drivers {
 # nets drop to their buffers from Metal4 and Metal5 over short runs, so the repair leaves them
 repair_antennas -iterations 5
 check_placement -verbose
+# After the whole routes the repair leaves no global route to estimate from (EST-0005 on
+# the sixteenth pass), so the design is routed once more and checked on that route.
+route_repair_route
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log]
 estimate_parasitics -global_routing
 route_repair_report "after antenna repair"
