@@ -127,6 +127,14 @@ no congested gcell. The repair's figures on that run::
    top_route_repair: final, slow setup WNS -1.218 ns, TNS -503.824 ns, hold WNS 0.297 ns
    top_route_repair: final, 518 slew, 0 capacitance misses
 
+The antenna repair that follows inserted 124 diodes and cleared every violation, and
+the stage then stopped: with no global route left to estimate from after the whole
+routes, ``estimate_parasitics -global_routing`` failed (``EST-0005``). The repair now
+routes the whole design once more after the antenna repair and checks antennas on that
+route. That version of the stage was started again at the end of this pass and had not
+finished when this record was written, so the detailed route with the drawn drops, the
+trunk report on it, the ECO rounds and sign-off of the sixteenth pass were not run.
+
 The repair on placement parasitics converges far less well than on global-route
 parasitics: the fifteenth pass left the global route at +0.033 ns with no slew miss, this
 one at -1.218 ns with 518 slew misses at global-route parasitics and 22 congested gcells.

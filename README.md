@@ -135,11 +135,15 @@ What each pass of the closure changed and measured, from the second to the thirt
   41,887 cells, placement setup WNS -4.17 ns with the flow SDC (the split word's
   overwrite bits, whose decode synthesis merges with the port, and the lanes' long
   paths), -1.606 ns after the tree. Its repair after global routing stopped twice on
-  congestion round the APB clock gates (`GRT-0232`) and now repairs on placement
-  parasitics with whole global routes between the rounds, which route without overflow.
-  The route stage, the ECO rounds and sign-off of that layout are not finished, so the
-  top's record is still `eco15c` on the RTL of 52c0343, and the rows of the table that
-  name `eco15c` are of that layout.
+  congestion round the APB clock gates (`GRT-0232`). It now repairs on placement
+  parasitics with whole global routes between the rounds (22 congested gcells left), but
+  that repair converges poorly (-1.218 ns and 518 slew misses at its end), and the stage
+  then stopped after the antenna repair (`EST-0005`), which a last whole route now
+  follows. The detailed route, the ECO rounds and sign-off of that layout were not run,
+  so the top's record is still `eco15c` on the RTL of 52c0343, and the rows of the table
+  that name `eco15c` are of that layout. The next attempt should relieve the control
+  region, which shares the west column with the input region at about 68% each, within
+  the locked die area.
 - The trunk report at the top (row `trunk_report`): 55 faults on the record (48 on the
   fourteenth pass, 52 on the thirteenth), where each lane's delay buffer drops to its
   lane's clock pin on Metal2 and Metal3 with a minimum-width Metal4 stub into the pin,
