@@ -447,6 +447,8 @@ run                                              result
 (RV 0) then retransmission (RV 2)
 ``harq_tb``, ``harq_extra_tb`` listed runs       pass, ``packet_errors`` and
                                                  ``descramble_after_short`` included
-combine latency (``make combine-latency``),      at most 11 cycles over 148 packets,
-small blocks, first beats and full-rate bursts   12 over the 13 packets with filler
+combine latency (``make combine-latency``,      at most 11 cycles over the 660 and 40
+RTL of commit 833435a)                           packets of the default and filler
+                                                 sets, 12 over the 210 packets that
+                                                 start a second pass
 ================================================ =====================================

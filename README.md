@@ -113,7 +113,7 @@ NumPy, KLayout, rumur for `make model`, and SymbiYosys for the proof in `tests/f
 | `make lane-reroute` | the lane repaired on sign-off's extraction of its routed database (`LANE_ECO_SCOPE` as for `make lane-eco`) and then routed again whole (`reroute` variant; `LANE_ECO_SOURCE` and `LANE_BASE_RC` name another routed lane and its extraction) (`runs/lane_route.rst`) |
 | `make lane-record` | the lane's variant of record (`flow/variants.mk`, `eco20`), with the stages that it needs: the route stage, then `make lane-eco-record` |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-final` | the top level by stage |
-| `make reset-xcheck`, `make combine-latency`, `make sdc-check`, `make own-checks-selftest` | the own four-state reset, combine latency and SDC checks, and their bad inputs |
+| `make reset-xcheck`, `make combine-latency`, `make sdc-check`, `make own-checks-selftest` | the own four-state reset, combine latency and SDC checks, and their bad inputs (`scripts/second_pass_cases.py` writes the whole table of second-pass beats for `scripts/combine_latency.sh --cases`, outside CI) |
 | `make flat-timing`, `make clock-flat`, `make trunk-report`, `make partition-check`, `make flat-checks-selftest` | flat timing, flat insertion delay and skew, the clock trunk report and the partition outline check |
 | `make lane-scan` | scan shift simulation through the lane's chain in its final netlist |
 | `make top-scan` | scan shift simulation through all eight chains of the routed top and its lanes |
