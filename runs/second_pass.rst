@@ -131,9 +131,11 @@ The antenna repair that follows inserted 124 diodes and cleared every violation,
 the stage then stopped: with no global route left to estimate from after the whole
 routes, ``estimate_parasitics -global_routing`` failed (``EST-0005``). The repair now
 routes the whole design once more after the antenna repair and checks antennas on that
-route. That version of the stage was started again at the end of this pass and had not
-finished when this record was written, so the detailed route with the drawn drops, the
-trunk report on it, the ECO rounds and sign-off of the sixteenth pass were not run.
+route. That version of the stage was started again at the end of this pass. It came to
+the same figures, passed the antenna repair (124 and then 8 diodes, no violation left)
+and was in its last whole route when this record was written, so the detailed route with
+the drawn drops, the trunk report on it, the ECO rounds and sign-off of the sixteenth
+pass were not run.
 
 The repair on placement parasitics converges far less well than on global-route
 parasitics: the fifteenth pass left the global route at +0.033 ns with no slew miss, this
