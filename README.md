@@ -12,8 +12,8 @@ each with four of the banks.
 ![Routed top level](doc/harq_top_routed.png)
 
 The routed top level (fifteenth pass, the top's record: `eco15c`, the third timing ECO
-on the route stage's top with the lane delay stages, flow of commit f46a97f; 8,494 x
-1,183 um): the four lanes (blue) in a row, the input side in the west column (address
+on the route stage's top with the lane delay stages, RTL of 52c0343 and flow of commit
+f46a97f, before the present input side; 8,494 x 1,183 um): the four lanes (blue) in a row, the input side in the west column (address
 generator purple, descrambler and input magenta, router green, APB and crossings grey),
 the read-out in the east column (orange) and the strip under the lanes. Drawn by
 `scripts/layout_picture.py` from `eco15c`'s routed DEF (`python3 scripts/layout_picture.py
@@ -62,7 +62,7 @@ fourteenth, on the flow of commit c9b05e5, and rebuild that layout at commit 68d
 | throughput, retransmission (`bench_retx_cycles`) | at most 14,400 cycles | 10,816 | the lane's recorded sign-off run on the present RTL (bench `workload`, RTL of 833435a); 10,818 in both records on the RTL of 52c0343 |
 | read-out of a K = 5,184 block (`bench_readout_cycles`) | at most 720 cycles | 680 | the lane's recorded sign-off run on the present RTL (bench `workload`, RTL of 833435a); 683 in both records on the RTL of 52c0343 |
 | read-out of every LTE block size | completes, data as the model | 188 of 188 | `harq_extra_tb +test=readout_sizes` in the recorded sign-off runs of both levels (RTL of 52c0343; first run on the RTL of 56b8ae6, `runs/readout_sizes.rst`) |
-| combine latency without contention, every LLR of every beat | at most 12 cycles | 11 cycles over 54,112 LLRs in 660 packets, 464 of their beats meeting the wrap at `NCB`; 11 cycles over the 40 packets of the largest valid `F` in the smallest buffers, and the 32 descriptors with more filler bits refused at `LAUNCH`; 12 cycles over the 210 packets whose timed beat starts the second pass of a new transmission (at most 12 at full rate, 9 alone), and 12 over the whole table of 816 such packets (outside CI) | `make combine-latency` on the RTL of 833435a (`doc/own_checks.rst`); on the RTL of 52c0343 the second-pass set read 14 cycles with 75 of 210 packets over (`runs/second_pass.rst`) |
+| combine latency without contention, every LLR of every beat | at most 12 cycles | 11 cycles over 54,112 LLRs in 660 packets, 464 of their beats meeting the wrap at `NCB`; 11 cycles over the 40 packets of the largest valid `F` in the smallest buffers, and the 32 descriptors with more filler bits refused at `LAUNCH`; 12 cycles over the 210 packets whose timed beat starts the second pass of a new transmission (at most 12 at full rate, 9 alone), and 12 over the whole table of 816 such packets (outside CI) | `make combine-latency` on the RTL of 833435a, and in the CI dry runs at f9da9bf and f48858a (`doc/own_checks.rst`); on the RTL of 52c0343 the second-pass set read 14 cycles with 75 of 210 packets over (`runs/second_pass.rst`) |
 | no control output unknown after reset (four-state) | none | none at either level | `make reset-xcheck` on the RTL of 52c0343, run during the fifteenth pass's ECOs (`runs/wrap_latency.rst`) |
 | end-of-life derate, transition limits and uncertainty in every SDC | present | all six SDCs (the top's flow SDC added) | `make sdc-check` on the SDCs and the synthesized netlists of the fifteenth pass (RTL of 52c0343), run during its ECOs (`runs/wrap_latency.rst`) |
 | bench runs on RTL | all pass | 16 of 16 (12 runs, clock, reset and top checks) at the top, 15 of 15 at the lane | on the present RTL (833435a): the lane's recorded sign-off run and `signoff run signoff/harq_top.toml --only lock,design,bench,coverage,mutants` at the top; the same on the RTL of 52c0343 in both records |
