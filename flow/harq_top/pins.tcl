@@ -41,7 +41,9 @@ proc place_edge {pins side layer start step} {
 # LLR stream, centred on the input side's part of the west edge
 set llr_pins [port_list {llr_valid llr_ready llr_first llr_last llr_count llr_data}]
 set llr_step 1.92
-set llr_centre [expr {$die_y1 - 0.3 * ($die_y1 - $die_y0)}]
+# LLR pins face the middle of the input region, which takes about the south two thirds of
+# the west column (regions.tcl).
+set llr_centre [expr {$die_y0 + 0.35 * ($die_y1 - $die_y0)}]
 place_edge $llr_pins west Metal3 [expr {$llr_centre - [llength $llr_pins] * $llr_step / 2.0}] $llr_step
 
 # decoder interface, centred on the east edge

@@ -63,15 +63,20 @@ foreach name {input control readout} {
     set area($name) [cell_area $members($name)]
 }
 
-# West column: control at the south end beside the APB pins, input side above it. The
-# column is shared out in proportion to cell area, so both regions fill alike.
+# West column: the input side at the south end, beside the strip, and control above it.
+# About 900 nets leave the input side for the strip and only about 270 leave control for
+# the strip, the read-out and the APB pins, so the input side's nets turn straight into
+# the strip and control's cross the input region. (With control at the south end, the
+# input side's nets crossed the APB registers and their clock gates, and global routing
+# overflowed at the corner of u_lane0.) The column is shared out in proportion to cell
+# area, so both regions fill alike.
 set west_x0 [snap_site [expr {$core_x0 + $pin_band}]]
 set west_x1 [snap_site [expr {$::outline(lane_x,0) - $lane_gap}]]
-set control_y0 [snap_row [expr {$core_y0 + $pin_band}]]
-set control_share [expr {$area(control) / ($area(control) + $area(input))}]
-set split_y [snap_row [expr {$control_y0 + $control_share * ($core_y1 - $control_y0)}]]
-set boxes(control) [list $west_x0 $control_y0 $west_x1 $split_y]
-set boxes(input) [list $west_x0 $split_y $west_x1 $core_y1]
+set input_y0 [snap_row [expr {$core_y0 + $pin_band}]]
+set input_share [expr {$area(input) / ($area(control) + $area(input))}]
+set split_y [snap_row [expr {$input_y0 + $input_share * ($core_y1 - $input_y0)}]]
+set boxes(input) [list $west_x0 $input_y0 $west_x1 $split_y]
+set boxes(control) [list $west_x0 $split_y $west_x1 $core_y1]
 
 # East column: the read-out, with the decoder pins' band along the east edge.
 set last_lane [expr {$::outline(lanes) - 1}]

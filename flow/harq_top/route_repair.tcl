@@ -3,26 +3,39 @@
 # As in the lane (flow/harq_lane/route_repair.tcl), the cells that a repair leaves
 # unchanged are locked while the new and resized ones are legalized, so that the
 # placement moves only round the repair. Clock nets and their drivers stay as built. The
-# lane row is closed to the
-# global router (global_route.tcl), so the repair's buffers land in the strip and the
-# columns, where there are rows. Antennas are repaired last, at global route.
+# lane row is closed to the global router (global_route.tcl), so the repair's buffers land
+# in the strip and the columns, where there are rows. Antennas are repaired last, at global route.
 set block [ord::get_db_block]
 estimate_parasitics -global_routing
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Each repair works on placement parasitics, and the whole design is then routed again
-# globally. On the sixteenth pass a repair on global-route parasitics kept the routes of
-# the nets that it changed up to date itself and stopped on congestion (GRT-0232, with or
-# without -allow_congestion) round the APB clock gates in the control region, which the
-# larger input side had left 68% full at the floorplan, while a whole route of the same
-# placement had no overflow. A whole route takes about 90 s here. Any overflow that it
-# leaves is counted from its congestion report, for the detailed router.
+# Two ways to keep the routes up to date round a repair (TOP_ROUTE_REPAIR_PARASITICS):
+#   global     each repair runs on global-route parasitics inside an incremental route,
+#              which routes only the nets that it changed (the fifteenth pass: +0.033 ns
+#              and no slew miss at the end of the stage);
+#   placement  each repair runs on placement parasitics and the whole design is routed
+#              again after it. On the sixteenth pass, with the control region between
+#              the input side and the strip, the incremental routes stopped on congestion
+#              round the APB clock gates (GRT-0232, with or without -allow_congestion)
+#              while whole routes of the same placement went through; but the repair then
+#              converged poorly (-1.218 ns, 518 slew misses).
+# A whole route takes about 90 s here. Any overflow that it leaves is counted from its
+# congestion report, for the detailed router.
+set ::route_repair_mode [expr {[info exists ::env(TOP_ROUTE_REPAIR_PARASITICS)] ? $::env(TOP_ROUTE_REPAIR_PARASITICS) : "global"}]
+if {$::route_repair_mode ni {global placement}} {
+  utl::error FLW 95 "route_repair.tcl: TOP_ROUTE_REPAIR_PARASITICS is $::route_repair_mode, not global or placement"
+}
+puts "top_route_repair: repairs on $::route_repair_mode parasitics"
 set ::route_repair_rounds 0
 proc ::route_repair_route {} {
   incr ::route_repair_rounds
   set report $::env(REPORTS_DIR)/congestion_repair_$::route_repair_rounds.rpt
   file delete $report
   global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $report
+  ::route_repair_count $report "global route $::route_repair_rounds after repair"
+}
+
+proc ::route_repair_count {report what} {
   set overflow 0
   if {[file exists $report]} {
     set handle [open $report]
@@ -31,7 +44,28 @@ proc ::route_repair_route {} {
     }
     close $handle
   }
-  puts "top_route_repair: global route $::route_repair_rounds after repair, $overflow congested gcells"
+  puts "top_route_repair: $what, $overflow congested gcells"
+}
+
+# start and end of one repair round in the chosen mode
+proc ::route_repair_begin {} {
+  if {$::route_repair_mode eq "global"} {
+    global_route -start_incremental
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+proc ::route_repair_end {} {
+  if {$::route_repair_mode eq "global"} {
+    incr ::route_repair_rounds
+    set report $::env(REPORTS_DIR)/congestion_repair_$::route_repair_rounds.rpt
+    file delete $report
+    global_route -end_incremental -congestion_iterations 100 -congestion_report_file $report
+    ::route_repair_count $report "incremental route $::route_repair_rounds after repair"
+  } else {
+    ::route_repair_route
+  }
 }
 
 proc route_repair_report {stage} {
@@ -124,41 +158,41 @@ foreach net [get_nets *] {
 puts "top_route_repair: [llength $clock_nets] clock nets kept as built"
 
 # slew and capacitance
-estimate_parasitics -placement
 set before [route_repair_snapshot]
+route_repair_begin
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 route_repair_legalize $before
-route_repair_route
+route_repair_end
 estimate_parasitics -global_routing
 route_repair_report "after slew and capacitance repair"
 
 # setup, then hold; the hold buffers can break slew limits, so slew is repaired again
-estimate_parasitics -placement
 set before [route_repair_snapshot]
+route_repair_begin
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 route_repair_legalize $before
-route_repair_route
+route_repair_end
 estimate_parasitics -global_routing
 route_repair_report "after timing repair"
 
 # what legalization and the new routes took back
-estimate_parasitics -placement
 set before [route_repair_snapshot]
+route_repair_begin
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 route_repair_legalize $before
-route_repair_route
+route_repair_end
 estimate_parasitics -global_routing
 route_repair_report "after the second timing repair"
 
 # final slew and capacitance pass on what the timing rounds left
-estimate_parasitics -placement
 set before [route_repair_snapshot]
+route_repair_begin
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 route_repair_legalize $before
-route_repair_route
+route_repair_end
 estimate_parasitics -global_routing
 route_repair_report "final"
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/grt_electrical.rpt
@@ -176,9 +210,13 @@ foreach cell $clock_drivers {
 # nets drop to their buffers from Metal4 and Metal5 over short runs, so the repair leaves them
 repair_antennas -iterations 5
 check_placement -verbose
-# After the whole routes the repair leaves no global route to estimate from (EST-0005 on
-# the sixteenth pass), so the design is routed once more and checked on that route.
-route_repair_route
+# After whole routes the repair leaves no global route to estimate from (EST-0005 on the
+# sixteenth pass), so in that mode the design is routed once more and checked on that
+# route; the route then differs from the one that the antenna repair worked on. The
+# incremental routes keep the repair's own route.
+if {$::route_repair_mode eq "placement"} {
+  route_repair_route
+}
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log]
 estimate_parasitics -global_routing
 route_repair_report "after antenna repair"
