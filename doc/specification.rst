@@ -477,9 +477,9 @@ the north, ``u_lane0`` at the west to ``u_lane3`` at the east, with plain 60 um
 channels between them. A strip of about 200 um under the row carries the router's
 word-update buses, the read-out's request and data buses, the descriptor fields for
 the read-out, their repeaters and the clock trunk. The input side (``llr_in``,
-``descrambler``, ``cb_addr_gen``, ``router``) sits in a column west of ``u_lane0``,
-beside the LLR pins, with ``apb_regs`` and ``cdc`` at its south end beside the APB
-pins. ``readout`` sits in a column east of ``u_lane3``, beside the decoder pins.
+``descrambler``, ``cb_addr_gen``, ``router``) sits at the south end of a column west
+of ``u_lane0``, beside the LLR pins and the strip, with ``apb_regs`` and ``cdc`` at its
+north end; their APB nets cross the input side to the APB pins on the south edge. ``readout`` sits in a column east of ``u_lane3``, beside the decoder pins.
 
 =========================== ==========
 width, west to east         um

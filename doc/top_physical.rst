@@ -200,16 +200,21 @@ their instance name, which hierarchical synthesis keeps (``u_router/...``).
      - box
    * - ``input``
      - ``u_llr_in``, ``u_descrambler``, ``u_cb_addr_gen``, ``u_router``
-     - west column, above ``control``
+     - west column, south end beside the strip and the LLR pins
    * - ``control``
      - ``u_apb_regs``, ``u_cdc``
-     - west column, south end beside the APB pins
+     - west column, north end
    * - ``readout``
      - ``u_readout``
      - east column, full height
 
 The west column is split between ``input`` and ``control`` in proportion to their cell
-area, so both fill alike (63% each with the current RTL). The regions leave a band of
+area, so both fill alike (68% each at the floorplan with the current RTL). About 900
+nets leave the input side for the strip, and about 270 leave control for the strip, the
+read-out and the APB pins, so the input side lies beside the strip and control's nets
+cross it. With control at the south end, the input side's nets came down through the APB
+registers and their clock gates, and global routing overflowed at ``u_lane0``'s
+south-west corner (``runs/second_pass.rst``). The regions leave a band of
 15.36 um along the pin edges for the port buffers, which belong to no unit, and a gap of
 10.08 um to the lanes. Region edges lie on the site and row grid; otherwise cells at an
 edge fail the region check after detailed placement. Everything else (port buffers,
@@ -470,12 +475,12 @@ The repair after global routing is the project's own (``flow/harq_top/route_repa
 the lane's scheme): slew and capacitance with 20% margin, two rounds of setup and hold, a
 last slew round, and antenna jumpers and diodes. The cells that a round leaves unchanged
 are locked while the new and resized ones are legalized, and the trunk and tree nets with
-their drivers stay as built. After each round the whole design is routed again globally
-(about 90 s). The rounds used to route only the nets that they changed, incrementally,
-but on the sixteenth pass the first incremental route stopped on congestion
-(``GRT-0232``) round the APB clock gates in the control region, which the larger input
-side had left 68% full at the floorplan, with or without ``-allow_congestion``, while a
-whole route of the same placement had no overflow. The stock antenna repair after
+their drivers stay as built. Each round runs on global-route parasitics inside an
+incremental route, which routes again only the nets that it changed.
+``TOP_ROUTE_REPAIR_PARASITICS=placement`` runs each round on placement parasitics and
+routes the whole design after it instead (about 90 s a route); it converged far less well
+(``runs/second_pass.rst``) and is kept for a placement that the incremental routes cannot
+take. The stock antenna repair after
 detailed routing takes what is left. ``flow/harq_top/eco.tcl`` is the
 timing and antenna ECO of the routed database from before this repair existed. It reads
 sign-off's SPEF of each corner and routes again only the nets of new, resized and moved
@@ -575,7 +580,7 @@ The delay stage is placed so that one of its output fingers lies on the lane pin
 column. Only the finger 1.92 um from the cell's west edge is on the site grid, or the one
 1.92 um from its east edge when the cell is mirrored, so ``trunk.tcl`` takes the first of
 the two spots that no keep-out covers, before it places any other trunk buffer, and stops
-if neither is free. On the sixteenth pass the stages of ``u_lane0`` and ``u_lane3`` are
+if neither is free. On the sixteenth and seventeenth passes the stages of ``u_lane0`` and ``u_lane3`` are
 mirrored, because a TopMetal1 stripe covers the other spot. Left to
 the router, the drop of about 100 um from the trunk's row to the pin ran on Metal2 through
 the strip's pin field, where the signal nets into the lanes fill Metal4, and entered the

@@ -375,23 +375,23 @@ TOP_RECORD_STAGES_eco15c := top-final top-eco15 top-eco15b top-eco15c
 
 # Sixteenth pass: the route stage's top with the split word of the address generator and
 # the drawn drops into the lane pins, and timing and antenna ECO rounds on it as on the
-# fifteenth (eco16, then eco16b and eco16c on the one before each).
-.PHONY: top-eco16 top-eco16b top-eco16c
-top-eco16:
-	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=base TOP_ECO_VARIANT=eco16 TOP_ECO_SCRIPT=eco_port_hold.tcl \
+# fifteenth (eco17, then eco17b and eco17c on the one before each).
+.PHONY: top-eco17 top-eco17b top-eco17c
+top-eco17:
+	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=base TOP_ECO_VARIANT=eco17 TOP_ECO_SCRIPT=eco_port_hold.tcl \
 	  TOP_ECO_PORT_HOLD=0.15
 
-top-eco16b: top-eco16
-	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=eco16 TOP_ECO_VARIANT=eco16b TOP_ECO_SCRIPT=eco_port_hold.tcl \
+top-eco17b: top-eco17
+	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=eco17 TOP_ECO_VARIANT=eco17b TOP_ECO_SCRIPT=eco_port_hold.tcl \
 	  TOP_ECO_PORT_HOLD=0.15
 
-top-eco16c: top-eco16b
-	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=eco16b TOP_ECO_VARIANT=eco16c TOP_ECO_SCRIPT=eco_port_hold.tcl \
+top-eco17c: top-eco17b
+	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=eco17b TOP_ECO_VARIANT=eco17c TOP_ECO_SCRIPT=eco_port_hold.tcl \
 	  TOP_ECO_PORT_HOLD=0.15
 
-TOP_RECORD_STAGES_eco16 := top-final top-eco16
-TOP_RECORD_STAGES_eco16b := top-final top-eco16 top-eco16b
-TOP_RECORD_STAGES_eco16c := top-final top-eco16 top-eco16b top-eco16c
+TOP_RECORD_STAGES_eco17 := top-final top-eco17
+TOP_RECORD_STAGES_eco17b := top-final top-eco17 top-eco17b
+TOP_RECORD_STAGES_eco17c := top-final top-eco17 top-eco17b top-eco17c
 
 .PHONY: top-record
 top-record:

@@ -10,7 +10,7 @@ the full rebuild of release 1.0 from a fresh clone, ``input_repair.rst`` the rep
 of the input side and the views and the fourteenth pass of the top,
 ``wrap_latency.rst`` the rule on ``F``, the lane delay stages and the fifteenth pass, and
 ``second_pass.rst`` the beat that starts a second pass, the drawn lane drops and the
-sixteenth pass.
+sixteenth and seventeenth passes.
 
 .. list-table::
    :header-rows: 1
@@ -606,6 +606,16 @@ sixteenth pass.
      - -0.012 (slow), -0.092 (fast), after the first timing repair
      - 0 after each repair (whole global routes); two earlier repairs stopped on ``GRT-0232``
      - not run
+     - not recorded
+     - ``second_pass.rst``
+   * - top
+     - seventeenth pass: the input side at the south end of the west column and control at the north end; repair on global-route parasitics
+     - detailed route (``base``)
+     - -3.019 (placement), -1.474 (tree), +0.027 (end of the route stage's repair)
+     - -2,483.5, -7,979.6, 0
+     - +0.274 (slow), +0.099 (fast), end of the repair
+     - 0 in every incremental route of the repair
+     - 0 (detailed route), 1 antenna net
      - not recorded
      - ``second_pass.rst``
 

@@ -131,18 +131,72 @@ The antenna repair that follows inserted 124 diodes and cleared every violation,
 the stage then stopped: with no global route left to estimate from after the whole
 routes, ``estimate_parasitics -global_routing`` failed (``EST-0005``). The repair now
 routes the whole design once more after the antenna repair and checks antennas on that
-route. That version of the stage was started again at the end of this pass. It came to
-the same figures, passed the antenna repair (124 and then 8 diodes, no violation left)
-and was in its last whole route when this record was written, so the detailed route with
-the drawn drops, the trunk report on it, the ECO rounds and sign-off of the sixteenth
-pass were not run.
+route. That version of the stage came to the same figures and passed the antenna repair
+(124 and then 8 diodes, no violation left), but its last whole route routed the nets
+again differently::
+
+   top_route_repair: global route 5 after repair, 69 congested gcells
+   top_route_repair: after antenna repair, slow setup WNS -1.261 ns, TNS -350.384 ns, hold WNS 0.218 ns
+   top_route_repair: after antenna repair, 684 slew, 0 capacitance misses
+   top_route_repair: 218 antenna nets left at global route
+
+Its detailed route was stopped, and the trunk report, the ECO rounds and sign-off of the
+sixteenth pass were not run.
 
 The repair on placement parasitics converges far less well than on global-route
 parasitics: the fifteenth pass left the global route at +0.033 ns with no slew miss, this
 one at -1.218 ns with 518 slew misses at global-route parasitics and 22 congested gcells.
 Such a layout needs more than the three ECO rounds that the fifteenth pass took, so the
-sixteenth pass is not a candidate for sign-off as it stands. The next attempt should
-take the congestion out of the control region rather than the repair's parasitics out of
-the global route: the region shares the west column with the input region in proportion
-to cell area, both near 68% at the floorplan, and the die cannot widen, because the
-outline is at the locked die-area goal (10.05 mm2 at 8,494 x 1,183 um).
+sixteenth pass is not a candidate for sign-off.
+
+Seventeenth pass: the input side beside the strip
+-------------------------------------------------
+
+The congestion of the sixteenth pass lay at ``u_lane0``'s south-west corner (x 370 to
+518 um, y 230 to 281 um): the report of its last whole route lists 69 gcells, the worst
+with 41 vertical wires on 19 tracks at x 432 um, and gcells of capacity 0 inside the lane's
+edge. Their nets are the router's and the clear ports' (``upd_*``, ``clr_*``), the read-out's
+descriptor fields (``fetch_*``, ``rdesc_*``) and the APB registers' own. A count on the
+sixteenth pass's placement gave about 900 nets from the input side to the strip and its
+port buffers, and about 270 from control to the strip, the read-out and the APB pins. With
+control at the south end of the west column, every one of the 900 came down through the
+APB registers and their clock gates to the strip's height. The die cannot widen (the
+outline is at the locked die-area goal, 10.05 mm2 at 8,494 x 1,183 um), so the two
+regions changed places instead: the input side now takes the south end of the column,
+beside the strip, and control the north end (``flow/harq_top/regions.tcl``); the LLR pins
+moved down the west edge to face the input region (``pins.tcl``); and the route stage's
+repair went back to global-route parasitics with incremental routes
+(``route_repair.tcl``; the whole-route mode stays as ``TOP_ROUTE_REPAIR_PARASITICS=placement``).
+The regions keep their sizes (input 67.9%, control 68.3% at the floorplan). Same RTL
+(833435a), same synthesis, lane ``eco20``; ``make top-route`` on 8 threads, slow corner
+with the end-of-life derate, from the stage logs:
+
+================================ ==================================== ===============================
+stage                            sixteenth pass (control south)       seventeenth pass (input south)
+================================ ==================================== ===============================
+placement, flow SDC              WNS -4.17 ns, TNS -1,472.8 ns        WNS -3.019 ns, TNS -2,483.5 ns
+after the tree                   WNS -1.606 ns, TNS -8,232.4 ns       WNS -1.474 ns, TNS -7,979.6 ns
+global route, before repair      WNS -1.845 ns, TNS -939.9 ns         WNS -1.858 ns, TNS -1,093.7 ns
+congested gcells in the repair   0 to 69 (whole routes)               0 in all four incremental routes
+end of the repair                -1.261 ns, 684 slew misses           +0.027 ns, 21 slew misses
+antenna nets left, global route  218                                  0
+detailed route                   stopped                              0 violations (64 min), 1 antenna net
+================================ ==================================== ===============================
+
+The TNS after the tree is mostly the scan enable's paths to the flops' ``SCE`` pins,
+which the flow SDC times over four cycles and the route stage's repair buffers. The
+repair's lines::
+
+   top_route_repair: incremental route 1 after repair, 0 congested gcells
+   top_route_repair: after slew and capacitance repair, slow setup WNS -1.723 ns, TNS -685.098 ns, hold WNS 0.274 ns
+   top_route_repair: after timing repair, slow setup WNS -0.151 ns, TNS -0.329 ns, hold WNS 0.274 ns
+   top_route_repair: after the second timing repair, slow setup WNS 0.027 ns, TNS 0.000 ns, hold WNS 0.274 ns
+   top_route_repair: after antenna repair, fast setup WNS 3.134 ns, TNS 0.000 ns, hold WNS 0.099 ns
+   top_route_repair: after antenna repair, 21 slew, 0 capacitance misses
+
+The whole route stage took 11 minutes (the sixteenth's 75). The drawn drops were held
+through the detailed route (``trunk_drops: clk_trunk_lane0_delay_1_net ... Metal4 at x
+1320.960 um from y 130.405 to 231.380 um, 4 shapes held``, one line for each lane) and
+released after it. At the placement, the worst paths are still the ``upd_over_mask`` bits
+of ``u_lane2`` and ``u_lane3`` (an ``o21ai_1`` of the router driving the strip wire, -3.02
+ns with ideal clocks); the tree stage's repair took them off the worst list.

@@ -32,7 +32,8 @@ every LLR to 12 cycles, the beats that start a second pass included. The top's r
 passing in both modes at both corners) is the layout of the RTL of commit 52c0343, and
 the figures in the table below that name it are of that layout. The top's layout on the
 present RTL, which also draws the clock drops into the lane pins on the trunk rule
-(sixteenth pass), has not reached sign-off (`runs/second_pass.rst`). Rows still open in
+(seventeenth pass), is routed with no violation but has not been through its ECO rounds
+and sign-off (`runs/second_pass.rst`). Rows still open in
 `signoff/pending`, all outside what the sign-off command measures: the top's hand-off
 views against flat timing (`views_compare`), the clock trunk report (55 faults on
 `eco15c`), the lane's start utilization at its frozen outline (49.6% against 52% +/- 2)
@@ -46,7 +47,7 @@ signoff` (`runs/rebuild.rst`). Its lane release run failed the mutant bar of the
 own bench (24 of 30, at least 85%), so it was not signed off as a release, and later
 faults were found on it (`runs/input_repair.rst`, `runs/wrap_latency.rst`). The top's
 record `eco15c` is rebuilt by `make top-record` at commit d5a5930, whose RTL and flow made
-it; at later commits the same targets build the sixteenth pass's flow on the present RTL.
+it; at later commits the same targets build the seventeenth pass's flow on the present RTL.
 The scripts of the earlier top ECO chains stay in the
 tree, outside the build and CI, and the layout of record no longer needs them: `make
 top-port-skew` and `make top-slew-eco` to `top-slew-eco5` ran in the twelfth pass, on the
@@ -72,7 +73,7 @@ fourteenth, on the flow of commit c9b05e5, and rebuild that layout at commit 68d
 | top logic cells (synthesis, without buffers) | 28,000 planned, 42,000 sign-off ceiling | sign-off's size count 41,887 (41,573 before the split word of the second pass, 40,215 before the input side's sub-beat queue) | `signoff run signoff/harq_top.toml --only size` on the synthesis of the RTL of 833435a (specification, unit table) |
 | lane partition utilization at start | 52% | 49.6% (open, row `lane_floorplan:utilization`); 49.4% at commit 8c1383b, 52.0% at 43ce1a7, 53.1% at c23c230 | `make lane-floorplan-check` on the RTL of commit c6152de (run 20; outline frozen; `doc/physical.rst`, Floorplan) |
 | lane setup WNS at global placement, slow corner, end of life | no worse than -0.5 ns | +0.76 ns | `make lane-place`, commit 2da190e |
-| top setup WNS at placement, slow corner, end of life | no worse than -0.5 ns | -1.599 ns with the flow SDC, missed; after the tree -0.958 ns (TNS -267.8 ns), and +0.033 ns after the repair at global route | `make top-place` and `make top-final`, fifteenth pass, RTL of 52c0343 and trunk of 354f777 (`runs/wrap_latency.rst`); the fourteenth pass read -1.540 ns, the thirteenth -0.42 ns at its fourth placement (`runs/top_place.rst`); the sixteenth pass, on the present RTL, -4.17 ns at placement and -1.218 ns with 518 slew misses at the end of the global route's repair (`runs/second_pass.rst`) |
+| top setup WNS at placement, slow corner, end of life | no worse than -0.5 ns | -1.599 ns with the flow SDC, missed; after the tree -0.958 ns (TNS -267.8 ns), and +0.033 ns after the repair at global route | `make top-place` and `make top-final`, fifteenth pass, RTL of 52c0343 and trunk of 354f777 (`runs/wrap_latency.rst`); the fourteenth pass read -1.540 ns, the thirteenth -0.42 ns at its fourth placement (`runs/top_place.rst`); on the present RTL, the sixteenth pass read -4.17 ns at placement and did not converge at global route, the seventeenth -3.019 ns at placement, -1.474 ns after the tree and +0.027 ns after the repair at global route (`runs/second_pass.rst`) |
 | channels between lanes | at most 100 um | 62.88 um | `make partition-check` on `eco15c`, flow of commit f46a97f (first measured at 43ce1a7) |
 | strip track use east of `u_lane0` | within the strip | 557 wires on 836 tracks west of `u_lane0` (66.6%), at most 62.1% further east | top placement of the fifteenth pass (`runs/wrap_latency.rst`) |
 | lane, routed: setup / hold at sign-off | at least 0 | +0.295 ns (slow) / +0.073 ns (fast) | `signoff run signoff/harq_lane.toml --record`, lane `eco20` (run 20 and its clock leaf split ECO; RTL and flow of commit c6152de), recorded at commit c6152de, again at 252ca33 and at 8b84ead with the top, from the full rebuild at 25c432e (`runs/rebuild.rst`), at 48203cc and 0eaed1a with the repaired input side's benches, at c15171a with the rule on `F` and at 963aeb1 on the RTL of 833435a (`runs/lane_route.rst`, run 20; `runs/signoff.csv`); verdict **SIGNOFF PASS**. Run 18 read -0.549 ns (18 endpoints) / +0.067 ns, run 11 -0.722 ns / -0.057 ns |
@@ -131,19 +132,16 @@ What each pass of the closure changed and measured, from the second to the thirt
 ## Open items
 
 - The top on the present RTL. The input side's change for the beat that starts a second
-  pass (`runs/second_pass.rst`) was laid out again as the sixteenth pass: synthesis
-  41,887 cells, placement setup WNS -4.17 ns with the flow SDC (the split word's
-  overwrite bits, whose decode synthesis merges with the port, and the lanes' long
-  paths), -1.606 ns after the tree. Its repair after global routing stopped twice on
-  congestion round the APB clock gates (`GRT-0232`). It now repairs on placement
-  parasitics with whole global routes between the rounds (22 congested gcells left), but
-  that repair converges poorly (-1.218 ns and 518 slew misses at its end), and the stage
-  then stopped after the antenna repair (`EST-0005`), which a last whole route now
-  follows. The detailed route, the ECO rounds and sign-off of that layout were not run,
-  so the top's record is still `eco15c` on the RTL of 52c0343, and the rows of the table
-  that name `eco15c` are of that layout. The next attempt should relieve the control
-  region, which shares the west column with the input region at about 68% each, within
-  the locked die area.
+  pass (`runs/second_pass.rst`) was laid out again. The sixteenth pass, with control at
+  the south end of the west column, overflowed at `u_lane0`'s south-west corner, where
+  the input side's 900 strip nets came down through the APB registers, and did not
+  converge (-1.261 ns, 684 slew misses at global route). The seventeenth pass puts the
+  input side at the south end, beside the strip, and control at the north end: placement
+  -3.019 ns with the flow SDC, -1.474 ns after the tree, no congested gcell in the
+  repair after global routing, which ends at +0.027 ns with 21 slew misses and no
+  antenna net, and a detailed route with no violation (variant `base`). Its ECO rounds
+  and sign-off have not been run, so the top's record is still `eco15c` on the RTL of
+  52c0343, and the rows of the table that name `eco15c` are of that layout.
 - The trunk report at the top (row `trunk_report`): 55 faults on the record (48 on the
   fourteenth pass, 52 on the thirteenth), where each lane's delay buffer drops to its
   lane's clock pin on Metal2 and Metal3 with a minimum-width Metal4 stub into the pin,
