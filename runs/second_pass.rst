@@ -200,3 +200,14 @@ through the detailed route (``trunk_drops: clk_trunk_lane0_delay_1_net ... Metal
 released after it. At the placement, the worst paths are still the ``upd_over_mask`` bits
 of ``u_lane2`` and ``u_lane3`` (an ``o21ai_1`` of the router driving the strip wire, -3.02
 ns with ideal clocks); the tree stage's repair took them off the worst list.
+
+``make top-final`` then wrote ``6_final`` of ``base`` (8 minutes), and ``make trunk-report
+HARQ_TOP_VARIANT=base`` on it read 34 faults, none on the four drawn drops; all are the
+Metal2 jogs and Via2 and Via3 stacks by which the router reaches the trunk buffers'
+pins (55 on ``eco15c``, 31 of them on the drops)::
+
+   FAIL: top clk_trunk_main_2_net: wire Metal2 at (3962.300 131.900) (3962.500 136.900) (layer)
+   trunk: FAIL, 34 faults (lane and top)
+
+The ECO rounds (``make top-eco17`` and on) and the top's sign-off record on this pass
+have not been run.

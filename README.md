@@ -152,9 +152,10 @@ What each pass of the closure changed and measured, from the second to the thirt
   The flow now places each delay stage with an output finger on its lane pin's column and
   draws the drop as one Metal4 run on the trunk rule, held through the detailed route
   (`trunk_drops.tcl`, `doc/top_physical.rst`); on `eco15c` with the delay buffers moved
-  onto the columns the trunk report read the four drops as one rule-width wire each. It
-  has not yet been through a detailed route, so the report on a routed layout with the
-  drawn drops is not measured.
+  onto the columns the trunk report read the four drops as one rule-width wire each. On
+  the seventeenth pass's routed `base` (before its ECO rounds) the report reads 34
+  faults, none on the drops: all are the short Metal2 jogs and via stacks at the trunk
+  buffers.
 - The lane's start utilization (49.6% against 52% +/- 2, rows `lane_floorplan:utilization`
   and `partition_check`), with three attempts recorded: the band between the banks routes
   only at its present height.
