@@ -209,5 +209,18 @@ pins (55 on ``eco15c``, 31 of them on the drops)::
    FAIL: top clk_trunk_main_2_net: wire Metal2 at (3962.300 131.900) (3962.500 136.900) (layer)
    trunk: FAIL, 34 faults (lane and top)
 
-The ECO rounds (``make top-eco17`` and on) and the top's sign-off record on this pass
-have not been run.
+``signoff run signoff/harq_top.toml -D variant=base`` on the same ``6_final`` (not a
+record; its figures, before any ECO round) reads what the ECO rounds are for::
+
+   FAIL  antenna      0 of 1 items passed
+           fail nets: 1 nets break an antenna rule: clk_tap_east_5_net on Metal4 at clk_tap_east_6/A (ratio 422.55, at most 200.00)
+   FAIL  electrical   13 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 348 pins over; worst u_readout/u_cache/wire21746/A 1.844 ns (at most 0.8)
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/slow_1p08V_125C: -0.83113 ns (at least 0), u_lane3/st_idle to u_llr_in/done_slot[2]$_DFFE_PN0P_/D; 15 of 22530 endpoints miss, by 4.915 ns in all
+
+Hold passes in every mode and corner, and size, bench, structure, crossings, equivalence,
+grid, parasitics and corners pass. The worst setup path now runs from ``u_lane3``'s
+status port to the input side, which sits at the south-west end of the die. The ECO
+rounds (``make top-eco17`` and on) and the top's sign-off record on this pass have not
+been run.

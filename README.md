@@ -139,9 +139,13 @@ What each pass of the closure changed and measured, from the second to the thirt
   input side at the south end, beside the strip, and control at the north end: placement
   -3.019 ns with the flow SDC, -1.474 ns after the tree, no congested gcell in the
   repair after global routing, which ends at +0.027 ns with 21 slew misses and no
-  antenna net, and a detailed route with no violation (variant `base`). Its ECO rounds
-  and sign-off have not been run, so the top's record is still `eco15c` on the RTL of
-  52c0343, and the rows of the table that name `eco15c` are of that layout.
+  antenna net, and a detailed route with no violation (variant `base`). A sign-off run
+  on `base` before any ECO round (not a record) reads setup -0.831 ns at the slow
+  corner (15 endpoints, the worst from `u_lane3/st_idle` into the input side), 348
+  slow-corner slew pins and one antenna net on a clock tap; hold passes. Its ECO rounds
+  (`make top-eco17` and on) and the sign-off record have not been run, so the top's
+  record is still `eco15c` on the RTL of 52c0343, and the rows of the table that name
+  `eco15c` are of that layout.
 - The trunk report at the top (row `trunk_report`): 55 faults on the record (48 on the
   fourteenth pass, 52 on the thirteenth), where each lane's delay buffer drops to its
   lane's clock pin on Metal2 and Metal3 with a minimum-width Metal4 stub into the pin,
