@@ -219,8 +219,10 @@ record; its figures, before any ECO round) reads what the ECO rounds are for::
    FAIL  slack        35 of 36 items passed
            fail setup/func/slow_1p08V_125C: -0.83113 ns (at least 0), u_lane3/st_idle to u_llr_in/done_slot[2]$_DFFE_PN0P_/D; 15 of 22530 endpoints miss, by 4.915 ns in all
 
-Hold passes in every mode and corner, and size, bench, structure, crossings, equivalence,
-grid, parasitics and corners pass. The worst setup path now runs from ``u_lane3``'s
+Hold passes in every mode and corner, and 27 checks pass, among them DRC, LVS, routing,
+clocks, IR drop, mutants, size and bench (``SIGNOFF FAIL harq_top (not signed off): 27
+passed; failed: antenna, slack, electrical, record``; ``record`` compares with the
+record of ``eco15c``). The worst setup path now runs from ``u_lane3``'s
 status port to the input side, which sits at the south-west end of the die. The ECO
 rounds (``make top-eco17`` and on) and the top's sign-off record on this pass have not
 been run.
