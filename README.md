@@ -73,7 +73,7 @@ fourteenth, on the flow of commit c9b05e5, and rebuild that layout at commit 68d
 | top logic cells (synthesis, without buffers) | 28,000 planned, 42,000 sign-off ceiling | sign-off's size count 41,887 (41,573 before the split word of the second pass, 40,215 before the input side's sub-beat queue) | `signoff run signoff/harq_top.toml --only size` on the synthesis of the RTL of 833435a (specification, unit table) |
 | lane partition utilization at start | 52% | 49.6% (open, row `lane_floorplan:utilization`); 49.4% at commit 8c1383b, 52.0% at 43ce1a7, 53.1% at c23c230 | `make lane-floorplan-check` on the RTL of commit c6152de (run 20; outline frozen; `doc/physical.rst`, Floorplan) |
 | lane setup WNS at global placement, slow corner, end of life | no worse than -0.5 ns | +0.76 ns | `make lane-place`, commit 2da190e |
-| top setup WNS at placement, slow corner, end of life | no worse than -0.5 ns | -1.599 ns with the flow SDC, missed; after the tree -0.958 ns (TNS -267.8 ns), and +0.033 ns after the repair at global route | `make top-place` and `make top-final`, fifteenth pass, RTL of 52c0343 and trunk of 354f777 (`runs/wrap_latency.rst`); the fourteenth pass read -1.540 ns, the thirteenth -0.42 ns at its fourth placement (`runs/top_place.rst`); on the present RTL, the sixteenth pass read -4.17 ns at placement and did not converge at global route, the seventeenth -3.019 ns at placement, -1.474 ns after the tree and +0.027 ns after the repair at global route (`runs/second_pass.rst`) |
+| top setup WNS at placement, slow corner, end of life | no worse than -0.5 ns | -1.599 ns with the flow SDC, missed; after the tree -0.958 ns (TNS -267.8 ns), and +0.033 ns after the repair at global route | `make top-place` and `make top-final`, fifteenth pass, RTL of 52c0343 and trunk of 354f777 (`runs/wrap_latency.rst`); the fourteenth pass read -1.540 ns, the thirteenth -0.42 ns at its fourth placement (`runs/top_place.rst`); on the present RTL, the sixteenth pass read -4.17 ns at placement and did not converge at global route, the seventeenth (flow of commit 57e5e6f) -3.019 ns at placement, -1.474 ns after the tree and +0.027 ns after the repair at global route (`runs/second_pass.rst`) |
 | channels between lanes | at most 100 um | 62.88 um | `make partition-check` on `eco15c`, flow of commit f46a97f (first measured at 43ce1a7) |
 | strip track use east of `u_lane0` | within the strip | 557 wires on 836 tracks west of `u_lane0` (66.6%), at most 62.1% further east | top placement of the fifteenth pass (`runs/wrap_latency.rst`) |
 | lane, routed: setup / hold at sign-off | at least 0 | +0.295 ns (slow) / +0.073 ns (fast) | `signoff run signoff/harq_lane.toml --record`, lane `eco20` (run 20 and its clock leaf split ECO; RTL and flow of commit c6152de), recorded at commit c6152de, again at 252ca33 and at 8b84ead with the top, from the full rebuild at 25c432e (`runs/rebuild.rst`), at 48203cc and 0eaed1a with the repaired input side's benches, at c15171a with the rule on `F` and at 963aeb1 on the RTL of 833435a (`runs/lane_route.rst`, run 20; `runs/signoff.csv`); verdict **SIGNOFF PASS**. Run 18 read -0.549 ns (18 endpoints) / +0.067 ns, run 11 -0.722 ns / -0.057 ns |
@@ -135,7 +135,8 @@ What each pass of the closure changed and measured, from the second to the thirt
   pass (`runs/second_pass.rst`) was laid out again. The sixteenth pass, with control at
   the south end of the west column, overflowed at `u_lane0`'s south-west corner, where
   the input side's 900 strip nets came down through the APB registers, and did not
-  converge (-1.261 ns, 684 slew misses at global route). The seventeenth pass puts the
+  converge (-1.261 ns, 684 slew misses at global route). The seventeenth pass (flow of commit
+  57e5e6f, RTL of 833435a; `make top-final` and `signoff run ... -D variant=base`) puts the
   input side at the south end, beside the strip, and control at the north end: placement
   -3.019 ns with the flow SDC, -1.474 ns after the tree, no congested gcell in the
   repair after global routing, which ends at +0.027 ns with 21 slew misses and no
@@ -157,7 +158,7 @@ What each pass of the closure changed and measured, from the second to the thirt
   draws the drop as one Metal4 run on the trunk rule, held through the detailed route
   (`trunk_drops.tcl`, `doc/top_physical.rst`); on `eco15c` with the delay buffers moved
   onto the columns the trunk report read the four drops as one rule-width wire each. On
-  the seventeenth pass's routed `base` (before its ECO rounds) the report reads 34
+  the seventeenth pass's routed `base` (flow of commit 57e5e6f, before its ECO rounds) the report reads 34
   faults, none on the drops: all are the short Metal2 jogs and via stacks at the trunk
   buffers.
 - The lane's start utilization (49.6% against 52% +/- 2, rows `lane_floorplan:utilization`
