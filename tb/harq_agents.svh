@@ -499,6 +499,15 @@ int        drv_beat_llrs;
 int        drv_steps;
 int        minus32_seen [2];
 
+// pace of the packet in progress
+int        pace_stalls;
+int        pace_wraps;
+int        pace_last_pos;
+bit        pace_readout;
+int        pace_resets;
+int        pace_judged;
+int        pace_headroom;
+
 function automatic job_t make_job(int slot, desc_t d);
   /* verilator no_inline_task */
   job_t j;
@@ -580,6 +589,10 @@ function automatic void apply_beat();
         gold_seed(dj.d.cinit);
       drv_steps = 0;
     end
+    pace_stalls = 0;
+    pace_wraps = 0;
+    pace_readout = 1'b0;
+    pace_resets = reset_count;
   end
   if (dj.bound)
     for (int i = 0; i < drv_beat_llrs; i++) begin
@@ -592,9 +605,14 @@ function automatic void apply_beat();
           minus32_seen[c]++;
         x = descramble(raw, c);
         model_combine(dj.d, walk_pos[index % walk_len], x, dj.d.newtx && index < walk_len);
+        if (index > 0 && walk_pos[index % walk_len] < pace_last_pos)
+          pace_wraps++;
+        pace_last_pos = walk_pos[index % walk_len];
       end
     end
   if (drv_beat == drv_beats - 1) begin
+    if (dj.bound)
+      judge_pace();
     job_last_cyc[dj.id] = cyc + 1;
     job_last_time[dj.id] = $realtime + clk_period / 2.0;
     // A packet that ends short or is cut still moves the codeword's sequence by its whole E,
@@ -609,6 +627,28 @@ function automatic void apply_beat();
       slot_expect_error[dj.slot] = dj.n_send != int'(dj.d.e) || dj.no_last;
     end
   end
+endfunction
+
+// Inside a packet llr_ready may drop only for the specification's stalls: the start of a code
+// block (20 cycles), the clear, and an extra sub-beat where the walk wraps at NCB. This holds
+// when every column is one run of 16 or more positions (R >= 17 and ND + F <= 32), so that the
+// walk keeps up with a beat a cycle. Packets that meet a read-out or a reset are not judged.
+function automatic void judge_pace();
+  /* verilator no_inline_task */
+  int allowed;
+  int clear_cycles;
+  if (rows_of(int'(dj.d.k)) < 17 || dummies_of(int'(dj.d.k)) + int'(dj.d.f) > 32)
+    return;
+  if (pace_readout || reset_count != pace_resets)
+    return;
+  clear_cycles = dj.d.newtx && dj.d.e < dj.d.ncb ? (buffer_words(dj.d) + 15) / 16 : 0;
+  allowed = 20 + clear_cycles + pace_wraps;
+  pace_judged++;
+  if (allowed - pace_stalls < pace_headroom)
+    pace_headroom = allowed - pace_stalls;
+  if (pace_stalls > allowed)
+    fail($sformatf("slot %0d packet (%s): llr_ready low in %0d cycles inside the packet, at most %0d allowed (20 at the start, %0d for the clear, %0d for wraps at NCB)",
+                   dj.slot, desc_text(dj.d), pace_stalls, allowed, clear_cycles, pace_wraps));
 endfunction
 
 task automatic llr_driver();
@@ -656,6 +696,12 @@ task automatic llr_driver();
     end else if (!drv_active)
       idle_beat();
     drv_acc = llr_valid && llr_ready;
+    if (drv_active && drv_beat > 0) begin
+      if (llr_valid && !llr_ready)
+        pace_stalls++;
+      if (ro_active || dec_req_valid)
+        pace_readout = 1'b1;
+    end
     if (drv_acc)
       apply_beat();
   end
@@ -998,6 +1044,13 @@ function automatic void agents_init();
   drv_steps = 0;
   dj = '0;
   minus32_seen = '{0, 0};
+  pace_stalls = 0;
+  pace_wraps = 0;
+  pace_last_pos = 0;
+  pace_readout = 1'b0;
+  pace_resets = 0;
+  pace_judged = 0;
+  pace_headroom = 1000000;
   walk_len = 1;
   gold_clear();
   ro_q.delete();

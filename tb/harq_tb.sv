@@ -108,6 +108,8 @@ module harq_tb;
   endfunction
 
   task automatic finish_bench();
+    if (pace_judged != 0)
+      note($sformatf("%0d packets judged for stalls, %0d cycles of headroom at the least", pace_judged, pace_headroom));
     if (errors == 0)
       $display("BENCH PASS");
     else

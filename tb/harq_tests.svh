@@ -121,8 +121,10 @@ task automatic test_workload();
   int retx_cycles;
   int readout_cycles;
   int base;
+  int judged;
   bit err;
   base = 2048 * 3;
+  judged = pace_judged;
   d0 = make_desc(5184, 0, 43200, 15648, 0, 1'b1, 1'b1, 2, base);
   d1 = make_desc(5184, 0, 43200, 15648, 0, 1'b1, 1'b0, 2, base + 978);
   for (int pass = 0; pass < 2; pass++) begin
@@ -150,6 +152,8 @@ task automatic test_workload();
   note($sformatf("second block read-out took %0d cycles", ro_last_cycles));
   if (ro_done_count != 2)
     fail("workload read-outs incomplete");
+  if (pace_judged - judged != 4)
+    fail($sformatf("%0d of the 4 workload packets judged for stalls", pace_judged - judged));
   $display("FIGURE newtx_cycles %0d", newtx_cycles);
   $display("FIGURE retx_cycles %0d", retx_cycles);
   $display("FIGURE readout_cycles %0d", readout_cycles);
