@@ -32,6 +32,10 @@ not start, a report it cannot read and a figure it cannot decide, as well as on 
      - the top's placed or final database, the lane's synthesized and placed databases
      - start utilization off 52% by more than 2 points, a channel over 100 um, lanes out of
        one row
+   * - ``make clock-path-slew``
+     - ``scripts/clock_path_slew.tcl`` (:doc:`own_checks`, Clock-path slew)
+     - the sign-off folders of both levels, every mode and corner
+     - a clock network pin over the SDC's ``-clock_path`` limit of 0.4 ns
    * - ``make flat-checks-selftest``
      - ``flow/flat_checks.mk``
      - the bad cases in ``tests/cases``

@@ -1,14 +1,17 @@
 Project checks
 ==============
 
-Three of the targets in the specification are not measured by the sign-off command, so
+Four of the targets in the specification are not measured by the sign-off command, so
 the project checks them with scripts of its own: no control output may be unknown after
-reset, an LLR must be combined in its bank within 12 cycles of its acceptance, and every
+reset, an LLR must be combined in its bank within 12 cycles of its acceptance, every
 mode SDC must carry the end-of-life derate, the transition limits and the clock
-uncertainty. Each script exits non-zero on a miss and also when it cannot run (a missing
-tool or file, a compile error, a crash, a time-out or a result line it cannot read). The
-make targets are in ``flow/own_checks.mk``, and their work files go to
-``build/own_checks/``.
+uncertainty, and no pin on a clock path may have a transition over 0.4 ns. Each script
+exits non-zero on a miss and also when it cannot run (a missing tool or file, a compile
+error, a crash, a time-out or a result line it cannot read). The make targets of the
+first three are in ``flow/own_checks.mk``, and their work files go to
+``build/own_checks/``. The clock-path slew check reads the sign-off folders of both
+levels, so it is one of the flat checks in ``flow/flat_checks.mk`` (:doc:`flat_checks`)
+and works in ``build/flat_checks/clock_slew/``.
 
 =================== ====================================== ============================
 target              script                                 tools
@@ -16,6 +19,7 @@ target              script                                 tools
 ``reset-xcheck``    ``scripts/reset_xcheck.sh``             Icarus Verilog 13
 ``combine-latency`` ``scripts/combine_latency.sh``          Icarus Verilog 13, Python 3
 ``sdc-check``       ``scripts/check_sdc.tcl``               tclsh, OpenSTA
+``clock-path-slew`` ``scripts/clock_path_slew.tcl``         OpenROAD
 =================== ====================================== ============================
 
 Four-state reset check
@@ -330,6 +334,103 @@ SDC                 derate cell / net         transition   uncertainty   result
 ``harq_top_func``   1.09, 0.95 / 1.05, 0.95   0.8 / 0.4    0.3 / 0.05    PASS
 ``harq_top_shift``  1.09, 0.95 / 1.05, 0.95   0.8 / 0.4    0.3 / 0.05    PASS
 =================== ========================= ============ ============= ========
+
+Clock-path slew
+---------------
+
+Every mode SDC holds the clock paths of each clock to 0.4 ns
+(``set_max_transition -clock_path 0.4``) and the design to 0.8 ns. The sign-off command
+checks slew with OpenSTA, and OpenSTA applies a clock's ``-clock_path`` limit only to the
+pins of an ideal clock. Sign-off propagates every clock, so its electrical check holds the
+clock tree to the 0.8 ns of the design. For example, on the routed lane (eco20) the input
+of ``u_window/clock_span_2811282`` has a rise slew of 0.407 ns at the slow corner, and the
+electrical check passes. ``scripts/clock_path_slew.tcl`` (``make clock-path-slew``)
+measures the clock-path limit instead.
+
+The check reads the folders that ``make signoff`` records, ``build/signoff/harq_lane`` and
+``build/signoff/harq_top`` (``CLOCK_SLEW_SIGNOFF_LANE`` and ``CLOCK_SLEW_SIGNOFF_TOP``
+name others). For every mode and corner under ``timing/`` it starts one OpenROAD session
+and loads the corner in the order of sign-off's own ``sta.tcl`` for it: the Liberty files
+(the SRAM views as sign-off wrote them under ``liberty/``), ``layout/final.odb``,
+``parasitics/<corner>.spef`` with its divider, ``/opt/signoff/sdc.tcl``, the mode's SDCs
+with sign-off's variables, propagated clocks and the SPEF once more. The file names and
+variables are taken from the ``set ::so::`` lines of that ``sta.tcl``. In func mode at the
+slow corner the slews at the 2,546 register and SRAM clock pins of the lane agree with
+those that sign-off recorded in its ``sta.tsv`` to within 0.000001 ns.
+
+The limits are read back from the session with ``write_sdc``, so that a later command that
+changes one counts. A ``set_max_transition`` line of a form that the script does not know
+stops the run. The pins judged are OpenSTA's clock network (``sta::is_clock``) under the
+mode's case analysis:
+
+* the clock ports,
+* the inputs and outputs of the buffers, inverters and clock gates that a clock passes
+  through (the enable of a clock gate is data and is left out),
+* the clock pins of the registers and SRAMs, and any other pin on a clock net, such as an
+  antenna diode.
+
+The rise and fall slew at each pin is held to the lowest limit of the clocks that reach it.
+The database's ``CLOCK`` nets are what the flow marked rather than what the constraints
+define, so they are only counted in the log. On the lane the two agree (746 nets).
+
+The log has one line for each mode and corner (pins judged, the worst pin, its slew and
+limit, the pins over), one ``FAIL`` line for each pin over and a verdict line,
+``clock_path_slew: PASS`` or ``clock_path_slew: FAIL``. The pins over go to
+``clock_slew.csv``. The check also fails on a clock without a ``-clock_path`` limit (the
+line then says that the mode has no limit, and nothing in it is judged), a mode without
+any clock network pin, a clock network pin that no clock reaches, a missing folder or
+file, and a session that ends without its result line. Until ``make signoff`` has run at
+the top, the top's folder is missing and the check fails on that.
+
+Results on ``build/so_lane_elec``, a sign-off run of the electrical checks on the routed
+lane (eco20). The worst pin is the rise at ``u_window/clock_span_2811282/A`` in every mode
+and corner:
+
+====== =============== =========== ========== =========
+mode   corner          pins judged worst (ns) pins over
+====== =============== =========== ========== =========
+func   slow_1p08V_125C 4,295       0.407      1
+func   typ_1p20V_25C   4,295       0.345      0
+func   fast_1p32V_m40C 4,295       0.290      0
+shift  slow_1p08V_125C 4,295       0.407      1
+shift  typ_1p20V_25C   4,295       0.345      0
+shift  fast_1p32V_m40C 4,295       0.290      0
+====== =============== =========== ========== =========
+
+::
+
+   FAIL: so_lane_elec func slow_1p08V_125C: u_window/clock_span_2811282/A rise slew 0.4072 ns over 0.4000 ns (clk)
+   FAIL: so_lane_elec shift slow_1p08V_125C: u_window/clock_span_2811282/A rise slew 0.4072 ns over 0.4000 ns (clk)
+
+The 4,295 pins are the ``clk`` port, 2,542 flop and 4 SRAM clock pins, the inputs and
+outputs of 18 clock gates and 854 buffers and inverters (127 of them dummy loads of the
+tree), and 4 antenna diodes. The check takes about a minute for the six sessions on three
+threads.
+
+``make clock-path-slew-selftest``, which ``make flat-checks-selftest`` runs first, builds
+sign-off folders of one corner around ``tests/cases/clock_path_slew/clock_leaf.def``, a
+buffer ``root`` that drives the flop ``reg0`` and the clock gate ``gate`` on a 300 fF leaf
+(``clock_leaf.spef``), with ``reg1`` behind the gate. Each case must fail for its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - expected failure
+   * - ``limited.sdc``
+     - ``root/X``, ``reg0/CLK`` and ``gate/CLK`` over 0.4 ns (1.93 ns), 3 of the 7 clock
+       network pins, while the 1.89 ns at ``reg1/D`` behind the equally loaded data net
+       is not judged
+   * - ``unlimited.sdc``
+     - no ``-clock_path`` limit on ``clk``
+   * - ``unclocked.sdc``
+     - no pin on a clock network
+   * - ``limited.sdc`` without ``layout/final.odb``
+     - ``cannot read``
+   * - a folder that does not exist
+     - ``no sign-off folder``
+
+All five cases failed as expected.
 
 Self-test
 ---------

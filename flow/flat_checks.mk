@@ -31,9 +31,10 @@ flat-rc:
 # latest top database from placement on
 FLAT_TOP_ODB = $(lastword $(wildcard $(addprefix $(FLAT_TOP_RESULTS)/,3_place.odb 6_final.odb)))
 
-.PHONY: flat-checks flat-timing clock-flat trunk-report partition-check flat-checks-selftest
+.PHONY: flat-checks flat-timing clock-flat trunk-report partition-check clock-path-slew
+.PHONY: flat-checks-selftest clock-path-slew-selftest
 
-flat-checks: flat-timing clock-flat trunk-report partition-check
+flat-checks: flat-timing clock-flat trunk-report partition-check clock-path-slew
 
 flat-timing: $(if $(filter $(FLAT_RC_ARGS),$(FLAT_TIMING_ARGS)),flat-rc)
 	$(FLAT_TIMING) --out $(FLAT_WORK)/timing $(FLAT_TIMING_ARGS)
@@ -55,6 +56,21 @@ partition-check:
 	grep -E '^(FAIL|partition):' $(FLAT_WORK)/partition/partition.log; \
 	test $$status -eq 0 && grep -q '^partition: PASS' $(FLAT_WORK)/partition/partition.log
 
+# Slew on the clock network against the SDC's -clock_path limit, which the sign-off
+# command's slew check does not apply to a propagated clock. It reads the sign-off
+# folders of both levels, and a missing one fails the check.
+CLOCK_SLEW_SIGNOFF_LANE ?= $(FLAT_SIGNOFF)/harq_lane
+CLOCK_SLEW_SIGNOFF_TOP  ?= $(FLAT_SIGNOFF)/harq_top
+CLOCK_SLEW_WORK         := $(FLAT_WORK)/clock_slew
+
+clock-path-slew:
+	mkdir -p $(CLOCK_SLEW_WORK)
+	CLOCK_SLEW_DIRS="$(CLOCK_SLEW_SIGNOFF_LANE) $(CLOCK_SLEW_SIGNOFF_TOP)" CLOCK_SLEW_WORK=$(CLOCK_SLEW_WORK) \
+	  CLOCK_SLEW_CSV=$(CLOCK_SLEW_WORK)/clock_slew.csv $(FLAT_OPENROAD) scripts/clock_path_slew.tcl \
+	  > $(CLOCK_SLEW_WORK)/clock_slew.log 2>&1; status=$$?; \
+	grep -E '^(FAIL|clock_path_slew):' $(CLOCK_SLEW_WORK)/clock_slew.log; \
+	test $$status -eq 0 && grep -q '^clock_path_slew: PASS' $(CLOCK_SLEW_WORK)/clock_slew.log
+
 # Each check must fail on its bad case in tests/cases and on a missing input.
 # The timing cases take their netlists from the placed top and the latest lane
 # database from the clock tree on.
@@ -74,7 +90,7 @@ define FLAT_EXPECT
 	echo "selftest: $(1) fails as it must"
 endef
 
-flat-checks-selftest:
+flat-checks-selftest: clock-path-slew-selftest
 	rm -rf $(FLAT_SELFTEST) && mkdir -p $(FLAT_SELFTEST)
 	printf '%s\n' "read_lef $(FLAT_KIT_LEF)/sg13g2_tech.lef" "read_lef $(FLAT_KIT_LEF)/sg13g2_stdcell.lef" \
 	  "read_def tests/cases/trunk_report/off_rule.def" "write_db $(FLAT_SELFTEST)/off_rule.odb" \
@@ -106,3 +122,45 @@ flat-checks-selftest:
 	@$(call FLAT_EXPECT,clock_flat_pin,insertion delay [0-9.]+ ns is over 5.1,$(FLAT_BAD_TIMING) --clock \
 	  --lane-spef tests/cases/clock_flat/slow_clock_pin.spef --out $(FLAT_SELFTEST)/clock)
 	@echo "selftest: every flat check fails on its bad case"
+
+# The clock-path slew cases are sign-off folders of one corner around a small design
+# (tests/cases/clock_path_slew), made here with the sta.tcl lines that the check reads.
+CLOCK_SLEW_CASES := tests/cases/clock_path_slew
+CLOCK_SLEW_RUN    = CLOCK_SLEW_WORK=$(FLAT_SELFTEST)/work_$(1) CLOCK_SLEW_DIRS=$(FLAT_SELFTEST)/$(1) \
+	$(FLAT_OPENROAD) scripts/clock_path_slew.tcl
+
+define CLOCK_SLEW_FOLDER
+	mkdir -p $(FLAT_SELFTEST)/$(1)/layout $(FLAT_SELFTEST)/$(1)/parasitics $(FLAT_SELFTEST)/$(1)/timing/func/slow_1p08V_125C \
+	  && cp $(FLAT_SELFTEST)/clock_leaf.odb $(FLAT_SELFTEST)/$(1)/layout/final.odb \
+	  && cp $(CLOCK_SLEW_CASES)/clock_leaf.spef $(FLAT_SELFTEST)/$(1)/parasitics/slow_1p08V_125C.spef \
+	  && printf '%s\n' 'namespace eval ::so {}' 'set ::so::odb "$(FLAT_SELFTEST)/$(1)/layout/final.odb"' \
+	  'set ::so::libs [list "$(FLAT_FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]' \
+	  'set ::so::spef "$(FLAT_SELFTEST)/$(1)/parasitics/slow_1p08V_125C.spef"' \
+	  'set ::so::sdc [list "$(CLOCK_SLEW_CASES)/$(2).sdc"]' \
+	  'set ::so::vars [list SIGNOFF_CORNER slow_1p08V_125C SIGNOFF_ROLE slow SIGNOFF_MODE func]' \
+	  'set ::so::root "$(CURDIR)"' 'set ::so::helper "/opt/signoff/sdc.tcl"' \
+	  > $(FLAT_SELFTEST)/$(1)/timing/func/slow_1p08V_125C/sta.tcl
+endef
+
+clock-path-slew-selftest: FLAT_SELFTEST = $(CLOCK_SLEW_WORK)/selftest
+clock-path-slew-selftest:
+	rm -rf $(FLAT_SELFTEST) && mkdir -p $(FLAT_SELFTEST)
+	printf '%s\n' "read_lef $(FLAT_KIT_LEF)/sg13g2_tech.lef" "read_lef $(FLAT_KIT_LEF)/sg13g2_stdcell.lef" \
+	  "read_def $(CLOCK_SLEW_CASES)/clock_leaf.def" "write_db $(FLAT_SELFTEST)/clock_leaf.odb" \
+	  > $(FLAT_SELFTEST)/clock_leaf.tcl
+	$(FLAT_OPENROAD) $(FLAT_SELFTEST)/clock_leaf.tcl > $(FLAT_SELFTEST)/clock_leaf_db.log 2>&1
+	@$(call CLOCK_SLEW_FOLDER,over,limited)
+	@$(call CLOCK_SLEW_FOLDER,unlimited,unlimited)
+	@$(call CLOCK_SLEW_FOLDER,unclocked,unclocked)
+	@$(call CLOCK_SLEW_FOLDER,no_layout,limited) && rm $(FLAT_SELFTEST)/no_layout/layout/final.odb
+	@$(call FLAT_EXPECT,clock_slew_over,^FAIL: over func slow_1p08V_125C: root/X rise slew [0-9.]+ ns over 0.4000 ns,\
+	  $(call CLOCK_SLEW_RUN,over))
+	@grep -q ': reg0/CLK rise slew' $(FLAT_SELFTEST)/clock_slew_over.log \
+	  && grep -q ': gate/CLK rise slew' $(FLAT_SELFTEST)/clock_slew_over.log \
+	  && grep -q ' 7 pins judged, .* 3 over$$' $(FLAT_SELFTEST)/clock_slew_over.log \
+	  || { echo "selftest: clock-path slew missed a pin on the heavy leaf or judged a data pin"; exit 1; }
+	@$(call FLAT_EXPECT,clock_slew_unlimited,clk has no -clock_path limit in mode func,$(call CLOCK_SLEW_RUN,unlimited))
+	@$(call FLAT_EXPECT,clock_slew_unclocked,no pin on a clock network,$(call CLOCK_SLEW_RUN,unclocked))
+	@$(call FLAT_EXPECT,clock_slew_missing,cannot read .*/no_layout/layout/final.odb,$(call CLOCK_SLEW_RUN,no_layout))
+	@$(call FLAT_EXPECT,clock_slew_no_folder,no sign-off folder .*/none,$(call CLOCK_SLEW_RUN,none))
+	@echo "selftest: the clock-path slew check fails on each bad case"
