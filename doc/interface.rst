@@ -518,7 +518,8 @@ next to its pin and every output comes from a flip-flop.
    * - ``upd_over_mask``
      - in
      - 16
-     - soft values that the update overwrites (a subset of the slot mask); the others add
+     - soft values that the update overwrites, where the slot mask is set (other bits are
+       ignored); the others add
    * - ``upd_shift``
      - in
      - 2

@@ -48,7 +48,7 @@ Beat 1,945 carries LLRs 15,560 to 15,567. The first four go to positions 322 to 
 the last of the first pass, and the other four to positions 327 to 330 of the second
 pass (position 326 is ``k0`` and a dummy). All eight lie in word 20, so the router
 sends one update to lane 0 (lane-local address 5) with slot mask ``0x07BC`` and
-overwrite mask ``0x003C``. The lane reads word 20, because slots 7 to 10 add onto the
+overwrite mask ``0x003F``. The lane reads word 20, because slots 7 to 10 add onto the
 values written by beat 0, overwrites slots 2 to 5 and writes the word back.
 
 Storage and address mapping

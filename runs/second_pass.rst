@@ -28,7 +28,7 @@ router keeps the split in one register in each lane's strip queue and sends the 
 below it as the overwrite mask (``rtl/router.v``; ``doc/input_side.rst``, Stage 1). The word
 then reaches its lane as one update, which the window reads once, as the specification's
 workload example has it (beat 1,945 of ``K`` = 5,184, slot mask ``0x07BC``, overwrite
-mask ``0x003C``).
+mask ``0x003F``).
 
 The first version kept the split in one register for all four strip queues. At the
 top's placement its decode into the ports put a path of -3.01 ns across the die (the
