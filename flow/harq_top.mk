@@ -205,7 +205,7 @@ TOP_ECO_INPUTS = $(TOP_ECO_HOOKS) $(TOP_FLOW_DIR)/config.mk $(TOP_SDCS) $(TOP_BA
 TOP_ECO_MADE = $(TOP_RESULTS)/6_final.odb $(TOP_BASE_RC)/parasitics/slow_1p08V_125C.spef
 TOP_ECO_STAMPS = $(TOP_WORK)/stamps/$(TOP_ECO_VARIANT)
 
-$(eval $(call STAMP_RULE,$(TOP_ECO_STAMPS)/eco.stamp,$(addprefix $(TOP_FLOW_DIR)/,eco.tcl lane_row.tcl outline.tcl route_fix_clock.tcl $(TOP_ECO_SCRIPT)) \
+$(eval $(call STAMP_RULE,$(TOP_ECO_STAMPS)/eco.stamp,$(addprefix $(TOP_FLOW_DIR)/,eco.tcl lane_row.tcl outline.tcl route_fix_clock.tcl $(TOP_ECO_SCRIPT) $(TOP_ECO_SCRIPT_DEPS)) \
 	$(HARQ_ROOT)/flow/harq_lane/route_fix.tcl $(TOP_ECO_HOOKS) $(TOP_FLOW_DIR)/config.mk $(TOP_SDCS) $(TOP_ECO_RC)/parasitics/fast_1p32V_m40C.spef,$(TOP_ECO_SOURCE)/6_final.odb \
 	$(TOP_ECO_RC)/parasitics/slow_1p08V_125C.spef))
 
@@ -217,6 +217,9 @@ TOP_ECO_SCOPE ?= all
 # TOP_ECO_SCRIPT names a script that runs eco.tcl with a change of its own
 # (eco_port_hold.tcl: more hold margin on the LLR inputs, TOP_ECO_PORT_HOLD in ns).
 TOP_ECO_SCRIPT ?=
+# TOP_ECO_SCRIPT_DEPS: the scripts (in flow/harq_top) that TOP_ECO_SCRIPT runs in turn,
+# besides eco.tcl (eco_clock_antenna.tcl runs eco_port_hold.tcl).
+TOP_ECO_SCRIPT_DEPS ?=
 TOP_ECO_PORT_HOLD ?=
 TOP_ECO_RUN = $(TOP_ECO) run RUN_SCRIPT=$(TOP_FLOW_DIR)/$(or $(TOP_ECO_SCRIPT),eco.tcl) ECO_SOURCE=$(TOP_ECO_SOURCE) \
 	ECO_SPEF_DIR=$(TOP_ECO_RC)/parasitics ECO_REPAIR_SCOPE=$(TOP_ECO_SCOPE) ECO_PORT_HOLD=$(TOP_ECO_PORT_HOLD) \
@@ -373,9 +376,12 @@ TOP_RECORD_STAGES_eco15 := top-final top-eco15
 TOP_RECORD_STAGES_eco15b := top-final top-eco15 top-eco15b
 TOP_RECORD_STAGES_eco15c := top-final top-eco15 top-eco15b top-eco15c
 
-# Sixteenth pass: the route stage's top with the split word of the address generator and
+# Seventeenth pass: the route stage's top with the split word of the address generator and
 # the drawn drops into the lane pins, and timing and antenna ECO rounds on it as on the
-# fifteenth (eco17, then eco17b and eco17c on the one before each).
+# fifteenth (eco17, then eco17b and eco17c on the one before each). The third round also
+# puts a repeater at the driver of each net that still misses slew on the extraction,
+# and gives the clock gate that the route stage left over the antenna ratio
+# (clk_tap_east_6/A) a diode in its column (eco_clock_antenna.tcl).
 .PHONY: top-eco17 top-eco17b top-eco17c
 top-eco17:
 	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=base TOP_ECO_VARIANT=eco17 TOP_ECO_SCRIPT=eco_port_hold.tcl \
@@ -386,12 +392,19 @@ top-eco17b: top-eco17
 	  TOP_ECO_PORT_HOLD=0.15
 
 top-eco17c: top-eco17b
-	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=eco17b TOP_ECO_VARIANT=eco17c TOP_ECO_SCRIPT=eco_port_hold.tcl \
-	  TOP_ECO_PORT_HOLD=0.15
+	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=eco17b TOP_ECO_VARIANT=eco17c TOP_ECO_SCRIPT=eco_clock_antenna.tcl \
+	  TOP_ECO_SCRIPT_DEPS=eco_port_hold.tcl TOP_ECO_PORT_HOLD=0.15
+
+# A fourth round on eco17c for the slow-corner slew pins that its routes left (eco17d).
+.PHONY: top-eco17d
+top-eco17d: top-eco17c
+	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=eco17c TOP_ECO_VARIANT=eco17d TOP_ECO_SCRIPT=eco_clock_antenna.tcl \
+	  TOP_ECO_SCRIPT_DEPS=eco_port_hold.tcl TOP_ECO_PORT_HOLD=0.15
 
 TOP_RECORD_STAGES_eco17 := top-final top-eco17
 TOP_RECORD_STAGES_eco17b := top-final top-eco17 top-eco17b
 TOP_RECORD_STAGES_eco17c := top-final top-eco17 top-eco17b top-eco17c
+TOP_RECORD_STAGES_eco17d := top-final top-eco17 top-eco17b top-eco17c top-eco17d
 
 .PHONY: top-record
 top-record:

@@ -3,11 +3,11 @@ include = "signoff/harq_top.limits.toml"
 design = "design.json"
 patience = 4
 
-# The routed top is the fifteenth pass's third ECO (eco15c on eco15b on eco15 on the
+# The routed top is the seventeenth pass's third ECO (eco17c on eco17b on eco17 on the
 # route stage's base; flow/variants.mk, make top-record); "-D variant=base" judges the
 # route stage's database.
 [vars]
-variant = "eco15c"
+variant = "eco17c"
 
 [files]
 synth = "build/harq_top/results/ihp-sg13g2/harq_top/base/1_2_yosys.v"

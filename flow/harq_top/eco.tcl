@@ -239,6 +239,14 @@ puts "eco: $restored clock gates given their own master back"
 # reports on the source database as routed (ECO_ANTENNA_REPORT, written before any change
 # above), the check that sign-off runs.
 eco_place_diodes $block $::env(ECO_ANTENNA_REPORT)
+# A script that runs this one may add a step here and after the first detailed route
+# below (eco_clock_antenna.tcl: diodes on clock nets).
+proc eco_hook {name} {
+    if {[info procs eco_hook_$name] ne ""} {
+        eco_hook_$name
+    }
+}
+eco_hook after_diodes
 
 # New cells that the repair left over a lane are moved down into the strip below it,
 # where the legalizer can find rows.
@@ -341,6 +349,7 @@ global_connect
 eco_hold_rule_nets $block
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::eco_route_end_iteration -verbose 1
 eco_release_held_nets $block
+eco_hook after_route
 # One more round of diodes for the nets that the new routes put over the antenna ratio,
 # when they are a few: diodes at the reported gates, placed with every other cell
 # locked, and only their nets (and any cell that legalization moved) routed again. The
