@@ -302,8 +302,11 @@ Later findings
        trunk report finds 48 faults. On the fifteenth pass (``eco15c``, flow of commit
        f46a97f), with a ``sg13g2_buf_16`` under each lane's clock pin, the same check
        reads 4.199 ns and 0.664 ns at the slow corner and passes
-       (``runs/wrap_latency.rst``); the trunk report finds 55 faults, open as the row
-       ``trunk_report``.
+       (``runs/wrap_latency.rst``); the trunk report finds 55 faults. On the seventeenth
+       pass (``eco17c``, flow of commit f25ad25), with each drop drawn on the trunk rule,
+       the same check reads 4.149 ns and 0.637 ns and passes, and the trunk report finds
+       34 faults, none on the drops, open as the row ``trunk_report``
+       (``runs/second_pass.rst``).
 
 Read-out rate change
 --------------------

@@ -9,16 +9,17 @@ and sign-off read them.
 
 Both levels are signed off by the sign-off command (SIGNOFF PASS on record), and the
 project's own checks across the hierarchy pass but for the clock trunk report, the
-lane's start utilization and the comparison of the top's views with flat timing. Every
-view below comes from the databases of record: the lane ``eco20`` (run 20 and its clock
-leaf split ECO, RTL and flow of commit c6152de, ``runs/lane_route.rst``) and the top of
-the fifteenth pass, the third timing ECO on the route stage's top with the lane delay
-stages (``eco15c``, flow of commit f46a97f, lane views of ``eco20`` from sign-off's
-extraction of the lane with derated check arcs, ``runs/wrap_latency.rst``). The known
-misses are listed at the end. Unless a row names another run, a figure on this page
-comes from ``make views``, the two comparisons of ``make views-check`` and its read-back
-(run by hand with the target's command, since the top's comparison fails) on those two
-databases at commit f46a97f, with ``VIEWS_FLOW_COMMIT`` as ``flow/views.mk`` gives it.
+lane's start utilization, the comparison of the top's views with flat timing and the
+slew of one clock pin in the lane against the clock-path limit. Every view below comes
+from the databases of record: the lane ``eco20`` (run 20 and its clock leaf split ECO,
+RTL and flow of commit c6152de, ``runs/lane_route.rst``) and the top of the seventeenth
+pass, the third timing ECO on the route stage's top (``eco17c``, flow of commit f25ad25,
+lane views of ``eco20`` from sign-off's extraction of the lane with derated check arcs,
+``runs/second_pass.rst``). The known misses are listed at the end. Unless a row names
+another run, a figure on this page comes from ``make views``, the two comparisons of
+``make views-check`` and its read-back (run by hand with the target's command, since the
+top's comparison fails) on those two databases with the flow of commit f25ad25, with
+``VIEWS_FLOW_COMMIT`` as ``flow/views.mk`` gives it.
 
 Views
 -----
@@ -104,22 +105,22 @@ LEFs, the lane's LEF and Liberty, the top's netlist, SPEF and functional SDC, on
 at the slow corner and one at the fast corner. It fails, with a ``FAIL:`` line, on a
 missing or empty view, a read or link error, a lane LEF and Liberty that name different
 pins, an instance without a LEF master or a Liberty cell, anything but four lanes, and any
-net with a load that lacks parasitics. Slack is reported, not judged. On the fifteenth
+net with a load that lacks parasitics. Slack is reported, not judged. On the seventeenth
 pass's views:
 
 ================================ ==================== ====================
 figure                           slow                 fast
 ================================ ==================== ====================
-instances linked                 66,888 (4 lanes)     66,888 (4 lanes)
+instances linked                 67,376 (4 lanes)     67,376 (4 lanes)
 nets with loads, unannotated     0                    0
-drivers without a load           296                  296
-setup WNS / TNS                  +0.228 / 0 ns        +2.853 / 0 ns
-hold WNS                         +0.152 ns            +0.050 ns
+drivers without a load           305                  305
+setup WNS / TNS                  +0.122 / 0 ns        +2.983 / 0 ns
+hold WNS                         +0.135 ns            +0.028 ns
 ================================ ==================== ====================
 
 The make target reads slow and fast; the typical corner was not read back for these
 views. Setup at the slow corner and hold at the fast one equal the top's sign-off record
-(+0.228 ns and +0.050 ns). The top's comparison failed in this run, so the read-back was
+(+0.122 ns and +0.028 ns). The top's comparison failed in this run, so the read-back was
 run by hand with the same command as the make target. In the twelfth pass, on ``slew_eco4``, whose lane views had been
 written from the flow's unscaled SPEF, the read-back read -0.041 ns against the record's
 +0.105 ns; that difference led to the views for the top being written from sign-off's
@@ -165,19 +166,20 @@ and +0.220 ns of input setup at slow, and +0.088 and +0.098 ns at fast, and fail
 views-check-selftest`` gives the comparison a small block in ``tests/cases/views_compare``
 whose views are written that way, and a missing SPEF, and both fail.
 
-The top's views of the fifteenth pass fail the comparison (``make
-views-compare-harq_top``), with 14 slacks beyond 20 ps, as those of the fourteenth did:
+The top's views of the seventeenth pass fail the comparison (``make
+views-compare-harq_top``), with 13 slacks beyond 20 ps, as those of the fifteenth did
+with 14:
 
 ============================ ============================== ==============================
 check                        slow                           fast
 ============================ ============================== ==============================
-input setup, ``rst_n``,      +0.885 and +0.911 ns           +0.404 and +0.420 ns
+input setup, ``rst_n``,      +0.963 and +0.976 ns           +0.453 and +0.459 ns
 ``presetn``
-input setup, ``scan_in``     +0.106 ns                      +0.029 ns
-output setup                 -0.055 ns (``scan_out``),      -0.042 ns (``scan_out``)
-                             -0.021 to -0.024 ns
+input setup, ``scan_in``     +0.046 ns                      0.000 ns
+output setup                 -0.049 ns (``scan_out``),      -0.038 ns (``scan_out``)
+                             -0.021 to -0.023 ns
                              (``dec_*``, ``llr_ready``)
-input hold, output hold      within 0.001 ns                within 0.001 ns
+input hold, output hold      within 0.004 ns                within 0.003 ns
 ============================ ============================== ==============================
 
 The views read the reset inputs' setup better than flat timing, which the reset ports'
@@ -216,21 +218,22 @@ Clocks
 clock generator, and ``pclk`` at 59.04 um. The two clocks are asynchronous. The trunk
 runs from the ``clk`` pin along the strip under the lanes on Metal4 and Metal5. The chip
 should expect the insertion delay and skew below from the ``clk`` pin to the block's
-registers and SRAM clock pins, derates included (``make clock-flat`` on the fifteenth
-pass and lane ``eco20`` with sign-off's extraction of both, flow of commit f46a97f,
-``runs/wrap_latency.rst``):
+registers and SRAM clock pins, derates included (``make clock-flat`` on the seventeenth
+pass and lane ``eco20`` with sign-off's extraction of both, flow of commit f25ad25,
+``runs/second_pass.rst``):
 
 ========== ======================= ============== ===============================
 corner     insertion delay         skew           limit
 ========== ======================= ============== ===============================
-slow       3.535 to 4.199 ns       0.664 ns       5.1 ns and 0.7 ns, met
+slow       3.511 to 4.149 ns       0.637 ns       5.1 ns and 0.7 ns, met
 typical    not measured            not measured
-fast       1.674 to 2.044 ns       0.369 ns       met
+fast       1.668 to 2.014 ns       0.346 ns       met
 ========== ======================= ============== ===============================
 
 The top's Liberty views carry the clock tree without derates as
 ``min/max_clock_tree_path`` of ``clk`` and ``pclk``. The lanes' own trees set the skew:
-their earliest registers are in ``u_lane2`` and their latest in ``u_lane0``. In scan shift both clocks come from the tester at
+at the slow corner their earliest registers are in ``u_lane1`` and their latest in
+``u_lane3``. In scan shift both clocks come from the tester at
 25 MHz.
 
 Port timing
@@ -245,18 +248,18 @@ over the group in the read-back of the views, functional mode:
 =============================== ======== ============ ======== ============ ============
 ports                           clock    outside      load     setup, slow  hold, fast
 =============================== ======== ============ ======== ============ ============
-``llr_*`` in                    ``clk``  4.0 ns       (input)  +0.858 ns    +0.133 ns
-``llr_ready``                   ``clk``  4.0 ns       10 fF    +4.207 ns    +0.443 ns
-``dec_req_*``, ``dec_ready``    ``clk``  4.5 ns       (input)  +0.508 ns    +0.225 ns
-``dec_*`` out                   ``clk``  4.5 ns       10 fF    +3.448 ns    +0.173 ns
-APB in                          ``pclk`` 8.0 of 20 ns (input)  +1.261 ns    +0.105 ns
-APB out                         ``pclk`` 8.0 of 20 ns 20 fF    +10.763 ns   +0.162 ns
-``rst_n``, ``presetn``          own      10 ns bound  (input)  +8.826 ns    no hold check
+``llr_*`` in                    ``clk``  4.0 ns       (input)  +0.940 ns    +0.221 ns
+``llr_ready``                   ``clk``  4.0 ns       10 fF    +4.151 ns    +0.425 ns
+``dec_req_*``, ``dec_ready``    ``clk``  4.5 ns       (input)  +0.643 ns    +0.116 ns
+``dec_*`` out                   ``clk``  4.5 ns       10 fF    +4.081 ns    +0.176 ns
+APB in                          ``pclk`` 8.0 of 20 ns (input)  +1.058 ns    +0.175 ns
+APB out                         ``pclk`` 8.0 of 20 ns 20 fF    +10.183 ns   +0.295 ns
+``rst_n``, ``presetn``          own      10 ns bound  (input)  +8.718 ns    no hold check
 ``scan_in``, ``scan_out``       own      half period  10 fF    not reported not reported
 =============================== ======== ============ ======== ============ ============
 
 In shift the scan ports have 20 ns on each side at 25 MHz. The sign-off record of the top
-(``eco15c``) measures the port-register skew at 0.222 ns for ``clk`` and 0.339 ns for
+(``eco17c``) measures the port-register skew at 0.235 ns for ``clk`` and 0.339 ns for
 ``pclk`` at the slow corner, against 0.5 ns and 0.6 ns. The ECOs give the LLR inputs
 0.15 ns more hold delay than the top's own view needs (``flow/harq_top/eco_port_hold.tcl``;
 hold +0.221 ns at the fast corner in the read-back), so that flat timing, whose clock mean
@@ -276,8 +279,8 @@ lane, because the drops add. Sign-off fed the grid at the strap ends only:
 ====== ======= =========================== ===========================================
 level  share   measured                    run
 ====== ======= =========================== ===========================================
-top    1.8%    0.23% (2.72 mV), 85.9 mW    sign-off record of the fifteenth pass
-                                           (``eco15c``), commit f46a97f
+top    1.8%    0.23% (2.70 mV), 86.1 mW    sign-off record of the seventeenth pass
+                                           (``eco17c``), flow of commit f25ad25
 lane   1.2%    0.14% (1.62 mV), 12.6 mW    sign-off record of ``eco20``, commit
                                            48203cc
 ====== ======= =========================== ===========================================
@@ -299,20 +302,20 @@ scan shift both are 1: ``test_mode`` holds both resets inactive and opens the cl
 gates, and no chain mixes ``clk`` and ``pclk`` flops. Each lane chain enters its lane at
 ``scan_in[4 + i]`` and continues after the lane through a share of the top's ``clk``
 flops, so that the seven ``clk`` chains have one length (``make top-scan`` on the
-fifteenth pass's routed netlist ``eco15c`` with the netlist of the lane views of
+seventeenth pass's routed netlist ``eco17c`` with the netlist of the lane views of
 ``eco20``):
 
 ========== ========== ============== ===========================================
 chain      clock      length         flops
 ========== ========== ============== ===========================================
-0, 1, 2    ``clk``    2,838 each     the top's ``clk`` flops
+0, 1, 2    ``clk``    2,846 each     the top's ``clk`` flops
 3          ``pclk``   1,098          the top's ``pclk`` flops
-4 to 7     ``clk``    2,838 each     ``u_lane<i>`` (2,542), then 296 of the top's
+4 to 7     ``clk``    2,845 each     ``u_lane<i>`` (2,542), then 303 of the top's
                                      ``clk`` flops
 ========== ========== ============== ===========================================
 
-That is 20,964 scan flops, none off a chain, and a scan shift through every chain of that
-netlist passes (3,094 shift cycles on the longest chain). The SRAMs are in no chain. Their BIST port
+That is 21,016 scan flops, none off a chain, and a scan shift through every chain of that
+netlist passes (3,102 shift cycles on the longest chain). The SRAMs are in no chain. Their BIST port
 is tied off (``A_BIST_EN``, ``A_BIST_CLK`` and the BIST address, data and mask at 0) and
 ``A_DLY`` is tied to 1 as the datasheet asks, so the block gives no access for a memory
 test.
@@ -355,20 +358,22 @@ Each row of ``signoff/pending`` is a miss of the views' databases:
 
 * Lane start utilization: 49.6% of the frozen outline against 52% +/- 2 (the floorplan
   and partition checks).
-* Trunk report: 55 faults, all at the top, where each lane's delay buffer drops to its
-  lane's clock pin on Metal2 and Metal3 with a minimum-width Metal4 stub into the pin, and
-  the trunk buffers are reached by short Metal2 jogs and via stacks (the lane's ``clk``
-  from its port has none).
+* Trunk report: 34 faults, all at the top, where the trunk buffers are reached by short
+  Metal2 jogs and Via2 and Via3 stacks; the drops from the lane delay buffers to the
+  lane clock pins and the lane's ``clk`` from its port have none.
 * Read-out rate: 106 of 188 LTE block sizes read out slower than 720 cycles per 649
   beats at one buffer placement or more, most of them below ``K`` = 1,024.
 * The top's views against flat timing (Checking the views above).
 
-Beside those rows, the lane's release run catches 24 of 30 mutants with the design's own
+Beside those rows, the lane's clock pin ``u_window/clock_span_2811282/A`` reads 0.407 ns
+of slew at the slow corner against the SDCs' clock-path limit of 0.4 ns (``make
+clock-path-slew``; README, Known issues), which the sign-off command does not judge on a
+propagated clock. The lane's release run catches 24 of 30 mutants with the design's own
 bench, where a release needs 85%. This is a verification figure and does not change the
 views.
 
-Flat timing passes with 50 ps of hold at the fast corner, in both modes (``make
-flat-timing`` on the two records, ``runs/wrap_latency.rst``).
+Flat timing passes with 28 ps of hold at the fast corner, in both modes (``make
+flat-timing`` on the two records, ``runs/second_pass.rst``).
 
 Not measured: typical-corner insertion delay and the read-back in shift mode.
 

@@ -395,16 +395,9 @@ top-eco17c: top-eco17b
 	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=eco17b TOP_ECO_VARIANT=eco17c TOP_ECO_SCRIPT=eco_clock_antenna.tcl \
 	  TOP_ECO_SCRIPT_DEPS=eco_port_hold.tcl TOP_ECO_PORT_HOLD=0.15
 
-# A fourth round on eco17c for the slow-corner slew pins that its routes left (eco17d).
-.PHONY: top-eco17d
-top-eco17d: top-eco17c
-	$(TOP_SUBMAKE) top-eco TOP_ECO_SOURCE_VARIANT=eco17c TOP_ECO_VARIANT=eco17d TOP_ECO_SCRIPT=eco_clock_antenna.tcl \
-	  TOP_ECO_SCRIPT_DEPS=eco_port_hold.tcl TOP_ECO_PORT_HOLD=0.15
-
 TOP_RECORD_STAGES_eco17 := top-final top-eco17
 TOP_RECORD_STAGES_eco17b := top-final top-eco17 top-eco17b
 TOP_RECORD_STAGES_eco17c := top-final top-eco17 top-eco17b top-eco17c
-TOP_RECORD_STAGES_eco17d := top-final top-eco17 top-eco17b top-eco17c top-eco17d
 
 .PHONY: top-record
 top-record:

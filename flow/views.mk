@@ -6,10 +6,10 @@ VIEWS_OPENROAD  = openroad -no_init -no_splash -threads 2 -exit $(CURDIR)/script
 VIEWS_CORNERS  := slow typ fast
 
 # Commit of the flow that built each database of record, from its run record
-# (runs/lane_route.rst, run 20; runs/top_route.rst, twelfth pass). Set it anew when a
+# (runs/lane_route.rst, run 20; runs/second_pass.rst, seventeenth pass). Set it anew when a
 # variant is built again; the manifest lists the flow files changed since.
 VIEWS_FLOW_COMMIT_harq_lane ?= c6152de
-VIEWS_FLOW_COMMIT_harq_top  ?= d0e37e2
+VIEWS_FLOW_COMMIT_harq_top  ?= f25ad25
 VIEWS_FLOW_FILES_harq_lane  := flow/harq_lane flow/flow.mk constraints/harq_lane_func.sdc \
 	constraints/harq_lane_shift.sdc constraints/end_of_life.tcl
 VIEWS_FLOW_FILES_harq_top   := flow/harq_top flow/harq_top.mk constraints/harq_top_flow.sdc \

@@ -10,7 +10,7 @@ the full rebuild of release 1.0 from a fresh clone, ``input_repair.rst`` the rep
 of the input side and the views and the fourteenth pass of the top,
 ``wrap_latency.rst`` the rule on ``F``, the lane delay stages and the fifteenth pass, and
 ``second_pass.rst`` the beat that starts a second pass, the drawn lane drops and the
-sixteenth and seventeenth passes.
+sixteenth and seventeenth passes with the ECO rounds of the seventeenth.
 
 .. list-table::
    :header-rows: 1
@@ -617,6 +617,16 @@ sixteenth and seventeenth passes.
      - 0 in every incremental route of the repair
      - 0 (detailed route), 1 antenna net
      - not recorded
+     - ``second_pass.rst``
+   * - top
+     - seventeenth pass: three ECOs on ``base``, the third with repeaters at the drivers still over the slew limit and a diode in the column of the clock tap over the antenna ratio (``eco17c``, record)
+     - GDS; sign-off with record, SIGNOFF PASS
+     - +0.122 (sign-off)
+     - 0
+     - +0.028 (fast)
+     - 0
+     - 0 (sign-off DRC)
+     - 1,457,800
      - ``second_pass.rst``
 
 Bench figures come from ``signoff run ... --only bench``; they are in the README's

@@ -223,6 +223,116 @@ Hold passes in every mode and corner, and 27 checks pass, among them DRC, LVS, r
 clocks, IR drop, mutants, size and bench (``SIGNOFF FAIL harq_top (not signed off): 27
 passed; failed: antenna, slack, electrical, record``; ``record`` compares with the
 record of ``eco15c``). The worst setup path now runs from ``u_lane3``'s
-status port to the input side, which sits at the south-west end of the die. The ECO
-rounds (``make top-eco17`` and on) and the top's sign-off record on this pass have not
-been run.
+status port to the input side, which sits at the south-west end of the die.
+
+ECO rounds of the seventeenth pass
+----------------------------------
+
+A clean rebuild at commit 0983ca3 takes this base through ``top-eco15`` to ``top-eco15c``
+(the same rounds as ``top-eco17`` to ``top-eco17c`` at that commit) and fails the top's
+sign-off on two items that those rounds never clear:
+
+- ``harq_top:antenna:nets``: ``clk_tap_east_5_net`` on Metal4 at ``clk_tap_east_6/A``,
+  ratio 422.55 against 200. ``eco_place_diodes`` (``flow/common/eco_diodes.tcl``) leaves
+  clock nets as built, so the gate that the route stage left over the ratio stays so;
+  each round's three diode rounds found that one net and placed nothing.
+- ``harq_top:electrical:slew/func|shift/slow_1p08V_125C``: five pins, the worst
+  ``wire28641/A`` at 0.927 ns and ``u_router/g_strip[3].split[3]$_DFFE_PP_/SCD`` at
+  0.872 ns. Their nets (``upd_shift[6]`` from a scan flop ``sg13g2_sdfrbpq_2`` at
+  (415, 435) um to loads 90 to 350 um away, and ``clr_addr[10]``) have every load within
+  400 um of the driver, so ``eco.tcl`` plans no repeater for them, and its repair judges
+  them by the placement estimate, which reads them under the limit: each round's repair
+  ends with the same five misses on the extraction.
+
+The net of the clock tap runs Metal5 along the die's south edge and then Metal4 north for
+690 um to the gate at (7,802, 711) um; the route stage's repair had put five diodes 87 um
+further north, beyond a Metal5 jog at y = 772 um, so none of them is on the gate's Metal4
+node. Two probes on ``base`` (OpenROAD on 4 threads, the net's wire removed and routed
+again alone, the other rule nets held as in the ECO):
+
+============================================== ==========================================
+diode                                          result at ``clk_tap_east_6/A``, Metal4
+============================================== ==========================================
+beside the gate, legalized 23.5 um east        joined by a Metal5 run; ratio 422.10
+                                               against 200 (the diode not on the node)
+nearest free sites in the gate's column        joined by Metal4; ratio 426.03 against
+(79 um north, at (7,802.40, 790.02) um)        241,848 (the diode on the node)
+============================================== ==========================================
+
+A first ``make top-eco17`` with the diode beside the gate stopped in its first diode
+round: the net, routed in the same run, was then held, and the held-net check read its
+wire as changed (``eco_hold: the detailed route changed held nets:
+clk_tap_east_5_net``).
+
+The mend is ``flow/harq_top/eco_clock_antenna.tcl``, the script of the third round
+(``top-eco17c``; it runs ``eco_port_hold.tcl`` and so ``eco.tcl``, which calls it through
+two hook points): the diode goes into the gate's column, its net is routed again on its
+rule and not held in the diode rounds after the first route, and before the repair each
+net still over the slew limit on the extraction that ``eco.tcl`` has not planned gets one
+``sg13g2_buf_8`` at its driver. A probe of that step on ``eco17`` with its extraction put
+five such repeaters and read no slew miss by estimate (14 before). The rounds, from their
+logs (``make top-eco17``, ``top-eco17b``, ``top-eco17c`` on 8 threads, flow of commit
+f25ad25), each judged on sign-off's extraction of its source:
+
+=========================== ================ ================ ================
+figure                      ``eco17``        ``eco17b``       ``eco17c``
+=========================== ================ ================ ================
+source                      ``base``         ``eco17``        ``eco17b``
+setup WNS before, slow      -0.831 ns        -0.040 ns        +0.122 ns
+hold WNS before, fast       +0.027 ns        +0.056 ns        +0.056 ns
+slew misses before          348              14               5
+misses after the repair     2                5                0
+driver repeaters            (none)           (none)           2
+cells added, nets routed    690, 1,467       29, 84           4, 13
+antenna nets after routing  57, then 1       2, then 1        0
+                            (clock tap)      (clock tap)
+open nets, markers left     0, 4             0, 4             0, 1
+=========================== ================ ================ ================
+
+The markers left are Metal2 spacing against held clock wiring, left to sign-off's DRC
+(``route_fix: 1 spacing markers against held wiring ... left to sign-off's DRC``).
+
+
+Sign-off record and flat checks of ``eco17c``
+---------------------------------------------
+
+``signoff run signoff/harq_top.toml --record`` with ``variant = "eco17c"`` (10 jobs,
+flow of commit f25ad25, lane views of ``eco20``; ``runs/signoff.csv``)::
+
+   PASS  antenna      1 of 1 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS harq_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup +0.122 ns (slow, ``u_router/g_strip[2].split[2]`` to ``u_lane2/upd_over_mask[9]``),
+hold +0.028 ns (fast); the worst slow-corner slew is 0.774 ns at ``wire18544/A``; port
+skew 0.235 ns (``clk``) and 0.339 ns (``pclk``) at the slow corner; IR drop 0.225%
+(2.70 mV); 67,372 cells placed; 0 of 67,016 signal nets open; power 86.1 mW.
+
+The flat checks on ``eco17c`` and lane ``eco20`` with the parasitics of both records (flow
+of commit f25ad25):
+
+======================== ==================================================================
+check                    result
+======================== ==================================================================
+``make flat-timing``     func slow setup +0.095 ns, hold +0.135 ns; fast hold +0.028 ns
+                         (both modes); shift slow setup +3.563 ns; PASS
+``make clock-flat``      slow 4.149 ns insertion, 0.637 ns skew; fast 2.014 ns, 0.346 ns;
+                         PASS (at most 5.1 ns and 0.7 ns)
+``make clock-path-slew`` top: 19,346 clock pins a mode and corner, worst ``ANTENNA_142/A``
+                         0.241 ns (slow), none over 0.4 ns; lane: ``u_window/clock_span_2811282/A``
+                         0.407 ns at the slow corner in both modes; FAIL (the lane)
+``make trunk-report``    34 faults, none on the four lane drops: Metal2 jogs and Via2 and
+                         Via3 stacks at the trunk buffers (entry 4, main 16, west 8, east 6)
+``make partition-check`` channels 62.88 um; the lane's start utilization 49.6%; FAIL
+``make top-scan``        8 of 8 chains, 21,016 flops (clk chains 2,845 and 2,846, the
+                         ``pclk`` chain 1,098); PASS
+``make views``,          lane 88 slacks within 0.020 ns; top 13 beyond (``rst_n`` and
+``views-check``          ``presetn`` setup up to 0.98 ns better in the view, ``scan_in``
+                         0.046 ns better, ``scan_out`` and the decoder and LLR-ready outputs
+                         0.021 to 0.049 ns worse); read-back PASS at both corners (67,376
+                         instances linked, none unannotated), run by hand with the
+                         target's command since the top's comparison fails
+======================== ==================================================================

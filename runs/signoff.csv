@@ -15,20 +15,20 @@ harq_lane,setup_slack_ns,0.294818
 harq_lane,synth_cells,14542
 harq_lane,timed_endpoints,11633
 harq_lane,wire_length_um,1.66682e+06
-harq_top,bench_newtx_cycles,10815
-harq_top,bench_readout_cycles,683
+harq_top,bench_newtx_cycles,10813
+harq_top,bench_readout_cycles,680
 harq_top,bench_readout_k2016_cycles,392
-harq_top,bench_retx_cycles,10818
-harq_top,cell_area_um2,1.44645e+06
+harq_top,bench_retx_cycles,10816
+harq_top,cell_area_um2,1.45784e+06
 harq_top,core_area_um2,9.46807e+06
 harq_top,die_area_um2,1.00497e+07
 harq_top,excepted_endpoints,1220
 harq_top,exceptions,16
-harq_top,hold_slack_ns,0.050379
+harq_top,hold_slack_ns,0.028391
 harq_top,max_delays_ns,10
 harq_top,period_ns,10
-harq_top,power_mw,85.8733
-harq_top,setup_slack_ns,0.228317
-harq_top,synth_cells,44758
-harq_top,timed_endpoints,47744
-harq_top,wire_length_um,8.10814e+06
+harq_top,power_mw,86.1431
+harq_top,setup_slack_ns,0.121578
+harq_top,synth_cells,45136
+harq_top,timed_endpoints,47972
+harq_top,wire_length_um,7.89158e+06
