@@ -138,7 +138,7 @@ define CLOCK_SLEW_FOLDER
 	  'set ::so::spef "$(FLAT_SELFTEST)/$(1)/parasitics/slow_1p08V_125C.spef"' \
 	  'set ::so::sdc [list "$(CLOCK_SLEW_CASES)/$(2).sdc"]' \
 	  'set ::so::vars [list SIGNOFF_CORNER slow_1p08V_125C SIGNOFF_ROLE slow SIGNOFF_MODE func]' \
-	  'set ::so::root "$(CURDIR)"' 'set ::so::helper "/opt/signoff/sdc.tcl"' \
+	  'set ::so::root "$(CURDIR)"' 'set ::so::sdc_procs "/opt/signoff/sdc.tcl"' 'source $$::so::sdc_procs' \
 	  > $(FLAT_SELFTEST)/$(1)/timing/func/slow_1p08V_125C/sta.tcl
 endef
 

@@ -32,16 +32,26 @@ if {[setting CLOCK_SLEW_RUN ""] ne ""} {
   set settings [interp create -safe]
   $settings eval {namespace eval ::so {}}
   if {[catch {open $script} handle]} { stop "cannot read $script" }
-  foreach line [split [read $handle] \n] {
-    if {[regexp {^set ::so::(odb|libs|spef|sdc|vars|root|helper) } $line] && [catch {$settings eval $line}]} {
+  set lines [split [read $handle] \n]
+  close $handle
+  # the file of SDC procedures that the script sources before the SDCs, by the
+  # variable that its first source line names
+  set procs_name ""
+  foreach line $lines {
+    if {[regexp {^source \$::so::(\w+)\s*$} $line -> procs_name]} { break }
+  }
+  if {$procs_name eq ""} { stop "$script sources no file through a ::so:: variable" }
+  set names [list odb libs spef sdc vars root $procs_name]
+  foreach line $lines {
+    if {[regexp {^set ::so::(\w+) } $line -> name] && $name in $names && [catch {$settings eval $line}]} {
       stop "cannot read '$line' in $script"
     }
   }
-  close $handle
-  foreach name {odb libs spef sdc vars root helper} {
+  foreach name $names {
     if {![$settings eval [list info exists ::so::$name]]} { stop "$script sets no ::so::$name" }
     set so($name) [$settings eval [list set ::so::$name]]
   }
+  set so(procs) $so($procs_name)
 
   # Sign-off ran in a folder that may have moved since, so its own files are
   # taken from this folder by their place in it.
@@ -54,7 +64,7 @@ if {[setting CLOCK_SLEW_RUN ""] ne ""} {
     expr {[string first $origin/ $lib] == 0 ? "$dir/[string range $lib [string length $origin/] end]" : $lib}
   }]
   set sdcs [lmap file $so(sdc) { file join $so(root) $file }]
-  foreach file [concat $libs [list $odb $spef $so(helper)] $sdcs] {
+  foreach file [concat $libs [list $odb $spef $so(procs)] $sdcs] {
     if {![file readable $file]} { stop "cannot read $file" }
   }
 
@@ -71,7 +81,7 @@ if {[setting CLOCK_SLEW_RUN ""] ne ""} {
     foreach lib $libs { read_liberty $lib }
     read_db $odb
     read_parasitics $spef
-    source $so(helper)
+    source $so(procs)
     set ::clock_tree_built 1
     dict for {name value} $so(vars) { set ::$name $value; set ::env($name) $value }
     cd $so(root)
