@@ -1,9 +1,10 @@
-Second-pass latency and the lane drops (sixteenth pass)
-=======================================================
+Second-pass latency and the lane drops (sixteenth and seventeenth passes)
+=========================================================================
 
 Two faults were found on commit d5a5930, whose RTL is that of 52c0343. This record gives
-their cause, the mend, the check that now covers each, and the sixteenth pass of the top
-that carries both.
+their cause, the mend, the check that now covers each, and the sixteenth and seventeenth
+passes of the top that carry both, with the seventeenth's ECO rounds, its sign-off record
+(``eco17c``, SIGNOFF PASS) and its flat checks.
 
 Beat that ends the first pass
 -----------------------------

@@ -60,7 +60,7 @@ fourteenth, on the flow of commit c9b05e5, and rebuild that layout at commit 68d
 | throughput, retransmission (`bench_retx_cycles`) | at most 14,400 cycles | 10,816 | the lane's recorded sign-off run on the present RTL (bench `workload`, RTL of 833435a); 10,818 in both records on the RTL of 52c0343 |
 | read-out of a K = 5,184 block (`bench_readout_cycles`) | at most 720 cycles | 680 | the lane's recorded sign-off run on the present RTL (bench `workload`, RTL of 833435a); 683 in both records on the RTL of 52c0343 |
 | read-out of every LTE block size | completes, data as the model | 188 of 188 | `harq_extra_tb +test=readout_sizes` in the recorded sign-off runs of both levels (RTL of 52c0343; first run on the RTL of 56b8ae6, `runs/readout_sizes.rst`) |
-| combine latency without contention, every LLR of every beat | at most 12 cycles | 11 cycles over 54,112 LLRs in 660 packets, 464 of their beats meeting the wrap at `NCB`; 11 cycles over the 40 packets of the largest valid `F` in the smallest buffers, and the 32 descriptors with more filler bits refused at `LAUNCH`; 12 cycles over the 210 packets whose timed beat starts the second pass of a new transmission (at most 12 at full rate, 9 alone), and 12 over the whole table of 816 such packets (outside CI) | `make combine-latency` on the RTL of 833435a, and in the CI dry runs at f9da9bf and f48858a (`doc/own_checks.rst`); on the RTL of 52c0343 the second-pass set read 14 cycles with 75 of 210 packets over (`runs/second_pass.rst`) |
+| combine latency without contention, every LLR of every beat | at most 12 cycles | 11 cycles over 54,112 LLRs in 660 packets, 464 of their beats meeting the wrap at `NCB`; 11 cycles over the 40 packets of the largest valid `F` in the smallest buffers, and the 32 descriptors with more filler bits refused at `LAUNCH`; 12 cycles over the 210 packets whose timed beat starts the second pass of a new transmission (at most 12 at full rate, 9 alone), and 12 over the whole table of 816 such packets (outside CI) | `make combine-latency` on the RTL of 833435a, and in the CI dry runs at f9da9bf, f48858a and a84c5f9 (`doc/own_checks.rst`); on the RTL of 52c0343 the second-pass set read 14 cycles with 75 of 210 packets over (`runs/second_pass.rst`) |
 | no control output unknown after reset (four-state) | none | none at either level | `make reset-xcheck` on the RTL of 52c0343, run during the fifteenth pass's ECOs (`runs/wrap_latency.rst`) |
 | end-of-life derate, transition limits and uncertainty in every SDC | present | all six SDCs (the top's flow SDC added) | `make sdc-check` on the SDCs and the synthesized netlists of the fifteenth pass (RTL of 52c0343), run during its ECOs (`runs/wrap_latency.rst`) |
 | bench runs on RTL | all pass | 16 of 16 (12 runs, clock, reset and top checks) at the top, 15 of 15 at the lane; the top's runs hold the `llr_ready` stalls inside each packet to the specification's causes (`tb/README.rst`) | on the present RTL (833435a): both recorded sign-off runs; the same on the RTL of 52c0343 in the earlier records |
@@ -70,9 +70,9 @@ fourteenth, on the flow of commit c9b05e5, and rebuild that layout at commit 68d
 | top logic cells (synthesis, without buffers) | 28,000 planned, 42,000 sign-off ceiling | sign-off's size count 41,887 (41,573 before the split word of the second pass, 40,215 before the input side's sub-beat queue) | `signoff run signoff/harq_top.toml --only size` on the synthesis of the RTL of 833435a (specification, unit table) |
 | lane partition utilization at start | 52% | 49.6% (open, row `lane_floorplan:utilization`); 49.4% at commit 8c1383b, 52.0% at 43ce1a7, 53.1% at c23c230 | `make lane-floorplan-check` on the RTL of commit c6152de (run 20; outline frozen; `doc/physical.rst`, Floorplan) |
 | lane setup WNS at global placement, slow corner, end of life | no worse than -0.5 ns | +0.76 ns | `make lane-place`, commit 2da190e |
-| top setup WNS at placement, slow corner, end of life | no worse than -0.5 ns | -1.599 ns with the flow SDC, missed; after the tree -0.958 ns (TNS -267.8 ns), and +0.033 ns after the repair at global route | `make top-place` and `make top-final`, fifteenth pass, RTL of 52c0343 and trunk of 354f777 (`runs/wrap_latency.rst`); the fourteenth pass read -1.540 ns, the thirteenth -0.42 ns at its fourth placement (`runs/top_place.rst`); on the present RTL, the sixteenth pass read -4.17 ns at placement and did not converge at global route, the seventeenth (flow of commit 57e5e6f) -3.019 ns at placement, -1.474 ns after the tree and +0.027 ns after the repair at global route (`runs/second_pass.rst`) |
+| top setup WNS at placement, slow corner, end of life | no worse than -0.5 ns | -3.019 ns with the flow SDC, missed; after the tree -1.474 ns, and +0.027 ns after the repair at global route | `make top-route`, seventeenth pass (the base of the record `eco17c`), flow of commit 57e5e6f, present RTL (`runs/second_pass.rst`); the sixteenth pass read -4.17 ns and did not converge at global route; the fifteenth, on the RTL of 52c0343, -1.599 ns (`runs/wrap_latency.rst`), the fourteenth -1.540 ns, the thirteenth -0.42 ns at its fourth placement (`runs/top_place.rst`) |
 | channels between lanes | at most 100 um | 62.88 um | `make partition-check` on `eco17c`, flow of commit f25ad25 (first measured at 43ce1a7) |
-| strip track use east of `u_lane0` | within the strip | 557 wires on 836 tracks west of `u_lane0` (66.6%), at most 62.1% further east | top placement of the fifteenth pass (`runs/wrap_latency.rst`) |
+| strip track use east of `u_lane0` | within the strip | 557 wires on 836 tracks west of `u_lane0` (66.6%), at most 62.1% further east | top placement of the fifteenth pass (`runs/wrap_latency.rst`); not measured on the seventeenth pass, the record's |
 | lane, routed: setup / hold at sign-off | at least 0 | +0.295 ns (slow) / +0.073 ns (fast) | `signoff run signoff/harq_lane.toml --record`, lane `eco20` (run 20 and its clock leaf split ECO; RTL and flow of commit c6152de), recorded at commit c6152de, again at 252ca33 and at 8b84ead with the top, from the full rebuild at 25c432e (`runs/rebuild.rst`), at 48203cc and 0eaed1a with the repaired input side's benches, at c15171a with the rule on `F` and at 963aeb1 on the RTL of 833435a (`runs/lane_route.rst`, run 20; `runs/signoff.csv`); verdict **SIGNOFF PASS**. Run 18 read -0.549 ns (18 endpoints) / +0.067 ns, run 11 -0.722 ns / -0.057 ns |
 | lane: slew, capacitance, fanout; clock sink slew (typ) | 0.8 ns data, kit limits; 150 ps | none, none, none; passes | the sign-off run of the row above (run 18: 63 slew pins; run 20 before its ECO: one sink at 232 ps) |
 | lane: DRC, LVS, antennas, routing, IR drop | clean, the lane's 1.2% share of the 3% | clean, clean, clean, clean, pass | the sign-off run of the row above |
